@@ -58,13 +58,18 @@ SYNTH_BOXES_kielce_bdc := bdc_branch
 SYNTH_LIBS_kielce_bdc := $(if $(filter box,$(BRANCH_VIEW)),,$(BRANCH_LIB_slow))
 
 # stages and their databases
-STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place
+STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place \
+  cts global_route detail_route final
 DB_floorplan := 2_1_floorplan
 DB_scan_swap := 2_2_scan_swap
 DB_pdn := 2_3_pdn
 DB_global_place := 3_1_global_place
 DB_scan_stitch := 3_2_scan_stitch
 DB_detail_place := 3_3_detail_place
+DB_cts := 4_1_cts
+DB_global_route := 5_1_global_route
+DB_detail_route := 5_2_detail_route
+DB_final := 6_final
 
 STAMP := python3 flow/common/stamp.py
 
@@ -92,15 +97,17 @@ endef
 # reruns when the content of its input, script or OTHER_FILES changes.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE $(4)
-	@$(STAMP) $$@ --text "$(TOOL_VERSIONS)" --text "$(LIB_FILES_slow) $(LEF_FILES_$(1)) $(RC_FILE)" \
+	@$(STAMP) $$@ --text "$(TOOL_VERSIONS)" --text "$(LIB_FILES_slow) $(LIB_FILES_fast) $(LEF_FILES_$(1)) $(RC_FILE)" \
 	  --text "outline $(OUTLINE_UTILIZATION_$(1))" $(4) $(3) $(5)
 
 $(BUILD)/$(1)/$(DB_$(2)).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@echo "$(1): $(2)"
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	LEVEL=$(1) STAGE=$(2) STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(DB_$(2)) \
-	REPORTS=$(BUILD)/$(1)/reports SDC=constraints/$(1)_func.sdc OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION_$(1)) \
-	LIB_FILES='$(LIB_FILES_slow)' LEF_FILES='$(LEF_FILES_$(1))' RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	REPORTS=$(BUILD)/$(1)/reports SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
+	OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION_$(1)) \
+	LIB_FILES='$(LIB_FILES_slow)' FAST_LIB_FILES='$(LIB_FILES_fast)' LEF_FILES='$(LEF_FILES_$(1))' \
+	RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
 	/usr/bin/time -f "$(1) $(2): %e s, %M kB" -a -o $(BUILD)/$(1)/reports/run_times.txt \
 	$(call run_layout,$(3),$(BUILD)/$(1)/logs/$(DB_$(2)).log)
 

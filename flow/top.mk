@@ -6,7 +6,8 @@ TOP_COMMON := flow/top/load.tcl flow/top/settings.tcl flow/common/load.tcl flow/
 # The stage rule passes the kit's Liberty alone. The top's stages also read the
 # branch's slow view, and wait for the branch's abstract.
 $(BUILD)/kielce_bdc/%.odb: export BRANCH_LIB_FILES = $(BRANCH_LIB_slow)
-$(foreach stage,$(STAGES),$(BUILD)/kielce_bdc/stamps/$(stage).sha): $(BRANCH_LEF) $(BRANCH_LIB_slow)
+$(BUILD)/kielce_bdc/%.odb: export BRANCH_FAST_LIB_FILES = $(BRANCH_LIB_fast)
+$(foreach stage,$(STAGES),$(BUILD)/kielce_bdc/stamps/$(stage).sha): $(BRANCH_LEF) $(BRANCH_LIB_slow) $(BRANCH_LIB_fast)
 
 $(eval $(call layout_stage,kielce_bdc,floorplan,flow/top/floorplan.tcl,$(BUILD)/kielce_bdc/1_synth.v,$(TOP_COMMON) flow/common/tracks.tcl))
 $(eval $(call layout_stage,kielce_bdc,scan_swap,flow/top/scan_swap.tcl,$(BUILD)/kielce_bdc/2_1_floorplan.odb,$(TOP_COMMON) flow/common/scan_swap.tcl))
