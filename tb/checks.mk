@@ -1,0 +1,119 @@
+# Scan shift simulation of the gate netlists and the four-state reset check.
+# The Makefile includes this after tools/tools.mk, KIT and the RTL sources.
+
+include tools/sim.mk
+
+CHECK_TIMEOUT ?= 600
+CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+
+# Netlists under test. The placed ones are written from the detailed
+# placement; give the final ones with SCAN_NETLIST_LEVEL=$(BUILD)/LEVEL/6_final.v.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST_bdc_branch ?= $(SCAN_DIR)/bdc_branch/3_3_detail_place.v
+SCAN_NETLIST_kielce_bdc ?= $(SCAN_DIR)/kielce_bdc/3_3_detail_place.v
+SCAN_CHAINS_bdc_branch := $(BUILD)/bdc_branch/reports/scan_chains.txt
+SCAN_CHAINS_kielce_bdc := $(BUILD)/kielce_bdc/reports/scan_chains.txt
+
+$(SCAN_DIR)/%/3_3_detail_place.v: $(BUILD)/%/3_3_detail_place.odb
+	@mkdir -p $(@D)
+	STAGE_IN=$< NETLIST=$@ $(call run_layout,flow/common/write_netlist.tcl,$(@D)/write_netlist.log)
+
+# the final stage writes its netlist beside its database
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
+# the kit's models, named when one is missing
+check_models = for model in $(CHECK_MODELS); do \
+	  test -f $$model || { echo "missing model $$model"; exit 1; }; done
+
+# $(call scan_files,DIR,NETLISTS,DEFINES)
+scan_files = printf '%s\n' +define+FUNCTIONAL $(3) +incdir+$(1) $(CHECK_MODELS) $(2) tb/scan_shift_tb.sv > $(1)/files.f
+
+# $(call scan_run,NAME,DIR,EXPECT), EXPECT empty or --expect-fail with its line
+scan_run = python3 scripts/run_check.py --name $(1) --log $(2)/sim.log --timeout $(CHECK_TIMEOUT) \
+	  --pass '^SCAN PASS ' --fail '^SCAN FAIL' $(3) -- $(call sim_command,$(2)/files.f,scan_shift_tb,$(SIM_GATE_OPTIONS))
+
+scan_sim-bdc_branch: $(SCAN_NETLIST_bdc_branch)
+	@mkdir -p $(SCAN_DIR)/bdc_branch
+	@$(call check_models)
+	python3 scripts/scan_chains.py --level bdc_branch --chains $(SCAN_CHAINS_bdc_branch) \
+	  --netlist $(SCAN_NETLIST_bdc_branch) \
+	  --include $(SCAN_DIR)/bdc_branch/scan_flops.svh --table $(SCAN_DIR)/bdc_branch/chains.json
+	@$(call scan_files,$(SCAN_DIR)/bdc_branch,$(SCAN_NETLIST_bdc_branch),)
+	$(call scan_run,scan_sim-bdc_branch,$(SCAN_DIR)/bdc_branch,)
+
+# The branch is a hard macro in the top's netlist: its own netlist supplies
+# the module bdc_branch.
+scan_sim-kielce_bdc: $(SCAN_NETLIST_bdc_branch) $(SCAN_NETLIST_kielce_bdc)
+	@mkdir -p $(SCAN_DIR)/kielce_bdc
+	@$(call check_models)
+	python3 scripts/scan_chains.py --level kielce_bdc --chains $(SCAN_CHAINS_kielce_bdc) \
+	  --netlist $(SCAN_NETLIST_kielce_bdc) --branch-chains $(SCAN_CHAINS_bdc_branch) \
+	  --branch-netlist $(SCAN_NETLIST_bdc_branch) \
+	  --include $(SCAN_DIR)/kielce_bdc/scan_flops.svh --table $(SCAN_DIR)/kielce_bdc/chains.json
+	@$(call scan_files,$(SCAN_DIR)/kielce_bdc,$(SCAN_NETLIST_bdc_branch) $(SCAN_NETLIST_kielce_bdc),+define+SCAN_TOP)
+	$(call scan_run,scan_sim-kielce_bdc,$(SCAN_DIR)/kielce_bdc,)
+
+scan_sim: scan_sim-bdc_branch scan_sim-kielce_bdc
+
+# The check must fail on branch netlists with a chain cut, two flops of a chain
+# swapped and the reset bypass undone, each with the line that covers it.
+scan_sim_bad: $(SCAN_NETLIST_bdc_branch)
+	@$(call check_models)
+	@for spoil in cut swap leak; do \
+	  dir=$(SCAN_DIR)/bad/$$spoil; mkdir -p $$dir; \
+	  line=$$(python3 scripts/spoil_scan_netlist.py $$spoil --netlist $(SCAN_NETLIST_bdc_branch) \
+	    --chains $(SCAN_CHAINS_bdc_branch) --out $$dir/bdc_branch.v) || exit 1; \
+	  python3 scripts/scan_chains.py --level bdc_branch --chains $(SCAN_CHAINS_bdc_branch) \
+	    --netlist $$dir/bdc_branch.v --include $$dir/scan_flops.svh --table $$dir/chains.json || exit 1; \
+	  $(call scan_files,$$dir,$$dir/bdc_branch.v,); \
+	  $(call scan_run,scan_sim_bad-$$spoil,$$dir,--expect-fail "^SCAN FAIL $$line") || exit 1; \
+	done
+
+.PHONY: scan_sim scan_sim-bdc_branch scan_sim-kielce_bdc scan_sim_bad
+
+# Four-state reset check of the top's RTL: once from X, then from random
+# two-state starts of the whole block, whose output traces must equal the run
+# from X. The comparison starts at the second rising edge, because a reset net
+# that starts low has no falling edge for the RTL's asynchronous resets.
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_SEEDS := 1 2 3 4
+
+# $(call xcheck_files,DIR,RTL_LIST)
+xcheck_files = printf '%s\n' +define+FUNCTIONAL $$(cat $(2)) $(CHECK_MODELS) tb/xcheck_tb.sv tb/xcheck_trace.sv \
+	  > $(1)/files.f
+
+# $(call xcheck_run,NAME,DIR,TRACE,OPTIONS,EXPECT)
+xcheck_run = python3 scripts/run_check.py --name $(1) --log $(2)/$(3).log --timeout $(CHECK_TIMEOUT) \
+	  --pass '^XCHECK PASS ' --fail '^XCHECK FAIL' $(5) \
+	  -- $(call sim_command,$(2)/files.f,xcheck_tb xcheck_trace,+trace=$(2)/$(3).txt $(4))
+
+# $(call xcheck_compare,NAME,DIR,EXPECT)
+xcheck_compare = python3 scripts/run_check.py --name $(1) --log $(2)/compare.log --timeout 60 \
+	  --pass '^TRACE PASS ' --fail '^TRACE FAIL' $(3) -- python3 scripts/compare_traces.py \
+	  --reference $(2)/x.txt $(foreach seed,$(XCHECK_SEEDS),$(2)/random_$(seed).txt)
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@$(call check_models)
+	python3 flow/common/file_list.py $(RTL_SOURCE_kielce_bdc) $(XCHECK_DIR)/rtl.f
+	@$(call xcheck_files,$(XCHECK_DIR),$(XCHECK_DIR)/rtl.f)
+	$(call xcheck_run,xcheck-x,$(XCHECK_DIR),x,,)
+	$(foreach seed,$(XCHECK_SEEDS),$(call xcheck_run,xcheck-random-$(seed),$(XCHECK_DIR),random_$(seed),$(call sim_random_start,$(seed),kielce_bdc),) && ) true
+	$(call xcheck_compare,xcheck-traces,$(XCHECK_DIR),)
+
+# The check must fail on a copy of the RTL in which ctl_out_valid has no reset:
+# unknown from X, and random starts that disagree.
+xcheck_bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	@$(call check_models)
+	python3 flow/common/file_list.py $(RTL_SOURCE_kielce_bdc) $(XCHECK_DIR)/bad/source.f
+	python3 scripts/drop_reset.py --files $(XCHECK_DIR)/bad/source.f --module-file bdc_link_tx.sv \
+	  --register ctl_out_valid --out $(XCHECK_DIR)/bad/rtl
+	@$(call xcheck_files,$(XCHECK_DIR)/bad,$(XCHECK_DIR)/bad/rtl/rtl.f)
+	$(call xcheck_run,xcheck_bad-x,$(XCHECK_DIR)/bad,x,,--expect-fail '^XCHECK FAIL cycle')
+	$(foreach seed,$(XCHECK_SEEDS),$(call xcheck_run,xcheck_bad-random-$(seed),$(XCHECK_DIR)/bad,random_$(seed),$(call sim_random_start,$(seed),kielce_bdc),) && ) true
+	$(call xcheck_compare,xcheck_bad-traces,$(XCHECK_DIR)/bad,--expect-fail '^TRACE FAIL random starts')
+
+.PHONY: xcheck xcheck_bad
