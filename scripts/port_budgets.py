@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Branch port delays from the flat timing of the top with its branches, written as the branch's budget SDC."""
+import argparse
+import math
+import re
+import sys
+
+from flat_session import UNREGISTERED, branch_means, read_arrivals, read_ports, read_summary
+from measure_common import InputError, Verdicts, run
+
+
+def bus(port):
+    return re.sub(r"\[\d+\]$", "[*]", port)
+
+
+class Budget:
+    """The worst delays of one port bus over its bits, the four branches and the corners."""
+
+    def __init__(self, name, direction):
+        self.name = name
+        self.direction = direction
+        self.late = None
+        self.early = None
+        self.bits = set()
+        self.unmeasured = set()
+
+    def take(self, side, value, where):
+        if side == "max" and (self.late is None or value > self.late[0]):
+            self.late = (value,) + where
+        if side == "min" and (self.early is None or value < self.early[0]):
+            self.early = (value,) + where
+
+
+def port_delay(path, means):
+    """Input or output delay of the branch port, counted from its branch's mean flop arrival."""
+    early_mean, late_mean = means[path.branch]
+    mean = late_mean if path.side == "max" else early_mean
+    crossing = path.crossing()
+    if path.direction == "input":
+        top_register = path.check["startpoint"]
+        top_clock = path.clock_arrival("source_clock_path")
+        return crossing - mean, top_register, top_clock
+    top_register = path.check["endpoint"]
+    top_clock = path.clock_arrival("target_clock_path")
+    wire = path.check["data_arrival_time"] * 1e9 - crossing
+    check = path.check["margin"] * 1e9
+    if path.side == "max":
+        return wire + check - (top_clock - mean), top_register, top_clock
+    return wire - check - (top_clock - mean), top_register, top_clock
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     epilog="Exit status: 1 on any FAIL, 2 on an input that cannot be read or parsed.")
+    parser.add_argument("--sessions", nargs="+", required=True, help="prefixes of the func sessions, such as build/flat/func_slow")
+    parser.add_argument("--sdc", required=True, help="the budget SDC to write")
+    parser.add_argument("--table", required=True, help="the table of every port's figures to write")
+    parser.add_argument("--source", default="", help="what the sessions timed, for the SDC's header")
+    parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
+    args = parser.parse_args()
+
+    budgets = {}
+    rows = []
+    clocks = set()
+    period = None
+    for session in args.sessions:
+        summary = read_summary(session)
+        if summary["mode"] != "func":
+            raise InputError(f"{session}: budgets come from func, not {summary['mode']}")
+        clocks.add(summary["clocks"])
+        period = summary["period"]
+        pins, clock_pins = read_arrivals(session, summary)
+        means = branch_means(pins)
+        paths, directions = read_ports(session)
+        for pin, direction in directions.items():
+            branch, port = pin.split("/", 1)
+            if UNREGISTERED.match(port):
+                continue
+            if branch not in means or branch not in clock_pins:
+                raise InputError(f"{session}: no clock arrivals in {branch}")
+            budget = budgets.setdefault(bus(port), Budget(bus(port), direction))
+            budget.bits.add(port)
+            for side in ("max", "min"):
+                path = paths.get((pin, side))
+                if path is None:
+                    budget.unmeasured.add(f"{pin} {side} at {summary['corner']}")
+                    continue
+                delay, register, register_clock = port_delay(path, means)
+                branch_clock = min(late for _, late in clock_pins[branch])
+                mean = means[branch][1 if side == "max" else 0]
+                budget.take(side, delay, (pin, summary["corner"]))
+                rows.append((port, branch, direction, side, summary["corner"], delay, register, register_clock,
+                             branch_clock, mean))
+    if len(clocks) != 1:
+        raise InputError(f"sessions mix clocks {sorted(clocks)}")
+    clocks = clocks.pop()
+    if not budgets:
+        raise InputError("no registered branch port in the sessions")
+    for budget in budgets.values():
+        for side, value in (("late", budget.late), ("early", budget.early)):
+            if value is None:
+                raise InputError(f"no {side} path through any bit of {budget.name}; "
+                                 f"unmeasured: {', '.join(sorted(budget.unmeasured)[:4])}")
+
+    with open(args.table, "w") as table:
+        table.write("# Every branch port bit's delay by branch, side and corner, in ns. The top register's clock\n")
+        table.write("# arrival, the branch clock pin's and the branch's mean flop arrival (late for max, early for min)\n")
+        table.write("# are flat arrivals from the clock port.\n")
+        table.write("# port\tbranch\tdirection\tside\tcorner\tdelay\ttop_register\ttop_register_clock\tbranch_clock_pin\tbranch_mean\n")
+        for row in sorted(rows, key=lambda r: (r[0], r[1], r[3], r[4])):
+            table.write("\t".join(str(v) if isinstance(v, str) else f"{v:.4f}" for v in row) + "\n")
+        for item in sorted(u for b in budgets.values() for u in b.unmeasured):
+            table.write(f"# no path: {item}\n")
+
+    with open(args.sdc, "w") as sdc:
+        sdc.write("# Generated by scripts/port_budgets.py (make budgets); edit the generator, not this file.\n")
+        sdc.write(f"# Flat timing of kielce_bdc with its four branches in func, "
+                  f"{' and '.join(s.rsplit('_', 1)[-1] for s in args.sessions)} corners, {clocks} clocks")
+        sdc.write(f", on {args.source}.\n" if args.source else ".\n")
+        sdc.write("# Each delay counts from the branch's mean flop arrival ($outside) and is the worst over the\n")
+        sdc.write("# port's bits and the four branches: the latest for -max, the earliest for -min.\n")
+        for budget in sorted(budgets.values(), key=lambda b: (b.direction, b.name)):
+            command = "set_input_delay" if budget.direction == "input" else "set_output_delay"
+            ports = f"{{{budget.name}}}" if "[" in budget.name else budget.name
+            late = math.ceil(budget.late[0] * 100 - 1e-6) / 100
+            early = math.floor(budget.early[0] * 100 + 1e-6) / 100
+            sdc.write(f"{command} {{*}}$outside -max {late:.2f} [get_ports {ports}]\n")
+            sdc.write(f"{command} {{*}}$outside -min {early:.2f} [get_ports {ports}]\n")
+
+    tightest = min(budgets.values(), key=lambda b: period - b.late[0])
+    inside = period - tightest.late[0]
+    unmeasured = sorted(u for b in budgets.values() for u in b.unmeasured)
+    print(f"Port budgets of bdc_branch from {', '.join(args.sessions)} ({clocks} clocks), "
+          f"{sum(len(b.bits) for b in budgets.values())} registered ports in {len(budgets)} groups, into {args.sdc}")
+    for budget in sorted(budgets.values(), key=lambda b: (b.direction, b.name)):
+        print(f"  {budget.direction:<6} {budget.name:<16} -max {budget.late[0]:7.3f} ({budget.late[1]} at {budget.late[2]})"
+              f"  -min {budget.early[0]:7.3f} ({budget.early[1]} at {budget.early[2]})")
+    if unmeasured:
+        print(f"  note: {len(unmeasured)} pin sides without a timed path, such as {', '.join(unmeasured[:3])}")
+    verdicts = Verdicts(args.pending)
+    verdicts.judge("measure_port_budgets", "port budgets", inside > 0,
+                   f"every registered port has a budget; the least time left inside the branch is {inside:.3f} ns "
+                   f"of {period:g} ({tightest.name} {tightest.direction} -max {tightest.late[0]:.3f} ns)")
+    return verdicts.status()
+
+
+if __name__ == "__main__":
+    sys.exit(run(main, "port budgets"))
