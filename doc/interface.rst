@@ -420,7 +420,7 @@ Branch ports
      - north
      - new window offset (signed samples)
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - 1, 1, 3, 32
+     - 1, 1, 3, 8
      - in
      - north
      - register access

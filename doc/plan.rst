@@ -166,10 +166,10 @@ Half h's output index r then holds X[2 bitrev10(r) + h], where bitrev10
 reverses ten bits, and X is the 2,048-point transform of the window scaled by
 1 / 64 (16 for the input, 1 / 1,024 for ten scaled stages).
 
-Exchange. For k = 2j and 2j + 1 (j = 0 to 511) the exchange pass sends the
+Exchange. For k = 2j and 2j + 1 (j = 0 to 511) the exchange pass offers the
 four carriers X[2j], X[2j + 1,024] (both from half 0) and X[2j + 1],
-X[2j + 1,025] (from half 1) to the reference unit, as one step in that lane
-order, and takes back four values P in the same order. It then applies the
+X[2j + 1,025] (from half 1) to the reference unit as one step, lanes 0 to 3
+in that order, and takes back a value P for each lane. It then applies the
 first stage of the inverse transform, conjugate twiddle, scaled:
 
 * half 0, input k: sat16((P[k] + P[k + 1,024] + 1) >>> 1),
@@ -192,8 +192,60 @@ The memory layout, the scheduling and the pipeline are the transform's own.
 At P = 2 each half does one butterfly every two cycles, and its budget is
 10,500 cycles for each transform. The load follows the ring's read-out, about
 1,200 cycles. The exchange follows the reference unit, which forms one
-product a cycle (about 1,500 cycles for 1,498 carriers, 2,100 in the branch
-with the transform's own stalls).
+product every two cycles (3,001 cycles for the 1,498 carriers of a pass in
+the reference unit's bench, with the transform always ready).
+
+Exchange port
+~~~~~~~~~~~~~
+
+The port between the transform and the reference unit moves one carrier and
+one product at a time. The transform holds a step in the read register of
+its bank, and the reference unit takes the active lanes in order, at most one
+every two cycles. While the exchange runs, the stream wires carry one carrier
+of each half, lane
+2h + ``carrier_high`` on point h, and the transform keeps its own copy of
+``carrier_high``, which is bit 0 of the reference unit's next lane. The step
+moves with its last lane. Each product goes back with its lane, and a lane
+that does not come back is zero. ``product_end`` marks the product that
+completes its point (lanes 0 and 1 make point 2j, lanes 2 and 3 point
+2j + 1), and each point issues as soon as it is complete. A first product
+that waits for its partner is held in lane 1 of the write word of the bank
+that the previous step did not write, so it needs no register of its own.
+Every step returns a lane 2 or 3. A step without lane 0 or 1 issues point 2j
+as zeros with its first product, and if that product also completes point
+2j + 1, ``product_ready`` is low for the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Function
+   * - ``carrier_valid``, ``carrier_ready``
+     - 1 each
+     - transform, reference unit
+     - step handshake, taken with the step's last active lane
+   * - ``carrier_high``
+     - 1
+     - reference unit
+     - bit 0 of the next lane, registered by the transform
+   * - ``stream_data``
+     - 68
+     - transform
+     - in the exchange, the carrier of half h in bits 34h+31:34h
+   * - ``product_valid``, ``product_ready``
+     - 1 each
+     - reference unit, transform
+     - product handshake
+   * - ``product_lane``, ``product_end``
+     - 2, 1
+     - reference unit
+     - lane of the product, and whether it completes its point
+   * - ``product_data``
+     - 32
+     - reference unit
+     - P, real part in the upper 16 bits
 
 Reference unit
 ~~~~~~~~~~~~~~
@@ -293,11 +345,11 @@ Throughput
 ~~~~~~~~~~
 
 From the capture of a signaling window to the last profile beat, at P = 2
-(unit bench figures of the transform): load 1,030, forward 10,300, exchange
-about 1,450, inverse 9,270, stream 1,030, about 23,100 cycles, plus the wait
-for the latest branch (at most 256 samples, 5,210 cycles), about 28,300 in
-all against the requirement of 50,000 at P = 2. The bench's workload run
-measures it.
+(unit bench figures of the transform and the reference unit): load 1,030,
+forward 10,300, exchange about 3,000, inverse 9,270, stream 1,030, about
+24,600 cycles, plus the wait for the latest branch (at most 256 samples,
+5,210 cycles), about 29,800 in all against the requirement of 50,000 at
+P = 2. The bench's workload run measures it.
 
 Sizing decision
 ~~~~~~~~~~~~~~~
@@ -309,6 +361,55 @@ utilization, far beyond the 1,650 um that the die plan allows. POINTS is
 therefore 2, the transform does one butterfly every two cycles in each half on
 two multipliers (10,553 cells against 19,601), and the reference unit forms
 one product a cycle. The record in ``runs/`` has the figures.
+
+The branch placed at P = 2 still had 430,024 um² of cells after scan, so we
+cut it to 385,000 um² or less. The reference unit now forms a product in two
+cycles on four multipliers, which costs about 1,500 cycles of the exchange
+and leaves the profile well inside the requirement (29,175 cycles in the
+bench's workload run, against 28,096 before). Each butterfly registers
+Re(d W) from bit 15 up instead of four partial products, the stream leaves
+the read registers without a register of its own, and the exchange port
+lost the 128-bit product word. The synthesis of the branch
+(``make synth-bdc_branch``) gives, after this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area with macros (um²)
+   * - branch top
+     - 1,559
+     - 153
+     - 20,733
+   * - ``u_control``
+     - 762
+     - 141
+     - 12,785
+   * - ``u_detector``
+     - 2,753
+     - 277
+     - 36,533
+   * - ``u_reference``
+     - 6,470
+     - 699
+     - 239,108
+   * - ``u_ring``
+     - 1,703
+     - 525
+     - 336,805
+   * - ``u_transform``
+     - 9,937
+     - 1,241
+     - 516,756
+   * - branch total
+     - 23,184
+     - 3,029
+     - 1,162,720
+
+The floorplan counts 339,788 um² of cells and 3,029 flops, 383,755 um² after
+the scan swap at 14.5 um² a flop.
 
 Clocks, modes, reset and scan
 -----------------------------
@@ -458,10 +559,12 @@ Wiring past the SRAMs
 The SRAMs block Metal1 to Metal4 and TopMetal1 carries the branch's grid,
 so a signal that passes an SRAM uses the side channels, about 126 um in all
 or 480 tracks of Metal2 and Metal4. We allow 60%, 290 signals. The count
-below comes from the widths of the units' interfaces at P = 2. The exchange
-port keeps four lanes a step at both sizes, so carriers (128) and products
-(128) pass the last section beside the stream (68). It is to be confirmed by
-the first global route.
+below comes from the widths of the units' interfaces at P = 2, with the
+ring, the detector and the transform's load stage in channel A and the
+transform's control and twiddle table in channel C beside half 1. It also
+takes in what the first count left out: the control and twiddle that reach
+half 0, and the real part of d W that butterfly 0 forms for half 1 in the
+load and the exchange. It is to be confirmed by the global route.
 
 .. list-table::
    :header-rows: 1
@@ -473,21 +576,27 @@ the first global route.
      - tuner sample and strobe, reset, scan
      - about 30
    * - ring 1 and bank 0
-     - load stage to both halves (64 and handshakes), sequencer and detector
-       to the north band (about 60)
-     - about 135
+     - load data and strobe (42), sequencer and detector to the north band
+       (67)
+     - about 110
    * - bank 1 and bank 2
-     - load data of half 1 (34), sequencer and detector (60), half 0
-       carriers (64), stream (34) and products (128), half 0 control (10)
-     - about 330
+     - load data and strobe (42), control to half 0 (42), twiddle (32),
+       Re(d W) to half 1 (16), sequencer and detector (67), stream and
+       carriers of half 0 (34), products (32)
+     - about 265
    * - bank 3 and reference
-     - carriers (128), stream (68), products (128), control (about 60)
-     - about 384
+     - stream and carriers (68), products with lane, end and handshake (37),
+       carrier handshake and lane and the stream strobe (4), sequencer to
+       the transform (6), sequencer and detector (67)
+     - about 182
 
-Both upper sections are over the allowance by this count, because the
-exchange port is four lanes wide. Narrowing it to one lane each way, which the
-reference unit's rate allows (one carrier a cycle), would bring the last
-section to about 190. That change is open.
+The exchange port used to move four lanes a step each way, 128 carrier and
+128 product signals beside the stream. With one product at a time and the
+carriers on the stream wires, the data of the port and the stream pass bank
+1 and bank 2 on 66 signals instead of 226, and bank 3 and the reference on
+100 instead of 324. Bank 1 and bank 2 stay the busiest section, since the transform's
+control, twiddle and load data reach the half on the far side of it and the
+sequencer and detector pass it on their way north.
 
 Clock tree
 ----------

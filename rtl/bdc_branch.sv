@@ -33,9 +33,7 @@ module bdc_branch (
   input  logic                                cfg_valid,
   input  logic                                cfg_write,
   input  logic [bdc_pkg::CFG_ADDR_BITS-1:0]   cfg_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                         cfg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]                          cfg_wdata,
   output logic                                sts_valid,
   output logic [31:0]                         sts_rdata
 );
@@ -43,7 +41,6 @@ module bdc_branch (
   import bdc_pkg::*;
 
   // The layout flow stitches the chains and drives scan_out from them.
-  // No register takes more than eight bits of cfg_wdata.
   assign scan_out = 4'd0;
 
   // Branch reset, registered once. Test mode takes the port reset instead so
@@ -61,12 +58,11 @@ module bdc_branch (
 
   assign branch_rst_n = test_mode ? rst_n : reset_hold;
 
-  // input registers
+  // Input registers. win_load and win_offset go straight to the sequencer's
+  // offset register.
   logic        tuner_valid_q;
   logic [19:0] tuner_sample_q;
   logic        prof_go_q;
-  logic        win_load_q;
-  logic [9:0]  win_offset_q;
   logic        cfg_valid_q;
   logic        cfg_write_q;
   logic [2:0]  cfg_addr_q;
@@ -76,22 +72,19 @@ module bdc_branch (
     if (!branch_rst_n) begin
       tuner_valid_q <= 1'b0;
       prof_go_q <= 1'b0;
-      win_load_q <= 1'b0;
       cfg_valid_q <= 1'b0;
     end else begin
       tuner_valid_q <= tuner_valid;
       prof_go_q <= prof_go;
-      win_load_q <= win_load;
       cfg_valid_q <= cfg_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     tuner_sample_q <= {tuner_i, tuner_q};
-    win_offset_q <= win_offset;
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
-    cfg_wdata_q <= cfg_wdata[7:0];
+    cfg_wdata_q <= cfg_wdata;
   end
 
   // ring
@@ -137,9 +130,11 @@ module bdc_branch (
   logic         arm;
   logic [7:0]   threshold;
   logic         detect_valid;
-  logic [11:0]  detect_start;
-  logic [15:0]  detect_metric;
   logic         detect_reject;
+
+  // The detector's start and metric and the search's delay are reset
+  // registers that hold from their strobe to the next search, so they drive
+  // their ports directly.
 
   branch_detector u_detector (
     .clk(clk),
@@ -156,8 +151,8 @@ module bdc_branch (
     .det_read_valid(det_read_valid),
     .det_read_data(det_read_data),
     .det_valid(detect_valid),
-    .det_start(detect_start),
-    .det_metric(detect_metric),
+    .det_start(det_start),
+    .det_metric(det_metric),
     .det_reject(detect_reject)
   );
 
@@ -168,11 +163,12 @@ module bdc_branch (
   logic         op_done;
   logic         carrier_valid;
   logic         carrier_ready;
-  logic [8:0]   carrier_step;
-  logic [127:0] carrier_data;
+  logic         carrier_high;
   logic         product_valid;
   logic         product_ready;
-  logic [127:0] product_data;
+  logic [1:0]   product_lane;
+  logic         product_end;
+  logic [31:0]  product_data;
   logic         stream_valid;
   logic [POINTS*2*STREAM_BITS-1:0] stream_data;
 
@@ -190,10 +186,11 @@ module bdc_branch (
     .load_second(load_second),
     .carrier_valid(carrier_valid),
     .carrier_ready(carrier_ready),
-    .carrier_step(carrier_step),
-    .carrier_data(carrier_data),
+    .carrier_high(carrier_high),
     .product_valid(product_valid),
     .product_ready(product_ready),
+    .product_lane(product_lane),
+    .product_end(product_end),
     .product_data(product_data),
     .stream_valid(stream_valid),
     .stream_data(stream_data)
@@ -207,7 +204,6 @@ module bdc_branch (
   logic         pass_done;
   logic         estimate_valid;
   logic [7:0]   estimate_weight;
-  logic [10:0]  estimate_delay;
 
   branch_reference u_reference (
     .clk(clk),
@@ -218,17 +214,18 @@ module bdc_branch (
     .scan_second(scan_second),
     .carrier_valid(carrier_valid),
     .carrier_ready(carrier_ready),
-    .carrier_step(carrier_step),
-    .carrier_data(carrier_data),
+    .carrier_high(carrier_high),
     .product_valid(product_valid),
     .product_ready(product_ready),
+    .product_lane(product_lane),
+    .product_end(product_end),
     .product_data(product_data),
     .stream_valid(stream_valid),
     .stream_data(stream_data),
     .pass_done(pass_done),
     .est_valid(estimate_valid),
     .est_weight(estimate_weight),
-    .est_delay(estimate_delay)
+    .est_delay(est_delay)
   );
 
   // sequencer and registers
@@ -251,7 +248,7 @@ module bdc_branch (
     .arm(arm),
     .threshold(threshold),
     .det_valid(detect_valid),
-    .det_start(detect_start),
+    .det_start(det_start),
     .det_reject(detect_reject),
     .op_start(op_start),
     .op_code(op_code),
@@ -274,19 +271,20 @@ module bdc_branch (
     .cfg_wdata(cfg_wdata_q),
     .sts_valid(status_valid),
     .sts_rdata(status_data),
-    .win_load(win_load_q),
-    .win_offset(win_offset_q)
+    .win_load(win_load),
+    .win_offset(win_offset)
   );
 
-  // profile points, each 17-bit part sign-extended to 20 bits
-  logic [PROF_WIDTH-1:0] profile_data;
+  // Profile points: the output register holds the 17 bits of each part, and
+  // the port repeats each sign bit up to 20 bits.
+  logic [POINTS*2*STREAM_BITS-1:0] profile_point;
 
   always_comb begin
     for (int p = 0; p < POINTS; p++) begin
-      profile_data[2*PROF_BITS*p+:PROF_BITS] =
-        PROF_BITS'($signed(stream_data[2*STREAM_BITS*p+:STREAM_BITS]));
-      profile_data[2*PROF_BITS*p+PROF_BITS+:PROF_BITS] =
-        PROF_BITS'($signed(stream_data[2*STREAM_BITS*p+STREAM_BITS+:STREAM_BITS]));
+      prof_data[2*PROF_BITS*p+:PROF_BITS] =
+        PROF_BITS'($signed(profile_point[2*STREAM_BITS*p+:STREAM_BITS]));
+      prof_data[2*PROF_BITS*p+PROF_BITS+:PROF_BITS] =
+        PROF_BITS'($signed(profile_point[2*STREAM_BITS*p+STREAM_BITS+:STREAM_BITS]));
     end
   end
 
@@ -296,26 +294,20 @@ module bdc_branch (
       prof_ready <= 1'b0;
       prof_symbol <= '0;
       prof_valid <= 1'b0;
-      prof_data <= '0;
+      profile_point <= '0;
       det_valid <= 1'b0;
-      det_start <= '0;
-      det_metric <= '0;
       est_valid <= 1'b0;
       est_weight <= '0;
-      est_delay <= '0;
       sts_valid <= 1'b0;
       sts_rdata <= '0;
     end else begin
       prof_ready <= profile_ready;
       prof_symbol <= profile_symbol;
       prof_valid <= profile_valid;
-      prof_data <= (profile_valid && profile_select) ? profile_data : '0;
+      profile_point <= (profile_valid && profile_select) ? stream_data : '0;
       det_valid <= detect_valid;
-      det_start <= detect_start;
-      det_metric <= detect_metric;
       est_valid <= estimate_valid;
       est_weight <= estimate_weight;
-      est_delay <= estimate_delay;
       sts_valid <= status_valid;
       sts_rdata <= status_data;
     end

@@ -18,7 +18,7 @@ module bdc_link (
   output logic [3:0]                                 cfg_valid,
   output logic                                       cfg_write,
   output logic [bdc_pkg::CFG_ADDR_BITS-1:0]          cfg_addr,
-  output logic [31:0]                                cfg_wdata,
+  output logic [7:0]                                 cfg_wdata,
   input  logic [3:0]                                 sts_valid,
   input  logic [3:0][31:0]                           sts_rdata,
   input  logic [3:0]                                 est_valid,
@@ -148,7 +148,7 @@ module bdc_link (
     cfg_valid = '0;
     cfg_write = 1'b0;
     cfg_addr = fetch_addr[CFG_ADDR_BITS-1:0];
-    cfg_wdata = write_data;
+    cfg_wdata = write_data[7:0];
     if (write_valid && write_branch) begin
       cfg_valid[write_addr[5:4]] = 1'b1;
       cfg_write = 1'b1;

@@ -118,56 +118,62 @@ module branch_control (
     end
   end
 
+  // Reads take the address a cycle after cfg_valid and the branch's output
+  // register takes the value, which gives the three cycles of the interface.
+  logic       read_valid;
+  logic [2:0] read_addr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sts_valid <= 1'b0;
-      sts_rdata <= 32'd0;
+      read_valid <= 1'b0;
+      read_addr <= 3'd0;
     end else begin
-      sts_valid <= cfg_valid & ~cfg_write;
-      case (cfg_addr)
-        ADDR_SYMBOLS: sts_rdata <= {28'd0, symbols_setting};
-        ADDR_THRESHOLD: sts_rdata <= {24'd0, threshold_setting};
-        ADDR_STATE: sts_rdata <= {8'd0, rejects, bootstraps, symbol, state};
-        ADDR_WINDOW: sts_rdata <= {6'd0, offset_used, 4'd0, sync_pos};
-        default: sts_rdata <= 32'd0;
-      endcase
+      read_valid <= cfg_valid & ~cfg_write;
+      read_addr <= cfg_addr;
     end
   end
 
-  // window arithmetic, over the three cycles after an accepted start
+  assign sts_valid = read_valid;
+
+  always_comb begin
+    case (read_addr)
+      ADDR_SYMBOLS: sts_rdata = {28'd0, symbols_setting};
+      ADDR_THRESHOLD: sts_rdata = {24'd0, threshold_setting};
+      ADDR_STATE: sts_rdata = {8'd0, rejects, bootstraps, symbol, state};
+      ADDR_WINDOW: sts_rdata = {6'd0, offset_used, 4'd0, sync_pos};
+      default: sts_rdata = 32'd0;
+    endcase
+  end
+
+  // Window arithmetic. The detector holds det_start until it is armed again,
+  // so we read it with det_valid and in setup; the offset in use is the one
+  // held at det_valid.
   logic [1:0]  setup_step;
-  logic [11:0] detect_pos;
-  logic [11:0] coarse_start;
   logic [12:0] detect_distance;
   logic [12:0] sync_sum;
   logic [11:0] signal_pos;
+  logic [12:0] offset_next;
   logic [12:0] offset_wide;
   logic [12:0] distance_raw;
 
   assign offset_wide = {{3{offset_used[9]}}, offset_used};
-  assign distance_raw = {1'b0, detect_pos} - {1'b0, coarse_start};
+  assign offset_next = {{3{offset_held[9]}}, offset_held};
+  assign distance_raw = {1'b0, write_pos} - {1'b0, det_start};
+  assign detect_distance = distance_raw[12] ? distance_raw + 13'(SYMBOL_SAMPLES) : distance_raw;
+  assign sync_sum = {1'b0, det_start} + 13'(SYMBOL_SAMPLES - PART_A + 1) + offset_wide;
 
-  always_ff @(posedge clk) begin
-    if (state == SETUP && setup_step == 2'd0) begin
-      detect_distance <= distance_raw[12] ? distance_raw + 13'(SYMBOL_SAMPLES) : distance_raw;
-      sync_sum <= {1'b0, coarse_start} + 13'(SYMBOL_SAMPLES - PART_A + 1) + offset_wide;
-    end
-    if (state == SETUP && setup_step == 2'd2) begin
-      signal_pos <= (sync_pos >= 12'(SYMBOL_SAMPLES - PART_B)) ? sync_pos - 12'(SYMBOL_SAMPLES - PART_B)
-                                                              : sync_pos + 12'(PART_B);
-    end
-  end
+  assign signal_pos = (sync_pos >= 12'(SYMBOL_SAMPLES - PART_B)) ? sync_pos - 12'(SYMBOL_SAMPLES - PART_B)
+                                                                  : sync_pos + 12'(PART_B);
 
-  // window capture: samples stored since the accepted start
-  logic [11:0] stored_since;
-  logic [11:0] capture_target;
+  // window capture: samples still to store up to the window's last
+  logic [11:0] capture_count;
   logic [3:0]  windows_captured;
   logic [3:0]  symbols_used;
   logic        counting;
   logic        capture;
   logic        capture_pending;
 
-  assign capture = counting & sample_stored & (stored_since + 12'd1 == capture_target);
+  assign capture = counting & sample_stored & (capture_count == 12'd1);
 
   // profile beats
   logic [10:0] beat_count;
@@ -214,8 +220,6 @@ module branch_control (
       rejects <= 8'd0;
       offset_used <= 10'd0;
       sync_pos <= 12'd0;
-      detect_pos <= 12'd0;
-      coarse_start <= 12'd0;
       window_start <= 1'b0;
       window_pos <= 12'd0;
       op_start <= 1'b0;
@@ -231,8 +235,7 @@ module branch_control (
       pass_finished <= 1'b0;
       window_finished <= 1'b0;
       est_seen <= 1'b0;
-      stored_since <= 12'd0;
-      capture_target <= 12'd0;
+      capture_count <= 12'd0;
       windows_captured <= 4'd0;
       counting <= 1'b0;
       capture_pending <= 1'b0;
@@ -277,18 +280,14 @@ module branch_control (
 
       // window captures
       if (capture) begin
-        stored_since <= 12'd0;
-        capture_target <= 12'(SYMBOL_SAMPLES);
+        capture_count <= 12'(SYMBOL_SAMPLES);
         windows_captured <= windows_captured + 4'd1;
         capture_pending <= 1'b1;
         if (windows_captured + 4'd1 == symbols_used) begin
           counting <= 1'b0;
         end
       end else if (counting && sample_stored) begin
-        stored_since <= stored_since + 12'd1;
-      end
-      if (state == SETUP && setup_step == 2'd1) begin
-        capture_target <= 12'(offset_wide + 13'(SYMBOL_SAMPLES + PART_B + 1) - detect_distance);
+        capture_count <= capture_count - 12'd1;
       end
 
       if (run_start && state != SEARCH) begin
@@ -301,13 +300,10 @@ module branch_control (
           SEARCH: begin
             if (det_valid) begin
               bootstraps <= bootstraps + 8'd1;
-              detect_pos <= write_pos;
-              coarse_start <= det_start;
               offset_used <= offset_held;
               symbols_used <= symbols_setting;
               symbol <= 4'd0;
-              stored_since <= 12'd0;
-              capture_target <= 12'hFFF;
+              capture_count <= 12'(offset_next + 13'(SYMBOL_SAMPLES + PART_B + 1) - detect_distance);
               windows_captured <= 4'd0;
               counting <= symbols_setting != 4'd0;
               capture_pending <= 1'b0;
@@ -318,7 +314,7 @@ module branch_control (
 
           SETUP: begin
             setup_step <= setup_step + 2'd1;
-            if (setup_step == 2'd1) begin
+            if (setup_step == 2'd0) begin
               sync_pos <= (sync_sum >= 13'(SYMBOL_SAMPLES)) ? 12'(sync_sum - 13'(SYMBOL_SAMPLES)) : sync_sum[11:0];
             end
             if (setup_step == 2'd2) begin

@@ -1,9 +1,10 @@
 // Reference unit of the branch. In the exchange pass it works through the
-// active carriers of each step one a cycle on a single product lane: the
-// channel estimate against the bootstrap reference on the sync symbol, or the
-// differential product with the stored carrier of the previous symbol on a
-// signaling symbol, and it stores each carrier for the next symbol. The four
-// products of a step go back as one word. On the sync symbol it also forms the
+// active carriers of each step on a single product lane, one every two
+// cycles: the channel estimate against the bootstrap reference on the sync
+// symbol, or the differential product with the stored carrier of the previous
+// symbol on a signaling symbol, and it stores each carrier for the next
+// symbol. The transform offers a carrier of each half on the stream wires, and
+// each product goes back with its lane. On the sync symbol it also forms the
 // branch weight and, from two scans of the inverse transform, the first-path
 // delay.
 module branch_reference (
@@ -15,14 +16,12 @@ module branch_reference (
   input  logic                                scan_second,
   input  logic                                carrier_valid,
   output logic                                carrier_ready,
-  // The step order is fixed, so we count steps ourselves and leave this unread.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]                          carrier_step,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [127:0]                        carrier_data,
+  output logic                                carrier_high,
   output logic                                product_valid,
   input  logic                                product_ready,
-  output logic [127:0]                        product_data,
+  output logic [1:0]                          product_lane,
+  output logic                                product_end,
+  output logic [31:0]                         product_data,
   input  logic                                stream_valid,
   input  logic [bdc_pkg::POINTS*34-1:0]       stream_data,
   output logic                                pass_done,
@@ -42,7 +41,7 @@ module branch_reference (
 
   // pass
   logic        sync_pass;
-  logic        word_final;
+  logic        product_final;
 
   // carrier order
   logic        walking;
@@ -53,6 +52,7 @@ module branch_reference (
   logic        walk_last;
   logic        walk_final;
   logic        walk_paired;
+  logic        walk_end;
   logic        walk_sign;
   logic        emit;
   logic        move;
@@ -63,6 +63,7 @@ module branch_reference (
   logic        next_last;
   logic        next_final;
   logic        next_paired;
+  logic        next_end;
   logic        next_sign;
   logic [9:0]  reference_re;
   logic [9:0]  reference_im;
@@ -70,28 +71,31 @@ module branch_reference (
   // issue
   logic [31:0] carrier;
   logic        flow;
+  logic        lane_free;
   logic        issue;
   logic        available;
   logic [20:0] stored;
   logic [20:0] fresh;
 
-  // product lane
+  // product lane: operands in s1 for two cycles, a part of the product in s2
   logic        valid_s1;
+  logic        half_s1;
   logic [1:0]  lane_s1;
-  logic        last_s1;
   logic        final_s1;
   logic        paired_s1;
+  logic        end_s1;
   logic        negate_s1;
   logic [31:0] carrier_s1;
   logic [9:0]  factor_re_s1;
   logic [9:0]  factor_im_s1;
   logic        valid_s2;
+  logic        part_s2;
   logic [1:0]  lane_s2;
-  logic        last_s2;
   logic        final_s2;
   logic        paired_s2;
-  logic [15:0] product_re;
-  logic [15:0] product_im;
+  logic        end_s2;
+  logic [15:0] product_part;
+  logic        write_real;
   logic        write;
   logic        handover;
 
@@ -134,6 +138,7 @@ module branch_reference (
   assign walk_last = (walk_lanes & (walk_lanes - 4'd1)) == 4'd0;
   assign walk_final = walk_last && walk_step == LAST_STEP;
   assign walk_paired = walk_lane[1] && step_lanes[{1'b0, walk_lane[0]}];
+  assign walk_end = walk_lane[0] || !step_lanes[{walk_lane[1], 1'b1}];
   assign move = !next_valid || issue;
   assign emit = move && walking;
 
@@ -200,17 +205,21 @@ module branch_reference (
       next_last <= walk_last;
       next_final <= walk_final;
       next_paired <= walk_paired;
+      next_end <= walk_end;
       next_sign <= walk_sign;
     end
   end
 
-  // The transform holds a step until it is taken, so we read its lanes from
-  // carrier_data and take the step with its last lane. Ready is therefore not
-  // a register: it follows product_ready through the stall.
-  assign carrier = carrier_data[32 * next_lane +: 32];
+  // The transform holds a step until it is taken and keeps its own copy of
+  // next_lane[0], so the stream wires always show the lane that we issue next
+  // in its half. We take the step with its last lane. Ready is therefore not a
+  // register: it follows product_ready through the stall.
+  assign carrier_high = move ? walk_lane[0] : next_lane[0];
+  assign carrier = next_lane[1] ? stream_data[65:34] : stream_data[31:0];
   assign flow = !(valid_s2 && product_valid && !product_ready);
-  assign issue = next_valid && carrier_valid && flow && available;
-  assign carrier_ready = next_valid && next_last && flow && available;
+  assign lane_free = !valid_s1 || half_s1;
+  assign issue = next_valid && carrier_valid && flow && available && lane_free;
+  assign carrier_ready = next_valid && next_last && flow && available && lane_free;
   assign fresh = {saturate10(carrier[31:16]), saturate10(carrier[15:0]), next_sign};
 
   // stored carriers
@@ -230,22 +239,28 @@ module branch_reference (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_s1 <= 1'b0;
+      half_s1 <= 1'b0;
       valid_s2 <= 1'b0;
+      part_s2 <= 1'b0;
     end else if (pass_start) begin
       valid_s1 <= 1'b0;
+      half_s1 <= 1'b0;
       valid_s2 <= 1'b0;
+      part_s2 <= 1'b0;
     end else if (flow) begin
-      valid_s1 <= issue;
+      valid_s1 <= issue || (valid_s1 && !half_s1);
+      half_s1 <= valid_s1 && !half_s1;
       valid_s2 <= valid_s1;
+      part_s2 <= half_s1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flow) begin
+    if (issue) begin
       lane_s1 <= next_lane;
-      last_s1 <= next_last;
       final_s1 <= next_final;
       paired_s1 <= next_paired;
+      end_s1 <= next_end;
       carrier_s1 <= carrier;
       if (sync_pass) begin
         negate_s1 <= next_sign;
@@ -256,60 +271,60 @@ module branch_reference (
         factor_re_s1 <= stored[20:11];
         factor_im_s1 <= stored[10:1];
       end
+    end
+    if (flow) begin
       lane_s2 <= lane_s1;
-      last_s2 <= last_s1;
       final_s2 <= final_s1;
       paired_s2 <= paired_s1;
+      end_s2 <= end_s1;
     end
   end
 
   reference_product u_product (
     .clk(clk),
     .enable(flow),
+    .part(half_s1),
     .x_re(carrier_s1[31:16]),
     .x_im(carrier_s1[15:0]),
     .m_re(factor_re_s1),
     .m_im(factor_im_s1),
     .negate(negate_s1),
     .coarse(sync_pass),
-    .p_re(product_re),
-    .p_im(product_im)
+    .p(product_part)
   );
 
-  // Lanes are written in place. A handover clears the word, so inactive lanes
-  // of the next step stay zero, even when its first product comes in the same
-  // cycle.
-  assign write = valid_s2 && flow;
+  // Product register, one product at a time. The real part goes in as soon as
+  // the register is free and the imaginary part completes the product.
+  assign write_real = valid_s2 && !part_s2 && flow;
+  assign write = valid_s2 && part_s2 && flow;
   assign handover = product_valid && product_ready;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (write && lane_s2 == 2'(lane)) begin
-        product_data[32 * lane +: 32] <= {product_re, product_im};
-      end else if (pass_start || handover) begin
-        product_data[32 * lane +: 32] <= 32'd0;
-      end
+    if (write_real) begin
+      product_data[31:16] <= product_part;
+    end
+    if (write) begin
+      product_data[15:0] <= product_part;
+      product_lane <= lane_s2;
+      product_end <= end_s2;
+      product_final <= final_s2;
     end
   end
 
-  // word handshake and pass end
+  // handshake and pass end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      word_final <= 1'b0;
       pass_done <= 1'b0;
     end else begin
       if (pass_start) begin
         product_valid <= 1'b0;
-      end else if (write && last_s2) begin
+      end else if (write) begin
         product_valid <= 1'b1;
       end else if (handover) begin
         product_valid <= 1'b0;
       end
-      if (write && last_s2) begin
-        word_final <= final_s2;
-      end
-      pass_done <= handover && word_final;
+      pass_done <= handover && product_final;
     end
   end
 
@@ -318,10 +333,12 @@ module branch_reference (
     .clk(clk),
     .rst_n(rst_n),
     .start(pass_start && symbol_index == SYMBOL_BITS'(0)),
+    .shift(write_real && sync_pass),
     .valid(write && sync_pass),
-    .lane(lane_s2),
+    .lane(lane_s2[0]),
     .paired(paired_s2),
-    .product(product_data),
+    .out_lane(product_lane),
+    .out_product(product_data),
     .last(pass_done && sync_pass),
     .busy(weighing),
     .weight(est_weight)

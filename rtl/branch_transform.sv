@@ -1,9 +1,11 @@
 // 2,048-point forward and inverse transform of the branch, in place in four 256x64 banks. Each
 // half of 1,024 points owns two banks and one butterfly; a location's bank is the parity of its
 // bits 9:1, so one read of both banks gives two whole butterflies, and both halves share a twiddle.
-// The load and the exchange take one point a cycle from the port, and all results go straight into
-// the write-word lanes that drive the banks. The last inverse stage is done on the fly while
-// streaming, since its 17-bit results do not fit the banks.
+// The load and the exchange take one point a cycle, and all results go straight into the
+// write-word lanes that drive the banks. The last inverse stage is done on the fly from the read
+// registers while streaming, since its 17-bit results do not fit the banks. In the exchange the
+// same stream wires carry one carrier of each half from the read registers, and the products come
+// back one at a time into the halves.
 module branch_transform (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,11 +26,12 @@ module branch_transform (
   // exchange
   output logic         carrier_valid,
   input  logic         carrier_ready,
-  output logic [8:0]   carrier_step,
-  output logic [127:0] carrier_data,
+  input  logic         carrier_high,
   input  logic         product_valid,
   output logic         product_ready,
-  input  logic [127:0] product_data,
+  input  logic [1:0]   product_lane,
+  input  logic         product_end,
+  input  logic [31:0]  product_data,
 
   // stream
   output logic         stream_valid,
@@ -56,8 +59,14 @@ module branch_transform (
   logic [14:0] lookup_imag;
   logic        lookup_real_negative;
   logic        lookup_imag_negative;
-  logic [31:0] step_first;
-  logic [31:0] step_second;
+  logic [31:0] load_step_first;
+  logic [31:0] load_step_second;
+  logic        first_product;
+  logic        first_held;
+  logic        second_product;
+  logic        second_held;
+  logic        hold;
+  logic        hold_bank;
   logic [31:0] half_sum [2];
   logic [31:0] product [2];
 
@@ -67,13 +76,13 @@ module branch_transform (
   logic        capture_cross;
   logic        capture_part;
   logic        capture_swap;
+  logic        capture_bank;
 
-  logic        stream_capture;
   logic        stream_subtract;
   logic        stream_bank;
-  logic        stream_clk;
-  logic [33:0] stream_point [POINTS];
   logic        carrier_bank;
+  logic        carrier_mode;
+  logic        carrier_select;
 
   transform_control u_control (
     .clk(clk),
@@ -86,9 +95,11 @@ module branch_transform (
     .load_ready(load_ready),
     .carrier_valid(carrier_valid),
     .carrier_ready(carrier_ready),
-    .carrier_step(carrier_step),
+    .carrier_mode(carrier_mode),
     .product_valid(product_valid),
     .product_ready(product_ready),
+    .product_lane(product_lane),
+    .product_end(product_end),
     .stream_valid(stream_valid),
     .bank_request(bank_request),
     .bank_write(bank_write),
@@ -101,13 +112,19 @@ module branch_transform (
     .twiddle_exponent(twiddle_exponent),
     .twiddle_conjugate(twiddle_conjugate),
     .twiddle_transpose(twiddle_transpose),
+    .first_product(first_product),
+    .first_held(first_held),
+    .second_product(second_product),
+    .second_held(second_held),
+    .hold(hold),
+    .hold_bank(hold_bank),
     .capture(capture),
     .capture_imag(capture_imag),
     .capture_step(capture_step),
     .capture_cross(capture_cross),
     .capture_part(capture_part),
     .capture_swap(capture_swap),
-    .stream_capture(stream_capture),
+    .capture_bank(capture_bank),
     .stream_subtract(stream_subtract),
     .stream_bank(stream_bank),
     .carrier_bank(carrier_bank)
@@ -124,24 +141,20 @@ module branch_transform (
     .imag_negative(lookup_imag_negative)
   );
 
-  // Point k of the load or the exchange. Load samples enter scaled by 32, so that the halved sum
-  // and the product rounded at bit 15 are exactly the load's a + b and ((a - b) W + 2^13) >>> 14
-  // on samples scaled by 16.
-  always_comb begin
-    if (issue_source == SOURCE_LOAD) begin
-      step_first = {load_first[19], load_first[19:10], 5'd0, load_first[9], load_first[9:0], 5'd0};
-      step_second = {load_second[19], load_second[19:10], 5'd0, load_second[9], load_second[9:0], 5'd0};
-    end else begin
-      step_first = issue_part ? product_data[95:64] : product_data[31:0];
-      step_second = issue_part ? product_data[127:96] : product_data[63:32];
-    end
-  end
+  // Point k of the load. Samples enter scaled by 32, so that the halved sum and the product
+  // rounded at bit 15 are exactly the load's a + b and ((a - b) W + 2^13) >>> 14 on samples scaled
+  // by 16.
+  assign load_step_first = {load_first[19], load_first[19:10], 5'd0, load_first[9], load_first[9:0], 5'd0};
+  assign load_step_second = {load_second[19], load_second[19:10], 5'd0, load_second[9], load_second[9:0], 5'd0};
 
   // Half h: banks 2h and 2h + 1, butterfly h and its write words. In the load and the exchange
   // half 0 keeps the half sums and half 1 the products.
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [31:0] first;
     logic [31:0] second;
+    logic [31:0] held_product;
+    logic [31:0] step_first;
+    logic [31:0] step_second;
     logic [14:0] twiddle_real;
     logic [14:0] twiddle_imag;
     logic        twiddle_real_negative;
@@ -169,6 +182,27 @@ module branch_transform (
       .wdata(write_word[1]),
       .rdata(read_word[h][1])
     );
+
+    // point k of the load or the exchange
+    always_comb begin
+      step_first = 32'd0;
+      step_second = 32'd0;
+      if (issue_source == SOURCE_LOAD) begin
+        step_first = load_step_first;
+        step_second = load_step_second;
+      end else begin
+        if (first_product) begin
+          step_first = product_data;
+        end else if (first_held) begin
+          step_first = held_product;
+        end
+        if (second_product) begin
+          step_second = product_data;
+        end else if (second_held) begin
+          step_second = held_product;
+        end
+      end
+    end
 
     // Butterfly inputs. At two points a cycle butterfly 1 takes point k with real and imaginary
     // parts exchanged and the conjugate twiddle, which gives Im(d W) as its real part; at four
@@ -234,20 +268,25 @@ module branch_transform (
       localparam int L = p % 2;
       logic selected;
       logic takes_product;
+      logic holds;
       logic real_enable;
       logic real_clk;
       logic imag_clk;
       logic [15:0] real_part;
       logic [15:0] imag_part;
 
-      assign selected = (capture_step || capture_cross) ? capture_part == 1'(L) : capture_part == 1'(B);
+      // The load and the exchange write one bank a step, so only its lanes capture; lane 1 of the
+      // other bank holds a product for the exchange.
+      assign selected = capture_step ? capture_part == 1'(L) && capture_bank == 1'(B)
+                                     : capture_cross ? capture_part == 1'(L) : capture_part == 1'(B);
       assign takes_product = capture_step ? h == 1 : (capture_cross ? B == 1 : L == 1) ^ capture_swap;
-      assign real_enable = capture && selected;
+      assign holds = L == 1 && hold && hold_bank == 1'(B);
+      assign real_enable = capture && selected || holds;
 
       if (HALF_RATE) begin : g_split
         logic imag_enable;
 
-        assign imag_enable = selected && ((takes_product && !capture_step) ? capture_imag : capture);
+        assign imag_enable = selected && ((takes_product && !capture_step) ? capture_imag : capture) || holds;
 
         clock_gate u_imag_gate (
           .clk(clk),
@@ -267,13 +306,24 @@ module branch_transform (
       );
 
       always_ff @(posedge real_clk) begin
-        real_part <= takes_product ? lane_product[31:16] : half_sum[h][31:16];
+        if (holds) begin
+          real_part <= product_data[31:16];
+        end else begin
+          real_part <= takes_product ? lane_product[31:16] : half_sum[h][31:16];
+        end
       end
 
       always_ff @(posedge imag_clk) begin
-        imag_part <= takes_product ? lane_product[15:0] : half_sum[h][15:0];
+        if (holds) begin
+          imag_part <= product_data[15:0];
+        end else begin
+          imag_part <= takes_product ? lane_product[15:0] : half_sum[h][15:0];
+        end
       end
     end
+
+    assign held_product = hold_bank ? {g_lane[3].real_part, g_lane[3].imag_part}
+                                    : {g_lane[1].real_part, g_lane[1].imag_part};
 
     for (genvar b = 0; b < 2; b++) begin : g_word
       assign write_word[b] = {g_lane[2 * b + 1].real_part, g_lane[2 * b + 1].imag_part,
@@ -284,13 +334,6 @@ module branch_transform (
   // Stream: last inverse stage on the fly. At four points a cycle the word of y[4b] and y[4b+1]
   // is in the bank given by the parity of b mod 256 and that of y[4b+2] and y[4b+3] in the other;
   // at two points a cycle the word of y[2b] and y[2b+1] is in the bank of the parity of b mod 512.
-  clock_gate u_stream_gate (
-    .clk(clk),
-    .enable(stream_capture),
-    .test_enable(scan_en),
-    .gated_clk(stream_clk)
-  );
-
   function automatic logic [33:0] final_butterfly(input logic [63:0] word, input logic subtract);
     logic signed [16:0] low_real;
     logic signed [16:0] low_imag;
@@ -306,19 +349,22 @@ module branch_transform (
     return {low_real + high_real, low_imag + high_imag};
   endfunction
 
-  always_ff @(posedge stream_clk) begin
-    for (int p = 0; p < POINTS; p++) begin
-      stream_point[p] <= final_butterfly(read_word[p % 2][stream_bank ^ 1'(p >= 2)], stream_subtract);
-    end
+  // Exchange carriers on the same wires: point h carries lane 2h + carrier_high, from the read
+  // register of the step's bank in half h. The select is a copy of bit 0 of the reference unit's
+  // next lane, kept here so that the lane mux sits beside the read registers.
+  always_ff @(posedge clk) begin
+    carrier_select <= carrier_high;
   end
 
   always_comb begin
     for (int p = 0; p < POINTS; p++) begin
-      stream_data[34 * p +: 34] = stream_point[p];
+      stream_data[34 * p +: 34] = final_butterfly(read_word[p % 2][stream_bank ^ 1'(p >= 2)], stream_subtract);
+    end
+    if (carrier_mode) begin
+      for (int h = 0; h < 2; h++) begin
+        stream_data[34 * h +: 34] = {2'b00, read_word[h][carrier_bank][32 * carrier_select +: 32]};
+      end
     end
   end
-
-  // exchange carriers, from the read register of the step's bank
-  assign carrier_data = {read_word[1][carrier_bank], read_word[0][carrier_bank]};
 
 endmodule

@@ -54,7 +54,7 @@ module kielce_bdc (
   logic [3:0]                             cfg_valid_port;
   logic [3:0]                             cfg_write_port;
   logic [3:0][CFG_ADDR_BITS-1:0]          cfg_addr_port;
-  logic [3:0][31:0]                       cfg_wdata_port;
+  logic [3:0][7:0]                        cfg_wdata_port;
 
   // branch outputs
   logic [3:0]                             prof_ready_branch;
@@ -88,7 +88,7 @@ module kielce_bdc (
   logic [3:0]                             cfg_valid;
   logic                                   cfg_write;
   logic [CFG_ADDR_BITS-1:0]               cfg_addr;
-  logic [31:0]                            cfg_wdata;
+  logic [7:0]                             cfg_wdata;
   logic [3:0]                             win_load;
   logic [3:0][WIN_BITS-1:0]               win_offset;
   logic [3:0]                             offset_load;

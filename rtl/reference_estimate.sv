@@ -1,18 +1,20 @@
-// Channel quality of the sync symbol. In the cycle after each channel
-// estimate H is written to the product word, we take it from the word and add
+// Channel quality of the sync symbol. In the cycle after each channel estimate
+// H is completed in the product register, we take it from the register and add
 // |H_I| + |H_Q| to S and, for a carrier 2j + 1 whose partner 2j is active,
-// |H_I(2j+1) - H_I(2j)| + |H_Q(2j+1) - H_Q(2j)| to N. After the pass a
-// non-restoring divider forms min(255, floor(16 S / (N + 1))) one bit a cycle,
-// reusing the two sums as remainder and divisor. The weight is busy from the
-// start of the sync pass to the end of the division.
+// |H_I(2j+1) - H_I(2j)| + |H_Q(2j+1) - H_Q(2j)| to N. After the pass a non-restoring divider
+// forms min(255, floor(16 S / (N + 1))) one bit a cycle, reusing the two sums
+// as remainder and divisor. The weight is busy from the start of the sync pass
+// to the end of the division.
 module reference_estimate (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
+  input  logic             shift,
   input  logic             valid,
-  input  logic [1:0]       lane,
+  input  logic             lane,
   input  logic             paired,
-  input  logic [3:0][31:0] product,
+  input  logic [1:0]       out_lane,
+  input  logic [31:0]      out_product,
   input  logic             last,
   output logic             busy,
   output logic [7:0]       weight
@@ -21,11 +23,9 @@ module reference_estimate (
   // carrier terms
   logic              written;
   logic              pair_written;
-  logic [1:0]        written_lane;
   logic              last_1;
-  logic [31:0]       upper;
-  logic [31:0]       lower;
-  logic [31:0]       estimate;
+  logic [31:0]       earlier;
+  logic [31:0]       partner;
   logic [16:0]       difference_re;
   logic [16:0]       difference_im;
 
@@ -65,17 +65,18 @@ module reference_estimate (
     end
   end
 
+  // Lanes come in order, so as the real part of lane 2 or 3 goes in, its
+  // partner is the product still in the register, or the one before it when
+  // lane 1 or 2 came in between. We set the partner aside.
   always_ff @(posedge clk) begin
-    written_lane <= lane;
+    if (shift) begin
+      earlier <= out_product;
+      partner <= out_lane == {1'b0, lane} ? out_product : earlier;
+    end
   end
 
-  // The word still holds the partner: a new step clears it only when its
-  // first product is written, which is after this cycle.
-  assign upper = product[{1'b1, written_lane[0]}];
-  assign lower = product[{1'b0, written_lane[0]}];
-  assign estimate = written_lane[1] ? upper : lower;
-  assign difference_re = 17'($signed(upper[31:16])) - 17'($signed(lower[31:16]));
-  assign difference_im = 17'($signed(upper[15:0])) - 17'($signed(lower[15:0]));
+  assign difference_re = 17'($signed(out_product[31:16])) - 17'($signed(partner[31:16]));
+  assign difference_im = 17'($signed(out_product[15:0])) - 17'($signed(partner[15:0]));
 
   // The remainder W starts as S - 16 (N + 1) and goes on as 2 W - 16 (N + 1)
   // while it is not negative, 2 W + 16 (N + 1) otherwise. Its sign before each
@@ -120,8 +121,8 @@ module reference_estimate (
     if (start) begin
       total <= 32'd0;
     end else if (written) begin
-      total <= total + 32'(ones16(estimate[31:16])) + 32'(ones16(estimate[15:0]))
-             + 32'(estimate[31]) + 32'(estimate[15]);
+      total <= total + 32'(ones16(out_product[31:16])) + 32'(ones16(out_product[15:0]))
+             + 32'(out_product[31]) + 32'(out_product[15]);
     end else if (dividing) begin
       total <= step;
     end

@@ -70,12 +70,11 @@ module transform_butterfly (
     logic [31:0]        sum_point;
     logic               conjugate_held;
     logic [31:0]        sum_delayed;
-    logic signed [24:0] real_high;
-    logic signed [25:0] real_low;
-    logic signed [24:0] imag_high;
-    logic signed [25:0] imag_low;
-    logic               negate_real;
-    logic               subtract_imag;
+    logic signed [31:0] real_term;
+    logic signed [31:0] imag_term;
+    logic               negate_imag;
+    logic        [33:0] sum;
+    logic signed [18:0] rounded;
 
     // input, held for both product cycles of a stage
     clock_gate u_input_gate (
@@ -92,19 +91,23 @@ module transform_butterfly (
       conjugate_held <= conjugate_twiddle;
     end
 
-    // partial products of Re(d W), twiddle split into a 7-bit upper and an 8-bit lower part
+    // Re(d W) in one sum of both products, registered from bit 15 up
+    assign real_term = 32'(diff_real * $signed({1'b0, twiddle_real}));
+    assign imag_term = 32'(diff_imag * $signed({1'b0, twiddle_imag}));
+    assign negate_imag = twiddle_imag_negative == conjugate_held;
+    assign sum = (34'(real_term) ^ {34{twiddle_real_negative}})
+               + (34'(imag_term) ^ {34{negate_imag}})
+               + ROUND
+               + 34'(twiddle_real_negative)
+               + 34'(negate_imag);
+
     always_ff @(posedge clk) begin
-      real_high <= diff_real * $signed({1'b0, twiddle_real[14:8]});
-      real_low <= diff_real * $signed({1'b0, twiddle_real[7:0]});
-      imag_high <= diff_imag * $signed({1'b0, twiddle_imag[14:8]});
-      imag_low <= diff_imag * $signed({1'b0, twiddle_imag[7:0]});
-      negate_real <= twiddle_real_negative;
-      subtract_imag <= twiddle_imag_negative == conjugate_held;
+      rounded <= sum[33:15];
       sum_delayed <= sum_point;
     end
 
     assign half_sum = sum_delayed;
-    assign product = {2{combine(real_high, real_low, negate_real, imag_high, imag_low, subtract_imag)}};
+    assign product = {2{saturate(rounded)}};
   end else begin : g_full_rate
     logic [31:0]        first_held;
     logic [31:0]        second_held;

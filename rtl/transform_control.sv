@@ -3,7 +3,8 @@
 // butterflies, which twiddle to look up and which write-word lanes to capture. A stage reads both
 // banks once for two butterflies of each half, and the read period (two cycles at four points a
 // cycle, four at two) puts every write between two reads; the load and the exchange issue one
-// point k a cycle and write a word after each odd k, with priority over reads.
+// point k a cycle and write a word after each odd k, with priority over reads. The exchange issues
+// point k as soon as the product that completes its pair arrives.
 module transform_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -19,9 +20,11 @@ module transform_control (
   output logic       load_ready,
   output logic       carrier_valid,
   input  logic       carrier_ready,
-  output logic [8:0] carrier_step,
+  output logic       carrier_mode,
   input  logic       product_valid,
   output logic       product_ready,
+  input  logic [1:0] product_lane,
+  input  logic       product_end,
   output logic       stream_valid,
 
   // bank requests, shared by both halves
@@ -39,6 +42,14 @@ module transform_control (
   output logic       twiddle_conjugate,
   output logic       twiddle_transpose,
 
+  // exchange operands and the held product
+  output logic       first_product,
+  output logic       first_held,
+  output logic       second_product,
+  output logic       second_held,
+  output logic       hold,
+  output logic       hold_bank,
+
   // write-word capture
   output logic       capture,
   output logic       capture_imag,
@@ -46,9 +57,9 @@ module transform_control (
   output logic       capture_cross,
   output logic       capture_part,
   output logic       capture_swap,
+  output logic       capture_bank,
 
   // stream and carrier words
-  output logic       stream_capture,
   output logic       stream_subtract,
   output logic       stream_bank,
   output logic       carrier_bank
@@ -96,6 +107,7 @@ module transform_control (
   logic        tag_cross [CAPTURE_DELAY];
   logic        tag_part [CAPTURE_DELAY];
   logic        tag_swap [CAPTURE_DELAY];
+  logic        tag_bank [CAPTURE_DELAY];
 
   logic        start;
   logic        loading;
@@ -112,6 +124,12 @@ module transform_control (
   logic        load_handshake;
   logic        product_handshake;
   logic        carrier_handshake;
+  logic        product_skip;
+  logic        product_closes;
+  logic        held;
+  logic        deferred;
+  logic        deferred_second;
+  logic        step_bank;
   logic        stepping;
   logic        stage_issue;
   logic        product_issue;
@@ -136,6 +154,7 @@ module transform_control (
   logic [7:0]  write_address1;
   logic        stage_end;
   logic        finish;
+  logic        stream_wait;
 
   logic [1:0]  outstanding_after;
   logic        bank_free;
@@ -159,13 +178,13 @@ module transform_control (
   assign carrier_handshake = carrier_valid && carrier_ready;
 
   // Issues. A stage issues the lane-0 butterflies of a read and then the lane-1 ones. The load
-  // issues each pair as it comes. The exchange issues point 2j of a product step as soon as the
-  // step is offered and point 2j + 1 with the handshake in the next cycle: the reference unit
-  // keeps an offered step unchanged until it is taken.
+  // issues each pair as it comes. The exchange gets the products of a step one at a time in lane
+  // order: lanes 0 and 1 are point 2j, lanes 2 and 3 point 2j + 1, and a lane that does not come
+  // is zero. A first lane with product_end clear waits in the held slot for its partner; any other
+  // product issues its point at once.
   assign stepping = loading || exchanging;
   assign stage_issue = transforming && (read_pipe[FIRST_ISSUE] || read_pipe[SECOND_ISSUE]);
-  assign product_issue = exchanging && product_valid && !issue_count[0] && !issue_count[10];
-  assign issue = stage_issue || load_handshake || product_issue || product_handshake;
+  assign issue = stage_issue || load_handshake || product_issue;
   assign issue_last = issue_count[0];
   assign early_write = HALF_RATE && stepping;
 
@@ -217,6 +236,7 @@ module transform_control (
         tag_cross[i] <= 1'b0;
         tag_part[i] <= 1'b0;
         tag_swap[i] <= 1'b0;
+        tag_bank[i] <= 1'b0;
       end
     end else begin
       issue_pipe <= {issue_pipe[1:0], issue};
@@ -227,6 +247,7 @@ module transform_control (
         tag_cross[0] <= !in_word;
         tag_part[0] <= issue_count[0];
         tag_swap[0] <= issue_swap;
+        tag_bank[0] <= step_bank;
       end
       for (int i = 1; i < CAPTURE_DELAY; i++) begin
         if (issue_pipe[i - 1]) begin
@@ -234,6 +255,7 @@ module transform_control (
           tag_cross[i] <= tag_cross[i - 1];
           tag_part[i] <= tag_part[i - 1];
           tag_swap[i] <= tag_swap[i - 1];
+          tag_bank[i] <= tag_bank[i - 1];
         end
       end
     end
@@ -245,14 +267,53 @@ module transform_control (
   assign capture_cross = tag_cross[CAPTURE_DELAY - 1];
   assign capture_part = tag_part[CAPTURE_DELAY - 1];
   assign capture_swap = tag_swap[CAPTURE_DELAY - 1];
+  assign capture_bank = tag_bank[CAPTURE_DELAY - 1];
+
+  // Exchange products. A step with no lane 0 or 1 sends point 2j out as zero when its first
+  // product comes; if that product completes point 2j + 1 as well, it waits in the held slot and
+  // issues in the next cycle, in which product_ready is low. Every step sends a lane 2 or 3.
+  assign product_skip = product_handshake && product_lane[1] && !issue_count[0];
+  assign product_closes = product_lane[0] || product_end;
+  assign product_issue = exchanging && (deferred || (product_handshake && (product_skip || product_closes)));
+  assign hold = exchanging && product_handshake && (product_skip || !product_closes);
+  assign first_product = !deferred && !product_skip && !product_lane[0];
+  assign first_held = deferred ? !deferred_second : held && !product_skip && product_lane[0];
+  assign second_product = !deferred && !product_skip && product_lane[0];
+  assign second_held = deferred && deferred_second;
+  assign step_bank = ^issue_count[9:1];
+
+  // The held slot is a write-word lane of the bank that the last step did not write, so that its
+  // word can still go out while the next step's first products come in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      deferred <= 1'b0;
+      deferred_second <= 1'b0;
+      hold_bank <= 1'b0;
+    end else if (start) begin
+      held <= 1'b0;
+      deferred <= 1'b0;
+      hold_bank <= 1'b0;
+    end else begin
+      if (hold) begin
+        held <= !product_skip || !product_closes;
+      end else if (product_issue) begin
+        held <= 1'b0;
+      end
+      deferred <= hold && product_skip && product_closes;
+      deferred_second <= product_lane[0];
+      if (exchanging && product_issue && issue_count[0]) begin
+        hold_bank <= !step_bank;
+      end
+    end
+  end
 
   // exchange carriers: each bank's read register holds one step until it is handed over
   assign outstanding_after = outstanding - 2'(carrier_handshake);
   assign bank_free = outstanding_after == 2'd0 || (outstanding_after == 2'd1 && last_read_bank != read_parity);
   assign arrival = exchanging && read_pipe[1];
   assign carrier_valid = arrived != 2'd0;
-  assign carrier_bank = ^carrier_count;
-  assign carrier_step = carrier_count;
+  assign carrier_mode = exchanging;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,7 +332,8 @@ module transform_control (
     end
   end
 
-  // read and write slots
+  // Read and write slots. The stream's beats leave straight from the read registers, so its
+  // first read waits a cycle to keep the first beat five cycles after op_start.
   assign write_now = last_pipe[2] || early_pipe[1];
 
   always_comb begin
@@ -281,7 +343,7 @@ module transform_control (
     end else if (exchanging) begin
       read_now = !write_now && !read_count[9] && bank_free;
     end else if (streaming) begin
-      read_now = !read_count[STREAM_WORD_BITS + 1];
+      read_now = !stream_wait && !read_count[STREAM_WORD_BITS + 1];
     end
   end
 
@@ -353,9 +415,9 @@ module transform_control (
     parity_pipe <= {parity_pipe[1:0], stream_parity};
   end
 
-  assign stream_capture = streaming && read_pipe[2];
   assign stream_subtract = subtract_pipe[2];
   assign stream_bank = parity_pipe[2];
+  assign carrier_bank = ^carrier_count;
 
   // completion
   assign stage_end = transforming && write_now && write_count[7:0] == 8'd255;
@@ -367,7 +429,7 @@ module transform_control (
     end else if (transforming) begin
       finish = stage_end && last_stage;
     end else if (streaming) begin
-      finish = stream_valid && !read_pipe[2];
+      finish = stream_valid && !read_pipe[1];
     end
   end
 
@@ -385,9 +447,11 @@ module transform_control (
       load_ready <= 1'b0;
       product_ready <= 1'b0;
       stream_valid <= 1'b0;
+      stream_wait <= 1'b0;
     end else begin
       op_done <= finish || (start && op_code > OP_STREAM);
-      stream_valid <= stream_capture;
+      stream_valid <= streaming && read_pipe[1];
+      stream_wait <= start && op_code == OP_STREAM;
       if (start) begin
         op_busy <= op_code <= OP_STREAM;
         mode <= op_code;
@@ -397,7 +461,7 @@ module transform_control (
         write_count <= 9'd0;
         carrier_count <= 9'd0;
         load_ready <= op_code == OP_LOAD;
-        product_ready <= 1'b0;
+        product_ready <= op_code == OP_EXCHANGE;
       end else begin
         if (finish) begin
           op_busy <= 1'b0;
@@ -416,7 +480,7 @@ module transform_control (
         if (load_handshake && issue_count == 11'd1023) begin
           load_ready <= 1'b0;
         end
-        product_ready <= product_issue;
+        product_ready <= exchanging && !issue_count[10] && !(hold && product_skip && product_closes);
       end
     end
   end

@@ -7,7 +7,7 @@ module reference_tb;
 
   localparam int STEPS = 512;
   localparam int BEATS = FFT_SIZE / POINTS;
-  localparam int PASS_BUDGET = 1700;
+  localparam int PASS_BUDGET = 3100;
   localparam int MAX_CASES = 8;
 
   logic                          clk = 1'b0;
@@ -18,13 +18,20 @@ module reference_tb;
   logic                          scan_second = 1'b0;
   logic                          carrier_valid = 1'b0;
   logic                          carrier_ready;
-  logic [8:0]                    carrier_step = '0;
-  logic [127:0]                  carrier_data = '0;
+  logic                          carrier_high;
+  logic                          carrier_select;
+  logic [127:0]                  carrier_word = '0;
+  bit                            carriers_on = 0;
+  bit                            carriers_done = 0;
+  bit                            hold_final = 0;
   logic                          product_valid;
   logic                          product_ready = 1'b0;
-  logic [127:0]                  product_data;
+  logic [1:0]                    product_lane;
+  logic                          product_end;
+  logic [31:0]                   product_data;
   logic                          stream_valid = 1'b0;
-  logic [POINTS*34-1:0]          stream_data = '0;
+  logic [POINTS*34-1:0]          stream_value = '0;
+  logic [POINTS*34-1:0]          stream_data;
   logic                          pass_done;
   logic                          est_valid;
   logic [EST_WEIGHT_BITS-1:0]    est_weight;
@@ -62,10 +69,11 @@ module reference_tb;
     .scan_second(scan_second),
     .carrier_valid(carrier_valid),
     .carrier_ready(carrier_ready),
-    .carrier_step(carrier_step),
-    .carrier_data(carrier_data),
+    .carrier_high(carrier_high),
     .product_valid(product_valid),
     .product_ready(product_ready),
+    .product_lane(product_lane),
+    .product_end(product_end),
     .product_data(product_data),
     .stream_valid(stream_valid),
     .stream_data(stream_data),
@@ -75,9 +83,45 @@ module reference_tb;
     .est_delay(est_delay)
   );
 
+  // The transform keeps a copy of bit 0 of the lane and offers that lane of each half on the
+  // stream wires while the exchange runs.
+  always @(posedge clk) begin
+    carrier_select <= carrier_high;
+  end
+
+  always_comb begin
+    stream_data = stream_value;
+    if (carriers_on) begin
+      stream_data = '0;
+      stream_data[31:0] = carrier_word[32 * carrier_select +: 32];
+      stream_data[65:34] = carrier_word[32 * (2 + carrier_select) +: 32];
+    end
+  end
+
+  // active lanes of step j: bins 2j, 2j + 1,024, 2j + 1 and 2j + 1,025
+  function automatic logic [3:0] active_lanes(input int j);
+    int bin_of [4];
+    bin_of = '{2 * j, 2 * j + 1024, 2 * j + 1, 2 * j + 1025};
+    for (int lane = 0; lane < 4; lane++) begin
+      active_lanes[lane] = (bin_of[lane] >= 1 && bin_of[lane] <= 749) || bin_of[lane] >= 1299;
+    end
+  endfunction
+
+  // whether the next product, the first active lane from this one on, is the pass's last
+  function automatic bit final_next(input int step, input int lane);
+    logic [3:0] active;
+    int         next;
+    active = active_lanes(step);
+    next = lane;
+    while (next < 4 && !active[next]) begin
+      next++;
+    end
+    return step == STEPS - 1 && (active >> (next + 1)) == 4'd0;
+  endfunction
+
   // output rules that hold at every edge
   logic         held_valid = 1'b0;
-  logic [127:0] held_data = '0;
+  logic [34:0]  held_data = '0;
 
   // The checks wait 1 ns past the falling edge, after the driving tasks.
   always @(negedge clk) begin
@@ -87,20 +131,20 @@ module reference_tb;
         $display("ERROR cycle %0d: control output unknown", cycle);
         errors++;
       end
-      if (product_valid && $isunknown(product_data)) begin
-        $display("ERROR cycle %0d: product data unknown", cycle);
+      if (product_valid && $isunknown({product_lane, product_end, product_data})) begin
+        $display("ERROR cycle %0d: product unknown", cycle);
         errors++;
       end
       if (held_valid && !product_valid) begin
         $display("ERROR cycle %0d: product_valid withdrawn before it was taken", cycle);
         errors++;
       end
-      if (held_valid && product_data != held_data) begin
-        $display("ERROR cycle %0d: product_data changed before it was taken", cycle);
+      if (held_valid && {product_lane, product_end, product_data} != held_data) begin
+        $display("ERROR cycle %0d: product changed before it was taken", cycle);
         errors++;
       end
       held_valid <= product_valid && !product_ready;
-      held_data <= product_data;
+      held_data <= {product_lane, product_end, product_data};
       if (pass_start) begin
         start_edge = cycle;
       end
@@ -144,6 +188,8 @@ module reference_tb;
   task automatic send_carriers(input bit stall);
     int step = 0;
     bit fire = 1'b0;
+    carriers_on = 1;
+    carriers_done = 0;
     forever begin
       @(negedge clk);
       if (fire) begin
@@ -155,11 +201,10 @@ module reference_tb;
       if (!carrier_valid || fire) begin
         if (!stall || $urandom_range(0, 3) != 0) begin
           carrier_valid = 1'b1;
-          carrier_step = 9'(step);
-          carrier_data = carriers[step];
+          carrier_word = carriers[step];
         end else begin
           carrier_valid = 1'b0;
-          carrier_data = {4{32'hdead_beef}};
+          carrier_word = {4{32'hdead_beef}};
         end
       end
       // carrier_ready follows product_ready, which the other task drives at
@@ -168,30 +213,51 @@ module reference_tb;
       fire = carrier_valid && carrier_ready;
     end
     carrier_valid = 1'b0;
+    carriers_on = 0;
+    carriers_done = 1;
   endtask
 
+  // Products come one at a time in the order of the step's active lanes. Each
+  // is checked against its lane of the expected word, with product_end set on
+  // lanes 1 and 3 and on a lane 0 or 2 whose partner lane is not active.
   task automatic take_products(input bit stall, input int number, input int symbol);
     int           step = 0;
+    int           lane = 0;
     int           hold = 0;
     bit           fire = 1'b0;
-    logic [127:0] taken = '0;
+    logic [3:0]   active;
+    logic [34:0]  taken = '0;
+    logic [34:0]  wanted;
     forever begin
       @(negedge clk);
       if (fire) begin
-        if (taken !== expected[step]) begin
+        active = active_lanes(step);
+        while (!active[lane]) begin
+          lane++;
+        end
+        wanted = {2'(lane), lane % 2 == 1 || !active[lane + 1], expected[step][32 * lane +: 32]};
+        if (taken !== wanted) begin
           if (errors < 20) begin
-            $display("ERROR case %0d symbol %0d step %0d: product %h, expected %h",
-                     number, symbol, step, taken, expected[step]);
+            $display("ERROR case %0d symbol %0d step %0d: product lane %0d end %0d %h, expected lane %0d end %0d %h",
+                     number, symbol, step, taken[34:33], taken[32], taken[31:0], wanted[34:33], wanted[32],
+                     wanted[31:0]);
           end
           errors++;
         end
-        step++;
+        lane++;
+        if (lane == 4 || (active >> lane) == 4'd0) begin
+          step++;
+          lane = 0;
+        end
       end
       if (step == STEPS) begin
         break;
       end
-      // now and then a long hold fills the product queue
-      if (hold != 0) begin
+      // now and then a long hold fills the product pipeline; hold_final keeps
+      // the pass's last product waiting
+      if (hold_final && final_next(step, lane)) begin
+        product_ready = 1'b0;
+      end else if (hold != 0) begin
         hold--;
         product_ready = 1'b0;
       end else if (stall && $urandom_range(0, 99) == 0) begin
@@ -201,7 +267,7 @@ module reference_tb;
         product_ready = !stall || $urandom_range(0, 2) != 0;
       end
       fire = product_valid && product_ready;
-      taken = product_data;
+      taken = {product_lane, product_end, product_data};
     end
     product_ready = 1'b0;
   endtask
@@ -272,12 +338,12 @@ module reference_tb;
     for (int beat = 0; beat < BEATS; beat++) begin
       stream_valid = 1'b1;
       for (int p = 0; p < POINTS; p++) begin
-        stream_data[34 * p +: 34] = points[POINTS * beat + p];
+        stream_value[34 * p +: 34] = points[POINTS * beat + p];
       end
       @(negedge clk);
     end
     stream_valid = 1'b0;
-    stream_data = '0;
+    stream_value = '0;
   endtask
 
   task automatic load_stream(input int number);
@@ -321,16 +387,22 @@ module reference_tb;
   endtask
 
   // Both scans run while the sync pass is still going, so the second scan
-  // ends before the weight is known.
+  // ends before the weight is known. The carriers share the stream wires, so
+  // the scans start once the last carrier is taken, and the pass's last
+  // product waits for them.
   task automatic run_overlap(input int number, input logic [7:0] weight, input logic [10:0] delay);
     int pulses;
     load_stream(number);
     pulses = estimate_pulses;
+    hold_final = 1;
+    carriers_done = 0;
     fork
       run_pass(number, 0, 1'b1);
       begin
         repeat (2) @(negedge clk);
+        wait (carriers_done);
         scans(1'b1);
+        hold_final = 0;
       end
     join
     repeat (40) @(negedge clk);

@@ -12,9 +12,9 @@ module transform_tb;
   localparam int LOAD_BUDGET = 1100;
   localparam int FORWARD_BUDGET = POINTS == 2 ? 10500 : 6000;
 
-  // An exchange with a responder that is always ready must not be slower than the reference
-  // unit's own limit of about 2.7 cycles a step.
-  localparam int EXCHANGE_BUDGET = 1400;
+  // An exchange with a responder that is always ready may add at most one cycle a step, and this
+  // margin, to the reference unit's pace of one lane a cycle.
+  localparam int EXCHANGE_MARGIN = 60;
 
   // The sequencer counts on the first stream beat this many cycles after op_start.
   localparam int STREAM_LATENCY = 5;
@@ -36,12 +36,14 @@ module transform_tb;
   logic [19:0]  load_first = '0;
   logic [19:0]  load_second = '0;
   logic         carrier_valid;
-  logic         carrier_ready = 1'b0;
-  logic [8:0]   carrier_step;
-  logic [127:0] carrier_data;
+  logic         carrier_ready;
+  logic         carrier_high;
+  logic [31:0]  carrier_data;
   logic         product_valid = 1'b0;
   logic         product_ready;
-  logic [127:0] product_data = '0;
+  logic [1:0]   product_lane = '0;
+  logic         product_end = 1'b0;
+  logic [31:0]  product_data = '0;
   logic         stream_valid;
   logic [STREAM_WIDTH-1:0] stream_data;
 
@@ -61,10 +63,11 @@ module transform_tb;
     .load_second(load_second),
     .carrier_valid(carrier_valid),
     .carrier_ready(carrier_ready),
-    .carrier_step(carrier_step),
-    .carrier_data(carrier_data),
+    .carrier_high(carrier_high),
     .product_valid(product_valid),
     .product_ready(product_ready),
+    .product_lane(product_lane),
+    .product_end(product_end),
     .product_data(product_data),
     .stream_valid(stream_valid),
     .stream_data(stream_data)
@@ -109,7 +112,12 @@ module transform_tb;
     end
   end
 
-  // exchange responder: records carriers, answers each step with a product after a delay
+  // Exchange responder, a model of the reference unit's side of the port. It walks the lanes of
+  // each offered step in order, one a cycle when it is ready, reading each lane in the cycle after
+  // it named it, and takes the step with its last lane. Each lane read comes back as a product
+  // after a delay, in the same order. With echo set it walks all four lanes and returns the
+  // carriers; otherwise it walks the lanes that carry a nonzero product and, at random, some that
+  // carry zero, with a lane 2 or 3 in every step.
   bit           responder_active = 0;
   bit           responder_echo = 0;
   int           responder_set = 0;
@@ -119,46 +127,122 @@ module transform_tb;
   logic [127:0] seen_carriers [STEPS];
   int           carriers_seen = 0;
   int           products_sent = 0;
-  int           pending_step [$];
+  int           pending_lane [$];
   int           pending_time [$];
-  logic [127:0] pending_echo [$];
+  logic [32:0]  pending_product [$];
+  logic [3:0]   walk_pattern [STEPS];
+
+  bit           walk_armed = 0;
+  int           lanes_walked = 0;
+  bit           walking = 0;
+  int           walk_step = 0;
+  logic [3:0]   walk_lanes = '0;
+  logic [1:0]   walk_lane;
+  logic         walk_last;
+  bit           next_valid = 0;
+  logic [1:0]   next_lane = '0;
+  logic         next_last = 1'b0;
+  int           next_step = 0;
+  bit           reader_go = 0;
+  logic         reader_issue;
+  logic         reader_move;
+
+  function automatic logic [3:0] step_pattern(input int set, input int step, input bit echo);
+    logic [3:0] lanes;
+    if (echo) begin
+      return 4'b1111;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane] = products[set][step][32 * lane +: 32] != 32'd0 || $urandom_range(3) == 0;
+    end
+    if (lanes[3:2] == 2'b00) begin
+      lanes[2 + $urandom_range(1)] = 1'b1;
+    end
+    return lanes;
+  endfunction
+
+  always_comb begin
+    walk_lane = 2'd3;
+    for (int lane = 2; lane >= 0; lane--) begin
+      if (walk_lanes[lane]) begin
+        walk_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign walk_last = (walk_lanes & (walk_lanes - 4'd1)) == 4'd0;
+  assign reader_issue = next_valid && carrier_valid && reader_go;
+  assign reader_move = !next_valid || reader_issue;
+  assign carrier_ready = next_valid && next_last && reader_go;
+  assign carrier_high = reader_move ? walk_lane[0] : next_lane[0];
+  assign carrier_data = next_lane[1] ? stream_data[65:34] : stream_data[31:0];
 
   always @(posedge clk) begin
     if (responder_active) begin
       bit product_taken;
       product_taken = product_valid && product_ready;
+      if (reader_issue) begin
+        logic [31:0] value;
+        lanes_walked++;
+        seen_carriers[next_step][32 * next_lane +: 32] = carrier_data;
+        value = responder_echo ? carrier_data : products[responder_set][next_step][32 * next_lane +: 32];
+        pending_lane.push_back(int'(next_lane));
+        pending_time.push_back(cycle + product_delay);
+        pending_product.push_back({next_lane[0] || !walk_pattern[next_step][next_lane + 2'd1], value});
+      end
       if (carrier_valid && carrier_ready) begin
-        if (int'(carrier_step) != carriers_seen) begin
-          $display("ERROR: carrier step %0d arrived as step %0d", carriers_seen, carrier_step);
+        if (next_step != carriers_seen || int'(dut.u_control.carrier_count) != carriers_seen) begin
+          $display("ERROR: carrier step %0d arrived as step %0d", carriers_seen, dut.u_control.carrier_count);
           errors++;
         end
-        seen_carriers[carrier_step] = carrier_data;
         carriers_seen++;
-        pending_step.push_back(int'(carrier_step));
-        pending_time.push_back(cycle + product_delay);
-        pending_echo.push_back(carrier_data);
       end
+      if (reader_move) begin
+        next_valid <= walking;
+        next_lane <= walk_lane;
+        next_last <= walk_last;
+        next_step <= walk_step;
+        if (walking && walk_last) begin
+          walking <= walk_step < STEPS - 1;
+          walk_step <= walk_step + 1;
+          walk_lanes <= walk_step < STEPS - 1 ? walk_pattern[walk_step + 1] : 4'd0;
+        end else if (walking) begin
+          walk_lanes[walk_lane] <= 1'b0;
+        end
+      end
+      if (walk_armed) begin
+        walk_armed = 0;
+        walking <= 1;
+        walk_step <= 0;
+        walk_lanes <= walk_pattern[0];
+      end
+      reader_go <= $urandom_range(99) < ready_percent;
       if (product_taken) begin
-        products_sent++;
-        void'(pending_step.pop_front());
+        if (pending_lane[0] == 3 || walk_pattern[products_sent] >> (pending_lane[0] + 1) == 4'd0) begin
+          products_sent++;
+        end
+        void'(pending_lane.pop_front());
         void'(pending_time.pop_front());
-        void'(pending_echo.pop_front());
+        void'(pending_product.pop_front());
       end
-      carrier_ready <= $urandom_range(99) < ready_percent;
-      if (pending_step.size() > 0
+      if (pending_lane.size() > 0
           && (product_valid && !product_taken
               || pending_time[0] <= cycle && $urandom_range(99) < product_percent)) begin
         product_valid <= 1'b1;
-        product_data <= responder_echo ? pending_echo[0] : products[responder_set][pending_step[0]];
+        product_lane <= 2'(pending_lane[0]);
+        product_end <= pending_product[0][32];
+        product_data <= pending_product[0][31:0];
       end else begin
         product_valid <= 1'b0;
       end
     end else begin
-      carrier_ready <= 1'b0;
       product_valid <= 1'b0;
-      pending_step.delete();
+      next_valid <= 0;
+      walking <= 0;
+      reader_go <= 0;
+      pending_lane.delete();
       pending_time.delete();
-      pending_echo.delete();
+      pending_product.delete();
     end
   end
 
@@ -219,17 +303,33 @@ module transform_tb;
     busy_before = op_busy;
   end
 
-  // a carrier step is neither withdrawn nor changed before it moves
+  // A carrier step is neither withdrawn nor changed before it moves: a lane shown again shows the
+  // same value. Each half shows lane 2h + dut.carrier_select on point h of the stream wires.
   bit           carrier_waiting = 0;
-  logic [127:0] carrier_waiting_data;
+  logic [127:0] carrier_shown;
+  logic [3:0]   carrier_shown_lanes = '0;
 
   always @(posedge clk) begin
-    if (carrier_waiting && (!carrier_valid || carrier_data !== carrier_waiting_data)) begin
-      $display("ERROR: carrier step %0d withdrawn or changed before it moved", carrier_step);
+    if (carrier_waiting && !carrier_valid) begin
+      $display("ERROR: carrier step %0d withdrawn before it moved", dut.u_control.carrier_count);
       errors++;
     end
+    for (int h = 0; h < 2; h++) begin
+      int lane;
+      lane = 2 * h + int'(dut.carrier_select);
+      if (carrier_valid && carrier_shown_lanes[lane] && stream_data[34 * h +: 32] !== carrier_shown[32 * lane +: 32]) begin
+        $display("ERROR: carrier step %0d changed before it moved", dut.u_control.carrier_count);
+        errors++;
+      end
+      if (carrier_valid) begin
+        carrier_shown[32 * lane +: 32] = stream_data[34 * h +: 32];
+        carrier_shown_lanes[lane] = 1'b1;
+      end
+    end
     carrier_waiting = rst_n && carrier_valid && !carrier_ready;
-    carrier_waiting_data = carrier_data;
+    if (!carrier_waiting) begin
+      carrier_shown_lanes = '0;
+    end
   end
 
   // one operation; returns the cycles from op_start to op_done
@@ -320,6 +420,11 @@ module transform_tb;
     product_percent = answer;
     carriers_seen = 0;
     products_sent = 0;
+    lanes_walked = 0;
+    for (int j = 0; j < STEPS; j++) begin
+      walk_pattern[j] = step_pattern(set, j, echo);
+    end
+    walk_armed = 1;
     responder_active = 1;
     run_operation(OP_EXCHANGE, cycles);
     if (products_sent != STEPS) begin
@@ -341,7 +446,9 @@ module transform_tb;
     int load_cycles;
     int forward_cycles;
     int exchange_cycles;
+    int exchange_lanes;
     int exchange_even_cycles;
+    int exchange_even_lanes;
     int inverse_cycles;
     int stream_cycles;
     int window_count;
@@ -400,6 +507,7 @@ module transform_tb;
       if (w == 0) begin
         exchange_operation(1, 0, 100, 1, 100, cycles);
         exchange_cycles = cycles;
+        exchange_lanes = lanes_walked;
       end else begin
         exchange_operation(1, 0, 60, 3 + w, 70, cycles);
       end
@@ -412,6 +520,7 @@ module transform_tb;
       exchange_operation(0, p, p == 0 ? 100 : 50, 2 + p, p == 0 ? 100 : 60, cycles);
       if (p == 0) begin
         exchange_even_cycles = cycles;
+        exchange_even_lanes = lanes_walked;
       end
       run_operation(OP_INVERSE, cycles);
       inverse_cycles = cycles;
@@ -429,10 +538,12 @@ module transform_tb;
       errors++;
     end
 
-    $display("cycles at %0d points: LOAD %0d (one pair a cycle), FORWARD %0d, EXCHANGE %0d and %0d (responder always ready, products after 1 and 2 cycles), INVERSE %0d, STREAM %0d",
-             POINTS, load_cycles, forward_cycles, exchange_cycles, exchange_even_cycles, inverse_cycles, stream_cycles);
+    $display("cycles at %0d points: LOAD %0d (one pair a cycle), FORWARD %0d, EXCHANGE %0d for %0d lanes and %0d for %0d lanes (responder always ready, products after 1 and 2 cycles), INVERSE %0d, STREAM %0d",
+             POINTS, load_cycles, forward_cycles, exchange_cycles, exchange_lanes, exchange_even_cycles,
+             exchange_even_lanes, inverse_cycles, stream_cycles);
     if (load_cycles > LOAD_BUDGET || forward_cycles > FORWARD_BUDGET || inverse_cycles > FORWARD_BUDGET
-        || exchange_cycles > EXCHANGE_BUDGET || exchange_even_cycles > EXCHANGE_BUDGET) begin
+        || exchange_cycles > exchange_lanes + STEPS + EXCHANGE_MARGIN
+        || exchange_even_cycles > exchange_even_lanes + STEPS + EXCHANGE_MARGIN) begin
       $display("ERROR: cycle budget exceeded");
       errors++;
     end

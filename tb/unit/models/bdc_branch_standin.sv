@@ -25,7 +25,7 @@ module bdc_branch (
   input  logic         cfg_valid,
   input  logic         cfg_write,
   input  logic [2:0]   cfg_addr,
-  input  logic [31:0]  cfg_wdata,
+  input  logic [7:0]   cfg_wdata,
   output logic         sts_valid,
   output logic [31:0]  sts_rdata
 );
@@ -52,7 +52,7 @@ module bdc_branch (
   logic         cfg_valid_q;
   logic         cfg_write_q;
   logic [2:0]   cfg_addr_q;
-  logic [31:0]  cfg_wdata_q;
+  logic [7:0]   cfg_wdata_q;
   logic         rst_q_n;
   logic [3:0]   opcode;
   logic [15:0]  argument;
@@ -256,7 +256,7 @@ module bdc_branch (
         end
         last_access <= cycle;
         if (cfg_write_q && cfg_addr_q < 3'd2) begin
-          registers[cfg_addr_q] <= cfg_wdata_q;
+          registers[cfg_addr_q] <= 32'(cfg_wdata_q);
         end
         read_data <= cfg_addr_q < 3'd4 ? registers[cfg_addr_q] : 32'd0;
       end
