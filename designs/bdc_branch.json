@@ -62,7 +62,10 @@
     "seconds": 40,
     "instance": "dut.u_branch0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=silence",
+      "+test=overlap",
+      "+test=link"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,9 @@
       "+test=disabled",
       "+test=noise",
       "+test=link",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=silence",
+      "+test=overlap"
     ],
     "timescale": "1ns/1ps"
   },

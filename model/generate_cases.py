@@ -152,6 +152,75 @@ def case_noise(rng):
     return stimulus, tuners, details, top.Config(symbols=3)
 
 
+# The edges case puts every branch's 16 S / (N + 1) just below an integer
+# (branches 0 and 2) or just above one (1 and 3), so that the weight's floor
+# turns on the last bits of S and N. Each branch's channel and noise come from
+# a generator of its own, seeded with its entry of EDGE_SEEDS, which
+# --search-edges finds as the first seed from 0 up that meets EDGE_MARGIN.
+EDGE_SEED = 7707
+EDGE_MARGIN = 0.005
+EDGE_SEEDS = [866, 121, 296, 39]
+
+
+def edge_tuner(stimulus, k, delay, frequency, seed, length):
+    rng = np.random.default_rng([EDGE_SEED, k, seed])
+    paths = channel.multipath(rng, int(rng.integers(2, 4)))
+    signal = channel.tuner_signal(stimulus.samples(), length, delay, paths, frequency, SNR_DB, rng)
+    boot = stimulus.bootstraps[0]
+    i, q = channel.quantize(signal, slice(boot["start"] + delay, boot["end"] + delay))
+    return (i, q, [0] * length), {"delay": delay, "frequency": frequency, "paths": paths}
+
+
+def edge_fraction(i, q):
+    unit = branch.Branch(i, q, [0] * len(i), symbols=0)
+    record = unit.next_bootstrap(lambda weight, delay: None)
+    if record is None or "weight" not in record or record["weight"] >= 255:
+        return None
+    return 16 * record["s_sum"] / (record["n_sum"] + 1) % 1
+
+
+def edge_fits(k, fraction):
+    if fraction is None:
+        return False
+    return fraction >= 1 - EDGE_MARGIN if k % 2 == 0 else fraction < EDGE_MARGIN
+
+
+def edge_layout(rng):
+    stimulus = Stimulus(rng)
+    stimulus.add_quiet(3400)
+    stimulus.add_bootstrap(3, 8)
+    length = stimulus.length + MAX_DELAY + TAIL
+    return stimulus, spread_delays(rng), spread_frequencies(rng), length
+
+
+def case_edges(rng):
+    stimulus, delays, frequencies, length = edge_layout(rng)
+    tuners, details = [], []
+    for k in range(4):
+        tuner, detail = edge_tuner(stimulus, k, delays[k], frequencies[k], EDGE_SEEDS[k], length)
+        tuners.append(tuner)
+        details.append(detail)
+    # The branches' captures spread over about 10,000 cycles, so one group
+    # needs a longer time-out than the reset value.
+    return stimulus, tuners, details, top.Config(symbols=3, go_timeout=20000)
+
+
+def search_edges():
+    seeds = []
+    for k in range(4):
+        stimulus, delays, frequencies, length = edge_layout(np.random.default_rng(CASES["edges"][0]))
+        seed = 0
+        while True:
+            (i, q, _), _ = edge_tuner(stimulus, k, delays[k], frequencies[k], seed, length)
+            fraction = edge_fraction(i, q)
+            if edge_fits(k, fraction):
+                print(f"branch {k}: seed {seed}, fraction {fraction:.4f}")
+                break
+            seed += 1
+        seeds.append(seed)
+    print(f"EDGE_SEEDS = {seeds}")
+
+
 CASES = {
     "workload": (1101, case_workload,
                  "one bootstrap, sync and three signaling symbols, delays spread over 0 to 256"),
@@ -164,6 +233,9 @@ CASES = {
     "latestart": (5505, case_latestart,
                   "starts in the middle of a sync symbol, then one complete bootstrap"),
     "noise": (6606, case_noise, "noise only"),
+    "edges": (EDGE_SEED, case_edges,
+              "as workload, with each branch's 16 S / (N + 1) within 0.005 below an integer in branches 0 "
+              "and 2 and above one in 1 and 3"),
 }
 
 
@@ -220,6 +292,8 @@ def expected_lines(name, description, seed, stimulus, details, config, branches,
     lines += [f"config symbols {config.symbols}",
               f"config signal_bits {config.signal_bits}",
               f"config enable {config.enable}"]
+    if config.go_timeout != top.Config().go_timeout:
+        lines.append(f"config go_timeout {config.go_timeout}")
 
     detections = []
     for k, branch_records in enumerate(records):
@@ -319,7 +393,11 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--only", nargs="*", help="case names")
     parser.add_argument("--compare", help="folder of committed cases that the new files must equal")
+    parser.add_argument("--search-edges", action="store_true", help="find EDGE_SEEDS and write nothing")
     args = parser.parse_args()
+    if args.search_edges:
+        search_edges()
+        return 0
 
     checks = Checks(quiet=True)
     out = pathlib.Path(args.out)

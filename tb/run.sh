@@ -6,7 +6,7 @@
 #   tb/run.sh xcheck                    the unknown-output check (four-state)
 #
 # RUN is one of workload acquire offset restart latestart lockstep disabled
-# noise link reset. The four-state simulator's command is SIM in
+# noise link reset silence overlap. The four-state simulator's command is SIM in
 # tools/tools.mk; SIMULATOR in the environment overrides it.
 set -eu
 
