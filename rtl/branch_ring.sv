@@ -107,9 +107,14 @@ module branch_ring (
     end
   end
 
+  // Each lane is written at a constant offset. Yosys reads a part-select at
+  // the lane times 20 as a select with a negative base, which the mutant
+  // runs' two-state simulator evaluates wrongly.
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      pack[20*write_lane+:20] <= sample_data;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (sample_valid && write_lane == 2'(lane)) begin
+        pack[20*lane+:20] <= sample_data;
+      end
     end
   end
 
