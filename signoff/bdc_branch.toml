@@ -37,16 +37,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The metric port carries M >> 15 of a 30-bit metric in a 16-bit field, as the
+# specification's detector section defines it, so its top bit is always 0.
+[[allow]]
+what = "constant_output"
+names = ["det_metric[15]"]
+reason = "det_metric is M >> 15 of a 30-bit M in a 16-bit field, by the specification"
+
 # The clock gate's latch sets when its gated clock rises against the free
 # clock in simulation, so it is simulated as written.
 [[mutants.keep]]
 module = "clock_gate"
 reason = "a kit clock-gate cell behind its wrapper; its latch timing is its function in simulation"
-
-# Read by Yosys, the ring stops every acquisition in the system bench, while
-# its RTL passes the bench in both simulators and its own Yosys reading
-# passes the ring's unit bench. The cause is open and listed in the pending
-# file; until it is found the ring is simulated as written.
-[[mutants.keep]]
-module = "branch_ring"
-reason = "its Yosys reading fails the system bench with no mutant on, for a cause not yet found"

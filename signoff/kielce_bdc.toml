@@ -70,11 +70,3 @@ lib = { slow = "build/bdc_branch/views/bdc_branch_slow.lib", typical = "build/bd
 [[mutants.keep]]
 module = "clock_gate"
 reason = "a kit clock-gate cell behind its wrapper; its latch timing is its function in simulation"
-
-# Read by Yosys, the ring stops every acquisition in the system bench, while
-# its RTL passes the bench in both simulators and its own Yosys reading
-# passes the ring's unit bench. The cause is open and listed in the pending
-# file; until it is found the ring is simulated as written.
-[[mutants.keep]]
-module = "branch_ring"
-reason = "its Yosys reading fails the system bench with no mutant on, for a cause not yet found"
