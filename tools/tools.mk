@@ -17,6 +17,9 @@ run_synth = env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACK
   $(SYNTH) --run-record $(7)/synth.run.json tools/synth.tcl > $(7)/logs/synth.log 2>&1 \
   || { tail -30 $(7)/logs/synth.log; exit 1; }
 
+# laypnr's own options and commands, which the layout stages take from here
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call run_layout,SCRIPT,LOG), with the stage's settings in the environment
 run_layout = $(PNR) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }

@@ -1,0 +1,37 @@
+# laypnr's own options and commands, for the layout stages under flow/. The
+# stages call only the procs below, so another layout tool needs a file with
+# the same procs.
+
+# Options that bound the clock tree's skew. laypnr's tree builder spends skew
+# on data paths unless -max_skew holds it to a limit.
+proc clock_tree_limits {max_skew} {
+  list -max_skew $max_skew
+}
+
+# Options of a hold repair that pads only the ends that miss the margin.
+# laypnr's repair otherwise also pads ends that meet it narrowly, which at the
+# top's global route took some 500 cells for three ends.
+proc hold_repair_options {} {
+  list -hold_missed_only
+}
+
+# Keeps a buffer at every port through the repairs, which the sign-off's
+# electrical check asks for. laypnr's repairs otherwise take out port buffers
+# that do not pay for themselves.
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Options that bound the detailed route's run time, so that a route that does
+# not converge stops with its violations left for the report.
+proc detail_route_limits {} {
+  list -droute_time_limit 3600
+}
+
+# Repair on extracted wires after the detailed route: setup, hold and limits,
+# with the changed nets routed and extracted again, round by round, and bad
+# rounds taken back (laypnr's repair_routed_timing).
+proc repair_routed {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
