@@ -21,6 +21,7 @@ TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 RC_FILE := $(PLATFORM)/setRC.tcl
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
 # Liberty by corner role; the kit's fast SRAM view is characterized at -55 C
 LIB_FILES_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -44,9 +45,11 @@ RTL_SOURCE_kielce_bdc ?= designs/kielce_bdc.json
 LEF_FILES_bdc_branch := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 LEF_FILES_kielce_bdc := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BRANCH_LEF)
 
-# Outline: empty takes the settings' outline; a percentage derives the
-# branch's height from the cell area after scan, as at RTL freeze.
-OUTLINE_UTILIZATION_bdc_branch ?=
+# Outline: a percentage derives the branch's height from the cell area after
+# scan, as at RTL freeze; empty takes the settings' outline. At the settings'
+# 1,650 um the cleared side channels leave the rows 80% full, and the global
+# route overflows.
+OUTLINE_UTILIZATION_bdc_branch ?= 62
 
 # The top is synthesized against the branch's slow timing view. With
 # BRANCH_VIEW=box it takes the branch as a box without timing, for work on the
@@ -107,7 +110,7 @@ $(BUILD)/$(1)/$(DB_$(2)).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	REPORTS=$(BUILD)/$(1)/reports SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
 	OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION_$(1)) \
 	LIB_FILES='$(LIB_FILES_slow)' FAST_LIB_FILES='$(LIB_FILES_fast)' LEF_FILES='$(LEF_FILES_$(1))' \
-	RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) \
 	/usr/bin/time -f "$(1) $(2): %e s, %M kB" -a -o $(BUILD)/$(1)/reports/run_times.txt \
 	$(call run_layout,$(3),$(BUILD)/$(1)/logs/$(DB_$(2)).log)
 
@@ -128,7 +131,29 @@ $(eval $(call layout_stage,bdc_branch,global_place,flow/branch/global_place.tcl,
 $(eval $(call layout_stage,bdc_branch,scan_stitch,flow/branch/scan_stitch.tcl,$(BUILD)/bdc_branch/3_1_global_place.odb,$(BRANCH_COMMON) flow/common/scan_stitch.tcl))
 $(eval $(call layout_stage,bdc_branch,detail_place,flow/branch/detail_place.tcl,$(BUILD)/bdc_branch/3_2_scan_stitch.odb,$(BRANCH_COMMON) flow/common/timing_report.tcl))
 
-bdc_branch: detail_place-bdc_branch
+# clock tree to the final database: both corners and both modes in each stage
+BRANCH_LATE := $(BRANCH_COMMON) constraints/bdc_branch_shift.sdc flow/common/load_corners.tcl \
+  flow/common/scene_report.tcl $(LAYOUT_HOOKS)
+$(eval $(call layout_stage,bdc_branch,cts,flow/branch/cts.tcl,$(BUILD)/bdc_branch/3_3_detail_place.odb,$(BRANCH_LATE) flow/common/clock_report.tcl))
+$(eval $(call layout_stage,bdc_branch,global_route,flow/branch/global_route.tcl,$(BUILD)/bdc_branch/4_1_cts.odb,$(BRANCH_LATE) flow/common/port_diodes.tcl))
+$(eval $(call layout_stage,bdc_branch,detail_route,flow/branch/detail_route.tcl,$(BUILD)/bdc_branch/5_1_global_route.odb,$(BRANCH_LATE) flow/common/layout_checks.tcl))
+$(eval $(call layout_stage,bdc_branch,final,flow/branch/final.tcl,$(BUILD)/bdc_branch/5_2_detail_route.odb,$(BRANCH_LATE) flow/common/layout_checks.tcl flow/common/clock_report.tcl $(RCX_RULES)))
+
+# GDS of the final database, with the kit's own layouts of the cells and SRAMs
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+
+$(BUILD)/bdc_branch/6_final.gds: $(BUILD)/bdc_branch/6_final.odb scripts/def2gds.py
+	@echo "bdc_branch: gds"
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def2gds.py -rd def=$(BUILD)/bdc_branch/6_final.def -rd gds=$@ \
+	  -rd top=bdc_branch -rd lefs='$(LEF_FILES_bdc_branch)' -rd layouts='$(CELL_GDS) $(SRAM_GDS)' -rd map=$(LAYER_MAP) \
+	  > $(BUILD)/bdc_branch/logs/6_final_gds.log 2>&1 || { tail -5 $(BUILD)/bdc_branch/logs/6_final_gds.log; exit 1; }
+
+gds-bdc_branch: $(BUILD)/bdc_branch/6_final.gds
+.PHONY: gds-bdc_branch
+
+bdc_branch: final-bdc_branch gds-bdc_branch
 .PHONY: bdc_branch
 
 # congestion of the placed branch by a global route; writes a report only
@@ -139,23 +164,32 @@ congestion-bdc_branch: $(BUILD)/bdc_branch/3_3_detail_place.odb
 	$(call run_layout,flow/branch/congestion.tcl,$(BUILD)/bdc_branch/logs/congestion.log)
 .PHONY: congestion-bdc_branch
 
-# branch abstract and timing views, each corner in a session of its own
+# Branch abstract and timing views, each corner in a session of its own, from
+# the database of BRANCH_ABSTRACT_STAGE. The final database gives views with
+# the routed tree and the extracted parasitics of each corner; detail_place
+# lets work on the top start before the branch is routed.
+BRANCH_ABSTRACT_STAGE ?= final
+BRANCH_ABSTRACT_DB := $(BUILD)/bdc_branch/$(DB_$(BRANCH_ABSTRACT_STAGE)).odb
+BRANCH_VIEW_TREE := $(if $(filter cts global_route detail_route final,$(BRANCH_ABSTRACT_STAGE)),1,0)
+branch_view_spef = $(if $(filter final,$(BRANCH_ABSTRACT_STAGE)),$(BUILD)/bdc_branch/6_final_$(1).spef)
+
 define timing_view
-LEVEL=bdc_branch STAGE_IN=$(BUILD)/bdc_branch/3_3_detail_place.odb SDC=constraints/bdc_branch_func.sdc \
+LEVEL=bdc_branch STAGE_IN=$(BRANCH_ABSTRACT_DB) SDC=constraints/bdc_branch_func.sdc \
 	  CORNER=$(1) VIEW=$(BRANCH_LIB_$(1)) LIB_FILES='$(LIB_FILES_$(1))' LEF_FILES='$(LEF_FILES_bdc_branch)' \
-	  RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	  RC_FILE=$(RC_FILE) THREADS=$(THREADS) CLOCK_TREE_BUILT=$(BRANCH_VIEW_TREE) SPEF=$(call branch_view_spef,$(1)) \
 	  $(call run_layout,flow/branch/timing_view.tcl,$(BUILD)/bdc_branch/logs/timing_view_$(1).log)
 
 endef
 
-$(BUILD)/bdc_branch/stamps/abstract.sha: FORCE $(BUILD)/bdc_branch/3_3_detail_place.odb
+$(BUILD)/bdc_branch/stamps/abstract.sha: FORCE $(BRANCH_ABSTRACT_DB)
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" --text "$(foreach corner,$(CORNERS),$(LIB_FILES_$(corner)))" \
-	  $(BUILD)/bdc_branch/3_3_detail_place.odb flow/branch/abstract.tcl flow/branch/timing_view.tcl $(BRANCH_COMMON)
+	  --text "$(BRANCH_ABSTRACT_STAGE)" $(BRANCH_ABSTRACT_DB) $(foreach corner,$(CORNERS),$(call branch_view_spef,$(corner))) \
+	  flow/branch/abstract.tcl flow/branch/timing_view.tcl $(BRANCH_COMMON)
 
 $(BRANCH_LEF): $(BUILD)/bdc_branch/stamps/abstract.sha
-	@echo "bdc_branch: abstract and timing views"
+	@echo "bdc_branch: abstract and timing views from $(BRANCH_ABSTRACT_STAGE)"
 	@mkdir -p $(BRANCH_VIEWS) $(BUILD)/bdc_branch/logs
-	LEVEL=bdc_branch STAGE_IN=$(BUILD)/bdc_branch/3_3_detail_place.odb VIEW=$(BRANCH_LEF) \
+	LEVEL=bdc_branch STAGE_IN=$(BRANCH_ABSTRACT_DB) VIEW=$(BRANCH_LEF) \
 	LIB_FILES='$(LIB_FILES_slow)' LEF_FILES='$(LEF_FILES_bdc_branch)' RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
 	$(call run_layout,flow/branch/abstract.tcl,$(BUILD)/bdc_branch/logs/abstract.log)
 	$(foreach corner,$(CORNERS),$(call timing_view,$(corner)))
@@ -164,6 +198,34 @@ $(foreach corner,$(CORNERS),$(BRANCH_LIB_$(corner))): $(BRANCH_LEF)
 
 abstract-bdc_branch: $(BRANCH_LEF) $(foreach corner,$(CORNERS),$(BRANCH_LIB_$(corner)))
 .PHONY: abstract-bdc_branch
+
+# Route gate of a level's final database: constraints, macros, supplies,
+# routing and slack, from the reports of its detailed route and final stages
+define route_check
+check_route-$(1): $(BUILD)/$(1)/6_final.odb
+	python3 scripts/check_route.py --level $(1) --reports $(BUILD)/$(1)/reports --pending signoff/pending \
+	  > $(BUILD)/$(1)/reports/check_route.txt; status=$$$$?; cat $(BUILD)/$(1)/reports/check_route.txt; exit $$$$status
+
+# The gate must pass the reports with every fault cleared, fail each copy with
+# one item broken on that item's line alone, and hold a listed miss open.
+check_route_bad-$(1): $(BUILD)/$(1)/6_final.odb
+	@for case in clean: unconstrained:constrained unmatched:"constraint matches" macro:macros supply:supplies \
+	    unrouted:routed drc:"router violations" slack:slack listed:; do \
+	  spoil=$$$${case%%:*}; line=$$$${case#*:}; out=$(BUILD)/$(1)/check_route_bad/$$$$spoil; \
+	  python3 scripts/spoil_route_reports.py $$$$spoil $(BUILD)/$(1)/reports signoff/pending $$$$out || exit 1; \
+	  python3 scripts/check_route.py --level $(1) --reports $$$$out --pending $$$$out/pending > $$$$out/check.txt; \
+	  status=$$$$?; fails=$$$$(grep -c "^FAIL" $$$$out/check.txt); \
+	  if [ -z "$$$$line" ]; then \
+	    if [ $$$$status -ne 0 ] || { [ $$$$spoil = listed ] && ! grep -q "^OPEN slack:" $$$$out/check.txt; }; then \
+	      cat $$$$out/check.txt; echo "check_route failed the $$$$spoil copy"; exit 1; fi; \
+	  elif [ $$$$status -ne 1 ] || [ $$$$fails -ne 1 ] || ! grep -q "^FAIL $$$$line:" $$$$out/check.txt; then \
+	    cat $$$$out/check.txt; echo "check_route missed the spoilt $$$$line ($$$$spoil)"; exit 1; fi; \
+	  grep "^FAIL\|^OPEN" $$$$out/check.txt || echo "PASS all ($$$$spoil)"; \
+	done
+
+.PHONY: check_route-$(1) check_route_bad-$(1)
+endef
+$(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 
 # the top's floorplan and placement
 -include flow/top.mk
@@ -184,6 +246,7 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc
 	$(MAKE) check_floorplan-bdc_branch check_floorplan-kielce_bdc
 	$(MAKE) check_floorplan_bad-kielce_bdc
+	$(MAKE) check_route-bdc_branch check_route_bad-bdc_branch
 	$(MAKE) ci-early-bdc_branch ci-early-kielce_bdc
 	$(MAKE) equiv-bdc_branch equiv-kielce_bdc
 

@@ -14,7 +14,15 @@ $(eval $(call layout_stage,kielce_bdc,scan_swap,flow/top/scan_swap.tcl,$(BUILD)/
 $(eval $(call layout_stage,kielce_bdc,pdn,flow/top/pdn.tcl,$(BUILD)/kielce_bdc/2_2_scan_swap.odb,$(TOP_COMMON)))
 $(eval $(call layout_stage,kielce_bdc,global_place,flow/top/global_place.tcl,$(BUILD)/kielce_bdc/2_3_pdn.odb,$(TOP_COMMON)))
 $(eval $(call layout_stage,kielce_bdc,scan_stitch,flow/top/scan_stitch.tcl,$(BUILD)/kielce_bdc/3_1_global_place.odb,$(TOP_COMMON) flow/common/scan_stitch.tcl))
-$(eval $(call layout_stage,kielce_bdc,detail_place,flow/top/detail_place.tcl,$(BUILD)/kielce_bdc/3_2_scan_stitch.odb,$(TOP_COMMON)))
+$(eval $(call layout_stage,kielce_bdc,detail_place,flow/top/detail_place.tcl,$(BUILD)/kielce_bdc/3_2_scan_stitch.odb,$(TOP_COMMON) $(LAYOUT_HOOKS)))
+
+# Clock tree to the final database, with both corners loaded in each stage
+TOP_LATE := $(TOP_COMMON) flow/top/load_scenes.tcl flow/top/timing_report.tcl flow/common/save.tcl \
+  constraints/kielce_bdc_shift.sdc $(BRANCH_LIB_fast) $(LAYOUT_HOOKS)
+$(eval $(call layout_stage,kielce_bdc,cts,flow/top/cts.tcl,$(BUILD)/kielce_bdc/3_3_detail_place.odb,$(TOP_LATE)))
+$(eval $(call layout_stage,kielce_bdc,global_route,flow/top/global_route.tcl,$(BUILD)/kielce_bdc/4_1_cts.odb,$(TOP_LATE)))
+$(eval $(call layout_stage,kielce_bdc,detail_route,flow/top/detail_route.tcl,$(BUILD)/kielce_bdc/5_1_global_route.odb,$(TOP_LATE) flow/common/layout_checks.tcl))
+$(eval $(call layout_stage,kielce_bdc,final,flow/top/final.tcl,$(BUILD)/kielce_bdc/5_2_detail_route.odb,$(TOP_LATE) flow/common/layout_checks.tcl $(RCX_RULES)))
 
 # floorplan and scan check of a placed level
 CHECK_LEFS_bdc_branch := $(LEF_FILES_bdc_branch)
@@ -46,5 +54,17 @@ check_floorplan_bad-$(1): $(BUILD)/$(1)/3_3_detail_place.odb
 endef
 $(foreach level,bdc_branch kielce_bdc,$(eval $(call floorplan_check,$(level))))
 
-kielce_bdc: detail_place-kielce_bdc
+# GDS of the top's final database with the kit's cell layouts and the branch's
+# own GDS under each branch instance
+BRANCH_GDS := $(BUILD)/bdc_branch/6_final.gds
+$(BUILD)/kielce_bdc/6_final.gds: $(BUILD)/kielce_bdc/6_final.odb $(BRANCH_GDS) scripts/def_to_gds_top.py
+	@echo "kielce_bdc: gds"
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds_top.py -rd def=$(BUILD)/kielce_bdc/6_final.def -rd gds=$@ \
+	  -rd top=kielce_bdc -rd lefs='$(LEF_FILES_kielce_bdc)' -rd layouts='$(CELL_GDS)' -rd blocks=$(BRANCH_GDS) \
+	  -rd map=$(LAYER_MAP) > $(BUILD)/kielce_bdc/logs/6_final_gds.log 2>&1 || { tail -5 $(BUILD)/kielce_bdc/logs/6_final_gds.log; exit 1; }
+
+gds-kielce_bdc: $(BUILD)/kielce_bdc/6_final.gds
+.PHONY: gds-kielce_bdc
+
+kielce_bdc: final-kielce_bdc gds-kielce_bdc
 .PHONY: kielce_bdc

@@ -7,6 +7,11 @@ source flow/common/load.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# A buffer between each port and its logic, which the sign-off asks for. It
+# comes after the scan stitch, which ties the scan ports straight to the
+# chain ends.
+buffer_ports
+
 detailed_placement
 improve_placement
 

@@ -200,6 +200,31 @@ foreach inst [dict values $placed] {
   }
 }
 
+# Side channels beside the slots that the settings clear hold no rows, so
+# that the signals passing those SRAMs have all of the vertical tracks there.
+# A placement blockage marks each for the global route.
+set core_box [$block getCoreArea]
+set cleared 0.0
+foreach entry $clear_channels {
+  lassign [split $entry :] slot side
+  set inst [dict get $placed $slot]
+  set box [$inst getBBox]
+  set y1 [expr {[$box yMin] - ([pins_north [$inst getOrient]] ? $pinless : $pin)}]
+  set y2 [expr {[$box yMax] + ([pins_north [$inst getOrient]] ? $pin : $pinless)}]
+  set spans {}
+  if {$side ne "east"} {
+    lappend spans [$core_box xMin] [expr {[$box xMin] - $pinless}]
+  }
+  if {$side ne "west"} {
+    lappend spans [expr {[$box xMax] + $pinless}] [$core_box xMax]
+  }
+  foreach {x1 x2} $spans {
+    cut_row_box $block $x1 $y1 $x2 $y2
+    create_blockage -region [lmap value [list $x1 $y1 $x2 $y2] {expr {double($value) / $units}}]
+    set cleared [expr {$cleared + double($x2 - $x1) * ($y2 - $y1) / $units / $units}]
+  }
+}
+
 # pins: tuner on the south edge, the rest on the north edge, the profile lanes
 # in lane order and the clock in the middle
 proc edge_span {side from to} {
@@ -248,6 +273,8 @@ puts $report [format "outline %.2f x %.2f um" $die_width $die_height]
 puts $report [format "cell area %.1f um2, %d flops to swap (+%.1f um2 of scan)" $cell_area $flops $scan_area]
 puts $report [format "core %.1f um2, column with halos %.1f um2, free %.1f um2" $core_area $column_area $free_area]
 puts $report [format "utilization after scan %.1f%%" [expr {100 * ($cell_area + $scan_area) / $free_area}]]
+puts $report [format "side channels cleared beside %s: %.1f um2, leaving %.1f%% for the cells after scan" \
+  [join $clear_channels ", "] $cleared [expr {100 * ($cell_area + $scan_area) / ($free_area - $cleared)}]]
 close $report
 
 source flow/common/save.tcl

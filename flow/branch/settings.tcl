@@ -15,6 +15,12 @@ set site_width 0.48
 set halo_pinless 5.0
 set halo_pin 10.0
 
+# Side channels that hold no rows, by slot, both sides or SLOT:west or
+# SLOT:east. About 400 signals pass banks 1 and 2 in the side channels, and
+# the global route's layer adjustments leave about 340 vertical tracks there
+# where cells stand and need their own wiring.
+set clear_channels {ring1 bank0 bank1 bank2 bank3 reference:west}
+
 # SRAM column, south to north: slot, master, instance name (a regular
 # expression on the name without escapes), orientation. MX puts the pins on
 # the north edge, R0 on the south.
@@ -76,5 +82,35 @@ set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set place_density 0.70
 set density_margin 0.05
 
-# global route: capacity held back per layer, for the detailed router's room
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# global route: capacity held back per layer, for the detailed router's room,
+# and in the cleared side channels, which hold no pins to reach
+set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set channel_adjustments {Metal2 0.05}
+
+# Congested gcells that the detailed route may start from. What is left after
+# the repairs lies beside banks 1 and 2 on the east, where half 1's nets
+# pass, and at the SRAMs' pin edges, with free tracks on every edge by the
+# router's count; a detailed route closed from 318 such gcells in seconds.
+set route_overflow_allowed 400
+
+# clock tree: leaves follow the libraries' fanout limit of 8. The SRAM clock
+# pin, its read-data register and its clock inverter share a local buffer.
+set cts_cluster_size 8
+set cts_max_skew 0.30
+set sram_clock_buffer sg13g2_buf_8
+
+# timing repair behind the tree; hold into the SRAMs needs about 0.1 ns
+set setup_margin 0.0
+set hold_margin 0.10
+set routed_setup_margin 0.15
+
+# global route: diodes at the inputs and for antenna repair, with a margin on
+# the allowed ratios
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# final: plain fillers, since the kit's decap cells break rule M1.b. The
+# extraction rules hold one nominal model; the slow and fast corners take its
+# capacitance 12% up and down, as the sign-off reads this kit.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_scale {slow 1.12 typical 1.0 fast 0.88}

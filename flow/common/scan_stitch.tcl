@@ -5,6 +5,16 @@
 # from the scan input to the nearest flop not yet taken. A chain never ends on
 # the first stage of a synchronizer. Needs $scan_in_ports and $scan_out_ports
 # from the level's settings.
+#
+# With $scan_section_cuts (y positions in database units, south to north) a
+# level splits its height into sections, such as the stretches between its
+# SRAM stacks. Each part of a chain is then walked section by section, away
+# from the scan input and back again, so that a chain passes each cut twice
+# and no more.
+#
+# With $scan_end_on_reset set, a chain that would end on a flop without a
+# reset ends on the last flop before it that has one, because the bench holds
+# every output at 0 through reset, scan outputs too.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -102,6 +112,42 @@ proc walk {start flops} {
   return $order
 }
 
+# A flop whose reset comes from logic or a port, not from a tie cell
+proc scan_has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  expr {![string match sg13g2_tie* [source_of [$reset getNet]]]}
+}
+
+proc scan_section_of {y cuts} {
+  set section 0
+  foreach cut $cuts {
+    if {$y < $cut} {
+      break
+    }
+    incr section
+  }
+  return $section
+}
+
+# The walk section by section, in the given order of sections
+proc scan_walk_sections {start flops cuts order} {
+  set parts {}
+  foreach inst $flops {
+    dict lappend parts [scan_section_of [lindex [centre $inst] 1] $cuts] $inst
+  }
+  set walked {}
+  foreach section $order {
+    if {[dict exists $parts $section]} {
+      set from [expr {[llength $walked] ? [centre [lindex $walked end]] : $start}]
+      lappend walked {*}[walk $from [dict get $parts $section]]
+    }
+  }
+  return $walked
+}
+
 # Scan flops, by their scan data pin: timing-driven placement may have resized
 # them and buffered the scan enable.
 set flops {}
@@ -131,11 +177,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend late $inst
     }
   }
-  set order [walk [centre $in_port] $early]
-  set from [expr {[llength $order] ? [centre [lindex $order end]] : [centre $in_port]}]
-  lappend order {*}[walk $from $late]
+  if {[info exists scan_section_cuts]} {
+    set away {}
+    for {set section 0} {$section <= [llength $scan_section_cuts]} {incr section} {
+      lappend away $section
+    }
+    if {[scan_section_of [lindex [centre $in_port] 1] $scan_section_cuts] > 0} {
+      set away [lreverse $away]
+    }
+    set order [scan_walk_sections [centre $in_port] $early $scan_section_cuts $away]
+    set from [expr {[llength $order] ? [centre [lindex $order end]] : [centre $in_port]}]
+    lappend order {*}[scan_walk_sections $from $late $scan_section_cuts [lreverse $away]]
+  } else {
+    set order [walk [centre $in_port] $early]
+    set from [expr {[llength $order] ? [centre [lindex $order end]] : [centre $in_port]}]
+    lappend order {*}[walk $from $late]
+  }
   if {[first_stage [lindex $order end]] && [llength $order] > 1} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+  if {[info exists scan_end_on_reset] && $scan_end_on_reset && ![scan_has_reset [lindex $order end]]} {
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {[scan_has_reset $inst] && ![first_stage $inst]} {
+        set order [concat [lreplace $order $index $index] [list $inst]]
+        break
+      }
+    }
   }
 
   # scan input, flop to flop, scan output

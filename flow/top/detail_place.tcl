@@ -1,7 +1,11 @@
 # Port buffers, repair and legal placement of the top, after the scan stitch
 
 source flow/top/load.tcl
+source $::env(LAYOUT_HOOKS)
 
+# Every port keeps its buffer, which the sign-off asks for, through this
+# stage's repairs and the later ones.
+keep_port_buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout
@@ -20,6 +24,23 @@ improve_placement
 # Legalizing and annealing stretch a few nets past their limits again.
 estimate_parasitics -placement
 repair_design
+
+# The repairs can still fold a port's buffer into a longer wire's buffering.
+# Each input that drives anything but one buffer gets its own buffer back;
+# the clock's root buffer comes with its tree.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_input -net_name port_input
+  puts "detail_place: [$bterm getName] gets its buffer back"
+}
 detailed_placement
 check_placement
 

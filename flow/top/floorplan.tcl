@@ -35,7 +35,35 @@ set core_bottom $margin_bottom
 set south_strip [snap $south_strip $row_height]
 set branch_y [snap [expr {$core_bottom + $south_strip + $halo}] 0.42]
 set north_y [expr {$branch_y + $branch_height + $halo}]
+
+# North strip: the settings' height, or with OUTLINE_UTILIZATION (percent) the
+# height at which the top's cells after scan fill that share of the free area,
+# which is the core less the row of branches with their halos and channels.
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set cell [$inst getMaster]
+  if {[$cell isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$cell getWidth] * double([$cell getHeight]) / $dbu / $dbu}]
+  if {[$cell getName] in $scan_plain_cells} {
+    incr flops
+  }
+}
+set db [ord::get_db]
+set scan_growth [expr {double([[$db findMaster $scan_cell] getWidth] - [[$db findMaster [lindex $scan_plain_cells 0]] getWidth]) / $dbu}]
+set scan_area [expr {$flops * $scan_growth * $row_height}]
+set core_width [expr {$die_width - $margin_left - $margin_right}]
+set branch_row_area [expr {($row_width + 2 * $halo) * ($branch_height + 2 * $halo)}]
+if {[info exists ::env(OUTLINE_UTILIZATION)] && $::env(OUTLINE_UTILIZATION) ne ""} {
+  set free [expr {($cell_area + $scan_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
+  set north_strip [expr {($free + $branch_row_area) / $core_width - ($north_y - $core_bottom)}]
+}
 set core_top [expr {$core_bottom + [snap [expr {$north_y + $north_strip - $core_bottom}] $row_height]}]
+set free [expr {$core_width * ($core_top - $core_bottom) - $branch_row_area}]
+puts [format "cells %.1f um2, %d flops to swap (+%.1f um2 of scan), free %.1f um2, utilization after scan %.1f%%, north strip %.2f um" \
+  $cell_area $flops $scan_area $free [expr {100 * ($cell_area + $scan_area) / $free}] [expr {$core_top - $north_y}]]
 set die_height [expr {$core_top + $margin_top}]
 
 # Die and rows

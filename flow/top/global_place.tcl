@@ -51,9 +51,29 @@ set south_blockage [create_blockage -region [list [expr {[$core xMin] / double($
 # repair must not buffer it yet. It gets its tree at detailed placement.
 set_dont_touch [get_nets $scan_enable]
 
+# Synthesis ties every flop without a reset to one tiehi. Buffered here, that
+# net became a tree across the die that the tie repair at detailed placement
+# could no longer split, with slews over the limit on its far branches.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+if {[llength $tie_nets]} {
+  set_dont_touch [get_nets $tie_nets]
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 unset_dont_touch [get_nets $scan_enable]
+if {[llength $tie_nets]} {
+  unset_dont_touch [get_nets $tie_nets]
+}
 odb::dbBlockage_destroy $south_blockage
 
 source flow/common/save.tcl

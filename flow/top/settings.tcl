@@ -4,16 +4,21 @@
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+# clock nets above the leaves: the trunk and the tree's upper levels
+set clock_routing_layers Metal4-TopMetal1
 set branch_master bdc_branch
 
 # floorplan: die, rows, branches, channels, pins. The die follows from the branch
-# outline; for 910 x 1,650 um branches it is 3,741.6 x 1,870.68 um.
+# outline and the north strip. Both were fixed at RTL freeze, the strip from the
+# top's cells after scan at 68% of the free area (make with
+# OUTLINE_UTILIZATION_kielce_bdc=68 derives it again); with 910 x 1,704.78 um
+# branches the die is 3,741.6 x 1,855.56 um.
 set place_site CoreSite
 set row_height 3.78
 # die to core, left, bottom, right, top
 set core_margins {1.92 3.78 1.92 3.36}
 set side_margin 13.2
-set north_strip 188
+set north_strip 118.48
 set branch_halo 5
 set branch_channel 25
 set south_strip 15
@@ -37,9 +42,11 @@ set tm2_width 10
 set tm2_pitch 100
 set tm2_offset 40
 
-# global placement: station fences at a quarter and three quarters of the width, and
+# global placement: station fences at a quarter and three quarters of the width
+# (160 um, so that a station's 129 scan flops and their buffers fill about half
+# of its fence in the derived north strip), and
 # the density that the south strip allows
-set station_width 80
+set station_width 160
 set station_inset 4
 set south_strip_density 30
 set place_density 0.70
@@ -48,3 +55,32 @@ set place_seed 1
 # scan stitch: the top's own chains; bits 19:4 belong to the branches
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# clock tree: the trunk to the branch clock pins runs two rows above them, in
+# segments of at most trunk_segment um; the plan puts the branch's own tree,
+# pin to registers, at 2.2 ns
+set site_width 0.48
+set trunk_rise 9.45
+set trunk_segment 300
+set trunk_cell sg13g2_buf_8
+set trunk_fork_cell sg13g2_buf_16
+set chain_cell sg13g2_buf_2
+set branch_latency_plan 2.2
+set top_tree_max_skew 0.15
+
+# repair after the tree: hold is padded by the margin at both corners
+set setup_margin 0.3
+set hold_margin 0.05
+
+# global route: capacity held back by layer, antenna cell and the repair's
+# margin on the antenna ratios. Metal3 and Metal5 carry every horizontal wire
+# of the north strip, so both keep more of their tracks than in the branch.
+set route_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# final: fill without decap cells
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# The extraction rules hold one nominal model; the slow and fast corners take
+# its capacitance 12% up and down, as the branch does.
+set rc_scale {slow 1.12 typical 1.0 fast 0.88}

@@ -1,0 +1,63 @@
+# Final database of the top: fillers and supplies, the database, DEF and
+# netlists, parasitics at three corners, and the final timing
+
+source flow/top/load_scenes.tcl
+source flow/common/layout_checks.tcl
+load_mode func $::env(SDC)
+load_mode shift $::env(SHIFT_SDC)
+propagate_clocks
+
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# The database goes out before extraction, which drops the router's patches.
+source flow/common/save.tcl
+set fillers [lmap cell $fill_cells {get_lib_cells */$cell}]
+write_verilog -remove_cells $fillers $::env(STAGE_OUT).v
+write_verilog -include_pwr_gnd -remove_cells $fillers $::env(STAGE_OUT)_pg.v
+
+# One extraction with the kit's rules, and a SPEF for each corner with the
+# capacitance unit scaled
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_OUT)_nominal.spef
+set handle [open $::env(STAGE_OUT)_nominal.spef]
+set nominal [read $handle]
+close $handle
+file delete $::env(STAGE_OUT)_nominal.spef
+if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $nominal line value unit]} {
+  error "final: the SPEF gives no capacitance unit"
+}
+dict for {corner scale} $rc_scale {
+  set handle [open $::env(STAGE_OUT)_$corner.spef w]
+  puts -nonewline $handle [string map [list $line "*C_UNIT [expr {$value * $scale}] $unit"] $nominal]
+  close $handle
+}
+foreach scene [scene_names] {
+  read_spef -corner $scene $::env(STAGE_OUT)_[lindex [split $scene _] end].spef
+}
+
+stand_in_branch_clocks
+clock_report 6_final
+source flow/top/timing_report.tcl
+
+# The route gate's checks, in the branch's form. Its constraint check reads
+# the modes again through read_modes.
+proc read_modes {} {
+  load_mode func $::env(SDC)
+  load_mode shift $::env(SHIFT_SDC)
+}
+set results [list macros [macro_faults] supply_pins [supply_faults] supply_grid [grid_faults {VDD VSS}] \
+  unrouted_nets [unrouted_nets] unmatched_constraints [unmatched_constraints]]
+foreach mode {func shift} {
+  set_mode ${mode}_slow
+  lappend results unconstrained_$mode [unconstrained_endpoints]
+}
+set checks [open $::env(REPORTS)/6_final_checks.rpt w]
+foreach {check faults} $results {
+  puts $checks "$check [llength $faults]"
+  foreach fault [lrange $faults 0 19] {
+    puts $checks "  [string trim $fault]"
+  }
+}
+close $checks
