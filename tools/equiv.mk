@@ -1,10 +1,14 @@
-# Equivalence of each placed level with its RTL; the Makefile includes this last
+# Equivalence of each level's last netlist of the flow with its RTL; the
+# Makefile includes this last. EQUIV_STAGE names the database (final by
+# default, detail_place for a level not yet routed).
 
 # The proof runs as two jobs that meet at the synthesized netlist: the RTL
 # against it, with the synthesis stages as hints, and it against the placed
 # netlist, register by register. One job from the RTL straight to the placed
 # branch ran out of its budget on the detector's wide sums.
 EQUIV_DIR := $(BUILD)/equiv
+EQUIV_STAGE ?= final
+EQUIV_DB = $(DB_$(EQUIV_STAGE))
 EQUIV_BUDGET ?= 1800
 EQUIV_LIBS = $(LIB_FILES_slow)
 EQUIV_CLOCKS := clk
@@ -36,11 +40,11 @@ cd "$$$$(realpath $(EQUIV_DIR)/$(1))" && for job in $(2); do \
 endef
 
 define equiv_level
-equiv_inputs-$(1): $(BUILD)/$(1)/3_3_detail_place.odb $(BUILD)/$(1)/1_synth.v
+equiv_inputs-$(1): $(BUILD)/$(1)/$(EQUIV_DB).odb $(BUILD)/$(1)/1_synth.v
 	@echo "$(1): equivalence inputs"
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/synth/reports $(EQUIV_DIR)/$(1)/synth/logs
-	STAGE_IN=$(BUILD)/$(1)/3_3_detail_place.odb NETLIST=$(EQUIV_DIR)/$(1)/3_3_detail_place.v \
+	STAGE_IN=$(BUILD)/$(1)/$(EQUIV_DB).odb NETLIST=$(EQUIV_DIR)/$(1)/$(EQUIV_DB).v \
 	$(call run_layout,flow/common/write_netlist.tcl,$(EQUIV_DIR)/$(1)/write_netlist.log)
 	$(SYNTH) ref --top $(1) $(foreach box,$(SYNTH_BOXES_$(1)),--blackbox $(box)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/ref_findings.txt $$$$(cat $(BUILD)/$(1)/rtl.f) \
@@ -48,7 +52,7 @@ equiv_inputs-$(1): $(BUILD)/$(1)/3_3_detail_place.odb $(BUILD)/$(1)/1_synth.v
 	$(if $(EQUIV_STAGES_$(1)),$(call equiv_stages,$(1)))
 	python3 tools/equiv_job.py prepare --top $(1) --dir $(EQUIV_DIR)/$(1) --findings $(EQUIV_DIR)/$(1)/ref_findings.txt \
 	  --synthesized $(BUILD)/$(1)/1_synth.v --stamp $(BUILD)/$(1)/stamps/synth.sha \
-	  --placed $(EQUIV_DIR)/$(1)/3_3_detail_place.v --lib $(EQUIV_LIBS) --clock $(EQUIV_CLOCKS) \
+	  --placed $(EQUIV_DIR)/$(1)/$(EQUIV_DB).v --lib $(EQUIV_LIBS) --clock $(EQUIV_CLOCKS) \
 	  --hold-low $(EQUIV_HOLD_LOW) --remove-port $(EQUIV_CUT_PORTS) \
 	  $(if $(EQUIV_STAGES_$(1)),--hints in/stages --hints-netlist $(EQUIV_DIR)/$(1)/synth/1_synth.v) \
 	  --budget $(EQUIV_BUDGET) --threads $(THREADS)
