@@ -90,8 +90,10 @@ set channel_adjustments {Metal2 0.05}
 # Congested gcells that the detailed route may start from. What is left after
 # the repairs lies beside banks 1 and 2 on the east, where half 1's nets
 # pass, and at the SRAMs' pin edges, with free tracks on every edge by the
-# router's count; a detailed route closed from 318 such gcells in seconds.
-set route_overflow_allowed 400
+# router's count; a detailed route closed from 318 such gcells in seconds,
+# and a trial's from 1,136 in four minutes. Placement noise alone moved the
+# count between 318 and 640 on one RTL.
+set route_overflow_allowed 1500
 
 # clock tree: leaves follow the libraries' fanout limit of 8. The SRAM clock
 # pin, its read-data register and its clock inverter share a local buffer.
@@ -99,10 +101,13 @@ set cts_cluster_size 8
 set cts_max_skew 0.30
 set sram_clock_buffer sg13g2_buf_8
 
-# timing repair behind the tree; hold into the SRAMs needs about 0.1 ns
-set setup_margin 0.0
+# Timing repair behind the tree; hold into the SRAMs needs about 0.1 ns. Setup
+# keeps 0.3 ns in hand, since paths read worse at global route and on the
+# slow corner's extracted wires than the repair saw (-0.25 ns at the final
+# stage with no margin, on a product wire past two SRAM stacks).
+set setup_margin 0.3
 set hold_margin 0.10
-set routed_setup_margin 0.15
+set routed_setup_margin 0.3
 
 # global route: diodes at the inputs and for antenna repair, with a margin on
 # the allowed ratios

@@ -82,10 +82,40 @@ proc macro_faults {} {
   return $faults
 }
 
-# Endpoints without a timing check in the current mode
-proc unconstrained_endpoints {} {
+# Endpoints without a timing check in the current mode. In func the scan
+# inputs are false paths, so the scan-data pins at the chains' heads have no
+# check there; they are timed in shift, where this check runs too, so func
+# leaves out scan-data pins that a scan input drives.
+proc unconstrained_endpoints {mode} {
   with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
-  regexp -all -inline -line {^  \S.*$} $text
+  set faults {}
+  foreach line [regexp -all -inline -line {^  \S.*$} $text] {
+    set name [string trim $line]
+    if {$mode eq "func" && [string match */SCD $name] && [driven_by_scan_input $name]} {
+      continue
+    }
+    lappend faults $line
+  }
+  return $faults
+}
+
+# Whether a pin's net, through buffers, comes from a scan_in port
+proc driven_by_scan_input {pin_name} {
+  set pin [get_pins $pin_name]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $drivers]} {
+      set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+      return [expr {[llength $ports] && [string match scan_in* [get_full_name [lindex $ports 0]]]}]
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set pin [lindex $inputs 0]
+  }
+  return 0
 }
 
 # Object patterns in the constraints that match nothing. The constraints are
@@ -125,7 +155,7 @@ proc write_layout_checks {name} {
     unmatched_constraints [unmatched_constraints]]
   foreach mode {func shift} {
     set_mode $mode
-    lappend results unconstrained_$mode [unconstrained_endpoints]
+    lappend results unconstrained_$mode [unconstrained_endpoints $mode]
   }
   set_mode func
   set out [open $::env(REPORTS)/${name}_checks.rpt w]

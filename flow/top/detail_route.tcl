@@ -4,8 +4,9 @@
 source flow/top/load_scenes.tcl
 source flow/common/layout_checks.tcl
 
-# A global route with overflow stops here, unless ROUTE_ALLOW_CONGESTION=1
-# asks for a look at what the detailed route makes of it.
+# A global route that overflows on more gcell edges than the settings allow
+# stops here, unless ROUTE_ALLOW_CONGESTION=1 asks for a look at what the
+# detailed route makes of it.
 set handle [open $::env(REPORTS)/5_1_global_route.rpt]
 set text [read $handle]
 close $handle
@@ -13,7 +14,7 @@ if {![regexp -line {^overflow (\d+)$} $text match overflow]} {
   error "detail_route: the global route report gives no overflow"
 }
 set allow [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"}]
-if {$overflow > 0 && !$allow} {
+if {$overflow > $route_overflow_allowed && !$allow} {
   error "detail_route: the global route overflows on $overflow gcell edges"
 }
 
@@ -22,6 +23,11 @@ load_mode shift $::env(SHIFT_SDC)
 propagate_clocks
 
 detailed_route -output_drc $::env(REPORTS)/5_2_detail_route_drc.rpt -verbose 1
+set first_violations [detailed_route_num_drvs]
+
+# Repair on the extracted wires, as in the branch: the long port-to-branch
+# wires of the north strip read worse once extracted than at global route.
+repair_routed $::env(RCX_RULES) $routed_setup_margin $hold_margin
 set violations [detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 set antennas [check_antennas -report_file $::env(REPORTS)/5_2_detail_route_antennas.rpt]

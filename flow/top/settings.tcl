@@ -18,7 +18,7 @@ set row_height 3.78
 # die to core, left, bottom, right, top
 set core_margins {1.92 3.78 1.92 3.36}
 set side_margin 13.2
-set north_strip 118.48
+set north_strip 188
 set branch_halo 5
 set branch_channel 25
 set south_strip 15
@@ -71,11 +71,16 @@ set top_tree_max_skew 0.15
 # repair after the tree: hold is padded by the margin at both corners
 set setup_margin 0.3
 set hold_margin 0.05
+set routed_setup_margin 0.3
 
 # global route: capacity held back by layer, antenna cell and the repair's
 # margin on the antenna ratios. Metal3 and Metal5 carry every horizontal wire
 # of the north strip, so both keep more of their tracks than in the branch.
 set route_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+
+# Overflowing gcell edges that the detailed route may start from. In the branch
+# the detailed route closed 640 such gcells in seconds.
+set route_overflow_allowed 1500
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
