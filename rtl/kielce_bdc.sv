@@ -63,7 +63,9 @@ module kielce_bdc (
   logic [3:0][PROF_WIDTH-1:0]             prof_data_branch;
   logic [3:0]                             det_valid_branch;
   logic [3:0][DET_START_BITS-1:0]         det_start_branch;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][DET_METRIC_BITS-1:0]        det_metric_branch;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                             est_valid_branch;
   logic [3:0][EST_WEIGHT_BITS-1:0]        est_weight_branch;
   logic [3:0][EST_DELAY_BITS-1:0]         est_delay_branch;
@@ -77,6 +79,7 @@ module kielce_bdc (
   logic [3:0][PROF_WIDTH-1:0]             prof_data;
   logic [3:0]                             det_valid;
   logic [3:0][DET_START_BITS-1:0]         det_start;
+  logic [3:0][DET_METRIC_BITS-2:0]        det_metric_low;
   logic [3:0][DET_METRIC_BITS-1:0]        det_metric;
   logic [3:0]                             est_valid;
   logic [3:0][EST_WEIGHT_BITS-1:0]        est_weight;
@@ -179,10 +182,20 @@ module kielce_bdc (
     cfg_wdata_port <= {4{cfg_wdata}};
     prof_data <= prof_data_branch;
     det_start <= det_start_branch;
-    det_metric <= det_metric_branch;
+    for (int k = 0; k < 4; k++) begin
+      det_metric_low[k] <= det_metric_branch[k][DET_METRIC_BITS-2:0];
+    end
     est_weight <= est_weight_branch;
     est_delay <= est_delay_branch;
     sts_rdata <= sts_rdata_branch;
+  end
+
+  // The metric is M >> 15 of a 30-bit M, so the branch holds its top bit at
+  // 0 and the top does not register it.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      det_metric[k] = {1'b0, det_metric_low[k]};
+    end
   end
 
   // branches, west to east
