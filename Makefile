@@ -230,14 +230,16 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # the top's floorplan and placement
 -include flow/top.mk
 
-# Continuous integration: the bench and mutants at both levels, the layout
-# flow at full size as far as it goes, the floorplan check with its self-test,
-# the early sign-off on each placed database, and equivalence.
+# Continuous integration: the bench, coverage and mutants at both levels, the
+# layout flow at full size through the final database and GDS, the floorplan
+# and route checks with their self-tests, the early sign-off on each placed
+# database, equivalence of each final netlist, the scan shift and reset
+# simulations and the measurements across the levels, each with its self-test.
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 
 ci-bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/bench_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
 
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
@@ -246,22 +248,81 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc
 	$(MAKE) check_floorplan-bdc_branch check_floorplan-kielce_bdc
 	$(MAKE) check_floorplan_bad-kielce_bdc
-	$(MAKE) check_route-bdc_branch check_route_bad-bdc_branch
+	$(MAKE) check_route-bdc_branch check_route_bad-bdc_branch check_route-kielce_bdc
 	$(MAKE) ci-early-bdc_branch ci-early-kielce_bdc
 	$(MAKE) equiv-bdc_branch equiv-kielce_bdc
+	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
+	$(MAKE) measure measure_bad
 
 .PHONY: ci
+
+# Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
+# for each corner, netlist, SPEF for each corner and the SDC of each mode. The
+# branch's LEF and Liberty are the views that the top was built with; the
+# top's are written from its final database, one corner a session.
+HANDOFF := $(BUILD)/handoff
+SCAN_NETLIST_bdc_branch = $(BUILD)/bdc_branch/6_final.v
+SCAN_NETLIST_kielce_bdc = $(BUILD)/kielce_bdc/6_final.v
+
+define handoff_files
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc $(HANDOFF)/$(1)/
+endef
+
+define top_view
+LEVEL=kielce_bdc STAGE_IN=$(BUILD)/kielce_bdc/6_final.odb SDC=constraints/kielce_bdc_func.sdc CORNER=$(1) \
+	  VIEW=$(HANDOFF)/kielce_bdc/kielce_bdc_$(1).lib LIB_FILES='$(LIB_FILES_$(1))' EXTRA_LIB_FILES='$(BRANCH_LIB_$(1))' \
+	  SPEF=$(BUILD)/kielce_bdc/6_final_$(1).spef RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	  $(call run_layout,flow/common/handoff_view.tcl,$(HANDOFF)/kielce_bdc/view_$(1).log)
+
+endef
+
+handoff-bdc_branch: $(BUILD)/bdc_branch/6_final.gds abstract-bdc_branch
+	$(call handoff_files,bdc_branch)
+	cp $(BRANCH_LEF) $(foreach corner,$(CORNERS),$(BRANCH_LIB_$(corner))) $(HANDOFF)/bdc_branch/
+
+handoff-kielce_bdc: $(BUILD)/kielce_bdc/6_final.gds
+	$(call handoff_files,kielce_bdc)
+	LEVEL=kielce_bdc STAGE_IN=$(BUILD)/kielce_bdc/6_final.odb VIEW=$(HANDOFF)/kielce_bdc/kielce_bdc.lef \
+	LIB_FILES='$(LIB_FILES_slow)' LEF_FILES='$(LEF_FILES_kielce_bdc)' RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	$(call run_layout,flow/branch/abstract.tcl,$(HANDOFF)/kielce_bdc/abstract.log)
+	$(foreach corner,$(CORNERS),$(call top_view,$(corner)))
+
+handoff: handoff-bdc_branch handoff-kielce_bdc
+
+.PHONY: handoff handoff-bdc_branch handoff-kielce_bdc
+
+# Sign-off: every level to GDS from its sources, the sign-off command on each
+# level in turn (the branch first, since the top reads its run), and the
+# project's own checks on the final databases. Its runs are recorded in
+# runs/signoff.csv.
+signoff: 
+	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff
+	$(SIGNOFF) run signoff/bdc_branch.toml -j $(THREADS) --record --out $(BUILD)/signoff/bdc_branch
+	$(SIGNOFF) run signoff/kielce_bdc.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc
+	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
+
+.PHONY: signoff
 
 # equivalence of each placed level with its RTL
 include tools/equiv.mk
 
-# Layout pictures for the documents, from a level's last placed database
-picture-bdc_branch: $(BUILD)/bdc_branch/3_3_detail_place.def
-	DEF=$< PNG=doc/images/bdc_branch_placed.png RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+# scan shift simulation and the four-state reset check
+include tb/checks.mk
+
+# the project's own measurements across both levels
+include scripts/measure.mk
+
+# Layout pictures for the documents, from each level's final database
+picture-bdc_branch: $(BUILD)/bdc_branch/6_final.def
+	DEF=$< PNG=doc/images/bdc_branch_routed.png RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/bdc_branch/logs/picture.log 2>&1
 
-picture-kielce_bdc: $(BUILD)/kielce_bdc/3_3_detail_place.def
-	DEF=$< PNG=doc/images/kielce_bdc_placed.png RESOLUTION=6 EXTRA_LEFS=$(BRANCH_LEF) QT_QPA_PLATFORM=offscreen \
+picture-kielce_bdc: $(BUILD)/kielce_bdc/6_final.def
+	DEF=$< PNG=doc/images/kielce_bdc_routed.png RESOLUTION=6 EXTRA_LEFS=$(BRANCH_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/kielce_bdc/logs/picture.log 2>&1
 
 .PHONY: picture-bdc_branch picture-kielce_bdc

@@ -11,7 +11,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # port electrical
 set_load 0.020 [concat [all_inputs] [all_outputs]]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the drivers, which would count
+# into every arc of a view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # Budgets count from the mean clock arrival at the registers. The numbers for
 # the function ports are the specification's; the same hold in shift.

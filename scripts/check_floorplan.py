@@ -22,7 +22,7 @@ BRANCH_SRAM_COLUMN = [
 ]
 SRAM_HALO_PINLESS = 5.0
 SRAM_HALO_PIN = 10.0
-BRANCH_OUTLINE = (910.0, 1650.0)
+BRANCH_OUTLINE = (910.0, 1704.78)
 BRANCH_MASTER = "bdc_branch"
 BRANCHES = ["u_branch0", "u_branch1", "u_branch2", "u_branch3"]
 

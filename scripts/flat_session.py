@@ -19,10 +19,14 @@ ARRIVAL_PART = re.compile(r"\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$")
 def read_summary(prefix):
     path = need_file(prefix + ".summary")
     values = {}
+    drivers = []
     with open(path) as handle:
         for number_, line in enumerate(handle, 1):
             words = line.split()
             if not words:
+                continue
+            if words[0] == "unannotated_driver" and len(words) == 2:
+                drivers.append(words[1])
                 continue
             if words[0] not in SUMMARY_KEYS or words[0] in values:
                 raise InputError(f"{path}:{number_}: unexpected line '{line.strip()}'")
@@ -30,7 +34,8 @@ def read_summary(prefix):
     missing = [key for key in SUMMARY_KEYS if key not in values]
     if missing:
         raise InputError(f"{path}: no {', '.join(missing)}")
-    summary = {"corner": values["corner"][0], "mode": values["mode"][0], "clocks": values["clocks"][0]}
+    summary = {"corner": values["corner"][0], "mode": values["mode"][0], "clocks": values["clocks"][0],
+               "unannotated_drivers": drivers}
     if summary["clocks"] not in ("propagated", "ideal"):
         raise InputError(f"{path}: clocks '{summary['clocks']}'")
     if len(values["clock"]) != 2:
@@ -106,11 +111,13 @@ def read_ports(prefix):
             checks = json.loads("".join(text))["checks"]
         except (ValueError, KeyError, TypeError) as error:
             raise InputError(f"{path}:{number_}: {pin} {side}: cannot read the path ({error})")
-        if len(checks) > 1:
-            raise InputError(f"{path}:{number_}: {pin} {side}: {len(checks)} paths, expected one")
         for key in ("slack", "source_path", "startpoint", "endpoint", "data_arrival_time", "required_time", "margin"):
-            if checks and key not in checks[0]:
-                raise InputError(f"{path}:{number_}: {pin} {side}: path has no {key}")
+            for check in checks:
+                if key not in check:
+                    raise InputError(f"{path}:{number_}: {pin} {side}: path has no {key}")
+        # A pin can lie on paths of several groups (rst_n: recovery and its
+        # max delay); the pin's budget is its worst one.
+        checks = sorted(checks, key=lambda check: check["slack"])
         paths[(pin, side)] = PortPath(pin, direction, side, checks[0]) if checks else None
         directions[pin] = direction
     return paths, directions

@@ -73,7 +73,8 @@ def main():
     verdicts.judge("measure_flat_parasitics", "parasitics",
                    summary["unannotated"] + summary["partially_annotated"] == 0,
                    f"{summary['unannotated']:,.0f} drivers without parasitics and {summary['partially_annotated']:,.0f} "
-                   f"in part in the worst session, besides {summary['unannotated_ties']:,.0f} tie cells")
+                   f"in part in the worst session, besides {summary['unannotated_ties']:,.0f} tie cells"
+                   + (f" (first: {', '.join(summary['unannotated_drivers'][:5])})" if summary["unannotated_drivers"] else ""))
 
     # Every path, then the paths between registers, which leave out the top's
     # ports and their budgets' reference.

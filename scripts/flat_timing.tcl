@@ -50,16 +50,33 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   error "flat_timing: no counts in report_parasitic_annotation"
 }
+proc loads_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  llength [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
 set ties 0
+set open_outputs 0
+set missing {}
 foreach line [lrange [split $text \n] 1 $unannotated] {
   set pin [get_pins -quiet [string trim $line]]
   if {[llength $pin] == 1 && [regexp {tie(hi|lo)$} [get_property [get_property $pin instance] ref_name]]} {
     incr ties
+  } elseif {[llength $pin] == 1 && ![loads_of $pin]} {
+    # an SRAM's unused data output drives nothing, so no wire is extracted
+    incr open_outputs
+  } else {
+    lappend missing [string trim $line]
   }
 }
-puts $summary "unannotated [expr {$unannotated - $ties}]"
+puts $summary "unannotated [expr {$unannotated - $ties - $open_outputs}]"
 puts $summary "unannotated_ties $ties"
 puts $summary "partially_annotated $partial"
+foreach pin [lrange $missing 0 19] {
+  puts $summary "unannotated_driver $pin"
+}
 foreach side {max min} {
   with_output_to_variable text { report_worst_slack -$side -digits 4 }
   puts $summary "worst_slack_$side [lindex $text end]"

@@ -85,13 +85,15 @@ proc macro_faults {} {
 # Endpoints without a timing check in the current mode. In func the scan
 # inputs are false paths, so the scan-data pins at the chains' heads have no
 # check there; they are timed in shift, where this check runs too, so func
-# leaves out scan-data pins that a scan input drives.
+# leaves out scan-data pins, and the scan inputs of hardened blocks, that a
+# scan input drives.
 proc unconstrained_endpoints {mode} {
   with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
   set faults {}
   foreach line [regexp -all -inline -line {^  \S.*$} $text] {
     set name [string trim $line]
-    if {$mode eq "func" && [string match */SCD $name] && [driven_by_scan_input $name]} {
+    if {$mode eq "func" && ([string match */SCD $name] || [string match {*/scan_in\[*\]} $name])
+        && [driven_by_scan_input $name]} {
       continue
     }
     lappend faults $line

@@ -51,7 +51,7 @@ set results [list macros [macro_faults] supply_pins [supply_faults] supply_grid 
   unrouted_nets [unrouted_nets] unmatched_constraints [unmatched_constraints]]
 foreach mode {func shift} {
   set_mode ${mode}_slow
-  lappend results unconstrained_$mode [unconstrained_endpoints]
+  lappend results unconstrained_$mode [unconstrained_endpoints $mode]
 }
 set checks [open $::env(REPORTS)/6_final_checks.rpt w]
 foreach {check faults} $results {
