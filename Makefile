@@ -45,11 +45,11 @@ RTL_SOURCE_kielce_bdc ?= designs/kielce_bdc.json
 LEF_FILES_bdc_branch := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 LEF_FILES_kielce_bdc := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BRANCH_LEF)
 
-# Outline: a percentage derives the branch's height from the cell area after
-# scan, as at RTL freeze; empty takes the settings' outline. At the settings'
-# 1,650 um the cleared side channels leave the rows 80% full, and the global
-# route overflows.
-OUTLINE_UTILIZATION_bdc_branch ?= 62
+# Outline: empty takes the settings' outline, fixed at RTL freeze; a
+# percentage derives the branch's height, or the top's north strip, from the
+# cell area after scan, as at RTL freeze.
+OUTLINE_UTILIZATION_bdc_branch ?=
+OUTLINE_UTILIZATION_kielce_bdc ?=
 
 # The top is synthesized against the branch's slow timing view. With
 # BRANCH_VIEW=box it takes the branch as a box without timing, for work on the

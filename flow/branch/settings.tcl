@@ -4,9 +4,11 @@
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
-# floorplan: outline, rows and halos
+# floorplan: outline, rows and halos. The height was fixed at RTL freeze from
+# the cells after scan at 62% of the free area (make with
+# OUTLINE_UTILIZATION_bdc_branch=62 derives it again).
 set die_width 910.0
-set die_height 1650.0
+set die_height 1704.78
 set core_margin_x 1.92
 set core_margin_y 3.78
 set site CoreSite
