@@ -553,6 +553,43 @@ about a quarter and three quarters of the width, level with the ``sd_``
 ports, so that the segment from each port is short and the middle segment
 gets the whole cycle. At 2:1 the die is at most 3,740 x 1,870 um (6.99 mm²).
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 42f5458. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The outline was derived from that RTL as the plan asks, from the cells after
+scan (the floorplan reports of both levels, ``make OUTLINE_UTILIZATION_bdc_branch=62
+OUTLINE_UTILIZATION_kielce_bdc=68 floorplan-kielce_bdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after scan (um²)
+     - Free area at the target (um²)
+     - Outline
+   * - ``bdc_branch``
+     - 339,788 + 43,967 = 383,755
+     - 618,960 at 62%, plus the column with its halos (916,941)
+     - 910 x 1,704.78 um, 61.8%
+   * - ``kielce_bdc``
+     - 298,278 + 49,729 = 348,007
+     - 511,775 at 68%
+     - north strip 118.48 um, die 3,741.6 x 1,855.56 um (6.94 mm²), 66.8%
+
+The branch outline is fixed in ``flow/branch/settings.tcl``. The derived top
+strip did not route. Its global route needed 1,165 wires across an edge of
+901 tracks in the middle of the die, and a strip of 133.6 um, the tallest
+that keeps the die within 7 mm², still needed 682 across 555. The strip is
+therefore the plan's 188 um, which routed with no router violation, and the
+die is 3,741.6 x 1,927.38 um (7.21 mm²), 3% over the die plan. The branch
+cannot give up height for it: at 63.3% its global route overflowed 460
+gcells and at 65% 1,224, against 318 to 640 at 62%. This miss is listed in
+``signoff/pending``. Narrowing the status and estimate wires from the west
+and east branches into the link is the way to a thinner strip.
+
 Wiring past the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~
 
