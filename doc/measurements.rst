@@ -252,74 +252,61 @@ stage (run below).
 Last figures
 ------------
 
-No final database exists yet, so every figure below comes from stand-ins
-and none is a sign-off figure. The run was ``make MEAS_INPUT=standin
-MEAS_STANDIN_STAGE=cts measure`` in ``build/meas``, on a copy of ``rtl/``
-taken before the narrower exchange port, with the four-lane port. The
-branch and top databases were built through the clock tree stage by the
-flow as it stood in the working tree at the time, the top's tree against the
-branch's placed view. Parasitics are the placement estimate, which leaves
-2,651 drivers without parasitics besides the tie cells, so the parasitics
-check fails there.
+From ``make THREADS=2 measure`` on the final netlists and extracted SPEF of
+both levels, built from the RTL freeze by commit 068851c (run 4 in
+``runs/README.rst``). The stand-ins served only to test the scripts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Stand-in result
+     - Result
+   * - parasitics
+     - every driver
+     - 0 drivers without parasitics (unused SRAM data outputs, which drive
+       nothing, are not counted)
    * - setup, func, slow (every path and between registers)
      - 0 ns
-     - 0.346 ns
-   * - hold, func, slow, every path
+     - +0.037 ns
+   * - hold, func, slow / fast, every path
      - 0 ns
-     - -0.242 ns, 433 endpoints, top ports against the flat mean
-   * - hold, func, slow, between registers
-     - 0 ns
-     - -0.205 ns, 262 endpoints, branch outputs into the top
+     - +0.229 / +0.021 ns
    * - hold, func, fast, between registers
      - 0 ns
-     - -0.066 ns, 137 endpoints
-   * - setup, shift, slow
+     - +0.117 ns
+   * - setup, shift, slow / hold, shift, fast
      - 0 ns
-     - 6.497 ns
+     - +7.478 / +0.019 ns
    * - worst hold across the edge, profile into the combiner
      - 0 ns
-     - -0.189 ns (``u_branch3/prof_data[43]``, slow)
+     - +0.159 ns (``u_branch1/prof_data[70]``, fast)
    * - clock skew window
      - 0.7 ns
-     - 0.7001 ns, from the branches' flops (2.66 ns) to the top's (3.36 ns)
+     - 0.423 ns, 3.199 to 3.622 ns
    * - clock insertion
      - 5.1 ns
-     - 3.361 ns
+     - 3.622 ns
    * - hold-buffer area
      - under 2%
-     - 0.352% (166 buffers a branch, 48 at the top)
-   * - branch utilization
+     - 1.288% (28,227 of 2,192,251 um²)
+   * - branch utilization (placed, before the tree)
      - 62%
-     - 81.1%
+     - 67.4%, listed as ``measure_utilization_bdc_branch``
    * - top utilization
      - 68%
-     - 49.7%
+     - 47.8%
    * - signals past ring 0, ring 1 and bank 0, bank 1 and bank 2, bank 3
        and reference
      - 290
-     - 24, 319, 368, 245 (table: 30, 135, 330, 384)
+     - 25, 353, 457, 292, listed as ``measure_sram_crossings``
    * - port budgets, least time left inside the branch
      - above 0 ns
-     - 2.300 ns (``rst_n``, ``-max`` 5.70 ns)
+     - 3.532 ns (``rst_n``, ``-max`` 4.468 ns)
 
-The committed ``constraints/bdc_branch_budgets.sdc`` comes from this run
-(``BUDGET_SDC=constraints/bdc_branch_budgets.sdc``). In it the branch
-outputs carry ``-min`` down to -1.28 ns, because the top's flops are clocked
-about 0.6 ns after the branches' in these databases. The same offset gives
-the hold misses across the edge above.
-
-A run from the placed databases with ideal clocks
-(``MEAS_STANDIN_STAGE=detail_place FLAT_CLOCKS=ideal``) met setup and hold in
-both modes, with 0.321 ns of setup slack at the slow corner and 0.095 ns of
-hold slack at the fast one. Its clock arrival check could not run, as there
-was no tree.
+``constraints/bdc_branch_budgets.sdc`` comes from this run. Its largest
+``-max`` is 4.47 ns, below the fixed 4.8 ns split of
+``constraints/bdc_branch_ports.sdc``, with which the branch is still built.
 
 Known weaknesses
 ----------------
