@@ -62,8 +62,11 @@ def main():
     if missing:
         fail(f"{len(missing)} placed cells have no layout: {' '.join(missing[:10])}")
 
+    # no time stamps, so that the same layout streams to the same file and
+    # the sign-off of a level stays valid for the level above
     save = pya.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(target, save)
     print(f"def_to_gds_top: wrote {target}, top cell {top}, {layout.top_cell().child_instances()} instances, "
           f"{layout.cells()} cells")

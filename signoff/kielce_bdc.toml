@@ -65,6 +65,26 @@ lef = "build/bdc_branch/views/bdc_branch.lef"
 gds = "build/bdc_branch/6_final.gds"
 lib = { slow = "build/bdc_branch/views/bdc_branch_slow.lib", typical = "build/bdc_branch/views/bdc_branch_typical.lib", fast = "build/bdc_branch/views/bdc_branch_fast.lib" }
 
+# rst_n asserts asynchronously and is released through the two stages of
+# reset_sync, in func; test_mode takes the raw reset in shift.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assert, release through the two stages of reset_sync"
+
+# In func the scan inputs are false paths, so they count as asynchronous.
+# They reach only the branches' scan-data pins, which no flop selects while
+# scan_en is held at 0: the equivalence of each level's final netlist with
+# its RTL, in which scan_in drives nothing, is proved with scan_en at 0.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_branch*.scan_in"]
+modes = ["func"]
+reason = "scan data, selected only in shift; in func no register depends on it (equivalence with scan_en at 0)"
+
 # The clock gate's latch sets when its gated clock rises against the free
 # clock in simulation, so it is simulated as written.
 [[mutants.keep]]

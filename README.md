@@ -9,32 +9,42 @@ the signaling bits and returns each branch's window offset. The design has 28
 SRAM macros and runs at two points a cycle through its transform, product and
 combiner lanes (`bdc_pkg::POINTS = 2`).
 
-![The top placed: four branches in a row, the top's logic strip along the north edge](doc/images/kielce_bdc_placed.png)
+![The routed top: four branches in a row, the top's logic strip along the north edge](doc/images/kielce_bdc_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the full sign-off run are not done yet.
-The open items stand in `signoff/pending`.
+**Status: not signed off.** Both levels reach GDS. The branch gives SIGNOFF
+PASS; the top's sign-off is TOP_VERDICT. The die is 3% over the die plan's
+7 mm², and the other open items stand in `signoff/pending`. RTL is frozen at
+42f5458 (see the plan's section on the RTL freeze and outline).
 
 ## Targets and measured results
 
-Figures are from the RTL of commit 448c340, built on this machine with
-`make bdc_branch abstract-bdc_branch kielce_bdc THREADS=8` and the bench run
-by the sign-off command (`signoff run ... --only lock,design,bench,mutants`).
+Figures are from run 4 of [runs/README.rst](runs/README.rst): the RTL freeze,
+built by commit 068851c with `make THREADS=8 bdc_branch abstract-bdc_branch
+kielce_bdc`, the sign-off command (`make signoff` does the same), and
+`make measure` on the final databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func, after placement (ideal clocks, 5% derate, 0.24 ns uncertainty) | WNS >= -0.40 ns at placement | branch 0.000 ns, top 0.000 ns (after repair at placement; -2.18 ns after global placement in the branch) | placement reports |
-| Hold, skew, insertion, hold-buffer area | met, 0.7 ns, 5.1 ns, 2% | not measured: no clock tree yet | none |
-| Static IR drop | 1.5% per level | not measured | none |
-| Capture to last profile point (bench workload) | 26,000 cycles in the locked goal; 50,000 at two points in the requirements | 28,096 | bench `workload` |
-| Die area | 7,000,000 um² | 6,999,336 um² (3,741.6 x 1,870.7 um) | top floorplan |
-| Branch utilization after scan, plan's definition | 62% | 75.3% at the floorplan, 81.1% after placement repair | branch floorplan and check |
-| Top utilization | 68% | 45.4% | top check |
-| Synthesized cells | about 112,000 | 4 x 25,403 + 17,551 = 119,163 | synthesis reports |
-| Bench | all runs pass | 10 of 10 | `signoff ... --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 20 of 30, 12 of 20 (top) | `signoff ... --only mutants` |
-| Equivalence, RTL to placed netlist | proved | proved at both levels | `make equiv-LEVEL` |
-| Branch global route | no overflow | 24,289 overflowing track edges, mostly beside the SRAM column | `make congestion-bdc_branch` |
+| Setup, slow corner with OCV, both modes | met | branch +0.077 ns, top TOP_SETUP; flat +0.037 ns (func), +7.478 ns (shift) | sign-off slack; `make measure` |
+| Hold, slow and fast corners, both modes | met | branch +0.118 ns, top TOP_HOLD; flat +0.021 ns (func, fast), +0.019 ns (shift, fast) | sign-off slack; `make measure` |
+| Skew over every flop and SRAM clock pin, both levels | 0.7 ns | 0.423 ns | `make clock_arrival` |
+| Insertion delay | 5.1 ns | 3.622 ns | `make clock_arrival` |
+| Hold buffers | under 2% of cell area | 1.288% | `make hold_buffers` |
+| Static IR drop | 1.5% in each level (3% in all) | branch 0.11%, top TOP_IR | sign-off ir |
+| Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check_route-LEVEL` |
+| DRC and LVS | clean | branch clean; top TOP_DRC | sign-off drc, lvs |
+| Equivalence, RTL to final netlist | proved | proved at both levels | `make equiv-LEVEL`, sign-off equiv |
+| Scan shift through every chain | passes | 4 branch chains, 20 top chains (15,538 flops) pass | `make scan_sim` |
+| No control output unknown after reset | passes | passes, from X and four random starts | `make xcheck` |
+| Capture to last profile point (bench workload) | 26,000 cycles in the locked goal; 50,000 at two points in the requirements | 29,175 | sign-off bench |
+| Die area | 7,000,000 um² | 7,211,485 um² (3,741.6 x 1,927.38 um) | top floorplan |
+| Branch utilization, plan's definition | 62% | 61.8% at scan insertion, 67.4% after placement repair | branch floorplan; `make utilization-bdc_branch` |
+| Top utilization | 68% | 47.8% (the derived 68% strip did not route) | `make utilization-kielce_bdc` |
+| Signals past each SRAM section | 290 | 25, 353, 457, 292 | `make sram_crossings` |
+| Cells | about 112,000 placed | synthesized 4 x 23,184 + 17,413 = 110,149 | synthesis reports |
+| Bench | every run passes | 12 of 12 at the top, 4 of 4 through the branch | sign-off bench |
+| Coverage, lines and branches | 90% | top 98.2% and 97.9%, branch 97.7% and 98.2% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | top 27 and 17, branch 27 and 18 (ring in the draw) | sign-off mutants |
 
 ## Building and testing
 
@@ -47,10 +57,15 @@ which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks (25 minutes on this machine, from a clean clone) |
-| `make bdc_branch abstract-bdc_branch kielce_bdc` | synthesis through detailed placement, both levels |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (CI_TIME) |
+| `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
+| `make signoff` | every level to GDS, the sign-off command at both levels, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both levels |
+| `make check_route-LEVEL` | the route gate on a final database (constraints, macros, supplies, routing, slack) |
+| `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
+| `make scan_sim`, `make xcheck` | scan shift simulation of the routed netlists; four-state reset check |
 | `make check_floorplan-LEVEL` | floorplan and scan targets on the placed design |
-| `make equiv-LEVEL` | equivalence of the placed netlist with the RTL |
+| `make equiv-LEVEL` | equivalence of the final netlist with the RTL |
 | `tb/run.sh RUN` | one run of the system bench |
 | `make -C model cases` | regenerates the bench's cases from the reference model |
 
