@@ -76,7 +76,10 @@ def leak(text, chains):
     block, count = re.subn(r"\.S\([^()]*\)", ".S(1'b0)", text[start:end])
     if count != 1:
         raise InputError(f"{muxes[0]}: {count} select pins")
-    return text[:start] + block + text[end:], "a flop reset fell", f"select of {muxes[0]} tied to 0"
+    # The shifted bits pulse the resets: the bench sees either the pulse on a
+    # reset pin or, where a buffer tree lies behind the multiplexer, the
+    # cleared flops in the chains' content.
+    return text[:start] + block + text[end:], "(a flop reset fell|content)", f"select of {muxes[0]} tied to 0"
 
 
 def main():
