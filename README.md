@@ -12,8 +12,10 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 ![The routed top: four branches in a row, the top's logic strip along the north edge](doc/images/kielce_bdc_routed.png)
 
 **Status: not signed off.** Both levels reach GDS. The branch gives SIGNOFF
-PASS; the top's sign-off is TOP_VERDICT. The die is 3% over the die plan's
-7 mm², and the other open items stand in `signoff/pending`. RTL is frozen at
+PASS and the top SIGNOFF OPEN: every check passes but two locked goals, the
+die area (3% over the die plan's 7 mm²) and the profile time of the locked
+goal at four points a cycle. These and the project's own misses stand in
+`signoff/pending`; excerpts of both runs are in [runs/signoff/](runs/signoff/). RTL is frozen at
 42f5458 (see the plan's section on the RTL freeze and outline).
 
 ## Targets and measured results
@@ -25,14 +27,14 @@ kielce_bdc`, the sign-off command (`make signoff` does the same), and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, both modes | met | branch +0.077 ns, top TOP_SETUP; flat +0.037 ns (func), +7.478 ns (shift) | sign-off slack; `make measure` |
-| Hold, slow and fast corners, both modes | met | branch +0.118 ns, top TOP_HOLD; flat +0.021 ns (func, fast), +0.019 ns (shift, fast) | sign-off slack; `make measure` |
+| Setup, slow corner with OCV, both modes | met | branch +0.077 ns, top +0.539 ns; flat +0.037 ns (func), +7.478 ns (shift) | sign-off slack; `make measure` |
+| Hold, slow and fast corners, both modes | met | branch +0.118 ns, top +0.119 ns; flat +0.021 ns (func, fast), +0.019 ns (shift, fast) | sign-off slack; `make measure` |
 | Skew over every flop and SRAM clock pin, both levels | 0.7 ns | 0.423 ns | `make clock_arrival` |
 | Insertion delay | 5.1 ns | 3.622 ns | `make clock_arrival` |
 | Hold buffers | under 2% of cell area | 1.288% | `make hold_buffers` |
-| Static IR drop | 1.5% in each level (3% in all) | branch 0.11%, top TOP_IR | sign-off ir |
+| Static IR drop | 1.5% in each level (3% in all) | branch 0.11%, top 0.11% (the branches' power in the top's run is from their Liberty views, an estimate) | sign-off ir |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check_route-LEVEL` |
-| DRC and LVS | clean | branch clean; top TOP_DRC | sign-off drc, lvs |
+| DRC and LVS | clean | clean at both levels (the SRAMs, and the branches at the top, are checked as their own signed-off layouts) | sign-off drc, lvs |
 | Equivalence, RTL to final netlist | proved | proved at both levels | `make equiv-LEVEL`, sign-off equiv |
 | Scan shift through every chain | passes | 4 branch chains, 20 top chains (15,538 flops) pass | `make scan_sim` |
 | No control output unknown after reset | passes | passes, from X and four random starts | `make xcheck` |
@@ -57,7 +59,7 @@ which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (CI_TIME) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (21 minutes on this machine) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | every level to GDS, the sign-off command at both levels, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both levels |
