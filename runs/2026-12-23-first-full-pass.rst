@@ -83,6 +83,15 @@ arrive within 0.011 ns of each other, and a delay chain that puts the top's
 flops at the branch's internal latency. Final timing: setup +0.447 ns at the
 slow corner, hold +0.098 ns at the fast corner, in both modes.
 
+``signoff run signoff/kielce_bdc.toml -j 8 --record`` gave **SIGNOFF OPEN**
+(29 passed): every check passes, and the two goals that fail are listed, the
+die area (7,211,485 um²) and the profile time of the locked goal at four
+points (29,175 cycles). Setup slack 0.539 ns, hold 0.119 ns, 126 mW with
+the branches' power from their views, IR drop 0.11%. A first whole run
+failed on crossings (the reset and the scan inputs, now listed with their
+reasons) and on LVS, because the branch GDS carried a new time stamp after
+the branch's own run; the GDS is now written without one.
+
 Its first final stage missed setup by 0.052 ns on ``ctl_in_data`` into
 branch 3's ``cfg_wdata`` register, 1 mm from the port; repair on the
 extracted wires, as in the branch, closed it.

@@ -66,7 +66,7 @@ SRAM macros.
      - 339,788 (446,096 routed)
    * - 4, die 3,741.6 x 1,927.38 um, north strip 188 um, commit 068851c
      - kielce_bdc
-     - GDS, sign-off below
+     - GDS, sign-off OPEN (two listed goals)
      - +0.447
      - 0.000
      - +0.098 (fast)

@@ -27,14 +27,14 @@ kielce_bdc`, the sign-off command (`make signoff` does the same), and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, both modes | met | branch +0.077 ns, top +0.539 ns; flat +0.037 ns (func), +7.478 ns (shift) | sign-off slack; `make measure` |
+| Setup, slow corner with OCV, both modes | met | branch +0.077 ns, top +0.539 ns; flat +0.037 ns (func), +7.478 ns (shift) ([flat report](runs/reports/flat_timing.txt)) | sign-off slack; `make measure` |
 | Hold, slow and fast corners, both modes | met | branch +0.118 ns, top +0.119 ns; flat +0.021 ns (func, fast), +0.019 ns (shift, fast) | sign-off slack; `make measure` |
-| Skew over every flop and SRAM clock pin, both levels | 0.7 ns | 0.423 ns | `make clock_arrival` |
+| Skew over every flop and SRAM clock pin, both levels | 0.7 ns | 0.423 ns ([arrival report](runs/reports/clock_arrival.rpt)) | `make clock_arrival` |
 | Insertion delay | 5.1 ns | 3.622 ns | `make clock_arrival` |
 | Hold buffers | under 2% of cell area | 1.288% | `make hold_buffers` |
 | Static IR drop | 1.5% in each level (3% in all) | branch 0.11%, top 0.11% (the branches' power in the top's run is from their Liberty views, an estimate) | sign-off ir |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check_route-LEVEL` |
-| DRC and LVS | clean | clean at both levels (the SRAMs, and the branches at the top, are checked as their own signed-off layouts) | sign-off drc, lvs |
+| DRC and LVS | clean | clean at both levels; the kit's SRAMs are not checked inside, the branches at the top count by their own passing run, density was not checked | sign-off drc, lvs |
 | Equivalence, RTL to final netlist | proved | proved at both levels | `make equiv-LEVEL`, sign-off equiv |
 | Scan shift through every chain | passes | 4 branch chains, 20 top chains (15,538 flops) pass | `make scan_sim` |
 | No control output unknown after reset | passes | passes, from X and four random starts | `make xcheck` |
