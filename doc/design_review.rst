@@ -151,3 +151,63 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
        with the first ready branch's symbol index, and a group that repeats
        the last index within a bootstrap is discarded.
      - bench ``lockstep``
+
+Review of the exchange port and the outline
+-------------------------------------------
+
+After the RTL freeze, a reviewer who had no part in the design read two
+changed parts of the plan against the requirements: the one-carrier exchange
+port and the outline. The rates, lane counts, the single stall case of the
+handshake, the crossing counts and the profile time of the exchange port
+were recomputed and held, so the port has no row. The outline rows are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The die is 7.21 mm², and the plan put the miss on the top's strip,
+       while 0.205 of the 0.211 mm² over come from the branch growing from
+       1,650 to 1,704.78 um.
+     - serious
+     - None in this pass. The plan now names the cause and the two ways
+       back (about 6% fewer branch cells, or narrower wires into the link
+       for a thinner strip). The miss stays listed.
+     - ``signoff/pending`` (``kielce_bdc:goals:die_area_um2``), the top's
+       sign-off goals
+   * - X2
+     - The derived branch is 1,704.78 um, not the 1,687.8 um that 62% of the
+       die's area less the column gives.
+     - moderate
+     - The plan now says that the free area counts from the core, inside
+       the core margins, as the utilization definition does.
+     - branch floorplan report, ``make utilization-bdc_branch``
+   * - X3
+     - The claim that the branch cannot give up height is not shown: 460
+       overflowing gcells at 63.3% lie within the 318 to 640 seen at 62%.
+     - moderate
+     - The claim is withdrawn. Neither 63.3% nor 65% went through the
+       detailed route.
+     - not covered
+   * - X4
+     - The two track counts given for the top's strip (901 at 118.48 um, 555
+       at 133.6 um) cannot be one cut.
+     - minor
+     - The plan now says they are different cuts of two runs, and that the
+       first needs at least about 153 um of strip at full use.
+     - run record of the first full pass
+   * - X5
+     - The profile time rose by 1,079 cycles where the two-cycle product
+       lane alone would cost about 1,500, and the inverse transform's 9,270
+       cycles sit below ten stages of 1,024.
+     - minor
+     - None yet; the bench's measured 29,175 cycles stand, within the
+       50,000 of the requirement.
+     - bench ``workload`` (``FIGURE profile_cycles``)
+

@@ -579,16 +579,35 @@ OUTLINE_UTILIZATION_kielce_bdc=68 floorplan-kielce_bdc``):
      - 511,775 at 68%
      - north strip 118.48 um, die 3,741.6 x 1,855.56 um (6.94 mm²), 66.8%
 
-The branch outline is fixed in ``flow/branch/settings.tcl``. The derived top
-strip did not route. Its global route needed 1,165 wires across an edge of
-901 tracks in the middle of the die, and a strip of 133.6 um, the tallest
-that keeps the die within 7 mm², still needed 682 across 555. The strip is
-therefore the plan's 188 um, which routed with no router violation, and the
-die is 3,741.6 x 1,927.38 um (7.21 mm²), 3% over the die plan. The branch
-cannot give up height for it: at 63.3% its global route overflowed 460
-gcells and at 65% 1,224, against 318 to 640 at 62%. This miss is listed in
-``signoff/pending``. Narrowing the status and estimate wires from the west
-and east branches into the link is the way to a thinner strip.
+The free area counts from the core, which lies 1.92 um inside the die on
+the west and east and 3.78 um on the south and north, so at 62% the die is
+1,704.78 um tall rather than the 1,687.8 um that the die's own area would
+give.
+
+The branch outline is fixed in ``flow/branch/settings.tcl``. The die misses
+the die plan mostly because the branch grew: its 383,755 um² need 1,704.78 um
+at 62%, against the 1,650 um of the die plan, and those 54.78 um across the
+die are 0.205 of the 0.211 mm² over 7 mm². A branch at 910 x 1,650 um holds
+at most about 361,000 um² after scan at 62%, some 22,000 um² (5.8%) less
+than the frozen RTL has.
+
+The top's strip could not make up for it. The strip derived at 68% (118.48
+um) left the top's global route with 1,165 nets across 901 tracks at the
+edges of a 936 um wide region east of the die's middle, and a strip of 133.6
+um, the tallest that keeps the die within 7 mm², left 682 nets across 555
+tracks at the east edge of the western 1,634 um. These are different cuts
+from two runs, and at least about 153 um of strip would be needed for the
+first even if every track were used. The strip is therefore the plan's
+188 um, which routed with no router violation, and the die is 3,741.6 x
+1,927.38 um (7.21 mm²), 3% over the die plan. This miss is listed in
+``signoff/pending``.
+
+We did not show that the branch cannot give up height: at 63.3% its global
+route overflowed on 460 gcells, within the 318 to 640 seen at 62%, and at 65%
+on 1,224, but neither was taken through the detailed route. The ways back
+inside 7 mm² are a branch with about 6% fewer cells after scan, or narrower
+status and estimate wires from the west and east branches into the link, for
+a thinner strip.
 
 Wiring past the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~
