@@ -4,6 +4,7 @@ THREADS ?= 4
 BUILD := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python
 
 .DEFAULT_GOAL := bdc_branch
 .DELETE_ON_ERROR:
@@ -163,6 +164,20 @@ congestion-bdc_branch: $(BUILD)/bdc_branch/3_3_detail_place.odb
 	/usr/bin/time -f "bdc_branch congestion: %e s, %M kB" -a -o $(BUILD)/bdc_branch/reports/run_times.txt \
 	$(call run_layout,flow/branch/congestion.tcl,$(BUILD)/bdc_branch/logs/congestion.log)
 .PHONY: congestion-bdc_branch
+
+# congestion of the top after the clock tree, pictured and with the wires across its north
+# strip counted by bus (scripts/strip_crossings.py); writes reports only
+BRANCH_SIZE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1:\2/p' $(BRANCH_LEF) | head -1)
+congestion-kielce_bdc: $(BUILD)/kielce_bdc/4_1_cts.odb
+	LEVEL=kielce_bdc STAGE_IN=$< REPORTS=$(BUILD)/kielce_bdc/reports BRANCH_LIB_FILES=$(BRANCH_LIB_slow) \
+	LIB_FILES='$(LIB_FILES_slow)' LEF_FILES='$(LEF_FILES_kielce_bdc)' RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	/usr/bin/time -f "kielce_bdc congestion: %e s, %M kB" -a -o $(BUILD)/kielce_bdc/reports/run_times.txt \
+	$(call run_layout,flow/top/congestion.tcl,$(BUILD)/kielce_bdc/logs/congestion.log)
+	$(PYTHON_EXE) scripts/congestion_picture.py --report $(BUILD)/kielce_bdc/reports/congestion_top.rpt \
+	  --def $(BUILD)/kielce_bdc/4_1_cts.def --block bdc_branch:$(BRANCH_SIZE) --png $(BUILD)/kielce_bdc/reports/congestion_top.png
+	python3 scripts/strip_crossings.py --reports $(BUILD)/kielce_bdc/reports \
+	  > $(BUILD)/kielce_bdc/reports/strip_crossings.txt; status=$$?; cat $(BUILD)/kielce_bdc/reports/strip_crossings.txt; exit $$status
+.PHONY: congestion-kielce_bdc
 
 # Branch abstract and timing views, each corner in a session of its own, from
 # the database of BRANCH_ABSTRACT_STAGE. The final database gives views with
