@@ -150,11 +150,14 @@ Utilization
 -----------
 
 ``make utilization-LEVEL`` takes the plan's definition: the standard-cell
-area after scan insertion and before the clock tree, over the core less the
-macros and their halos. At the top the whole branch row is taken off, with
-its halos and the channels between the branches. The database is the last
-one before the tree, ``3_3_detail_place``. The limits are 62% in the branch
-and 68% at the top, as ceilings. Keys: ``measure_utilization_bdc_branch``,
+area after scan insertion and before placement repair, over the core less
+the macros and their halos. At the top the whole branch row is taken off,
+with its halos and the channels between the branches. The database is the
+scan swap's, ``2_2_scan_swap``, which is what the outline was derived from.
+The limits are 62% in the branch and 68% at the top, as ceilings. The same
+area after placement repair (``3_3_detail_place``) and after the clock tree
+(``4_1_cts``) is printed beside it and not judged, since repair and the tree
+add cells by design. Keys: ``measure_utilization_bdc_branch``,
 ``measure_utilization_kielce_bdc``.
 
 Signals past the SRAMs
@@ -164,9 +167,11 @@ Signals past the SRAMs
 counts, for each SRAM, the nets whose guides beside it cover its whole
 height. A guide that lies within the SRAM's width (over it, on Metal5) is
 counted apart. A section of the plan's crossing table takes the larger count
-of its two SRAMs. Each section must stay within the plan's allowance of 290
-signals (``CROSSING_LIMIT``), and the table's own estimate is printed beside
-it. Key: ``measure_sram_crossings``.
+of its two SRAMs. Each section must stay within the router's capacity beside
+its SRAMs, which the script counts from the DEF's Metal2 and Metal4 tracks
+and the route adjustments in ``flow/branch/settings.tcl``, as the plan
+derives it. The table's own estimate is printed beside it. Key:
+``measure_sram_crossings``.
 
 Port budgets
 ------------

@@ -453,7 +453,7 @@ def read_limits(path):
 # checks
 
 class Context:
-    def __init__(self, level, design, macros, layers, settings, limits):
+    def __init__(self, level, design, macros, layers, settings, limits, cells_placed=True):
         self.level = level
         self.design = design
         self.macros = macros
@@ -466,7 +466,8 @@ class Context:
             raise InputError(f"no LEF for {', '.join(missing[:5])}")
         self.blocks = {n: c for n, c in design.components.items() if macros[c["master"]].cls.startswith("BLOCK")}
         self.cells = {n: c for n, c in design.components.items() if macros[c["master"]].cls.startswith("CORE")}
-        unplaced = [n for n, c in design.components.items() if c["at"] is None]
+        # Before global placement only the blocks stand in place.
+        unplaced = [n for n, c in design.components.items() if c["at"] is None and (cells_placed or n in self.blocks)]
         if unplaced:
             raise InputError(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
 

@@ -7,7 +7,6 @@ FLAT_CORNERS := slow fast
 FLAT_CLOCKS ?= propagated
 HOLD_BUFFER_PATTERN ?= hold[0-9]+
 HOLD_BUFFER_LIST ?=
-CROSSING_LIMIT ?= 290
 
 # Inputs. MEAS_INPUT=final takes the finished levels and fails while a file is
 # missing. MEAS_INPUT=standin takes stand-ins made by meas_standin_inputs from
@@ -15,8 +14,10 @@ CROSSING_LIMIT ?= 290
 # built), for testing the scripts only.
 MEAS_INPUT ?= final
 MEAS_STANDIN_STAGE ?= detail_place
-UTIL_DEF_bdc_branch ?= $(BUILD)/bdc_branch/3_3_detail_place.def
-UTIL_DEF_kielce_bdc ?= $(BUILD)/kielce_bdc/3_3_detail_place.def
+# utilization after scan insertion, with the placed and post-tree figures beside it
+UTIL_DEF_bdc_branch ?= $(BUILD)/bdc_branch/2_2_scan_swap.def
+UTIL_DEF_kielce_bdc ?= $(BUILD)/kielce_bdc/2_2_scan_swap.def
+UTIL_BESIDE = placed=$(BUILD)/$(1)/3_3_detail_place.def tree=$(BUILD)/$(1)/4_1_cts.def
 
 ifeq ($(MEAS_INPUT),standin)
 STANDIN_DB := $(DB_$(MEAS_STANDIN_STAGE))
@@ -134,6 +135,7 @@ define utilization
 utilization-$(1):
 	$$(call need_files,$(UTIL_DEF_$(1)))
 	@$$(call judge,python3 scripts/utilization.py --level $(1) --def $(UTIL_DEF_$(1)) --lef $(LEF_FILES_$(1)) \
+	  $$(foreach item,$$(call UTIL_BESIDE,$(1)),--beside $$(item)) \
 	  --pending $(PENDING),$(BUILD)/$(1)/reports/utilization.txt)
 endef
 $(foreach level,$(MEAS_LEVELS),$(eval $(call utilization,$(level))))
@@ -151,7 +153,7 @@ endif
 sram_crossings: $(CROSSING_GUIDES)
 	$(call need_files,$(CROSSING_DEF))
 	@$(call judge,python3 scripts/sram_crossings.py --def $(CROSSING_DEF) --lef $(LEF_FILES_bdc_branch) \
-	  --guides $(CROSSING_GUIDES) --limit $(CROSSING_LIMIT) --pending $(PENDING),$(BUILD)/bdc_branch/reports/sram_crossings.txt)
+	  --guides $(CROSSING_GUIDES) --settings flow/branch/settings.tcl --pending $(PENDING),$(BUILD)/bdc_branch/reports/sram_crossings.txt)
 
 measure: flat_timing clock_arrival hold_buffers utilization-bdc_branch utilization-kielce_bdc sram_crossings budgets
 
@@ -208,7 +210,7 @@ sram_crossings_bad: $(CROSSING_GUIDES)
 	@python3 scripts/measure_spoil.py crossing $(CROSSING_GUIDES) $(MEAS_BAD)/crossing.guide --def $(CROSSING_DEF) \
 	  --lef $(LEF_FILES_bdc_branch)
 	@$(call expect_fail,python3 scripts/sram_crossings.py --def $(CROSSING_DEF) --lef $(LEF_FILES_bdc_branch) \
-	  --guides $(MEAS_BAD)/crossing.guide --limit $(CROSSING_LIMIT),$(MEAS_BAD)/crossings.txt,1,^FAIL crossings ring 0:)
+	  --guides $(MEAS_BAD)/crossing.guide --settings flow/branch/settings.tcl,$(MEAS_BAD)/crossings.txt,1,^FAIL crossings ring 0:)
 
 measure_bad: flat_timing_bad clock_arrival_bad budgets_bad hold_buffers_bad utilization_bad sram_crossings_bad
 

@@ -64,7 +64,7 @@ def crowd(text):
 
 
 def crossing(text, def_file, lefs):
-    """300 more nets past ring 0, in the channel west of it."""
+    """600 more nets past ring 0, in the channel west of it, more than the channels' tracks."""
     layers, macros = [], {}
     for lef in lefs:
         read_lef(lef, layers, macros)
@@ -72,8 +72,8 @@ def crossing(text, def_file, lefs):
     ring0 = sorted(ctx.blocks, key=lambda n: ctx.rect(n)[1])[0]
     x1, y1, _, y2 = (round(v * ctx.dbu) for v in ctx.rect(ring0))
     pitch = round(7.2 * ctx.dbu)
-    nets = "".join(f"spoilt_{n}\n(\n{x1 - pitch} {y1 - pitch} {x1} {y2 + pitch} Metal4\n)\n" for n in range(300))
-    return text + nets, 300, f"added 300 nets past {ring0} ({BRANCH_SRAM_COLUMN[0][0]})"
+    nets = "".join(f"spoilt_{n}\n(\n{x1 - pitch} {y1 - pitch} {x1} {y2 + pitch} Metal4\n)\n" for n in range(600))
+    return text + nets, 600, f"added 600 nets past {ring0} ({BRANCH_SRAM_COLUMN[0][0]})"
 
 
 def main():

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Signals that pass each SRAM section of the branch beside the column, counted from global-route guides."""
 import argparse
+import re
 import sys
 
 from check_floorplan import BRANCH_SRAM_COLUMN, Context, read_def, read_lef
@@ -53,6 +54,58 @@ def read_guides(path):
     return nets
 
 
+VERTICAL_LAYERS = ("Metal2", "Metal4")
+
+
+def tcl_list(settings, name):
+    """The words of 'set NAME {...}' in a settings file."""
+    match = re.search(r"^set\s+" + name + r"\s+\{([^}]*)\}", settings, re.M)
+    if not match:
+        raise InputError(f"settings: no 'set {name} {{...}}'")
+    return match.group(1).split()
+
+
+def read_capacity(def_file, settings_file):
+    """The die's x range and each vertical layer's track positions, with the router's adjustments."""
+    try:
+        text = open(def_file).read()
+        settings = open(settings_file).read()
+    except OSError as error:
+        raise InputError(f"cannot read {error.filename}: {error.strerror}")
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise InputError(f"{def_file}: no DIEAREA")
+    tracks = {}
+    for start, count, step, layer in re.findall(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", text, re.M):
+        if layer in VERTICAL_LAYERS:
+            tracks[layer] = [int(start) + n * int(step) for n in range(int(count))]
+    for layer in VERTICAL_LAYERS:
+        if layer not in tracks:
+            raise InputError(f"{def_file}: no X tracks on {layer}")
+    words = tcl_list(settings, "route_adjustments")
+    adjustments = dict(zip(words[::2], (float(w) for w in words[1::2])))
+    words = tcl_list(settings, "channel_adjustments")
+    channel = dict(zip(words[::2], (float(w) for w in words[1::2])))
+    cleared = tcl_list(settings, "clear_channels")
+    for layer in VERTICAL_LAYERS:
+        if layer not in adjustments:
+            raise InputError(f"{settings_file}: no route adjustment for {layer}")
+    return (int(die.group(1)), int(die.group(3))), tracks, adjustments, channel, cleared
+
+
+def side_capacity(slot, x1, x2, capacity):
+    """Tracks that the router counts beside an SRAM, west and east, after its adjustments."""
+    (left, right), tracks, adjustments, channel, cleared = capacity
+    total = 0.0
+    for side, low, high in (("west", left, x1), ("east", x2, right)):
+        clear = slot in cleared or f"{slot}:{side}" in cleared
+        for layer in VERTICAL_LAYERS:
+            adjustment = channel.get(layer, adjustments[layer]) if clear else adjustments[layer]
+            count = sum(1 for x in tracks[layer] if low < x < high)
+            total += count * (1 - adjustment)
+    return total
+
+
 def covers(spans, low, high):
     """True if the union of the (low, high) spans covers low to high."""
     reach = low
@@ -71,7 +124,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the branch DEF that places the SRAMs")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--guides", required=True, help="guides of a global route of the same database")
-    parser.add_argument("--limit", type=float, required=True, help="signals allowed past a section")
+    parser.add_argument("--settings", required=True, help="the branch's layout settings, for the route adjustments")
     parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
     args = parser.parse_args()
 
@@ -87,6 +140,9 @@ def main():
     for name, (slot, _, _) in zip(srams, BRANCH_SRAM_COLUMN):
         x1, y1, x2, y2 = (round(v * ctx.dbu) for v in ctx.rect(name))
         spans[slot] = (x1, y1, x2, y2, name)
+
+    capacity = read_capacity(args.def_file, args.settings)
+    allowance = {slot: side_capacity(slot, x1, x2, capacity) for slot, (x1, _, x2, _, _) in spans.items()}
 
     nets = read_guides(args.guides)
     beside = {slot: 0 for slot in spans}
@@ -104,14 +160,15 @@ def main():
                 over[slot] += 1
 
     print(f"Nets past each SRAM of the branch, from {args.guides} on {args.def_file} ({len(nets):,} nets)")
-    print(f"  {'SRAM':<10} {'beside':>7} {'over':>6}  instance")
+    print(f"  {'SRAM':<10} {'beside':>7} {'over':>6} {'tracks':>7}  instance")
     for slot, (_, _, _, _, name) in spans.items():
-        print(f"  {slot:<10} {beside[slot]:>7} {over[slot]:>6}  {name}")
+        print(f"  {slot:<10} {beside[slot]:>7} {over[slot]:>6} {allowance[slot]:>7.0f}  {name}")
     verdicts = Verdicts(args.pending)
     for title, slots, planned in SECTIONS:
         count = max(beside[slot] for slot in slots)
-        verdicts.judge("measure_sram_crossings", f"crossings {title}", count <= args.limit,
-                       f"{count} signals beside the column, allowance {args.limit:g}, crossing table about {planned}")
+        limit = min(allowance[slot] for slot in slots)
+        verdicts.judge("measure_sram_crossings", f"crossings {title}", count <= limit,
+                       f"{count} signals beside the column, allowance {limit:.0f} tracks, crossing table about {planned}")
     return verdicts.status()
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a level by the plan's definition, from its last database before the clock tree."""
+"""Utilization of a level by the plan's definition, after scan insertion, with later stages' figures beside it."""
 import argparse
 import sys
 
@@ -32,30 +32,20 @@ def clip(box, core):
     return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__,
-                                     epilog="Exit status: 1 on any FAIL, 2 on an input that cannot be read or parsed.")
-    parser.add_argument("--level", required=True, choices=sorted(LIMITS))
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
-    args = parser.parse_args()
-
-    layers, macros = [], {}
-    for lef in args.lef:
-        read_lef(lef, layers, macros)
-    design = read_def(args.def_file)
-    ctx = Context(args.level, design, macros, layers, {}, {})
+def measure(level, def_file, layers, macros):
+    """(cells, their area, free area, text on the blocked area) of one DEF."""
+    design = read_def(def_file)
+    ctx = Context(level, design, macros, layers, {}, {}, cells_placed=False)
     core = ctx.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if not ctx.blocks:
-        raise InputError(f"{args.def_file}: no macros")
+        raise InputError(f"{def_file}: no macros")
     halos = [clip(ctx.halo_rect(name), core) for name in ctx.blocks]
-    if args.level == "kielce_bdc":
+    if level == "kielce_bdc":
         # the branch row as one block: the branches, their halos and the channels between them
         branches = [clip(ctx.halo_rect(n), core) for n, c in ctx.blocks.items() if c["master"] == BRANCH_MASTER]
         if len(branches) != 4:
-            raise InputError(f"{args.def_file}: {len(branches)} branches, expected four")
+            raise InputError(f"{def_file}: {len(branches)} branches, expected four")
         row = (min(b[0] for b in branches), min(b[1] for b in branches), max(b[2] for b in branches), max(b[3] for b in branches))
         halos.append(row)
         blocked_text = "less the branch row with its halos and channels"
@@ -73,10 +63,33 @@ def main():
             continue
         cells += macro.width * macro.height
         count += 1
+    return count, cells, free, f"{core_area:,.0f} um2 of core {blocked_text}, {blocked:,.0f} um2"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     epilog="Exit status: 1 on any FAIL, 2 on an input that cannot be read or parsed.")
+    parser.add_argument("--level", required=True, choices=sorted(LIMITS))
+    parser.add_argument("--def", dest="def_file", required=True, help="the DEF after scan insertion, before placement repair")
+    parser.add_argument("--beside", action="append", default=[], help="LABEL=DEF of a later stage, reported only")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
+    args = parser.parse_args()
+
+    layers, macros = [], {}
+    for lef in args.lef:
+        read_lef(lef, layers, macros)
+    count, cells, free, blocked_text = measure(args.level, args.def_file, layers, macros)
     percent = 100.0 * cells / free
     limit = LIMITS[args.level]
-    print(f"Utilization of {args.level} from {args.def_file}: {count:,} standard cells, {cells:,.0f} um2, "
-          f"over {free:,.0f} um2 ({core_area:,.0f} um2 of core {blocked_text}, {blocked:,.0f} um2)")
+    print(f"Utilization of {args.level} after scan insertion, from {args.def_file}: {count:,} standard cells, "
+          f"{cells:,.0f} um2, over {free:,.0f} um2 ({blocked_text})")
+    for item in args.beside:
+        label, _, path = item.partition("=")
+        if not path:
+            raise InputError(f"--beside {item}: expected LABEL=DEF")
+        later_count, later_cells, later_free, _ = measure(args.level, path, layers, macros)
+        print(f"  {label}: {100.0 * later_cells / later_free:.1f}% ({later_count:,} cells, {later_cells:,.0f} um2, from {path})")
     verdicts = Verdicts(args.pending)
     verdicts.judge(f"measure_utilization_{args.level}", f"utilization {args.level}", percent <= limit,
                    f"{percent:.1f}%, limit {limit:g}%")
