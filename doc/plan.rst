@@ -614,7 +614,8 @@ Wiring past the SRAMs
 
 The SRAMs block Metal1 to Metal4 and TopMetal1 carries the branch's grid,
 so a signal that passes an SRAM uses the side channels, about 126 um in all
-or 480 tracks of Metal2 and Metal4. We allow 60%, 290 signals. The count
+or 480 tracks of Metal2 and Metal4. The first plan allowed 60% of them,
+290 signals. The count
 below comes from the widths of the units' interfaces at P = 2, with the
 ring, the detector and the transform's load stage in channel A and the
 transform's control and twiddle table in channel C beside half 1. It also
@@ -653,6 +654,18 @@ carriers on the stream wires, the data of the port and the stream pass bank
 100 instead of 324. Bank 1 and bank 2 stay the busiest section, since the transform's
 control, twiddle and load data reach the half on the far side of it and the
 sequencer and detector pass it on their way north.
+
+The routed branch carries more than the table (353, 457 and 292 signals past
+the three upper sections in run 4), and still routes with no violation,
+because the side channels beside those SRAMs hold no rows and carry only
+wires. The allowance is therefore the router's own capacity there: every
+Metal2 and Metal4 track between the die edge and the SRAM, on both sides,
+less the router's adjustment on that layer (0.05 on Metal2 in a cleared
+channel, 0.1 otherwise). At the frozen outline that is 468 tracks beside ring
+0, 481 beside ring 1 and banks 0 to 3, and 474 beside the reference SRAM,
+where the east channel keeps its rows. ``make sram_crossings`` derives it
+from the routed DEF's tracks and the branch's layout settings, so that a
+change of either moves it.
 
 Clock tree
 ----------
