@@ -24,6 +24,7 @@ STANDIN_DB := $(DB_$(MEAS_STANDIN_STAGE))
 MEAS_SOURCE := stand-ins from $(STANDIN_DB) with the placement estimate for parasitics
 FLAT := $(BUILD)/flat_standin_$(MEAS_STANDIN_STAGE)
 BUDGET_SDC ?= $(FLAT)/bdc_branch_budgets.sdc
+BUDGET_TOML ?= $(FLAT)/bdc_branch_budgets.toml
 STANDIN_bdc_branch := $(BUILD)/bdc_branch/meas_standin
 STANDIN_kielce_bdc := $(BUILD)/kielce_bdc/meas_standin
 NETLIST_bdc_branch ?= $(STANDIN_bdc_branch)/$(STANDIN_DB).v
@@ -41,6 +42,7 @@ else
 MEAS_SOURCE := the final netlists and extracted parasitics
 FLAT := $(BUILD)/flat
 BUDGET_SDC ?= constraints/bdc_branch_budgets.sdc
+BUDGET_TOML ?= signoff/bdc_branch_budgets.toml
 NETLIST_bdc_branch ?= $(BUILD)/bdc_branch/6_final.v
 NETLIST_kielce_bdc ?= $(BUILD)/kielce_bdc/6_final.v
 SPEF_bdc_branch_slow ?= $(BUILD)/bdc_branch/6_final_slow.spef
@@ -120,9 +122,16 @@ clock_arrival: $(FLAT)/func_slow.summary
 	@$(call judge,python3 scripts/clock_arrival.py --session $(FLAT)/func_slow --report $(FLAT)/clock_arrival.rpt \
 	  --pending $(PENDING),$(FLAT)/clock_arrival.txt)
 
+# The budgets keep the clock plan's reserve of 0.23 ns for later changes at the
+# top. The top does not register bit 15 of det_metric, which the branch holds
+# at 0, so that bit has no path.
+BUDGET_MARGIN := 0.23
+BUDGET_UNLOADED := det_metric[15]
+
 budgets: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@$(call judge,python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
-	  --sdc $(BUDGET_SDC) --table $(FLAT)/port_budgets.rpt --source '$(MEAS_SOURCE)' --pending $(PENDING),$(FLAT)/port_budgets.txt)
+	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --margin $(BUDGET_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
+	  --table $(FLAT)/port_budgets.rpt --source '$(MEAS_SOURCE)' --pending $(PENDING),$(FLAT)/port_budgets.txt)
 
 hold_buffers:
 	$(call need_files,$(LAYOUT_DEF_bdc_branch) $(LAYOUT_DEF_kielce_bdc))
@@ -189,7 +198,8 @@ budgets_bad: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@for corner in slow fast; do \
 	  python3 scripts/measure_spoil.py unclock-port $(FLAT)/func_$$corner.ports $(MEAS_BAD)/budgets/func_$$corner.ports || exit 1; done
 	@$(call expect_fail,python3 scripts/port_budgets.py --sessions $(MEAS_BAD)/budgets/func_slow $(MEAS_BAD)/budgets/func_fast \
-	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --table $(MEAS_BAD)/budgets/budgets.rpt,$(MEAS_BAD)/budgets.txt,2,^ERROR port budgets: no late path through .*win_load)
+	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --margin $(BUDGET_MARGIN) \
+	  --unloaded '$(BUDGET_UNLOADED)' --table $(MEAS_BAD)/budgets/budgets.rpt,$(MEAS_BAD)/budgets.txt,2,^ERROR port budgets: .*without a timed path, such as .*win_load)
 
 hold_buffers_bad:
 	$(call need_files,$(LAYOUT_DEF_bdc_branch) $(LAYOUT_DEF_kielce_bdc))
@@ -215,3 +225,29 @@ sram_crossings_bad: $(CROSSING_GUIDES)
 measure_bad: flat_timing_bad clock_arrival_bad budgets_bad hold_buffers_bad utilization_bad sram_crossings_bad
 
 .PHONY: flat_timing_bad clock_arrival_bad budgets_bad hold_buffers_bad utilization_bad sram_crossings_bad measure_bad
+
+# Hand-off check: the views in HANDOFF_CHECK_DIR read in a fresh session for
+# each corner, once under a stand-in chip from the top's LEF and Liberty, and
+# once as the top's netlist with the branch's views and the top's SPEF. It
+# stops on a missing view or a link error, and prints the slack at the ports.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_VIEWS := $(foreach level,bdc_branch kielce_bdc,$(addprefix $(HANDOFF_CHECK_DIR)/$(level)/$(level),.gds .lef .v \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) _func.sdc _shift.sdc _ports.sdc))
+
+define handoff_session
+	HANDOFF_VIEW=$(2) CORNER=$(1) HANDOFF_DIR=$(HANDOFF_CHECK_DIR) OUT=$(HANDOFF_CHECK_OUT) \
+	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS='$(SRAM_LEFS)' LIB_FILES='$(LIB_FILES_$(1))' THREADS=$(THREADS) \
+	  $(call run_layout,scripts/handoff_load.tcl,$(HANDOFF_CHECK_OUT)/$(1)_$(2).log)
+
+endef
+
+handoff_check:
+	@missing=""; for file in $(HANDOFF_CHECK_VIEWS); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then echo "handoff_check: missing view$$missing"; exit 1; fi
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	$(foreach corner,$(CORNERS),$(foreach view,abstract netlist,$(call handoff_session,$(corner),$(view))))
+	@cat $(foreach corner,$(CORNERS),$(foreach view,abstract netlist,$(HANDOFF_CHECK_OUT)/$(corner)_$(view).log)) \
+	  | grep '^handoff_check ' > $(HANDOFF_CHECK_OUT)/summary.txt; cat $(HANDOFF_CHECK_OUT)/summary.txt
+
+.PHONY: handoff_check
