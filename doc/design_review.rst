@@ -56,7 +56,8 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
        chains during shift.
      - serious
      - ``test_mode`` is a branch port and bypasses the reset register.
-     - scan shift simulation (not yet written)
+     - scan shift simulation (``make scan_sim``) through every chain of
+       the routed netlists of both levels
    * - L3
      - A reset after a header leaves the processor sending the rest of the
        packet, which the link takes as a header.
@@ -94,7 +95,7 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - The skew parts added up to 0.80 ns against 0.70 ns.
      - moderate
      - One window for every sink, 0.66 ns before the derate.
-     - arrival report (not yet written)
+     - arrival report and skew script (``make clock_arrival``)
    * - B4
      - 21,500 cells may not hold P = 4 without a full-adder cell.
      - moderate
