@@ -16,44 +16,15 @@ if {![info exists ::timing_view]} {
 }
 
 # Every branch port but the clock, scan and test ports is registered on both
-# sides of the branch edge. We give the outside (the top's flop, its wire and
-# the pin) 60% of the function period, 4.8 ns, and leave the branch 3.2 ns from
-# pin to flop; the same numbers hold in shift.
+# sides of the branch edge. The budgets are derived from the top's own clock
+# arrivals and wires (make budgets), each with the clock plan's reserve of
+# 0.23 ns for later changes at the top; the same numbers hold in shift.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
+source constraints/bdc_branch_budgets.sdc
+
+# scan chains, at the first plan's split: 4.8 ns outside, 3.2 ns inside
 set budget 4.8
-
-# tuner
-set_input_delay {*}$outside -max $budget [get_ports {tuner_valid tuner_i[*] tuner_q[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {tuner_valid tuner_i[*] tuner_q[*]}]
-
-# profile stream
-set_input_delay {*}$outside -max $budget [get_ports prof_go]
-set_input_delay {*}$outside -min 0 [get_ports prof_go]
-set_output_delay {*}$outside -max $budget [get_ports {prof_ready prof_symbol[*] prof_valid prof_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {prof_ready prof_symbol[*] prof_valid prof_data[*]}]
-
-# detector and estimates
-set_output_delay {*}$outside -max $budget [get_ports {det_valid det_start[*] det_metric[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {det_valid det_start[*] det_metric[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {est_valid est_weight[*] est_delay[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {est_valid est_weight[*] est_delay[*]}]
-
-# window offset
-set_input_delay {*}$outside -max $budget [get_ports {win_load win_offset[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {win_load win_offset[*]}]
-
-# register access
-set_input_delay {*}$outside -max $budget [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {sts_valid sts_rdata[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {sts_valid sts_rdata[*]}]
-
-# reset, synchronized at the top
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
-# scan chains
 set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]

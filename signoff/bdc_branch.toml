@@ -1,4 +1,4 @@
-include = "signoff/bdc_branch.limits.toml"
+include = ["signoff/bdc_branch.limits.toml", "signoff/bdc_branch_budgets.toml"]
 design = "designs/bdc_branch.json"
 
 # modes
@@ -17,14 +17,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The branch's own port budgets: the branch registers every port, and the
-# top's wire and register take the rest of the cycle.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 4.8]
-output_ns = [0.0, 4.8]
-driver = "sg13g2_buf_4"
-load_ff = 20
+# The port budgets, with the ports' driver and load, are generated from the
+# top's arrivals into signoff/bdc_branch_budgets.toml beside the budget SDC.
 
 [files]
 synth = "build/bdc_branch/1_synth.v"
