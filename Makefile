@@ -284,7 +284,7 @@ define handoff_files
 	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc $(HANDOFF)/$(1)/
+	cp $(wildcard constraints/$(1)_*.sdc) $(HANDOFF)/$(1)/
 endef
 
 define top_view
@@ -340,4 +340,9 @@ picture-kielce_bdc: $(BUILD)/kielce_bdc/6_final.def
 	DEF=$< PNG=doc/images/kielce_bdc_routed.png RESOLUTION=6 EXTRA_LEFS=$(BRANCH_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/kielce_bdc/logs/picture.log 2>&1
 
-.PHONY: picture-bdc_branch picture-kielce_bdc
+# The README's picture: the whole block from its merged GDS, each branch's own
+# SRAM column and channels drawn in
+picture-block: $(BUILD)/kielce_bdc/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --png doc/images/kielce_bdc_layout.png --width 900
+
+.PHONY: picture-bdc_branch picture-kielce_bdc picture-block
