@@ -89,7 +89,12 @@ foreach cell [get_cells *] {
     dict set flops $unit 0
   }
   dict incr units $unit
-  dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+  # A boxed block has no area in its library.
+  set cell_area [get_property $cell area]
+  if {$cell_area eq ""} {
+    set cell_area 0.0
+  }
+  dict set area $unit [expr {[dict get $area $unit] + $cell_area}]
   if {[dict exists $registers $name]} {
     dict incr flops $unit
   }
