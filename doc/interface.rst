@@ -219,7 +219,8 @@ after reset or after an error.
 Status packets never interleave. When several wait, the order is error, read
 response, result. The link holds one unsent result. A newer result replaces
 it and sets bit 8 of ``STATUS``. ``ctl_in_ready`` is low while a read
-response is being collected from a branch and while an error or read response
+response is being collected from a branch or from the top's registers of a
+branch (``WIN_OFFSET``\ k, ``EST``\ k, ``DET``\ k) and while an error or read response
 waits to be sent, so a read is answered before the next packet is taken.
 
 A reset in the middle of a status packet cuts it short. The processor can
@@ -297,7 +298,8 @@ Top registers
      -
      - forwarded over the branch's ``cfg_`` port
 
-Writing ``WIN_OFFSET``\ k sends the value to branch k at once. With automatic
+Writing ``WIN_OFFSET``\ k sends the value to branch k three cycles after the
+word is taken. With automatic
 offsets on, the top also writes it after each estimate from branch k as
 ``WIN_OFFSET + delay - WIN_GUARD``, held to -256 to 255. A later write wins.
 The branch applies the offset at its next sync symbol, so an offset written

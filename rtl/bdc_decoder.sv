@@ -1,4 +1,4 @@
-// Signaling-bit decoder, result port and automatic window offsets
+// Signaling-bit decoder and result port
 module bdc_decoder (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -13,14 +13,7 @@ module bdc_decoder (
   output logic [bdc_pkg::RESULT_BITS-1:0]            res_data,
   output logic                                       result_valid,
   output logic                                       result_packet,
-  output logic [10:0]                                result_bin,
-  input  logic                                       auto_offsets,
-  input  logic [7:0]                                 win_guard,
-  input  logic [3:0]                                 est_valid,
-  input  logic [3:0][bdc_pkg::EST_DELAY_BITS-1:0]    est_delay,
-  input  logic [3:0][bdc_pkg::WIN_BITS-1:0]          win_offset,
-  output logic [3:0]                                 offset_load,
-  output logic [3:0][bdc_pkg::WIN_BITS-1:0]          offset_value
+  output logic [10:0]                                result_bin
 );
 
   import bdc_pkg::*;
@@ -35,7 +28,6 @@ module bdc_decoder (
   logic [10:0]             code_bin;
   logic [SYMBOL_BITS-1:0]  code_symbol;
   logic [10:0]             bits;
-  logic [3:0][12:0]        offset_sum;
 
   // code from the peak bin, with settings above 11 taken as 11
   always_comb begin
@@ -78,31 +70,6 @@ module bdc_decoder (
       if (code_valid) begin
         res_data <= {code_symbol, bits};
         result_bin <= code_bin;
-      end
-    end
-  end
-
-  // automatic window offsets
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      offset_sum[k] = 13'(signed'(win_offset[k])) + 13'(signed'(est_delay[k])) - 13'(win_guard);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offset_load <= '0;
-      offset_value <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        offset_load[k] <= auto_offsets && est_valid[k];
-        if (signed'(offset_sum[k]) > 13'sd255) begin
-          offset_value[k] <= 10'd255;
-        end else if (signed'(offset_sum[k]) < -13'sd256) begin
-          offset_value[k] <= 10'h300;
-        end else begin
-          offset_value[k] <= offset_sum[k][9:0];
-        end
       end
     end
   end

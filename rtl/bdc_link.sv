@@ -1,7 +1,8 @@
 // Control link with the top register file. The receiver turns packets into
 // register writes and read jobs, and the sender returns read responses,
-// errors and results. Accesses to branch registers go out on the cfg_ port
-// at most once every four cycles, and a read waits for the branch's sts_valid.
+// errors and results. Registers of the branches and of their slices
+// (WIN_OFFSET k, EST k, DET k) are reached over the request path at most
+// once every four cycles, and a read waits for its response to come back.
 module bdc_link (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -15,43 +16,38 @@ module bdc_link (
   output logic                                       ctl_out_first,
   output logic                                       ctl_out_last,
   output logic [31:0]                                ctl_out_data,
-  output logic [3:0]                                 cfg_valid,
-  output logic                                       cfg_write,
-  output logic [bdc_pkg::CFG_ADDR_BITS-1:0]          cfg_addr,
-  output logic [7:0]                                 cfg_wdata,
-  input  logic [3:0]                                 sts_valid,
-  input  logic [3:0][31:0]                           sts_rdata,
-  input  logic [3:0]                                 est_valid,
-  input  logic [3:0][bdc_pkg::EST_WEIGHT_BITS-1:0]   est_weight,
-  input  logic [3:0][bdc_pkg::EST_DELAY_BITS-1:0]    est_delay,
-  input  logic [3:0]                                 det_valid,
-  input  logic [3:0][bdc_pkg::DET_START_BITS-1:0]    det_start,
-  input  logic [3:0][bdc_pkg::DET_METRIC_BITS-1:0]   det_metric,
-  input  logic [3:0]                                 offset_load,
-  input  logic [3:0][bdc_pkg::WIN_BITS-1:0]          offset_value,
-  output logic [3:0]                                 win_load,
-  output logic [3:0][bdc_pkg::WIN_BITS-1:0]          win_offset,
+  output logic                                       request_valid,
+  output logic                                       request_write,
+  output logic [1:0]                                 request_branch,
+  output logic [3:0]                                 request_addr,
+  output logic [9:0]                                 request_data,
+  input  logic                                       response_valid,
+  input  logic [31:0]                                response_data,
   input  logic                                       result_valid,
   input  logic                                       result_packet,
   input  logic [10:0]                                result_bin,
   input  logic [bdc_pkg::RESULT_BITS-1:0]            result_data,
   output logic [3:0]                                 enable,
-  output logic                                       auto_offsets,
   output logic                                       result_packets,
   output logic [7:0]                                 peak_threshold,
   output logic [15:0]                                go_timeout,
-  output logic [3:0]                                 signal_bits,
-  output logic [7:0]                                 win_guard,
-  output logic [3:0][bdc_pkg::EST_WEIGHT_BITS-1:0]   weight
+  output logic [3:0]                                 signal_bits
 );
 
   import bdc_pkg::*;
 
   localparam logic [31:0] BLOCK_ID = 32'h4B424443;
 
+  // Register numbers on the request path: 0 to 7 are branch register r,
+  // 8 to A WIN_OFFSET, EST and DET of the slice, C and D the copies of CTRL
+  // and WIN_GUARD.
+  localparam logic [3:0] REG_WIN_OFFSET = 4'h8;
+  localparam logic [3:0] REG_CTRL = 4'hC;
+  localparam logic [3:0] REG_WIN_GUARD = 4'hD;
+
   logic         busy;
   logic         write_valid;
-  logic         write_branch;
+  logic         write_remote;
   logic [15:0]  write_addr;
   logic [31:0]  write_data;
   logic         read_valid;
@@ -71,18 +67,20 @@ module bdc_link (
   logic         fetch_done;
   logic [31:0]  fetch_data;
   logic         fetch_branch;
+  logic         fetch_remote;
+  logic         write_branch;
+  logic         issue;
+  logic         issue_write;
+  logic [1:0]   issue_branch;
+  logic [3:0]   issue_addr;
   logic [1:0]   spacing;
   logic         waiting;
-  logic [1:0]   wait_branch;
   logic [31:0]  register_data;
   logic [5:0]   ctrl;
-  logic [3:0][EST_DELAY_BITS-1:0]   delay;
+  logic [7:0]   win_guard;
   logic [7:0]   status_count;
   logic         status_overwrite;
   logic [25:0]  result;
-  logic [3:0][DET_START_BITS-1:0]   det_start_held;
-  logic [3:0][DET_METRIC_BITS-1:0]  det_metric_held;
-  logic [3:0]   offset_write;
 
   bdc_link_rx u_rx (
     .clk(clk),
@@ -94,7 +92,7 @@ module bdc_link (
     .ctl_in_data(ctl_in_data),
     .busy(busy),
     .write_valid(write_valid),
-    .write_branch(write_branch),
+    .write_remote(write_remote),
     .write_addr(write_addr),
     .write_data(write_data),
     .read_valid(read_valid),
@@ -140,42 +138,63 @@ module bdc_link (
   // word it lets in then meets spacing 0.
   assign busy = tx_busy || spacing > 2'd1;
 
-  // branch access
+  // Remote accesses: branch registers r = 0 to 7 and WIN_OFFSET k, EST k and
+  // DET k. Writes of CTRL and WIN_GUARD also go out, to every slice, since
+  // the slices keep the automatic offset settings.
+  assign write_branch = write_addr[15:6] == 10'h004 && !write_addr[3];
   assign fetch_branch = fetch_addr[15:6] == 10'h004 && !fetch_addr[3];
+  assign fetch_remote = fetch_branch || (fetch_addr[15:4] == 12'h001 && fetch_addr[3:2] != 2'b11);
   assign fetch_ready = spacing == 2'd0;
 
   always_comb begin
-    cfg_valid = '0;
-    cfg_write = 1'b0;
-    cfg_addr = fetch_addr[CFG_ADDR_BITS-1:0];
-    cfg_wdata = write_data[7:0];
-    if (write_valid && write_branch) begin
-      cfg_valid[write_addr[5:4]] = 1'b1;
-      cfg_write = 1'b1;
-      cfg_addr = write_addr[CFG_ADDR_BITS-1:0];
-    end else if (fetch_valid && fetch_branch) begin
-      cfg_valid[fetch_addr[5:4]] = 1'b1;
+    issue = 1'b0;
+    issue_write = 1'b0;
+    issue_branch = fetch_branch ? fetch_addr[5:4] : fetch_addr[1:0];
+    issue_addr = fetch_branch ? {1'b0, fetch_addr[2:0]} : {2'b10, fetch_addr[3:2]};
+    if (write_valid && write_remote) begin
+      issue = 1'b1;
+      issue_write = 1'b1;
+      issue_branch = write_branch ? write_addr[5:4] : write_addr[1:0];
+      if (write_branch) begin
+        issue_addr = {1'b0, write_addr[2:0]};
+      end else if (write_addr[4]) begin
+        issue_addr = REG_WIN_OFFSET;
+      end else if (write_addr[2]) begin
+        issue_addr = REG_WIN_GUARD;
+      end else begin
+        issue_addr = REG_CTRL;
+      end
+    end else if (fetch_valid && fetch_remote) begin
+      issue = 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
       spacing <= '0;
       waiting <= 1'b0;
-      wait_branch <= '0;
     end else begin
-      if (cfg_valid != '0) begin
+      request_valid <= issue;
+      request_write <= issue_write;
+      if (issue) begin
         spacing <= 2'd3;
       end else if (spacing != 2'd0) begin
         spacing <= spacing - 1'b1;
       end
-      if (fetch_valid && fetch_branch) begin
+      if (fetch_valid && fetch_remote) begin
         waiting <= 1'b1;
-        wait_branch <= fetch_addr[5:4];
-      end else if (sts_valid[wait_branch]) begin
+      end else if (response_valid) begin
         waiting <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    request_branch <= issue_branch;
+    request_addr <= issue_addr;
+    request_data <= write_data[9:0];
   end
 
   // register read
@@ -191,24 +210,15 @@ module bdc_link (
         5'h05: register_data = 32'(win_guard);
         5'h06: register_data = {5'd0, result[25:15], 1'b0, result[14:0]};
         5'h07: register_data = {23'd0, status_overwrite, status_count};
-        5'h10, 5'h11, 5'h12, 5'h13: register_data = 32'(win_offset[fetch_addr[1:0]]);
-        5'h14, 5'h15, 5'h16, 5'h17: register_data = {5'd0, delay[fetch_addr[1:0]], 8'd0, weight[fetch_addr[1:0]]};
-        5'h18, 5'h19, 5'h1A, 5'h1B: register_data = {4'd0, det_start_held[fetch_addr[1:0]], det_metric_held[fetch_addr[1:0]]};
         default: register_data = '0;
       endcase
     end
   end
 
-  assign fetch_done = (fetch_valid && !fetch_branch) || (waiting && sts_valid[wait_branch]);
-  assign fetch_data = waiting ? sts_rdata[wait_branch] : register_data;
+  assign fetch_done = (fetch_valid && !fetch_remote) || (waiting && response_valid);
+  assign fetch_data = waiting ? response_data : register_data;
 
   // register write
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      offset_write[k] = write_valid && write_addr == 16'h0010 + 16'(k);
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 6'h3F;
@@ -216,8 +226,6 @@ module bdc_link (
       go_timeout <= 16'd6000;
       signal_bits <= 4'd8;
       win_guard <= 8'd8;
-      win_offset <= '0;
-      win_load <= '0;
     end else begin
       if (write_valid) begin
         case (write_addr)
@@ -229,43 +237,11 @@ module bdc_link (
           default: ;
         endcase
       end
-
-      // A link write and an automatic offset in the same cycle: the link wins.
-      for (int k = 0; k < 4; k++) begin
-        if (offset_write[k]) begin
-          win_offset[k] <= write_data[WIN_BITS-1:0];
-        end else if (offset_load[k]) begin
-          win_offset[k] <= offset_value[k];
-        end
-      end
-      win_load <= offset_write | offset_load;
     end
   end
 
   assign enable = ctrl[3:0];
-  assign auto_offsets = ctrl[4];
   assign result_packets = ctrl[5];
-
-  // estimates and sync starts
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight <= '0;
-      delay <= '0;
-      det_start_held <= '0;
-      det_metric_held <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (est_valid[k]) begin
-          weight[k] <= est_weight[k];
-          delay[k] <= est_delay[k];
-        end
-        if (det_valid[k]) begin
-          det_start_held[k] <= det_start[k];
-          det_metric_held[k] <= det_metric[k];
-        end
-      end
-    end
-  end
 
   // results
   always_ff @(posedge clk or negedge rst_n) begin

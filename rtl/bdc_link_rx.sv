@@ -1,8 +1,8 @@
 // Control link receiver. Each accepted word is checked against the header of
 // its packet in the cycle that it arrives: data words become register writes,
 // a read header starts a read response, and every fault becomes an error
-// request. ctl_in_ready drops behind any word that needs the sender or a
-// branch access, and comes back once the link is idle again.
+// request. ctl_in_ready drops behind any word that needs the sender or the
+// request path to the slices, and comes back once the link is idle again.
 module bdc_link_rx (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,7 +13,7 @@ module bdc_link_rx (
   input  logic [31:0]  ctl_in_data,
   input  logic         busy,
   output logic         write_valid,
-  output logic         write_branch,
+  output logic         write_remote,
   output logic [15:0]  write_addr,
   output logic [31:0]  write_data,
   output logic         read_valid,
@@ -55,7 +55,9 @@ module bdc_link_rx (
   // requests
   always_comb begin
     write_valid = accept && !header && in_packet;
-    write_branch = address[15:6] == 10'h004 && !address[3];
+    // branch registers, WIN_OFFSET k, and the settings that the slices copy
+    write_remote = (address[15:6] == 10'h004 && !address[3]) || address[15:2] == 14'h0004
+        || address == 16'h0001 || address == 16'h0005;
     write_addr = address;
     write_data = ctl_in_data;
 
@@ -103,7 +105,7 @@ module bdc_link_rx (
       word_tag = 4'd0;
     end
 
-    blocks = close_error || word_error || read_valid || (write_valid && write_branch);
+    blocks = close_error || word_error || read_valid || (write_valid && write_remote);
   end
 
   // packet state

@@ -1,9 +1,10 @@
 // Profile lockstep. We take the symbol index of the first enabled branch to
 // raise prof_ready and start the time-out; prof_go is raised when every
 // enabled branch is ready with that index, or when the time-out runs out.
-// The group and the settings that the profile uses are held from prof_go
-// until the next group, and a repeat of the last group's index is marked
-// for discarding.
+// The group mask goes out with prof_go so that each slice can pick its
+// weight. The mask and the settings that the profile uses are held from
+// prof_go until the next group, and a repeat of the last group's index is
+// marked for discarding.
 module bdc_lockstep (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -12,12 +13,11 @@ module bdc_lockstep (
   input  logic [3:0]                                 det_valid,
   input  logic [3:0]                                 enable,
   input  logic [15:0]                                go_timeout,
-  input  logic [3:0][bdc_pkg::EST_WEIGHT_BITS-1:0]   est_weight,
   input  logic [7:0]                                 peak_threshold,
   input  logic [3:0]                                 signal_bits,
   input  logic                                       result_packets,
   output logic                                       prof_go,
-  output logic [3:0][bdc_pkg::EST_WEIGHT_BITS-1:0]   weight,
+  output logic [3:0]                                 prof_group,
   output logic [bdc_pkg::SYMBOL_BITS-1:0]            group_symbol,
   output logic                                       group_discard,
   output logic [7:0]                                 group_threshold,
@@ -80,7 +80,7 @@ module bdc_lockstep (
       last_symbol <= '0;
       last_valid <= 1'b0;
       prof_go <= 1'b0;
-      weight <= '0;
+      prof_group <= '0;
       group_symbol <= '0;
       group_discard <= 1'b0;
       group_threshold <= '0;
@@ -116,9 +116,7 @@ module bdc_lockstep (
 
       // group start
       if (go) begin
-        for (int b = 0; b < 4; b++) begin
-          weight[b] <= group[b] ? est_weight[b] : '0;
-        end
+        prof_group <= group;
         group_symbol <= candidate;
         group_discard <= last_valid && last_symbol == candidate;
         group_threshold <= peak_threshold;

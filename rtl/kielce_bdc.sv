@@ -1,4 +1,4 @@
-// Kielce-BDC top: four branch partitions, the profile combiner and the control link
+// Kielce-BDC top: four branch partitions, their slices, the sum chain and the control link
 module kielce_bdc (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -43,11 +43,11 @@ module kielce_bdc (
   logic [3:0]                             tuner_valid;
   logic [3:0][SAMPLE_BITS-1:0]            tuner_i;
   logic [3:0][SAMPLE_BITS-1:0]            tuner_q;
-
-  // branch ports, top-side registers
   logic [3:0]                             tuner_valid_port;
   logic [3:0][SAMPLE_BITS-1:0]            tuner_i_port;
   logic [3:0][SAMPLE_BITS-1:0]            tuner_q_port;
+
+  // branch ports, driven by the slices
   logic [3:0]                             prof_go_port;
   logic [3:0]                             win_load_port;
   logic [3:0][WIN_BITS-1:0]               win_offset_port;
@@ -63,56 +63,64 @@ module kielce_bdc (
   logic [3:0][PROF_WIDTH-1:0]             prof_data_branch;
   logic [3:0]                             det_valid_branch;
   logic [3:0][DET_START_BITS-1:0]         det_start_branch;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][DET_METRIC_BITS-1:0]        det_metric_branch;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                             est_valid_branch;
   logic [3:0][EST_WEIGHT_BITS-1:0]        est_weight_branch;
   logic [3:0][EST_DELAY_BITS-1:0]         est_delay_branch;
   logic [3:0]                             sts_valid_branch;
   logic [3:0][31:0]                       sts_rdata_branch;
 
-  // branch outputs, captured
+  // request path, link to hops to slices
+  logic                                   request_valid;
+  logic                                   request_write;
+  logic [1:0]                             request_branch;
+  logic [3:0]                             request_addr;
+  logic [9:0]                             request_data;
+  logic [1:0]                             slice_request_valid;
+  logic [1:0]                             slice_request_write;
+  logic [1:0][1:0]                        slice_request_branch;
+  logic [1:0][3:0]                        slice_request_addr;
+  logic [1:0][9:0]                        slice_request_data;
+
+  // response path, slices to hops to link
+  logic [3:0]                             slice_response_valid;
+  logic [3:0][31:0]                       slice_response_data;
+  logic [1:0]                             hop_response_valid;
+  logic [1:0][31:0]                       hop_response_data;
+  logic                                   response_valid;
+  logic [31:0]                            response_data;
+
+  // lockstep events and prof_go
+  logic [3:0]                             slice_prof_ready;
+  logic [3:0][SYMBOL_BITS-1:0]            slice_prof_symbol;
+  logic [3:0]                             slice_det_valid;
   logic [3:0]                             prof_ready;
   logic [3:0][SYMBOL_BITS-1:0]            prof_symbol;
-  logic [3:0]                             prof_valid;
-  logic [3:0][PROF_WIDTH-1:0]             prof_data;
   logic [3:0]                             det_valid;
-  logic [3:0][DET_START_BITS-1:0]         det_start;
-  logic [3:0][DET_METRIC_BITS-2:0]        det_metric_low;
-  logic [3:0][DET_METRIC_BITS-1:0]        det_metric;
-  logic [3:0]                             est_valid;
-  logic [3:0][EST_WEIGHT_BITS-1:0]        est_weight;
-  logic [3:0][EST_DELAY_BITS-1:0]         est_delay;
-  logic [3:0]                             sts_valid;
-  logic [3:0][31:0]                       sts_rdata;
+  logic                                   prof_go;
+  logic [3:0]                             prof_group;
+  logic [1:0]                             slice_go;
+  logic [3:0]                             slice_go_member;
 
-  // units
-  logic [3:0]                             cfg_valid;
-  logic                                   cfg_write;
-  logic [CFG_ADDR_BITS-1:0]               cfg_addr;
-  logic [7:0]                             cfg_wdata;
-  logic [3:0]                             win_load;
-  logic [3:0][WIN_BITS-1:0]               win_offset;
-  logic [3:0]                             offset_load;
-  logic [3:0][WIN_BITS-1:0]               offset_value;
+  // sum chain
+  logic [3:0]                             weighted_valid;
+  logic [3:0][POINTS-1:0][28:0]           weighted;
+  logic [1:0]                             pair_valid;
+  logic [1:0][POINTS-1:0][29:0]           pair;
+  logic                                   sum_valid;
+  logic [POINTS-1:0][30:0]                sum;
+
+  // middle
   logic [3:0]                             enable;
-  logic                                   auto_offsets;
   logic                                   result_packets;
   logic [7:0]                             peak_threshold;
   logic [15:0]                            go_timeout;
   logic [3:0]                             signal_bits;
-  logic [7:0]                             win_guard;
-  logic [3:0][EST_WEIGHT_BITS-1:0]        weight_held;
-  logic                                   prof_go;
-  logic [3:0][EST_WEIGHT_BITS-1:0]        weight;
   logic [SYMBOL_BITS-1:0]                 group_symbol;
   logic                                   group_discard;
   logic [7:0]                             group_threshold;
   logic [3:0]                             group_signal_bits;
   logic                                   group_packets;
-  logic                                   sum_valid;
-  logic [POINTS-1:0][30:0]                sum;
   logic                                   peak_done;
   logic                                   peak_pass;
   logic [10:0]                            peak_bin;
@@ -140,62 +148,22 @@ module kielce_bdc (
     .sd_out(sd_out)
   );
 
+  // tuner port registers, at the south edge
   assign tuner_valid = {tuner3_valid, tuner2_valid, tuner1_valid, tuner0_valid};
   assign tuner_i = {tuner3_i, tuner2_i, tuner1_i, tuner0_i};
   assign tuner_q = {tuner3_q, tuner2_q, tuner1_q, tuner0_q};
 
-  // port registers, control
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       tuner_valid_port <= '0;
-      prof_go_port <= '0;
-      win_load_port <= '0;
-      cfg_valid_port <= '0;
-      cfg_write_port <= '0;
-      prof_ready <= '0;
-      prof_symbol <= '0;
-      prof_valid <= '0;
-      det_valid <= '0;
-      est_valid <= '0;
-      sts_valid <= '0;
     end else begin
       tuner_valid_port <= tuner_valid;
-      prof_go_port <= {4{prof_go}};
-      win_load_port <= win_load;
-      cfg_valid_port <= cfg_valid;
-      cfg_write_port <= {4{cfg_write}};
-      prof_ready <= prof_ready_branch;
-      prof_symbol <= prof_symbol_branch;
-      prof_valid <= prof_valid_branch;
-      det_valid <= det_valid_branch;
-      est_valid <= est_valid_branch;
-      sts_valid <= sts_valid_branch;
     end
   end
 
-  // port registers, data
   always_ff @(posedge clk) begin
     tuner_i_port <= tuner_i;
     tuner_q_port <= tuner_q;
-    win_offset_port <= win_offset;
-    cfg_addr_port <= {4{cfg_addr}};
-    cfg_wdata_port <= {4{cfg_wdata}};
-    prof_data <= prof_data_branch;
-    det_start <= det_start_branch;
-    for (int k = 0; k < 4; k++) begin
-      det_metric_low[k] <= det_metric_branch[k][DET_METRIC_BITS-2:0];
-    end
-    est_weight <= est_weight_branch;
-    est_delay <= est_delay_branch;
-    sts_rdata <= sts_rdata_branch;
-  end
-
-  // The metric is M >> 15 of a 30-bit M, so the branch holds its top bit at
-  // 0 and the top does not register it.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      det_metric[k] = {1'b0, det_metric_low[k]};
-    end
   end
 
   // branches, west to east
@@ -326,6 +294,265 @@ module kielce_bdc (
   // The flow stitches the top's own scan chains onto bits 3:0.
   assign scan_out[3:0] = 4'b0;
 
+  // slices, one above each branch
+  bdc_branch_slice #(
+    .BRANCH(0)
+  ) u_slice0 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .request_valid(slice_request_valid[0]),
+    .request_write(slice_request_write[0]),
+    .request_branch(slice_request_branch[0]),
+    .request_addr(slice_request_addr[0]),
+    .request_data(slice_request_data[0]),
+    .response_valid(slice_response_valid[0]),
+    .response_data(slice_response_data[0]),
+    .go(slice_go[0]),
+    .go_member(slice_go_member[0]),
+    .prof_ready(slice_prof_ready[0]),
+    .prof_symbol(slice_prof_symbol[0]),
+    .det_valid(slice_det_valid[0]),
+    .weighted_valid(weighted_valid[0]),
+    .weighted(weighted[0]),
+    .branch_prof_go(prof_go_port[0]),
+    .branch_win_load(win_load_port[0]),
+    .branch_win_offset(win_offset_port[0]),
+    .branch_cfg_valid(cfg_valid_port[0]),
+    .branch_cfg_write(cfg_write_port[0]),
+    .branch_cfg_addr(cfg_addr_port[0]),
+    .branch_cfg_wdata(cfg_wdata_port[0]),
+    .branch_prof_ready(prof_ready_branch[0]),
+    .branch_prof_symbol(prof_symbol_branch[0]),
+    .branch_prof_valid(prof_valid_branch[0]),
+    .branch_prof_data(prof_data_branch[0]),
+    .branch_det_valid(det_valid_branch[0]),
+    .branch_det_start(det_start_branch[0]),
+    .branch_det_metric(det_metric_branch[0]),
+    .branch_est_valid(est_valid_branch[0]),
+    .branch_est_weight(est_weight_branch[0]),
+    .branch_est_delay(est_delay_branch[0]),
+    .branch_sts_valid(sts_valid_branch[0]),
+    .branch_sts_rdata(sts_rdata_branch[0])
+  );
+
+  bdc_branch_slice #(
+    .BRANCH(1)
+  ) u_slice1 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .request_valid(slice_request_valid[0]),
+    .request_write(slice_request_write[0]),
+    .request_branch(slice_request_branch[0]),
+    .request_addr(slice_request_addr[0]),
+    .request_data(slice_request_data[0]),
+    .response_valid(slice_response_valid[1]),
+    .response_data(slice_response_data[1]),
+    .go(slice_go[0]),
+    .go_member(slice_go_member[1]),
+    .prof_ready(slice_prof_ready[1]),
+    .prof_symbol(slice_prof_symbol[1]),
+    .det_valid(slice_det_valid[1]),
+    .weighted_valid(weighted_valid[1]),
+    .weighted(weighted[1]),
+    .branch_prof_go(prof_go_port[1]),
+    .branch_win_load(win_load_port[1]),
+    .branch_win_offset(win_offset_port[1]),
+    .branch_cfg_valid(cfg_valid_port[1]),
+    .branch_cfg_write(cfg_write_port[1]),
+    .branch_cfg_addr(cfg_addr_port[1]),
+    .branch_cfg_wdata(cfg_wdata_port[1]),
+    .branch_prof_ready(prof_ready_branch[1]),
+    .branch_prof_symbol(prof_symbol_branch[1]),
+    .branch_prof_valid(prof_valid_branch[1]),
+    .branch_prof_data(prof_data_branch[1]),
+    .branch_det_valid(det_valid_branch[1]),
+    .branch_det_start(det_start_branch[1]),
+    .branch_det_metric(det_metric_branch[1]),
+    .branch_est_valid(est_valid_branch[1]),
+    .branch_est_weight(est_weight_branch[1]),
+    .branch_est_delay(est_delay_branch[1]),
+    .branch_sts_valid(sts_valid_branch[1]),
+    .branch_sts_rdata(sts_rdata_branch[1])
+  );
+
+  bdc_branch_slice #(
+    .BRANCH(2)
+  ) u_slice2 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .request_valid(slice_request_valid[1]),
+    .request_write(slice_request_write[1]),
+    .request_branch(slice_request_branch[1]),
+    .request_addr(slice_request_addr[1]),
+    .request_data(slice_request_data[1]),
+    .response_valid(slice_response_valid[2]),
+    .response_data(slice_response_data[2]),
+    .go(slice_go[1]),
+    .go_member(slice_go_member[2]),
+    .prof_ready(slice_prof_ready[2]),
+    .prof_symbol(slice_prof_symbol[2]),
+    .det_valid(slice_det_valid[2]),
+    .weighted_valid(weighted_valid[2]),
+    .weighted(weighted[2]),
+    .branch_prof_go(prof_go_port[2]),
+    .branch_win_load(win_load_port[2]),
+    .branch_win_offset(win_offset_port[2]),
+    .branch_cfg_valid(cfg_valid_port[2]),
+    .branch_cfg_write(cfg_write_port[2]),
+    .branch_cfg_addr(cfg_addr_port[2]),
+    .branch_cfg_wdata(cfg_wdata_port[2]),
+    .branch_prof_ready(prof_ready_branch[2]),
+    .branch_prof_symbol(prof_symbol_branch[2]),
+    .branch_prof_valid(prof_valid_branch[2]),
+    .branch_prof_data(prof_data_branch[2]),
+    .branch_det_valid(det_valid_branch[2]),
+    .branch_det_start(det_start_branch[2]),
+    .branch_det_metric(det_metric_branch[2]),
+    .branch_est_valid(est_valid_branch[2]),
+    .branch_est_weight(est_weight_branch[2]),
+    .branch_est_delay(est_delay_branch[2]),
+    .branch_sts_valid(sts_valid_branch[2]),
+    .branch_sts_rdata(sts_rdata_branch[2])
+  );
+
+  bdc_branch_slice #(
+    .BRANCH(3)
+  ) u_slice3 (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .request_valid(slice_request_valid[1]),
+    .request_write(slice_request_write[1]),
+    .request_branch(slice_request_branch[1]),
+    .request_addr(slice_request_addr[1]),
+    .request_data(slice_request_data[1]),
+    .response_valid(slice_response_valid[3]),
+    .response_data(slice_response_data[3]),
+    .go(slice_go[1]),
+    .go_member(slice_go_member[3]),
+    .prof_ready(slice_prof_ready[3]),
+    .prof_symbol(slice_prof_symbol[3]),
+    .det_valid(slice_det_valid[3]),
+    .weighted_valid(weighted_valid[3]),
+    .weighted(weighted[3]),
+    .branch_prof_go(prof_go_port[3]),
+    .branch_win_load(win_load_port[3]),
+    .branch_win_offset(win_offset_port[3]),
+    .branch_cfg_valid(cfg_valid_port[3]),
+    .branch_cfg_write(cfg_write_port[3]),
+    .branch_cfg_addr(cfg_addr_port[3]),
+    .branch_cfg_wdata(cfg_wdata_port[3]),
+    .branch_prof_ready(prof_ready_branch[3]),
+    .branch_prof_symbol(prof_symbol_branch[3]),
+    .branch_prof_valid(prof_valid_branch[3]),
+    .branch_prof_data(prof_data_branch[3]),
+    .branch_det_valid(det_valid_branch[3]),
+    .branch_det_start(det_start_branch[3]),
+    .branch_det_metric(det_metric_branch[3]),
+    .branch_est_valid(est_valid_branch[3]),
+    .branch_est_weight(est_weight_branch[3]),
+    .branch_est_delay(est_delay_branch[3]),
+    .branch_sts_valid(sts_valid_branch[3]),
+    .branch_sts_rdata(sts_rdata_branch[3])
+  );
+
+  // hops above the channels between branches 0 and 1 and between 2 and 3
+  bdc_hop u_hop_west (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_branch(request_branch),
+    .request_addr(request_addr),
+    .request_data(request_data),
+    .slice_request_valid(slice_request_valid[0]),
+    .slice_request_write(slice_request_write[0]),
+    .slice_request_branch(slice_request_branch[0]),
+    .slice_request_addr(slice_request_addr[0]),
+    .slice_request_data(slice_request_data[0]),
+    .slice_response_valid(slice_response_valid[1:0]),
+    .slice_response_data(slice_response_data[1:0]),
+    .response_valid(hop_response_valid[0]),
+    .response_data(hop_response_data[0]),
+    .go(prof_go),
+    .go_member(prof_group[1:0]),
+    .slice_go(slice_go[0]),
+    .slice_go_member(slice_go_member[1:0]),
+    .slice_prof_ready(slice_prof_ready[1:0]),
+    .slice_prof_symbol(slice_prof_symbol[1:0]),
+    .slice_det_valid(slice_det_valid[1:0]),
+    .prof_ready(prof_ready[1:0]),
+    .prof_symbol(prof_symbol[1:0]),
+    .det_valid(det_valid[1:0])
+  );
+
+  bdc_hop u_hop_east (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_branch(request_branch),
+    .request_addr(request_addr),
+    .request_data(request_data),
+    .slice_request_valid(slice_request_valid[1]),
+    .slice_request_write(slice_request_write[1]),
+    .slice_request_branch(slice_request_branch[1]),
+    .slice_request_addr(slice_request_addr[1]),
+    .slice_request_data(slice_request_data[1]),
+    .slice_response_valid(slice_response_valid[3:2]),
+    .slice_response_data(slice_response_data[3:2]),
+    .response_valid(hop_response_valid[1]),
+    .response_data(hop_response_data[1]),
+    .go(prof_go),
+    .go_member(prof_group[3:2]),
+    .slice_go(slice_go[1]),
+    .slice_go_member(slice_go_member[3:2]),
+    .slice_prof_ready(slice_prof_ready[3:2]),
+    .slice_prof_symbol(slice_prof_symbol[3:2]),
+    .slice_det_valid(slice_det_valid[3:2]),
+    .prof_ready(prof_ready[3:2]),
+    .prof_symbol(prof_symbol[3:2]),
+    .det_valid(det_valid[3:2])
+  );
+
+  // responses of both hops, at most one at a time
+  assign response_valid = |hop_response_valid;
+  assign response_data = hop_response_data[0] | hop_response_data[1];
+
+  // sum chain: pair sums above the channels (stage 6), final sum in the middle (stage 7)
+  bdc_pair_sum #(
+    .IN_BITS(29)
+  ) u_pair_west (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .in_valid(weighted_valid[1:0]),
+    .in_data(weighted[1:0]),
+    .sum_valid(pair_valid[0]),
+    .sum(pair[0])
+  );
+
+  bdc_pair_sum #(
+    .IN_BITS(29)
+  ) u_pair_east (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .in_valid(weighted_valid[3:2]),
+    .in_data(weighted[3:2]),
+    .sum_valid(pair_valid[1]),
+    .sum(pair[1])
+  );
+
+  bdc_pair_sum #(
+    .IN_BITS(30)
+  ) u_sum (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .in_valid(pair_valid),
+    .in_data(pair),
+    .sum_valid(sum_valid),
+    .sum(sum)
+  );
+
+  // middle: link, lockstep, peak search and decoder
   bdc_link u_link (
     .clk(clk),
     .rst_n(rst_sync_n),
@@ -339,34 +566,22 @@ module kielce_bdc (
     .ctl_out_first(ctl_out_first),
     .ctl_out_last(ctl_out_last),
     .ctl_out_data(ctl_out_data),
-    .cfg_valid(cfg_valid),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .sts_valid(sts_valid),
-    .sts_rdata(sts_rdata),
-    .est_valid(est_valid),
-    .est_weight(est_weight),
-    .est_delay(est_delay),
-    .det_valid(det_valid),
-    .det_start(det_start),
-    .det_metric(det_metric),
-    .offset_load(offset_load),
-    .offset_value(offset_value),
-    .win_load(win_load),
-    .win_offset(win_offset),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_branch(request_branch),
+    .request_addr(request_addr),
+    .request_data(request_data),
+    .response_valid(response_valid),
+    .response_data(response_data),
     .result_valid(result_valid),
     .result_packet(result_packet),
     .result_bin(result_bin),
     .result_data(res_data),
     .enable(enable),
-    .auto_offsets(auto_offsets),
     .result_packets(result_packets),
     .peak_threshold(peak_threshold),
     .go_timeout(go_timeout),
-    .signal_bits(signal_bits),
-    .win_guard(win_guard),
-    .weight(weight_held)
+    .signal_bits(signal_bits)
   );
 
   bdc_lockstep u_lockstep (
@@ -377,27 +592,16 @@ module kielce_bdc (
     .det_valid(det_valid),
     .enable(enable),
     .go_timeout(go_timeout),
-    .est_weight(weight_held),
     .peak_threshold(peak_threshold),
     .signal_bits(signal_bits),
     .result_packets(result_packets),
     .prof_go(prof_go),
-    .weight(weight),
+    .prof_group(prof_group),
     .group_symbol(group_symbol),
     .group_discard(group_discard),
     .group_threshold(group_threshold),
     .group_signal_bits(group_signal_bits),
     .group_packets(group_packets)
-  );
-
-  bdc_combiner u_combiner (
-    .clk(clk),
-    .rst_n(rst_sync_n),
-    .prof_valid(prof_valid),
-    .prof_data(prof_data),
-    .weight(weight),
-    .sum_valid(sum_valid),
-    .sum(sum)
   );
 
   bdc_peak u_peak (
@@ -425,14 +629,7 @@ module kielce_bdc (
     .res_data(res_data),
     .result_valid(result_valid),
     .result_packet(result_packet),
-    .result_bin(result_bin),
-    .auto_offsets(auto_offsets),
-    .win_guard(win_guard),
-    .est_valid(est_valid),
-    .est_delay(est_delay),
-    .win_offset(win_offset),
-    .offset_load(offset_load),
-    .offset_value(offset_value)
+    .result_bin(result_bin)
   );
 
 endmodule

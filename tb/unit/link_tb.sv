@@ -1,4 +1,4 @@
-// Unit bench of the control link, with stand-in branches behind port registers
+// Unit bench of the control link with its hops and slices, and stand-in branches
 
 module link_tb;
 
@@ -22,20 +22,26 @@ module link_tb;
   logic         ctl_out_first;
   logic         ctl_out_last;
   logic [31:0]  ctl_out_data;
-  logic [3:0]   cfg_valid;
-  logic         cfg_write;
-  logic [2:0]   cfg_addr;
-  logic [7:0]   cfg_wdata;
-  logic [3:0]   sts_valid;
-  logic [3:0][31:0] sts_rdata;
+  logic         request_valid;
+  logic         request_write;
+  logic [1:0]   request_branch;
+  logic [3:0]   request_addr;
+  logic [9:0]   request_data;
+  logic [1:0]   slice_request_valid;
+  logic [1:0]   slice_request_write;
+  logic [1:0][1:0] slice_request_branch;
+  logic [1:0][3:0] slice_request_addr;
+  logic [1:0][9:0] slice_request_data;
+  logic [3:0]   slice_response_valid;
+  logic [3:0][31:0] slice_response_data;
+  logic [1:0]   hop_response_valid;
+  logic [1:0][31:0] hop_response_data;
   logic [3:0]   est_valid = '0;
   logic [3:0][7:0]  est_weight = '0;
   logic [3:0][10:0] est_delay = '0;
   logic [3:0]   det_valid = '0;
   logic [3:0][11:0] det_start = '0;
   logic [3:0][15:0] det_metric = '0;
-  logic [3:0]   offset_load = '0;
-  logic [3:0][9:0]  offset_value = '0;
   logic [3:0]   win_load;
   logic [3:0][9:0]  win_offset;
   logic         result_valid = 1'b0;
@@ -43,23 +49,10 @@ module link_tb;
   logic [10:0]  result_bin = '0;
   logic [14:0]  result_data = '0;
   logic [3:0]   enable;
-  logic         auto_offsets;
   logic         result_packets;
   logic [7:0]   peak_threshold;
   logic [15:0]  go_timeout;
   logic [3:0]   signal_bits;
-  logic [7:0]   win_guard;
-  logic [3:0][7:0] weight;
-
-  // branch side, with the top's port registers
-  logic [3:0]   cfg_valid_port;
-  logic [3:0]   cfg_write_port;
-  logic [3:0][2:0]  cfg_addr_port;
-  logic [3:0][7:0] cfg_wdata_port;
-  logic [3:0]   win_load_port;
-  logic [3:0][9:0]  win_offset_port;
-  logic [3:0]   sts_valid_branch;
-  logic [3:0][31:0] sts_rdata_branch;
 
   always #4 clk = ~clk;
 
@@ -76,57 +69,64 @@ module link_tb;
     .ctl_out_first(ctl_out_first),
     .ctl_out_last(ctl_out_last),
     .ctl_out_data(ctl_out_data),
-    .cfg_valid(cfg_valid),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .sts_valid(sts_valid),
-    .sts_rdata(sts_rdata),
-    .est_valid(est_valid),
-    .est_weight(est_weight),
-    .est_delay(est_delay),
-    .det_valid(det_valid),
-    .det_start(det_start),
-    .det_metric(det_metric),
-    .offset_load(offset_load),
-    .offset_value(offset_value),
-    .win_load(win_load),
-    .win_offset(win_offset),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_branch(request_branch),
+    .request_addr(request_addr),
+    .request_data(request_data),
+    .response_valid(|hop_response_valid),
+    .response_data(hop_response_data[0] | hop_response_data[1]),
     .result_valid(result_valid),
     .result_packet(result_packet),
     .result_bin(result_bin),
     .result_data(result_data),
     .enable(enable),
-    .auto_offsets(auto_offsets),
     .result_packets(result_packets),
     .peak_threshold(peak_threshold),
     .go_timeout(go_timeout),
-    .signal_bits(signal_bits),
-    .win_guard(win_guard),
-    .weight(weight)
+    .signal_bits(signal_bits)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_valid_port <= '0;
-      cfg_write_port <= '0;
-      win_load_port <= '0;
-      sts_valid <= '0;
-    end else begin
-      cfg_valid_port <= cfg_valid;
-      cfg_write_port <= {4{cfg_write}};
-      win_load_port <= win_load;
-      sts_valid <= sts_valid_branch;
-    end
+  // one hop for branches 0 and 1, one for 2 and 3
+  for (genvar h = 0; h < 2; h++) begin : g_hop
+    logic [1:0]   prof_ready;
+    logic [1:0][3:0] prof_symbol;
+    logic [1:0]   hop_det_valid;
+    logic         go;
+    logic [1:0]   go_member;
+
+    bdc_hop u_hop (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request_valid(request_valid),
+      .request_write(request_write),
+      .request_branch(request_branch),
+      .request_addr(request_addr),
+      .request_data(request_data),
+      .slice_request_valid(slice_request_valid[h]),
+      .slice_request_write(slice_request_write[h]),
+      .slice_request_branch(slice_request_branch[h]),
+      .slice_request_addr(slice_request_addr[h]),
+      .slice_request_data(slice_request_data[h]),
+      .slice_response_valid(slice_response_valid[2*h+:2]),
+      .slice_response_data(slice_response_data[2*h+:2]),
+      .response_valid(hop_response_valid[h]),
+      .response_data(hop_response_data[h]),
+      .go(1'b0),
+      .go_member(2'b00),
+      .slice_go(go),
+      .slice_go_member(go_member),
+      .slice_prof_ready(2'b00),
+      .slice_prof_symbol('0),
+      .slice_det_valid(2'b00),
+      .prof_ready(prof_ready),
+      .prof_symbol(prof_symbol),
+      .det_valid(hop_det_valid)
+    );
   end
 
-  always_ff @(posedge clk) begin
-    cfg_addr_port <= {4{cfg_addr}};
-    cfg_wdata_port <= {4{cfg_wdata}};
-    win_offset_port <= win_offset;
-    sts_rdata <= sts_rdata_branch;
-  end
-
+  // Each slice takes its estimates and sync starts from the bench, and its
+  // register port from a stand-in branch.
   for (genvar k = 0; k < 4; k++) begin : g_branch
     logic [3:0]   scan_out;
     logic         prof_ready;
@@ -139,6 +139,58 @@ module link_tb;
     logic         branch_est_valid;
     logic [7:0]   branch_est_weight;
     logic [10:0]  branch_est_delay;
+    logic         cfg_valid;
+    logic         cfg_write;
+    logic [2:0]   cfg_addr;
+    logic [7:0]   cfg_wdata;
+    logic         sts_valid;
+    logic [31:0]  sts_rdata;
+    logic         prof_go;
+    logic         slice_prof_ready;
+    logic [3:0]   slice_prof_symbol;
+    logic         slice_det_valid;
+    logic         weighted_valid;
+    logic [POINTS-1:0][28:0] weighted;
+
+    bdc_branch_slice #(
+      .BRANCH(k)
+    ) u_slice (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request_valid(slice_request_valid[k / 2]),
+      .request_write(slice_request_write[k / 2]),
+      .request_branch(slice_request_branch[k / 2]),
+      .request_addr(slice_request_addr[k / 2]),
+      .request_data(slice_request_data[k / 2]),
+      .response_valid(slice_response_valid[k]),
+      .response_data(slice_response_data[k]),
+      .go(1'b0),
+      .go_member(1'b0),
+      .prof_ready(slice_prof_ready),
+      .prof_symbol(slice_prof_symbol),
+      .det_valid(slice_det_valid),
+      .weighted_valid(weighted_valid),
+      .weighted(weighted),
+      .branch_prof_go(prof_go),
+      .branch_win_load(win_load[k]),
+      .branch_win_offset(win_offset[k]),
+      .branch_cfg_valid(cfg_valid),
+      .branch_cfg_write(cfg_write),
+      .branch_cfg_addr(cfg_addr),
+      .branch_cfg_wdata(cfg_wdata),
+      .branch_prof_ready(1'b0),
+      .branch_prof_symbol(4'd0),
+      .branch_prof_valid(1'b0),
+      .branch_prof_data('0),
+      .branch_det_valid(det_valid[k]),
+      .branch_det_start(det_start[k]),
+      .branch_det_metric(det_metric[k]),
+      .branch_est_valid(est_valid[k]),
+      .branch_est_weight(est_weight[k]),
+      .branch_est_delay(est_delay[k]),
+      .branch_sts_valid(sts_valid),
+      .branch_sts_rdata(sts_rdata)
+    );
 
     bdc_branch u_branch (
       .clk(clk),
@@ -152,7 +204,7 @@ module link_tb;
       .tuner_q(10'd0),
       .prof_ready(prof_ready),
       .prof_symbol(prof_symbol),
-      .prof_go(1'b0),
+      .prof_go(prof_go),
       .prof_valid(prof_valid),
       .prof_data(prof_data),
       .det_valid(branch_det_valid),
@@ -161,16 +213,24 @@ module link_tb;
       .est_valid(branch_est_valid),
       .est_weight(branch_est_weight),
       .est_delay(branch_est_delay),
-      .win_load(win_load_port[k]),
-      .win_offset(win_offset_port[k]),
-      .cfg_valid(cfg_valid_port[k]),
-      .cfg_write(cfg_write_port[k]),
-      .cfg_addr(cfg_addr_port[k]),
-      .cfg_wdata(cfg_wdata_port[k]),
-      .sts_valid(sts_valid_branch[k]),
-      .sts_rdata(sts_rdata_branch[k])
+      .win_load(win_load[k]),
+      .win_offset(win_offset[k]),
+      .cfg_valid(cfg_valid),
+      .cfg_write(cfg_write),
+      .cfg_addr(cfg_addr),
+      .cfg_wdata(cfg_wdata),
+      .sts_valid(sts_valid),
+      .sts_rdata(sts_rdata)
     );
   end
+
+  // the automatic offset settings that every slice copies from the link's writes
+  function automatic logic slices_hold(input logic auto_offsets, input logic [7:0] win_guard);
+    return g_branch[0].u_slice.auto_offsets == auto_offsets && g_branch[0].u_slice.win_guard == win_guard
+        && g_branch[1].u_slice.auto_offsets == auto_offsets && g_branch[1].u_slice.win_guard == win_guard
+        && g_branch[2].u_slice.auto_offsets == auto_offsets && g_branch[2].u_slice.win_guard == win_guard
+        && g_branch[3].u_slice.auto_offsets == auto_offsets && g_branch[3].u_slice.win_guard == win_guard;
+  endfunction
 
   // bench state
   int           cycle = 0;
@@ -188,6 +248,7 @@ module link_tb;
   int           last_end_cycle = 0;
   logic [3:0]   win_load_seen = '0;
   logic [3:0][9:0] win_value_seen = '0;
+  int           win_load_cycle [4];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -273,7 +334,37 @@ module link_tb;
       if (win_load[k]) begin
         win_load_seen[k] <= 1'b1;
         win_value_seen[k] <= win_offset[k];
+        win_load_cycle[k] <= cycle;
       end
+    end
+  end
+
+  // cycles from a remote fetch to its response
+  int           fetch_cycle = 0;
+  logic         fetch_to_branch = 1'b0;
+  int           remote_reads = 0;
+
+  always @(posedge clk) begin
+    if (dut.fetch_valid && dut.fetch_remote) begin
+      fetch_cycle <= cycle;
+      fetch_to_branch <= dut.fetch_branch;
+    end
+    if (dut.waiting && dut.fetch_done) begin
+      if (cycle - fetch_cycle != (fetch_to_branch ? 8 : 4)) begin
+        $error("response %0d cycles after the fetch of a %s register", cycle - fetch_cycle,
+               fetch_to_branch ? "branch" : "slice");
+        failures++;
+      end
+      remote_reads <= remote_reads + 1;
+    end
+  end
+
+  // link writes and automatic offsets of branch 2 in the same cycle
+  int           collisions = 0;
+
+  always @(posedge clk) begin
+    if (g_branch[2].u_slice.offset_write && g_branch[2].u_slice.offset_due) begin
+      collisions <= collisions + 1;
     end
   end
 
@@ -431,8 +522,8 @@ module link_tb;
     read_check("branch reset values", 4'd3, 16'h0130, '{32'd3, 32'd8, 32'd0, 32'd0});
     values.delete();
     read_check("empty read", 4'd4, 16'h0002, values);
-    if (enable != 4'hF || !auto_offsets || !result_packets || peak_threshold != 8'd64
-        || go_timeout != 16'd6000 || signal_bits != 4'd8 || win_guard != 8'd8) begin
+    if (enable != 4'hF || !result_packets || peak_threshold != 8'd64
+        || go_timeout != 16'd6000 || signal_bits != 4'd8 || !slices_hold(1'b1, 8'd8)) begin
       fail("configuration outputs differ from the reset values");
     end
 
@@ -446,8 +537,8 @@ module link_tb;
     // top register writes and read-back
     send_write(4'd1, 16'h0001, '{32'hFFFF_FFE5, 32'h1234_5680, 32'hABCD_1770, 32'hFFFF_FFFB, 32'h0000_0110});
     read_check("top write read-back", 4'd9, 16'h0001, '{32'h25, 32'h80, 32'h1770, 32'hB, 32'h10});
-    if (enable != 4'h5 || auto_offsets || !result_packets || peak_threshold != 8'h80
-        || go_timeout != 16'h1770 || signal_bits != 4'hB || win_guard != 8'h10) begin
+    if (enable != 4'h5 || !result_packets || peak_threshold != 8'h80
+        || go_timeout != 16'h1770 || signal_bits != 4'hB || !slices_hold(1'b0, 8'h10)) begin
       fail("configuration outputs differ from the written values");
     end
     send_write(4'd2, 16'h0000, '{32'h1111_1111});
@@ -465,6 +556,10 @@ module link_tb;
     wait_cycles(4);
     if (win_load_seen != 4'b0110 || win_value_seen[1] != 10'h300 || win_value_seen[2] != 10'h155) begin
       fail($sformatf("win_load %b values %h %h", win_load_seen, win_value_seen[1], win_value_seen[2]));
+    end
+    // the branch's port holds the offset in the third cycle after the word is taken
+    if (win_load_cycle[2] - accept_cycle[accept_cycle.size() - 1] != 3) begin
+      fail($sformatf("win_load %0d cycles after the word", win_load_cycle[2] - accept_cycle[accept_cycle.size() - 1]));
     end
     read_check("window offsets", 4'd11, 16'h0010, '{0, 32'h300, 32'h155, 0});
 
@@ -646,7 +741,8 @@ module link_tb;
     expect_silence("no packet for a result without packets", 20);
     read_check("result and status", 4'd12, 16'h0006, '{result_word(11'd600, 15'h3006), 32'h106});
 
-    // estimates, sync starts and automatic offsets
+    // estimates, sync starts and automatic offsets, on since the last reset with a guard of 8
+    win_load_seen = '0;
     @(negedge clk);
     est_valid = 4'b1010;
     est_weight[1] = 8'd17;
@@ -661,38 +757,71 @@ module link_tb;
     @(negedge clk);
     est_valid = '0;
     det_valid = '0;
-    if (weight[1] != 8'd17 || weight[3] != 8'd255 || weight[0] != 8'd0) begin
+    if (g_branch[1].u_slice.est_weight != 8'd17 || g_branch[3].u_slice.est_weight != 8'd255
+        || g_branch[0].u_slice.est_weight != 8'd0) begin
       fail("weights differ from the estimates");
     end
     read_check("estimates", 4'd13, 16'h0014, '{0, 32'h07F00011, 0, 32'h000500FF});
-    read_check("sync starts", 4'd14, 16'h0018, '{32'h0BFFFFFF, 0, 32'h00010002, 0});
-    win_load_seen = '0;
-    @(negedge clk);
-    offset_load = 4'b1001;
-    offset_value[0] = 10'h2AA;
-    offset_value[3] = 10'h0FF;
-    @(negedge clk);
-    offset_load = '0;
-    wait_cycles(2);
-    if (win_load_seen != 4'b1001 || win_value_seen[0] != 10'h2AA || win_value_seen[3] != 10'h0FF) begin
-      fail("automatic offset not loaded");
+    // the metric's top bit, always 0 from a branch, is not kept
+    read_check("sync starts", 4'd14, 16'h0018, '{32'h0BFF7FFF, 0, 32'h00010002, 0});
+    if (win_load_seen != 4'b1010 || win_value_seen[1] != 10'h3E8 || win_value_seen[3] != 10'h3FD) begin
+      fail($sformatf("automatic offsets: win_load %b values %h %h", win_load_seen, win_value_seen[1], win_value_seen[3]));
     end
-    read_check("automatic offsets", 4'd15, 16'h0010, '{32'h2AA, 0, 0, 32'hFF});
-    read_check("branch window", 4'd15, 16'h0133, '{32'h00FF0000});
+    read_check("automatic offsets", 4'd15, 16'h0010, '{0, 32'h3E8, 0, 32'h3FD});
+    read_check("branch window", 4'd15, 16'h0133, '{32'h03FD0000});
 
-    // a link write and an automatic offset in the same cycle
+    // held to 255 and -256
+    @(negedge clk);
+    est_valid = 4'b1001;
+    est_delay[0] = 11'd600;
+    est_delay[3] = 11'h500;
+    @(negedge clk);
+    est_valid = '0;
+    read_check("automatic offsets held", 4'd1, 16'h0010, '{32'hFF, 32'h3E8, 0, 32'h300});
+
+    // automatic offsets off, and a guard of 2 once they are on again
+    send_write(4'd2, 16'h0001, '{32'h2F});
+    drain();
+    wait_cycles(4);
+    @(negedge clk);
+    est_valid = 4'b0010;
+    est_delay[1] = 11'd7;
+    @(negedge clk);
+    est_valid = '0;
+    read_check("offsets off", 4'd3, 16'h0011, '{32'h3E8});
+    send_write(4'd4, 16'h0001, '{32'h3F});
+    send_write(4'd4, 16'h0005, '{32'd2});
+    drain();
+    wait_cycles(4);
+    @(negedge clk);
+    est_valid = 4'b0010;
+    @(negedge clk);
+    est_valid = '0;
+    read_check("guard of 2", 4'd5, 16'h0011, '{32'h3ED});
+
+    // A link write and an automatic offset meet in the slice: the write reaches
+    // it two cycles after the word is taken, the estimate one cycle after its
+    // strobe.
     out_mode = 0;
+    est_delay[2] = 11'd100;
+    collisions = 0;
     put(1'b1, 1'b0, header(TYPE_WRITE, 4'd1, 8'd1, 16'h0012));
     put(1'b0, 1'b1, 32'h0000_0123);
     while (!(ctl_in_valid && ctl_in_ready && ctl_in_last)) begin
       @(negedge clk);
     end
-    offset_load = 4'b0100;
-    offset_value[2] = 10'h001;
     @(negedge clk);
-    offset_load = '0;
+    est_valid = 4'b0100;
+    @(negedge clk);
+    est_valid = '0;
     read_check("link write wins", 4'd2, 16'h0012, '{32'h123});
+    if (collisions != 1) begin
+      fail($sformatf("link write wins: the write and the offset met %0d times", collisions));
+    end
 
+    if (remote_reads < 50) begin
+      fail($sformatf("only %0d remote reads", remote_reads));
+    end
     wait_cycles(20);
     failures += g_branch[0].u_branch.protocol_errors + g_branch[1].u_branch.protocol_errors
         + g_branch[2].u_branch.protocol_errors + g_branch[3].u_branch.protocol_errors;

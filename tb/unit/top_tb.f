@@ -2,7 +2,9 @@ rtl/bdc_pkg.sv
 rtl/reset_sync.sv
 rtl/bdc_station.sv
 rtl/bdc_combiner_slice.sv
-rtl/bdc_combiner.sv
+rtl/bdc_branch_slice.sv
+rtl/bdc_hop.sv
+rtl/bdc_pair_sum.sv
 rtl/bdc_peak.sv
 rtl/bdc_lockstep.sv
 rtl/bdc_decoder.sv

@@ -119,6 +119,37 @@ module top_tb;
     end
   end
 
+  // Profile depth: the first beat of a stream reaches the final sum 7 cycles
+  // after the branches' output registers hold it, the same for every branch.
+  localparam int SUM_DEPTH = 7;
+  logic [3:0] branch_valid;
+  logic [3:0] branch_valid_last = '0;
+  logic       sum_valid_last = 1'b0;
+  int         stream_start = -1;
+  int         depth_checked = 0;
+
+  assign branch_valid = {dut.u_branch3.prof_valid, dut.u_branch2.prof_valid, dut.u_branch1.prof_valid,
+                         dut.u_branch0.prof_valid};
+
+  always @(posedge clk) begin
+    if (branch_valid != 4'b0000 && branch_valid != 4'b1111) begin
+      $error("prof_valid %b differs between branches", branch_valid);
+      failures++;
+    end
+    if (branch_valid[0] && !branch_valid_last[0]) begin
+      stream_start <= cycle;
+    end
+    if (dut.sum_valid && !sum_valid_last) begin
+      if (cycle - stream_start != SUM_DEPTH) begin
+        $error("first sum %0d cycles after the first beat, expected %0d", cycle - stream_start, SUM_DEPTH);
+        failures++;
+      end
+      depth_checked <= depth_checked + 1;
+    end
+    branch_valid_last <= branch_valid;
+    sum_valid_last <= dut.sum_valid;
+  end
+
   // soft decisions two edges later, whatever the reset does
   logic [128:0] sd_history[2];
   int           sd_checked = 0;
@@ -168,13 +199,13 @@ module top_tb;
   int         beat_errors = 0;
 
   always @(posedge clk) begin
-    if (dut.u_combiner.sum_valid) begin
+    if (dut.sum_valid) begin
       for (int p = 0; p < bdc_pkg::POINTS; p++) begin
         longint expected;
         expected = combined(expect_group, bdc_pkg::POINTS * stream_beat + p);
-        if (longint'(dut.u_combiner.sum[p]) != expected) begin
+        if (longint'(dut.sum[p]) != expected) begin
           if (beat_errors < 5) begin
-            $error("combined bin %0d is %0d, expected %0d", bdc_pkg::POINTS * stream_beat + p, dut.u_combiner.sum[p], expected);
+            $error("combined bin %0d is %0d, expected %0d", bdc_pkg::POINTS * stream_beat + p, dut.sum[p], expected);
           end
           beat_errors++;
           failures++;
@@ -567,7 +598,8 @@ module top_tb;
     // a new bootstrap allows the same symbol index again
     command(4'b0001, OP_DET, 16'd1234);
     wait_cycles(10);
-    read_check("sync start", 16'h0018, {4'd0, 12'd1234, 4'hA, 12'd1234});
+    // The stand-in's metric has its top bit set, which the top does not keep.
+    read_check("sync start", 16'h0018, {4'd0, 12'd1234, 4'h2, 12'd1234});
     write_register(16'h0003, 32'd6000);
     group_result("new bootstrap", 4'b1111, 4'b1111, 4'd3, 64, 8);
     wait_quiet();
@@ -823,8 +855,9 @@ module top_tb;
     read_check("result after reset", 16'h0006, 32'd0);
     read_check("weight after reset", 16'h0014, 32'd0);
 
-    if (sd_checked < 1000 || beats_checked < 20 * (bdc_pkg::FFT_SIZE / bdc_pkg::POINTS)) begin
-      fail($sformatf("checks hardly ran: %0d soft-decision cycles, %0d beats", sd_checked, beats_checked));
+    if (sd_checked < 1000 || beats_checked < 20 * (bdc_pkg::FFT_SIZE / bdc_pkg::POINTS) || depth_checked < 20) begin
+      fail($sformatf("checks hardly ran: %0d soft-decision cycles, %0d beats, %0d depths", sd_checked, beats_checked,
+                     depth_checked));
     end
     failures += dut.u_branch0.protocol_errors + dut.u_branch1.protocol_errors
         + dut.u_branch2.protocol_errors + dut.u_branch3.protocol_errors;

@@ -1,0 +1,241 @@
+// Top-side logic of one branch, placed above it in the north strip. It holds
+// the port registers to and from the branch, the branch's magnitude and
+// weight stages, and the registers WIN_OFFSET k, EST k and DET k with the
+// automatic window offset. The link reaches it through the request and
+// response hops, so only those narrow buses, the lockstep's event bits and
+// the weighted profile leave the slice.
+module bdc_branch_slice #(
+  parameter int BRANCH = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  input  logic                                  request_valid,
+  input  logic                                  request_write,
+  input  logic [1:0]                            request_branch,
+  input  logic [3:0]                            request_addr,
+  input  logic [9:0]                            request_data,
+  output logic                                  response_valid,
+  output logic [31:0]                           response_data,
+
+  input  logic                                  go,
+  input  logic                                  go_member,
+  output logic                                  prof_ready,
+  output logic [bdc_pkg::SYMBOL_BITS-1:0]       prof_symbol,
+  output logic                                  det_valid,
+  output logic                                  weighted_valid,
+  output logic [bdc_pkg::POINTS-1:0][28:0]      weighted,
+
+  output logic                                  branch_prof_go,
+  output logic                                  branch_win_load,
+  output logic [bdc_pkg::WIN_BITS-1:0]          branch_win_offset,
+  output logic                                  branch_cfg_valid,
+  output logic                                  branch_cfg_write,
+  output logic [bdc_pkg::CFG_ADDR_BITS-1:0]     branch_cfg_addr,
+  output logic [7:0]                            branch_cfg_wdata,
+  input  logic                                  branch_prof_ready,
+  input  logic [bdc_pkg::SYMBOL_BITS-1:0]       branch_prof_symbol,
+  input  logic                                  branch_prof_valid,
+  input  logic [bdc_pkg::PROF_WIDTH-1:0]        branch_prof_data,
+  input  logic                                  branch_det_valid,
+  input  logic [bdc_pkg::DET_START_BITS-1:0]    branch_det_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [bdc_pkg::DET_METRIC_BITS-1:0]   branch_det_metric,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                                  branch_est_valid,
+  input  logic [bdc_pkg::EST_WEIGHT_BITS-1:0]   branch_est_weight,
+  input  logic [bdc_pkg::EST_DELAY_BITS-1:0]    branch_est_delay,
+  input  logic                                  branch_sts_valid,
+  input  logic [31:0]                           branch_sts_rdata
+);
+
+  import bdc_pkg::*;
+
+  // slice register numbers on the request path; 0 to 7 are the branch's own
+  localparam logic [3:0] REG_WIN_OFFSET = 4'h8;
+  localparam logic [3:0] REG_EST = 4'h9;
+  localparam logic [3:0] REG_DET = 4'hA;
+  localparam logic [3:0] REG_CTRL = 4'hC;
+  localparam logic [3:0] REG_WIN_GUARD = 4'hD;
+
+  logic                           selected;
+  logic                           branch_access;
+  logic                           offset_write;
+  logic                           local_read;
+  logic [31:0]                    local_data;
+  logic                           auto_offsets;
+  logic [7:0]                     win_guard;
+  logic                           est_seen;
+  logic [EST_WEIGHT_BITS-1:0]     est_weight;
+  logic [EST_DELAY_BITS-1:0]      est_delay;
+  logic [DET_START_BITS-1:0]      det_start;
+  logic [DET_METRIC_BITS-2:0]     det_metric_low;
+  logic [12:0]                    offset_sum;
+  logic [WIN_BITS-1:0]            offset_value;
+  logic                           offset_due;
+  logic [EST_WEIGHT_BITS-1:0]     weight;
+  logic                           prof_valid;
+  logic [PROF_WIDTH-1:0]          prof_data;
+  logic [3:0]                     valid_pipe;
+
+  // request decode
+  assign selected = request_valid && request_branch == 2'(BRANCH);
+  assign branch_access = selected && !request_addr[3];
+  assign offset_write = selected && request_write && request_addr == REG_WIN_OFFSET;
+  assign local_read = selected && !request_write && request_addr[3];
+
+  // branch register access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_cfg_valid <= 1'b0;
+      branch_cfg_write <= 1'b0;
+    end else begin
+      branch_cfg_valid <= branch_access;
+      branch_cfg_write <= request_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    branch_cfg_addr <= request_addr[CFG_ADDR_BITS-1:0];
+    branch_cfg_wdata <= request_data[7:0];
+  end
+
+  // Settings for the automatic offset. Writes of CTRL and WIN_GUARD reach
+  // every slice, whatever the branch field says.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      auto_offsets <= 1'b1;
+      win_guard <= 8'd8;
+    end else if (request_valid && request_write) begin
+      if (request_addr == REG_CTRL) begin
+        auto_offsets <= request_data[4];
+      end
+      if (request_addr == REG_WIN_GUARD) begin
+        win_guard <= request_data[7:0];
+      end
+    end
+  end
+
+  // The estimate and sync start registers take the branch's held outputs
+  // directly in the cycle of their strobe, so they are also the capture
+  // registers of those ports. The metric's top bit is always 0 and is not
+  // kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_seen <= 1'b0;
+      est_weight <= '0;
+      est_delay <= '0;
+      det_start <= '0;
+      det_metric_low <= '0;
+    end else begin
+      est_seen <= branch_est_valid;
+      if (branch_est_valid) begin
+        est_weight <= branch_est_weight;
+        est_delay <= branch_est_delay;
+      end
+      if (branch_det_valid) begin
+        det_start <= branch_det_start;
+        det_metric_low <= branch_det_metric[DET_METRIC_BITS-2:0];
+      end
+    end
+  end
+
+  // automatic window offset, held to -256 to 255
+  always_comb begin
+    offset_sum = 13'(signed'(branch_win_offset)) + 13'(signed'(est_delay)) - 13'(win_guard);
+    if (signed'(offset_sum) > 13'sd255) begin
+      offset_value = 10'd255;
+    end else if (signed'(offset_sum) < -13'sd256) begin
+      offset_value = 10'h300;
+    end else begin
+      offset_value = offset_sum[WIN_BITS-1:0];
+    end
+    offset_due = auto_offsets && est_seen;
+  end
+
+  // WIN_OFFSET k drives the branch's win_offset port. A link write and an
+  // automatic offset in the same cycle: the link wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_win_offset <= '0;
+      branch_win_load <= 1'b0;
+    end else begin
+      if (offset_write) begin
+        branch_win_offset <= request_data;
+      end else if (offset_due) begin
+        branch_win_offset <= offset_value;
+      end
+      branch_win_load <= offset_write || offset_due;
+    end
+  end
+
+  // read responses, 0 between them for the OR chain
+  always_comb begin
+    local_data = '0;
+    if (local_read) begin
+      case (request_addr)
+        REG_WIN_OFFSET: local_data = 32'(branch_win_offset);
+        REG_EST: local_data = {5'd0, est_delay, 8'd0, est_weight};
+        REG_DET: local_data = {4'd0, det_start, 1'b0, det_metric_low};
+        default: local_data = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= branch_sts_valid || local_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_data <= branch_sts_valid ? branch_sts_rdata : local_data;
+  end
+
+  // lockstep events and prof_go
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_ready <= 1'b0;
+      prof_symbol <= '0;
+      det_valid <= 1'b0;
+      branch_prof_go <= 1'b0;
+      weight <= '0;
+    end else begin
+      prof_ready <= branch_prof_ready;
+      prof_symbol <= branch_prof_symbol;
+      det_valid <= branch_det_valid;
+      branch_prof_go <= go;
+      if (go) begin
+        weight <= go_member ? est_weight : '0;
+      end
+    end
+  end
+
+  // profile, stage 1: capture above the branch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_valid <= 1'b0;
+      valid_pipe <= '0;
+    end else begin
+      prof_valid <= branch_prof_valid;
+      valid_pipe <= {valid_pipe[2:0], prof_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prof_data <= branch_prof_data;
+  end
+
+  // stages 2 to 5
+  bdc_combiner_slice u_weight (
+    .clk(clk),
+    .prof_data(prof_data),
+    .weight(weight),
+    .weighted(weighted)
+  );
+
+  assign weighted_valid = valid_pipe[3];
+
+endmodule

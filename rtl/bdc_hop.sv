@@ -1,0 +1,67 @@
+// Register stage between the middle of the north strip and the two slices on
+// either side of a channel. Requests and prof_go fan out to both slices, and
+// their responses are ORed on the way back, so each wire spans at most about
+// one branch width in a cycle.
+module bdc_hop (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  input  logic                                  request_valid,
+  input  logic                                  request_write,
+  input  logic [1:0]                            request_branch,
+  input  logic [3:0]                            request_addr,
+  input  logic [9:0]                            request_data,
+  output logic                                  slice_request_valid,
+  output logic                                  slice_request_write,
+  output logic [1:0]                            slice_request_branch,
+  output logic [3:0]                            slice_request_addr,
+  output logic [9:0]                            slice_request_data,
+
+  input  logic [1:0]                            slice_response_valid,
+  input  logic [1:0][31:0]                      slice_response_data,
+  output logic                                  response_valid,
+  output logic [31:0]                           response_data,
+
+  input  logic                                  go,
+  input  logic [1:0]                            go_member,
+  output logic                                  slice_go,
+  output logic [1:0]                            slice_go_member,
+
+  input  logic [1:0]                            slice_prof_ready,
+  input  logic [1:0][bdc_pkg::SYMBOL_BITS-1:0]  slice_prof_symbol,
+  input  logic [1:0]                            slice_det_valid,
+  output logic [1:0]                            prof_ready,
+  output logic [1:0][bdc_pkg::SYMBOL_BITS-1:0]  prof_symbol,
+  output logic [1:0]                            det_valid
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_request_valid <= 1'b0;
+      slice_request_write <= 1'b0;
+      response_valid <= 1'b0;
+      slice_go <= 1'b0;
+      slice_go_member <= '0;
+      prof_ready <= '0;
+      prof_symbol <= '0;
+      det_valid <= '0;
+    end else begin
+      slice_request_valid <= request_valid;
+      slice_request_write <= request_write;
+      response_valid <= |slice_response_valid;
+      slice_go <= go;
+      slice_go_member <= go_member;
+      prof_ready <= slice_prof_ready;
+      prof_symbol <= slice_prof_symbol;
+      det_valid <= slice_det_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_request_branch <= request_branch;
+    slice_request_addr <= request_addr;
+    slice_request_data <= request_data;
+    response_data <= slice_response_data[0] | slice_response_data[1];
+  end
+
+endmodule
