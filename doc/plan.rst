@@ -104,25 +104,104 @@ For each written sample x[n] the detector forms, with exact integers,
 * e[n] = I[n]^2 + Q[n]^2 (19 bits),
 * S[n] = p[n - 519] + ... + p[n] and E[n] = e[n - 519] + ... + e[n], kept as
   running sums (add the new term, subtract the term 520 samples older),
-* M[n] = |Re S[n]| + |Im S[n]|.
+* a and b, the parts Re S[n] and Im S[n] with a negative part complemented
+  bit by bit (v becomes -v - 1), shifted right by 8,
+* M[n] = max(a, b) + (min(a, b) >> 1) (22 bits).
 
 Terms whose samples were written before the current run began count as
 zero, and their SRAM words are never read. A run begins at reset and again
 when the tuner resumes after a stop (a gap of more than 64 cycles). The
 detector stays quiet until 2,048 + 520 samples of the run are written.
 
-A candidate region starts at the first n where 16 M[n] >= T E[n], with T
-from ``DET_THRESHOLD`` (reset 8). Inside the region the detector keeps the
-largest M and its n (the first on a tie). The region ends at the first n
-where the rule fails, or 520 samples after it began. The kept n is the
-candidate end of A, n0. At sample n0 + 504 the detector reads M[n0 + 504].
-If 4 M[n0 + 504] >= M[n0] the start is accepted: the window at n0 + 1 to
-n0 + 504 held a copy of A's start at lag 2,048, which is the B part of a sync
-symbol. Otherwise the start was a signaling symbol's A part and is
-discarded, and the detector looks for the next region. An accepted start
-raises ``det_valid`` with ``det_start`` = n0 modulo 3,072 (ring position)
-and ``det_metric`` = M[n0] >> 15, held to 16 bits. The detector is then
-quiet until the sequencer rearms it at the end of the bootstrap.
+M is within 12% of |S| / 256 at any phase of S. The complement stands in
+for a negation so that no carry is needed, and it makes a negative part at
+most one unit smaller.
+
+The rule is 4,096 M[n] >= T E[n], with T from ``DET_THRESHOLD`` (reset 8),
+so that T / 16 is the share of E that 256 M must reach. A candidate region
+starts at the first n where the rule holds and takes that sample and the
+519 after it, whatever the rule does meanwhile. The region's first sample
+is the first candidate n0, with a bar B = M[n0]. At every later sample of
+the region the bar grows first, B = B + (B >> 10) + (B >> 12), and if
+M[n] > B, then n becomes n0 and B = M[n].
+
+At n0 + 504 the window of S covers n0 - 15 to n0 + 504. The start is
+accepted if the rule holds there as well. If n0 + 504 lies inside the
+region, the rule's result at that sample is kept and the decision is taken
+at the first sample after the region; otherwise it is taken at n0 + 504.
+A rejected candidate is dropped and the search for a region resumes with
+the next sample. An accepted start raises ``det_valid`` with ``det_start``
+= n0 modulo 3,072 (ring position) and ``det_metric`` = M[n0] >> 7
+(15 bits). The detector is then quiet until the sequencer rearms it at the
+end of the bootstrap.
+
+Why the bar. In the sync symbol C-A-B the products p[n] are in phase over
+the 520 samples that end with A, where the end of A meets its copy C 2,048
+samples earlier, so S ramps up by about one term a sample. From there B meets the start of A at
+the same lag. Its products keep their size but turn by 2π / 2,048 a sample,
+so over B the sum S stays within 3% of its peak while its phase turns by up
+to 44°. This is a plateau of 504 samples, not a fall as after a signaling
+symbol's A. The largest M over the plateau is wherever noise and the turn
+of the phase put it: the previous rule, which took the largest
+|Re S| + |Im S| of the region, placed n0 up to 313 samples late. With
+M[n0] about 520 terms, the ramp raises M by M[n0] / 520 a sample on
+average. Over B, at the worst phase of S and without noise, M rises by at
+most 0.47 of that over any 100 samples and 0.31 over any 200, where
+|Re S| + |Im S| would rise by 0.92 and 0.76, too close to the ramp (the
+study below prints these figures). The bar grows by 1.22 / 1,024 of itself,
+0.63 M[n0] / 520 a sample, which the ramp clears and the plateau does not,
+so the last candidate of the region is the end of the ramp. The bar grows
+from itself rather than from M[n0] so that it needs no register for M[n0]
+beyond the 15 bits of ``det_metric``.
+
+Why the check. On a sync symbol with n0 at the end of A the window at
+n0 + 504 holds the 504 products of B. They turn by 88.6° over B, so their
+plain sum keeps sin(x) / x = 0.90 of the in-phase sum (x = 0.773, half the
+turn). A derotated sum over B would gain only those 10% and needs a rotation
+of every product, so the plain sum is used. On a signaling symbol the
+samples after A belong to the next symbol's B or to the frame, which do not
+repeat the current A. The region's fixed length keeps n0 at the end of a
+signaling symbol's A: a region that closed where the rule first failed
+could leave n0 early on the ramp, and the rest of the ramp then passed the
+check.
+
+The model's study (``make -C model spread``, that is
+``python3 model/detector_spread.py``) draws every stream through the model
+channel, with two or three paths within 40 samples, a tuner delay of 0 to
+256 samples and a frequency offset of -300 to 300 Hz in steps of 100 Hz, at
+10 dB and 30 dB SNR. The plan sets no other SNR, and the cases run at
+10 dB. Each point has streams of two kinds: one bootstrap after a quiet
+lead-in, and a stream that starts half-way into a sync symbol and goes on
+with a whole bootstrap, whose first candidates are signaling symbols. The
+share 256 M / E at n0 + 504, which the rule compares with T / 16 = 0.5, is
+taken over every decision in the second kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Streams of each kind
+     - n0 less the end of A
+     - Signaling symbols accepted
+     - Bootstraps missed
+     - 256 M / E at n0 + 504
+   * - ``detector_spread.py`` (40 a point, seed 7)
+     - 560
+     - -61 to +39
+     - 0
+     - 0
+     - accepted 0.81 or more, rejected 0.26 or less
+   * - ``detector_spread.py --trials 100 --seed 11``
+     - 1,400
+     - -20 to +55
+     - 0
+     - 0
+     - accepted 0.80 or more, rejected 0.29 or less
+
+The previous rule accepted a signaling symbol in 61 of 280 late-start
+streams of the same study. We take the start error as -64 to +64 samples.
+A late n0 by up to 64 samples is what the first-path search must absorb
+below. An early one only moves the sync window into C.
 
 Windows
 ~~~~~~~
@@ -135,6 +214,12 @@ window is captured once its last sample w + 2,047 is written to the SRAM.
 The ring then reads it out as 1,024 pairs (x[w + k], x[w + k + 1,024]),
 k = 0 to 1,023 in order, to the transform's load port. Tuner writes have
 priority over reads, and the detector's reads over the window's.
+
+With offset 0 a path whose A ends at n0 starts at w0, so it is at t = 0 in
+the first-path search. A late n0 (up to 64 samples, see the detector) puts
+the end of the sync window into B and the first path at a negative t. The automatic offset then moves the signaling windows
+back onto the first path, at most 128 + ``WIN_GUARD`` samples, within the
+offset's range.
 
 Transform
 ~~~~~~~~~
@@ -281,10 +366,23 @@ the active carriers and N = Σ (|H_I(2j+1) - H_I(2j)| + |H_Q(2j+1) -
 H_Q(2j)|) over the pairs whose two carriers are both active. The weight is
 ``est_weight`` = min(255, floor(16 S / (N + 1))). After the inverse transform
 of H, the unit scans the stream twice: first for the largest
-g[t] = |y_I[t]| + |y_Q[t]|, then for the first t, in the order 1,792 to
-2,047 and then 0 to 1,791, where 4 g[t] >= the largest. ``est_delay`` is
+g[t] = |y_I[t]| + |y_Q[t]|, then for the first t, in the order 1,920 to
+2,047 and then 0 to 1,919, where 4 g[t] >= the largest. ``est_delay`` is
 that t as a signed 11-bit value (t - 2,048 for t >= 1,024). ``est_valid``
 pulses when both are known.
+
+First-path range. The scan sees a first path from 128 samples before t = 0
+(t = 1,920, a delay of -128) to 1,919 samples after it, and a path between
+t = 1,024 and 1,919 is reported as t - 2,048. The
+detector puts n0 at most 64 samples after the end of A of the path that it
+locks on, and that path may follow the first path by the channel's delay
+spread of 40 samples. A first path therefore lies at no more than 104
+samples before t = 0, and the scan starts 128 samples early to leave a
+margin. An early start moves the first path to a positive t, which the scan
+reaches after the negative ones. A first path more than 128 samples ahead
+of t = 0 (t = 1,919 and below) comes last in the scan, so the path after it
+is reported. The cases ``pathearly`` and ``pathlate`` put a first path at
+t = 1,920 and t = 1,919.
 
 Branch outputs
 ~~~~~~~~~~~~~~
@@ -296,12 +394,59 @@ Once a signaling symbol's profile is in the banks, the branch raises
 Top data flow
 -------------
 
+Branch slices
+~~~~~~~~~~~~~
+
+Everything that serves one branch sits in its slice (``bdc_branch_slice``,
+``u_slice0`` to ``u_slice3``), placed in the strip above that branch: the
+port registers to and from the branch, the magnitude and weight stages of its
+profile, and the registers ``WIN_OFFSET``\ k, ``EST``\ k and ``DET``\ k with
+the automatic offset. The estimate and sync start registers load straight
+from the branch's held outputs in the cycle of its strobe, so they are also
+the capture registers of those ports. Only narrow buses run along the strip,
+each registered once in a hop (``bdc_hop``, ``u_hop_west`` and
+``u_hop_east``) above the channel between branches 0 and 1 or 2 and 3, so
+that no wire spans more than about one branch width (935 um) in a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Direction
+   * - request (valid, write, branch, register, data)
+     - 1, 1, 2, 4, 10
+     - link to hop to both slices of the hop
+   * - response (valid, data), ORed in the hop and in the link
+     - 1, 32
+     - slices to hop to link
+   * - ``prof_go`` and the group mask
+     - 1, 2 per hop
+     - lockstep to hop to slices
+   * - ``prof_ready``, ``prof_symbol``, ``det_valid``
+     - 1, 4, 1 per branch
+     - slices to hop to lockstep
+   * - weighted beat and its valid
+     - 58, 1 per branch
+     - slices to pair sums
+
+The link sends every access of a branch register, of ``WIN_OFFSET``\ k, ``EST``\ k
+and ``DET``\ k as a request, and a read waits for its response. The
+response to a branch register comes back 8 cycles after the fetch, and one
+from a slice register 4 cycles after (the link's unit bench checks both).
+Writes of ``CTRL`` and ``WIN_GUARD`` also go out to every slice, which
+keeps its own copy of the automatic offset bit and the guard. The link keeps
+both registers whole for read-back, and the enable mask of ``CTRL`` serves
+the lockstep in the middle.
+
 Lockstep
 ~~~~~~~~
 
 ``bdc_lockstep`` raises ``prof_go`` as the interface document describes and
-gives the combiner a weight of zero for each branch that is not in the
-group.
+sends it with the group mask through the hops. Each slice passes ``prof_go``
+to its branch and takes as weight its branch's last ``est_weight``, or zero
+if the branch is not in the group. ``prof_go`` goes through the same three
+registers (lockstep, hop, slice) to every branch.
 
 Combiner
 ~~~~~~~~
@@ -309,10 +454,12 @@ Combiner
 For each lane (one per point of a beat) and each branch b the combiner forms
 the magnitude m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) (21 bits) and the
 weighted value m · w_b (29 bits), where w_b is the branch's last
-``est_weight``, or 0 if the branch is out of the group. It sums branches 0
-and 1, and 2 and 3, then both sums (31 bits). The pipeline from the branch
-output register is: capture above the branch (1), magnitude (2, 3), weight
-(4, 5), pair sum (6), final sum (7), peak compare (8).
+``est_weight``, or 0 if the branch is out of the group. The pair sums
+(``bdc_pair_sum``, ``u_pair_west`` and ``u_pair_east``) above the channels
+add branches 0 and 1, and 2 and 3, and the final sum (``u_sum``) in the
+middle adds both (31 bits). The pipeline from the branch output register is:
+capture in the slice (1), magnitude (2, 3), weight (4, 5), pair sum (6),
+final sum (7), peak compare (8).
 
 Peak search
 ~~~~~~~~~~~
@@ -337,9 +484,9 @@ Window offsets
 ~~~~~~~~~~~~~~
 
 With automatic offsets on (``CTRL`` bit 4), when ``est_valid`` comes from
-branch k the top sets ``WIN_OFFSET``\ k to min(255, max(-256,
+branch k its slice sets ``WIN_OFFSET``\ k to min(255, max(-256,
 ``WIN_OFFSET``\ k + ``est_delay`` - ``WIN_GUARD``)) and sends it on that
-branch's ``win_`` port.
+branch's ``win_`` port. The ``WIN_OFFSET``\ k register drives the port.
 
 Throughput
 ~~~~~~~~~~

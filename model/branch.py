@@ -8,6 +8,7 @@ RING_SAMPLES = 3072
 LAG = 2048
 SUM_LENGTH = 520
 CHECK_DELAY = 504
+METRIC_SHIFT = 8
 REGION_LIMIT = 520
 STOP_GAP = 64
 HALF = 1024
@@ -40,12 +41,29 @@ BITREV = np.array([int(format(r, "010b")[::-1], 2) for r in range(HALF)])
 
 
 # Detector
+def magnitude(re, im):
+    """max + min / 2 of |Re| and |Im| in units of 256, within 12% of the modulus at any phase.
+
+    A negative part is complemented bit by bit rather than negated.
+    """
+    a = np.where(re < 0, ~re, re) >> METRIC_SHIFT
+    b = np.where(im < 0, ~im, im) >> METRIC_SHIFT
+    return np.maximum(a, b) + (np.minimum(a, b) >> 1)
+
+
+def raise_bar(bar):
+    """The bar after one more sample: 1 + 1/1,024 + 1/4,096 times, rounded down in each part."""
+    return bar + (bar >> 10) + (bar >> 12)
+
+
 class Detector:
     """Running sums and the candidate rule over one tuner's samples."""
 
     def __init__(self, i, q, run_starts, threshold=8):
         self.threshold = threshold
         self.late_checks = 0
+        self.decided = None
+        self.decisions = []
         length = len(i)
         self.run_of = np.zeros(length, dtype=np.int64)
         for start in run_starts:
@@ -62,7 +80,7 @@ class Detector:
         self.sum_re = self._running(product_re)
         self.sum_im = self._running(product_im)
         self.energy = self._running(energy)
-        self.metric = np.abs(self.sum_re) + np.abs(self.sum_im)
+        self.metric = magnitude(self.sum_re, self.sum_im)
         self.ready = np.arange(length) - self.run_of >= LAG + SUM_LENGTH - 1
 
     def _running(self, terms):
@@ -76,33 +94,43 @@ class Detector:
         return out
 
     def rule(self, n):
-        return 16 * self.metric[n] >= self.threshold * self.energy[n]
+        return (16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n]
+
+    def passes_check(self, n0):
+        return self.rule(n0 + CHECK_DELAY)
 
     def search(self, first):
         """Scan from sample first; return (n0 or None, rejected n0 list)."""
         rejects = []
         state = "search"
-        begin = best = best_n = candidate = 0
+        begin = bar = candidate = 0
         for n in range(first, len(self.metric)):
             if not self.ready[n]:
                 state = "search"
                 continue
 
             if state == "region":
-                if n - begin >= REGION_LIMIT or not self.rule(n):
-                    candidate = best_n
+                if n - begin >= REGION_LIMIT:
                     state = "check"
-                elif self.metric[n] > best:
-                    best = self.metric[n]
-                    best_n = n
+                else:
+                    # A later sample takes over only if it beats a bar that
+                    # grows from M[n0] faster than the plateau over B and
+                    # slower than the ramp up to the end of A.
+                    bar = raise_bar(bar)
+                    if self.metric[n] > bar:
+                        bar = self.metric[n]
+                        candidate = n
 
-            # The check sample may lie inside a long region; M there is kept and
-            # the decision falls on the sample that ends the region.
+            # The check sample may lie inside the region; its values are kept
+            # and the decision falls on the sample after the region.
             if state == "check":
                 check = candidate + CHECK_DELAY
                 if n >= check:
                     self.late_checks += n > check
-                    if 4 * self.metric[check] >= self.metric[candidate]:
+                    passed = self.passes_check(candidate)
+                    self.decisions.append((n, candidate, passed))
+                    if passed:
+                        self.decided = n
                         return candidate, rejects
                     rejects.append(candidate)
                     state = "search"
@@ -110,13 +138,13 @@ class Detector:
 
             if state == "search" and self.rule(n):
                 begin = n
-                best = self.metric[n]
-                best_n = n
+                bar = self.metric[n]
+                candidate = n
                 state = "region"
         return None, rejects
 
     def report(self, n0):
-        return n0 % RING_SAMPLES, min(int(self.metric[n0]) >> 15, 0xFFFF)
+        return n0 % RING_SAMPLES, min(int(self.metric[n0]) >> (15 - METRIC_SHIFT), 0xFFFF)
 
 
 # Transform
@@ -256,7 +284,8 @@ def weight(h_re, h_im):
     return min(255, (16 * total) // (rough + 1)), total, rough
 
 
-SCAN_ORDER = np.concatenate([np.arange(1792, LAG), np.arange(0, 1792)])
+EARLIEST_PATH = 128
+SCAN_ORDER = np.concatenate([np.arange(LAG - EARLIEST_PATH, LAG), np.arange(0, LAG - EARLIEST_PATH)])
 
 
 def first_path(y_re, y_im):
@@ -300,7 +329,7 @@ class Branch:
 
         start, metric = self.detector.report(n0)
         offset = self.held_offset
-        record = {"n0": n0, "start": start, "metric": metric, "offset": offset,
+        record = {"n0": n0, "decided": self.detector.decided, "start": start, "metric": metric, "offset": offset,
                   "rejects": rejects, "captures": [], "profiles": [], "products": []}
 
         sync_start = n0 - (LAG - 1) + offset

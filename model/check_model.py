@@ -10,6 +10,7 @@ import top
 
 FORWARD_LIMIT = 4
 INVERSE_LIMIT = 8
+START_ERROR = 64
 
 
 # Measures shared with the case generator
@@ -147,7 +148,7 @@ def main():
     detector = branch.Detector(tuner[0], tuner[1], [0])
     n0, rejects = detector.search(0)
     a_end = 3400 + bootstrap.a_end(0)
-    checks.expect(n0 is not None and abs(n0 - a_end) <= bootstrap.PART_B and not rejects,
+    checks.expect(n0 is not None and abs(n0 - a_end) <= START_ERROR and not rejects,
                   f"detector accepts the sync symbol (n0 - A end = {None if n0 is None else n0 - a_end})")
     checks.expect(decoded_words(tuner, 3) == words, "clean bootstrap decodes to the sent words")
     checks.expect(decoded_words(tuner, 3, signal_bits=7) != words, "a wrong SIGNAL_BITS is caught")

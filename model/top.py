@@ -14,7 +14,7 @@ GROUP_MARGIN = 400
 class Config:
     def __init__(self, symbols=3, signal_bits=8, enable=0xF, peak_threshold=64,
                  win_guard=8, auto_offsets=True, det_threshold=8, go_timeout=6000,
-                 written_offsets=None):
+                 written_offsets=None, release=0):
         self.symbols = symbols
         self.signal_bits = signal_bits
         self.enable = enable
@@ -25,6 +25,8 @@ class Config:
         self.written_offsets = written_offsets or {}
         self.det_threshold = det_threshold
         self.go_timeout = go_timeout
+        # tuner sample at which the block leaves reset; earlier samples are lost
+        self.release = release
 
 
 # Combiner
@@ -98,7 +100,12 @@ def run_case(tuners, config, rearm_delay=0):
 
     tuners: list of (i, q, pauses) per branch. Group g of symbol j is formed from
     bootstrap g of every enabled branch that is ready within the time-out.
+    Sample numbers in the records count from the start of the tuner files, also
+    when the reset is released later.
     """
+    release = config.release
+    if release:
+        tuners = [(i[release:], q[release:], pauses[release:]) for i, q, pauses in tuners]
     registers = [0] * BRANCHES
     branches = []
     records = []
@@ -118,6 +125,10 @@ def run_case(tuners, config, rearm_delay=0):
             record = branch.next_bootstrap(on_estimate)
             if record is None:
                 break
+            if release:
+                record["n0"] += release
+                record["decided"] += release
+                record["captures"] = [sample + release for sample in record["captures"]]
             branch_records.append(record)
         branches.append(branch)
         records.append(branch_records)

@@ -2,9 +2,9 @@
 // the samples 520, 2,048 and 2,568 before it, and twelve products on one
 // 10x10 multiplier and one accumulator bring the exact running sums E and S up
 // to date, energy terms first. While the correlation terms go in, a shift-add
-// unit forms T E from the finished E; a two-cycle decision then forms
-// M = |Re S| + |Im S| from the held sums and runs the region search and the
-// B-part check.
+// unit forms T E from the finished E. A two-cycle decision then forms
+// M = max + min / 2 of |Re S| and |Im S| from the held sums, finds the end of
+// the ramp in a 520-sample region and checks that B follows it.
 module branch_detector (
   input  logic        clk,
   input  logic        rst_n,
@@ -432,18 +432,32 @@ module branch_detector (
   // decision: tests in the first cycle, search in the second, sums held
   logic        decide_first;
   logic        decide_second;
-  logic [29:0] magnitude_real;
-  logic [29:0] magnitude_imag;
-  logic [29:0] metric;
+  logic [20:0] magnitude_real;
+  logic [20:0] magnitude_imag;
+  logic        real_larger;
+  logic [20:0] magnitude_large;
+  logic [20:0] magnitude_small;
+  logic [21:0] metric;
   logic        rule;
   logic        greater;
-  logic        check;
-  logic [29:0] best_metric;
+  logic [22:0] bar;
+  logic [13:0] bar_slope;
+  logic [22:0] bar_step;
+  logic [14:0] best_metric;
   logic [11:0] best_pos;
 
-  assign magnitude_real = sum_real[29] ? -sum_real : sum_real;
-  assign magnitude_imag = sum_imag[29] ? -sum_imag : sum_imag;
-  assign metric = magnitude_real + magnitude_imag;
+  // A negative part is complemented rather than negated, to save the carry.
+  assign magnitude_real = 21'((sum_real ^ {30{sum_real[29]}}) >> 8);
+  assign magnitude_imag = 21'((sum_imag ^ {30{sum_imag[29]}}) >> 8);
+  assign real_larger = magnitude_real >= magnitude_imag;
+  assign magnitude_large = real_larger ? magnitude_real : magnitude_imag;
+  assign magnitude_small = real_larger ? magnitude_imag : magnitude_real;
+  assign metric = {1'b0, magnitude_large} + {2'd0, magnitude_small[20:1]};
+
+  // The bar starts at M[n0] and grows by 1 / 1,024 + 1 / 4,096 of itself a
+  // sample.
+  assign bar_slope = {1'b0, bar[22:10]} + {3'd0, bar[22:12]};
+  assign bar_step = bar + 23'(bar_slope);
 
   assign decide_first = work_valid & ~work_empty & (step == STEPS_DONE) & ~scale_busy & ~decide_second;
   assign finish = work_valid & (work_empty | decide_second);
@@ -458,9 +472,8 @@ module branch_detector (
 
   // the tests load every cycle; the search takes them the cycle after the first
   always_ff @(posedge clk) begin
-    rule <= {3'd0, metric, 4'd0} >= {scale_high, scale_low};
-    greater <= metric > best_metric;
-    check <= {metric, 2'd0} >= {2'd0, best_metric};
+    rule <= {3'd0, metric, 12'd0} >= {scale_high, scale_low};
+    greater <= {1'b0, metric} > bar_step;
   end
 
   // region search and B-part check
@@ -477,13 +490,14 @@ module branch_detector (
   logic        decide_pass;
 
   assign evaluate = decide_second & work_evaluated & arm & ~run_start;
-  assign region_end = ~rule | (region_length == 10'(REGION_MAX));
+  assign region_end = region_length == 10'(REGION_MAX);
 
   // Inside a region and its check every sample is evaluated, so the
   // distance from the best sample's position counts the samples since it.
   assign since_difference = {1'b0, work_pos} - {1'b0, best_pos};
   assign since_next = since_difference[12] ? 12'(since_difference + 13'(SYMBOL_SAMPLES)) : since_difference[11:0];
 
+  // The B check is the rule itself at n0 + 504, where the window holds B.
   always_comb begin
     decide = 1'b0;
     decide_pass = 1'b0;
@@ -493,7 +507,7 @@ module branch_detector (
           if (region_end) begin
             if (since_next == 12'(CHECK_DISTANCE)) begin
               decide = 1'b1;
-              decide_pass = check;
+              decide_pass = rule;
             end else if (since_next > 12'(CHECK_DISTANCE)) begin
               decide = 1'b1;
               decide_pass = check_passed;
@@ -503,7 +517,7 @@ module branch_detector (
         CHECK: begin
           if (since_next == 12'(CHECK_DISTANCE)) begin
             decide = 1'b1;
-            decide_pass = check;
+            decide_pass = rule;
           end
         end
         default: begin
@@ -555,33 +569,39 @@ module branch_detector (
     end
   end
 
-  // The best metric and position drive det_metric and det_start directly.
-  // They hold from the acceptance until the next region starts.
+  // The candidate's position and metric drive det_start and det_metric
+  // directly. They hold from the acceptance until the next region starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_metric <= 30'd0;
+      best_metric <= 15'd0;
       best_pos <= 12'd0;
     end else if (evaluate && (search_state == SEARCH ? rule : (search_state == REGION && !region_end && greater))) begin
-      best_metric <= metric;
+      best_metric <= metric[21:7];
       best_pos <= work_pos;
     end
   end
 
-  // region length, counted on from any state but read only in a region
+  // bar, region length and the stored check, counted on from any state but
+  // read only in a region
   always_ff @(posedge clk) begin
     if (evaluate) begin
+      if (search_state == SEARCH || greater) begin
+        bar <= {1'b0, metric};
+      end else begin
+        bar <= bar_step;
+      end
       if (search_state == SEARCH) begin
         region_length <= 10'd1;
       end else begin
         region_length <= region_length + 10'd1;
       end
       if (search_state == REGION && !region_end && !greater && since_next == 12'(CHECK_DISTANCE)) begin
-        check_passed <= check;
+        check_passed <= rule;
       end
     end
   end
 
   assign det_start = best_pos;
-  assign det_metric = {1'b0, best_metric[29:15]};
+  assign det_metric = {1'b0, best_metric};
 
 endmodule

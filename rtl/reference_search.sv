@@ -1,6 +1,6 @@
 // First-path search over the inverse transform of the channel estimate. The
 // first scan keeps the largest g[t] = |y_I[t]| + |y_Q[t]|, the second the
-// first t, in the order 1,792 to 2,047 and then 0 to 1,791, whose 4 g[t]
+// first t, in the order 1,920 to 2,047 and then 0 to 1,919, whose 4 g[t]
 // reaches it. Each beat is compared as it arrives: we register its largest g
 // and its first point that reaches the peak, and take them into the results a
 // cycle later.
@@ -20,7 +20,8 @@ module reference_search (
   localparam int BEAT_BITS = $clog2(FFT_SIZE / POINTS);
   localparam int POINT_INDEX_BITS = $clog2(POINTS);
   localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(FFT_SIZE / POINTS - 1);
-  localparam logic [BEAT_BITS-1:0] BEFORE_BEAT = BEAT_BITS'((FFT_SIZE - 256) / POINTS);
+  localparam int EARLIEST = 128;
+  localparam logic [BEAT_BITS-1:0] BEFORE_BEAT = BEAT_BITS'((FFT_SIZE - EARLIEST) / POINTS);
 
   // scan control
   logic                        scanning;
@@ -125,7 +126,7 @@ module reference_search (
     end
   end
 
-  // Second scan: the first hit below 1,792 is kept until a hit at 1,792 or
+  // Second scan: the first hit below 1,920 is kept until a hit at 1,920 or
   // above replaces it, and the first of those is kept for good.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,13 +4,20 @@
 Builds synthetic C-A-B / B-C-A signals, runs the coarse detector rule on them
 with exact integers, and writes one folder per run with the samples (and the
 idle cycles and arm level of each) and the det and reject events the bench
-must see.
+must see. Where a run stays armed, the events must equal the reference
+model's.
 """
 
 import argparse
 import pathlib
+import sys
 
 import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+import bootstrap as model_bootstrap  # noqa: E402
+import branch as model_branch  # noqa: E402
+import channel as model_channel  # noqa: E402
 
 SYMBOL = 3072
 PART_A = 2048
@@ -54,11 +61,20 @@ def noise(rng, length):
     return (rng.standard_normal(length) + 1j * rng.standard_normal(length)) / np.sqrt(2)
 
 
+def magnitude(value):
+    # ones' complement of a negative part, in units of 256
+    return (~value if value < 0 else value) >> 8
+
+
+def raise_bar(bar):
+    return bar + (bar >> 10) + (bar >> 12)
+
+
 def detect(i, q, idle, arm, threshold):
     """The coarse detector rule, sample by sample, in exact integers.
 
     Returns a list of events (kind, sample index, start, metric, whether
-    M[n0 + 504] was taken inside the region)."""
+    the check sample n0 + 504 was taken inside the region)."""
     events = []
     inside = False
     run = 0
@@ -68,6 +84,7 @@ def detect(i, q, idle, arm, threshold):
     state = "search"
     best = 0
     best_pos = 0
+    bar = 0
     length = 0
     since = 0
     check_passed = False
@@ -75,7 +92,7 @@ def detect(i, q, idle, arm, threshold):
     def decide(passed, n):
         nonlocal state
         if passed:
-            events.append(("det", n, best_pos, best >> 15, inside))
+            events.append(("det", n, best_pos, best >> 7, inside))
             state = "done"
         else:
             events.append(("reject", n, 0, 0, inside))
@@ -103,21 +120,24 @@ def detect(i, q, idle, arm, threshold):
             continue
         if k < PART_A + PART_C - 1:
             continue
-        metric = abs(sum_real) + abs(sum_imag)
-        rule = 16 * metric >= threshold * energy
+        a = magnitude(sum_real)
+        b = magnitude(sum_imag)
+        metric = max(a, b) + (min(a, b) >> 1)
+        rule = 4096 * metric >= threshold * energy
         if state == "search":
             if rule:
                 best = metric
                 best_pos = n % RING
+                bar = metric
                 length = 1
                 since = 0
                 state = "region"
         elif state == "region":
             following = since + 1
-            if not rule or length == PART_C:
+            if length == PART_C:
                 inside = following > PART_B
                 if following == PART_B:
-                    decide(4 * metric >= best, n)
+                    decide(rule, n)
                 elif following > PART_B:
                     decide(check_passed, n)
                 else:
@@ -125,19 +145,21 @@ def detect(i, q, idle, arm, threshold):
                     state = "check"
             else:
                 length += 1
-                if metric > best:
+                bar = raise_bar(bar)
+                if metric > bar:
                     best = metric
                     best_pos = n % RING
+                    bar = metric
                     since = 0
                 else:
                     since = following
                     if following == PART_B:
-                        check_passed = 4 * metric >= best
+                        check_passed = rule
         elif state == "check":
             inside = False
             since += 1
             if since == PART_B:
-                decide(4 * metric >= best, n)
+                decide(rule, n)
     return events
 
 
@@ -156,10 +178,36 @@ def bursts(rng, count, starts):
     return idle
 
 
+def model_events(i, q, idle, threshold):
+    """The same events from the reference model, for a run that stays armed."""
+    starts = [0] + [n for n in range(1, len(i)) if idle[n] > GAP_LIMIT]
+    detector = model_branch.Detector(np.asarray(i, dtype=np.int64), np.asarray(q, dtype=np.int64),
+                                     starts, threshold)
+    events = []
+    first = 0
+    while first < len(i):
+        n0, _ = detector.search(first)
+        for n, candidate, passed in detector.decisions[len(events):]:
+            if passed:
+                start, metric = detector.report(candidate)
+                events.append(("det", n, start, metric))
+            else:
+                events.append(("reject", n, 0, 0))
+        if n0 is None:
+            break
+        # after a start the detector waits for the next run
+        first = next((s for s in starts if s > detector.decided), len(i))
+    return events
+
+
 def write_run(folder, name, i, q, idle, arm, threshold):
     path = folder / name
     path.mkdir(parents=True, exist_ok=True)
     events = detect(i, q, idle, arm, threshold)
+    if all(arm):
+        model = model_events(i, q, idle, threshold)
+        if model != [event[:4] for event in events]:
+            raise SystemExit(f"{name}: the model's events differ: {model}")
     with open(path / "samples.txt", "w") as out:
         out.write(f"{threshold} {len(i)}\n")
         for n in range(len(i)):
@@ -253,7 +301,8 @@ def main():
     write_run(folder, "full_scale", i, q, idle, arm, 16)
 
     # a repeat that ends just after the detector fills: the largest metric
-    # comes first, the region runs to its limit and the stored check fails
+    # comes first, the rule fails well before n0 + 504 inside the region, and
+    # the stored check rejects the candidate at the region's end
     count = 3600
     repeat = quantize(noise(rng, PART_A), 100.0)
     i, q = quantize(noise(rng, count), 100.0)
@@ -263,22 +312,27 @@ def main():
     q[PART_A:PART_A + PART_C + 5] = repeat[1][:PART_C + 5]
     idle = spacing(rng, count, False)
     arm = np.ones(count, dtype=int)
-    write_run(folder, "check_in_region", i, q, idle, arm, 0)
+    write_run(folder, "check_in_region", i, q, idle, arm, 8)
 
-    # a constant block and its repeat, then silence: the metrics are exact
-    # multiples of one term, so 4 M[n0 + 504] = M[n0] exactly with a repeat of
-    # 634 samples, and with 633 it fails by one term while M[n0 + 503] passes
-    for name, repeat in (("equal_check", 634), ("check_edge", 633)):
+    # A constant block of 16s and its repeat, then 16s of alternating sign.
+    # Every term is 256, M counts the repeated terms in the window less the
+    # alternating sum, and E is 520 terms, so with T = 8 the rule at
+    # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples. With 763 it
+    # fails by one term while it still holds at n0 + 503. The region runs to
+    # 3,087, so both checks are stored.
+    for name, repeat in (("equal_check", 764), ("check_edge", 763)):
         count = 3300
-        i = np.zeros(count, dtype=int)
+        i = np.full(count, 16)
         q = np.zeros(count, dtype=int)
-        i[:PART_A + repeat] = 300
+        tail = np.arange(PART_A + repeat, count)
+        i[tail] = np.where(tail % 2 == 0, 16, -16)
         idle = spacing(rng, count, False)
         arm = np.ones(count, dtype=int)
-        write_run(folder, name, i, q, idle, arm, 16)
+        write_run(folder, name, i, q, idle, arm, 8)
 
     # a strong block followed by weak words: M / E is 16 and then falls
-    # slowly towards 13.3, so the region ends where it crosses 230 / 16
+    # slowly towards 13.3, so the rule fails at n0 + 504 and the candidate is
+    # rejected
     count = 3700
     i = np.zeros(count, dtype=int)
     q = np.zeros(count, dtype=int)
@@ -300,6 +354,21 @@ def main():
     idle = bursts(rng, count, (PART_A + PART_C - 3, PART_A + PART_C - 1))
     arm = np.ones(count, dtype=int)
     write_run(folder, "bursts", i, q, idle, arm, 8)
+
+    # the model's own signal: a stream that starts half-way into a sync
+    # symbol, then a whole bootstrap, through a channel of the system cases
+    skip = model_bootstrap.SYMBOL_SAMPLES // 2
+    words = [int(w) for w in rng.integers(0, 256, 2)]
+    partial, _ = model_bootstrap.bootstrap(words, 8)
+    complete, _ = model_bootstrap.bootstrap(words, 8)
+    stream = np.concatenate([partial[skip:], complete, np.zeros(600)])
+    paths = model_channel.multipath(rng, 3)
+    signal = model_channel.tuner_signal(stream, len(stream), 0, paths, float(rng.uniform(-300, 300)), 10.0, rng)
+    i, q = model_channel.quantize(signal, slice(len(partial) - skip, len(stream) - 600))
+    count = len(i)
+    idle = spacing(rng, count, True)
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "model_stream", i, q, idle, arm, 8)
 
     # threshold 0 makes every evaluated sample start or extend a region
     count = 4200

@@ -167,10 +167,13 @@ def estimates(h):
     return total, spread, weight
 
 
+EARLIEST = 128
+
+
 def first_path(stream):
     magnitude = [abs(i) + abs(q) for i, q in stream]
     peak = max(magnitude)
-    for t in list(range(1792, 2048)) + list(range(0, 1792)):
+    for t in list(range(2048 - EARLIEST, 2048)) + list(range(0, 2048 - EARLIEST)):
         if 4 * magnitude[t] >= peak:
             return t, peak
     raise AssertionError("no point reaches a quarter of the peak")
@@ -238,18 +241,18 @@ CASES = [
     # passes, stall, scans during the sync pass, channel taps, level, noise,
     # wild share, profile
     {"passes": 3, "stall": 0, "taps": 3, "level": 300, "noise": 40, "wild": 0.0,
-     "profile": (500, [(1900, (3000, -1200)), (1901, (-2000, 400)), (5, (-9000, 7000)), (40, (6000, 100))])},
+     "profile": (500, [(1980, (3000, -1200)), (1981, (-2000, 400)), (5, (-9000, 7000)), (40, (6000, 100))])},
     {"passes": 4, "stall": 1, "taps": 1, "level": 250, "noise": 0, "wild": 0.0,
-     "profile": (300, [(1800, (2000, 1000)), (20, (3000, 1000)), (21, (5000, 1000)), (22, (4000, 0)),
+     "profile": (300, [(1930, (2000, 1000)), (20, (3000, 1000)), (21, (5000, 1000)), (22, (4000, 0)),
                        (100, (-12000, 4000))])},
     {"passes": 2, "stall": 1, "taps": 2, "level": 30000, "noise": 3000, "wild": 0.3,
-     "profile": (40000, [(1792, (-65536, 65535)), (2047, (-65536, -65536)), (1795, (65535, 65535))])},
+     "profile": (40000, [(1920, (-65536, 65535)), (2047, (-65536, -65536)), (1923, (65535, 65535))])},
     {"passes": 1, "stall": 0, "taps": 1, "level": 250, "noise": 0, "wild": 0.0, "tune": "overflow",
-     "profile": (100, [(0, (20000, 0)), (1000, (0, 30000)), (1791, (-9000, 0))])},
+     "profile": (100, [(0, (20000, 0)), (1000, (0, 30000)), (1919, (-9000, 0))])},
     {"passes": 1, "stall": 1, "taps": 2, "level": 250, "noise": 60, "wild": 0.0, "tune": "crossing",
-     "profile": (100, [(2047, (-2, -7499)), (600, (30000, 1)), (1792, (6000, 0))])},
+     "profile": (100, [(2047, (-2, -7499)), (600, (30000, 1)), (1920, (6000, 0))])},
     {"passes": 2, "stall": 1, "overlap": 1, "taps": 2, "level": 400, "noise": 20, "wild": 0.0,
-     "profile": (200, [(30, (-4000, -3000)), (1900, (1500, -250)), (1000, (-200, 9000))])},
+     "profile": (200, [(30, (-4000, -3000)), (1990, (1500, -250)), (1000, (-200, 9000))])},
 ]
 
 
