@@ -78,8 +78,8 @@ module branch_transform (
   logic        capture_swap;
   logic        capture_bank;
 
-  logic        stream_subtract;
-  logic        stream_bank;
+  logic [1:0]  stream_subtract;
+  logic [1:0]  stream_bank;
   logic        carrier_bank;
   logic        carrier_mode;
   logic        carrier_select;
@@ -358,7 +358,7 @@ module branch_transform (
 
   always_comb begin
     for (int p = 0; p < POINTS; p++) begin
-      stream_data[34 * p +: 34] = final_butterfly(read_word[p % 2][stream_bank ^ 1'(p >= 2)], stream_subtract);
+      stream_data[34 * p +: 34] = final_butterfly(read_word[p % 2][stream_bank[p % 2] ^ 1'(p >= 2)], stream_subtract[p % 2]);
     end
     if (carrier_mode) begin
       for (int h = 0; h < 2; h++) begin

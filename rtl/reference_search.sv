@@ -1,11 +1,9 @@
 // First-path search over the inverse transform of the channel estimate. The
 // first scan keeps the largest g[t] = |y_I[t]| + |y_Q[t]|, the second the
 // first t, in the order 1,920 to 2,047 and then 0 to 1,919, whose 4 g[t]
-// reaches it. Each beat's g is registered as it arrives, because the stream
-// comes combinationally from the transform's read registers past two SRAM
-// stacks; we compare the registered beat a cycle later, register its largest
-// g and its first point that reaches the peak, and take them into the
-// results the cycle after.
+// reaches it. Each beat is compared as it arrives: we register its largest g
+// and its first point that reaches the peak, and take them into the results a
+// cycle later.
 module reference_search (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -31,14 +29,8 @@ module reference_search (
   logic                        taking;
   logic [BEAT_BITS-1:0]        beat;
 
-  // the arriving beat, registered
-  logic                        valid_0;
-  logic                        second_0;
-  logic                        last_0;
-  logic [BEAT_BITS-1:0]        beat_0;
+  // comparisons of the arriving beat
   logic [POINTS-1:0][17:0]     magnitude;
-
-  // comparisons of the registered beat
   logic [17:0]                 largest;
   logic [POINTS-1:0]           reach;
   logic [POINT_INDEX_BITS-1:0] first;
@@ -85,33 +77,13 @@ module reference_search (
     end
   end
 
-  // beat register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_0 <= 1'b0;
-      last_0 <= 1'b0;
-    end else begin
-      valid_0 <= taking;
-      last_0 <= taking && beat == LAST_BEAT;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    second_0 <= second;
-    beat_0 <= beat;
-    for (int p = 0; p < POINTS; p++) begin
-      magnitude[p] <= magnitude_of(stream_data[34 * p +: 34]);
-    end
-  end
-
   // The second scan's first beat meets the peak complete as long as a cycle
-  // separates the two scans, as scan_start does: the first scan's last beat
-  // reaches the peak three edges after it arrives, and the second scan's
-  // first beat is compared in the cycle after its own register.
+  // separates the two scans, as scan_start does.
   always_comb begin
     largest = 18'd0;
     first = '0;
     for (int p = POINTS - 1; p >= 0; p--) begin
+      magnitude[p] = magnitude_of(stream_data[34 * p +: 34]);
       reach[p] = {magnitude[p], 2'b00} >= 20'(peak);
       if (reach[p]) begin
         first = POINT_INDEX_BITS'(p);
@@ -130,18 +102,20 @@ module reference_search (
       valid_1 <= 1'b0;
       last_1 <= 1'b0;
     end else begin
-      valid_1 <= valid_0;
-      last_1 <= last_0;
+      valid_1 <= taking;
+      last_1 <= taking && beat == LAST_BEAT;
     end
   end
 
   always_ff @(posedge clk) begin
-    second_1 <= second_0;
-    beat_1 <= beat_0;
+    second_1 <= second;
     beat_peak <= largest;
     hit <= |reach;
     hit_point <= first;
   end
+
+  // the counter has moved on by one
+  assign beat_1 = beat - 1'b1;
 
   // first scan: largest g
   always_ff @(posedge clk) begin

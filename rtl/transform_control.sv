@@ -60,8 +60,8 @@ module transform_control (
   output logic       capture_bank,
 
   // stream and carrier words
-  output logic       stream_subtract,
-  output logic       stream_bank,
+  output logic [1:0] stream_subtract,
+  output logic [1:0] stream_bank,
   output logic       carrier_bank
 );
 
@@ -94,8 +94,8 @@ module transform_control (
   logic [8:0]  write_count;
   logic [8:0]  carrier_count;
   logic [SECOND_ISSUE:0] read_pipe;
-  logic [2:0]  subtract_pipe;
-  logic [2:0]  parity_pipe;
+  logic [1:0]  subtract_pipe;
+  logic [1:0]  parity_pipe;
   logic [2:0]  issue_pipe;
   logic [2:0]  last_pipe;
   logic [1:0]  early_pipe;
@@ -411,12 +411,17 @@ module transform_control (
   end
 
   always_ff @(posedge clk) begin
-    subtract_pipe <= {subtract_pipe[1:0], read_count[STREAM_WORD_BITS]};
-    parity_pipe <= {parity_pipe[1:0], stream_parity};
+    subtract_pipe <= {subtract_pipe[0], read_count[STREAM_WORD_BITS]};
+    parity_pipe <= {parity_pipe[0], stream_parity};
+
+    // The last stage once for each half, so that each copy stands beside
+    // that half's read registers: one register for both drove the stream
+    // mux of both halves through 0.8 ns of buffers, on the branch's worst
+    // path into the first-path search.
+    stream_subtract <= {2{subtract_pipe[1]}};
+    stream_bank <= {2{parity_pipe[1]}};
   end
 
-  assign stream_subtract = subtract_pipe[2];
-  assign stream_bank = parity_pipe[2];
   assign carrier_bank = ^carrier_count;
 
   // completion
