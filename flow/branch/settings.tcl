@@ -109,7 +109,10 @@ set sram_clock_buffer sg13g2_buf_8
 # stage with no margin, on a product wire past two SRAM stacks).
 set setup_margin 0.3
 set hold_margin 0.10
-set routed_setup_margin 0.3
+# The repair on the routed database sees the nominal extraction; the slow
+# corner's capacitance, 12% up, took a butterfly path from +0.287 ns there to
+# -0.022 ns at sign-off, so the routed repair aims at 0.4 ns.
+set routed_setup_margin 0.4
 
 # global route: diodes at the inputs and for antenna repair, with a margin on
 # the allowed ratios
