@@ -117,3 +117,45 @@ xcheck_bad:
 	$(call xcheck_compare,xcheck_bad-traces,$(XCHECK_DIR)/bad,--expect-fail '^TRACE FAIL random starts')
 
 .PHONY: xcheck xcheck_bad
+
+# The system bench must fail a case whose expected file wants no result where
+# the block gives one late, and a top whose
+# peak search sees the sums one and three registers late (the exact depth and
+# the limit of 9 cycles).
+BENCH_DIR := $(BUILD)/bench
+BENCH_TIMEOUT ?= 900
+
+# $(call bench_run,NAME,DIR,EXPECT,RUN_OPTIONS)
+bench_run = python3 scripts/run_check.py --name $(1) --log $(2)/sim.log --timeout $(BENCH_TIMEOUT) \
+	  --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail $(3) -- tb/run.sh --build $(2) $(4)
+
+# the result must come later than the 28,000 cycles that the bench used to wait
+BENCH_LATE_EXPECT := '^BENCH FAIL result symbol [0-9]+ bits [0-9]+, (2[89]|[3-9][0-9])[0-9]{3} cycles after its last capture, where the case expects no result'
+
+bench_late_bad:
+	@mkdir -p $(BENCH_DIR)/late_bad
+	python3 tb/spoil_case.py --case tests/cases/workload --out $(BENCH_DIR)/late_bad/cases
+	$(call bench_run,bench_late_bad,$(BENCH_DIR)/late_bad,$(BENCH_LATE_EXPECT),workload 1 +cases=$(BENCH_DIR)/late_bad/cases)
+
+BENCH_DEPTH_EXPECT_1 := '^BENCH FAIL profile path: beat 0 of stream 0 reached the peak search after 8 cycles; the combiner.s depth is 7'
+BENCH_DEPTH_EXPECT_3 := '^BENCH FAIL profile path: beat 0 of stream 0 has no sum at the peak search within 9 cycles'
+
+# a pattern rule, which make never applies to a phony target
+bench_depth_bad-%:
+	@mkdir -p $(BENCH_DIR)/depth_bad_$*
+	python3 tb/spoil_peak_input.py --stages $* --out $(BENCH_DIR)/depth_bad_$*/rtl/kielce_bdc.sv
+	$(call bench_run,bench_depth_bad-$*,$(BENCH_DIR)/depth_bad_$*,$(BENCH_DEPTH_EXPECT_$*),\
+	  --rtl $(BENCH_DIR)/depth_bad_$*/rtl/kielce_bdc.sv workload)
+
+bench_depth_bad: bench_depth_bad-1 bench_depth_bad-3
+
+# The same probe must fail when the lanes of the sum reach the peak search in
+# reverse order, which changes no timing.
+BENCH_SUM_EXPECT := '^BENCH FAIL profile path: beat [0-9]+ of stream 0 sums to .* which no group of weights gives'
+
+bench_sum_bad:
+	@mkdir -p $(BENCH_DIR)/sum_bad
+	python3 tb/spoil_peak_input.py --reverse-lanes --out $(BENCH_DIR)/sum_bad/rtl/kielce_bdc.sv
+	$(call bench_run,bench_sum_bad,$(BENCH_DIR)/sum_bad,$(BENCH_SUM_EXPECT),--rtl $(BENCH_DIR)/sum_bad/rtl/kielce_bdc.sv workload)
+
+.PHONY: bench_late_bad bench_depth_bad bench_sum_bad

@@ -1,22 +1,39 @@
 #!/bin/sh
 # Build the system bench once into build/tb/ and run one of its runs.
 #
-#   tb/run.sh RUN [SEED]                Verilator, as the sign-off runs it
-#   tb/run.sh --four-state RUN [SEED]   the four-state simulator
-#   tb/run.sh xcheck                    the unknown-output check (four-state)
+#   tb/run.sh RUN [SEED] [+PLUSARG ...]                Verilator, as the sign-off runs it
+#   tb/run.sh --four-state RUN [SEED] [+PLUSARG ...]   the four-state simulator
+#   tb/run.sh xcheck                                   the unknown-output check (four-state)
 #
 # RUN is one of workload acquire offset restart latestart lockstep disabled
-# noise link reset silence overlap. The four-state simulator's command is SIM in
-# tools/tools.mk; SIMULATOR in the environment overrides it.
+# noise link reset silence overlap syncreset pathearly pathlate. The
+# four-state simulator's command is SIM in tools/tools.mk; SIMULATOR in the
+# environment overrides it.
+#
+# --build DIR builds elsewhere than build/tb, and --rtl FILE takes FILE in
+# place of the design file of the same name (both for the spoilt-design
+# checks in tb/checks.mk).
 set -eu
 
 cd "$(dirname "$0")/.."
 four_state=0
-if [ "${1:-}" = --four-state ]; then
-    four_state=1
+build=build/tb
+replacement=
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --four-state) four_state=1; shift ;;
+        --build) build=${2:?--build needs a folder}; shift 2 ;;
+        --rtl) replacement=${2:?--rtl needs a file}; shift 2 ;;
+        *) break ;;
+    esac
+done
+run=${1:?usage: tb/run.sh [--four-state] [--build DIR] [--rtl FILE] RUN [SEED] [+PLUSARG ...]}
+shift
+seed=1
+if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
+    seed=$1
     shift
 fi
-run=${1:?usage: tb/run.sh [--four-state] RUN [SEED]}
 if [ "$run" = xcheck ]; then
     four_state=1
 fi
@@ -24,20 +41,31 @@ if [ "$four_state" = 1 ] && [ -z "${SIMULATOR:-}" ]; then
     SIMULATOR=$(sed -n 's/^SIM := //p' tools/tools.mk)
     : "${SIMULATOR:?no SIM in tools/tools.mk}"
 fi
-seed=${2:-1}
+if [ -n "$replacement" ] && [ ! -f "$replacement" ]; then
+    echo "tb/run.sh: no file $replacement" >&2
+    exit 1
+fi
 period_ns=8.0
-build=build/tb
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
 # File lists: the design's own from designs/kielce_bdc.json, then the kit's
-# cell and memory models, then the bench.
-python3 - "$kit" "$build" <<'EOF'
+# cell and memory models, then the bench and its probe of the profile path.
+# The probe reaches inside the design, which the sign-off's bench must not,
+# so it is not in the design's bench files.
+python3 - "$kit" "$build" "$replacement" <<'EOF'
 import json
+import os
 import sys
 
-kit, build = sys.argv[1], sys.argv[2]
+kit, build, replacement = sys.argv[1:4]
 design = json.load(open("designs/kielce_bdc.json"))
+files = design["files"]
+if replacement:
+    names = [os.path.basename(name) for name in files]
+    if os.path.basename(replacement) not in names:
+        sys.exit(f"tb/run.sh: {replacement} replaces no design file")
+    files = [replacement if os.path.basename(name) == os.path.basename(replacement) else name for name in files]
 models = [
     f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
     f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
@@ -45,14 +73,14 @@ models = [
     f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
 ]
-common = ["+define+FUNCTIONAL"] + design["files"] + models
+common = ["+define+FUNCTIONAL"] + files + models
 with open(f"{build}/bench.f", "w") as out:
-    out.write("\n".join(common + design["bench"]["files"]) + "\n")
+    out.write("\n".join(common + design["bench"]["files"] + ["tb/bdc_profile_probe.sv"]) + "\n")
 with open(f"{build}/xcheck.f", "w") as out:
     out.write("\n".join(common + ["tb/xcheck_tb.sv"]) + "\n")
 EOF
 
-plusargs="+test=$run +seed=$seed +period_ns=$period_ns"
+plusargs="+test=$run +seed=$seed +period_ns=$period_ns $*"
 
 if [ "$run" = xcheck ]; then
     exec $SIMULATOR -f "$build/xcheck.f" --top xcheck_tb
@@ -61,11 +89,11 @@ if [ "$four_state" = 1 ]; then
     exec $SIMULATOR -f "$build/bench.f" --top kielce_bdc_tb $plusargs
 fi
 
-# Rebuild only when a source is newer than the binary.
+# Rebuild only when a source is newer than the binary or the file list changed.
 binary=$build/verilator/Vkielce_bdc_tb
 sources=$(grep -v '^+' "$build/bench.f")
 stale=1
-if [ -x "$binary" ]; then
+if [ -x "$binary" ] && cmp -s "$build/bench.f" "$build/verilator/bench.f"; then
     stale=0
     for file in $sources designs/kielce_bdc.json; do
         if [ "$file" -nt "$binary" ]; then
@@ -79,5 +107,6 @@ if [ "$stale" = 1 ]; then
         tail -40 "$build/verilator.log"
         exit 1
     }
+    cp "$build/bench.f" "$build/verilator/bench.f"
 fi
 exec "$binary" $plusargs
