@@ -443,7 +443,11 @@ Lockstep
 ~~~~~~~~
 
 ``bdc_lockstep`` raises ``prof_go`` as the interface document describes and
-sends it with the group mask through the hops. Each slice passes ``prof_go``
+sends it with the group mask through the hops. After a ``prof_go`` it takes
+no new group for 2,048 cycles, twice the stream's length, so the ``prof_ready``
+that the branches still show for the few cycles that ``prof_go`` and their
+first beat take to pass the hops never starts a second group, and the group
+settings that the peak search and decoder read stay valid until the result. Each slice passes ``prof_go``
 to its branch and takes as weight its branch's last ``est_weight``, or zero
 if the branch is not in the group. ``prof_go`` goes through the same three
 registers (lockstep, hop, slice) to every branch.
@@ -458,8 +462,11 @@ weighted value m · w_b (29 bits), where w_b is the branch's last
 (``bdc_pair_sum``, ``u_pair_west`` and ``u_pair_east``) above the channels
 add branches 0 and 1, and 2 and 3, and the final sum (``u_sum``) in the
 middle adds both (31 bits). The pipeline from the branch output register is:
-capture in the slice (1), magnitude (2, 3), weight (4, 5), pair sum (6),
-final sum (7), peak compare (8).
+capture in the slice (1), magnitude (2), weight (3), pair sum (4), final
+sum (5), peak compare (6), so a value reaches the peak search's input
+register 5 cycles after it leaves the branch. The magnitude and the weight
+take one stage each, because their 720 registers would otherwise take about
+46,000 um², a tenth of the north strip at the derived outline.
 
 Peak search
 ~~~~~~~~~~~
@@ -584,6 +591,33 @@ Uncertainty is 0.24 ns for setup and 0.05 ns for hold in both modes, and
 every cell and net carries a 5% derate, early and late. Nothing in the block
 is asynchronous to ``clk`` except ``rst_n`` at the top.
 
+The top's port budgets hold in ``func``, and ``shift`` keeps them so that the
+same paths are held. Each delay counts from the mean clock arrival at the
+block's registers, not from the ``clk`` pin, so the insertion delay of the
+block's tree does not come out of the budget; the chip's tree is expected to
+clock the tuners, the demodulator and the control processor with the same
+latency (the integration notes give it). Every port has a minimum delay of
+0 ns, a driver of sg13g2_buf_4 and a load of 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+   * - ``tuner0_`` to ``tuner3_``
+     - in
+     - 3.6 ns
+   * - ``sd_in``, ``sd_out``
+     - in, out
+     - 4.0 ns
+   * - ``ctl_in_``, ``ctl_out_``
+     - in and out
+     - 4.4 ns
+   * - ``res_``
+     - out
+     - 3.2 ns
+
 The top's ``rst_n`` asserts asynchronously and is released through the
 two-stage ``reset_sync``. Each branch registers the synchronized reset once
 more and uses that register as the asynchronous reset of its own flops. In
@@ -690,15 +724,44 @@ Top
 ~~~
 
 The four branches stand in a row on the south side, west to east, 25 um
-apart, above a strip of about 15 um for the tuner port buffers. Each tuner
-port group sits directly below its branch's tuner pins. The north strip holds
-the top's own logic: a combiner slice above each branch's output pins, the
-pairwise sums above the channels between branches 0 and 1 and between 2 and
-3, and the final sum, peak search, decoder and link in the middle, under the
-``ctl_``, ``res_`` and ``clk`` ports. The two stations stand in that strip at
-about a quarter and three quarters of the width, level with the ``sd_``
-ports, so that the segment from each port is short and the middle segment
-gets the whole cycle. At 2:1 the die is at most 3,740 x 1,870 um (6.99 mm²).
+apart, above a strip of 15.12 um (four rows) for the tuner port buffers,
+which with the core margin and the branch halo puts the branches 23.94 um
+above the die's south edge. Each tuner
+port group sits directly below its branch's tuner pins. The north strip,
+118.48 um at the frozen outline, holds the top's own logic. It carries only
+Metal3 and Metal5 for horizontal wires, since the branches below block
+Metal1 to Metal5 and TopMetal1 runs vertically, so whatever serves one
+branch stands directly above it: its slice, over the branch's output pins.
+The hops and the pair sums stand above the channels between branches 0 and
+1 and between 2 and 3. The final sum, peak search, decoder, lockstep and
+link stand in the middle, under the ``ctl_``, ``res_`` and ``clk`` ports.
+Only the sum chain, the ``sd_`` bus with its two stations, the request and
+response path through the hops, the lockstep's few event bits, scan and the
+clock trunk run along the strip. The two stations stand at about a quarter
+and three quarters of the width, level with the ``sd_`` ports, so that the
+segment from each port is short and the middle segment gets the whole
+cycle. The stations are fenced; the slices, hops and sums find their places
+by their connections to the branch pins and to each other.
+
+The top's cells take 293,788 um² after scan, 56.4% of the free area of
+521,189 um²: the north strip (3,737.76 x 118.48 um, 442,850 um²), the south
+strip and the two side margins of 13.44 um, less the branch row with its
+halos and channels. The south strip and the side margins hold little of it,
+so the north strip itself runs at about 75% after the clock tree.
+
+The strip's horizontal wires have Metal3 and Metal5, 282 tracks each at
+the 0.42 um pitch across 118.48 um, of which the global route keeps 0.8 and
+0.9 after its adjustments, about 480 in all. Along the strip run the
+soft-decision bus (129 wires), the sum chain (61 from each pair sum), the
+request and response path (18 and 33), ``prof_go`` and the event bits
+(about 15), the scan chains of the branches that the strip passes, and the
+local wires of the cells that the strip holds. The route counts the nets
+across each cut line (``make congestion-kielce_bdc``, the run record of
+the derived strip): the worst cut east of the middle held 663 nets with the
+frozen RTL and 522 after the slices, where 480 tracks and the cells' own
+short wires on Metal2 and Metal4 leave the detailed route closing the rest. The magnitude and weight of
+the combiner take one stage each for that reason (see the combiner), which
+saves 720 flops, about 46,000 um² after scan.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -731,30 +794,22 @@ the west and east and 3.78 um on the south and north, so at 62% the die is
 1,704.78 um tall rather than the 1,687.8 um that the die's own area would
 give.
 
-The branch outline is fixed in ``flow/branch/settings.tcl``. The die misses
-the die plan mostly because the branch grew: its 383,755 um² need 1,704.78 um
-at 62%, against the 1,650 um of the die plan, and those 54.78 um across the
-die are 0.205 of the 0.211 mm² over 7 mm². A branch at 910 x 1,650 um holds
-at most about 361,000 um² after scan at 62%, some 22,000 um² (5.8%) less
-than the frozen RTL has.
+The branch outline is fixed in ``flow/branch/settings.tcl``. The branch grew
+beyond the die plan: its 383,755 um² need 1,704.78 um at 62%, against the
+1,650 um of the die plan, and those 54.78 um across the die take 0.205 mm².
+The die stays inside 7 mm² only because the top's strip is thinner than the
+plan's 188 um.
 
-The top's strip could not make up for it. The strip derived at 68% (118.48
-um) left the top's global route with 1,165 nets across 901 tracks at the
-edges of a 936 um wide region east of the die's middle, and a strip of 133.6
-um, the tallest that keeps the die within 7 mm², left 682 nets across 555
-tracks at the east edge of the western 1,634 um. These are different cuts
-from two runs, and at least about 153 um of strip would be needed for the
-first even if every track were used. The strip is therefore the plan's
-188 um, which routed with no router violation, and the die is 3,741.6 x
-1,927.38 um (7.21 mm²), 3% over the die plan. This miss is listed in
-``signoff/pending``.
-
-We did not show that the branch cannot give up height: at 63.3% its global
-route overflowed on 460 gcells, within the 318 to 640 seen at 62%, and at 65%
-on 1,224, but neither was taken through the detailed route. The ways back
-inside 7 mm² are a branch with about 6% fewer cells after scan, or narrower
-status and estimate wires from the west and east branches into the link, for
-a thinner strip.
+At first the strip could not route. With the frozen RTL the
+strip derived at 68% (118.48 um) left the top's global route with 3,191
+overflowing gcell edges: per-branch buses ran from each branch to the link in
+the middle, and the top's cells filled about 85% of the strip. The strip was
+therefore the plan's 188 um in the first full pass, and the die 3,741.6 x
+1,927.38 um (7.21 mm²). After the top's per-branch slices and the
+combiner's shorter pipeline (both RTL changes after freeze, with the global
+route's report as their reason), the top routes at 118.48 um with no router
+violation, and the die is 3,741.6 x 1,855.56 um (6.94 mm²), the frozen
+outline. The runs are recorded in ``runs/2026-12-23-top-derived-strip.rst``.
 
 Wiring past the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~

@@ -76,7 +76,7 @@ module bdc_branch_slice #(
   logic [EST_WEIGHT_BITS-1:0]     weight;
   logic                           prof_valid;
   logic [PROF_WIDTH-1:0]          prof_data;
-  logic [3:0]                     valid_pipe;
+  logic [1:0]                     valid_pipe;
 
   // request decode
   assign selected = request_valid && request_branch == 2'(BRANCH);
@@ -220,7 +220,7 @@ module bdc_branch_slice #(
       valid_pipe <= '0;
     end else begin
       prof_valid <= branch_prof_valid;
-      valid_pipe <= {valid_pipe[2:0], prof_valid};
+      valid_pipe <= {valid_pipe[0], prof_valid};
     end
   end
 
@@ -228,7 +228,7 @@ module bdc_branch_slice #(
     prof_data <= branch_prof_data;
   end
 
-  // stages 2 to 5
+  // stages 2 and 3
   bdc_combiner_slice u_weight (
     .clk(clk),
     .prof_data(prof_data),
@@ -236,6 +236,6 @@ module bdc_branch_slice #(
     .weighted(weighted)
   );
 
-  assign weighted_valid = valid_pipe[3];
+  assign weighted_valid = valid_pipe[1];
 
 endmodule

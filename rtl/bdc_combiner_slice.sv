@@ -1,4 +1,4 @@
-// Magnitude and weight of one branch's profile beat, stages 2 to 5
+// Magnitude and weight of one branch's profile beat, stages 2 and 3
 module bdc_combiner_slice (
   input  logic                                 clk,
   input  logic [bdc_pkg::PROF_WIDTH-1:0]       prof_data,
@@ -15,35 +15,27 @@ module bdc_combiner_slice (
   logic [POINTS-1:0][PROF_BITS-1:0] abs_i;
   logic [POINTS-1:0][PROF_BITS-1:0] abs_q;
   logic [POINTS-1:0][20:0]          magnitude;
-  logic [POINTS-1:0][24:0]          product_low;
-  logic [POINTS-1:0][24:0]          product_high;
 
   always_comb begin
     for (int p = 0; p < POINTS; p++) begin
       point_i[p] = prof_data[SPAN*p+PROF_BITS +: PROF_BITS];
       point_q[p] = prof_data[SPAN*p +: PROF_BITS];
+      abs_i[p] = point_i[p][PROF_BITS-1] ? -point_i[p] : point_i[p];
+      abs_q[p] = point_q[p][PROF_BITS-1] ? -point_q[p] : point_q[p];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < POINTS; p++) begin
-      // stage 2: absolute values
-      abs_i[p] <= point_i[p][PROF_BITS-1] ? -point_i[p] : point_i[p];
-      abs_q[p] <= point_q[p][PROF_BITS-1] ? -point_q[p] : point_q[p];
-
-      // stage 3: larger plus half the smaller
+      // stage 2: larger plus half the smaller
       if (abs_i[p] >= abs_q[p]) begin
         magnitude[p] <= 21'(abs_i[p]) + 21'(abs_q[p] >> 1);
       end else begin
         magnitude[p] <= 21'(abs_q[p]) + 21'(abs_i[p] >> 1);
       end
 
-      // stage 4: products by weight nibble
-      product_low[p] <= magnitude[p] * weight[3:0];
-      product_high[p] <= magnitude[p] * weight[7:4];
-
-      // stage 5: weighted magnitude
-      weighted[p] <= 29'(product_low[p]) + {product_high[p], 4'b0};
+      // stage 3: weighted magnitude
+      weighted[p] <= 29'(magnitude[p]) * 29'(weight);
     end
   end
 

@@ -518,7 +518,7 @@ module kielce_bdc (
   assign response_valid = |hop_response_valid;
   assign response_data = hop_response_data[0] | hop_response_data[1];
 
-  // sum chain: pair sums above the channels (stage 6), final sum in the middle (stage 7)
+  // sum chain: pair sums above the channels (stage 4), final sum in the middle (stage 5)
   bdc_pair_sum #(
     .IN_BITS(29)
   ) u_pair_west (

@@ -120,7 +120,7 @@ xcheck_bad:
 
 # The system bench must fail a case whose expected file wants no result where
 # the block gives one late, and a top whose
-# peak search sees the sums one and three registers late (the exact depth and
+# peak search sees the sums one and five registers late (the exact depth and
 # the limit of 9 cycles).
 BENCH_DIR := $(BUILD)/bench
 BENCH_TIMEOUT ?= 900
@@ -137,8 +137,8 @@ bench_late_bad:
 	python3 tb/spoil_case.py --case tests/cases/workload --out $(BENCH_DIR)/late_bad/cases
 	$(call bench_run,bench_late_bad,$(BENCH_DIR)/late_bad,$(BENCH_LATE_EXPECT),workload 1 +cases=$(BENCH_DIR)/late_bad/cases)
 
-BENCH_DEPTH_EXPECT_1 := '^BENCH FAIL profile path: beat 0 of stream 0 reached the peak search after 8 cycles; the combiner.s depth is 7'
-BENCH_DEPTH_EXPECT_3 := '^BENCH FAIL profile path: beat 0 of stream 0 has no sum at the peak search within 9 cycles'
+BENCH_DEPTH_EXPECT_1 := '^BENCH FAIL profile path: beat 0 of stream 0 reached the peak search after 6 cycles; the combiner.s depth is 5'
+BENCH_DEPTH_EXPECT_5 := '^BENCH FAIL profile path: beat 0 of stream 0 has no sum at the peak search within 9 cycles'
 
 # a pattern rule, which make never applies to a phony target
 bench_depth_bad-%:
@@ -147,7 +147,7 @@ bench_depth_bad-%:
 	$(call bench_run,bench_depth_bad-$*,$(BENCH_DIR)/depth_bad_$*,$(BENCH_DEPTH_EXPECT_$*),\
 	  --rtl $(BENCH_DIR)/depth_bad_$*/rtl/kielce_bdc.sv workload)
 
-bench_depth_bad: bench_depth_bad-1 bench_depth_bad-3
+bench_depth_bad: bench_depth_bad-1 bench_depth_bad-5
 
 # The same probe must fail when the lanes of the sum reach the peak search in
 # reverse order, which changes no timing.

@@ -119,9 +119,9 @@ module top_tb;
     end
   end
 
-  // Profile depth: the first beat of a stream reaches the final sum 7 cycles
+  // Profile depth: the first beat of a stream reaches the final sum 5 cycles
   // after the branches' output registers hold it, the same for every branch.
-  localparam int SUM_DEPTH = 7;
+  localparam int SUM_DEPTH = 5;
   logic [3:0] branch_valid;
   logic [3:0] branch_valid_last = '0;
   logic       sum_valid_last = 1'b0;
