@@ -18,7 +18,7 @@ set row_height 3.78
 # die to core, left, bottom, right, top
 set core_margins {1.92 3.78 1.92 3.36}
 set side_margin 13.2
-set north_strip 188
+set north_strip 118.48
 set branch_halo 5
 set branch_channel 25
 set south_strip 15
@@ -68,9 +68,12 @@ set chain_cell sg13g2_buf_2
 set branch_latency_plan 2.2
 set top_tree_max_skew 0.15
 
-# repair after the tree: hold is padded by the margin at both corners
+# repair after the tree: hold is padded by the margin at both corners. The
+# flat timing counts the port delays from the mean arrival over both levels'
+# flops, earlier at the fast corner than the top's own view, and the tuner and
+# ctl_in inputs missed hold there by up to 0.024 ns at a margin of 0.05.
 set setup_margin 0.3
-set hold_margin 0.05
+set hold_margin 0.1
 set routed_setup_margin 0.3
 
 # global route: capacity held back by layer, antenna cell and the repair's
