@@ -40,7 +40,10 @@ BRANCH_LIB_slow := $(BRANCH_VIEWS)/bdc_branch_slow.lib
 BRANCH_LIB_typical := $(BRANCH_VIEWS)/bdc_branch_typical.lib
 BRANCH_LIB_fast := $(BRANCH_VIEWS)/bdc_branch_fast.lib
 
-# levels
+# levels. The branch is synthesized against the first plan's fixed port
+# split, the layout against the derived budgets (constraints/bdc_branch_synth.sdc).
+SYNTH_SDC_bdc_branch := constraints/bdc_branch_synth.sdc
+SYNTH_SDC_kielce_bdc := constraints/kielce_bdc_func.sdc
 RTL_SOURCE_bdc_branch ?= designs/bdc_branch.json
 RTL_SOURCE_kielce_bdc ?= designs/kielce_bdc.json
 LEF_FILES_bdc_branch := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
@@ -90,7 +93,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	@echo "$(1): synthesis"
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	/usr/bin/time -f "$(1) synth: %e s, %M kB" -a -o $(BUILD)/$(1)/reports/run_times.txt \
-	$(call run_synth,$(1),$(BUILD)/$(1)/rtl.f,constraints/$(1)_func.sdc,$(SYNTH_BOXES_$(1)),$(SYNTH_LIBS_$(1)),$(if $(SYNTH_LIBS_$(1)),$(BRANCH_LEF)),$(BUILD)/$(1))
+	$(call run_synth,$(1),$(BUILD)/$(1)/rtl.f,$(SYNTH_SDC_$(1)),$(SYNTH_BOXES_$(1)),$(SYNTH_LIBS_$(1)),$(if $(SYNTH_LIBS_$(1)),$(BRANCH_LEF)),$(BUILD)/$(1))
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 .PHONY: synth-$(1)

@@ -129,12 +129,18 @@ def main():
         sdc.write(f", on {args.source}.\n" if args.source else ".\n")
         sdc.write("# Each delay counts from the branch's mean flop arrival ($outside) and is the worst over the\n")
         sdc.write("# port's bits and the four branches: the latest for -max, the earliest for -min, each\n")
-        sdc.write(f"# widened by a margin of {args.margin:g} ns for later changes at the top.\n")
+        sdc.write(f"# widened by a margin of {args.margin:g} ns for later changes at the top. An output's -min\n")
+        sdc.write("# stays at 0 or above: the top pads the hold of its capture registers on its own side.\n")
         for budget in sorted(budgets.values(), key=lambda b: (b.direction, b.name)):
             command = "set_input_delay" if budget.direction == "input" else "set_output_delay"
             ports = f"{{{budget.name}}}" if "[" in budget.name else budget.name
             budget.sdc_late = math.ceil((budget.late[0] + args.margin) * 100 - 1e-6) / 100
             budget.sdc_early = math.floor((budget.early[0] - args.margin) * 100 + 1e-6) / 100
+            # The top meets hold into its capture registers on its own side,
+            # where its repair times the branch's view, so an output's -min
+            # stays at 0 or above and the two levels never pad one path twice.
+            if budget.direction == "output":
+                budget.sdc_early = max(0.0, budget.sdc_early)
             sdc.write(f"{command} {{*}}$outside -max {budget.sdc_late:.2f} [get_ports {ports}]\n")
             sdc.write(f"{command} {{*}}$outside -min {budget.sdc_early:.2f} [get_ports {ports}]\n")
 
