@@ -212,3 +212,93 @@ below.
        50,000 of the requirement.
      - bench ``workload`` (``FIGURE profile_cycles``)
 
+
+Review of the top's slices and the derived strip
+------------------------------------------------
+
+The top's per-branch slices, the hops, the shorter combiner and the north
+strip of 118.48 um change the top's architecture, so a reviewer who had no
+part in them read the changed plan and the interface document against the
+requirements, without the RTL or the runs. The profile depth (5 cycles to
+the peak search's input, all four beats meeting in the pair sums in one
+cycle), the register latencies of 3, 4 and 8 cycles, the single responder on
+the ORed response bus, a reset in the middle of a request in a hop, the
+lockstep time-out against 256 samples of skew, a branch disabled in the
+middle of a bootstrap, the profile time and the skew budget were recomputed
+and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan gave no port budgets and no reference for them. Counted
+       from ``clk``, an output launched by a flop clocked 3.8 ns late cannot
+       meet 4.4 ns of output delay (``ctl_out_``) or 4.0 ns (``sd_out``),
+       and input hold is unbounded.
+     - serious
+     - The plan now tables the budgets, counted from the mean clock arrival
+       at the registers, with a minimum delay of 0 ns on every port; the
+       integration notes give the chip the latency to match.
+     - sign-off sdc, clocks and slack at the top; ``make handoff_check``
+   * - T2
+     - ``prof_ready`` stays high for about six cycles after ``prof_go`` while
+       the go passes the hops, so the lockstep could start a second group
+       from it.
+     - moderate
+     - None needed in the RTL: the lockstep takes no group for 2,048 cycles
+       after a ``prof_go``. The plan now says so.
+     - bench ``workload`` and ``lockstep`` (no extra result, result count)
+   * - T3
+     - With automatic offsets on, a ``WIN_OFFSET``\ k written between a
+       branch's sync and its estimate is added to the estimate, so the next
+       bootstrap's windows stand neither where the processor nor where the
+       estimate put them.
+     - moderate
+     - None in this pass. The proposed fix latches the offset in use at
+       ``det_valid`` and adds the estimate to it.
+     - not covered; open
+   * - T4
+     - The interface gave no outcome where a link write and an automatic
+       offset meet at one slice register, where a read meets the estimate's
+       strobe, and for the three cycles that the slices' copies of
+       ``CTRL`` bit 4 and ``WIN_GUARD`` lag the link.
+     - moderate
+     - The interface now states each: the link's value wins in the same
+       cycle, a read in the strobe's cycle returns the old value, and the
+       copies take effect three cycles after the word is taken.
+     - link unit bench (write against automatic offset in one cycle,
+       latencies); the other two cases are not tested
+   * - T5
+     - A processor that takes status words only after its own packet was
+       taken deadlocks against a waiting error; a read header without
+       ``last`` and the pacing of back-to-back accesses of one branch have
+       no stated outcome.
+     - minor
+     - The interface now asks the processor to accept status words without
+       waiting for its own packet. The other two stay open.
+     - bench ``link`` (framing errors); not covered otherwise
+   * - T6
+     - The combiner's stages carry 4 bits that are always zero (profile
+       points fit 17 bits), about 150 flops in the strip.
+     - minor
+     - None in this pass; the strip routes with them.
+     - not covered
+   * - T7
+     - Figures that did not recompute: the combiner's registers are a
+       tenth of the strip, not a fifth; the south strip is 15.12 um plus
+       margin and halo; the free area was not broken down.
+     - minor
+     - Corrected in the plan.
+     - plan, Floorplan
+   * - T8
+     - The plan had no horizontal track budget for the 118.48 um strip.
+     - minor
+     - The plan now derives it (about 480 tracks) and gives the route's
+       own count at the worst cut.
+     - ``make congestion-kielce_bdc``, run record of the derived strip

@@ -221,7 +221,10 @@ response, result. The link holds one unsent result. A newer result replaces
 it and sets bit 8 of ``STATUS``. ``ctl_in_ready`` is low while a read
 response is being collected from a branch or from the top's registers of a
 branch (``WIN_OFFSET``\ k, ``EST``\ k, ``DET``\ k) and while an error or read response
-waits to be sent, so a read is answered before the next packet is taken.
+waits to be sent, so a read is answered before the next packet is taken. The
+processor must therefore accept status words on ``ctl_out_`` without waiting
+for its own packet on ``ctl_in_`` to be taken, or both sides wait for each
+other.
 
 A reset in the middle of a status packet cuts it short. The processor can
 see this because the next packet starts with ``ctl_out_first``.
@@ -301,9 +304,15 @@ Top registers
 Writing ``WIN_OFFSET``\ k sends the value to branch k three cycles after the
 word is taken. With automatic
 offsets on, the top also writes it after each estimate from branch k as
-``WIN_OFFSET + delay - WIN_GUARD``, held to -256 to 255. A later write wins.
+``WIN_OFFSET + delay - WIN_GUARD``, held to -256 to 255. A later write wins,
+where later means later at the branch's slice: a link write and an automatic
+offset that reach the slice in the same cycle leave the link's value.
 The branch applies the offset at its next sync symbol, so an offset written
-during a bootstrap never moves a window inside that bootstrap.
+during a bootstrap never moves a window inside that bootstrap. Writes of
+``CTRL`` bit 4 and of ``WIN_GUARD`` take effect for automatic offsets three
+cycles after the word is taken; an estimate in between uses the old values.
+A read of ``EST``\ k or ``DET``\ k that reaches the slice in the cycle
+when the branch's strobe loads it returns the value from before the strobe.
 
 A write of a register that a running symbol uses (``SIGNAL_BITS``,
 ``PEAK_THRESHOLD``, ``CTRL``) takes effect for the next profile whose
