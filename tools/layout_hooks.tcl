@@ -30,8 +30,13 @@ proc detail_route_limits {} {
 
 # Repair on extracted wires after the detailed route: setup, hold and limits,
 # with the changed nets routed and extracted again, round by round, and bad
-# rounds taken back (laypnr's repair_routed_timing).
+# rounds taken back (laypnr's repair_routed_timing). Its extraction takes the
+# rules' nominal capacitance, and the slow corner's is 12% more: -fill_share
+# above 0.002 puts ten times the share on the wire capacitance near the
+# target, so a share of 0.012 has the repair see the slow corner's wires.
+# Without it a product wire past two SRAM stacks read +0.32 ns to the repair
+# and -0.02 ns at the slow corner.
 proc repair_routed {rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -fill_share 0.012
 }
