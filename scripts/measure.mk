@@ -41,8 +41,8 @@ CROSSING_GUIDES ?= $(STANDIN_bdc_branch)/$(STANDIN_DB).test_route.guide
 else
 MEAS_SOURCE := the final netlists and extracted parasitics
 FLAT := $(BUILD)/flat
-BUDGET_SDC ?= constraints/bdc_branch_budgets.sdc
-BUDGET_TOML ?= signoff/bdc_branch_budgets.toml
+BUDGET_SDC ?= $(FLAT)/bdc_branch_budgets.sdc
+BUDGET_TOML ?= $(FLAT)/bdc_branch_budgets.toml
 NETLIST_bdc_branch ?= $(BUILD)/bdc_branch/6_final.v
 NETLIST_kielce_bdc ?= $(BUILD)/kielce_bdc/6_final.v
 SPEF_bdc_branch_slow ?= $(BUILD)/bdc_branch/6_final_slow.spef
@@ -131,7 +131,14 @@ BUDGET_UNLOADED := det_metric[15]
 budgets: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@$(call judge,python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
 	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --margin $(BUDGET_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
+	  --built constraints/bdc_branch_budgets.sdc \
 	  --table $(FLAT)/port_budgets.rpt --source '$(MEAS_SOURCE)' --pending $(PENDING),$(FLAT)/port_budgets.txt)
+
+# The derived budgets into the branch's constraints and sign-off entries, by
+# hand once the top is laid out: the branch is then built against them.
+budgets_update: budgets
+	cp $(BUDGET_SDC) constraints/bdc_branch_budgets.sdc
+	cp $(BUDGET_TOML) signoff/bdc_branch_budgets.toml
 
 hold_buffers:
 	$(call need_files,$(LAYOUT_DEF_bdc_branch) $(LAYOUT_DEF_kielce_bdc))
@@ -166,7 +173,7 @@ sram_crossings: $(CROSSING_GUIDES)
 
 measure: flat_timing clock_arrival hold_buffers utilization-bdc_branch utilization-kielce_bdc sram_crossings budgets
 
-.PHONY: flat_timing clock_arrival budgets hold_buffers sram_crossings measure \
+.PHONY: flat_timing clock_arrival budgets budgets_update hold_buffers sram_crossings measure \
   $(foreach level,$(MEAS_LEVELS),utilization-$(level))
 
 # Each check must fail on a spoilt copy of its input, on the line that covers
@@ -200,6 +207,11 @@ budgets_bad: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@$(call expect_fail,python3 scripts/port_budgets.py --sessions $(MEAS_BAD)/budgets/func_slow $(MEAS_BAD)/budgets/func_fast \
 	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --margin $(BUDGET_MARGIN) \
 	  --unloaded '$(BUDGET_UNLOADED)' --table $(MEAS_BAD)/budgets/budgets.rpt,$(MEAS_BAD)/budgets.txt,2,^ERROR port budgets: .*without a timed path, such as .*win_load)
+	@sed 's/^\(set_input_delay {\*}$$outside -max\) [0-9.]* \(\[get_ports cfg_valid\]\)$$/\1 0.00 \2/' \
+	  constraints/bdc_branch_budgets.sdc > $(MEAS_BAD)/budgets/built.sdc
+	@$(call expect_fail,python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
+	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --margin $(BUDGET_MARGIN) \
+	  --unloaded '$(BUDGET_UNLOADED)' --built $(MEAS_BAD)/budgets/built.sdc --table $(MEAS_BAD)/budgets/budgets.rpt,$(MEAS_BAD)/budgets_built.txt,1,^FAIL built budgets: .*cfg_valid -max 0.00)
 
 hold_buffers_bad:
 	$(call need_files,$(LAYOUT_DEF_bdc_branch) $(LAYOUT_DEF_kielce_bdc))

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="ns added to every -max and taken off every -min")
     parser.add_argument("--unloaded", nargs="*", default=[], help="port bits that the top leaves unloaded, with no path")
     parser.add_argument("--source", default="", help="what the sessions timed, for the SDC's header")
+    parser.add_argument("--built", help="the budget SDC that the branch was built with, checked against the new budgets")
     parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
     args = parser.parse_args()
 
@@ -175,6 +176,36 @@ def main():
     if unmeasured:
         print(f"  note: {len(unmeasured)} pin sides without a timed path, such as {', '.join(unmeasured[:3])}")
     verdicts = Verdicts(args.pending)
+    if args.built:
+        # The branch was built with these; each must still cover what the top
+        # now asks: -max at least the new -max, and an input's -min at most
+        # the new -min. An output's -min is the top's to meet.
+        built = {}
+        try:
+            lines = open(args.built).read().splitlines()
+        except OSError as error:
+            raise InputError(f"cannot read {args.built}: {error}")
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            match = re.match(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[\d.]+) "
+                             r"\[get_ports (?:\{([^}]+)\}|([^\]\s]+))\]$", line)
+            if not match:
+                raise InputError(f"{args.built}:{number}: cannot read '{line}'")
+            built[(match.group(4) or match.group(5), match.group(2))] = float(match.group(3))
+        short = []
+        for budget in budgets.values():
+            late = built.get((budget.name, "max"))
+            early = built.get((budget.name, "min"))
+            if late is None or early is None:
+                raise InputError(f"{args.built}: no budget for {budget.name}")
+            if late < budget.late[0] - 1e-9:
+                short.append(f"{budget.name} -max {late:.2f} under {budget.late[0]:.3f}")
+            if budget.direction == "input" and early > budget.early[0] + 1e-9:
+                short.append(f"{budget.name} -min {early:.2f} over {budget.early[0]:.3f}")
+        verdicts.judge("measure_port_budgets", "built budgets", not short,
+                       f"the branch's budgets in {args.built} cover the top's present arrivals on all "
+                       f"{len(budgets)} groups" if not short else f"{len(short)} short: {', '.join(short)}")
     verdicts.judge("measure_port_budgets", "port budgets", inside > 0,
                    f"every registered port has a budget; the least time left inside the branch is {inside:.3f} ns "
                    f"of {period:g} ({tightest.name} {tightest.direction} -max {tightest.late[0]:.3f} ns)")
