@@ -270,7 +270,8 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 	$(MAKE) ci-early-bdc_branch ci-early-kielce_bdc
 	$(MAKE) equiv-bdc_branch equiv-kielce_bdc
 	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
-	$(MAKE) measure measure_bad
+	$(MAKE) bench_more bench_late_bad bench_depth_bad bench_sum_bad
+	$(MAKE) measure measure_bad handoff handoff_check
 
 .PHONY: ci
 
@@ -318,7 +319,7 @@ handoff: handoff-bdc_branch handoff-kielce_bdc
 # project's own checks on the final databases. Its runs are recorded in
 # runs/signoff.csv.
 signoff: 
-	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff
+	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff handoff_check
 	$(SIGNOFF) run signoff/bdc_branch.toml -j $(THREADS) --record --out $(BUILD)/signoff/bdc_branch
 	$(SIGNOFF) run signoff/kielce_bdc.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure

@@ -136,7 +136,10 @@ budgets: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 
 # The derived budgets into the branch's constraints and sign-off entries, by
 # hand once the top is laid out: the branch is then built against them.
-budgets_update: budgets
+budgets_update: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
+	python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
+	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --margin $(BUDGET_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
+	  --table $(FLAT)/port_budgets.rpt --source '$(MEAS_SOURCE)' > $(FLAT)/port_budgets_update.txt
 	cp $(BUDGET_SDC) constraints/bdc_branch_budgets.sdc
 	cp $(BUDGET_TOML) signoff/bdc_branch_budgets.toml
 

@@ -203,7 +203,7 @@ def main():
                 short.append(f"{budget.name} -max {late:.2f} under {budget.late[0]:.3f}")
             if budget.direction == "input" and early > budget.early[0] + 1e-9:
                 short.append(f"{budget.name} -min {early:.2f} over {budget.early[0]:.3f}")
-        verdicts.judge("measure_port_budgets", "built budgets", not short,
+        verdicts.judge("measure_built_budgets", "built budgets", not short,
                        f"the branch's budgets in {args.built} cover the top's present arrivals on all "
                        f"{len(budgets)} groups" if not short else f"{len(short)} short: {', '.join(short)}")
     verdicts.judge("measure_port_budgets", "port budgets", inside > 0,

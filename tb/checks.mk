@@ -159,3 +159,17 @@ bench_sum_bad:
 	$(call bench_run,bench_sum_bad,$(BENCH_DIR)/sum_bad,$(BENCH_SUM_EXPECT),--rtl $(BENCH_DIR)/sum_bad/rtl/kielce_bdc.sv workload)
 
 .PHONY: bench_late_bad bench_depth_bad bench_sum_bad
+
+# Runs that the sign-off's bench does not take: those past its twelve, and
+# the profile probe, which reaches inside the design and binds in through
+# tb/run.sh only. Each must print BENCH PASS.
+BENCH_MORE_RUNS := workload syncreset pathearly pathlate
+
+bench_more: $(foreach run,$(BENCH_MORE_RUNS),bench_more-$(run))
+
+bench_more-%:
+	@mkdir -p $(BENCH_DIR)/more_$*
+	python3 scripts/run_check.py --name bench_more-$* --log $(BENCH_DIR)/more_$*/sim.log --timeout $(BENCH_TIMEOUT) \
+	  --pass '^BENCH PASS' --fail '^BENCH FAIL' -- tb/run.sh --build $(BENCH_DIR)/more_build $*
+
+.PHONY: bench_more

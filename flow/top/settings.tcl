@@ -71,9 +71,10 @@ set top_tree_max_skew 0.15
 # repair after the tree: hold is padded by the margin at both corners. The
 # flat timing counts the port delays from the mean arrival over both levels'
 # flops, earlier at the fast corner than the top's own view, and the tuner and
-# ctl_in inputs missed hold there by up to 0.024 ns at a margin of 0.05.
+# ctl_in inputs missed hold there by up to 0.040 ns at a margin of 0.1; at
+# 0.15 the flat hold is +0.09 ns with 1.4% of the cell area in hold buffers.
 set setup_margin 0.3
-set hold_margin 0.1
+set hold_margin 0.15
 set routed_setup_margin 0.3
 
 # global route: capacity held back by layer, antenna cell and the repair's
