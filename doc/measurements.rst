@@ -177,8 +177,10 @@ Port budgets
 ------------
 
 ``make budgets`` derives the branch's port delays from the slow and fast func
-sessions and writes ``constraints/bdc_branch_budgets.sdc``, which is
-committed with its generator named in its first line. It covers every port
+sessions into ``build/flat/bdc_branch_budgets.sdc`` and the sign-off's port
+entries into ``build/flat/bdc_branch_budgets.toml``; ``make budgets_update``
+copies both into ``constraints/`` and ``signoff/``, where they are committed
+with their generator named in their first line. It covers every port
 that is registered on both sides of the branch edge, that is every port but
 ``clk``, ``scan_en``, ``test_mode`` and the scan chains.
 
@@ -205,11 +207,15 @@ comes from.
 
 The boundary net is counted whole on both sides, which errs on the safe
 side. Each bus gets the worst value over its bits, the four copies and the
-corners, ``-max`` rounded up and ``-min`` rounded down to 10 ps. Bits that no
-path passes, such as inputs the branch does not read, are listed and take
-the bus's value. The check fails when a port's ``-max`` leaves the branch no
-time in the period, and cannot run when a whole bus has no path. Key:
-``measure_port_budgets``. The table of every bit is in
+corners, widened by the margin of 0.23 ns, ``-max`` rounded up and ``-min``
+rounded down to 10 ps; an output's ``-min`` stays at 0 or above (the plan's
+clocks section gives the reason). A bit that no path passes fails the step,
+but for ``det_metric[15]``, which the top leaves unloaded by design. The
+check fails when a port's ``-max`` leaves the branch no time in the period
+(key ``measure_port_budgets``), and when the committed budgets, which the
+branch was built with, no longer cover the present top: a committed ``-max``
+under the new one, or an input's committed ``-min`` over it (key
+``measure_built_budgets``). The table of every bit is in
 ``build/flat/port_budgets.rpt``, with the top register, its clock arrival,
 the branch clock pin's arrival and M.
 
@@ -257,9 +263,8 @@ stage (run below).
 Last figures
 ------------
 
-From ``make THREADS=2 measure`` on the final netlists and extracted SPEF of
-both levels, built from the RTL freeze by commit 068851c (run 4 in
-``runs/README.rst``). The stand-ins served only to test the scripts.
+From ``make THREADS=8 measure`` on the final netlists and extracted SPEF of
+both levels of commit f076076 (run 6 t11 in ``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -269,49 +274,49 @@ both levels, built from the RTL freeze by commit 068851c (run 4 in
      - Result
    * - parasitics
      - every driver
-     - 0 drivers without parasitics (unused SRAM data outputs, which drive
-       nothing, are not counted)
+     - 0 drivers without parasitics
    * - setup, func, slow (every path and between registers)
      - 0 ns
-     - +0.037 ns
+     - +0.237 ns
    * - hold, func, slow / fast, every path
      - 0 ns
-     - +0.229 / +0.021 ns
-   * - hold, func, fast, between registers
-     - 0 ns
-     - +0.117 ns
+     - +0.337 / +0.092 ns
    * - setup, shift, slow / hold, shift, fast
      - 0 ns
-     - +7.478 / +0.019 ns
+     - +9.174 / +0.080 ns
    * - worst hold across the edge, profile into the combiner
      - 0 ns
-     - +0.159 ns (``u_branch1/prof_data[70]``, fast)
+     - +0.200 ns (``u_branch1/prof_data[39]``, fast)
    * - clock skew window
      - 0.7 ns
-     - 0.423 ns, 3.199 to 3.622 ns
+     - 0.487 ns, 2.760 to 3.247 ns
    * - clock insertion
      - 5.1 ns
-     - 3.622 ns
+     - 3.247 ns
    * - hold-buffer area
      - under 2%
-     - 1.288% (28,227 of 2,192,251 um²)
-   * - branch utilization (placed, before the tree)
+     - 1.401% (29,976 of 2,139,455 um²)
+   * - branch utilization after scan (placed, after the tree)
      - 62%
-     - 67.4%, listed as ``measure_utilization_bdc_branch``
-   * - top utilization
+     - 62.2% (68.9%, 71.4%), listed as ``measure_utilization_bdc_branch``
+   * - top utilization after scan (placed, after the tree)
      - 68%
-     - 47.8%
+     - 56.2% (61.7%, 62.4%)
    * - signals past ring 0, ring 1 and bank 0, bank 1 and bank 2, bank 3
        and reference
-     - 290
-     - 25, 353, 457, 292, listed as ``measure_sram_crossings``
+     - the router's tracks there: 468, 481, 481, 474
+     - 28, 346, 427, 282
    * - port budgets, least time left inside the branch
      - above 0 ns
-     - 3.532 ns (``rst_n``, ``-max`` 4.468 ns)
+     - 3.481 ns (``sts_valid``, ``-max`` 4.519 ns)
+   * - the branch's built budgets against the present top
+     - every group covered
+     - 7 groups short, by up to 1.85 ns (``cfg_addr``), listed as
+       ``measure_built_budgets``
 
-``constraints/bdc_branch_budgets.sdc`` comes from this run. Its largest
-``-max`` is 4.47 ns, below the fixed 4.8 ns split of
-``constraints/bdc_branch_ports.sdc``, with which the branch is still built.
+The branch is built against ``constraints/bdc_branch_budgets.sdc``, derived
+from the top of run 6 t10 with the 0.23 ns margin; the derivation from the
+top of t11 lies in ``build/flat/bdc_branch_budgets.sdc``.
 
 Known weaknesses
 ----------------

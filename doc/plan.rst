@@ -618,6 +618,19 @@ latency (the integration notes give it). Every port has a minimum delay of
      - out
      - 3.2 ns
 
+The branch's port budgets are derived from the top's own clock arrivals and
+wires at the branch pins (``make budgets`` on the flat timing of both
+levels), the latest delay over the port's bits and the four branches for
+``-max`` and the earliest for ``-min``. Each is widened by 0.23 ns, the clock
+plan's reserve, for later changes at the top. An output's ``-min`` stays at
+0 or above, because the top meets hold into its capture registers on its own
+side, where its repair times the branch's view; otherwise both levels would
+pad the same path. Synthesis of the branch takes the first plan's fixed split
+instead (4.8 ns outside, 3.2 ns inside), which is tighter than any derived
+budget, so that the synthesized netlist does not move when the budgets are
+derived again. Every registered branch port keeps at least 3.4 ns inside
+the branch under the derived budgets.
+
 The top's ``rst_n`` asserts asynchronously and is released through the
 two-stage ``reset_sync``. Each branch registers the synchronized reset once
 more and uses that register as the asynchronous reset of its own flops. In
@@ -767,7 +780,28 @@ RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at commit 42f5458. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. These came after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - detector: a fixed region with a growing bar, the check over B
+     - the model study: a signaling symbol accepted as sync in 61 of 280
+       streams, and the start up to 313 samples late
+   * - first-path search from -128 samples
+     - the start error of up to 64 samples that the new detector leaves
+   * - the top's slices above the branches, hops above the channels
+     - the top's global route at the derived strip (per-branch buses to the
+       middle, 3,191 overflowing gcell edges)
+   * - the combiner's magnitude and weight in one stage each
+     - the top's cells filled about 85% of the derived strip
+   * - one stream select copy for each transform half
+     - the branch's worst path, into the first-path search
+
+With them the branch's cells after scan are 386,110 um², 62.2% of its free
+area, against the 61.8% of the freeze; the outline stays as frozen.
 
 The outline was derived from that RTL as the plan asks, from the cells after
 scan (the floorplan reports of both levels, ``make OUTLINE_UTILIZATION_bdc_branch=62

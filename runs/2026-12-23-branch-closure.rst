@@ -94,7 +94,56 @@ database had seen at +0.287 ns on the nominal extraction; the slow
 corner's 12% more capacitance gave -0.022 ns. The routed repair now aims at
 0.4 ns, and g3 ends at +0.013 ns.
 
-Open after g3: the branch's cells after scan are 384,646 um² of 620,333
-um², 62.006% against the plan's 62%, because of the detector's check (+452
-um² after synthesis), the select copies and synthesis's own spread between
-runs (about 1,000 um² with the same RTL and another budget file).
+g3 was built on run 4's budgets, whose outputs' -min (down to -1.25 ns)
+made the branch pad every output for a hold that the top pads on its own
+side: 1,033 hold buffers a branch and 2.77% of the cell area in all. The
+generator now keeps an output's -min at 0 or above (0.95% with the same
+layouts). Each new budget file also moved the synthesized branch, by up to
+6,000 um² with the same RTL (t4: 63.1% after scan), so synthesis now takes
+the first plan's fixed split, and only the layout stages read the budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Final setup (ns)
+     - After scan
+   * - t5
+     - synthesis on the fixed split, budgets from the derived strip's top
+     - routed
+     - -0.019
+     - 62.2%
+   * - t6
+     - t5 with the routed repair's extra rounds
+     - routed
+     - -0.020
+     - 62.2%
+   * - t7
+     - t5 with the routed repair seeing the slow corner's wire capacitance
+     - routed
+     - +0.058
+     - 62.2%
+   * - t11
+     - t7 on budgets derived again from the top built around t7
+     - routed
+     - +0.058 (flat +0.237)
+     - 62.2%
+
+t5 and t6 missed on the product wire past two SRAM stacks: the repair on the
+routed database, which extracts with the rules' nominal capacitance, saw it
+at +0.318 ns and stopped, while the slow corner's 12% more capacitance gave
+-0.019 ns. With the repair told to put 12% on the wire capacitance near its
+target (t7) it closed at +0.058 ns.
+
+The budgets do not settle: each top laid out around a new branch asks for
+up to 1.85 ns more on some groups (``cfg_addr``), because the placer moves
+the slices' port registers between layouts, so the budgets that t11 was built
+with fall short of its own top on 7 groups (``make budgets``, listed as
+``measure_built_budgets``). Flat timing across both levels passes with them.
+
+Open: the branch's cells after scan are 386,110 um² of 620,333 um², 62.2%
+against the plan's 62%, from the detector's check (+452 um² after
+synthesis), the select copies and synthesis's spread between runs (listed
+as ``measure_utilization_bdc_branch``).

@@ -73,10 +73,94 @@ SRAM macros.
      - 5 edges, closed by the detailed route
      - 0
      - 298,278
+   * - 5, frozen RTL at the derived strip (118.48 um), commit 0fb11d5
+     - kielce_bdc
+     - global route (analysis, overflow kept)
+     - not reached
+     - not reached
+     - not reached
+     - 3,191 edges
+     - not routed
+     - 298,721
+   * - 5, attempt 1: slices and shorter combiner, 118.48 um
+     - kielce_bdc
+     - GDS
+     - +0.400
+     - 0.000
+     - +0.095 (fast)
+     - 144 edges (analysis), 165 in the flow, closed by the detailed route
+     - 0
+     - 255,772
+   * - 6 b1, budgets of run 4 with margin, frozen RTL
+     - bdc_branch
+     - GDS
+     - -2.474
+     - -140.887
+     - +0.215
+     - routed
+     - 0
+     - not recorded
+   * - 6 r5a, new detector, slew limit 1.0 ns
+     - bdc_branch
+     - global route
+     - -4.937 (global route)
+     - -723.979
+     - +0.108
+     - 11,624 gcells, stopped
+     - not routed
+     - 340,854
+   * - 6 r5c, search input register, slew limit 1.5 ns
+     - bdc_branch
+     - global route
+     - -0.959 (global route)
+     - -54.752
+     - -0.024
+     - 4,111 gcells, stopped
+     - not routed
+     - not recorded
+   * - 6 g3, select copy for each half, routed repair at 0.4 ns
+     - bdc_branch
+     - GDS
+     - +0.013
+     - 0.000
+     - +0.092 (fast)
+     - routed
+     - 0
+     - not recorded
+   * - 6 t5, synthesis on the fixed split, budgets of the derived strip
+     - bdc_branch
+     - GDS
+     - -0.019
+     - -0.033
+     - +0.111 (fast)
+     - routed
+     - 0
+     - 342,013
+   * - 6 t7, routed repair on the slow corner's wire capacitance
+     - bdc_branch
+     - GDS
+     - +0.058
+     - 0.000
+     - +0.112 (fast)
+     - routed
+     - 0
+     - 342,013
+   * - 6 t11, t7 on budgets of the top built around it (commit f076076)
+     - bdc_branch, kielce_bdc
+     - GDS, flat timing
+     - branch +0.058, top +0.306, flat +0.237
+     - 0.000
+     - flat +0.092 (fast)
+     - routed at both levels
+     - 0 at both levels
+     - 342,013 and 255,772
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
-(run 3) and ``2026-12-23-first-full-pass.rst`` (run 4, with the derived
-north strip that did not route). ``signoff.csv`` is written by
+(run 3), ``2026-12-23-first-full-pass.rst`` (run 4, with the derived
+north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
+5) and ``2026-12-23-branch-closure.rst`` (run 6). Runs 5 and 6 were built
+in a second work tree at eight threads (six for two runs that the branch
+record names); run 6 t11 is the design of commit f076076. ``signoff.csv`` is written by
 ``signoff run --record`` (``make signoff``) and holds the figures of the
 last recorded sign-off of each level.
