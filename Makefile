@@ -124,7 +124,8 @@ endef
 
 # shared files of every branch stage
 BRANCH_COMMON := flow/common/load.tcl flow/common/save.tcl flow/branch/settings.tcl \
-  constraints/bdc_branch_func.sdc constraints/bdc_branch_ports.sdc constraints/bdc_branch_budgets.sdc
+  constraints/bdc_branch_func.sdc constraints/bdc_branch_ports.sdc constraints/bdc_branch_budgets.sdc \
+  flow/branch/limits.tcl flow/common/limits.tcl
 
 $(foreach level,bdc_branch kielce_bdc,$(eval $(call synth_level,$(level))))
 

@@ -9,11 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# A slew limit well under the kit's 2.5 ns, so that repair buffers a weak gate
-# that drives a wire past the SRAM stacks: one such xnor2_1 took 2 ns on a
-# 0.17 pF net between a bank's read register and the first-path search.
-set_max_transition 1.5 [current_design]
-
 # port electrical; the block's timing views are written without the drivers
 set_load 0.020 [concat [all_inputs] [all_outputs]]
 if {![info exists ::timing_view]} {

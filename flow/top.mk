@@ -1,6 +1,6 @@
 # Layout stages of the top, kielce_bdc, on the Makefile's stage rule
 
-TOP_COMMON := flow/top/load.tcl flow/top/settings.tcl flow/common/load.tcl flow/common/save.tcl \
+TOP_COMMON := flow/top/load.tcl flow/top/settings.tcl flow/common/load.tcl flow/common/limits.tcl flow/common/save.tcl \
   constraints/kielce_bdc_func.sdc constraints/kielce_bdc_ports.sdc $(BRANCH_LEF) $(BRANCH_LIB_slow)
 
 # The stage rule passes the kit's Liberty alone. The top's stages also read the

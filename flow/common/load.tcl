@@ -3,6 +3,8 @@
 
 set_thread_count $::env(THREADS)
 
+source flow/common/limits.tcl
+
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -19,5 +21,6 @@ if {[string match *.v $::env(STAGE_IN)]} {
 
 if {[info exists ::env(SDC)]} {
   read_sdc $::env(SDC)
+  read_layout_limits
 }
 source $::env(RC_FILE)

@@ -9,6 +9,7 @@
 # port budgets then count from the tree's mean arrival, which the SDC finds.
 
 set_thread_count $::env(THREADS)
+source flow/common/limits.tcl
 
 set corner_libs [dict create slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
 if {[info exists ::env(BRANCH_LIB_FILES)]} {
@@ -34,12 +35,14 @@ proc read_modes {} {
   global corner_libs
   set_mode func
   read_sdc -mode func $::env(SDC)
+  read_layout_limits -mode func
   if {"shift" ni [lmap mode [get_modes] {get_name $mode}]} {
     set_mode shift
     define_scene shift_slow -mode shift -liberty [dict get $corner_libs slow]
     define_scene shift_fast -mode shift -liberty [dict get $corner_libs fast]
   }
   read_sdc -mode shift $::env(SHIFT_SDC)
+  read_layout_limits -mode shift
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach mode {shift func} {
       set_mode $mode
