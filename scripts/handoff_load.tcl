@@ -144,10 +144,19 @@ report_tns
 report_wns -min
 report_tns -min
 
-# worst slack at each group of ports, as the chip sees it
+# worst slack at each group of ports, as the chip sees it; a group without a
+# path fails the check, but for the hold of rst_n, which the SDC leaves
+# untimed on purpose
 proc worst {side args} {
+  set untimed [expr {[lindex $args 0] eq "-untimed"}]
+  if {$untimed} {
+    set args [lrange $args 1 end]
+  }
   set paths [find_timing_paths {*}$args -path_delay $side -sort_by_slack -group_path_count 1]
   if {![llength $paths]} {
+    if {!$untimed} {
+      error "handoff_check: no $side path [join $args]"
+    }
     return "no path"
   }
   set path [lindex $paths 0]
@@ -160,7 +169,8 @@ foreach {group ports} {
   control_in {ctl_in_valid ctl_in_first ctl_in_last ctl_in_data[*] ctl_out_ready}
   reset {rst_n}
 } {
-  puts "$tag: inputs $group setup [worst max -from [get_ports $ports]], hold [worst min -from [get_ports $ports]]"
+  set hold_flag [expr {$group eq "reset" ? "-untimed" : ""}]
+  puts "$tag: inputs $group setup [worst max -from [get_ports $ports]], hold [worst min {*}$hold_flag -from [get_ports $ports]]"
 }
 foreach {group ports} {
   soft_decisions_out {sd_out[*]}
