@@ -8,41 +8,42 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-The figures below come from run 4 of the table of runs (RTL freeze 42f5458,
-layout built by commit 068851c) unless a row names another run. The top's
-north strip is being cut from 188 um to 118.48 um, so the die height, the
-north pins, the supply straps and every timing figure will change. The pin
-and strap tables are generated from the final DEF (see the last section), and
-the hand-off check prints its figures again on every new set of views. The
-block is not yet signed off: the sign-off gives SIGNOFF OPEN on the die area
-and the profile time goal (the README's status).
+This is the release design of commit f076076: the top at the frozen outline,
+with a north strip of 118.48 um, the per-branch slices in the top and the
+branch budgets derived from the top. The views, pins and hand-off figures
+below come from the release build (clean checkout of f076076, make signoff).
+The flat timing, clock arrivals, hold buffers and budgets come from run 6 t11
+of the table of runs, which is the same design. Its final DEFs and netlists
+of both levels are the same files as those of the release build. Every table
+names its run. The sign-off result of the release is kept with the sign-off
+runs and in the README's status.
 
 Pins
 ----
 
-The outline of run 4 is 3,741.6 x 1,927.38 um. The pins sit on four edges:
+The outline is 3,741.6 x 1,855.56 um (6.94 mm²). The pins sit on four edges:
 
 * The north edge has ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, the
   control link, the result port and the 20 scan chains, on Metal2.
 * The south edge has the four tuner groups, each directly below its branch,
   on Metal2.
-* The west edge has ``sd_in`` and the east edge ``sd_out``, on Metal3, at the
-  height of the north strip.
+* The west edge has ``sd_in`` and the east edge ``sd_out``, on Metal3, in the
+  north strip (y = 1,734.6 to 1,851.36 um).
 
 ``clk`` is in the middle of the north edge. Bus bits are placed where the pin
 placer found them short, not in bit order, so the chip must take each bit's
 position from the table. The positions, layers, shapes and the order of every
 bus along its edge are in the section Pins of kielce_bdc at the end of this
-document, generated from the final DEF. The functions of the ports are in the
-interface document.
+document, generated from the final DEF of the release build. The functions
+of the ports are in the interface document.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``.
-For run 4 they were made from the final databases of run 4. The GDS of both
-levels is the file that the sign-off checked (written without time stamps
-since d37c09c), so a DRC or LVS result of the sign-off holds for it.
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``,
+here from the final databases of the release build. The GDS of each level is
+the same file as the final GDS that the sign-off checks (written without time
+stamps since d37c09c), so a DRC or LVS result of the sign-off holds for it.
 
 .. list-table::
    :header-rows: 1
@@ -82,28 +83,35 @@ since d37c09c), so a DRC or LVS result of the sign-off holds for it.
      - the block's own budgets, for hierarchical timing
 
 The branch folder holds the same set for ``bdc_branch``. Its LEF and Liberty
-are the views that the top was built and signed off with, written from the
-branch's final database (``BRANCH_ABSTRACT_STAGE`` is ``final``). The chip
-needs them only to link the top's netlist.
+are the views that the top was built with, written from the branch's final
+database (``BRANCH_ABSTRACT_STAGE`` is ``final``). The chip needs them only
+to link the top's netlist. Its SDC copies differ from the top's in two ways.
+The branch's ``bdc_branch_func.sdc`` and ``_shift.sdc`` read
+``bdc_branch_ports.sdc``, which now also sources
+``constraints/bdc_branch_budgets.sdc``, the budgets derived from the top (see
+Port budgets). ``bdc_branch_synth.sdc`` is the one that synthesis of the
+branch reads, with the first plan's fixed split on every port. The layout
+stages read the func and shift SDCs.
 
 Every view comes from the final stage, as the sign-off does. Two of them
-still differ from what the sign-off timed:
+still differ from what the sign-off times:
 
 * The Liberty and SPEF views rest on the flow's own extraction, one nominal
   extraction with the capacitance scaled per corner, while the sign-off
-  extracts the DEF itself. So the netlist with the SPEF gives the top +0.447 ns
-  of setup slack at the slow corner, as the flow's final report does, where
-  the sign-off gives +0.539 ns.
+  extracts the DEF itself. The netlist with the SPEF gives the top +0.171 ns
+  of setup slack at the slow corner and +0.163 ns of hold slack at the fast
+  one (hand-off check of the release build), the same as the flow's final
+  report. The sign-off's own figures come from its report.
 * The Liberty views are written in func alone. ``scan_in``, ``scan_en`` and
   ``test_mode`` have no timing arcs, since the top's func SDC makes
   ``scan_in`` a false path (the branch's SDC keeps that path for its timing
   views, the top's does not). The shift timing of the scan ports is
   therefore not in the views.
 
-The SDC files source ``constraints/kielce_bdc_ports.sdc`` and the sign-off's
-helper ``/opt/signoff/sdc.tcl`` by path. They must be read from the project's
-root on a machine that has the sign-off command, or the chip must give the
-budgets below in its own constraints.
+The SDC files source ``constraints/*.sdc`` and the sign-off's helper
+``/opt/signoff/sdc.tcl`` by path. They must be read from the project's root
+on a machine that has the sign-off command, or the chip must give the budgets
+below in its own constraints.
 
 Clocks and modes
 ----------------
@@ -114,10 +122,10 @@ uncertainty and derates are in the plan's section on clocks, modes, reset and
 scan.
 
 The block's tree starts at one buffer behind the pin. It runs a trunk to the
-four branch clock pins and, through a delay chain, the top's own tree, so that
-the top's flops arrive with the branches' registers. From the pin the latency
-is (clock arrival report of run 4, flat timing at the slow corner, late, with
-the 5% derate):
+four branch clock pins, which the edge reaches 1.10 ns after ``clk``, and,
+through a delay chain of twelve buffers, the top's own tree. From the pin the
+latency is (clock arrival report of run 6 t11, flat timing at the slow corner,
+late, with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -128,50 +136,54 @@ the 5% derate):
      - Latest (ns)
      - Mean (ns)
    * - top's own flops
-     - 3,422
-     - 3.487
-     - 3.622
-     - 3.580
+     - 2,619
+     - 3.035
+     - 3.247
+     - 3.162
    * - branch flops, SRAM input registers and SRAMs, four branches
-     - 12,144
-     - 3.199
-     - 3.570
-     - 3.338
+     - 12,180
+     - 2.760
+     - 3.052
+     - 2.863
    * - every sink
-     - 15,566
-     - 3.199
-     - 3.622
-     - 3.391
+     - 14,799
+     - 2.760
+     - 3.247
+     - 2.916
 
 The SRAM input registers count from the falling edge, on which they take
-their data. The slow Liberty view gives the pin a clock tree path of 2.854 ns
-(earliest) to 3.302 ns (latest) for a rising edge at zero input slew, which is
-what the chip's timing takes as the block's insertion delay.
+their data. The skew over every sink is 0.487 ns against the plan's 0.7 ns,
+and the insertion 3.247 ns against 5.1 ns. The slow Liberty view gives the
+pin a clock tree path of 2.440 ns (earliest) to 2.956 ns (latest) for a
+rising edge at zero input slew, which is what the chip's timing takes as the
+block's insertion delay.
 
 What the chip's tree must give the pin:
 
 * The chip's registers that face the block must see their clock at the time
-  of the block's own registers, about 3.2 to 3.6 ns after the edge reaches
-  ``clk`` at the slow corner, within the 0.24 ns of setup uncertainty that
-  the budgets already carry. The block's port budgets count from there (next
-  section).
-* The pin is one buffer input (0.045 pF in the slow view) and was timed with
+  of the budgets' reference register (next section), 3.19 ns late and
+  2.80 ns early after the edge reaches ``clk`` at the slow corner, and
+  1.32 ns and 1.14 ns at the fast corner (run 6 t11). The block's own
+  registers lie within 0.43 ns before to 0.05 ns after that time at the slow
+  corner. The budgets already carry the 0.24 ns of setup uncertainty.
+* A chip that balances its tree to the Liberty's clock tree path instead
+  clocks its registers about 0.75 ns before the reference at the slow
+  corner, which the inputs' budgets do not allow for (see Hand-off check).
+* The pin is one buffer input (0.038 pF in the slow view) and was timed with
   the port driven by ``sg13g2_buf_4``. A softer edge adds its delay to every
   figure here.
-* The skew inside the block is 0.423 ns against its own limit of 0.7 ns (run
-  4). It lies between the earliest and latest figures above.
 
 Port budgets
 ------------
 
 Each budget is the time that the block leaves outside it, from the chip's
 register to the pin for an input and from the pin to the chip's register,
-setup included, for an output. It counts from the clock at the top register
-nearest the mean arrival of the top's own registers, which the SDC picks when
-the tree is built. In run 4 that is ``det_metric_low[48]``, at 3.57 ns late
-and 3.16 ns early after ``clk`` at the slow corner. Every ``-min`` is 0, so an
-input must not change before the reference's early arrival plus the hold
-uncertainty of 0.05 ns.
+setup included, for an output. It counts from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. The SDC takes that time at one
+of the top's own registers near their mean arrival, picked when the tree is
+built. In the release build that is ``u_slice0.branch_cfg_addr[0]``, at the
+arrivals given above. Every ``-min`` is 0, so an input must not change before
+the reference's early arrival plus the hold uncertainty of 0.05 ns.
 
 .. list-table::
    :header-rows: 1
@@ -200,15 +212,86 @@ func and 20.0 ns in shift. Its release is not checked for removal, because
 in func it passes the two stages of ``reset_sync`` and in shift the tester
 holds it high.
 
-Inside the block the branch has budgets of its own, taken from the top's
-arrivals in the flat timing of run 4 and written to
-``constraints/bdc_branch_budgets.sdc`` by ``make budgets``, each widened by
-the clock plan's reserve of 0.23 ns. They count from the mean arrival of each
-branch's registers, and the branch's port SDC now reads them in place of the
-fixed split of 4.8 ns outside every port, with which the branch of run 4 was
-built. Their ``-max`` runs from 1.28 ns (``prof_go``) to 4.70 ns (``rst_n``)
-on the inputs and from 1.56 ns (``det_valid``) to 3.98 ns (``est_delay``) on
-the outputs. These budgets concern the block's own build, not the chip.
+Branch budgets
+~~~~~~~~~~~~~~
+
+These concern the block's own build, not the chip. The branch's ports are
+budgeted from the top's own clock arrivals and wires at the branch pins.
+``make budgets`` takes them from the flat timing of both levels, the latest
+delay over a group's bits and the four branches for ``-max`` and the earliest
+for ``-min``, each widened by the clock plan's reserve of 0.23 ns, and writes
+``constraints/bdc_branch_budgets.sdc``. An output's ``-min`` is held at 0 or
+above, because the top pads the hold of its capture registers on its own
+side. Each delay counts from the mean arrival of the branch's registers.
+
+The budgets of the release were derived from the top laid out around the
+branch of run 6 t7 (``make budgets``). Their ``-max`` runs from 0.96 ns
+(``prof_go``) to 4.22 ns (``rst_n``) on the inputs and from 1.80 ns
+(``prof_valid``) to 5.41 ns (``sts_valid``) on the outputs, so ``sts_valid``
+keeps 2.59 ns inside the branch. Synthesis does not read them (see Views).
+
+The budgets do not settle. Measured on the top of run 6 t11, which was built
+around the branch made with them, 7 groups need more than the branch was
+built with, because the placer moves the slices' port registers between
+layouts of the same top. This is listed as open (``measure_built_budgets``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Built with (ns)
+     - Measured in run 6 t11 (ns)
+   * - ``cfg_addr``, input ``-max``
+     - 1.39
+     - 3.241
+   * - ``prof_symbol``, output ``-max``
+     - 2.37
+     - 2.949
+   * - ``prof_ready``, output ``-max``
+     - 2.09
+     - 2.493
+   * - ``sts_rdata``, output ``-max``
+     - 2.65
+     - 3.042
+   * - ``win_load``, input ``-max``
+     - 1.37
+     - 1.621
+   * - ``tuner_i``, input ``-max``
+     - 1.86
+     - 1.868
+   * - ``rst_n``, input ``-min``
+     - 0.54
+     - 0.534
+
+The measured figures carry no margin. The flat timing of both levels,
+propagated clocks on the final netlists and extracted parasitics, passes with
+these budgets (run 6 t11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, slow
+     - +0.237
+     - +0.337
+   * - func, fast
+     - +2.210
+     - +0.092
+   * - shift, slow
+     - +9.174
+     - +0.337
+   * - shift, fast
+     - +15.214
+     - +0.080
+
+The worst setup path lies inside each branch, from the transform's stream
+bank select into the first-path search. The worst hold in shift runs from
+``scan_in[3]`` into the east hop. Hold buffers (cells named ``hold*``) take
+1.40% of the standard-cell area of the top and four branches, under the
+limit of 2% that ``make measure`` checks: 419 in each branch (3,788.5 um²)
+and 1,349 in the top (14,821.8 um², 4.29% of the top's cells), run 6 t11.
 
 Hand-off check
 --------------
@@ -228,13 +311,15 @@ corner and view, with ``scripts/handoff_load.tcl``:
 
 It stops on a missing view, on a cell in use that has no Liberty cell, and on
 a pin that the LEF and the Liberty do not both have. It failed as it should
-on copies of the views without ``kielce_bdc_fast.lib``, with ``res_valid``
-renamed in the top's slow Liberty, with ``prof_go`` renamed in the branch's
-typical Liberty, and with the branch's slow Liberty cell renamed.
+on copies of the views of run 4 without ``kielce_bdc_fast.lib``, with
+``res_valid`` renamed in the top's slow Liberty, with ``prof_go`` renamed in
+the branch's typical Liberty, and with the branch's slow Liberty cell
+renamed. It prints the slacks and does not judge them.
 
-On the views of run 4 every session loaded and linked (474 signal pins in
-the top's LEF and Liberty, 226 in the branch's) and timed. The worst slack
-of each group of ports, setup at the slow corner and hold at the fast one:
+On the views of the release build every session loaded and linked (474
+signal pins in the top's LEF and Liberty, 226 in the branch's, 56 cell types
+in use in the top's netlist, each with Liberty) and timed. The worst slack of
+each group of ports, setup at the slow corner and hold at the fast one:
 
 .. list-table::
    :header-rows: 1
@@ -245,49 +330,56 @@ of each group of ports, setup at the slow corner and hold at the fast one:
      - Hold, abstract (ns)
      - Hold, netlist (ns)
    * - ``tuner*`` in
-     - 3.076
-     - 2.502
-     - 0.251
-     - 0.126
+     - 2.884
+     - 2.257
+     - 0.392
+     - 0.202
    * - ``sd_in``
-     - 2.016
-     - 1.441
-     - 0.235
-     - 0.106
+     - 1.808
+     - 1.181
+     - 0.362
+     - 0.168
    * - control link in
-     - 1.021
-     - 0.447
-     - 0.222
-     - 0.098
+     - 0.799
+     - 0.171
+     - 0.384
+     - 0.194
    * - ``sd_out``
-     - 1.595
-     - 1.626
-     - 0.444
-     - 0.324
+     - 1.293
+     - 1.215
+     - 0.551
+     - 0.404
    * - control link out
-     - 2.270
-     - 2.314
-     - 0.256
-     - 0.141
+     - 2.367
+     - 2.280
+     - 0.333
+     - 0.186
    * - ``res_valid``, ``res_data``
-     - 3.372
-     - 3.415
-     - 0.250
-     - 0.135
+     - 3.186
+     - 3.099
+     - 0.335
+     - 0.187
    * - ``scan_out`` (in func)
-     - 1.654
-     - 1.389
-     - 0.324
-     - 0.209
+     - 1.423
+     - 1.158
+     - 0.561
+     - 0.337
 
-The netlist figures are the block's margin, counted from the reference of
-the budgets. The abstract shows up to 0.57 ns more on the inputs because the
-timing tool sets the block's pin ahead of the chip's registers by the
-Liberty's clock tree path (2.854 ns at capture), earlier than the budgets'
-reference (3.57 ns late). A chip that balances its tree to that clock tree
-path therefore has less margin on the inputs than its own timing shows, and
-should keep the netlist figures. ``rst_n`` shows 10.435 ns under the abstract
-and 3.846 ns in the netlist, at the slow corner, against its 8.0 ns bound.
+Every group also has positive slack at the typical corner. The netlist figures
+are the block's margin, counted from the reference of the budgets. The
+control link's inputs keep the least, 0.171 ns, on ``ctl_out_ready`` into
+``u_link.u_tx.ctl_out_data[1]``. That path passes a delay cell of 0.66 ns
+(``sg13g2_dlygate4sd3_1``) behind the input buffer, which the hold repair put
+there against the ``-min`` of 0, so the chip must meet the 4.4 ns of that
+budget in full.
+
+The abstract shows 0.63 ns more on every input group because the timing tool
+sets the block's pin ahead of the chip's registers by the Liberty's clock
+tree path (2.440 ns at capture), earlier than the budgets' reference
+(3.19 ns late). A chip that balances its tree to that clock tree path
+therefore has less margin on the inputs than its own timing shows, and
+should keep the netlist figures. ``rst_n`` shows 9.460 ns under the abstract
+and 3.650 ns in the netlist, at the slow corner, against its 8.0 ns bound.
 
 Power
 -----
@@ -295,13 +387,20 @@ Power
 The supply enters only at the ends of the top's TopMetal2 straps on the west
 and east edges, where the chip's grid must join them. The straps run across
 the die, VDD and VSS alternating, 10 um wide at a pitch of 100 um for each
-net. Below them the top has TopMetal1 straps of 2.2 um, in pairs 2.2 um
-apart, twelve pairs to each branch pitch of 935.04 um, and Metal1 rails of
-0.44 um. Each branch is
-fed over its TopMetal1 supply pins from the top's TopMetal2 straps. The strap
+net, 19 of VDD and 18 of VSS at the frozen outline. Below them the top has
+TopMetal1 straps of 2.2 um, in pairs 2.2 um apart, twelve pairs to each
+branch pitch of 935.04 um, and Metal1 rails of 0.44 um. Each branch is fed
+over its TopMetal1 supply pins from the top's TopMetal2 straps. The strap
 positions are in the section on supply straps at the end. Two narrower
 straps (5 um, near the south edge) stop 1.92 um short of both edges and
-cannot be joined there.
+cannot be joined there. The final checks of both levels in the release build
+find no fault in the supply pins or the grid.
+
+The IR limits split the 3% rail budget between the levels, 1.5% in the
+branch and 1.5% in the top. The release build's static IR drop and power come
+from its sign-off's report and are not in this document. The last figures
+measured are those of run 4, at the 188 um strip and the branch before the
+post-freeze changes, and they are only a scale for the release:
 
 .. list-table::
    :header-rows: 1
@@ -322,22 +421,19 @@ cannot be joined there.
      -
      - 126.38 mW (top sign-off), without the branches
 
-The IR limits split the 3% rail budget between the levels. The top's run
-takes the branches' power only as their Liberty views state it, and those
-views hold no power tables. So the top's figure leaves out the branches'
-current through the top's grid, and its IR drop is an estimate. The top and
-four branches at their own figures come to about 222 mW, an estimate from
-two runs rather than one.
+The top's run takes the branches' power only as their Liberty views state
+it, and those views hold no power tables. So the top's figure leaves out the
+branches' current through the top's grid, and its IR drop is an estimate.
+The same holds for the release.
 
 Scan
 ----
 
 There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Bits 3:0
 are the top's own, and bits 4k+7:4k+4 are branch k's four chains, passed
-straight through the top. The lengths and latencies below come from the scan
-stitch reports of the final databases of run 4 and from ``make scan_sim``,
-which shifted every chain of the routed netlists (``SCAN PASS 20 chains,
-15538 flops, 964 shift cycles, longest latency 856`` at the top).
+straight through the top. The lengths below come from the scan stitch
+reports of the release build (``reports/scan_chains.txt`` of each level),
+14,771 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -349,36 +445,40 @@ which shifted every chain of the routed netlists (``SCAN PASS 20 chains,
      - Latency (cycles)
    * - 0 to 3
      - the top's own
-     - 855, 856, 855, 856
+     - 654, 655, 655, 655
      - 0
-     - 855, 856, 855, 856
+     - 654, 655, 655, 655
    * - 4k+4
      - branch k, chain 0
-     - 757
-     - 116
-     - 756
+     - 759
+     - 120
+     - 758
    * - 4k+5
      - branch k, chain 1
-     - 757
-     - 153
-     - 756
+     - 760
+     - 158
+     - 759
    * - 4k+6
      - branch k, chain 2
-     - 757
-     - 134
-     - 756
+     - 759
+     - 136
+     - 758
    * - 4k+7
      - branch k, chain 3
-     - 758
-     - 125
-     - 757
+     - 760
+     - 114
+     - 759
 
 Each branch chain starts with the SRAM input registers, which take their
 data on the falling edge of ``clk``. The first flop therefore takes
 ``scan_in`` half a cycle after the tester's rising edge, and the chain's
 latency is one cycle less than its flop count. The top's chains have no
-falling-edge flops, and each ends on a flop with a reset, so every
-``scan_out`` is 0 during reset.
+falling-edge flops, and each ends on a tuner port register with a reset
+(``tuner_valid_port[k]``), so every top ``scan_out`` is 0 during reset. The
+latencies follow that rule, which ``make scan_sim`` confirmed on the routed
+netlists of run 4 (``SCAN PASS 20 chains, 15538 flops, 964 shift cycles,
+longest latency 856``). The netlists of the release were not shift-simulated
+for this document.
 
 The test program must:
 
@@ -391,9 +491,10 @@ The test program must:
   bench drives it 5 ns after the rising edge and reads ``scan_out`` 5 ns
   before the next one.
 * Count each chain's latency from the table, and pad the shorter chains to
-  the longest, 856 cycles in run 4.
+  the longest, 759 cycles (branch chains 1 and 3).
 
-Only the shift was simulated. Capture was not, and no test patterns exist.
+Only the shift was simulated, and only in run 4. Capture was not, and no test
+patterns exist.
 
 Reset
 -----
@@ -411,6 +512,8 @@ through the block's own synchronizer. The interface document has the rest.
 Not checked
 -----------
 
+* The release build's sign-off figures (slack, IR drop, power) are not in
+  this document. They come from the sign-off's report.
 * The kit's SRAMs were not checked inside at DRC. At the top the branches
   count by their own passing run.
 * Density was not checked, and no metal fill was drawn. Both are left to the
@@ -421,10 +524,15 @@ Not checked
   Every fast-corner figure that passes an SRAM, inside the branches and so
   in the branch's fast view, is an estimate.
 * The scan ports have no arcs in the Liberty views, so their shift timing
-  rests on the sign-off's own shift timing of each level, not on the views.
-* Scan capture was not simulated, and no test patterns were made.
-* The hand-off check times one stand-in chip with ideal clocks. It does not
-  check the GDS against the LEF, which the sign-off's checks of each level
-  cover.
+  rests on the sign-off's own shift timing of each level and on the flat
+  timing of run 6 t11 in shift, not on the views.
+* The release netlists were not shift-simulated, capture was never
+  simulated, and no test patterns were made.
+* The branch's budgets fall short of the top of run 6 t11 on 7 groups (see
+  Branch budgets). Only the flat timing of both levels covers those paths.
+* The hand-off check times one stand-in chip with ideal clocks and prints
+  slacks without a limit. A group of ports that lost every path would print
+  ``no path`` and not stop the check. It does not check the GDS against the
+  LEF, which the sign-off's checks of each level cover.
 
 .. include:: pins.rst

@@ -628,8 +628,9 @@ side, where its repair times the branch's view; otherwise both levels would
 pad the same path. Synthesis of the branch takes the first plan's fixed split
 instead (4.8 ns outside, 3.2 ns inside), which is tighter than any derived
 budget, so that the synthesized netlist does not move when the budgets are
-derived again. Every registered branch port keeps at least 3.4 ns inside
-the branch under the derived budgets.
+derived again. Under the budgets that the branch is built with, every
+registered branch port keeps at least 2.59 ns inside the branch (``sts_valid``,
+5.41 ns outside).
 
 The top's ``rst_n`` asserts asynchronously and is released through the
 two-stage ``reset_sync``. Each branch registers the synchronized reset once
