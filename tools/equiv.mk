@@ -22,7 +22,7 @@ EQUIV_STAGES_kielce_bdc :=
 
 # synthesis as the flow runs it, with its stages kept: $(call equiv_stages,LEVEL)
 define equiv_stages
-env SYNTH_TOP='$(1)' SYNTH_FILES='$(BUILD)/$(1)/rtl.f' SYNTH_SDC='constraints/$(1)_func.sdc' \
+env SYNTH_TOP='$(1)' SYNTH_FILES='$(BUILD)/$(1)/rtl.f' SYNTH_SDC='$(SYNTH_SDC_$(1))' \
 	  SYNTH_BLACKBOXES='$(SYNTH_BOXES_$(1))' SYNTH_EXTRA_LIBS='$(SYNTH_LIBS_$(1))' \
 	  SYNTH_EXTRA_LEFS='$(if $(SYNTH_LIBS_$(1)),$(BRANCH_LEF))' SYNTH_OUT='$(EQUIV_DIR)/$(1)/synth' \
 	  THREADS='$(THREADS)' EQUIV_STAGES='$(EQUIV_DIR)/$(1)/in/stages' \
