@@ -397,29 +397,26 @@ cannot be joined there. The final checks of both levels in the release build
 find no fault in the supply pins or the grid.
 
 The IR limits split the 3% rail budget between the levels, 1.5% in the
-branch and 1.5% in the top. The release build's static IR drop and power come
-from its sign-off's report and are not in this document. The last figures
-measured are those of run 4, at the 188 um strip and the branch before the
-post-freeze changes, and they are only a scale for the release:
+branch and 1.5% in the top. The release build's sign-off gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run 4
+     - Release build
    * - static IR drop, branch
      - 1.5%
-     - 0.11% (branch sign-off)
+     - 0.113% (1.35 mV, branch sign-off)
    * - static IR drop, top
      - 1.5%
-     - 0.11% (top sign-off), an estimate
+     - 0.124% (1.49 mV, top sign-off), an estimate
    * - power of the workload run, one branch
      -
-     - 23.92 mW (branch sign-off)
+     - 24.0 mW (branch sign-off)
    * - power of the workload run, top
      -
-     - 126.38 mW (top sign-off), without the branches
+     - 122.0 mW (top sign-off), without the branches
 
 The top's run takes the branches' power only as their Liberty views state
 it, and those views hold no power tables. So the top's figure leaves out the
@@ -476,9 +473,9 @@ latency is one cycle less than its flop count. The top's chains have no
 falling-edge flops, and each ends on a tuner port register with a reset
 (``tuner_valid_port[k]``), so every top ``scan_out`` is 0 during reset. The
 latencies follow that rule, which ``make scan_sim`` confirmed on the routed
-netlists of run 4 (``SCAN PASS 20 chains, 15538 flops, 964 shift cycles,
-longest latency 856``). The netlists of the release were not shift-simulated
-for this document.
+netlists of the release build (``SCAN PASS 20 chains, 14771 flops, 867 shift
+cycles, longest latency 759`` at the top, ``SCAN PASS 4 chains, 3038 flops``
+in the branch).
 
 The test program must:
 
@@ -512,8 +509,6 @@ through the block's own synchronizer. The interface document has the rest.
 Not checked
 -----------
 
-* The release build's sign-off figures (slack, IR drop, power) are not in
-  this document. They come from the sign-off's report.
 * The kit's SRAMs were not checked inside at DRC. At the top the branches
   count by their own passing run.
 * Density was not checked, and no metal fill was drawn. Both are left to the
@@ -526,8 +521,7 @@ Not checked
 * The scan ports have no arcs in the Liberty views, so their shift timing
   rests on the sign-off's own shift timing of each level and on the flat
   timing of run 6 t11 in shift, not on the views.
-* The release netlists were not shift-simulated, capture was never
-  simulated, and no test patterns were made.
+* Scan capture was never simulated, and no test patterns were made.
 * The branch's budgets fall short of the top of run 6 t11 on 7 groups (see
   Branch budgets). Only the flat timing of both levels covers those paths.
 * The hand-off check times one stand-in chip with ideal clocks and prints

@@ -263,8 +263,10 @@ stage (run below).
 Last figures
 ------------
 
-From ``make THREADS=8 measure`` on the final netlists and extracted SPEF of
-both levels of commit f076076 (run 6 t11 in ``runs/README.rst``).
+From ``make signoff THREADS=8`` on a clean checkout of commit 670930f, the
+release (run 7 in ``runs/README.rst``), whose ``make measure`` ran on the
+final netlists and extracted SPEF of both levels. Run 6 t11 gave the same
+figures from the same final DEFs.
 
 .. list-table::
    :header-rows: 1

@@ -154,6 +154,15 @@ SRAM macros.
      - routed at both levels
      - 0 at both levels
      - 342,013 and 255,772
+   * - 7, release: make signoff on a clean checkout of 670930f
+     - bdc_branch, kielce_bdc
+     - GDS, sign-off PASS at both levels
+     - sign-off: branch +0.379, top +0.429; flat +0.237
+     - 0.000
+     - sign-off: branch +0.115, top +0.171; flat +0.092 (fast)
+     - routed at both levels
+     - 0 at both levels
+     - 342,013 and 255,772
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -161,6 +170,7 @@ Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
 5) and ``2026-12-23-branch-closure.rst`` (run 6). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
-record names); run 6 t11 is the design of commit f076076. ``signoff.csv`` is written by
+record names); run 6 t11 is the design of commit f076076, and run 7 built
+the same final DEFs from a clean checkout of 670930f. ``signoff.csv`` is written by
 ``signoff run --record`` (``make signoff``) and holds the figures of the
 last recorded sign-off of each level.
