@@ -4,7 +4,8 @@ Kielce-BDC release 1.0
 Release 1.0 hands ``kielce_bdc`` to chip integration: the top with its four
 hardened ``bdc_branch`` partitions, at the frozen outline of 3,741.6 x
 1,855.56 um in IHP SG13G2, 125 MHz. The design is commit 670930f; the
-commits after it change documents only. ``make signoff THREADS=8`` on a
+commits after it change documents and the hint synthesis of the
+equivalence check, which CI runs and the sign-off does not read. ``make signoff THREADS=8`` on a
 clean checkout of that commit builds both levels from RTL to GDS, the
 hand-off views and their check, runs the sign-off command at both levels
 and the project's own checks. Its figures are in the README's table.

@@ -11,7 +11,7 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 ![The block from its GDS: four branches, each with its SRAM column (blue), logic channels and cleared side channels, and the top's strip along the north edge](doc/images/kielce_bdc_layout.png)
 
-**Release 1.0.** The design is commit 670930f, and the release commit adds documents only. The sign-off command gives **SIGNOFF PASS** at both levels, and every project check passes but two, which stay open in `signoff/pending` with their figures and causes (below): the branch's utilization after scan and its built port budgets. By the project's own rule the design is therefore not yet signed off in full. The release notes are in
+**Release 1.0.** The design is commit 670930f; the later commits change documents and the equivalence check's hint synthesis, which CI runs and the sign-off does not read. The sign-off command gives **SIGNOFF PASS** at both levels, and every project check passes but two, which stay open in `signoff/pending` with their figures and causes (below): the branch's utilization after scan and its built port budgets. By the project's own rule the design is therefore not yet signed off in full. The release notes are in
 [doc/release-1.0.rst](doc/release-1.0.rst), the integration notes for the
 chip team in [doc/integration.rst](doc/integration.rst).
 
@@ -19,7 +19,7 @@ chip team in [doc/integration.rst](doc/integration.rst).
 
 Every figure below is from one `make signoff THREADS=8` on a clean checkout
 of commit 670930f, the design of the release (later commits change
-documents only): both levels built from RTL to GDS, the sign-off command
+documents and the hint synthesis of the equivalence check only): both levels built from RTL to GDS, the sign-off command
 on each (excerpts in [runs/signoff/](runs/signoff/), figures in
 [runs/signoff.csv](runs/signoff.csv)), and the project's own checks. The
 same design is run 6 t11 of [runs/README.rst](runs/README.rst), whose final
