@@ -57,7 +57,8 @@ named on the command line.
      - ``build/LEVEL/6_final.def``
      - hold buffers
    * - ``UTIL_DEF_LEVEL``
-     - ``build/LEVEL/3_3_detail_place.def``
+     - ``build/LEVEL/2_2_scan_swap.def``, with ``3_3_detail_place.def`` and
+       ``4_1_cts.def`` beside it
      - utilization
    * - ``CROSSING_DB``, ``CROSSING_DEF``
      - ``build/bdc_branch/5_1_global_route.odb`` and ``.def``
