@@ -757,8 +757,8 @@ segment from each port is short and the middle segment gets the whole
 cycle. The stations are fenced; the slices, hops and sums find their places
 by their connections to the branch pins and to each other.
 
-The top's cells take 293,788 um² after scan, 56.4% of the free area of
-521,189 um²: the north strip (3,737.76 x 118.48 um, 442,850 um²), the south
+The top's cells take 293,109 um² after scan, 56.2% of the free area of
+521,189 um² in the release (56.4% in the first attempt): the north strip (3,737.76 x 118.48 um, 442,850 um²), the south
 strip and the two side margins of 13.44 um, less the branch row with its
 halos and channels. The south strip and the side margins hold little of it,
 so the north strip itself runs at about 75% after the clock tree.
