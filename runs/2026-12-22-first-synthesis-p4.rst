@@ -43,7 +43,7 @@ corner, registers kept under their own names (``make bdc_branch`` with
      -
 
 The plan's outline of 910 x 1,650 um would have been at 179% utilization, and
-global placement stopped (GPL-0301). With the height derived from 62% the
+global placement stopped because the cells did not fit the rows. With the height derived from 62% the
 branch came to 910 x 2,782 um, which makes a die of about 10.6 mm² against the
 die plan's 7 mm². On that scratch outline placement met timing (WNS 0.000 ns
 after repair at placement; -0.532 ns after global placement, in the

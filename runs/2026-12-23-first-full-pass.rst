@@ -99,7 +99,7 @@ extracted wires, as in the branch, closed it.
 Across the levels
 -----------------
 
-``make measure`` on the final netlists and SPEF (one laypnr session a mode
+``make measure`` on the final netlists and SPEF (one layout tool session a mode
 and corner):
 
 .. list-table::
