@@ -12,7 +12,7 @@ $(foreach stage,$(STAGES),$(BUILD)/kielce_bdc/stamps/$(stage).sha): $(BRANCH_LEF
 $(eval $(call layout_stage,kielce_bdc,floorplan,flow/top/floorplan.tcl,$(BUILD)/kielce_bdc/1_synth.v,$(TOP_COMMON) flow/common/tracks.tcl))
 $(eval $(call layout_stage,kielce_bdc,scan_swap,flow/top/scan_swap.tcl,$(BUILD)/kielce_bdc/2_1_floorplan.odb,$(TOP_COMMON) flow/common/scan_swap.tcl))
 $(eval $(call layout_stage,kielce_bdc,pdn,flow/top/pdn.tcl,$(BUILD)/kielce_bdc/2_2_scan_swap.odb,$(TOP_COMMON)))
-$(eval $(call layout_stage,kielce_bdc,global_place,flow/top/global_place.tcl,$(BUILD)/kielce_bdc/2_3_pdn.odb,$(TOP_COMMON)))
+$(eval $(call layout_stage,kielce_bdc,global_place,flow/top/global_place.tcl,$(BUILD)/kielce_bdc/2_3_pdn.odb,$(TOP_COMMON) flow/top/port_registers.tcl))
 $(eval $(call layout_stage,kielce_bdc,scan_stitch,flow/top/scan_stitch.tcl,$(BUILD)/kielce_bdc/3_1_global_place.odb,$(TOP_COMMON) flow/common/scan_stitch.tcl))
 $(eval $(call layout_stage,kielce_bdc,detail_place,flow/top/detail_place.tcl,$(BUILD)/kielce_bdc/3_2_scan_stitch.odb,$(TOP_COMMON) $(LAYOUT_HOOKS)))
 

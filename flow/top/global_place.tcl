@@ -40,6 +40,10 @@ set station_top [expr {[[$block getCoreArea] yMax] / double($dbu) - $station_ins
 fence u_station_west [expr {$die_width * 0.25}] $station_bottom $station_top $station_width
 fence u_station_east [expr {$die_width * 0.75}] $station_bottom $station_top $station_width
 
+# The registers at the branch pins, fixed before the placer starts
+source flow/top/port_registers.tcl
+place_port_registers
+
 # The south strip holds the tuner registers and port buffers alone. A partial
 # blockage keeps the placer from spilling the north strip's overflow into it; it
 # goes again after placement, since the legalizer would clear the strip.

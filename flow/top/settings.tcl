@@ -51,6 +51,13 @@ set station_inset 4
 set south_strip_density 30
 set place_density 0.70
 set place_seed 1
+# the top's registers at the branch pins (flow/top/port_registers.tcl): in the
+# first rows above the pins, each taking 1/fill of its width, at most shift um
+# from the mean x of its pins, output registers up to depth gates behind the pin
+set port_register_rows 16
+set port_register_fill 0.6
+set port_register_shift 120
+set port_register_depth 2
 
 # scan stitch: the top's own chains; bits 19:4 belong to the branches
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
