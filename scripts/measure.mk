@@ -122,15 +122,18 @@ clock_arrival: $(FLAT)/func_slow.summary
 	@$(call judge,python3 scripts/clock_arrival.py --session $(FLAT)/func_slow --report $(FLAT)/clock_arrival.rpt \
 	  --pending $(PENDING),$(FLAT)/clock_arrival.txt)
 
-# The budgets keep the clock plan's reserve of 0.23 ns for later changes at the
-# top. The top does not register bit 15 of det_metric, which the branch holds
-# at 0, so that bit has no path.
-BUDGET_MARGIN := 0.23
+# Margins for later changes at the top (the plan's port budget section): -min
+# keeps the clock plan's reserve of 0.23 ns, and -max adds to it the largest
+# move of a group's latest arrival between two layouts of the top, 1.45 ns. The
+# top does not register bit 15 of det_metric, which the branch holds at 0, so
+# that bit has no path.
+BUDGET_EARLY_MARGIN := 0.23
+BUDGET_LATE_MARGIN := 1.68
 BUDGET_UNLOADED := det_metric[15]
 
 budgets: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@$(call judge,python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
-	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --margin $(BUDGET_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
+	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --late-margin $(BUDGET_LATE_MARGIN) --early-margin $(BUDGET_EARLY_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
 	  --built constraints/bdc_branch_budgets.sdc \
 	  --table $(FLAT)/port_budgets.rpt --source '$(MEAS_SOURCE)' --pending $(PENDING),$(FLAT)/port_budgets.txt)
 
@@ -138,7 +141,7 @@ budgets: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 # hand once the top is laid out: the branch is then built against them.
 budgets_update: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
-	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --margin $(BUDGET_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
+	  --sdc $(BUDGET_SDC) --toml $(BUDGET_TOML) --late-margin $(BUDGET_LATE_MARGIN) --early-margin $(BUDGET_EARLY_MARGIN) --unloaded '$(BUDGET_UNLOADED)' \
 	  --table $(FLAT)/port_budgets.rpt --source '$(MEAS_SOURCE)' > $(FLAT)/port_budgets_update.txt
 	cp $(BUDGET_SDC) constraints/bdc_branch_budgets.sdc
 	cp $(BUDGET_TOML) signoff/bdc_branch_budgets.toml
@@ -208,12 +211,12 @@ budgets_bad: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@for corner in slow fast; do \
 	  python3 scripts/measure_spoil.py unclock-port $(FLAT)/func_$$corner.ports $(MEAS_BAD)/budgets/func_$$corner.ports || exit 1; done
 	@$(call expect_fail,python3 scripts/port_budgets.py --sessions $(MEAS_BAD)/budgets/func_slow $(MEAS_BAD)/budgets/func_fast \
-	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --margin $(BUDGET_MARGIN) \
+	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --late-margin $(BUDGET_LATE_MARGIN) --early-margin $(BUDGET_EARLY_MARGIN) \
 	  --unloaded '$(BUDGET_UNLOADED)' --table $(MEAS_BAD)/budgets/budgets.rpt,$(MEAS_BAD)/budgets.txt,2,^ERROR port budgets: .*without a timed path, such as .*win_load)
 	@sed 's/^\(set_input_delay {\*}$$outside -max\) [0-9.]* \(\[get_ports cfg_valid\]\)$$/\1 0.00 \2/' \
 	  constraints/bdc_branch_budgets.sdc > $(MEAS_BAD)/budgets/built.sdc
 	@$(call expect_fail,python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \
-	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --margin $(BUDGET_MARGIN) \
+	  --sdc $(MEAS_BAD)/budgets/budgets.sdc --toml $(MEAS_BAD)/budgets/budgets.toml --late-margin $(BUDGET_LATE_MARGIN) --early-margin $(BUDGET_EARLY_MARGIN) \
 	  --unloaded '$(BUDGET_UNLOADED)' --built $(MEAS_BAD)/budgets/built.sdc --table $(MEAS_BAD)/budgets/budgets.rpt,$(MEAS_BAD)/budgets_built.txt,1,^FAIL built budgets: .*cfg_valid -max 0.00)
 
 hold_buffers_bad:

@@ -56,7 +56,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the budget SDC to write")
     parser.add_argument("--table", required=True, help="the table of every port's figures to write")
     parser.add_argument("--toml", required=True, help="the sign-off configuration's port entries to write")
-    parser.add_argument("--margin", type=float, required=True, help="ns added to every -max and taken off every -min")
+    parser.add_argument("--late-margin", type=float, required=True, help="ns added to every -max")
+    parser.add_argument("--early-margin", type=float, required=True, help="ns taken off every -min")
     parser.add_argument("--unloaded", nargs="*", default=[], help="port bits that the top leaves unloaded, with no path")
     parser.add_argument("--source", default="", help="what the sessions timed, for the SDC's header")
     parser.add_argument("--built", help="the budget SDC that the branch was built with, checked against the new budgets")
@@ -130,13 +131,14 @@ def main():
         sdc.write(f", on {args.source}.\n" if args.source else ".\n")
         sdc.write("# Each delay counts from the branch's mean flop arrival ($outside) and is the worst over the\n")
         sdc.write("# port's bits and the four branches: the latest for -max, the earliest for -min, each\n")
-        sdc.write(f"# widened by a margin of {args.margin:g} ns for later changes at the top. An output's -min\n")
-        sdc.write("# stays at 0 or above: the top pads the hold of its capture registers on its own side.\n")
+        sdc.write(f"# widened for later changes at the top, -max by {args.late_margin:g} ns and -min by {args.early_margin:g} ns.\n")
+        sdc.write("# An output's -min stays at 0 or above: the top pads the hold of its capture registers on\n")
+        sdc.write("# its own side.\n")
         for budget in sorted(budgets.values(), key=lambda b: (b.direction, b.name)):
             command = "set_input_delay" if budget.direction == "input" else "set_output_delay"
             ports = f"{{{budget.name}}}" if "[" in budget.name else budget.name
-            budget.sdc_late = math.ceil((budget.late[0] + args.margin) * 100 - 1e-6) / 100
-            budget.sdc_early = math.floor((budget.early[0] - args.margin) * 100 + 1e-6) / 100
+            budget.sdc_late = math.ceil((budget.late[0] + args.late_margin) * 100 - 1e-6) / 100
+            budget.sdc_early = math.floor((budget.early[0] - args.early_margin) * 100 + 1e-6) / 100
             # The top meets hold into its capture registers on its own side,
             # where its repair times the branch's view, so an output's -min
             # stays at 0 or above and the two levels never pad one path twice.
