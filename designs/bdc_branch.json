@@ -65,6 +65,7 @@
     "instance": "dut.u_branch0",
     "plusargs": [
       "+test=workload",
+      "+test=acquire +seed=2",
       "+test=silence",
       "+test=overlap",
       "+test=link"
