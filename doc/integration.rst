@@ -8,14 +8,14 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-This is the release design of commit f076076: the top at the frozen outline,
-with a north strip of 118.48 um, the per-branch slices in the top and the
-branch budgets derived from the top. The views, pins and hand-off figures
-below come from the release build (clean checkout of f076076, make signoff).
-The flat timing, clock arrivals, hold buffers and budgets come from run 6 t11
-of the table of runs, which is the same design. Its final DEFs and netlists
-of both levels are the same files as those of the release build. Every table
-names its run. The sign-off result of the release is kept with the sign-off
+This is the design of release 1.1, commit 6f2f614: the top at the frozen
+outline, with a north strip of 118.48 um, the per-branch slices in the top
+with their registers at the branch pins fixed, and the branch budgets
+derived from the top. The views, pins and figures below come from the
+release build (``make signoff`` on a clean checkout of f702895, whose only
+change from 6f2f614 is the bench), run 11 of the table of runs. Run 10
+built the same final DEFs and netlists from 6f2f614. Every table names its
+run. The sign-off result of the release is kept with the sign-off
 runs and in the README's status.
 
 Pins
@@ -124,8 +124,8 @@ scan.
 The block's tree starts at one buffer behind the pin. It runs a trunk to the
 four branch clock pins, which the edge reaches 1.10 ns after ``clk``, and,
 through a delay chain of twelve buffers, the top's own tree. From the pin the
-latency is (clock arrival report of run 6 t11, flat timing at the slow corner,
-late, with the 5% derate):
+latency is (clock arrival report of the release build, run 11, flat timing
+at the slow corner, late, with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -137,37 +137,38 @@ late, with the 5% derate):
      - Mean (ns)
    * - top's own flops
      - 2,619
-     - 3.035
-     - 3.247
-     - 3.162
+     - 3.136
+     - 3.360
+     - 3.306
    * - branch flops, SRAM input registers and SRAMs, four branches
      - 12,180
-     - 2.760
-     - 3.052
-     - 2.863
+     - 2.795
+     - 3.214
+     - 2.952
    * - every sink
      - 14,799
-     - 2.760
-     - 3.247
-     - 2.916
+     - 2.795
+     - 3.360
+     - 3.015
 
 The SRAM input registers count from the falling edge, on which they take
-their data. The skew over every sink is 0.487 ns against the plan's 0.7 ns,
-and the insertion 3.247 ns against 5.1 ns. The slow Liberty view gives the
-pin a clock tree path of 2.440 ns (earliest) to 2.956 ns (latest) for a
+their data. The skew over every sink is 0.566 ns against the plan's 0.7 ns,
+and the insertion 3.360 ns against 5.1 ns. The slow Liberty view gives the
+pin a clock tree path of 2.432 ns (earliest) to 3.063 ns (latest) for a
 rising edge at zero input slew, which is what the chip's timing takes as the
 block's insertion delay.
 
 What the chip's tree must give the pin:
 
 * The chip's registers that face the block must see their clock at the time
-  of the budgets' reference register (next section), 3.19 ns late and
-  2.80 ns early after the edge reaches ``clk`` at the slow corner, and
-  1.32 ns and 1.14 ns at the fast corner (run 6 t11). The block's own
-  registers lie within 0.43 ns before to 0.05 ns after that time at the slow
-  corner. The budgets already carry the 0.24 ns of setup uncertainty.
+  of the budgets' reference register (next section), 3.30 ns late and
+  2.92 ns early after the edge reaches ``clk`` at the slow corner, and
+  1.20 ns early at the fast corner (run 11; the late arrival at the fast
+  corner was not measured for this release). The block's own registers lie
+  within 0.17 ns before to 0.06 ns after that time at the slow corner. The
+  budgets already carry the 0.24 ns of setup uncertainty.
 * A chip that balances its tree to the Liberty's clock tree path instead
-  clocks its registers about 0.75 ns before the reference at the slow
+  clocks its registers about 0.87 ns before the reference at the slow
   corner, which the inputs' budgets do not allow for (see Hand-off check).
 * The pin is one buffer input (0.038 pF in the slow view) and was timed with
   the port driven by ``sg13g2_buf_4``. A softer edge adds its delay to every
@@ -181,7 +182,7 @@ register to the pin for an input and from the pin to the chip's register,
 setup included, for an output. It counts from the mean clock arrival at the
 block's registers, not from the ``clk`` pin. The SDC takes that time at one
 of the top's own registers near their mean arrival, picked when the tree is
-built. In the release build that is ``u_slice0.branch_cfg_addr[0]``, at the
+built. In the release build that is ``u_slice0.prof_data[21]``, at the
 arrivals given above. Every ``-min`` is 0, so an input must not change before
 the reference's early arrival plus the hold uncertainty of 0.05 ns.
 
@@ -219,53 +220,24 @@ These concern the block's own build, not the chip. The branch's ports are
 budgeted from the top's own clock arrivals and wires at the branch pins.
 ``make budgets`` takes them from the flat timing of both levels, the latest
 delay over a group's bits and the four branches for ``-max`` and the earliest
-for ``-min``, each widened by the clock plan's reserve of 0.23 ns, and writes
+for ``-min``, ``-max`` widened by 1.68 ns and ``-min`` by the clock plan's
+reserve of 0.23 ns (the plan's clocks section derives both), and writes
 ``constraints/bdc_branch_budgets.sdc``. An output's ``-min`` is held at 0 or
 above, because the top pads the hold of its capture registers on its own
 side. Each delay counts from the mean arrival of the branch's registers.
 
-The budgets of the release were derived from the top laid out around the
-branch of run 6 t7 (``make budgets``). Their ``-max`` runs from 0.96 ns
-(``prof_go``) to 4.22 ns (``rst_n``) on the inputs and from 1.80 ns
-(``prof_valid``) to 5.41 ns (``sts_valid``) on the outputs, so ``sts_valid``
-keeps 2.59 ns inside the branch. Synthesis does not read them (see Views).
+The budgets of the release were derived from the top laid out with its port
+registers fixed, around the branch of release 1.0 (run 9 p1, ``make
+budgets``). Their ``-max`` runs from 2.53 ns (``cfg_write``) to 6.15 ns
+(``rst_n``) on the inputs and from 2.77 ns (``prof_valid``) to 6.32 ns
+(``sts_valid``) on the outputs, so ``sts_valid`` keeps 1.68 ns inside the
+branch. Synthesis does not read them (see Views). Measured on the top built
+around the branch made with them (run 11), every group is covered. The
+closest is ``rst_n``, which arrives at 6.116 ns against its 6.15 ns, so the
+top's reset buffering is the first thing to check when the top changes.
 
-The budgets do not settle. Measured on the top of run 6 t11, which was built
-around the branch made with them, 7 groups need more than the branch was
-built with, because the placer moves the slices' port registers between
-layouts of the same top. This is listed as open (``measure_built_budgets``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Built with (ns)
-     - Measured in run 6 t11 (ns)
-   * - ``cfg_addr``, input ``-max``
-     - 1.39
-     - 3.241
-   * - ``prof_symbol``, output ``-max``
-     - 2.37
-     - 2.949
-   * - ``prof_ready``, output ``-max``
-     - 2.09
-     - 2.493
-   * - ``sts_rdata``, output ``-max``
-     - 2.65
-     - 3.042
-   * - ``win_load``, input ``-max``
-     - 1.37
-     - 1.621
-   * - ``tuner_i``, input ``-max``
-     - 1.86
-     - 1.868
-   * - ``rst_n``, input ``-min``
-     - 0.54
-     - 0.534
-
-The measured figures carry no margin. The flat timing of both levels,
-propagated clocks on the final netlists and extracted parasitics, passes with
-these budgets (run 6 t11):
+The flat timing of both levels, propagated clocks on the final netlists and
+extracted parasitics, passes with these budgets (run 11):
 
 .. list-table::
    :header-rows: 1
@@ -274,24 +246,22 @@ these budgets (run 6 t11):
      - Setup WNS (ns)
      - Hold WNS (ns)
    * - func, slow
-     - +0.237
-     - +0.337
+     - +0.275
+     - +0.255
    * - func, fast
-     - +2.210
-     - +0.092
+     - +2.238
+     - +0.064
    * - shift, slow
-     - +9.174
-     - +0.337
+     - +5.594
+     - +0.255
    * - shift, fast
-     - +15.214
-     - +0.080
+     - +14.231
+     - +0.064
 
-The worst setup path lies inside each branch, from the transform's stream
-bank select into the first-path search. The worst hold in shift runs from
-``scan_in[3]`` into the east hop. Hold buffers (cells named ``hold*``) take
-1.40% of the standard-cell area of the top and four branches, under the
-limit of 2% that ``make measure`` checks: 419 in each branch (3,788.5 um²)
-and 1,349 in the top (14,821.8 um², 4.29% of the top's cells), run 6 t11.
+The worst setup path lies inside each branch, from the transform's read
+registers into the first-path search. Hold buffers (cells named ``hold*``)
+take 1.85% of the standard-cell area of the top and four branches, under the
+limit of 2% that ``make measure`` checks.
 
 Hand-off check
 --------------
@@ -317,7 +287,7 @@ the branch's typical Liberty, and with the branch's slow Liberty cell
 renamed. It prints the slacks and does not judge them.
 
 On the views of the release build every session loaded and linked (474
-signal pins in the top's LEF and Liberty, 226 in the branch's, 56 cell types
+signal pins in the top's LEF and Liberty, 226 in the branch's, 55 cell types
 in use in the top's netlist, each with Liberty) and timed. The worst slack of
 each group of ports, setup at the slow corner and hold at the fast one:
 
@@ -330,56 +300,55 @@ each group of ports, setup at the slow corner and hold at the fast one:
      - Hold, abstract (ns)
      - Hold, netlist (ns)
    * - ``tuner*`` in
-     - 2.884
-     - 2.257
-     - 0.392
-     - 0.202
+     - 2.949
+     - 2.176
+     - 0.398
+     - 0.285
    * - ``sd_in``
-     - 1.808
-     - 1.181
-     - 0.362
-     - 0.168
+     - 1.824
+     - 1.051
+     - 0.319
+     - 0.202
    * - control link in
-     - 0.799
-     - 0.171
-     - 0.384
-     - 0.194
+     - 1.145
+     - 0.372
+     - 0.326
+     - 0.214
    * - ``sd_out``
-     - 1.293
-     - 1.215
-     - 0.551
-     - 0.404
+     - 1.309
+     - 1.369
+     - 0.482
+     - 0.258
    * - control link out
-     - 2.367
-     - 2.280
-     - 0.333
-     - 0.186
+     - 1.726
+     - 1.787
+     - 0.348
+     - 0.138
    * - ``res_valid``, ``res_data``
-     - 3.186
-     - 3.099
-     - 0.335
-     - 0.187
+     - 2.102
+     - 2.116
+     - 0.348
+     - 0.139
    * - ``scan_out`` (in func)
-     - 1.423
-     - 1.158
-     - 0.561
-     - 0.337
+     - 1.410
+     - 1.189
+     - 0.431
+     - 0.206
 
 Every group also has positive slack at the typical corner. The netlist figures
 are the block's margin, counted from the reference of the budgets. The
-control link's inputs keep the least, 0.171 ns, on ``ctl_out_ready`` into
-``u_link.u_tx.ctl_out_data[1]``. That path passes a delay cell of 0.66 ns
-(``sg13g2_dlygate4sd3_1``) behind the input buffer, which the hold repair put
-there against the ``-min`` of 0, so the chip must meet the 4.4 ns of that
-budget in full.
+control link's inputs keep the least, 0.372 ns, on ``ctl_in_data[0]`` into
+``u_link.ctrl[0]``, so the chip must meet the 4.4 ns of that budget in
+full. At the fast corner the control link's and the results' outputs keep
+the least hold, 0.138 ns and 0.139 ns.
 
-The abstract shows 0.63 ns more on every input group because the timing tool
+The abstract shows 0.77 ns more on every input group because the timing tool
 sets the block's pin ahead of the chip's registers by the Liberty's clock
-tree path (2.440 ns at capture), earlier than the budgets' reference
-(3.19 ns late). A chip that balances its tree to that clock tree path
+tree path (2.432 ns at capture), earlier than the budgets' reference
+(3.30 ns late). A chip that balances its tree to that clock tree path
 therefore has less margin on the inputs than its own timing shows, and
-should keep the netlist figures. ``rst_n`` shows 9.460 ns under the abstract
-and 3.650 ns in the netlist, at the slow corner, against its 8.0 ns bound.
+should keep the netlist figures. ``rst_n`` shows 10.152 ns under the abstract
+and 4.005 ns in the netlist, at the slow corner, against its 8.0 ns bound.
 
 Power
 -----
@@ -407,16 +376,16 @@ branch and 1.5% in the top. The release build's sign-off gives:
      - Release build
    * - static IR drop, branch
      - 1.5%
-     - 0.113% (1.35 mV, branch sign-off)
+     - 0.108% (1.30 mV, branch sign-off)
    * - static IR drop, top
      - 1.5%
-     - 0.124% (1.49 mV, top sign-off), an estimate
+     - 0.170% (2.04 mV, top sign-off), an estimate
    * - power of the workload run, one branch
      -
-     - 24.0 mW (branch sign-off)
+     - 23.8 mW (branch sign-off)
    * - power of the workload run, top
      -
-     - 122.0 mW (top sign-off), without the branches
+     - 121.8 mW (top sign-off), without the branches
 
 The top's run takes the branches' power only as their Liberty views state
 it, and those views hold no power tables. So the top's figure leaves out the
@@ -520,10 +489,11 @@ Not checked
   in the branch's fast view, is an estimate.
 * The scan ports have no arcs in the Liberty views, so their shift timing
   rests on the sign-off's own shift timing of each level and on the flat
-  timing of run 6 t11 in shift, not on the views.
+  timing of run 11 in shift, not on the views.
 * Scan capture was never simulated, and no test patterns were made.
-* The branch's budgets fall short of the top of run 6 t11 on 7 groups (see
-  Branch budgets). Only the flat timing of both levels covers those paths.
+* The top's ``rst_n`` arrives at the branches 0.03 ns inside their budget,
+  and its arrival moved by 1.65 ns between two layouts of the top (see
+  Branch budgets).
 * The hand-off check times one stand-in chip with ideal clocks and prints
   slacks without a limit. A group of ports that lost every path would print
   ``no path`` and not stop the check. It does not check the GDS against the

@@ -208,7 +208,7 @@ comes from.
 
 The boundary net is counted whole on both sides, which errs on the safe
 side. Each bus gets the worst value over its bits, the four copies and the
-corners, widened by the margin of 0.23 ns, ``-max`` rounded up and ``-min``
+corners, ``-max`` widened by 1.68 ns and rounded up, ``-min`` by 0.23 ns and
 rounded down to 10 ps; an output's ``-min`` stays at 0 or above (the plan's
 clocks section gives the reason). A bit that no path passes fails the step,
 but for ``det_metric[15]``, which the top leaves unloaded by design. The
@@ -264,10 +264,10 @@ stage (run below).
 Last figures
 ------------
 
-From ``make signoff THREADS=8`` on a clean checkout of commit 670930f, the
-release (run 7 in ``runs/README.rst``), whose ``make measure`` ran on the
-final netlists and extracted SPEF of both levels. Run 6 t11 gave the same
-figures from the same final DEFs.
+From ``make signoff THREADS=8`` on a clean checkout of commit f702895, the
+release (run 11 in ``runs/README.rst``), whose ``make measure`` ran on the
+final netlists and extracted SPEF of both levels. Runs 10 and 9 p2 gave the
+same figures from the same final DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -280,46 +280,45 @@ figures from the same final DEFs.
      - 0 drivers without parasitics
    * - setup, func, slow (every path and between registers)
      - 0 ns
-     - +0.237 ns
+     - +0.275 ns
    * - hold, func, slow / fast, every path
      - 0 ns
-     - +0.337 / +0.092 ns
+     - +0.255 / +0.064 ns
    * - setup, shift, slow / hold, shift, fast
      - 0 ns
-     - +9.174 / +0.080 ns
+     - +5.594 / +0.064 ns
    * - worst hold across the edge, profile into the combiner
      - 0 ns
-     - +0.200 ns (``u_branch1/prof_data[39]``, fast)
+     - +0.192 ns (``u_branch3/prof_data[19]``, fast)
    * - clock skew window
      - 0.7 ns
-     - 0.487 ns, 2.760 to 3.247 ns
+     - 0.566 ns, 2.795 to 3.360 ns
    * - clock insertion
      - 5.1 ns
-     - 3.247 ns
+     - 3.360 ns
    * - hold-buffer area
      - under 2%
-     - 1.401% (29,976 of 2,139,455 um²)
+     - 1.850% (39,657 of 2,144,057 um²)
    * - branch utilization after scan (placed, after the tree)
      - 62%
-     - 62.2% (68.9%, 71.4%), listed as ``measure_utilization_bdc_branch``
+     - 62.2% (69.2%, 71.2%), listed as ``measure_utilization_bdc_branch``
    * - top utilization after scan (placed, after the tree)
      - 68%
-     - 56.2% (61.7%, 62.4%)
+     - 56.2% (61.9%, 64.4%)
    * - signals past ring 0, ring 1 and bank 0, bank 1 and bank 2, bank 3
        and reference
      - the router's tracks there: 468, 481, 481, 474
-     - 28, 346, 427, 282
+     - 24, 338, 431, 278
    * - port budgets, least time left inside the branch
      - above 0 ns
-     - 3.481 ns (``sts_valid``, ``-max`` 4.519 ns)
+     - 1.884 ns (``rst_n``, ``-max`` 6.116 ns)
    * - the branch's built budgets against the present top
      - every group covered
-     - 7 groups short, by up to 1.85 ns (``cfg_addr``), listed as
-       ``measure_built_budgets``
+     - all 23 groups covered
 
 The branch is built against ``constraints/bdc_branch_budgets.sdc``, derived
-from the top of run 6 t10 with the 0.23 ns margin; the derivation from the
-top of t11 lies in ``build/flat/bdc_branch_budgets.sdc``.
+from the top of run 9 p1 with the margins above; the derivation from the
+release's own top lies in ``build/flat/bdc_branch_budgets.sdc``.
 
 Known weaknesses
 ----------------

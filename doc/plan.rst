@@ -621,16 +621,22 @@ latency (the integration notes give it). Every port has a minimum delay of
 The branch's port budgets are derived from the top's own clock arrivals and
 wires at the branch pins (``make budgets`` on the flat timing of both
 levels), the latest delay over the port's bits and the four branches for
-``-max`` and the earliest for ``-min``. Each is widened by 0.23 ns, the clock
-plan's reserve, for later changes at the top. An output's ``-min`` stays at
+``-max`` and the earliest for ``-min``. Each ``-min`` is widened by 0.23 ns,
+the clock plan's reserve, for later changes at the top. Each ``-max`` is
+widened by 1.68 ns, the reserve and the largest move of a group's latest
+arrival that we saw between two layouts of the same top (1.45 ns, for
+``det_valid`` and ``rst_n``), since the top's hold repair on the capture
+registers' data inputs and its buffering of the one reset net move those
+arrivals from layout to layout. This costs the branch little, because its
+ports are registered next to their pins. An output's ``-min`` stays at
 0 or above, because the top meets hold into its capture registers on its own
 side, where its repair times the branch's view; otherwise both levels would
 pad the same path. Synthesis of the branch takes the first plan's fixed split
 instead (4.8 ns outside, 3.2 ns inside), which is tighter than any derived
 budget, so that the synthesized netlist does not move when the budgets are
 derived again. Under the budgets that the branch is built with, every
-registered branch port keeps at least 2.59 ns inside the branch (``sts_valid``,
-5.41 ns outside).
+registered branch port keeps at least 1.68 ns inside the branch (``sts_valid``,
+6.32 ns outside).
 
 The top's ``rst_n`` asserts asynchronously and is released through the
 two-stage ``reset_sync``. Each branch registers the synchronized reset once
@@ -754,8 +760,15 @@ response path through the hops, the lockstep's few event bits, scan and the
 clock trunk run along the strip. The two stations stand at about a quarter
 and three quarters of the width, level with the ``sd_`` ports, so that the
 segment from each port is short and the middle segment gets the whole
-cycle. The stations are fenced; the slices, hops and sums find their places
-by their connections to the branch pins and to each other.
+cycle. The stations are fenced. The top's registers at each branch's pins
+(765 in all, the registers that drive an input pin and those up to two gates
+behind an output pin) are placed before global placement in the first 16
+rows above their pins, each within 120 um of the mean position of its pins,
+and stay fixed. Left to the placer, some of them, or the repair's buffers
+between them and the pin, landed in the channels between the branches or in
+the south strip, and a port's delay moved by up to 1.85 ns between two
+layouts of the same top. The rest of the slices, hops and sums find their
+places by their connections to those registers and to each other.
 
 The top's cells take 293,109 um² after scan, 56.2% of the free area of
 521,189 um² in the release (56.4% in the first attempt): the north strip (3,737.76 x 118.48 um, 442,850 um²), the south
@@ -802,7 +815,12 @@ report, a review or a failing test. These came after the freeze:
      - the branch's worst path, into the first-path search
 
 With them the branch's cells after scan are 386,110 um², 62.2% of its free
-area, against the 61.8% of the freeze; the outline stays as frozen.
+area, against the 61.8% of the freeze; the outline stays as frozen. Three
+attempts to get under 62% (synthesis's own search, one data register for
+both ring banks with no register for the unused data bits, and that with the
+best of eight synthesis draws) are in the run record of run 8. The last
+reached 61.4%, but its netlist crowded transform half 0's channel and missed
+setup by 0.189 ns, so none of them is in the design.
 
 The outline was derived from that RTL as the plan asks, from the cells after
 scan (the floorplan reports of both levels, ``make OUTLINE_UTILIZATION_bdc_branch=62

@@ -163,14 +163,64 @@ SRAM macros.
      - routed at both levels
      - 0 at both levels
      - 342,013 and 255,772
+   * - 8 u3b, ring banks on one data register, best of eight draws, run 9's budgets
+     - bdc_branch
+     - GDS, flat timing
+     - -0.189
+     - -1.319
+     - +0.100 (fast); flat -0.019 (fast)
+     - 1,425 gcells, closed by the detailed route
+     - 0
+     - 337,851
+   * - 9 p1, release branch, top with its port registers fixed
+     - kielce_bdc
+     - GDS, flat timing
+     - top +0.339, flat +0.237
+     - 0.000
+     - top +0.152 (fast), flat +0.058 (fast)
+     - routed
+     - 0
+     - 255,772
+   * - 9 p2, release RTL on p1's budgets (-max margin 1.68 ns), top again
+     - bdc_branch, kielce_bdc
+     - GDS, flat timing
+     - branch +0.275, top +0.368, flat +0.275
+     - 0.000
+     - flat +0.064 (fast)
+     - routed at both levels
+     - 0 at both levels
+     - 342,013 and 254,817
+   * - 10, make signoff on a clean checkout of 6f2f614 (the design of release 1.1)
+     - bdc_branch, kielce_bdc
+     - GDS, sign-off PASS at both levels
+     - sign-off: branch +0.391, top +0.498; flat +0.275
+     - 0.000
+     - sign-off: branch +0.008, top +0.163; flat +0.064 (fast)
+     - routed at both levels
+     - 0 at both levels
+     - 342,013 and 254,817
+   * - 11, release 1.1: make signoff on a clean checkout of f702895 (10 with the new bench)
+     - bdc_branch, kielce_bdc
+     - GDS, sign-off PASS at both levels
+     - as run 10
+     - 0.000
+     - as run 10
+     - routed at both levels
+     - 0 at both levels
+     - 342,013 and 254,817
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
 (run 3), ``2026-12-23-first-full-pass.rst`` (run 4, with the derived
 north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
-5) and ``2026-12-23-branch-closure.rst`` (run 6). Runs 5 and 6 were built
+5), ``2026-12-23-branch-closure.rst`` (run 6), ``2026-12-23-branch-utilization.rst``
+(run 8, with the synthesis-only attempts that reached no layout) and
+``2026-12-23-port-registers.rst`` (run 9). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
 record names); run 6 t11 is the design of commit f076076, and run 7 built
-the same final DEFs from a clean checkout of 670930f. ``signoff.csv`` is written by
+the same final DEFs from a clean checkout of 670930f. Runs 9 p2, 10 and 11
+built byte-identical final DEFs of both levels; run 11 differs from run 10
+only in the bench, so only its bench, coverage and mutant figures are new
+(top mutants 28 of 30 and 17 of 20, branch 27 of 30 and 18 of 20). ``signoff.csv`` is written by
 ``signoff run --record`` (``make signoff``) and holds the figures of the
 last recorded sign-off of each level.
