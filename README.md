@@ -92,7 +92,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (34 minutes on this machine) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (29 minutes on this machine) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | every level to GDS, the hand-off views and their check, the sign-off command at both levels, and the project's own checks |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both levels; fresh sessions that load and time them as the chip would |
