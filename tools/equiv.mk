@@ -20,11 +20,11 @@ EQUIV_CUT_PORTS := scan_out
 EQUIV_STAGES_bdc_branch := yes
 EQUIV_STAGES_kielce_bdc :=
 
-# synthesis as the flow runs it, with its stages kept: $(call equiv_stages,LEVEL)
+# synthesis as the flow runs it, with its stages kept: $(call equiv_stages,NAME,TOP,DIR)
 define equiv_stages
-env SYNTH_TOP='$(1)' SYNTH_FILES='$(BUILD)/$(1)/rtl.f' SYNTH_SDC='$(SYNTH_SDC_$(1))' \
-	  SYNTH_BLACKBOXES='$(SYNTH_BOXES_$(1))' SYNTH_EXTRA_LIBS='$(SYNTH_LIBS_$(1))' \
-	  SYNTH_EXTRA_LEFS='$(if $(SYNTH_LIBS_$(1)),$(BRANCH_LEF))' SYNTH_OUT='$(EQUIV_DIR)/$(1)/synth' \
+env SYNTH_TOP='$(2)' SYNTH_FILES='$(3)/rtl.f' SYNTH_SDC='$(SYNTH_SDC_$(2))' \
+	  SYNTH_BLACKBOXES='$(SYNTH_BOXES_$(2))' SYNTH_EXTRA_LIBS='$(SYNTH_LIBS_$(2))' \
+	  SYNTH_EXTRA_LEFS='$(if $(SYNTH_LIBS_$(2)),$(BRANCH_LEF))' SYNTH_OUT='$(EQUIV_DIR)/$(1)/synth' \
 	  THREADS='$(THREADS)' EQUIV_STAGES='$(EQUIV_DIR)/$(1)/in/stages' \
 	  $(SYNTH) tools/equiv_stages.tcl > $(EQUIV_DIR)/$(1)/synth/logs/synth.log 2>&1 \
 	  || { tail -30 $(EQUIV_DIR)/$(1)/synth/logs/synth.log; exit 1; }
@@ -40,21 +40,21 @@ cd "$$$$(realpath $(EQUIV_DIR)/$(1))" && for job in $(2); do \
 endef
 
 define equiv_level
-equiv_inputs-$(1): $(BUILD)/$(1)/$(EQUIV_DB).odb $(BUILD)/$(1)/1_synth.v
+equiv_inputs-$(1): $(3)/$(EQUIV_DB).odb $(3)/1_synth.v
 	@echo "$(1): equivalence inputs"
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/synth/reports $(EQUIV_DIR)/$(1)/synth/logs
-	STAGE_IN=$(BUILD)/$(1)/$(EQUIV_DB).odb NETLIST=$(EQUIV_DIR)/$(1)/$(EQUIV_DB).v \
+	STAGE_IN=$(3)/$(EQUIV_DB).odb NETLIST=$(EQUIV_DIR)/$(1)/$(EQUIV_DB).v \
 	$(call run_layout,flow/common/write_netlist.tcl,$(EQUIV_DIR)/$(1)/write_netlist.log)
-	$(SYNTH) ref --top $(1) $(foreach box,$(SYNTH_BOXES_$(1)),--blackbox $(box)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/ref_findings.txt $$$$(cat $(BUILD)/$(1)/rtl.f) \
+	$(SYNTH) ref --top $(2) $(foreach box,$(SYNTH_BOXES_$(2)),--blackbox $(box)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/ref_findings.txt $$$$(cat $(3)/rtl.f) \
 	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -30 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
-	$(if $(EQUIV_STAGES_$(1)),$(call equiv_stages,$(1)))
-	python3 tools/equiv_job.py prepare --top $(1) --dir $(EQUIV_DIR)/$(1) --findings $(EQUIV_DIR)/$(1)/ref_findings.txt \
-	  --synthesized $(BUILD)/$(1)/1_synth.v --stamp $(BUILD)/$(1)/stamps/synth.sha \
+	$(if $(EQUIV_STAGES_$(2)),$(call equiv_stages,$(1),$(2),$(3)))
+	python3 tools/equiv_job.py prepare --top $(2) --dir $(EQUIV_DIR)/$(1) --findings $(EQUIV_DIR)/$(1)/ref_findings.txt \
+	  --synthesized $(3)/1_synth.v --stamp $(3)/stamps/synth.sha \
 	  --placed $(EQUIV_DIR)/$(1)/$(EQUIV_DB).v --lib $(EQUIV_LIBS) --clock $(EQUIV_CLOCKS) \
 	  --hold-low $(EQUIV_HOLD_LOW) --remove-port $(EQUIV_CUT_PORTS) \
-	  $(if $(EQUIV_STAGES_$(1)),--hints in/stages --hints-netlist $(EQUIV_DIR)/$(1)/synth/1_synth.v) \
+	  $(if $(EQUIV_STAGES_$(2)),--hints in/stages --hints-netlist $(EQUIV_DIR)/$(1)/synth/1_synth.v) \
 	  --budget $(EQUIV_BUDGET) --threads $(THREADS)
 
 equiv-$(1): equiv_inputs-$(1)
@@ -73,4 +73,7 @@ equiv_bad-$(1): equiv_inputs-$(1)
 .PHONY: equiv_inputs-$(1) equiv-$(1) equiv_bad-$(1)
 endef
 
-$(foreach level,bdc_branch kielce_bdc,$(eval $(call equiv_level,$(level))))
+$(foreach level,bdc_branch kielce_bdc,$(eval $(call equiv_level,$(level),$(level),$(BUILD)/$(level))))
+
+# the ECO top: its final netlist against the patched RTL
+$(eval $(call equiv_level,kielce_bdc_eco,kielce_bdc,$(BUILD)/kielce_bdc_eco))
