@@ -336,6 +336,9 @@ include tb/checks.mk
 # the project's own measurements across both levels
 include scripts/measure.mk
 
+# the functional ECO of the top
+include flow/eco.mk
+
 # Layout pictures for the documents, from each level's final database
 picture-bdc_branch: $(BUILD)/bdc_branch/6_final.def
 	DEF=$< PNG=doc/images/bdc_branch_routed.png RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
