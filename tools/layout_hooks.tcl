@@ -40,3 +40,9 @@ proc repair_routed {rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -fill_share 0.012
 }
+
+# Options of the ECO's repairs before the route: laypnr's repair otherwise
+# moves cells along late paths, and an ECO moves only its own.
+proc eco_repair_options {} {
+  list -skip_cell_moves
+}
