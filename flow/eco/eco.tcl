@@ -789,8 +789,8 @@ hold_start 1
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options] -skip_cell_moves
+repair_timing -setup -setup_margin $setup_margin {*}[eco_repair_options]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options] {*}[eco_repair_options]
 detailed_placement -max_displacement $eco_max_displacement
 check_placement
 global_connect
