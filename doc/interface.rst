@@ -302,15 +302,69 @@ Top registers
      - forwarded over the branch's ``cfg_`` port
 
 Writing ``WIN_OFFSET``\ k sends the value to branch k three cycles after the
-word is taken. With automatic
-offsets on, the top also writes it after each estimate from branch k as
-``WIN_OFFSET + delay - WIN_GUARD``, held to -256 to 255. A later write wins,
-where later means later at the branch's slice: a link write and an automatic
-offset that reach the slice in the same cycle leave the link's value.
-The branch applies the offset at its next sync symbol, so an offset written
-during a bootstrap never moves a window inside that bootstrap. Writes of
-``CTRL`` bit 4 and of ``WIN_GUARD`` take effect for automatic offsets three
-cycles after the word is taken; an estimate in between uses the old values.
+word is taken. The branch applies the offset at its next sync symbol, so an
+offset written during a bootstrap never moves a window inside that bootstrap.
+Bits 25:16 of the branch's ``WINDOW`` register give the offset applied at the
+last sync.
+
+Automatic offsets
+~~~~~~~~~~~~~~~~~
+
+With automatic offsets on, the top writes ``WIN_OFFSET``\ k itself after each
+channel estimate from branch k. The value is the offset that branch k applied
+at this bootstrap's sync, plus the estimate's first-path delay, less
+``WIN_GUARD``, held to -256 to 255. The next bootstrap's windows then start
+``WIN_GUARD`` samples ahead of the first path, whatever was written between
+the sync and the estimate. The automatic offset is written in the cycle after
+the estimate's strobe reaches branch k's slice. A link write of
+``WIN_OFFSET``\ k that reaches the slice in that cycle or later wins, so the
+processor can always override an estimate.
+
+Whether a link write is applied at a sync depends on the cycle in which it
+reaches branch k's slice, counted from the cycle in which ``det_valid`` from
+branch k reaches the slice (cycle 0). A word taken by the link in cycle T
+reaches the slice in cycle T + 2 and the branch's ``win_load`` in T + 3. Take
+e as the cycle in which the estimate's strobe reaches the slice, P as the
+offset before the write, W as the written value and D as the first-path
+delay of the estimate. The automatic offset is written in cycle e + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write reaches the slice
+     - Offset applied at this sync
+     - ``WIN_OFFSET``\ k after the estimate
+   * - cycle -3 or earlier (word taken at -5 or earlier)
+     - W
+     - W + D - ``WIN_GUARD``
+   * - cycles -2 to e
+     - P
+     - P + D - ``WIN_GUARD``; W is replaced
+   * - cycle e + 1 or later
+     - P
+     - W
+
+With automatic offsets off, ``WIN_OFFSET``\ k holds W in every row. A read of
+``WIN_OFFSET``\ k that reaches the slice in cycle e + 1 returns the value from
+before the automatic offset.
+
+Release 1.1 added D to whatever ``WIN_OFFSET``\ k held at the estimate, so a
+write between the sync and the estimate moved the next bootstrap's windows by
+the written value as well (review case T3). The ECO top of release 1.2 counts
+from the offset applied at the sync, as above.
+
+Writes of ``CTRL`` bit 4 and of ``WIN_GUARD`` take effect for automatic offsets
+three cycles after the word is taken, and the setting in force in cycle e + 1
+decides, so a word taken up to cycle e - 2 counts. Automatic offsets switched
+off between the detection and the estimate leave ``WIN_OFFSET``\ k as it is. Switched on in that time, they
+give P + D - ``WIN_GUARD`` from the offset applied at the sync, as if they had
+been on throughout. A reset between the detection and the estimate clears
+``WIN_OFFSET``\ k, ``EST``\ k, ``DET``\ k and the applied offset to 0 and
+restarts the branch's search, so the estimate of that bootstrap never
+arrives and no automatic offset is written for it. An estimate that still
+arrives after a run start has aborted its bootstrap sets the automatic offset
+from that bootstrap's sync.
+
 A read of ``EST``\ k or ``DET``\ k that reaches the slice in the cycle
 when the branch's strobe loads it returns the value from before the strobe.
 
@@ -442,7 +496,12 @@ Branch ports
      - read data, three cycles after a read's ``cfg_valid``
 
 Every branch port but ``clk`` and the scan and test ports is registered
-inside the branch, and the top registers its side too.
+inside the branch, and the top registers its side too. ``win_offset`` goes
+straight into the sequencer's offset register, loaded at the edge that ends
+a cycle with ``win_load`` high, and the sequencer takes the held offset into
+use at the edge before ``det_valid`` rises. The top's automatic offset
+follows both timings, so a branch that adds a register on ``win_load`` needs
+the slice to match.
 
 Profile lockstep
 ~~~~~~~~~~~~~~~~
