@@ -253,7 +253,9 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # layout flow at full size through the final database and GDS, the floorplan
 # and route checks with their self-tests, the early sign-off on each placed
 # database, equivalence of each final netlist, the scan shift and reset
-# simulations and the measurements across the levels, each with its self-test.
+# simulations and the measurements across the levels, each with its
+# self-test, then the ECO top through its route, frozen table, equivalence,
+# route gate and bench, and the hand-off views of the ECO top.
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 
@@ -272,41 +274,52 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 	$(MAKE) equiv-bdc_branch equiv-kielce_bdc
 	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
 	$(MAKE) bench_more bench_late_bad bench_depth_bad bench_sum_bad
-	$(MAKE) measure measure_bad handoff handoff_check
+	$(MAKE) measure measure_bad
+	$(MAKE) kielce_bdc_eco eco_frozen_check eco_frozen_bad equiv-kielce_bdc_eco check_route-kielce_bdc_eco ci-bench-kielce_bdc_eco
+	$(MAKE) handoff handoff_check
 
-.PHONY: ci
+# The ECO top's bench in CI: the twelve runs with the cases that only the ECO
+# passes; its coverage and mutants run in the full sign-off.
+ci-bench-kielce_bdc_eco: eco_sources
+	$(SIGNOFF) run signoff/kielce_bdc_eco.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/bench_kielce_bdc_eco
+
+.PHONY: ci ci-bench-kielce_bdc_eco
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode. The
-# branch's LEF and Liberty are the views that the top was built with; the
-# top's are written from its final database, one corner a session.
+# branch's LEF and Liberty are the views that the top was built with. The
+# top's come from the ECO top of release 1.2 (HANDOFF_TOP; the release 1.1 top
+# with HANDOFF_TOP=$(BUILD)/kielce_bdc), written from its final database, one
+# corner a session.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(BUILD)/kielce_bdc_eco
 SCAN_NETLIST_bdc_branch = $(BUILD)/bdc_branch/6_final.v
 SCAN_NETLIST_kielce_bdc = $(BUILD)/kielce_bdc/6_final.v
 
+# $(call handoff_files,LEVEL,DIR)
 define handoff_files
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	$(foreach corner,$(CORNERS),cp $(2)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	cp $(wildcard constraints/$(1)_*.sdc) $(HANDOFF)/$(1)/
 endef
 
 define top_view
-LEVEL=kielce_bdc STAGE_IN=$(BUILD)/kielce_bdc/6_final.odb SDC=constraints/kielce_bdc_func.sdc CORNER=$(1) \
+LEVEL=kielce_bdc STAGE_IN=$(HANDOFF_TOP)/6_final.odb SDC=constraints/kielce_bdc_func.sdc CORNER=$(1) \
 	  VIEW=$(HANDOFF)/kielce_bdc/kielce_bdc_$(1).lib LIB_FILES='$(LIB_FILES_$(1))' EXTRA_LIB_FILES='$(BRANCH_LIB_$(1))' \
-	  SPEF=$(BUILD)/kielce_bdc/6_final_$(1).spef RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
+	  SPEF=$(HANDOFF_TOP)/6_final_$(1).spef RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
 	  $(call run_layout,flow/common/handoff_view.tcl,$(HANDOFF)/kielce_bdc/view_$(1).log)
 
 endef
 
 handoff-bdc_branch: $(BUILD)/bdc_branch/6_final.gds abstract-bdc_branch
-	$(call handoff_files,bdc_branch)
+	$(call handoff_files,bdc_branch,$(BUILD)/bdc_branch)
 	cp $(BRANCH_LEF) $(foreach corner,$(CORNERS),$(BRANCH_LIB_$(corner))) $(HANDOFF)/bdc_branch/
 
-handoff-kielce_bdc: $(BUILD)/kielce_bdc/6_final.gds
-	$(call handoff_files,kielce_bdc)
-	LEVEL=kielce_bdc STAGE_IN=$(BUILD)/kielce_bdc/6_final.odb VIEW=$(HANDOFF)/kielce_bdc/kielce_bdc.lef \
+handoff-kielce_bdc: $(HANDOFF_TOP)/6_final.gds
+	$(call handoff_files,kielce_bdc,$(HANDOFF_TOP))
+	LEVEL=kielce_bdc STAGE_IN=$(HANDOFF_TOP)/6_final.odb VIEW=$(HANDOFF)/kielce_bdc/kielce_bdc.lef \
 	LIB_FILES='$(LIB_FILES_slow)' LEF_FILES='$(LEF_FILES_kielce_bdc)' RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
 	$(call run_layout,flow/branch/abstract.tcl,$(HANDOFF)/kielce_bdc/abstract.log)
 	$(foreach corner,$(CORNERS),$(call top_view,$(corner)))
@@ -315,15 +328,18 @@ handoff: handoff-bdc_branch handoff-kielce_bdc
 
 .PHONY: handoff handoff-bdc_branch handoff-kielce_bdc
 
-# Sign-off: every level to GDS from its sources, the sign-off command on each
-# level in turn (the branch first, since the top reads its run), and the
-# project's own checks on the final databases. Its runs are recorded in
-# runs/signoff.csv.
-signoff: 
-	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff handoff_check
+# Sign-off: every level to GDS from its sources, the ECO top on the released
+# top, the sign-off command on the branch, the released top and the ECO top in
+# turn (the branch first, since the tops read its run), and the project's own
+# checks on the branch and on the ECO top with the released branches. Its runs
+# are recorded in runs/signoff.csv.
+signoff:
+	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc kielce_bdc_eco eco_frozen_check handoff handoff_check
 	$(SIGNOFF) run signoff/bdc_branch.toml -j $(THREADS) --record --out $(BUILD)/signoff/bdc_branch
 	$(SIGNOFF) run signoff/kielce_bdc.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc
-	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
+	$(SIGNOFF) run signoff/kielce_bdc_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc_eco
+	$(MAKE) check_route-bdc_branch scan_sim-bdc_branch
+	$(MAKE) eco_checks
 
 .PHONY: signoff
 

@@ -92,11 +92,20 @@ eco_frozen_check: $(ECO)/6_final.odb
 	python3 scripts/eco_frozen.py --changes $(ECO)/reports/eco_changes.rpt --toml signoff/kielce_bdc_eco_frozen.toml \
 	  --out $(ECO)/reports/frozen.toml --check
 
+# The check must fail on a change log with one removed cell left out.
+eco_frozen_bad: $(ECO)/6_final.odb
+	@mkdir -p $(ECO)/frozen_bad
+	awk '/^removed / && !done {done = 1; next} {print}' $(ECO)/reports/eco_changes.rpt > $(ECO)/frozen_bad/eco_changes.rpt
+	python3 scripts/eco_frozen.py --changes $(ECO)/frozen_bad/eco_changes.rpt --toml signoff/kielce_bdc_eco_frozen.toml \
+	  --check > $(ECO)/frozen_bad/check.txt; status=$$?; cat $(ECO)/frozen_bad/check.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL frozen table:" $(ECO)/frozen_bad/check.txt; then \
+	    echo "eco_frozen_check missed the spoilt change log"; exit 1; fi
+
 eco_frozen_update: $(ECO)/6_final.odb
 	python3 scripts/eco_frozen.py --changes $(ECO)/reports/eco_changes.rpt --toml signoff/kielce_bdc_eco_frozen.toml \
 	  --out signoff/kielce_bdc_eco_frozen.toml
 
-.PHONY: eco_frozen_check eco_frozen_update
+.PHONY: eco_frozen_check eco_frozen_bad eco_frozen_update
 
 # the route gate, on the ECO's reports
 check_route-kielce_bdc_eco: $(ECO)/6_final.odb
@@ -115,7 +124,7 @@ ECO_XCHECK := XCHECK_DIR=$(BUILD)/xcheck_eco RTL_SOURCE_kielce_bdc=$(ECO)/rtl.f
 
 eco_checks: $(ECO)/6_final.gds
 	$(MAKE) check_route-kielce_bdc_eco
-	$(MAKE) $(ECO_MEASURE) flat_timing clock_arrival hold_buffers budgets
+	$(MAKE) $(ECO_MEASURE) measure
 	$(MAKE) $(ECO_SCAN) scan_sim-kielce_bdc
 	$(MAKE) $(ECO_XCHECK) xcheck
 .PHONY: eco_checks
