@@ -68,7 +68,8 @@
       "+test=acquire +seed=2",
       "+test=silence",
       "+test=overlap",
-      "+test=link"
+      "+test=link",
+      "+test=weak"
     ],
     "timescale": "1ns/1ps"
   },

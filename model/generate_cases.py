@@ -64,21 +64,21 @@ def spread_frequencies(rng):
     return [float(-300 + 150 * b + rng.uniform(0, 150)) for b in bands]
 
 
-def make_tuners(stimulus, delays, frequencies, rng, length, pauses=None):
+def make_tuners(stimulus, delays, frequencies, rng, length, pauses=None, snr_db=SNR_DB):
     transmitted = stimulus.samples()
     tuners = []
     details = []
     for k in range(4):
         paths = channel.multipath(rng, int(rng.integers(2, 4)))
         tuner, detail = tuner_through(stimulus, transmitted, delays[k], paths, frequencies[k], rng, length,
-                                      pauses[k] if pauses else None)
+                                      pauses[k] if pauses else None, snr_db)
         tuners.append(tuner)
         details.append(detail)
     return tuners, details
 
 
-def tuner_through(stimulus, transmitted, delay, paths, frequency, rng, length, pauses=None):
-    signal = channel.tuner_signal(transmitted, length, delay, paths, frequency, SNR_DB, rng)
+def tuner_through(stimulus, transmitted, delay, paths, frequency, rng, length, pauses=None, snr_db=SNR_DB):
+    signal = channel.tuner_signal(transmitted, length, delay, paths, frequency, snr_db, rng)
     complete = [b for b in stimulus.bootstraps if b["complete"]]
     if complete:
         span = slice(complete[0]["start"] + delay, complete[0]["end"] + delay)
@@ -295,6 +295,29 @@ def search_edges():
     print(f"EDGE_SEEDS = {seeds}")
 
 
+# The weak case runs at WEAK_SNR_DB, where the combined profile's peak/mean
+# falls within reach of PEAK_THRESHOLD (at most 255 / 16). DET_THRESHOLD 2
+# lets every branch acquire at that SNR. PEAK_THRESHOLD is the largest value
+# that every symbol still clears, so the weakest symbol's 16 x 2,048 x peak
+# lies less than one step of the register above threshold x total, and a
+# profile whose peak/mean is lower by more than 1/16 loses its result.
+WEAK_SNR_DB = -5.0
+WEAK_DET_THRESHOLD = 2
+
+
+def case_weak(rng):
+    stimulus = Stimulus(rng)
+    stimulus.add_quiet(3400)
+    stimulus.add_bootstrap(2, 8)
+    length = stimulus.length + MAX_DELAY + TAIL
+    tuners, details = make_tuners(stimulus, spread_delays(rng), spread_frequencies(rng), rng, length,
+                                  snr_db=WEAK_SNR_DB)
+    config = top.Config(symbols=2, det_threshold=WEAK_DET_THRESHOLD, go_timeout=20000)
+    _, _, groups = top.run_case(tuners, config)
+    config.peak_threshold = min(16 * top.BINS * g["peak"] // g["total"] for g in groups if g["total"])
+    return stimulus, tuners, details, config
+
+
 CASES = {
     "workload": (1101, case_workload,
                  "one bootstrap, sync and three signaling symbols, delays spread over 0 to 256"),
@@ -318,6 +341,9 @@ CASES = {
     "edges": (EDGE_SEED, case_edges,
               "as workload, with each branch's 16 S / (N + 1) within 0.005 below an integer in branches 0 "
               "and 2 and above one in 1 and 3"),
+    "weak": (1212, case_weak,
+             f"one bootstrap, sync and two signaling symbols at {WEAK_SNR_DB:.0f} dB SNR; PEAK_THRESHOLD just "
+             f"below the weakest symbol's peak/mean"),
 }
 
 
@@ -376,6 +402,10 @@ def expected_lines(name, description, seed, stimulus, details, config, branches,
               f"config enable {config.enable}"]
     if config.go_timeout != top.Config().go_timeout:
         lines.append(f"config go_timeout {config.go_timeout}")
+    if config.peak_threshold != top.Config().peak_threshold:
+        lines.append(f"config peak_threshold {config.peak_threshold}")
+    if config.det_threshold != top.Config().det_threshold:
+        lines.append(f"config det_threshold {config.det_threshold}")
     if config.release:
         lines.append(f"config release {config.release}")
 
@@ -445,6 +475,8 @@ def check_case(name, stimulus, tuners, config, records, groups, checks):
                       f"{name}: bootstrap {g['bootstrap']} symbol {g['symbol']} result depends on whether "
                       f"branches {g['marginal']} make the time-out")
 
+    checks.expect(0 < config.peak_threshold < 256, f"{name}: PEAK_THRESHOLD {config.peak_threshold} does not fit")
+    checks.expect(0 <= config.det_threshold < 256, f"{name}: DET_THRESHOLD {config.det_threshold} does not fit")
     expected_groups = sum(1 for b in complete) * config.symbols
     checks.expect(len(groups) == expected_groups, f"{name}: {len(groups)} groups, expected {expected_groups}")
 
