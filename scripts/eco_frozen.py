@@ -39,7 +39,7 @@ def table(changes):
              "layers = [" + ", ".join(f'"{layer}"' for layer in LAYERS) + "]",
              "except = ["]
     for name in sorted(removed) + sorted(clocked):
-        lines.append(f'  "{name}",')
+        lines.append(f"  '{name}',")
     lines.append("]")
     lines.append(f'reason = "{REASON}"')
     return "\n".join(lines) + "\n", len(removed), len(clocked)

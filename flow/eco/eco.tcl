@@ -15,6 +15,12 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The start database keeps the netlist's escaped brackets in names, so new
+# names take them too.
+proc odb_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 set db [ord::get_db]
 set antenna_master [$db findMaster $antenna_cell]
 set scan_master [$db findMaster $scan_cell]
@@ -63,7 +69,7 @@ proc driver_of {net} {
 set removed {}
 set old_cone_centre {}
 foreach {register d_net} $eco_endpoints {
-  set inst [$block findInst $register]
+  set inst [$block findInst [odb_name $register]]
   if {$inst eq "NULL"} {
     error "eco: register $register is not in the start database"
   }
@@ -136,18 +142,23 @@ foreach {name master} $eco_added_registers {
   if {$master ni $scan_plain_cells} {
     error "eco: added register $name is a $master"
   }
-  set inst [odb::dbInst_create $block $scan_master $name]
+  set inst [odb::dbInst_create $block $scan_master [odb_name $name]]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name"
   }
   dict set added $name $inst
 }
 foreach {name master} $eco_gates {
-  set inst [odb::dbInst_create $block [$db findMaster $master] $eco_prefix$name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [odb_name $eco_prefix$name]]
   if {$inst eq "NULL"} {
     error "eco: cannot create $eco_prefix$name ($master)"
   }
   dict set added $name $inst
+}
+
+set added_names {}
+dict for {name inst} $added {
+  dict set added_names [$inst getName] $name
 }
 
 # the start database's net at a source pin
@@ -156,7 +167,7 @@ foreach {net kind source pin} $eco_boundary {
   switch $kind {
     register -
     macro {
-      set inst [$block findInst $source]
+      set inst [$block findInst [odb_name $source]]
       if {$inst eq "NULL"} {
         error "eco: $source is not in the start database"
       }
@@ -176,7 +187,7 @@ proc patch_net {name} {
   if {[dict exists $::boundary $name]} {
     return [dict get $::boundary $name]
   }
-  set full $::eco_prefix$name
+  set full [odb_name $::eco_prefix$name]
   set net [$::block findNet $full]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $full]
@@ -195,7 +206,7 @@ foreach {name pin net_name} $eco_pins {
 }
 foreach {register d_net} $eco_endpoints {
   set net [patch_net $d_net]
-  [[$block findInst $register] findITerm D] connect $net
+  [[$block findInst [odb_name $register]] findITerm D] connect $net
   touch $net
 }
 
@@ -389,7 +400,7 @@ foreach {gate registers} $eco_feeds {
   }
   if {[llength $xs]} {
     [dict get $added $gate] setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
-    dict set placed $eco_prefix$gate 1
+    dict set placed [[dict get $added $gate] getName] 1
   }
 }
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -605,7 +616,7 @@ foreach pin {CLK RESET_B} {
         continue
       }
       foreach reference $references {
-        set inst [$block findInst $reference]
+        set inst [$block findInst [odb_name $reference]]
         if {$inst eq "NULL"} {
           error "eco: $reference is not in the start database"
         }
@@ -619,7 +630,7 @@ foreach pin {CLK RESET_B} {
 dict for {slice names} $slice_of {
   set nets {}
   foreach inst [$block getInsts] {
-    if {[string match $slice.* [$inst getName]] && [[$inst getMaster] getName] eq $scan_cell && ![dict exists $added [$inst getName]]} {
+    if {[string match $slice.* [$inst getName]] && [[$inst getMaster] getName] eq $scan_cell && ![dict exists $added_names [$inst getName]]} {
       set net [[$inst findITerm SCE] getNet]
       dict set nets [$net getName] $net
     }
@@ -660,7 +671,7 @@ dict for {slice names} $slice_of {
       if {![string match $slice.* $from] || ![string match $slice.* $to]} {
         continue
       }
-      lassign [[$block findInst $from] getLocation] x y
+      lassign [[$block findInst [odb_name $from]] getLocation] x y
       set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
       if {$best eq "" || $d < [lindex $best 0]} {
         set best [list $d $chain $index]
@@ -672,8 +683,8 @@ dict for {slice names} $slice_of {
   }
   lassign $best d chain index
   set links [dict get $chains $chain]
-  set from [$block findInst [lindex $links $index 1]]
-  set to [$block findInst [lindex $links $index+1 1]]
+  set from [$block findInst [odb_name [lindex $links $index 1]]]
+  set to [$block findInst [odb_name [lindex $links $index+1 1]]]
   set from_net [[$from findITerm Q] getNet]
   set to_scan [$to findITerm SCD]
   if {[$to_scan getNet] ne $from_net} {
@@ -719,7 +730,7 @@ dict for {chain links} $chains {
   set index 0
   foreach link $links {
     lassign $link edge flop
-    set box [[$block findInst $flop] getBBox]
+    set box [[$block findInst [odb_name $flop]] getBBox]
     puts $chain_file [format "%-5s %5d %-8s %10.2f %10.2f  %s" $chain $index $edge \
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
       [string map {\[ \\\[ \] \\\]} $flop]]
@@ -865,9 +876,9 @@ puts $log "router_violations $violations"
 puts $log "antenna_violations $antennas"
 puts $log "unrouted_nets [llength [unrouted_nets]]"
 dict for {name first} $first_places {
-  set inst [$block findInst $name]
+  set inst [$block findInst [odb_name $name]]
   if {$inst eq "NULL"} {
-    set inst [$block findInst $eco_prefix$name]
+    set inst [$block findInst [odb_name $eco_prefix$name]]
   }
   if {$inst eq "NULL"} {
     continue
