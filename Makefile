@@ -275,7 +275,8 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
 	$(MAKE) bench_more bench_late_bad bench_depth_bad bench_sum_bad
 	$(MAKE) measure measure_bad
-	$(MAKE) kielce_bdc_eco eco_frozen_check eco_frozen_bad equiv-kielce_bdc_eco check_route-kielce_bdc_eco ci-bench-kielce_bdc_eco
+	$(MAKE) kielce_bdc_eco eco_frozen_check eco_frozen_bad equiv-kielce_bdc_eco check_route-kielce_bdc_eco
+	$(MAKE) eco_t3_release ci-bench-kielce_bdc_eco
 	$(MAKE) handoff handoff_check
 
 # The ECO top's bench in CI: the twelve runs with the cases that only the ECO

@@ -123,7 +123,7 @@ ECO_SCAN := SCAN_DIR=$(BUILD)/scan_eco SCAN_NETLIST_kielce_bdc=$(ECO)/6_final.v 
 ECO_XCHECK := XCHECK_DIR=$(BUILD)/xcheck_eco RTL_SOURCE_kielce_bdc=$(ECO)/rtl.f
 
 eco_checks: $(ECO)/6_final.gds
-	$(MAKE) check_route-kielce_bdc_eco
+	$(MAKE) check_route-kielce_bdc_eco eco_t3_release
 	$(MAKE) $(ECO_MEASURE) measure
 	$(MAKE) $(ECO_SCAN) scan_sim-kielce_bdc
 	$(MAKE) $(ECO_XCHECK) xcheck
@@ -131,3 +131,22 @@ eco_checks: $(ECO)/6_final.gds
 
 # Equivalence of the ECO's final netlist with the patched RTL:
 # equiv-kielce_bdc_eco in tools/equiv.mk.
+
+# The window offset cases that only the ECO passes, on release 1.1's RTL: the
+# run must fail on the T3 case's line. The same bench on the patched RTL is
+# the ECO top's sign-off bench.
+ECO_T3 := $(ECO)/t3_release
+ECO_BENCH_FILES := $(ECO)/tb/bdc_tuner_driver.sv $(ECO)/tb/bdc_sd_checker.sv $(ECO)/tb/kielce_bdc_tb.sv
+
+eco_t3_release: $(ECO)/rtl.f
+	@mkdir -p $(ECO_T3)
+	@$(call check_models)
+	python3 flow/common/file_list.py $(RTL_SOURCE_kielce_bdc) $(ECO_T3)/rtl.f
+	printf '%s\n' +define+FUNCTIONAL $$(cat $(ECO_T3)/rtl.f) $(CHECK_MODELS) $(ECO_BENCH_FILES) > $(ECO_T3)/bench.f
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-SPECIFYIGN --top kielce_bdc_tb -Mdir $(ECO_T3)/verilator -f $(ECO_T3)/bench.f > $(ECO_T3)/verilator.log 2>&1 \
+	  || { tail -20 $(ECO_T3)/verilator.log; exit 1; }
+	python3 scripts/run_check.py --name eco_t3_release --log $(ECO_T3)/offset.log --timeout $(CHECK_TIMEOUT) \
+	  --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail '^BENCH FAIL offset case: WIN_OFFSET' \
+	  -- $(ECO_T3)/verilator/Vkielce_bdc_tb +test=offset +seed=1 +period_ns=8.0
+.PHONY: eco_t3_release
