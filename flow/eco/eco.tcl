@@ -552,8 +552,26 @@ proc hook {flops pin nets} {
     touch $best
     lappend ::hookups [format "%s %s %s %.1f" [$inst getName] $pin [$best getName] [expr {$best_distance / double($::dbu)}]]
   }
-  for {set first 0} {$first < [llength $left]} {incr first $::eco_max_fanout} {
-    set group [lrange $left $first [expr {$first + $::eco_max_fanout - 1}]]
+  # groups of up to the fanout limit, each within eco_group_radius of its
+  # leftmost flop, so that a new driver's wire stays as short as an old leaf's
+  set radius [expr {$::eco_group_radius * $::dbu}]
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    lassign [$seed getLocation] seed_x seed_y
+    set ranked {}
+    foreach inst $left {
+      lassign [$inst getLocation] x y
+      set d [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {$d <= $radius} {
+        lappend ranked [list $d $inst]
+      }
+    }
+    set group [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 $::eco_max_fanout-1] {lindex $entry 1}]
+    set left [lmap inst $left {expr {$inst in $group ? [continue] : $inst}}]
+    lappend groups $group
+  }
+  foreach group $groups {
     lassign [centre $group] x y
     set ranked {}
     foreach net $nets {

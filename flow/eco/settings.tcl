@@ -18,10 +18,13 @@ set eco_place_reach 450
 # far beyond the branch edges, in steps, and the run record lists them.
 set eco_spill_step 50
 set eco_spill_limit 600
-# Repair on the extracted wires after the route. The margins stay under the
-# slack that the start's own paths have in the top's final timing (setup
-# +0.37 ns, hold +0.15 ns), so that only new paths take repairs.
-set eco_routed_setup_margin 0.1
-set eco_routed_hold_margin 0.05
+# Repair on the extracted wires after the route, with the start's cells and
+# untouched nets held, so that only the changed paths take repairs
+set eco_routed_setup_margin 0.3
+set eco_routed_hold_margin 0.1
 # passes that move each new cell to the mean of its pins before legalization
 set eco_relax_passes 20
+# flops that share a new clock, reset or scan enable driver lie within this
+# many um of the group's first flop; 8 flops spread over 150 um took a new
+# clock leaf 0.19 ns later than the old ones
+set eco_group_radius 60
