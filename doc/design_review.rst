@@ -260,9 +260,13 @@ and held.
        bootstrap's windows stand neither where the processor nor where the
        estimate put them.
      - moderate
-     - None in this pass. The proposed fix latches the offset in use at
-       ``det_valid`` and adds the estimate to it.
-     - not covered; open
+     - Fixed in release 1.2 by a functional ECO of the top
+       (``eco/rtl.patch``): the slice keeps the offset that the branch
+       applied at the sync and adds the estimate to it. The interface
+       states the outcome for each write cycle.
+     - ``offset`` run with ``eco/bench.patch`` (writes at cycles -2 to 3,
+       fails on release 1.1 in ``make eco_t3_release``); the ECO top's
+       sign-off bench
    * - T4
      - The interface gave no outcome where a link write and an automatic
        offset meet at one slice register, where a read meets the estimate's
@@ -280,9 +284,15 @@ and held.
        ``last`` and the pacing of back-to-back accesses of one branch have
        no stated outcome.
      - minor
-     - The interface now asks the processor to accept status words without
-       waiting for its own packet. The other two stay open.
-     - bench ``link`` (framing errors); not covered otherwise
+     - The interface asks the processor to accept status words without
+       waiting for its own packet. A read header without ``last`` gives an
+       error packet (code 2, the read's tag), then the read response, and
+       a following word without ``first`` is dropped and reported once
+       (code 4). Back-to-back accesses of one branch are answered in
+       order: the next word is taken 4 cycles after a remote write's data
+       word and 2 cycles after a read response's last word. Neither loses
+       a word or deadlocks, so the RTL stays.
+     - bench ``link`` (framing errors, both cases with exact pacing)
    * - T6
      - The combiner's stages carry 4 bits that are always zero (profile
        points fit 17 bits), about 150 flops in the strip.
@@ -302,3 +312,108 @@ and held.
      - The plan now derives it (about 480 tracks) and gives the route's
        own count at the worst cut.
      - ``make congestion-kielce_bdc``, run record of the derived strip
+
+
+Review of the automatic window offset fix
+-----------------------------------------
+
+A reviewer who had no part in the fix read the requirements, the
+interface's new text and the patch, and worked each case through the
+patched RTL cycle by cycle, then checked the hand results in a unit bench of
+the slice and the branch's sequencer (137 cases: none differ on the patched
+slice, 69 differ on release 1.1's, each by the T3 fault). Cycle 0 is the
+cycle in which ``det_valid`` reaches the slice and e the cycle of the
+estimate's strobe there. The interface text was corrected where the rows
+below say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome found
+     - Covered by
+   * - R-T3-1
+     - A link write of ``WIN_OFFSET``\ k reaching the slice in cycles -8
+       to e + 5, automatic offsets on and off.
+     - none
+     - Applied at the sync exactly for cycle -3 and earlier, in the
+       branch's offset in use and in the slice's copy alike. From -2 to e
+       the estimate replaces W, from e + 1 W stays.
+     - ``offset`` run: writes at -3 and +1 in the bench, -2 to 3 in
+       ``eco/bench.patch``
+   * - R-T3-2
+     - A write in the estimate strobe's own cycle e.
+     - minor
+     - Replaced by the automatic offset. The table's rows now run to e and
+       from e + 1.
+     - not covered (the bench sees the estimate only through reads)
+   * - R-T3-3
+     - The table counted cycles at the slice without tying them to the
+       link.
+     - moderate
+     - A word taken in cycle T reaches the slice in T + 2. The interface
+       now says so.
+     - ``offset`` run (words taken in exactly the planned cycle)
+   * - R-T3-4
+     - The slice's copy of the branch's offset register relies on two
+       branch port timings that were not written down.
+     - moderate
+     - Both hold in the released branch. The interface now states them
+       under the branch ports.
+     - ``offset`` run, the -3/-2 pair in ``eco/bench.patch``; no bound
+       assertion
+   * - R-T3-5
+     - ``CTRL`` bit 4 or ``WIN_GUARD`` written between detection and
+       estimate.
+     - minor
+     - The setting in force in cycle e + 1 decides, so a word taken at
+       e - 2 still counts. The interface now says so.
+     - ``offset`` run (switched off and on in one branch each);
+       ``WIN_GUARD`` not covered
+   * - R-T3-6
+     - A reset between detection and estimate; the branch leaves reset one
+       cycle after the slice.
+     - none
+     - Everything clears and the search restarts. No link write reaches
+       the slice before the branch is out of reset.
+     - ``offset`` run (reset on a stream of zeros)
+   * - R-T3-7
+     - Two writes in the window, the clamp at -256 and 255, link values
+       outside that range.
+     - none
+     - Agrees. Only the automatic offset is clamped.
+     - not covered at the clamp
+   * - R-T3-8
+     - A ``det_valid`` that the sequencer ignores, an estimate without a
+       detection.
+     - none
+     - Neither occurs, by reading the RTL.
+     - not covered
+   * - R-T3-9
+     - An estimate that still arrives after a run start has aborted its
+       bootstrap.
+     - minor
+     - It sets the automatic offset from that bootstrap's sync. The
+       interface now says so.
+     - not covered (by reading only)
+   * - R-T3-10
+     - A read of ``WIN_OFFSET``\ k in the automatic offset's cycle.
+     - minor
+     - It returns the value from before. The interface now says so.
+     - not covered
+   * - R-T3-11
+     - The encoding of the ``EST`` delay field.
+     - minor
+     - The slice reads it as signed, from before the patch. The register
+       table now says signed.
+     - not covered beyond a delay of 1,023
+   * - R-T3-12
+     - "The next windows start ``WIN_GUARD`` samples ahead of the first
+       path."
+     - minor
+     - Holds only without the clamp and where the next coarse start falls
+       as this one did. The sentence now says so.
+     - none
