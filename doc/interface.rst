@@ -289,7 +289,7 @@ Top registers
      - ``EST``\ k
      - RO
      - 0
-     - 26:16 first-path delay, 7:0 weight of branch k
+     - 26:16 signed first-path delay, 7:0 weight of branch k
    * - 0x018 + k
      - ``DET``\ k
      - RO
@@ -313,9 +313,9 @@ Automatic offsets
 With automatic offsets on, the top writes ``WIN_OFFSET``\ k itself after each
 channel estimate from branch k. The value is the offset that branch k applied
 at this bootstrap's sync, plus the estimate's first-path delay, less
-``WIN_GUARD``, held to -256 to 255. The next bootstrap's windows then start
-``WIN_GUARD`` samples ahead of the first path, whatever was written between
-the sync and the estimate. The automatic offset is written in the cycle after
+``WIN_GUARD``, held to -256 to 255. Where the next coarse start falls as this
+one did, the next bootstrap's windows then start ``WIN_GUARD`` samples ahead
+of the first path, whatever was written between the sync and the estimate. The automatic offset is written in the cycle after
 the estimate's strobe reaches branch k's slice. A link write of
 ``WIN_OFFSET``\ k that reaches the slice in that cycle or later wins, so the
 processor can always override an estimate.

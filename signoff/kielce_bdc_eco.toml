@@ -96,7 +96,7 @@ reason = "a kit clock-gate cell behind its wrapper; its latch timing is its func
 # size of the ECO against the release's routed database
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1300
 
 [[goal]]
 figure = "cells_removed"

@@ -525,9 +525,83 @@ proc centre {insts} {
   }
   list [expr {round([mean $xs])}] [expr {round([mean $ys])}]
 }
+# The branch pins' budgets are built into the branches, so the buffer trees
+# that feed branch inputs take no new loads: a copied reset driver on the
+# tree of rst_n made it arrive 0.64 ns later at the branches.
+set branch_feeds {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    while {$net ne "NULL" && ![dict exists $branch_feeds [$net getName]]} {
+      dict set branch_feeds [$net getName] 1
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? $input : [continue]}}]
+      if {[llength $inputs] != 1 || [[$driver getInst] getMaster] eq $scan_master} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+}
+# The branch pins in eco_launch_clocks_kept also keep the clock tree of the
+# registers that launch them. rst_n had 0.03 ns inside its budget in the
+# release, and new leaves on the branch of the tree above its synchronizer
+# made that register's clock 0.035 ns later.
+proc upstream_clock {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![dict exists $::branch_feeds [$net getName]]} {
+    dict set ::branch_feeds [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? $input : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+proc launching_registers {net found depth} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || $depth > 100} {
+    return $found
+  }
+  set cell [$driver getInst]
+  if {[[$cell getMaster] isSequential]} {
+    return [lappend found $cell]
+  }
+  foreach input [$cell getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+      set found [launching_registers [$input getNet] $found [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $eco_launch_clocks_kept {
+    foreach register [lsort -unique [launching_registers [[$inst findITerm $pin] getNet] {} 0]] {
+      upstream_clock [$register findITerm CLK]
+    }
+  }
+}
+
 set hookups {}
 set drivers 0
 proc hook {flops pin nets} {
+  set nets [lmap net $nets {expr {[dict exists $::branch_feeds [$net getName]] ? [continue] : $net}}]
   set reach [expr {$::eco_hookup_reach * $::dbu}]
   set left {}
   foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops] {
@@ -584,7 +658,8 @@ proc hook {flops pin nets} {
         continue
       }
       set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
-      if {[llength $inputs] != 1 || [live_loads [[lindex $inputs 0] getNet]] >= $::eco_max_fanout} {
+      if {[llength $inputs] != 1 || [live_loads [[lindex $inputs 0] getNet]] >= $::eco_max_fanout
+          || [dict exists $::branch_feeds [[[lindex $inputs 0] getNet] getName]]} {
         continue
       }
       set source $driver
@@ -810,9 +885,43 @@ proc moved_start_cells {} {
   return $moved
 }
 
-# Repair of the changed paths only: the start's cells keep their sizes, and
-# the margins are those of the top's flow.
-estimate_parasitics -placement
+# New cells and the nets whose pins changed lose their wires and are routed
+# again at the end of each incremental session.
+proc unwire_touched {} {
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name value} $::touched {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+
+# A global route of the changed nets first, so that the repair sees their
+# detours through the crowded north strip: on placement estimates it read
+# +0.5 ns where the routed wires then gave -1.6 ns.
+unwire_touched
+global_route -end_incremental
+global_route -start_incremental
+
+# Repair of the changed paths only: the start's cells keep their places and
+# sizes, and the margins are those of the top's flow.
+estimate_parasitics -global_routing
 lock_start
 hold_start 1
 report_worst_slack -max
@@ -825,29 +934,7 @@ check_placement
 global_connect
 hold_start 0
 
-# New cells and the nets whose pins changed are routed again.
-set start_names [dict keys $start_cells]
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        touch [$iterm getNet]
-      }
-    }
-  }
-}
-set rerouted 0
-dict for {name value} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+set rerouted [unwire_touched]
 file delete $::env(REPORTS)/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1 {*}[detail_route_limits]

@@ -28,3 +28,5 @@ set eco_relax_passes 20
 # many um of the group's first flop; 8 flops spread over 150 um took a new
 # clock leaf 0.19 ns later than the old ones
 set eco_group_radius 60
+# branch inputs whose launching register's clock tree takes no new leaves
+set eco_launch_clocks_kept {rst_n}
