@@ -8,15 +8,39 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-This is the design of release 1.1, commit 6f2f614: the top at the frozen
-outline, with a north strip of 118.48 um, the per-branch slices in the top
-with their registers at the branch pins fixed, and the branch budgets
-derived from the top. The views, pins and figures below come from the
-release build (``make signoff`` on a clean checkout of f702895, whose only
-change from 6f2f614 is the bench), run 11 of the table of runs. Run 10
-built the same final DEFs and netlists from 6f2f614. Every table names its
-run. The sign-off result of the release is kept with the sign-off
-runs and in the README's status.
+This is the top of release 1.2, the ECO top: release 1.1's routed top
+(commit 6f2f614, the top at the frozen outline with a north strip of
+118.48 um, the per-branch slices with their registers at the branch pins
+fixed, and the branch budgets derived from the top) with the functional ECO
+of commit ff892be, which fixes the automatic window offset (review case T3).
+The branches are release 1.1's, unchanged. The views and figures below come
+from the release build (``make signoff`` on a clean checkout of ff892be, run
+13 of the table of runs) unless a table names run 11, the release build of
+1.1. The sign-off result of the release is kept with the sign-off runs and
+in the README's status.
+
+What changed for the chip in release 1.2
+----------------------------------------
+
+* Pins and the outline are unchanged: the ECO's sign-off keeps the ports,
+  pin shapes, pin order and outline of release 1.1, and the pin table below
+  still holds.
+* The top's views are new: GDS, LEF, netlist, the Liberty view and SPEF of
+  each corner (``make handoff``, in ``build/handoff/kielce_bdc``). The
+  branch's views and GDS are release 1.1's.
+* Timing: the ECO top's own sign-off gives setup +0.248 ns (release 1.1
+  +0.498 ns) and hold +0.163 ns; flat timing over both levels gives setup
+  +0.071 ns and hold +0.080 ns at the fast corner (run 11: +0.275 and
+  +0.064). The clock reaches the top's flops from 2.811 to 3.465 ns (run
+  11: up to 3.360 ns), so insertion is 0.1 ns longer; the port budgets at
+  the block's own pins did not change.
+* Scan: the top's four own chains are 30 flops longer (684, 685, 685, 685),
+  14,891 flops in all; the longest chain and latency are unchanged (759
+  cycles, branch chains 1 and 3).
+* Function: ``WIN_OFFSET``\ k after an estimate counts from the offset that
+  the branch applied at the sync (interface document, Automatic offsets).
+  Software that wrote ``WIN_OFFSET``\ k during a bootstrap with automatic
+  offsets on now sees the estimate replace that write.
 
 Pins
 ----
@@ -398,8 +422,8 @@ Scan
 There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Bits 3:0
 are the top's own, and bits 4k+7:4k+4 are branch k's four chains, passed
 straight through the top. The lengths below come from the scan stitch
-reports of the release build (``reports/scan_chains.txt`` of each level),
-14,771 flops in all.
+reports of the release build (``reports/scan_chains.txt`` of the branch and
+of the ECO top), 14,891 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -411,9 +435,9 @@ reports of the release build (``reports/scan_chains.txt`` of each level),
      - Latency (cycles)
    * - 0 to 3
      - the top's own
-     - 654, 655, 655, 655
+     - 684, 685, 685, 685
      - 0
-     - 654, 655, 655, 655
+     - 684, 685, 685, 685
    * - 4k+4
      - branch k, chain 0
      - 759
@@ -442,9 +466,9 @@ latency is one cycle less than its flop count. The top's chains have no
 falling-edge flops, and each ends on a tuner port register with a reset
 (``tuner_valid_port[k]``), so every top ``scan_out`` is 0 during reset. The
 latencies follow that rule, which ``make scan_sim`` confirmed on the routed
-netlists of the release build (``SCAN PASS 20 chains, 14771 flops, 867 shift
-cycles, longest latency 759`` at the top, ``SCAN PASS 4 chains, 3038 flops``
-in the branch).
+netlists of the release build (``SCAN PASS 20 chains, 14891 flops, 867 shift
+cycles, longest latency 759`` at the ECO top, ``SCAN PASS 4 chains, 3038
+flops`` in the branch).
 
 The test program must:
 
@@ -491,9 +515,11 @@ Not checked
   rests on the sign-off's own shift timing of each level and on the flat
   timing of run 11 in shift, not on the views.
 * Scan capture was never simulated, and no test patterns were made.
-* The top's ``rst_n`` arrives at the branches 0.03 ns inside their budget,
-  and its arrival moved by 1.65 ns between two layouts of the top (see
-  Branch budgets).
+* The ECO top's ``rst_n`` arrives at branch 3 0.06 ns past the budget that
+  the branches were built with (6.21 ns against 6.15 ns). Flat timing
+  through the branches passes with 1.79 ns left inside, and the hand-off
+  views time it as built, but the budget contract of Branch budgets no
+  longer holds for this one input.
 * The hand-off check times one stand-in chip with ideal clocks and prints
   slacks without a limit. A group of ports that lost every path would print
   ``no path`` and not stop the check. It does not check the GDS against the

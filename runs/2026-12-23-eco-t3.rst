@@ -125,6 +125,11 @@ Run 12 e9 against the start (``build/kielce_bdc_eco/reports/eco_changes.rpt``):
      - each slice's 30 flops go into its own chain between two of its
        flops (chains 0 to 3 of the top, 30 longer each)
 
+Run 13, the release build from a clean checkout of ff892be, built the same
+ECO top (final DEF ``95b2120f9bfd…``) and gave SIGNOFF PASS for it (31
+checks), with the sign-off's own counts of 1,151 cells added and 3,953 nets
+rerouted; its figures are in the README.
+
 Checks of the stage: ``make eco_frozen_check`` (the sign-off's frozen table
 equals the change log; its self-test drops one removed cell and must fail),
 ``make equiv-kielce_bdc_eco`` (final netlist against the patched RTL, 2,739

@@ -208,6 +208,25 @@ SRAM macros.
      - routed at both levels
      - 0 at both levels
      - 342,013 and 254,817
+   * - 12 e1 to e9, functional ECO of the top on run 11's final database (``2026-12-23-eco-t3.rst``)
+     - kielce_bdc_eco
+     - GDS; e1 to e8 decided the stage's form, e9 is the design of ff892be
+     - flow, final: e1 -1.365, e4 +0.133, e8 +0.064, e9 +0.071
+     - e1 -25.1, then 0.000
+     - flow, fast: +0.153 to +0.155
+     - 1,815 edges in the incremental route (e4), none left to the router
+     - 0
+     - 1,016 to 1,406 cells added, 507 removed
+   * - 13, release 1.2: make signoff on a clean checkout of ff892be
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, sign-off PASS for all three
+     - sign-off: branch +0.391, top +0.498, ECO top +0.248; flat (ECO top) +0.071
+     - 0.000
+     - sign-off: branch +0.008, top +0.163, ECO top +0.163; flat +0.080 (fast)
+     - routed
+     - 0
+     - 342,013 and 254,817; ECO top 1,151 cells added, 507 removed
+
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -215,12 +234,15 @@ Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
 5), ``2026-12-23-branch-closure.rst`` (run 6), ``2026-12-23-branch-utilization.rst``
 (run 8, with the synthesis-only attempts that reached no layout) and
-``2026-12-23-port-registers.rst`` (run 9). Runs 5 and 6 were built
+``2026-12-23-port-registers.rst`` (run 9) and ``2026-12-23-eco-t3.rst``
+(run 12). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
 record names); run 6 t11 is the design of commit f076076, and run 7 built
 the same final DEFs from a clean checkout of 670930f. Runs 9 p2, 10 and 11
 built byte-identical final DEFs of both levels; run 11 differs from run 10
 only in the bench, so only its bench, coverage and mutant figures are new
-(top mutants 28 of 30 and 17 of 20, branch 27 of 30 and 18 of 20). ``signoff.csv`` is written by
+(top mutants 28 of 30 and 17 of 20, branch 27 of 30 and 18 of 20). Run 13 built the final DEFs of run 11 again for both levels (top
+``70728646ea38…``, branch ``00ab52d7974…``) and the ECO top of run 12 e9
+(``95b2120f9bfd…``). ``signoff.csv`` is written by
 ``signoff run --record`` (``make signoff``) and holds the figures of the
 last recorded sign-off of each level.
