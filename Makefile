@@ -254,8 +254,7 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # and route checks with their self-tests, the early sign-off on each placed
 # database, equivalence of each final netlist, the scan shift and reset
 # simulations and the measurements across the levels, each with its
-# self-test, then the ECO top through its route, frozen table, equivalence,
-# route gate and bench, and the hand-off views of the ECO top.
+# self-test, and the hand-off views.
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 
@@ -275,25 +274,17 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
 	$(MAKE) bench_more bench_late_bad bench_depth_bad bench_sum_bad
 	$(MAKE) measure measure_bad
-	$(MAKE) kielce_bdc_eco eco_frozen_check eco_frozen_bad equiv-kielce_bdc_eco check_route-kielce_bdc_eco
-	$(MAKE) eco_t3_release ci-bench-kielce_bdc_eco
 	$(MAKE) handoff handoff_check
 
-# The ECO top's bench in CI: the twelve runs with the cases that only the ECO
-# passes; its coverage and mutants run in the full sign-off.
-ci-bench-kielce_bdc_eco: eco_sources
-	$(SIGNOFF) run signoff/kielce_bdc_eco.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/bench_kielce_bdc_eco
-
-.PHONY: ci ci-bench-kielce_bdc_eco
+.PHONY: ci
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode. The
 # branch's LEF and Liberty are the views that the top was built with. The
-# top's come from the ECO top of release 1.2 (HANDOFF_TOP; the release 1.1 top
-# with HANDOFF_TOP=$(BUILD)/kielce_bdc), written from its final database, one
-# corner a session.
+# top's are written from its final database (HANDOFF_TOP; an ECO top with
+# HANDOFF_TOP=$(BUILD)/kielce_bdc_eco), one corner a session.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= $(BUILD)/kielce_bdc_eco
+HANDOFF_TOP ?= $(BUILD)/kielce_bdc
 SCAN_NETLIST_bdc_branch = $(BUILD)/bdc_branch/6_final.v
 SCAN_NETLIST_kielce_bdc = $(BUILD)/kielce_bdc/6_final.v
 
@@ -329,18 +320,14 @@ handoff: handoff-bdc_branch handoff-kielce_bdc
 
 .PHONY: handoff handoff-bdc_branch handoff-kielce_bdc
 
-# Sign-off: every level to GDS from its sources, the ECO top on the released
-# top, the sign-off command on the branch, the released top and the ECO top in
-# turn (the branch first, since the tops read its run), and the project's own
-# checks on the branch and on the ECO top with the released branches. Its runs
-# are recorded in runs/signoff.csv.
+# Sign-off: both levels to GDS from their sources, the sign-off command on the
+# branch and then the top (which reads the branch's run), and the project's
+# own checks across both levels. Its runs are recorded in runs/signoff.csv.
 signoff:
-	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc kielce_bdc_eco eco_frozen_check handoff handoff_check
+	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff handoff_check
 	$(SIGNOFF) run signoff/bdc_branch.toml -j $(THREADS) --record --out $(BUILD)/signoff/bdc_branch
 	$(SIGNOFF) run signoff/kielce_bdc.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc
-	$(SIGNOFF) run signoff/kielce_bdc_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc_eco
-	$(MAKE) check_route-bdc_branch scan_sim-bdc_branch
-	$(MAKE) eco_checks
+	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
 
 .PHONY: signoff
 
@@ -353,7 +340,7 @@ include tb/checks.mk
 # the project's own measurements across both levels
 include scripts/measure.mk
 
-# the functional ECO of the top
+# the functional ECO stage of the top, for a change of a routed top
 include flow/eco.mk
 
 # Layout pictures for the documents, from each level's final database

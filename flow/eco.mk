@@ -1,19 +1,31 @@
-# Functional ECO of the top (release 1.2) on the routed database of release
-# 1.1. The RTL in rtl/ and the release's stages stay as they are: the patches
-# in eco/ are applied to copies in $(ECO), whose synthesis gives the new
-# cones, and flow/eco/eco.tcl brings them into the final database of
-# kielce_bdc. The branches do not change.
+# Functional ECO of the top: the team's stage for a metal-and-cells change of
+# a routed top. The patches in eco/ (rtl.patch, and bench.patch where the
+# bench changes) are applied to copies in $(ECO), whose synthesis gives the new
+# cones, and flow/eco/eco.tcl brings them into the final database of the start
+# (ECO_START: a routed top's build folder with 6_final.odb, 1_synth.v and
+# reports/scan_chains.txt). The branches do not change. ECO_SCOPE names the
+# instances that the patch changes. Release 1.2's ECO (review case T3) is in the
+# RTL since release 2.0, so eco/ holds no patch until the next change:
+#   make kielce_bdc_eco ECO_START=path/to/top ECO_SCOPE='u_slice*'
 
 ECO := $(BUILD)/kielce_bdc_eco
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_BENCH_PATCH := eco/bench.patch
-# the patch changes bdc_branch_slice alone, whose instances these are
-ECO_SCOPE := u_slice*
+ECO_START ?= $(BUILD)/kielce_bdc
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_BENCH_PATCH ?= eco/bench.patch
+ECO_SCOPE ?=
+
+# the stage stops at once without a patch or a scope
+eco_inputs:
+	@test -s $(ECO_RTL_PATCH) || { echo "ECO: no patch in $(ECO_RTL_PATCH)"; exit 1; }
+	@test -n "$(ECO_SCOPE)" || { echo "ECO: ECO_SCOPE names no instances"; exit 1; }
+	@test -f $(ECO_START)/6_final.odb -a -f $(ECO_START)/1_synth.v -a -f $(ECO_START)/reports/scan_chains.txt \
+	  || { echo "ECO: $(ECO_START) holds no routed top (6_final.odb, 1_synth.v, reports/scan_chains.txt)"; exit 1; }
+.PHONY: eco_inputs
 
 # patched sources: the RTL, and the bench with the cases that only the ECO passes
-$(ECO)/stamps/sources.sha: FORCE $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
+$(ECO)/stamps/sources.sha: FORCE eco_inputs
 	@mkdir -p $(ECO)/stamps
-	@$(STAMP) $@ $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(RTL_SOURCE_kielce_bdc)
+	@$(STAMP) $@ $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(RTL_SOURCE_kielce_bdc)
 
 $(ECO)/rtl.f: $(ECO)/stamps/sources.sha
 	@echo "kielce_bdc_eco: patched sources"
@@ -22,7 +34,7 @@ $(ECO)/rtl.f: $(ECO)/stamps/sources.sha
 	cp rtl/*.sv $(ECO)/rtl/
 	cp tb/*.sv $(ECO)/tb/
 	patch -s -p1 -d $(ECO) < $(ECO_RTL_PATCH)
-	if [ -s $(ECO_BENCH_PATCH) ]; then patch -s -p1 -d $(ECO) < $(ECO_BENCH_PATCH); fi
+	if [ -s "$(wildcard $(ECO_BENCH_PATCH))" ]; then patch -s -p1 -d $(ECO) < $(ECO_BENCH_PATCH); fi
 	python3 flow/common/file_list.py $(RTL_SOURCE_kielce_bdc) $(ECO)/rtl_release.f
 	sed 's#^rtl/#$(ECO)/rtl/#' $(ECO)/rtl_release.f > $@
 
@@ -41,27 +53,27 @@ $(ECO)/1_synth.v: $(ECO)/stamps/synth.sha
 	$(call run_synth,kielce_bdc,$(ECO)/rtl.f,$(SYNTH_SDC_kielce_bdc),bdc_branch,$(BRANCH_LIB_slow),$(BRANCH_LEF),$(ECO))
 
 # the functional patch: added registers, changed cones and their gates
-$(ECO)/eco_patch.tcl: $(ECO)/1_synth.v $(BUILD)/kielce_bdc/1_synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --old $(BUILD)/kielce_bdc/1_synth.v --new $(ECO)/1_synth.v \
+$(ECO)/eco_patch.tcl: $(ECO)/1_synth.v $(ECO_START)/1_synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(ECO_START)/1_synth.v --new $(ECO)/1_synth.v \
 	  --liberty $(word 1,$(LIB_FILES_slow)) $(BRANCH_LIB_slow) --macro bdc_branch --scope '$(ECO_SCOPE)' \
 	  --tcl $@ --report $(ECO)/reports/eco_cones.rpt
 
 # The ECO stage on the release's final database, then the top's final stage
-ECO_ENV = LEVEL=kielce_bdc REPORTS=$(ECO)/reports START_REPORTS=$(BUILD)/kielce_bdc/reports \
+ECO_ENV = LEVEL=kielce_bdc REPORTS=$(ECO)/reports START_REPORTS=$(ECO_START)/reports \
 	  SDC=constraints/kielce_bdc_func.sdc SHIFT_SDC=constraints/kielce_bdc_shift.sdc \
 	  LIB_FILES='$(LIB_FILES_slow)' FAST_LIB_FILES='$(LIB_FILES_fast)' LEF_FILES='$(LEF_FILES_kielce_bdc)' \
 	  BRANCH_LIB_FILES=$(BRANCH_LIB_slow) BRANCH_FAST_LIB_FILES=$(BRANCH_LIB_fast) \
 	  RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS)
 ECO_COMMON := flow/eco/settings.tcl $(TOP_LATE) flow/common/layout_checks.tcl $(BRANCH_LIB_fast)
 
-$(ECO)/stamps/eco.sha: FORCE $(ECO)/eco_patch.tcl $(BUILD)/kielce_bdc/6_final.odb
+$(ECO)/stamps/eco.sha: FORCE $(ECO)/eco_patch.tcl $(ECO_START)/6_final.odb
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" --text "$(LIB_FILES_slow) $(LIB_FILES_fast) $(LEF_FILES_kielce_bdc) $(RC_FILE)" \
-	  $(ECO)/eco_patch.tcl $(BUILD)/kielce_bdc/6_final.odb $(BUILD)/kielce_bdc/reports/scan_chains.txt flow/eco/eco.tcl $(ECO_COMMON)
+	  $(ECO)/eco_patch.tcl $(ECO_START)/6_final.odb $(ECO_START)/reports/scan_chains.txt flow/eco/eco.tcl $(ECO_COMMON)
 
 $(ECO)/5_3_eco.odb: $(ECO)/stamps/eco.sha
 	@echo "kielce_bdc_eco: eco"
 	@mkdir -p $(ECO)/reports $(ECO)/logs
-	$(ECO_ENV) STAGE=eco STAGE_IN=$(BUILD)/kielce_bdc/6_final.odb STAGE_OUT=$(ECO)/5_3_eco ECO_PATCH=$(ECO)/eco_patch.tcl \
+	$(ECO_ENV) STAGE=eco STAGE_IN=$(ECO_START)/6_final.odb STAGE_OUT=$(ECO)/5_3_eco ECO_PATCH=$(ECO)/eco_patch.tcl \
 	/usr/bin/time -f "kielce_bdc_eco eco: %e s, %M kB" -a -o $(ECO)/reports/run_times.txt \
 	$(call run_layout,flow/eco/eco.tcl,$(ECO)/logs/5_3_eco.log)
 
@@ -86,26 +98,12 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(BRANCH_GDS) scripts/def_to_gds_top.py
 kielce_bdc_eco: $(ECO)/6_final.gds
 .PHONY: kielce_bdc_eco
 
-# The frozen table's exceptions follow from the ECO's change log; the
-# committed table must equal the one that the run gives.
-eco_frozen_check: $(ECO)/6_final.odb
-	python3 scripts/eco_frozen.py --changes $(ECO)/reports/eco_changes.rpt --toml signoff/kielce_bdc_eco_frozen.toml \
-	  --out $(ECO)/reports/frozen.toml --check
-
-# The check must fail on a change log with one removed cell left out.
-eco_frozen_bad: $(ECO)/6_final.odb
-	@mkdir -p $(ECO)/frozen_bad
-	awk '/^removed / && !done {done = 1; next} {print}' $(ECO)/reports/eco_changes.rpt > $(ECO)/frozen_bad/eco_changes.rpt
-	python3 scripts/eco_frozen.py --changes $(ECO)/frozen_bad/eco_changes.rpt --toml signoff/kielce_bdc_eco_frozen.toml \
-	  --check > $(ECO)/frozen_bad/check.txt; status=$$?; cat $(ECO)/frozen_bad/check.txt; \
-	  if [ $$status -ne 1 ] || ! grep -q "^FAIL frozen table:" $(ECO)/frozen_bad/check.txt; then \
-	    echo "eco_frozen_check missed the spoilt change log"; exit 1; fi
-
-eco_frozen_update: $(ECO)/6_final.odb
-	python3 scripts/eco_frozen.py --changes $(ECO)/reports/eco_changes.rpt --toml signoff/kielce_bdc_eco_frozen.toml \
-	  --out signoff/kielce_bdc_eco_frozen.toml
-
-.PHONY: eco_frozen_check eco_frozen_bad eco_frozen_update
+# The [frozen] table of a sign-off configuration for the ECO top, from the
+# ECO's change log: the removed cells and the added clock tree cells
+eco_frozen: $(ECO)/6_final.odb
+	python3 scripts/eco_frozen.py --changes $(ECO)/reports/eco_changes.rpt --toml $(ECO)/frozen.toml \
+	  --out $(ECO)/frozen.toml
+.PHONY: eco_frozen
 
 # the route gate, on the ECO's reports
 check_route-kielce_bdc_eco: $(ECO)/6_final.odb
@@ -123,7 +121,7 @@ ECO_SCAN := SCAN_DIR=$(BUILD)/scan_eco SCAN_NETLIST_kielce_bdc=$(ECO)/6_final.v 
 ECO_XCHECK := XCHECK_DIR=$(BUILD)/xcheck_eco RTL_SOURCE_kielce_bdc=$(ECO)/rtl.f
 
 eco_checks: $(ECO)/6_final.gds
-	$(MAKE) check_route-kielce_bdc_eco eco_t3_release
+	$(MAKE) check_route-kielce_bdc_eco
 	$(MAKE) $(ECO_MEASURE) measure
 	$(MAKE) $(ECO_SCAN) scan_sim-kielce_bdc
 	$(MAKE) $(ECO_XCHECK) xcheck
@@ -131,22 +129,3 @@ eco_checks: $(ECO)/6_final.gds
 
 # Equivalence of the ECO's final netlist with the patched RTL:
 # equiv-kielce_bdc_eco in tools/equiv.mk.
-
-# The window offset cases that only the ECO passes, on release 1.1's RTL: the
-# run must fail on the T3 case's line. The same bench on the patched RTL is
-# the ECO top's sign-off bench.
-ECO_T3 := $(ECO)/t3_release
-ECO_BENCH_FILES := $(ECO)/tb/bdc_tuner_driver.sv $(ECO)/tb/bdc_sd_checker.sv $(ECO)/tb/kielce_bdc_tb.sv
-
-eco_t3_release: $(ECO)/rtl.f
-	@mkdir -p $(ECO_T3)
-	@$(call check_models)
-	python3 flow/common/file_list.py $(RTL_SOURCE_kielce_bdc) $(ECO_T3)/rtl.f
-	printf '%s\n' +define+FUNCTIONAL $$(cat $(ECO_T3)/rtl.f) $(CHECK_MODELS) $(ECO_BENCH_FILES) > $(ECO_T3)/bench.f
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
-	  -Wno-style -Wno-SPECIFYIGN --top kielce_bdc_tb -Mdir $(ECO_T3)/verilator -f $(ECO_T3)/bench.f > $(ECO_T3)/verilator.log 2>&1 \
-	  || { tail -20 $(ECO_T3)/verilator.log; exit 1; }
-	python3 scripts/run_check.py --name eco_t3_release --log $(ECO_T3)/offset.log --timeout $(CHECK_TIMEOUT) \
-	  --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail '^BENCH FAIL offset case: WIN_OFFSET' \
-	  -- $(ECO_T3)/verilator/Vkielce_bdc_tb +test=offset +seed=1 +period_ns=8.0
-.PHONY: eco_t3_release
