@@ -655,6 +655,121 @@ rising-edge flop to one clocked half a cycle later. Clock gates are
 ``clock_gate`` wrappers (``sg13g2_slgcp_1``) with their test enable on
 ``scan_en``. No chain ends on the first stage of ``reset_sync``.
 
+Clock gating
+------------
+
+Most of the branch's registers take a new value only with a tuner sample,
+which comes about one cycle in twenty, or during the exchange and the
+transform, and the top's combiner, peak search and link work only while
+profiles or control words pass. Such a register group gets a ``clock_gate``
+(``sg13g2_slgcp_1``, a latch and an AND) whose enable is the group's load
+condition. The gate is the hold: the flops behind it lose their enable
+multiplexer, so the gate costs no area from two flops up and a wrong enable
+is seen in the data. The gate's test enable is ``scan_en``, so every gate is
+open in ``shift``. In capture (``scan_en`` low, ``test_mode`` high) the gates
+follow their enables, as in ``func``. Resets stay asynchronous at the flops,
+so a reset clears a group whose gate is closed. Valid bits, state machines,
+counters that clear and the registers of the reset path stay on the free
+clock.
+
+A group has at least 8 flops. A gate (30.8 um²) replaces one
+``sg13g2_mux2_1`` (18.1 um²) a bit, but its own clock pin switches every
+cycle like about two flops, and each gate is one more branch of the tree.
+Free-running pipeline registers that carry data only with a valid have no
+multiplexer to save, and are gated only in groups of 16 or more with a valid
+that is high in under a tenth of the cycles.
+
+The enable must reach the gate's latch before the rising edge at the gate's
+clock pin, which comes earlier than the clock at the group's flops by the
+gate's own delay and the tree below it. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 8.00
+   * - setup uncertainty
+     - -0.24
+   * - latch setup at the gate (slews up to 0.5 ns)
+     - -0.31
+   * - gate's clock pin ahead of its flops (gate 0.40, one buffer level 0.30)
+     - -0.70
+   * - clock to output of the launching flop
+     - -0.45
+   * - 5% derate on the rest
+     - -0.32
+   * - left for the enable's logic and wires
+     - 5.98
+
+Every enable therefore starts at registers and passes a few gates (a
+compare of up to 27 bits at most, about 2 ns), and the gate stands next to
+its group, so a group at the far end of the branch takes its enable from a
+register near it. An enable from a top input port (the tuner sample
+registers) has the port's 4.4 ns inside less the same items, about 2.4 ns,
+and its gate stands at the port registers in the south strip.
+
+The SRAM wrappers' input registers run on the local inverted clock. Their
+gate is on that clock, and its latch is transparent while the inverted
+clock is low, which is the first half of the cycle. The request, launched at
+the rising edge, must therefore settle within that half cycle (4.00 ns less
+the same items, about 1.98 ns), which is the budget that the request already
+has today into the falling-edge register. While the latch is transparent the
+gated clock is low, so a changing request cannot make a glitch. The read data
+register loads only in the cycle after a read, because the macro's output
+holds the last read word through writes and idle cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Gated groups
+     - Enable
+   * - branch
+     - ring
+     - sample packing lanes, write and detector read cursors, read data,
+       held words of the window read-out
+     - tuner sample valid, read grants and returns
+   * - branch
+     - detector
+     - energy and correlation sums, new and delayed samples, read position,
+       scale, threshold and best candidate
+     - a step issued to that sum, a sample returned, the evaluation
+   * - branch
+     - reference unit
+     - product operands and results, sequence generators, store word buffer,
+       estimate and search registers
+     - issue and write strobes of the exchange, start and step of the
+       estimate and search
+   * - branch
+     - transform control, SRAM wrappers
+     - bank write address; address and write data on the inverted clock;
+       read data
+     - bank access; the request; a read in the cycle before
+   * - top
+     - slices
+     - profile capture, magnitude and weight stages, estimate and detection
+       registers, window offset, weight, guard, request and response
+       registers
+     - the branch's and the slice's profile valids, the branch's estimate
+       and detection valids, link writes, ``go``
+   * - top
+     - combiner and peak search
+     - pair sums, final sum, lane peaks, totals
+     - the stage's valid
+   * - top
+     - lockstep, decoder, link
+     - group settings and timers, code and result, settings, receive and
+       send registers
+     - ``go`` and the wait, the peak's and the code's valids, link writes,
+       headers and reads
+   * - top
+     - tuner ports
+     - the four tuner sample registers
+     - ``tuner``\ k\ ``_valid``
+
 Memories
 --------
 
