@@ -323,13 +323,25 @@ handoff: handoff-bdc_branch handoff-kielce_bdc
 # Sign-off: both levels to GDS from their sources, the sign-off command on the
 # branch and then the top (which reads the branch's run), and the project's
 # own checks across both levels. Its runs are recorded in runs/signoff.csv.
+# Each level's output goes to $(BUILD)/signoff/LEVEL.log as well.
+signoff_level = mkdir -p $(BUILD)/signoff && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --record \
+	  --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; cat $(BUILD)/signoff/$(1).log; exit $$status
+
 signoff:
 	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff handoff_check
-	$(SIGNOFF) run signoff/bdc_branch.toml -j $(THREADS) --record --out $(BUILD)/signoff/bdc_branch
-	$(SIGNOFF) run signoff/kielce_bdc.toml -j $(THREADS) --record --out $(BUILD)/signoff/kielce_bdc
+	$(call signoff_level,bdc_branch)
+	$(call signoff_level,kielce_bdc)
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
 
-.PHONY: signoff
+# Excerpts of the last sign-off's logs for runs/signoff/, with RUN naming the
+# run that made them
+RUN ?= make signoff THREADS=$(THREADS)
+signoff_excerpts:
+	$(foreach level,bdc_branch kielce_bdc,python3 scripts/signoff_excerpt.py --log $(BUILD)/signoff/$(level).log \
+	  --build $$(realpath $(BUILD)) --build $(BUILD) --out runs/signoff/$(level).txt \
+	  --header "Excerpt of signoff run signoff/$(level).toml -j $(THREADS) --record ($(RUN)): each check's line, its notes and the verdict, generated from its log by scripts/signoff_excerpt.py (make signoff_excerpts)." &&) true
+
+.PHONY: signoff signoff_excerpts
 
 # equivalence of each placed level with its RTL
 include tools/equiv.mk
