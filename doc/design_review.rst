@@ -417,3 +417,98 @@ below say so.
      - Holds only without the clamp and where the next coarse start falls
        as this one did. The sentence now says so.
      - none
+
+
+Review of the clock gating
+--------------------------
+
+A reviewer who had no part in the change worked concrete cases through the
+plan's clock gating section and the list of gated groups of both levels,
+with the gate's figures from the kit's slow Liberty, the last layout's clock
+reports and a static timing run of the last routed branch with its slow
+parasitics. These held and have no row: a reset that asserts or releases
+while a gate is closed, the profile's alignment and the four equal valids
+(the profile probe already fails a run where they differ), the lockstep's
+enables, the half cycle of the SRAM request into its gate (1.674 ns of slack
+today at the worst SRAM, about 0.8 ns after the gate), glitches on the
+inverted clock, the read word held through writes (the macro writes through
+only with its read enable high) and the first read after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read data register of an SRAM shares one buffer with the macro's
+       clock pin. Behind a gate and one buffer for its 64 flops it arrives
+       about 0.45 ns after that pin (about 1.4 ns driven by the gate alone,
+       near the gate's 0.3 pF limit), beyond the branch's 0.35 ns window.
+       The clock tree script would also give that buffer pins of two nets.
+     - major
+     - Keep the read data registers on the SRAM's free leaf, without gate
+       or ``read_done``.
+     - open
+   * - G2
+     - The new flat targets (0.566 ns window, 3.360 ns insertion) have no
+       margin, release 1.2 stands at 0.654 and 3.465 ns, and the branch's
+       own window is 0.414 ns against 0.35. The clock tree section neither
+       budgets the gate nor places it. A top group gated where its flops
+       hang today comes about 0.45 ns after the top's latest flops (3.360 ns
+       in release 1.1).
+     - major
+     - Feed each gate from a tap at least a gate and a buffer level above
+       its flops, split the 0.566 ns window by level with the gate in it,
+       and report gated and free sinks apart.
+     - open
+   * - G3
+     - The enable budget of 5.98 ns takes 0.45 ns of clock to output
+       (0.683 ns measured at the transform's request register), 0.31 ns of
+       latch setup (up to 0.373 ns at the stated slews) and no derate on the
+       clock paths. About 5.6 ns is left. The SRAM request had a whole half
+       cycle at its own flop's clock before, not 1.98 ns.
+     - minor
+     - Correct the table and the sentence, and list every enable with under
+       1 ns of slack at its gate.
+     - open
+   * - G4
+     - Both modes hold ``scan_en`` constant, so its switch from shift to
+       capture at the gates is never timed. The floorplan check looks at the
+       test enable of scan flops only, so a gate with its test enable tied
+       low passes it, and the shift simulation fails only if that gate's
+       enable happens to be low.
+     - minor
+     - Check every gate's test enable in the floorplan check, with a spoiled
+       case that fails, and time the switch or write down why it is not.
+     - open
+   * - G5
+     - Spare scan flops outside the chains, with tied inputs, fail the
+       floorplan check (scan flops on no chain, and with their test enable
+       off ``scan_en``) and break full scan.
+     - major
+     - Stitch the spare flops into the top's chains with their test enable
+       on ``scan_en``, or use plain flops and name them in the check.
+     - open
+   * - G6
+     - A wrong enable is seen in the data only where the gate replaced a
+       multiplexer. For the free-running groups (slice capture, magnitude,
+       weight, pair and final sums, peak totals, tuner port registers) an
+       enable tied high gives release 1.2's logic, which passes every run,
+       so that mutant survives.
+     - minor
+     - Assertions in the unit benches that each such gate opens only in its
+       load cycles, for example 1,024 capture pulses per profile.
+     - open
+   * - G7
+     - Groups of 8 to 10 flops (slice weight and guard, link threshold and
+       guard, window offset, peak carry, sequence index) leave gated nets of
+       ten registers or fewer, which the tree builder has left without a
+       tree and sign-off then fails.
+     - minor
+     - Buffer every gated net of ten sinks or fewer in the clock tree
+       script, or raise the least group size to 11.
+     - open
