@@ -693,32 +693,47 @@ gate's own delay and the tree below it. At the slow corner:
    * - setup uncertainty
      - -0.24
    * - latch setup at the gate (slews up to 0.5 ns)
-     - -0.31
+     - -0.37
    * - gate's clock pin ahead of its flops (gate 0.40, one buffer level 0.30)
      - -0.70
-   * - clock to output of the launching flop
-     - -0.45
-   * - 5% derate on the rest
-     - -0.32
+   * - clock to output of the launching flop (0.68 ns at the transform's
+       request register in the last layout)
+     - -0.68
+   * - 5% derate on the data path and on both clock paths
+     - -0.40
    * - left for the enable's logic and wires
-     - 5.98
+     - 5.61
 
 Every enable therefore starts at registers and passes a few gates (a
 compare of up to 27 bits at most, about 2 ns), and the gate stands next to
 its group, so a group at the far end of the branch takes its enable from a
 register near it. An enable from a top input port (the tuner sample
-registers) has the port's 4.4 ns inside less the same items, about 2.4 ns,
+registers) has the port's 4.4 ns inside less the same items, about 2.0 ns,
 and its gate stands at the port registers in the south strip.
 
-The SRAM wrappers' input registers run on the local inverted clock. Their
-gate is on that clock, and its latch is transparent while the inverted
-clock is low, which is the first half of the cycle. The request, launched at
-the rising edge, must therefore settle within that half cycle (4.00 ns less
-the same items, about 1.98 ns), which is the budget that the request already
-has today into the falling-edge register. While the latch is transparent the
-gated clock is low, so a changing request cannot make a glitch. The read data
-register loads only in the cycle after a read, because the macro's output
-holds the last read word through writes and idle cycles.
+The SRAM wrappers' address and write data registers run on the local
+inverted clock. Their gate is on that clock, and its latch is transparent
+while the inverted clock is low, which is the first half of the cycle. The
+request, launched at the rising edge, must therefore settle within that half
+cycle less the gate's setup and its lead on the registers, about 1.6 ns,
+where it had the whole half cycle into the falling-edge register before. The
+last routed branch left 1.674 ns of slack on the worst request into that
+register, so about 0.8 ns remains behind the gate. While the latch is
+transparent the gated clock is low, so a changing request cannot make a
+glitch. The read data registers stay on the SRAM's own clock leaf, ungated:
+they share one buffer with the macro's clock pin so that the read path
+starts and ends on the same edge, and a gate there would put them about
+0.45 ns after the macro.
+
+``scan_en`` is held constant in both modes, so its change from shift to
+capture at the gates is not timed. The tester changes it with the shift
+clock, whose 40 ns period leaves the gates' latches a whole cycle to settle
+before the capture edge. The floorplan check confirms that every gate's test
+enable is on ``scan_en``.
+
+Gated clock nets of ten flops or fewer get one buffer below the gate in the
+clock tree stage, since the tree builder may leave such a net without a
+tree.
 
 .. list-table::
    :header-rows: 1
