@@ -23,15 +23,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Branch latency, clock pin to registers: the rising clock tree path of the
 # clock pin in a timing view, at a given slew on the pin. A view written
 # before the branch has its tree gives 0 there, and we take the plan's figure.
-proc view_latency {view slew} {
+proc view_latency {view slew {side max}} {
   set handle [open $view]
   set lines [split [read $handle] \n]
   close $handle
   set at [lsearch -regexp $lines {pin\("?clk"?\)}]
-  set at [lsearch -start $at -regexp $lines {timing_type : max_clock_tree_path}]
+  set at [lsearch -start $at -regexp $lines "timing_type : ${side}_clock_tree_path"]
   set at [lsearch -start $at -regexp $lines {cell_rise\(}]
   if {$at < 0 || ![regexp {cell_rise\((\w+)\)} [lindex $lines $at] match template]} {
-    error "$view: clk has no max_clock_tree_path"
+    error "$view: clk has no ${side}_clock_tree_path"
   }
   set at [lsearch -start $at -regexp $lines {values\(}]
   regexp {values\("([^"]+)"} [lindex $lines $at] match values
@@ -53,14 +53,18 @@ proc view_latency {view slew} {
 
 set branch_view_has_tree [expr {[view_latency [lindex $::env(BRANCH_LIB_FILES) 0] 0] > 0}]
 
-# The latency at the slew that the branch clock pins have now
+# The latency at the slew that the branch clock pins have now: the middle of
+# the branch's earliest and latest registers, so that the top's flops stand in
+# the middle of the branches' window. The latest alone put them 0.5 ns after
+# the branches' mean in the flat timing.
 proc branch_latency {{corner slow}} {
   if {!$::branch_view_has_tree} {
     return $::branch_latency_plan
   }
   set slew [tcl::mathfunc::max {*}[lmap index {0 1 2 3} {get_property [get_pins u_branch$index/clk] slew_max}]]
   set views [dict create slow $::env(BRANCH_LIB_FILES) fast $::env(BRANCH_FAST_LIB_FILES)]
-  view_latency [lindex [dict get $views $corner] 0] $slew
+  set view [lindex [dict get $views $corner] 0]
+  expr {([view_latency $view $slew min] + [view_latency $view $slew max]) / 2.0}
 }
 
 # Scenes MODE_slow and MODE_fast, each with its own copy of the SDC. Once the
