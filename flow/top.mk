@@ -12,7 +12,7 @@ $(foreach stage,$(STAGES),$(BUILD)/kielce_bdc/stamps/$(stage).sha): $(BRANCH_LEF
 $(eval $(call layout_stage,kielce_bdc,floorplan,flow/top/floorplan.tcl,$(BUILD)/kielce_bdc/1_synth.v,$(TOP_COMMON) flow/common/tracks.tcl))
 $(eval $(call layout_stage,kielce_bdc,scan_swap,flow/top/scan_swap.tcl,$(BUILD)/kielce_bdc/2_1_floorplan.odb,$(TOP_COMMON) flow/common/scan_swap.tcl))
 $(eval $(call layout_stage,kielce_bdc,pdn,flow/top/pdn.tcl,$(BUILD)/kielce_bdc/2_2_scan_swap.odb,$(TOP_COMMON)))
-$(eval $(call layout_stage,kielce_bdc,global_place,flow/top/global_place.tcl,$(BUILD)/kielce_bdc/2_3_pdn.odb,$(TOP_COMMON) flow/top/port_registers.tcl))
+$(eval $(call layout_stage,kielce_bdc,global_place,flow/top/global_place.tcl,$(BUILD)/kielce_bdc/2_3_pdn.odb,$(TOP_COMMON) flow/top/port_registers.tcl flow/top/spares.tcl))
 $(eval $(call layout_stage,kielce_bdc,scan_stitch,flow/top/scan_stitch.tcl,$(BUILD)/kielce_bdc/3_1_global_place.odb,$(TOP_COMMON) flow/common/scan_stitch.tcl))
 $(eval $(call layout_stage,kielce_bdc,detail_place,flow/top/detail_place.tcl,$(BUILD)/kielce_bdc/3_2_scan_stitch.odb,$(TOP_COMMON) $(LAYOUT_HOOKS)))
 
@@ -22,7 +22,7 @@ TOP_LATE := $(TOP_COMMON) flow/top/load_scenes.tcl flow/top/timing_report.tcl fl
 $(eval $(call layout_stage,kielce_bdc,cts,flow/top/cts.tcl,$(BUILD)/kielce_bdc/3_3_detail_place.odb,$(TOP_LATE)))
 $(eval $(call layout_stage,kielce_bdc,global_route,flow/top/global_route.tcl,$(BUILD)/kielce_bdc/4_1_cts.odb,$(TOP_LATE)))
 $(eval $(call layout_stage,kielce_bdc,detail_route,flow/top/detail_route.tcl,$(BUILD)/kielce_bdc/5_1_global_route.odb,$(TOP_LATE) flow/common/layout_checks.tcl))
-$(eval $(call layout_stage,kielce_bdc,final,flow/top/final.tcl,$(BUILD)/kielce_bdc/5_2_detail_route.odb,$(TOP_LATE) flow/common/layout_checks.tcl $(RCX_RULES)))
+$(eval $(call layout_stage,kielce_bdc,final,flow/top/final.tcl,$(BUILD)/kielce_bdc/5_2_detail_route.odb,$(TOP_LATE) flow/common/layout_checks.tcl flow/top/spares.tcl $(RCX_RULES)))
 
 # floorplan and scan check of a placed level
 CHECK_LEFS_bdc_branch := $(LEF_FILES_bdc_branch)

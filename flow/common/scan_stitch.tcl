@@ -149,9 +149,13 @@ proc scan_walk_sections {start flops cuts order} {
 }
 
 # Scan flops, by their scan data pin: timing-driven placement may have resized
-# them and buffered the scan enable.
+# them and buffered the scan enable. $scan_skip, a name pattern, keeps flops
+# such as spares out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[info exists scan_skip] && [string match $scan_skip [$inst getName]]} {
+    continue
+  }
   if {![[$inst getMaster] isBlock] && [$inst findITerm SCD] ne "NULL"} {
     lappend flops $inst
     dict set falling $inst [expr {[clock_inversions [[$inst findITerm CLK] getNet]] % 2}]

@@ -3,6 +3,7 @@
 
 source flow/top/load_scenes.tcl
 source flow/common/layout_checks.tcl
+source flow/top/spares.tcl
 load_mode func $::env(SDC)
 load_mode shift $::env(SHIFT_SDC)
 propagate_clocks
@@ -39,6 +40,7 @@ foreach scene [scene_names] {
 
 stand_in_branch_clocks
 clock_report 6_final
+spare_report $::env(REPORTS)/spare_cells.txt
 source flow/top/timing_report.tcl
 
 # The route gate's checks, in the branch's form. Its constraint check reads
@@ -48,7 +50,7 @@ proc read_modes {} {
   load_mode shift $::env(SHIFT_SDC)
 }
 set results [list macros [macro_faults] supply_pins [supply_faults] supply_grid [grid_faults {VDD VSS}] \
-  unrouted_nets [unrouted_nets] unmatched_constraints [unmatched_constraints]]
+  unrouted_nets [unrouted_nets] unmatched_constraints [unmatched_constraints] spare_cells [spare_faults]]
 foreach mode {func shift} {
   set_mode ${mode}_slow
   lappend results unconstrained_$mode [unconstrained_endpoints $mode]

@@ -72,6 +72,12 @@ if {[llength $tie_nets]} {
   set_dont_touch [get_nets $tie_nets]
 }
 
+# Spares go in after the tie nets above are listed, so that their own tie
+# nets keep dont_touch for good.
+source flow/top/spares.tcl
+place_spares
+spare_report $::env(REPORTS)/spare_cells.txt
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 unset_dont_touch [get_nets $scan_enable]

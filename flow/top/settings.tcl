@@ -59,9 +59,41 @@ set port_register_fill 0.6
 set port_register_shift 120
 set port_register_depth 2
 
+# spare cells for metal-only changes, fixed in the north strip before the
+# placer starts (flow/top/spares.tcl). Group: anchor, first strip row above
+# the branches, mix. A slice's group stands at the median of its port
+# registers. The peak search ends and the decoder and link begin at the res_
+# pins, so those groups stand just west and east of them, the link's four
+# rows further north. Rows from 20 up stay clear of the port registers (rows
+# 0 to 15) and of the clock delay chain, which also keeps a column of
+# spare_root_clearance um either side of the root.
+set spare_prefix spare_
+set spare_group_rows 3
+set spare_fill 0.5
+set spare_tie_fanout 8
+set spare_root_clearance 20
+set spare_mixes {
+  unit {sg13g2_sdfrbpq_1 4 sg13g2_nand2_1 2 sg13g2_nand2_2 2 sg13g2_nor2_1 2 sg13g2_nor2_2 2
+        sg13g2_inv_1 2 sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_mux2_1 2 sg13g2_xor2_1 2
+        sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1}
+  small {sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_buf_2 1
+         sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_and2_1 1}
+}
+set spare_groups {
+  slice0  {registers u_slice0 centre} 20 unit
+  slice1  {registers u_slice1 centre} 20 unit
+  slice2  {registers u_slice2 centre} 20 unit
+  slice3  {registers u_slice3 centre} 20 unit
+  peak    {pins res_* west}           20 small
+  decoder {pins res_* east}           20 small
+  link    {pins res_* east}           24 unit
+}
+
 # scan stitch: the top's own chains; bits 19:4 belong to the branches
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+# spare flops stay out of the chains
+set scan_skip spare_*
 
 # clock tree: the trunk to the branch clock pins runs two rows above them, in
 # segments of at most trunk_segment um; the plan puts the branch's own tree,

@@ -24,16 +24,24 @@ foreach scene [scene_names] {
 }
 puts $report "\nfailing endpoints: [join $failing {; }]"
 
-# Hold cells are the repair's hold* instances; fillers do not count as area
+# Hold cells are the repair's hold* instances; fillers do not count as area,
+# and spare cells are counted apart
 set hold_count 0
 set hold_area 0.0
 set cell_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]]} {
     incr hold_count
@@ -42,6 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $report [format "hold cells %d, %.1f um2, %.2f%% of the top's standard-cell area (%.0f um2)" \
   $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+puts $report [format "spare cells %d, %.1f um2, outside that area" $spare_count $spare_area]
 close $report
 
 set paths $::env(REPORTS)/${name}_paths.rpt
