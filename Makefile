@@ -220,19 +220,22 @@ abstract-bdc_branch: $(BRANCH_LEF) $(foreach corner,$(CORNERS),$(BRANCH_LIB_$(co
 
 # Route gate of a level's final database: constraints, macros, supplies,
 # routing and slack, from the reports of its detailed route and final stages
+ROUTE_CHECK_ARGS_kielce_bdc := --spares
+ROUTE_SPOIL_CASES_kielce_bdc := spare:spares
+
 define route_check
 check_route-$(1): $(BUILD)/$(1)/6_final.odb
-	python3 scripts/check_route.py --level $(1) --reports $(BUILD)/$(1)/reports --pending signoff/pending \
+	python3 scripts/check_route.py --level $(1) --reports $(BUILD)/$(1)/reports --pending signoff/pending $(ROUTE_CHECK_ARGS_$(1)) \
 	  > $(BUILD)/$(1)/reports/check_route.txt; status=$$$$?; cat $(BUILD)/$(1)/reports/check_route.txt; exit $$$$status
 
 # The gate must pass the reports with every fault cleared, fail each copy with
 # one item broken on that item's line alone, and hold a listed miss open.
 check_route_bad-$(1): $(BUILD)/$(1)/6_final.odb
 	@for case in clean: unconstrained:constrained unmatched:"constraint matches" macro:macros supply:supplies \
-	    unrouted:routed drc:"router violations" slack:slack listed:; do \
+	    unrouted:routed drc:"router violations" $(ROUTE_SPOIL_CASES_$(1)) slack:slack listed:; do \
 	  spoil=$$$${case%%:*}; line=$$$${case#*:}; out=$(BUILD)/$(1)/check_route_bad/$$$$spoil; \
 	  python3 scripts/spoil_route_reports.py $$$$spoil $(BUILD)/$(1)/reports signoff/pending $$$$out || exit 1; \
-	  python3 scripts/check_route.py --level $(1) --reports $$$$out --pending $$$$out/pending > $$$$out/check.txt; \
+	  python3 scripts/check_route.py --level $(1) --reports $$$$out --pending $$$$out/pending $(ROUTE_CHECK_ARGS_$(1)) > $$$$out/check.txt; \
 	  status=$$$$?; fails=$$$$(grep -c "^FAIL" $$$$out/check.txt); \
 	  if [ -z "$$$$line" ]; then \
 	    if [ $$$$status -ne 0 ] || { [ $$$$spoil = listed ] && ! grep -q "^OPEN slack:" $$$$out/check.txt; }; then \
@@ -279,7 +282,8 @@ ci: ci-bench-bdc_branch ci-bench-kielce_bdc
 .PHONY: ci
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
-# for each corner, netlist, SPEF for each corner and the SDC of each mode. The
+# for each corner, netlist, SPEF for each corner and the SDC of each mode, and
+# for the top the list of its spare cells. The
 # branch's LEF and Liberty are the views that the top was built with. The
 # top's are written from its final database (HANDOFF_TOP; an ECO top with
 # HANDOFF_TOP=$(BUILD)/kielce_bdc_eco), one corner a session.
@@ -311,6 +315,7 @@ handoff-bdc_branch: $(BUILD)/bdc_branch/6_final.gds abstract-bdc_branch
 
 handoff-kielce_bdc: $(HANDOFF_TOP)/6_final.gds
 	$(call handoff_files,kielce_bdc,$(HANDOFF_TOP))
+	cp $(HANDOFF_TOP)/reports/spare_cells.txt $(HANDOFF)/kielce_bdc/kielce_bdc_spares.txt
 	LEVEL=kielce_bdc STAGE_IN=$(HANDOFF_TOP)/6_final.odb VIEW=$(HANDOFF)/kielce_bdc/kielce_bdc.lef \
 	LIB_FILES='$(LIB_FILES_slow)' LEF_FILES='$(LEF_FILES_kielce_bdc)' RC_FILE=$(RC_FILE) THREADS=$(THREADS) \
 	$(call run_layout,flow/branch/abstract.tcl,$(HANDOFF)/kielce_bdc/abstract.log)

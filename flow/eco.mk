@@ -107,7 +107,7 @@ eco_frozen: $(ECO)/6_final.odb
 
 # the route gate, on the ECO's reports
 check_route-kielce_bdc_eco: $(ECO)/6_final.odb
-	python3 scripts/check_route.py --level kielce_bdc --reports $(ECO)/reports --pending signoff/pending \
+	python3 scripts/check_route.py --level kielce_bdc --reports $(ECO)/reports --pending signoff/pending $(ROUTE_CHECK_ARGS_kielce_bdc) \
 	  > $(ECO)/reports/check_route.txt; status=$$?; cat $(ECO)/reports/check_route.txt; exit $$status
 .PHONY: check_route-kielce_bdc_eco
 

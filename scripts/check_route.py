@@ -99,12 +99,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--reports", required=True, help="the level's reports folder")
     parser.add_argument("--pending", required=True, help="pending file; negative slack listed there is OPEN")
+    parser.add_argument("--spares", action="store_true",
+                        help="the level has spare cells, which the final checks must report on")
     args = parser.parse_args()
 
     results = []
     try:
         final = counted(f"{args.reports}/{CHECKS}", ["macros", "supply_pins", "supply_grid", "unrouted_nets",
-                                                      "unmatched_constraints", *[f"unconstrained_{m}" for m in MODES]])
+                                                      "unmatched_constraints", *[f"unconstrained_{m}" for m in MODES],
+                                                      *(["spare_cells"] if args.spares else [])])
         route = counted(f"{args.reports}/{ROUTE}", ["router_violations", "antenna_violations", "unrouted_nets"])
         rows = timing_rows(f"{args.reports}/{TIMING}")
         pending = read_pending(args.pending, args.level)
@@ -114,6 +117,9 @@ def main():
             results.append(("constrained", count == 0, f"{mode}: {faults_text(count, faults, 'unconstrained endpoints')}"))
         count, faults = final["unmatched_constraints"]
         results.append(("constraint matches", count == 0, faults_text(count, faults, "object patterns that match nothing")))
+        if args.spares:
+            count, faults = final["spare_cells"]
+            results.append(("spares", count == 0, faults_text(count, faults, "spare cell faults")))
         count, faults = final["macros"]
         results.append(("macros", count == 0, faults_text(count, faults, "placement faults")))
         pins, pin_faults = final["supply_pins"]

@@ -3,7 +3,7 @@
 planned item, for check_route.py to catch.
 
 Cases: clean (nothing broken), unconstrained, unmatched, macro, supply,
-unrouted, drc, slack, listed (the slack case with the miss in a copy of the
+unrouted, drc, spare (for a level with spare cells), slack, listed (the slack case with the miss in a copy of the
 pending file)."""
 import os
 import re
@@ -18,6 +18,7 @@ BREAKS = {
     "supply": ("6_final_checks.rpt", "supply_pins", "u_spoilt/VDD unconnected"),
     "unrouted": ("6_final_checks.rpt", "unrouted_nets", "spoilt_net"),
     "drc": ("5_2_detail_route.rpt", "router_violations", None),
+    "spare": ("6_final_checks.rpt", "spare_cells", "spare_spoilt_nand2_0/A on spoilt_net, not a tie of its group"),
 }
 
 
