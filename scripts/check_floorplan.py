@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed level of Kielce-BDC to its floorplan and scan plan."""
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
@@ -906,7 +907,13 @@ def check_scan(ctx):
             if not chain["flops"]:
                 faults.append(f"{chain['port']} holds no flop")
     scan_flops = [c for c in ctx.cells if netlist.is_scan_flop(c)]
-    off_chain = [f for f in scan_flops if f not in count]
+    # flops that the settings' scan_skip names (spares) stay out of the chains
+    skip = ctx.settings.get("scan_skip")
+    skipped = [f for f in scan_flops if skip and fnmatch.fnmatchcase(f, skip)]
+    chained_skips = [f for f in skipped if f in count]
+    if chained_skips:
+        faults.append(f"{len(chained_skips)} flops named {skip} on a chain, such as {chained_skips[0]}")
+    off_chain = [f for f in scan_flops if f not in count and f not in skipped]
     twice = [f for f, n in count.items() if n > 1]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
@@ -943,9 +950,12 @@ def check_scan(ctx):
         faults.append("scan_en drives nothing")
     else:
         enabled = {c for c, p in netlist.terminals(scan_enable, lambda c, p: p == "SCE")}
-        unenabled = len([f for f in scan_flops if f not in enabled])
+        unenabled = len([f for f in scan_flops if f not in enabled and f not in skipped])
         if unenabled:
             faults.append(f"{unenabled} scan flops whose SCE is not on scan_en")
+        enabled_skips = [f for f in skipped if f in enabled]
+        if enabled_skips:
+            faults.append(f"{len(enabled_skips)} flops named {skip} with SCE on scan_en, such as {enabled_skips[0]}")
 
     plain = [c for c in ctx.cells if netlist.is_plain_flop(c)]
     lengths = [len(c["flops"]) for c in chains if c["flops"]]
@@ -954,7 +964,8 @@ def check_scan(ctx):
     text = (f"{own} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops"
             + (f", {passing} passed through the branches" if ctx.level == "kielce_bdc" else "")
             + f", {len(scan_flops)} scan flops, {sum(1 for v in polarity.values() if v == 'fall')} on the falling edge,"
-            + f" {len(stages)} synchronizer first stages, {len(plain)} flops left without scan")
+            + f" {len(stages)} synchronizer first stages, {len(plain)} flops left without scan"
+            + (f", {len(skipped)} flops named {skip} outside the chains" if skipped else ""))
     if faults:
         return False, f"{len(faults)} faults: " + "; ".join(faults[:6]) + f" ({text})"
     return True, text

@@ -10,7 +10,7 @@ from measure_common import InputError, Verdicts, run
 LIMIT_PERCENT = 2.0
 
 
-def level_areas(path, macros, is_hold):
+def level_areas(path, macros, is_hold, spare_prefix):
     design = read_def(path)
     missing = sorted({c["master"] for c in design.components.values()} - set(macros))
     if missing:
@@ -19,19 +19,25 @@ def level_areas(path, macros, is_hold):
     hold = 0.0
     count = 0
     masters = {}
+    spares = [0, 0.0]
     for name, entry in design.components.items():
         macro = macros[entry["master"]]
         # fill is no cell area; macros and the branches are counted apart
         if not macro.cls.startswith("CORE") or macro.cls.startswith("CORE SPACER"):
             continue
         area = macro.width * macro.height
+        # spare cells are no part of the function
+        if spare_prefix and name.startswith(spare_prefix):
+            spares[0] += 1
+            spares[1] += area
+            continue
         cells += area
         if is_hold(name):
             hold += area
             count += 1
             masters[entry["master"]] = masters.get(entry["master"], 0) + 1
     copies = sum(1 for c in design.components.values() if c["master"] == BRANCH_MASTER)
-    return cells, hold, count, masters, copies
+    return cells, hold, count, masters, copies, spares
 
 
 def main():
@@ -42,6 +48,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cells, SRAMs and the branch abstract")
     parser.add_argument("--pattern", default=r"hold[0-9]+", help="regular expression on a whole instance name")
     parser.add_argument("--list", help="file of the hold buffers' instance names, LEVEL NAME a line, in place of --pattern")
+    parser.add_argument("--spares", help="name prefix of spare cells, counted apart from the function's cells")
     parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
     args = parser.parse_args()
 
@@ -64,8 +71,8 @@ def main():
             return lambda name: (level, name) in listed
         return lambda name: pattern.fullmatch(name) is not None
 
-    branch = level_areas(args.branch_def, macros, chooser("bdc_branch"))
-    top = level_areas(args.top_def, macros, chooser("kielce_bdc"))
+    branch = level_areas(args.branch_def, macros, chooser("bdc_branch"), args.spares)
+    top = level_areas(args.top_def, macros, chooser("kielce_bdc"), args.spares)
     copies = top[4]
     if copies != 4:
         raise InputError(f"{args.top_def} places {copies} copies of {BRANCH_MASTER}, expected four")
@@ -76,9 +83,11 @@ def main():
     print(f"Hold buffers by {'the list ' + args.list if listed is not None else 'the name pattern ' + args.pattern}, "
           f"from {args.branch_def} (x{copies}) and {args.top_def}")
     print(f"  {'level':<12} {'buffers':>8} {'area um2':>12} {'cell area um2':>15}")
-    for level, (cell_area, hold_area, count, masters, _) in (("bdc_branch", branch), ("kielce_bdc", top)):
+    for level, (cell_area, hold_area, count, masters, _, spares) in (("bdc_branch", branch), ("kielce_bdc", top)):
         kinds = ", ".join(f"{n} {m}" for m, n in sorted(masters.items())) or "none"
         print(f"  {level:<12} {count:>8} {hold_area:>12,.1f} {cell_area:>15,.1f}  ({kinds})")
+        if spares[0]:
+            print(f"  {'':<12} and {spares[0]} spare cells of {spares[1]:,.1f} um2 outside the cell area")
     if branch[2] + top[2] == 0:
         print("  note: no cell matched, as before hold repair")
     verdicts = Verdicts(args.pending)

@@ -7,6 +7,8 @@ FLAT_CORNERS := slow fast
 FLAT_CLOCKS ?= propagated
 HOLD_BUFFER_PATTERN ?= hold[0-9]+
 HOLD_BUFFER_LIST ?=
+# spare cells count apart from the function's cells
+SPARE_PREFIX := spare_
 
 # Inputs. MEAS_INPUT=final takes the finished levels and fails while a file is
 # missing. MEAS_INPUT=standin takes stand-ins made by meas_standin_inputs from
@@ -151,14 +153,14 @@ hold_buffers:
 	@mkdir -p $(FLAT)
 	@$(call judge,python3 scripts/hold_buffers.py --branch-def $(LAYOUT_DEF_bdc_branch) --top-def $(LAYOUT_DEF_kielce_bdc) \
 	  --lef $(LEF_FILES_kielce_bdc) --pattern '$(HOLD_BUFFER_PATTERN)' $(if $(HOLD_BUFFER_LIST),--list $(HOLD_BUFFER_LIST)) \
-	  --pending $(PENDING),$(FLAT)/hold_buffers.txt)
+	  --spares $(SPARE_PREFIX) --pending $(PENDING),$(FLAT)/hold_buffers.txt)
 
 define utilization
 utilization-$(1):
 	$$(call need_files,$(UTIL_DEF_$(1)))
 	@$$(call judge,python3 scripts/utilization.py --level $(1) --def $(UTIL_DEF_$(1)) --lef $(LEF_FILES_$(1)) \
 	  $$(foreach item,$$(call UTIL_BESIDE,$(1)),--beside $$(item)) \
-	  --pending $(PENDING),$(BUILD)/$(1)/reports/utilization.txt)
+	  --spares $(SPARE_PREFIX) --pending $(PENDING),$(BUILD)/$(1)/reports/utilization.txt)
 endef
 $(foreach level,$(MEAS_LEVELS),$(eval $(call utilization,$(level))))
 

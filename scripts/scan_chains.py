@@ -57,6 +57,7 @@ def tied_resets(path):
         raise InputError(f"cannot read {path}: {error}")
     drivers = {}
     flops = {}
+    enables = {}
     for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
         pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
         for pin in ("X", "Y", "L_HI", "L_LO"):
@@ -66,6 +67,7 @@ def tied_resets(path):
             if "RESET_B" not in pins:
                 raise InputError(f"{path}: scan flop {name} has no RESET_B connection")
             flops[name.lstrip("\\")] = pins["RESET_B"]
+            enables[name.lstrip("\\")] = pins.get("SCE")
     if not flops:
         raise InputError(f"{path}: no scan flops")
 
@@ -82,7 +84,19 @@ def tied_resets(path):
         if high is not None and high == inverted:
             raise InputError(f"{path}: scan flop {name} is held in reset")
         tied[name] = high is not None
-    return tied
+    return tied, {name: tie_level(net, drivers) for name, net in enables.items()}
+
+
+def tie_level(net, drivers):
+    """The constant on a net, through buffers and inverters: 1, 0 or None."""
+    inverted = False
+    while net in drivers and drivers[net][0].startswith(("sg13g2_buf_", "sg13g2_inv_")):
+        inverted ^= drivers[net][0].startswith("sg13g2_inv_")
+        net = drivers[net][1]
+    level = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}.get(drivers.get(net, ("",))[0])
+    if net in ("1'b1", "1'b0"):
+        level = int(net == "1'b1")
+    return None if level is None else level ^ inverted
 
 
 def capture_lags(edges):
@@ -120,17 +134,33 @@ def main():
     parser.add_argument("--branch-netlist", help="the branch's netlist, for the top")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--table", required=True, help="JSON table to write")
+    parser.add_argument("--spares", help="name prefix of the level's spare flops, which stay out of the chains "
+                                         "with their scan enable tied low")
     args = parser.parse_args()
 
+    spares = []
     try:
         own = read_report(args.chains)
         ports = [("", chain, number) for number, chain in enumerate(own)]
-        tied = {"": tied_resets(args.netlist)}
+        tied, enables = tied_resets(args.netlist)
+        if args.spares:
+            spares = sorted(name for name in tied if name.startswith(args.spares))
+            if not spares:
+                raise InputError(f"{args.netlist}: no scan flops named {args.spares}*")
+            chained = {name for _, chain, _ in ports for name, _ in chain}
+            for name in spares:
+                if name in chained:
+                    raise InputError(f"spare flop {name} is in a chain")
+                if enables[name] != 0:
+                    raise InputError(f"spare flop {name} has its scan enable on "
+                                     f"{'a tie high' if enables[name] else 'a live net'}, not tied low")
+                del tied[name]
+        tied = {"": tied}
         if args.level == "kielce_bdc":
             if not args.branch_chains or not args.branch_netlist:
                 raise InputError("the top needs --branch-chains and --branch-netlist")
             branch = read_report(args.branch_chains)
-            branch_tied = tied_resets(args.branch_netlist)
+            branch_tied, _ = tied_resets(args.branch_netlist)
             for instance in BRANCHES:
                 ports += [(instance, chain, number) for number, chain in enumerate(branch)]
                 tied[instance] = branch_tied
@@ -184,7 +214,7 @@ def main():
     longest = max(row["latency"] for row in table)
     reset = sum(flop[4] for flop in flops)
     print(f"scan_chains.py: {args.level}: {len(table)} chains, {len(flops)} flops ({reset} with a reset), "
-          f"longest {longest} cycles")
+          f"longest {longest} cycles" + (f"; {len(spares)} spare flops outside the chains" if spares else ""))
 
 
 if __name__ == "__main__":

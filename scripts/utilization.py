@@ -32,8 +32,10 @@ def clip(box, core):
     return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
 
 
-def measure(level, def_file, layers, macros):
-    """(cells, their area, free area, text on the blocked area) of one DEF."""
+def measure(level, def_file, layers, macros, spare_prefix=None):
+    """(cells, their area, free area, text on the blocked area, spare cells and
+    their area) of one DEF. Spare cells are no part of the function and are
+    counted apart."""
     design = read_def(def_file)
     ctx = Context(level, design, macros, layers, {}, {}, cells_placed=False)
     core = ctx.core()
@@ -57,13 +59,22 @@ def measure(level, def_file, layers, macros):
         raise InputError(f"no free core area ({core_area:,.0f} um2 of core, {blocked:,.0f} um2 blocked)")
     cells = 0.0
     count = 0
-    for entry in ctx.cells.values():
+    spares = [0, 0.0]
+    for name, entry in ctx.cells.items():
         macro = macros[entry["master"]]
         if macro.cls.startswith("CORE SPACER"):
             continue
+        if spare_prefix and name.startswith(spare_prefix):
+            spares[0] += 1
+            spares[1] += macro.width * macro.height
+            continue
         cells += macro.width * macro.height
         count += 1
-    return count, cells, free, f"{core_area:,.0f} um2 of core {blocked_text}, {blocked:,.0f} um2"
+    return count, cells, free, f"{core_area:,.0f} um2 of core {blocked_text}, {blocked:,.0f} um2", spares
+
+
+def spare_text(spares):
+    return f"; {spares[0]} spare cells, {spares[1]:,.0f} um2, apart" if spares[0] else ""
 
 
 def main():
@@ -73,23 +84,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF after scan insertion, before placement repair")
     parser.add_argument("--beside", action="append", default=[], help="LABEL=DEF of a later stage, reported only")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", help="name prefix of spare cells, counted apart from the function's cells")
     parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
     args = parser.parse_args()
 
     layers, macros = [], {}
     for lef in args.lef:
         read_lef(lef, layers, macros)
-    count, cells, free, blocked_text = measure(args.level, args.def_file, layers, macros)
+    count, cells, free, blocked_text, spares = measure(args.level, args.def_file, layers, macros, args.spares)
     percent = 100.0 * cells / free
     limit = LIMITS[args.level]
     print(f"Utilization of {args.level} after scan insertion, from {args.def_file}: {count:,} standard cells, "
-          f"{cells:,.0f} um2, over {free:,.0f} um2 ({blocked_text})")
+          f"{cells:,.0f} um2, over {free:,.0f} um2 ({blocked_text}{spare_text(spares)})")
     for item in args.beside:
         label, _, path = item.partition("=")
         if not path:
             raise InputError(f"--beside {item}: expected LABEL=DEF")
-        later_count, later_cells, later_free, _ = measure(args.level, path, layers, macros)
-        print(f"  {label}: {100.0 * later_cells / later_free:.1f}% ({later_count:,} cells, {later_cells:,.0f} um2, from {path})")
+        later_count, later_cells, later_free, _, later_spares = measure(args.level, path, layers, macros, args.spares)
+        print(f"  {label}: {100.0 * later_cells / later_free:.1f}% ({later_count:,} cells, {later_cells:,.0f} um2, from {path}"
+              f"{spare_text(later_spares)}; with the spares {100.0 * (later_cells + later_spares[1]) / later_free:.1f}%)")
     verdicts = Verdicts(args.pending)
     verdicts.judge(f"measure_utilization_{args.level}", f"utilization {args.level}", percent <= limit,
                    f"{percent:.1f}%, limit {limit:g}%")

@@ -15,6 +15,8 @@ SCAN_NETLIST_bdc_branch ?= $(SCAN_DIR)/bdc_branch/3_3_detail_place.v
 SCAN_NETLIST_kielce_bdc ?= $(SCAN_DIR)/kielce_bdc/3_3_detail_place.v
 SCAN_CHAINS_bdc_branch := $(BUILD)/bdc_branch/reports/scan_chains.txt
 SCAN_CHAINS_kielce_bdc := $(BUILD)/kielce_bdc/reports/scan_chains.txt
+# the top's spare flops, which the stitch leaves out
+SCAN_SPARES_kielce_bdc := spare_
 
 $(SCAN_DIR)/%/3_3_detail_place.v: $(BUILD)/%/3_3_detail_place.odb
 	@mkdir -p $(@D)
@@ -49,7 +51,7 @@ scan_sim-kielce_bdc: $(SCAN_NETLIST_bdc_branch) $(SCAN_NETLIST_kielce_bdc)
 	@mkdir -p $(SCAN_DIR)/kielce_bdc
 	@$(call check_models)
 	python3 scripts/scan_chains.py --level kielce_bdc --chains $(SCAN_CHAINS_kielce_bdc) \
-	  --netlist $(SCAN_NETLIST_kielce_bdc) --branch-chains $(SCAN_CHAINS_bdc_branch) \
+	  --netlist $(SCAN_NETLIST_kielce_bdc) --spares $(SCAN_SPARES_kielce_bdc) --branch-chains $(SCAN_CHAINS_bdc_branch) \
 	  --branch-netlist $(SCAN_NETLIST_bdc_branch) \
 	  --include $(SCAN_DIR)/kielce_bdc/scan_flops.svh --table $(SCAN_DIR)/kielce_bdc/chains.json
 	@$(call scan_files,$(SCAN_DIR)/kielce_bdc,$(SCAN_NETLIST_bdc_branch) $(SCAN_NETLIST_kielce_bdc),+define+SCAN_TOP)
