@@ -14,6 +14,8 @@ EQUIV_LIBS = $(LIB_FILES_slow)
 EQUIV_CLOCKS := clk
 EQUIV_HOLD_LOW := scan_en test_mode
 EQUIV_CUT_PORTS := scan_out
+# the top's spare cells, which the RTL lacks, come off the placed netlist
+EQUIV_CUT_CELLS_kielce_bdc := spare_
 
 # The top proves in seconds without hints, and its stages name the branch,
 # which the checker cannot read there.
@@ -54,6 +56,7 @@ equiv_inputs-$(1): $(3)/$(EQUIV_DB).odb $(3)/1_synth.v
 	  --synthesized $(3)/1_synth.v --stamp $(3)/stamps/synth.sha \
 	  --placed $(EQUIV_DIR)/$(1)/$(EQUIV_DB).v --lib $(EQUIV_LIBS) --clock $(EQUIV_CLOCKS) \
 	  --hold-low $(EQUIV_HOLD_LOW) --remove-port $(EQUIV_CUT_PORTS) \
+	  $(if $(EQUIV_CUT_CELLS_$(2)),--remove-cells $(EQUIV_CUT_CELLS_$(2))) \
 	  $(if $(EQUIV_STAGES_$(2)),--hints in/stages --hints-netlist $(EQUIV_DIR)/$(1)/synth/1_synth.v) \
 	  --budget $(EQUIV_BUDGET) --threads $(THREADS)
 

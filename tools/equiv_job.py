@@ -72,6 +72,16 @@ def cut_port(text, port, path):
     return text
 
 
+def cut_cells(text, prefix, path):
+    """Takes the instances whose names start with prefix off a flat netlist,
+    such as spare cells, which the RTL lacks. Their nets stay as wires."""
+    pattern = re.compile(r"(?ms)^[ \t]*\w+[ \t]+\\?" + re.escape(prefix) + r"\S*\s*\(.*?\);[ \t]*\n")
+    text, count = pattern.subn("", text)
+    if count == 0:
+        fail(f"{path}: no instance named {prefix}*")
+    return text, count
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -109,6 +119,9 @@ def prepare(options):
     for port in options.remove_port:
         synthesized = cut_port(synthesized, port, options.synthesized)
         placed = cut_port(placed, port, options.placed)
+    for prefix in options.remove_cells:
+        placed, count = cut_cells(placed, prefix, options.placed)
+        print(f"equiv_job.py: {options.top}: {count} instances named {prefix}* taken off the placed netlist")
     with open(os.path.join(inputs, "synthesized_cut.v"), "w") as handle:
         handle.write(synthesized)
     with open(os.path.join(inputs, "placed_cut.v"), "w") as handle:
@@ -205,6 +218,7 @@ def main():
     job.add_argument("--clock", nargs="+", required=True)
     job.add_argument("--hold-low", nargs="*", default=[])
     job.add_argument("--remove-port", nargs="*", default=[])
+    job.add_argument("--remove-cells", nargs="*", default=[], help="name prefixes of cells that the RTL lacks")
     job.add_argument("--hints")
     job.add_argument("--hints-netlist")
     job.add_argument("--budget", type=int, required=True)
