@@ -101,8 +101,9 @@ def main():
         if not path:
             raise InputError(f"--beside {item}: expected LABEL=DEF")
         later_count, later_cells, later_free, _, later_spares = measure(args.level, path, layers, macros, args.spares)
+        with_spares = f"; with the spares {100.0 * (later_cells + later_spares[1]) / later_free:.1f}%" if later_spares[0] else ""
         print(f"  {label}: {100.0 * later_cells / later_free:.1f}% ({later_count:,} cells, {later_cells:,.0f} um2, from {path}"
-              f"{spare_text(later_spares)}; with the spares {100.0 * (later_cells + later_spares[1]) / later_free:.1f}%)")
+              f"{spare_text(later_spares)}{with_spares})")
     verdicts = Verdicts(args.pending)
     verdicts.judge(f"measure_utilization_{args.level}", f"utilization {args.level}", percent <= limit,
                    f"{percent:.1f}%, limit {limit:g}%")
