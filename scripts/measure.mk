@@ -226,14 +226,14 @@ hold_buffers_bad:
 	@mkdir -p $(MEAS_BAD)
 	@python3 scripts/measure_spoil.py hold $(LAYOUT_DEF_kielce_bdc) $(MEAS_BAD)/top_hold.def
 	@$(call expect_fail,python3 scripts/hold_buffers.py --branch-def $(LAYOUT_DEF_bdc_branch) --top-def $(MEAS_BAD)/top_hold.def \
-	  --lef $(LEF_FILES_kielce_bdc) --pattern '$(HOLD_BUFFER_PATTERN)',$(MEAS_BAD)/hold_buffers.txt,1,^FAIL hold buffer area:)
+	  --lef $(LEF_FILES_kielce_bdc) --pattern '$(HOLD_BUFFER_PATTERN)' --spares $(SPARE_PREFIX),$(MEAS_BAD)/hold_buffers.txt,1,^FAIL hold buffer area:)
 
 utilization_bad:
 	$(call need_files,$(UTIL_DEF_kielce_bdc))
 	@mkdir -p $(MEAS_BAD)
 	@python3 scripts/measure_spoil.py crowd $(UTIL_DEF_kielce_bdc) $(MEAS_BAD)/top_crowded.def
 	@$(call expect_fail,python3 scripts/utilization.py --level kielce_bdc --def $(MEAS_BAD)/top_crowded.def \
-	  --lef $(LEF_FILES_kielce_bdc),$(MEAS_BAD)/utilization.txt,1,^FAIL utilization kielce_bdc:)
+	  --lef $(LEF_FILES_kielce_bdc) --spares $(SPARE_PREFIX),$(MEAS_BAD)/utilization.txt,1,^FAIL utilization kielce_bdc:)
 
 sram_crossings_bad: $(CROSSING_GUIDES)
 	@mkdir -p $(MEAS_BAD)
