@@ -275,7 +275,9 @@ proc place_spares {} {
       lassign $cell name master_name
       set inst [$block findInst $name]
       if {$master_name in {sg13g2_tielo sg13g2_tiehi}} {
-        set net [odb::dbNet_create $block $name]
+        # A net named as its cell is refused by netlist readers that keep
+        # cells and wires in one name space.
+        set net [odb::dbNet_create $block ${name}_out]
         lappend tie_nets $net
         [$inst findITerm [expr {$master_name eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $net
         $inst setDoNotTouch 1
