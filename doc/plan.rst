@@ -920,6 +920,52 @@ short wires on Metal2 and Metal4 leave the detailed route closing the rest. The 
 the combiner take one stage each for that reason (see the combiner), which
 saves 720 flops, about 46,000 um² after scan.
 
+Spare cells
+~~~~~~~~~~~
+
+The top keeps groups of spare scan flops and gates for metal-only changes.
+The last functional change (release 1.2's window offset fix) added 30 flops
+and about 250 cells to each slice, which needs new base layers anyway; a
+metal-only fix is smaller, typically a wrong condition, a missing qualifier
+on an enable, an inverted select or a one-bit register, a few flops and a
+dozen gates. Each group covers one such fix with room for a second. A group
+beside each slice and one beside the link, which holds the register map,
+carry the full mix; the peak search and the decoder, small and stable units,
+carry half of it. The stations hold only the ``sd_`` pipeline and get none.
+The branches get none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - Flops
+     - Gates
+     - Area
+   * - full (slices 0 to 3, link)
+     - 4 ``sg13g2_sdfrbpq_1``
+     - 24: nand2 and nor2 at drives 1 and 2, two each; inv_1, inv_2,
+       buf_2, mux2, xor2, a21oi and o21ai, two each; and2 and or2, one each
+     - 562.5 um² with 10 tie cells
+   * - half (peak search, decoder)
+     - 2 ``sg13g2_sdfrbpq_1``
+     - 12: nand2, nor2 and inv_2, two each; buf_2, mux2, xor2, a21oi, o21ai
+       and and2, one each
+     - 275.8 um² with 5 tie cells
+
+The seven groups hold 228 cells (24 flops, 144 gates, 60 ties), 3,364 um²,
+about 0.9% of the top's cell area. Each stands in three rows of the north
+strip at half fill, north of the port registers, the trunk and the delay
+chain: a slice's group over the middle of that slice's port registers, the
+peak search's, the decoder's and the link's by the ``res_`` pins, where those
+units are placed. They are placed and fixed before global placement, so the
+placer works around them. Inputs are tied (a flop's ``RESET_B`` high and
+``D``, ``SCD`` and ``SCE`` low), outputs are open, and each group has its own
+tie cells. The spare flops stay out of the scan chains, with their test
+enable tied low, since they hold no function. Their clock pins are on
+``clk``, so the tree gives them leaves like any flop, and no check sees an
+unclocked register. Every project check that counts cells, and the
+README, counts the spares apart from the function's cells.
+
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 

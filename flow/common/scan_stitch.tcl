@@ -12,6 +12,11 @@
 # from the scan input and back again, so that a chain passes each cut twice
 # and no more.
 #
+# With $scan_return set, a level whose scan ports all stand together walks
+# each part of a chain out along the southern half of its flops and back along
+# the northern half, so that the chain ends near its scan output rather than
+# at the far end of its strip.
+#
 # With $scan_end_on_reset set, a chain that would end on a flop without a
 # reset ends on the last flop before it that has one, because the bench holds
 # every output at 0 through reset, scan outputs too.
@@ -192,6 +197,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [scan_walk_sections [centre $in_port] $early $scan_section_cuts $away]
     set from [expr {[llength $order] ? [centre [lindex $order end]] : [centre $in_port]}]
     lappend order {*}[scan_walk_sections $from $late $scan_section_cuts [lreverse $away]]
+  } elseif {[info exists scan_return] && $scan_return} {
+    set order {}
+    set from [centre $in_port]
+    foreach part [list $early $late] {
+      set heights [lsort -integer [lmap inst $part {lindex [centre $inst] 1}]]
+      set middle [lindex $heights [expr {[llength $heights] / 2}]]
+      set out {}
+      set back {}
+      foreach inst $part {
+        if {[lindex [centre $inst] 1] < $middle} {
+          lappend out $inst
+        } else {
+          lappend back $inst
+        }
+      }
+      foreach lane [list $out $back] {
+        lappend order {*}[walk $from $lane]
+        set from [expr {[llength $order] ? [centre [lindex $order end]] : $from}]
+      }
+    }
   } else {
     set order [walk [centre $in_port] $early]
     set from [expr {[llength $order] ? [centre [lindex $order end]] : [centre $in_port]}]

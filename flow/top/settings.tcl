@@ -92,6 +92,10 @@ set spare_groups {
 # scan stitch: the top's own chains; bits 19:4 belong to the branches
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+# The scan ports all stand at the middle of the north edge. Walked from there
+# to the far end of its strip, a chain ended up to 920 um from its scan output,
+# whose path then missed the flat timing's setup; out and back, it ends near it.
+set scan_return 1
 # spare flops stay out of the chains
 set scan_skip spare_*
 
