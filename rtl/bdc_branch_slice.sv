@@ -10,6 +10,7 @@ module bdc_branch_slice #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic                                  request_valid,
   input  logic                                  request_write,
@@ -25,7 +26,7 @@ module bdc_branch_slice #(
   output logic [bdc_pkg::SYMBOL_BITS-1:0]       prof_symbol,
   output logic                                  det_valid,
   output logic                                  weighted_valid,
-  output logic [bdc_pkg::POINTS-1:0][28:0]      weighted,
+  output logic [bdc_pkg::POINTS-1:0][24:0]      weighted,
 
   output logic                                  branch_prof_go,
   output logic                                  branch_win_load,
@@ -37,7 +38,9 @@ module bdc_branch_slice #(
   input  logic                                  branch_prof_ready,
   input  logic [bdc_pkg::SYMBOL_BITS-1:0]       branch_prof_symbol,
   input  logic                                  branch_prof_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [bdc_pkg::PROF_WIDTH-1:0]        branch_prof_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                  branch_det_valid,
   input  logic [bdc_pkg::DET_START_BITS-1:0]    branch_det_start,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -79,8 +82,19 @@ module bdc_branch_slice #(
   logic                           offset_due;
   logic [EST_WEIGHT_BITS-1:0]     weight;
   logic                           prof_valid;
-  logic [PROF_WIDTH-1:0]          prof_data;
+  logic [POINTS*2*STREAM_BITS-1:0] points;
   logic [1:0]                     valid_pipe;
+  logic                           cfg_clk;
+  logic                           guard_write;
+  logic                           guard_clk;
+  logic                           est_clk;
+  logic                           det_clk;
+  logic                           offset_load;
+  logic                           offset_clk;
+  logic                           response_load;
+  logic                           response_clk;
+  logic                           weight_clk;
+  logic                           points_clk;
 
   // request decode
   assign selected = request_valid && request_branch == 2'(BRANCH);
@@ -99,24 +113,44 @@ module bdc_branch_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(branch_access),
+    .test_enable(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     branch_cfg_addr <= request_addr[CFG_ADDR_BITS-1:0];
     branch_cfg_wdata <= request_data[7:0];
   end
 
   // Settings for the automatic offset. Writes of CTRL and WIN_GUARD reach
-  // every slice, whatever the branch field says.
+  // every slice, whatever the branch field says. Each gate of a register
+  // with a reset also runs while the reset is asserted, so that the register
+  // takes its reset value in a simulation that starts with the reset low.
+  assign guard_write = request_valid && request_write && request_addr == REG_WIN_GUARD;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       auto_offsets <= 1'b1;
+    end else if (request_valid && request_write && request_addr == REG_CTRL) begin
+      auto_offsets <= request_data[4];
+    end
+  end
+
+  clock_gate u_guard_gate (
+    .clk(clk),
+    .enable(guard_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
+    if (!rst_n) begin
       win_guard <= 8'd8;
-    end else if (request_valid && request_write) begin
-      if (request_addr == REG_CTRL) begin
-        auto_offsets <= request_data[4];
-      end
-      if (request_addr == REG_WIN_GUARD) begin
-        win_guard <= request_data[7:0];
-      end
+    end else begin
+      win_guard <= request_data[7:0];
     end
   end
 
@@ -127,20 +161,25 @@ module bdc_branch_slice #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_seen <= 1'b0;
-      est_weight <= '0;
-      est_delay <= '0;
-      det_start <= '0;
-      det_metric_low <= '0;
     end else begin
       est_seen <= branch_est_valid;
-      if (branch_est_valid) begin
-        est_weight <= branch_est_weight;
-        est_delay <= branch_est_delay;
-      end
-      if (branch_det_valid) begin
-        det_start <= branch_det_start;
-        det_metric_low <= branch_det_metric[DET_METRIC_BITS-2:0];
-      end
+    end
+  end
+
+  clock_gate u_est_gate (
+    .clk(clk),
+    .enable(branch_est_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(est_clk)
+  );
+
+  always_ff @(posedge est_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_weight <= '0;
+      est_delay <= '0;
+    end else begin
+      est_weight <= branch_est_weight;
+      est_delay <= branch_est_delay;
     end
   end
 
@@ -153,13 +192,29 @@ module bdc_branch_slice #(
     if (!rst_n) begin
       offset_held <= '0;
       offset_held_d <= '0;
-      offset_applied <= '0;
     end else begin
       offset_held <= branch_win_offset;
       offset_held_d <= offset_held;
-      if (branch_det_valid) begin
-        offset_applied <= offset_held_d;
-      end
+    end
+  end
+
+  // sync start, its metric and the offset applied at it
+  clock_gate u_det_gate (
+    .clk(clk),
+    .enable(branch_det_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(det_clk)
+  );
+
+  always_ff @(posedge det_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_start <= '0;
+      det_metric_low <= '0;
+      offset_applied <= '0;
+    end else begin
+      det_start <= branch_det_start;
+      det_metric_low <= branch_det_metric[DET_METRIC_BITS-2:0];
+      offset_applied <= offset_held_d;
     end
   end
 
@@ -179,17 +234,28 @@ module bdc_branch_slice #(
 
   // WIN_OFFSET k drives the branch's win_offset port. A link write and an
   // automatic offset in the same cycle: the link wins.
+  assign offset_load = offset_write || offset_due;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      branch_win_offset <= '0;
       branch_win_load <= 1'b0;
     end else begin
-      if (offset_write) begin
-        branch_win_offset <= request_data;
-      end else if (offset_due) begin
-        branch_win_offset <= offset_value;
-      end
-      branch_win_load <= offset_write || offset_due;
+      branch_win_load <= offset_load;
+    end
+  end
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_win_offset <= '0;
+    end else begin
+      branch_win_offset <= offset_write ? request_data : offset_value;
     end
   end
 
@@ -214,8 +280,23 @@ module bdc_branch_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    response_data <= branch_sts_valid ? branch_sts_rdata : local_data;
+  // The response register also loads in the cycle after each response, which
+  // brings back the 0 that the OR chain in the hops needs between responses.
+  assign response_load = branch_sts_valid || local_read || response_valid;
+
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= branch_sts_valid ? branch_sts_rdata : local_data;
+    end
   end
 
   // lockstep events and prof_go
@@ -225,15 +306,26 @@ module bdc_branch_slice #(
       prof_symbol <= '0;
       det_valid <= 1'b0;
       branch_prof_go <= 1'b0;
-      weight <= '0;
     end else begin
       prof_ready <= branch_prof_ready;
       prof_symbol <= branch_prof_symbol;
       det_valid <= branch_det_valid;
       branch_prof_go <= go;
-      if (go) begin
-        weight <= go_member ? est_weight : '0;
-      end
+    end
+  end
+
+  clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(go || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '0;
+    end else begin
+      weight <= go_member ? est_weight : '0;
     end
   end
 
@@ -248,14 +340,30 @@ module bdc_branch_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    prof_data <= branch_prof_data;
+  // Every branch streams on every prof_go, zeros if it has no profile, so
+  // the four slices' valids rise and fall together and a beat held here is
+  // never summed with a valid beat of another slice. Only the 17 bits of
+  // each part that the branch drives are kept.
+  clock_gate u_points_gate (
+    .clk(clk),
+    .enable(branch_prof_valid),
+    .test_enable(scan_en),
+    .gated_clk(points_clk)
+  );
+
+  always_ff @(posedge points_clk) begin
+    for (int p = 0; p < 2 * POINTS; p++) begin
+      points[STREAM_BITS*p +: STREAM_BITS] <= branch_prof_data[PROF_BITS*p +: STREAM_BITS];
+    end
   end
 
   // stages 2 and 3
   bdc_combiner_slice u_weight (
     .clk(clk),
-    .prof_data(prof_data),
+    .scan_en(scan_en),
+    .point_valid(prof_valid),
+    .magnitude_valid(valid_pipe[0]),
+    .points(points),
     .weight(weight),
     .weighted(weighted)
   );

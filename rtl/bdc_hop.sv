@@ -5,6 +5,7 @@
 module bdc_hop (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic                                  request_valid,
   input  logic                                  request_write,
@@ -35,6 +36,10 @@ module bdc_hop (
   output logic [1:0]                            det_valid
 );
 
+  logic request_clk;
+  logic response_load;
+  logic response_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_request_valid <= 1'b0;
@@ -57,11 +62,37 @@ module bdc_hop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slices read the request fields only with slice_request_valid.
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_valid),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     slice_request_branch <= request_branch;
     slice_request_addr <= request_addr;
     slice_request_data <= request_data;
-    response_data <= slice_response_data[0] | slice_response_data[1];
+  end
+
+  // As in the slices, the cycle after a response loads the 0 that the link's
+  // OR of both hops needs.
+  assign response_load = |slice_response_valid || response_valid;
+
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= slice_response_data[0] | slice_response_data[1];
+    end
   end
 
 endmodule

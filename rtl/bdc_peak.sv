@@ -5,8 +5,11 @@
 module bdc_peak (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               sum_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [bdc_pkg::POINTS-1:0][30:0]   sum,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]                         threshold,
   output logic                               done,
   output logic                               pass,
@@ -18,8 +21,9 @@ module bdc_peak (
   localparam int BEATS = FFT_SIZE / POINTS;
   localparam int BEAT_BITS = $clog2(BEATS);
   localparam int LANE_BITS = $clog2(POINTS);
+  localparam int SUM_BITS = 27;
   localparam int TOTAL_LOW = 21;
-  localparam int TOTAL_HIGH = 21;
+  localparam int TOTAL_HIGH = 17;
   localparam int PRODUCT_BITS = 50;
   localparam int PEAK_SHIFT = 15;
 
@@ -31,14 +35,14 @@ module bdc_peak (
 
   state_t                              state;
   logic [BEAT_BITS-1:0]                beat;
-  logic [POINTS-1:0][30:0]             lane_peak;
-  logic [POINTS-1:0][BEAT_BITS-1:0]    lane_beat;
-  logic [31:0]                         pair_low;
-  logic [31:0]                         pair_high;
-  logic [32:0]                         beat_total;
+  logic [SUM_BITS-1:0]                 lane_peak [POINTS];
+  logic [BEAT_BITS-1:0]                lane_beat [POINTS];
+  logic [SUM_BITS:0]                   pair_low;
+  logic [SUM_BITS:0]                   pair_high;
+  logic [SUM_BITS+1:0]                 beat_total;
   logic [TOTAL_HIGH-1:0]               total_high;
   logic [TOTAL_LOW-1:0]                total_low;
-  logic [11:0]                         high_part;
+  logic [SUM_BITS-TOTAL_LOW+1:0]       high_part;
   logic                                low_carry;
   logic                                valid_8;
   logic                                valid_9;
@@ -52,35 +56,77 @@ module bdc_peak (
   logic                                last_11;
   logic [LANE_BITS-1:0]                lane;
   logic [5:0]                          step;
-  logic [30:0]                         best_value;
+  logic [SUM_BITS-1:0]                 best_value;
   logic [10:0]                         best_bin;
   logic [6:0]                          history;
   logic [2:0]                          carry;
   logic                                greater_equal;
   logic                                peak_nonzero;
-  logic [30:0]                         candidate_value;
+  logic [SUM_BITS-1:0]                 candidate_value;
   logic [10:0]                         candidate_bin;
   logic                                candidate_wins;
   logic [7:0]                          taps;
   logic [3:0]                          column;
   logic                                peak_bit;
   logic                                product_bit;
+  logic [POINTS-1:0]                   lane_load;
+  logic                                pair_clk;
+  logic                                beat_clk;
+  logic [TOTAL_LOW:0]                  low_sum;
+  logic                                low_load;
+  logic                                low_clk;
+  logic                                part_load;
+  logic                                part_clk;
+  logic                                high_load;
+  logic                                high_clk;
 
-  // stage 8: lane peaks and pair sums
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < POINTS; p++) begin
-      if (sum_valid && (beat == '0 || sum[p] > lane_peak[p])) begin
-        lane_peak[p] <= sum[p];
-        lane_beat[p] <= beat;
-      end
+  // stage 8: lane peaks and pair sums. The sum chain's values fit 27 bits
+  // (17-bit profile parts), so the port's top bits are not kept.
+  for (genvar p = 0; p < POINTS; p++) begin : g_lane
+    logic                 lane_clk;
+    logic [SUM_BITS-1:0]  peak_value;
+    logic [BEAT_BITS-1:0] peak_beat;
+
+    assign lane_load[p] = sum_valid && (beat == '0 || sum[p][SUM_BITS-1:0] > lane_peak[p]);
+
+    clock_gate u_lane_gate (
+      .clk(clk),
+      .enable(lane_load[p]),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      peak_value <= sum[p][SUM_BITS-1:0];
+      peak_beat <= beat;
     end
-    pair_low <= 32'(sum[0]) + 32'(sum[1]);
-    pair_high <= POINTS > 2 ? 32'(sum[POINTS-2]) + 32'(sum[POINTS-1]) : '0;
+
+    assign lane_peak[p] = peak_value;
+    assign lane_beat[p] = peak_beat;
+  end
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(sum_valid),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_low <= (SUM_BITS + 1)'(sum[0][SUM_BITS-1:0]) + (SUM_BITS + 1)'(sum[1][SUM_BITS-1:0]);
+    pair_high <= POINTS > 2 ? (SUM_BITS + 1)'(sum[POINTS-2][SUM_BITS-1:0]) + (SUM_BITS + 1)'(sum[POINTS-1][SUM_BITS-1:0]) : '0;
   end
 
   // stage 9: beat total
-  always_ff @(posedge clk) begin
-    beat_total <= 33'(pair_low) + 33'(pair_high);
+  clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(valid_8),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_total <= (SUM_BITS + 2)'(pair_low) + (SUM_BITS + 2)'(pair_high);
   end
 
   // beat position and stage flags
@@ -130,20 +176,53 @@ module bdc_peak (
     peak_bit = step >= 6'(PEAK_SHIFT) && best_value[0];
   end
 
-  // Stages 10 and 11 split the 42-bit total into two halves with a registered
+  // Stages 10 and 11 split the 38-bit total into two parts with a registered
   // carry between them. After the last beat the same registers shift right
   // one bit per step to feed the bit-serial threshold product.
-  always_ff @(posedge clk) begin
+  assign low_sum = (first_9 ? 22'd0 : 22'(total_low)) + 22'(beat_total[TOTAL_LOW-1:0]);
+  assign low_load = state == COMPARE || valid_9;
+  assign part_load = state != COMPARE && valid_9;
+  assign high_load = state == COMPARE || valid_10;
+
+  clock_gate u_low_gate (
+    .clk(clk),
+    .enable(low_load),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  clock_gate u_part_gate (
+    .clk(clk),
+    .enable(part_load),
+    .test_enable(scan_en),
+    .gated_clk(part_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk(clk),
+    .enable(high_load),
+    .test_enable(scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     if (state == COMPARE) begin
-      {total_high, total_low} <= {1'b0, total_high, total_low[TOTAL_LOW-1:1]};
+      total_low <= {total_high[0], total_low[TOTAL_LOW-1:1]};
     end else begin
-      if (valid_9) begin
-        {low_carry, total_low} <= (first_9 ? 22'd0 : 22'(total_low)) + 22'(beat_total[TOTAL_LOW-1:0]);
-        high_part <= beat_total[32:TOTAL_LOW];
-      end
-      if (valid_10) begin
-        total_high <= (first_10 ? '0 : total_high) + TOTAL_HIGH'(high_part) + TOTAL_HIGH'(low_carry);
-      end
+      total_low <= low_sum[TOTAL_LOW-1:0];
+    end
+  end
+
+  always_ff @(posedge part_clk) begin
+    low_carry <= low_sum[TOTAL_LOW];
+    high_part <= beat_total[SUM_BITS+1:TOTAL_LOW];
+  end
+
+  always_ff @(posedge high_clk) begin
+    if (state == COMPARE) begin
+      total_high <= total_high >> 1;
+    end else begin
+      total_high <= (first_10 ? '0 : total_high) + TOTAL_HIGH'(high_part) + TOTAL_HIGH'(low_carry);
     end
   end
 

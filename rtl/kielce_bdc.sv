@@ -104,11 +104,12 @@ module kielce_bdc (
 
   // sum chain
   logic [3:0]                             weighted_valid;
-  logic [3:0][POINTS-1:0][28:0]           weighted;
+  logic [3:0][POINTS-1:0][24:0]           weighted;
   logic [1:0]                             pair_valid;
-  logic [1:0][POINTS-1:0][29:0]           pair;
+  logic [1:0][POINTS-1:0][25:0]           pair;
   logic                                   sum_valid;
-  logic [POINTS-1:0][30:0]                sum;
+  logic [POINTS-1:0][26:0]                sum;
+  logic [POINTS-1:0][30:0]                peak_sum;
 
   // middle
   logic [3:0]                             enable;
@@ -161,9 +162,21 @@ module kielce_bdc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    tuner_i_port <= tuner_i;
-    tuner_q_port <= tuner_q;
+  // The branch takes a sample only with its valid.
+  for (genvar k = 0; k < 4; k++) begin : g_tuner
+    logic sample_clk;
+
+    clock_gate u_sample_gate (
+      .clk(clk),
+      .enable(tuner_valid[k]),
+      .test_enable(scan_en),
+      .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      tuner_i_port[k] <= tuner_i[k];
+      tuner_q_port[k] <= tuner_q[k];
+    end
   end
 
   // branches, west to east
@@ -300,6 +313,7 @@ module kielce_bdc (
   ) u_slice0 (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .request_valid(slice_request_valid[0]),
     .request_write(slice_request_write[0]),
     .request_branch(slice_request_branch[0]),
@@ -340,6 +354,7 @@ module kielce_bdc (
   ) u_slice1 (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .request_valid(slice_request_valid[0]),
     .request_write(slice_request_write[0]),
     .request_branch(slice_request_branch[0]),
@@ -380,6 +395,7 @@ module kielce_bdc (
   ) u_slice2 (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .request_valid(slice_request_valid[1]),
     .request_write(slice_request_write[1]),
     .request_branch(slice_request_branch[1]),
@@ -420,6 +436,7 @@ module kielce_bdc (
   ) u_slice3 (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .request_valid(slice_request_valid[1]),
     .request_write(slice_request_write[1]),
     .request_branch(slice_request_branch[1]),
@@ -459,6 +476,7 @@ module kielce_bdc (
   bdc_hop u_hop_west (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_branch(request_branch),
@@ -488,6 +506,7 @@ module kielce_bdc (
   bdc_hop u_hop_east (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_branch(request_branch),
@@ -520,10 +539,11 @@ module kielce_bdc (
 
   // sum chain: pair sums above the channels (stage 4), final sum in the middle (stage 5)
   bdc_pair_sum #(
-    .IN_BITS(29)
+    .IN_BITS(25)
   ) u_pair_west (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .in_valid(weighted_valid[1:0]),
     .in_data(weighted[1:0]),
     .sum_valid(pair_valid[0]),
@@ -531,10 +551,11 @@ module kielce_bdc (
   );
 
   bdc_pair_sum #(
-    .IN_BITS(29)
+    .IN_BITS(25)
   ) u_pair_east (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .in_valid(weighted_valid[3:2]),
     .in_data(weighted[3:2]),
     .sum_valid(pair_valid[1]),
@@ -542,10 +563,11 @@ module kielce_bdc (
   );
 
   bdc_pair_sum #(
-    .IN_BITS(30)
+    .IN_BITS(26)
   ) u_sum (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .in_valid(pair_valid),
     .in_data(pair),
     .sum_valid(sum_valid),
@@ -604,11 +626,20 @@ module kielce_bdc (
     .group_packets(group_packets)
   );
 
+  // The peak search keeps its 31-bit input, which the probes of the profile
+  // path read.
+  always_comb begin
+    for (int p = 0; p < POINTS; p++) begin
+      peak_sum[p] = 31'(sum[p]);
+    end
+  end
+
   bdc_peak u_peak (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .sum_valid(sum_valid),
-    .sum(sum),
+    .sum(peak_sum),
     .threshold(group_threshold),
     .done(peak_done),
     .pass(peak_pass),

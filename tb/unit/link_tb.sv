@@ -98,6 +98,7 @@ module link_tb;
     bdc_hop u_hop (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .request_valid(request_valid),
       .request_write(request_write),
       .request_branch(request_branch),
@@ -150,13 +151,14 @@ module link_tb;
     logic [3:0]   slice_prof_symbol;
     logic         slice_det_valid;
     logic         weighted_valid;
-    logic [POINTS-1:0][28:0] weighted;
+    logic [POINTS-1:0][24:0] weighted;
 
     bdc_branch_slice #(
       .BRANCH(k)
     ) u_slice (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .request_valid(slice_request_valid[k / 2]),
       .request_write(slice_request_write[k / 2]),
       .request_branch(slice_request_branch[k / 2]),

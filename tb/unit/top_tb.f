@@ -1,4 +1,5 @@
 rtl/bdc_pkg.sv
+rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/bdc_station.sv
 rtl/bdc_combiner_slice.sv
@@ -12,5 +13,6 @@ rtl/bdc_link_rx.sv
 rtl/bdc_link_tx.sv
 rtl/bdc_link.sv
 rtl/kielce_bdc.sv
+tb/unit/models/sg13g2_slgcp_1.sv
 tb/unit/models/bdc_branch_standin.sv
 tb/unit/top_tb.sv
