@@ -2,6 +2,7 @@
 module bdc_decoder (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
   input  logic                                       peak_done,
   input  logic                                       peak_pass,
   input  logic [10:0]                                peak_bin,
@@ -28,6 +29,8 @@ module bdc_decoder (
   logic [10:0]             code_bin;
   logic [SYMBOL_BITS-1:0]  code_symbol;
   logic [10:0]             bits;
+  logic                    code_clk;
+  logic                    result_clk;
 
   // code from the peak bin, with settings above 11 taken as 11
   always_comb begin
@@ -47,30 +50,53 @@ module bdc_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
-      code_packet <= 1'b0;
-      code <= '0;
-      code_bin <= '0;
-      code_symbol <= '0;
       res_valid <= 1'b0;
-      res_data <= '0;
       result_valid <= 1'b0;
       result_packet <= 1'b0;
-      result_bin <= '0;
     end else begin
       code_valid <= peak_done && peak_pass && !group_discard;
       res_valid <= code_valid;
       result_valid <= code_valid;
       result_packet <= code_valid && code_packet;
-      if (peak_done) begin
-        code <= rounded & code_mask;
-        code_bin <= peak_bin;
-        code_symbol <= group_symbol;
-        code_packet <= group_packets;
-      end
-      if (code_valid) begin
-        res_data <= {code_symbol, bits};
-        result_bin <= code_bin;
-      end
+    end
+  end
+
+  clock_gate u_code_gate (
+    .clk(clk),
+    .enable(peak_done || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_packet <= 1'b0;
+      code <= '0;
+      code_bin <= '0;
+      code_symbol <= '0;
+    end else begin
+      code <= rounded & code_mask;
+      code_bin <= peak_bin;
+      code_symbol <= group_symbol;
+      code_packet <= group_packets;
+    end
+  end
+
+  // result port and the link's copy
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(code_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+      result_bin <= '0;
+    end else begin
+      res_data <= {code_symbol, bits};
+      result_bin <= code_bin;
     end
   end
 

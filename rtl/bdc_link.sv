@@ -6,6 +6,7 @@
 module bdc_link (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
   input  logic                                       ctl_in_valid,
   output logic                                       ctl_in_ready,
   input  logic                                       ctl_in_first,
@@ -81,10 +82,15 @@ module bdc_link (
   logic [7:0]   status_count;
   logic         status_overwrite;
   logic [25:0]  result;
+  logic         threshold_clk;
+  logic         timeout_clk;
+  logic         guard_clk;
+  logic         result_clk;
 
   bdc_link_rx u_rx (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .ctl_in_valid(ctl_in_valid),
     .ctl_in_ready(ctl_in_ready),
     .ctl_in_first(ctl_in_first),
@@ -109,6 +115,7 @@ module bdc_link (
   bdc_link_tx u_tx (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .ctl_out_valid(ctl_out_valid),
     .ctl_out_ready(ctl_out_ready),
     .ctl_out_first(ctl_out_first),
@@ -222,21 +229,60 @@ module bdc_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 6'h3F;
-      peak_threshold <= 8'd64;
-      go_timeout <= 16'd6000;
       signal_bits <= 4'd8;
-      win_guard <= 8'd8;
     end else begin
       if (write_valid) begin
         case (write_addr)
           16'h0001: ctrl <= write_data[5:0];
-          16'h0002: peak_threshold <= write_data[7:0];
-          16'h0003: go_timeout <= write_data[15:0];
           16'h0004: signal_bits <= write_data[3:0];
-          16'h0005: win_guard <= write_data[7:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable((write_valid && write_addr == 16'h0002) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_threshold <= 8'd64;
+    end else begin
+      peak_threshold <= write_data[7:0];
+    end
+  end
+
+  clock_gate u_timeout_gate (
+    .clk(clk),
+    .enable((write_valid && write_addr == 16'h0003) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go_timeout <= 16'd6000;
+    end else begin
+      go_timeout <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_guard_gate (
+    .clk(clk),
+    .enable((write_valid && write_addr == 16'h0005) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_guard <= 8'd8;
+    end else begin
+      win_guard <= write_data[7:0];
     end
   end
 
@@ -244,19 +290,28 @@ module bdc_link (
   assign result_packets = ctrl[5];
 
   // results
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
       status_count <= '0;
-      status_overwrite <= 1'b0;
     end else begin
-      if (result_valid) begin
-        result <= {result_bin, result_data};
-        status_count <= status_count + 1'b1;
-      end
-      if (result_overwrite) begin
-        status_overwrite <= 1'b1;
-      end
+      result <= {result_bin, result_data};
+      status_count <= status_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_overwrite <= 1'b0;
+    end else if (result_overwrite) begin
+      status_overwrite <= 1'b1;
     end
   end
 

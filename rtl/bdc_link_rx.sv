@@ -6,6 +6,7 @@
 module bdc_link_rx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ctl_in_valid,
   output logic         ctl_in_ready,
   input  logic         ctl_in_first,
@@ -45,6 +46,8 @@ module bdc_link_rx (
   logic [7:0]   header_count;
   logic         final_word;
   logic         blocks;
+  logic         position_load;
+  logic         position_clk;
 
   assign accept = ctl_in_valid && ctl_in_ready;
   assign header = ctl_in_first;
@@ -115,8 +118,6 @@ module bdc_link_rx (
       in_packet <= 1'b0;
       reported <= 1'b0;
       tag <= '0;
-      remaining <= '0;
-      address <= '0;
     end else begin
       ctl_in_ready <= !busy && !(accept && blocks);
       if (accept) begin
@@ -124,16 +125,35 @@ module bdc_link_rx (
           in_packet <= header_type == TYPE_WRITE && header_count != 8'd0 && !ctl_in_last;
           reported <= 1'b0;
           tag <= ctl_in_data[27:24];
-          remaining <= header_count;
-          address <= ctl_in_data[15:0];
         end else if (in_packet) begin
           in_packet <= !ctl_in_last && !final_word;
-          remaining <= remaining - 1'b1;
-          address <= address + 1'b1;
         end else begin
           reported <= 1'b1;
         end
       end
+    end
+  end
+
+  // word count and address within the packet
+  assign position_load = accept && (header || in_packet);
+
+  clock_gate u_position_gate (
+    .clk(clk),
+    .enable(position_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      address <= '0;
+    end else if (header) begin
+      remaining <= header_count;
+      address <= ctl_in_data[15:0];
+    end else begin
+      remaining <= remaining - 1'b1;
+      address <= address + 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@
 module bdc_link_tx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         ctl_out_valid,
   input  logic         ctl_out_ready,
   output logic         ctl_out_first,
@@ -61,6 +62,10 @@ module bdc_link_tx (
   logic          start_read;
   logic          start_result;
   logic          load_data;
+  logic          job_load;
+  logic          job_clk;
+  logic          held_clk;
+  logic          sending_clk;
 
   assign out_move = ctl_out_valid && ctl_out_ready;
   assign out_free = !ctl_out_valid || ctl_out_ready;
@@ -105,33 +110,76 @@ module bdc_link_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      job_tag <= '0;
-      job_count <= '0;
-      job_addr <= '0;
       result_pending <= 1'b0;
-      result_held <= '0;
     end else begin
       if (read_valid) begin
         read_pending <= 1'b1;
-        job_tag <= read_tag;
-        job_count <= read_count;
-        job_addr <= read_addr;
       end else if (start_read && job_count == 8'd0) begin
         read_pending <= 1'b0;
-      end else if (load_data) begin
-        job_count <= job_count - 1'b1;
-        job_addr <= job_addr + 1'b1;
-        if (job_count == 8'd1) begin
-          read_pending <= 1'b0;
-        end
+      end else if (load_data && job_count == 8'd1) begin
+        read_pending <= 1'b0;
       end
 
       if (result_valid) begin
         result_pending <= 1'b1;
-        result_held <= result_fields;
       end else if (start_result) begin
         result_pending <= 1'b0;
       end
+    end
+  end
+
+  // read job
+  assign job_load = read_valid || load_data;
+
+  clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_tag <= '0;
+      job_count <= '0;
+      job_addr <= '0;
+    end else if (read_valid) begin
+      job_tag <= read_tag;
+      job_count <= read_count;
+      job_addr <= read_addr;
+    end else begin
+      job_count <= job_count - 1'b1;
+      job_addr <= job_addr + 1'b1;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(result_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_held <= '0;
+    end else begin
+      result_held <= result_fields;
+    end
+  end
+
+  clock_gate u_sending_gate (
+    .clk(clk),
+    .enable(start_result || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sending_clk)
+  );
+
+  always_ff @(posedge sending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_sending <= '0;
+    end else begin
+      result_sending <= result_held;
     end
   end
 
@@ -143,7 +191,6 @@ module bdc_link_tx (
       ctl_out_first <= 1'b0;
       ctl_out_last <= 1'b0;
       ctl_out_data <= '0;
-      result_sending <= '0;
       reply <= 1'b0;
     end else begin
       if (out_move) begin
@@ -176,7 +223,6 @@ module bdc_link_tx (
             ctl_out_first <= 1'b1;
             ctl_out_last <= 1'b0;
             ctl_out_data <= {TYPE_RESULT, 4'd0, 8'd1, 16'd0};
-            result_sending <= result_held;
             state <= RESULT_WORD;
           end
         end

@@ -8,6 +8,7 @@
 module bdc_lockstep (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
   input  logic [3:0]                                 prof_ready,
   input  logic [3:0][bdc_pkg::SYMBOL_BITS-1:0]       prof_symbol,
   input  logic [3:0]                                 det_valid,
@@ -52,6 +53,12 @@ module bdc_lockstep (
   logic                    all_ready;
   logic                    expired;
   logic                    go;
+  logic                    wait_start;
+  logic                    timer_load;
+  logic                    timer_clk;
+  logic                    hold_load;
+  logic                    hold_clk;
+  logic                    group_clk;
 
   // group forming
   always_comb begin
@@ -69,42 +76,33 @@ module bdc_lockstep (
     all_ready = group != '0 && group == enable;
     expired = state == WAIT && timer <= 16'd1;
     go = state != HOLD && group != '0 && (all_ready || expired);
+    wait_start = state == IDLE && ready_enabled != '0 && !go;
+    timer_load = wait_start || state == WAIT;
+    hold_load = go || state == HOLD;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      timer <= '0;
-      hold <= '0;
       wait_symbol <= '0;
-      last_symbol <= '0;
       last_valid <= 1'b0;
       prof_go <= 1'b0;
-      prof_group <= '0;
-      group_symbol <= '0;
-      group_discard <= 1'b0;
-      group_threshold <= '0;
-      group_signal_bits <= '0;
-      group_packets <= 1'b0;
     end else begin
       prof_go <= go;
 
       case (state)
         IDLE: begin
-          if (ready_enabled != '0 && !go) begin
+          if (wait_start) begin
             wait_symbol <= first_symbol;
-            timer <= go_timeout;
             state <= WAIT;
           end
         end
         WAIT: begin
-          timer <= timer - 1'b1;
           if (group == '0) begin
             state <= IDLE;
           end
         end
         HOLD: begin
-          hold <= hold + 1'b1;
           if (hold == '1) begin
             state <= IDLE;
           end
@@ -114,16 +112,7 @@ module bdc_lockstep (
         end
       endcase
 
-      // group start
       if (go) begin
-        prof_group <= group;
-        group_symbol <= candidate;
-        group_discard <= last_valid && last_symbol == candidate;
-        group_threshold <= peak_threshold;
-        group_signal_bits <= signal_bits;
-        group_packets <= result_packets;
-        last_symbol <= candidate;
-        hold <= '0;
         state <= HOLD;
       end
 
@@ -135,6 +124,66 @@ module bdc_lockstep (
       end else if (go) begin
         last_valid <= 1'b1;
       end
+    end
+  end
+
+  // time-out from the first ready branch
+  clock_gate u_timer_gate (
+    .clk(clk),
+    .enable(timer_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+    end else begin
+      timer <= state == WAIT ? timer - 1'b1 : go_timeout;
+    end
+  end
+
+  // hold-off after a group start
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      hold <= go ? '0 : hold + 1'b1;
+    end
+  end
+
+  // group start: the mask and the settings that the profile uses
+  clock_gate u_group_gate (
+    .clk(clk),
+    .enable(go || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_group <= '0;
+      group_symbol <= '0;
+      group_discard <= 1'b0;
+      group_threshold <= '0;
+      group_signal_bits <= '0;
+      group_packets <= 1'b0;
+      last_symbol <= '0;
+    end else begin
+      prof_group <= group;
+      group_symbol <= candidate;
+      group_discard <= last_valid && last_symbol == candidate;
+      group_threshold <= peak_threshold;
+      group_signal_bits <= signal_bits;
+      group_packets <= result_packets;
+      last_symbol <= candidate;
     end
   end
 

@@ -578,6 +578,7 @@ module kielce_bdc (
   bdc_link u_link (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .ctl_in_valid(ctl_in_valid),
     .ctl_in_ready(ctl_in_ready),
     .ctl_in_first(ctl_in_first),
@@ -609,6 +610,7 @@ module kielce_bdc (
   bdc_lockstep u_lockstep (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .prof_ready(prof_ready),
     .prof_symbol(prof_symbol),
     .det_valid(det_valid),
@@ -649,6 +651,7 @@ module kielce_bdc (
   bdc_decoder u_decoder (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .peak_done(peak_done),
     .peak_pass(peak_pass),
     .peak_bin(peak_bin),

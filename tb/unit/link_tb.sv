@@ -59,6 +59,7 @@ module link_tb;
   bdc_link dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .ctl_in_valid(ctl_in_valid),
     .ctl_in_ready(ctl_in_ready),
     .ctl_in_first(ctl_in_first),
