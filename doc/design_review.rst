@@ -297,8 +297,10 @@ and held.
      - The combiner's stages carry 4 bits that are always zero (profile
        points fit 17 bits), about 150 flops in the strip.
      - minor
-     - None in this pass; the strip routes with them.
-     - not covered
+     - The slice keeps 17 bits of each part, and the stages, pair sums and
+       peak search are sized from that (magnitude 17 bits, weighted 25, sum
+       27, total 38). Synthesis of the top has 168 fewer registers.
+     - system bench, profile probe (every sum of the workload runs)
    * - T7
      - Figures that did not recompute: the combiner's registers are a
        tenth of the strip, not a fifth; the south strip is 15.12 um plus

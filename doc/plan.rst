@@ -59,7 +59,7 @@ Word lengths
    * - profile point (``prof_data``)
      - 17 significant bits of I and Q, sign-extended to 20
    * - combined magnitude
-     - 29 bits per lane, 31 bits in the sum
+     - 25 bits per lane, 27 bits in the sum
 
 Rounding is ``(v + 2^(s-1)) >>> s`` (half up), and saturation holds a value
 to the format's two's-complement range. Every arithmetic rule below is
@@ -456,17 +456,28 @@ Combiner
 ~~~~~~~~
 
 For each lane (one per point of a beat) and each branch b the combiner forms
-the magnitude m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) (21 bits) and the
-weighted value m · w_b (29 bits), where w_b is the branch's last
+the magnitude m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) (17 bits) and the
+weighted value m · w_b (25 bits), where w_b is the branch's last
 ``est_weight``, or 0 if the branch is out of the group. The pair sums
 (``bdc_pair_sum``, ``u_pair_west`` and ``u_pair_east``) above the channels
 add branches 0 and 1, and 2 and 3, and the final sum (``u_sum``) in the
-middle adds both (31 bits). The pipeline from the branch output register is:
+middle adds both (27 bits). The slice keeps only the 17 bits of each part
+that the branch drives. A part is then at most 2^16 in size, so m stays
+below 1.5 · 2^16 and m · w_b below 2^25, and the total of a profile fits
+38 bits. The peak search's input stays 31 bits wide, with its top four bits
+at zero. The pipeline from the branch output register is:
 capture in the slice (1), magnitude (2), weight (3), pair sum (4), final
 sum (5), peak compare (6), so a value reaches the peak search's input
 register 5 cycles after it leaves the branch. The magnitude and the weight
 take one stage each, because their 720 registers would otherwise take about
 46,000 um², a tenth of the north strip at the derived outline.
+
+The capture, both stages, the pair sums and the peak search's lane peaks and
+totals are clocked through ``clock_gate`` wrappers enabled by their stage's
+valid, so they hold still between profiles. Every branch streams on every
+``prof_go``, zeros if it has no profile, so the four slices' valids rise and
+fall together and a value held in one slice is never added to a valid beat
+of another.
 
 Peak search
 ~~~~~~~~~~~
@@ -654,6 +665,17 @@ inverted clock, come first in each chain, so no chain passes from a
 rising-edge flop to one clocked half a cycle later. Clock gates are
 ``clock_gate`` wrappers (``sg13g2_slgcp_1``) with their test enable on
 ``scan_en``. No chain ends on the first stage of ``reset_sync``.
+
+In the top, a register group of 8 bits or more that keeps its value in most
+cycles is clocked through a gate whose enable is the group's load condition,
+in place of a hold multiplexer. Smaller groups keep the multiplexer. A gate
+in front of registers with a reset also runs while ``rst_sync_n`` is low, so
+those registers take their reset value in a simulation that starts with the
+reset already asserted. An enable must settle before the rising edge at the
+gate, which sits ahead of its registers in the clock tree, so it has about
+7 ns from a register and about 3.5 ns inside the block from a tuner's
+``valid`` port. The stations, which carry ``sd_in`` in every cycle, and the
+valid and event bits run free.
 
 Memories
 --------
