@@ -59,7 +59,7 @@ Word lengths
    * - profile point (``prof_data``)
      - 17 significant bits of I and Q, sign-extended to 20
    * - combined magnitude
-     - 29 bits per lane, 31 bits in the sum
+     - 25 bits per lane, 27 bits in the sum
 
 Rounding is ``(v + 2^(s-1)) >>> s`` (half up), and saturation holds a value
 to the format's two's-complement range. Every arithmetic rule below is
@@ -456,17 +456,28 @@ Combiner
 ~~~~~~~~
 
 For each lane (one per point of a beat) and each branch b the combiner forms
-the magnitude m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) (21 bits) and the
-weighted value m · w_b (29 bits), where w_b is the branch's last
+the magnitude m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) (17 bits) and the
+weighted value m · w_b (25 bits), where w_b is the branch's last
 ``est_weight``, or 0 if the branch is out of the group. The pair sums
 (``bdc_pair_sum``, ``u_pair_west`` and ``u_pair_east``) above the channels
 add branches 0 and 1, and 2 and 3, and the final sum (``u_sum``) in the
-middle adds both (31 bits). The pipeline from the branch output register is:
+middle adds both (27 bits). The slice keeps only the 17 bits of each part
+that the branch drives. A part is then at most 2^16 in size, so m stays
+below 1.5 · 2^16 and m · w_b below 2^25, and the total of a profile fits
+38 bits. The peak search's input stays 31 bits wide, with its top four bits
+at zero. The pipeline from the branch output register is:
 capture in the slice (1), magnitude (2), weight (3), pair sum (4), final
 sum (5), peak compare (6), so a value reaches the peak search's input
 register 5 cycles after it leaves the branch. The magnitude and the weight
 take one stage each, because their 720 registers would otherwise take about
 46,000 um², a tenth of the north strip at the derived outline.
+
+The capture, both stages, the pair sums and the peak search's lane peaks and
+totals are clocked through ``clock_gate`` wrappers enabled by their stage's
+valid, so they hold still between profiles. Every branch streams on every
+``prof_go``, zeros if it has no profile, so the four slices' valids rise and
+fall together and a value held in one slice is never added to a valid beat
+of another.
 
 Peak search
 ~~~~~~~~~~~
@@ -668,7 +679,10 @@ multiplexer, so the gate costs no area from two flops up and a wrong enable
 is seen in the data. The gate's test enable is ``scan_en``, so every gate is
 open in ``shift``. In capture (``scan_en`` low, ``test_mode`` high) the gates
 follow their enables, as in ``func``. Resets stay asynchronous at the flops,
-so a reset clears a group whose gate is closed. Valid bits, state machines,
+so a reset clears a group whose gate is closed. The gate of a group with a
+reset also opens while the reset is asserted, because a simulation that
+starts with the reset already low sees no falling edge, and its registers
+would otherwise keep their start values. Valid bits, state machines,
 counters that clear and the registers of the reset path stay on the free
 clock.
 
