@@ -9,7 +9,7 @@ module detector_tb;
   localparam int DECISION_LAG = 6;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        sample_valid = 1'b0;
   logic [19:0] sample_data = '0;
   logic        arm = 1'b0;
@@ -33,6 +33,10 @@ module detector_tb;
   logic        det_reject;
 
   always #4 clk = ~clk;
+
+  // Reset falls just after time 0, so that the asynchronous resets of the
+  // registers behind clock gates, which see no clock edge in reset, take it.
+  initial #1 rst_n = 1'b0;
 
   branch_ring u_ring (
     .clk(clk),
@@ -162,9 +166,12 @@ module detector_tb;
     arm <= arms[0] != 0;
     repeat (4) @(posedge clk);
 
+    // The samples are driven on the falling edge. Verilator commits a
+    // nonblocking assignment made just after a rising edge ahead of that
+    // edge's registers, which the clock gates' latches would not follow.
     for (int n = 0; n < sample_count; n++) begin
       for (int c = 0; c < idles[n]; c++) begin
-        @(posedge clk);
+        @(negedge clk);
         if (n > 0 && (c == ARM_DELAY - 1 || c == idles[n] - 1)) begin
           arm <= arms[n - 1] != 0;
         end
@@ -172,7 +179,7 @@ module detector_tb;
       sample_valid <= 1'b1;
       sample_data <= words[n];
       strobes = n + 1;
-      @(posedge clk);
+      @(negedge clk);
       sample_valid <= 1'b0;
     end
     repeat (ARM_DELAY) @(posedge clk);

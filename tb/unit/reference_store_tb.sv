@@ -14,7 +14,7 @@ module reference_store_tb;
   localparam int WORDS = 500;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        start = 1'b0;
   logic        reuse = 1'b0;
   logic        consume = 1'b0;
@@ -27,6 +27,10 @@ module reference_store_tb;
   int          checked = 0;
 
   always #4 clk = ~clk;
+
+  // Reset falls just after time 0, so that the asynchronous resets of the
+  // registers behind clock gates, which see no clock edge in reset, take it.
+  initial #1 rst_n = 1'b0;
 
   // The store's schedule never asks for a read and a write in the same cycle.
   always @(negedge clk) begin

@@ -11,7 +11,7 @@ module reference_tb;
   localparam int MAX_CASES = 8;
 
   logic                          clk = 1'b0;
-  logic                          rst_n = 1'b0;
+  logic                          rst_n = 1'b1;
   logic                          pass_start = 1'b0;
   logic [SYMBOL_BITS-1:0]        symbol_index = '0;
   logic                          scan_start = 1'b0;
@@ -59,6 +59,10 @@ module reference_tb;
   // Inputs change and outputs are read on the falling edge, so that both
   // simulators see the same values whatever order they run the rising edge in.
   always #4 clk = ~clk;
+
+  // Reset falls just after time 0, so that the asynchronous resets of the
+  // registers behind clock gates, which see no clock edge in reset, take it.
+  initial #1 rst_n = 1'b0;
 
   branch_reference u_dut (
     .clk(clk),

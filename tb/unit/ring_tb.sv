@@ -11,7 +11,7 @@ module ring_tb;
   localparam int GAP_LIMIT = 64;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        sample_valid = 1'b0;
   logic [19:0] sample_data = '0;
   logic        det_read_req = 1'b0;
@@ -32,6 +32,10 @@ module ring_tb;
   logic        window_done;
 
   always #4 clk = ~clk;
+
+  // Reset falls just after time 0, so that the asynchronous resets of the
+  // registers behind clock gates, which see no clock edge in reset, take it.
+  initial #1 rst_n = 1'b0;
 
   branch_ring u_ring (
     .clk(clk),
@@ -100,11 +104,14 @@ module ring_tb;
     request_data.push_back(history[index]);
   endtask
 
-  // one sample after idle cycles, with the detector's four reads behind it
+  // One sample after idle cycles, with the detector's four reads behind it.
+  // The tasks drive on the falling edge. Verilator commits a nonblocking
+  // assignment made just after a rising edge ahead of that edge's registers,
+  // which the clock gates' latches, already closed, would not follow.
   task automatic send_sample(input int idle, input bit with_reads);
     int index;
     for (int c = 0; c < idle; c++) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     index = written;
     history[index] = 20'($urandom(seed));
@@ -113,7 +120,7 @@ module ring_tb;
     sample_data <= history[index];
     expect_run_start <= (index == 0) || (idle > GAP_LIMIT);
     expect_pos <= 12'(index % RING);
-    @(posedge clk);
+    @(negedge clk);
     sample_valid <= 1'b0;
     written = index + 1;
     if (with_reads && written > 2600) begin
@@ -126,13 +133,14 @@ module ring_tb;
 
   // a window whose last sample is already stored, up to 700 samples back
   task automatic start_window(input int back);
+    @(negedge clk);
     window_base = written - 2048 - back;
     window_pos <= 12'(window_base % RING);
     window_start <= 1'b1;
     window_busy = 1'b1;
     window_pairs = 0;
     window_began = cycle;
-    @(posedge clk);
+    @(negedge clk);
     window_start <= 1'b0;
   endtask
 
