@@ -107,6 +107,7 @@ module bdc_branch (
   branch_ring u_ring (
     .clk(clk),
     .rst_n(branch_rst_n),
+    .scan_en(scan_en),
     .sample_valid(tuner_valid_q),
     .sample_data(tuner_sample_q),
     .write_pos(write_pos),
@@ -139,6 +140,7 @@ module bdc_branch (
   branch_detector u_detector (
     .clk(clk),
     .rst_n(branch_rst_n),
+    .scan_en(scan_en),
     .sample_valid(tuner_valid_q),
     .sample_data(tuner_sample_q),
     .write_pos(write_pos),
@@ -208,6 +210,7 @@ module bdc_branch (
   branch_reference u_reference (
     .clk(clk),
     .rst_n(branch_rst_n),
+    .scan_en(scan_en),
     .pass_start(pass_start),
     .symbol_index(symbol_index),
     .scan_start(scan_start),

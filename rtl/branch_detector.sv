@@ -8,6 +8,7 @@
 module branch_detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic [19:0] sample_data,
@@ -68,18 +69,32 @@ module branch_detector (
   assign work_difference = {1'b0, write_pos} - 13'(backlog);
   assign work_pos = work_difference[12] ? 12'(work_difference + 13'(SYMBOL_SAMPLES)) : work_difference[11:0];
 
+  logic run_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       backlog <= 3'd0;
-      run_index <= 12'd0;
     end else if (run_start) begin
       backlog <= 3'd1;
-      run_index <= 12'd0;
     end else begin
       backlog <= backlog + 3'(sample_valid) - 3'(finish);
-      if (finish && !work_full) begin
-        run_index <= run_index + 12'd1;
-      end
+    end
+  end
+
+  clock_gate u_run_gate (
+    .clk(clk),
+    .enable(run_start | (finish & ~work_full)),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_index <= 12'd0;
+    end else if (run_start) begin
+      run_index <= 12'd0;
+    end else begin
+      run_index <= run_index + 12'd1;
     end
   end
 
@@ -184,10 +199,17 @@ module branch_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      det_read_pos <= read_difference[12] ? 12'(read_difference + 13'(SYMBOL_SAMPLES)) : read_difference[11:0];
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_issue),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    det_read_pos <= read_difference[12] ? 12'(read_difference + 13'(SYMBOL_SAMPLES)) : read_difference[11:0];
   end
 
   // kinds of the reads in flight, oldest first
@@ -226,14 +248,29 @@ module branch_detector (
   // operands
   logic [19:0] sample_new;
   logic [19:0] sample_near;
+  logic        new_clk;
+  logic        near_clk;
 
-  always_ff @(posedge clk) begin
-    if (return_new) begin
-      sample_new <= det_read_data;
-    end
-    if (return_near) begin
-      sample_near <= det_read_data;
-    end
+  clock_gate u_new_gate (
+    .clk(clk),
+    .enable(return_new),
+    .test_enable(scan_en),
+    .gated_clk(new_clk)
+  );
+
+  clock_gate u_near_gate (
+    .clk(clk),
+    .enable(return_near),
+    .test_enable(scan_en),
+    .gated_clk(near_clk)
+  );
+
+  always_ff @(posedge new_clk) begin
+    sample_new <= det_read_data;
+  end
+
+  always_ff @(posedge near_clk) begin
+    sample_near <= det_read_data;
   end
 
   // steps: 0-1 x[n]^2, 2-3 x[n-520]^2, 4-7 x[n] x[n-2048]*, 8-11 x[n-520] x[n-2568]*
@@ -338,6 +375,9 @@ module branch_detector (
   logic [29:0]        sum_imag;
   logic [29:0]        accumulate_in;
   logic [29:0]        accumulate_out;
+  logic               energy_clk;
+  logic               real_clk;
+  logic               imag_clk;
 
   assign product = left * right;
 
@@ -354,21 +394,55 @@ module branch_detector (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one gate for each sum, open on a run start or a term for that sum
+  clock_gate u_energy_gate (
+    .clk(clk),
+    .enable(run_start | (step_issue & (destination == 2'd0))),
+    .test_enable(scan_en),
+    .gated_clk(energy_clk)
+  );
+
+  clock_gate u_real_gate (
+    .clk(clk),
+    .enable(run_start | (step_issue & (destination == 2'd1))),
+    .test_enable(scan_en),
+    .gated_clk(real_clk)
+  );
+
+  clock_gate u_imag_gate (
+    .clk(clk),
+    .enable(run_start | (step_issue & (destination == 2'd2))),
+    .test_enable(scan_en),
+    .gated_clk(imag_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= 29'd0;
-      sum_real <= 30'd0;
-      sum_imag <= 30'd0;
     end else if (run_start) begin
       energy <= 29'd0;
+    end else begin
+      energy <= accumulate_out[28:0];
+    end
+  end
+
+  always_ff @(posedge real_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_real <= 30'd0;
+    end else if (run_start) begin
+      sum_real <= 30'd0;
+    end else begin
+      sum_real <= accumulate_out;
+    end
+  end
+
+  always_ff @(posedge imag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_imag <= 30'd0;
-    end else if (step_issue) begin
-      case (destination)
-        2'd1: sum_real <= accumulate_out;
-        2'd2: sum_imag <= accumulate_out;
-        default: energy <= accumulate_out[28:0];
-      endcase
+    end else if (run_start) begin
+      sum_imag <= 30'd0;
+    end else begin
+      sum_imag <= accumulate_out;
     end
   end
 
@@ -419,11 +493,20 @@ module branch_detector (
   end
 
   // the last energy term goes in while the unit loads T
-  always_ff @(posedge clk) begin
+  logic scale_clk;
+
+  clock_gate u_scale_gate (
+    .clk(clk),
+    .enable(scale_start | scale_busy),
+    .test_enable(scan_en),
+    .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     if (scale_start) begin
       scale_high <= 29'd0;
       scale_low <= threshold;
-    end else if (scale_busy) begin
+    end else begin
       scale_high <= scale_sum[29:1];
       scale_low <= {scale_sum[0], scale_low[7:1]};
     end
@@ -571,33 +654,52 @@ module branch_detector (
 
   // The candidate's position and metric drive det_start and det_metric
   // directly. They hold from the acceptance until the next region starts.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk(clk),
+    .enable(evaluate & (search_state == SEARCH ? rule : (search_state == REGION & ~region_end & greater))),
+    .test_enable(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_metric <= 15'd0;
       best_pos <= 12'd0;
-    end else if (evaluate && (search_state == SEARCH ? rule : (search_state == REGION && !region_end && greater))) begin
+    end else begin
       best_metric <= metric[21:7];
       best_pos <= work_pos;
     end
   end
 
-  // bar, region length and the stored check, counted on from any state but
-  // read only in a region
+  // bar and region length, counted on from any state but read only in a region
+  logic evaluate_clk;
+
+  clock_gate u_evaluate_gate (
+    .clk(clk),
+    .enable(evaluate),
+    .test_enable(scan_en),
+    .gated_clk(evaluate_clk)
+  );
+
+  always_ff @(posedge evaluate_clk) begin
+    if (search_state == SEARCH || greater) begin
+      bar <= {1'b0, metric};
+    end else begin
+      bar <= bar_step;
+    end
+    if (search_state == SEARCH) begin
+      region_length <= 10'd1;
+    end else begin
+      region_length <= region_length + 10'd1;
+    end
+  end
+
+  // stored check
   always_ff @(posedge clk) begin
-    if (evaluate) begin
-      if (search_state == SEARCH || greater) begin
-        bar <= {1'b0, metric};
-      end else begin
-        bar <= bar_step;
-      end
-      if (search_state == SEARCH) begin
-        region_length <= 10'd1;
-      end else begin
-        region_length <= region_length + 10'd1;
-      end
-      if (search_state == REGION && !region_end && !greater && since_next == 12'(CHECK_DISTANCE)) begin
-        check_passed <= rule;
-      end
+    if (evaluate && search_state == REGION && !region_end && !greater && since_next == 12'(CHECK_DISTANCE)) begin
+      check_passed <= rule;
     end
   end
 

@@ -10,6 +10,7 @@
 module branch_reference (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                pass_start,
   input  logic [bdc_pkg::SYMBOL_BITS-1:0]     symbol_index,
   input  logic                                scan_start,
@@ -56,6 +57,7 @@ module branch_reference (
   logic        walk_sign;
   logic        emit;
   logic        move;
+  logic        walk_clk;
 
   // next carrier to issue
   logic        next_valid;
@@ -95,9 +97,14 @@ module branch_reference (
   logic        paired_s2;
   logic        end_s2;
   logic [15:0] product_part;
+  logic [15:0] product_real;
+  logic [15:0] product_imag;
   logic        write_real;
   logic        write;
   logic        handover;
+  logic        issue_clk;
+  logic        real_clk;
+  logic        write_clk;
 
   // estimates
   logic        weighing;
@@ -151,7 +158,14 @@ module branch_reference (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(pass_start | emit),
+    .test_enable(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       walking <= 1'b0;
       walk_step <= 9'd0;
@@ -160,11 +174,11 @@ module branch_reference (
       walking <= 1'b1;
       walk_step <= 9'd0;
       walk_lanes <= lanes_of(9'd0);
-    end else if (emit && walk_last) begin
+    end else if (walk_last) begin
       walking <= !walk_final;
       walk_step <= walk_step + 9'd1;
       walk_lanes <= lanes_of(walk_step + 9'd1);
-    end else if (emit) begin
+    end else begin
       walk_lanes[walk_lane] <= 1'b0;
     end
   end
@@ -172,6 +186,7 @@ module branch_reference (
   // sequences
   reference_pn u_pn (
     .clk(clk),
+    .scan_en(scan_en),
     .start(pass_start),
     .restart(symbol_index == SYMBOL_BITS'(0)),
     .advance(emit),
@@ -181,6 +196,7 @@ module branch_reference (
 
   reference_zc u_zc (
     .clk(clk),
+    .scan_en(scan_en),
     .start(pass_start),
     .emit(emit),
     .lower_select(walk_lane[0]),
@@ -226,6 +242,7 @@ module branch_reference (
   reference_store u_store (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(pass_start),
     .reuse(symbol_index != SYMBOL_BITS'(0)),
     .consume(issue),
@@ -255,23 +272,31 @@ module branch_reference (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      lane_s1 <= next_lane;
-      final_s1 <= next_final;
-      paired_s1 <= next_paired;
-      end_s1 <= next_end;
-      carrier_s1 <= carrier;
-      if (sync_pass) begin
-        negate_s1 <= next_sign;
-        factor_re_s1 <= reference_re;
-        factor_im_s1 <= reference_im;
-      end else begin
-        negate_s1 <= next_sign ^ stored[0];
-        factor_re_s1 <= stored[20:11];
-        factor_im_s1 <= stored[10:1];
-      end
+  clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    lane_s1 <= next_lane;
+    final_s1 <= next_final;
+    paired_s1 <= next_paired;
+    end_s1 <= next_end;
+    carrier_s1 <= carrier;
+    if (sync_pass) begin
+      negate_s1 <= next_sign;
+      factor_re_s1 <= reference_re;
+      factor_im_s1 <= reference_im;
+    end else begin
+      negate_s1 <= next_sign ^ stored[0];
+      factor_re_s1 <= stored[20:11];
+      factor_im_s1 <= stored[10:1];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (flow) begin
       lane_s2 <= lane_s1;
       final_s2 <= final_s1;
@@ -298,17 +323,31 @@ module branch_reference (
   assign write_real = valid_s2 && !part_s2 && flow;
   assign write = valid_s2 && part_s2 && flow;
   assign handover = product_valid && product_ready;
+  assign product_data = {product_real, product_imag};
 
-  always_ff @(posedge clk) begin
-    if (write_real) begin
-      product_data[31:16] <= product_part;
-    end
-    if (write) begin
-      product_data[15:0] <= product_part;
-      product_lane <= lane_s2;
-      product_end <= end_s2;
-      product_final <= final_s2;
-    end
+  clock_gate u_real_gate (
+    .clk(clk),
+    .enable(write_real),
+    .test_enable(scan_en),
+    .gated_clk(real_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    product_real <= product_part;
+  end
+
+  always_ff @(posedge write_clk) begin
+    product_imag <= product_part;
+    product_lane <= lane_s2;
+    product_end <= end_s2;
+    product_final <= final_s2;
   end
 
   // handshake and pass end
@@ -332,6 +371,7 @@ module branch_reference (
   reference_estimate u_estimate (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(pass_start && symbol_index == SYMBOL_BITS'(0)),
     .shift(write_real && sync_pass),
     .valid(write && sync_pass),
@@ -348,6 +388,7 @@ module branch_reference (
   reference_search u_search (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .scan_start(scan_start),
     .scan_second(scan_second),
     .stream_valid(stream_valid),

@@ -6,6 +6,7 @@
 module branch_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic [19:0] sample_data,
@@ -90,32 +91,48 @@ module branch_ring (
   logic [9:0]  write_word;
   logic [1:0]  write_lane;
   logic [59:0] pack;
+  logic        write_clk;
 
   assign write_pos = {write_word, 1'b0} + {2'd0, write_word} + {10'd0, write_lane};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_word <= 10'd0;
       write_lane <= 2'd0;
-    end else if (sample_valid) begin
-      if (write_lane == 2'd2) begin
-        write_lane <= 2'd0;
-        write_word <= write_word + 10'd1;
-      end else begin
-        write_lane <= write_lane + 2'd1;
-      end
+    end else if (write_lane == 2'd2) begin
+      write_lane <= 2'd0;
+      write_word <= write_word + 10'd1;
+    end else begin
+      write_lane <= write_lane + 2'd1;
     end
   end
 
-  // Each lane is written at a constant offset. Yosys reads a part-select at
-  // the lane times 20 as a select with a negative base, which the mutant
-  // runs' two-state simulator evaluates wrongly.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 3; lane++) begin
-      if (sample_valid && write_lane == 2'(lane)) begin
-        pack[20*lane+:20] <= sample_data;
-      end
+  // Each lane has its own gate and is written at a constant offset. Yosys
+  // reads a part-select at the lane times 20 as a select with a negative
+  // base, which the mutant runs' two-state simulator evaluates wrongly.
+  for (genvar lane = 0; lane < 3; lane++) begin : g_pack
+    logic        lane_clk;
+    logic [19:0] lane_sample;
+
+    clock_gate u_lane_gate (
+      .clk(clk),
+      .enable(sample_valid & (write_lane == 2'(lane))),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_sample <= sample_data;
     end
+
+    assign pack[20*lane+:20] = lane_sample;
   end
 
   // Detector request holding register. The detector's read timing counts on
@@ -178,10 +195,17 @@ module branch_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (det_read_grant) begin
-      {det_word, det_lane} <= split_position(det_read_pos);
-    end
+  logic det_request_clk;
+
+  clock_gate u_det_request_gate (
+    .clk(clk),
+    .enable(det_read_grant),
+    .test_enable(scan_en),
+    .gated_clk(det_request_clk)
+  );
+
+  always_ff @(posedge det_request_clk) begin
+    {det_word, det_lane} <= split_position(det_read_pos);
   end
 
   // window issue, whenever the SRAM is free; the pairs wait for the prime's
@@ -226,6 +250,7 @@ module branch_ring (
   sram_512x64 u_sram_even (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(bank_req[0]),
     .write(bank_write[0]),
     .addr(bank_addr[0]),
@@ -236,6 +261,7 @@ module branch_ring (
   sram_512x64 u_sram_odd (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(bank_req[1]),
     .write(bank_write[1]),
     .addr(bank_addr[1]),
@@ -248,6 +274,7 @@ module branch_ring (
   logic [2:0] det_flight;
   logic [2:0] det_flight_bank;
   logic [1:0] det_flight_lane [3];
+  logic       det_return_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,9 +291,17 @@ module branch_ring (
     det_flight_lane[0] <= det_lane;
     det_flight_lane[1] <= det_flight_lane[0];
     det_flight_lane[2] <= det_flight_lane[1];
-    if (det_flight[2]) begin
-      det_read_data <= pick_lane(bank_rdata[det_flight_bank[2]][59:0], det_flight_lane[2]);
-    end
+  end
+
+  clock_gate u_det_return_gate (
+    .clk(clk),
+    .enable(det_flight[2]),
+    .test_enable(scan_en),
+    .gated_clk(det_return_clk)
+  );
+
+  always_ff @(posedge det_return_clk) begin
+    det_read_data <= pick_lane(bank_rdata[det_flight_bank[2]][59:0], det_flight_lane[2]);
   end
 
   // window reads in flight: pairs with their lane and SRAM, the last pair,
@@ -341,21 +376,36 @@ module branch_ring (
   logic [39:0] second_held;
   logic [59:0] present_word;
   logic [59:20] prime_word;
+  logic        prime_first;
+  logic        prime_second;
+  logic        first_clk;
+  logic        second_clk;
 
   assign present_word = bank_rdata[present_bank][59:0];
   assign prime_word = bank_rdata[cursor_word[0] ^ (cursor_lane != 2'd2)][59:20];
+  assign prime_first = prime_flight[2] & (cursor_lane == 2'd2);
+  assign prime_second = prime_flight[2] & (cursor_lane != 2'd2);
 
-  always_ff @(posedge clk) begin
-    if (prime_flight[2] && cursor_lane == 2'd2) begin
-      first_held <= prime_word[59:40];
-    end else if (load_valid && present_lane == 2'd1) begin
-      first_held <= present_word[59:40];
-    end
-    if (prime_flight[2] && cursor_lane != 2'd2) begin
-      second_held <= prime_word[59:20];
-    end else if (load_valid && present_lane == 2'd2) begin
-      second_held <= present_word[59:20];
-    end
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(prime_first | (load_valid & (present_lane == 2'd1))),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk(clk),
+    .enable(prime_second | (load_valid & (present_lane == 2'd2))),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_held <= prime_first ? prime_word[59:40] : present_word[59:40];
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_held <= prime_second ? prime_word[59:20] : present_word[59:20];
   end
 
   always_comb begin
@@ -377,19 +427,35 @@ module branch_ring (
 
   // window cursor
   logic [11:0] start_split;
+  logic        window_end;
+  logic        cursor_clk;
 
   assign start_split = split_position(window_pos);
+  assign window_end = pair_taken & last_flight[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_active <= 1'b0;
       window_done <= 1'b0;
+    end else begin
+      window_done <= window_end;
+    end
+  end
+
+  clock_gate u_cursor_gate (
+    .clk(clk),
+    .enable(window_start | prime_flight[2] | window_end | pair_missed | pair_issue),
+    .test_enable(scan_en),
+    .gated_clk(cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_active <= 1'b0;
       primed <= 1'b0;
       cursor_word <= 10'd0;
       cursor_lane <= 2'd0;
       pairs_issued <= 11'd0;
     end else begin
-      window_done <= pair_taken & last_flight[2];
       if (window_start) begin
         window_active <= 1'b1;
         primed <= 1'b0;
@@ -400,7 +466,7 @@ module branch_ring (
         if (prime_flight[2]) begin
           primed <= 1'b1;
         end
-        if (pair_taken && last_flight[2]) begin
+        if (window_end) begin
           window_active <= 1'b0;
         end
         if (pair_missed) begin

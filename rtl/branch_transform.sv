@@ -87,6 +87,7 @@ module branch_transform (
   transform_control u_control (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .op_start(op_start),
     .op_code(op_code),
     .op_busy(op_busy),
@@ -166,6 +167,7 @@ module branch_transform (
     sram_256x64 u_bank0 (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .req(bank_request[0]),
       .write(bank_write),
       .addr(bank_address0),
@@ -176,6 +178,7 @@ module branch_transform (
     sram_256x64 u_bank1 (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .req(bank_request[1]),
       .write(bank_write),
       .addr(bank_address1),

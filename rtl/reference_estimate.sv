@@ -8,6 +8,7 @@
 module reference_estimate (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic             shift,
   input  logic             valid,
@@ -43,6 +44,12 @@ module reference_estimate (
   logic [31:0]       partial;
   logic [31:0]       step;
 
+  // gated clocks
+  logic              shift_clk;
+  logic              divide_clk;
+  logic              total_clk;
+  logic              spread_clk;
+
   // |v| as (v ^ s) + s, with the sign bits s added in the accumulation
   function automatic logic [15:0] ones16(input logic [15:0] value);
     ones16 = value ^ {16{value[15]}};
@@ -68,11 +75,16 @@ module reference_estimate (
   // Lanes come in order, so as the real part of lane 2 or 3 goes in, its
   // partner is the product still in the register, or the one before it when
   // lane 1 or 2 came in between. We set the partner aside.
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      earlier <= out_product;
-      partner <= out_lane == {1'b0, lane} ? out_product : earlier;
-    end
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(shift),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    earlier <= out_product;
+    partner <= out_lane == {1'b0, lane} ? out_product : earlier;
   end
 
   assign difference_re = 17'($signed(out_product[31:16])) - 17'($signed(partner[31:16]));
@@ -87,7 +99,14 @@ module reference_estimate (
   assign step = (first || fits) ? partial - {1'b0, spread, 4'd0} : partial + {1'b0, spread, 4'd0};
 
   // division rounds
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_divide_gate (
+    .clk(clk),
+    .enable(start | last_1 | dividing),
+    .test_enable(scan_en),
+    .gated_clk(divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       dividing <= 1'b0;
@@ -100,7 +119,7 @@ module reference_estimate (
     end else if (last_1) begin
       dividing <= 1'b1;
       round <= 4'd0;
-    end else if (dividing) begin
+    end else begin
       round <= round + 4'd1;
       if (round == 4'd1) begin
         overflow <= fits;
@@ -117,22 +136,36 @@ module reference_estimate (
   assign weight = overflow ? 8'd255 : quotient;
 
   // S, then the remainder
-  always_ff @(posedge clk) begin
+  clock_gate u_total_gate (
+    .clk(clk),
+    .enable(start | written | dividing),
+    .test_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (start) begin
       total <= 32'd0;
     end else if (written) begin
       total <= total + 32'(ones16(out_product[31:16])) + 32'(ones16(out_product[15:0]))
              + 32'(out_product[31]) + 32'(out_product[15]);
-    end else if (dividing) begin
+    end else begin
       total <= step;
     end
   end
 
   // N starts at 1, so the divisor N + 1 is in place when the pass ends
-  always_ff @(posedge clk) begin
+  clock_gate u_spread_gate (
+    .clk(clk),
+    .enable(start | pair_written),
+    .test_enable(scan_en),
+    .gated_clk(spread_clk)
+  );
+
+  always_ff @(posedge spread_clk) begin
     if (start) begin
       spread <= 27'd1;
-    end else if (pair_written) begin
+    end else begin
       spread <= spread + 27'(ones17(difference_re)) + 27'(ones17(difference_im))
               + 27'(difference_re[16]) + 27'(difference_im[16]);
     end

@@ -5,6 +5,7 @@
 // stopped, at output 1,499 n, and the upper one jumps 750 outputs ahead.
 module reference_pn (
   input  logic clk,
+  input  logic scan_en,
   input  logic start,
   input  logic restart,
   input  logic advance,
@@ -24,6 +25,8 @@ module reference_pn (
   logic [15:0] lower;
   logic [15:0] origin;
   logic [15:0] jumped;
+  logic        lower_clk;
+  logic        upper_clk;
 
   function automatic logic [15:0] step_once(input logic [15:0] state);
     step_once = {^(state & TAPS), state[15:1]};
@@ -63,15 +66,27 @@ module reference_pn (
   // sign of the carrier
   assign sign = lower_select ? lower[0] : upper[0];
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      lower <= origin;
-      upper <= jumped;
-    end else if (advance && lower_select) begin
-      lower <= step_once(lower);
-    end else if (advance) begin
-      upper <= step_once(upper);
-    end
+  // one gate for each cursor
+  clock_gate u_lower_gate (
+    .clk(clk),
+    .enable(start | (advance & lower_select)),
+    .test_enable(scan_en),
+    .gated_clk(lower_clk)
+  );
+
+  clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(start | (advance & ~lower_select)),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    lower <= start ? origin : step_once(lower);
+  end
+
+  always_ff @(posedge upper_clk) begin
+    upper <= start ? jumped : step_once(upper);
   end
 
 endmodule

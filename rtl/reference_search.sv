@@ -7,6 +7,7 @@
 module reference_search (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          scan_start,
   input  logic                          scan_second,
   input  logic                          stream_valid,
@@ -49,6 +50,11 @@ module reference_search (
   logic                        found_after;
   logic                        found_before;
 
+  // gated clocks
+  logic                        scan_clk;
+  logic                        peak_clk;
+  logic                        found_clk;
+
   // |I| + |Q| as (I ^ s) + (Q ^ s') + s + s'
   function automatic logic [17:0] magnitude_of(input logic [33:0] point);
     logic [16:0] ones_re;
@@ -60,7 +66,14 @@ module reference_search (
 
   assign taking = scanning && stream_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_scan_gate (
+    .clk(clk),
+    .enable(scan_start | taking),
+    .test_enable(scan_en),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning <= 1'b0;
       second <= 1'b0;
@@ -69,7 +82,7 @@ module reference_search (
       scanning <= 1'b1;
       second <= scan_second;
       beat <= '0;
-    end else if (taking) begin
+    end else begin
       beat <= beat + 1'b1;
       if (beat == LAST_BEAT) begin
         scanning <= 1'b0;
@@ -118,39 +131,51 @@ module reference_search (
   assign beat_1 = beat - 1'b1;
 
   // first scan: largest g
-  always_ff @(posedge clk) begin
-    if (scan_start && !scan_second) begin
-      peak <= 18'd0;
-    end else if (valid_1 && !second_1 && beat_peak > peak) begin
-      peak <= beat_peak;
-    end
+  clock_gate u_peak_gate (
+    .clk(clk),
+    .enable((scan_start & ~scan_second) | (valid_1 & ~second_1 & (beat_peak > peak))),
+    .test_enable(scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    peak <= (scan_start && !scan_second) ? 18'd0 : beat_peak;
   end
 
   // Second scan: the first hit below 1,920 is kept until a hit at 1,920 or
   // above replaces it, and the first of those is kept for good.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      found_after <= 1'b0;
-      found_before <= 1'b0;
-      delay <= 11'd0;
       finished <= 1'b0;
     end else begin
       finished <= valid_1 && second_1 && last_1;
-      if (scan_start && scan_second) begin
-        found_after <= 1'b0;
-        found_before <= 1'b0;
-        delay <= 11'd0;
-      end else if (valid_1 && second_1 && hit) begin
-        if (beat_1 >= BEFORE_BEAT) begin
-          if (!found_before) begin
-            found_before <= 1'b1;
-            delay <= {beat_1, hit_point};
-          end
-        end else if (!found_after) begin
-          found_after <= 1'b1;
-          delay <= {beat_1, hit_point};
-        end
+    end
+  end
+
+  clock_gate u_found_gate (
+    .clk(clk),
+    .enable((scan_start & scan_second) | (valid_1 & second_1 & hit)),
+    .test_enable(scan_en),
+    .gated_clk(found_clk)
+  );
+
+  always_ff @(posedge found_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_after <= 1'b0;
+      found_before <= 1'b0;
+      delay <= 11'd0;
+    end else if (scan_start && scan_second) begin
+      found_after <= 1'b0;
+      found_before <= 1'b0;
+      delay <= 11'd0;
+    end else if (beat_1 >= BEFORE_BEAT) begin
+      if (!found_before) begin
+        found_before <= 1'b1;
+        delay <= {beat_1, hit_point};
       end
+    end else if (!found_after) begin
+      found_after <= 1'b1;
+      delay <= {beat_1, hit_point};
     end
   end
 

@@ -8,6 +8,7 @@
 module reference_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        reuse,
   input  logic        consume,
@@ -37,6 +38,7 @@ module reference_store (
   logic             mem_write;
   logic             reading;
   logic             writing;
+  logic             word_clk;
 
   // data
   logic [2:0][20:0] word;
@@ -120,17 +122,21 @@ module reference_store (
   end
 
   // carriers in place
-  always_ff @(posedge clk) begin
-    if (absorb) begin
-      word <= {fresh, read_data[62:21]};
-    end else if (shift) begin
-      word <= {fresh, word[2:1]};
-    end
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(shift),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= absorb ? {fresh, read_data[62:21]} : {fresh, word[2:1]};
   end
 
   sram_512x64 u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(mem_request),
     .write(mem_write),
     .addr(mem_write ? write_address : read_address),

@@ -6,6 +6,7 @@
 // quarter-wave sine table gives C and S from it.
 module reference_zc (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       start,
   input  logic       emit,
   input  logic       lower_select,
@@ -37,6 +38,9 @@ module reference_zc (
   logic [8:0]  high;
   logic [8:0]  rising;
   logic [8:0]  falling;
+  logic        lower_clk;
+  logic        upper_clk;
+  logic        index_clk;
 
   function automatic logic [10:0] add_modulo(input logic [10:0] a, input logic [10:0] b);
     logic [11:0] sum;
@@ -312,26 +316,50 @@ module reference_zc (
   assign phase_next = add_modulo(phase, increment);
   assign increment_next = add_modulo(increment, 11'(ZC_ROOT));
 
-  always_ff @(posedge clk) begin
+  clock_gate u_lower_gate (
+    .clk(clk),
+    .enable(start | (emit & lower_select)),
+    .test_enable(scan_en),
+    .gated_clk(lower_clk)
+  );
+
+  clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(start | (emit & ~lower_select)),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    if (start) begin
+      lower_phase <= 11'd0;
+      lower_increment <= LOWER_INCREMENT;
+    end else begin
+      lower_phase <= phase_next;
+      lower_increment <= increment_next;
+    end
+  end
+
+  always_ff @(posedge upper_clk) begin
     if (start) begin
       upper_phase <= UPPER_PHASE;
       upper_increment <= UPPER_INCREMENT;
-      lower_phase <= 11'd0;
-      lower_increment <= LOWER_INCREMENT;
-    end else if (emit && lower_select) begin
-      lower_phase <= phase_next;
-      lower_increment <= increment_next;
-    end else if (emit) begin
+    end else begin
       upper_phase <= phase_next;
       upper_increment <= increment_next;
     end
   end
 
   // phase index f of the carrier
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      index <= 10'((22'(phase) * 22'd2798 + 22'd2048) >> 12);
-    end
+  clock_gate u_index_gate (
+    .clk(clk),
+    .enable(emit),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    index <= 10'((22'(phase) * 22'd2798 + 22'd2048) >> 12);
   end
 
   // Quarter-wave lookup. Within a quadrant the sine reads T(o) and the cosine

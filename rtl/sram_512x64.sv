@@ -2,10 +2,13 @@
 // (a rising-edge flop on a local inverted clock) to give the macro's long
 // address and data hold time half a cycle of margin, and read data is
 // registered on the next rising edge. A request presented in cycle t is
-// performed at edge t+1, and its read data is in rdata from edge t+2.
+// performed at edge t+1, and its read data is in rdata from edge t+2 until the
+// next read's data arrives. Address, write data and read data are clocked only
+// when a request or a read needs them.
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -14,6 +17,9 @@ module sram_512x64 (
 );
 
   logic        clk_n;
+  logic        input_clk;
+  logic        read_clk;
+  logic        read_issued;
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
@@ -39,7 +45,19 @@ module sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk_n) begin
+  // The input gate runs on the inverted clock, so its latch is open while clk
+  // is high and closes at the falling edge that loads the registers. Each user
+  // drives req straight from a register, so it settles in that half cycle. The
+  // gated clock is low while the latch is open, so a change of req cannot
+  // glitch it.
+  clock_gate u_input_gate (
+    .clk(clk_n),
+    .enable(req),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     mem_addr <= addr;
     mem_wdata <= wdata;
   end
@@ -64,8 +82,26 @@ module sram_512x64 (
     .A_BIST_BM('0)
   );
 
-  // read data register at the pin edge
-  always_ff @(posedge clk) begin
+  // Read data register at the pin edge, loaded at the edge after each read.
+  // The macro changes A_DOUT only on a read and holds it through writes and
+  // idle cycles, so rdata keeps the same value as a register loaded every
+  // cycle, which users that hold a word in rdata count on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= req & ~write;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= mem_rdata;
   end
 

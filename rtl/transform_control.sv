@@ -8,6 +8,7 @@
 module transform_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // operation
   input  logic       op_start,
@@ -383,21 +384,37 @@ module transform_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_request <= 2'b00;
+    end else if (write_now) begin
+      bank_request <= write_request;
+    end else if (read_now) begin
+      bank_request <= read_request;
+    end else begin
+      bank_request <= 2'b00;
+    end
+  end
+
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk(clk),
+    .enable(write_now | read_now),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bank_write <= 1'b0;
       bank_address0 <= 8'd0;
       bank_address1 <= 8'd0;
     end else if (write_now) begin
-      bank_request <= write_request;
       bank_write <= 1'b1;
       bank_address0 <= write_address0;
       bank_address1 <= write_address1;
-    end else if (read_now) begin
-      bank_request <= read_request;
+    end else begin
       bank_write <= 1'b0;
       bank_address0 <= read_address0;
       bank_address1 <= read_address1;
-    end else begin
-      bank_request <= 2'b00;
     end
   end
 

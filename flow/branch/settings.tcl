@@ -98,7 +98,8 @@ set channel_adjustments {Metal2 0.05}
 set route_overflow_allowed 1500
 
 # clock tree: leaves follow the libraries' fanout limit of 8. The SRAM clock
-# pin, its read-data register and its clock inverter share a local buffer.
+# pin, its read-data register's clock gate and its clock inverter share a
+# local buffer.
 set cts_cluster_size 8
 set cts_max_skew 0.30
 set sram_clock_buffer sg13g2_buf_8

@@ -18,7 +18,7 @@ for seed in $seeds; do
 done
 
 verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j 2 \
-  --top-module detector_tb -f tb/unit/detector_files.f tb/unit/models/sg13g2_inv_2.sv $sram_models \
+  --top-module detector_tb -f tb/unit/detector_files.f tb/unit/models/sg13g2_inv_2.sv tb/unit/models/sg13g2_slgcp_1.sv $sram_models \
   --Mdir "$out/verilator" -o detector_tb > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; exit 1; }
 
 run_one() {
@@ -43,7 +43,7 @@ if [ -n "${SIM:-}" ]; then
   for seed in $seeds; do
     for run in $runs; do
       run_one "sim.seed$seed.$run" $SIM --threads 2 -f tb/unit/detector_files.f +define+FUNCTIONAL \
-        "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $sram_models \
+        "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $sram_models \
         --top detector_tb --seed "$seed" "+vectors=$out/seed$seed/$run"
     done
   done

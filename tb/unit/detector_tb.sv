@@ -41,6 +41,7 @@ module detector_tb;
   branch_ring u_ring (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .sample_valid(sample_valid),
     .sample_data(sample_data),
     .write_pos(write_pos),
@@ -63,6 +64,7 @@ module detector_tb;
   branch_detector u_detector (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .sample_valid(sample_valid),
     .sample_data(sample_data),
     .write_pos(write_pos),

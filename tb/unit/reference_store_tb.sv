@@ -43,6 +43,7 @@ module reference_store_tb;
   reference_store u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .start(start),
     .reuse(reuse),
     .consume(consume),

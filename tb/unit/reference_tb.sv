@@ -67,6 +67,7 @@ module reference_tb;
   branch_reference u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .pass_start(pass_start),
     .symbol_index(symbol_index),
     .scan_start(scan_start),

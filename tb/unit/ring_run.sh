@@ -14,7 +14,7 @@ passed=0
 mkdir -p "$out"
 
 verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j 2 \
-  --top-module ring_tb -f tb/unit/ring_files.f tb/unit/models/sg13g2_inv_2.sv $sram_models \
+  --top-module ring_tb -f tb/unit/ring_files.f tb/unit/models/sg13g2_inv_2.sv tb/unit/models/sg13g2_slgcp_1.sv $sram_models \
   --Mdir "$out/verilator" -o ring_tb > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; exit 1; }
 
 run_one() {
@@ -36,7 +36,7 @@ done
 if [ -n "${SIM:-}" ]; then
   for seed in $seeds; do
     run_one "sim.seed$seed" $SIM --threads 2 -f tb/unit/ring_files.f +define+FUNCTIONAL \
-      "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $sram_models --top ring_tb --seed "$seed" "+seed=$seed"
+      "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $sram_models --top ring_tb --seed "$seed" "+seed=$seed"
   done
 else
   echo "FAIL four-state runs: SIM is not set"

@@ -40,6 +40,7 @@ module ring_tb;
   branch_ring u_ring (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .sample_valid(sample_valid),
     .sample_data(sample_data),
     .write_pos(write_pos),
