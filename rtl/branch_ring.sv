@@ -247,25 +247,29 @@ module branch_ring (
     end
   end
 
-  sram_512x64 u_sram_even (
+  sram_512x64 #(
+    .DATA_BITS(60)
+  ) u_sram_even (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .req(bank_req[0]),
     .write(bank_write[0]),
     .addr(bank_addr[0]),
-    .wdata({4'd0, pack}),
+    .wdata(pack),
     .rdata(bank_rdata[0])
   );
 
-  sram_512x64 u_sram_odd (
+  sram_512x64 #(
+    .DATA_BITS(60)
+  ) u_sram_odd (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .req(bank_req[1]),
     .write(bank_write[1]),
     .addr(bank_addr[1]),
-    .wdata({4'd0, pack}),
+    .wdata(pack),
     .rdata(bank_rdata[1])
   );
 

@@ -133,14 +133,16 @@ module reference_store (
     word <= absorb ? {fresh, read_data[62:21]} : {fresh, word[2:1]};
   end
 
-  sram_512x64 u_sram (
+  sram_512x64 #(
+    .DATA_BITS(63)
+  ) u_sram (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .req(mem_request),
     .write(mem_write),
     .addr(mem_write ? write_address : read_address),
-    .wdata({1'b0, word}),
+    .wdata(word),
     .rdata(read_data)
   );
 

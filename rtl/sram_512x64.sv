@@ -4,15 +4,18 @@
 // registered on the next rising edge. A request presented in cycle t is
 // performed at edge t+1, and its read data is in rdata from edge t+2 until the
 // next read's data arrives. Address, write data and read data are clocked only
-// when a request or a read needs them.
-module sram_512x64 (
+// when a request or a read needs them. A user that stores fewer bits sets
+// DATA_BITS, and the macro's upper data bits are written as zero.
+module sram_512x64 #(
+  parameter int DATA_BITS = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
+  input  logic [DATA_BITS-1:0] wdata,
   output logic [63:0] rdata
 );
 
@@ -24,7 +27,7 @@ module sram_512x64 (
   logic        mem_write;
   logic        mem_read;
   logic [8:0]  mem_addr;
-  logic [63:0] mem_wdata;
+  logic [DATA_BITS-1:0] mem_wdata;
   logic [63:0] mem_rdata;
 
   clock_inverter u_clock_inverter (
@@ -68,7 +71,7 @@ module sram_512x64 (
     .A_WEN(mem_write),
     .A_REN(mem_read),
     .A_ADDR(mem_addr),
-    .A_DIN(mem_wdata),
+    .A_DIN(64'(mem_wdata)),
     .A_DLY(1'b1),
     .A_DOUT(mem_rdata),
     .A_BM({64{1'b1}}),
