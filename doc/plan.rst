@@ -710,7 +710,14 @@ hold times are up to 1.05 ns. The wrappers therefore take every input on the
 falling edge, from a rising-edge scan flop on a local inverted clock, which
 leaves about 4 ns of hold margin and needs no hold buffers at the macro. Read
 data goes straight into a rising-edge register at the pin edge. The SRAM's
-clock pin and that register hang off the same leaf of the tree.
+clock pin and that register's clock gate hang off the same leaf of the tree.
+
+The wrappers clock their address and data registers only in a cycle with a
+request, and the read-data register only at the edge after a read. The macro
+changes ``A_DOUT`` only on a read and holds it through writes and idle
+cycles, so the read-data register holds the same word as one loaded every
+cycle. The transform's exchange and the reference store count on that, since
+they keep a word in it for several cycles.
 
 Floorplan
 ---------
@@ -813,6 +820,11 @@ report, a review or a failing test. These came after the freeze:
      - the top's cells filled about 85% of the derived strip
    * - one stream select copy for each transform half
      - the branch's worst path, into the first-path search
+   * - clock gates in place of the enable multiplexers of the ring, detector,
+       reference unit and transform control, gated input and read-data
+       registers in the SRAM wrappers, no registers for unused SRAM data bits
+     - the branch's cells after scan at 62.2% of its free area, above the
+       plan's 62%
 
 With them the branch's cells after scan are 386,110 um², 62.2% of its free
 area, against the 61.8% of the freeze; the outline stays as frozen. Three
@@ -821,6 +833,11 @@ both ring banks with no register for the unused data bits, and that with the
 best of eight synthesis draws) are in the run record of run 8. The last
 reached 61.4%, but its netlist crowded transform half 0's channel and missed
 setup by 0.189 ns, so none of them is in the design.
+
+The clock gates took the synthesized cells from 341,916 to 328,723 um², and
+with the scan flops' 14.5 um² each about 372,800 um² after scan, 60.1% of the
+free area (synthesis's unit report; the layout's own figure for this RTL is
+not yet measured).
 
 The outline was derived from that RTL as the plan asks, from the cells after
 scan (the floorplan reports of both levels, ``make OUTLINE_UTILIZATION_bdc_branch=62
