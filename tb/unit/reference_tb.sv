@@ -11,7 +11,7 @@ module reference_tb;
   localparam int MAX_CASES = 8;
 
   logic                          clk = 1'b0;
-  logic                          rst_n = 1'b0;
+  logic                          rst_n = 1'b1;
   logic                          pass_start = 1'b0;
   logic [SYMBOL_BITS-1:0]        symbol_index = '0;
   logic                          scan_start = 1'b0;
@@ -60,9 +60,14 @@ module reference_tb;
   // simulators see the same values whatever order they run the rising edge in.
   always #4 clk = ~clk;
 
+  // Reset falls just after time 0, so that the asynchronous resets of the
+  // registers behind clock gates, which see no clock edge in reset, take it.
+  initial #1 rst_n = 1'b0;
+
   branch_reference u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .pass_start(pass_start),
     .symbol_index(symbol_index),
     .scan_start(scan_start),
