@@ -67,6 +67,7 @@ module bdc_branch (
   logic        cfg_write_q;
   logic [2:0]  cfg_addr_q;
   logic [7:0]  cfg_wdata_q;
+  logic        sample_clk;
 
   always_ff @(posedge clk or negedge branch_rst_n) begin
     if (!branch_rst_n) begin
@@ -80,8 +81,20 @@ module bdc_branch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The ring takes a sample only with tuner_valid_q, so the sample register
+  // loads only with the port's valid.
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(tuner_valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     tuner_sample_q <= {tuner_i, tuner_q};
+  end
+
+  always_ff @(posedge clk) begin
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
@@ -297,7 +310,6 @@ module bdc_branch (
       prof_ready <= 1'b0;
       prof_symbol <= '0;
       prof_valid <= 1'b0;
-      profile_point <= '0;
       det_valid <= 1'b0;
       est_valid <= 1'b0;
       est_weight <= '0;
@@ -307,12 +319,32 @@ module bdc_branch (
       prof_ready <= profile_ready;
       prof_symbol <= profile_symbol;
       prof_valid <= profile_valid;
-      profile_point <= (profile_valid && profile_select) ? stream_data : '0;
       det_valid <= detect_valid;
       est_valid <= estimate_valid;
       est_weight <= estimate_weight;
       sts_valid <= status_valid;
       sts_rdata <= status_data;
+    end
+  end
+
+  // The profile point loads while the stream is valid and once after it,
+  // which clears it, and holds its zero between profiles. The gate also opens
+  // during the reset, since a simulation that starts in reset sees no falling
+  // edge.
+  logic profile_clk;
+
+  clock_gate u_profile_gate (
+    .clk(clk),
+    .enable(profile_valid | prof_valid | ~branch_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(profile_clk)
+  );
+
+  always_ff @(posedge profile_clk or negedge branch_rst_n) begin
+    if (!branch_rst_n) begin
+      profile_point <= '0;
+    end else begin
+      profile_point <= (profile_valid && profile_select) ? stream_data : '0;
     end
   end
 

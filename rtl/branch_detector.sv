@@ -81,9 +81,11 @@ module branch_detector (
     end
   end
 
+  // A gate of registers with a reset also opens during the reset, since a
+  // simulation that starts in reset sees no falling edge to clear them.
   clock_gate u_run_gate (
     .clk(clk),
-    .enable(run_start | (finish & ~work_full)),
+    .enable(run_start | (finish & ~work_full) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(run_clk)
   );
@@ -397,21 +399,21 @@ module branch_detector (
   // one gate for each sum, open on a run start or a term for that sum
   clock_gate u_energy_gate (
     .clk(clk),
-    .enable(run_start | (step_issue & (destination == 2'd0))),
+    .enable(run_start | (step_issue & (destination == 2'd0)) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(energy_clk)
   );
 
   clock_gate u_real_gate (
     .clk(clk),
-    .enable(run_start | (step_issue & (destination == 2'd1))),
+    .enable(run_start | (step_issue & (destination == 2'd1)) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(real_clk)
   );
 
   clock_gate u_imag_gate (
     .clk(clk),
-    .enable(run_start | (step_issue & (destination == 2'd2))),
+    .enable(run_start | (step_issue & (destination == 2'd2)) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(imag_clk)
   );
@@ -658,7 +660,7 @@ module branch_detector (
 
   clock_gate u_best_gate (
     .clk(clk),
-    .enable(evaluate & (search_state == SEARCH ? rule : (search_state == REGION & ~region_end & greater))),
+    .enable(evaluate & (search_state == SEARCH ? rule : (search_state == REGION & ~region_end & greater)) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(best_clk)
   );

@@ -158,9 +158,11 @@ module branch_reference (
     end
   end
 
+  // A gate of registers with a reset also opens during the reset, since a
+  // simulation that starts in reset sees no falling edge to clear them.
   clock_gate u_walk_gate (
     .clk(clk),
-    .enable(pass_start | emit),
+    .enable(pass_start | emit | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(walk_clk)
   );

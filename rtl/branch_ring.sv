@@ -95,9 +95,11 @@ module branch_ring (
 
   assign write_pos = {write_word, 1'b0} + {2'd0, write_word} + {10'd0, write_lane};
 
+  // A gate of registers with a reset also opens during the reset, since a
+  // simulation that starts in reset sees no falling edge to clear them.
   clock_gate u_write_gate (
     .clk(clk),
-    .enable(sample_valid),
+    .enable(sample_valid | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -447,7 +449,7 @@ module branch_ring (
 
   clock_gate u_cursor_gate (
     .clk(clk),
-    .enable(window_start | prime_flight[2] | window_end | pair_missed | pair_issue),
+    .enable(window_start | prime_flight[2] | window_end | pair_missed | pair_issue | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(cursor_clk)
   );

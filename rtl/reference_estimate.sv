@@ -99,9 +99,11 @@ module reference_estimate (
   assign step = (first || fits) ? partial - {1'b0, spread, 4'd0} : partial + {1'b0, spread, 4'd0};
 
   // division rounds
+  // A gate of registers with a reset also opens during the reset, since a
+  // simulation that starts in reset sees no falling edge to clear them.
   clock_gate u_divide_gate (
     .clk(clk),
-    .enable(start | last_1 | dividing),
+    .enable(start | last_1 | dividing | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(divide_clk)
   );

@@ -66,9 +66,11 @@ module reference_search (
 
   assign taking = scanning && stream_valid;
 
+  // A gate of registers with a reset also opens during the reset, since a
+  // simulation that starts in reset sees no falling edge to clear them.
   clock_gate u_scan_gate (
     .clk(clk),
-    .enable(scan_start | taking),
+    .enable(scan_start | taking | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(scan_clk)
   );
@@ -154,7 +156,7 @@ module reference_search (
 
   clock_gate u_found_gate (
     .clk(clk),
-    .enable((scan_start & scan_second) | (valid_1 & second_1 & hit)),
+    .enable((scan_start & scan_second) | (valid_1 & second_1 & hit) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(found_clk)
   );

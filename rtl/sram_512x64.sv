@@ -2,9 +2,8 @@
 // (a rising-edge flop on a local inverted clock) to give the macro's long
 // address and data hold time half a cycle of margin, and read data is
 // registered on the next rising edge. A request presented in cycle t is
-// performed at edge t+1, and its read data is in rdata from edge t+2 until the
-// next read's data arrives. Address, write data and read data are clocked only
-// when a request or a read needs them. A user that stores fewer bits sets
+// performed at edge t+1, and its read data is in rdata from edge t+2. Address
+// and write data are clocked only with a request. A user that stores fewer bits sets
 // DATA_BITS, and the macro's upper data bits are written as zero.
 module sram_512x64 #(
   parameter int DATA_BITS = 64
@@ -21,8 +20,6 @@ module sram_512x64 #(
 
   logic        clk_n;
   logic        input_clk;
-  logic        read_clk;
-  logic        read_issued;
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
@@ -85,26 +82,9 @@ module sram_512x64 #(
     .A_BIST_BM('0)
   );
 
-  // Read data register at the pin edge, loaded at the edge after each read.
-  // The macro changes A_DOUT only on a read and holds it through writes and
-  // idle cycles, so rdata keeps the same value as a register loaded every
-  // cycle, which users that hold a word in rdata count on.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_issued <= 1'b0;
-    end else begin
-      read_issued <= req & ~write;
-    end
-  end
-
-  clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_issued),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  // Read data register at the pin edge. It stays on the SRAM's own clock
+  // leaf, ungated, so that the read path starts and ends on one buffer.
+  always_ff @(posedge clk) begin
     rdata <= mem_rdata;
   end
 

@@ -395,9 +395,11 @@ module transform_control (
 
   logic access_clk;
 
+  // A gate of registers with a reset also opens during the reset, since a
+  // simulation that starts in reset sees no falling edge to clear them.
   clock_gate u_access_gate (
     .clk(clk),
-    .enable(write_now | read_now),
+    .enable(write_now | read_now | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(access_clk)
   );

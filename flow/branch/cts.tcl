@@ -18,18 +18,7 @@ proc master_area {inst} {
   expr {double([$master getWidth]) * [$master getHeight] / $units / $units}
 }
 
-# The clock pin of a flop, or of the clock gate that clocks it
-proc clock_pin_of {inst} {
-  foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
-    set gate [$driver getInst]
-    if {[$driver isOutputSignal] && [string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
-      return "[$gate getName]/CLK"
-    }
-  }
-  return "[$inst getName]/CLK"
-}
-
-# The clock pins of the flops that take a net, directly or behind a buffer
+# A flop's clock pin, or those of the flops behind a buffer
 proc read_data_clocks {iterm} {
   set pins {}
   foreach load [[$iterm getNet] getITerms] {
@@ -38,7 +27,7 @@ proc read_data_clocks {iterm} {
     }
     set inst [$load getInst]
     if {[$inst findITerm CLK] ne "NULL"} {
-      lappend pins [clock_pin_of $inst]
+      lappend pins "[$inst getName]/CLK"
     } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend pins {*}[read_data_clocks [$inst findITerm X]]
     }
@@ -46,12 +35,11 @@ proc read_data_clocks {iterm} {
   return $pins
 }
 
-# Local clock of each SRAM: one buffer drives the macro's clock pin, the clock
-# gate of the flops that take its read data and the wrapper's clock inverter,
-# so the tree grows the three from one branch. dont_touch keeps the buffer in
-# the tree.
+# Local clock of each SRAM: one buffer drives the macro's clock pin, the
+# flops that take its read data and the wrapper's clock inverter, so the tree
+# grows the three from one branch. dont_touch keeps the buffer in the tree.
 set sram_report [open $::env(REPORTS)/4_1_sram_clocks.rpt w]
-puts $sram_report [format "%-40s %-24s %s" wrapper buffer "loads (clock pin, read-data clocks, inverter)"]
+puts $sram_report [format "%-40s %-24s %s" wrapper buffer "loads (clock pin, read-data flops, inverter)"]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
