@@ -64,7 +64,22 @@ foreach inst [$block getInsts] {
 close $sram_report
 detailed_placement
 
-# tree
+# Trees behind the clock gates first, then the tree from the clock port,
+# which then counts each gate's subtree into its balance.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net setSigType CLOCK
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "cts: [llength $gated_nets] gated clock nets"
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size {*}[clock_tree_limits $cts_max_skew]
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[clock_tree_limits $cts_max_skew]
 report_cts -out_file $::env(REPORTS)/4_1_cts.rpt
 

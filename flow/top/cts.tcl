@@ -107,8 +107,24 @@ foreach inst [concat $trunk_cells $head] {
   $inst setPlacementStatus FIRM
 }
 
-# Tree of the top's own flops; leaves drive at most 8 pins, the libraries'
-# fanout limit
+# Trees behind the clock gates first, then the tree of the top's own flops and
+# gates, which then counts each gate's subtree into its balance. Built in one
+# run, the gated branches came up to 0.98 ns apart from the rest. Leaves drive
+# at most 8 pins, the libraries' fanout limit.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net setSigType CLOCK
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "gated clock nets: [llength $gated_nets]"
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew]
+}
 clock_tree_synthesis -clk_nets clk_top -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew]
 propagate_clocks
 estimate_parasitics -placement

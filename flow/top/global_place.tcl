@@ -78,6 +78,17 @@ source flow/top/spares.tcl
 place_spares
 spare_report $::env(REPORTS)/spare_cells.txt
 
+# Gated clock nets are clock nets to the placer, as clk is, so that it does
+# not pull each gated group onto its gate.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net setSigType CLOCK
+    }
+  }
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 unset_dont_touch [get_nets $scan_enable]
