@@ -725,19 +725,15 @@ register near it. An enable from a top input port (the tuner sample
 registers) has the port's 4.4 ns inside less the same items, about 2.0 ns,
 and its gate stands at the port registers in the south strip.
 
-The SRAM wrappers' address and write data registers run on the local
-inverted clock. Their gate is on that clock, and its latch is transparent
-while the inverted clock is low, which is the first half of the cycle. The
-request, launched at the rising edge, must therefore settle within that half
-cycle less the gate's setup and its lead on the registers, about 1.6 ns,
-where it had the whole half cycle into the falling-edge register before. The
-last routed branch left 1.674 ns of slack on the worst request into that
-register, so about 0.8 ns remains behind the gate. While the latch is
-transparent the gated clock is low, so a changing request cannot make a
-glitch. The read data registers stay on the SRAM's own clock leaf, ungated:
-they share one buffer with the macro's clock pin so that the read path
+The SRAM wrappers' registers stay on the free clock. Their read data
+registers share one buffer with the macro's clock pin, so that the read path
 starts and ends on the same edge, and a gate there would put them about
-0.45 ns after the macro.
+0.45 ns after the macro. A trial gated the address and write data registers
+by the request on the local inverted clock. Its gate and subtree, behind the
+inverter, made the tree delay each SRAM's whole local branch to match, and
+the branch's global route overflowed 1,390 gcells against 553 without it;
+after the route the SRAM clock pins spread over 0.49 ns and setup missed by
+0.12 ns, against +0.41 ns without the gate (run record of release 2.0).
 
 ``scan_en`` is held constant in both modes, so its change from shift to
 capture at the gates is not timed. The tester changes it with the shift
@@ -773,10 +769,9 @@ tree.
      - issue and write strobes of the exchange, start and step of the
        estimate and search
    * - branch
-     - transform control, SRAM wrappers
-     - bank write address; address and write data on the inverted clock;
-       read data
-     - bank access; the request; a read in the cycle before
+     - transform control; branch ports
+     - bank write address; tuner sample and profile point registers
+     - bank access; the tuner valid and the profile stream's valid
    * - top
      - slices
      - profile capture, magnitude and weight stages, estimate and detection
@@ -1011,8 +1006,8 @@ report, a review or a failing test. These came after the freeze:
    * - one stream select copy for each transform half
      - the branch's worst path, into the first-path search
    * - clock gates in place of the enable multiplexers of the ring, detector,
-       reference unit and transform control, gated input and read-data
-       registers in the SRAM wrappers, no registers for unused SRAM data bits
+       reference unit and transform control, gated tuner sample and profile
+       point registers, no registers for unused SRAM data bits
      - the branch's cells after scan at 62.2% of its free area, above the
        plan's 62%
 

@@ -37,10 +37,11 @@ check_floorplan-$(1): $(BUILD)/$(1)/3_3_detail_place.odb
 	  --pending signoff/pending > $(BUILD)/$(1)/reports/check_floorplan.txt; status=$$$$?; cat $(BUILD)/$(1)/reports/check_floorplan.txt; exit $$$$status
 
 # The check must fail on copies of the placed DEF with a macro turned, a cell in
-# a halo or a chain cut, each on the line that covers it.
+# a halo, a chain cut or a clock gate's test enable off scan_en, each on the
+# line that covers it.
 check_floorplan_bad-$(1): $(BUILD)/$(1)/3_3_detail_place.odb
 	@mkdir -p $(BUILD)/$(1)/check_bad
-	@for case in turn:"macro orientation" intrude:keep-outs unchain:"scan chains"; do \
+	@for case in turn:"macro orientation" intrude:keep-outs unchain:"scan chains" ungate:"scan chains"; do \
 	  spoil=$$$${case%%:*}; line=$$$${case#*:}; out=$(BUILD)/$(1)/check_bad/$$$$spoil; \
 	  python3 tests/cases/floorplan_bad/spoil_def.py $$$$spoil $(BUILD)/$(1)/3_3_detail_place.def $$$$out.def || exit 1; \
 	  python3 scripts/check_floorplan.py --level $(1) --def $$$$out.def \

@@ -254,7 +254,6 @@ module branch_ring (
   ) u_sram_even (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .req(bank_req[0]),
     .write(bank_write[0]),
     .addr(bank_addr[0]),
@@ -267,7 +266,6 @@ module branch_ring (
   ) u_sram_odd (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .req(bank_req[1]),
     .write(bank_write[1]),
     .addr(bank_addr[1]),

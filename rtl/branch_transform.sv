@@ -167,7 +167,6 @@ module branch_transform (
     sram_256x64 u_bank0 (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
       .req(bank_request[0]),
       .write(bank_write),
       .addr(bank_address0),
@@ -178,7 +177,6 @@ module branch_transform (
     sram_256x64 u_bank1 (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
       .req(bank_request[1]),
       .write(bank_write),
       .addr(bank_address1),

@@ -138,7 +138,6 @@ module reference_store (
   ) u_sram (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .req(mem_request),
     .write(mem_write),
     .addr(mem_write ? write_address : read_address),

@@ -2,12 +2,10 @@
 // (a rising-edge flop on a local inverted clock) to give the macro's long
 // address and data hold time half a cycle of margin, and read data is
 // registered on the next rising edge. A request presented in cycle t is
-// performed at edge t+1, and its read data is in rdata from edge t+2. Address
-// and write data are clocked only with a request.
+// performed at edge t+1, and its read data is in rdata from edge t+2.
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -16,7 +14,6 @@ module sram_256x64 (
 );
 
   logic        clk_n;
-  logic        input_clk;
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
@@ -42,19 +39,7 @@ module sram_256x64 (
     end
   end
 
-  // The input gate runs on the inverted clock, so its latch is open while clk
-  // is high and closes at the falling edge that loads the registers. Each user
-  // drives req straight from a register, so it settles in that half cycle. The
-  // gated clock is low while the latch is open, so a change of req cannot
-  // glitch it.
-  clock_gate u_input_gate (
-    .clk(clk_n),
-    .enable(req),
-    .test_enable(scan_en),
-    .gated_clk(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  always_ff @(posedge clk_n) begin
     mem_addr <= addr;
     mem_wdata <= wdata;
   end

@@ -2,15 +2,14 @@
 // (a rising-edge flop on a local inverted clock) to give the macro's long
 // address and data hold time half a cycle of margin, and read data is
 // registered on the next rising edge. A request presented in cycle t is
-// performed at edge t+1, and its read data is in rdata from edge t+2. Address
-// and write data are clocked only with a request. A user that stores fewer bits sets
-// DATA_BITS, and the macro's upper data bits are written as zero.
+// performed at edge t+1, and its read data is in rdata from edge t+2. A user
+// that stores fewer bits sets DATA_BITS, and the macro's upper data bits are
+// written as zero.
 module sram_512x64 #(
   parameter int DATA_BITS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -19,7 +18,6 @@ module sram_512x64 #(
 );
 
   logic        clk_n;
-  logic        input_clk;
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
@@ -45,19 +43,7 @@ module sram_512x64 #(
     end
   end
 
-  // The input gate runs on the inverted clock, so its latch is open while clk
-  // is high and closes at the falling edge that loads the registers. Each user
-  // drives req straight from a register, so it settles in that half cycle. The
-  // gated clock is low while the latch is open, so a change of req cannot
-  // glitch it.
-  clock_gate u_input_gate (
-    .clk(clk_n),
-    .enable(req),
-    .test_enable(scan_en),
-    .gated_clk(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  always_ff @(posedge clk_n) begin
     mem_addr <= addr;
     mem_wdata <= wdata;
   end

@@ -4,8 +4,9 @@ import re
 import sys
 
 # turn: the first R0 macro to MX; intrude: the first cell onto the first macro's
-# corner; unchain: the first scan flop's SCD off its net
-USAGE = "usage: spoil_def.py turn|intrude|unchain IN.def OUT.def"
+# corner; unchain: the first scan flop's SCD off its net; ungate: the first
+# clock gate's SCE off its net
+USAGE = "usage: spoil_def.py turn|intrude|unchain|ungate IN.def OUT.def"
 
 
 def main(kind, source, target):
@@ -34,6 +35,14 @@ def main(kind, source, target):
             sys.exit(f"spoil_def.py: no scan data pin on a net in {source}")
         line = ""
         print(f"took {match.group(1)} SCD off its net")
+    elif kind == "ungate":
+        gates = {m.group(2) for m in placed.finditer(text) if m.group(3).startswith("sg13g2_slgcp_")}
+        nets = text.index("\nNETS ")
+        match = next((m for m in re.compile(r" \( (\S+) SCE \)").finditer(text, nets) if m.group(1) in gates), None)
+        if match is None:
+            sys.exit(f"spoil_def.py: no clock gate with its SCE on a net in {source}")
+        line = ""
+        print(f"took {match.group(1)} SCE off its net")
     else:
         sys.exit(USAGE)
     text = text[:match.start()] + line + text[match.end():]
