@@ -452,9 +452,11 @@ only with its read enable high) and the first read after reset.
        near the gate's 0.3 pF limit), beyond the branch's 0.35 ns window.
        The clock tree script would also give that buffer pins of two nets.
      - major
-     - Keep the read data registers on the SRAM's free leaf, without gate
-       or ``read_done``.
-     - open
+     - The read data registers stay on the SRAM's own leaf, ungated, and
+       the clock tree script keeps its one buffer for the macro, those
+       registers and the clock inverter. The address and write data
+       registers stay ungated too (plan, Clock gating).
+     - branch clock sink report at the final stage; sign-off clocks
    * - G2
      - The new flat targets (0.566 ns window, 3.360 ns insertion) have no
        margin, release 1.2 stands at 0.654 and 3.465 ns, and the branch's
@@ -463,10 +465,12 @@ only with its read enable high) and the first read after reset.
        hang today comes about 0.45 ns after the top's latest flops (3.360 ns
        in release 1.1).
      - major
-     - Feed each gate from a tap at least a gate and a buffer level above
-       its flops, split the 0.566 ns window by level with the gate in it,
-       and report gated and free sinks apart.
-     - open
+     - Each level builds the trees behind its gates first and then its
+       own tree, which counts each gated subtree into its balance; the top's
+       flops aim at the middle of the branch's earliest and latest registers
+       instead of its latest.
+     - ``make clock_arrival`` (flat window and insertion) in the release
+       run
    * - G3
      - The enable budget of 5.98 ns takes 0.45 ns of clock to output
        (0.683 ns measured at the transform's request register), 0.31 ns of
@@ -474,9 +478,11 @@ only with its read enable high) and the first read after reset.
        clock paths. About 5.6 ns is left. The SRAM request had a whole half
        cycle at its own flop's clock before, not 1.98 ns.
      - minor
-     - Correct the table and the sentence, and list every enable with under
-       1 ns of slack at its gate.
-     - open
+     - The table now gives 5.61 ns and the SRAM sentence is gone with the
+       SRAM gate. Gate enables are timed by the flow and the sign-off
+       (clock gating checks in slack); no list of enables under 1 ns was
+       made.
+     - sign-off slack (gating checks)
    * - G4
      - Both modes hold ``scan_en`` constant, so its switch from shift to
        capture at the gates is never timed. The floorplan check looks at the
@@ -484,17 +490,20 @@ only with its read enable high) and the first read after reset.
        low passes it, and the shift simulation fails only if that gate's
        enable happens to be low.
      - minor
-     - Check every gate's test enable in the floorplan check, with a spoiled
-       case that fails, and time the switch or write down why it is not.
-     - open
+     - The floorplan check fails on a gate whose test enable is off
+       ``scan_en``, with a spoilt copy that must fail; the plan says why the
+       switch is not timed.
+     - ``make check_floorplan-LEVEL``, ``make check_floorplan_bad-kielce_bdc``
    * - G5
      - Spare scan flops outside the chains, with tied inputs, fail the
        floorplan check (scan flops on no chain, and with their test enable
        off ``scan_en``) and break full scan.
      - major
-     - Stitch the spare flops into the top's chains with their test enable
-       on ``scan_en``, or use plain flops and name them in the check.
-     - open
+     - The spare flops stay out of the chains with their test enable tied
+       low, and the floorplan check and the scan shift tables take them by
+       name (``spare_*``) and fail on one in a chain. They hold no function,
+       so full scan of the function's flops stands.
+     - ``make check_floorplan-kielce_bdc``, ``make scan_sim``
    * - G6
      - A wrong enable is seen in the data only where the gate replaced a
        multiplexer. For the free-running groups (slice capture, magnitude,
@@ -502,15 +511,15 @@ only with its read enable high) and the first read after reset.
        enable tied high gives release 1.2's logic, which passes every run,
        so that mutant survives.
      - minor
-     - Assertions in the unit benches that each such gate opens only in its
-       load cycles, for example 1,024 capture pulses per profile.
-     - open
+     - Not done: the system bench is locked, and the sign-off's mutants
+       run only it. Listed as a weakness of the bench.
+     - not covered
    * - G7
      - Groups of 8 to 10 flops (slice weight and guard, link threshold and
        guard, window offset, peak carry, sequence index) leave gated nets of
        ten registers or fewer, which the tree builder has left without a
        tree and sign-off then fails.
      - minor
-     - Buffer every gated net of ten sinks or fewer in the clock tree
-       script, or raise the least group size to 11.
-     - open
+     - Each level now builds a tree on every gated net by name before its
+       own tree.
+     - sign-off clocks
