@@ -4,7 +4,10 @@
 
 # Options that bound the clock tree's skew. laypnr's tree builder spends skew
 # on data paths unless -max_skew holds it to a limit.
-proc clock_tree_limits {max_skew} {
+proc clock_tree_limits {max_skew {useful_skew 0}} {
+  if {$useful_skew > 0} {
+    return [list -max_skew $max_skew -useful_skew $useful_skew]
+  }
   list -max_skew $max_skew
 }
 
@@ -45,4 +48,11 @@ proc repair_routed {rules setup_margin hold_margin} {
 # moves cells along late paths, and an ECO moves only its own.
 proc eco_repair_options {} {
   list -skip_cell_moves
+}
+
+# Area that the repairs may spend for timing at the top, which has room:
+# laypnr's repair otherwise stops where 1% of the period costs more than 1.2%
+# of area, and left the slices' magnitude stage 0.08 ns short.
+proc repair_area_allowance {} {
+  set_opt_config -area_per_period 20
 }
