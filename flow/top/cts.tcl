@@ -123,9 +123,9 @@ foreach inst [$block getInsts] {
 }
 puts "gated clock nets: [llength $gated_nets]"
 if {[llength $gated_nets]} {
-  clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew]
+  clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew $top_tree_useful_skew]
 }
-clock_tree_synthesis -clk_nets clk_top -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew]
+clock_tree_synthesis -clk_nets clk_top -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew $top_tree_useful_skew]
 propagate_clocks
 estimate_parasitics -placement
 

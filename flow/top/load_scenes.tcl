@@ -15,6 +15,7 @@ read_db $::env(STAGE_IN)
 source $::env(RC_FILE)
 set_dont_use $dont_use_cells
 keep_port_buffers
+repair_area_allowance
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 set block [ord::get_db_block]

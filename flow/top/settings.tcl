@@ -109,7 +109,9 @@ set trunk_cell sg13g2_buf_8
 set trunk_fork_cell sg13g2_buf_16
 set chain_cell sg13g2_buf_2
 set branch_latency_plan 2.2
-set top_tree_max_skew 0.15
+set top_tree_max_skew 0.3
+# skew that the tree may spend on late paths between the top's own stages
+set top_tree_useful_skew 0.25
 
 # repair after the tree: hold is padded by the margin at both corners. The
 # flat timing counts the port delays from the mean arrival over both levels'
