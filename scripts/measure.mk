@@ -127,11 +127,12 @@ clock_arrival: $(FLAT)/func_slow.summary
 # Margins for later changes at the top (the plan's port budget section): -min
 # keeps the clock plan's reserve of 0.23 ns, and -max adds to it the largest
 # move of a group's latest arrival between two layouts of the top, 1.45 ns. The
-# top does not register bit 15 of det_metric, which the branch holds at 0, so
-# that bit has no path.
+# top does not register bit 15 of det_metric, which the branch holds at 0, nor
+# the top three bits of each 20-bit profile part, which repeat the sign of its
+# 17 bits, so those bits have no path.
 BUDGET_EARLY_MARGIN := 0.23
 BUDGET_LATE_MARGIN := 1.68
-BUDGET_UNLOADED := det_metric[15]
+BUDGET_UNLOADED := det_metric[15] $(foreach part,0 1 2 3,$(foreach bit,17 18 19,prof_data[$(shell echo $$(($(part) * 20 + $(bit))))]))
 
 budgets: $(FLAT)/func_slow.summary $(FLAT)/func_fast.summary
 	@$(call judge,python3 scripts/port_budgets.py --sessions $(FLAT)/func_slow $(FLAT)/func_fast \

@@ -134,7 +134,7 @@ estimate_parasitics -placement
 # branch latency
 proc chain_error {} {
   set pins [mean [lmap index {0 1 2 3} {mean [branch_arrival $index func_slow]}]]
-  expr {[mid_mean [top_arrivals func_slow]] - $pins - [branch_latency]}
+  expr {[mid_mean [top_arrivals func_slow]] - $pins - [branch_latency] + $::top_tree_route_lead}
 }
 proc add_chain_buffer {index} {
   set inst [insert_buffer -buffer_cell $::chain_cell -load_pins clk_top_head/A \

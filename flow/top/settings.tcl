@@ -101,15 +101,20 @@ set scan_skip spare_*
 
 # clock tree: the trunk to the branch clock pins runs two rows above them, in
 # segments of at most trunk_segment um; the plan puts the branch's own tree,
-# pin to registers, at 2.2 ns
+# pin to registers, at 2.2 ns. With the branches' gates in their trees, 300 um
+# segments of buf_8 put the latest flops 0.05 ns past the insertion of
+# release 1.1 (3.36 ns); 450 um of buf_16 reach the pins 0.18 ns sooner.
 set site_width 0.48
 set trunk_rise 9.45
-set trunk_segment 300
-set trunk_cell sg13g2_buf_8
+set trunk_segment 450
+set trunk_cell sg13g2_buf_16
 set trunk_fork_cell sg13g2_buf_16
 set chain_cell sg13g2_buf_2
 set branch_latency_plan 2.2
 set top_tree_max_skew 0.3
+# The top's flops came out 0.1 to 0.2 ns later after the route than the tree
+# stage's estimate put them, so the delay chain aims this much early.
+set top_tree_route_lead 0.1
 # skew that the tree may spend on late paths between the top's own stages
 set top_tree_useful_skew 0.25
 
@@ -118,8 +123,11 @@ set top_tree_useful_skew 0.25
 # flops, earlier at the fast corner than the top's own view, and the tuner and
 # ctl_in inputs missed hold there by up to 0.040 ns at a margin of 0.1; at
 # 0.15 the flat hold is +0.09 ns with 1.4% of the cell area in hold buffers.
+# With the clock gates' subtrees that margin took 7.6% of the top's area in
+# hold cells and 1.87% over both levels; at 0.12 the flat hold is +0.107 ns
+# with 1.53% in hold buffers.
 set setup_margin 0.3
-set hold_margin 0.15
+set hold_margin 0.12
 set routed_setup_margin 0.3
 
 # global route: capacity held back by layer, antenna cell and the repair's
