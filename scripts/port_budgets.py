@@ -58,11 +58,13 @@ def main():
     parser.add_argument("--toml", required=True, help="the sign-off configuration's port entries to write")
     parser.add_argument("--late-margin", type=float, required=True, help="ns added to every -max")
     parser.add_argument("--early-margin", type=float, required=True, help="ns taken off every -min")
-    parser.add_argument("--unloaded", nargs="*", default=[], help="port bits that the top leaves unloaded, with no path")
+    parser.add_argument("--unloaded", nargs="*", default=[],
+                        help="port bits that the top leaves unloaded, with no path; one argument may list several")
     parser.add_argument("--source", default="", help="what the sessions timed, for the SDC's header")
     parser.add_argument("--built", help="the budget SDC that the branch was built with, checked against the new budgets")
     parser.add_argument("--pending", help="pending file; a failed check listed there as measure_... is reported OPEN")
     args = parser.parse_args()
+    args.unloaded = [name for value in args.unloaded for name in value.split()]
 
     budgets = {}
     rows = []
