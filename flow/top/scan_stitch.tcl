@@ -5,8 +5,9 @@ source flow/common/scan_stitch.tcl
 
 # The bench holds every output at 0 through reset, scan_out too. A chain that
 # ends on a flop without a reset (a tuner register, say) shows that flop's
-# power-up value there, so the last flop of each chain that has a reset moves
-# to the chain's end, and the chain report follows.
+# power-up value there, so the flop with a reset nearest the scan output
+# moves to the chain's end, and the chain report follows. The last one with a
+# reset stood up to 900 um from the port, and its path missed the flat setup.
 proc tied_off {inst} {
   set net [[$inst findITerm RESET_B] getNet]
   expr {$net eq "NULL" || [string match sg13g2_tie* [source_of $net]]}
@@ -41,16 +42,27 @@ for {set chain 0} {$chain < [llength $scan_out_ports]} {incr chain} {
   if {![tied_off $last]} {
     continue
   }
-  set at [llength $order]
-  while {[incr at -1] >= 0} {
-    set inst [lindex $order $at]
-    if {![tied_off $inst] && ![first_stage $inst]} {
-      break
+  # the flop with a reset nearest the scan output, so that its path to the
+  # port stays short
+  lassign [centre $port] port_x port_y
+  set at -1
+  set best 0
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set candidate [lindex $order $index]
+    if {[tied_off $candidate] || [first_stage $candidate]} {
+      continue
+    }
+    lassign [centre $candidate] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$at < 0 || $distance < $best} {
+      set at $index
+      set best $distance
     }
   }
   if {$at < 0} {
     error "scan_stitch: chain $chain has no flop with a reset to end on"
   }
+  set inst [lindex $order $at]
   set before [[$inst findITerm SCD] getNet]
   set after [lindex $order $at+1]
   set end_net [[$last findITerm Q] getNet]
