@@ -260,26 +260,40 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # self-test, and the hand-off views.
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
+CI_BENCH_THREADS ?= $(THREADS)
 
 ci-bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
 
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-ci: ci-bench-bdc_branch ci-bench-kielce_bdc
+# The benches and mutants of both levels run beside the layout, with four
+# threads each; the checks on the built layout then run in three groups side
+# by side, which share no output.
+ci:
+	$(MAKE) -j3 ci-bench-bdc_branch ci-bench-kielce_bdc ci-layout CI_BENCH_THREADS=4
+	$(MAKE) -j3 ci-checks-layout ci-checks-equiv ci-checks-sim
+
+ci-layout:
 	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc
+
+ci-checks-layout:
 	$(MAKE) check_floorplan-bdc_branch check_floorplan-kielce_bdc
 	$(MAKE) check_floorplan_bad-kielce_bdc
 	$(MAKE) check_route-bdc_branch check_route_bad-bdc_branch check_route-kielce_bdc
 	$(MAKE) ci-early-bdc_branch ci-early-kielce_bdc
+	$(MAKE) handoff handoff_check
+
+ci-checks-equiv:
 	$(MAKE) equiv-bdc_branch equiv-kielce_bdc
+
+ci-checks-sim:
 	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
 	$(MAKE) bench_more bench_late_bad bench_depth_bad bench_sum_bad
 	$(MAKE) measure measure_bad
-	$(MAKE) handoff handoff_check
 
-.PHONY: ci
+.PHONY: ci ci-layout ci-checks-layout ci-checks-equiv ci-checks-sim
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
