@@ -122,6 +122,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gated clock nets: [llength $gated_nets]"
+
+# A gate drives a net of few flops with no tree below it, and its weak output
+# came out up to 0.1 ns later after the route than the tree's estimate: such
+# nets get one buffer below the gate.
+set buffered {}
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] - 1 <= $gated_net_buffer_limit} {
+    insert_buffer -buffer_cell $gated_net_buffer -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered
+    lappend buffered $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match *_buffer* [$inst getName]] && [lsearch -exact $buffered [[[$inst findITerm A] getNet] getName]] >= 0} {
+    set net [[$inst findITerm X] getNet]
+    $net setSigType CLOCK
+    lappend gated_nets [$net getName]
+  }
+}
+if {[llength $buffered]} {
+  detailed_placement
+}
+puts "gated clock nets with a buffer below the gate: [llength $buffered]"
 if {[llength $gated_nets]} {
   clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 {*}[clock_tree_limits $top_tree_max_skew $top_tree_useful_skew]
 }
