@@ -741,9 +741,11 @@ clock, whose 40 ns period leaves the gates' latches a whole cycle to settle
 before the capture edge. The floorplan check confirms that every gate's test
 enable is on ``scan_en``.
 
-Gated clock nets of ten flops or fewer get one buffer below the gate in the
-clock tree stage, since the tree builder may leave such a net without a
-tree.
+Each level builds a tree behind every gate by name before its own tree
+(see Clock tree). In the top, gated clock nets of ten flops or fewer also
+get one buffer below the gate, since the tree builder leaves such a net
+without a tree, and the gate's weak output then came out up to 0.1 ns later
+after the route than the tree had estimated.
 
 .. list-table::
    :header-rows: 1
@@ -1127,28 +1129,42 @@ change of either moves it.
 Clock tree
 ----------
 
-The skew target of 0.7 ns covers every flop and SRAM clock pin of both
-levels. It is budgeted as one window of 0.66 ns before the 5% derate.
+The skew target covers every flop and SRAM clock pin of both levels: 0.7 ns
+in the specification, and 0.566 ns for release 2.0, which must give nothing
+back against release 1.1. Insertion is at most 5.1 ns, and 3.36 ns for
+release 2.0. The clock gates sit inside both levels' trees, so each level
+first builds a tree behind every gate and then its own tree from the clock
+input, which counts each gated subtree's delay into its balance. Built in
+one run, the gated subtrees came up to 0.98 ns apart from the rest (top) and
+spread the branch's sinks over 0.55 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Plan
+     - Release 2.0 work layout, slow corner with derates
    * - branch, pin to sinks
-     - a trunk down a side channel with a tap at each channel, about 2.2 ns,
-       every sink including SRAM pins within 0.35 ns
+     - the builder's tree with the gated subtrees in it, every sink
+       including SRAM pins within 0.40 ns
+     - 1.65 to 2.01 ns, SRAM pins within 0.19 ns
    * - top, port to the four branch clock pins
-     - a balanced trunk along the north strip, about 1.6 ns, pins within
-       0.08 ns of each other
+     - our own trunk along the north strip, buf_16 every 450 um at most,
+       pins within 0.02 ns of each other
+     - 0.84 to 0.95 ns
    * - top's own flops
-     - delayed to the branches' internal latency and kept inside their window
-       (0.43 ns)
+     - behind a delay chain that puts their mean at the branch pins plus
+       the middle of the branch view's earliest and latest registers, 0.1 ns
+       early for what the route adds; gated nets of ten flops or fewer get
+       a buffer below the gate
+     - 2.14 to 2.92 ns
    * - reserve
-     - 0.23 ns
+     - 0.08 ns of the 0.566 ns
+     -
 
-Insertion is at most 5.1 ns. The local inverted clocks of the SRAM input
-registers are balanced with the rest of the branch's sinks.
+The local inverted clocks of the SRAM input registers are balanced with the
+rest of the branch's sinks. ``make clock_arrival`` measures the flat window
+and insertion over both levels; the release's figures are in the README.
 
 Power grid
 ----------
