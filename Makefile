@@ -129,7 +129,7 @@ BRANCH_COMMON := flow/common/load.tcl flow/common/save.tcl flow/branch/settings.
 
 $(foreach level,bdc_branch kielce_bdc,$(eval $(call synth_level,$(level))))
 
-$(eval $(call layout_stage,bdc_branch,floorplan,flow/branch/floorplan.tcl,$(BUILD)/bdc_branch/1_synth.v,$(BRANCH_COMMON) flow/common/tracks.tcl))
+$(eval $(call layout_stage,bdc_branch,floorplan,flow/branch/floorplan.tcl,$(BUILD)/bdc_branch/1_synth.v,$(BRANCH_COMMON) flow/common/tracks.tcl flow/common/released_pins.tcl flow/branch/pins_released.txt))
 $(eval $(call layout_stage,bdc_branch,scan_swap,flow/branch/scan_swap.tcl,$(BUILD)/bdc_branch/2_1_floorplan.odb,$(BRANCH_COMMON) flow/common/scan_swap.tcl))
 $(eval $(call layout_stage,bdc_branch,pdn,flow/branch/pdn.tcl,$(BUILD)/bdc_branch/2_2_scan_swap.odb,$(BRANCH_COMMON)))
 $(eval $(call layout_stage,bdc_branch,global_place,flow/branch/global_place.tcl,$(BUILD)/bdc_branch/2_3_pdn.odb,$(BRANCH_COMMON)))

@@ -9,7 +9,7 @@ $(BUILD)/kielce_bdc/%.odb: export BRANCH_LIB_FILES = $(BRANCH_LIB_slow)
 $(BUILD)/kielce_bdc/%.odb: export BRANCH_FAST_LIB_FILES = $(BRANCH_LIB_fast)
 $(foreach stage,$(STAGES),$(BUILD)/kielce_bdc/stamps/$(stage).sha): $(BRANCH_LEF) $(BRANCH_LIB_slow) $(BRANCH_LIB_fast)
 
-$(eval $(call layout_stage,kielce_bdc,floorplan,flow/top/floorplan.tcl,$(BUILD)/kielce_bdc/1_synth.v,$(TOP_COMMON) flow/common/tracks.tcl))
+$(eval $(call layout_stage,kielce_bdc,floorplan,flow/top/floorplan.tcl,$(BUILD)/kielce_bdc/1_synth.v,$(TOP_COMMON) flow/common/tracks.tcl flow/common/released_pins.tcl flow/top/pins_released.txt))
 $(eval $(call layout_stage,kielce_bdc,scan_swap,flow/top/scan_swap.tcl,$(BUILD)/kielce_bdc/2_1_floorplan.odb,$(TOP_COMMON) flow/common/scan_swap.tcl))
 $(eval $(call layout_stage,kielce_bdc,pdn,flow/top/pdn.tcl,$(BUILD)/kielce_bdc/2_2_scan_swap.odb,$(TOP_COMMON)))
 $(eval $(call layout_stage,kielce_bdc,global_place,flow/top/global_place.tcl,$(BUILD)/kielce_bdc/2_3_pdn.odb,$(TOP_COMMON) flow/top/port_registers.tcl flow/top/spares.tcl))

@@ -241,24 +241,31 @@ proc port_names {patterns} {
   return $names
 }
 
-lassign $south_pins patterns from to
-set_io_pin_constraint -region [edge_span bottom $from $to] -pin_names [port_names $patterns]
-foreach group $north_pins {
-  lassign $group patterns from to
-  set_io_pin_constraint -region [edge_span top $from $to] -pin_names [port_names $patterns]
-}
-set lanes [expr {[llength [get_ports prof_data[*]]] / $lane_width}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set names {}
-  for {set bit 0} {$bit < $lane_width} {incr bit} {
-    lappend names "prof_data\[[expr {$lane * $lane_width + $bit}]\]"
+# A released layout's pins stay where chip integration has them; the rules
+# below placed them first.
+if {$released_pins ne ""} {
+  source flow/common/released_pins.tcl
+  place_released_pins $released_pins
+} else {
+  lassign $south_pins patterns from to
+  set_io_pin_constraint -region [edge_span bottom $from $to] -pin_names [port_names $patterns]
+  foreach group $north_pins {
+    lassign $group patterns from to
+    set_io_pin_constraint -region [edge_span top $from $to] -pin_names [port_names $patterns]
   }
-  set middle [expr {(2.0 * $lane + 1) / (2 * $lanes)}]
-  set_io_pin_constraint -region [edge_span top [expr {$middle - $lane_span / 2}] [expr {$middle + $lane_span / 2}]] -pin_names $names
-  set_io_pin_constraint -group -order -pin_names $names
+  set lanes [expr {[llength [get_ports prof_data[*]]] / $lane_width}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set names {}
+    for {set bit 0} {$bit < $lane_width} {incr bit} {
+      lappend names "prof_data\[[expr {$lane * $lane_width + $bit}]\]"
+    }
+    set middle [expr {(2.0 * $lane + 1) / (2 * $lanes)}]
+    set_io_pin_constraint -region [edge_span top [expr {$middle - $lane_span / 2}] [expr {$middle + $lane_span / 2}]] -pin_names $names
+    set_io_pin_constraint -group -order -pin_names $names
+  }
+  place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+  place_pins -hor_layers Metal3 -ver_layers $pin_layers -corner_avoidance 20
 }
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers $pin_layers -corner_avoidance 20
 
 # figures
 set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]

@@ -125,3 +125,7 @@ set antenna_margin 30
 # capacitance 12% up and down, as the sign-off reads this kit.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# Pins of release 1.2 (scripts/pin_freeze.py); empty places them by the
+# floorplan's rules instead
+set released_pins flow/branch/pins_released.txt

@@ -96,60 +96,67 @@ foreach name [lrange $branches 0 end-1] {
   incr index
 }
 
-# Tuner ports straight below their branch's tuner pins
-set index 0
-foreach name $branches {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![string match tuner_* $pin]} {
-      continue
-    }
-    set port [string map [list tuner_ tuner${index}_] $pin]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-  }
-  incr index
-}
-
-# Clock at the middle of the north edge, like the branches' own
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [snap [expr {$die_width / 2.0}] 0.48] $die_height] \
-  -force_to_die_boundary
-
-# Soft decisions on the west and east edges at the strip's height
-set strip [expr {round($north_y)}]-[expr {round($core_top)}]
-set_io_pin_constraint -pin_names [get_ports {sd_in[*]}] -region left:$strip
-set_io_pin_constraint -pin_names [get_ports {sd_out[*]}] -region right:$strip
-
-# Control, result and the top's own scan ports over the middle
-set middle [expr {round($die_width / 2.0 - $middle_port_span / 2.0)}]-[expr {round($die_width / 2.0 + $middle_port_span / 2.0)}]
-set middle_ports [get_ports {ctl_* res_* rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-  scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_io_pin_constraint -pin_names $middle_ports -region top:$middle
-
-# Each branch's scan ports over its own scan pins
-set index 0
-foreach name $branches {
-  set inst [$block findInst $name]
-  set low 1e9
-  set high -1e9
-  foreach iterm [$inst getITerms] {
-    if {[string match scan_in* [[$iterm getMTerm] getName]] || [string match scan_out* [[$iterm getMTerm] getName]]} {
+# A released layout's pins stay where chip integration has them; the rules
+# below placed them first.
+if {$released_pins ne ""} {
+  source flow/common/released_pins.tcl
+  place_released_pins $released_pins
+} else {
+  # Tuner ports straight below their branch's tuner pins
+  set index 0
+  foreach name $branches {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match tuner_* $pin]} {
+        continue
+      }
+      set port [string map [list tuner_ tuner${index}_] $pin]
       set box [$iterm getBBox]
-      set low [expr {min($low, [$box xMin] / double($dbu))}]
-      set high [expr {max($high, [$box xMax] / double($dbu))}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
     }
+    incr index
   }
-  set ports {}
-  foreach bit {4 5 6 7} {
-    set bit [expr {4 * $index + $bit}]
-    lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  set_io_pin_constraint -pin_names [get_ports $ports] -region top:[expr {round($low) - 20}]-[expr {round($high) + 20}]
-  incr index
-}
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+  # Clock at the middle of the north edge, like the branches' own
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list [snap [expr {$die_width / 2.0}] 0.48] $die_height] \
+    -force_to_die_boundary
+
+  # Soft decisions on the west and east edges at the strip's height
+  set strip [expr {round($north_y)}]-[expr {round($core_top)}]
+  set_io_pin_constraint -pin_names [get_ports {sd_in[*]}] -region left:$strip
+  set_io_pin_constraint -pin_names [get_ports {sd_out[*]}] -region right:$strip
+
+  # Control, result and the top's own scan ports over the middle
+  set middle [expr {round($die_width / 2.0 - $middle_port_span / 2.0)}]-[expr {round($die_width / 2.0 + $middle_port_span / 2.0)}]
+  set middle_ports [get_ports {ctl_* res_* rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_io_pin_constraint -pin_names $middle_ports -region top:$middle
+
+  # Each branch's scan ports over its own scan pins
+  set index 0
+  foreach name $branches {
+    set inst [$block findInst $name]
+    set low 1e9
+    set high -1e9
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_in* [[$iterm getMTerm] getName]] || [string match scan_out* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        set low [expr {min($low, [$box xMin] / double($dbu))}]
+        set high [expr {max($high, [$box xMax] / double($dbu))}]
+      }
+    }
+    set ports {}
+    foreach bit {4 5 6 7} {
+      set bit [expr {4 * $index + $bit}]
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names [get_ports $ports] -region top:[expr {round($low) - 20}]-[expr {round($high) + 20}]
+    incr index
+  }
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 source flow/common/save.tcl
