@@ -111,12 +111,12 @@ set trunk_cell sg13g2_buf_16
 set trunk_fork_cell sg13g2_buf_16
 set chain_cell sg13g2_buf_2
 set branch_latency_plan 2.2
-set top_tree_max_skew 0.3
+set top_tree_max_skew 0.2
 # The top's flops came out 0.1 to 0.2 ns later after the route than the tree
 # stage's estimate put them, so the delay chain aims this much early.
 set top_tree_route_lead 0.1
 # skew that the tree may spend on late paths between the top's own stages
-set top_tree_useful_skew 0.25
+set top_tree_useful_skew 0.1
 # gated nets of this many flops or fewer get a buffer below their gate
 set gated_net_buffer_limit 10
 set gated_net_buffer sg13g2_buf_4
@@ -149,3 +149,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # The extraction rules hold one nominal model; the slow and fast corners take
 # its capacitance 12% up and down, as the branch does.
 set rc_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# Pins of release 1.2 (scripts/pin_freeze.py); empty places them by the
+# floorplan's rules instead
+set released_pins flow/top/pins_released.txt
