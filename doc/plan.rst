@@ -686,6 +686,13 @@ would otherwise keep their start values. Valid bits, state machines,
 counters that clear and the registers of the reset path stay on the free
 clock.
 
+The aim is a workload power at least 10% below release 1.2's in the branch
+(23.76 mW) and in the top's own logic (27.88 mW of the top's 122.92 mW; the
+sign-off counts each branch with its own run's figure). In release 1.2
+registers took 57% of the branch's power and 60% of the top's own, about
+4.8 uW a flop at the workload's activity, most of it at the clock pin
+whether the flop took a new value or not (``runs/reports/power_1.2_*.txt``).
+
 A group has at least 8 flops. A gate (30.8 um²) replaces one
 ``sg13g2_mux2_1`` (18.1 um²) a bit, but its own clock pin switches every
 cycle like about two flops, and each gate is one more branch of the tree.
