@@ -12,22 +12,25 @@
 #
 # --build DIR builds elsewhere than build/tb, and --rtl FILE takes FILE in
 # place of the design file of the same name (both for the spoilt-design
-# checks in tb/checks.mk).
+# checks in tb/checks.mk). --no-probe leaves the profile path probe out, as
+# the sign-off's bench does, to see whether a run alone catches a fault.
 set -eu
 
 cd "$(dirname "$0")/.."
 four_state=0
 build=build/tb
 replacement=
+probe=tb/bdc_profile_probe.sv
 while [ $# -gt 0 ]; do
     case "$1" in
         --four-state) four_state=1; shift ;;
         --build) build=${2:?--build needs a folder}; shift 2 ;;
         --rtl) replacement=${2:?--rtl needs a file}; shift 2 ;;
+        --no-probe) probe=; shift ;;
         *) break ;;
     esac
 done
-run=${1:?usage: tb/run.sh [--four-state] [--build DIR] [--rtl FILE] RUN [SEED] [+PLUSARG ...]}
+run=${1:?usage: tb/run.sh [--four-state] [--build DIR] [--rtl FILE] [--no-probe] RUN [SEED] [+PLUSARG ...]}
 shift
 seed=1
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
@@ -53,12 +56,12 @@ mkdir -p "$build"
 # cell and memory models, then the bench and its probe of the profile path.
 # The probe reaches inside the design, which the sign-off's bench must not,
 # so it is not in the design's bench files.
-python3 - "$kit" "$build" "$replacement" <<'EOF'
+python3 - "$kit" "$build" "$replacement" "$probe" <<'EOF'
 import json
 import os
 import sys
 
-kit, build, replacement = sys.argv[1:4]
+kit, build, replacement, probe = sys.argv[1:5]
 design = json.load(open("designs/kielce_bdc.json"))
 files = design["files"]
 if replacement:
@@ -75,7 +78,7 @@ models = [
 ]
 common = ["+define+FUNCTIONAL"] + files + models
 with open(f"{build}/bench.f", "w") as out:
-    out.write("\n".join(common + design["bench"]["files"] + ["tb/bdc_profile_probe.sv"]) + "\n")
+    out.write("\n".join(common + design["bench"]["files"] + ([probe] if probe else [])) + "\n")
 with open(f"{build}/xcheck.f", "w") as out:
     out.write("\n".join(common + ["tb/xcheck_tb.sv"]) + "\n")
 EOF
