@@ -3,6 +3,7 @@
 import argparse
 import pathlib
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -122,22 +123,6 @@ def case_offset(rng):
     # the first bootstrap; the offsets take effect at the second sync symbol.
     config = top.Config(symbols=1, auto_offsets=False, written_offsets={1: 40, 3: -100})
     return stimulus, tuners, details, config
-
-
-def case_restart(rng):
-    lead = 5800
-    stimulus = Stimulus(rng)
-    stimulus.add_quiet(lead)
-    stimulus.add_bootstrap(3, 8)
-    length = stimulus.length + MAX_DELAY + TAIL
-    delays = spread_delays(rng)
-
-    # Stop tuner 2 so that its new run fills the detector about 450 samples
-    # before the sync's A part ends, which is shortly before the earliest region.
-    pauses = [[0] * length for _ in range(4)]
-    pauses[2][lead + delays[2] - 450] = channel.STOP_IDLE
-    tuners, details = make_tuners(stimulus, delays, spread_frequencies(rng), rng, length, pauses)
-    return stimulus, tuners, details, top.Config(symbols=3)
 
 
 def case_latestart(rng):
@@ -305,6 +290,12 @@ WEAK_SNR_DB = -5.0
 WEAK_DET_THRESHOLD = 2
 
 
+def threshold_below(tuners, config):
+    """The largest PEAK_THRESHOLD that every symbol of the case clears."""
+    _, _, groups = top.run_case(tuners, config)
+    return min(16 * top.BINS * g["peak"] // g["total"] for g in groups if g["total"])
+
+
 def case_weak(rng):
     stimulus = Stimulus(rng)
     stimulus.add_quiet(3400)
@@ -313,9 +304,62 @@ def case_weak(rng):
     tuners, details = make_tuners(stimulus, spread_delays(rng), spread_frequencies(rng), rng, length,
                                   snr_db=WEAK_SNR_DB)
     config = top.Config(symbols=2, det_threshold=WEAK_DET_THRESHOLD, go_timeout=20000)
-    _, _, groups = top.run_case(tuners, config)
-    config.peak_threshold = min(16 * top.BINS * g["peak"] // g["total"] for g in groups if g["total"])
+    config.peak_threshold = threshold_below(tuners, config)
     return stimulus, tuners, details, config
+
+
+# The restart case runs a little below the weak case's SNR, with PEAK_THRESHOLD
+# set as in weak, so that one run of the top's sign-off holds a threshold
+# decision that a few units of one branch's magnitudes can turn. RESTART_SNR_DB
+# is the first SNR from WEAK_SNR_DB down, in steps of RESTART_SNR_STEP, at which
+# the weakest symbol's 16 x 2,048 x peak / total lies less than NEAR_MARGIN above
+# that threshold; --search-restart finds it again. A combined total larger by
+# 0.02% then loses that symbol's result.
+RESTART_SNR_DB = -5.04
+RESTART_SNR_STEP = 0.02
+NEAR_MARGIN = 0.05
+
+
+def restart_layout(rng, snr_db):
+    lead = 5800
+    stimulus = Stimulus(rng)
+    stimulus.add_quiet(lead)
+    stimulus.add_bootstrap(3, 8)
+    length = stimulus.length + MAX_DELAY + TAIL
+    delays = spread_delays(rng)
+
+    # Stop tuner 2 so that its new run fills the detector about 450 samples
+    # before the sync's A part ends, which is shortly before the earliest region.
+    pauses = [[0] * length for _ in range(4)]
+    pauses[2][lead + delays[2] - 450] = channel.STOP_IDLE
+    tuners, details = make_tuners(stimulus, delays, spread_frequencies(rng), rng, length, pauses, snr_db)
+    return stimulus, tuners, details
+
+
+def restart_config():
+    return top.Config(symbols=3, det_threshold=WEAK_DET_THRESHOLD)
+
+
+def case_restart(rng):
+    stimulus, tuners, details = restart_layout(rng, RESTART_SNR_DB)
+    config = restart_config()
+    config.peak_threshold = threshold_below(tuners, config)
+    return stimulus, tuners, details, config
+
+
+def search_restart():
+    for step in range(200):
+        snr_db = round(WEAK_SNR_DB - RESTART_SNR_STEP * step, 2)
+        _, tuners, _ = restart_layout(np.random.default_rng(CASES["restart"][0]), snr_db)
+        _, _, groups = top.run_case(tuners, restart_config())
+        weakest = min(Fraction(16 * top.BINS * g["peak"], g["total"]) for g in groups if g["total"])
+        margin = weakest - int(weakest)
+        if margin < NEAR_MARGIN:
+            print(f"SNR {snr_db:.2f} dB: PEAK_THRESHOLD {int(weakest)}, weakest symbol {float(margin):.3f} above it")
+            print(f"RESTART_SNR_DB = {snr_db}")
+            return 0
+    print("no SNR in the range meets the margin")
+    return 1
 
 
 CASES = {
@@ -326,7 +370,8 @@ CASES = {
     "offset": (3303, case_offset,
                "two bootstraps of sync and one signaling symbol, a frame between them"),
     "restart": (4404, case_restart,
-                "one bootstrap; tuner 2 stops for 200 cycles in the lead-in and resumes"),
+                f"one bootstrap at {RESTART_SNR_DB:.2f} dB SNR; tuner 2 stops for 200 cycles in the lead-in "
+                f"and resumes; PEAK_THRESHOLD just below the weakest symbol's peak/mean"),
     "latestart": (5505, case_latestart,
                   "starts in the middle of a sync symbol, then one complete bootstrap"),
     "noise": (6606, case_noise, "noise only"),
@@ -510,10 +555,13 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names")
     parser.add_argument("--compare", help="folder of committed cases that the new files must equal")
     parser.add_argument("--search-edges", action="store_true", help="find EDGE_SEEDS and write nothing")
+    parser.add_argument("--search-restart", action="store_true", help="find RESTART_SNR_DB and write nothing")
     args = parser.parse_args()
     if args.search_edges:
         search_edges()
         return 0
+    if args.search_restart:
+        return search_restart()
 
     checks = Checks(quiet=True)
     out = pathlib.Path(args.out)
