@@ -957,7 +957,7 @@ def check_scan(ctx):
         if enabled_skips:
             faults.append(f"{len(enabled_skips)} flops named {skip} with SCE on scan_en, such as {enabled_skips[0]}")
         # every clock gate opens in shift through its test enable
-        gates = [c for c in ctx.cells if netlist.master(c).startswith("sg13g2_slgcp_")]
+        gates = [c for c in ctx.cells if netlist.master(c).name.startswith("sg13g2_slgcp_")]
         ungated = [g for g in gates if g not in enabled]
         if ungated:
             faults.append(f"{len(ungated)} clock gates whose SCE is not on scan_en, such as {ungated[0]}")
@@ -970,7 +970,7 @@ def check_scan(ctx):
             + (f", {passing} passed through the branches" if ctx.level == "kielce_bdc" else "")
             + f", {len(scan_flops)} scan flops, {sum(1 for v in polarity.values() if v == 'fall')} on the falling edge,"
             + f" {len(stages)} synchronizer first stages, {len(plain)} flops left without scan,"
-            + f" {len([c for c in ctx.cells if netlist.master(c).startswith('sg13g2_slgcp_')])} clock gates"
+            + f" {len([c for c in ctx.cells if netlist.master(c).name.startswith('sg13g2_slgcp_')])} clock gates"
             + (f", {len(skipped)} flops named {skip} outside the chains" if skipped else ""))
     if faults:
         return False, f"{len(faults)} faults: " + "; ".join(faults[:6]) + f" ({text})"
