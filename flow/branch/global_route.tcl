@@ -89,6 +89,80 @@ check_antennas -report_file $::env(REPORTS)/5_1_antennas.rpt
 
 # timing on the global routes, then the changed nets routed again
 estimate_parasitics -global_routing
+
+# Every input port drives one buffer, which the sign-off's electrical check
+# asks for: the placement's repair took the one of rst_n out in release 2.0's
+# first build. The repairs from here on keep port buffers.
+keep_port_buffers
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$bterm getName] in [list clk $scan_enable test_mode]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne $antenna_cell} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port
+    puts "global_route: buffer at input [$bterm getName]"
+  }
+}
+
+# The placement's own repair buffered scan_en before the tree builder moved
+# the clock gates, and one drive-1 buffer was left with a clock gate's test
+# enable 1.3 mm away, 0.75 ns over the slew limit at the sign-off. The loads
+# of a net of the scan enable's tree that lie farther than scan_enable_reach
+# from its driver get a buffer of their own beside the driver, which drives
+# the long wire; resizing the drivers instead moved cells along the
+# transform's late paths, and a buffer beside the far load left the long wire
+# on the weak driver.
+set nets [list [[$block findBTerm $scan_enable] getNet]]
+set far {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master match kind]} {
+      lappend nets [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      continue
+    }
+    if {$driver eq "" || [$iterm getMTerm] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {(abs($x - $dx) + abs($y - $dy)) / double($units) > $scan_enable_reach} {
+      dict lappend far [$driver getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set index 0
+set loads 0
+dict for {name pins} $far {
+  lassign [[$block findInst $name] getLocation] x y
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $pins] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name scan_enable_far_$index -net_name scan_enable_far_$index
+  incr index
+  incr loads [llength $pins]
+}
+puts "global_route: $loads far loads of the scan enable's tree behind $index buffers beside their drivers"
+detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [dict create]

@@ -114,6 +114,10 @@ set hold_margin 0.10
 # corner's capacitance, 12% up, took a butterfly path from +0.287 ns there to
 # -0.022 ns at sign-off, so the routed repair aims at 0.4 ns.
 set routed_setup_margin 0.4
+# global route: the buffer added at a bare input port and beside a far load of
+# the scan enable, and how far (um) such a load may lie from its driver
+set port_buffer_cell sg13g2_buf_4
+set scan_enable_reach 300
 
 # global route: diodes at the inputs and for antenna repair, with a margin on
 # the allowed ratios
