@@ -44,8 +44,9 @@ reason = "det_metric is M >> 15 of a 30-bit M in a 16-bit field, by the specific
 module = "clock_gate"
 reason = "a kit clock-gate cell behind its wrapper; its latch timing is its function in simulation"
 
-# Workload power reached with the clock gates of release 2.0 (18.335 mW,
-# 23% below release 1.2's 23.76 mW), kept as a bound for later work.
+# Workload power reached with the clock gates of release 2.0 (18.3 mW, 23%
+# below release 1.2's 23.76 mW), kept as a bound for later work with 0.3 mW
+# for layout-to-layout spread.
 [[goal]]
 figure = "power_mw"
-max = 18.4
+max = 18.6

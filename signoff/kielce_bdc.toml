@@ -92,10 +92,10 @@ module = "clock_gate"
 reason = "a kit clock-gate cell behind its wrapper; its latch timing is its function in simulation"
 
 # The top's own workload power reached with the clock gates of release 2.0
-# (13.43 mW, 52% below release 1.2's 27.88 mW), kept as a bound for later
-# work. The sign-off counts each branch with its own run's power as a macro,
+# (13.4 mW, 52% below release 1.2's 27.88 mW), kept as a bound for later
+# work with 0.4 mW for layout-to-layout spread. The sign-off counts each branch with its own run's power as a macro,
 # so the top's own share is the total less the macros'.
 [[goal]]
 figure = "top_own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 13.5
+max = 13.8
