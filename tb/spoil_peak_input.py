@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Copy the top's RTL with the peak search's inputs spoilt.
 
-With --stages N the u_peak instance's .sum_valid(sum_valid) and .sum(sum)
+With --stages N the u_peak instance's .sum_valid(sum_valid) and .sum
 connections go through N more registers, declared from the top's own
-declaration of sum and reset like u_peak. With --reverse-lanes the lanes of
-.sum(sum) arrive in reverse order, on time.
+declaration of the signal on .sum and reset like u_peak. With --reverse-lanes
+the lanes on .sum arrive in reverse order, on time.
 """
 import argparse
 import pathlib
@@ -23,26 +23,33 @@ def main():
 
     text = pathlib.Path(args.rtl).read_text()
     instance = re.search(r"^\s*bdc_peak\s+u_peak\s*\((.*?)\);", text, re.S | re.M)
-    declaration = re.search(r"^\s*logic\s+(\[[^;]*\])\s+sum\s*;", text, re.M)
-    if not instance or not declaration:
-        sys.exit(f"spoil_peak_input.py: no u_peak instance or no declaration of sum in {args.rtl}")
+    if not instance:
+        sys.exit(f"spoil_peak_input.py: no u_peak instance in {args.rtl}")
     ports = instance.group(1)
+    # the signal on .sum: the final sum itself, or its copy widened to the
+    # peak search's input
+    connected = re.findall(r"\.sum\s*\(\s*(\w+)\s*\)", ports)
+    if len(connected) != 1:
+        sys.exit("spoil_peak_input.py: u_peak does not connect .sum to one signal")
+    sum_name = connected[0]
+    declaration = re.search(rf"^\s*logic\s+(\[[^;]*\])\s+{sum_name}\s*;", text, re.M)
+    if not declaration:
+        sys.exit(f"spoil_peak_input.py: no declaration of {sum_name} in {args.rtl}")
     reset = re.search(r"\.rst_n\s*\(\s*(\w+)\s*\)", ports)
     clock = re.search(r"\.clk\s*\(\s*(\w+)\s*\)", ports)
     if not reset or not clock:
         sys.exit("spoil_peak_input.py: u_peak has no .clk or .rst_n connection")
-    for port in ("sum_valid", "sum"):
-        if len(re.findall(rf"\.{port}\s*\(\s*{port}\s*\)", ports)) != 1:
-            sys.exit(f"spoil_peak_input.py: u_peak does not connect .{port}({port})")
+    if len(re.findall(r"\.sum_valid\s*\(\s*sum_valid\s*\)", ports)) != 1:
+        sys.exit("spoil_peak_input.py: u_peak does not connect .sum_valid(sum_valid)")
     clk, rst_n, packed = clock.group(1), reset.group(1), declaration.group(1)
 
     if args.reverse_lanes:
-        ports = re.sub(r"\.sum\s*\(\s*sum\s*\)", ".sum(spoil_sum)", ports)
+        ports = re.sub(rf"\.sum\s*\(\s*{sum_name}\s*\)", ".sum(spoil_sum)", ports)
         added = f"""
   logic {packed} spoil_sum;
 
   always_comb begin
-    for (int p = 0; p < $size(sum); p++) spoil_sum[p] = sum[$size(sum) - 1 - p];
+    for (int p = 0; p < $size({sum_name}); p++) spoil_sum[p] = {sum_name}[$size({sum_name}) - 1 - p];
   end
 """
         what = "lanes of sum reversed"
@@ -51,7 +58,7 @@ def main():
             sys.exit("spoil_peak_input.py: --stages needs 1 or more")
         last = args.stages - 1
         ports = re.sub(r"\.sum_valid\s*\(\s*sum_valid\s*\)", f".sum_valid(spoil_valid[{last}])", ports)
-        ports = re.sub(r"\.sum\s*\(\s*sum\s*\)", f".sum(spoil_sum[{last}])", ports)
+        ports = re.sub(rf"\.sum\s*\(\s*{sum_name}\s*\)", f".sum(spoil_sum[{last}])", ports)
         added = f"""
   logic spoil_valid [{args.stages}];
   logic {packed} spoil_sum [{args.stages}];
@@ -66,7 +73,7 @@ def main():
   end
 
   always_ff @(posedge {clk}) begin
-    spoil_sum[0] <= sum;
+    spoil_sum[0] <= {sum_name};
     for (int n = 1; n < {args.stages}; n++) spoil_sum[n] <= spoil_sum[n - 1];
   end
 """
