@@ -270,28 +270,29 @@ ci-early-%: detail_place-%
 
 # The benches and mutants of both levels run beside the layout, with four
 # threads each; the checks on the built layout then run in three groups side
-# by side, which share no output.
+# by side, which share no output. Each group runs its own steps one at a
+# time (-j1), since a target and its check would otherwise race.
 ci:
 	$(MAKE) -j3 ci-bench-bdc_branch ci-bench-kielce_bdc ci-layout CI_BENCH_THREADS=4
 	$(MAKE) -j3 ci-checks-layout ci-checks-equiv ci-checks-sim
 
 ci-layout:
-	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc
+	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc
 
 ci-checks-layout:
-	$(MAKE) check_floorplan-bdc_branch check_floorplan-kielce_bdc
-	$(MAKE) check_floorplan_bad-kielce_bdc
-	$(MAKE) check_route-bdc_branch check_route_bad-bdc_branch check_route-kielce_bdc
-	$(MAKE) ci-early-bdc_branch ci-early-kielce_bdc
-	$(MAKE) handoff handoff_check
+	$(MAKE) -j1 check_floorplan-bdc_branch check_floorplan-kielce_bdc
+	$(MAKE) -j1 check_floorplan_bad-kielce_bdc
+	$(MAKE) -j1 check_route-bdc_branch check_route_bad-bdc_branch check_route-kielce_bdc
+	$(MAKE) -j1 ci-early-bdc_branch ci-early-kielce_bdc
+	$(MAKE) -j1 handoff handoff_check
 
 ci-checks-equiv:
-	$(MAKE) equiv-bdc_branch equiv-kielce_bdc
+	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc
 
 ci-checks-sim:
-	$(MAKE) scan_sim scan_sim_bad xcheck xcheck_bad
-	$(MAKE) bench_more bench_late_bad bench_depth_bad bench_sum_bad
-	$(MAKE) measure measure_bad
+	$(MAKE) -j1 scan_sim scan_sim_bad xcheck xcheck_bad
+	$(MAKE) -j1 bench_more bench_late_bad bench_depth_bad bench_sum_bad
+	$(MAKE) -j1 measure measure_bad
 
 .PHONY: ci ci-layout ci-checks-layout ci-checks-equiv ci-checks-sim
 
