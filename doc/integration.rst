@@ -8,39 +8,41 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-This is the top of release 1.2, the ECO top: release 1.1's routed top
-(commit 6f2f614, the top at the frozen outline with a north strip of
-118.48 um, the per-branch slices with their registers at the branch pins
-fixed, and the branch budgets derived from the top) with the functional ECO
-of commit ff892be, which fixes the automatic window offset (review case T3).
-The branches are release 1.1's, unchanged. The views and figures below come
-from the release build (``make signoff`` on a clean checkout of ff892be, run
-13 of the table of runs) unless a table names run 11, the release build of
-1.1. The sign-off result of the release is kept with the sign-off runs and
-in the README's status.
+This is release 2.0: both levels rebuilt from the RTL of commit
+11304e4, with clock gates, the window offset fix of release 1.2 in the
+RTL, the combiner trimmed to 17 bits and spare cells in the top, at release
+1.2's outline, floorplan and pins. The views and figures below come from the
+release build (``make signoff`` on a clean checkout of 76dff3f, moved to
+11304e4 before the top's sign-off, run 16
+of the table of runs) unless a table names an earlier run. The sign-off
+result of the release is kept with the sign-off runs and in the README's
+status.
 
-What changed for the chip in release 1.2
+What changed for the chip in release 2.0
 ----------------------------------------
 
-* Pins and the outline are unchanged: the ECO's sign-off keeps the ports,
-  pin shapes, pin order and outline of release 1.1, and the pin table below
-  still holds.
-* The top's views are new: GDS, LEF, netlist, the Liberty view and SPEF of
-  each corner (``make handoff``, in ``build/handoff/kielce_bdc``). The
-  branch's views and GDS are release 1.1's.
-* Timing: the ECO top's own sign-off gives setup +0.248 ns (release 1.1
-  +0.498 ns) and hold +0.163 ns; flat timing over both levels gives setup
-  +0.071 ns and hold +0.080 ns at the fast corner (run 11: +0.275 and
-  +0.064). The clock reaches the top's flops from 2.811 to 3.465 ns (run
-  11: up to 3.360 ns), so insertion is 0.1 ns longer; the port budgets at
-  the block's own pins did not change.
-* Scan: the top's four own chains are 30 flops longer (684, 685, 685, 685),
-  14,891 flops in all; the longest chain and latency are unchanged (759
-  cycles, branch chains 1 and 3).
-* Function: ``WIN_OFFSET``\ k after an estimate counts from the offset that
-  the branch applied at the sync (interface document, Automatic offsets).
-  Software that wrote ``WIN_OFFSET``\ k during a bootstrap with automatic
-  offsets on now sees the estimate replace that write.
+* Pins and the outline are unchanged: both levels place every signal pin
+  where release 1.2's layouts had it (``flow/*/pins_released.txt``), and a
+  comparison of the final DEFs with release 1.2's found no pin moved at
+  either level. The pin table below still holds.
+* All views are new, at both levels: GDS, LEF, netlist, the Liberty view and
+  SPEF of each corner (``make handoff``, in ``build/handoff/LEVEL``).
+* Timing: flat timing over both levels gives setup +0.194 ns (slow, in the
+  branch's butterfly) and hold +0.115 ns (fast); the clock reaches every
+  flop and SRAM pin from 2.631 to 3.126 ns (skew window 0.495 ns, release
+  1.2 0.654 ns, release 1.1 0.566 ns). The top's clock trunk is faster, so
+  the clock reaches the branches 0.15 ns sooner than in release 1.2.
+* Power: the workload takes 86.5 mW with its four branches (release 1.2
+  122.9 mW); see Power.
+* Scan: the top's four own chains are 642, 643, 643 and 643 flops and each
+  branch's four 757, 757, 757 and 758, 14,687 flops in all; the longest
+  chain is 758 flops. The top's 24 spare flops are outside the chains.
+* Spare cells: seven groups of spare gates and scan flops in the top's north
+  strip (``build/handoff/kielce_bdc/kielce_bdc_spares.txt``), for
+  metal-only changes.
+* Function: as release 1.2. ``WIN_OFFSET``\ k after an estimate counts from
+  the offset that the branch applied at the sync (interface document,
+  Automatic offsets).
 
 Pins
 ----
@@ -146,10 +148,10 @@ uncertainty and derates are in the plan's section on clocks, modes, reset and
 scan.
 
 The block's tree starts at one buffer behind the pin. It runs a trunk to the
-four branch clock pins, which the edge reaches 1.10 ns after ``clk``, and,
-through a delay chain of twelve buffers, the top's own tree. From the pin the
-latency is (clock arrival report of the release build, run 11, flat timing
-at the slow corner, late, with the 5% derate):
+four branch clock pins, which the edge reaches 0.86 to 0.99 ns after ``clk``,
+and, through a delay chain of six buffers, the top's own tree. From the pin
+the latency is (clock arrival report of the release build, run 16, flat
+timing at the slow corner, late, with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -160,39 +162,44 @@ at the slow corner, late, with the 5% derate):
      - Latest (ns)
      - Mean (ns)
    * - top's own flops
-     - 2,619
-     - 3.136
-     - 3.360
-     - 3.306
+     - 2,571
+     - 2.631
+     - 2.982
+     - 2.845
+   * - top's spare flops
+     - 24
+     - 2.879
+     - 2.964
+     - 2.915
    * - branch flops, SRAM input registers and SRAMs, four branches
-     - 12,180
-     - 2.795
-     - 3.214
-     - 2.952
+     - 12,144
+     - 2.659
+     - 3.126
+     - 2.813
    * - every sink
-     - 14,799
-     - 2.795
-     - 3.360
-     - 3.015
+     - 14,739
+     - 2.631
+     - 3.126
+     - 2.819
 
 The SRAM input registers count from the falling edge, on which they take
-their data. The skew over every sink is 0.566 ns against the plan's 0.7 ns,
-and the insertion 3.360 ns against 5.1 ns. The slow Liberty view gives the
-pin a clock tree path of 2.432 ns (earliest) to 3.063 ns (latest) for a
-rising edge at zero input slew, which is what the chip's timing takes as the
-block's insertion delay.
+their data. The skew over every sink is 0.495 ns against the plan's 0.7 ns
+(release 1.1 0.566 ns), and the insertion 3.126 ns against 5.1 ns. The slow
+Liberty view gives the pin a clock tree path of 2.267 ns (earliest) to
+2.936 ns (latest) for a rising edge at zero input slew, which is what the
+chip's timing takes as the block's insertion delay.
 
 What the chip's tree must give the pin:
 
 * The chip's registers that face the block must see their clock at the time
-  of the budgets' reference register (next section), 3.30 ns late and
-  2.92 ns early after the edge reaches ``clk`` at the slow corner, and
-  1.20 ns early at the fast corner (run 11; the late arrival at the fast
-  corner was not measured for this release). The block's own registers lie
-  within 0.17 ns before to 0.06 ns after that time at the slow corner. The
+  of the budgets' reference register (next section), the mean arrival of
+  the rising-edge registers of both levels: 2.81 ns late and 2.49 ns early
+  after the edge reaches ``clk`` at the slow corner, and 1.00 ns early and
+  1.15 ns late at the fast corner (run 16). The block's own registers lie
+  within 0.18 ns before to 0.31 ns after that time at the slow corner. The
   budgets already carry the 0.24 ns of setup uncertainty.
 * A chip that balances its tree to the Liberty's clock tree path instead
-  clocks its registers about 0.87 ns before the reference at the slow
+  clocks its registers about 0.55 ns before the reference at the slow
   corner, which the inputs' budgets do not allow for (see Hand-off check).
 * The pin is one buffer input (0.038 pF in the slow view) and was timed with
   the port driven by ``sg13g2_buf_4``. A softer edge adds its delay to every
@@ -250,18 +257,18 @@ reserve of 0.23 ns (the plan's clocks section derives both), and writes
 above, because the top pads the hold of its capture registers on its own
 side. Each delay counts from the mean arrival of the branch's registers.
 
-The budgets of the release were derived from the top laid out with its port
-registers fixed, around the branch of release 1.0 (run 9 p1, ``make
-budgets``). Their ``-max`` runs from 2.53 ns (``cfg_write``) to 6.15 ns
-(``rst_n``) on the inputs and from 2.77 ns (``prof_valid``) to 6.32 ns
-(``sts_valid``) on the outputs, so ``sts_valid`` keeps 1.68 ns inside the
-branch. Synthesis does not read them (see Views). Measured on the top built
-around the branch made with them (run 11), every group is covered. The
-closest is ``rst_n``, which arrives at 6.116 ns against its 6.15 ns, so the
-top's reset buffering is the first thing to check when the top changes.
+The budgets of release 2.0 were derived again from the gated top laid out
+around the gated branch (run 14 w14, ``make budgets_update``), since the
+top's faster trunk and delay chain bring the clock sooner. Their ``-max``
+runs from 2.34 ns (``cfg_addr``) to 6.77 ns (``rst_n``) on the inputs and
+from 2.97 ns (``det_valid``) to 6.25 ns (``sts_valid``) on the outputs, and
+the inputs' ``-min`` goes down to -0.08 ns. Synthesis does not read them
+(see Views). Measured on the release's top, built around the branch made
+with them (run 16), every group is covered, and the least time left inside
+the branch is 3.338 ns (``rst_n``, which arrives at 4.662 ns).
 
 The flat timing of both levels, propagated clocks on the final netlists and
-extracted parasitics, passes with these budgets (run 11):
+extracted parasitics, passes with these budgets (run 16):
 
 .. list-table::
    :header-rows: 1
@@ -270,21 +277,21 @@ extracted parasitics, passes with these budgets (run 11):
      - Setup WNS (ns)
      - Hold WNS (ns)
    * - func, slow
-     - +0.275
-     - +0.255
+     - +0.194
+     - +0.305
    * - func, fast
-     - +2.238
-     - +0.064
+     - +2.180
+     - +0.115
    * - shift, slow
-     - +5.594
-     - +0.255
+     - +7.404
+     - +0.305
    * - shift, fast
-     - +14.231
-     - +0.064
+     - +14.961
+     - +0.115
 
-The worst setup path lies inside each branch, from the transform's read
-registers into the first-path search. Hold buffers (cells named ``hold*``)
-take 1.85% of the standard-cell area of the top and four branches, under the
+The worst setup path lies inside each branch, from the transform's mode
+register into the butterfly. Hold buffers (cells named ``hold*``) take
+1.558% of the standard-cell area of the top and four branches, under the
 limit of 2% that ``make measure`` checks.
 
 Hand-off check
@@ -310,10 +317,11 @@ on copies of the views of run 4 without ``kielce_bdc_fast.lib``, with
 the branch's typical Liberty, and with the branch's slow Liberty cell
 renamed. It prints the slacks and does not judge them.
 
-On the views of the release build every session loaded and linked (474
-signal pins in the top's LEF and Liberty, 226 in the branch's, 55 cell types
-in use in the top's netlist, each with Liberty) and timed. The worst slack of
-each group of ports, setup at the slow corner and hold at the fast one:
+On the views of the release build (run 16) every session loaded and linked
+(474 signal pins in the top's LEF and Liberty, 226 in the branch's, 56 cell
+types in use in the top's netlist, each with Liberty) and timed. The worst
+slack of each group of ports, setup at the slow corner and hold at the fast
+one:
 
 .. list-table::
    :header-rows: 1
@@ -324,55 +332,57 @@ each group of ports, setup at the slow corner and hold at the fast one:
      - Hold, abstract (ns)
      - Hold, netlist (ns)
    * - ``tuner*`` in
-     - 2.949
-     - 2.176
-     - 0.398
-     - 0.285
+     - 2.343
+     - 1.860
+     - 0.386
+     - 0.203
    * - ``sd_in``
-     - 1.824
-     - 1.051
-     - 0.319
-     - 0.202
+     - 1.764
+     - 1.282
+     - 0.311
+     - 0.128
    * - control link in
-     - 1.145
-     - 0.372
+     - 0.809
      - 0.326
-     - 0.214
+     - 0.355
+     - 0.172
    * - ``sd_out``
-     - 1.309
-     - 1.369
-     - 0.482
-     - 0.258
+     - 1.634
+     - 1.266
+     - 0.494
+     - 0.366
    * - control link out
-     - 1.726
-     - 1.787
-     - 0.348
-     - 0.138
+     - 2.307
+     - 1.966
+     - 0.281
+     - 0.153
    * - ``res_valid``, ``res_data``
-     - 2.102
-     - 2.116
-     - 0.348
-     - 0.139
+     - 2.811
+     - 2.414
+     - 0.300
+     - 0.161
    * - ``scan_out`` (in func)
-     - 1.410
-     - 1.189
-     - 0.431
-     - 0.206
+     - 1.977
+     - 1.496
+     - 0.306
+     - 0.166
 
 Every group also has positive slack at the typical corner. The netlist figures
 are the block's margin, counted from the reference of the budgets. The
-control link's inputs keep the least, 0.372 ns, on ``ctl_in_data[0]`` into
-``u_link.ctrl[0]``, so the chip must meet the 4.4 ns of that budget in
-full. At the fast corner the control link's and the results' outputs keep
-the least hold, 0.138 ns and 0.139 ns.
+control link's inputs keep the least, 0.326 ns, into
+``u_link.u_tx.job_tag[1]``, so the chip must meet the 4.4 ns of that budget
+in full. At the fast corner the control link's outputs and ``sd_in`` keep
+the least hold, 0.153 ns and 0.128 ns. The tuners' worst setup in the
+netlist ends on the gate of a tuner sample register group
+(``g_tuner[3].u_sample_gate``), whose enable is the tuner's ``valid`` port.
 
-The abstract shows 0.77 ns more on every input group because the timing tool
-sets the block's pin ahead of the chip's registers by the Liberty's clock
-tree path (2.432 ns at capture), earlier than the budgets' reference
-(3.30 ns late). A chip that balances its tree to that clock tree path
-therefore has less margin on the inputs than its own timing shows, and
-should keep the netlist figures. ``rst_n`` shows 10.152 ns under the abstract
-and 4.005 ns in the netlist, at the slow corner, against its 8.0 ns bound.
+The abstract shows about 0.48 ns more on every input group because the
+timing tool sets the block's pin ahead of the chip's registers by the
+Liberty's clock tree path (2.267 ns at capture), earlier than the budgets'
+reference (2.81 ns late). A chip that balances its tree to that clock tree
+path therefore has less margin on the inputs than its own timing shows, and
+should keep the netlist figures. ``rst_n`` shows 9.841 ns under the abstract
+and 4.541 ns in the netlist, at the slow corner, against its 8.0 ns bound.
 
 Power
 -----
@@ -400,21 +410,27 @@ branch and 1.5% in the top. The release build's sign-off gives:
      - Release build
    * - static IR drop, branch
      - 1.5%
-     - 0.108% (1.30 mV, branch sign-off)
+     - 0.103% (1.23 mV) (branch sign-off)
    * - static IR drop, top
      - 1.5%
-     - 0.170% (2.04 mV, top sign-off), an estimate
+     - 0.113% (1.35 mV) (top sign-off)
    * - power of the workload run, one branch
      -
-     - 23.8 mW (branch sign-off)
-   * - power of the workload run, top
+     - 18.3 mW (branch sign-off; release 1.2 23.8 mW)
+   * - power of the workload run, top with its branches
      -
-     - 121.8 mW (top sign-off), without the branches
+     - 86.5 mW (top sign-off; release 1.2 122.9 mW)
+   * - the top's own share
+     -
+     - 13.3 mW (the top's figure less four branches; release 1.2 27.9 mW)
 
-The top's run takes the branches' power only as their Liberty views state
-it, and those views hold no power tables. So the top's figure leaves out the
-branches' current through the top's grid, and its IR drop is an estimate.
-The same holds for the release.
+The top's sign-off counts each branch with the power of the branch's own
+sign-off run (its note says so), so the top's figure is the whole block's,
+and its static drop is computed at that power, with the branches' current
+drawn at their supply pins. The top's own share is its figure less four
+branch figures. Release 1.2's notes gave 122.9 mW as the top's own and said
+that the branches' current was left out; both statements were wrong by the
+same note.
 
 Scan
 ----
@@ -423,7 +439,7 @@ There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Bits 3:0
 are the top's own, and bits 4k+7:4k+4 are branch k's four chains, passed
 straight through the top. The lengths below come from the scan stitch
 reports of the release build (``reports/scan_chains.txt`` of the branch and
-of the ECO top), 14,891 flops in all.
+of the top), 14,687 flops in all. The top's 24 spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -435,40 +451,38 @@ of the ECO top), 14,891 flops in all.
      - Latency (cycles)
    * - 0 to 3
      - the top's own
-     - 684, 685, 685, 685
+     - 642, 643, 643, 643
      - 0
-     - 684, 685, 685, 685
+     - 642, 643, 643, 643
    * - 4k+4
      - branch k, chain 0
-     - 759
-     - 120
-     - 758
+     - 757
+     - 94
+     - 756
    * - 4k+5
      - branch k, chain 1
-     - 760
-     - 158
-     - 759
+     - 757
+     - 194
+     - 756
    * - 4k+6
      - branch k, chain 2
-     - 759
-     - 136
-     - 758
+     - 757
+     - 122
+     - 756
    * - 4k+7
      - branch k, chain 3
-     - 760
-     - 114
-     - 759
+     - 758
+     - 109
+     - 757
 
 Each branch chain starts with the SRAM input registers, which take their
 data on the falling edge of ``clk``. The first flop therefore takes
 ``scan_in`` half a cycle after the tester's rising edge, and the chain's
 latency is one cycle less than its flop count. The top's chains have no
-falling-edge flops, and each ends on a tuner port register with a reset
-(``tuner_valid_port[k]``), so every top ``scan_out`` is 0 during reset. The
-latencies follow that rule, which ``make scan_sim`` confirmed on the routed
-netlists of the release build (``SCAN PASS 20 chains, 14891 flops, 867 shift
-cycles, longest latency 759`` at the ECO top, ``SCAN PASS 4 chains, 3038
-flops`` in the branch).
+falling-edge flops, and each ends on the flop with a reset nearest its
+scan output, so every top ``scan_out`` is 0 during reset. The latencies
+follow that rule, which ``make scan_sim`` confirmed on the routed netlists
+of the release build (``SCAN PASS 20 chains, 14687 flops, 865 shift cycles, longest latency 757`` at the top, ``SCAN PASS 4 chains, 3029 flops`` in the branch).
 
 The test program must:
 
@@ -481,10 +495,12 @@ The test program must:
   bench drives it 5 ns after the rising edge and reads ``scan_out`` 5 ns
   before the next one.
 * Count each chain's latency from the table, and pad the shorter chains to
-  the longest, 759 cycles (branch chains 1 and 3).
+  the longest, 757 cycles (chain 3 of each branch).
 
-Only the shift was simulated, and only in run 4. Capture was not, and no test
-patterns exist.
+Only the shift was simulated. Capture was not, and no test patterns exist.
+In capture (``scan_en`` low, ``test_mode`` high) the clock gates follow their
+functional enables, so a pattern must set up each gate's enable like any
+other data.
 
 Reset
 -----
@@ -506,20 +522,17 @@ Not checked
   count by their own passing run.
 * Density was not checked, and no metal fill was drawn. Both are left to the
   chip.
-* The top's power and IR drop rest on the branches' Liberty views, which hold
-  no power, so both are estimates.
+* The top's power and IR drop count each branch with its own sign-off
+  run's power at its supply pins, not cell by cell inside it.
 * The kit's fast SRAM view is characterized at -55 C, the cells' at -40 C.
   Every fast-corner figure that passes an SRAM, inside the branches and so
   in the branch's fast view, is an estimate.
 * The scan ports have no arcs in the Liberty views, so their shift timing
   rests on the sign-off's own shift timing of each level and on the flat
-  timing of run 11 in shift, not on the views.
+  timing of run 16 in shift, not on the views.
 * Scan capture was never simulated, and no test patterns were made.
-* The ECO top's ``rst_n`` arrives at branch 3 0.06 ns past the budget that
-  the branches were built with (6.21 ns against 6.15 ns). Flat timing
-  through the branches passes with 1.79 ns left inside, and the hand-off
-  views time it as built, but the budget contract of Branch budgets no
-  longer holds for this one input.
+* The spare cells were not used in any metal-only change; how far a change
+  can reach from each group is in the plan (Spare cells).
 * The hand-off check times one stand-in chip with ideal clocks and prints
   slacks without a limit. A group of ports that lost every path would print
   ``no path`` and not stop the check. It does not check the GDS against the

@@ -264,10 +264,10 @@ stage (run below).
 Last figures
 ------------
 
-From ``make signoff THREADS=8`` on a clean checkout of commit f702895, the
-release (run 11 in ``runs/README.rst``), whose ``make measure`` ran on the
-final netlists and extracted SPEF of both levels. Runs 10 and 9 p2 gave the
-same figures from the same final DEFs.
+From ``make signoff THREADS=8`` on a clean checkout of 76dff3f, moved to
+11304e4 before the top's sign-off, the release of 2.0 (run 16 in
+``runs/README.rst``), whose ``make measure`` ran on the final netlists and
+extracted SPEF of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -280,45 +280,41 @@ same figures from the same final DEFs.
      - 0 drivers without parasitics
    * - setup, func, slow (every path and between registers)
      - 0 ns
-     - +0.275 ns
+     - +0.194 ns
    * - hold, func, slow / fast, every path
      - 0 ns
-     - +0.255 / +0.064 ns
+     - +0.305 / +0.115 ns
    * - setup, shift, slow / hold, shift, fast
      - 0 ns
-     - +5.594 / +0.064 ns
-   * - worst hold across the edge, profile into the combiner
-     - 0 ns
-     - +0.192 ns (``u_branch3/prof_data[19]``, fast)
+     - +7.404 / +0.115 ns
    * - clock skew window
      - 0.7 ns
-     - 0.566 ns, 2.795 to 3.360 ns
+     - 0.495 ns, 2.631 to 3.126 ns
    * - clock insertion
      - 5.1 ns
-     - 3.360 ns
+     - 3.126 ns
    * - hold-buffer area
      - under 2%
-     - 1.850% (39,657 of 2,144,057 um²)
-   * - branch utilization after scan (placed, after the tree)
+     - 1.558% (32,532 of 2,087,843 um²)
+   * - branch utilization after scan
      - 62%
-     - 62.2% (69.2%, 71.2%), listed as ``measure_utilization_bdc_branch``
-   * - top utilization after scan (placed, after the tree)
+     - 60.1%
+   * - top utilization after scan
      - 68%
-     - 56.2% (61.9%, 64.4%)
+     - 50.6%, spares apart
    * - signals past ring 0, ring 1 and bank 0, bank 1 and bank 2, bank 3
        and reference
      - the router's tracks there: 468, 481, 481, 474
-     - 24, 338, 431, 278
+     - 29, 316, 534, 248; the third is listed as ``measure_sram_crossings``
    * - port budgets, least time left inside the branch
      - above 0 ns
-     - 1.884 ns (``rst_n``, ``-max`` 6.116 ns)
+     - 3.338 ns (``rst_n``, ``-max`` 4.662 ns)
    * - the branch's built budgets against the present top
      - every group covered
      - all 23 groups covered
 
 The branch is built against ``constraints/bdc_branch_budgets.sdc``, derived
-from the top of run 9 p1 with the margins above; the derivation from the
-release's own top lies in ``build/flat/bdc_branch_budgets.sdc``.
+from the gated top of run 14 w14 with the margins above.
 
 Known weaknesses
 ----------------

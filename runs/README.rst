@@ -226,6 +226,38 @@ SRAM macros.
      - routed
      - 0
      - 342,013 and 254,817; ECO top 1,151 cells added, 507 removed
+   * - 14 w1 to w17, release 2.0's RTL and flow (``2026-12-24-release-2.0.rst``)
+     - bdc_branch, kielce_bdc
+     - GDS; w1 to w17 decided the RTL's SRAM gating, the trees behind the
+       gates, the top's trunk, chain and repair, the pins; w17 is the design
+       of the release
+     - flat: w1 -0.178, w11 -0.082 (top), w13 +0.231, w15 +0.364, w16
+       +0.082, w17 +0.226
+     - 0.000 from w12 on
+     - flat, fast: +0.086 to +0.121, w17 +0.100
+     - branch w5 1,574 gcells (stopped), w8 1,390, w9 on 553; routed
+     - 0
+     - 373,021 and 264,171 after scan (w17)
+   * - 15, first release run: make signoff on a clean checkout of 569a977
+     - bdc_branch
+     - GDS of w17 again; branch sign-off FAIL (electrical: scan enable slew,
+       no buffer at ``rst_n``), stopped there
+     - branch sign-off +0.3; flat +0.226 (w17)
+     - 0.000
+     - flat +0.100 (fast, w17)
+     - routed
+     - 0
+     - 373,021 and 264,171 after scan
+   * - 16, release 2.0: make signoff on a clean checkout of 76dff3f, moved
+       to 11304e4 (a pending row alone) before the top's sign-off
+     - bdc_branch, kielce_bdc
+     - GDS, sign-off PASS at both levels
+     - sign-off: branch +0.292, top +0.442; flat +0.194
+     - 0.000
+     - sign-off: branch +0.127, top +0.112; flat +0.115 (fast)
+     - routed
+     - 0
+     - 373,021 and 263,975 after scan
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -234,8 +266,8 @@ Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
 5), ``2026-12-23-branch-closure.rst`` (run 6), ``2026-12-23-branch-utilization.rst``
 (run 8, with the synthesis-only attempts that reached no layout) and
-``2026-12-23-port-registers.rst`` (run 9) and ``2026-12-23-eco-t3.rst``
-(run 12). Runs 5 and 6 were built
+``2026-12-23-port-registers.rst`` (run 9), ``2026-12-23-eco-t3.rst``
+(run 12) and ``2026-12-24-release-2.0.rst`` (runs 14 to 16). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
 record names); run 6 t11 is the design of commit f076076, and run 7 built
 the same final DEFs from a clean checkout of 670930f. Runs 9 p2, 10 and 11
