@@ -163,5 +163,5 @@ Open items, by class:
   1 ns of slack (review case G3). The sign-off's rtl check leaves 168 of 11,220 (branch, the detector's energy) and 143 of 8,110 (top, the weight products)
   compare points to random cycles.
 - CI: the pre-check of the release's last commit on a clean clone took
-  @@CITIME minutes beside other runs, against an aim of 30.
+  37 minutes (EXIT 0, commit 085102d, while other runs shared the machine for its first half), against an aim of 30.
 

@@ -89,7 +89,7 @@ Open items, by class:
   1 ns of slack (review case G3). The sign-off's rtl check leaves 168 of 11,220 (branch, the detector's energy) and 143 of 8,110 (top, the weight products)
   compare points to random cycles.
 - CI: the pre-check of the release's last commit on a clean clone took
-  @@CITIME minutes beside other runs, against an aim of 30.
+  37 minutes (EXIT 0, commit 085102d, while other runs shared the machine for its first half), against an aim of 30.
 
 
 ## Building and testing
@@ -103,7 +103,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (@@CI) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes on this machine, beside other runs, for commit 085102d) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then the top, and the project's own checks; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make kielce_bdc_eco ECO_START=... ECO_SCOPE=...` | the ECO stage for the next functional change of a routed top, from the patch in `eco/` ([flow/README.rst](flow/README.rst)) |
