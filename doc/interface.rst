@@ -277,9 +277,10 @@ Top registers
      - last result word, as in the result packet
    * - 0x007
      - ``STATUS``
-     - RO
+     - RO, W1C 9:8
      - 0
-     - 7:0 results since reset, 8 result overwritten before it was sent
+     - 7:0 results since reset, 8 result overwritten before it was sent, 9
+       group started without an enabled branch
    * - 0x010 + k
      - ``WIN_OFFSET``\ k
      - RW
@@ -367,6 +368,37 @@ from that bootstrap's sync.
 
 A read of ``EST``\ k or ``DET``\ k that reaches the slice in the cycle
 when the branch's strobe loads it returns the value from before the strobe.
+
+``STATUS`` bit 8 is set when a newer result replaces one that has not been
+sent. Bit 9 is set when ``prof_go`` starts a group that leaves out a branch
+that ``CTRL`` enables, which happens when ``GO_TIMEOUT`` runs out before
+that branch is ready with the group's symbol index. A group of every enabled
+branch leaves bit 9 alone, and so does a branch that is not enabled. Both
+bits stay set until a reset, or until a write to ``STATUS`` with a 1 in the
+bit clears it. A 0 in either bit, and the other bits of the word, change
+nothing. Release 2.0 had bit 8 only, and only a reset cleared it. Release
+2.1 adds bit 9 and the clearing write as a metal-only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In one cycle
+     - Bit 8 or 9 after the edge
+   * - the bit's event
+     - 1
+   * - a write of 1 to the bit, no event
+     - 0
+   * - a write of 1 to the bit and its event
+     - 1, the event wins
+   * - a write of 0 to the bit
+     - unchanged
+   * - a burst write whose words cover ``STATUS``
+     - as a single write of the word that lands on 0x007
+   * - reset (``rst_n`` low)
+     - 0, also against an event
+
+Bit 9 is set at the edge that raises ``prof_go``, and bit 8 at the edge at
+which the newer result is taken.
 
 A write of a register that a running symbol uses (``SIGNAL_BITS``,
 ``PEAK_THRESHOLD``, ``CTRL``) takes effect for the next profile whose
