@@ -57,6 +57,7 @@ equiv_inputs-$(1): $(3)/$(EQUIV_DB).odb $(3)/1_synth.v
 	  --placed $(EQUIV_DIR)/$(1)/$(EQUIV_DB).v --lib $(EQUIV_LIBS) --clock $(EQUIV_CLOCKS) \
 	  --hold-low $(EQUIV_HOLD_LOW) --remove-port $(EQUIV_CUT_PORTS) \
 	  $(if $(EQUIV_CUT_CELLS_$(2)),--remove-cells $(EQUIV_CUT_CELLS_$(2))) \
+	  $(if $(EQUIV_SPARES_$(1)),--spare-registers $(EQUIV_SPARES_$(1))) \
 	  $(if $(EQUIV_STAGES_$(2)),--hints in/stages --hints-netlist $(EQUIV_DIR)/$(1)/synth/1_synth.v) \
 	  --budget $(EQUIV_BUDGET) --threads $(THREADS)
 
@@ -78,5 +79,7 @@ endef
 
 $(foreach level,bdc_branch kielce_bdc,$(eval $(call equiv_level,$(level),$(level),$(BUILD)/$(level))))
 
-# the ECO top: its final netlist against the patched RTL
+# the ECO top: its final netlist against the patched RTL, with the spare
+# flops that the change took paired with their registers by the change log
+EQUIV_SPARES_kielce_bdc_eco = $(BUILD)/kielce_bdc_eco/reports/eco_changes.rpt
 $(eval $(call equiv_level,kielce_bdc_eco,kielce_bdc,$(BUILD)/kielce_bdc_eco))

@@ -74,12 +74,53 @@ def cut_port(text, port, path):
 
 def cut_cells(text, prefix, path):
     """Takes the instances whose names start with prefix off a flat netlist,
-    such as spare cells, which the RTL lacks. Their nets stay as wires."""
+    such as spare cells, which the RTL lacks. Their nets stay as wires. A
+    spare that a metal-only change took drives a net and stays, and so does a
+    tie cell that still feeds one."""
     pattern = re.compile(r"(?ms)^[ \t]*\w+[ \t]+\\?" + re.escape(prefix) + r"\S*\s*\(.*?\);[ \t]*\n")
-    text, count = pattern.subn("", text)
-    if count == 0:
+    blocks = pattern.findall(text)
+    if not blocks:
         fail(f"{path}: no instance named {prefix}*")
-    return text, count
+    output = re.compile(r"\.(Y|X|Q|L_LO|L_HI)\(\s*([^\s)]+)\s*\)")
+    ties, cut = [], []
+    for block in blocks:
+        driven = output.findall(block)
+        if re.search(r"\.(L_LO|L_HI)\(", block):
+            ties.append((block, driven[0][1] if driven else None))
+        elif not driven:
+            cut.append(block)
+    for block in cut:
+        text = text.replace(block, "", 1)
+    for block, net in ties:
+        rest = text.replace(block, "", 1)
+        if net is None or not re.search(r"\(\s*" + re.escape(net) + r"\s*\)", rest):
+            text = rest
+            cut.append(block)
+    return text, len(cut)
+
+
+def rename_spares(placed, synthesized, changes, path):
+    """Gives each spare flop that a metal-only change took the name of the
+    synthesized register that it stands for, as the change log pairs them,
+    so that registers pair by name."""
+    pairs = []
+    with open(changes) as handle:
+        for line in handle:
+            match = re.match(r"flop\s+\S+\s+(\S+)\s+register\s+(\S+)\s", line)
+            if match:
+                pairs.append(match.groups())
+    if not pairs:
+        fail(f"{changes}: no spare flop with its register")
+    for spare, register in pairs:
+        found = re.findall(r"^[ \t]*\w+[ \t]+(\\" + re.escape(register) + r"\$\S*)\s*\(", synthesized, re.M)
+        if len(found) != 1:
+            fail(f"{path}: {len(found)} synthesized registers named {register}$*, for {spare}")
+        placed, count = re.subn(r"(?m)^([ \t]*\w+[ \t]+)\\?" + re.escape(spare) + r"(\s*\()",
+                                lambda match: match.group(1) + found[0] + " " + match.group(2).lstrip(), placed)
+        if count != 1:
+            fail(f"{path}: {count} instances named {spare}")
+        print(f"equiv_job.py: {spare} paired with {found[0]}")
+    return placed
 
 
 def quoted(items):
@@ -121,7 +162,9 @@ def prepare(options):
         placed = cut_port(placed, port, options.placed)
     for prefix in options.remove_cells:
         placed, count = cut_cells(placed, prefix, options.placed)
-        print(f"equiv_job.py: {options.top}: {count} instances named {prefix}* taken off the placed netlist")
+        print(f"equiv_job.py: {options.top}: {count} instances named {prefix}* that drive nothing the design reads taken off the placed netlist")
+    if options.spare_registers:
+        placed = rename_spares(placed, synthesized, options.spare_registers, options.placed)
     with open(os.path.join(inputs, "synthesized_cut.v"), "w") as handle:
         handle.write(synthesized)
     with open(os.path.join(inputs, "placed_cut.v"), "w") as handle:
@@ -219,6 +262,7 @@ def main():
     job.add_argument("--hold-low", nargs="*", default=[])
     job.add_argument("--remove-port", nargs="*", default=[])
     job.add_argument("--remove-cells", nargs="*", default=[], help="name prefixes of cells that the RTL lacks")
+    job.add_argument("--spare-registers", help="change log of a metal-only ECO, which pairs spare flops with registers")
     job.add_argument("--hints")
     job.add_argument("--hints-netlist")
     job.add_argument("--budget", type=int, required=True)
