@@ -1,25 +1,20 @@
-# Functional ECO of the top: the team's stage for a metal-and-cells change of
-# a routed top. The patches in eco/ (rtl.patch, and bench.patch where the
-# bench changes) are applied to copies in $(ECO), whose synthesis gives the new
-# cones, and flow/eco/eco.tcl brings them into the final database of the start
-# (ECO_START: a routed top's build folder with 6_final.odb, 1_synth.v and
-# reports/scan_chains.txt). The branches do not change. ECO_SCOPE names the
-# instances that the patch changes. Release 1.2's ECO (review case T3) is in the
-# RTL since release 2.0, so eco/ holds no patch until the next change:
-#   make kielce_bdc_eco ECO_START=path/to/top ECO_SCOPE='u_slice*'
+# Metal-only ECO of the top: the patches in eco/ (rtl.patch, and bench.patch
+# where the bench changes) are applied to copies in $(ECO), whose synthesis
+# is the reference of the equivalence checks, and flow/eco/metal.tcl wires the
+# start's spare cells by the change file (ECO_CHANGE) into the final database
+# of the start (ECO_START: a routed top's build folder with 6_final.odb and
+# reports/scan_chains.txt). The branches do not change.
 
 ECO := $(BUILD)/kielce_bdc_eco
 ECO_START ?= $(BUILD)/kielce_bdc
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_BENCH_PATCH ?= eco/bench.patch
-ECO_SCOPE ?=
+ECO_CHANGE ?= flow/eco/status_bits.tcl
 
-# the stage stops at once without a patch or a scope
+# the stage stops at once without a patch or a change file
 eco_inputs:
 	@test -s $(ECO_RTL_PATCH) || { echo "ECO: no patch in $(ECO_RTL_PATCH)"; exit 1; }
-	@test -n "$(ECO_SCOPE)" || { echo "ECO: ECO_SCOPE names no instances"; exit 1; }
-	@test -f $(ECO_START)/6_final.odb -a -f $(ECO_START)/1_synth.v -a -f $(ECO_START)/reports/scan_chains.txt \
-	  || { echo "ECO: $(ECO_START) holds no routed top (6_final.odb, 1_synth.v, reports/scan_chains.txt)"; exit 1; }
+	@test -s $(ECO_CHANGE) || { echo "ECO: no change file $(ECO_CHANGE)"; exit 1; }
 .PHONY: eco_inputs
 
 # patched sources: the RTL, and the bench with the cases that only the ECO passes
@@ -52,40 +47,35 @@ $(ECO)/1_synth.v: $(ECO)/stamps/synth.sha
 	/usr/bin/time -f "kielce_bdc_eco synth: %e s, %M kB" -a -o $(ECO)/reports/run_times.txt \
 	$(call run_synth,kielce_bdc,$(ECO)/rtl.f,$(SYNTH_SDC_kielce_bdc),bdc_branch,$(BRANCH_LIB_slow),$(BRANCH_LEF),$(ECO))
 
-# the functional patch: added registers, changed cones and their gates
-$(ECO)/eco_patch.tcl: $(ECO)/1_synth.v $(ECO_START)/1_synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --old $(ECO_START)/1_synth.v --new $(ECO)/1_synth.v \
-	  --liberty $(word 1,$(LIB_FILES_slow)) $(BRANCH_LIB_slow) --macro bdc_branch --scope '$(ECO_SCOPE)' \
-	  --tcl $@ --report $(ECO)/reports/eco_cones.rpt
-
-# The ECO stage on the release's final database, then the top's final stage
+# The metal-only stage on the start's final database, then its final stage
 ECO_ENV = LEVEL=kielce_bdc REPORTS=$(ECO)/reports START_REPORTS=$(ECO_START)/reports \
 	  SDC=constraints/kielce_bdc_func.sdc SHIFT_SDC=constraints/kielce_bdc_shift.sdc \
 	  LIB_FILES='$(LIB_FILES_slow)' FAST_LIB_FILES='$(LIB_FILES_fast)' LEF_FILES='$(LEF_FILES_kielce_bdc)' \
 	  BRANCH_LIB_FILES=$(BRANCH_LIB_slow) BRANCH_FAST_LIB_FILES=$(BRANCH_LIB_fast) \
 	  RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS)
-ECO_COMMON := flow/eco/settings.tcl $(TOP_LATE) flow/common/layout_checks.tcl $(BRANCH_LIB_fast)
+ECO_COMMON := $(TOP_LATE) flow/top/spares.tcl flow/common/layout_checks.tcl $(BRANCH_LIB_fast)
 
-$(ECO)/stamps/eco.sha: FORCE $(ECO)/eco_patch.tcl $(ECO_START)/6_final.odb
+$(ECO)/stamps/eco.sha: FORCE $(ECO_START)/6_final.odb
+	@mkdir -p $(ECO)/stamps
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" --text "$(LIB_FILES_slow) $(LIB_FILES_fast) $(LEF_FILES_kielce_bdc) $(RC_FILE)" \
-	  $(ECO)/eco_patch.tcl $(ECO_START)/6_final.odb $(ECO_START)/reports/scan_chains.txt flow/eco/eco.tcl $(ECO_COMMON)
+	  $(ECO_CHANGE) $(ECO_START)/6_final.odb $(ECO_START)/reports/scan_chains.txt flow/eco/metal.tcl $(ECO_COMMON)
 
 $(ECO)/5_3_eco.odb: $(ECO)/stamps/eco.sha
 	@echo "kielce_bdc_eco: eco"
 	@mkdir -p $(ECO)/reports $(ECO)/logs
-	$(ECO_ENV) STAGE=eco STAGE_IN=$(ECO_START)/6_final.odb STAGE_OUT=$(ECO)/5_3_eco ECO_PATCH=$(ECO)/eco_patch.tcl \
+	$(ECO_ENV) STAGE=eco STAGE_IN=$(ECO_START)/6_final.odb STAGE_OUT=$(ECO)/5_3_eco ECO_CHANGE=$(ECO_CHANGE) \
 	/usr/bin/time -f "kielce_bdc_eco eco: %e s, %M kB" -a -o $(ECO)/reports/run_times.txt \
-	$(call run_layout,flow/eco/eco.tcl,$(ECO)/logs/5_3_eco.log)
+	$(call run_layout,flow/eco/metal.tcl,$(ECO)/logs/5_3_eco.log)
 
 $(ECO)/stamps/final.sha: FORCE $(ECO)/5_3_eco.odb
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" --text "$(LIB_FILES_slow) $(LIB_FILES_fast) $(LEF_FILES_kielce_bdc) $(RC_FILE)" \
-	  $(ECO)/5_3_eco.odb flow/top/final.tcl $(ECO_COMMON) $(RCX_RULES)
+	  $(ECO)/5_3_eco.odb flow/eco/metal_final.tcl $(ECO_COMMON) $(RCX_RULES)
 
 $(ECO)/6_final.odb: $(ECO)/stamps/final.sha
 	@echo "kielce_bdc_eco: final"
 	$(ECO_ENV) STAGE=final STAGE_IN=$(ECO)/5_3_eco.odb STAGE_OUT=$(ECO)/6_final \
 	/usr/bin/time -f "kielce_bdc_eco final: %e s, %M kB" -a -o $(ECO)/reports/run_times.txt \
-	$(call run_layout,flow/top/final.tcl,$(ECO)/logs/6_final.log)
+	$(call run_layout,flow/eco/metal_final.tcl,$(ECO)/logs/6_final.log)
 
 $(ECO)/6_final.v $(ECO)/6_final.def $(foreach corner,$(CORNERS),$(ECO)/6_final_$(corner).spef): $(ECO)/6_final.odb ;
 
@@ -95,15 +85,14 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(BRANCH_GDS) scripts/def_to_gds_top.py
 	  -rd top=kielce_bdc -rd lefs='$(LEF_FILES_kielce_bdc)' -rd layouts='$(CELL_GDS)' -rd blocks=$(BRANCH_GDS) \
 	  -rd map=$(LAYER_MAP) > $(ECO)/logs/6_final_gds.log 2>&1 || { tail -5 $(ECO)/logs/6_final_gds.log; exit 1; }
 
-kielce_bdc_eco: $(ECO)/6_final.gds
-.PHONY: kielce_bdc_eco
+# the ECO top's design file for the sign-off: the top's, with the patched
+# sources and the bench runs that the ECO adds
+$(ECO)/kielce_bdc_eco.json: designs/kielce_bdc.json eco/bench_runs.json scripts/eco_design.py $(ECO)/rtl.f
+	python3 scripts/eco_design.py --design designs/kielce_bdc.json --runs eco/bench_runs.json \
+	  --folder $(ECO) --flow flow/eco.mk --out $@
 
-# The [frozen] table of a sign-off configuration for the ECO top, from the
-# ECO's change log: the removed cells and the added clock tree cells
-eco_frozen: $(ECO)/6_final.odb
-	python3 scripts/eco_frozen.py --changes $(ECO)/reports/eco_changes.rpt --toml $(ECO)/frozen.toml \
-	  --out $(ECO)/frozen.toml
-.PHONY: eco_frozen
+kielce_bdc_eco: $(ECO)/6_final.gds $(ECO)/1_synth.v $(ECO)/kielce_bdc_eco.json
+.PHONY: kielce_bdc_eco
 
 # the route gate, on the ECO's reports
 check_route-kielce_bdc_eco: $(ECO)/6_final.odb

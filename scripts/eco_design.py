@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""Writes the design file of the ECO top: the top's design file with its RTL
+and bench taken from the patched copies, and the bench runs and files that
+the ECO adds."""
+
+import argparse
+import json
+import sys
+
+
+def moved(path, folder):
+    for source in ("rtl/", "tb/"):
+        if path.startswith(source):
+            return f"{folder}/{path}"
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, help="the top's design file")
+    parser.add_argument("--runs", required=True, help="bench runs and files that the ECO adds")
+    parser.add_argument("--folder", required=True, help="folder of the patched rtl/ and tb/")
+    parser.add_argument("--flow", required=True, help="the ECO's flow file")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    with open(options.design) as handle:
+        design = json.load(handle)
+    with open(options.runs) as handle:
+        extra = json.load(handle)
+    unknown = set(extra) - {"files", "plusargs"}
+    if unknown:
+        print(f"eco_design.py: {options.runs}: unknown keys {sorted(unknown)}", file=sys.stderr)
+        return 1
+
+    design["files"] = [moved(path, options.folder) for path in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path, options.folder) for path in bench["files"]]
+    for path in extra.get("files", []):
+        path = moved(path, options.folder)
+        if path not in bench["files"]:
+            bench["files"].insert(len(bench["files"]) - 1, path)
+    for run in extra.get("plusargs", []):
+        if run not in bench["plusargs"]:
+            bench["plusargs"].append(run)
+    design["flow"]["config"] = options.flow
+
+    with open(options.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
