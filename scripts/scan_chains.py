@@ -135,7 +135,7 @@ def main():
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--table", required=True, help="JSON table to write")
     parser.add_argument("--spares", help="name prefix of the level's spare flops, which stay out of the chains "
-                                         "with their scan enable tied low")
+                                         "with their scan enable tied low unless a change took them")
     args = parser.parse_args()
 
     spares = []
@@ -144,10 +144,17 @@ def main():
         ports = [("", chain, number) for number, chain in enumerate(own)]
         tied, enables = tied_resets(args.netlist)
         if args.spares:
-            spares = sorted(name for name in tied if name.startswith(args.spares))
-            if not spares:
+            # A spare flop that a metal-only change took has its reset on a
+            # live net, and belongs in a chain like any other.
+            named = [name for name in tied if name.startswith(args.spares)]
+            if not named:
                 raise InputError(f"{args.netlist}: no scan flops named {args.spares}*")
+            spares = sorted(name for name in named if tied[name])
+            taken = sorted(name for name in named if not tied[name])
             chained = {name for _, chain, _ in ports for name, _ in chain}
+            for name in taken:
+                if name not in chained:
+                    raise InputError(f"spare flop {name} has a live reset but is in no chain")
             for name in spares:
                 if name in chained:
                     raise InputError(f"spare flop {name} is in a chain")
