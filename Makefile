@@ -277,7 +277,7 @@ ci:
 	$(MAKE) -j3 ci-checks-layout ci-checks-equiv ci-checks-sim
 
 ci-layout:
-	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc
+	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc kielce_bdc_eco
 
 ci-checks-layout:
 	$(MAKE) -j1 check_floorplan-bdc_branch check_floorplan-kielce_bdc
@@ -287,7 +287,8 @@ ci-checks-layout:
 	$(MAKE) -j1 handoff handoff_check
 
 ci-checks-equiv:
-	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc
+	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc equiv-kielce_bdc_eco
+	$(MAKE) -j1 check_route-kielce_bdc_eco
 
 ci-checks-sim:
 	$(MAKE) -j1 scan_sim scan_sim_bad xcheck xcheck_bad
@@ -347,11 +348,18 @@ handoff: handoff-bdc_branch handoff-kielce_bdc
 signoff_level = mkdir -p $(BUILD)/signoff && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --record \
 	  --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; cat $(BUILD)/signoff/$(1).log; exit $$status
 
+signoff-%:
+	$(call signoff_level,$*)
+
+# Release 2.0's top and the ECO top read the branch's run, and then run side
+# by side with half the threads each. The hand-off views are the ECO top's.
 signoff:
-	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc handoff handoff_check
+	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc kielce_bdc_eco
+	$(MAKE) handoff handoff_check HANDOFF_TOP=$(BUILD)/kielce_bdc_eco
 	$(call signoff_level,bdc_branch)
-	$(call signoff_level,kielce_bdc)
+	$(MAKE) -j2 signoff-kielce_bdc signoff-kielce_bdc_eco THREADS=$$(( ($(THREADS) + 1) / 2 ))
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
+	$(MAKE) equiv-kielce_bdc_eco eco_bench_bad eco_checks
 
 # Excerpts of the last sign-off's logs for runs/signoff/, with RUN naming the
 # run that made them
@@ -361,7 +369,7 @@ signoff_excerpts:
 	  --build $$(realpath $(BUILD)) --build $(BUILD) --out runs/signoff/$(level).txt \
 	  --header "Excerpt of signoff run signoff/$(level).toml -j $(THREADS) --record ($(RUN)): each check's line, its notes and the verdict, generated from its log by scripts/signoff_excerpt.py (make signoff_excerpts)." &&) true
 
-.PHONY: signoff signoff_excerpts
+.PHONY: signoff signoff-% signoff_excerpts
 
 # equivalence of each placed level with its RTL
 include tools/equiv.mk

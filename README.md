@@ -106,7 +106,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes on this machine, beside other runs, for commit 085102d) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then the top, and the project's own checks; `make signoff_excerpts` writes `runs/signoff/` from its logs |
-| `make kielce_bdc_eco ECO_START=... ECO_SCOPE=...` | the ECO stage for the next functional change of a routed top, from the patch in `eco/` ([flow/README.rst](flow/README.rst)) |
+| `make kielce_bdc_eco` | the metal-only ECO top of release 2.1 on release 2.0's routed top, from the patches in `eco/` ([flow/README.rst](flow/README.rst)) |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and the spare cell list of both levels; fresh sessions that load and time them as the chip would |
 | `make check_route-LEVEL` | the route gate on a final database (constraints, macros, supplies, routing, slack) |
 | `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
