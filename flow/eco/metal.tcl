@@ -43,8 +43,13 @@ proc centre_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# touched nets lose their wires before the incremental route ends
+# touched nets are routed again before the incremental route ends
 set touched {}
+set lost {}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 proc touch {net} {
   dict set ::touched [$net getName] $net
 }
@@ -176,6 +181,7 @@ proc rewire {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
+    dict set ::lost [$old getName] 1
     set held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -343,9 +349,14 @@ set eco_stand_in_penalty 100
 set gates {}
 source $::env(ECO_CHANGE)
 
-# Touched nets lose their wires and are routed again; every other wire stays.
+# New nets, and nets that lost a pin, lose their wires and are routed again.
+# A start net that only gained loads keeps its wires, and the router adds
+# the branches to them, so that its old wires on other layers stay.
 set rerouted 0
 dict for {name net} $touched {
+  if {![dict exists $::lost $name] && [dict exists $::start_nets $name]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
