@@ -18,6 +18,36 @@ of the table of runs) unless a table names an earlier run. The sign-off
 result of the release is kept with the sign-off runs and in the README's
 status.
 
+What changes for the chip in release 2.1
+----------------------------------------
+
+Release 2.1 is release 2.0's top with a metal-only change; the branch and
+every base layer are release 2.0's.
+
+* Function: ``STATUS`` (0x007) gains bit 9, set when ``prof_go`` starts a
+  group without a branch that ``CTRL`` enables, and bits 8 and 9 are
+  cleared by writing 1 to them (interface document, Top registers). No
+  other register or port changes.
+* Masks: Metal2, Metal3, Metal4 and Metal5 and the vias Via1 to Via4 change.
+  Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 (the power grid) and
+  every layer below Metal1 are release 2.0's. The change's own nets need
+  Via1 and Metal2 to reach the spare cells' pins and Metal3 to Metal5 for
+  their runs of up to 700 um along the north strip. The router routed the
+  change's 34 nets again and moved wires of 151 neighbouring nets on those
+  layers to make room, 185 nets in all (``scripts/eco_masks.py`` compares
+  the two final DEFs).
+* Pins, outline, cell places and the clock tree are release 2.0's (the
+  sign-off's frozen check against release 2.0's final DEF).
+* Scan: the spare flop that holds bit 9 is in the top's chain 2, which grows
+  from 643 to 644 flops; the top's chains are 642, 643, 644 and 643 flops,
+  14,688 flops in all, and the longest chain is still 758 flops.
+* Spare cells: the change took 18 of the 228 (17 gates in the groups of
+  slice 1, the peak search, the decoder and the link, and one flop of the
+  link's group). 210 are left: 23 flops, 127 gates and the 60 ties.
+* Views: the top's GDS, LEF, netlist, Liberty views and SPEF are new
+  (``make handoff HANDOFF_TOP=build/kielce_bdc_eco``); the branch's are
+  release 2.0's.
+
 What changed for the chip in release 2.0
 ----------------------------------------
 

@@ -77,6 +77,8 @@ def main():
         for layer in every:
             removed, added, nets = layers.get(layer, [0, 0, set()])
             handle.write(f"{layer:<22} {removed:>8} {added:>8} {len(nets):>6}  {' '.join(sorted(nets)[:4])}\n")
+        changed = set().union(*(nets for _, _, nets in layers.values())) if layers else set()
+        handle.write(f"nets with changed wires or vias: {len(changed)}\n")
     print(open(options.out).read(), end="")
     return 0
 
