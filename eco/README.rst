@@ -7,8 +7,9 @@ release 2.0's routed top and the patch of its next change from this folder:
 - ``rtl.patch``: the change of ``rtl/``, as ``git diff`` writes it from the
   project's root;
 - ``bench.patch``: the change of ``tb/``, the bench's cases for it;
-- ``bench_runs.json``: the bench runs and files that the ECO top's design
-  file adds to the top's.
+- ``designs/kielce_bdc_eco_runs.json`` (beside the other design files): the
+  ECO top's bench runs and files, which join the top's in the ECO top's
+  design file.
 
 The patch open now is release 2.1's: ``STATUS`` bit 9 (a group started
 without an enabled branch) and the clearing write of bits 8 and 9

@@ -87,8 +87,8 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(BRANCH_GDS) scripts/def_to_gds_top.py
 
 # the ECO top's design file for the sign-off: the top's, with the patched
 # sources and the bench runs that the ECO adds
-$(ECO)/kielce_bdc_eco.json: designs/kielce_bdc.json eco/bench_runs.json scripts/eco_design.py $(ECO)/rtl.f
-	python3 scripts/eco_design.py --design designs/kielce_bdc.json --runs eco/bench_runs.json \
+$(ECO)/kielce_bdc_eco.json: designs/kielce_bdc.json designs/kielce_bdc_eco_runs.json scripts/eco_design.py $(ECO)/rtl.f
+	python3 scripts/eco_design.py --design designs/kielce_bdc.json --runs designs/kielce_bdc_eco_runs.json \
 	  --folder $(ECO) --flow flow/eco.mk --out $@
 
 kielce_bdc_eco: $(ECO)/6_final.gds $(ECO)/1_synth.v $(ECO)/kielce_bdc_eco.json
