@@ -175,3 +175,38 @@ bench_more-%:
 	  --pass '^BENCH PASS' --fail '^BENCH FAIL' -- tb/run.sh --build $(BENCH_DIR)/more_build $*
 
 .PHONY: bench_more
+
+# Bench of the functional ECO. eco/bench.patch goes onto a copy of tb/ as the
+# ECO stage applies it, and the copy's tb/run.sh runs what
+# designs/kielce_bdc_eco_runs.json adds to the release's runs (ECO_BENCH_RUNS
+# names others). eco_bench takes the RTL with eco/rtl.patch and must pass.
+# eco_bench_bad takes release 2.0's RTL, on which every added run must fail
+# with the line given for it below.
+ECO_BENCH_DIR := $(BENCH_DIR)/eco
+ECO_BENCH_RUNS_FILE := designs/kielce_bdc_eco_runs.json
+ECO_BENCH_ADDED = $(shell python3 tb/eco_bench.py --runs $(ECO_BENCH_RUNS_FILE) --list added)
+ECO_BENCH_RUNS = $(ECO_BENCH_ADDED)
+
+ECO_BENCH_BAD_status_group := '^BENCH FAIL status_group: after a group that timed out without branch 2: register 00000007 reads 00000001, expected 00000201'
+ECO_BENCH_BAD_status_result := '^BENCH FAIL status_result: burst across STATUS: register 00000007 reads 00000103, expected 00000003'
+
+# $(call eco_bench_tree,DIR,PATCHES)
+eco_bench_tree = python3 tb/eco_bench.py --runs $(ECO_BENCH_RUNS_FILE) --tree $(1) $(foreach patch,$(2),--patch $(patch))
+
+# $(call eco_bench_run,NAME,DIR,RUN,EXPECT)
+eco_bench_run = python3 scripts/run_check.py --name $(1) --log $(2)/$(3).log --timeout $(BENCH_TIMEOUT) \
+	  --pass '^BENCH PASS' --fail '^BENCH FAIL' $(4) \
+	  -- $(2)/tb/run.sh --build $(abspath $(2))/build $$(python3 tb/eco_bench.py --runs $(ECO_BENCH_RUNS_FILE) --args $(3))
+
+eco_bench:
+	$(if $(ECO_BENCH_RUNS),,$(error eco_bench: no runs from $(ECO_BENCH_RUNS_FILE)))
+	$(call eco_bench_tree,$(ECO_BENCH_DIR)/patched,$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+	$(foreach run,$(ECO_BENCH_RUNS),$(call eco_bench_run,eco_bench-$(run),$(ECO_BENCH_DIR)/patched,$(run),) && ) true
+
+eco_bench_bad:
+	$(if $(ECO_BENCH_ADDED),,$(error eco_bench_bad: no runs from $(ECO_BENCH_RUNS_FILE)))
+	$(call eco_bench_tree,$(ECO_BENCH_DIR)/release,$(ECO_BENCH_PATCH))
+	$(foreach run,$(ECO_BENCH_ADDED),$(call eco_bench_run,eco_bench_bad-$(run),$(ECO_BENCH_DIR)/release,$(run),\
+	  --expect-fail $(or $(ECO_BENCH_BAD_$(run)),$(error eco_bench_bad: no line given for run $(run)))) && ) true
+
+.PHONY: eco_bench eco_bench_bad
