@@ -23,9 +23,11 @@
     "+test=link",
     "+test=reset +seed=5",
     "+test=silence",
-    "+test=overlap",
+    "+test=overlap"
+  ],
+  "timescale": "1ns/1ps",
+  "cases": [
     "+test=status_group",
     "+test=status_result"
-  ],
-  "timescale": "1ns/1ps"
+  ]
 }

@@ -215,7 +215,7 @@ index 0000000..79bbd08
 +
 +endmodule
 diff --git a/tb/kielce_bdc_tb.sv b/tb/kielce_bdc_tb.sv
-index c49be09..000f83e 100644
+index c49be09..2102aa0 100644
 --- a/tb/kielce_bdc_tb.sv
 +++ b/tb/kielce_bdc_tb.sv
 @@ -132,6 +132,7 @@ module kielce_bdc_tb;
@@ -281,7 +281,7 @@ index c49be09..000f83e 100644
  
      set_watchdog(case_cycles() + 300000);
      check.tuner_activity = 1'b1;
-@@ -2782,7 +2792,10 @@ module kielce_bdc_tb;
+@@ -2782,10 +2792,19 @@ module kielce_bdc_tb;
        "offset": run_offset();
        "restart": run_case("restart", MODE_EXACT, -1, 6000, 0, 1'b0);
        "latestart": run_case("latestart", MODE_EXACT, -1, 6000, 0, 1'b0);
@@ -292,8 +292,18 @@ index c49be09..000f83e 100644
 +      end
        "disabled": run_disabled();
        "noise": run_case("noise", MODE_NONE, -1, 6000, 0, 1'b0);
-       "link": run_link();
-@@ -2793,6 +2806,8 @@ module kielce_bdc_tb;
+-      "link": run_link();
++      // The sign-off allows twelve runs, so the STATUS cases of release 2.1
++      // follow the link run's case, each from its own reset.
++      "link": begin
++        run_link();
++        u_status.run_group();
++        u_status.run_result();
++      end
+       "reset": run_reset();
+       "silence": run_silence();
+       "overlap": run_overlap();
+@@ -2793,6 +2812,8 @@ module kielce_bdc_tb;
        "pathearly": run_watched("pathearly");
        "pathlate": run_watched("pathlate");
        "weak": run_weak();

@@ -39,11 +39,14 @@ def parse_run(entry):
 
 
 def added_runs(design, bench):
+    """The runs that the runs file adds, and its cases: runs of their own
+    here that the sign-off's bench runs inside another run, since it allows
+    twelve."""
     known = set(design["bench"]["plusargs"])
     missing = [entry for entry in known if entry not in bench["plusargs"]]
     if missing:
         sys.exit(f"eco_bench.py: the runs file drops {', '.join(missing)}")
-    runs = [entry for entry in bench["plusargs"] if entry not in known]
+    runs = [entry for entry in bench["plusargs"] if entry not in known] + bench.get("cases", [])
     if not runs:
         sys.exit("eco_bench.py: the runs file adds no run")
     return runs
@@ -85,7 +88,7 @@ def make_tree(tree, patches, design, bench):
         if not (tree / files[-1]).is_file():
             sys.exit(f"eco_bench.py: the patched bench has no {files[-1]}")
     copy = dict(design)
-    copy["bench"] = dict(bench, files=files)
+    copy["bench"] = {key: value for key, value in dict(bench, files=files).items() if key != "cases"}
     text = json.dumps(copy, indent=2) + "\n"
     target = tree / "designs" / "kielce_bdc.json"
     target.parent.mkdir(exist_ok=True)
@@ -109,7 +112,7 @@ def main():
     design = load(args.design)
     bench = load(args.runs)
     added = [parse_run(entry) for entry in added_runs(design, bench)]
-    runs = [parse_run(entry) for entry in bench["plusargs"]]
+    runs = [parse_run(entry) for entry in bench["plusargs"] + bench.get("cases", [])]
     if args.tree:
         make_tree(pathlib.Path(args.tree), args.patch, design, bench)
     if args.list:
