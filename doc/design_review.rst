@@ -84,7 +84,10 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - serious
      - Two transform halves that exchange no points after the load stage,
        crossings tabled per section, and the first global route checks them.
-     - crossing table in the plan, global route (not yet run)
+     - crossing table in the plan; the global and detailed routes of every
+       release build close the branch with no overflow or router violation
+       left (release 2.0, run 16). The plan's own count at bank 1 and bank
+       2 (534 signals against 481 tracks) stays open in ``signoff/pending``.
    * - B2
      - The outline left out the halos and exceeded 7 mm² with them.
      - serious
@@ -106,7 +109,9 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - note
      - The SRAM input register is a rising-edge flop on a local inverted
        clock, one ``clock_inverter`` per SRAM.
-     - hold at the SRAM inputs at both corners (not yet run)
+     - the sign-off's slack check, hold at the slow and fast corners over
+       every endpoint of the branch, the SRAM input pins among them
+       (release 2.0, run 16: +0.127 ns)
    * - R1
      - The PN generator runs on from symbol to symbol, so the product keeps
        a pseudo-random sign per carrier and a real broadcast gives no peak.
@@ -122,11 +127,13 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - serious
      - A start is accepted only if the B part follows A at lag 2,048, which
        only the sync symbol has. Otherwise the detector rearms.
-     - bench ``latestart``. Still open: the model shows that B after A makes
-       the correlation a plateau about 504 samples long, so the coarse start
+     - bench ``latestart``, for the start that the check accepts. No run or
+       test covers the rest: the model shows that B after A makes the
+       correlation a plateau about 504 samples long, so the coarse start
        lands up to 313 samples late, and an early one-sample region can let a
        signaling symbol pass the check (61 of 280 trial streams). A
-       frequency-shifted correlator over B would settle it.
+       frequency-shifted correlator over B would settle it, and none was
+       built.
    * - R3
      - A late coarse start is common to both symbols of each product, so the
        top cannot see it and never corrects the window.
@@ -502,7 +509,9 @@ only with its read enable high) and the first read after reset.
      - The spare flops stay out of the chains with their test enable tied
        low, and the floorplan check and the scan shift tables take them by
        name (``spare_*``) and fail on one in a chain. They hold no function,
-       so full scan of the function's flops stands.
+       so full scan of the function's flops stands. A spare flop that a
+       metal-only change takes (release 2.1's ``STATUS`` bit 9) joins a
+       chain by metal, and the scan tables then fail if it is in none.
      - ``make check_floorplan-kielce_bdc``, ``make scan_sim``
    * - G6
      - A wrong enable is seen in the data only where the gate replaced a
