@@ -365,7 +365,7 @@ signoff:
 # run that made them
 RUN ?= make signoff THREADS=$(THREADS)
 signoff_excerpts:
-	$(foreach level,bdc_branch kielce_bdc,python3 scripts/signoff_excerpt.py --log $(BUILD)/signoff/$(level).log \
+	$(foreach level,bdc_branch kielce_bdc kielce_bdc_eco,python3 scripts/signoff_excerpt.py --log $(BUILD)/signoff/$(level).log \
 	  --build $$(realpath $(BUILD)) --build $(BUILD) --out runs/signoff/$(level).txt \
 	  --header "Excerpt of signoff run signoff/$(level).toml -j $(THREADS) --record ($(RUN)): each check's line, its notes and the verdict, generated from its log by scripts/signoff_excerpt.py (make signoff_excerpts)." &&) true
 
@@ -392,9 +392,15 @@ picture-kielce_bdc: $(BUILD)/kielce_bdc/6_final.def
 	DEF=$< PNG=doc/images/kielce_bdc_routed.png RESOLUTION=6 EXTRA_LEFS=$(BRANCH_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/kielce_bdc/logs/picture.log 2>&1
 
+# The ECO top's north strip from x = 1,050 to 2,150 um: the spare cells and
+# the wires of the change's nets
+picture-kielce_bdc_eco: $(BUILD)/kielce_bdc_eco/6_final.def
+	python3 scripts/eco_picture.py --def $< --changes $(BUILD)/kielce_bdc_eco/reports/eco_changes.rpt \
+	  --area 1050 1790 2150 1856 --scale 1.4 --out doc/images/kielce_bdc_eco_strip.svg
+
 # The README's picture: the whole block from its merged GDS, each branch's own
 # SRAM column and channels drawn in
 picture-block: $(BUILD)/kielce_bdc/6_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --png doc/images/kielce_bdc_layout.png --width 900
 
-.PHONY: picture-bdc_branch picture-kielce_bdc picture-block
+.PHONY: picture-bdc_branch picture-kielce_bdc picture-kielce_bdc_eco picture-block
