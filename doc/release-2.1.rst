@@ -17,7 +17,57 @@ side, and the project's checks, the ECO's among them.
 Signed off
 ----------
 
-RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Checks
+     - Setup / hold (ns)
+     - IR drop
+     - Coverage, lines / branches
+     - Mutants, all / control
+     - Power (mW)
+   * - ``bdc_branch``
+     - SIGNOFF PASS, 29 passed
+     - +0.292 / +0.127
+     - 0.103%
+     - 97.7% / 98.1%
+     - 28 of 30 / 17 of 20
+     - 18.30
+   * - ``kielce_bdc`` (release 2.0)
+     - SIGNOFF PASS, 30 passed
+     - +0.442 / +0.112
+     - 0.113%
+     - 98.1% / 97.9%
+     - 26 of 30 / 16 of 20
+     - 86.53 with its branches, 13.31 of its own
+   * - ``kielce_bdc_eco`` (release 2.1)
+     - SIGNOFF PASS, 31 passed
+     - +0.364 / +0.114
+     - 0.113%
+     - 98.2% / 98.0%
+     - 26 of 30 / 16 of 20
+     - 86.54 with its branches, 13.32 of its own
+
+The branch and release 2.0's top give release 2.0's figures again, from
+the same sources. The ECO top's frozen check passes all 8 items against
+release 2.0's final DEF (base layers, clock tree, ports, pins, pin order,
+outline, TopMetal2, TopVia2), and its goals hold: no cell added, removed,
+moved or resized, and the top's own power at most 13.8 mW. Its equiv check
+proves the final netlist against the patched RTL's synthesis, and its rtl
+check the synthesis against the patched RTL, but for 142 of 8,113 compare
+points (the weight products) that rest on 20,000 random cycles.
+
+The project's checks in the same run: route gates of both levels pass; scan
+shift passes on release 2.0's levels (20 chains, 14,687 flops) and on the ECO
+top (14,688 flops, chain 2 at 644, longest latency 757); the four-state
+reset check passes from X and four random starts; ``make measure`` gives
+release 2.0's figures (flat setup +0.194 ns, hold +0.115 ns, utilization
+60.1% and 50.6%, all 23 budget groups covered) with the SRAM crossings of
+bank 1 and bank 2 open in ``signoff/pending`` (534 against 481 tracks);
+``make equiv-kielce_bdc_eco``, ``make eco_bench_bad`` and ``make
+eco_checks`` (route gate, flat timing with the ECO top, scan shift and the
+four-state check on the patched RTL) pass: both equivalence jobs prove equal, both STATUS cases fail on release 2.0's RTL with their expected lines, and the ECO top's scan shift runs 14,688 flops.
 
 The change
 ----------
@@ -96,4 +146,25 @@ their end on the ECO top.
 Open
 ----
 
-OPEN
+Open items, by class:
+
+- Bench weaknesses of release 2.0 not resolved here: top mutants 7, 9, 23,
+  28, 91, 96, 100 and 109 and branch mutants 8, 27, 94, 99 and 102 survive
+  with reasons read from the RTL (91 and 96 not studied, none proved);
+  review case G6 still says "not covered"; no 10 dB stop and resume run
+  beside ``restart``. The ECO top's draw, over the patched RTL, caught 26 of
+  30 and 16 of 20.
+- The bench's runs take 102 s at the ECO top, 71 s at release 2.0's top and
+  26 s at the branch, over the 40 s guideline; the cause is unchanged.
+- The STATUS cases leave unchecked a reset while bit 8 is set, a write that
+  clears one bit in the cycle of the other bit's event, a group started by a
+  ready but disabled branch, and the cycle in which bit 8 rises after
+  ``res_valid``.
+- 151 neighbouring nets moved on Metal2 to Metal5; holding them was not
+  tried.
+- As release 2.0: flat setup +0.194 ns against +0.275 ns; the SRAM crossing
+  count of bank 1 and bank 2 (534 against 481) in ``signoff/pending``.
+- Not checked: the strict antenna deck on the GDS, the SRAMs' insides at
+  DRC, density, scan capture, the clock gates' enables with under 1 ns of
+  slack.
+- CI with the ECO stage was not timed on a clean clone.

@@ -114,3 +114,32 @@ on e8:
 route gate, flat timing (setup +0.194 ns in the branch's butterfly, as
 release 2.0), scan shift through 20 chains and 14,688 flops, and the
 four-state check on the patched RTL.
+
+Run 17: release 2.1
+-------------------
+
+``make signoff THREADS=8`` on a clean checkout of 4e26cef, with an empty
+build folder and an empty HOME, from start to end. It built both levels of
+release 2.0 and the ECO top, the ECO top's hand-off views and their check,
+signed off the branch, then release 2.0's top and the ECO top side by side
+with four threads each, and ran the project's checks. Other work shared the
+machine for most of the run (load up to 39 on 15 cores), which slowed the
+sign-off runs: the ECO top's took about 75 minutes against 25 for a top in run 16.
+
+.. code-block:: text
+
+   SIGNOFF PASS bdc_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kielce_bdc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS kielce_bdc_eco: 31 passed; not applicable: rebuilt, faults, record
+   kielce_bdc_eco figures: setup_slack_ns=0.36378 hold_slack_ns=0.11353 power_mw=86.543 top_own_power_mw=13.324 synth_cells=13069
+   frozen: base_layers, clock_tree, ports, pins, pin_order, outline, layer/TopMetal2, layer/TopVia2: 0 changes each
+   mutants (ECO top): all 26 of 30 caught, control 16 of 20
+
+The branch and release 2.0's top gave run 16's figures again.
+
+The final stages of release 2.0's top and of the ECO top ran again during
+the project's checks after the sign-off (their content stamps saw a changed
+input, which was not traced in this run). The ECO's DEF that they wrote is
+byte-identical to the one that run e8 built in the development tree; the
+DEF that the sign-off read was overwritten and was not compared. The
+stamp's cause is listed as open.

@@ -258,6 +258,27 @@ SRAM macros.
      - routed
      - 0
      - 373,021 and 263,975 after scan
+   * - e1 to e8, release 2.1's metal-only ECO on run 16's top
+       (``2026-12-24-release-2.1.rst``)
+     - kielce_bdc_eco
+     - routed; e6 equivalence found the read term's qualifiers missing; e8
+       is the design of the release
+     - flow: e1 -2.884, e2 -3.581, e3 -1.700, e4 +0.182, e5 +0.240, e6
+       +0.172, e8 +0.183; sign-off (e6, partial) +0.371
+     - e1 -5.789, e2 -28.829, then 0.000
+     - flow +0.305 (slow), +0.114 (fast) in every run
+     - routed incrementally, 0
+     - 0
+     - no cell added, removed, moved or resized; 18 spares taken
+   * - 17, release 2.1: make signoff on a clean checkout of 4e26cef
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, sign-off PASS for all three (29, 30 and 31 passed)
+     - sign-off: branch +0.292, top +0.442, ECO top +0.364; flat +0.194 (both tops)
+     - 0.000
+     - sign-off: branch +0.127, top +0.112, ECO top +0.114; flat +0.115 (fast)
+     - routed
+     - 0
+     - as run 16; the ECO top changes no cell
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -267,7 +288,8 @@ north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
 5), ``2026-12-23-branch-closure.rst`` (run 6), ``2026-12-23-branch-utilization.rst``
 (run 8, with the synthesis-only attempts that reached no layout) and
 ``2026-12-23-port-registers.rst`` (run 9), ``2026-12-23-eco-t3.rst``
-(run 12) and ``2026-12-24-release-2.0.rst`` (runs 14 to 16). Runs 5 and 6 were built
+(run 12), ``2026-12-24-release-2.0.rst`` (runs 14 to 16) and
+``2026-12-24-release-2.1.rst`` (runs e1 to e8 and 17). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
 record names); run 6 t11 is the design of commit f076076, and run 7 built
 the same final DEFs from a clean checkout of 670930f. Runs 9 p2, 10 and 11

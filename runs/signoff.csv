@@ -29,16 +29,17 @@ kielce_bdc,timed_endpoints,13501
 kielce_bdc,top_own_power_mw,13.3138
 kielce_bdc,wire_length_um,1.8036e+06
 kielce_bdc_eco,bench_profile_cycles,30236
-kielce_bdc_eco,cell_area_um2,366453
+kielce_bdc_eco,cell_area_um2,346712
 kielce_bdc_eco,core_area_um2,6.90895e+06
 kielce_bdc_eco,die_area_um2,6.94276e+06
-kielce_bdc_eco,excepted_endpoints,2004
+kielce_bdc_eco,excepted_endpoints,2460
 kielce_bdc_eco,exceptions,9
-kielce_bdc_eco,hold_slack_ns,0.162626
+kielce_bdc_eco,hold_slack_ns,0.11353
 kielce_bdc_eco,max_delays_ns,28
 kielce_bdc_eco,period_ns,8
-kielce_bdc_eco,power_mw,122.924
-kielce_bdc_eco,setup_slack_ns,0.247645
-kielce_bdc_eco,synth_cells,16454
-kielce_bdc_eco,timed_endpoints,13631
-kielce_bdc_eco,wire_length_um,2.07784e+06
+kielce_bdc_eco,power_mw,86.5432
+kielce_bdc_eco,setup_slack_ns,0.363775
+kielce_bdc_eco,synth_cells,13069
+kielce_bdc_eco,timed_endpoints,13507
+kielce_bdc_eco,top_own_power_mw,13.324
+kielce_bdc_eco,wire_length_um,1.81029e+06

@@ -11,6 +11,21 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 ![The block from its GDS: four branches, each with its SRAM column (blue), logic channels and cleared side channels, and the top's strip along the north edge](doc/images/kielce_bdc_layout.png)
 
+**Release 2.1.** Release 2.1 changes the top's function by metal alone, on release 2.0's routed top: `STATUS` gains bit 9 (a group started without an enabled branch), and bits 8 and 9 are cleared by writing 1 to them. The branch and every base layer are release 2.0's; 18 of the top's spare cells carry the change, and Metal2 to Metal5 with Via1 to Via4 change. The release commit is 4e26cef, and one `make signoff THREADS=8` ran on a clean checkout of it from start to end (run 17, 117 minutes on a machine shared with other work). The sign-off command gives **SIGNOFF PASS** for the branch (29 checks), release 2.0's top (30) and the ECO top (31, its frozen table and zero-cell goals met), and the project's checks pass but for what release 2.0 left open (flat setup +0.194 ns against +0.275 ns, and the plan's SRAM crossing count in `signoff/pending`). By the project's own rule the design is therefore not signed off in full, and the bench's open weaknesses below were not resolved in this release. The release notes are in [doc/release-2.1.rst](doc/release-2.1.rst), the run record in [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst), the integration notes for the chip team in [doc/integration.rst](doc/integration.rst).
+
+| Target | Limit | Release 2.1 (run 17) | Release 2.0 (run 16) | From |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS**: branch 29 passed, release 2.0's top 30, ECO top 31 | branch and top PASS (29, 30) | sign-off |
+| Frozen against release 2.0's top | base layers, clock tree, ports, pins, pin order, outline, TopMetal2 and TopVia2 kept; no cell added, removed, moved or resized | frozen 8 of 8 items, 0 changes each; cells added, removed, moved and resized 0 (goals) | | sign-off frozen, goals |
+| Setup, slow corner with OCV | met | ECO top +0.364 ns; branch +0.292, release 2.0's top +0.442; flat with the ECO top +0.194 ns | branch +0.292, top +0.442; flat +0.194 | sign-off slack; `make eco_checks` |
+| Hold | met | ECO top +0.114 ns; branch +0.127, release 2.0's top +0.112; flat +0.115 ns | +0.127, +0.112; flat +0.115 | sign-off slack; `make eco_checks` |
+| Static IR drop | 1.5% in each level | ECO top 0.113% (1.35 mV) | top 0.113% | sign-off ir |
+| Workload power of the top's own logic | at most 13.8 mW (goal) | ECO top 13.32 mW (86.54 mW with its branches) | 13.31 (86.53) | sign-off power, goals |
+| Equivalence | proved | ECO netlist against the patched RTL: `make equiv-kielce_bdc_eco` proved (both jobs); sign-off equiv and rtl on the ECO top pass (rtl: 142 of 8,113 points on random cycles) | | `make equiv-kielce_bdc_eco`, sign-off |
+| Bench, coverage, mutants (ECO top) | every run passes; 90%; 26 of 30, 14 of 20 | 12 runs pass (the STATUS cases inside `link`), 102 s of runs; coverage 98.2% / 98.0%; mutants 26 of 30, 16 of 20 | top 12 runs, 98.1/97.9%, 26 and 16 | sign-off |
+| Scan shift | passes | ECO top 20 chains, 14,688 flops, chain 2 at 644 (`make eco_checks`, SCAN PASS, longest latency 757) | 14,687 flops | `make eco_checks` |
+| Spare cells | | 18 taken, 210 left | 228 | change log |
+
 **Release 2.0.** The release commit is 11304e4; the later commits change documents, run records and pictures only. Release 2.0 rebuilds both levels from new RTL at release 1.2's outline, floorplan and pins: release 1.2's window offset fix is in the RTL, registers that keep their value in most cycles are clocked through clock gates (the branch's workload power is 23% lower, the top's own 52%), the combiner carries the 17 bits that profile points use, and the top holds 228 spare cells for metal-only changes. The sign-off command gives **SIGNOFF PASS** for the branch (29 checks) and for the top (30 checks) in the release run, with the locked bench (`signoff lock` passes). The power goals of both levels are in their sign-off configurations. Every project check passes but one plan check that stays open in `signoff/pending`, the signals past two SRAMs of the branch (534 against the plan's 481 tracks), and flat setup is +0.194 ns against the +0.275 ns of release 1.1. By the project's own rule the design is therefore not signed off in full. The release notes are in [doc/release-2.0.rst](doc/release-2.0.rst) (earlier: [doc/release-1.2.rst](doc/release-1.2.rst), [doc/release-1.1.rst](doc/release-1.1.rst), [doc/release-1.0.rst](doc/release-1.0.rst)), the integration notes for the chip team in [doc/integration.rst](doc/integration.rst), the run record in [runs/2026-12-24-release-2.0.rst](runs/2026-12-24-release-2.0.rst). Release 1.2 (the ECO top on release 1.1's branches) is rebuilt from its release commit, ff892be, with `make signoff`.
 
 ## Targets and measured results
@@ -58,39 +73,38 @@ synthesis's area by unit is in the release notes.
 
 ## What is open
 
-Open items, by class:
+Open items of release 2.1, by class:
 
-- Targets short of release 1.1's margins: flat setup is +0.194 ns against
-  +0.275 ns. The worst path lies in each branch, from the transform's mode
-  register into the butterfly; the branch built with the pins where the pin
-  placer put them reached +0.393 ns, and lost it when the pins went back to
-  release 1.2's places. Three attempts (the top's repair allowance, the
-  top's chain ends, the branch's repair allowance, which reached +0.245 ns
-  but spread the clock over 0.568 ns) are in
-  [runs/2026-12-24-release-2.0.rst](runs/2026-12-24-release-2.0.rst).
-- Plan checks of the project's own, in `signoff/pending`: 534 signals pass
-  bank 1 and bank 2 of the branch against the plan's 481 tracks since the
-  pins went back to release 1.2's places; the route closes them with no
-  violation.
-- The bench's twelve runs take longer than the bench's 40 s guideline
-  (71 s at the top and 26 s at the branch in the release run, on a machine shared with CI): each clock
-  gate is a clock of its own to the simulator, and the workload run alone
-  went from 4.7 to 6.5 s on a quiet machine.
-- Weaknesses of the bench: top mutants 7, 9, 23 and 28 (all) and 91, 96, 100
-  and 109 (control) survive, with reasons read from the RTL in
-  [tb/README.rst](tb/README.rst); 7, 23 and 91 are gate enables and reset
-  terms that no run can see (review case G6, not covered); branch mutants 8
-  and 27 (all), 94, 99 and 102 (control). The `restart` case now runs at
-  -5.04 dB to catch top mutant 25, so no 10 dB run of a tuner's stop and
-  resume is left.
+- The bench's open weaknesses were not resolved in this release: top
+  mutants 7, 9, 23 and 28 (all) and 91, 96, 100 and 109 (control) and branch
+  mutants 8 and 27 (all) and 94, 99 and 102 (control) survive release 2.0's
+  draw, with reasons read from the RTL in [tb/README.rst](tb/README.rst)
+  (91 and 96 not studied, none proved); review case G6 still says "not
+  covered"; no 10 dB run of a tuner's stop and resume was added beside the
+  -5.04 dB `restart` case. The ECO top's draw is over the patched RTL
+  (figures above).
+- The bench's runs take longer than the 40 s guideline: 102 s at the ECO top, 71 s at release 2.0's top and 26 s at the branch in
+  run 17, on a machine shared with other runs. The cause (each clock gate is
+  a clock of its own to the simulator) is unchanged in this release.
+- The STATUS cases leave unchecked: a reset while bit 8 is set, a write that
+  clears one bit in the cycle of the other bit's event, a group started by
+  a ready but disabled branch, and the cycle in which bit 8 rises after
+  `res_valid` ([tb/README.rst](tb/README.rst)).
+- Masks: the router moved wires of 151 neighbouring nets on Metal2 to
+  Metal5 to make room for the change's 34 nets; holding them as special
+  nets was not tried, so four metal and four via masks change.
+- As release 2.0: flat setup +0.194 ns against +0.275 ns (in the branch's
+  butterfly); the plan's count of signals past bank 1 and bank 2 of the
+  branch, 534 against 481 tracks, in `signoff/pending`.
 - Not checked: the strict antenna deck on the GDS, the SRAMs' insides at
-  DRC, density, scan capture (the gates follow their enables there), a
-  metal-only change on the spare cells, the clock gates' enables with under
-  1 ns of slack (review case G3). The sign-off's rtl check leaves 168 of 11,220 (branch, the detector's energy) and 143 of 8,110 (top, the weight products)
-  compare points to random cycles.
-- CI: the pre-check of the release's last commit on a clean clone took
-  37 minutes (EXIT 0, commit 085102d, while other runs shared the machine for its first half), against an aim of 30.
+  DRC, density, scan capture, the clock gates' enables with under 1 ns of
+  slack (review case G3). The sign-off's rtl check leaves 168 of 11,220 (branch) and 142 of 8,113 (ECO top) compare
+  points to random cycles.
+- CI: the ECO stage, its route gate and its equivalence joined CI; the time
+  of a whole CI run on a clean clone was not measured after that (release
+  2.0's last was 37 minutes, against an aim of 30).
 
+Open items of release 2.0 are in [doc/release-2.0.rst](doc/release-2.0.rst).
 
 ## Building and testing
 
