@@ -38,6 +38,12 @@ what = "constant_output"
 names = ["det_metric[15]"]
 reason = "det_metric is M >> 15 of a 30-bit M in a 16-bit field, by the specification"
 
+# The bench's own model of the kit's clock gate takes the enable at the
+# rising edge, which the kit's latch holds there, and keeps the enable
+# logic out of Verilator's clock evaluation (make bench_gate_check).
+[sim]
+models = ["tb/models/sg13g2_slgcp_1.sv"]
+
 # The clock gate's latch sets when its gated clock rises against the free
 # clock in simulation, so it is simulated as written.
 [[mutants.keep]]

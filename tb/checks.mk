@@ -175,3 +175,28 @@ bench_more-%:
 	  --pass '^BENCH PASS' --fail '^BENCH FAIL' -- tb/run.sh --build $(BENCH_DIR)/more_build $*
 
 .PHONY: bench_more
+
+# The bench's clock gate model against the kit's latch: at every rising edge
+# of every gate, in each run of both sign-off benches and of bench_more, the
+# model's enable must equal what the latch holds. The check must catch a copy
+# of the model that takes the enable at the falling edge.
+GATE_CHECK_DIR := $(BENCH_DIR)/gate_check
+GATE_CHECK_RUNS = $(shell python3 tb/bench_runs.py designs/bdc_branch.json designs/kielce_bdc.json $(BENCH_MORE_RUNS))
+GATE_CHECK_FAIL := '^BENCH FAIL|clock gate .*: enable'
+
+bench_gate_check:
+	@mkdir -p $(GATE_CHECK_DIR)
+	@for run in $(GATE_CHECK_RUNS); do \
+	  python3 scripts/run_check.py --name bench_gate_check-$$run --log $(GATE_CHECK_DIR)/$$run.log --timeout $(BENCH_TIMEOUT) \
+	    --pass '^BENCH PASS' --fail $(GATE_CHECK_FAIL) -- tb/run.sh --build $(GATE_CHECK_DIR)/build --gate-check \
+	    $$(echo $$run | tr : ' ') || exit 1; \
+	done
+
+bench_gate_check_bad:
+	@mkdir -p $(GATE_CHECK_DIR)/bad
+	python3 tb/spoil_gate_model.py --out $(GATE_CHECK_DIR)/bad/sg13g2_slgcp_1.sv
+	python3 scripts/run_check.py --name bench_gate_check_bad --log $(GATE_CHECK_DIR)/bad/sim.log --timeout $(BENCH_TIMEOUT) \
+	  --pass '^BENCH PASS' --expect-fail 'clock gate .*: enable [01] at the rising edge, the latch holds [01]' \
+	  -- tb/run.sh --build $(GATE_CHECK_DIR)/bad --gate-check --gate-model $(GATE_CHECK_DIR)/bad/sg13g2_slgcp_1.sv workload
+
+.PHONY: bench_gate_check bench_gate_check_bad

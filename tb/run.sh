@@ -14,6 +14,8 @@
 # place of the design file of the same name (both for the spoilt-design
 # checks in tb/checks.mk). --no-probe leaves the profile path probe out, as
 # the sign-off's bench does, to see whether a run alone catches a fault.
+# --gate-check builds the clock gate's model with the kit's latch beside it,
+# and --gate-model FILE takes FILE in place of that model.
 set -eu
 
 cd "$(dirname "$0")/.."
@@ -21,16 +23,20 @@ four_state=0
 build=build/tb
 replacement=
 probe=tb/bdc_profile_probe.sv
+gate_model=tb/models/sg13g2_slgcp_1.sv
+gate_check=
 while [ $# -gt 0 ]; do
     case "$1" in
         --four-state) four_state=1; shift ;;
         --build) build=${2:?--build needs a folder}; shift 2 ;;
         --rtl) replacement=${2:?--rtl needs a file}; shift 2 ;;
         --no-probe) probe=; shift ;;
+        --gate-check) gate_check=+define+GATE_CHECK; shift ;;
+        --gate-model) gate_model=${2:?--gate-model needs a file}; shift 2 ;;
         *) break ;;
     esac
 done
-run=${1:?usage: tb/run.sh [--four-state] [--build DIR] [--rtl FILE] [--no-probe] RUN [SEED] [+PLUSARG ...]}
+run=${1:?usage: tb/run.sh [--four-state] [--build DIR] [--rtl FILE] [--no-probe] [--gate-check] [--gate-model FILE] RUN [SEED] [+PLUSARG ...]}
 shift
 seed=1
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
@@ -44,10 +50,12 @@ if [ "$four_state" = 1 ] && [ -z "${SIMULATOR:-}" ]; then
     SIMULATOR=$(sed -n 's/^SIM := //p' tools/tools.mk)
     : "${SIMULATOR:?no SIM in tools/tools.mk}"
 fi
-if [ -n "$replacement" ] && [ ! -f "$replacement" ]; then
-    echo "tb/run.sh: no file $replacement" >&2
-    exit 1
-fi
+for file in $replacement $gate_model; do
+    if [ ! -f "$file" ]; then
+        echo "tb/run.sh: no file $file" >&2
+        exit 1
+    fi
+done
 period_ns=8.0
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
@@ -55,13 +63,15 @@ mkdir -p "$build"
 # File lists: the design's own from designs/kielce_bdc.json, then the kit's
 # cell and memory models, then the bench and its probe of the profile path.
 # The probe reaches inside the design, which the sign-off's bench must not,
-# so it is not in the design's bench files.
-python3 - "$kit" "$build" "$replacement" "$probe" <<'EOF'
+# so it is not in the design's bench files. Verilator's list starts with the
+# clock gate's model, as in the sign-off, and Verilator keeps the first of
+# two modules of one name, so the model stands in for the kit's cell.
+python3 - "$kit" "$build" "$replacement" "$probe" "$gate_model" "$gate_check" <<'EOF'
 import json
 import os
 import sys
 
-kit, build, replacement, probe = sys.argv[1:5]
+kit, build, replacement, probe, gate_model, gate_check = sys.argv[1:7]
 design = json.load(open("designs/kielce_bdc.json"))
 files = design["files"]
 if replacement:
@@ -77,8 +87,11 @@ models = [
     f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
 ]
 common = ["+define+FUNCTIONAL"] + files + models
+bench = common + design["bench"]["files"] + ([probe] if probe else [])
 with open(f"{build}/bench.f", "w") as out:
-    out.write("\n".join(common + design["bench"]["files"] + ([probe] if probe else [])) + "\n")
+    out.write("\n".join(bench) + "\n")
+with open(f"{build}/verilator.f", "w") as out:
+    out.write("\n".join(([gate_check] if gate_check else []) + [gate_model] + bench) + "\n")
 with open(f"{build}/xcheck.f", "w") as out:
     out.write("\n".join(common + ["tb/xcheck_tb.sv"]) + "\n")
 EOF
@@ -94,9 +107,9 @@ fi
 
 # Rebuild only when a source is newer than the binary or the file list changed.
 binary=$build/verilator/Vkielce_bdc_tb
-sources=$(grep -v '^+' "$build/bench.f")
+sources=$(grep -v '^+' "$build/verilator.f")
 stale=1
-if [ -x "$binary" ] && cmp -s "$build/bench.f" "$build/verilator/bench.f"; then
+if [ -x "$binary" ] && cmp -s "$build/verilator.f" "$build/verilator/verilator.f"; then
     stale=0
     for file in $sources designs/kielce_bdc.json; do
         if [ "$file" -nt "$binary" ]; then
@@ -106,10 +119,10 @@ if [ -x "$binary" ] && cmp -s "$build/bench.f" "$build/verilator/bench.f"; then
 fi
 if [ "$stale" = 1 ]; then
     verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --top kielce_bdc_tb -Mdir "$build/verilator" -f "$build/bench.f" > "$build/verilator.log" 2>&1 || {
+        -Wno-MODDUP --top kielce_bdc_tb -Mdir "$build/verilator" -f "$build/verilator.f" > "$build/verilator.log" 2>&1 || {
         tail -40 "$build/verilator.log"
         exit 1
     }
-    cp "$build/bench.f" "$build/verilator/bench.f"
+    cp "$build/verilator.f" "$build/verilator/verilator.f"
 fi
 exec "$binary" $plusargs
