@@ -256,25 +256,42 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # layout flow at full size through the final database and GDS, the floorplan
 # and route checks with their self-tests, the early sign-off on each placed
 # database, equivalence of each final netlist, the scan shift and reset
-# simulations and the measurements across the levels, each with its
-# self-test, and the hand-off views.
+# simulations, the bench's clock gate model against the kit's latch and the
+# measurements across the levels, each with its self-test, and the hand-off
+# views.
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
-CI_BENCH_THREADS ?= $(THREADS)
+CI_BENCH_THREADS_bdc_branch ?= 4
+CI_BENCH_THREADS_kielce_bdc ?= 8
 
 ci-bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_BENCH_THREADS_$*) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
 
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-# The benches and mutants of both levels run beside the layout, with four
-# threads each; the checks on the built layout then run in three groups side
-# by side, which share no output. Each group runs its own steps one at a
-# time (-j1), since a target and its check would otherwise race.
+# Five groups run side by side and share no output: the sign-off's bench,
+# coverage and mutants of each level, two groups of simulations that need no
+# layout, and the layout followed by the checks on it. The top's mutants take
+# longest, so its bench gets the most threads. A group runs its own steps one
+# at a time (-j1), since a target and its check would otherwise race.
 ci:
-	$(MAKE) -j3 ci-bench-bdc_branch ci-bench-kielce_bdc ci-layout CI_BENCH_THREADS=4
-	$(MAKE) -j3 ci-checks-layout ci-checks-equiv ci-checks-sim
+	$(MAKE) -j5 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-built
+
+ci-sim-rtl:
+	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_gate_check
+
+ci-sim-spoilt:
+	$(MAKE) -j1 bench_depth_bad bench_sum_bad bench_gate_check_bad
+
+# The layout, then the checks on it in groups side by side. A stage that
+# starts from the routed top, such as the metal-only ECO, joins as a group of
+# its own in CI_BUILT_GROUPS.
+CI_BUILT_GROUPS := ci-checks-layout ci-checks-equiv ci-checks-netlist
+
+ci-built:
+	$(MAKE) ci-layout
+	$(MAKE) -j$(words $(CI_BUILT_GROUPS)) $(CI_BUILT_GROUPS)
 
 ci-layout:
 	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc
@@ -289,12 +306,11 @@ ci-checks-layout:
 ci-checks-equiv:
 	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc
 
-ci-checks-sim:
-	$(MAKE) -j1 scan_sim scan_sim_bad xcheck xcheck_bad
-	$(MAKE) -j1 bench_more bench_late_bad bench_depth_bad bench_sum_bad
+ci-checks-netlist:
+	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-layout ci-checks-layout ci-checks-equiv ci-checks-sim
+.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
