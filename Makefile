@@ -279,10 +279,10 @@ ci:
 	$(MAKE) -j5 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-built
 
 ci-sim-rtl:
-	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_gate_check
+	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
 
 ci-sim-spoilt:
-	$(MAKE) -j1 bench_depth_bad bench_sum_bad bench_gate_check_bad
+	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad
 
 # The layout, then the checks on it in groups side by side. A stage that
 # starts from the routed top, such as the metal-only ECO, joins as a group of

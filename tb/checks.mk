@@ -127,17 +127,18 @@ xcheck_bad:
 BENCH_DIR := $(BUILD)/bench
 BENCH_TIMEOUT ?= 900
 
-# $(call bench_run,NAME,DIR,EXPECT,RUN_OPTIONS)
+# $(call bench_run,NAME,DIR,EXPECT,RUN_OPTIONS[,BUILD_DIR])
 bench_run = python3 scripts/run_check.py --name $(1) --log $(2)/sim.log --timeout $(BENCH_TIMEOUT) \
-	  --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail $(3) -- tb/run.sh --build $(2) $(4)
+	  --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail $(3) -- tb/run.sh --build $(if $(5),$(5),$(2)) $(4)
 
 # the result must come later than the 28,000 cycles that the bench used to wait
 BENCH_LATE_EXPECT := '^BENCH FAIL result symbol [0-9]+ bits [0-9]+, (2[89]|[3-9][0-9])[0-9]{3} cycles after its last capture, where the case expects no result'
 
-bench_late_bad:
+# The spoilt case changes no source, so the run takes bench_more's build.
+bench_late_bad: bench_more-workload
 	@mkdir -p $(BENCH_DIR)/late_bad
 	python3 tb/spoil_case.py --case tests/cases/workload --out $(BENCH_DIR)/late_bad/cases
-	$(call bench_run,bench_late_bad,$(BENCH_DIR)/late_bad,$(BENCH_LATE_EXPECT),workload 1 +cases=$(BENCH_DIR)/late_bad/cases)
+	$(call bench_run,bench_late_bad,$(BENCH_DIR)/late_bad,$(BENCH_LATE_EXPECT),workload 1 +cases=$(BENCH_DIR)/late_bad/cases,$(BENCH_DIR)/more_build)
 
 BENCH_DEPTH_EXPECT_1 := '^BENCH FAIL profile path: beat 0 of stream 0 reached the peak search after 6 cycles; the combiner.s depth is 5'
 BENCH_DEPTH_EXPECT_5 := '^BENCH FAIL profile path: beat 0 of stream 0 has no sum at the peak search within 9 cycles'
