@@ -278,3 +278,6 @@ only in the bench, so only its bench, coverage and mutant figures are new
 (``95b2120f9bfd…``). ``signoff.csv`` is written by
 ``signoff run --record`` (``make signoff``) and holds the figures of the
 last recorded sign-off of each level.
+
+``2026-12-24-bench-and-ci-time.rst`` records the run time of the bench and of
+CI after release 2.0, with no new layout.

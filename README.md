@@ -72,10 +72,13 @@ Open items, by class:
   bank 1 and bank 2 of the branch against the plan's 481 tracks since the
   pins went back to release 1.2's places; the route closes them with no
   violation.
-- The bench's twelve runs take longer than the bench's 40 s guideline
-  (71 s at the top and 26 s at the branch in the release run, on a machine shared with CI): each clock
-  gate is a clock of its own to the simulator, and the workload run alone
-  went from 4.7 to 6.5 s on a quiet machine.
+- The top's twelve bench runs take longer than the bench's 40 s guideline.
+  With the bench's own model of the clock gate they took 62.8 s against
+  94.6 s with the kit's latch, run back to back beside other runs (the
+  branch's six 22.6 s against 36.8 s), and 49.9 s at best. Each of the 299
+  clock gates is a trigger of its own to the simulator, and working out
+  those triggers takes a third of its instructions, however idle the gates
+  are ([tb/README.rst](tb/README.rst), clock gate model).
 - Weaknesses of the bench: top mutants 7, 9, 23 and 28 (all) and 91, 96, 100
   and 109 (control) survive, with reasons read from the RTL in
   [tb/README.rst](tb/README.rst); 7, 23 and 91 are gate enables and reset
@@ -88,8 +91,12 @@ Open items, by class:
   metal-only change on the spare cells, the clock gates' enables with under
   1 ns of slack (review case G3). The sign-off's rtl check leaves 168 of 11,220 (branch, the detector's energy) and 143 of 8,110 (top, the weight products)
   compare points to random cycles.
-- CI: the pre-check of the release's last commit on a clean clone took
-  37 minutes (EXIT 0, commit 085102d, while other runs shared the machine for its first half), against an aim of 30.
+- CI: not measured whole since its groups were rearranged. Two runs of
+  `.ci/run` on a clean clone with an empty HOME were stopped from outside,
+  after 11 and 24.5 minutes, with nothing failed. From its groups measured
+  side by side beside two other sessions (load 10 to 40) it should take
+  about 22 minutes, against 37 for release 2.0's pre-check
+  ([runs/2026-12-24-bench-and-ci-time.rst](runs/2026-12-24-bench-and-ci-time.rst)).
 
 
 ## Building and testing
@@ -103,7 +110,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes on this machine, beside other runs, for commit 085102d) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes for commit 085102d; about 22 minutes estimated from its groups since they were rearranged) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then the top, and the project's own checks; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make kielce_bdc_eco ECO_START=... ECO_SCOPE=...` | the ECO stage for the next functional change of a routed top, from the patch in `eco/` ([flow/README.rst](flow/README.rst)) |
@@ -112,6 +119,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
 | `make scan_sim`, `make xcheck` | scan shift simulation of the routed netlists; four-state reset check |
 | `make bench_more` | the bench runs that the sign-off does not take, with the profile-path probe |
+| `make bench_gate_check` | the bench's clock gate model against the kit's latch in every run |
 | `make congestion-kielce_bdc` | the top's global route with its overflow kept, the wires across the strip by bus and a picture |
 | `make check_floorplan-LEVEL` | floorplan and scan targets on the placed design |
 | `make equiv-LEVEL` | equivalence of the final netlist with the RTL |
