@@ -117,7 +117,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes on this machine, beside other runs, for commit 085102d) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes for commit 085102d; about 22 minutes estimated from its groups since they were rearranged) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then the top, and the project's own checks; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make kielce_bdc_eco` | the metal-only ECO top of release 2.1 on release 2.0's routed top, from the patches in `eco/` ([flow/README.rst](flow/README.rst)) |
@@ -126,6 +126,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
 | `make scan_sim`, `make xcheck` | scan shift simulation of the routed netlists; four-state reset check |
 | `make bench_more` | the bench runs that the sign-off does not take, with the profile-path probe |
+| `make bench_gate_check` | the bench's clock gate model against the kit's latch in every run |
 | `make congestion-kielce_bdc` | the top's global route with its overflow kept, the wires across the strip by bus and a picture |
 | `make check_floorplan-LEVEL` | floorplan and scan targets on the placed design |
 | `make equiv-LEVEL` | equivalence of the final netlist with the RTL |
