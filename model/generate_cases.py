@@ -347,6 +347,13 @@ def case_restart(rng):
     return stimulus, tuners, details, config
 
 
+# The same stop and resume at the cases' usual SNR, with the reset values of
+# the thresholds.
+def case_resume(rng):
+    stimulus, tuners, details = restart_layout(rng, SNR_DB)
+    return stimulus, tuners, details, top.Config(symbols=3)
+
+
 def search_restart():
     for step in range(200):
         snr_db = round(WEAK_SNR_DB - RESTART_SNR_STEP * step, 2)
@@ -372,6 +379,8 @@ CASES = {
     "restart": (4404, case_restart,
                 f"one bootstrap at {RESTART_SNR_DB:.2f} dB SNR; tuner 2 stops for 200 cycles in the lead-in "
                 f"and resumes; PEAK_THRESHOLD just below the weakest symbol's peak/mean"),
+    "resume": (4404, case_resume,
+               f"one bootstrap at {SNR_DB:.0f} dB SNR; tuner 2 stops for 200 cycles in the lead-in and resumes"),
     "latestart": (5505, case_latestart,
                   "starts in the middle of a sync symbol, then one complete bootstrap"),
     "noise": (6606, case_noise, "noise only"),
