@@ -5,8 +5,8 @@
 #   tb/run.sh --four-state RUN [SEED] [+PLUSARG ...]   the four-state simulator
 #   tb/run.sh xcheck                                   the unknown-output check (four-state)
 #
-# RUN is one of workload acquire weak offset restart latestart lockstep disabled
-# noise link reset silence overlap syncreset pathearly pathlate. The
+# RUN is one of workload acquire weak offset resume restart latestart lockstep
+# disabled noise link reset silence overlap syncreset pathearly pathlate. The
 # four-state simulator's command is SIM in tools/tools.mk; SIMULATOR in the
 # environment overrides it.
 #
