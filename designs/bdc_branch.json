@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=acquire +seed=2",
       "+test=silence",
+      "+test=resume",
       "+test=overlap",
       "+test=link",
       "+test=weak"
