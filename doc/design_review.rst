@@ -84,7 +84,12 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - serious
      - Two transform halves that exchange no points after the load stage,
        crossings tabled per section, and the first global route checks them.
-     - crossing table in the plan, global route (not yet run)
+     - crossing table in the plan; ``make sram_crossings`` on the final
+       route of release 2.0 (run 16): 29 to 316 signals beside five of the
+       seven SRAMs, and 534 beside bank 1 and bank 2 against the plan's 481
+       tracks, listed in ``signoff/pending``. The detailed route closes
+       them with no violation (the branch's sign-off routing and drc checks
+       in run 16).
    * - B2
      - The outline left out the halos and exceeded 7 mm² with them.
      - serious
@@ -106,7 +111,12 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - note
      - The SRAM input register is a rising-edge flop on a local inverted
        clock, one ``clock_inverter`` per SRAM.
-     - hold at the SRAM inputs at both corners (not yet run)
+     - the branch's sign-off slack check in run 16 (release 2.0), which
+       times hold at the slow, typical and fast corners: on the 519 input
+       pins of the seven SRAMs at least +3.22 ns (slow) and +3.70 ns (fast),
+       and into their input registers on the inverted clock at least
+       +0.795 ns and +0.280 ns at a data pin (+0.137 ns at a scan data pin,
+       fast)
    * - R1
      - The PN generator runs on from symbol to symbol, so the product keeps
        a pseudo-random sign per carrier and a real broadcast gives no peak.
@@ -122,11 +132,13 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - serious
      - A start is accepted only if the B part follows A at lag 2,048, which
        only the sync symbol has. Otherwise the detector rearms.
-     - bench ``latestart``. Still open: the model shows that B after A makes
-       the correlation a plateau about 504 samples long, so the coarse start
-       lands up to 313 samples late, and an early one-sample region can let a
-       signaling symbol pass the check (61 of 280 trial streams). A
-       frequency-shifted correlator over B would settle it.
+     - bench ``latestart`` (and ``syncreset``, outside the sign-off's runs).
+       The detector's study in the model (``make -C model spread``, run on
+       release 2.0's model) puts n0 from 61 samples before to 39 after the
+       end of A in 560 streams at 10 and 30 dB, and accepts no signaling
+       symbol in 560 streams that start half-way into a sync symbol. No
+       study was run below 10 dB, and in ``restart`` (-5.04 dB) n0 lands up
+       to 72 samples after the end of A.
    * - R3
      - A late coarse start is common to both symbols of each product, so the
        top cannot see it and never corrects the window.
