@@ -523,9 +523,16 @@ only with its read enable high) and the first read after reset.
        enable tied high gives release 1.2's logic, which passes every run,
        so that mutant survives.
      - minor
-     - Not done: the system bench is locked, and the sign-off's mutants
-       run only it. Listed as a weakness of the bench.
-     - not covered
+     - None. An enable tied high loads the group in cycles whose contents
+       no output takes, so it changes power only.
+     - no run can see it: the group's next stage takes it only with its
+       valid, which the gate's own enable follows, and the four branches
+       stream in step. The equivalence checker proved the top equal with
+       the slice capture gate or the peak search's pair gate tied high,
+       after an 8-cycle reset. For the magnitude and pair-sum gates it gave
+       no answer, and for the weight gate it found a difference only where
+       the branches, which are boxes in that proof, stream out of step. The
+       tuner port registers were read only (System bench, Mutants).
    * - G7
      - Groups of 8 to 10 flops (slice weight and guard, link threshold and
        guard, window offset, peak carry, sequence index) leave gated nets of
