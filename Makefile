@@ -282,19 +282,19 @@ ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
 
 ci-sim-spoilt:
-	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad
+	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad eco_bench eco_bench_bad
 
 # The layout, then the checks on it in groups side by side. A stage that
 # starts from the routed top, such as the metal-only ECO, joins as a group of
 # its own in CI_BUILT_GROUPS.
-CI_BUILT_GROUPS := ci-checks-layout ci-checks-equiv ci-checks-netlist
+CI_BUILT_GROUPS := ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
 
 ci-built:
 	$(MAKE) ci-layout
 	$(MAKE) -j$(words $(CI_BUILT_GROUPS)) $(CI_BUILT_GROUPS)
 
 ci-layout:
-	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc kielce_bdc_eco
+	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc
 
 ci-checks-layout:
 	$(MAKE) -j1 check_floorplan-bdc_branch check_floorplan-kielce_bdc
@@ -304,14 +304,16 @@ ci-checks-layout:
 	$(MAKE) -j1 handoff handoff_check
 
 ci-checks-equiv:
-	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc equiv-kielce_bdc_eco
-	$(MAKE) -j1 check_route-kielce_bdc_eco
+	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc
+
+ci-eco:
+	$(MAKE) -j1 kielce_bdc_eco check_route-kielce_bdc_eco equiv-kielce_bdc_eco
 
 ci-checks-netlist:
 	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
+.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and

@@ -215,7 +215,7 @@ index 0000000..79bbd08
 +
 +endmodule
 diff --git a/tb/kielce_bdc_tb.sv b/tb/kielce_bdc_tb.sv
-index c49be09..2102aa0 100644
+index c07ad42..ecb01ea 100644
 --- a/tb/kielce_bdc_tb.sv
 +++ b/tb/kielce_bdc_tb.sv
 @@ -132,6 +132,7 @@ module kielce_bdc_tb;
@@ -252,7 +252,7 @@ index c49be09..2102aa0 100644
    // ---------------------------------------------------------------------
    // utilities
  
-@@ -1656,8 +1660,12 @@ module kielce_bdc_tb;
+@@ -1661,8 +1665,12 @@ module kielce_bdc_tb;
      watchdog_limit = cycle + span;
    endfunction
  
@@ -265,7 +265,7 @@ index c49be09..2102aa0 100644
      check.check_result_count(what);
      wait_cycles(200);
      check.check_result_packets(what);
-@@ -1818,6 +1826,7 @@ module kielce_bdc_tb;
+@@ -1823,6 +1831,7 @@ module kielce_bdc_tb;
               cycle, latency, wait_start);
      check.ctrl_value = 32'h3F;
      write_reg(ADDR_CTRL, check.ctrl_value);
@@ -273,7 +273,7 @@ index c49be09..2102aa0 100644
      if (check.result_seen.size() != 1) fail("late enable: the result of symbol 2 came before the mask was written");
      wait_results(2);
      if (check.last_result_cycle < wait_start + check.go_timeout_value) begin
-@@ -2304,6 +2313,7 @@ module kielce_bdc_tb;
+@@ -2337,6 +2346,7 @@ module kielce_bdc_tb;
      check.add_silent_outcome(4);
      check.add_silent_outcome(5);
      check.config_symbols = 8;
@@ -281,9 +281,9 @@ index c49be09..2102aa0 100644
  
      set_watchdog(case_cycles() + 300000);
      check.tuner_activity = 1'b1;
-@@ -2782,10 +2792,19 @@ module kielce_bdc_tb;
-       "offset": run_offset();
-       "restart": run_case("restart", MODE_EXACT, -1, 6000, 0, 1'b0);
+@@ -2820,10 +2830,19 @@ module kielce_bdc_tb;
+       end
+       "resume": run_case("resume", MODE_EXACT, -1, 6000, 0, 1'b0);
        "latestart": run_case("latestart", MODE_EXACT, -1, 6000, 0, 1'b0);
 -      "lockstep": run_case("workload", MODE_SUBSET, -1, 1000, 0, 1'b0);
 +      "lockstep": begin
@@ -303,7 +303,7 @@ index c49be09..2102aa0 100644
        "reset": run_reset();
        "silence": run_silence();
        "overlap": run_overlap();
-@@ -2793,6 +2812,8 @@ module kielce_bdc_tb;
+@@ -2831,6 +2850,8 @@ module kielce_bdc_tb;
        "pathearly": run_watched("pathearly");
        "pathlate": run_watched("pathlate");
        "weak": run_weak();

@@ -96,6 +96,12 @@ to = ["u_branch*.scan_in"]
 modes = ["func"]
 reason = "scan data, selected only in shift; in func no register depends on it (equivalence with scan_en at 0)"
 
+# The bench's own model of the kit's clock gate takes the enable at the
+# rising edge, which the kit's latch holds there, and keeps the enable
+# logic out of Verilator's clock evaluation (make bench_gate_check).
+[sim]
+models = ["tb/models/sg13g2_slgcp_1.sv"]
+
 # The clock gate's latch sets when its gated clock rises against the free
 # clock in simulation, so it is simulated as written.
 [[mutants.keep]]
