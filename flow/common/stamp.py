@@ -32,8 +32,12 @@ def main(argv):
     text = "\n".join(lines) + "\n"
     if os.path.exists(stamp):
         with open(stamp) as handle:
-            if handle.read() == text:
-                return
+            old = handle.read()
+        if old == text:
+            return
+        # the stamp it replaces, to show which input started a rebuild
+        with open(stamp + ".old", "w") as handle:
+            handle.write(old)
     os.makedirs(os.path.dirname(stamp) or ".", exist_ok=True)
     with open(stamp + ".new", "w") as handle:
         handle.write(text)
