@@ -58,18 +58,23 @@ def sync(source, target):
     names = {path.name for path in source.iterdir()}
     for path in target.iterdir():
         if path.name not in names:
-            path.unlink()
+            if path.is_dir():
+                shutil.rmtree(path)
+            else:
+                path.unlink()
     for path in source.iterdir():
         copy = target / path.name
-        if not copy.exists() or copy.read_bytes() != path.read_bytes():
+        if path.is_dir():
+            sync(path, copy)
+        elif not copy.exists() or copy.read_bytes() != path.read_bytes():
             shutil.copy2(path, copy)
 
 
 def make_tree(tree, patches, design, bench):
     with tempfile.TemporaryDirectory() as scratch:
         work = pathlib.Path(scratch)
-        for folder, pattern in (("rtl", "*.sv"), ("tb", "*.sv"), ("tb", "run.sh")):
-            (work / folder).mkdir(exist_ok=True)
+        for folder, pattern in (("rtl", "*.sv"), ("tb", "*.sv"), ("tb", "run.sh"), ("tb/models", "*.sv")):
+            (work / folder).mkdir(parents=True, exist_ok=True)
             for path in pathlib.Path(folder).glob(pattern):
                 shutil.copy2(path, work / folder / path.name)
         for patch in patches:
