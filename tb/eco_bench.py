@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copies of the bench for the functional ECO, and the runs that it adds.
 
---tree DIR copies rtl/ and tb/ into DIR, applies the given patches as the
+--tree DIR copies rtl/, tb/ and the bench's cell models into DIR, applies the given patches as the
 ECO stage does (patch -p1 from the project's root), and writes
 DIR/designs/kielce_bdc.json with the bench entry of the ECO's runs file, so
 that DIR/tb/run.sh runs the patched bench. Files that did not change keep
@@ -57,9 +57,11 @@ def sync(source, target):
     target.mkdir(parents=True, exist_ok=True)
     names = {path.name for path in source.iterdir()}
     for path in target.iterdir():
-        if path.name not in names:
+        if path.name not in names and path.is_file():
             path.unlink()
     for path in source.iterdir():
+        if path.is_dir():
+            continue
         copy = target / path.name
         if not copy.exists() or copy.read_bytes() != path.read_bytes():
             shutil.copy2(path, copy)
@@ -68,8 +70,8 @@ def sync(source, target):
 def make_tree(tree, patches, design, bench):
     with tempfile.TemporaryDirectory() as scratch:
         work = pathlib.Path(scratch)
-        for folder, pattern in (("rtl", "*.sv"), ("tb", "*.sv"), ("tb", "run.sh")):
-            (work / folder).mkdir(exist_ok=True)
+        for folder, pattern in (("rtl", "*.sv"), ("tb", "*.sv"), ("tb", "run.sh"), ("tb/models", "*.sv")):
+            (work / folder).mkdir(parents=True, exist_ok=True)
             for path in pathlib.Path(folder).glob(pattern):
                 shutil.copy2(path, work / folder / path.name)
         for patch in patches:
@@ -77,7 +79,7 @@ def make_tree(tree, patches, design, bench):
                 status = subprocess.run(["patch", "-s", "-p1", "-d", str(work)], stdin=handle)
             if status.returncode != 0:
                 sys.exit(f"eco_bench.py: {patch} does not apply")
-        for folder in ("rtl", "tb"):
+        for folder in ("rtl", "tb", "tb/models"):
             sync(work / folder, tree / folder)
 
     files = []
