@@ -1,9 +1,9 @@
 diff --git a/tb/bdc_status_cases.sv b/tb/bdc_status_cases.sv
 new file mode 100644
-index 0000000..79bbd08
+index 0000000..7afbb3b
 --- /dev/null
 +++ b/tb/bdc_status_cases.sv
-@@ -0,0 +1,210 @@
+@@ -0,0 +1,313 @@
 +// STATUS bits 8 and 9: runs status_group and status_result of the bench
 +`timescale 1ns/1ps
 +
@@ -56,21 +56,11 @@ index 0000000..79bbd08
 +    return kielce_bdc_tb.capture_cycle_of(branch, symbol);
 +  endfunction
 +
-+  // ---------------------------------------------------------------------
-+  // status_group
-+
-+  // The workload case with tuner 2 stopped before its first window and all
-+  // four branches enabled, so every group waits for GO_TIMEOUT and leaves
-+  // branch 2 out. The first result gives the cycle of the first prof_go,
-+  // and the later ones follow by the distance of the windows: every tuner's
-+  // strobes repeat exactly from one symbol to the next (62,500 cycles at
-+  // 8 ns). Group 1 sets bit 9 for the writes that must keep it. Group 2 gets
-+  // a clearing write one cycle after its prof_go, group 3 one in the cycle
-+  // of its prof_go, whose event wins. The fourth window is zeros, and a
-+  // reset covers its prof_go while bit 9 is still set.
-+  task automatic run_group();
-+    longint group_cycle [4];
-+    int     capture;
++  // The workload case with tuner 2 stopped before its first window and a
++  // fourth window of zeros in the other branches. With every branch enabled,
++  // each group waits for GO_TIMEOUT and leaves branch 2 out.
++  task automatic load_partial();
++    int capture;
 +
 +    kielce_bdc_tb.load_case("workload");
 +    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(2, 1)];
@@ -90,6 +80,22 @@ index 0000000..79bbd08
 +    kielce_bdc_tb.tuner_length[0] = kielce_bdc_tb.u_tuner0.length();
 +    kielce_bdc_tb.tuner_length[1] = kielce_bdc_tb.u_tuner1.length();
 +    kielce_bdc_tb.tuner_length[3] = kielce_bdc_tb.u_tuner3.length();
++  endtask
++
++  // ---------------------------------------------------------------------
++  // status_group
++
++  // On load_partial's case, the first result gives the cycle of the first prof_go,
++  // and the later ones follow by the distance of the windows: every tuner's
++  // strobes repeat exactly from one symbol to the next (62,500 cycles at
++  // 8 ns). Group 1 sets bit 9 for the writes that must keep it. Group 2 gets
++  // a clearing write one cycle after its prof_go, group 3 one in the cycle
++  // of its prof_go, whose event wins. The fourth window is zeros, and a
++  // reset covers its prof_go while bit 9 is still set.
++  task automatic run_group();
++    longint group_cycle [4];
++
++    load_partial();
 +
 +    kielce_bdc_tb.set_watchdog(kielce_bdc_tb.case_cycles() + 100000);
 +    kielce_bdc_tb.check.tuner_activity = 1'b1;
@@ -156,9 +162,6 @@ index 0000000..79bbd08
 +  // CTRL disables branch 2 before the groups of symbols 2 and 3, which
 +  // leave out no enabled branch either.
 +  task automatic run_result();
-+    longint expected;
-+    logic [31:0] replaced;
-+
 +    kielce_bdc_tb.load_case("workload");
 +    kielce_bdc_tb.u_tuner2.truncate(kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(2, 1)] + 1);
 +    kielce_bdc_tb.tuner_length[2] = kielce_bdc_tb.u_tuner2.length();
@@ -173,28 +176,9 @@ index 0000000..79bbd08
 +    kielce_bdc_tb.wait_results(1);
 +    kielce_bdc_tb.check.ctrl_value = 32'h3B;
 +    kielce_bdc_tb.write_reg(kielce_bdc_tb.ADDR_CTRL, kielce_bdc_tb.check.ctrl_value);
-+    kielce_bdc_tb.wait_results(2);
-+    while (capture_of(1, 3) < 0) @(posedge kielce_bdc_tb.clk);
-+    expected = kielce_bdc_tb.check.last_result_cycle + capture_of(1, 3) - capture_of(1, 2);
-+    write_status_at(expected, CLEAR_RESULT, "status_result: write with the third result");
++    replace_second(1, 0, CLEAR_RESULT, "status_result");
 +    kielce_bdc_tb.check.status_flags[0] = 1'b1;
-+    kielce_bdc_tb.wait_results(3);
-+    if (kielce_bdc_tb.check.last_result_cycle != expected) begin
-+      kielce_bdc_tb.fail($sformatf("status_result: result 3 at cycle %0d, expected at %0d",
-+                                   kielce_bdc_tb.check.last_result_cycle, expected));
-+    end
-+
-+    // The first result's packet goes, then the third's. The second result
-+    // never gets one, and stands in the checker's list of packets so that
-+    // the others pair with their results.
-+    kielce_bdc_tb.ready_mode = kielce_bdc_tb.READY_RANDOM;
-+    while (kielce_bdc_tb.check.result_words.size() < 1) @(posedge kielce_bdc_tb.clk);
-+    replaced = {16'd0, 1'b0, kielce_bdc_tb.check.result_seen[1]};
-+    kielce_bdc_tb.check.result_words.push_back(replaced);
-+    kielce_bdc_tb.check.match_result_packets();
-+    while (kielce_bdc_tb.check.result_words.size() < 3) @(posedge kielce_bdc_tb.clk);
-+    kielce_bdc_tb.wait_cycles(100);
-+    if (kielce_bdc_tb.check.result_words.size() != 3) kielce_bdc_tb.fail("status_result: a packet for the replaced result");
++    send_packets("status_result");
 +    check_status("status_result: bit 8 written in the cycle of its event, groups of every enabled branch");
 +
 +    kielce_bdc_tb.write_reg(ADDR_STATUS, 32'd0);
@@ -213,9 +197,128 @@ index 0000000..79bbd08
 +    kielce_bdc_tb.check_case_end("status_result");
 +  endtask
 +
++  // ---------------------------------------------------------------------
++  // replaced results
++
++  // Results 1 to 3 with ctl_out_ready low: the third replaces the unsent
++  // second, and a write of value is taken offset cycles after the third
++  // result's res_valid (none for value 0). The distance of the windows in
++  // branch gives the cycle of the third result.
++  task automatic replace_second(int branch, int offset, logic [31:0] value, string name);
++    longint expected;
++
++    kielce_bdc_tb.wait_results(2);
++    while (capture_of(branch, 3) < 0) @(posedge kielce_bdc_tb.clk);
++    expected = kielce_bdc_tb.check.last_result_cycle + capture_of(branch, 3) - capture_of(branch, 2);
++    if (value != 0) write_status_at(expected + offset, value, $sformatf("%s: write %0d cycles after the third result", name, offset));
++    kielce_bdc_tb.wait_results(3);
++    if (kielce_bdc_tb.check.last_result_cycle != expected) begin
++      kielce_bdc_tb.fail($sformatf("%s: result 3 at cycle %0d, expected at %0d", name,
++                                   kielce_bdc_tb.check.last_result_cycle, expected));
++    end
++  endtask
++
++  // The first result's packet goes, then the third's. The second result
++  // never gets one, and stands in the checker's list of packets so that
++  // the others pair with their results.
++  task automatic send_packets(string name);
++    logic [31:0] replaced;
++
++    kielce_bdc_tb.ready_mode = kielce_bdc_tb.READY_RANDOM;
++    while (kielce_bdc_tb.check.result_words.size() < 1) @(posedge kielce_bdc_tb.clk);
++    replaced = {16'd0, 1'b0, kielce_bdc_tb.check.result_seen[1]};
++    kielce_bdc_tb.check.result_words.push_back(replaced);
++    kielce_bdc_tb.check.match_result_packets();
++    while (kielce_bdc_tb.check.result_words.size() < 3) @(posedge kielce_bdc_tb.clk);
++    kielce_bdc_tb.wait_cycles(100);
++    if (kielce_bdc_tb.check.result_words.size() != 3) kielce_bdc_tb.fail($sformatf("%s: a packet for the replaced result", name));
++  endtask
++
++  // ---------------------------------------------------------------------
++  // status_cross and status_edge, in the status_group run
++
++  localparam int CROSS = 0;
++  localparam int EDGE = 1;
++
++  // load_partial's case with ctl_out_ready low up to the third result, so
++  // bit 9 is set at every prof_go and bit 8 when the third result replaces
++  // the second. CROSS clears bit 9 in the cycle of bit 8's event and bit 8
++  // in the cycle of the fourth prof_go. EDGE clears bit 8 one cycle after
++  // the third result's res_valid. Bit 8 must then read 0, because the
++  // result was taken at the edge that ends its res_valid cycle, where
++  // status_result's write of that cycle left the bit set.
++  task automatic run_crossing(int plan);
++    string  name = plan == CROSS ? "status_cross" : "status_edge";
++    longint first_go;
++    longint fourth_go;
++
++    load_partial();
++    kielce_bdc_tb.set_watchdog(kielce_bdc_tb.case_cycles() + 100000);
++    kielce_bdc_tb.check.tuner_activity = 1'b1;
++    kielce_bdc_tb.check.result_mode = kielce_bdc_tb.MODE_BITS;
++    kielce_bdc_tb.start_case(0, 1'b0);
++    kielce_bdc_tb.configure(32'h3F, 6000);
++    kielce_bdc_tb.ready_mode = kielce_bdc_tb.READY_LOW;
++
++    kielce_bdc_tb.wait_results(1);
++    first_go = kielce_bdc_tb.check.last_result_cycle - RESULT_DELAY;
++    kielce_bdc_tb.check.status_flags[1] = 1'b1;
++    if (plan == CROSS) begin
++      replace_second(1, 0, CLEAR_GROUP, name);
++      kielce_bdc_tb.check.status_flags = 2'b01;
++    end else begin
++      replace_second(1, 1, CLEAR_RESULT, name);
++    end
++    send_packets(name);
++    check_status(plan == CROSS ? "status_cross: bit 9 written in the cycle of bit 8's event" :
++                                 "status_edge: bit 8 written one cycle after the replacing result");
++    if (plan == EDGE) return;
++
++    while (capture_of(1, 4) < 0) @(posedge kielce_bdc_tb.clk);
++    fourth_go = first_go + capture_of(1, 4) - capture_of(1, 1);
++    write_status_at(fourth_go, CLEAR_RESULT, "status_cross: write with the fourth prof_go");
++    kielce_bdc_tb.check.status_flags = 2'b10;
++    kielce_bdc_tb.wait_cycles(RESULT_DELAY + 200);
++    check_status("status_cross: bit 8 written in the cycle of bit 9's event");
++  endtask
++
++  // ---------------------------------------------------------------------
++  // status_masked, in the status_result run
++
++  // The workload case with CTRL disabling branch 1, whose tuner runs on and
++  // which is ready first, and ctl_out_ready low up to the third result.
++  // Every group waits for branches 0, 2 and 3 alone and must leave bit 9
++  // clear while bit 8 is set. A reset then clears bit 8, and it stays
++  // clear with the tuners halted.
++  task automatic run_masked();
++    kielce_bdc_tb.load_case("workload");
++    kielce_bdc_tb.set_watchdog(kielce_bdc_tb.case_cycles() + 100000);
++    kielce_bdc_tb.check.tuner_activity = 1'b1;
++    kielce_bdc_tb.check.result_mode = kielce_bdc_tb.MODE_BITS;
++    kielce_bdc_tb.start_case(0, 1'b0);
++    kielce_bdc_tb.configure(32'h3D, 6000);
++    kielce_bdc_tb.ready_mode = kielce_bdc_tb.READY_LOW;
++
++    replace_second(0, 0, 32'd0, "status_masked");
++    kielce_bdc_tb.check.status_flags = 2'b01;
++    send_packets("status_masked");
++    check_status("status_masked: groups without the ready branch that CTRL disables");
++
++    kielce_bdc_tb.tuners_halt(1'b0);
++    kielce_bdc_tb.apply_reset(RESET_CYCLES);
++    kielce_bdc_tb.check.tuner_activity = 1'b0;
++    kielce_bdc_tb.check.reset_model();
++    kielce_bdc_tb.check.clear_expected();
++    kielce_bdc_tb.check.clear_results();
++    kielce_bdc_tb.wait_link_ready();
++    check_status("status_masked: after a reset with bit 8 set");
++    kielce_bdc_tb.wait_cycles(2000);
++    check_status("status_masked: 2,000 cycles after the reset");
++  endtask
++
 +endmodule
 diff --git a/tb/kielce_bdc_tb.sv b/tb/kielce_bdc_tb.sv
-index c07ad42..ecb01ea 100644
+index c07ad42..89907b4 100644
 --- a/tb/kielce_bdc_tb.sv
 +++ b/tb/kielce_bdc_tb.sv
 @@ -132,6 +132,7 @@ module kielce_bdc_tb;
@@ -281,7 +384,7 @@ index c07ad42..ecb01ea 100644
  
      set_watchdog(case_cycles() + 300000);
      check.tuner_activity = 1'b1;
-@@ -2820,10 +2830,19 @@ module kielce_bdc_tb;
+@@ -2820,10 +2830,22 @@ module kielce_bdc_tb;
        end
        "resume": run_case("resume", MODE_EXACT, -1, 6000, 0, 1'b0);
        "latestart": run_case("latestart", MODE_EXACT, -1, 6000, 0, 1'b0);
@@ -299,16 +402,26 @@ index c07ad42..ecb01ea 100644
 +        run_link();
 +        u_status.run_group();
 +        u_status.run_result();
++        u_status.run_crossing(u_status.CROSS);
++        u_status.run_crossing(u_status.EDGE);
++        u_status.run_masked();
 +      end
        "reset": run_reset();
        "silence": run_silence();
        "overlap": run_overlap();
-@@ -2831,6 +2850,8 @@ module kielce_bdc_tb;
+@@ -2831,6 +2853,15 @@ module kielce_bdc_tb;
        "pathearly": run_watched("pathearly");
        "pathlate": run_watched("pathlate");
        "weak": run_weak();
-+      "status_group": u_status.run_group();
-+      "status_result": u_status.run_result();
++      "status_group": begin
++        u_status.run_group();
++        u_status.run_crossing(u_status.CROSS);
++        u_status.run_crossing(u_status.EDGE);
++      end
++      "status_result": begin
++        u_status.run_result();
++        u_status.run_masked();
++      end
        default: fail($sformatf("unknown run %s", test_name));
      endcase
  
