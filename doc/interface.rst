@@ -398,7 +398,11 @@ nothing. Release 2.0 had bit 8 only, and only a reset cleared it. Release
      - 0, also against an event
 
 Bit 9 is set at the edge that raises ``prof_go``, and bit 8 at the edge at
-which the newer result is taken.
+which the newer result is taken. The link takes a result at the rising edge
+at which its ``res_valid`` is 1. A clearing write taken at that edge leaves
+bit 8 set, and one taken at the next edge clears it. Each bit follows the table on its own. A write that clears
+one bit in the cycle of the other bit's event therefore clears the first and
+sets the second.
 
 A write of a register that a running symbol uses (``SIGNAL_BITS``,
 ``PEAK_THRESHOLD``, ``CTRL``) takes effect for the next profile whose
