@@ -256,9 +256,10 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # layout flow at full size through the final database and GDS, the floorplan
 # and route checks with their self-tests, the early sign-off on each placed
 # database, equivalence of each final netlist, the scan shift and reset
-# simulations, the bench's clock gate model against the kit's latch and the
-# measurements across the levels, each with its self-test, and the hand-off
-# views.
+# simulations, the bench's clock gate model against the kit's latch, the
+# measurements across the levels, each with its self-test, the hand-off
+# views, and the metal-only ECO stage with its route gate, equivalence and
+# bench cases (eco_bench, eco_bench_bad, eco_bench_spoilt).
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_BENCH_THREADS_bdc_branch ?= 4
@@ -270,19 +271,23 @@ ci-bench-%:
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-# Five groups run side by side and share no output: the sign-off's bench,
-# coverage and mutants of each level, two groups of simulations that need no
-# layout, and the layout followed by the checks on it. The top's mutants take
+# Six groups run side by side and share no output: the sign-off's bench,
+# coverage and mutants of each level, three groups of simulations that need
+# no layout, and the layout followed by the checks on it. The top's mutants take
 # longest, so its bench gets the most threads. A group runs its own steps one
 # at a time (-j1), since a target and its check would otherwise race.
 ci:
-	$(MAKE) -j5 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-built
+	$(MAKE) -j6 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-built
 
 ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
 
 ci-sim-spoilt:
 	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad eco_bench eco_bench_bad
+
+# the spoilt copies of the ECO's RTL build apart, so they run side by side
+ci-sim-eco:
+	$(MAKE) -j3 eco_bench_spoilt
 
 # The layout, then the checks on it in groups side by side. A stage that
 # starts from the routed top, such as the metal-only ECO, joins as a group of
@@ -313,7 +318,7 @@ ci-checks-netlist:
 	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
+.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
