@@ -383,6 +383,7 @@ signoff:
 	$(MAKE) -j2 signoff-kielce_bdc signoff-kielce_bdc_eco THREADS=$$(( ($(THREADS) + 1) / 2 ))
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
 	$(MAKE) equiv-kielce_bdc_eco eco_bench_bad eco_checks
+	$(MAKE) -j3 eco_bench_spoilt
 
 # Excerpts of the last sign-off's logs for runs/signoff/, with RUN naming the
 # run that made them
