@@ -117,10 +117,12 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (37 minutes for commit 085102d; about 22 minutes estimated from its groups since they were rearranged) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (18.3 minutes for commit 60e605e, run ci2 of [runs/2026-12-24-release-2.1-bench.rst](runs/2026-12-24-release-2.1-bench.rst)) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
-| `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then the top, and the project's own checks; `make signoff_excerpts` writes `runs/signoff/` from its logs |
+| `make signoff` | both levels and the ECO top to GDS, the hand-off views and their check, the sign-off command on the branch, then on release 2.0's top and the ECO top, and the project's own checks; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make kielce_bdc_eco` | the metal-only ECO top of release 2.1 on release 2.0's routed top, from the patches in `eco/` ([flow/README.rst](flow/README.rst)) |
+| `make eco_bench`, `make eco_bench_bad`, `make eco_bench_spoilt` | the STATUS cases on the patched RTL, on release 2.0's RTL (each must fail) and on spoilt copies of the patched RTL (each must fail with its line) |
+| `make equiv-kielce_bdc_eco`, `make eco_checks` | equivalence of the ECO's netlist with the patched RTL; its route gate, measurements with flat timing, scan shift and four-state reset check |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and the spare cell list of both levels; fresh sessions that load and time them as the chip would |
 | `make check_route-LEVEL` | the route gate on a final database (constraints, macros, supplies, routing, slack) |
 | `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
@@ -145,6 +147,6 @@ sign-off command `signoff`, which is the project's sign-off.
 | `tools/` | everything that names the team's tools: their commands, the synthesis script and the layout hooks |
 | `scripts/` | the project's own checks and the pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | the patches of the next functional ECO (none open) |
+| `eco/` | the patches of release 2.1's metal-only ECO and the spoilt copies that its bench must catch |
 | `doc/` | the specification (`plan.rst`), `interface.rst`, `design_review.rst`, `integration.rst`, `measurements.rst`, the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
