@@ -22,11 +22,15 @@ What changes for the chip in release 2.1
 ----------------------------------------
 
 Release 2.1 is release 2.0's top with a metal-only change; the branch and
-every base layer are release 2.0's. Its figures are from run 17 of the
-table of runs (``make signoff`` on a clean checkout of 4e26cef): the ECO
-top signs off with setup +0.364 ns and hold +0.114 ns, 86.54 mW with its
-branches, and flat timing over the ECO top and its branches gives release
-2.0's figures (setup +0.194 ns, hold +0.115 ns).
+every base layer are release 2.0's. Its figures are from run 18 of the
+table of runs (``make signoff`` on a clean checkout of 5e3560f), and run 17
+on 4e26cef gave the same: the ECO top signs off with setup +0.364 ns and
+hold +0.114 ns, 86.54 mW with its branches. Flat timing over the ECO top
+and its branches gives setup +0.194 ns and hold +0.096 ns at the fast
+corner, from ``sd_in[104]`` into the west station's register (+0.115 ns
+on release 2.0's top; +0.116 ns between registers on both). The path's
+nets are unchanged; its launch counts from the mean clock arrival at the
+registers, which is 19 ps earlier in the flat session of the ECO top.
 
 * Function: ``STATUS`` (0x007) gains bit 9, set when ``prof_go`` starts a
   group without a branch that ``CTRL`` enables, and bits 8 and 9 are

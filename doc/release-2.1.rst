@@ -7,12 +7,19 @@ gains bit 9, set when ``prof_go`` starts a group without a branch that
 The branch, release 2.0's top and every base layer are release 2.0's: the
 ECO top is release 2.0's routed top with 18 of its spare cells wired in.
 
-The release commit is 4e26cef. ``make signoff THREADS=8`` ran on a clean
+The release commit is 5e3560f. ``make signoff THREADS=8`` ran on a clean
 checkout of that commit from start to end, with an empty build folder and
-an empty HOME (run 17 of the table of runs). It builds both levels of
+an empty HOME (run 18 of the table of runs). It builds both levels of
 release 2.0 and the ECO top, the ECO top's hand-off views, runs the sign-off
 command on the branch, then on release 2.0's top and the ECO top side by
 side, and the project's checks, the ECO's among them.
+
+Release 2.1 was first declared on 4e26cef with run 17. The commits since
+then change the bench, CI and the notes, not the RTL or the layout scripts,
+and run 18 built final DEFs of all three levels identical to run 17's. The
+bench now holds the STATUS meetings that run 17 left unchecked, a 10 dB stop
+and resume case, resets from a random power-up state and its own model of
+the kit's clock gate.
 
 Signed off
 ----------
@@ -49,8 +56,8 @@ Signed off
      - 26 of 30 / 16 of 20
      - 86.54 with its branches, 13.32 of its own
 
-The branch and release 2.0's top give release 2.0's figures again, from
-the same sources. The ECO top's frozen check passes all 8 items against
+The figures are run 18's, and equal run 17's. The branch and release 2.0's
+top give release 2.0's figures again, from the same sources. The ECO top's frozen check passes all 8 items against
 release 2.0's final DEF (base layers, clock tree, ports, pins, pin order,
 outline, TopMetal2, TopVia2), and its goals hold: no cell added, removed,
 moved or resized, and the top's own power at most 13.8 mW. Its equiv check
@@ -65,9 +72,18 @@ reset check passes from X and four random starts; ``make measure`` gives
 release 2.0's figures (flat setup +0.194 ns, hold +0.115 ns, utilization
 60.1% and 50.6%, all 23 budget groups covered) with the SRAM crossings of
 bank 1 and bank 2 open in ``signoff/pending`` (534 against 481 tracks);
-``make equiv-kielce_bdc_eco``, ``make eco_bench_bad`` and ``make
-eco_checks`` (route gate, flat timing with the ECO top, scan shift and the
-four-state check on the patched RTL) pass: both equivalence jobs prove equal, both STATUS cases fail on release 2.0's RTL with their expected lines, and the ECO top's scan shift runs 14,688 flops.
+``make equiv-kielce_bdc_eco``, ``make eco_bench_bad``, ``make eco_checks``
+(route gate, flat timing with the ECO top, scan shift and the four-state
+check on the patched RTL) and ``make eco_bench_spoilt`` pass. Both
+equivalence jobs prove equal, both STATUS cases fail on release 2.0's RTL
+with their expected lines, each spoilt copy fails with its own line, and the
+ECO top's scan shift runs 14,688 flops. Flat timing with the ECO top gives
+setup +0.194 ns and hold +0.096 ns at the fast corner, on the input path
+from ``sd_in[104]`` into the west station's register, where release 2.0's
+top has +0.115 ns. Every net of that path is the same in both final DEFs;
+the port's launch, which counts from the mean clock arrival at the
+registers, is 19 ps earlier in the flat session of the ECO top (0.989 ns
+against 1.008 ns). Why that mean moved was not traced.
 
 The change
 ----------
@@ -139,27 +155,31 @@ apart, bit 9 from a stopped tuner under ``GO_TIMEOUT``, no bit 9 when every
 enabled branch joins or when the missing branch is disabled, writes that
 change nothing, a burst across ``STATUS``, and a reset. The sign-off allows
 twelve runs, so the ECO top's bench runs them inside the ``link`` run, each
-from its own reset. ``make eco_bench_bad`` shows both cases failing on
-release 2.0's RTL; ``lockstep``, ``overlap`` and ``disabled`` expect bit 9 at
-their end on the ECO top.
+from its own reset. Since run 17 they also check a write that clears one
+bit in the cycle of the other bit's event, the cycle of bit 8 against
+``res_valid``, groups that leave out a ready branch which ``CTRL``
+disables, and a reset with bit 8 set. ``make eco_bench_bad`` shows both
+cases failing on release 2.0's RTL, and ``make eco_bench_spoilt`` shows five
+spoilt copies of the patched RTL each failing with its own line.
+``lockstep``, ``overlap`` and ``disabled`` expect bit 9 at their end on the
+ECO top.
 
 Open
 ----
 
 Open items, by class:
 
-- Bench weaknesses of release 2.0 not resolved here: top mutants 7, 9, 23,
-  28, 91, 96, 100 and 109 and branch mutants 8, 27, 94, 99 and 102 survive
-  with reasons read from the RTL (91 and 96 not studied, none proved);
-  review case G6 still says "not covered"; no 10 dB stop and resume run
-  beside ``restart``. The ECO top's draw, over the patched RTL, caught 26 of
-  30 and 16 of 20.
-- The bench's runs take 102 s at the ECO top, 71 s at release 2.0's top and
-  26 s at the branch, over the 40 s guideline; the cause is unchanged.
-- The STATUS cases leave unchecked a reset while bit 8 is set, a write that
-  clears one bit in the cycle of the other bit's event, a group started by a
-  ready but disabled branch, and the cycle in which bit 8 rises after
-  ``res_valid``.
+- Survivors of the draws: top mutants 7, 9, 23, 28, 91, 96, 100 and 109,
+  branch mutants 8, 27, 94, 99 and 102. No stimulus within the interface
+  shows them at the top's ports (reasons in ``tb/README.rst``). The
+  equivalence checker proved 7, 23, 28 and 91 and gave no answer for the
+  other nine, which rest on reading. Review case G6 can be seen by no run.
+- The bench's runs take 91.0 s at the ECO top and 69.9 s at release 2.0's
+  top in run 18 (33.1 s at the branch), over the 40 s guideline. The bench's
+  clock gate model took the top from 91 s to 49.9 s before the 10 dB resume
+  case joined ``restart``, and the rest is the cost of 299 gated clocks in
+  the simulator.
+- The STATUS cases run no reset with both bits set at once.
 - 151 neighbouring nets moved on Metal2 to Metal5; holding them was not
   tried.
 - As release 2.0: flat setup +0.194 ns against +0.275 ns; the SRAM crossing
@@ -167,4 +187,3 @@ Open items, by class:
 - Not checked: the strict antenna deck on the GDS, the SRAMs' insides at
   DRC, density, scan capture, the clock gates' enables with under 1 ns of
   slack.
-- CI with the ECO stage was not timed on a clean clone.

@@ -275,7 +275,34 @@ SRAM macros.
      - GDS, sign-off PASS for all three (29, 30 and 31 passed)
      - sign-off: branch +0.292, top +0.442, ECO top +0.364; flat +0.194 (both tops)
      - 0.000
-     - sign-off: branch +0.127, top +0.112, ECO top +0.114; flat +0.115 (fast)
+     - sign-off: branch +0.127, top +0.112, ECO top +0.114; flat +0.115 (fast, release 2.0's top), +0.096 (fast, ECO top)
+     - routed
+     - 0
+     - as run 16; the ECO top changes no cell
+   * - ci1, CI on a clean clone of 93f9fa9
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS; failed at ``make eco_bench`` (its bench copy had no clock gate model), 17.8 min
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
+   * - ci2, CI on a clean clone of 60e605e
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI passed in 18.3 min
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
+   * - 18, release 2.1: make signoff on a clean checkout of 5e3560f
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS (final DEFs equal to run 17's), sign-off PASS for all three (29, 30 and 31 passed)
+     - sign-off: branch +0.292, top +0.442, ECO top +0.364; flat +0.194 (both tops)
+     - 0.000
+     - sign-off: branch +0.127, top +0.112, ECO top +0.114; flat +0.115 (fast, release 2.0's top), +0.096 (fast, ECO top)
      - routed
      - 0
      - as run 16; the ECO top changes no cell
@@ -289,7 +316,8 @@ north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
 (run 8, with the synthesis-only attempts that reached no layout) and
 ``2026-12-23-port-registers.rst`` (run 9), ``2026-12-23-eco-t3.rst``
 (run 12), ``2026-12-24-release-2.0.rst`` (runs 14 to 16) and
-``2026-12-24-release-2.1.rst`` (runs e1 to e8 and 17). Runs 5 and 6 were built
+``2026-12-24-release-2.1.rst`` (runs e1 to e8 and 17) and
+``2026-12-24-release-2.1-bench.rst`` (runs ci1, ci2 and 18). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
 record names); run 6 t11 is the design of commit f076076, and run 7 built
 the same final DEFs from a clean checkout of 670930f. Runs 9 p2, 10 and 11

@@ -11,18 +11,18 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 ![The block from its GDS: four branches, each with its SRAM column (blue), logic channels and cleared side channels, and the top's strip along the north edge](doc/images/kielce_bdc_layout.png)
 
-**Release 2.1.** Release 2.1 changes the top's function by metal alone, on release 2.0's routed top: `STATUS` gains bit 9 (a group started without an enabled branch), and bits 8 and 9 are cleared by writing 1 to them. The branch and every base layer are release 2.0's; 18 of the top's spare cells carry the change, and Metal2 to Metal5 with Via1 to Via4 change. The release commit is 4e26cef, and one `make signoff THREADS=8` ran on a clean checkout of it from start to end (run 17, 117 minutes on a machine shared with other work). The sign-off command gives **SIGNOFF PASS** for the branch (29 checks), release 2.0's top (30) and the ECO top (31, its frozen table and zero-cell goals met), and the project's checks pass but for what release 2.0 left open (flat setup +0.194 ns against +0.275 ns, and the plan's SRAM crossing count in `signoff/pending`). By the project's own rule the design is therefore not signed off in full, and the bench's open weaknesses below were not resolved in this release. The release notes are in [doc/release-2.1.rst](doc/release-2.1.rst), the run record in [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst), the integration notes for the chip team in [doc/integration.rst](doc/integration.rst).
+**Release 2.1.** Release 2.1 changes the top's function by metal alone, on release 2.0's routed top: `STATUS` gains bit 9 (a group started without an enabled branch), and bits 8 and 9 are cleared by writing 1 to them. The branch and every base layer are release 2.0's; 18 of the top's spare cells carry the change, and Metal2 to Metal5 with Via1 to Via4 change. The release commit is 5e3560f, and one `make signoff THREADS=8` ran on a clean checkout of it from start to end (run 18, 125 minutes). It was first declared on 4e26cef with run 17; the commits between complete the bench (the survivors' study, a 10 dB stop and resume case, resets from a random start, the bench's clock gate model, the STATUS meetings that run 17 left out) and regroup CI, and run 18 built final DEFs of all three levels identical to run 17's. The sign-off command gives **SIGNOFF PASS** for the branch (29 checks), release 2.0's top (30) and the ECO top (31, its frozen table and zero-cell goals met), and the project's checks pass but for what release 2.0 left open (flat setup +0.194 ns against +0.275 ns, and the plan's SRAM crossing count in `signoff/pending`). By the project's own rule the design is therefore not signed off in full. The release notes are in [doc/release-2.1.rst](doc/release-2.1.rst), the run records in [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst) (run 17) and [runs/2026-12-24-release-2.1-bench.rst](runs/2026-12-24-release-2.1-bench.rst) (run 18), the integration notes for the chip team in [doc/integration.rst](doc/integration.rst).
 
-| Target | Limit | Release 2.1 (run 17) | Release 2.0 (run 16) | From |
+| Target | Limit | Release 2.1 (run 18; run 17 the same but where given) | Release 2.0 (run 16) | From |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS**: branch 29 passed, release 2.0's top 30, ECO top 31 | branch and top PASS (29, 30) | sign-off |
 | Frozen against release 2.0's top | base layers, clock tree, ports, pins, pin order, outline, TopMetal2 and TopVia2 kept; no cell added, removed, moved or resized | frozen 8 of 8 items, 0 changes each; cells added, removed, moved and resized 0 (goals) | | sign-off frozen, goals |
 | Setup, slow corner with OCV | met | ECO top +0.364 ns; branch +0.292, release 2.0's top +0.442; flat with the ECO top +0.194 ns | branch +0.292, top +0.442; flat +0.194 | sign-off slack; `make eco_checks` |
-| Hold | met | ECO top +0.114 ns; branch +0.127, release 2.0's top +0.112; flat +0.115 ns | +0.127, +0.112; flat +0.115 | sign-off slack; `make eco_checks` |
+| Hold | met | ECO top +0.114 ns; branch +0.127, release 2.0's top +0.112; flat with the ECO top +0.096 ns (fast, `sd_in[104]` into the west station), +0.116 ns between registers | +0.127, +0.112; flat +0.115 | sign-off slack; `make eco_checks` |
 | Static IR drop | 1.5% in each level | ECO top 0.113% (1.35 mV) | top 0.113% | sign-off ir |
 | Workload power of the top's own logic | at most 13.8 mW (goal) | ECO top 13.32 mW (86.54 mW with its branches) | 13.31 (86.53) | sign-off power, goals |
 | Equivalence | proved | ECO netlist against the patched RTL: `make equiv-kielce_bdc_eco` proved (both jobs); sign-off equiv and rtl on the ECO top pass (rtl: 142 of 8,113 points on random cycles) | | `make equiv-kielce_bdc_eco`, sign-off |
-| Bench, coverage, mutants (ECO top) | every run passes; 90%; 26 of 30, 14 of 20 | 12 runs pass (the STATUS cases inside `link`), 102 s of runs; coverage 98.2% / 98.0%; mutants 26 of 30, 16 of 20 | top 12 runs, 98.1/97.9%, 26 and 16 | sign-off |
+| Bench, coverage, mutants (ECO top) | every run passes; 90%; 26 of 30, 14 of 20 | 12 runs pass (the STATUS cases inside `link`), 91.0 s of runs (run 17: 102 s, without three of the cases); coverage 98.2% / 98.0%; mutants 26 of 30, 16 of 20; branch 7 runs in 33.1 s, release 2.0's top 69.9 s | top 12 runs, 98.1/97.9%, 26 and 16 | sign-off |
 | Scan shift | passes | ECO top 20 chains, 14,688 flops, chain 2 at 644 (`make eco_checks`, SCAN PASS, longest latency 757) | 14,687 flops | `make eco_checks` |
 | Spare cells | | 18 taken, 210 left | 228 | change log |
 
@@ -75,21 +75,27 @@ synthesis's area by unit is in the release notes.
 
 Open items of release 2.1, by class:
 
-- The bench's open weaknesses were not resolved in this release: top
-  mutants 7, 9, 23 and 28 (all) and 91, 96, 100 and 109 (control) and branch
-  mutants 8 and 27 (all) and 94, 99 and 102 (control) survive release 2.0's
-  draw, with reasons read from the RTL in [tb/README.rst](tb/README.rst)
-  (91 and 96 not studied, none proved); review case G6 still says "not
-  covered"; no 10 dB run of a tuner's stop and resume was added beside the
-  -5.04 dB `restart` case. The ECO top's draw is over the patched RTL
-  (figures above).
-- The bench's runs take longer than the 40 s guideline: 102 s at the ECO top, 71 s at release 2.0's top and 26 s at the branch in
-  run 17, on a machine shared with other runs. The cause (each clock gate is
-  a clock of its own to the simulator) is unchanged in this release.
-- The STATUS cases leave unchecked: a reset while bit 8 is set, a write that
-  clears one bit in the cycle of the other bit's event, a group started by
-  a ready but disabled branch, and the cycle in which bit 8 rises after
-  `res_valid` ([tb/README.rst](tb/README.rst)).
+- Survivors of the sign-off's draws: top mutants 7, 9, 23 and 28 (all) and
+  91, 96, 100 and 109 (control), branch mutants 8 and 27 (all) and 94, 99
+  and 102 (control). No stimulus within the interface shows them at the
+  top's ports, and [tb/README.rst](tb/README.rst) gives the reason for each.
+  The equivalence checker proved 7, 23, 28 and 91 equal to the RTL after
+  the 8-cycle reset; it gave no answer for the other nine, whose reasons
+  rest on reading the RTL. The reset-term survivors passed the minimum
+  reset from random start states and in mid-traffic. Review case G6 (a
+  gate enable tied high in a free-running group) can be seen by no run, for
+  the reason in the review table.
+- The top's twelve bench runs take 91.0 s at the ECO top and 69.9 s at
+  release 2.0's top in run 18, which ran the two side by side, over the
+  bench's 40 s guideline (the branch's seven took 33.1 s). Each of the 299
+  clock gates is a trigger of its own to the simulator. The bench's own
+  model of the gate took the top's runs from 91 s to 49.9 s in the bench
+  notes' measurements, before the 10 dB resume case joined `restart`; the
+  three attempts and their figures are in [tb/README.rst](tb/README.rst)
+  (clock gate model, run time). Only fewer gates in the frozen RTL, or
+  other simulator options than the sign-off's, would lower it further.
+- STATUS cases: no reset is run with both bits set at once (bit 9 is reset
+  in `status_group` and bit 8 in `status_masked`).
 - Masks: the router moved wires of 151 neighbouring nets on Metal2 to
   Metal5 to make room for the change's 34 nets; holding them as special
   nets was not tried, so four metal and four via masks change.
@@ -98,11 +104,12 @@ Open items of release 2.1, by class:
   branch, 534 against 481 tracks, in `signoff/pending`.
 - Not checked: the strict antenna deck on the GDS, the SRAMs' insides at
   DRC, density, scan capture, the clock gates' enables with under 1 ns of
-  slack (review case G3). The sign-off's rtl check leaves 168 of 11,220 (branch) and 142 of 8,113 (ECO top) compare
-  points to random cycles.
-- CI: the ECO stage, its route gate and its equivalence joined CI; the time
-  of a whole CI run on a clean clone was not measured after that (release
-  2.0's last was 37 minutes, against an aim of 30).
+  slack (review case G3). The sign-off's rtl check leaves 168 of 11,220
+  (branch) and 142 of 8,113 (ECO top) compare points to random cycles.
+- Run 17's checks after the sign-off rebuilt both levels from synthesis
+  although no input was seen to change, and the cause was not found. Run 18
+  did not repeat it. Content stamps now keep the stamp that they replace
+  (`STAMP.old`), so a repeat names the changed input.
 
 Open items of release 2.0 are in [doc/release-2.0.rst](doc/release-2.0.rst).
 
