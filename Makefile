@@ -283,11 +283,12 @@ ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
 
 ci-sim-spoilt:
-	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad eco_bench eco_bench_bad
+	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad
 
-# the spoilt copies of the ECO's RTL build apart, so they run side by side
+# the ECO's bench copies build apart, so they run side by side
 ci-sim-eco:
 	$(MAKE) -j3 eco_bench_spoilt
+	$(MAKE) -j2 eco_bench eco_bench_bad
 
 # The layout, then the checks on it in groups side by side. A stage that
 # starts from the routed top, such as the metal-only ECO, joins as a group of
