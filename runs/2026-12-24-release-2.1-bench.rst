@@ -15,7 +15,7 @@ again, byte for byte those of run 17 (branch ``da9e72b2a39a…``, release
 CI runs
 -------
 
-Both ran ``.ci/run`` on a clean clone with an empty HOME and an empty
+Each ran ``.ci/run`` on a clean clone with an empty HOME and an empty
 build folder.
 
 .. list-table::
@@ -36,9 +36,18 @@ build folder.
    * - ci2
      - 60e605e (the copy takes ``tb/models/``)
      - passed; the top's twelve runs took 63 s in the sign-off's note, the
-       branch's six under 40 s (no note). A STATUS case study with four
+       branch's seven under 40 s (no note). A STATUS case study with four
        threads ran beside it.
      - 18.3 min (1,095 s)
+   * - ci3
+     - 019043b (the release commit's checks, ``eco_bench_spoilt`` as a sixth
+       group)
+     - passed, every spoilt copy caught with its line; top runs 67 s
+     - 22.8 min (1,368 s)
+   * - ci4
+     - 05c97e3 (``eco_bench`` and ``eco_bench_bad`` in the ECO's group)
+     - passed; top runs 66 s
+     - 16.2 min (972 s)
 
 ci2 is the first whole CI of the new groups. Release 2.0's was 37 minutes.
 The groups now overlap: the layout of both levels is done in 5.2 minutes
@@ -47,8 +56,11 @@ end at 15.2 (branch) and 16.0 minutes (top), and the group with
 ``bench_depth_bad``, ``bench_gate_check_bad``, ``eco_bench`` and
 ``eco_bench_bad`` ends last, at 18.3 minutes (from the build folder's file
 times). After ci2 the spoilt copies of the ECO's RTL
-(``eco_bench_spoilt``, three builds side by side) joined as a sixth group.
-No whole CI with them ran before run 18.
+(``eco_bench_spoilt``, three builds side by side) joined as a sixth group,
+and in ci3 the group with ``eco_bench`` and ``eco_bench_bad`` ended last
+again, 8 minutes after the mutants. In ci4 those two run side by side in the
+ECO's group after its spoilt copies, and the top's mutants end last. ci3 and
+ci4 ran alone on the machine.
 
 STATUS cases
 ------------
@@ -139,6 +151,4 @@ Not checked or left open
 - Why the mean clock arrival of the flat session moves by 19 ps with the
   ECO top was not traced.
 - The bench's runs at both tops stay over 40 s.
-- No whole CI ran with ``eco_bench_spoilt`` as its sixth group before run
-  18; the CI of the landing commit is the first.
 - The STATUS cases run no reset with both bits set at once.

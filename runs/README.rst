@@ -306,6 +306,24 @@ SRAM macros.
      - routed
      - 0
      - as run 16; the ECO top changes no cell
+   * - ci3, CI on a clean clone of 019043b
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI passed in 22.8 min
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
+   * - ci4, CI on a clean clone of 05c97e3
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI passed in 16.2 min
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -317,7 +335,7 @@ north strip that did not route), ``2026-12-23-top-derived-strip.rst`` (run
 ``2026-12-23-port-registers.rst`` (run 9), ``2026-12-23-eco-t3.rst``
 (run 12), ``2026-12-24-release-2.0.rst`` (runs 14 to 16) and
 ``2026-12-24-release-2.1.rst`` (runs e1 to e8 and 17) and
-``2026-12-24-release-2.1-bench.rst`` (runs ci1, ci2 and 18). Runs 5 and 6 were built
+``2026-12-24-release-2.1-bench.rst`` (runs ci1 to ci4 and 18). Runs 5 and 6 were built
 in a second work tree at eight threads (six for two runs that the branch
 record names); run 6 t11 is the design of commit f076076, and run 7 built
 the same final DEFs from a clean checkout of 670930f. Runs 9 p2, 10 and 11
