@@ -93,6 +93,5 @@ and that run was stopped the same way at 16.5 minutes:
 At those rates the top's bench ends at about 20 minutes and the branch's at
 about 21, so the whole ``.ci/run`` should take about 22 minutes with this
 load, the branch's mutants last. That is an estimate from parts: no
-``.ci/run`` of this arrangement ran to its end, and none ran with
-``../shared/lock`` beside the clone, so the lock check was not applicable
-there.
+``.ci/run`` of this arrangement ran to its end, and none ran with the
+locked limits beside the clone, so the lock check was not applicable there.
