@@ -29,8 +29,14 @@ hold +0.114 ns, 86.54 mW with its branches. Flat timing over the ECO top
 and its branches gives setup +0.194 ns and hold +0.096 ns at the fast
 corner, from ``sd_in[104]`` into the west station's register (+0.115 ns
 on release 2.0's top; +0.116 ns between registers on both). The path's
-nets are unchanged; its launch counts from the mean clock arrival at the
-registers, which is 19 ps earlier in the flat session of the ECO top.
+nets are unchanged. Its launch counts from the reference register that the
+sign-off's SDC helper picks, the one whose clock arrival (midway between
+early and late) lies nearest the mean. In the ECO top the clock port's net
+carries 0.06 fF more (58.56 against 58.50 fF), 9,973 of the 12,663 clock
+pins arrive up to 1 ps later, and the mean moves by 0.07 ps. That is
+enough to pick ``u_link.u_tx.job_tag[0]`` (0.990 to 1.161 ns) in place of a
+branch register (1.008 to 1.142 ns), and the hold check takes the early
+figure. The 19 ps are a change of reference, not of any path.
 
 * Function: ``STATUS`` (0x007) gains bit 9, set when ``prof_go`` starts a
   group without a branch that ``CTRL`` enables, and bits 8 and 9 are

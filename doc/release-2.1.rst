@@ -81,9 +81,15 @@ ECO top's scan shift runs 14,688 flops. Flat timing with the ECO top gives
 setup +0.194 ns and hold +0.096 ns at the fast corner, on the input path
 from ``sd_in[104]`` into the west station's register, where release 2.0's
 top has +0.115 ns. Every net of that path is the same in both final DEFs;
-the port's launch, which counts from the mean clock arrival at the
-registers, is 19 ps earlier in the flat session of the ECO top (0.989 ns
-against 1.008 ns). Why that mean moved was not traced.
+the port's launch is 19 ps earlier in the flat session of the ECO top
+(0.989 ns against 1.008 ns). The launch counts from the register whose
+clock arrival, midway between early and late, lies nearest the mean, and
+the hold check takes that register's early arrival. In the ECO top the
+clock port's net carries 0.06 fF more, 9,973 of the 12,663 clock pins
+arrive up to 1 ps later, and the mean moves by 0.07 ps, so the nearest
+register became ``u_link.u_tx.job_tag[0]`` (0.990 to 1.161 ns) in place of
+a branch register (1.008 to 1.142 ns). The 19 ps are a change of
+reference, not of any path.
 
 The change
 ----------
