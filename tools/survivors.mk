@@ -1,0 +1,19 @@
+# Equivalence proofs of the surviving mutants of tb/survivors/: each mutated
+# copy of the RTL is synthesized and proved against the RTL after reset.
+# The Makefile includes this after tools/equiv.mk.
+
+# Three proofs side by side at two threads each stay within six threads,
+# whatever THREADS the rest of the build takes.
+SURVIVOR_DIR := $(BUILD)/survivors
+SURVIVOR_TABLE := tb/survivors/survivors.toml
+SURVIVOR_JOBS ?= 3
+SURVIVOR_THREADS ?= 2
+
+survivor_proofs:
+	rm -rf $(SURVIVOR_DIR)
+	mkdir -p $(SURVIVOR_DIR)
+	python3 tools/survivor_proofs.py --table $(SURVIVOR_TABLE) --out $(SURVIVOR_DIR) \
+	  --synth '$(SYNTH)' --equiv '$(EQUIV)' --lib $(EQUIV_LIBS) \
+	  --jobs $(SURVIVOR_JOBS) --threads $(SURVIVOR_THREADS) $(if $(SURVIVORS),--only $(SURVIVORS))
+
+.PHONY: survivor_proofs
