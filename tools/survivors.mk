@@ -2,12 +2,14 @@
 # copy of the RTL is synthesized and proved against the RTL after reset.
 # The Makefile includes this after tools/equiv.mk.
 
-# Three proofs side by side at two threads each stay within six threads,
-# whatever THREADS the rest of the build takes.
+# One proof at a time on six threads, whatever THREADS the rest of the
+# build takes. The checker's search changes with its thread count: three
+# side by side at two threads each left mutant 7 without an answer, which
+# six threads prove in under a minute.
 SURVIVOR_DIR := $(BUILD)/survivors
 SURVIVOR_TABLE := tb/survivors/survivors.toml
-SURVIVOR_JOBS ?= 3
-SURVIVOR_THREADS ?= 2
+SURVIVOR_JOBS ?= 1
+SURVIVOR_THREADS ?= 6
 
 survivor_proofs:
 	rm -rf $(SURVIVOR_DIR)
