@@ -399,6 +399,9 @@ signoff_excerpts:
 # equivalence of each placed level with its RTL
 include tools/equiv.mk
 
+# equivalence proofs of the surviving mutants
+include tools/survivors.mk
+
 # scan shift simulation and the four-state reset check
 include tb/checks.mk
 
