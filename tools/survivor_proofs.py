@@ -162,7 +162,7 @@ def main():
     parser.add_argument("--equiv", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--jobs", type=int, default=1, help="mutants proved side by side")
-    parser.add_argument("--threads", type=int, default=6, help="threads of each synthesis and each proof")
+    parser.add_argument("--threads", type=int, default=8, help="threads of each synthesis and each proof")
     parser.add_argument("--only", nargs="*", help="mutants to prove, all by default")
     options = parser.parse_args()
 
