@@ -27,22 +27,40 @@ def copy_rtl(folder, patches):
             sys.exit(f"{patch} does not apply: {result.stdout}{result.stderr}")
 
 
-def read_unit(source, files, unit, name, expose):
+def elaborate(source, files, unit, name, expose):
+    """the unit flattened, its registers named, written as NAME_raw.il"""
     paths = " ".join(os.path.join(source, path) for path in files)
     lines = [f"read_slang {CELLS} {paths} --top {unit}",
              f"hierarchy -top {unit}",
              "proc",
              "flatten",
+             "opt_clean",
+             "memory -nomap",
+             "memory_map",
              "opt_clean"]
     if expose:
         lines.append("expose " + " ".join(f"w:{wire}" for wire in expose))
-    # Register outputs become ports too, so that the two copies can start
-    # from one power-up state.
     lines += ["rename -witness",
-              "select -set state t:$dff t:$dffe %u t:$aldff %u t:$aldffe %u t:$adff %u t:$adffe %u t:$dlatch %u %x:+[Q] w:* %i",
+              "select -set state t:$dff t:$dffe %u t:$aldff %u t:$aldffe %u t:$adff %u t:$adffe %u t:$dlatch %u "
+              "%x:+[Q] w:* %i",
               f"tee -q -o {name}_state.txt select -list @state",
-              "expose @state",
-              "select -clear", "expose -evert t:RM_IHPSG13_*", f"rename {unit} {name}", f"design -stash {name}"]
+              f"rename {unit} {name}",
+              f"write_rtlil {name}_raw.il",
+              "design -reset"]
+    return lines
+
+
+def exposed(name, own, cut):
+    """Register outputs become ports, so that the copies start from one
+    power-up state. In the mutant, a register that the edit leaves alone is
+    also cut: its readers take the original's register through an input
+    NAME__i, and its own value goes out to be compared in every step."""
+    lines = [f"read_rtlil {name}_raw.il"]
+    if own:
+        lines.append("expose " + " ".join(f"w:{verilog_name(wire).strip()}" for wire in sorted(own)))
+    if cut:
+        lines.append("expose -cut -sep __ " + " ".join(f"w:{verilog_name(wire).strip()}" for wire in sorted(cut)))
+    lines += ["select -clear", "expose -evert t:RM_IHPSG13_*", f"design -stash {name}"]
     return lines
 
 
@@ -86,21 +104,25 @@ def state_names(folder, name):
     return names
 
 
-def wrapper(job, unit_ports, paired, state):
+def wrapper(job, unit_ports, state, shared):
     """top of the proof: free inputs that move only with the rising edge, the
-    reset phases, the assumptions and the compare of the outputs"""
+    reset phases, the assumptions and the checks"""
     cycles = job.get("reset_cycles", 8)
     held = job.get("held", {"scan_en": 0, "test_mode": 0})
-    inputs = [(width, name) for direction, width, name in unit_ports if direction == "input" and name != "clk"]
-    outputs = [(width, name) for direction, width, name in unit_ports if direction == "output"]
-    compared = [(width, name) for width, name in outputs if name not in state or name in job.get("outputs", [])]
-    names = {name for _, _, name in unit_ports}
+    copies = list(unit_ports)
+    paired = len(copies) == 2
+    gold_ports = unit_ports["gold"]
+    inputs = [(width, name) for direction, width, name in gold_ports if direction == "input" and name != "clk"]
+    outputs = {copy: [(width, name) for direction, width, name in unit_ports[copy] if direction == "output"]
+               for copy in copies}
+    compared = [(width, name) for width, name in outputs["gold"] if name not in state]
+    names = {name for _, _, name in gold_ports}
     header = ",\n".join(f"  input [{width - 1}:0] {verilog_name('in_' + name)}" for width, name in inputs)
     lines = ["module proof (", header, ");", "",
              "  reg clk = 1'b0;",
              "  always @($global_clock) clk <= !clk;", ""]
 
-    # free inputs
+    # inputs of the cycle before
     for width, name in inputs:
         lines.append(f"  reg [{width - 1}:0] {verilog_name('last_' + name)};")
     lines.append("  always @($global_clock) begin")
@@ -109,13 +131,18 @@ def wrapper(job, unit_ports, paired, state):
     lines += ["  end", ""]
 
     # instances
-    copies = ["gold", "gate"] if paired else ["gold"]
     for copy in copies:
-        for width, name in outputs:
+        for width, name in outputs[copy]:
             lines.append(f"  wire [{width - 1}:0] {verilog_name(copy + '_' + name)};")
-        connections = [f"    .clk(clk)"]
-        connections += [f"    .{verilog_name(name)}({verilog_name('in_' + name)})" for _, name in inputs]
-        connections += [f"    .{verilog_name(name)}({verilog_name(copy + '_' + name)})" for _, name in outputs]
+        connections = ["    .clk(clk)"]
+        for direction, width, name in unit_ports[copy]:
+            if direction != "input" or name == "clk":
+                continue
+            if name.endswith("__i") and name[:-3] in shared:
+                connections.append(f"    .{verilog_name(name)}({verilog_name('gold_' + name[:-3])})")
+            else:
+                connections.append(f"    .{verilog_name(name)}({verilog_name('in_' + name)})")
+        connections += [f"    .{verilog_name(name)}({verilog_name(copy + '_' + name)})" for _, name in outputs[copy]]
         lines += [f"  {copy} u_{copy} (", ",\n".join(connections), "  );", ""]
 
     # reset phases
@@ -143,19 +170,18 @@ def wrapper(job, unit_ports, paired, state):
 
     # constraints
     lines.append("  always @* begin")
-    lines.append(f"    if (stepped && !clk) begin")
+    lines.append("    if (stepped && !clk) begin")
     for _, name in inputs:
         lines.append(f"      assume({verilog_name('in_' + name)} == {verilog_name('last_' + name)});")
     lines.append("    end")
-    lines.append(f"    if (stepped && clk && in_rst_n && !last_rst_n) begin")
+    lines.append("    if (stepped && clk && in_rst_n && !last_rst_n) begin")
     lines.append(f"      assume(reset_edges >= 6'd{cycles});")
     lines.append("    end")
     lines.append("    if (!stepped) begin")
     lines.append("      assume(!in_rst_n);")
     if paired:
-        for width, name in outputs:
-            if name in state:
-                lines.append(f"      assume({verilog_name('gold_' + name)} == {verilog_name('gate_' + name)});")
+        for name in sorted(state):
+            lines.append(f"      assume({verilog_name('gold_' + name)} == {verilog_name('gate_' + name)});")
     lines.append("    end")
     for port, value in held.items():
         if port in names:
@@ -165,7 +191,7 @@ def wrapper(job, unit_ports, paired, state):
     lines.append("  end")
     lines.append("")
 
-    # checks
+    # outputs after the reset
     lines.append("  always @* begin")
     lines.append("    if (checking) begin")
     if paired:
@@ -176,9 +202,9 @@ def wrapper(job, unit_ports, paired, state):
                 for pattern, rule in observe.items():
                     if pattern.startswith("*") and name.endswith(pattern[1:]):
                         condition = rule.replace("*", name[:-len(pattern) + 1])
-            compare = f"{verilog_name('gold_' + name)} == {verilog_name('gate_' + name)}"
             if condition == "never":
                 continue
+            compare = f"{verilog_name('gold_' + name)} == {verilog_name('gate_' + name)}"
             if condition:
                 condition = substitute(condition.replace("@", name), names)
                 lines.append(f"      if ({condition}) assert({compare});")
@@ -188,16 +214,11 @@ def wrapper(job, unit_ports, paired, state):
         lines.append(f"      assert({substitute(condition, names)});")
     lines += ["    end", ""]
 
-    # Lemmas hold in every step, the reset included. With equal_state the
-    # state of the two copies is asserted equal as well, apart from the
-    # registers that the edit touches, which keeps the induction short.
+    # Lemmas and the shared registers hold in every step, the reset included.
     for condition in job.get("lemmas", []):
         lines.append(f"    assert({substitute(condition, names)});")
-    if paired and job.get("equal_state"):
-        guard = "" if job["equal_state"] == "always" else "if (checking) "
-        for width, name in outputs:
-            if name in state and name not in job.get("differ", []):
-                lines.append(f"    {guard}assert({verilog_name('gold_' + name)} == {verilog_name('gate_' + name)});")
+    for name in sorted(shared):
+        lines.append(f"    assert({verilog_name('gold_' + name)} == {verilog_name('gate_' + name)});")
     lines += ["  end", "", "endmodule", ""]
     return "\n".join(lines)
 
@@ -208,35 +229,46 @@ def build(name, job, folder):
     paired = bool(job.get("patch"))
     expose = job.get("expose", [])
     both = job.get("both", [])
+    copies = ["gold", "gate"] if paired else ["gold"]
     copy_rtl(os.path.join(folder, "gold"), both)
-    script = read_unit(os.path.join(folder, "gold"), files, unit, "gold", expose)
+    script = elaborate(os.path.join(folder, "gold"), files, unit, "gold", expose)
     if paired:
         copy_rtl(os.path.join(folder, "gate"), both + [job["patch"]])
-        script += read_unit(os.path.join(folder, "gate"), files, unit, "gate", expose)
-    script += ["design -reset", "design -copy-from gold -as gold gold"]
-    if paired:
-        script += ["design -copy-from gate -as gate gate"]
-    script += ["write_rtlil units.il"]
-    open(os.path.join(folder, "units.ys"), "w").write("\n".join(script) + "\n")
-    log = os.path.join(folder, "units.log")
-    with open(log, "w") as handle:
-        code = subprocess.call(["yosys", "-q", "-s", "units.ys"], cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
-    if code != 0:
-        sys.exit(f"{name}: reading the units failed, see {log}")
-    unit_ports = ports(folder, "gold")
-    if paired and unit_ports != ports(folder, "gate"):
-        sys.exit(f"{name}: ports differ")
+        script += elaborate(os.path.join(folder, "gate"), files, unit, "gate", expose)
+    yosys(folder, "elaborate", script)
+
     state = state_names(folder, "gold")
+    shared = set()
     if paired:
         state &= state_names(folder, "gate")
-    open(os.path.join(folder, "proof.sv"), "w").write(wrapper(job, unit_ports, paired, state))
+        if job.get("share", True):
+            shared = state - set(job.get("differ", []))
+    script = exposed("gold", state, set())
+    if paired:
+        script += exposed("gate", state - shared, shared)
+    script += ["design -reset"] + [f"design -copy-from {copy} -as {copy} {copy}" for copy in copies]
+    script += ["write_rtlil units.il"]
+    yosys(folder, "units", script)
+
+    unit_ports = {copy: ports(folder, copy) for copy in copies}
+    open(os.path.join(folder, "proof.sv"), "w").write(wrapper(job, unit_ports, state, shared))
 
     engines = job.get("engines", ["smtbmc yices", "abc pdr"])
     sby = ["[options]", "mode prove", "multiclock on", f"depth {job.get('depth', 20)}", "",
            "[engines]"] + engines + ["",
-           "[script]", "read_rtlil units.il", "read_verilog -formal -sv proof.sv", "prep -top proof", "",
+           "[script]", "read_rtlil units.il", "read_verilog -formal -sv proof.sv", "prep -flatten -top proof", "",
            "[files]", os.path.join(folder, "units.il"), os.path.join(folder, "proof.sv"), ""]
     open(os.path.join(folder, f"{name}.sby"), "w").write("\n".join(sby))
+
+
+def yosys(folder, step, script):
+    open(os.path.join(folder, f"{step}.ys"), "w").write("\n".join(script) + "\n")
+    log = os.path.join(folder, f"{step}.log")
+    with open(log, "w") as handle:
+        code = subprocess.call(["yosys", "-q", "-s", f"{step}.ys"], cwd=folder, stdout=handle,
+                               stderr=subprocess.STDOUT)
+    if code != 0:
+        sys.exit(f"yosys step {step} failed, see {log}")
 
 
 def run(name, job, folder, budget):
