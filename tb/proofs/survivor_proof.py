@@ -256,7 +256,8 @@ def build(name, job, folder):
     engines = job.get("engines", ["smtbmc yices", "abc pdr"])
     sby = ["[options]", "mode prove", "multiclock on", f"depth {job.get('depth', 20)}", "",
            "[engines]"] + engines + ["",
-           "[script]", "read_rtlil units.il", "read_verilog -formal -sv proof.sv", "prep -flatten -top proof", "",
+           "[script]", "read_rtlil units.il", "read_verilog -formal -sv proof.sv", "prep -flatten -top proof",
+           "opt_merge -share_all", "opt -fast", "",
            "[files]", os.path.join(folder, "units.il"), os.path.join(folder, "proof.sv"), ""]
     open(os.path.join(folder, f"{name}.sby"), "w").write("\n".join(sby))
 
