@@ -92,7 +92,7 @@ def substitute(text, names):
         if port not in names:
             sys.exit(f"no port {port} in a condition")
         return verilog_name(f"{kind}_{port}")
-    return re.sub(r"\b(gold|gate|in)\.([A-Za-z_][A-Za-z0-9_.\[\]]*?)(?=[^A-Za-z0-9_.]|$)", swap, text)
+    return re.sub(r"\b(gold|gate|in)\.([A-Za-z_][A-Za-z0-9_.\[\]]*?)(?=[^A-Za-z0-9_.\[\]]|$)", swap, text)
 
 
 def state_names(folder, name):
@@ -113,6 +113,10 @@ def wrapper(job, unit_ports, state, shared):
     paired = len(copies) == 2
     gold_ports = unit_ports["gold"]
     inputs = [(width, name) for direction, width, name in gold_ports if direction == "input" and name != "clk"]
+    # A split input is free in each copy, and the two are equal only where
+    # its condition holds.
+    split = job.get("split", {})
+    inputs += [(width, name + "__other") for width, name in list(inputs) if name in split]
     outputs = {copy: [(width, name) for direction, width, name in unit_ports[copy] if direction == "output"]
                for copy in copies}
     compared = [(width, name) for width, name in outputs["gold"] if name not in state]
@@ -140,6 +144,8 @@ def wrapper(job, unit_ports, state, shared):
                 continue
             if name.endswith("__i") and name[:-3] in shared:
                 connections.append(f"    .{verilog_name(name)}({verilog_name('gold_' + name[:-3])})")
+            elif copy == "gate" and name in split:
+                connections.append(f"    .{verilog_name(name)}({verilog_name('in_' + name + '__other')})")
             else:
                 connections.append(f"    .{verilog_name(name)}({verilog_name('in_' + name)})")
         connections += [f"    .{verilog_name(name)}({verilog_name(copy + '_' + name)})" for _, name in outputs[copy]]
@@ -188,6 +194,9 @@ def wrapper(job, unit_ports, state, shared):
             lines.append(f"    assume(in_{port} == 1'b{value});")
     for condition in job.get("assume", []):
         lines.append(f"    assume({substitute(condition, names)});")
+    for name, condition in split.items():
+        other = verilog_name(f"in_{name}__other")
+        lines.append(f"    if ({substitute(condition, names)}) assume({other} == {verilog_name('in_' + name)});")
     lines.append("  end")
     lines.append("")
 
@@ -226,14 +235,14 @@ def wrapper(job, unit_ports, state, shared):
 def build(name, job, folder):
     files = job["files"]
     unit = job["unit"]
-    paired = bool(job.get("patch"))
+    paired = bool(job.get("patch") or job.get("split"))
     expose = job.get("expose", [])
     both = job.get("both", [])
     copies = ["gold", "gate"] if paired else ["gold"]
     copy_rtl(os.path.join(folder, "gold"), both)
     script = elaborate(os.path.join(folder, "gold"), files, unit, "gold", expose)
     if paired:
-        copy_rtl(os.path.join(folder, "gate"), both + [job["patch"]])
+        copy_rtl(os.path.join(folder, "gate"), both + ([job["patch"]] if job.get("patch") else []))
         script += elaborate(os.path.join(folder, "gate"), files, unit, "gate", expose)
     yosys(folder, "elaborate", script)
 
