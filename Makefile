@@ -402,6 +402,9 @@ include tools/equiv.mk
 # scan shift simulation and the four-state reset check
 include tb/checks.mk
 
+# survivor proofs with the open tools
+include tb/proofs.mk
+
 # the project's own measurements across both levels
 include scripts/measure.mk
 
