@@ -9,7 +9,7 @@ SURVIVOR_PROOFS := top_96 top_100 top_109 branch_27 branch_94 branch_102 load_id
 SURVIVOR_SPOILT := $(addsuffix _spoilt,$(SURVIVOR_PROOFS))
 
 # tried without an answer, see tb/README.rst
-SURVIVOR_OPEN := top_9 branch_8 branch_99 weight_sequence
+SURVIVOR_OPEN := top_9 branch_8 branch_99 weight_sequence weight_sequence_branch
 
 .PHONY: survivor_proofs_open survivor_proofs_tries
 survivor_proofs_open:
@@ -22,4 +22,5 @@ survivor_proofs_open:
 
 survivor_proofs_tries:
 	@mkdir -p $(PROOF_DIR)
-	python3 tb/proofs/survivor_proof.py --out $(abspath $(PROOF_DIR)) --budget 600 $(SURVIVOR_OPEN)
+	-python3 tb/proofs/survivor_proof.py --out $(abspath $(PROOF_DIR)) --budget 600 $(SURVIVOR_OPEN)
+	python3 tb/proofs/survivor_proof.py --out $(abspath $(PROOF_DIR)) weight_sequence_branch_spoilt
