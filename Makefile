@@ -258,8 +258,9 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # database, equivalence of each final netlist, the scan shift and reset
 # simulations, the bench's clock gate model against the kit's latch, the
 # measurements across the levels, each with its self-test, the hand-off
-# views, and the metal-only ECO stage with its route gate, equivalence and
-# bench cases (eco_bench, eco_bench_bad, eco_bench_spoilt).
+# views, the metal-only ECO stage with its route gate, equivalence and
+# bench cases (eco_bench, eco_bench_bad, eco_bench_spoilt), and the proofs
+# of the sign-off draw's survivors (survivor_proofs, survivor_proofs_open).
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_BENCH_THREADS_bdc_branch ?= 4
@@ -271,13 +272,14 @@ ci-bench-%:
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-# Six groups run side by side and share no output: the sign-off's bench,
+# Seven groups run side by side and share no output: the sign-off's bench,
 # coverage and mutants of each level, three groups of simulations that need
-# no layout, and the layout followed by the checks on it. The top's mutants take
-# longest, so its bench gets the most threads. A group runs its own steps one
-# at a time (-j1), since a target and its check would otherwise race.
+# no layout, the survivor proofs, and the layout followed by the checks on
+# it. The top's mutants take longest, so its bench gets the most threads. A
+# group runs its own steps one at a time (-j1), since a target and its check
+# would otherwise race.
 ci:
-	$(MAKE) -j6 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-built
+	$(MAKE) -j7 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-proofs ci-built
 
 ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
@@ -289,6 +291,9 @@ ci-sim-spoilt:
 ci-sim-eco:
 	$(MAKE) -j3 eco_bench_spoilt
 	$(MAKE) -j2 eco_bench eco_bench_bad
+
+ci-proofs:
+	$(MAKE) -j1 survivor_proofs survivor_proofs_open
 
 # The layout, then the checks on it in groups side by side. A stage that
 # starts from the routed top, such as the metal-only ECO, joins as a group of
@@ -319,7 +324,7 @@ ci-checks-netlist:
 	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
+.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
@@ -385,6 +390,7 @@ signoff:
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
 	$(MAKE) equiv-kielce_bdc_eco eco_bench_bad eco_checks
 	$(MAKE) -j3 eco_bench_spoilt
+	$(MAKE) survivor_proofs survivor_proofs_open
 
 # Excerpts of the last sign-off's logs for runs/signoff/, with RUN naming the
 # run that made them

@@ -531,7 +531,8 @@ only with its read enable high) and the first read after reset.
        valid, which the gate's own enable follows, and the four branches
        stream in step. The equivalence checker proved the top equal with
        the slice capture gate or the peak search's pair gate tied high,
-       after an 8-cycle reset. For the magnitude and pair-sum gates it gave
+       after an 8-cycle reset (``make survivor_proofs`` repeats both). For
+       the magnitude and pair-sum gates it gave
        no answer, and for the weight gate it found a difference only where
        the branches, which are boxes in that proof, stream out of step. The
        tuner port registers were read only (System bench, Mutants).

@@ -80,8 +80,12 @@ Open items of release 2.1, by class:
   and 102 (control). No stimulus within the interface shows them at the
   top's ports, and [tb/README.rst](tb/README.rst) gives the reason for each.
   The equivalence checker proved 7, 23, 28 and 91 equal to the RTL after
-  the 8-cycle reset; it gave no answer for the other nine, whose reasons
-  rest on reading the RTL. The reset-term survivors passed the minimum
+  the 8-cycle reset (`make survivor_proofs`) and gave no answer for the
+  other nine. Of those, SymbiYosys proved 100, 94 and 102, and 96, 109 and
+  27 only under stated assumptions, one of which (A2, the order of `start`
+  and `last` at the weight unit) is not discharged (`make
+  survivor_proofs_open`); 9, 8 and 99 rest on reading the RTL. The
+  reset-term survivors passed the minimum
   reset from random start states and in mid-traffic. Review case G6 (a
   gate enable tied high in a free-running group) can be seen by no run, for
   the reason in the review table.
@@ -118,7 +122,8 @@ Open items of release 2.0 are in [doc/release-2.0.rst](doc/release-2.0.rst).
 The project needs the IHP SG13G2 kit (`PDK_ROOT`, default `/opt/pdk`), the
 OpenROAD flow scripts' IHP platform (`FLOW_HOME`, default `/opt/orfs/flow`),
 Verilator, Yosys with `read_slang`, OpenROAD, KLayout's Python module,
-Python 3 with NumPy, the team's synthesis, layout, simulation and
+Python 3 with NumPy, SymbiYosys with Yices and ABC, the team's synthesis,
+layout, simulation and
 equivalence tools (see [tools/README.rst](tools/README.rst)), and the
 sign-off command `signoff`, which is the project's sign-off.
 
@@ -136,6 +141,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make scan_sim`, `make xcheck` | scan shift simulation of the routed netlists; four-state reset check |
 | `make bench_more` | the bench runs that the sign-off does not take, with the profile-path probe |
 | `make bench_gate_check` | the bench's clock gate model against the kit's latch in every run |
+| `make survivor_proofs`, `make survivor_proofs_open` | proofs that the sign-off draw's surviving mutants are equal to the RTL after reset, with the equivalence checker and with SymbiYosys, each with inputs that must fail ([tb/README.rst](tb/README.rst), Survivors of the release draw) |
 | `make congestion-kielce_bdc` | the top's global route with its overflow kept, the wires across the strip by bus and a picture |
 | `make check_floorplan-LEVEL` | floorplan and scan targets on the placed design |
 | `make equiv-LEVEL` | equivalence of the final netlist with the RTL |
