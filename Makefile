@@ -285,7 +285,7 @@ ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
 
 ci-sim-spoilt:
-	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad
+	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad bench_order_bad
 
 # the ECO's bench copies build apart, so they run side by side
 ci-sim-eco:

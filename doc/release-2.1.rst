@@ -180,7 +180,7 @@ Open items, by class:
   shows them at the top's ports (reasons in ``tb/README.rst``). The
   equivalence checker proved 7, 23, 28 and 91 and gave no answer for the
   other nine. After the release, SymbiYosys proved 100, 94 and 102, and 96,
-  109 and 27 under stated assumptions (A2 of 96 and 109 not discharged), so
+  109 and 27 under stated assumptions (A2 of 96 and 109 checked by a bench probe, not proved), so
   9, 8 and 99 rest on reading (``make survivor_proofs``, ``make
   survivor_proofs_open``). Review case G6 can be seen by no run.
 - The bench's runs take 91.0 s at the ECO top and 69.9 s at release 2.0's

@@ -161,14 +161,34 @@ bench_sum_bad:
 	python3 tb/spoil_peak_input.py --reverse-lanes --out $(BENCH_DIR)/sum_bad/rtl/kielce_bdc.sv
 	$(call bench_run,bench_sum_bad,$(BENCH_DIR)/sum_bad,$(BENCH_SUM_EXPECT),--rtl $(BENCH_DIR)/sum_bad/rtl/kielce_bdc.sv workload)
 
-.PHONY: bench_late_bad bench_depth_bad bench_sum_bad
+# The probe's order check of the weight unit's strobes must fail when every
+# pass, not only a sync pass, ends the weight.
+BENCH_ORDER_EXPECT := '^BENCH FAIL weight order: branch [0-3]'
 
-# Runs that the sign-off's bench does not take: those past its twelve, and
-# the profile probe, which reaches inside the design and binds in through
-# tb/run.sh only. Each must print BENCH PASS.
-BENCH_MORE_RUNS := workload syncreset pathearly pathlate
+bench_order_bad:
+	@mkdir -p $(BENCH_DIR)/order_bad/rtl
+	sed 's/\.last(pass_done \&\& sync_pass),/.last(pass_done),/' rtl/branch_reference.sv > $(BENCH_DIR)/order_bad/rtl/branch_reference.sv
+	! cmp -s rtl/branch_reference.sv $(BENCH_DIR)/order_bad/rtl/branch_reference.sv
+	$(call bench_run,bench_order_bad,$(BENCH_DIR)/order_bad,$(BENCH_ORDER_EXPECT),\
+	  --rtl $(BENCH_DIR)/order_bad/rtl/branch_reference.sv workload)
 
-bench_more: $(foreach run,$(BENCH_MORE_RUNS),bench_more-$(run))
+.PHONY: bench_late_bad bench_depth_bad bench_sum_bad bench_order_bad
+
+# Every run of both sign-off benches, with their seeds, and those past their
+# twelve, with the probe, which reaches inside the design and binds in
+# through tb/run.sh only: the profile path and the order of the weight
+# unit's strobes. Each must print BENCH PASS. bench_more-RUN runs one with
+# the default seed.
+BENCH_MORE_RUNS := syncreset pathearly pathlate
+BENCH_ALL_RUNS = $(shell python3 tb/bench_runs.py designs/bdc_branch.json designs/kielce_bdc.json $(BENCH_MORE_RUNS))
+
+bench_more:
+	@for run in $(BENCH_ALL_RUNS); do \
+	  mkdir -p $(BENCH_DIR)/more_$$run; \
+	  python3 scripts/run_check.py --name bench_more-$$run --log $(BENCH_DIR)/more_$$run/sim.log --timeout $(BENCH_TIMEOUT) \
+	    --pass '^BENCH PASS' --fail '^BENCH FAIL' -- tb/run.sh --build $(BENCH_DIR)/more_build \
+	    $$(echo $$run | tr : ' ') || exit 1; \
+	done
 
 bench_more-%:
 	@mkdir -p $(BENCH_DIR)/more_$*
@@ -248,7 +268,7 @@ eco_bench_spoilt-%:
 # model's enable must equal what the latch holds. The check must catch a copy
 # of the model that takes the enable at the falling edge.
 GATE_CHECK_DIR := $(BENCH_DIR)/gate_check
-GATE_CHECK_RUNS = $(shell python3 tb/bench_runs.py designs/bdc_branch.json designs/kielce_bdc.json $(BENCH_MORE_RUNS))
+GATE_CHECK_RUNS = $(BENCH_ALL_RUNS)
 GATE_CHECK_FAIL := '^BENCH FAIL|clock gate .*: enable'
 
 bench_gate_check:

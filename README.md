@@ -83,8 +83,8 @@ Open items of release 2.1, by class:
   the 8-cycle reset (`make survivor_proofs`) and gave no answer for the
   other nine. Of those, SymbiYosys proved 100, 94 and 102, and 96, 109 and
   27 only under stated assumptions, one of which (A2, the order of `start`
-  and `last` at the weight unit) is not discharged (`make
-  survivor_proofs_open`); 9, 8 and 99 rest on reading the RTL. The
+  and `last` at the weight unit) is checked by a bench probe in every run
+  but not proved (`make survivor_proofs_open`, `make bench_more`); 9, 8 and 99 rest on reading the RTL. The
   reset-term survivors passed the minimum
   reset from random start states and in mid-traffic. Review case G6 (a
   gate enable tied high in a free-running group) can be seen by no run, for
@@ -139,7 +139,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make check_route-LEVEL` | the route gate on a final database (constraints, macros, supplies, routing, slack) |
 | `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
 | `make scan_sim`, `make xcheck` | scan shift simulation of the routed netlists; four-state reset check |
-| `make bench_more` | the bench runs that the sign-off does not take, with the profile-path probe |
+| `make bench_more` | every bench run, those that the sign-off does not take among them, with the probe of the profile path and of the weight unit's strobe order |
 | `make bench_gate_check` | the bench's clock gate model against the kit's latch in every run |
 | `make survivor_proofs`, `make survivor_proofs_open` | proofs that the sign-off draw's surviving mutants are equal to the RTL after reset, with the equivalence checker and with SymbiYosys, each with inputs that must fail ([tb/README.rst](tb/README.rst), Survivors of the release draw) |
 | `make congestion-kielce_bdc` | the top's global route with its overflow kept, the wires across the strip by bus and a picture |
