@@ -284,19 +284,34 @@ def yosys(folder, step, script):
 def run(name, job, folder, budget):
     started = time.time()
     log = os.path.join(folder, "sby.log")
+    shutil.rmtree(os.path.join(folder, "job"), ignore_errors=True)
     with open(log, "w") as handle:
         process = subprocess.Popen(["sby", "-f", "-d", "job", f"{name}.sby"], cwd=folder, stdout=handle,
                                    stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            code = process.wait(timeout=budget)
-        except subprocess.TimeoutExpired:
-            # the engines run as children of sby, so the whole group goes
-            os.killpg(process.pid, signal.SIGTERM)
-            process.wait()
-            code = None
+        status_file = os.path.join(folder, "job", "status")
+        written = None
+        code = None
+        while code is None:
+            try:
+                code = process.wait(timeout=2)
+                break
+            except subprocess.TimeoutExpired:
+                pass
+            # SymbiYosys was seen to stay in its poll loop for minutes after
+            # writing its verdict, when the engine that lost had been
+            # stopped, so a written status ends the job after 20 s.
+            if written is None and os.path.exists(status_file) and open(status_file).read().split():
+                written = time.time()
+            if written is not None and time.time() - written > 20:
+                os.killpg(process.pid, signal.SIGTERM)
+                code = process.wait()
+            elif time.time() - started > budget:
+                # the engines run as children of sby, so the whole group goes
+                os.killpg(process.pid, signal.SIGTERM)
+                process.wait()
+                break
     seconds = time.time() - started
     status = "TIMEOUT"
-    status_file = os.path.join(folder, "job", "status")
     if code is not None and os.path.exists(status_file):
         status = open(status_file).read().split()[0]
     elif code is not None:
