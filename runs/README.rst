@@ -324,6 +324,33 @@ SRAM macros.
      - routed
      - 0
      - as run 16
+   * - ci5, CI on a clean clone of 5a11657
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI stopped at 33 min: survivor proofs stalled
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
+   * - ci6, CI on a clean clone of 108143e
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI stopped at 30 min: survivor proofs stalled
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
+   * - ci7, CI on a clean clone of ba6bd2e
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI passed in 18.1 min
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -349,3 +376,6 @@ last recorded sign-off of each level.
 
 ``2026-12-24-bench-and-ci-time.rst`` records the run time of the bench and of
 CI after release 2.0, with no new layout.
+``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
+check of the weight unit's strobe order and runs ci5 to ci7, with no new
+layout.

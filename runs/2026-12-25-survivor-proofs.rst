@@ -1,0 +1,114 @@
+Survivor proofs after release 2.1
+=================================
+
+Release 2.1 left nine of the thirteen survivors of the sign-off's draws
+resting on reading the RTL, because the equivalence checker gave no answer
+on them, and the four proofs that it did give had been run by hand from
+copies that were not kept. No RTL, layout script or sign-off configuration
+changed in this work, so no layout was built and the release figures stand.
+Every run here was on this machine on 25 December 2026.
+
+Proofs from committed files
+---------------------------
+
+Each survivor's edit is now a patch against ``rtl/`` in ``tb/survivors/``.
+``make survivor_proofs`` synthesizes each patched copy and proves it
+against the RTL after an 8-cycle reset with the equivalence checker, and
+``make survivor_proofs_open`` does the same for the survivors that the
+checker left open with Yosys and SymbiYosys standing in. Both are in CI and
+in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Time
+     - Outcome
+   * - p1a
+     - ``make survivor_proofs``, three proofs side by side, two threads each
+     - 653 s
+     - fails: 7 and 28 without an answer
+   * - p1b, p1c
+     - the same, one proof at a time on six threads
+     - 813 s, 831 s
+     - fails: 28 without an answer (632 s), all others as expected
+   * - p1d
+     - the same on eight threads
+     - 265 s
+     - passes: 7, 23, 28, 91 and the two G6 gates proved equal, 21 and the
+       link's error queue without reset rejected
+   * - p2
+     - ``make survivor_proofs_open``
+     - 6.2 min
+     - passes: 100, 94 and 102 proved, 96, 109 and 27 proved under stated
+       assumptions, every spoilt twin fails
+
+The checker's search depends on its thread count: 28 found no relation
+between the registers at two, four or six threads (up to 1,024 s) and is
+proved in 93 s at eight. The target therefore runs one proof at a time on
+eight threads.
+
+Mutants 9, 8 and 99 gave no answer from ``abc pdr`` in 600 s each at the
+whole branch, and the assumption A2 of 96 and 109 (every ``last`` of the
+weight unit after a ``start``) none in 1,200 s at the reference unit and
+900 s at the branch. The bench's probe now checks A2 in every run: ``make
+bench_more`` runs all 17 bench runs with it in 4.1 min and meets 76
+``last`` strobes, none out of order, and ``make bench_order_bad`` sees it
+fail on a reference unit that ends the weight with every pass::
+
+   bench_order_bad: caught as expected (160.5 s): BENCH FAIL weight order: branch 1's weight unit sees last without a start since the last one (probe cycle 208842)
+
+CI
+--
+
+Run ci5, ``.ci/run`` on a clean clone of 5a11657 with an empty HOME, had
+every group but the proofs done after about 17 minutes. Then SymbiYosys
+stayed in its poll loop for 11 minutes after writing its verdict on
+``load_idle`` (PASS), with its losing engine already stopped, and again for
+8 minutes after the spoilt twin of 96 had failed as expected. Such a job
+would have counted as a time-out at its 900 s budget, so the run was stopped
+there. Neither stall showed in the same target run alone in the work tree.
+The proof script then ended a job 20 s after the verdict was written. In
+run ci6 (108143e) that ended four stalls, but the spoilt twin of 94 stalled
+for 9 minutes before writing any verdict, after ``abc pdr`` had found its
+trace, while its second engine was being stopped, and the run was stopped
+there. Every stall came after SymbiYosys stopped a job's second engine, so
+each job now runs one engine, the one that proved or refuted it first when
+both ran. ``make survivor_proofs_open`` then passed in 6.9 minutes with
+an empty environment, as CI runs it, with no job over 12 s but 94's proof
+(328 s).
+
+Run ci7, ``.ci/run`` on a clean clone of ba6bd2e with an empty HOME,
+passed in 18.1 minutes (1,088 s): the lock check, both benches with
+coverage and mutants, the layout of both levels and the ECO top with their
+checks, ``bench_more`` with the probe in all 17 runs, ``bench_order_bad``,
+``make survivor_proofs`` (307 s) and ``make survivor_proofs_open``, with
+every proof and every spoilt twin as expected.
+
+Flat hold with the ECO top
+--------------------------
+
+Run 18's flat hold at the fast corner is +0.096 ns with the ECO top against
++0.115 ns with release 2.0's, on the same input path from ``sd_in[104]``,
+whose launch starts 19 ps earlier. From the two sessions' arrival lists
+(``build/flat*/func_fast.arrivals`` of run 18) the cause is the reference
+of the port budgets. The SDC takes the register whose clock arrival,
+midway between early and late, lies nearest the mean, and the hold check
+counts from that register's early arrival. In the ECO top the clock port's
+net carries 0.06 fF more, 9,973 of the 12,663 listed clock pins arrive up
+to 1 ps later, and the mean moves from 1.07513 to 1.07520 ns. The nearest
+register moved from ``u_branch0/u_transform.g_half[1].u_bank0.rdata[29]``
+(1.008 to 1.142 ns) to ``u_link.u_tx.job_tag[0]`` (0.990 to 1.161 ns). No
+path or clock pin moved by more than 1 ps.
+
+Not done
+--------
+
+- 9, 8 and 99 still rest on reading, and A2 is checked by simulation only.
+- The proofs of 100 and 102 compare no output while the reset is low, and
+  the term count behind 27's bound is read from the detector's schedule.
+- The spoilt twins show that the proofs' environment produces traces for
+  about 20 steps. No cover check shows that the deep proofs (94) are not
+  over-constrained beyond that.
+- No reset is run with both STATUS bits set at once.
