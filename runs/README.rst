@@ -335,7 +335,7 @@ SRAM macros.
      - as run 16
    * - ci6, CI on a clean clone of 108143e
      - bdc_branch, kielce_bdc, kielce_bdc_eco
-     - GDS, CI stopped at 30 min: survivor proofs stalled
+     - GDS, CI stopped at about 25 min: survivor proofs stalled
      - as run 17
      - 0.000
      - as run 17
