@@ -289,7 +289,7 @@ ci-sim-spoilt:
 
 # the ECO's bench copies build apart, so they run side by side
 ci-sim-eco:
-	$(MAKE) -j3 eco_bench_spoilt
+	$(MAKE) -j4 eco_bench_spoilt
 	$(MAKE) -j2 eco_bench eco_bench_bad
 
 ci-proofs:
@@ -389,7 +389,7 @@ signoff:
 	$(MAKE) -j2 signoff-kielce_bdc signoff-kielce_bdc_eco THREADS=$$(( ($(THREADS) + 1) / 2 ))
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
 	$(MAKE) equiv-kielce_bdc_eco eco_bench_bad eco_checks
-	$(MAKE) -j3 eco_bench_spoilt
+	$(MAKE) -j4 eco_bench_spoilt
 	$(MAKE) survivor_proofs survivor_proofs_open
 
 # Excerpts of the last sign-off's logs for runs/signoff/, with RUN naming the

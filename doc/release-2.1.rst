@@ -166,7 +166,8 @@ bit in the cycle of the other bit's event, the cycle of bit 8 against
 ``res_valid``, groups that leave out a ready branch which ``CTRL``
 disables, and a reset with bit 8 set. ``make eco_bench_bad`` shows both
 cases failing on release 2.0's RTL, and ``make eco_bench_spoilt`` shows five
-spoilt copies of the patched RTL each failing with its own line.
+spoilt copies of the patched RTL each failing with its own line. After the
+release, ``status_both`` joined the cases: a reset with both bits set.
 ``lockstep``, ``overlap`` and ``disabled`` expect bit 9 at their end on the
 ECO top.
 
@@ -188,7 +189,6 @@ Open items, by class:
   clock gate model took the top from 91 s to 49.9 s before the 10 dB resume
   case joined ``restart``, and the rest is the cost of 299 gated clocks in
   the simulator.
-- The STATUS cases run no reset with both bits set at once.
 - 151 neighbouring nets moved on Metal2 to Metal5; holding them was not
   tried.
 - As release 2.0: flat setup +0.194 ns against +0.275 ns; the SRAM crossing

@@ -1,9 +1,9 @@
 diff --git a/tb/bdc_status_cases.sv b/tb/bdc_status_cases.sv
 new file mode 100644
-index 0000000..7afbb3b
+index 0000000..5d882b6
 --- /dev/null
 +++ b/tb/bdc_status_cases.sv
-@@ -0,0 +1,313 @@
+@@ -0,0 +1,334 @@
 +// STATUS bits 8 and 9: runs status_group and status_result of the bench
 +`timescale 1ns/1ps
 +
@@ -239,6 +239,7 @@ index 0000000..7afbb3b
 +
 +  localparam int CROSS = 0;
 +  localparam int EDGE = 1;
++  localparam int BOTH = 2;
 +
 +  // load_partial's case with ctl_out_ready low up to the third result, so
 +  // bit 9 is set at every prof_go and bit 8 when the third result replaces
@@ -246,9 +247,11 @@ index 0000000..7afbb3b
 +  // in the cycle of the fourth prof_go. EDGE clears bit 8 one cycle after
 +  // the third result's res_valid. Bit 8 must then read 0, because the
 +  // result was taken at the edge that ends its res_valid cycle, where
-+  // status_result's write of that cycle left the bit set.
++  // status_result's write of that cycle left the bit set. BOTH writes
++  // nothing, so both bits are set after the third result, and a reset then
++  // clears both.
 +  task automatic run_crossing(int plan);
-+    string  name = plan == CROSS ? "status_cross" : "status_edge";
++    string  name = plan == CROSS ? "status_cross" : plan == EDGE ? "status_edge" : "status_both";
 +    longint first_go;
 +    longint fourth_go;
 +
@@ -266,13 +269,31 @@ index 0000000..7afbb3b
 +    if (plan == CROSS) begin
 +      replace_second(1, 0, CLEAR_GROUP, name);
 +      kielce_bdc_tb.check.status_flags = 2'b01;
-+    end else begin
++    end else if (plan == EDGE) begin
 +      replace_second(1, 1, CLEAR_RESULT, name);
++    end else begin
++      replace_second(1, 0, 32'd0, name);
++      kielce_bdc_tb.check.status_flags = 2'b11;
 +    end
 +    send_packets(name);
 +    check_status(plan == CROSS ? "status_cross: bit 9 written in the cycle of bit 8's event" :
-+                                 "status_edge: bit 8 written one cycle after the replacing result");
++                 plan == EDGE ? "status_edge: bit 8 written one cycle after the replacing result" :
++                                "status_both: bit 9 from the groups and bit 8 from the replacing result");
 +    if (plan == EDGE) return;
++
++    if (plan == BOTH) begin
++      kielce_bdc_tb.tuners_halt(1'b0);
++      kielce_bdc_tb.apply_reset(RESET_CYCLES);
++      kielce_bdc_tb.check.tuner_activity = 1'b0;
++      kielce_bdc_tb.check.reset_model();
++      kielce_bdc_tb.check.clear_expected();
++      kielce_bdc_tb.check.clear_results();
++      kielce_bdc_tb.wait_link_ready();
++      check_status("status_both: after a reset with both bits set");
++      kielce_bdc_tb.wait_cycles(2000);
++      check_status("status_both: 2,000 cycles after the reset");
++      return;
++    end
 +
 +    while (capture_of(1, 4) < 0) @(posedge kielce_bdc_tb.clk);
 +    fourth_go = first_go + capture_of(1, 4) - capture_of(1, 1);
@@ -318,7 +339,7 @@ index 0000000..7afbb3b
 +
 +endmodule
 diff --git a/tb/kielce_bdc_tb.sv b/tb/kielce_bdc_tb.sv
-index c07ad42..89907b4 100644
+index c07ad42..8e34d29 100644
 --- a/tb/kielce_bdc_tb.sv
 +++ b/tb/kielce_bdc_tb.sv
 @@ -132,6 +132,7 @@ module kielce_bdc_tb;
@@ -384,7 +405,7 @@ index c07ad42..89907b4 100644
  
      set_watchdog(case_cycles() + 300000);
      check.tuner_activity = 1'b1;
-@@ -2820,10 +2830,22 @@ module kielce_bdc_tb;
+@@ -2820,10 +2830,23 @@ module kielce_bdc_tb;
        end
        "resume": run_case("resume", MODE_EXACT, -1, 6000, 0, 1'b0);
        "latestart": run_case("latestart", MODE_EXACT, -1, 6000, 0, 1'b0);
@@ -404,12 +425,13 @@ index c07ad42..89907b4 100644
 +        u_status.run_result();
 +        u_status.run_crossing(u_status.CROSS);
 +        u_status.run_crossing(u_status.EDGE);
++        u_status.run_crossing(u_status.BOTH);
 +        u_status.run_masked();
 +      end
        "reset": run_reset();
        "silence": run_silence();
        "overlap": run_overlap();
-@@ -2831,6 +2853,15 @@ module kielce_bdc_tb;
+@@ -2831,6 +2854,16 @@ module kielce_bdc_tb;
        "pathearly": run_watched("pathearly");
        "pathlate": run_watched("pathlate");
        "weak": run_weak();
@@ -417,6 +439,7 @@ index c07ad42..89907b4 100644
 +        u_status.run_group();
 +        u_status.run_crossing(u_status.CROSS);
 +        u_status.run_crossing(u_status.EDGE);
++        u_status.run_crossing(u_status.BOTH);
 +      end
 +      "status_result": begin
 +        u_status.run_result();

@@ -86,6 +86,19 @@ checks, ``bench_more`` with the probe in all 17 runs, ``bench_order_bad``,
 ``make survivor_proofs`` (307 s) and ``make survivor_proofs_open``, with
 every proof and every spoilt twin as expected.
 
+STATUS reset with both bits set
+-------------------------------
+
+The ECO bench gained ``status_both`` in the ``status_group`` run (and so in
+``link``): ``load_partial``'s case with ``ctl_out_ready`` low and no write,
+so that after the third result both bits read 1, then a 10-cycle reset that
+must clear both. ``make eco_bench`` passes with it on the patched RTL. The
+``reset`` spoilt copy (no reset of bit 8) now has a set of its own and fails
+in both of its runs::
+
+   eco_bench_spoilt-reset-status_result: caught as expected (646.3 s): BENCH FAIL status_masked: after a reset with bit 8 set: register 00000007 reads 00000100, expected 00000000 (cycle 697550)
+   eco_bench_spoilt-reset-status_group: caught as expected (27.3 s): BENCH FAIL status_both: after a reset with both bits set: register 00000007 reads 00000100, expected 00000000 (cycle 1525808)
+
 Flat hold with the ECO top
 --------------------------
 
@@ -111,4 +124,3 @@ Not done
 - The spoilt twins show that the proofs' environment produces traces for
   about 20 steps. No cover check shows that the deep proofs (94) are not
   over-constrained beyond that.
-- No reset is run with both STATUS bits set at once.

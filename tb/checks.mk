@@ -233,33 +233,37 @@ eco_bench_bad:
 .PHONY: eco_bench eco_bench_bad
 
 # eco_bench_spoilt puts the patches of eco/spoil/ on copies of the patched
-# RTL, and the run that holds the case for each patch must fail with the line
+# RTL, and each run that holds a case for a patch must fail with the line
 # given. A Verilator build takes about seven minutes, so one copy carries two
 # patches where each is caught in a different run and the other run passes
-# on it: late alone, cross_result with masked, cross_group with reset.
-ECO_SPOIL_SETS := late result group
+# on it: late alone, cross_result with masked, cross_group alone, and reset
+# alone, since both of its runs catch it.
+ECO_SPOIL_SETS := late result group reset
 ECO_SPOIL_SET_late := late
 ECO_SPOIL_SET_result := cross_result masked
-ECO_SPOIL_SET_group := cross_group reset
+ECO_SPOIL_SET_group := cross_group
+ECO_SPOIL_SET_reset := reset
 
-ECO_SPOIL_RUN_late := status_group
-ECO_SPOIL_RUN_masked := status_result
-ECO_SPOIL_RUN_reset := status_result
-ECO_SPOIL_RUN_cross_result := status_group
-ECO_SPOIL_RUN_cross_group := status_group
+ECO_SPOIL_RUNS_late := status_group
+ECO_SPOIL_RUNS_masked := status_result
+ECO_SPOIL_RUNS_reset := status_result status_group
+ECO_SPOIL_RUNS_cross_result := status_group
+ECO_SPOIL_RUNS_cross_group := status_group
 
-ECO_SPOIL_late := '^BENCH FAIL status_edge: bit 8 written one cycle after the replacing result: register 00000007 reads 00000303, expected 00000203'
-ECO_SPOIL_masked := '^BENCH FAIL status_masked: groups without the ready branch that CTRL disables: register 00000007 reads 00000303, expected 00000103'
-ECO_SPOIL_reset := '^BENCH FAIL status_masked: after a reset with bit 8 set: register 00000007 reads 00000100, expected 00000000'
-ECO_SPOIL_cross_result := '^BENCH FAIL status_cross: bit 9 written in the cycle of bit 8.s event: register 00000007 reads 00000003, expected 00000103'
-ECO_SPOIL_cross_group := '^BENCH FAIL status_cross: bit 8 written in the cycle of bit 9.s event: register 00000007 reads 00000003, expected 00000203'
+ECO_SPOIL_late_status_group := '^BENCH FAIL status_edge: bit 8 written one cycle after the replacing result: register 00000007 reads 00000303, expected 00000203'
+ECO_SPOIL_masked_status_result := '^BENCH FAIL status_masked: groups without the ready branch that CTRL disables: register 00000007 reads 00000303, expected 00000103'
+ECO_SPOIL_reset_status_result := '^BENCH FAIL status_masked: after a reset with bit 8 set: register 00000007 reads 00000100, expected 00000000'
+ECO_SPOIL_reset_status_group := '^BENCH FAIL status_both: after a reset with both bits set: register 00000007 reads 00000100, expected 00000000'
+ECO_SPOIL_cross_result_status_group := '^BENCH FAIL status_cross: bit 9 written in the cycle of bit 8.s event: register 00000007 reads 00000003, expected 00000103'
+ECO_SPOIL_cross_group_status_group := '^BENCH FAIL status_cross: bit 8 written in the cycle of bit 9.s event: register 00000007 reads 00000003, expected 00000203'
 
 eco_bench_spoilt: $(foreach set,$(ECO_SPOIL_SETS),eco_bench_spoilt-$(set))
 
 eco_bench_spoilt-%:
 	$(call eco_bench_tree,$(ECO_BENCH_DIR)/spoilt_$*,$(ECO_RTL_PATCH) $(foreach spoil,$(ECO_SPOIL_SET_$*),eco/spoil/$(spoil).patch) $(ECO_BENCH_PATCH))
-	$(foreach spoil,$(ECO_SPOIL_SET_$*),$(call eco_bench_run,eco_bench_spoilt-$(spoil),$(ECO_BENCH_DIR)/spoilt_$*,$(ECO_SPOIL_RUN_$(spoil)),\
-	  --expect-fail $(or $(ECO_SPOIL_$(spoil)),$(error eco_bench_spoilt: no line given for $(spoil)))) && ) true
+	$(foreach spoil,$(ECO_SPOIL_SET_$*),$(foreach run,$(ECO_SPOIL_RUNS_$(spoil)),\
+	  $(call eco_bench_run,eco_bench_spoilt-$(spoil)-$(run),$(ECO_BENCH_DIR)/spoilt_$*,$(run),\
+	  --expect-fail $(or $(ECO_SPOIL_$(spoil)_$(run)),$(error eco_bench_spoilt: no line given for $(spoil) in $(run)))) && )) true
 
 .PHONY: eco_bench_spoilt
 

@@ -98,8 +98,6 @@ Open items of release 2.1, by class:
   three attempts and their figures are in [tb/README.rst](tb/README.rst)
   (clock gate model, run time). Only fewer gates in the frozen RTL, or
   other simulator options than the sign-off's, would lower it further.
-- STATUS cases: no reset is run with both bits set at once (bit 9 is reset
-  in `status_group` and bit 8 in `status_masked`).
 - Masks: the router moved wires of 151 neighbouring nets on Metal2 to
   Metal5 to make room for the change's 34 nets; holding them as special
   nets was not tried, so four metal and four via masks change.
