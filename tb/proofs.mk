@@ -5,7 +5,7 @@
 PROOF_DIR := $(BUILD)/proofs
 PROOF_BUDGET ?= 900
 
-SURVIVOR_PROOFS := top_96 top_100 top_109 branch_27 branch_94 branch_102 load_idle
+SURVIVOR_PROOFS := top_96 top_100 top_109 branch_27 branch_94 branch_102 load_idle weight_order pass_order
 SURVIVOR_SPOILT := $(addsuffix _spoilt,$(SURVIVOR_PROOFS))
 
 # tried without an answer, see tb/README.rst
