@@ -5,11 +5,11 @@
 PROOF_DIR := $(BUILD)/proofs
 PROOF_BUDGET ?= 900
 
-SURVIVOR_PROOFS := top_96 top_100 top_109 branch_27 branch_94 branch_102 load_idle weight_order pass_order branch_8
+SURVIVOR_PROOFS := top_96 top_100 top_109 branch_27 branch_94 branch_102 load_idle weight_order pass_order branch_8 branch_99
 SURVIVOR_SPOILT := $(addsuffix _spoilt,$(SURVIVOR_PROOFS))
 
 # tried without an answer, see tb/README.rst
-SURVIVOR_OPEN := top_9 branch_99 weight_sequence weight_sequence_branch
+SURVIVOR_OPEN := top_9 weight_sequence weight_sequence_branch
 
 .PHONY: survivor_proofs_open survivor_proofs_tries
 survivor_proofs_open:
