@@ -179,10 +179,11 @@ Open items, by class:
   branch mutants 8, 27, 94, 99 and 102. No stimulus within the interface
   shows them at the top's ports (reasons in ``tb/README.rst``). The
   equivalence checker proved 7, 23, 28 and 91 and gave no answer for the
-  other nine. After the release, SymbiYosys proved 100, 94 and 102, and 96,
-  109 and 27 under stated assumptions (A2 of 96 and 109 checked by a bench probe, not proved), so
-  9, 8 and 99 rest on reading (``make survivor_proofs``, ``make
-  survivor_proofs_open``). Review case G6 can be seen by no run.
+  other nine. After the release, SymbiYosys proved 100, 94, 102, 8 and 99,
+  proved 96 and 109 under assumptions A1 and A2, which are themselves
+  proved at the branch, and 27 under a stated bound, so only 9 rests on
+  reading (``make survivor_proofs``, ``make survivor_proofs_open``). Review
+  case G6 can be seen by no run.
 - The bench's runs take 91.0 s at the ECO top and 69.9 s at release 2.0's
   top in run 18 (33.1 s at the branch), over the 40 s guideline. The bench's
   clock gate model took the top from 91 s to 49.9 s before the 10 dB resume

@@ -81,10 +81,10 @@ Open items of release 2.1, by class:
   top's ports, and [tb/README.rst](tb/README.rst) gives the reason for each.
   The equivalence checker proved 7, 23, 28 and 91 equal to the RTL after
   the 8-cycle reset (`make survivor_proofs`) and gave no answer for the
-  other nine. Of those, SymbiYosys proved 100, 94 and 102, and 96, 109 and
-  27 only under stated assumptions, one of which (A2, the order of `start`
-  and `last` at the weight unit) is checked by a bench probe in every run
-  but not proved (`make survivor_proofs_open`, `make bench_more`); 9, 8 and 99 rest on reading the RTL. The
+  other nine. Of those, SymbiYosys proved 100, 94, 102, 8 and 99, proved
+  96 and 109 under assumptions A1 and A2, which are themselves proved at
+  the branch, and 27 under a stated bound, so only 9 rests on reading the
+  RTL (`make survivor_proofs_open`). The
   reset-term survivors passed the minimum
   reset from random start states and in mid-traffic. Review case G6 (a
   gate enable tied high in a free-running group) can be seen by no run, for
