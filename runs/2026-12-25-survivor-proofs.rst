@@ -43,6 +43,12 @@ in ``make signoff``.
      - 6.2 min
      - passes: 100, 94 and 102 proved, 96, 109 and 27 proved under stated
        assumptions, every spoilt twin fails
+   * - p3
+     - ``make survivor_proofs_open`` with ``weight_order``, ``pass_order``
+       and the new jobs of 8 and 99
+     - 7.8 min (8.1 min in a repeat from an empty folder)
+     - passes: A1 and A2 proved at the branch in two jobs, so 96 and 109
+       are proved outright; 8 and 99 proved; every spoilt twin fails
 
 The checker's search depends on its thread count: 28 found no relation
 between the registers at two, four or six threads (up to 1,024 s) and is
@@ -58,6 +64,24 @@ bench_more`` runs all 17 bench runs with it in 4.1 min and meets 76
 fail on a reference unit that ends the weight with every pass::
 
    bench_order_bad: caught as expected (160.5 s): BENCH FAIL weight order: branch 1's weight unit sees last without a start since the last one (probe cycle 208842)
+
+Run p3 then proved A2 in two jobs that close by k-induction over two clock
+cycles once they carry the right lemmas. ``weight_order`` proves A1 and A2
+at the reference unit, given that ``pass_start`` never comes while
+``pass_done`` is high or a product is handed over, and ``pass_order``
+proves that condition at the whole branch from the sequencer's forward state
+and its ``op_finished`` flag. The lemma that closed the first job says that
+the second stage holds the first half of a product only while the first
+stage holds the same carrier; the earlier one allowed two final carriers in
+flight, which is the trace that k-induction had found. Mutants 8 and 99
+closed the same way, 8 with a count of cycles since the transform's last
+start and 99 with lemmas on the sequencer's states while a sync pass is
+open. The job of 8 that gave no answer had compared ``est_weight`` in every
+cycle, which the mutant does change while the weight is busy. It now
+compares it with ``est_valid``, as the slice takes it. Mutant 9 was not
+proved: its reference unit starts a pass at the end of the load, so the two
+copies' reference registers and their reads of the stored word differ for
+the whole forward transform, and a proof needs a model of each copy's SRAM.
 
 CI
 --
@@ -118,9 +142,9 @@ path or clock pin moved by more than 1 ps.
 Not done
 --------
 
-- 9, 8 and 99 still rest on reading, and A2 is checked by simulation only.
-- The proofs of 100 and 102 compare no output while the reset is low, and
-  the term count behind 27's bound is read from the detector's schedule.
+- 9 still rests on reading, and 27 on a term count read from the
+  detector's schedule.
+- The proofs of 100 and 102 compare no output while the reset is low.
 - The spoilt twins show that the proofs' environment produces traces for
   about 20 steps. No cover check shows that the deep proofs (94) are not
   over-constrained beyond that.
