@@ -123,6 +123,27 @@ in both of its runs::
    eco_bench_spoilt-reset-status_result: caught as expected (646.3 s): BENCH FAIL status_masked: after a reset with bit 8 set: register 00000007 reads 00000100, expected 00000000 (cycle 697550)
    eco_bench_spoilt-reset-status_group: caught as expected (27.3 s): BENCH FAIL status_both: after a reset with both bits set: register 00000007 reads 00000100, expected 00000000 (cycle 1525808)
 
+Run so_eco5 is the ECO top's sign-off on this bench, ``signoff run
+signoff/kielce_bdc_eco.toml -j 6 --only design,bench,coverage,mutants,gatesim``
+in the work tree after ``make eco_sources``, while CI run ci8 ran beside
+it. Every item passed::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 1495 s
+           note: the runs took 104 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 1536 s
+   PASS  gatesim      24 of 24 items passed, 2456 s
+   PASS  mutants      3 of 3 items passed, 3066 s
+
+Coverage is 98.2% of lines and 98.0% of branches and the mutants 26 of 30
+and 16 of 20, as in run 18, with the same survivors.
+
+Run ci8, ``.ci/run`` on a clean clone of 27fad97, failed after 22 minutes:
+the four spoilt ECO copies, building side by side while so_eco5 ran its
+gate-level runs beside CI (load up to 26), each ran out of the 900 s that a
+bench run was given before its Verilator build ended. The first run in a
+build folder counts its build, so bench runs now time out at 1,800 s.
+
 Flat hold with the ECO top
 --------------------------
 
