@@ -144,6 +144,12 @@ gate-level runs beside CI (load up to 26), each ran out of the 900 s that a
 bench run was given before its Verilator build ended. The first run in a
 build folder counts its build, so bench runs now time out at 1,800 s.
 
+Run ci9, ``.ci/run`` on a clean clone of f72a7ee with an empty HOME and
+nothing else running, passed in 24.3 minutes (1,456 s). The ECO's group
+ended last: its four spoilt copies built side by side and were caught in
+737 to 774 s, each with its line (``status_both`` among them), and then
+``eco_bench`` and ``eco_bench_bad`` took another 11 minutes.
+
 Flat hold with the ECO top
 --------------------------
 

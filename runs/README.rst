@@ -351,6 +351,24 @@ SRAM macros.
      - routed
      - 0
      - as run 16
+   * - ci8, CI on a clean clone of 27fad97
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI failed at 22.4 min: bench time-outs in spoilt copies' builds
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
+   * - ci9, CI on a clean clone of f72a7ee
+     - bdc_branch, kielce_bdc, kielce_bdc_eco
+     - GDS, CI passed in 24.3 min
+     - as run 17
+     - 0.000
+     - as run 17
+     - routed
+     - 0
+     - as run 16
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -377,5 +395,5 @@ last recorded sign-off of each level.
 ``2026-12-24-bench-and-ci-time.rst`` records the run time of the bench and of
 CI after release 2.0, with no new layout.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
-check of the weight unit's strobe order and runs ci5 to ci7, with no new
-layout.
+check of the weight unit's strobe order, the ECO bench's ``status_both``
+and runs ci5 to ci9, with no new layout.

@@ -127,7 +127,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (18.1 minutes for commit ba6bd2e, run ci7 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst)) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst)) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels and the ECO top to GDS, the hand-off views and their check, the sign-off command on the branch, then on release 2.0's top and the ECO top, and the project's own checks, the survivor proofs among them; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make kielce_bdc_eco` | the metal-only ECO top of release 2.1 on release 2.0's routed top, from the patches in `eco/` ([flow/README.rst](flow/README.rst)) |
