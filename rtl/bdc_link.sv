@@ -32,7 +32,8 @@ module bdc_link (
   output logic                                       result_packets,
   output logic [7:0]                                 peak_threshold,
   output logic [15:0]                                go_timeout,
-  output logic [3:0]                                 signal_bits
+  output logic [3:0]                                 signal_bits,
+  input  logic                                       group_partial
 );
 
   import bdc_pkg::*;
@@ -81,6 +82,8 @@ module bdc_link (
   logic [7:0]   win_guard;
   logic [7:0]   status_count;
   logic         status_overwrite;
+  logic         status_partial;
+  logic [1:0]   status_clear;
   logic [25:0]  result;
   logic         threshold_clk;
   logic         timeout_clk;
@@ -216,7 +219,7 @@ module bdc_link (
         5'h04: register_data = 32'(signal_bits);
         5'h05: register_data = 32'(win_guard);
         5'h06: register_data = {5'd0, result[25:15], 1'b0, result[14:0]};
-        5'h07: register_data = {23'd0, status_overwrite, status_count};
+        5'h07: register_data = {22'd0, status_partial, status_overwrite, status_count};
         default: register_data = '0;
       endcase
     end
@@ -307,11 +310,17 @@ module bdc_link (
     end
   end
 
+  // STATUS bits 8 and 9 are cleared by writing 1 to them. An event in the
+  // cycle of the clearing write wins, so that it is never lost.
+  assign status_clear = write_valid && write_addr == 16'h0007 ? write_data[9:8] : 2'b00;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_overwrite <= 1'b0;
-    end else if (result_overwrite) begin
-      status_overwrite <= 1'b1;
+      status_partial <= 1'b0;
+    end else begin
+      status_overwrite <= result_overwrite || (status_overwrite && !status_clear[0]);
+      status_partial <= group_partial || (status_partial && !status_clear[1]);
     end
   end
 

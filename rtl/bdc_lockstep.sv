@@ -4,7 +4,8 @@
 // The group mask goes out with prof_go so that each slice can pick its
 // weight. The mask and the settings that the profile uses are held from
 // prof_go until the next group, and a repeat of the last group's index is
-// marked for discarding.
+// marked for discarding. A group that starts without every enabled branch
+// is flagged to STATUS.
 module bdc_lockstep (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -18,6 +19,7 @@ module bdc_lockstep (
   input  logic [3:0]                                 signal_bits,
   input  logic                                       result_packets,
   output logic                                       prof_go,
+  output logic                                       group_partial,
   output logic [3:0]                                 prof_group,
   output logic [bdc_pkg::SYMBOL_BITS-1:0]            group_symbol,
   output logic                                       group_discard,
@@ -80,6 +82,9 @@ module bdc_lockstep (
     timer_load = wait_start || state == WAIT;
     hold_load = go || state == HOLD;
   end
+
+  // group start without some enabled branch, for STATUS bit 9
+  assign group_partial = go && group != enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

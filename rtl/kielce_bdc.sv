@@ -98,6 +98,7 @@ module kielce_bdc (
   logic [3:0][SYMBOL_BITS-1:0]            prof_symbol;
   logic [3:0]                             det_valid;
   logic                                   prof_go;
+  logic                                   group_partial;
   logic [3:0]                             prof_group;
   logic [1:0]                             slice_go;
   logic [3:0]                             slice_go_member;
@@ -604,7 +605,8 @@ module kielce_bdc (
     .result_packets(result_packets),
     .peak_threshold(peak_threshold),
     .go_timeout(go_timeout),
-    .signal_bits(signal_bits)
+    .signal_bits(signal_bits),
+    .group_partial(group_partial)
   );
 
   bdc_lockstep u_lockstep (
@@ -620,6 +622,7 @@ module kielce_bdc (
     .signal_bits(signal_bits),
     .result_packets(result_packets),
     .prof_go(prof_go),
+    .group_partial(group_partial),
     .prof_group(prof_group),
     .group_symbol(group_symbol),
     .group_discard(group_discard),
