@@ -118,3 +118,74 @@ eco_checks: $(ECO)/6_final.gds
 
 # Equivalence of the ECO's final netlist with the patched RTL:
 # equiv-kielce_bdc_eco in tools/equiv.mk.
+
+# Bench of the functional ECO. eco/bench.patch goes onto a copy of tb/ as the
+# ECO stage applies it, and the copy's tb/run.sh runs what
+# designs/kielce_bdc_eco_runs.json adds to the release's runs (ECO_BENCH_RUNS
+# names others). eco_bench takes the RTL with eco/rtl.patch and must pass.
+# eco_bench_bad takes release 2.0's RTL, on which every added run must fail
+# with the line given for it below. BENCH_DIR and BENCH_TIMEOUT come from
+# tb/checks.mk.
+ECO_BENCH_DIR := $(BENCH_DIR)/eco
+ECO_BENCH_RUNS_FILE := designs/kielce_bdc_eco_runs.json
+ECO_BENCH_ADDED = $(shell python3 tb/eco_bench.py --runs $(ECO_BENCH_RUNS_FILE) --list added)
+ECO_BENCH_RUNS = $(ECO_BENCH_ADDED)
+
+ECO_BENCH_BAD_status_group := '^BENCH FAIL status_group: after a group that timed out without branch 2: register 00000007 reads 00000001, expected 00000201'
+ECO_BENCH_BAD_status_result := '^BENCH FAIL status_result: burst across STATUS: register 00000007 reads 00000103, expected 00000003'
+
+# $(call eco_bench_tree,DIR,PATCHES)
+eco_bench_tree = python3 tb/eco_bench.py --runs $(ECO_BENCH_RUNS_FILE) --tree $(1) $(foreach patch,$(2),--patch $(patch))
+
+# $(call eco_bench_run,NAME,DIR,RUN,EXPECT)
+eco_bench_run = python3 scripts/run_check.py --name $(1) --log $(2)/$(3).log --timeout $(BENCH_TIMEOUT) \
+	  --pass '^BENCH PASS' --fail '^BENCH FAIL' $(4) \
+	  -- $(2)/tb/run.sh --build $(abspath $(2))/build $$(python3 tb/eco_bench.py --runs $(ECO_BENCH_RUNS_FILE) --args $(3))
+
+eco_bench:
+	$(if $(ECO_BENCH_RUNS),,$(error eco_bench: no runs from $(ECO_BENCH_RUNS_FILE)))
+	$(call eco_bench_tree,$(ECO_BENCH_DIR)/patched,$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+	$(foreach run,$(ECO_BENCH_RUNS),$(call eco_bench_run,eco_bench-$(run),$(ECO_BENCH_DIR)/patched,$(run),) && ) true
+
+eco_bench_bad:
+	$(if $(ECO_BENCH_ADDED),,$(error eco_bench_bad: no runs from $(ECO_BENCH_RUNS_FILE)))
+	$(call eco_bench_tree,$(ECO_BENCH_DIR)/release,$(ECO_BENCH_PATCH))
+	$(foreach run,$(ECO_BENCH_ADDED),$(call eco_bench_run,eco_bench_bad-$(run),$(ECO_BENCH_DIR)/release,$(run),\
+	  --expect-fail $(or $(ECO_BENCH_BAD_$(run)),$(error eco_bench_bad: no line given for run $(run)))) && ) true
+
+.PHONY: eco_bench eco_bench_bad
+
+# eco_bench_spoilt puts the patches of eco/spoil/ on copies of the patched
+# RTL, and each run that holds a case for a patch must fail with the line
+# given. A Verilator build takes about seven minutes, so one copy carries two
+# patches where each is caught in a different run and the other run passes
+# on it: late alone, cross_result with masked, cross_group alone, and reset
+# alone, since both of its runs catch it.
+ECO_SPOIL_SETS := late result group reset
+ECO_SPOIL_SET_late := late
+ECO_SPOIL_SET_result := cross_result masked
+ECO_SPOIL_SET_group := cross_group
+ECO_SPOIL_SET_reset := reset
+
+ECO_SPOIL_RUNS_late := status_group
+ECO_SPOIL_RUNS_masked := status_result
+ECO_SPOIL_RUNS_reset := status_result status_group
+ECO_SPOIL_RUNS_cross_result := status_group
+ECO_SPOIL_RUNS_cross_group := status_group
+
+ECO_SPOIL_late_status_group := '^BENCH FAIL status_edge: bit 8 written one cycle after the replacing result: register 00000007 reads 00000303, expected 00000203'
+ECO_SPOIL_masked_status_result := '^BENCH FAIL status_masked: groups without the ready branch that CTRL disables: register 00000007 reads 00000303, expected 00000103'
+ECO_SPOIL_reset_status_result := '^BENCH FAIL status_masked: after a reset with bit 8 set: register 00000007 reads 00000100, expected 00000000'
+ECO_SPOIL_reset_status_group := '^BENCH FAIL status_both: after a reset with both bits set: register 00000007 reads 00000100, expected 00000000'
+ECO_SPOIL_cross_result_status_group := '^BENCH FAIL status_cross: bit 9 written in the cycle of bit 8.s event: register 00000007 reads 00000003, expected 00000103'
+ECO_SPOIL_cross_group_status_group := '^BENCH FAIL status_cross: bit 8 written in the cycle of bit 9.s event: register 00000007 reads 00000003, expected 00000203'
+
+eco_bench_spoilt: $(foreach set,$(ECO_SPOIL_SETS),eco_bench_spoilt-$(set))
+
+eco_bench_spoilt-%:
+	$(call eco_bench_tree,$(ECO_BENCH_DIR)/spoilt_$*,$(ECO_RTL_PATCH) $(foreach spoil,$(ECO_SPOIL_SET_$*),eco/spoil/$(spoil).patch) $(ECO_BENCH_PATCH))
+	$(foreach spoil,$(ECO_SPOIL_SET_$*),$(foreach run,$(ECO_SPOIL_RUNS_$(spoil)),\
+	  $(call eco_bench_run,eco_bench_spoilt-$(spoil)-$(run),$(ECO_BENCH_DIR)/spoilt_$*,$(run),\
+	  --expect-fail $(or $(ECO_SPOIL_$(spoil)_$(run)),$(error eco_bench_spoilt: no line given for $(spoil) in $(run)))) && )) true
+
+.PHONY: eco_bench_spoilt
