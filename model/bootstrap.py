@@ -1,4 +1,4 @@
-"""Transmitted bootstrap: sequences, carriers, symbols and the signaling shift."""
+"""Transmitted bootstrap of ATSC A/321: sequences, carriers, symbols and the signaling shift."""
 
 import numpy as np
 
@@ -36,10 +36,26 @@ def pn_bits(count, seed=PN_SEED):
     return bits
 
 
+def pn_output(symbol, i):
+    """Generator output that gives the sign of sequence index i in a symbol (-1 for DC).
+
+    A symbol takes 749 outputs. They run up the indices below DC and back
+    down from the top, so carriers -m and +m share one sign.
+    """
+    i = np.asarray(i)
+    mirrored = np.where(i < HALF_BAND, i, ZC_LENGTH - 1 - i)
+    return np.where(i == HALF_BAND, -1, HALF_BAND * symbol + mirrored)
+
+
 def pn_signs(symbols, seed=PN_SEED):
-    """Sign c_n(i) = 1 - 2 p for symbols 0 .. symbols - 1, shape (symbols, 1499)."""
-    bits = pn_bits(ZC_LENGTH * symbols, seed)
-    return (1 - 2 * bits).reshape(symbols, ZC_LENGTH)
+    """Sign c_n(i) = 1 - 2 p for symbols 0 .. symbols - 1, shape (symbols, 1499); DC gets +1."""
+    outputs = [pn_output(n, np.arange(ZC_LENGTH)) for n in range(symbols)]
+    bits = pn_bits(max(int(output.max()) for output in outputs) + 1, seed)
+    signs = np.ones((symbols, ZC_LENGTH), dtype=np.int64)
+    for n, output in enumerate(outputs):
+        active = output >= 0
+        signs[n, active] = 1 - 2 * bits[output[active]]
+    return signs
 
 
 def zadoff_chu():
@@ -85,28 +101,36 @@ def gray_decode(code, width):
 
 
 def relative_shift(bits, signal_bits):
-    return gray_encode(bits) << (11 - signal_bits)
+    """R of a symbol: the bits' Gray decoding on top, then the half step."""
+    shift = gray_decode(bits, signal_bits) << (11 - signal_bits)
+    if signal_bits < 11:
+        shift |= 1 << (10 - signal_bits)
+    return shift
 
 
 # Time-domain symbols
 def a_part(spectrum, shift):
-    """Unit-power A part, delayed cyclically by shift samples."""
+    """Unit-power A part, advanced cyclically by shift samples."""
     base = np.fft.ifft(spectrum) * FFT_SIZE / np.sqrt(ZC_LENGTH - 1)
-    return np.roll(base, shift)
+    return np.roll(base, -shift)
 
 
-def b_part(a):
-    # The frequency shift runs from phase 0 at B's first sample.
-    t = np.arange(PART_B)
-    return a[:PART_B] * np.exp(2j * np.pi * t / FFT_SIZE)
+def sync_b(a):
+    n = np.arange(PART_B)
+    return a[FFT_SIZE - PART_B:] * np.exp(2j * np.pi * (n + PART_C) / FFT_SIZE)
+
+
+def signaling_b(a):
+    n = np.arange(PART_B)
+    return a[FFT_SIZE - PART_C:FFT_SIZE - PART_C + PART_B] * np.exp(-2j * np.pi * (n - PART_C) / FFT_SIZE)
 
 
 def sync_symbol(a):
-    return np.concatenate([a[-PART_C:], a, b_part(a)])
+    return np.concatenate([a[-PART_C:], a, sync_b(a)])
 
 
 def signaling_symbol(a):
-    return np.concatenate([b_part(a), a[-PART_C:], a])
+    return np.concatenate([signaling_b(a), a[-PART_C:], a])
 
 
 def bootstrap(bit_words, signal_bits, seed=PN_SEED):
@@ -123,6 +147,8 @@ def bootstrap(bit_words, signal_bits, seed=PN_SEED):
     pieces = []
     for n in range(symbols):
         a = a_part(carriers(signs[n]), shifts[n])
+        if n == symbols - 1:
+            a = -a
         pieces.append(sync_symbol(a) if n == 0 else signaling_symbol(a))
     return np.concatenate(pieces), shifts
 

@@ -27,12 +27,12 @@ def inverse_error(p_re, p_im):
 
 
 def decodes_back(signal_bits):
-    """Every word survives shift and decode, also off by up to half a step."""
+    """Every word survives shift and decode, also with the peak off by up to half a step."""
     half = 1 << (10 - signal_bits) if signal_bits <= 10 else 0
     for word in range(1 << signal_bits):
         shift = bootstrap.relative_shift(word, signal_bits)
         for error in (-half, 0, half - 1) if half else (0,):
-            if top.decode((shift + error) % 2048, signal_bits) != word:
+            if top.decode((2048 - shift - error) % 2048, signal_bits) != word:
                 return False
     return True
 
@@ -71,22 +71,86 @@ def decoded_words(tuner, symbols, signal_bits=8):
     return [g["bits"] for g in groups if g["result"]]
 
 
-def without_b_part(samples):
+def repeated_b_part(samples):
+    """The plan's earlier sync, whose B repeats the start of A, so S stays high over B."""
     samples = samples.copy()
-    noise = np.random.default_rng(3).standard_normal((2, bootstrap.PART_B)) / np.sqrt(2)
-    samples[bootstrap.SYNC_A_START + bootstrap.PART_A:bootstrap.SYMBOL_SAMPLES] = noise[0] + 1j * noise[1]
+    a = samples[bootstrap.SYNC_A_START:bootstrap.SYNC_A_START + bootstrap.PART_A]
+    turn = np.exp(2j * np.pi * np.arange(bootstrap.PART_B) / bootstrap.FFT_SIZE)
+    samples[bootstrap.SYNC_A_START + bootstrap.PART_A:bootstrap.SYMBOL_SAMPLES] = a[:bootstrap.PART_B] * turn
     return samples
+
+
+# Figures read from gr-atsc3, bootstrap generator (the bootstrap of major
+# version 0, minor version 0, with three signaling symbols of 8 bits)
+GR_PN_FIRST_32 = 0x5B1D019D
+GR_PN_OUTPUT = {(1, 0): 749, (1, 748): 1497, (1, 750): 1497, (1, 1498): 749, (3, 0): 2247, (3, 1000): 2745}
+GR_SHIFT = {0x00: 4, 0x01: 12, 0x80: 2044, 0x24: 452, 0xA5: 1588, 0x90: 1796, 0xE1: 1524, 0xC0: 1028}
+GR_WORDS = [0x90, 0xE1, 0xC0]
+GR_SAMPLES = {0: -0.998471 + 0.457155j, 1000: 1.159282 + 0.484668j, 2600: -0.362345 + 0.719873j,
+              3500: 0.356036 - 1.011762j, 5000: -1.634958 - 0.080250j, 12287: 0.661509 + 0.021576j}
+GR_SAMPLE_ERROR = 2e-6
+
+
+def b_phases(samples, symbol):
+    """Phase of B over the A samples that it repeats, at n = 0 and 503, in 2,048ths of a turn."""
+    base = bootstrap.SYMBOL_SAMPLES * symbol
+    if symbol == 0:
+        b_start = base + bootstrap.SYNC_A_START + bootstrap.PART_A
+        a_start = base + bootstrap.SYNC_A_START + bootstrap.FFT_SIZE - bootstrap.PART_B
+    else:
+        b_start = base
+        a_start = base + bootstrap.SIGNALING_A_START + bootstrap.FFT_SIZE - bootstrap.PART_C
+    turns = [np.angle(samples[b_start + n] / samples[a_start + n]) / (2 * np.pi) for n in (0, 503)]
+    return [round(t * 2048) % 2048 for t in turns]
+
+
+def last_symbol_sign(samples, shifts, symbol):
+    signs = bootstrap.pn_signs(symbol + 1)
+    a = bootstrap.a_part(bootstrap.carriers(signs[symbol]), shifts[symbol])
+    start = bootstrap.SYMBOL_SAMPLES * symbol + (bootstrap.SYNC_A_START if symbol == 0 else bootstrap.SIGNALING_A_START)
+    return int(np.sign(np.real(np.vdot(a, samples[start:start + bootstrap.PART_A]))))
+
+
+def transmitter_checks(checks, label=""):
+    """Compare the model's bootstrap with the figures read from the independent transmitter."""
+    bits = bootstrap.pn_bits(32)
+    word = sum(int(b) << t for t, b in enumerate(bits))
+    results = [word == GR_PN_FIRST_32]
+    checks.expect(results[-1], f"{label}PN outputs 0 to 31 are {word:#010x}")
+
+    outputs = {key: int(bootstrap.pn_output(*key)) for key in GR_PN_OUTPUT}
+    results.append(outputs == GR_PN_OUTPUT)
+    checks.expect(results[-1], f"{label}carriers of symbols 1 and 3 take the mirrored PN outputs {outputs}")
+
+    shifts = {word: bootstrap.relative_shift(word, 8) for word in GR_SHIFT}
+    results.append(shifts == GR_SHIFT)
+    checks.expect(results[-1], f"{label}relative shift R of eight words {list(shifts.values())}")
+
+    samples, absolute = bootstrap.bootstrap(GR_WORDS, 8)
+    phases = b_phases(samples, 0) + b_phases(samples, 2)
+    results.append(phases == [520, 1023, 520, 17])
+    checks.expect(results[-1], f"{label}B turns by {phases} 2,048ths at n = 0 and 503 (sync, signaling)")
+
+    signs = [last_symbol_sign(samples, absolute, n) for n in range(4)]
+    results.append(signs == [1, 1, 1, -1])
+    checks.expect(results[-1], f"{label}symbol signs {signs}, the last one inverted")
+
+    error = max(abs(samples[t] - value) for t, value in GR_SAMPLES.items())
+    results.append(error <= GR_SAMPLE_ERROR)
+    checks.expect(results[-1], f"{label}six samples of the bootstrap within {error:.1e} of the transmitter's")
+    return all(results)
 
 
 # Checks
 class Checks:
-    def __init__(self, quiet=False):
+    def __init__(self, quiet=False, silent=False):
         self.quiet = quiet
+        self.silent = silent
         self.passed = 0
         self.failed = 0
 
     def expect(self, condition, message):
-        if not (condition and self.quiet):
+        if not self.silent and not (condition and self.quiet):
             print(f"{'pass' if condition else 'FAIL'}  {message}")
         if condition:
             self.passed += 1
@@ -106,7 +170,20 @@ def main():
     checks.expect(recurrence, "PN output obeys x^16 + x^15 + x^14 + x + 1")
     period = pn_period()
     print(f"      PN state period from the seed: {period}")
-    checks.expect(period is not None and period >= 1499 * 16, "PN period covers sixteen symbols")
+    checks.expect(period is not None and period >= bootstrap.HALF_BAND * 16, "PN period covers sixteen symbols")
+
+    # Independent transmitter
+    transmitter_checks(checks)
+    real_output = bootstrap.pn_output
+    bootstrap.pn_output = lambda symbol, i: np.where(np.asarray(i) == 749, -1, 1499 * symbol + np.asarray(i))
+    caught = not transmitter_checks(Checks(silent=True))
+    bootstrap.pn_output = real_output
+    checks.expect(caught, "the plan's earlier PN order, 1,499 outputs a symbol, is caught")
+    real_part = bootstrap.a_part
+    bootstrap.a_part = lambda spectrum, shift: real_part(spectrum, -shift)
+    caught = not transmitter_checks(Checks(silent=True))
+    bootstrap.a_part = real_part
+    checks.expect(caught, "a shift in the other direction is caught")
 
     # Transform against numpy
     worst_forward = worst_inverse = 0.0
@@ -153,11 +230,31 @@ def main():
     checks.expect(decoded_words(tuner, 3) == words, "clean bootstrap decodes to the sent words")
     checks.expect(decoded_words(tuner, 3, signal_bits=7) != words, "a wrong SIGNAL_BITS is caught")
 
-    tuner = clean_tuner(words, bootstrap_signal=without_b_part)
+    real_check = branch.Detector.passes_check
+    branch.Detector.passes_check = lambda self, n0: self.rule(n0 + branch.CHECK_DELAY)
+    n0, rejects = branch.Detector(tuner[0], tuner[1], [0]).search(0)
+    branch.Detector.passes_check = real_check
+    first = rejects[0] if rejects else n0
+    checks.expect(bool(rejects) and abs(first - a_end) <= START_ERROR,
+                  f"the earlier check, which wanted the rule again at n0 + 504, rejects the A/321 sync "
+                  f"(first candidate {first}, A end {a_end})")
+
+    tuner = clean_tuner(words, bootstrap_signal=repeated_b_part)
     n0, rejects = branch.Detector(tuner[0], tuner[1], [0]).search(0)
     first = rejects[0] if rejects else n0
     checks.expect(bool(rejects) and abs(first - a_end) <= bootstrap.PART_B,
-                  f"a sync symbol without its B part is rejected (first candidate {first}, A end {a_end})")
+                  f"a sync whose B repeats the start of A is rejected (first candidate {first}, A end {a_end})")
+
+    muted = np.zeros((2, 6000), dtype=np.int64)
+    muted[:, 5000:] = np.random.default_rng(5).integers(-100, 101, (2, 1000))
+    detector = branch.Detector(muted[0], muted[1], [0])
+    n0, rejects = detector.search(0)
+    checks.expect(n0 is None and not detector.decisions, "zero samples, then noise, never start a region")
+    real_rule = branch.Detector.rule
+    branch.Detector.rule = lambda self, n: (16 << 8) * self.metric[n] >= self.threshold * self.energy[n]
+    n0, _ = branch.Detector(muted[0], muted[1], [0]).search(0)
+    branch.Detector.rule = real_rule
+    checks.expect(n0 is not None, f"without M > 0 the zeros are taken as a sync at {n0}")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
