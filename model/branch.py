@@ -13,6 +13,12 @@ REGION_LIMIT = 520
 STOP_GAP = 64
 HALF = 1024
 STAGES = 10
+CYCLES_PER_SAMPLE = 125.0 / 6.144
+
+# Cycles from a window's last strobe to its profile in the banks (load,
+# forward, exchange and inverse at P = 2); the detector rearms then.
+PROFILE_CYCLES = 23600
+REARM_SAMPLES = round(PROFILE_CYCLES / CYCLES_PER_SAMPLE)
 
 
 # Fixed-point arithmetic
@@ -94,10 +100,13 @@ class Detector:
         return out
 
     def rule(self, n):
-        return (16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n]
+        # A run of zero samples has M = E = 0, which must never start a region.
+        return (16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n] and self.metric[n] > 0
 
     def passes_check(self, n0):
-        return self.rule(n0 + CHECK_DELAY)
+        # 504 samples on, the window holds only 16 products of C and the end
+        # of A, so the correlation must have fallen by then.
+        return not self.rule(n0 + CHECK_DELAY)
 
     def search(self, first):
         """Scan from sample first; return (n0 or None, rejected n0 list)."""
@@ -299,12 +308,13 @@ def first_path(y_re, y_im):
 class Branch:
     """One tuner's branch over a whole case, driven bootstrap by bootstrap."""
 
-    def __init__(self, i, q, pauses, symbols=3, threshold=8, rearm_delay=0):
+    def __init__(self, i, q, pauses, symbols=3, threshold=8, rearm_delay=REARM_SAMPLES):
         self.i = np.asarray(i, dtype=np.int64)
         self.q = np.asarray(q, dtype=np.int64)
         self.symbols = symbols
         self.rearm_delay = rearm_delay
         run_starts = [0] + [n for n, idle in enumerate(pauses) if idle > STOP_GAP and n > 0]
+        self.run_starts = run_starts
         self.detector = Detector(self.i, self.q, run_starts, threshold)
         self.reference = ReferenceUnit()
         self.held_offset = 0
@@ -338,6 +348,7 @@ class Branch:
         if sync is None:
             self.first = len(self.i)
             return record
+        record["sync_capture"] = sync_start + LAG - 1
         x_re, x_im = forward(*sync)
         h_re, h_im = self.reference.sync(x_re, x_im)
         record["weight"], record["s_sum"], record["n_sum"] = weight(h_re, h_im)

@@ -1,20 +1,25 @@
-"""Top: lockstep groups, combiner, peak search, decoder and window offsets."""
+"""Top: lockstep, combiner, peak search, decoder and window offsets."""
+
+import itertools
 
 import numpy as np
 
-import bootstrap
-from branch import Branch
+import branch
 
 BRANCHES = 4
 BINS = 2048
-CYCLES_PER_SAMPLE = 125.0 / 6.144
+CYCLES_PER_SAMPLE = branch.CYCLES_PER_SAMPLE
+BOOTSTRAP_WINDOW = 16384
+TIMEOUT_LIMIT = 16384
+GO_HOLD = 2048
 GROUP_MARGIN = 400
+PROFILE_MARGIN = 2000
 
 
 class Config:
     def __init__(self, symbols=3, signal_bits=8, enable=0xF, peak_threshold=64,
                  win_guard=8, auto_offsets=True, det_threshold=8, go_timeout=6000,
-                 written_offsets=None, release=0):
+                 written_offsets=None, release=0, enable_writes=None):
         self.symbols = symbols
         self.signal_bits = signal_bits
         self.enable = enable
@@ -27,6 +32,8 @@ class Config:
         self.go_timeout = go_timeout
         # tuner sample at which the block leaves reset; earlier samples are lost
         self.release = release
+        # CTRL enable masks written later, by the sample of tuner 0 they follow
+        self.enable_writes = enable_writes or []
 
 
 # Combiner
@@ -56,10 +63,10 @@ def clears_threshold(peak_value, total, threshold):
 
 # Decoder
 def decode(peak_bin, signal_bits):
-    # With 11 bits the half-step offset 2^(10 - b) is one half, which the shift drops.
-    offset = (1 << (10 - signal_bits)) if signal_bits <= 10 else 0
-    code = ((peak_bin + offset) >> (11 - signal_bits)) % (1 << signal_bits)
-    return bootstrap.gray_decode(code, signal_bits)
+    # The profile peaks at -R, and the half step below the bits drops out.
+    width = min(signal_bits, 11)
+    x = ((BINS - peak_bin) % BINS) >> (11 - width)
+    return x ^ (x >> 1)
 
 
 # Window offsets
@@ -72,20 +79,6 @@ def ready_cycle(pauses, sample):
     return sample * CYCLES_PER_SAMPLE + sum(pauses[:sample + 1])
 
 
-def form_group(candidates, timeout):
-    """Members of the group that the first ready branch opens.
-
-    candidates: {branch: ready cycle}. Every branch shares the same processing
-    latency after its capture, so the capture strobes order the ready times. The
-    branches within GROUP_MARGIN cycles of the time-out edge are returned too.
-    """
-    first = min(candidates.values())
-    edge = first + timeout
-    members = sorted(k for k, cycle in candidates.items() if cycle <= edge)
-    marginal = sorted(k for k, cycle in candidates.items() if abs(cycle - edge) < GROUP_MARGIN)
-    return members, marginal
-
-
 def outcome(profiles, weights, config):
     combined = combine(profiles, weights)
     peak_value, peak_bin, total = peak(combined)
@@ -95,13 +88,150 @@ def outcome(profiles, weights, config):
             "bits": decode(peak_bin, config.signal_bits)}
 
 
-def run_case(tuners, config, rearm_delay=0):
-    """Run every branch over its tuner samples and combine the groups.
+# Lockstep
+def branch_events(k, tuner, records, release, delay=0.0, profile_delay=0.0):
+    """Timed events of one branch: (cycle, order, kind, branch, bootstrap, symbol)."""
+    pauses = tuner[2]
 
-    tuners: list of (i, q, pauses) per branch. Group g of symbol j is formed from
-    bootstrap g of every enabled branch that is ready within the time-out.
-    Sample numbers in the records count from the start of the tuner files, also
-    when the reset is released later.
+    def cycle(sample):
+        return ready_cycle(pauses, sample - release)
+
+    events = []
+    for n, idle in enumerate(pauses):
+        if n > 0 and idle > branch.STOP_GAP:
+            events.append((cycle(n + release) + delay, 1, "run", k, None, None))
+    for b, record in enumerate(records):
+        events.append((cycle(record["decided"]) + delay, 2, "det", k, b, None))
+        for j, sample in enumerate(record["captures"], start=1):
+            events.append((cycle(sample) + delay, 3, "capture", k, b, j))
+            ready = cycle(sample) + delay + branch.PROFILE_CYCLES + profile_delay
+            events.append((ready, 4, "ready", k, b, j))
+    return events
+
+
+def lockstep(events, config, enable_writes):
+    """Groups that prof_go starts, in order: (cycle, members {branch: bootstrap}, symbol, discarded)."""
+    events = sorted(events + [(cycle, 0, "enable", None, mask, None) for cycle, mask in enable_writes],
+                    key=lambda event: event[:2])
+    enable = config.enable
+    opener = None
+    bootstrap_count = 0
+    member = [False] * BRANCHES
+    waiting = [None] * BRANCHES
+    timeout = None
+    hold_until = 0.0
+    last_group = None
+    groups = []
+
+    def eligible():
+        return {k: waiting[k] for k in range(BRANCHES)
+                if waiting[k] is not None and (enable >> k) & 1 and member[k]}
+
+    def go(now, index):
+        nonlocal timeout, hold_until, last_group
+        members = {k: profile[0] for k, profile in eligible().items() if profile[1] == index}
+        discarded = last_group == (bootstrap_count, index)
+        groups.append((now, members, index, discarded))
+        last_group = (bootstrap_count, index)
+        for k in range(BRANCHES):
+            waiting[k] = None
+        timeout = None
+        hold_until = now + GO_HOLD
+
+    def evaluate(now):
+        nonlocal timeout
+        if now < hold_until:
+            return
+        ready = eligible()
+        if timeout is not None and not any(profile[1] == timeout[2] for profile in ready.values()):
+            timeout = None
+        if timeout is None and ready:
+            first = min(ready.values(), key=lambda profile: profile[2])
+            timeout = (now, min(config.go_timeout, TIMEOUT_LIMIT), first[1])
+        if timeout is None:
+            return
+        enabled = [k for k in range(BRANCHES) if (enable >> k) & 1]
+        if enabled and all(k in ready and ready[k][1] == timeout[2] for k in enabled):
+            go(now, timeout[2])
+
+    position = 0
+    while True:
+        upcoming = events[position][0] if position < len(events) else None
+        expiry = timeout[0] + timeout[1] if timeout is not None else None
+        wake = hold_until if hold_until > 0 and timeout is None else None
+        internal = min((t for t in (expiry, wake) if t is not None), default=None)
+        if internal is not None and (upcoming is None or internal < upcoming):
+            if internal == expiry:
+                go(expiry, timeout[2])
+            else:
+                evaluate(wake)
+                if hold_until == wake:
+                    hold_until = 0.0
+            continue
+        if upcoming is None:
+            break
+
+        # Every event of one cycle takes effect before the lockstep looks.
+        detections = []
+        while position < len(events) and events[position][0] == upcoming:
+            _, _, kind, k, b, j = events[position]
+            position += 1
+            if kind == "enable":
+                enable = b
+            elif kind == "run":
+                waiting[k] = None
+            elif kind == "det":
+                waiting[k] = None
+                detections.append(k)
+            elif kind == "capture":
+                if j > 1:
+                    waiting[k] = None
+            elif kind == "ready":
+                waiting[k] = (b, j, upcoming)
+
+        opening = [k for k in detections if (enable >> k) & 1]
+        if opening and (opener is None or upcoming - opener > BOOTSTRAP_WINDOW):
+            opener = upcoming
+            bootstrap_count += 1
+            member = [k in detections for k in range(BRANCHES)]
+        for k in detections:
+            member[k] = opener is not None and upcoming - opener <= BOOTSTRAP_WINDOW
+        evaluate(upcoming)
+    return groups
+
+
+def enable_cycles(tuners, config):
+    pauses = tuners[0][2]
+    return [(ready_cycle(pauses, sample - config.release), mask) for sample, mask in config.enable_writes]
+
+
+def group_outcomes(tuners, records, config, delays=(0.0,) * BRANCHES, profile_delay=0.0):
+    events = []
+    for k in range(BRANCHES):
+        events += branch_events(k, tuners[k], records[k], config.release, delays[k], profile_delay)
+    groups = []
+    for cycle, members, symbol, discarded in lockstep(events, config, enable_cycles(tuners, config)):
+        group = {"cycle": cycle, "symbol": symbol, "members": sorted(members), "records": members,
+                 "discarded": discarded}
+        group["weights"] = [records[k][b]["weight"] for k, b in sorted(members.items())]
+        if not discarded:
+            group.update(outcome([records[k][b]["profiles"][symbol - 1] for k, b in sorted(members.items())],
+                                 [records[k][b]["weight"] for k, b in sorted(members.items())], config))
+        groups.append(group)
+    return groups
+
+
+def group_summary(groups):
+    return [(g["symbol"], tuple(sorted(g["records"].items())), g["discarded"],
+             g.get("result"), g.get("bits"), g.get("bin")) for g in groups]
+
+
+def run_case(tuners, config, rearm_delay=branch.REARM_SAMPLES):
+    """Run every branch over its tuner samples, then the lockstep and the combiner.
+
+    tuners: list of (i, q, pauses) per branch. Sample numbers in the records
+    count from the start of the tuner files, also when the reset is released
+    later.
     """
     release = config.release
     if release:
@@ -110,19 +240,19 @@ def run_case(tuners, config, rearm_delay=0):
     branches = []
     records = []
     for k, (i, q, pauses) in enumerate(tuners):
-        branch = Branch(i, q, pauses, config.symbols, config.det_threshold, rearm_delay)
+        unit = branch.Branch(i, q, pauses, config.symbols, config.det_threshold, rearm_delay)
         branch_records = []
 
-        def on_estimate(weight, delay, k=k, branch=branch):
+        def on_estimate(weight, delay, k=k, unit=unit):
             if config.auto_offsets:
                 registers[k] = next_offset(registers[k], delay, config.win_guard)
-                branch.win_load(registers[k])
+                unit.win_load(registers[k])
             elif k in config.written_offsets and registers[k] != config.written_offsets[k]:
                 registers[k] = config.written_offsets[k]
-                branch.win_load(registers[k])
+                unit.win_load(registers[k])
 
         while True:
-            record = branch.next_bootstrap(on_estimate)
+            record = unit.next_bootstrap(on_estimate)
             if record is None:
                 break
             if release:
@@ -130,47 +260,24 @@ def run_case(tuners, config, rearm_delay=0):
                 record["decided"] += release
                 record["captures"] = [sample + release for sample in record["captures"]]
             branch_records.append(record)
-        branches.append(branch)
+        branches.append(unit)
         records.append(branch_records)
 
-    groups = []
-    count = max((len(r) for r in records), default=0)
-    for g in range(count):
-        for j in range(1, config.symbols + 1):
-            candidates = {}
-            for k in range(BRANCHES):
-                if not (config.enable >> k) & 1:
-                    continue
-                if g >= len(records[k]) or len(records[k][g]["profiles"]) < j:
-                    continue
-                pauses = tuners[k][2]
-                candidates[k] = ready_cycle(pauses, records[k][g]["captures"][j - 1])
-            if not candidates:
-                continue
-            members, marginal = form_group(candidates, config.go_timeout)
-            chosen = outcome([records[k][g]["profiles"][j - 1] for k in members],
-                             [records[k][g]["weight"] for k in members], config)
-
-            # A branch close to the time-out edge may fall on either side of it in
-            # the design, so every such membership has to give the same result.
-            robust = True
-            for mask in range(1 << len(marginal)):
-                other = [k for k in members if k not in marginal]
-                other += [k for n, k in enumerate(marginal) if (mask >> n) & 1]
-                if not other:
-                    continue
-                alternative = outcome([records[k][g]["profiles"][j - 1] for k in sorted(other)],
-                                      [records[k][g]["weight"] for k in sorted(other)], config)
-                if (alternative["result"], alternative["bits"], alternative["bin"]) != \
-                        (chosen["result"], chosen["bits"], chosen["bin"]):
-                    robust = False
-
-            chosen.update({
-                "bootstrap": g, "symbol": j, "members": members,
-                "weights": [records[k][g]["weight"] for k in members],
-                "candidates": sorted(candidates), "marginal": marginal, "robust": robust,
-                "ready": candidates,
-                "skew": max(candidates.values()) - min(candidates.values()),
-            })
-            groups.append(chosen)
+    # Timing of the design is known to a few hundred cycles, so every branch
+    # is moved by half of GROUP_MARGIN either way, and the profiles by
+    # PROFILE_MARGIN against the detections and CTRL writes, and every such
+    # grouping must give the same results.
+    full = [(i, q, pauses) for i, q, pauses in tuners]
+    groups = group_outcomes(full, records, config)
+    nominal = group_summary(groups)
+    robust = True
+    for moves in itertools.product((-GROUP_MARGIN / 2, 0, GROUP_MARGIN / 2), repeat=BRANCHES):
+        for profile_delay in (-PROFILE_MARGIN, 0, PROFILE_MARGIN):
+            if group_summary(group_outcomes(full, records, config, moves, profile_delay)) != nominal:
+                robust = False
+                break
+        if not robust:
+            break
+    for g in groups:
+        g["robust"] = robust
     return branches, records, groups
