@@ -4,7 +4,8 @@
 // to date, energy terms first. While the correlation terms go in, a shift-add
 // unit forms T E from the finished E. A two-cycle decision then forms
 // M = max + min / 2 of |Re S| and |Im S| from the held sums, finds the end of
-// the ramp in a 520-sample region and checks that B follows it.
+// the ramp in a 520-sample region and checks that the correlation has fallen
+// 504 samples later.
 module branch_detector (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,7 +51,7 @@ module branch_detector (
   localparam logic [1:0] DONE = 2'd3;
 
   // samples in work
-  logic [2:0]  backlog;
+  logic [4:0]  backlog;
   logic [11:0] run_index;
   logic        finish;
   logic        work_valid;
@@ -60,7 +61,7 @@ module branch_detector (
   logic [12:0] work_difference;
   logic [11:0] work_pos;
 
-  assign work_valid = backlog != 3'd0;
+  assign work_valid = backlog != 5'd0;
   assign work_empty = run_index < 12'(WARM_NEW);
   assign work_full = run_index >= 12'(WARM_FULL);
   assign work_evaluated = run_index >= 12'(WARM_FULL - 1);
@@ -73,11 +74,11 @@ module branch_detector (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      backlog <= 3'd0;
+      backlog <= 5'd0;
     end else if (run_start) begin
-      backlog <= 3'd1;
+      backlog <= 5'd1;
     end else begin
-      backlog <= backlog + 3'(sample_valid) - 3'(finish);
+      backlog <= backlog + 5'(sample_valid) - 5'(finish);
     end
   end
 
@@ -112,9 +113,10 @@ module branch_detector (
   logic        read_allowed;
   logic        read_issue;
   logic [8:0]  read_eighths;
+  logic [11:0] read_distance;
   logic [12:0] read_difference;
 
-  assign front_valid = backlog > 3'(front_ahead);
+  assign front_valid = backlog > 5'(front_ahead);
   assign front_empty = front_ahead ? run_index < 12'(WARM_NEW - 1) : work_empty;
   assign front_full = front_ahead ? work_evaluated : work_full;
   assign front_advance = ~front_ahead & work_valid & ~work_empty & (read_kind == READ_FAR) & (read_issue | ~work_full);
@@ -159,8 +161,7 @@ module branch_detector (
 
   assign read_issue = read_wanted & read_allowed & (~det_read_req | det_read_grant);
 
-  // The read distances are multiples of 8, so the front's distance from the
-  // write position, at most 7, fills the low bits.
+  // read distance from the write position
   always_comb begin
     case (read_kind)
       READ_NEW: read_eighths = 9'd0;
@@ -170,7 +171,8 @@ module branch_detector (
     endcase
   end
 
-  assign read_difference = {1'b0, write_pos} - {1'b0, read_eighths, backlog - 3'(front_ahead)};
+  assign read_distance = {read_eighths, 3'd0} + 12'(backlog - 5'(front_ahead));
+  assign read_difference = {1'b0, write_pos} - {1'b0, read_distance};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -556,12 +558,13 @@ module branch_detector (
   end
 
   // the tests load every cycle; the search takes them the cycle after the first
+  // A run of zero samples gives M = E = 0, which must not count as a start.
   always_ff @(posedge clk) begin
-    rule <= {3'd0, metric, 12'd0} >= {scale_high, scale_low};
+    rule <= ({3'd0, metric, 12'd0} >= {scale_high, scale_low}) & (metric != 22'd0);
     greater <= {1'b0, metric} > bar_step;
   end
 
-  // region search and B-part check
+  // region search and fall check
   logic [1:0]  search_state;
   logic [9:0]  region_length;
   logic [12:0] since_difference;
@@ -582,7 +585,9 @@ module branch_detector (
   assign since_difference = {1'b0, work_pos} - {1'b0, best_pos};
   assign since_next = since_difference[12] ? 12'(since_difference + 13'(SYMBOL_SAMPLES)) : since_difference[11:0];
 
-  // The B check is the rule itself at n0 + 504, where the window holds B.
+  // At n0 + 504 the window holds only 16 products of C with the end of A, so
+  // the start is accepted where the rule fails there. A plateau, such as a
+  // tone or a constant, keeps the rule and is rejected.
   always_comb begin
     decide = 1'b0;
     decide_pass = 1'b0;
@@ -592,7 +597,7 @@ module branch_detector (
           if (region_end) begin
             if (since_next == 12'(CHECK_DISTANCE)) begin
               decide = 1'b1;
-              decide_pass = rule;
+              decide_pass = ~rule;
             end else if (since_next > 12'(CHECK_DISTANCE)) begin
               decide = 1'b1;
               decide_pass = check_passed;
@@ -602,7 +607,7 @@ module branch_detector (
         CHECK: begin
           if (since_next == 12'(CHECK_DISTANCE)) begin
             decide = 1'b1;
-            decide_pass = rule;
+            decide_pass = ~rule;
           end
         end
         default: begin
@@ -701,7 +706,7 @@ module branch_detector (
   // stored check
   always_ff @(posedge clk) begin
     if (evaluate && search_state == REGION && !region_end && !greater && since_next == 12'(CHECK_DISTANCE)) begin
-      check_passed <= rule;
+      check_passed <= ~rule;
     end
   end
 
