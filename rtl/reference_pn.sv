@@ -1,8 +1,10 @@
-// PN signs of the bootstrap sequence, read by two cursors. The upper cursor
-// serves sequence indices 750 to 1,498 (bins 1 to 749) and the lower cursor
-// indices 0 to 748 (bins 1,299 to 2,047), one output per active carrier of
-// its range. At a pass start the lower cursor takes over where the upper one
-// stopped, at output 1,499 n, and the upper one jumps 750 outputs ahead.
+// PN signs of the bootstrap sequence, read by two cursors. Symbol n takes
+// outputs 749 n to 749 n + 748 on both sides of DC, mirrored. The lower cursor
+// serves sequence indices 0 to 748 (bins 1,299 to 2,047) forwards from output
+// 749 n, and the upper cursor indices 750 to 1,498 (bins 1 to 749) backwards
+// from output 749 n + 748, one output per active carrier of its range. At a
+// pass start the lower cursor goes on from where it stopped, and the upper
+// one jumps 748 outputs ahead of it.
 module reference_pn (
   input  logic clk,
   input  logic scan_en,
@@ -15,10 +17,10 @@ module reference_pn (
 
   import bdc_pkg::*;
 
-  // Register convention of the reference model: r starts at PN_SEED, output t
-  // is r[0] after t steps, and a step shifts right with r[15] taking the
-  // parity of r[0], r[1], r[14] and r[15]. The taps are the low bits of
-  // PN_POLY, so the output obeys x^16 + x^15 + x^14 + x + 1.
+  // Register as A/321 defines it: r starts at PN_SEED, output t is r[0] after
+  // t steps, and a step shifts towards r[0] with r[15] taking the parity of
+  // r[0], r[1], r[14] and r[15]. The taps are the low bits of PN_POLY, so the
+  // output obeys x^16 + x^15 + x^14 + x + 1. A step back undoes one step.
   localparam logic [15:0] TAPS = PN_POLY[15:0];
 
   logic [15:0] upper;
@@ -32,30 +34,34 @@ module reference_pn (
     step_once = {^(state & TAPS), state[15:1]};
   endfunction
 
-  // rows of the GF(2) matrix that advances the register by 750 steps
+  function automatic logic [15:0] step_back(input logic [15:0] state);
+    step_back = {state[14:0], state[15] ^ state[0] ^ state[13] ^ state[14]};
+  endfunction
+
+  // rows of the GF(2) matrix that advances the register by 748 steps
   function automatic logic [15:0] jump_row(input logic [3:0] bit_index);
     case (bit_index)
-      4'd0: jump_row = 16'h214b;
-      4'd1: jump_row = 16'h4296;
-      4'd2: jump_row = 16'h852c;
-      4'd3: jump_row = 16'hca5b;
-      4'd4: jump_row = 16'h54b5;
-      4'd5: jump_row = 16'ha96a;
-      4'd6: jump_row = 16'h92d7;
-      4'd7: jump_row = 16'he5ad;
-      4'd8: jump_row = 16'h0b59;
-      4'd9: jump_row = 16'h16b2;
-      4'd10: jump_row = 16'h2d64;
-      4'd11: jump_row = 16'h5ac8;
-      4'd12: jump_row = 16'hb590;
-      4'd13: jump_row = 16'hab23;
-      4'd14: jump_row = 16'h9645;
-      4'd15: jump_row = 16'hec89;
+      4'd0: jump_row = 16'h7852;
+      4'd1: jump_row = 16'hf0a4;
+      4'd2: jump_row = 16'h214b;
+      4'd3: jump_row = 16'h4296;
+      4'd4: jump_row = 16'h852c;
+      4'd5: jump_row = 16'hca5b;
+      4'd6: jump_row = 16'h54b5;
+      4'd7: jump_row = 16'ha96a;
+      4'd8: jump_row = 16'h92d7;
+      4'd9: jump_row = 16'he5ad;
+      4'd10: jump_row = 16'h0b59;
+      4'd11: jump_row = 16'h16b2;
+      4'd12: jump_row = 16'h2d64;
+      4'd13: jump_row = 16'h5ac8;
+      4'd14: jump_row = 16'hb590;
+      4'd15: jump_row = 16'hab23;
     endcase
   endfunction
 
   // pass start
-  assign origin = restart ? PN_SEED : upper;
+  assign origin = restart ? PN_SEED : lower;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
@@ -86,7 +92,7 @@ module reference_pn (
   end
 
   always_ff @(posedge upper_clk) begin
-    upper <= start ? jumped : step_once(upper);
+    upper <= start ? jumped : step_back(upper);
   end
 
 endmodule
