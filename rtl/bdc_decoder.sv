@@ -20,9 +20,8 @@ module bdc_decoder (
   import bdc_pkg::*;
 
   logic [3:0]              bits_used;
-  logic [11:0]             rounding;
-  logic [10:0]             rounded;
-  logic [10:0]             code_mask;
+  logic [10:0]             shift;
+  logic [10:0]             step;
   logic                    code_valid;
   logic                    code_packet;
   logic [10:0]             code;
@@ -32,20 +31,17 @@ module bdc_decoder (
   logic                    code_clk;
   logic                    result_clk;
 
-  // code from the peak bin, with settings above 11 taken as 11
+  // Step of the relative shift from the peak bin, with settings above 11
+  // taken as 11. The shift R puts the peak at bin 2,048 - R, and the half
+  // step in R lets the step count truncate.
   always_comb begin
     bits_used = group_signal_bits > 4'd11 ? 4'd11 : group_signal_bits;
-    rounding = bits_used == 4'd11 ? 12'd0 : 12'd1 << (4'd10 - bits_used);
-    rounded = 11'((12'(peak_bin) + rounding) >> (4'd11 - bits_used));
-    code_mask = 11'((12'd1 << bits_used) - 12'd1);
+    shift = 11'd0 - peak_bin;
+    step = shift >> (4'd11 - bits_used);
   end
 
-  // Gray decoding
-  always_comb begin
-    for (int i = 0; i < 11; i++) begin
-      bits[i] = ^(code >> i);
-    end
-  end
+  // Gray coding
+  assign bits = code ^ (code >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +71,7 @@ module bdc_decoder (
       code_bin <= '0;
       code_symbol <= '0;
     end else begin
-      code <= rounded & code_mask;
+      code <= step;
       code_bin <= peak_bin;
       code_symbol <= group_symbol;
       code_packet <= group_packets;
