@@ -1,8 +1,10 @@
 // Sequencer of the branch. After an accepted start it places the sync window,
 // runs load, forward, exchange, inverse and the two delay scans, then takes
 // each signaling window when its last sample is stored and hands the profile
-// to the top on prof_go. It also holds the branch registers, the window
-// offset, and the profile stream, which starts on every prof_go.
+// to the top on prof_go. Once the last symbol's profile is ready the detector
+// searches again while the profile waits. The sequencer also holds the branch
+// registers, the window offset, and the profile stream, which starts on every
+// prof_go.
 module branch_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -188,7 +190,7 @@ module branch_control (
       prof_stream_select <= 1'b0;
     end else if (go) begin
       beat_count <= 11'(STREAM_BEATS + STREAM_LATENCY);
-      prof_stream_select <= state == READY;
+      prof_stream_select <= prof_ready & ~run_start;
     end else if (beat_count != 11'd0) begin
       beat_count <= beat_count - 11'd1;
       if (beat_count == 11'd1) begin
@@ -205,10 +207,12 @@ module branch_control (
   logic       window_finished;
   logic       est_seen;
   logic       next_window;
+  logic       transform_free;
 
   assign arm = state == SEARCH;
   assign symbol_index = symbol;
   assign next_window = capture_pending | capture;
+  assign transform_free = !launch && !op_start && !op_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,8 +301,19 @@ module branch_control (
         capture_pending <= 1'b0;
       end else begin
         case (state)
+          // The last symbol's profile waits here while the detector searches.
+          // A new sync drops it, and a prof_go in the same cycle still streams
+          // it, so the setup waits for the transform.
           SEARCH: begin
+            if (run_start) begin
+              prof_ready <= 1'b0;
+            end else if (go && prof_ready) begin
+              prof_ready <= 1'b0;
+              op_start <= 1'b1;
+              op_code <= OP_STREAM;
+            end
             if (det_valid) begin
+              prof_ready <= 1'b0;
               bootstraps <= bootstraps + 8'd1;
               offset_used <= offset_held;
               symbols_used <= symbols_setting;
@@ -313,11 +328,13 @@ module branch_control (
           end
 
           SETUP: begin
-            setup_step <= setup_step + 2'd1;
+            if (setup_step != 2'd2) begin
+              setup_step <= setup_step + 2'd1;
+            end
             if (setup_step == 2'd0) begin
               sync_pos <= (sync_sum >= 13'(SYMBOL_SAMPLES)) ? 12'(sync_sum - 13'(SYMBOL_SAMPLES)) : sync_sum[11:0];
             end
-            if (setup_step == 2'd2) begin
+            if (setup_step == 2'd2 && transform_free) begin
               window_start <= 1'b1;
               window_pos <= sync_pos;
               op_start <= 1'b1;
@@ -361,7 +378,7 @@ module branch_control (
             end else if (op_done) begin
               prof_ready <= 1'b1;
               prof_symbol <= symbol;
-              state <= READY;
+              state <= symbol == symbols_used ? SEARCH : READY;
             end
           end
 
@@ -419,9 +436,7 @@ module branch_control (
 
           STREAM: begin
             if (!op_start && op_finished) begin
-              if (symbol == symbols_used) begin
-                state <= SEARCH;
-              end else if (next_window) begin
+              if (next_window) begin
                 capture_pending <= 1'b0;
                 symbol <= symbol + 4'd1;
                 window_start <= 1'b1;
@@ -436,7 +451,7 @@ module branch_control (
           end
 
           default: begin
-            if (!launch && !op_start && !op_busy) begin
+            if (transform_free) begin
               state <= SEARCH;
             end
           end
