@@ -1,4 +1,6 @@
-// Profile lockstep. We take the symbol index of the first enabled branch to
+// Profile lockstep. A sync start from an enabled branch opens a bootstrap,
+// and the branches whose starts come within 16,384 cycles of it belong to it.
+// We take the symbol index of the first enabled branch of the bootstrap to
 // raise prof_ready and start the time-out; prof_go is raised when every
 // enabled branch is ready with that index, or when the time-out runs out.
 // The group mask goes out with prof_go so that each slice can pick its
@@ -36,6 +38,12 @@ module bdc_lockstep (
   // all of it.
   localparam int HOLD_BITS = $clog2(FFT_SIZE / POINTS) + 1;
 
+  // Both bounds are 16,384 cycles. The tuners' skew of 256 samples and the
+  // detector's start error fit the window many times over, and a ready
+  // profile is held longer than the time-out (plan, Lockstep).
+  localparam int WINDOW_BITS = 14;
+  localparam logic [15:0] TIMEOUT_LIMIT = 16'd16384;
+
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
@@ -51,6 +59,12 @@ module bdc_lockstep (
   logic [SYMBOL_BITS-1:0]  last_symbol;
   logic                    last_valid;
   logic [3:0]              ready_enabled;
+  logic [3:0]              member;
+  logic                    window;
+  logic [WINDOW_BITS-1:0]  since_open;
+  logic                    opening;
+  logic                    window_clk;
+  logic [15:0]             timeout_used;
   logic [3:0]              group;
   logic                    all_ready;
   logic                    expired;
@@ -62,9 +76,46 @@ module bdc_lockstep (
   logic                    hold_clk;
   logic                    group_clk;
 
+  // bootstrap membership
+  assign opening = (det_valid & enable) != '0 && !window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (opening || det_valid[b]) begin
+          member[b] <= det_valid[b] && (opening || window);
+        end
+      end
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(opening || window || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 1'b0;
+      since_open <= '0;
+    end else if (opening) begin
+      window <= 1'b1;
+      since_open <= '0;
+    end else begin
+      since_open <= since_open + 1'b1;
+      if (since_open == '1) begin
+        window <= 1'b0;
+      end
+    end
+  end
+
   // group forming
   always_comb begin
-    ready_enabled = prof_ready & enable;
+    ready_enabled = prof_ready & enable & member;
     first_symbol = '0;
     for (int b = 3; b >= 0; b--) begin
       if (ready_enabled[b]) begin
@@ -121,10 +172,9 @@ module bdc_lockstep (
         state <= HOLD;
       end
 
-      // A sync start from an enabled branch opens a new bootstrap. It wins over
-      // a group start in the same cycle so that the new bootstrap's first group
-      // is never taken for a repeat.
-      if ((det_valid & enable) != '0) begin
+      // An opening wins over a group start in the same cycle so that the new
+      // bootstrap's first group is never taken for a repeat.
+      if (opening) begin
         last_valid <= 1'b0;
       end else if (go) begin
         last_valid <= 1'b1;
@@ -133,6 +183,7 @@ module bdc_lockstep (
   end
 
   // time-out from the first ready branch
+  assign timeout_used = go_timeout > TIMEOUT_LIMIT ? TIMEOUT_LIMIT : go_timeout;
   clock_gate u_timer_gate (
     .clk(clk),
     .enable(timer_load || !rst_n),
@@ -144,7 +195,7 @@ module bdc_lockstep (
     if (!rst_n) begin
       timer <= '0;
     end else begin
-      timer <= state == WAIT ? timer - 1'b1 : go_timeout;
+      timer <= state == WAIT ? timer - 1'b1 : timeout_used;
     end
   end
 
