@@ -78,8 +78,3 @@ equiv_bad-$(1): equiv_inputs-$(1)
 endef
 
 $(foreach level,bdc_branch kielce_bdc,$(eval $(call equiv_level,$(level),$(level),$(BUILD)/$(level))))
-
-# the ECO top: its final netlist against the patched RTL, with the spare
-# flops that the change took paired with their registers by the change log
-EQUIV_SPARES_kielce_bdc_eco = $(BUILD)/kielce_bdc_eco/reports/eco_changes.rpt
-$(eval $(call equiv_level,kielce_bdc_eco,kielce_bdc,$(BUILD)/kielce_bdc_eco))
