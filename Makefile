@@ -258,9 +258,8 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # database, equivalence of each final netlist, the scan shift and reset
 # simulations, the bench's clock gate model against the kit's latch, the
 # measurements across the levels, each with its self-test, the hand-off
-# views, the metal-only ECO stage with its route gate, equivalence and
-# bench cases (eco_bench, eco_bench_bad, eco_bench_spoilt), and the proofs
-# of the sign-off draw's survivors (survivor_proofs, survivor_proofs_open).
+# views, and the proofs of the sign-off draw's survivors (survivor_proofs,
+# survivor_proofs_open).
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_BENCH_THREADS_bdc_branch ?= 4
@@ -272,14 +271,14 @@ ci-bench-%:
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-# Seven groups run side by side and share no output: the sign-off's bench,
+# Six groups run side by side and share no output: the sign-off's bench,
 # coverage and mutants of each level, three groups of simulations that need
 # no layout, the survivor proofs, and the layout followed by the checks on
 # it. The top's mutants take longest, so its bench gets the most threads. A
 # group runs its own steps one at a time (-j1), since a target and its check
 # would otherwise race.
 ci:
-	$(MAKE) -j7 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-proofs ci-built
+	$(MAKE) -j6 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-proofs ci-built
 
 ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
@@ -287,18 +286,11 @@ ci-sim-rtl:
 ci-sim-spoilt:
 	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad bench_order_bad
 
-# the ECO's bench copies build apart, so they run side by side
-ci-sim-eco:
-	$(MAKE) -j4 eco_bench_spoilt
-	$(MAKE) -j2 eco_bench eco_bench_bad
-
 ci-proofs:
 	$(MAKE) -j1 survivor_proofs survivor_proofs_open
 
-# The layout, then the checks on it in groups side by side. A stage that
-# starts from the routed top, such as the metal-only ECO, joins as a group of
-# its own in CI_BUILT_GROUPS.
-CI_BUILT_GROUPS := ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
+# The layout, then the checks on it in groups side by side
+CI_BUILT_GROUPS := ci-checks-layout ci-checks-equiv ci-checks-netlist
 
 ci-built:
 	$(MAKE) ci-layout
@@ -317,21 +309,18 @@ ci-checks-layout:
 ci-checks-equiv:
 	$(MAKE) -j1 equiv-bdc_branch equiv-kielce_bdc
 
-ci-eco:
-	$(MAKE) -j1 kielce_bdc_eco check_route-kielce_bdc_eco equiv-kielce_bdc_eco
-
 ci-checks-netlist:
 	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-sim-eco ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist ci-eco
+.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
 # for the top the list of its spare cells. The
 # branch's LEF and Liberty are the views that the top was built with. The
-# top's are written from its final database (HANDOFF_TOP; an ECO top with
-# HANDOFF_TOP=$(BUILD)/kielce_bdc_eco), one corner a session.
+# top's are written from its final database (HANDOFF_TOP), one corner a
+# session.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP ?= $(BUILD)/kielce_bdc
 SCAN_NETLIST_bdc_branch = $(BUILD)/bdc_branch/6_final.v
@@ -380,23 +369,20 @@ signoff_level = mkdir -p $(BUILD)/signoff && $(SIGNOFF) run signoff/$(1).toml -j
 signoff-%:
 	$(call signoff_level,$*)
 
-# Release 2.0's top and the ECO top read the branch's run, and then run side
-# by side with half the threads each. The hand-off views are the ECO top's.
+# The top's run reads the branch's.
 signoff:
-	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc kielce_bdc_eco
-	$(MAKE) handoff handoff_check HANDOFF_TOP=$(BUILD)/kielce_bdc_eco
+	$(MAKE) bdc_branch abstract-bdc_branch kielce_bdc
+	$(MAKE) handoff handoff_check
 	$(call signoff_level,bdc_branch)
-	$(MAKE) -j2 signoff-kielce_bdc signoff-kielce_bdc_eco THREADS=$$(( ($(THREADS) + 1) / 2 ))
+	$(call signoff_level,kielce_bdc)
 	$(MAKE) check_route-bdc_branch check_route-kielce_bdc scan_sim xcheck measure
-	$(MAKE) equiv-kielce_bdc_eco eco_bench_bad eco_checks
-	$(MAKE) -j4 eco_bench_spoilt
 	$(MAKE) survivor_proofs survivor_proofs_open
 
 # Excerpts of the last sign-off's logs for runs/signoff/, with RUN naming the
 # run that made them
 RUN ?= make signoff THREADS=$(THREADS)
 signoff_excerpts:
-	$(foreach level,bdc_branch kielce_bdc kielce_bdc_eco,python3 scripts/signoff_excerpt.py --log $(BUILD)/signoff/$(level).log \
+	$(foreach level,bdc_branch kielce_bdc,python3 scripts/signoff_excerpt.py --log $(BUILD)/signoff/$(level).log \
 	  --build $$(realpath $(BUILD)) --build $(BUILD) --out runs/signoff/$(level).txt \
 	  --header "Excerpt of signoff run signoff/$(level).toml -j $(THREADS) --record ($(RUN)): each check's line, its notes and the verdict, generated from its log by scripts/signoff_excerpt.py (make signoff_excerpts)." &&) true
 
@@ -417,9 +403,6 @@ include tb/proofs.mk
 # the project's own measurements across both levels
 include scripts/measure.mk
 
-# the functional ECO stage of the top, for a change of a routed top
-include flow/eco.mk
-
 # Layout pictures for the documents, from each level's final database
 picture-bdc_branch: $(BUILD)/bdc_branch/6_final.def
 	DEF=$< PNG=doc/images/bdc_branch_routed.png RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
@@ -429,15 +412,9 @@ picture-kielce_bdc: $(BUILD)/kielce_bdc/6_final.def
 	DEF=$< PNG=doc/images/kielce_bdc_routed.png RESOLUTION=6 EXTRA_LEFS=$(BRANCH_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/kielce_bdc/logs/picture.log 2>&1
 
-# The ECO top's north strip from x = 1,050 to 2,150 um: the spare cells and
-# the wires of the change's nets
-picture-kielce_bdc_eco: $(BUILD)/kielce_bdc_eco/6_final.def
-	python3 scripts/eco_picture.py --def $< --changes $(BUILD)/kielce_bdc_eco/reports/eco_changes.rpt \
-	  --area 1050 1790 2150 1856 --scale 1.4 --out doc/images/kielce_bdc_eco_strip.svg
-
 # The README's picture: the whole block from its merged GDS, each branch's own
 # SRAM column and channels drawn in
 picture-block: $(BUILD)/kielce_bdc/6_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --png doc/images/kielce_bdc_layout.png --width 900
 
-.PHONY: picture-bdc_branch picture-kielce_bdc picture-kielce_bdc_eco picture-block
+.PHONY: picture-bdc_branch picture-kielce_bdc picture-block
