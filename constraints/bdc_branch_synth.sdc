@@ -28,7 +28,8 @@ if {![info exists ::timing_view]} {
 }
 
 # Every port at the first plan's split: 4.8 ns outside the branch and 3.2 ns
-# inside, tighter than any budget derived from the top's arrivals.
+# inside. A fixed split keeps the synthesized netlist still when the budgets
+# are derived again; layout and sign-off take the derived budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 set budget 4.8

@@ -31,12 +31,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The metric port carries M >> 15 of a 30-bit metric in a 16-bit field, as the
-# specification's detector section defines it, so its top bit is always 0.
+# The metric port carries M[n0] >> 7 of a 22-bit M, 15 bits in a 16-bit field,
+# as the specification's detector section defines it, so its top bit is always 0.
 [[allow]]
 what = "constant_output"
 names = ["det_metric[15]"]
-reason = "det_metric is M >> 15 of a 30-bit M in a 16-bit field, by the specification"
+reason = "det_metric is M[n0] >> 7 of a 22-bit M, 15 bits in a 16-bit field, by the specification"
 
 # The bench's own model of the kit's clock gate takes the enable at the
 # rising edge, which the kit's latch holds there, and keeps the enable
