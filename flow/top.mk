@@ -29,6 +29,7 @@ CHECK_LEFS_bdc_branch := $(LEF_FILES_bdc_branch)
 CHECK_LEFS_kielce_bdc := $(LEF_FILES_kielce_bdc)
 CHECK_SETTINGS_bdc_branch := flow/branch/settings.tcl
 CHECK_SETTINGS_kielce_bdc := flow/top/settings.tcl
+FLOORPLAN_SPOIL_kielce_bdc := widen:channels
 
 define floorplan_check
 check_floorplan-$(1): $(BUILD)/$(1)/3_3_detail_place.odb
@@ -37,11 +38,11 @@ check_floorplan-$(1): $(BUILD)/$(1)/3_3_detail_place.odb
 	  --pending signoff/pending > $(BUILD)/$(1)/reports/check_floorplan.txt; status=$$$$?; cat $(BUILD)/$(1)/reports/check_floorplan.txt; exit $$$$status
 
 # The check must fail on copies of the placed DEF with a macro turned, a cell in
-# a halo, a chain cut or a clock gate's test enable off scan_en, each on the
-# line that covers it.
+# a halo, a chain cut, a clock gate's test enable off scan_en or the easternmost
+# macro moved east, each on the line that covers it.
 check_floorplan_bad-$(1): $(BUILD)/$(1)/3_3_detail_place.odb
 	@mkdir -p $(BUILD)/$(1)/check_bad
-	@for case in turn:"macro orientation" intrude:keep-outs unchain:"scan chains" ungate:"scan chains"; do \
+	@for case in turn:"macro orientation" intrude:keep-outs unchain:"scan chains" ungate:"scan chains" $(FLOORPLAN_SPOIL_$(1)); do \
 	  spoil=$$$${case%%:*}; line=$$$${case#*:}; out=$(BUILD)/$(1)/check_bad/$$$$spoil; \
 	  python3 tests/cases/floorplan_bad/spoil_def.py $$$$spoil $(BUILD)/$(1)/3_3_detail_place.def $$$$out.def || exit 1; \
 	  python3 scripts/check_floorplan.py --level $(1) --def $$$$out.def \

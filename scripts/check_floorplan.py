@@ -26,6 +26,8 @@ SRAM_HALO_PIN = 10.0
 BRANCH_OUTLINE = (910.0, 1704.78)
 BRANCH_MASTER = "bdc_branch"
 BRANCHES = ["u_branch0", "u_branch1", "u_branch2", "u_branch3"]
+# the specification's widest plain channel between partitions
+CHANNEL_MAX = 25.0
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
@@ -546,6 +548,20 @@ def check_die(ctx):
     return area <= limits[0], text + f", limit {limits[0]:,.0f} um2"
 
 
+def check_channels(ctx):
+    if ctx.level != "kielce_bdc":
+        return True, "no partitions inside the branch"
+    branches = sorted((n for n, c in ctx.blocks.items() if c["master"] == BRANCH_MASTER), key=lambda n: ctx.rect(n)[0])
+    if len(branches) < 2:
+        return False, f"{len(branches)} branches placed, no channel to measure"
+    widths = []
+    for west, east in zip(branches, branches[1:]):
+        widths.append((west, east, ctx.rect(east)[0] - ctx.rect(west)[2]))
+    text = ", ".join(f"{w} to {e} {width:.2f} um" for w, e, width in widths)
+    wide = [item for item in widths if item[2] > CHANNEL_MAX + 1e-6]
+    return not wide, text + f", at most {CHANNEL_MAX:g} um"
+
+
 def check_keepouts(ctx):
     faults = []
     if not ctx.blocks:
@@ -1056,6 +1072,7 @@ def main():
             ("keep-outs", lambda: check_keepouts(ctx)),
             ("pin sides", lambda: check_pins(ctx)),
             ("macro orientation", lambda: check_macros(ctx)),
+            ("channels", lambda: check_channels(ctx)),
             ("scan chains", lambda: check_scan(ctx)),
             ("routing layers", lambda: check_layers(ctx)),
         ]

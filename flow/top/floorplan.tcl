@@ -6,6 +6,10 @@ proc snap {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
 
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+
 # Branches in a row on the south side, west to east
 set branches {}
 foreach inst [$block getInsts] {
@@ -26,8 +30,9 @@ lassign $core_margins margin_left margin_bottom margin_right margin_top
 
 # The die follows from the branch outline: the row of branches with its channels
 # and side margins across, the south strip, the branches and the north strip up.
-# Pitches snap to the Metal2 and Metal3 tracks, so that branch pins stay on the top's tracks.
-set branch_pitch [snap [expr {$branch_width + $branch_channel}] 0.48]
+# Pitches snap to the Metal2 and Metal3 tracks, so that branch pins stay on the top's tracks,
+# and down, so that no channel is wider than the settings allow.
+set branch_pitch [snap_down [expr {$branch_width + $branch_channel}] 0.48]
 set row_width [expr {3 * $branch_pitch + $branch_width}]
 set die_width [snap [expr {$row_width + 2 * $side_margin}] 0.48]
 set branch_x0 [snap [expr {($die_width - $row_width) / 2.0}] 0.48]

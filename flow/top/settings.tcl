@@ -17,9 +17,10 @@ set place_site CoreSite
 set row_height 3.78
 # die to core, left, bottom, right, top
 set core_margins {1.92 3.78 1.92 3.36}
-set side_margin 13.2
+set side_margin 13.92
 set north_strip 118.48
 set branch_halo 5
+# widest plain channel between branches that the requirements allow
 set branch_channel 25
 set south_strip 15
 set row_min_width 10

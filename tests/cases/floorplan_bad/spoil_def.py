@@ -5,8 +5,8 @@ import sys
 
 # turn: the first R0 macro to MX; intrude: the first cell onto the first macro's
 # corner; unchain: the first scan flop's SCD off its net; ungate: the first
-# clock gate's SCE off its net
-USAGE = "usage: spoil_def.py turn|intrude|unchain|ungate IN.def OUT.def"
+# clock gate's SCE off its net; widen: the last macro 0.96 um east
+USAGE = "usage: spoil_def.py turn|intrude|unchain|ungate|widen IN.def OUT.def"
 
 
 def main(kind, source, target):
@@ -43,6 +43,14 @@ def main(kind, source, target):
             sys.exit(f"spoil_def.py: no clock gate with its SCE on a net in {source}")
         line = ""
         print(f"took {match.group(1)} SCE off its net")
+    elif kind == "widen":
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+        if units is None:
+            sys.exit(f"spoil_def.py: no UNITS in {source}")
+        match = max(macros, key=lambda m: int(m.group(4)))
+        x = int(match.group(4)) + round(0.96 * int(units.group(1)))
+        line = f"{match.group(1)}{x} {match.group(5)}{match.group(6)}{match.group(7)}{match.group(8)}"
+        print(f"moved {match.group(2)} 0.96 um east")
     else:
         sys.exit(USAGE)
     text = text[:match.start()] + line + text[match.end():]
