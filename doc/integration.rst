@@ -39,7 +39,7 @@ branch register (1.008 to 1.142 ns), and the hold check takes the early
 figure. The 19 ps are a change of reference, not of any path.
 
 * Function: ``STATUS`` (0x007) gains bit 9, set when ``prof_go`` starts a
-  group without a branch that ``CTRL`` enables, and bits 8 and 9 are
+  group that leaves out a branch that ``CTRL`` enables, and bits 8 and 9 are
   cleared by writing 1 to them (interface document, Top registers). No
   other register or port changes.
 * Masks: Metal2, Metal3, Metal4 and Metal5 and the vias Via1 to Via4 change.

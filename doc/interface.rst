@@ -111,10 +111,14 @@ Tuner ports
 ~~~~~~~~~~~
 
 A tuner presents one sample each time it raises ``tunerK_valid`` for one
-cycle, at about 6.144 Msps (one strobe in 20 or 21 cycles). The branch takes
-every strobe. Two strobes closer than 4 cycles are outside the interface. A
-gap of more than 64 cycles without a strobe counts as a stopped tuner. The
-branch then restarts its acquisition and does not correlate across the gap.
+cycle, at about 6.144 Msps (one strobe in 20 or 21 cycles on average). The
+branch takes every strobe of a pattern with strobes at least 4 cycles apart
+and at most 24 + L / 20 strobes (rounded down) in any L consecutive cycles.
+That takes bursts such as 16 strobes 4 cycles apart or 60 strobes 14 cycles
+apart between strobes 20 or 21 cycles apart. Other patterns are outside the
+interface. A gap of more than 64 cycles without a strobe counts as a stopped
+tuner. The branch then restarts its acquisition and does not correlate
+across the gap.
 
 Soft-decision pass-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,13 +183,16 @@ Packets to the block
 
 Any other type is an error. A packet is checked as it arrives. If ``last``
 comes before the length that the header gives (short), or the word at that
-length lacks ``last`` (long), or a word with ``first`` arrives inside a
-packet, the link sends an error packet. A short packet's writes that arrived
-before the fault are kept. After a long packet or an unknown type, the link
-drops words until the next word with ``first``, which always starts a new
-packet. After reset the link accepts the first word with ``first`` as a
-header. Words without ``first`` that arrive before it are dropped, and one
-error packet reports them. If no word was dropped, no error is sent.
+length lacks ``last`` (long), the link sends an error packet. A short
+packet's writes that arrived before the fault are kept. The words of a long
+packet up to its length are carried out, a read included, after its error
+packet. A word with ``first`` inside a packet ends that packet as a short one
+(code 1, with its tag) and starts a new one. Words without ``first`` where a
+header is due are dropped, and each run of them gives one error packet with
+code 4 and tag 0. So after a long packet or an unknown type the link drops
+words until the next word with ``first``. After reset the link accepts the
+first word with ``first`` as a header. If no word was dropped, no error is
+sent. A packet's addresses wrap from 0xFFFF to 0x0000.
 
 A write to an address that holds no register is ignored. A read of such an
 address returns 0.
@@ -218,7 +225,9 @@ after reset or after an error.
 
 Status packets never interleave. When several wait, the order is error, read
 response, result. The link holds one unsent result. A newer result replaces
-it and sets bit 8 of ``STATUS``. ``ctl_in_ready`` is low while a read
+it and sets bit 8 of ``STATUS``. A result counts as sent once its header is
+presented on ``ctl_out_``. With result packets off (``CTRL`` bit 5 at 0) no
+result is held, and ``STATUS`` bit 8 stays 0. ``ctl_in_ready`` is low while a read
 response is being collected from a branch or from the top's registers of a
 branch (``WIN_OFFSET``\ k, ``EST``\ k, ``DET``\ k) and while an error or read response
 waits to be sent, so a read is answered before the next packet is taken. The
@@ -259,7 +268,8 @@ Top registers
      - ``GO_TIMEOUT``
      - RW
      - 6000
-     - 15:0 cycles from the first ready branch to ``prof_go``
+     - 15:0 time-out from the first ready branch to ``prof_go`` in cycles,
+       at most 16,384 (larger values give 16,384)
    * - 0x004
      - ``SIGNAL_BITS``
      - RW
@@ -280,12 +290,13 @@ Top registers
      - RO, W1C 9:8
      - 0
      - 7:0 results since reset, 8 result overwritten before it was sent, 9
-       group started without an enabled branch
+       group that leaves out a branch that ``CTRL`` enables
    * - 0x010 + k
      - ``WIN_OFFSET``\ k
      - RW
      - 0
-     - 9:0 signed window offset of branch k in samples
+     - 9:0 signed window offset of branch k in samples, -256 to 255; other
+       values are outside the interface
    * - 0x014 + k
      - ``EST``\ k
      - RO
@@ -324,7 +335,9 @@ processor can always override an estimate.
 Whether a link write is applied at a sync depends on the cycle in which it
 reaches branch k's slice, counted from the cycle in which ``det_valid`` from
 branch k reaches the slice (cycle 0). A word taken by the link in cycle T
-reaches the slice in cycle T + 2 and the branch's ``win_load`` in T + 3. Take
+reaches the slice in cycle T + 2 and the branch's ``win_load`` in T + 3. A
+read whose header the link takes in cycle T reaches the slice in cycle T + 5
+when the link is idle. Take
 e as the cycle in which the estimate's strobe reaches the slice, P as the
 offset before the write, W as the written value and D as the first-path
 delay of the estimate. The automatic offset is written in cycle e + 1.
@@ -349,11 +362,6 @@ With automatic offsets off, ``WIN_OFFSET``\ k holds W in every row. A read of
 ``WIN_OFFSET``\ k that reaches the slice in cycle e + 1 returns the value from
 before the automatic offset.
 
-Release 1.1 added D to whatever ``WIN_OFFSET``\ k held at the estimate, so a
-write between the sync and the estimate moved the next bootstrap's windows by
-the written value as well (review case T3). The ECO top of release 1.2 counts
-from the offset applied at the sync, as above.
-
 Writes of ``CTRL`` bit 4 and of ``WIN_GUARD`` take effect for automatic offsets
 three cycles after the word is taken, and the setting in force in cycle e + 1
 decides, so a word taken up to cycle e - 2 counts. Automatic offsets switched
@@ -362,9 +370,10 @@ give P + D - ``WIN_GUARD`` from the offset applied at the sync, as if they had
 been on throughout. A reset between the detection and the estimate clears
 ``WIN_OFFSET``\ k, ``EST``\ k, ``DET``\ k and the applied offset to 0 and
 restarts the branch's search, so the estimate of that bootstrap never
-arrives and no automatic offset is written for it. An estimate that still
-arrives after a run start has aborted its bootstrap sets the automatic offset
-from that bootstrap's sync.
+arrives and no automatic offset is written for it. A run start aborts the
+bootstrap in progress. An estimate or profile of it that is still being
+computed may be dropped; an estimate that still arrives sets the automatic
+offset from that bootstrap's sync.
 
 A read of ``EST``\ k or ``DET``\ k that reaches the slice in the cycle
 when the branch's strobe loads it returns the value from before the strobe.
@@ -376,8 +385,7 @@ that branch is ready with the group's symbol index. A group of every enabled
 branch leaves bit 9 alone, and so does a branch that is not enabled. Both
 bits stay set until a reset, or until a write to ``STATUS`` with a 1 in the
 bit clears it. A 0 in either bit, and the other bits of the word, change
-nothing. Release 2.0 had bit 8 only, and only a reset cleared it. Release
-2.1 adds bit 9 and the clearing write as a metal-only change.
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -434,15 +442,18 @@ Branch registers
      - ``STATE``
      - RO
      - 0
-     - 3:0 sequencer state, 7:4 symbol index, 15:8 bootstraps acquired, 23:16 false starts rejected
+     - 3:0 sequencer state, 0 while the detector searches (other codes are
+       for diagnosis and free), 7:4 index of the symbol in work (0 the sync
+       symbol), 15:8 bootstraps acquired, 23:16 false starts rejected
    * - 3
      - ``WINDOW``
      - RO
      - 0
      - 11:0 ring position of the sync window's first sample, 25:16 offset in use
 
-``SYMBOLS`` and ``DET_THRESHOLD`` are read at the start of acquisition, so a
-write during a bootstrap applies to the next one.
+``DET_THRESHOLD`` takes effect at once while the branch searches. ``SYMBOLS``
+is taken when a sync is accepted, so a write during a bootstrap applies to the
+next one.
 
 Branch ports
 ------------
@@ -549,19 +560,35 @@ registers on both sides), every branch starts a stream of 2,048 / P beats
 (1,024 at P = 2) with ``prof_valid`` high. Beat b carries points P b to
 P b + P - 1: point p of the beat in bits 40p+39:40p, I in the upper 20 bits,
 Q in the lower. A branch that is not ready when ``prof_go`` comes streams as
-many beats of zeros and keeps
-working. Its profile, when it comes, waits for the next ``prof_go``.
+many beats of zeros and keeps working. A branch that is ready streams its
+profile on every ``prof_go``, whether or not it is in the group, and then no
+longer has it.
+
+A branch drops a waiting profile and lowers ``prof_ready`` when it captures
+its next window. The profile of a bootstrap's last symbol waits while the
+branch searches for the next sync (``STATE`` 3:0 at 0), and the branch drops
+it when it accepts a sync or when a run start comes.
+
+The top tells one bootstrap from the next by ``det_valid``. A ``det_valid``
+from an enabled branch opens a new bootstrap unless it comes within 16,384
+cycles of the one that opened the current bootstrap. A branch belongs to the
+current bootstrap when its last ``det_valid`` came in those 16,384 cycles,
+the opening cycle included. Only a ready profile of an enabled branch that
+belongs to the current bootstrap can join a group. A profile of an earlier
+bootstrap joins none and is dropped as above.
 
 The top raises ``prof_go`` to all four branches in the same cycle when every
-enabled branch is ready with the same symbol index as the first ready branch,
-and at least one branch is enabled, or when ``GO_TIMEOUT`` cycles have passed
-since that first ready branch. Only enabled branches that are ready with that
+enabled branch is ready with the same symbol index as the first enabled
+branch to be ready, or when the time-out since that first enabled branch to
+be ready has passed. The time-out is ``GO_TIMEOUT`` cycles, at most 16,384,
+taken when it starts, so a ``GO_TIMEOUT`` write while it runs applies to the
+next one. A disabled branch that is ready starts no time-out, and with the
+mask at 0 nothing starts. If every profile with the time-out's symbol index
+is dropped before ``prof_go``, the time-out stops, and the next enabled branch
+to be ready starts a new one. Only enabled branches that are ready with that
 symbol index are combined. Other branches get weight zero. A group whose
 symbol index equals that of the last group within the same bootstrap is
 streamed and discarded, so one symbol gives at most one result.
-
-If a branch captures its next window while a profile still waits, it drops
-the profile and lowers ``prof_ready``.
 
 Register access to a branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,6 +610,6 @@ control output is computed from them before they are written.
 During reset and in the first cycle after it, every output is 0 except
 ``sd_out``, which keeps passing ``sd_in``. ``ctl_in_ready`` is 0 during reset
 and rises within four cycles after release. From then on the first word
-with ``first`` is taken as a header. The tuner ports take samples from the
-fourth cycle after release. A reset of a branch alone is not possible: the
+with ``first`` is taken as a header. A tuner strobe is taken from the third
+rising edge of ``clk`` after ``rst_n`` rises, and none before. A reset of a branch alone is not possible: the
 branches are reset with the top.

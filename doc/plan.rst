@@ -17,23 +17,35 @@ section 5 (bootstrap signal structure) and its subsections on the
 frequency-domain sequence and the cyclic shift.
 
 A bootstrap symbol has 3,072 samples at 6.144 Msps. Its useful part A is
-2,048 samples. Part C repeats the last 520 samples of A, and part B repeats
-the first 504 samples of A with a frequency shift of one carrier spacing
-(3 kHz). The sync symbol, the first of a bootstrap, is laid out C-A-B. Every
-signaling symbol after it is laid out B-C-A. So A starts 520 samples into the
-sync symbol and 1,024 samples into a signaling symbol, and the A part of the
-first signaling symbol starts 3,576 samples after that of the sync symbol.
+2,048 samples, and part C repeats the last 520 samples of A. The sync symbol,
+the first of a bootstrap, is laid out C-A-B, and its part B repeats the last
+504 samples of A shifted up by one carrier spacing (3 kHz). Every signaling
+symbol after it is laid out B-C-A, and its part B repeats the first 504
+samples of C (samples 1,528 to 2,031 of A) shifted down by one carrier
+spacing. So A starts 520 samples into the sync symbol and 1,024 samples into
+a signaling symbol, and the A part of the first signaling symbol starts
+3,576 samples after that of the sync symbol. The last symbol of a bootstrap
+is inverted.
 
 A is the inverse transform of 2,048 carriers, of which 1,499 are active
 (carriers -749 to +749 around DC). Carrier m (m = -749 to 749, sequence index
-i = m + 749) carries ZC(i) · c(i), where ZC(i) = exp(-jπ q i (i + 1) / 1,499)
-with root q = 137, and c(i) = 1 - 2 p is a sign from a 16-bit PN generator
-(polynomial x^16 + x^15 + x^14 + x + 1, initial state 0x019D). The
-generator is initialized once per bootstrap and runs on from symbol to
-symbol: symbol n uses outputs 1,499 n to 1,499 n + 1,498. The DC carrier
-(i = 749) is left at zero. Each signaling symbol's A part is cyclically
-shifted in time by the absolute shift of that symbol, and the relative shift
-to the symbol before it carries the signaling bits.
+i = m + 749) carries ZC(i) · c_n(i), where ZC(i) = exp(-jπ q i (i + 1) / 1,499)
+with root q = 137, and c_n(i) = 1 - 2 p is a sign from a 16-bit PN
+generator. Its register r0 to r15 starts at 0x019D (r_k is bit k), its output
+is r0, and each step shifts towards r0 while r15 takes r0 ⊕ r1 ⊕ r14 ⊕ r15
+(polynomial x^16 + x^15 + x^14 + x + 1). The generator is initialized once
+per bootstrap and runs on from symbol to symbol. Symbol n (0 for the sync
+symbol) takes outputs 749 n to 749 n + 748: index i below 749 takes output
+749 n + i, and index i above 749 takes output 749 n + 1,498 - i, so carriers
+-m and +m share one sign. The DC carrier (i = 749) is left at zero.
+
+A signaling symbol carries b signaling bits (``SIGNAL_BITS``) in its relative
+cyclic shift R, an 11-bit number. Its top b bits are the number x whose Gray
+code x ⊕ (x >> 1) is the signaling bits, the next bit is 1 (half a step) and
+the bits below are 0. Each signaling symbol's A is advanced cyclically by the
+running sum of R over the bootstrap, so its sample t is sample
+(t + ΣR) mod 2,048 of the unshifted A. For example, b = 8 and the bits 0x0E1
+give x = 0x0BE and R = 0x5F4.
 
 Carrier m is bin m of the 2,048-point transform for m >= 0 and bin
 2,048 + m for m < 0. Those are the active bins 1 to 749 and 1,299 to 2,047.
@@ -76,11 +88,12 @@ them in turn.
    three samples a word, 3,072 samples in all. Sample ``s`` of the ring
    (0 to 3,071, the write position modulo 3,072) is lane ``s mod 3`` of word
    ``s / 3``. Even words are in ring SRAM 0, odd words in ring SRAM 1. Lane 0
-   is bits 19:0, I in the upper ten bits.
+   is bits 19:0, I in the upper ten bits. The write position counts every
+   sample since reset and goes on across a run start.
 2. The detector (``branch_detector``) correlates each sample with the one
-   2,048 samples earlier and finds the end of an A part. It confirms that the
-   B part follows (only a sync symbol has B after A) and reports the coarse
-   start.
+   2,048 samples earlier and finds the end of an A part, where C meets its
+   copy. It confirms that the correlation has fallen 504 samples later and
+   reports the coarse start.
 3. The sequencer places the sync window (A of the sync symbol) from the
    coarse start and the window offset, and the ring reads it out as sample
    pairs to the transform. The following windows are 3,576 and then 3,072
@@ -117,8 +130,10 @@ M is within 12% of |S| / 256 at any phase of S. The complement stands in
 for a negation so that no carry is needed, and it makes a negative part at
 most one unit smaller.
 
-The rule is 4,096 M[n] >= T E[n], with T from ``DET_THRESHOLD`` (reset 8),
-so that T / 16 is the share of E that 256 M must reach. A candidate region
+The rule is 4,096 M[n] >= T E[n] and M[n] > 0, with T from ``DET_THRESHOLD``
+(reset 8), so that T / 16 is the share of E that 256 M must reach. A run of
+zero samples, as from a muted tuner, gives M = E = 0 and never holds the
+rule. A candidate region
 starts at the first n where the rule holds and takes that sample and the
 519 after it, whatever the rule does meanwhile. The region's first sample
 is the first candidate n0, with a bar B = M[n0]. At every later sample of
@@ -126,44 +141,38 @@ the region the bar grows first, B = B + (B >> 10) + (B >> 12), and if
 M[n] > B, then n becomes n0 and B = M[n].
 
 At n0 + 504 the window of S covers n0 - 15 to n0 + 504. The start is
-accepted if the rule holds there as well. If n0 + 504 lies inside the
+accepted if the rule fails there. If n0 + 504 lies inside the
 region, the rule's result at that sample is kept and the decision is taken
 at the first sample after the region; otherwise it is taken at n0 + 504.
 A rejected candidate is dropped and the search for a region resumes with
 the next sample. An accepted start raises ``det_valid`` with ``det_start``
 = n0 modulo 3,072 (ring position) and ``det_metric`` = M[n0] >> 7
-(15 bits). The detector is then quiet until the sequencer rearms it at the
-end of the bootstrap.
+(15 bits). The detector is then quiet until the sequencer searches again
+(branch outputs, below).
 
-Why the bar. In the sync symbol C-A-B the products p[n] are in phase over
-the 520 samples that end with A, where the end of A meets its copy C 2,048
-samples earlier, so S ramps up by about one term a sample. From there B meets the start of A at
-the same lag. Its products keep their size but turn by 2π / 2,048 a sample,
-so over B the sum S stays within 3% of its peak while its phase turns by up
-to 44°. This is a plateau of 504 samples, not a fall as after a signaling
-symbol's A. The largest M over the plateau is wherever noise and the turn
-of the phase put it: the previous rule, which took the largest
-|Re S| + |Im S| of the region, placed n0 up to 313 samples late. With
-M[n0] about 520 terms, the ramp raises M by M[n0] / 520 a sample on
-average. Over B, at the worst phase of S and without noise, M rises by at
-most 0.47 of that over any 100 samples and 0.31 over any 200, where
-|Re S| + |Im S| would rise by 0.92 and 0.76, too close to the ramp (the
-study below prints these figures). The bar grows by 1.22 / 1,024 of itself,
-0.63 M[n0] / 520 a sample, which the ramp clears and the plateau does not,
-so the last candidate of the region is the end of the ramp. The bar grows
-from itself rather than from M[n0] so that it needs no register for M[n0]
-beyond the 15 bits of ``det_metric``.
+Why the bar. In every symbol the products p[n] are in phase over the 520
+samples that end with A, where the end of A meets its copy C 2,048 samples
+earlier, so S ramps up by about one term a sample and falls as fast after the
+end of A. With M[n0] about 520 terms, the ramp raises M by M[n0] / 520 a
+sample on average. The bar grows by 1.22 / 1,024 of itself, 0.63 M[n0] / 520
+a sample, which the ramp clears, so the last candidate of the region is the
+end of the ramp, and noise on the top of the ramp does not move n0 later. The
+bar grows from itself rather than from M[n0] so that it needs no register for
+M[n0] beyond the 15 bits of ``det_metric``.
 
-Why the check. On a sync symbol with n0 at the end of A the window at
-n0 + 504 holds the 504 products of B. They turn by 88.6° over B, so their
-plain sum keeps sin(x) / x = 0.90 of the in-phase sum (x = 0.773, half the
-turn). A derotated sum over B would gain only those 10% and needs a rotation
-of every product, so the plain sum is used. On a signaling symbol the
-samples after A belong to the next symbol's B or to the frame, which do not
-repeat the current A. The region's fixed length keeps n0 at the end of a
-signaling symbol's A: a region that closed where the rule first failed
-could leave n0 early on the ramp, and the rest of the ramp then passed the
-check.
+Why the check. With n0 at the end of A, the window at n0 + 504 holds only the
+16 products at its start that pair C with the end of A. The 504 samples after
+them (B of the sync symbol, B of the next signaling symbol, or the frame) do
+not repeat the samples 2,048 before them, so M has fallen to about 16 / 520
+of M[n0] plus noise, far below the rule. A signal that stays correlated at a
+lag of 2,048 for 1,024 samples or more, such as a tone or a constant, keeps
+the rule at n0 + 504 and is rejected. The region's fixed length keeps n0 at
+the end of A: a region that closed where the rule first failed could leave n0
+early on the ramp. The check does not tell a sync symbol from a signaling
+symbol. The detector searches only between bootstraps (branch outputs,
+below), and a start taken on a signaling symbol, as when a stream starts
+inside a bootstrap, meets the wrong PN signs in the channel estimate and in
+the products (study below).
 
 The model's study (``make -C model spread``, that is
 ``python3 model/detector_spread.py``) draws every stream through the model
@@ -340,10 +349,13 @@ when k is an active bin (1 to 749 or 1,299 to 2,047). For an inactive lane
 it returns P = 0 and stores nothing.
 
 Each active carrier has a sequence index i (i = k + 749 for k <= 749, and
-i = k - 1,299 for k >= 1,299) and, in symbol n of the bootstrap, a PN sign
-c_n(i), which is output 1,499 n + i of the generator. The unit keeps two
-generator cursors, one for each range of i, so that it can follow the
-exchange order.
+i = k - 1,299 for k >= 1,299) and, in symbol n of the bootstrap, the PN sign
+c_n(i) of the bootstrap section. The unit keeps two generator cursors, so
+that both follow the exchange's rising bins. The lower cursor serves i = 0 to
+748 (bins 1,299 to 2,047) forwards from output 749 n, and the upper cursor
+serves i = 750 to 1,498 (bins 1 to 749) backwards from output 749 n + 748. At
+each pass start the lower cursor goes on from where it stopped, and the upper
+one jumps 748 outputs ahead of it through a fixed GF(2) matrix.
 
 On the sync symbol (n = 0) it forms the reference R(i) = c_0(i) (C - jS),
 where C and S are round(256 cos φ) and round(256 sin φ) at the phase
@@ -390,6 +402,18 @@ Branch outputs
 Once a signaling symbol's profile is in the banks, the branch raises
 ``prof_ready`` with ``prof_symbol`` = j. ``prof_data`` carries each point's
 17-bit y_I and y_Q sign-extended to 20 bits.
+
+Once the profile of the last signaling symbol is ready (with ``SYMBOLS`` at
+0, once the sync symbol's scans end), the sequencer returns to its search
+state and the detector searches again while the profile waits. That symbol's
+correlation has fallen by then: it ends 520 samples after the end of A, the
+capture comes at most 255 samples (the largest offset) after the end of A,
+and the profile is ready about 23,700 cycles, over 1,100 samples, after the
+capture. A new sync drops the waiting profile, since the load of the sync
+window overwrites the banks; a ``prof_go`` in the same cycle still streams it,
+and the load then waits for the stream. With ``SYMBOLS`` smaller than the
+bootstrap's signaling symbols, the detector searches during the rest of the
+bootstrap and can take a signaling symbol as a sync.
 
 Top data flow
 -------------
@@ -443,7 +467,21 @@ Lockstep
 ~~~~~~~~
 
 ``bdc_lockstep`` raises ``prof_go`` as the interface document describes and
-sends it with the group mask through the hops. After a ``prof_go`` it takes
+sends it with the group mask through the hops. Both of its bounds are 16,384
+cycles. The window in which a branch's sync start belongs to the open
+bootstrap must take the tuners' skew of 256 samples and the start error of
+64 samples either way, at most 384 · 21 = 8,064 cycles, and must close before
+the next bootstrap, whose sync comes at least two symbols (about 125,000
+cycles) later. The time-out must end before a branch drops a ready profile
+at its next capture. That capture comes 3,072 samples after the last, which
+take at least 20 · (3,072 - 24) = 60,960 cycles within the interface's strobe
+bound, and the profile is ready about 23,700 cycles after its capture (the
+bench's workload run gives 30,236 cycles from capture to result, the stream
+of 1,030 cycles and the group's wait included). A profile is therefore held
+more than 30,000 cycles, and a time-out of at most 16,384 cycles, with the
+six cycles of registers between the branch and the lockstep, starts its group
+in time. The bench's profile probe checks in every run that no enabled
+branch's ready profile is dropped by a capture. After a ``prof_go`` it takes
 no new group for 2,048 cycles, twice the stream's length, so the ``prof_ready``
 that the branches still show for the few cycles that ``prof_go`` and their
 first beat take to pass the hops never starts a second group, and the group
@@ -492,11 +530,12 @@ the group with weight zero) gives no result.
 Decoder
 ~~~~~~~
 
-The peak bin d is the relative cyclic shift of the symbol. With b =
-``SIGNAL_BITS``, the code is ((d + 2^(10 - b)) >> (11 - b)) mod 2^b, and the
-signaling bits are its Gray decoding (bit i is the exclusive OR of code bits
-b - 1 down to i). The generator of test signals uses the inverse: it Gray
-codes the bits and shifts them up by 11 - b to form the relative shift.
+A relative shift R puts the peak of the inverse transform of the products
+at bin d = 2,048 - R. With b = ``SIGNAL_BITS`` (above 11 taken as 11), the
+step count is x = ((2,048 - d) mod 2,048) >> (11 - b), and the signaling bits
+are its Gray code x ⊕ (x >> 1). The half step in R lets the division
+truncate, so a peak up to half a step either side of 2,048 - R decodes to the
+same bits.
 
 Window offsets
 ~~~~~~~~~~~~~~
@@ -643,11 +682,10 @@ ports are registered next to their pins. An output's ``-min`` stays at
 0 or above, because the top meets hold into its capture registers on its own
 side, where its repair times the branch's view; otherwise both levels would
 pad the same path. Synthesis of the branch takes the first plan's fixed split
-instead (4.8 ns outside, 3.2 ns inside), which is tighter than any derived
-budget, so that the synthesized netlist does not move when the budgets are
-derived again. Under the budgets that the branch is built with, every
-registered branch port keeps at least 1.68 ns inside the branch (``sts_valid``,
-6.32 ns outside).
+instead (4.8 ns outside, 3.2 ns inside), so that the synthesized netlist does
+not move when the budgets are derived again; layout and sign-off take the
+derived budgets. Under those budgets the ports with the least time inside the
+branch are ``rst_n`` (6.77 ns outside) and ``sts_valid`` (6.25 ns outside).
 
 The top's ``rst_n`` asserts asynchronously and is released through the
 two-stage ``reset_sync``. Each branch registers the synchronized reset once

@@ -2,8 +2,8 @@ Kielce-BDC release 2.1
 ======================
 
 Release 2.1 changes the top's function by metal alone. ``STATUS`` (0x007)
-gains bit 9, set when ``prof_go`` starts a group without a branch that
-``CTRL`` enables, and bits 8 and 9 are now cleared by writing 1 to them.
+gains bit 9, set when ``prof_go`` starts a group that leaves out a branch
+that ``CTRL`` enables, and bits 8 and 9 are now cleared by writing 1 to them.
 The branch, release 2.0's top and every base layer are release 2.0's: the
 ECO top is release 2.0's routed top with 18 of its spare cells wired in.
 

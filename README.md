@@ -11,7 +11,7 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 ![The block from its GDS: four branches, each with its SRAM column (blue), logic channels and cleared side channels, and the top's strip along the north edge](doc/images/kielce_bdc_layout.png)
 
-**Release 2.1.** Release 2.1 changes the top's function by metal alone, on release 2.0's routed top: `STATUS` gains bit 9 (a group started without an enabled branch), and bits 8 and 9 are cleared by writing 1 to them. The branch and every base layer are release 2.0's; 18 of the top's spare cells carry the change, and Metal2 to Metal5 with Via1 to Via4 change. The release commit is 5e3560f, and one `make signoff THREADS=8` ran on a clean checkout of it from start to end (run 18, 125 minutes). It was first declared on 4e26cef with run 17; the commits between complete the bench (the survivors' study, a 10 dB stop and resume case, resets from a random start, the bench's clock gate model, the STATUS meetings that run 17 left out) and regroup CI, and run 18 built final DEFs of all three levels identical to run 17's. The sign-off command gives **SIGNOFF PASS** for the branch (29 checks), release 2.0's top (30) and the ECO top (31, its frozen table and zero-cell goals met), and the project's checks pass but for what release 2.0 left open (flat setup +0.194 ns against +0.275 ns, and the plan's SRAM crossing count in `signoff/pending`). By the project's own rule the design is therefore not signed off in full. The release notes are in [doc/release-2.1.rst](doc/release-2.1.rst), the run records in [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst) (run 17) and [runs/2026-12-24-release-2.1-bench.rst](runs/2026-12-24-release-2.1-bench.rst) (run 18), the integration notes for the chip team in [doc/integration.rst](doc/integration.rst).
+**Release 2.1.** Release 2.1 changes the top's function by metal alone, on release 2.0's routed top: `STATUS` gains bit 9 (a group that leaves out a branch that `CTRL` enables), and bits 8 and 9 are cleared by writing 1 to them. The branch and every base layer are release 2.0's; 18 of the top's spare cells carry the change, and Metal2 to Metal5 with Via1 to Via4 change. The release commit is 5e3560f, and one `make signoff THREADS=8` ran on a clean checkout of it from start to end (run 18, 125 minutes). It was first declared on 4e26cef with run 17; the commits between complete the bench (the survivors' study, a 10 dB stop and resume case, resets from a random start, the bench's clock gate model, the STATUS meetings that run 17 left out) and regroup CI, and run 18 built final DEFs of all three levels identical to run 17's. The sign-off command gives **SIGNOFF PASS** for the branch (29 checks), release 2.0's top (30) and the ECO top (31, its frozen table and zero-cell goals met), and the project's checks pass but for what release 2.0 left open (flat setup +0.194 ns against +0.275 ns, and the plan's SRAM crossing count in `signoff/pending`). By the project's own rule the design is therefore not signed off in full. The release notes are in [doc/release-2.1.rst](doc/release-2.1.rst), the run records in [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst) (run 17) and [runs/2026-12-24-release-2.1-bench.rst](runs/2026-12-24-release-2.1-bench.rst) (run 18), the integration notes for the chip team in [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Release 2.1 (run 18; run 17 the same but where given) | Release 2.0 (run 16) | From |
 |---|---|---|---|---|
