@@ -55,6 +55,7 @@
       "rtl/kielce_bdc.sv",
       "tb/bdc_tuner_driver.sv",
       "tb/bdc_sd_checker.sv",
+      "tb/bdc_status_cases.sv",
       "tb/kielce_bdc_tb.sv"
     ],
     "inc": [],
