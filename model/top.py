@@ -226,6 +226,10 @@ def group_summary(groups):
              g.get("result"), g.get("bits"), g.get("bin")) for g in groups]
 
 
+def result_summary(groups):
+    return [(g["symbol"], g["result"], g["bits"], g["bin"]) for g in groups if not g["discarded"]]
+
+
 def run_case(tuners, config, rearm_delay=branch.REARM_SAMPLES):
     """Run every branch over its tuner samples, then the lockstep and the combiner.
 
@@ -269,15 +273,14 @@ def run_case(tuners, config, rearm_delay=branch.REARM_SAMPLES):
     # grouping must give the same results.
     full = [(i, q, pauses) for i, q, pauses in tuners]
     groups = group_outcomes(full, records, config)
-    nominal = group_summary(groups)
     robust = True
+    steady = True
     for moves in itertools.product((-GROUP_MARGIN / 2, 0, GROUP_MARGIN / 2), repeat=BRANCHES):
         for profile_delay in (-PROFILE_MARGIN, 0, PROFILE_MARGIN):
-            if group_summary(group_outcomes(full, records, config, moves, profile_delay)) != nominal:
-                robust = False
-                break
-        if not robust:
-            break
+            other = group_outcomes(full, records, config, moves, profile_delay)
+            robust &= result_summary(other) == result_summary(groups)
+            steady &= group_summary(other) == group_summary(groups)
     for g in groups:
         g["robust"] = robust
+        g["steady"] = steady
     return branches, records, groups
