@@ -1,4 +1,4 @@
-"""Where the detector puts n0 against the true end of A, and how often it takes a signaling symbol."""
+"""Where the detector puts n0 against the true end of A, and where it takes a start that is no sync."""
 
 import argparse
 
@@ -10,6 +10,7 @@ import channel
 
 LEAD = 3400
 FREQUENCIES = range(-300, 301, 100)
+NOISE_THRESHOLDS = (2, 3, 8)
 
 
 def received(rng, samples, frequency, snr_db, lead=LEAD, tail=2500):
@@ -18,7 +19,8 @@ def received(rng, samples, frequency, snr_db, lead=LEAD, tail=2500):
     paths = channel.multipath(rng, int(rng.integers(2, 4)))
     length = len(stream) + delay
     signal = channel.tuner_signal(stream, length, delay, paths, frequency, snr_db, rng)
-    return channel.quantize(signal, slice(lead + delay, lead + delay + len(samples))), delay
+    reference = slice(lead + delay, lead + delay + len(samples)) if len(samples) else slice(0, length)
+    return channel.quantize(signal, reference), delay
 
 
 def sync_error(rng, frequency, snr_db):
@@ -30,7 +32,10 @@ def sync_error(rng, frequency, snr_db):
 
 
 def check_shares(detector):
-    """256 M / E at n0 + 504 of every decision, accepted and rejected, which the rule compares with T / 16."""
+    """256 M / E at n0 + 504 of every decision, accepted and rejected, which the rule compares with T / 16.
+
+    A start is accepted where the share stays below T / 16 (or M is 0).
+    """
     shares = {True: [], False: []}
     for _, candidate, passed in detector.decisions:
         check = candidate + branch.CHECK_DELAY
@@ -57,27 +62,35 @@ def late_start_outcome(rng, frequency, snr_db, shares):
     return "signaling", None
 
 
-def plateau_rise():
-    """Largest rise of each magnitude over B, noise-free, as a share of M[n0] / 520 a sample.
+def quiet_after(rng, frequency, snr_db, quiet=4000):
+    """Starts that the rearmed detector takes in the noise after a bootstrap, and where."""
+    words = [int(w) for w in rng.integers(0, 256, 3)]
+    samples, _ = bootstrap.bootstrap(words, 8)
+    (i, q), delay = received(rng, samples, frequency, snr_db, tail=quiet)
+    end = LEAD + delay + len(samples)
+    detector = branch.Detector(i, q, [0])
+    starts = []
+    first = end + branch.REARM_SAMPLES
+    while True:
+        n0, _ = detector.search(first)
+        if n0 is None:
+            return starts
+        starts.append(n0 - end)
+        first = detector.decided + 1
 
-    S after the end of A by k samples holds 520 - k products of C against the
-    end of A and k turning products of B, at every phase of S.
-    """
-    a = bootstrap.a_part(bootstrap.carriers(bootstrap.pn_signs(1)[0]), 0)
-    power = np.abs(a) ** 2
-    k = np.arange(bootstrap.PART_B + 1)
-    tail = np.concatenate([np.cumsum(power[::-1])[::-1], [0.0]])[bootstrap.PART_A - bootstrap.PART_C + k]
-    turned = np.concatenate([[0], np.cumsum(power[:bootstrap.PART_B] * np.exp(2j * np.pi * k[:-1] / bootstrap.FFT_SIZE))])
-    rise = {}
-    for phase in np.linspace(0, np.pi / 2, 91):
-        total = (tail + turned) * np.exp(1j * phase)
-        x, y = np.abs(total.real), np.abs(total.imag)
-        for name, value in (("max + min / 2", np.maximum(x, y) + np.minimum(x, y) / 2), ("|Re| + |Im|", x + y)):
-            level = value[0] / branch.SUM_LENGTH
-            for span in (100, 200):
-                slope = np.max(value[span:] - value[:-span]) / span / level
-                rise[name, span] = max(rise.get((name, span), -1.0), slope)
-    return rise
+
+def noise_starts(rng, threshold, length=20000):
+    """Starts that the detector takes in noise alone, from its first sample on."""
+    (i, q), _ = received(rng, np.zeros(0, dtype=complex), 0.0, 0.0, lead=length, tail=0)
+    detector = branch.Detector(i, q, [0], threshold)
+    count = 0
+    first = 0
+    while True:
+        n0, _ = detector.search(first)
+        if n0 is None:
+            return count, len(i)
+        count += 1
+        first = detector.decided + 1
 
 
 def main():
@@ -92,27 +105,41 @@ def main():
     outcomes = []
     missed = 0
     shares = {True: [], False: []}
-    print("SNR    frequency   n0 - A end: min  median  max   missed   late start: sync  signaling  none")
+    quiet = {}
+    print("SNR    frequency   n0 - A end: min  median  max   missed   late start: sync  signaling  none"
+          "   quiet after: streams with a start")
     for snr_db in args.snr:
+        quiet[snr_db] = [0, 0, []]
         for frequency in FREQUENCIES:
             sync = [sync_error(rng, frequency, snr_db) for _ in range(args.trials)]
             late = [late_start_outcome(rng, frequency, snr_db, shares) for _ in range(args.trials)]
+            after = [quiet_after(rng, frequency, snr_db) for _ in range(args.trials)]
             found = [e for e in sync if e is not None] + [e for kind, e in late if kind == "sync"]
             kinds = [kind for kind, _ in late]
             errors += found
             outcomes += kinds
             missed += sync.count(None) + kinds.count("none")
+            hit = sum(1 for starts in after if starts)
+            quiet[snr_db][0] += hit
+            quiet[snr_db][1] += len(after)
+            quiet[snr_db][2] += [s for starts in after for s in starts]
             print(f"{snr_db:4.0f} dB {frequency:+6d} Hz   {min(found):+15d} {int(np.median(found)):+7d}"
                   f" {max(found):+5d} {sync.count(None):8d} {kinds.count('sync'):18d}"
-                  f" {kinds.count('signaling'):10d} {kinds.count('none'):5d}")
+                  f" {kinds.count('signaling'):10d} {kinds.count('none'):5d} {hit:22d}")
 
     trials = len(args.snr) * len(FREQUENCIES) * args.trials
     print(f"{trials} streams of each kind: start error {min(errors):+d} to {max(errors):+d} samples, "
-          f"{outcomes.count('signaling')} signaling symbols accepted, {missed} bootstraps missed")
-    print(f"256 M / E at n0 + 504 in the late-start streams: accepted {min(shares[True]):.2f} or more, "
-          f"rejected {max(shares[False]):.2f} or less (median {np.median(shares[False]):.2f})")
-    for (name, span), slope in sorted(plateau_rise().items()):
-        print(f"rise over B of {name} in {span} samples, worst phase: {slope:.2f} M[n0] / 520 a sample")
+          f"{outcomes.count('signaling')} late starts took a signaling symbol, {missed} bootstraps missed")
+    accepted = f"{max(shares[True]):.2f} or less" if shares[True] else "none"
+    rejected = f"{min(shares[False]):.2f} or more" if shares[False] else "none"
+    print(f"256 M / E at n0 + 504 in the late-start streams: accepted {accepted}, rejected {rejected}")
+    for snr_db, (hit, count, starts) in quiet.items():
+        where = f", {min(starts)} to {max(starts)} samples after the bootstrap" if starts else ""
+        print(f"{snr_db:.0f} dB: {hit} of {count} streams took a start in the 4,000 samples of noise after "
+              f"the bootstrap ({len(starts)} starts{where})")
+    for threshold in NOISE_THRESHOLDS:
+        count, length = noise_starts(rng, threshold)
+        print(f"noise alone, DET_THRESHOLD {threshold}: {count} starts in {length} samples")
 
 
 if __name__ == "__main__":
