@@ -141,6 +141,40 @@ def transmitter_checks(checks, label=""):
     return all(results)
 
 
+# Lockstep scenes, in cycles
+SYMBOL_CYCLES = 62500
+
+
+def scene_events(branches, det, first_capture, symbols, bootstrap_index=0):
+    events = []
+    for k in branches:
+        events.append((det, 2, "det", k, bootstrap_index, None))
+        for j in range(1, symbols + 1):
+            capture = first_capture + SYMBOL_CYCLES * (j - 1)
+            events.append((capture, 3, "capture", k, bootstrap_index, j))
+            events.append((capture + branch.PROFILE_CYCLES, 4, "ready", k, bootstrap_index, j))
+    return events
+
+
+def timeout_scene():
+    """Branches 0 to 2 with four symbols, branch 3 silent, GO_TIMEOUT 65,535: cycles of each prof_go."""
+    config = top.Config(symbols=4, go_timeout=65535)
+    groups = top.lockstep(scene_events([0, 1, 2], 0, 100000, 4), config, [])
+    return [(cycle - 100000 - SYMBOL_CYCLES * (symbol - 1) - branch.PROFILE_CYCLES, sorted(members), symbol)
+            for cycle, members, symbol, discarded in groups if not discarded]
+
+
+def stale_scene():
+    """Branch 3 disabled and 5,000 cycles late in one bootstrap, enabled before its next sync."""
+    config = top.Config(symbols=1, enable=0x7)
+    second = 300000
+    events = scene_events([0, 1, 2], 0, 70000, 1) + scene_events([3], 5000, 75000, 1)
+    events += scene_events([0, 1, 2], second, second + 70000, 1, 1) + scene_events([3], second + 5000,
+                                                                                  second + 75000, 1, 1)
+    groups = top.lockstep(events, config, [(second + 4000, 0xF)])
+    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+
+
 # Checks
 class Checks:
     def __init__(self, quiet=False, silent=False):
@@ -218,6 +252,24 @@ def main():
     top.decode = lambda peak_bin, signal_bits: real_decode(peak_bin, signal_bits) ^ (peak_bin == 8)
     checks.expect(not decodes_back(8), "a decoder fault at one bin is caught")
     top.decode = real_decode
+
+    # Lockstep
+    wanted = [(16384, [0, 1, 2], j) for j in range(1, 5)]
+    checks.expect(timeout_scene() == wanted, "with GO_TIMEOUT 65,535 and a silent branch every symbol goes "
+                                             "16,384 cycles after its first profile")
+    real_limit = top.TIMEOUT_LIMIT
+    top.TIMEOUT_LIMIT = 1 << 20
+    groups = timeout_scene()
+    top.TIMEOUT_LIMIT = real_limit
+    checks.expect(len(groups) == 1, f"without the limit of 16,384 cycles only {len(groups)} of 4 symbols go")
+    wanted = [([(0, 0), (1, 0), (2, 0)], 1), ([(0, 1), (1, 1), (2, 1), (3, 1)], 1)]
+    checks.expect(stale_scene() == wanted, "a late, disabled branch's profile never joins, and the branch joins "
+                                           "the next bootstrap once enabled")
+    real_window = top.BOOTSTRAP_WINDOW
+    top.BOOTSTRAP_WINDOW = 1 << 30
+    groups = stale_scene()
+    top.BOOTSTRAP_WINDOW = real_window
+    checks.expect(groups != wanted, f"without the window of 16,384 cycles the second bootstrap gives {groups}")
 
     # Detector and the whole chain on a clean signal
     words = [17, 200, 96]
