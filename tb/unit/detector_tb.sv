@@ -300,11 +300,11 @@ module detector_tb;
         $display("sums changed during the decision, strobe %0d", strobes);
         errors++;
       end
-      if (sample_valid && !run_start && u_detector.backlog == 3'd7 && !u_detector.finish) begin
+      if (sample_valid && !run_start && &u_detector.backlog && !u_detector.finish) begin
         $display("sample backlog overflow at strobe %0d", strobes);
         errors++;
       end
-      if (run_start && (u_detector.backlog != 3'd0 || det_read_req || u_detector.flight_count != 2'd0
+      if (run_start && (u_detector.backlog != '0 || det_read_req || u_detector.flight_count != 2'd0
                         || u_detector.scale_busy || u_detector.decide_second)) begin
         $display("run start with the previous run still in the detector, strobe %0d", strobes);
         errors++;

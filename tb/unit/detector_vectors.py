@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Stimulus and expected events for the detector bench.
 
-Builds synthetic C-A-B / B-C-A signals, runs the coarse detector rule on them
+Builds synthetic A/321 C-A-B / B-C-A signals, runs the coarse detector rule on them
 with exact integers, and writes one folder per run with the samples (and the
 idle cycles and arm level of each) and the det and reject events the bench
 must see. Where a run stays armed, the events must equal the reference
@@ -38,17 +38,18 @@ def useful_part(rng):
     return (rng.standard_normal(PART_A) + 1j * rng.standard_normal(PART_A)) / np.sqrt(2)
 
 
-def shifted_start(a):
-    k = np.arange(PART_B)
-    return a[:PART_B] * np.exp(2j * np.pi * k / PART_A)
-
-
 def sync_symbol(a):
-    return np.concatenate([a[-PART_C:], a, shifted_start(a)])
+    # B: the end of A, shifted up by one carrier
+    k = np.arange(PART_B)
+    b = a[PART_A - PART_B:] * np.exp(2j * np.pi * (k + PART_C) / PART_A)
+    return np.concatenate([a[-PART_C:], a, b])
 
 
 def signaling_symbol(a):
-    return np.concatenate([shifted_start(a), a[-PART_C:], a])
+    # B: the start of C, shifted down by one carrier
+    k = np.arange(PART_B)
+    b = a[PART_A - PART_C:PART_A - PART_C + PART_B] * np.exp(-2j * np.pi * (k - PART_C) / PART_A)
+    return np.concatenate([b, a[-PART_C:], a])
 
 
 def bootstrap(rng, signaling):
@@ -123,7 +124,7 @@ def detect(i, q, idle, arm, threshold):
         a = magnitude(sum_real)
         b = magnitude(sum_imag)
         metric = max(a, b) + (min(a, b) >> 1)
-        rule = 4096 * metric >= threshold * energy
+        rule = 4096 * metric >= threshold * energy and metric > 0
         if state == "search":
             if rule:
                 best = metric
@@ -137,7 +138,7 @@ def detect(i, q, idle, arm, threshold):
             if length == PART_C:
                 inside = following > PART_B
                 if following == PART_B:
-                    decide(rule, n)
+                    decide(not rule, n)
                 elif following > PART_B:
                     decide(check_passed, n)
                 else:
@@ -154,12 +155,12 @@ def detect(i, q, idle, arm, threshold):
                 else:
                     since = following
                     if following == PART_B:
-                        check_passed = rule
+                        check_passed = not rule
         elif state == "check":
             inside = False
             since += 1
             if since == PART_B:
-                decide(rule, n)
+                decide(not rule, n)
     return events
 
 
@@ -175,6 +176,15 @@ def bursts(rng, count, starts):
     idle = spacing(rng, count, False)
     for start in list(starts) + list(range(100, count, 23)):
         idle[start:start + 3] = 3
+    return idle
+
+
+def long_bursts(rng, count, first, second):
+    """The interface's longest bursts: 16 strobes 4 cycles apart from sample
+    first, and 60 strobes 14 cycles apart from sample second."""
+    idle = spacing(rng, count, False)
+    idle[first + 1:first + 16] = 3
+    idle[second + 1:second + 60] = 13
     return idle
 
 
@@ -254,7 +264,8 @@ def main():
     write_run(folder, "two_bootstraps", i, q, idle, arm, 8)
 
     # starts in the middle of a sync symbol, so the first A end is a signaling
-    # symbol's and must be rejected; a tuner stop restarts the run later on
+    # symbol's, which the correlation's fall accepts as the sync's would be;
+    # a tuner stop restarts the run later on
     partial = bootstrap(rng, 3)[1500:]
     gap = noise(rng, 3000) * 0.3
     complete = bootstrap(rng, 2)
@@ -292,7 +303,8 @@ def main():
     write_run(folder, "jitter", i, q, idle, arm, 12)
 
     # full-scale words: the sums reach their largest values, and the rule
-    # holds for the whole region, so the check falls inside it
+    # holds for the whole region and still at n0 + 504, so the plateau is
+    # rejected inside it
     count = 3400
     i = np.full(count, -512)
     q = np.full(count, -512)
@@ -302,7 +314,7 @@ def main():
 
     # a repeat that ends just after the detector fills: the largest metric
     # comes first, the rule fails well before n0 + 504 inside the region, and
-    # the stored check rejects the candidate at the region's end
+    # the stored check accepts the candidate at the region's end
     count = 3600
     repeat = quantize(noise(rng, PART_A), 100.0)
     i, q = quantize(noise(rng, count), 100.0)
@@ -317,9 +329,10 @@ def main():
     # A constant block of 16s and its repeat, then 16s of alternating sign.
     # Every term is 256, M counts the repeated terms in the window less the
     # alternating sum, and E is 520 terms, so with T = 8 the rule at
-    # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples. With 763 it
-    # fails by one term while it still holds at n0 + 503. The region runs to
-    # 3,087, so both checks are stored.
+    # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples, which is
+    # rejected. With 763 it fails by one term while it still holds at
+    # n0 + 503, and the start is accepted. The region runs to 3,087, so both
+    # checks are stored.
     for name, repeat in (("equal_check", 764), ("check_edge", 763)):
         count = 3300
         i = np.full(count, 16)
@@ -332,7 +345,7 @@ def main():
 
     # a strong block followed by weak words: M / E is 16 and then falls
     # slowly towards 13.3, so the rule fails at n0 + 504 and the candidate is
-    # rejected
+    # accepted
     count = 3700
     i = np.zeros(count, dtype=int)
     q = np.zeros(count, dtype=int)
@@ -354,6 +367,32 @@ def main():
     idle = bursts(rng, count, (PART_A + PART_C - 3, PART_A + PART_C - 1))
     arm = np.ones(count, dtype=int)
     write_run(folder, "bursts", i, q, idle, arm, 8)
+
+    # the interface's two long bursts about 1,000 samples before the sync
+    # symbol, while the detector runs, and a third in the sync's region
+    lead = noise(rng, 3300) * 0.3
+    first = bootstrap(rng, 1)
+    tail = noise(rng, 600) * 0.3
+    i, q = signal_with_noise([lead, first, tail])
+    count = len(i)
+    idle = long_bursts(rng, count, len(lead) - 1000, len(lead) - 700)
+    idle[len(lead) + PART_C + PART_A + 1:len(lead) + PART_C + PART_A + 16] = 3
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "long_bursts", i, q, idle, arm, 8)
+
+    # a muted tuner: zero samples, then noise and a bootstrap; M = E = 0 in
+    # the zeros is no start
+    zeros = np.zeros(5000, dtype=complex)
+    lead = noise(rng, 1000) * 0.3
+    first = bootstrap(rng, 1)
+    tail = noise(rng, 600) * 0.3
+    i, q = signal_with_noise([lead, first, tail])
+    i = np.concatenate([np.zeros(len(zeros), dtype=int), i])
+    q = np.concatenate([np.zeros(len(zeros), dtype=int), q])
+    count = len(i)
+    idle = spacing(rng, count, False)
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "muted", i, q, idle, arm, 8)
 
     # the model's own signal: a stream that starts half-way into a sync
     # symbol, then a whole bootstrap, through a channel of the system cases

@@ -9,6 +9,8 @@ module reference_tb;
   localparam int BEATS = FFT_SIZE / POINTS;
   localparam int PASS_BUDGET = 3100;
   localparam int MAX_CASES = 8;
+  localparam int SIGN_SYMBOLS = 4;
+  localparam int SIGNS_REPORTED = 8;
 
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b1;
@@ -40,9 +42,17 @@ module reference_tb;
   logic [127:0]                  carriers [STEPS];
   logic [127:0]                  expected [STEPS];
   logic [33:0]                   points [FFT_SIZE];
-  // two words a case: passes (15:12), scans during the sync pass (9), stall (8)
-  // and weight (7:0), then the delay
+  // two words a case: passes (15:12), signs (10), scans during the sync pass
+  // (9), stall (8) and weight (7:0), then the delay
   logic [15:0]                   manifest [2 * MAX_CASES];
+
+  // PN bit of every bin, symbol by symbol, and the signs that the products
+  // of a signs case show
+  logic                          pn_bit [SIGN_SYMBOLS * FFT_SIZE];
+  int                            shown_sign [FFT_SIZE];
+  bit                            signs_case = 0;
+  int                            sign_errors = 0;
+  int                            signs_checked = 0;
 
   string                         folder;
   int                            errors = 0;
@@ -222,6 +232,34 @@ module reference_tb;
     carriers_done = 1;
   endtask
 
+  // In a signs case every carrier is the reference itself, so the sync
+  // pass's product has the sign c0 and a later one c_n c_(n-1) in its real
+  // part. The sign of each carrier follows from those of the symbol before.
+  function automatic void check_sign(input int number, input int symbol, input int step, input int lane,
+                                     input logic [31:0] product);
+    int bin_of [4];
+    int bin;
+    int carrier;
+    int wanted;
+    int seen;
+    bin_of = '{2 * step, 2 * step + 1024, 2 * step + 1, 2 * step + 1025};
+    bin = bin_of[lane];
+    carrier = bin < 1024 ? bin : bin - FFT_SIZE;
+    seen = $signed(product[31:16]) < 0 ? -1 : 1;
+    if (symbol > 0) seen *= shown_sign[bin];
+    wanted = pn_bit[symbol * FFT_SIZE + bin] ? -1 : 1;
+    if ($signed(product[31:16]) == 0 || seen != wanted) begin
+      if (sign_errors < SIGNS_REPORTED) begin
+        $display("BENCH FAIL PN sign: case %0d symbol %0d carrier %0d (bin %0d) has sign %0d, expected %0d", number,
+                 symbol, carrier, bin, seen, wanted);
+      end
+      sign_errors++;
+      errors++;
+    end
+    shown_sign[bin] = seen;
+    signs_checked++;
+  endfunction
+
   // Products come one at a time in the order of the step's active lanes. Each
   // is checked against its lane of the expected word, with product_end set on
   // lanes 1 and 3 and on a lane 0 or 2 whose partner lane is not active.
@@ -241,6 +279,7 @@ module reference_tb;
           lane++;
         end
         wanted = {2'(lane), lane % 2 == 1 || !active[lane + 1], expected[step][32 * lane +: 32]};
+        if (signs_case && symbol < SIGN_SYMBOLS) check_sign(number, symbol, step, lane, taken[31:0]);
         if (taken !== wanted) begin
           if (errors < 20) begin
             $display("ERROR case %0d symbol %0d step %0d: product lane %0d end %0d %h, expected lane %0d end %0d %h",
@@ -425,6 +464,8 @@ module reference_tb;
       manifest[entry] = '0;
     end
     $readmemh({folder, "/cases.hex"}, manifest);
+    need_file({folder, "/signs.hex"});
+    $readmemh({folder, "/signs.hex"}, pn_bit);
 
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
@@ -443,6 +484,7 @@ module reference_tb;
         break;
       end
       cases++;
+      signs_case = manifest[2 * number][10];
       if (manifest[2 * number][9]) begin
         run_overlap(number, weight, manifest[2 * number + 1][10:0]);
       end else begin
@@ -464,6 +506,12 @@ module reference_tb;
     if (cases == 0) begin
       $display("ERROR: no cases in %s/cases.hex", folder);
       errors++;
+    end
+    if (signs_checked != SIGN_SYMBOLS * 1498) begin
+      $display("ERROR: %0d carrier signs checked, expected %0d", signs_checked, SIGN_SYMBOLS * 1498);
+      errors++;
+    end else begin
+      $display("signs of %0d carriers in symbols 0 to %0d checked, %0d wrong", 1498, SIGN_SYMBOLS - 1, sign_errors);
     end
     if (errors == 0) begin
       $display("BENCH PASS (%0d cases, %0d stalled cycles)", cases, stall_cycles);

@@ -22,7 +22,13 @@ PN_SEED = 0x019D
 PN_TAPS = 0xC003
 ZC_ROOT = 137
 ZC_LENGTH = 1499
-JUMP_STEPS = 750
+HALF_BAND = 749
+SIGN_SYMBOLS = 16
+CHECKED_SYMBOLS = 4
+
+# Symbol n's carriers above DC take outputs 749 n + 748 down to 749 n, so the
+# upper cursor starts each pass 748 outputs ahead of the lower one.
+JUMP_STEPS = HALF_BAND - 1
 
 # exchange and stream
 STEPS = 512
@@ -117,12 +123,12 @@ class Model:
     """Reference unit state across passes: PN signs, reference and stored carriers."""
 
     def __init__(self):
-        self.pn = pn_bits(ZC_LENGTH * 16)
+        self.signs = bootstrap.pn_signs(SIGN_SYMBOLS)
         self.table = quarter_table()
         self.stored = {}
 
     def sign(self, symbol, k):
-        return 1 - 2 * self.pn[ZC_LENGTH * symbol + sequence_index(k)]
+        return int(self.signs[symbol][sequence_index(k)])
 
     def reference(self, k):
         cosine, sine = cos_sin_table(zc_index(zc_phase(sequence_index(k))), self.table)
@@ -204,6 +210,13 @@ def tune(model, carriers, goal):
     raise AssertionError(f"no carrier value meets the goal {goal}")
 
 
+def reference_carriers(model):
+    # The reference itself on every active carrier: the sync pass's estimate
+    # is then c0 |R|^2 and each later product c_n c_(n-1) |R|^2, so the sign
+    # of every carrier shows in the real part.
+    return [model.reference(k) if active(k) else (0, 0) for k in range(2048)]
+
+
 def channel(rng, taps):
     gains = []
     for _ in range(taps):
@@ -253,6 +266,8 @@ CASES = [
      "profile": (100, [(2047, (-2, -7499)), (600, (30000, 1)), (1920, (6000, 0))])},
     {"passes": 2, "stall": 1, "overlap": 1, "taps": 2, "level": 400, "noise": 20, "wild": 0.0,
      "profile": (200, [(30, (-4000, -3000)), (1990, (1500, -250)), (1000, (-200, 9000))])},
+    {"passes": 4, "stall": 0, "signs": 1, "taps": 1, "level": 0, "noise": 0, "wild": 0.0,
+     "profile": (100, [(7, (20000, 0))])},
 ]
 
 
@@ -270,8 +285,11 @@ def build(out, seed):
         paths = channel(rng, case["taps"])
         shifts = [0] + [rng.randrange(2048) for _ in range(case["passes"] - 1)]
         for symbol in range(case["passes"]):
-            carriers = symbol_carriers(rng, model, symbol, paths, case["level"], case["noise"],
-                                       shifts[symbol], case["wild"])
+            if case.get("signs"):
+                carriers = reference_carriers(model)
+            else:
+                carriers = symbol_carriers(rng, model, symbol, paths, case["level"], case["noise"],
+                                           shifts[symbol], case["wild"])
             if symbol == 0 and "tune" in case:
                 tune(model, carriers, case["tune"])
             products = model.run_pass(symbol, carriers)
@@ -286,12 +304,15 @@ def build(out, seed):
         delay, peak = first_path(stream)
         points = [pack_points([point], 17) for point in stream]
         write_hex(out / f"case{number}_stream.hex", points, 9)
-        manifest.append((case["passes"] << 12) | (case.get("overlap", 0) << 9) | (case["stall"] << 8) | weight)
+        manifest.append((case["passes"] << 12) | (case.get("signs", 0) << 10) | (case.get("overlap", 0) << 9)
+                        | (case["stall"] << 8) | weight)
         manifest.append(delay)
         summary.append(f"case {number}: passes {case['passes']} stall {case['stall']} "
                        f"S {total} N {spread} weight {weight} peak {peak} delay {delay} "
                        f"({delay - 2048 if delay >= 1024 else delay})")
     write_hex(out / "cases.hex", manifest, 4)
+    signs = [int(model.sign(symbol, k) < 0) if active(k) else 0 for symbol in range(CHECKED_SYMBOLS) for k in range(2048)]
+    write_hex(out / "signs.hex", signs, 1)
     (out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
 
@@ -321,6 +342,19 @@ def check_tables():
     if pn_bits(ZC_LENGTH * 16) != model_bits:
         print("PN outputs differ from the reference model's generator")
         failures += 1
+
+    # symbol n: index i below DC takes output 749 n + i, index i above it
+    # output 749 n + 1,498 - i
+    bits = pn_bits(HALF_BAND * SIGN_SYMBOLS)
+    model_signs = bootstrap.pn_signs(SIGN_SYMBOLS)
+    for symbol in range(SIGN_SYMBOLS):
+        for i in range(ZC_LENGTH):
+            if i == HALF_BAND:
+                continue
+            output = HALF_BAND * symbol + (i if i < HALF_BAND else ZC_LENGTH - 1 - i)
+            if model_signs[symbol][i] != 1 - 2 * bits[output]:
+                print(f"model's sign of index {i} in symbol {symbol} is not that of output {output}")
+                failures += 1
 
     pn_text = (ROOT / "rtl" / "reference_pn.sv").read_text()
     rows = {int(b): int(v, 16) for b, v in re.findall(r"4'd(\d+)\s*:\s*jump_row\s*=\s*16'h([0-9a-fA-F]+);", pn_text)}
@@ -359,12 +393,14 @@ def main():
             print(f"      4'd{b}: jump_row = 16'h{value:04x};")
         return 0
 
+    # The vectors are written either way, so that the benches still show
+    # what a wrong table does.
     failures = check_tables()
+    build(args.out, args.seed)
     if failures:
         print(f"TABLE CHECK FAILED ({failures})")
         return 1
     print("tables match")
-    build(args.out, args.seed)
     return 0
 
 
