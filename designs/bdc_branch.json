@@ -56,6 +56,7 @@
       "tb/bdc_tuner_driver.sv",
       "tb/bdc_sd_checker.sv",
       "tb/bdc_status_cases.sv",
+      "tb/bdc_bootstrap_cases.sv",
       "tb/kielce_bdc_tb.sv"
     ],
     "inc": [],

@@ -50,44 +50,43 @@ module bdc_status_cases;
     return kielce_bdc_tb.capture_cycle_of(branch, symbol);
   endfunction
 
-  // The workload case with tuner 2 stopped before its first window and a
-  // fourth window of zeros in the other branches. With every branch enabled,
-  // each group waits for GO_TIMEOUT and leaves branch 2 out.
+  // The timeout case, whose tuner 3 strobes noise only, with a fifth window
+  // of zeros in the other branches. With every branch enabled, each group
+  // waits for GO_TIMEOUT and leaves branch 3 out.
   task automatic load_partial();
     int capture;
 
-    kielce_bdc_tb.load_case("workload");
-    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(2, 1)];
-    kielce_bdc_tb.u_tuner2.truncate(capture - kielce_bdc_tb.A_LENGTH + 1);
-    kielce_bdc_tb.tuner_length[2] = kielce_bdc_tb.u_tuner2.length();
-    for (int j = 1; j <= 3; j++) kielce_bdc_tb.check.drop_capture(kielce_bdc_tb.check.capture_position(2, j));
-    kielce_bdc_tb.check.config_symbols = 4;
-    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(0, 3)];
+    kielce_bdc_tb.load_case("timeout");
+    kielce_bdc_tb.check.config_symbols = 5;
+    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(0, 4)];
     kielce_bdc_tb.u_tuner0.refill(capture + 1, capture + SYMBOL + 100, 1'b0);
-    kielce_bdc_tb.check.add_capture(0, 4, capture + SYMBOL);
-    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(1, 3)];
+    kielce_bdc_tb.check.add_capture(0, 5, capture + SYMBOL);
+    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(1, 4)];
     kielce_bdc_tb.u_tuner1.refill(capture + 1, capture + SYMBOL + 100, 1'b0);
-    kielce_bdc_tb.check.add_capture(1, 4, capture + SYMBOL);
-    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(3, 3)];
-    kielce_bdc_tb.u_tuner3.refill(capture + 1, capture + SYMBOL + 100, 1'b0);
-    kielce_bdc_tb.check.add_capture(3, 4, capture + SYMBOL);
+    kielce_bdc_tb.check.add_capture(1, 5, capture + SYMBOL);
+    capture = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(2, 4)];
+    kielce_bdc_tb.u_tuner2.refill(capture + 1, capture + SYMBOL + 100, 1'b0);
+    kielce_bdc_tb.check.add_capture(2, 5, capture + SYMBOL);
     kielce_bdc_tb.tuner_length[0] = kielce_bdc_tb.u_tuner0.length();
     kielce_bdc_tb.tuner_length[1] = kielce_bdc_tb.u_tuner1.length();
-    kielce_bdc_tb.tuner_length[3] = kielce_bdc_tb.u_tuner3.length();
+    kielce_bdc_tb.tuner_length[2] = kielce_bdc_tb.u_tuner2.length();
   endtask
 
   // ---------------------------------------------------------------------
   // status_group
 
-  // On load_partial's case, the first result gives the cycle of the first prof_go,
-  // and the later ones follow by the distance of the windows: every tuner's
-  // strobes repeat exactly from one symbol to the next (62,500 cycles at
-  // 8 ns). Group 1 sets bit 9 for the writes that must keep it. Group 2 gets
-  // a clearing write one cycle after its prof_go, group 3 one in the cycle
-  // of its prof_go, whose event wins. The fourth window is zeros, and a
-  // reset covers its prof_go while bit 9 is still set.
+  // On load_partial's case, the second result gives the cycle of the second
+  // prof_go, and the later ones follow by the distance of the windows: every
+  // tuner's strobes repeat exactly from one symbol to the next (62,500
+  // cycles at 8 ns). In this case the first symbol's profile is ready 4
+  // cycles sooner after its capture than the later ones, so the first group
+  // cannot time the others. Group 1 sets bit 9 for the writes that must keep it, and
+  // group 2 sets it again. Group 3 gets a clearing write one cycle after its
+  // prof_go, group 4 one in the cycle of its prof_go, whose event wins. The
+  // fifth window is zeros, and a reset covers its prof_go while bit 9 is
+  // still set.
   task automatic run_group();
-    longint group_cycle [4];
+    longint group_cycle [5];
 
     load_partial();
 
@@ -101,7 +100,7 @@ module bdc_status_cases;
     kielce_bdc_tb.wait_results(1);
     group_cycle[0] = kielce_bdc_tb.check.last_result_cycle - RESULT_DELAY;
     kielce_bdc_tb.check.status_flags[1] = 1'b1;
-    check_status("status_group: after a group that timed out without branch 2");
+    check_status("status_group: after a group that timed out without branch 3");
     kielce_bdc_tb.write_reg(ADDR_STATUS, 32'd0);
     check_status("status_group: write of 0");
     kielce_bdc_tb.write_reg(ADDR_STATUS, CLEAR_RESULT);
@@ -111,15 +110,22 @@ module bdc_status_cases;
     kielce_bdc_tb.check.status_flags[1] = 1'b0;
     check_status("status_group: write of bit 9");
 
-    for (int j = 2; j <= 4; j++) begin
+    // group 2 sets bit 9 again and times the later ones
+    kielce_bdc_tb.wait_results(2);
+    group_cycle[1] = kielce_bdc_tb.check.last_result_cycle - RESULT_DELAY;
+    kielce_bdc_tb.check.status_flags[1] = 1'b1;
+    check_status("status_group: after the second group");
+
+    for (int j = 3; j <= 5; j++) begin
       while (capture_of(1, j) < 0) @(posedge kielce_bdc_tb.clk);
-      group_cycle[j - 1] = group_cycle[0] + capture_of(1, j) - capture_of(1, 1);
+      group_cycle[j - 1] = group_cycle[1] + capture_of(1, j) - capture_of(1, 2);
       $display("status_group: prof_go of group %0d expected at cycle %0d", j, group_cycle[j - 1]);
-      if (j == 4) break;
-      if (j == 2) begin
-        write_status_at(group_cycle[1] + 1, CLEAR_GROUP, "status_group: write after prof_go");
+      if (j == 5) break;
+      if (j == 3) begin
+        write_status_at(group_cycle[2] + 1, CLEAR_GROUP, "status_group: write after prof_go");
+        kielce_bdc_tb.check.status_flags[1] = 1'b0;
       end else begin
-        write_status_at(group_cycle[2], CLEAR_GROUP, "status_group: write with prof_go");
+        write_status_at(group_cycle[3], CLEAR_GROUP, "status_group: write with prof_go");
         kielce_bdc_tb.check.status_flags[1] = 1'b1;
       end
       kielce_bdc_tb.wait_results(j);
@@ -127,12 +133,12 @@ module bdc_status_cases;
         kielce_bdc_tb.fail($sformatf("status_group: result %0d at cycle %0d, expected at %0d", j,
                                      kielce_bdc_tb.check.last_result_cycle, group_cycle[j - 1] + RESULT_DELAY));
       end
-      check_status(j == 2 ? "status_group: bit 9 written one cycle after its event" :
+      check_status(j == 3 ? "status_group: bit 9 written one cycle after its event" :
                             "status_group: bit 9 written in the cycle of its event");
     end
 
-    // reset across the fourth prof_go
-    while (kielce_bdc_tb.cycle < group_cycle[3] - RESET_CYCLES / 2) @(posedge kielce_bdc_tb.clk);
+    // reset across the fifth prof_go
+    while (kielce_bdc_tb.cycle < group_cycle[4] - RESET_CYCLES / 2) @(posedge kielce_bdc_tb.clk);
     kielce_bdc_tb.tuners_halt(1'b0);
     kielce_bdc_tb.apply_reset(RESET_CYCLES);
     kielce_bdc_tb.check.tuner_activity = 1'b0;
@@ -197,7 +203,9 @@ module bdc_status_cases;
   // Results 1 to 3 with ctl_out_ready low: the third replaces the unsent
   // second, and a write of value is taken offset cycles after the third
   // result's res_valid (none for value 0). The distance of the windows in
-  // branch gives the cycle of the third result.
+  // branch gives the cycle of the third result. The cycles from a capture
+  // to prof_ready vary by a few from symbol to symbol, so a run without a
+  // write does not hold the third result to that cycle.
   task automatic replace_second(int branch, int offset, logic [31:0] value, string name);
     longint expected;
 
@@ -206,7 +214,7 @@ module bdc_status_cases;
     expected = kielce_bdc_tb.check.last_result_cycle + capture_of(branch, 3) - capture_of(branch, 2);
     if (value != 0) write_status_at(expected + offset, value, $sformatf("%s: write %0d cycles after the third result", name, offset));
     kielce_bdc_tb.wait_results(3);
-    if (kielce_bdc_tb.check.last_result_cycle != expected) begin
+    if (value != 0 && kielce_bdc_tb.check.last_result_cycle != expected) begin
       kielce_bdc_tb.fail($sformatf("%s: result 3 at cycle %0d, expected at %0d", name,
                                    kielce_bdc_tb.check.last_result_cycle, expected));
     end
@@ -246,7 +254,7 @@ module bdc_status_cases;
   // clears both.
   task automatic run_crossing(int plan);
     string  name = plan == CROSS ? "status_cross" : plan == EDGE ? "status_edge" : "status_both";
-    longint first_go;
+    longint second_go;
     longint fourth_go;
 
     load_partial();
@@ -257,8 +265,8 @@ module bdc_status_cases;
     kielce_bdc_tb.configure(32'h3F, 6000);
     kielce_bdc_tb.ready_mode = kielce_bdc_tb.READY_LOW;
 
-    kielce_bdc_tb.wait_results(1);
-    first_go = kielce_bdc_tb.check.last_result_cycle - RESULT_DELAY;
+    kielce_bdc_tb.wait_results(2);
+    second_go = kielce_bdc_tb.check.last_result_cycle - RESULT_DELAY;
     kielce_bdc_tb.check.status_flags[1] = 1'b1;
     if (plan == CROSS) begin
       replace_second(1, 0, CLEAR_GROUP, name);
@@ -290,7 +298,7 @@ module bdc_status_cases;
     end
 
     while (capture_of(1, 4) < 0) @(posedge kielce_bdc_tb.clk);
-    fourth_go = first_go + capture_of(1, 4) - capture_of(1, 1);
+    fourth_go = second_go + capture_of(1, 4) - capture_of(1, 2);
     write_status_at(fourth_go, CLEAR_RESULT, "status_cross: write with the fourth prof_go");
     kielce_bdc_tb.check.status_flags = 2'b10;
     kielce_bdc_tb.wait_cycles(RESULT_DELAY + 200);

@@ -6,14 +6,16 @@
 #   tb/run.sh xcheck                                   the unknown-output check (four-state)
 #
 # RUN is one of workload acquire weak offset resume restart latestart lockstep
-# disabled noise link reset silence overlap syncreset pathearly pathlate. The
+# disabled noise link reset silence overlap syncreset pathearly pathlate
+# status_group status_result a321 mute burst stale stale4 timeout. The
 # four-state simulator's command is SIM in tools/tools.mk; SIMULATOR in the
 # environment overrides it.
 #
 # --build DIR builds elsewhere than build/tb, and --rtl FILE takes FILE in
 # place of the design file of the same name (both for the spoilt-design
-# checks in tb/checks.mk). --no-probe leaves the profile path probe out, as
-# the sign-off's bench does, to see whether a run alone catches a fault.
+# checks in tb/checks.mk). --no-probe leaves the probes of the profile path
+# and of held profiles out, as the sign-off's bench does, to see whether a
+# run alone catches a fault.
 # --gate-check builds the clock gate's model with the kit's latch beside it,
 # and --gate-model FILE takes FILE in place of that model.
 set -eu
@@ -22,7 +24,7 @@ cd "$(dirname "$0")/.."
 four_state=0
 build=build/tb
 replacement=
-probe=tb/bdc_profile_probe.sv
+probe="tb/bdc_profile_probe.sv tb/bdc_hold_probe.sv"
 gate_model=tb/models/sg13g2_slgcp_1.sv
 gate_check=
 while [ $# -gt 0 ]; do
@@ -61,11 +63,12 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
 # File lists: the design's own from designs/kielce_bdc.json, then the kit's
-# cell and memory models, then the bench and its probe of the profile path.
-# The probe reaches inside the design, which the sign-off's bench must not,
-# so it is not in the design's bench files. Verilator's list starts with the
-# clock gate's model, as in the sign-off, and Verilator keeps the first of
-# two modules of one name, so the model stands in for the kit's cell.
+# cell and memory models, then the bench and its probes of the profile path
+# and of held profiles. The probes reach inside the design, which the
+# sign-off's bench must not, so they are not in the design's bench files.
+# Verilator's list starts with the clock gate's model, as in the sign-off,
+# and Verilator keeps the first of two modules of one name, so the model
+# stands in for the kit's cell.
 python3 - "$kit" "$build" "$replacement" "$probe" "$gate_model" "$gate_check" <<'EOF'
 import json
 import os
@@ -87,7 +90,7 @@ models = [
     f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
 ]
 common = ["+define+FUNCTIONAL"] + files + models
-bench = common + design["bench"]["files"] + ([probe] if probe else [])
+bench = common + design["bench"]["files"] + probe.split()
 with open(f"{build}/bench.f", "w") as out:
     out.write("\n".join(bench) + "\n")
 with open(f"{build}/verilator.f", "w") as out:

@@ -1,0 +1,329 @@
+// Runs of the A/321 bootstrap, the detector and the profile lockstep
+`timescale 1ns/1ps
+
+module bdc_bootstrap_cases;
+
+  localparam int ADDR_CTRL = 'h001;
+  localparam int ADDR_EST = 'h014;
+  localparam int ADDR_DET = 'h018;
+  localparam int POLL_CYCLES = 300;
+
+  // the bursts of the interface's bound: tuner, strobes and their spacing
+  localparam int BURST_TUNER [2] = '{0, 2};
+  localparam int BURST_STROBES [2] = '{16, 60};
+  localparam int BURST_SPACING [2] = '{4, 14};
+
+  // A CTRL write must be taken this soon after its marked strobe.
+  localparam int WRITE_LATE = 200;
+
+  // '# mark NAME TUNER SAMPLE [VALUE]' lines of expected.txt
+  string mark_name [$];
+  int    mark_tuner [$];
+  int    mark_sample [$];
+  int    mark_value [$];
+
+  // words of a line, split at blanks
+  function automatic void split(string line, ref string words [$]);
+    string word = "";
+    words.delete();
+    for (int n = 0; n < line.len(); n++) begin
+      byte letter = line.getc(n);
+      if (letter == " " || letter == "\t" || letter == "\n" || letter == "\r") begin
+        if (word.len() != 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(letter)};
+      end
+    end
+    if (word.len() != 0) words.push_back(word);
+  endfunction
+
+  function automatic void read_marks(string name);
+    string path = {kielce_bdc_tb.case_root, "/", name, "/expected.txt"};
+    string line;
+    string words [$];
+    int    fd;
+
+    mark_name.delete();
+    mark_tuner.delete();
+    mark_sample.delete();
+    mark_value.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      kielce_bdc_tb.fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      split(line, words);
+      if (words.size() < 2 || words[0] != "#" || words[1] != "mark") continue;
+      if (words.size() < 5 || words.size() > 6 || words[3].atoi() < 0 || words[3].atoi() > 3) begin
+        kielce_bdc_tb.fail($sformatf("%s: unreadable mark line: %s", path, line));
+        continue;
+      end
+      mark_name.push_back(words[2]);
+      mark_tuner.push_back(words[3].atoi());
+      mark_sample.push_back(words[4].atoi());
+      mark_value.push_back(words.size() == 6 ? words[5].atoi() : 0);
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic int find_mark(string name, int tuner);
+    foreach (mark_name[n]) if (mark_name[n] == name && (tuner < 0 || mark_tuner[n] == tuner)) return n;
+    return -1;
+  endfunction
+
+  function automatic void begin_case(string name, int mode);
+    kielce_bdc_tb.load_case(name);
+    read_marks(name);
+    kielce_bdc_tb.set_watchdog(kielce_bdc_tb.case_cycles() + 200000);
+    kielce_bdc_tb.check.tuner_activity = 1'b1;
+    kielce_bdc_tb.check.result_mode = mode;
+  endfunction
+
+  task automatic settings();
+    kielce_bdc_tb.configure({26'd0, 1'b1, 1'b1, 4'(kielce_bdc_tb.check.config_enable)},
+                            kielce_bdc_tb.check.config_go_timeout);
+  endtask
+
+  // EST and DET of every branch, read every 300 cycles, must hold their last
+  // value until the next estimate or start of expected.txt (as in
+  // syncreset), and a marked CTRL write goes out when its tuner strobes the
+  // marked sample.
+  task automatic watch(string name);
+    longint next_poll = kielce_bdc_tb.cycle;
+    int     ctrl = find_mark("ctrl", -1);
+    longint strobed = -1;
+
+    while (!kielce_bdc_tb.check.case_done(kielce_bdc_tb.finished_cycle)) begin
+      if (ctrl >= 0 && strobed < 0 && kielce_bdc_tb.tuner_index[mark_tuner[ctrl]] >= mark_sample[ctrl]) begin
+        strobed = kielce_bdc_tb.cycle;
+        kielce_bdc_tb.check.ctrl_value = 32'(mark_value[ctrl]);
+        kielce_bdc_tb.write_reg(ADDR_CTRL, kielce_bdc_tb.check.ctrl_value);
+        $display("%s: CTRL %h taken in cycle %0d, %0d cycles after tuner %0d passed sample %0d", name,
+                 mark_value[ctrl], kielce_bdc_tb.taken_log[kielce_bdc_tb.taken_log.size() - 1], kielce_bdc_tb.taken_log[kielce_bdc_tb.taken_log.size() - 1] - strobed, mark_tuner[ctrl],
+                 mark_sample[ctrl]);
+        if (kielce_bdc_tb.taken_log[kielce_bdc_tb.taken_log.size() - 1] - strobed > WRITE_LATE) begin
+          kielce_bdc_tb.fail($sformatf("%s: CTRL write taken %0d cycles after its strobe", name,
+                                       kielce_bdc_tb.taken_log[kielce_bdc_tb.taken_log.size() - 1] - strobed));
+        end
+      end
+      if (kielce_bdc_tb.cycle >= next_poll) begin
+        kielce_bdc_tb.read_regs(ADDR_EST, 8);
+        kielce_bdc_tb.check.check_progress(name);
+        next_poll = kielce_bdc_tb.cycle + POLL_CYCLES;
+      end
+      @(posedge kielce_bdc_tb.clk);
+    end
+    if (ctrl >= 0 && strobed < 0) kielce_bdc_tb.fail($sformatf("%s: tuner %0d never strobed sample %0d for the CTRL write",
+                                                               name, mark_tuner[ctrl], mark_sample[ctrl]));
+  endtask
+
+  // DET of every branch against the last start of expected.txt
+  task automatic check_detection(string what);
+    kielce_bdc_tb.read_regs(ADDR_DET, 4);
+    kielce_bdc_tb.check.compare_top(ADDR_DET, what);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // a321: the bootstrap as A/321 sends it, every register at its reset value
+
+  task automatic run_a321();
+    begin_case("a321", kielce_bdc_tb.MODE_EXACT);
+    kielce_bdc_tb.start_case(0, 1'b0);
+    kielce_bdc_tb.check.reset_model();
+    kielce_bdc_tb.wait_link_ready();
+    kielce_bdc_tb.read_regs(ADDR_CTRL, 5);
+    kielce_bdc_tb.check.compare_top(ADDR_CTRL, "a321: reset values");
+    for (int k = 0; k < 4; k++) begin
+      kielce_bdc_tb.read_regs(kielce_bdc_tb.branch_address(k, 0), 2);
+      kielce_bdc_tb.check.compare_branch(k, 0, "a321: reset values");
+    end
+    watch("a321");
+    check_detection("a321: sync of every branch");
+    kielce_bdc_tb.check_case_end("a321");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // mute: 5,000 samples of (0, 0) ahead of the bootstrap must give no start
+
+  task automatic run_mute();
+    begin_case("mute", kielce_bdc_tb.MODE_EXACT);
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings();
+    watch("mute");
+    kielce_bdc_tb.check_case_end("mute");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // burst: tuners 0 and 2 strobe a burst about 1,000 samples before their
+  // sync symbols, and every branch must detect as with even strobes
+
+  longint burst_first [2];
+  longint burst_last [2];
+  bit     burst_watch = 1'b0;
+
+  always @(posedge kielce_bdc_tb.clk) begin
+    int k;
+    int n;
+    if (burst_watch && kielce_bdc_tb.rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        k = BURST_TUNER[b];
+        n = find_mark("burst", k);
+        if (n >= 0 && kielce_bdc_tb.tuner_valid[k]) begin
+          if (kielce_bdc_tb.tuner_index[k] == mark_sample[n]) burst_first[b] = kielce_bdc_tb.cycle;
+          if (kielce_bdc_tb.tuner_index[k] == mark_sample[n] + BURST_STROBES[b] - 1) burst_last[b] = kielce_bdc_tb.cycle;
+        end
+      end
+    end
+  end
+
+  // DET of every branch, polled until all four hold a start
+  task automatic detected(string what, output bit found);
+    int polls = 0;
+    found = 1'b0;
+    while (!found) begin
+      kielce_bdc_tb.wait_cycles(1000);
+      kielce_bdc_tb.read_regs(ADDR_DET, 4);
+      found = kielce_bdc_tb.check.read_data.size() == 4 && kielce_bdc_tb.check.read_data[0] != 0 &&
+              kielce_bdc_tb.check.read_data[1] != 0 && kielce_bdc_tb.check.read_data[2] != 0 &&
+              kielce_bdc_tb.check.read_data[3] != 0;
+      polls++;
+      if (!found && polls > kielce_bdc_tb.case_cycles() / 1000) begin
+        kielce_bdc_tb.fail($sformatf("%s: no start in every branch", what));
+        return;
+      end
+    end
+  endtask
+
+  localparam int SYNC_BURST_LEAD = 260;
+
+  task automatic run_burst();
+    logic [31:0] even [4];
+    int          sync_end [2];
+    bit          found;
+
+    // even strobes, until every branch has detected
+    begin_case("burst", kielce_bdc_tb.MODE_NONE);
+    for (int b = 0; b < 2; b++) begin
+      if (find_mark("burst", BURST_TUNER[b]) < 0) begin
+        kielce_bdc_tb.fail($sformatf("burst: the case marks no burst of tuner %0d", BURST_TUNER[b]));
+        return;
+      end
+    end
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings();
+    detected("burst: even strobes", found);
+    if (!found) return;
+    for (int k = 0; k < 4; k++) even[k] = kielce_bdc_tb.check.read_data[k];
+    kielce_bdc_tb.check.compare_top(ADDR_DET, "burst: even strobes");
+    $display("burst: even strobes detected in every branch by cycle %0d", kielce_bdc_tb.cycle);
+
+    // the same case with the bursts, from its own reset
+    begin_case("burst", kielce_bdc_tb.MODE_EXACT);
+    kielce_bdc_tb.u_tuner0.burst_at(mark_sample[find_mark("burst", 0)], BURST_STROBES[0], BURST_SPACING[0]);
+    kielce_bdc_tb.u_tuner2.burst_at(mark_sample[find_mark("burst", 2)], BURST_STROBES[1], BURST_SPACING[1]);
+    burst_first = '{-1, -1};
+    burst_last = '{-1, -1};
+    burst_watch = 1'b1;
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings();
+    watch("burst");
+    burst_watch = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if (burst_first[b] < 0 || burst_last[b] - burst_first[b] != (BURST_STROBES[b] - 1) * BURST_SPACING[b]) begin
+        kielce_bdc_tb.fail($sformatf("burst: tuner %0d strobed its burst from cycle %0d to %0d, not %0d strobes %0d cycles apart",
+                                     BURST_TUNER[b], burst_first[b], burst_last[b], BURST_STROBES[b], BURST_SPACING[b]));
+      end
+    end
+    kielce_bdc_tb.read_regs(ADDR_DET, 4);
+    for (int k = 0; k < 4; k++) begin
+      if (kielce_bdc_tb.check.read_data.size() == 4 && kielce_bdc_tb.check.read_data[k] !== even[k]) begin
+        kielce_bdc_tb.fail($sformatf("burst: DET%0d reads %h with the bursts, %h with even strobes", k,
+                                     kielce_bdc_tb.check.read_data[k], even[k]));
+      end
+    end
+    kielce_bdc_tb.check_case_end("burst");
+
+    // Tuners 0 and 2 again, each with 16 strobes 4 cycles apart inside the
+    // 520 samples before its n0, where every sample is a term of the
+    // correlation at the sync: a skipped or misread one shows in the metric.
+    begin_case("burst", kielce_bdc_tb.MODE_NONE);
+    for (int b = 0; b < 2; b++) begin
+      int k = BURST_TUNER[b];
+      int n = kielce_bdc_tb.check.capture_position(k, 1);
+      sync_end[b] = kielce_bdc_tb.check.capture_sample[n] - kielce_bdc_tb.SYNC_TO_FIRST;
+    end
+    kielce_bdc_tb.u_tuner0.burst_at(sync_end[0] - SYNC_BURST_LEAD, BURST_STROBES[0], BURST_SPACING[0]);
+    kielce_bdc_tb.u_tuner2.burst_at(sync_end[1] - SYNC_BURST_LEAD, BURST_STROBES[0], BURST_SPACING[0]);
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings();
+    detected("burst: bursts before n0", found);
+    if (!found) return;
+    for (int k = 0; k < 4; k++) begin
+      if (kielce_bdc_tb.check.read_data[k] !== even[k]) begin
+        kielce_bdc_tb.fail($sformatf("burst: DET%0d reads %h with a burst before its n0, %h with even strobes", k,
+                                     kielce_bdc_tb.check.read_data[k], even[k]));
+      end
+    end
+    kielce_bdc_tb.tuners_halt(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // stale, stale4: branch 3 disabled and late, enabled by a CTRL write
+  // between bootstraps; timeout: GO_TIMEOUT 65,535 with tuner 3 silent
+
+  task automatic run_lockstep_case(string name);
+    begin_case(name, kielce_bdc_tb.MODE_EXACT);
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings();
+    watch(name);
+    kielce_bdc_tb.check_case_end(name);
+  endtask
+
+  // The stale case again, from its own reset, with tuner 3 turning to
+  // full-scale noise 1,000 samples after its first window, so that branch 3
+  // never sees the second sync. Its profile of the first bootstrap still
+  // waits when CTRL enables it, and it must join no group of the second
+  // bootstrap: that group times out without branch 3, and only the bits of
+  // its result are checked, since the case's group held branch 3.
+  localparam int LOST_AFTER = 1000;
+
+  task automatic run_stale_lost();
+    int last = -1;
+
+    begin_case("stale", kielce_bdc_tb.MODE_BITS);
+    foreach (kielce_bdc_tb.check.capture_branch[n]) begin
+      if (kielce_bdc_tb.check.capture_branch[n] == 3) last = n;
+    end
+    if (last < 0 || kielce_bdc_tb.check.det_start[3].size() != 2 || kielce_bdc_tb.check.est_weight[3].size() != 2) begin
+      kielce_bdc_tb.fail("stale, second sync lost: the case does not give branch 3 two bootstraps");
+      return;
+    end
+    kielce_bdc_tb.u_tuner3.refill(kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(3, 1)] + LOST_AFTER,
+                                  kielce_bdc_tb.tuner_length[3], 1'b1);
+    kielce_bdc_tb.check.drop_capture(last);
+    void'(kielce_bdc_tb.check.det_start[3].pop_back());
+    void'(kielce_bdc_tb.check.det_metric[3].pop_back());
+    void'(kielce_bdc_tb.check.est_weight[3].pop_back());
+    void'(kielce_bdc_tb.check.est_delay[3].pop_back());
+    kielce_bdc_tb.publish_weights();
+    kielce_bdc_tb.partial_groups = 1'b1;
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings();
+    watch("stale, second sync lost");
+    kielce_bdc_tb.check_case_end("stale, second sync lost");
+    kielce_bdc_tb.partial_groups = 1'b0;
+  endtask
+
+  task automatic run_stale();
+    run_lockstep_case("stale");
+    run_stale_lost();
+  endtask
+
+  task automatic run_timeout();
+    kielce_bdc_tb.partial_groups = 1'b1;
+    run_lockstep_case("timeout");
+  endtask
+
+endmodule
