@@ -247,6 +247,56 @@ bench_status_spoilt-%:
 
 .PHONY: bench_status_spoilt
 
+# The mends of release 2.2, each undone in a copy of its own or beside
+# others that different runs catch: the fall check alone, since every run
+# needs the detector; the rule with M > 0, the bounded time-out and the
+# bootstrap membership together; the detector's queue and the sequencer's
+# search after the last profile together. The PN order and the decoder are
+# caught by their unit benches, which build in a few minutes.
+MEND_SPOIL_SETS := fall zero queue
+MEND_SPOIL_SET_fall := fall_check
+MEND_SPOIL_SET_zero := zero_rule timeout_limit membership
+MEND_SPOIL_SET_queue := queue rearm
+
+MEND_SPOIL_RUNS_fall_check := a321
+MEND_SPOIL_RUNS_zero_rule := mute
+MEND_SPOIL_RUNS_timeout_limit := timeout
+MEND_SPOIL_RUNS_queue := burst
+MEND_SPOIL_RUNS_rearm := stale stale4
+MEND_SPOIL_RUNS_membership := stale
+
+MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
+MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: DET0 reads 062b0000 between starts -1 \(00000000\) and 0'
+MEND_SPOIL_timeout_limit_timeout := '^BENCH FAIL profile hold: branch 1 captures a window while its profile of symbol 1, ready for [0-9]+ cycles, waits for its group'
+MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 01bf015a with a burst before its n0, 01bf015f with even strobes'
+MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, expected 00000002'
+MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between starts 0 \(00390155\) and 1'
+MEND_SPOIL_membership_stale := '^BENCH FAIL result symbol 1 bits 36, expected bits 165'
+MEND_SPOIL_pn_order_reference := '^BENCH FAIL PN sign: case 6 symbol 0 carrier 2 \(bin 2\) has sign -1, expected 1'
+MEND_SPOIL_decoder_decoder := '^BENCH FAIL decoder: SIGNAL_BITS 1 bin 1: bits 000, expected 001'
+
+bench_mend_spoilt: $(foreach set,$(MEND_SPOIL_SETS),bench_mend_spoilt-$(set)) bench_mend_spoilt-pn_order bench_mend_spoilt-decoder
+
+bench_mend_spoilt-%:
+	$(call spoilt_tree,mend_$*,$(foreach spoil,$(MEND_SPOIL_SET_$*),mend_$(spoil)))
+	$(foreach spoil,$(MEND_SPOIL_SET_$*),$(foreach run,$(MEND_SPOIL_RUNS_$(spoil)),\
+	  $(call spoilt_run,bench_mend_spoilt-$(spoil)-$(run),mend_$*,$(run),\
+	  $(or $(MEND_SPOIL_$(spoil)_$(run)),$(error bench_mend_spoilt: no line given for $(spoil) in $(run)))) && )) true
+
+bench_mend_spoilt-pn_order:
+	$(call spoilt_tree,mend_pn_order,mend_pn_order)
+	python3 scripts/run_check.py --name bench_mend_spoilt-pn_order-reference --log $(SPOIL_DIR)/mend_pn_order/reference.log \
+	  --timeout $(BENCH_TIMEOUT) --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail $(MEND_SPOIL_pn_order_reference) \
+	  -- env SEEDS=1 BENCHES=reference_tb FOUR_STATE=no $(SPOIL_DIR)/mend_pn_order/tb/unit/reference_run.sh
+
+bench_mend_spoilt-decoder:
+	$(call spoilt_tree,mend_decoder,mend_decoder)
+	python3 scripts/run_check.py --name bench_mend_spoilt-decoder-decoder --log $(SPOIL_DIR)/mend_decoder/decoder.log \
+	  --timeout $(BENCH_TIMEOUT) --pass '^BENCH PASS' --fail '^BENCH FAIL' --expect-fail $(MEND_SPOIL_decoder_decoder) \
+	  -- $(SPOIL_DIR)/mend_decoder/tb/unit/decoder_run.sh
+
+.PHONY: bench_mend_spoilt
+
 # The bench's clock gate model against the kit's latch: at every rising edge
 # of every gate, in each run of both sign-off benches and of bench_more, the
 # model's enable must equal what the latch holds. The check must catch a copy

@@ -5,7 +5,7 @@ The copy holds rtl/, tb/, designs/ and model/, with tests/ linked back, so
 that DIR/tb/run.sh and the unit bench scripts under DIR/tb/unit run on it.
 Each patch must apply from the project's root without fuzz. Files that come
 out the same as in the last copy keep their time stamps, so the simulator's
-build in the copy is reused.
+build in the copy is reused, and changed ones get the time of the copy.
 """
 import argparse
 import pathlib
@@ -44,7 +44,9 @@ def sync(source, target):
         if path.is_dir():
             sync(path, copy)
         elif not copy.is_file() or copy.read_bytes() != path.read_bytes():
-            shutil.copy2(path, copy)
+            # a new time stamp, so that a build in the copy older than the
+            # change is taken as stale
+            shutil.copy(path, copy)
 
 
 def apply(patch, work):
