@@ -552,8 +552,8 @@ Reset
 ``rst_n`` is active low and asynchronous, and must stay low for at least 8
 cycles of ``clk``. During reset and in the first cycle after it every output
 is 0, except ``sd_out``, which keeps passing ``sd_in`` two cycles late.
-``ctl_in_ready`` rises within four cycles after release, and the tuner ports
-take samples from the fourth cycle after release. The datapath and SRAM
+``ctl_in_ready`` rises within four cycles after release, and a tuner strobe
+is taken from the third rising edge of ``clk`` after ``rst_n`` rises. The datapath and SRAM
 contents are not cleared, and no control output depends on them before they
 are written again. The branches are reset only with the top. The chip may
 release ``rst_n`` at any time relative to ``clk``, since the release passes

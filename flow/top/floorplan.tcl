@@ -102,28 +102,30 @@ foreach name [lrange $branches 0 end-1] {
 }
 
 # A released layout's pins stay where chip integration has them; the rules
-# below placed them first.
+# below placed them first. The tuner ports follow the branch pitch instead,
+# straight below their branch's tuner pins.
 if {$released_pins ne ""} {
   source flow/common/released_pins.tcl
-  place_released_pins $released_pins
-} else {
-  # Tuner ports straight below their branch's tuner pins
-  set index 0
-  foreach name $branches {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {![string match tuner_* $pin]} {
-        continue
-      }
-      set port [string map [list tuner_ tuner${index}_] $pin]
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-    }
-    incr index
-  }
+  place_released_pins $released_pins {tuner*}
+}
 
+set index 0
+foreach name $branches {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match tuner_* $pin]} {
+      continue
+    }
+    set port [string map [list tuner_ tuner${index}_] $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+  }
+  incr index
+}
+
+if {$released_pins eq ""} {
   # Clock at the middle of the north edge, like the branches' own
   place_pin -pin_name clk -layer $pin_layer_vertical -location [list [snap [expr {$die_width / 2.0}] 0.48] $die_height] \
     -force_to_die_boundary
