@@ -1,11 +1,12 @@
 // Coarse sync detector. Each written sample is read back from the ring with
-// the samples 520, 2,048 and 2,568 before it, and twelve products on one
+// the samples 504, 520, 2,048 and 2,568 before it, and twelve products on one
 // 10x10 multiplier and one accumulator bring the exact running sums E and S up
 // to date, energy terms first. While the correlation terms go in, a shift-add
-// unit forms T E from the finished E. A two-cycle decision then forms
+// unit forms T E from the finished E, and a second multiplier sums the
+// products at lag 504 since the candidate. A two-cycle decision then forms
 // M = max + min / 2 of |Re S| and |Im S| from the held sums, finds the end of
-// the ramp in a 520-sample region and checks that the correlation has fallen
-// 504 samples later.
+// the ramp in a 520-sample region, and 504 samples later checks that the
+// correlation has fallen and that the sync symbol's B repeats the end of A.
 module branch_detector (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,12 +39,14 @@ module branch_detector (
   localparam int CHECK_DISTANCE = PART_B;
   localparam logic [3:0] STEPS_DONE = 4'd12;
 
-  // reads of a sample n: x[n] into A, x[n-520] into B, then x[n-2048] and
-  // x[n-2568], which the steps take straight from the ring's read register
-  localparam logic [1:0] READ_NEW = 2'd0;
-  localparam logic [1:0] READ_NEAR = 2'd1;
-  localparam logic [1:0] READ_MIDDLE = 2'd2;
-  localparam logic [1:0] READ_FAR = 2'd3;
+  // reads of a sample n: x[n], x[n-504] and x[n-520] into registers, then
+  // x[n-2048] and x[n-2568], which the steps take straight from the ring's
+  // read register
+  localparam logic [2:0] READ_NEW = 3'd0;
+  localparam logic [2:0] READ_REPEAT = 3'd1;
+  localparam logic [2:0] READ_NEAR = 3'd2;
+  localparam logic [2:0] READ_MIDDLE = 3'd3;
+  localparam logic [2:0] READ_FAR = 3'd4;
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] REGION = 2'd1;
@@ -104,7 +107,7 @@ module branch_detector (
   // read front: the sample in work, or the next one once all reads of the
   // sample in work are out
   logic        front_ahead;
-  logic [1:0]  read_kind;
+  logic [2:0]  read_kind;
   logic        front_valid;
   logic        front_empty;
   logic        front_full;
@@ -124,6 +127,7 @@ module branch_detector (
   always_comb begin
     case (read_kind)
       READ_NEW: read_wanted = 1'b1;
+      READ_REPEAT: read_wanted = 1'b1;
       READ_NEAR: read_wanted = 1'b1;
       READ_MIDDLE: read_wanted = 1'b1;
       default: read_wanted = front_full & ~front_ahead;
@@ -138,6 +142,7 @@ module branch_detector (
   logic       through_4;
   logic       through_8;
   logic       have_new;
+  logic       have_repeat;
   logic       have_near;
   logic       have_lag;
 
@@ -165,6 +170,7 @@ module branch_detector (
   always_comb begin
     case (read_kind)
       READ_NEW: read_eighths = 9'd0;
+      READ_REPEAT: read_eighths = 9'(PART_B / 8);
       READ_NEAR: read_eighths = 9'(PART_C / 8);
       READ_MIDDLE: read_eighths = 9'(PART_A / 8);
       default: read_eighths = 9'((PART_A + PART_C) / 8);
@@ -198,7 +204,7 @@ module branch_detector (
       end
 
       if (read_issue && read_kind != READ_FAR) begin
-        read_kind <= (read_kind == READ_NEW && !front_full) ? READ_MIDDLE : read_kind + 2'd1;
+        read_kind <= (read_kind == READ_NEW && !front_full) ? READ_MIDDLE : read_kind + 3'd1;
       end
     end
   end
@@ -216,34 +222,37 @@ module branch_detector (
     det_read_pos <= read_difference[12] ? 12'(read_difference + 13'(SYMBOL_SAMPLES)) : read_difference[11:0];
   end
 
-  // kinds of the reads in flight, oldest first
-  logic [1:0] flight_kind [3];
-  logic [1:0] flight_count;
-  logic [1:0] flight_slot;
+  // Kinds of the reads in flight, oldest first. The first four reads of a
+  // sample can issue in four cycles, so four can be in flight.
+  logic [2:0] flight_kind [4];
+  logic [2:0] flight_count;
+  logic [2:0] flight_slot;
   logic       return_new;
+  logic       return_repeat;
   logic       return_near;
   logic       return_lag;
 
-  assign flight_slot = flight_count - 2'(det_read_valid);
+  assign flight_slot = flight_count - 3'(det_read_valid);
   assign return_new = det_read_valid & (flight_kind[0] == READ_NEW);
+  assign return_repeat = det_read_valid & (flight_kind[0] == READ_REPEAT);
   assign return_near = det_read_valid & (flight_kind[0] == READ_NEAR);
-  assign return_lag = det_read_valid & flight_kind[0][1];
+  assign return_lag = det_read_valid & ((flight_kind[0] == READ_MIDDLE) | (flight_kind[0] == READ_FAR));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flight_count <= 2'd0;
+      flight_count <= 3'd0;
     end else if (run_start) begin
-      flight_count <= 2'd0;
+      flight_count <= 3'd0;
     end else begin
-      flight_count <= flight_slot + 2'(read_issue);
+      flight_count <= flight_slot + 3'(read_issue);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (read_issue && flight_slot == 2'(i)) begin
+    for (int i = 0; i < 4; i++) begin
+      if (read_issue && flight_slot == 3'(i)) begin
         flight_kind[i] <= read_kind;
-      end else if (det_read_valid && i < 2) begin
+      end else if (det_read_valid && i < 3) begin
         flight_kind[i] <= flight_kind[i + 1];
       end
     end
@@ -251,8 +260,10 @@ module branch_detector (
 
   // operands
   logic [19:0] sample_new;
+  logic [19:0] sample_repeat;
   logic [19:0] sample_near;
   logic        new_clk;
+  logic        repeat_clk;
   logic        near_clk;
 
   clock_gate u_new_gate (
@@ -260,6 +271,13 @@ module branch_detector (
     .enable(return_new),
     .test_enable(scan_en),
     .gated_clk(new_clk)
+  );
+
+  clock_gate u_repeat_gate (
+    .clk(clk),
+    .enable(return_repeat),
+    .test_enable(scan_en),
+    .gated_clk(repeat_clk)
   );
 
   clock_gate u_near_gate (
@@ -273,20 +291,27 @@ module branch_detector (
     sample_new <= det_read_data;
   end
 
+  always_ff @(posedge repeat_clk) begin
+    sample_repeat <= det_read_data;
+  end
+
   always_ff @(posedge near_clk) begin
     sample_near <= det_read_data;
   end
 
-  // steps: 0-1 x[n]^2, 2-3 x[n-520]^2, 4-7 x[n] x[n-2048]*, 8-11 x[n-520] x[n-2568]*
+  // steps: 0-1 x[n]^2, 2-3 x[n-520]^2, 4-7 x[n] x[n-2048]*, 8-11 x[n-520] x[n-2568]*,
+  // and beside 4-7 x[n] x[n-504]* on the second multiplier
   logic step_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       have_new <= 1'b0;
+      have_repeat <= 1'b0;
       have_near <= 1'b0;
       have_lag <= 1'b0;
     end else if (run_start) begin
       have_new <= 1'b0;
+      have_repeat <= 1'b0;
       have_near <= 1'b0;
       have_lag <= 1'b0;
     end else begin
@@ -294,6 +319,11 @@ module branch_detector (
         have_new <= 1'b1;
       end else if (step_issue && step == 4'd7) begin
         have_new <= 1'b0;
+      end
+      if (return_repeat) begin
+        have_repeat <= 1'b1;
+      end else if (step_issue && step == 4'd7) begin
+        have_repeat <= 1'b0;
       end
       if (return_near) begin
         have_near <= 1'b1;
@@ -312,7 +342,7 @@ module branch_detector (
     case (step)
       4'd0, 4'd1: step_ready = have_new;
       4'd2, 4'd3: step_ready = have_near;
-      4'd4, 4'd5, 4'd6, 4'd7: step_ready = have_new & have_lag;
+      4'd4, 4'd5, 4'd6, 4'd7: step_ready = have_new & have_lag & (have_repeat | ~work_full);
       4'd8, 4'd9, 4'd10, 4'd11: step_ready = have_near & have_lag;
       default: step_ready = 1'b0;
     endcase
@@ -450,6 +480,59 @@ module branch_detector (
     end
   end
 
+  // Repeat sums: x[n] x[n-504]* from the sample after the candidate on. The
+  // second multiplier takes the left operand of steps 4 to 7 and the repeat
+  // sample's part in place of x[n-2048]'s, so the parts fall as in S.
+  logic signed [9:0]  repeat_right;
+  logic signed [19:0] repeat_product;
+  logic [29:0]        repeat_real;
+  logic [29:0]        repeat_imag;
+  logic               repeat_step;
+  logic               candidate_load;
+  logic               repeat_real_clk;
+  logic               repeat_imag_clk;
+  logic [1:0]         search_state;
+
+  assign repeat_right = step[0] ? sample_repeat[9:0] : sample_repeat[19:10];
+  assign repeat_product = left * repeat_right;
+  assign repeat_step = step_issue & work_full & (step >= 4'd4) & (step <= 4'd7) & (search_state != SEARCH);
+
+  clock_gate u_repeat_real_gate (
+    .clk(clk),
+    .enable(candidate_load | (repeat_step & ~step[1]) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(repeat_real_clk)
+  );
+
+  clock_gate u_repeat_imag_gate (
+    .clk(clk),
+    .enable(candidate_load | (repeat_step & step[1]) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(repeat_imag_clk)
+  );
+
+  always_ff @(posedge repeat_real_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_real <= 30'd0;
+    end else if (candidate_load) begin
+      repeat_real <= 30'd0;
+    end else begin
+      repeat_real <= repeat_real + 30'(repeat_product);
+    end
+  end
+
+  always_ff @(posedge repeat_imag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_imag <= 30'd0;
+    end else if (candidate_load) begin
+      repeat_imag <= 30'd0;
+    end else if (step[0]) begin
+      repeat_imag <= repeat_imag - 30'(repeat_product);
+    end else begin
+      repeat_imag <= repeat_imag + 30'(repeat_product);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 4'd0;
@@ -541,6 +624,19 @@ module branch_detector (
   assign magnitude_small = real_larger ? magnitude_imag : magnitude_real;
   assign metric = {1'b0, magnitude_large} + {2'd0, magnitude_small[20:1]};
 
+  logic [20:0] repeat_magnitude_real;
+  logic [20:0] repeat_magnitude_imag;
+  logic [20:0] repeat_large;
+  logic [20:0] repeat_small;
+  logic [21:0] repeat_metric;
+  logic        repeat_rule;
+
+  assign repeat_magnitude_real = 21'((repeat_real ^ {30{repeat_real[29]}}) >> 8);
+  assign repeat_magnitude_imag = 21'((repeat_imag ^ {30{repeat_imag[29]}}) >> 8);
+  assign repeat_large = repeat_magnitude_real >= repeat_magnitude_imag ? repeat_magnitude_real : repeat_magnitude_imag;
+  assign repeat_small = repeat_magnitude_real >= repeat_magnitude_imag ? repeat_magnitude_imag : repeat_magnitude_real;
+  assign repeat_metric = {1'b0, repeat_large} + {2'd0, repeat_small[20:1]};
+
   // The bar starts at M[n0] and grows by 1 / 1,024 + 1 / 4,096 of itself a
   // sample.
   assign bar_slope = {1'b0, bar[22:10]} + {3'd0, bar[22:12]};
@@ -561,11 +657,11 @@ module branch_detector (
   // A run of zero samples gives M = E = 0, which must not count as a start.
   always_ff @(posedge clk) begin
     rule <= ({3'd0, metric, 12'd0} >= {scale_high, scale_low}) & (metric != 22'd0);
+    repeat_rule <= ({2'd0, repeat_metric, 13'd0} >= {scale_high, scale_low}) & (repeat_metric != 22'd0);
     greater <= {1'b0, metric} > bar_step;
   end
 
   // region search and fall check
-  logic [1:0]  search_state;
   logic [9:0]  region_length;
   logic [12:0] since_difference;
   logic [11:0] since_next;
@@ -586,8 +682,9 @@ module branch_detector (
   assign since_next = since_difference[12] ? 12'(since_difference + 13'(SYMBOL_SAMPLES)) : since_difference[11:0];
 
   // At n0 + 504 the window holds only 16 products of C with the end of A, so
-  // the start is accepted where the rule fails there. A plateau, such as a
-  // tone or a constant, keeps the rule and is rejected.
+  // the rule fails there, and a plateau such as a tone keeps it. Only the
+  // sync symbol's B repeats the 504 samples before it, which the repeat rule
+  // tests at half the threshold.
   always_comb begin
     decide = 1'b0;
     decide_pass = 1'b0;
@@ -597,7 +694,7 @@ module branch_detector (
           if (region_end) begin
             if (since_next == 12'(CHECK_DISTANCE)) begin
               decide = 1'b1;
-              decide_pass = ~rule;
+              decide_pass = ~rule & repeat_rule;
             end else if (since_next > 12'(CHECK_DISTANCE)) begin
               decide = 1'b1;
               decide_pass = check_passed;
@@ -607,7 +704,7 @@ module branch_detector (
         CHECK: begin
           if (since_next == 12'(CHECK_DISTANCE)) begin
             decide = 1'b1;
-            decide_pass = ~rule;
+            decide_pass = ~rule & repeat_rule;
           end
         end
         default: begin
@@ -663,9 +760,11 @@ module branch_detector (
   // directly. They hold from the acceptance until the next region starts.
   logic best_clk;
 
+  assign candidate_load = evaluate & (search_state == SEARCH ? rule : (search_state == REGION & ~region_end & greater));
+
   clock_gate u_best_gate (
     .clk(clk),
-    .enable(evaluate & (search_state == SEARCH ? rule : (search_state == REGION & ~region_end & greater)) | ~rst_n),
+    .enable(candidate_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(best_clk)
   );
@@ -706,7 +805,7 @@ module branch_detector (
   // stored check
   always_ff @(posedge clk) begin
     if (evaluate && search_state == REGION && !region_end && !greater && since_next == 12'(CHECK_DISTANCE)) begin
-      check_passed <= ~rule;
+      check_passed <= ~rule & repeat_rule;
     end
   end
 
