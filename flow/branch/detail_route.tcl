@@ -28,6 +28,7 @@ set first_violations [detailed_route_num_drvs]
 
 # Repair on the extracted wires. Its extraction takes the rules' nominal
 # capacitance, so the setup margin covers the slow corner's 12% more.
+keep_port_buffers
 repair_routed $::env(RCX_RULES) $routed_setup_margin $hold_margin
 set violations [detailed_route_num_drvs]
 set unrouted [unrouted_nets]

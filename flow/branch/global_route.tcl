@@ -92,25 +92,33 @@ estimate_parasitics -global_routing
 
 # Every input port drives one buffer, which the sign-off's electrical check
 # asks for: the placement's repair took the one of rst_n out in release 2.0's
-# first build. The repairs from here on keep port buffers.
-keep_port_buffers
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$bterm getName] in [list clk $scan_enable test_mode]} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne $antenna_cell} {
-      set bare 1
+# first build, and the setup repair below took it out again in release 2.2's,
+# on the recovery path into reset_hold. The repairs keep port buffers where
+# they can, and the ports are looked at again after them.
+proc buffer_bare_inputs {suffix} {
+  global block scan_enable antenna_cell port_buffer_cell
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$bterm getName] in [list clk $scan_enable test_mode]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne $antenna_cell} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [$bterm getName]_port$suffix
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $name -net_name $name
+      puts "global_route: buffer at input [$bterm getName]"
     }
   }
-  if {$bare} {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port
-    puts "global_route: buffer at input [$bterm getName]"
-  }
 }
+
+keep_port_buffers
+buffer_bare_inputs ""
 
 # The placement's own repair buffered scan_en before the tree builder moved
 # the clock gates, and one drive-1 buffer was left with a clock gate's test
@@ -170,6 +178,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs _again
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
