@@ -92,8 +92,9 @@ them in turn.
    sample since reset and goes on across a run start.
 2. The detector (``branch_detector``) correlates each sample with the one
    2,048 samples earlier and finds the end of an A part, where C meets its
-   copy. It confirms that the correlation has fallen 504 samples later and
-   reports the coarse start.
+   copy. It confirms 504 samples later that the correlation has fallen and
+   that B repeats the end of A, which only the sync symbol has, and reports
+   the coarse start.
 3. The sequencer places the sync window (A of the sync symbol) from the
    coarse start and the window offset, and the ring reads it out as sample
    pairs to the transform. The following windows are 3,576 and then 3,072
@@ -119,7 +120,10 @@ For each written sample x[n] the detector forms, with exact integers,
   running sums (add the new term, subtract the term 520 samples older),
 * a and b, the parts Re S[n] and Im S[n] with a negative part complemented
   bit by bit (v becomes -v - 1), shifted right by 8,
-* M[n] = max(a, b) + (min(a, b) >> 1) (22 bits).
+* M[n] = max(a, b) + (min(a, b) >> 1) (22 bits),
+* from the sample after the candidate n0 on (below), the repeat sum
+  R[n] = x[n0 + 1] · conj(x[n0 + 1 - 504]) + ... + x[n] · conj(x[n - 504]),
+  and M_R[n] formed from R as M is from S.
 
 Terms whose samples were written before the current run began count as
 zero, and their SRAM words are never read. A run begins at reset and again
@@ -140,8 +144,11 @@ is the first candidate n0, with a bar B = M[n0]. At every later sample of
 the region the bar grows first, B = B + (B >> 10) + (B >> 12), and if
 M[n] > B, then n becomes n0 and B = M[n].
 
-At n0 + 504 the window of S covers n0 - 15 to n0 + 504. The start is
-accepted if the rule fails there. If n0 + 504 lies inside the
+At n0 + 504 the window of S covers n0 - 15 to n0 + 504, and R holds the 504
+products of the samples after n0 with those 504 samples earlier. The start
+is accepted if the rule fails there and the repeat rule holds there:
+8,192 M_R >= T E and M_R > 0, the rule at half the threshold. If n0 + 504
+lies inside the
 region, the rule's result at that sample is kept and the decision is taken
 at the first sample after the region; otherwise it is taken at n0 + 504.
 A rejected candidate is dropped and the search for a region resumes with
@@ -166,13 +173,20 @@ them (B of the sync symbol, B of the next signaling symbol, or the frame) do
 not repeat the samples 2,048 before them, so M has fallen to about 16 / 520
 of M[n0] plus noise, far below the rule. A signal that stays correlated at a
 lag of 2,048 for 1,024 samples or more, such as a tone or a constant, keeps
-the rule at n0 + 504 and is rejected. The region's fixed length keeps n0 at
-the end of A: a region that closed where the rule first failed could leave n0
-early on the ramp. The check does not tell a sync symbol from a signaling
-symbol. The detector searches only between bootstraps (branch outputs,
-below), and a start taken on a signaling symbol, as when a stream starts
-inside a bootstrap, meets the wrong PN signs in the channel estimate and in
-the products (study below).
+the rule at n0 + 504 and is rejected. Only the sync symbol has B after A, and
+its B repeats the last 504 samples of A shifted up by one carrier spacing, so
+R pairs each sample of B with its source. Its products turn by 2π / 2,048 a
+sample, 88.6° over B, so their plain sum keeps sin(x) / x = 0.90 of the
+in-phase sum (x = 0.773), and E at n0 + 504 holds about the energy of B, so
+256 M_R / E is about 0.9 at high SNR. After a signaling symbol's A the next
+symbol's B or the frame follows, which repeats nothing 504 samples earlier,
+and after the last symbol of a bootstrap noise or the frame does the same,
+so the repeat rule rejects those. Half the threshold keeps the repeat rule
+from deciding at low SNR, where the rule itself is close. The region's fixed
+length keeps n0 at the end of A: a region that closed where the rule first
+failed could leave n0 early on the ramp. R needs x[n - 504], a fifth read of
+the ring for each sample, and four products on a second multiplier beside
+steps 4 to 7 of the first, so a sample takes about 17 cycles.
 
 The model's study (``make -C model spread``, that is
 ``python3 model/detector_spread.py``) draws every stream through the model
@@ -413,7 +427,7 @@ capture. A new sync drops the waiting profile, since the load of the sync
 window overwrites the banks; a ``prof_go`` in the same cycle still streams it,
 and the load then waits for the stream. With ``SYMBOLS`` smaller than the
 bootstrap's signaling symbols, the detector searches during the rest of the
-bootstrap and can take a signaling symbol as a sync.
+bootstrap, where the repeat rule rejects the signaling symbols.
 
 Top data flow
 -------------
