@@ -2,8 +2,8 @@
 // the samples 504, 520, 2,048 and 2,568 before it, and twelve products on one
 // 10x10 multiplier and one accumulator bring the exact running sums E and S up
 // to date, energy terms first. While the correlation terms go in, a shift-add
-// unit forms T E from the finished E, and a second multiplier sums the
-// products at lag 504 since the candidate. A two-cycle decision then forms
+// unit forms T E from the finished E, and the signs of the products at lag
+// 504 since the candidate are summed. A two-cycle decision then forms
 // M = max + min / 2 of |Re S| and |Im S| from the held sums, finds the end of
 // the ramp in a 520-sample region, and 504 samples later checks that the
 // correlation has fallen and that the sync symbol's B repeats the end of A.
@@ -39,7 +39,7 @@ module branch_detector (
   localparam int CHECK_DISTANCE = PART_B;
   localparam logic [3:0] STEPS_DONE = 4'd12;
 
-  // reads of a sample n: x[n], x[n-504] and x[n-520] into registers, then
+  // reads of a sample n: x[n], the signs of x[n-504] and x[n-520] into registers, then
   // x[n-2048] and x[n-2568], which the steps take straight from the ring's
   // read register
   localparam logic [2:0] READ_NEW = 3'd0;
@@ -260,10 +260,9 @@ module branch_detector (
 
   // operands
   logic [19:0] sample_new;
-  logic [19:0] sample_repeat;
+  logic [1:0]  repeat_signs;
   logic [19:0] sample_near;
   logic        new_clk;
-  logic        repeat_clk;
   logic        near_clk;
 
   clock_gate u_new_gate (
@@ -271,13 +270,6 @@ module branch_detector (
     .enable(return_new),
     .test_enable(scan_en),
     .gated_clk(new_clk)
-  );
-
-  clock_gate u_repeat_gate (
-    .clk(clk),
-    .enable(return_repeat),
-    .test_enable(scan_en),
-    .gated_clk(repeat_clk)
   );
 
   clock_gate u_near_gate (
@@ -291,8 +283,10 @@ module branch_detector (
     sample_new <= det_read_data;
   end
 
-  always_ff @(posedge repeat_clk) begin
-    sample_repeat <= det_read_data;
+  always_ff @(posedge clk) begin
+    if (return_repeat) begin
+      repeat_signs <= {det_read_data[19], det_read_data[9]};
+    end
   end
 
   always_ff @(posedge near_clk) begin
@@ -300,7 +294,7 @@ module branch_detector (
   end
 
   // steps: 0-1 x[n]^2, 2-3 x[n-520]^2, 4-7 x[n] x[n-2048]*, 8-11 x[n-520] x[n-2568]*,
-  // and beside 4-7 x[n] x[n-504]* on the second multiplier
+  // and with step 4 the signs of x[n] x[n-504]*
   logic step_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -480,56 +474,43 @@ module branch_detector (
     end
   end
 
-  // Repeat sums: x[n] x[n-504]* from the sample after the candidate on. The
-  // second multiplier takes the left operand of steps 4 to 7 and the repeat
-  // sample's part in place of x[n-2048]'s, so the parts fall as in S.
-  logic signed [9:0]  repeat_right;
-  logic signed [19:0] repeat_product;
-  logic [29:0]        repeat_real;
-  logic [29:0]        repeat_imag;
+  // Repeat sums: the signs of x[n] x[n-504]* from the sample after the
+  // candidate on, each part of a term -1, 0 or 1. Signs alone cost no
+  // multiplier and need no energy to compare with.
+  logic               agree_ii;
+  logic               agree_qq;
+  logic               agree_qi;
+  logic               agree_iq;
+  logic signed [9:0]  repeat_real;
+  logic signed [9:0]  repeat_imag;
   logic               repeat_step;
   logic               candidate_load;
-  logic               repeat_real_clk;
-  logic               repeat_imag_clk;
+  logic               repeat_clk;
   logic [1:0]         search_state;
 
-  assign repeat_right = step[0] ? sample_repeat[9:0] : sample_repeat[19:10];
-  assign repeat_product = left * repeat_right;
-  assign repeat_step = step_issue & work_full & (step >= 4'd4) & (step <= 4'd7) & (search_state != SEARCH);
+  assign agree_ii = ~(sample_new[19] ^ repeat_signs[1]);
+  assign agree_qq = ~(sample_new[9] ^ repeat_signs[0]);
+  assign agree_qi = ~(sample_new[9] ^ repeat_signs[1]);
+  assign agree_iq = ~(sample_new[19] ^ repeat_signs[0]);
+  assign repeat_step = step_issue & work_full & (step == 4'd4) & (search_state != SEARCH);
 
-  clock_gate u_repeat_real_gate (
+  clock_gate u_repeat_gate (
     .clk(clk),
-    .enable(candidate_load | (repeat_step & ~step[1]) | ~rst_n),
+    .enable(candidate_load | repeat_step | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk(repeat_real_clk)
+    .gated_clk(repeat_clk)
   );
 
-  clock_gate u_repeat_imag_gate (
-    .clk(clk),
-    .enable(candidate_load | (repeat_step & step[1]) | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(repeat_imag_clk)
-  );
-
-  always_ff @(posedge repeat_real_clk or negedge rst_n) begin
+  always_ff @(posedge repeat_clk or negedge rst_n) begin
     if (!rst_n) begin
-      repeat_real <= 30'd0;
+      repeat_real <= 10'sd0;
+      repeat_imag <= 10'sd0;
     end else if (candidate_load) begin
-      repeat_real <= 30'd0;
+      repeat_real <= 10'sd0;
+      repeat_imag <= 10'sd0;
     end else begin
-      repeat_real <= repeat_real + 30'(repeat_product);
-    end
-  end
-
-  always_ff @(posedge repeat_imag_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      repeat_imag <= 30'd0;
-    end else if (candidate_load) begin
-      repeat_imag <= 30'd0;
-    end else if (step[0]) begin
-      repeat_imag <= repeat_imag - 30'(repeat_product);
-    end else begin
-      repeat_imag <= repeat_imag + 30'(repeat_product);
+      repeat_real <= repeat_real + 10'(agree_ii) + 10'(agree_qq) - 10'sd1;
+      repeat_imag <= repeat_imag + 10'(agree_qi) - 10'(agree_iq);
     end
   end
 
@@ -624,18 +605,21 @@ module branch_detector (
   assign magnitude_small = real_larger ? magnitude_imag : magnitude_real;
   assign metric = {1'b0, magnitude_large} + {2'd0, magnitude_small[20:1]};
 
-  logic [20:0] repeat_magnitude_real;
-  logic [20:0] repeat_magnitude_imag;
-  logic [20:0] repeat_large;
-  logic [20:0] repeat_small;
-  logic [21:0] repeat_metric;
+  logic [8:0]  repeat_magnitude_real;
+  logic [8:0]  repeat_magnitude_imag;
+  logic [8:0]  repeat_large;
+  logic [8:0]  repeat_small;
+  logic [9:0]  repeat_metric;
+  logic [12:0] repeat_bar;
   logic        repeat_rule;
 
-  assign repeat_magnitude_real = 21'((repeat_real ^ {30{repeat_real[29]}}) >> 8);
-  assign repeat_magnitude_imag = 21'((repeat_imag ^ {30{repeat_imag[29]}}) >> 8);
+  // The repeat rule wants 2 M_R >= 21 T, a share of T / 48 of the 504 terms.
+  assign repeat_magnitude_real = 9'(repeat_real ^ {10{repeat_real[9]}});
+  assign repeat_magnitude_imag = 9'(repeat_imag ^ {10{repeat_imag[9]}});
   assign repeat_large = repeat_magnitude_real >= repeat_magnitude_imag ? repeat_magnitude_real : repeat_magnitude_imag;
   assign repeat_small = repeat_magnitude_real >= repeat_magnitude_imag ? repeat_magnitude_imag : repeat_magnitude_real;
-  assign repeat_metric = {1'b0, repeat_large} + {2'd0, repeat_small[20:1]};
+  assign repeat_metric = {1'b0, repeat_large} + {2'd0, repeat_small[8:1]};
+  assign repeat_bar = {1'b0, threshold, 4'd0} + {3'd0, threshold, 2'd0} + {5'd0, threshold};
 
   // The bar starts at M[n0] and grows by 1 / 1,024 + 1 / 4,096 of itself a
   // sample.
@@ -657,7 +641,7 @@ module branch_detector (
   // A run of zero samples gives M = E = 0, which must not count as a start.
   always_ff @(posedge clk) begin
     rule <= ({3'd0, metric, 12'd0} >= {scale_high, scale_low}) & (metric != 22'd0);
-    repeat_rule <= ({2'd0, repeat_metric, 13'd0} >= {scale_high, scale_low}) & (repeat_metric != 22'd0);
+    repeat_rule <= ({2'd0, repeat_metric, 1'b0} >= repeat_bar) & (repeat_metric != 10'd0);
     greater <= {1'b0, metric} > bar_step;
   end
 
@@ -684,7 +668,7 @@ module branch_detector (
   // At n0 + 504 the window holds only 16 products of C with the end of A, so
   // the rule fails there, and a plateau such as a tone keeps it. Only the
   // sync symbol's B repeats the 504 samples before it, which the repeat rule
-  // tests at half the threshold.
+  // tests.
   always_comb begin
     decide = 1'b0;
     decide_pass = 1'b0;
