@@ -87,6 +87,13 @@ class Detector:
         self.sum_im = self._running(product_im)
         self.energy = self._running(energy)
         self.metric = magnitude(self.sum_re, self.sum_im)
+
+        # repeat products at lag 504, summed from a candidate on
+        repeated = np.arange(length) - CHECK_DELAY
+        i_repeat = np.where(repeated >= 0, i[np.maximum(repeated, 0)], 0)
+        q_repeat = np.where(repeated >= 0, q[np.maximum(repeated, 0)], 0)
+        self.repeat_re = np.cumsum(i * i_repeat + q * q_repeat)
+        self.repeat_im = np.cumsum(q * i_repeat - i * q_repeat)
         self.ready = np.arange(length) - self.run_of >= LAG + SUM_LENGTH - 1
 
     def _running(self, terms):
@@ -103,10 +110,22 @@ class Detector:
         # A run of zero samples has M = E = 0, which must never start a region.
         return (16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n] and self.metric[n] > 0
 
+    def repeat_metric(self, n0):
+        """M_R at n0 + 504 of the sums of x[m] x[m-504]* over m = n0 + 1 .. n0 + 504."""
+        check = n0 + CHECK_DELAY
+        return magnitude(self.repeat_re[check] - self.repeat_re[n0], self.repeat_im[check] - self.repeat_im[n0])
+
+    def repeat_rule(self, n0):
+        # the main rule at half the threshold
+        metric = self.repeat_metric(n0)
+        return (32 << METRIC_SHIFT) * metric >= self.threshold * self.energy[n0 + CHECK_DELAY] and metric > 0
+
     def passes_check(self, n0):
         # 504 samples on, the window holds only 16 products of C and the end
-        # of A, so the correlation must have fallen by then.
-        return not self.rule(n0 + CHECK_DELAY)
+        # of A, so the correlation must have fallen by then. Every A/321
+        # symbol falls there, and only the sync symbol's B repeats the 504
+        # samples before it.
+        return not self.rule(n0 + CHECK_DELAY) and self.repeat_rule(n0)
 
     def search(self, first):
         """Scan from sample first; return (n0 or None, rejected n0 list)."""

@@ -54,13 +54,14 @@ def pn_period(seed=bootstrap.PN_SEED):
     return None
 
 
-def clean_tuner(words, lead=3400, tail=2500, bootstrap_signal=None):
+def clean_tuner(words, lead=3400, tail=2500, bootstrap_signal=None, skip=0, after=(), noise=0.05):
     samples, _ = bootstrap.bootstrap(words, 8)
     if bootstrap_signal is not None:
         samples = bootstrap_signal(samples)
-    stream = np.concatenate([np.zeros(lead, dtype=complex), samples, np.zeros(tail, dtype=complex)])
-    noise = np.random.default_rng(9).standard_normal((2, len(stream)))
-    stream += 0.05 * (noise[0] + 1j * noise[1])
+    pieces = [samples[skip:]] + [bootstrap.bootstrap(more, 8)[0] for more in after]
+    stream = np.concatenate([np.zeros(lead, dtype=complex)] + pieces + [np.zeros(tail, dtype=complex)])
+    draw = np.random.default_rng(9).standard_normal((2, len(stream)))
+    stream += noise * (draw[0] + 1j * draw[1])
     i = np.clip(np.round(stream.real * 100), -511, 511).astype(np.int64)
     q = np.clip(np.round(stream.imag * 100), -511, 511).astype(np.int64)
     return i, q, [0] * len(i)
@@ -291,6 +292,30 @@ def main():
                   f"the earlier check, which wanted the rule again at n0 + 504, rejects the A/321 sync "
                   f"(first candidate {first}, A end {a_end})")
 
+    # Without the repeat rule every A/321 symbol passes, so a stream that
+    # starts inside a bootstrap takes signaling symbol 1, and the quiet after
+    # a bootstrap gives a start.
+    skip = bootstrap.SYMBOL_SAMPLES // 2
+    late = clean_tuner(words, lead=0, skip=skip, after=[[5, 6, 7]])
+    late_end = bootstrap.bootstrap(words, 8)[0].size - skip + bootstrap.a_end(0)
+    n0, rejects = branch.Detector(late[0], late[1], [0]).search(0)
+    checks.expect(n0 is not None and abs(n0 - late_end) <= START_ERROR and len(rejects) == len(words),
+                  f"a stream that starts in a sync symbol rejects its {len(words)} signaling symbols and takes "
+                  f"the next sync (n0 - A end = {None if n0 is None else n0 - late_end}, {len(rejects)} rejected)")
+    quiet_start = 3400 + bootstrap.bootstrap(words, 8)[0].size + branch.REARM_SAMPLES
+    quiet = clean_tuner(words, tail=4000, noise=0.01)
+    n0, _ = branch.Detector(quiet[0], quiet[1], [0]).search(quiet_start)
+    checks.expect(n0 is None, f"the quiet after a bootstrap gives no start (start at {n0})")
+
+    branch.Detector.passes_check = lambda self, n0: not self.rule(n0 + branch.CHECK_DELAY)
+    n0, _ = branch.Detector(late[0], late[1], [0]).search(0)
+    quiet_n0, _ = branch.Detector(quiet[0], quiet[1], [0]).search(quiet_start)
+    branch.Detector.passes_check = real_check
+    checks.expect(n0 is not None and n0 < late_end - bootstrap.SYMBOL_SAMPLES,
+                  f"without the repeat rule the late stream takes a signaling symbol (n0 {n0})")
+    checks.expect(quiet_n0 is not None, f"without the repeat rule the quiet after a bootstrap gives a start "
+                                        f"at {quiet_n0}")
+
     tuner = clean_tuner(words, bootstrap_signal=repeated_b_part)
     n0, rejects = branch.Detector(tuner[0], tuner[1], [0]).search(0)
     first = rejects[0] if rejects else n0
@@ -304,9 +329,11 @@ def main():
     checks.expect(n0 is None and not detector.decisions, "zero samples, then noise, never start a region")
     real_rule = branch.Detector.rule
     branch.Detector.rule = lambda self, n: (16 << 8) * self.metric[n] >= self.threshold * self.energy[n]
-    n0, _ = branch.Detector(muted[0], muted[1], [0]).search(0)
+    detector = branch.Detector(muted[0], muted[1], [0])
+    detector.search(0)
     branch.Detector.rule = real_rule
-    checks.expect(n0 is not None, f"without M > 0 the zeros are taken as a sync at {n0}")
+    checks.expect(bool(detector.decisions), f"without M > 0 the zeros start a region "
+                                            f"({len(detector.decisions)} decisions)")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

@@ -139,10 +139,9 @@ def case_latestart(rng):
     length = stimulus.length + MAX_DELAY + TAIL
     tuners, details = make_tuners(stimulus, spread_delays(rng), spread_frequencies(rng), rng, length)
 
-    # Every A/321 symbol passes the check, so the first A end after the
-    # detector fills, signaling symbol 1, is taken as the sync. The branch
-    # then rearms after the next sync and takes its signaling symbol 1 too.
-    stimulus.expect = {"locks": {k: [(0, 1), (1, 1)] for k in range(4)}, "garbage": True}
+    # Both signaling symbols of the partial bootstrap fall after their A
+    # part but do not repeat it 504 samples back, so they are rejected.
+    stimulus.expect = {"rejected": {k: [(0, 1), (0, 2)] for k in range(4)}}
     return stimulus, tuners, details, top.Config(symbols=2)
 
 
@@ -157,11 +156,11 @@ def case_syncreset(rng):
     tuners, details = make_tuners(stimulus, spread_delays(rng), spread_frequencies(rng), rng, length)
 
     # The release falls in the first sync symbol's A part in every tuner, so
-    # that bootstrap's sync has no lag-2,048 partner in the run and its first
-    # signaling symbol is the first candidate.
+    # that bootstrap's sync has no lag-2,048 partner in the run and its
+    # signaling symbols are the first candidates.
     stimulus.bootstraps[0]["complete"] = False
     release = lead + bootstrap.SYMBOL_SAMPLES // 2
-    stimulus.expect = {"locks": {k: [(0, 1), (1, 1)] for k in range(4)}, "garbage": True}
+    stimulus.expect = {"rejected": {k: [(0, 1), (0, 2)] for k in range(4)}}
     return stimulus, tuners, details, top.Config(symbols=2, release=release)
 
 
@@ -319,7 +318,7 @@ def search_edges():
 # lies less than one step of the register above threshold x total, and a
 # profile whose peak/mean is lower by more than 1/16 loses its result.
 WEAK_SNR_DB = -5.0
-WEAK_DET_THRESHOLD = 3
+WEAK_DET_THRESHOLD = 2
 
 
 def threshold_below(tuners, config):
@@ -406,9 +405,10 @@ def a_end_in_file(stimulus, detail, b, symbol=0):
     return stimulus.bootstraps[b]["start"] + detail["delay"] + bootstrap.a_end(symbol)
 
 
-# The a321 case keeps the tail short. At 35 dB the quiet after a bootstrap
-# meets the rule against the bootstrap 2,048 samples earlier, so a longer file
-# would give the rearmed detector a false start.
+# The a321 case keeps the short tail it had under the fall check alone. At
+# 35 dB the quiet after a bootstrap meets the rule against the bootstrap
+# 2,048 samples earlier, and only the repeat rule rejects the regions that a
+# longer tail would open in the rearmed detector.
 A321_WORDS = [0x090, 0x0E1, 0x0C0]
 A321_SNR_DB = 35.0
 A321_TAIL = 700
@@ -513,12 +513,12 @@ CASES = {
     "resume": (4404, case_resume,
                f"one bootstrap at {SNR_DB:.0f} dB SNR; tuner 2 stops for 200 cycles in the lead-in and resumes"),
     "latestart": (5505, case_latestart,
-                  "starts in the middle of a sync symbol, then one complete bootstrap; every branch takes "
-                  "signaling symbol 1 of both bootstraps as a sync"),
+                  "starts in the middle of a sync symbol, then one complete bootstrap; every branch rejects "
+                  "the partial bootstrap's signaling symbols and takes the next sync"),
     "noise": (6606, case_noise, "noise only"),
     "syncreset": (7171, case_syncreset,
                   "two bootstraps; the reset is released in the first one's sync symbol, and every branch "
-                  "takes signaling symbol 1 of both bootstraps as a sync"),
+                  "rejects its signaling symbols and takes the second sync"),
     "pathearly": (9909, case_pathearly,
                   "one bootstrap; two paths, the first one at the earliest t of the first-path scan"),
     "pathlate": (1011, case_pathlate,
@@ -597,6 +597,11 @@ def expected_lines(name, description, seed, stimulus, details, config, branches,
             a_end = a_end_of(stimulus, details, k, b)
             lines.append(f"# branch {k}, acquired bootstrap {b}: n0 at sample {r['n0']}, sync A ends at {a_end}, "
                          f"S {r.get('s_sum')}, N {r.get('n_sum')}")
+    for k, branch_records in enumerate(records):
+        for b, r in enumerate(branch_records):
+            for n0 in r["rejects"]:
+                lines.append(f"# branch {k}, before acquired bootstrap {b}: candidate n0 at sample {n0} rejected, "
+                             f"{lock_text(locked_on(stimulus, details, k, n0))}")
     for mark, k, sample, value in stimulus.marks:
         lines.append(f"# mark {mark} {k} {sample}" + ("" if value is None else f" {value}"))
     lines.append("# det, est and capture lines are in order of occurrence; numbers are decimal")
@@ -673,6 +678,14 @@ def locked_on(stimulus, details, k, n0):
     return None
 
 
+def lock_text(lock):
+    if lock is None:
+        return "on no A end"
+    b, symbol = lock
+    kind = "sync symbol" if symbol == 0 else f"signaling symbol {symbol}"
+    return f"A end of sent bootstrap {b}, {kind}"
+
+
 def check_case(name, stimulus, details, tuners, config, records, groups, checks, expect):
     errors = {"forward": 0.0, "inverse": 0.0}
     locks = [[locked_on(stimulus, details, k, r["n0"]) for r in branch_records] for k, branch_records in
@@ -684,6 +697,12 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
             if details[k].get("silent"):
                 wanted = []
         checks.expect(locks[k] == wanted, f"{name}: branch {k} locked on {locks[k]}, expected {wanted}")
+        wanted = expect.get("rejected", {}).get(k)
+        if wanted is not None:
+            first = records[k][0]["rejects"] if records[k] else []
+            rejected = [locked_on(stimulus, details, k, n0) for n0 in first]
+            checks.expect(rejected == wanted, f"{name}: branch {k} rejected {rejected} before its first sync, "
+                                              f"expected {wanted}")
 
     results = []
     for g in groups:
@@ -699,13 +718,11 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
               f"{g['bin']}, peak/mean {g['ratio']:.1f}, bits {g['bits']} (sent {sent}), branches {g['members']}, "
               f"weights {g['weights']}")
         results.append((g["symbol"], g["bits"] if g["result"] else None))
-        if expect.get("garbage"):
-            continue
         checks.expect(g["result"], f"{name}: no result for symbol {g['symbol']}")
         checks.expect(g["bits"] == sent, f"{name}: symbol {g['symbol']} decoded {g['bits']}, sent {sent}")
 
     wanted = expect.get("results")
-    if wanted is None and not expect.get("garbage"):
+    if wanted is None:
         wanted = [(j, boot["words"][j - 1]) for boot in stimulus.bootstraps if boot["complete"]
                   for j in range(1, config.symbols + 1)]
     if wanted is not None:

@@ -263,6 +263,7 @@ def run_case(tuners, config, rearm_delay=branch.REARM_SAMPLES):
                 record["n0"] += release
                 record["decided"] += release
                 record["captures"] = [sample + release for sample in record["captures"]]
+                record["rejects"] = [sample + release for sample in record["rejects"]]
             branch_records.append(record)
         branches.append(unit)
         records.append(branch_records)
