@@ -23,37 +23,46 @@ def received(rng, samples, frequency, snr_db, lead=LEAD, tail=2500):
     return channel.quantize(signal, reference), delay
 
 
-def sync_error(rng, frequency, snr_db):
+def sync_error(rng, frequency, snr_db, threshold):
     words = [int(w) for w in rng.integers(0, 256, 1)]
     samples, _ = bootstrap.bootstrap(words, 8)
     (i, q), delay = received(rng, samples, frequency, snr_db)
-    n0, _ = branch.Detector(i, q, [0]).search(0)
+    n0, _ = branch.Detector(i, q, [0], threshold).search(0)
     return None if n0 is None else n0 - (LEAD + delay + bootstrap.a_end(0))
 
 
-def check_shares(detector):
-    """256 M / E at n0 + 504 of every decision, accepted and rejected, which the rule compares with T / 16.
+def check_shares(detector, shares):
+    """256 M / E and 256 M_R / E at n0 + 504 of every decision, accepted and rejected.
 
-    A start is accepted where the share stays below T / 16 (or M is 0).
+    A start is accepted where the first share stays below T / 16 and the
+    second reaches T / 32.
     """
-    shares = {True: [], False: []}
     for _, candidate, passed in detector.decisions:
         check = candidate + branch.CHECK_DELAY
-        shares[passed].append(256 * detector.metric[check] / max(detector.energy[check], 1))
-    return shares
+        energy = max(int(detector.energy[check]), 1)
+        shares[passed].append((256 * int(detector.metric[check]) / energy,
+                               256 * int(detector.repeat_metric(candidate)) / energy))
 
 
-def late_start_outcome(rng, frequency, snr_db, shares):
+def share_text(values):
+    if not values:
+        return "none"
+    main = [m for m, _ in values]
+    repeat = [r for _, r in values]
+    return (f"{len(values)}, M / E {min(main):.3f} to {max(main):.3f}, "
+            f"M_R / E {min(repeat):.3f} to {max(repeat):.3f}")
+
+
+def late_start_outcome(rng, frequency, snr_db, threshold, shares):
     """First accepted start of a stream that begins half-way into a sync symbol."""
     skip = bootstrap.SYMBOL_SAMPLES // 2
     first, _ = bootstrap.bootstrap([int(w) for w in rng.integers(0, 256, 3)], 8)
     second, _ = bootstrap.bootstrap([int(w) for w in rng.integers(0, 256, 3)], 8)
     samples = np.concatenate([first[skip:], second])
     (i, q), delay = received(rng, samples, frequency, snr_db, lead=0)
-    detector = branch.Detector(i, q, [0])
-    n0, rejects = detector.search(0)
-    for passed, values in check_shares(detector).items():
-        shares[passed] += values
+    detector = branch.Detector(i, q, [0], threshold)
+    n0, _ = detector.search(0)
+    check_shares(detector, shares)
     sync_end = len(first) - skip + delay + bootstrap.a_end(0)
     if n0 is None:
         return "none", None
@@ -62,24 +71,25 @@ def late_start_outcome(rng, frequency, snr_db, shares):
     return "signaling", None
 
 
-def quiet_after(rng, frequency, snr_db, quiet=4000):
+def quiet_after(rng, frequency, snr_db, threshold, shares, quiet=4000):
     """Starts that the rearmed detector takes in the noise after a bootstrap, and where."""
     words = [int(w) for w in rng.integers(0, 256, 3)]
     samples, _ = bootstrap.bootstrap(words, 8)
     (i, q), delay = received(rng, samples, frequency, snr_db, tail=quiet)
     end = LEAD + delay + len(samples)
-    detector = branch.Detector(i, q, [0])
+    detector = branch.Detector(i, q, [0], threshold)
     starts = []
     first = end + branch.REARM_SAMPLES
     while True:
         n0, _ = detector.search(first)
         if n0 is None:
+            check_shares(detector, shares)
             return starts
         starts.append(n0 - end)
         first = detector.decided + 1
 
 
-def noise_starts(rng, threshold, length=20000):
+def noise_starts(rng, threshold, length=1000000):
     """Starts that the detector takes in noise alone, from its first sample on."""
     (i, q), _ = received(rng, np.zeros(0, dtype=complex), 0.0, 0.0, lead=length, tail=0)
     detector = branch.Detector(i, q, [0], threshold)
@@ -93,30 +103,38 @@ def noise_starts(rng, threshold, length=20000):
         first = detector.decided + 1
 
 
+def span(values):
+    return f"{min(values):+d} to {max(values):+d}" if values else "none"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trials", type=int, default=40, help="streams of each kind per frequency and SNR")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--snr", type=float, nargs="+", default=[10.0, 30.0])
+    parser.add_argument("--threshold", type=int, default=8, help="DET_THRESHOLD of the bootstrap streams")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
 
     errors = []
+    late_errors = []
     outcomes = []
     missed = 0
     shares = {True: [], False: []}
+    quiet_shares = {True: [], False: []}
     quiet = {}
     print("SNR    frequency   n0 - A end: min  median  max   missed   late start: sync  signaling  none"
           "   quiet after: streams with a start")
     for snr_db in args.snr:
         quiet[snr_db] = [0, 0, []]
         for frequency in FREQUENCIES:
-            sync = [sync_error(rng, frequency, snr_db) for _ in range(args.trials)]
-            late = [late_start_outcome(rng, frequency, snr_db, shares) for _ in range(args.trials)]
-            after = [quiet_after(rng, frequency, snr_db) for _ in range(args.trials)]
+            sync = [sync_error(rng, frequency, snr_db, args.threshold) for _ in range(args.trials)]
+            late = [late_start_outcome(rng, frequency, snr_db, args.threshold, shares) for _ in range(args.trials)]
+            after = [quiet_after(rng, frequency, snr_db, args.threshold, quiet_shares) for _ in range(args.trials)]
             found = [e for e in sync if e is not None] + [e for kind, e in late if kind == "sync"]
             kinds = [kind for kind, _ in late]
-            errors += found
+            errors += [e for e in sync if e is not None]
+            late_errors += [e for kind, e in late if kind == "sync"]
             outcomes += kinds
             missed += sync.count(None) + kinds.count("none")
             hit = sum(1 for starts in after if starts)
@@ -128,11 +146,14 @@ def main():
                   f" {kinds.count('signaling'):10d} {kinds.count('none'):5d} {hit:22d}")
 
     trials = len(args.snr) * len(FREQUENCIES) * args.trials
-    print(f"{trials} streams of each kind: start error {min(errors):+d} to {max(errors):+d} samples, "
+    print(f"{trials} streams of each kind: start error {span(errors)} samples after a quiet lead-in and "
+          f"{span(late_errors)} in the late-start streams, "
           f"{outcomes.count('signaling')} late starts took a signaling symbol, {missed} bootstraps missed")
-    accepted = f"{max(shares[True]):.2f} or less" if shares[True] else "none"
-    rejected = f"{min(shares[False]):.2f} or more" if shares[False] else "none"
-    print(f"256 M / E at n0 + 504 in the late-start streams: accepted {accepted}, rejected {rejected}")
+    print("256 M / E and 256 M_R / E at n0 + 504, decisions:")
+    print(f"  late-start streams, accepted {share_text(shares[True])}")
+    print(f"  late-start streams, rejected {share_text(shares[False])}")
+    print(f"  noise after a bootstrap, accepted {share_text(quiet_shares[True])}")
+    print(f"  noise after a bootstrap, rejected {share_text(quiet_shares[False])}")
     for snr_db, (hit, count, starts) in quiet.items():
         where = f", {min(starts)} to {max(starts)} samples after the bootstrap" if starts else ""
         print(f"{snr_db:.0f} dB: {hit} of {count} streams took a start in the 4,000 samples of noise after "

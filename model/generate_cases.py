@@ -312,13 +312,15 @@ def search_edges():
 
 
 # The weak case runs at WEAK_SNR_DB, where the combined profile's peak/mean
-# falls within reach of PEAK_THRESHOLD (at most 255 / 16). DET_THRESHOLD 2
-# lets every branch acquire at that SNR. PEAK_THRESHOLD is the largest value
+# falls within reach of PEAK_THRESHOLD (at most 255 / 16). DET_THRESHOLD 3
+# lets every branch acquire at that SNR. At 2 the repeat rule passes the
+# noise after a bootstrap and signaling symbols far more often, for the same
+# lines here. PEAK_THRESHOLD is the largest value
 # that every symbol still clears, so the weakest symbol's 16 x 2,048 x peak
 # lies less than one step of the register above threshold x total, and a
 # profile whose peak/mean is lower by more than 1/16 loses its result.
 WEAK_SNR_DB = -5.0
-WEAK_DET_THRESHOLD = 2
+WEAK_DET_THRESHOLD = 3
 
 
 def threshold_below(tuners, config):
