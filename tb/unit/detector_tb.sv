@@ -163,7 +163,11 @@ module detector_tb;
     $display("detector_tb: %s, %0d samples, threshold %0d, %0d events expected",
              folder, sample_count, threshold, expect_count);
 
+    // Reset is released on a falling edge. Released just after a rising edge,
+    // the gates that open during reset pass that edge too, and Verilator
+    // counts it in the ring's write position.
     repeat (10) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     arm <= arms[0] != 0;
     repeat (4) @(posedge clk);
@@ -276,16 +280,20 @@ module detector_tb;
         $display("read returned over x[n] still in use, strobe %0d", strobes);
         errors++;
       end
+      if (u_detector.return_repeat && u_detector.have_repeat) begin
+        $display("read returned over x[n-504] still in use, strobe %0d", strobes);
+        errors++;
+      end
       if (u_detector.return_near && u_detector.have_near) begin
         $display("read returned over x[n-520] still in use, strobe %0d", strobes);
         errors++;
       end
-      if (det_read_valid && u_detector.flight_count == 2'd0) begin
+      if (det_read_valid && u_detector.flight_count == 3'd0) begin
         $display("read returned with none in flight, strobe %0d", strobes);
         errors++;
       end
-      if (u_detector.read_issue && !det_read_valid && u_detector.flight_count == 2'd3) begin
-        $display("more than three reads in flight, strobe %0d", strobes);
+      if (u_detector.read_issue && !det_read_valid && u_detector.flight_count == 3'd4) begin
+        $display("more than four reads in flight, strobe %0d", strobes);
         errors++;
       end
       if (u_detector.decide_first && u_detector.scale_busy) begin
@@ -300,11 +308,11 @@ module detector_tb;
         $display("sums changed during the decision, strobe %0d", strobes);
         errors++;
       end
-      if (sample_valid && !run_start && u_detector.backlog == 3'd7 && !u_detector.finish) begin
+      if (sample_valid && !run_start && u_detector.backlog == 5'd31 && !u_detector.finish) begin
         $display("sample backlog overflow at strobe %0d", strobes);
         errors++;
       end
-      if (run_start && (u_detector.backlog != 3'd0 || det_read_req || u_detector.flight_count != 2'd0
+      if (run_start && (u_detector.backlog != 5'd0 || det_read_req || u_detector.flight_count != 3'd0
                         || u_detector.scale_busy || u_detector.decide_second)) begin
         $display("run start with the previous run still in the detector, strobe %0d", strobes);
         errors++;

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Stimulus and expected events for the detector bench.
 
-Builds synthetic C-A-B / B-C-A signals, runs the coarse detector rule on them
+Builds synthetic C-A-B / B-C-A signals laid out as in A/321, runs the coarse
+detector rule on them
 with exact integers, and writes one folder per run with the samples (and the
 idle cycles and arm level of each) and the det and reject events the bench
 must see. Where a run stays armed, the events must equal the reference
@@ -38,17 +39,16 @@ def useful_part(rng):
     return (rng.standard_normal(PART_A) + 1j * rng.standard_normal(PART_A)) / np.sqrt(2)
 
 
-def shifted_start(a):
-    k = np.arange(PART_B)
-    return a[:PART_B] * np.exp(2j * np.pi * k / PART_A)
-
-
 def sync_symbol(a):
-    return np.concatenate([a[-PART_C:], a, shifted_start(a)])
+    k = np.arange(PART_B)
+    b = a[PART_A - PART_B:] * np.exp(2j * np.pi * (k + PART_C) / PART_A)
+    return np.concatenate([a[-PART_C:], a, b])
 
 
 def signaling_symbol(a):
-    return np.concatenate([shifted_start(a), a[-PART_C:], a])
+    k = np.arange(PART_B)
+    b = a[PART_A - PART_C:PART_A - PART_C + PART_B] * np.exp(-2j * np.pi * (k - PART_C) / PART_A)
+    return np.concatenate([b, a[-PART_C:], a])
 
 
 def bootstrap(rng, signaling):
@@ -74,13 +74,17 @@ def detect(i, q, idle, arm, threshold):
     """The coarse detector rule, sample by sample, in exact integers.
 
     Returns a list of events (kind, sample index, start, metric, whether
-    the check sample n0 + 504 was taken inside the region)."""
+    the check sample n0 + 504 was taken inside the region). At n0 + 504 the
+    lag-2,048 rule must fail and the repeat rule, on the sums of
+    x[m] x[m - 504]* since the candidate, must hold."""
     events = []
     inside = False
     run = 0
     sum_real = 0
     sum_imag = 0
     energy = 0
+    repeat_real = 0
+    repeat_imag = 0
     state = "search"
     best = 0
     best_pos = 0
@@ -120,12 +124,25 @@ def detect(i, q, idle, arm, threshold):
             continue
         if k < PART_A + PART_C - 1:
             continue
+
+        # repeat sums from the sample after the candidate
+        if state in ("region", "check"):
+            m = n - PART_B
+            repeat_real += i[n] * i[m] + q[n] * q[m]
+            repeat_imag += q[n] * i[m] - i[n] * q[m]
+
         a = magnitude(sum_real)
         b = magnitude(sum_imag)
         metric = max(a, b) + (min(a, b) >> 1)
-        rule = 4096 * metric >= threshold * energy
+        a = magnitude(repeat_real)
+        b = magnitude(repeat_imag)
+        repeat_metric = max(a, b) + (min(a, b) >> 1)
+        rule = 4096 * metric >= threshold * energy and metric > 0
+        repeat_rule = 8192 * repeat_metric >= threshold * energy and repeat_metric > 0
+        passed = not rule and repeat_rule
         if state == "search":
             if rule:
+                repeat_real = repeat_imag = 0
                 best = metric
                 best_pos = n % RING
                 bar = metric
@@ -137,7 +154,7 @@ def detect(i, q, idle, arm, threshold):
             if length == PART_C:
                 inside = following > PART_B
                 if following == PART_B:
-                    decide(rule, n)
+                    decide(passed, n)
                 elif following > PART_B:
                     decide(check_passed, n)
                 else:
@@ -147,6 +164,7 @@ def detect(i, q, idle, arm, threshold):
                 length += 1
                 bar = raise_bar(bar)
                 if metric > bar:
+                    repeat_real = repeat_imag = 0
                     best = metric
                     best_pos = n % RING
                     bar = metric
@@ -154,12 +172,12 @@ def detect(i, q, idle, arm, threshold):
                 else:
                     since = following
                     if following == PART_B:
-                        check_passed = rule
+                        check_passed = passed
         elif state == "check":
             inside = False
             since += 1
             if since == PART_B:
-                decide(rule, n)
+                decide(passed, n)
     return events
 
 
@@ -301,8 +319,9 @@ def main():
     write_run(folder, "full_scale", i, q, idle, arm, 16)
 
     # a repeat that ends just after the detector fills: the largest metric
-    # comes first, the rule fails well before n0 + 504 inside the region, and
-    # the stored check rejects the candidate at the region's end
+    # comes first and the rule fails well before n0 + 504 inside the region,
+    # but the noise after it does not repeat at lag 504, so the stored check
+    # rejects the candidate at the region's end
     count = 3600
     repeat = quantize(noise(rng, PART_A), 100.0)
     i, q = quantize(noise(rng, count), 100.0)
@@ -317,10 +336,14 @@ def main():
     # A constant block of 16s and its repeat, then 16s of alternating sign.
     # Every term is 256, M counts the repeated terms in the window less the
     # alternating sum, and E is 520 terms, so with T = 8 the rule at
-    # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples. With 763 it
-    # fails by one term while it still holds at n0 + 503. The region runs to
-    # 3,087, so both checks are stored.
-    for name, repeat in (("equal_check", 764), ("check_edge", 763)):
+    # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples, which is
+    # rejected. With 763 it fails by one term while it still holds at
+    # n0 + 503, and the repeat sums (243 in units of 256) pass, so the start
+    # is accepted. The repeat sums at lag 504 count the constant samples
+    # after n0 less the alternating sum, and M_R = 130 meets 8,192 M_R = T E
+    # exactly for a repeat of 650 (accepted), while 648 gives 128 (rejected).
+    # The region runs to 3,087, so every check is stored.
+    for name, repeat in (("equal_check", 764), ("check_edge", 763), ("repeat_equal", 650), ("repeat_short", 648)):
         count = 3300
         i = np.full(count, 16)
         q = np.zeros(count, dtype=int)
@@ -331,8 +354,9 @@ def main():
         write_run(folder, name, i, q, idle, arm, 8)
 
     # a strong block followed by weak words: M / E is 16 and then falls
-    # slowly towards 13.3, so the rule fails at n0 + 504 and the candidate is
-    # rejected
+    # slowly towards 13.3, so the rule fails at n0 + 504, and the repeat
+    # sums, near 504 / 520 of E, stay below T / 32 of it, so the candidate
+    # is rejected
     count = 3700
     i = np.zeros(count, dtype=int)
     q = np.zeros(count, dtype=int)
