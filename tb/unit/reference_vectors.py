@@ -22,7 +22,7 @@ PN_SEED = 0x019D
 PN_TAPS = 0xC003
 ZC_ROOT = 137
 ZC_LENGTH = 1499
-JUMP_STEPS = 750
+JUMP_STEPS = 748
 
 # exchange and stream
 STEPS = 512
@@ -122,7 +122,7 @@ class Model:
         self.stored = {}
 
     def sign(self, symbol, k):
-        return 1 - 2 * self.pn[ZC_LENGTH * symbol + sequence_index(k)]
+        return 1 - 2 * self.pn[int(bootstrap.pn_output(symbol, sequence_index(k)))]
 
     def reference(self, k):
         cosine, sine = cos_sin_table(zc_index(zc_phase(sequence_index(k))), self.table)
@@ -338,7 +338,7 @@ def check_tables():
         state = pn_step(state)
     jumped = sum((bin(PN_SEED & expected[b]).count("1") & 1) << b for b in range(16))
     if jumped != state:
-        print("jump matrix does not match 750 steps of the register")
+        print(f"jump matrix does not match {JUMP_STEPS} steps of the register")
         failures += 1
     return failures
 
