@@ -88,12 +88,19 @@ class Detector:
         self.energy = self._running(energy)
         self.metric = magnitude(self.sum_re, self.sum_im)
 
-        # repeat products at lag 504, summed from a candidate on
+        # Signs of the products at lag 504, summed from a candidate on: each
+        # part of a term is -1, 0 or 1, from the sign bits of I and Q.
         repeated = np.arange(length) - CHECK_DELAY
         i_repeat = np.where(repeated >= 0, i[np.maximum(repeated, 0)], 0)
         q_repeat = np.where(repeated >= 0, q[np.maximum(repeated, 0)], 0)
-        self.repeat_re = np.cumsum(i * i_repeat + q * q_repeat)
-        self.repeat_im = np.cumsum(q * i_repeat - i * q_repeat)
+        sign_i, sign_q = i < 0, q < 0
+        sign_i_repeat, sign_q_repeat = i_repeat < 0, q_repeat < 0
+        agree_ii = (sign_i == sign_i_repeat).astype(np.int64)
+        agree_qq = (sign_q == sign_q_repeat).astype(np.int64)
+        agree_qi = (sign_q == sign_i_repeat).astype(np.int64)
+        agree_iq = (sign_i == sign_q_repeat).astype(np.int64)
+        self.repeat_re = np.cumsum(agree_ii + agree_qq - 1)
+        self.repeat_im = np.cumsum(agree_qi - agree_iq)
         self.ready = np.arange(length) - self.run_of >= LAG + SUM_LENGTH - 1
 
     def _running(self, terms):
@@ -111,14 +118,18 @@ class Detector:
         return (16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n] and self.metric[n] > 0
 
     def repeat_metric(self, n0):
-        """M_R at n0 + 504 of the sums of x[m] x[m-504]* over m = n0 + 1 .. n0 + 504."""
+        """M_R at n0 + 504 of the sign sums of x[m] x[m-504]* over m = n0 + 1 .. n0 + 504."""
         check = n0 + CHECK_DELAY
-        return magnitude(self.repeat_re[check] - self.repeat_re[n0], self.repeat_im[check] - self.repeat_im[n0])
+        re = self.repeat_re[check] - self.repeat_re[n0]
+        im = self.repeat_im[check] - self.repeat_im[n0]
+        a = np.where(re < 0, ~re, re)
+        b = np.where(im < 0, ~im, im)
+        return int(np.maximum(a, b) + (np.minimum(a, b) >> 1))
 
     def repeat_rule(self, n0):
-        # the main rule at half the threshold
+        # a share of T / 48 of the 504 terms
         metric = self.repeat_metric(n0)
-        return (32 << METRIC_SHIFT) * metric >= self.threshold * self.energy[n0 + CHECK_DELAY] and metric > 0
+        return 2 * metric >= 21 * self.threshold and metric > 0
 
     def passes_check(self, n0):
         # 504 samples on, the window holds only 16 products of C and the end
