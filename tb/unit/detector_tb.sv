@@ -92,10 +92,14 @@ module detector_tb;
   int          expect_start [MAX_EVENTS];
   int          expect_metric [MAX_EVENTS];
   int          expect_count;
+  int          check_sample [MAX_EVENTS];
+  int          check_metric [MAX_EVENTS];
+  int          check_count;
 
   string       folder;
   int          errors = 0;
   int          seen = 0;
+  int          checks_seen = 0;
   int          strobes = 0;
   int          largest_lag = 0;
   int          busiest_queue = 0;
@@ -152,6 +156,24 @@ module detector_tb;
       expect_metric[k] = metric;
     end
     $fclose(file);
+
+    file = $fopen({folder, "/checks.txt"}, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s/checks.txt", folder);
+    end
+    items = $fscanf(file, "%d\n", check_count);
+    if (items != 1 || check_count > MAX_EVENTS) begin
+      $fatal(1, "bad header in %s/checks.txt", folder);
+    end
+    for (int k = 0; k < check_count; k++) begin
+      items = $fscanf(file, "%d %d\n", n, metric);
+      if (items != 2) begin
+        $fatal(1, "bad check line %0d in %s/checks.txt", k + 2, folder);
+      end
+      check_sample[k] = n;
+      check_metric[k] = metric;
+    end
+    $fclose(file);
   endtask
 
   // samples, with the arm level of sample n applied a little after its strobe
@@ -196,8 +218,12 @@ module detector_tb;
       $display("event count: %0d seen, %0d expected", seen, expect_count);
       errors++;
     end
-    $display("detector_tb: %0d events, largest decision lag %0d samples, backlog up to %0d",
-             seen, largest_lag, busiest_queue);
+    if (checks_seen != check_count) begin
+      $display("checks at n0 + 504: %0d seen, %0d expected", checks_seen, check_count);
+      errors++;
+    end
+    $display("detector_tb: %0d events, %0d checks, largest decision lag %0d samples, backlog up to %0d",
+             seen, checks_seen, largest_lag, busiest_queue);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -243,6 +269,30 @@ module detector_tb;
         end
       end
       seen++;
+    end
+  end
+
+  // M_R at every check at n0 + 504, stored or decided (states 1 and 2 are
+  // the region and the check)
+  logic check_now;
+
+  assign check_now = u_detector.evaluate && u_detector.since_next == 12'd504
+                     && (u_detector.search_state == 2'd2
+                         || (u_detector.search_state == 2'd1 && (u_detector.region_end || !u_detector.greater)));
+
+  always @(posedge clk) begin
+    if (rst_n && check_now) begin
+      if (checks_seen >= check_count) begin
+        $display("unexpected check at n0 + 504, M_R %0d, strobe %0d", u_detector.repeat_metric, strobes);
+        errors++;
+      end else if (u_detector.work_pos != 12'(check_sample[checks_seen] % 3072)
+                   || u_detector.repeat_metric != 10'(check_metric[checks_seen])) begin
+        $display("check %0d: M_R %0d on ring position %0d, expected %0d at sample %0d",
+                 checks_seen, u_detector.repeat_metric, u_detector.work_pos,
+                 check_metric[checks_seen], check_sample[checks_seen]);
+        errors++;
+      end
+      checks_seen++;
     end
   end
 

@@ -2,11 +2,10 @@
 """Stimulus and expected events for the detector bench.
 
 Builds synthetic C-A-B / B-C-A signals laid out as in A/321, runs the coarse
-detector rule on them
-with exact integers, and writes one folder per run with the samples (and the
-idle cycles and arm level of each) and the det and reject events the bench
-must see. Where a run stays armed, the events must equal the reference
-model's.
+detector rule on them with exact integers, and writes one folder per run with
+the samples (and the idle cycles and arm level of each), the det and reject
+events the bench must see and M_R at every check at n0 + 504. Where a run
+stays armed, the events and every M_R must equal the reference model's.
 """
 
 import argparse
@@ -62,8 +61,25 @@ def noise(rng, length):
 
 
 def magnitude(value):
-    # ones' complement of a negative part, in units of 256
-    return (~value if value < 0 else value) >> 8
+    # ones' complement of a negative part
+    return ~value if value < 0 else value
+
+
+def approximate(a, b):
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def wrap(value, bits):
+    return (value + (1 << (bits - 1))) % (1 << bits) - (1 << (bits - 1))
+
+
+def sign_terms(i, q, n, m):
+    """Real and imaginary parts of the sign term of x[n] x[m]*, each -1, 0 or 1."""
+    sign_i, sign_q = i[n] < 0, q[n] < 0
+    sign_i_repeat, sign_q_repeat = i[m] < 0, q[m] < 0
+    real = int(sign_i == sign_i_repeat) + int(sign_q == sign_q_repeat) - 1
+    imag = int(sign_q == sign_i_repeat) - int(sign_i == sign_q_repeat)
+    return real, imag
 
 
 def raise_bar(bar):
@@ -74,10 +90,12 @@ def detect(i, q, idle, arm, threshold):
     """The coarse detector rule, sample by sample, in exact integers.
 
     Returns a list of events (kind, sample index, start, metric, whether
-    the check sample n0 + 504 was taken inside the region). At n0 + 504 the
-    lag-2,048 rule must fail and the repeat rule, on the sums of
-    x[m] x[m - 504]* since the candidate, must hold."""
+    the check sample n0 + 504 was taken inside the region) and a list of
+    the checks at n0 + 504 (sample index, M_R). At n0 + 504 the lag-2,048
+    rule must fail and the repeat rule, on the signs of x[m] x[m - 504]*
+    summed since the candidate, must hold."""
     events = []
+    checks = []
     inside = False
     run = 0
     sum_real = 0
@@ -125,20 +143,17 @@ def detect(i, q, idle, arm, threshold):
         if k < PART_A + PART_C - 1:
             continue
 
-        # repeat sums from the sample after the candidate
+        # repeat sums from the sample after the candidate, in 10-bit registers
         if state in ("region", "check"):
-            m = n - PART_B
-            repeat_real += i[n] * i[m] + q[n] * q[m]
-            repeat_imag += q[n] * i[m] - i[n] * q[m]
+            real, imag = sign_terms(i, q, n, n - PART_B)
+            repeat_real = wrap(repeat_real + real, 10)
+            repeat_imag = wrap(repeat_imag + imag, 10)
 
-        a = magnitude(sum_real)
-        b = magnitude(sum_imag)
-        metric = max(a, b) + (min(a, b) >> 1)
-        a = magnitude(repeat_real)
-        b = magnitude(repeat_imag)
-        repeat_metric = max(a, b) + (min(a, b) >> 1)
+        # S in units of 256, the sign sums as they are
+        metric = approximate(magnitude(sum_real) >> 8, magnitude(sum_imag) >> 8)
+        repeat_metric = approximate(magnitude(repeat_real), magnitude(repeat_imag))
         rule = 4096 * metric >= threshold * energy and metric > 0
-        repeat_rule = 8192 * repeat_metric >= threshold * energy and repeat_metric > 0
+        repeat_rule = 2 * repeat_metric >= 21 * threshold and repeat_metric > 0
         passed = not rule and repeat_rule
         if state == "search":
             if rule:
@@ -154,6 +169,7 @@ def detect(i, q, idle, arm, threshold):
             if length == PART_C:
                 inside = following > PART_B
                 if following == PART_B:
+                    checks.append((n, repeat_metric))
                     decide(passed, n)
                 elif following > PART_B:
                     decide(check_passed, n)
@@ -172,13 +188,15 @@ def detect(i, q, idle, arm, threshold):
                 else:
                     since = following
                     if following == PART_B:
+                        checks.append((n, repeat_metric))
                         check_passed = passed
         elif state == "check":
             inside = False
             since += 1
             if since == PART_B:
+                checks.append((n, repeat_metric))
                 decide(passed, n)
-    return events
+    return events, checks
 
 
 def spacing(rng, count, jitter):
@@ -215,17 +233,21 @@ def model_events(i, q, idle, threshold):
             break
         # after a start the detector waits for the next run
         first = next((s for s in starts if s > detector.decided), len(i))
-    return events
+    return events, detector
 
 
 def write_run(folder, name, i, q, idle, arm, threshold):
     path = folder / name
     path.mkdir(parents=True, exist_ok=True)
-    events = detect(i, q, idle, arm, threshold)
+    events, checks = detect(i, q, idle, arm, threshold)
     if all(arm):
-        model = model_events(i, q, idle, threshold)
+        model, detector = model_events(i, q, idle, threshold)
         if model != [event[:4] for event in events]:
             raise SystemExit(f"{name}: the model's events differ: {model}")
+        for n, repeat_metric in checks:
+            if detector.repeat_metric(n - PART_B) != repeat_metric:
+                raise SystemExit(f"{name}: M_R at sample {n} is {repeat_metric}, "
+                                 f"the model's {detector.repeat_metric(n - PART_B)}")
     with open(path / "samples.txt", "w") as out:
         out.write(f"{threshold} {len(i)}\n")
         for n in range(len(i)):
@@ -235,9 +257,15 @@ def write_run(folder, name, i, q, idle, arm, threshold):
         out.write(f"{len(events)}\n")
         for kind, n, start, metric, _ in events:
             out.write(f"{kind} {n} {start} {metric}\n")
+    with open(path / "checks.txt", "w") as out:
+        out.write(f"{len(checks)}\n")
+        for n, repeat_metric in checks:
+            out.write(f"{n} {repeat_metric}\n")
     accepted = sum(1 for e in events if e[0] == "det")
     print(f"{name}: {len(i)} samples, threshold {threshold}, "
-          f"{accepted} det, {len(events) - accepted} reject")
+          f"{accepted} det, {len(events) - accepted} reject, M_R at n0 + 504 "
+          + (", ".join(str(check[1]) for check in checks) or "none")
+          + f" (21 T / 2 = {21 * threshold / 2:g})")
     for kind, n, start, metric, inside in events:
         print(f"  {kind} at sample {n}" + (f" start {start} metric {metric}" if kind == "det" else "")
               + (" (check taken inside the region)" if inside else ""))
@@ -338,12 +366,9 @@ def main():
     # alternating sum, and E is 520 terms, so with T = 8 the rule at
     # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples, which is
     # rejected. With 763 it fails by one term while it still holds at
-    # n0 + 503, and the repeat sums (243 in units of 256) pass, so the start
-    # is accepted. The repeat sums at lag 504 count the constant samples
-    # after n0 less the alternating sum, and M_R = 130 meets 8,192 M_R = T E
-    # exactly for a repeat of 650 (accepted), while 648 gives 128 (rejected).
-    # The region runs to 3,087, so every check is stored.
-    for name, repeat in (("equal_check", 764), ("check_edge", 763), ("repeat_equal", 650), ("repeat_short", 648)):
+    # n0 + 503, and the repeat rule passes, so the start is accepted. The
+    # region runs to 3,087, so every check is stored.
+    for name, repeat in (("equal_check", 764), ("check_edge", 763)):
         count = 3300
         i = np.full(count, 16)
         q = np.zeros(count, dtype=int)
@@ -353,10 +378,32 @@ def main():
         arm = np.ones(count, dtype=int)
         write_run(folder, name, i, q, idle, arm, 8)
 
-    # a strong block followed by weak words: M / E is 16 and then falls
-    # slowly towards 13.3, so the rule fails at n0 + 504, and the repeat
-    # sums, near 504 / 520 of E, stay below T / 32 of it, so the candidate
-    # is rejected
+    # The same layout in 16 + 16j, so that the alternating tail flips both
+    # sign bits. A zero part counts as positive, so with 16s alone the tail
+    # would not cancel in the sign sums. Against the constant x[m - 504] a
+    # term is then 1 or -1, the real sum counts the 84 constant samples after
+    # n0 less the alternating sum (0 over an even tail), and M_R = 84 meets
+    # 2 M_R = 21 T exactly at T = 8 (accepted). In repeat_short the sample
+    # n0 + 1 has its Q part negated, so its real term is 0 and its imaginary
+    # term -1, which the complement makes 0: M_R = 83 (rejected). The main
+    # rule at n0 + 504 fails by far in both.
+    for name, short in (("repeat_equal", False), ("repeat_short", True)):
+        count = 3300
+        i = np.full(count, 16)
+        q = np.full(count, 16)
+        tail = np.arange(PART_A + 604, count)
+        i[tail] = np.where(tail % 2 == 0, 16, -16)
+        q[tail] = i[tail]
+        if short:
+            q[PART_A + PART_C] = -16
+        idle = spacing(rng, count, False)
+        arm = np.ones(count, dtype=int)
+        write_run(folder, name, i, q, idle, arm, 8)
+
+    # A strong block followed by weak words. M / E is 16 and then falls
+    # slowly towards 13.3, so the rule fails at n0 + 504. Every sign repeats
+    # there, but M_R = 504 is far below 21 T / 2 = 2,415, so the candidate
+    # is rejected. Above T = 48 no start can pass the repeat rule.
     count = 3700
     i = np.zeros(count, dtype=int)
     q = np.zeros(count, dtype=int)
