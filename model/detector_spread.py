@@ -31,17 +31,21 @@ def sync_error(rng, frequency, snr_db, threshold):
     return None if n0 is None else n0 - (LEAD + delay + bootstrap.a_end(0))
 
 
-def check_shares(detector, shares):
-    """256 M / E and 256 M_R / E at n0 + 504 of every decision, accepted and rejected.
+def check_shares(detector, shares, sync_end=None):
+    """256 M / E and 2 M_R / 21 at n0 + 504 of every decision, accepted and rejected.
 
     A start is accepted where the first share stays below T / 16 and the
-    second reaches T / 32.
+    second reaches T. With sync_end given, an accepted start away from the
+    sync goes under "signaling".
     """
     for _, candidate, passed in detector.decisions:
         check = candidate + branch.CHECK_DELAY
         energy = max(int(detector.energy[check]), 1)
-        shares[passed].append((256 * int(detector.metric[check]) / energy,
-                               256 * int(detector.repeat_metric(candidate)) / energy))
+        kind = passed
+        if passed and sync_end is not None and abs(candidate - sync_end) > bootstrap.PART_B + bootstrap.PART_C:
+            kind = "signaling"
+        shares.setdefault(kind, []).append((256 * int(detector.metric[check]) / energy,
+                                            2 * detector.repeat_metric(candidate) / 21))
 
 
 def share_text(values):
@@ -50,7 +54,7 @@ def share_text(values):
     main = [m for m, _ in values]
     repeat = [r for _, r in values]
     return (f"{len(values)}, M / E {min(main):.3f} to {max(main):.3f}, "
-            f"M_R / E {min(repeat):.3f} to {max(repeat):.3f}")
+            f"2 M_R / 21 {min(repeat):.2f} to {max(repeat):.2f}")
 
 
 def late_start_outcome(rng, frequency, snr_db, threshold, shares):
@@ -62,8 +66,8 @@ def late_start_outcome(rng, frequency, snr_db, threshold, shares):
     (i, q), delay = received(rng, samples, frequency, snr_db, lead=0)
     detector = branch.Detector(i, q, [0], threshold)
     n0, _ = detector.search(0)
-    check_shares(detector, shares)
     sync_end = len(first) - skip + delay + bootstrap.a_end(0)
+    check_shares(detector, shares, sync_end)
     if n0 is None:
         return "none", None
     if abs(n0 - sync_end) <= bootstrap.PART_B + bootstrap.PART_C:
@@ -149,8 +153,9 @@ def main():
     print(f"{trials} streams of each kind: start error {span(errors)} samples after a quiet lead-in and "
           f"{span(late_errors)} in the late-start streams, "
           f"{outcomes.count('signaling')} late starts took a signaling symbol, {missed} bootstraps missed")
-    print("256 M / E and 256 M_R / E at n0 + 504, decisions:")
-    print(f"  late-start streams, accepted {share_text(shares[True])}")
+    print("256 M / E and 2 M_R / 21 at n0 + 504, decisions:")
+    print(f"  late-start streams, accepted at the sync {share_text(shares[True])}")
+    print(f"  late-start streams, accepted at a signaling symbol {share_text(shares.get('signaling', []))}")
     print(f"  late-start streams, rejected {share_text(shares[False])}")
     print(f"  noise after a bootstrap, accepted {share_text(quiet_shares[True])}")
     print(f"  noise after a bootstrap, rejected {share_text(quiet_shares[False])}")
