@@ -121,9 +121,14 @@ For each written sample x[n] the detector forms, with exact integers,
 * a and b, the parts Re S[n] and Im S[n] with a negative part complemented
   bit by bit (v becomes -v - 1), shifted right by 8,
 * M[n] = max(a, b) + (min(a, b) >> 1) (22 bits),
-* from the sample after the candidate n0 on (below), the repeat sum
-  R[n] = x[n0 + 1] · conj(x[n0 + 1 - 504]) + ... + x[n] · conj(x[n - 504]),
-  and M_R[n] formed from R as M is from S.
+* from the sample after the candidate n0 on (below), the repeat sum R[n] of
+  the signs of x[m] · conj(x[m - 504]), m = n0 + 1 to n. With s the sign bit
+  of a part and agree(u, v) = 1 when u = v, else 0, the term of m has the
+  real part agree(s(I[m]), s(I[m - 504])) + agree(s(Q[m]), s(Q[m - 504])) - 1
+  and the imaginary part agree(s(Q[m]), s(I[m - 504])) - agree(s(I[m]),
+  s(Q[m - 504])), each -1, 0 or 1 (10-bit sums),
+* M_R[n] = max(a, b) + (min(a, b) >> 1), with a and b the parts of R, a
+  negative part complemented and nothing shifted.
 
 Terms whose samples were written before the current run began count as
 zero, and their SRAM words are never read. A run begins at reset and again
@@ -147,8 +152,8 @@ M[n] > B, then n becomes n0 and B = M[n].
 At n0 + 504 the window of S covers n0 - 15 to n0 + 504, and R holds the 504
 products of the samples after n0 with those 504 samples earlier. The start
 is accepted if the rule fails there and the repeat rule holds there:
-8,192 M_R >= T E and M_R > 0, the rule at half the threshold. If n0 + 504
-lies inside the
+2 M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms.
+If n0 + 504 lies inside the
 region, the rule's result at that sample is kept and the decision is taken
 at the first sample after the region; otherwise it is taken at n0 + 504.
 A rejected candidate is dropped and the search for a region resumes with
@@ -175,56 +180,74 @@ of M[n0] plus noise, far below the rule. A signal that stays correlated at a
 lag of 2,048 for 1,024 samples or more, such as a tone or a constant, keeps
 the rule at n0 + 504 and is rejected. Only the sync symbol has B after A, and
 its B repeats the last 504 samples of A shifted up by one carrier spacing, so
-R pairs each sample of B with its source. Its products turn by 2π / 2,048 a
-sample, 88.6° over B, so their plain sum keeps sin(x) / x = 0.90 of the
-in-phase sum (x = 0.773), and E at n0 + 504 holds about the energy of B, so
-256 M_R / E is about 0.9 at high SNR. After a signaling symbol's A the next
-symbol's B or the frame follows, which repeats nothing 504 samples earlier,
-and after the last symbol of a bootstrap noise or the frame does the same,
-so the repeat rule rejects those. Half the threshold keeps the repeat rule
-from deciding at low SNR, where the rule itself is close. The region's fixed
-length keeps n0 at the end of A: a region that closed where the rule first
-failed could leave n0 early on the ramp. R needs x[n - 504], a fifth read of
-the ring for each sample, and four products on a second multiplier beside
-steps 4 to 7 of the first, so a sample takes about 17 cycles.
+R pairs each sample of B with its source. Their products turn by 2π / 2,048
+a sample, 88.6° over B, so a plain sum keeps sin(x) / x = 0.90 of the
+in-phase sum (x = 0.773). After a signaling symbol's A the next symbol's B or
+the frame follows, which repeats nothing 504 samples earlier, and after the
+last symbol of a bootstrap noise or the frame does the same, so the repeat
+rule rejects those. R sums signs only: the full products took a second
+multiplier and 1,700 cells, and the branch's global route then overflowed,
+while the signs need a few gates and no energy to compare with. The region's
+fixed length keeps n0 at the end of A: a region that closed where the rule
+first failed could leave n0 early on the ramp. R needs the signs of
+x[n - 504], a fifth read of the ring for each sample, so a sample takes
+about 17 cycles.
 
 The model's study (``make -C model spread``, that is
 ``python3 model/detector_spread.py``) draws every stream through the model
 channel, with two or three paths within 40 samples, a tuner delay of 0 to
-256 samples and a frequency offset of -300 to 300 Hz in steps of 100 Hz, at
-10 dB and 30 dB SNR. The plan sets no other SNR, and the cases run at
-10 dB. Each point has streams of two kinds: one bootstrap after a quiet
-lead-in, and a stream that starts half-way into a sync symbol and goes on
-with a whole bootstrap, whose first candidates are signaling symbols. The
-share 256 M / E at n0 + 504, which the rule compares with T / 16 = 0.5, is
-taken over every decision in the second kind.
+256 samples and a frequency offset of -300 to 300 Hz in steps of 100 Hz.
+Each point has streams of three kinds: one bootstrap after a quiet lead-in,
+a stream that starts half-way into a sync symbol and goes on with a whole
+bootstrap (a late start, whose first candidates are signaling symbols), and
+one bootstrap followed by noise alone, searched from where the detector
+searches again. The repeat share below is 2 M_R / 21, which the repeat rule
+compares with T.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (T = 8 unless given)
      - Streams of each kind
-     - n0 less the end of A
-     - Signaling symbols accepted
+     - n0 less the end of A, quiet lead-in / late start
+     - Late starts that took a signaling symbol
      - Bootstraps missed
-     - 256 M / E at n0 + 504
-   * - ``detector_spread.py`` (40 a point, seed 7)
+     - Starts in the noise after a bootstrap
+   * - ``detector_spread.py`` (seed 7, 10 and 30 dB)
      - 560
-     - -61 to +39
+     - -17 to +13 / -50 to +12
      - 0
      - 0
-     - accepted 0.81 or more, rejected 0.26 or less
-   * - ``detector_spread.py --trials 100 --seed 11``
+     - 0 of 280 at each SNR
+   * - ``--trials 100 --seed 11``
      - 1,400
-     - -20 to +55
+     - -19 to +18 / -52 to +19
+     - 1
      - 0
+     - 0 of 700 at each SNR
+   * - ``--snr 15 20 25 --seed 13``
+     - 840
+     - -18 to +17 / -49 to +13
+     - 1
      - 0
-     - accepted 0.80 or more, rejected 0.29 or less
+     - 0 of 280 at each SNR
+   * - ``--snr -5 10 30 --threshold 3 --seed 17``
+     - 840
+     - -296 to +55 / -259 to +268
+     - 465
+     - 2
+     - 0, 58 and 60 of 280
 
-The previous rule accepted a signaling symbol in 61 of 280 late-start
-streams of the same study. We take the start error as -64 to +64 samples.
-A late n0 by up to 64 samples is what the first-path search must absorb
-below. An early one only moves the sync window into C.
+At T = 8 every accepted sync gave a repeat share of 27.5 or more, and the
+rejected signaling symbols and noise at most 7.62. The two signaling symbols
+that passed gave 8.29 and 8.00, so the bar of 8 sits at the top of their
+spread: about one late start in a thousand takes a signaling symbol. A
+higher bar (T / 32 or T / 24 of the terms) lost the sync of ``restart``
+at -5.68 dB, where the repeat share of a sync is no higher than that of
+noise, so at T = 3 and below the repeat rule separates little. We take the
+start error as -64 to +64 samples. A late n0 by up to 64 samples is what
+the first-path search must absorb below. An early one only moves the sync
+window into C.
 
 Windows
 ~~~~~~~
