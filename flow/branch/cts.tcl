@@ -83,6 +83,29 @@ if {[llength $gated_nets]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[clock_tree_limits $cts_max_skew]
 report_cts -out_file $::env(REPORTS)/4_1_cts.rpt
 
+# Useful skew for the butterflies' rounding registers. Their paths from the
+# twiddle registers are the branch's longest, and with the detector's repeat
+# check the tree clocked them up to 0.17 ns ahead of the twiddles, which left
+# the routed branch 0.074 ns short. A buffer on each of their leaf nets gives
+# that back, and their own paths out kept 0.28 ns.
+set rounding_pins [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_transform.g_half* $name] && [string first .u_butterfly.g_half_rate.rounded $name] >= 0} {
+    set iterm [$inst findITerm CLK]
+    dict lappend rounding_pins [[$iterm getNet] getName] [string map {[ \\[ ] \\]} $name]/CLK
+  }
+}
+set index 0
+dict for {net pins} $rounding_pins {
+  set buffer [insert_buffer -buffer_cell $useful_skew_buffer -load_pins [get_pins $pins] \
+    -buffer_name rounding_clock_$index -net_name rounding_clock_$index]
+  set_dont_touch $buffer
+  incr index
+}
+puts "cts: rounding registers on [dict size $rounding_pins] leaf nets behind a buffer each"
+detailed_placement
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_modes

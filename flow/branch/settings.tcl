@@ -102,6 +102,8 @@ set route_overflow_allowed 1500
 # local buffer.
 set cts_cluster_size 8
 set cts_max_skew 0.30
+# delay of the butterflies' rounding registers' clock
+set useful_skew_buffer sg13g2_buf_2
 set sram_clock_buffer sg13g2_buf_8
 
 # Timing repair behind the tree; hold into the SRAMs needs about 0.1 ns. Setup
