@@ -444,7 +444,8 @@ Branch registers
      - 0
      - 3:0 sequencer state, 0 while the detector searches (other codes are
        for diagnosis and free), 7:4 index of the symbol in work (0 the sync
-       symbol), 15:8 bootstraps acquired, 23:16 false starts rejected
+       symbol), 15:8 bootstraps acquired, 23:16 false starts rejected (both
+       counts wrap at 256)
    * - 3
      - ``WINDOW``
      - RO

@@ -115,7 +115,7 @@ Detector
 For each written sample x[n] the detector forms, with exact integers,
 
 * p[n] = x[n] · conj(x[n - 2048]) (complex, 21 bits per part),
-* e[n] = I[n]^2 + Q[n]^2 (19 bits),
+* e[n] = I[n]^2 + Q[n]^2 (20 bits, 2^19 at (-512, -512)),
 * S[n] = p[n - 519] + ... + p[n] and E[n] = e[n - 519] + ... + e[n], kept as
   running sums (add the new term, subtract the term 520 samples older),
 * a and b, the parts Re S[n] and Im S[n] with a negative part complemented
@@ -154,12 +154,13 @@ products of the samples after n0 with those 504 samples earlier. The start
 is accepted if the rule fails there and the repeat rule holds there:
 2 M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms.
 If n0 + 504 lies inside the
-region, the rule's result at that sample is kept and the decision is taken
-at the first sample after the region; otherwise it is taken at n0 + 504.
+region, the results of both rules at that sample are kept and the decision
+is taken at the first sample after the region; otherwise it is taken at
+n0 + 504. A later n0 in the region starts R and the kept results anew.
 A rejected candidate is dropped and the search for a region resumes with
 the next sample. An accepted start raises ``det_valid`` with ``det_start``
 = n0 modulo 3,072 (ring position) and ``det_metric`` = M[n0] >> 7
-(15 bits). The detector is then quiet until the sequencer searches again
+(15 bits, so the port's bit 15 is 0). The detector is then quiet until the sequencer searches again
 (branch outputs, below).
 
 Why the bar. In every symbol the products p[n] are in phase over the 520
@@ -263,9 +264,10 @@ priority over reads, and the detector's reads over the window's.
 
 With offset 0 a path whose A ends at n0 starts at w0, so it is at t = 0 in
 the first-path search. A late n0 (up to 64 samples, see the detector) puts
-the end of the sync window into B and the first path at a negative t. The automatic offset then moves the signaling windows
-back onto the first path, at most 128 + ``WIN_GUARD`` samples, within the
-offset's range.
+the end of the sync window into B and the first path at a negative t. The
+automatic offset then moves the next bootstrap's windows back onto the first
+path, at most 128 + ``WIN_GUARD`` samples, within the offset's range; the
+windows of the bootstrap in progress stay where its sync put them.
 
 Transform
 ~~~~~~~~~
@@ -440,8 +442,9 @@ Once a signaling symbol's profile is in the banks, the branch raises
 ``prof_ready`` with ``prof_symbol`` = j. ``prof_data`` carries each point's
 17-bit y_I and y_Q sign-extended to 20 bits.
 
-Once the profile of the last signaling symbol is ready (with ``SYMBOLS`` at
-0, once the sync symbol's scans end), the sequencer returns to its search
+Once the profile of the last signaling symbol is ready (with a ``SYMBOLS``
+of 0, which is outside the interface, once the sync symbol's scans end), the
+sequencer returns to its search
 state and the detector searches again while the profile waits. That symbol's
 correlation has fallen by then: it ends 520 samples after the end of A, the
 capture comes at most 255 samples (the largest offset) after the end of A,
@@ -571,15 +574,17 @@ A relative shift R puts the peak of the inverse transform of the products
 at bin d = 2,048 - R. With b = ``SIGNAL_BITS`` (above 11 taken as 11), the
 step count is x = ((2,048 - d) mod 2,048) >> (11 - b), and the signaling bits
 are its Gray code x ⊕ (x >> 1). The half step in R lets the division
-truncate, so a peak up to half a step either side of 2,048 - R decodes to the
-same bits.
+truncate: a peak from half a step above 2,048 - R down to one bin less than
+half a step below it decodes to the same bits. With b = 11 R has no half
+step, and only the peak at 2,048 - R itself decodes right.
 
 Window offsets
 ~~~~~~~~~~~~~~
 
 With automatic offsets on (``CTRL`` bit 4), when ``est_valid`` comes from
 branch k its slice sets ``WIN_OFFSET``\ k to min(255, max(-256,
-``WIN_OFFSET``\ k + ``est_delay`` - ``WIN_GUARD``)) and sends it on that
+P + ``est_delay`` - ``WIN_GUARD``)), P the offset that branch k applied at
+this bootstrap's sync, and sends it on that
 branch's ``win_`` port. The ``WIN_OFFSET``\ k register drives the port.
 
 Throughput
