@@ -122,23 +122,25 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
        a pseudo-random sign per carrier and a real broadcast gives no peak.
      - serious
      - The reference unit multiplies each product by the signs of both
-       symbols, generated per symbol. The model builds the stimulus from
-       A/321 with the running generator.
-     - bench ``workload``
+       symbols, generated per symbol as A/321 maps them (749 outputs a
+       symbol, mirrored about DC; case B2 below). The model builds the
+       stimulus from A/321 section 5, and ``check_model.py`` compares it
+       with figures read from the gr-atsc3 bootstrap generator.
+     - bench ``workload`` and ``a321``; the reference unit bench reads the
+       sign of every carrier of symbols 0 to 3
    * - R2
      - C stands before A in every symbol, so a branch that starts during the
        sync symbol takes the first signaling symbol as sync and places the
        next window 504 samples late.
      - serious
-     - A start is accepted only if the B part follows A at lag 2,048, which
-       only the sync symbol has. Otherwise the detector rearms.
+     - A start is accepted only where, 504 samples after n0, the lag-2,048
+       correlation has fallen and the signs of the lag-504 products repeat,
+       which only the sync symbol's B after A gives (case B1 below).
+       Otherwise the detector rearms.
      - bench ``latestart`` (and ``syncreset``, outside the sign-off's runs).
-       The detector's study in the model (``make -C model spread``, run on
-       release 2.0's model) puts n0 from 61 samples before to 39 after the
-       end of A in 560 streams at 10 and 30 dB, and accepts no signaling
-       symbol in 560 streams that start half-way into a sync symbol. No
-       study was run below 10 dB, and in ``restart`` (-5.04 dB) n0 lands up
-       to 72 samples after the end of A.
+       The detector's study (plan, detector) takes no signaling symbol in
+       560 late starts at seed 7 and one in 1,400 at seed 11, and 465 of
+       840 at ``DET_THRESHOLD`` 3; case B8 below stays open.
    * - R3
      - A late coarse start is common to both symbols of each product, so the
        top cannot see it and never corrects the window.
@@ -545,3 +547,118 @@ only with its read enable high) and the first read after reset.
      - Each level now builds a tree on every gated net by name before its
        own tree.
      - sign-off clocks
+
+Faults of the bootstrap, the detector and the lockstep (release 2.2)
+--------------------------------------------------------------------
+
+After release 2.1 the cases B1 to B9 were worked through the design with
+A/321's bootstrap and the interface's strobe and lockstep rules. Release 2.2
+mends B1 to B7 in the RTL, the plan and the interface. A reader who had no
+part in the mends then worked cases through the changed sections of the
+plan and the interface against the requirements and A/321, and found B8 to
+B11 and the gaps that the plan and interface now close (the automatic
+offset's base, the region's kept results, the width of e[n], the decoder's
+tolerance). Each mend has a spoilt copy of the RTL that undoes it, and the
+run named below fails on that copy (``make bench_mend_spoilt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An A/321 bootstrap, sync C-A-B with B from the end of A shifted up,
+       is never detected: the check wanted the rule to hold again at
+       n0 + 504, where the plan's B repeated the start of A.
+     - serious
+     - At n0 + 504 the lag-2,048 rule must fail and the lag-504 repeat
+       rule must hold.
+     - bench ``a321`` (three results at 35 dB with every register at its
+       reset value)
+   * - B2
+     - With A/321's PN signs no symbol gives a result: sign c_n(i) was
+       output 1,499 n + i of the generator.
+     - serious
+     - 749 outputs a symbol, mirrored about DC, with the upper cursor
+       stepping back.
+     - reference unit bench (every carrier of symbols 0 to 3); bench
+       ``a321``
+   * - B3
+     - With A/321's shift every symbol decodes to wrong bits.
+     - serious
+     - Bits are the Gray code of ((2,048 - d) mod 2,048) >> (11 - b).
+     - decoder unit bench (every bin at every ``SIGNAL_BITS``); bench
+       ``a321``
+   * - B4
+     - A muted tuner's zero samples are accepted as a sync (M = E = 0
+       meets the rule), and the bootstrap after them is lost.
+     - serious
+     - The rule also needs M > 0.
+     - bench ``mute``
+   * - B5
+     - Strobe bursts inside the interface (16 strobes 4 cycles apart, 60
+       strobes 14 cycles apart) wrap the detector's 3-bit queue and move
+       or lose the start for the rest of the run.
+     - serious
+     - A 5-bit queue with exact read arithmetic, and a strobe bound in the
+       interface (at most 24 + L / 20 strobes in L cycles).
+     - bench ``burst``; every run's tuner driver holds the bound
+   * - B6
+     - A disabled or late branch holds its last profile out of its search,
+       misses the next sync, and its stale profile is later reported as
+       the next bootstrap's result.
+     - serious
+     - The detector searches again once the last profile is ready; a new
+       sync drops it; the top groups only profiles of branches whose sync
+       opened or joined the current bootstrap.
+     - bench ``stale`` and ``stale4``
+   * - B7
+     - A ``GO_TIMEOUT`` above about 37,000 cycles with one enabled tuner
+       silent loses every result but the last: each branch drops its
+       profile at its next capture before the time-out.
+     - moderate
+     - The time-out is at most 16,384 cycles, less than a profile is held.
+     - bench ``timeout``; the bench's profile probe checks in every run
+       that no enabled branch's ready profile is dropped by a capture
+   * - B8
+     - A branch that misses a sync and then takes a signaling symbol as one
+       sends ``det_valid`` more than 16,384 cycles after the opener, which
+       opens a new bootstrap: the good branches' later profiles then join
+       no group, and the lone branch's groups report wrong bits. A false
+       start up to 16,384 cycles before the real syncs likewise leads the
+       groups.
+     - serious
+     - None yet. A bootstrap could open only once its predecessor is done,
+       or only with a second enabled branch. It needs a false start first,
+       which the repeat rule makes rare at ``DET_THRESHOLD`` 8 (about one
+       late start in a thousand in the study).
+     - open
+   * - B9
+     - A late n0 lets the next symbol's C, which repeats its B from
+       n0 + 505 on, into the repeat sum: with n0 64 samples late a
+       signaling symbol passes the repeat rule in 12% of trials at 30 dB.
+     - moderate
+     - None yet. Summing 440 terms instead of 504 cures it, but lost the
+       sync of ``restart`` at -5.5 dB in the model. The study's late starts
+       put n0 at most 19 samples late.
+     - open
+   * - B10
+     - ``GO_TIMEOUT``'s reset value of 6,000 cycles is shorter than the
+       spread of the branches' captures that the plan allows (256 samples
+       of skew and a start error of 64 either way, 7,812 cycles), so a
+       late branch is left out of every group.
+     - moderate
+     - None in the RTL: the processor sets ``GO_TIMEOUT`` for its tuners'
+       skew. The interface's register table gives the reset value.
+     - open
+   * - B11
+     - The decoder's tolerance was given as half a step either side; a
+       peak exactly half a step below 2,048 - R decodes to the next code.
+     - minor
+     - The plan states the tolerance as it is.
+     - decoder unit bench (every bin)
+
