@@ -132,7 +132,7 @@ def prove(options, name, entry):
     return name, rows, passed
 
 
-def summary(results, order, wall):
+def summary(results, order, wall, table):
     lines = [f"{'mutant':<18} {'job':<10} {'expected':<9} {'exit':>4}  {'verdict':<15} {'seconds':>8}  result"]
     notes = []
     for name in order:
@@ -144,14 +144,24 @@ def summary(results, order, wall):
                          f"{row['seconds']:>8.1f}  {result}")
             if row["why"] and (row["verdict"] != "EQUIVALENT" or not row.get("passed", True)):
                 notes.append(f"{name} {row['job']}: {row['verdict']}: {row['why']}")
-    failed = [name for name in order if not results[name][1]]
+    # A listed miss (key open) that fails is reported, not failed; one that
+    # passes must lose its row.
+    listed = [name for name in order if "open" in table[name]]
+    failed = [name for name in order if not results[name][1] and name not in listed]
+    stale = [name for name in listed if results[name][1]]
     lines += [""] + notes + [""]
+    for name in listed:
+        if not results[name][1]:
+            lines.append(f"OPEN {name}: {table[name]['open']}")
     lines.append(f"wall time {wall:.0f} s")
-    if failed:
-        lines.append(f"FAIL: {' '.join(failed)}")
+    if failed or stale:
+        lines.append(f"FAIL: {' '.join(failed)}" if failed else "FAIL:")
+        for name in stale:
+            lines.append(f"FAIL {name}: proved, but listed open: remove its open key")
     else:
-        lines.append("PASS: every mutant expected equal is proved equal, and every one expected to differ is rejected")
-    return "\n".join(lines) + "\n", not failed
+        lines.append("PASS: every mutant expected equal is proved equal, and every one expected to differ is "
+                     "rejected, but those listed OPEN above")
+    return "\n".join(lines) + "\n", not (failed or stale)
 
 
 def main():
@@ -190,7 +200,7 @@ def main():
             verdicts = ", ".join(f"{row['job']} {row['verdict']}" for row in rows)
             print(f"survivor_proofs.py: {name}: {'pass' if passed else 'FAIL'} ({verdicts})", flush=True)
 
-    text, passed = summary(results, order, time.time() - started)
+    text, passed = summary(results, order, time.time() - started, table)
     with open(os.path.join(options.out, "summary.txt"), "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
