@@ -92,8 +92,9 @@ them in turn.
    sample since reset and goes on across a run start.
 2. The detector (``branch_detector``) correlates each sample with the one
    2,048 samples earlier and finds the end of an A part, where C meets its
-   copy. It confirms that the correlation has fallen 504 samples later and
-   reports the coarse start.
+   copy. It confirms 504 samples later that the correlation has fallen and
+   that B repeats the end of A, which only the sync symbol has, and reports
+   the coarse start.
 3. The sequencer places the sync window (A of the sync symbol) from the
    coarse start and the window offset, and the ring reads it out as sample
    pairs to the transform. The following windows are 3,576 and then 3,072
@@ -114,12 +115,20 @@ Detector
 For each written sample x[n] the detector forms, with exact integers,
 
 * p[n] = x[n] · conj(x[n - 2048]) (complex, 21 bits per part),
-* e[n] = I[n]^2 + Q[n]^2 (19 bits),
+* e[n] = I[n]^2 + Q[n]^2 (20 bits, 2^19 at (-512, -512)),
 * S[n] = p[n - 519] + ... + p[n] and E[n] = e[n - 519] + ... + e[n], kept as
   running sums (add the new term, subtract the term 520 samples older),
 * a and b, the parts Re S[n] and Im S[n] with a negative part complemented
   bit by bit (v becomes -v - 1), shifted right by 8,
-* M[n] = max(a, b) + (min(a, b) >> 1) (22 bits).
+* M[n] = max(a, b) + (min(a, b) >> 1) (22 bits),
+* from the sample after the candidate n0 on (below), the repeat sum R[n] of
+  the signs of x[m] · conj(x[m - 504]), m = n0 + 1 to n. With s the sign bit
+  of a part and agree(u, v) = 1 when u = v, else 0, the term of m has the
+  real part agree(s(I[m]), s(I[m - 504])) + agree(s(Q[m]), s(Q[m - 504])) - 1
+  and the imaginary part agree(s(Q[m]), s(I[m - 504])) - agree(s(I[m]),
+  s(Q[m - 504])), each -1, 0 or 1 (10-bit sums),
+* M_R[n] = max(a, b) + (min(a, b) >> 1), with a and b the parts of R, a
+  negative part complemented and nothing shifted.
 
 Terms whose samples were written before the current run began count as
 zero, and their SRAM words are never read. A run begins at reset and again
@@ -140,14 +149,18 @@ is the first candidate n0, with a bar B = M[n0]. At every later sample of
 the region the bar grows first, B = B + (B >> 10) + (B >> 12), and if
 M[n] > B, then n becomes n0 and B = M[n].
 
-At n0 + 504 the window of S covers n0 - 15 to n0 + 504. The start is
-accepted if the rule fails there. If n0 + 504 lies inside the
-region, the rule's result at that sample is kept and the decision is taken
-at the first sample after the region; otherwise it is taken at n0 + 504.
+At n0 + 504 the window of S covers n0 - 15 to n0 + 504, and R holds the 504
+products of the samples after n0 with those 504 samples earlier. The start
+is accepted if the rule fails there and the repeat rule holds there:
+2 M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms.
+If n0 + 504 lies inside the
+region, the results of both rules at that sample are kept and the decision
+is taken at the first sample after the region; otherwise it is taken at
+n0 + 504. A later n0 in the region starts R and the kept results anew.
 A rejected candidate is dropped and the search for a region resumes with
 the next sample. An accepted start raises ``det_valid`` with ``det_start``
 = n0 modulo 3,072 (ring position) and ``det_metric`` = M[n0] >> 7
-(15 bits). The detector is then quiet until the sequencer searches again
+(15 bits, so the port's bit 15 is 0). The detector is then quiet until the sequencer searches again
 (branch outputs, below).
 
 Why the bar. In every symbol the products p[n] are in phase over the 520
@@ -166,51 +179,76 @@ them (B of the sync symbol, B of the next signaling symbol, or the frame) do
 not repeat the samples 2,048 before them, so M has fallen to about 16 / 520
 of M[n0] plus noise, far below the rule. A signal that stays correlated at a
 lag of 2,048 for 1,024 samples or more, such as a tone or a constant, keeps
-the rule at n0 + 504 and is rejected. The region's fixed length keeps n0 at
-the end of A: a region that closed where the rule first failed could leave n0
-early on the ramp. The check does not tell a sync symbol from a signaling
-symbol. The detector searches only between bootstraps (branch outputs,
-below), and a start taken on a signaling symbol, as when a stream starts
-inside a bootstrap, meets the wrong PN signs in the channel estimate and in
-the products (study below).
+the rule at n0 + 504 and is rejected. Only the sync symbol has B after A, and
+its B repeats the last 504 samples of A shifted up by one carrier spacing, so
+R pairs each sample of B with its source. Their products turn by 2π / 2,048
+a sample, 88.6° over B, so a plain sum keeps sin(x) / x = 0.90 of the
+in-phase sum (x = 0.773). After a signaling symbol's A the next symbol's B or
+the frame follows, which repeats nothing 504 samples earlier, and after the
+last symbol of a bootstrap noise or the frame does the same, so the repeat
+rule rejects those. R sums signs only: the full products took a second
+multiplier and 1,700 cells, and the branch's global route then overflowed,
+while the signs need a few gates and no energy to compare with. The region's
+fixed length keeps n0 at the end of A: a region that closed where the rule
+first failed could leave n0 early on the ramp. R needs the signs of
+x[n - 504], a fifth read of the ring for each sample, so a sample takes
+about 17 cycles.
 
 The model's study (``make -C model spread``, that is
 ``python3 model/detector_spread.py``) draws every stream through the model
 channel, with two or three paths within 40 samples, a tuner delay of 0 to
-256 samples and a frequency offset of -300 to 300 Hz in steps of 100 Hz, at
-10 dB and 30 dB SNR. The plan sets no other SNR, and the cases run at
-10 dB. Each point has streams of two kinds: one bootstrap after a quiet
-lead-in, and a stream that starts half-way into a sync symbol and goes on
-with a whole bootstrap, whose first candidates are signaling symbols. The
-share 256 M / E at n0 + 504, which the rule compares with T / 16 = 0.5, is
-taken over every decision in the second kind.
+256 samples and a frequency offset of -300 to 300 Hz in steps of 100 Hz.
+Each point has streams of three kinds: one bootstrap after a quiet lead-in,
+a stream that starts half-way into a sync symbol and goes on with a whole
+bootstrap (a late start, whose first candidates are signaling symbols), and
+one bootstrap followed by noise alone, searched from where the detector
+searches again. The repeat share below is 2 M_R / 21, which the repeat rule
+compares with T.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (T = 8 unless given)
      - Streams of each kind
-     - n0 less the end of A
-     - Signaling symbols accepted
+     - n0 less the end of A, quiet lead-in / late start
+     - Late starts that took a signaling symbol
      - Bootstraps missed
-     - 256 M / E at n0 + 504
-   * - ``detector_spread.py`` (40 a point, seed 7)
+     - Starts in the noise after a bootstrap
+   * - ``detector_spread.py`` (seed 7, 10 and 30 dB)
      - 560
-     - -61 to +39
+     - -17 to +13 / -50 to +12
      - 0
      - 0
-     - accepted 0.81 or more, rejected 0.26 or less
-   * - ``detector_spread.py --trials 100 --seed 11``
+     - 0 of 280 at each SNR
+   * - ``--trials 100 --seed 11``
      - 1,400
-     - -20 to +55
+     - -19 to +18 / -52 to +19
+     - 1
      - 0
+     - 0 of 700 at each SNR
+   * - ``--snr 15 20 25 --seed 13``
+     - 840
+     - -18 to +17 / -49 to +13
+     - 1
      - 0
-     - accepted 0.80 or more, rejected 0.29 or less
+     - 0 of 280 at each SNR
+   * - ``--snr -5 10 30 --threshold 3 --seed 17``
+     - 840
+     - -296 to +55 / -259 to +268
+     - 465
+     - 2
+     - 0, 58 and 60 of 280
 
-The previous rule accepted a signaling symbol in 61 of 280 late-start
-streams of the same study. We take the start error as -64 to +64 samples.
-A late n0 by up to 64 samples is what the first-path search must absorb
-below. An early one only moves the sync window into C.
+At T = 8 every accepted sync gave a repeat share of 27.5 or more, and the
+rejected signaling symbols and noise at most 7.62. The two signaling symbols
+that passed gave 8.29 and 8.00, so the bar of 8 sits at the top of their
+spread: about one late start in a thousand takes a signaling symbol. A
+higher bar (T / 32 or T / 24 of the terms) lost the sync of ``restart``
+at -5.68 dB, where the repeat share of a sync is no higher than that of
+noise, so at T = 3 and below the repeat rule separates little. We take the
+start error as -64 to +64 samples. A late n0 by up to 64 samples is what
+the first-path search must absorb below. An early one only moves the sync
+window into C.
 
 Windows
 ~~~~~~~
@@ -226,9 +264,10 @@ priority over reads, and the detector's reads over the window's.
 
 With offset 0 a path whose A ends at n0 starts at w0, so it is at t = 0 in
 the first-path search. A late n0 (up to 64 samples, see the detector) puts
-the end of the sync window into B and the first path at a negative t. The automatic offset then moves the signaling windows
-back onto the first path, at most 128 + ``WIN_GUARD`` samples, within the
-offset's range.
+the end of the sync window into B and the first path at a negative t. The
+automatic offset then moves the next bootstrap's windows back onto the first
+path, at most 128 + ``WIN_GUARD`` samples, within the offset's range; the
+windows of the bootstrap in progress stay where its sync put them.
 
 Transform
 ~~~~~~~~~
@@ -403,8 +442,9 @@ Once a signaling symbol's profile is in the banks, the branch raises
 ``prof_ready`` with ``prof_symbol`` = j. ``prof_data`` carries each point's
 17-bit y_I and y_Q sign-extended to 20 bits.
 
-Once the profile of the last signaling symbol is ready (with ``SYMBOLS`` at
-0, once the sync symbol's scans end), the sequencer returns to its search
+Once the profile of the last signaling symbol is ready (with a ``SYMBOLS``
+of 0, which is outside the interface, once the sync symbol's scans end), the
+sequencer returns to its search
 state and the detector searches again while the profile waits. That symbol's
 correlation has fallen by then: it ends 520 samples after the end of A, the
 capture comes at most 255 samples (the largest offset) after the end of A,
@@ -413,7 +453,7 @@ capture. A new sync drops the waiting profile, since the load of the sync
 window overwrites the banks; a ``prof_go`` in the same cycle still streams it,
 and the load then waits for the stream. With ``SYMBOLS`` smaller than the
 bootstrap's signaling symbols, the detector searches during the rest of the
-bootstrap and can take a signaling symbol as a sync.
+bootstrap, where the repeat rule rejects the signaling symbols.
 
 Top data flow
 -------------
@@ -534,15 +574,17 @@ A relative shift R puts the peak of the inverse transform of the products
 at bin d = 2,048 - R. With b = ``SIGNAL_BITS`` (above 11 taken as 11), the
 step count is x = ((2,048 - d) mod 2,048) >> (11 - b), and the signaling bits
 are its Gray code x ⊕ (x >> 1). The half step in R lets the division
-truncate, so a peak up to half a step either side of 2,048 - R decodes to the
-same bits.
+truncate: a peak from half a step above 2,048 - R down to one bin less than
+half a step below it decodes to the same bits. With b = 11 R has no half
+step, and only the peak at 2,048 - R itself decodes right.
 
 Window offsets
 ~~~~~~~~~~~~~~
 
 With automatic offsets on (``CTRL`` bit 4), when ``est_valid`` comes from
 branch k its slice sets ``WIN_OFFSET``\ k to min(255, max(-256,
-``WIN_OFFSET``\ k + ``est_delay`` - ``WIN_GUARD``)) and sends it on that
+P + ``est_delay`` - ``WIN_GUARD``)), P the offset that branch k applied at
+this bootstrap's sync, and sends it on that
 branch's ``win_`` port. The ``WIN_OFFSET``\ k register drives the port.
 
 Throughput

@@ -92,10 +92,14 @@ module detector_tb;
   int          expect_start [MAX_EVENTS];
   int          expect_metric [MAX_EVENTS];
   int          expect_count;
+  int          check_sample [MAX_EVENTS];
+  int          check_metric [MAX_EVENTS];
+  int          check_count;
 
   string       folder;
   int          errors = 0;
   int          seen = 0;
+  int          checks_seen = 0;
   int          strobes = 0;
   int          largest_lag = 0;
   int          busiest_queue = 0;
@@ -152,6 +156,24 @@ module detector_tb;
       expect_metric[k] = metric;
     end
     $fclose(file);
+
+    file = $fopen({folder, "/checks.txt"}, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s/checks.txt", folder);
+    end
+    items = $fscanf(file, "%d\n", check_count);
+    if (items != 1 || check_count > MAX_EVENTS) begin
+      $fatal(1, "bad header in %s/checks.txt", folder);
+    end
+    for (int k = 0; k < check_count; k++) begin
+      items = $fscanf(file, "%d %d\n", n, metric);
+      if (items != 2) begin
+        $fatal(1, "bad check line %0d in %s/checks.txt", k + 2, folder);
+      end
+      check_sample[k] = n;
+      check_metric[k] = metric;
+    end
+    $fclose(file);
   endtask
 
   // samples, with the arm level of sample n applied a little after its strobe
@@ -163,7 +185,11 @@ module detector_tb;
     $display("detector_tb: %s, %0d samples, threshold %0d, %0d events expected",
              folder, sample_count, threshold, expect_count);
 
+    // Reset is released on a falling edge. Released just after a rising edge,
+    // the gates that open during reset pass that edge too, and Verilator
+    // counts it in the ring's write position.
     repeat (10) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     arm <= arms[0] != 0;
     repeat (4) @(posedge clk);
@@ -192,8 +218,12 @@ module detector_tb;
       $display("event count: %0d seen, %0d expected", seen, expect_count);
       errors++;
     end
-    $display("detector_tb: %0d events, largest decision lag %0d samples, backlog up to %0d",
-             seen, largest_lag, busiest_queue);
+    if (checks_seen != check_count) begin
+      $display("checks at n0 + 504: %0d seen, %0d expected", checks_seen, check_count);
+      errors++;
+    end
+    $display("detector_tb: %0d events, %0d checks, largest decision lag %0d samples, backlog up to %0d",
+             seen, checks_seen, largest_lag, busiest_queue);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -242,6 +272,30 @@ module detector_tb;
     end
   end
 
+  // M_R at every check at n0 + 504, stored or decided (states 1 and 2 are
+  // the region and the check)
+  logic check_now;
+
+  assign check_now = u_detector.evaluate && u_detector.since_next == 12'd504
+                     && (u_detector.search_state == 2'd2
+                         || (u_detector.search_state == 2'd1 && (u_detector.region_end || !u_detector.greater)));
+
+  always @(posedge clk) begin
+    if (rst_n && check_now) begin
+      if (checks_seen >= check_count) begin
+        $display("unexpected check at n0 + 504, M_R %0d, strobe %0d", u_detector.repeat_metric, strobes);
+        errors++;
+      end else if (u_detector.work_pos != 12'(check_sample[checks_seen] % 3072)
+                   || u_detector.repeat_metric != 10'(check_metric[checks_seen])) begin
+        $display("check %0d: M_R %0d on ring position %0d, expected %0d at sample %0d",
+                 checks_seen, u_detector.repeat_metric, u_detector.work_pos,
+                 check_metric[checks_seen], check_sample[checks_seen]);
+        errors++;
+      end
+      checks_seen++;
+    end
+  end
+
   // the sample that the search is deciding on
   always @(posedge clk) begin
     decided_pos <= u_detector.work_pos;
@@ -276,16 +330,20 @@ module detector_tb;
         $display("read returned over x[n] still in use, strobe %0d", strobes);
         errors++;
       end
+      if (u_detector.return_repeat && u_detector.have_repeat) begin
+        $display("read returned over x[n-504] still in use, strobe %0d", strobes);
+        errors++;
+      end
       if (u_detector.return_near && u_detector.have_near) begin
         $display("read returned over x[n-520] still in use, strobe %0d", strobes);
         errors++;
       end
-      if (det_read_valid && u_detector.flight_count == 2'd0) begin
+      if (det_read_valid && u_detector.flight_count == 3'd0) begin
         $display("read returned with none in flight, strobe %0d", strobes);
         errors++;
       end
-      if (u_detector.read_issue && !det_read_valid && u_detector.flight_count == 2'd3) begin
-        $display("more than three reads in flight, strobe %0d", strobes);
+      if (u_detector.read_issue && !det_read_valid && u_detector.flight_count == 3'd4) begin
+        $display("more than four reads in flight, strobe %0d", strobes);
         errors++;
       end
       if (u_detector.decide_first && u_detector.scale_busy) begin
@@ -300,11 +358,11 @@ module detector_tb;
         $display("sums changed during the decision, strobe %0d", strobes);
         errors++;
       end
-      if (sample_valid && !run_start && &u_detector.backlog && !u_detector.finish) begin
+      if (sample_valid && !run_start && u_detector.backlog == 5'd31 && !u_detector.finish) begin
         $display("sample backlog overflow at strobe %0d", strobes);
         errors++;
       end
-      if (run_start && (u_detector.backlog != '0 || det_read_req || u_detector.flight_count != 2'd0
+      if (run_start && (u_detector.backlog != 5'd0 || det_read_req || u_detector.flight_count != 3'd0
                         || u_detector.scale_busy || u_detector.decide_second)) begin
         $display("run start with the previous run still in the detector, strobe %0d", strobes);
         errors++;

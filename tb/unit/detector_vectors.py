@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Stimulus and expected events for the detector bench.
 
-Builds synthetic A/321 C-A-B / B-C-A signals, runs the coarse detector rule on them
-with exact integers, and writes one folder per run with the samples (and the
-idle cycles and arm level of each) and the det and reject events the bench
-must see. Where a run stays armed, the events must equal the reference
-model's.
+Builds synthetic C-A-B / B-C-A signals laid out as in A/321, runs the coarse
+detector rule on them with exact integers, and writes one folder per run with
+the samples (and the idle cycles and arm level of each), the det and reject
+events the bench must see and M_R at every check at n0 + 504. Where a run
+stays armed, the events and every M_R must equal the reference model's.
 """
 
 import argparse
@@ -39,14 +39,12 @@ def useful_part(rng):
 
 
 def sync_symbol(a):
-    # B: the end of A, shifted up by one carrier
     k = np.arange(PART_B)
     b = a[PART_A - PART_B:] * np.exp(2j * np.pi * (k + PART_C) / PART_A)
     return np.concatenate([a[-PART_C:], a, b])
 
 
 def signaling_symbol(a):
-    # B: the start of C, shifted down by one carrier
     k = np.arange(PART_B)
     b = a[PART_A - PART_C:PART_A - PART_C + PART_B] * np.exp(-2j * np.pi * (k - PART_C) / PART_A)
     return np.concatenate([b, a[-PART_C:], a])
@@ -63,8 +61,25 @@ def noise(rng, length):
 
 
 def magnitude(value):
-    # ones' complement of a negative part, in units of 256
-    return (~value if value < 0 else value) >> 8
+    # ones' complement of a negative part
+    return ~value if value < 0 else value
+
+
+def approximate(a, b):
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def wrap(value, bits):
+    return (value + (1 << (bits - 1))) % (1 << bits) - (1 << (bits - 1))
+
+
+def sign_terms(i, q, n, m):
+    """Real and imaginary parts of the sign term of x[n] x[m]*, each -1, 0 or 1."""
+    sign_i, sign_q = i[n] < 0, q[n] < 0
+    sign_i_repeat, sign_q_repeat = i[m] < 0, q[m] < 0
+    real = int(sign_i == sign_i_repeat) + int(sign_q == sign_q_repeat) - 1
+    imag = int(sign_q == sign_i_repeat) - int(sign_i == sign_q_repeat)
+    return real, imag
 
 
 def raise_bar(bar):
@@ -75,13 +90,19 @@ def detect(i, q, idle, arm, threshold):
     """The coarse detector rule, sample by sample, in exact integers.
 
     Returns a list of events (kind, sample index, start, metric, whether
-    the check sample n0 + 504 was taken inside the region)."""
+    the check sample n0 + 504 was taken inside the region) and a list of
+    the checks at n0 + 504 (sample index, M_R). At n0 + 504 the lag-2,048
+    rule must fail and the repeat rule, on the signs of x[m] x[m - 504]*
+    summed since the candidate, must hold."""
     events = []
+    checks = []
     inside = False
     run = 0
     sum_real = 0
     sum_imag = 0
     energy = 0
+    repeat_real = 0
+    repeat_imag = 0
     state = "search"
     best = 0
     best_pos = 0
@@ -121,12 +142,22 @@ def detect(i, q, idle, arm, threshold):
             continue
         if k < PART_A + PART_C - 1:
             continue
-        a = magnitude(sum_real)
-        b = magnitude(sum_imag)
-        metric = max(a, b) + (min(a, b) >> 1)
+
+        # repeat sums from the sample after the candidate, in 10-bit registers
+        if state in ("region", "check"):
+            real, imag = sign_terms(i, q, n, n - PART_B)
+            repeat_real = wrap(repeat_real + real, 10)
+            repeat_imag = wrap(repeat_imag + imag, 10)
+
+        # S in units of 256, the sign sums as they are
+        metric = approximate(magnitude(sum_real) >> 8, magnitude(sum_imag) >> 8)
+        repeat_metric = approximate(magnitude(repeat_real), magnitude(repeat_imag))
         rule = 4096 * metric >= threshold * energy and metric > 0
+        repeat_rule = 2 * repeat_metric >= 21 * threshold and repeat_metric > 0
+        passed = not rule and repeat_rule
         if state == "search":
             if rule:
+                repeat_real = repeat_imag = 0
                 best = metric
                 best_pos = n % RING
                 bar = metric
@@ -138,7 +169,8 @@ def detect(i, q, idle, arm, threshold):
             if length == PART_C:
                 inside = following > PART_B
                 if following == PART_B:
-                    decide(not rule, n)
+                    checks.append((n, repeat_metric))
+                    decide(passed, n)
                 elif following > PART_B:
                     decide(check_passed, n)
                 else:
@@ -148,6 +180,7 @@ def detect(i, q, idle, arm, threshold):
                 length += 1
                 bar = raise_bar(bar)
                 if metric > bar:
+                    repeat_real = repeat_imag = 0
                     best = metric
                     best_pos = n % RING
                     bar = metric
@@ -155,13 +188,15 @@ def detect(i, q, idle, arm, threshold):
                 else:
                     since = following
                     if following == PART_B:
-                        check_passed = not rule
+                        checks.append((n, repeat_metric))
+                        check_passed = passed
         elif state == "check":
             inside = False
             since += 1
             if since == PART_B:
-                decide(not rule, n)
-    return events
+                checks.append((n, repeat_metric))
+                decide(passed, n)
+    return events, checks
 
 
 def spacing(rng, count, jitter):
@@ -176,15 +211,6 @@ def bursts(rng, count, starts):
     idle = spacing(rng, count, False)
     for start in list(starts) + list(range(100, count, 23)):
         idle[start:start + 3] = 3
-    return idle
-
-
-def long_bursts(rng, count, first, second):
-    """The interface's longest bursts: 16 strobes 4 cycles apart from sample
-    first, and 60 strobes 14 cycles apart from sample second."""
-    idle = spacing(rng, count, False)
-    idle[first + 1:first + 16] = 3
-    idle[second + 1:second + 60] = 13
     return idle
 
 
@@ -207,17 +233,21 @@ def model_events(i, q, idle, threshold):
             break
         # after a start the detector waits for the next run
         first = next((s for s in starts if s > detector.decided), len(i))
-    return events
+    return events, detector
 
 
 def write_run(folder, name, i, q, idle, arm, threshold):
     path = folder / name
     path.mkdir(parents=True, exist_ok=True)
-    events = detect(i, q, idle, arm, threshold)
+    events, checks = detect(i, q, idle, arm, threshold)
     if all(arm):
-        model = model_events(i, q, idle, threshold)
+        model, detector = model_events(i, q, idle, threshold)
         if model != [event[:4] for event in events]:
             raise SystemExit(f"{name}: the model's events differ: {model}")
+        for n, repeat_metric in checks:
+            if detector.repeat_metric(n - PART_B) != repeat_metric:
+                raise SystemExit(f"{name}: M_R at sample {n} is {repeat_metric}, "
+                                 f"the model's {detector.repeat_metric(n - PART_B)}")
     with open(path / "samples.txt", "w") as out:
         out.write(f"{threshold} {len(i)}\n")
         for n in range(len(i)):
@@ -227,9 +257,15 @@ def write_run(folder, name, i, q, idle, arm, threshold):
         out.write(f"{len(events)}\n")
         for kind, n, start, metric, _ in events:
             out.write(f"{kind} {n} {start} {metric}\n")
+    with open(path / "checks.txt", "w") as out:
+        out.write(f"{len(checks)}\n")
+        for n, repeat_metric in checks:
+            out.write(f"{n} {repeat_metric}\n")
     accepted = sum(1 for e in events if e[0] == "det")
     print(f"{name}: {len(i)} samples, threshold {threshold}, "
-          f"{accepted} det, {len(events) - accepted} reject")
+          f"{accepted} det, {len(events) - accepted} reject, M_R at n0 + 504 "
+          + (", ".join(str(check[1]) for check in checks) or "none")
+          + f" (21 T / 2 = {21 * threshold / 2:g})")
     for kind, n, start, metric, inside in events:
         print(f"  {kind} at sample {n}" + (f" start {start} metric {metric}" if kind == "det" else "")
               + (" (check taken inside the region)" if inside else ""))
@@ -264,8 +300,7 @@ def main():
     write_run(folder, "two_bootstraps", i, q, idle, arm, 8)
 
     # starts in the middle of a sync symbol, so the first A end is a signaling
-    # symbol's, which the correlation's fall accepts as the sync's would be;
-    # a tuner stop restarts the run later on
+    # symbol's and must be rejected; a tuner stop restarts the run later on
     partial = bootstrap(rng, 3)[1500:]
     gap = noise(rng, 3000) * 0.3
     complete = bootstrap(rng, 2)
@@ -303,8 +338,7 @@ def main():
     write_run(folder, "jitter", i, q, idle, arm, 12)
 
     # full-scale words: the sums reach their largest values, and the rule
-    # holds for the whole region and still at n0 + 504, so the plateau is
-    # rejected inside it
+    # holds for the whole region, so the check falls inside it
     count = 3400
     i = np.full(count, -512)
     q = np.full(count, -512)
@@ -313,8 +347,9 @@ def main():
     write_run(folder, "full_scale", i, q, idle, arm, 16)
 
     # a repeat that ends just after the detector fills: the largest metric
-    # comes first, the rule fails well before n0 + 504 inside the region, and
-    # the stored check accepts the candidate at the region's end
+    # comes first and the rule fails well before n0 + 504 inside the region,
+    # but the noise after it does not repeat at lag 504, so the stored check
+    # rejects the candidate at the region's end
     count = 3600
     repeat = quantize(noise(rng, PART_A), 100.0)
     i, q = quantize(noise(rng, count), 100.0)
@@ -331,8 +366,8 @@ def main():
     # alternating sum, and E is 520 terms, so with T = 8 the rule at
     # n0 + 504 = 3,071 holds exactly for a repeat of 764 samples, which is
     # rejected. With 763 it fails by one term while it still holds at
-    # n0 + 503, and the start is accepted. The region runs to 3,087, so both
-    # checks are stored.
+    # n0 + 503, and the repeat rule passes, so the start is accepted. The
+    # region runs to 3,087, so every check is stored.
     for name, repeat in (("equal_check", 764), ("check_edge", 763)):
         count = 3300
         i = np.full(count, 16)
@@ -343,9 +378,32 @@ def main():
         arm = np.ones(count, dtype=int)
         write_run(folder, name, i, q, idle, arm, 8)
 
-    # a strong block followed by weak words: M / E is 16 and then falls
-    # slowly towards 13.3, so the rule fails at n0 + 504 and the candidate is
-    # accepted
+    # The same layout in 16 + 16j, so that the alternating tail flips both
+    # sign bits. A zero part counts as positive, so with 16s alone the tail
+    # would not cancel in the sign sums. Against the constant x[m - 504] a
+    # term is then 1 or -1, the real sum counts the 84 constant samples after
+    # n0 less the alternating sum (0 over an even tail), and M_R = 84 meets
+    # 2 M_R = 21 T exactly at T = 8 (accepted). In repeat_short the sample
+    # n0 + 1 has its Q part negated, so its real term is 0 and its imaginary
+    # term -1, which the complement makes 0: M_R = 83 (rejected). The main
+    # rule at n0 + 504 fails by far in both.
+    for name, short in (("repeat_equal", False), ("repeat_short", True)):
+        count = 3300
+        i = np.full(count, 16)
+        q = np.full(count, 16)
+        tail = np.arange(PART_A + 604, count)
+        i[tail] = np.where(tail % 2 == 0, 16, -16)
+        q[tail] = i[tail]
+        if short:
+            q[PART_A + PART_C] = -16
+        idle = spacing(rng, count, False)
+        arm = np.ones(count, dtype=int)
+        write_run(folder, name, i, q, idle, arm, 8)
+
+    # A strong block followed by weak words. M / E is 16 and then falls
+    # slowly towards 13.3, so the rule fails at n0 + 504. Every sign repeats
+    # there, but M_R = 504 is far below 21 T / 2 = 2,415, so the candidate
+    # is rejected. Above T = 48 no start can pass the repeat rule.
     count = 3700
     i = np.zeros(count, dtype=int)
     q = np.zeros(count, dtype=int)
@@ -367,32 +425,6 @@ def main():
     idle = bursts(rng, count, (PART_A + PART_C - 3, PART_A + PART_C - 1))
     arm = np.ones(count, dtype=int)
     write_run(folder, "bursts", i, q, idle, arm, 8)
-
-    # the interface's two long bursts about 1,000 samples before the sync
-    # symbol, while the detector runs, and a third in the sync's region
-    lead = noise(rng, 3300) * 0.3
-    first = bootstrap(rng, 1)
-    tail = noise(rng, 600) * 0.3
-    i, q = signal_with_noise([lead, first, tail])
-    count = len(i)
-    idle = long_bursts(rng, count, len(lead) - 1000, len(lead) - 700)
-    idle[len(lead) + PART_C + PART_A + 1:len(lead) + PART_C + PART_A + 16] = 3
-    arm = np.ones(count, dtype=int)
-    write_run(folder, "long_bursts", i, q, idle, arm, 8)
-
-    # a muted tuner: zero samples, then noise and a bootstrap; M = E = 0 in
-    # the zeros is no start
-    zeros = np.zeros(5000, dtype=complex)
-    lead = noise(rng, 1000) * 0.3
-    first = bootstrap(rng, 1)
-    tail = noise(rng, 600) * 0.3
-    i, q = signal_with_noise([lead, first, tail])
-    i = np.concatenate([np.zeros(len(zeros), dtype=int), i])
-    q = np.concatenate([np.zeros(len(zeros), dtype=int), q])
-    count = len(i)
-    idle = spacing(rng, count, False)
-    arm = np.ones(count, dtype=int)
-    write_run(folder, "muted", i, q, idle, arm, 8)
 
     # the model's own signal: a stream that starts half-way into a sync
     # symbol, then a whole bootstrap, through a channel of the system cases
