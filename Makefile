@@ -271,20 +271,25 @@ ci-bench-%:
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-# Six groups run side by side and share no output: the sign-off's bench,
-# coverage and mutants of each level, three groups of simulations that need
-# no layout, the survivor proofs, and the layout followed by the checks on
+# Seven groups run side by side and share no output: the sign-off's bench,
+# coverage and mutants of each level, four groups of simulations that need
+# no layout (the spoilt copies of the RTL among them), the survivor proofs,
+# and the layout followed by the checks on
 # it. The top's mutants take longest, so its bench gets the most threads. A
 # group runs its own steps one at a time (-j1), since a target and its check
 # would otherwise race.
 ci:
-	$(MAKE) -j6 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-proofs ci-built
+	$(MAKE) -j7 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-sim-mends ci-proofs ci-built
 
 ci-sim-rtl:
 	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
 
 ci-sim-spoilt:
 	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad bench_order_bad
+
+# the spoilt copies of the RTL build apart, so they run side by side
+ci-sim-mends:
+	$(MAKE) -j4 bench_status_spoilt bench_mend_spoilt
 
 ci-proofs:
 	$(MAKE) -j1 survivor_proofs survivor_proofs_open
@@ -313,7 +318,7 @@ ci-checks-netlist:
 	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
+.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-sim-mends ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
