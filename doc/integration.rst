@@ -8,59 +8,32 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-This is release 2.0: both levels rebuilt from the RTL of commit
-11304e4, with clock gates, the window offset fix of release 1.2 in the
-RTL, the combiner trimmed to 17 bits and spare cells in the top, at release
-1.2's outline, floorplan and pins. The views and figures below come from the
-release build (``make signoff`` on a clean checkout of 76dff3f, moved to
-11304e4 before the top's sign-off, run 16
-of the table of runs) unless a table names an earlier run. The sign-off
-result of the release is kept with the sign-off runs and in the README's
-status.
+This is release 2.2: both levels rebuilt from new RTL at release 2.0's
+outline, floorplan and pins, but for the tuner ports. The sign-off result
+and the figures of the release run are in the README and in
+``doc/release-2.2.rst``. The figures in the sections below are release
+2.0's (``make signoff`` on a clean checkout of 76dff3f, run 16 of the table
+of runs) unless a section names release 2.2; release 2.2's own figures for
+the clock, the budgets and flat timing are in the release notes.
 
-What changes for the chip in release 2.1
+What changes for the chip in release 2.2
 ----------------------------------------
 
-Release 2.1 is release 2.0's top with a metal-only change; the branch and
-every base layer are release 2.0's. Its figures are from run 18 of the
-table of runs (``make signoff`` on a clean checkout of 5e3560f), and run 17
-on 4e26cef gave the same: the ECO top signs off with setup +0.364 ns and
-hold +0.114 ns, 86.54 mW with its branches. Flat timing over the ECO top
-and its branches gives setup +0.194 ns and hold +0.096 ns at the fast
-corner, from ``sd_in[104]`` into the west station's register (+0.115 ns
-on release 2.0's top; +0.116 ns between registers on both). The path's
-nets are unchanged. Its launch counts from the reference register that the
-sign-off's SDC helper picks, the one whose clock arrival (midway between
-early and late) lies nearest the mean. In the ECO top the clock port's net
-carries 0.06 fF more (58.56 against 58.50 fF), 9,973 of the 12,663 clock
-pins arrive up to 1 ps later, and the mean moves by 0.07 ps. That is
-enough to pick ``u_link.u_tx.job_tag[0]`` (0.990 to 1.161 ns) in place of a
-branch register (1.008 to 1.142 ns), and the hold check takes the early
-figure. The 19 ps are a change of reference, not of any path.
-
-* Function: ``STATUS`` (0x007) gains bit 9, set when ``prof_go`` starts a
-  group that leaves out a branch that ``CTRL`` enables, and bits 8 and 9 are
-  cleared by writing 1 to them (interface document, Top registers). No
-  other register or port changes.
-* Masks: Metal2, Metal3, Metal4 and Metal5 and the vias Via1 to Via4 change.
-  Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 (the power grid) and
-  every layer below Metal1 are release 2.0's. The change's own nets need
-  Via1 and Metal2 to reach the spare cells' pins and Metal3 to Metal5 for
-  their runs of up to 700 um along the north strip. The router routed the
-  change's 34 nets again and moved wires of 151 neighbouring nets on those
-  layers to make room, 185 nets in all (``scripts/eco_masks.py`` compares
-  the two final DEFs).
-* Pins, outline, cell places and the clock tree are release 2.0's (the
-  sign-off's frozen check against release 2.0's final DEF).
-* Scan: the spare flop that holds bit 9 is in the top's chain 2, which grows
-  from 643 to 644 flops; the top's chains are 642, 643, 644 and 643 flops,
-  14,688 flops in all, and the longest chain is still 758 flops.
-* Spare cells: the change took 18 of the 228 (17 gates in the groups of
-  slice 1, the peak search, the decoder and the link, and one flop of the
-  link's group). 210 are left: 23 flops, 127 gates and the 60 ties.
-* Views: the top's GDS, LEF, netlist, Liberty views and SPEF are new
-  (``make handoff HANDOFF_TOP=build/kielce_bdc_eco``); the branch's are
-  release 2.0's.
+* Function: the block finds and decodes the bootstrap as ATSC A/321,
+  System Discovery and Signaling, section 5, sends it. The interface
+  document gives the repaired rules: the strobe patterns that a tuner
+  port takes (at least 4 cycles apart, at most 24 + L / 20 strobes in any
+  L cycles), when a branch searches again, how the top tells bootstraps
+  apart, and ``GO_TIMEOUT`` at most 16,384 cycles. ``STATUS`` bit 9 (a
+  group that leaves out a branch that ``CTRL`` enables) and the clearing
+  writes of bits 8 and 9 are in the RTL, as release 2.1 added them.
+* Pins: the tuner ports follow their branches, whose pitch is now
+  934.56 um: branch 0's move by +0.96 um, branch 1's by +0.48 um, branch
+  3's by -0.48 um, and branch 2's stay. Every other pin, the outline of
+  3,741.6 x 1,855.56 um and the supply pins are release 2.0's. The pin
+  table at the end of ``doc/pins.rst`` is the release build's.
+* Masks: every layer changes, since both levels were laid out again.
+* Views: every view is new (``make handoff``).
 
 What changed for the chip in release 2.0
 ----------------------------------------
@@ -436,7 +409,7 @@ and east edges, where the chip's grid must join them. The straps run across
 the die, VDD and VSS alternating, 10 um wide at a pitch of 100 um for each
 net, 19 of VDD and 18 of VSS at the frozen outline. Below them the top has
 TopMetal1 straps of 2.2 um, in pairs 2.2 um apart, twelve pairs to each
-branch pitch of 935.04 um, and Metal1 rails of 0.44 um. Each branch is fed
+branch pitch of 934.56 um, and Metal1 rails of 0.44 um. Each branch is fed
 over its TopMetal1 supply pins from the top's TopMetal2 straps. The strap
 positions are in the section on supply straps at the end. Two narrower
 straps (5 um, near the south edge) stop 1.92 um short of both edges and
