@@ -369,6 +369,51 @@ SRAM macros.
      - routed
      - 0
      - as run 16
+   * - w1, release 2.2's RTL with the fall check
+     - bdc_branch, kielce_bdc
+     - GDS; branch sign-off without the bench failed electrical (``rst_n`` port buffer)
+     - flow: branch +0.107, top +0.207
+     - 0.000
+     - flow: branch +0.124, top +0.126
+     - under 1,500 (branch)
+     - 0
+     - branch 1,151,733 (21,947 cells)
+   * - w2, repeat rule on full products
+     - bdc_branch
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 5,767 (branch, 1,500 allowed)
+     - not routed
+     - branch 1,172,527 (23,647 cells)
+   * - w3, repeat rule on signs
+     - bdc_branch, kielce_bdc
+     - GDS
+     - flow: branch -0.074, top +0.331
+     - -0.285 (branch)
+     - flow: branch +0.098, top +0.129
+     - 1,261 (branch)
+     - 0
+     - branch 1,158,964 (22,491 cells)
+   * - w4, buffer on the rounding registers' clock
+     - bdc_branch, kielce_bdc
+     - GDS; sign-off without the bench: branch 20 passed; flat timing
+     - sign-off: branch +0.064; flat +0.205
+     - 0.000
+     - sign-off: branch +0.097; flat +0.056 (fast)
+     - 1,147 (branch)
+     - 0
+     - as w3
+   * - 19, release 2.2: make signoff on a clean checkout of 527673c
+     - bdc_branch, kielce_bdc
+     - GDS (final DEFs equal to w4's); branch sign-off FAIL (27 passed; mutants, goals); top sign-off run by hand after it, top sign-off SIGNOFF FAIL kielce_bdc (electrical, bench, coverage, gatesim, mutants, levels)
+     - sign-off: branch +0.064, top +0.503 ns
+     - 0.000
+     - sign-off: branch +0.097, top +0.095 ns
+     - 1,147 (branch)
+     - 0
+     - as w3
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -394,6 +439,7 @@ last recorded sign-off of each level.
 
 ``2026-12-24-bench-and-ci-time.rst`` records the run time of the bench and of
 CI after release 2.0, with no new layout.
+``2026-12-25-release-2.2.rst`` records runs w1 to w4 and 19 of release 2.2.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

@@ -1,33 +1,33 @@
 name,figure,value
-bdc_branch,bench_profile_cycles,30236
-bdc_branch,cell_area_um2,436124
+bdc_branch,bench_profile_cycles,30499
+bdc_branch,cell_area_um2,438963
 bdc_branch,core_area_um2,1.53727e+06
 bdc_branch,die_area_um2,1.55135e+06
-bdc_branch,excepted_endpoints,1436
+bdc_branch,excepted_endpoints,1488
 bdc_branch,exceptions,7
-bdc_branch,hold_slack_ns,0.12734
+bdc_branch,hold_slack_ns,0.096726
 bdc_branch,max_delays_ns,20
 bdc_branch,period_ns,8
-bdc_branch,power_mw,18.3048
-bdc_branch,setup_slack_ns,0.291853
-bdc_branch,synth_cells,21912
-bdc_branch,timed_endpoints,14995
-bdc_branch,wire_length_um,2.13662e+06
-kielce_bdc,bench_profile_cycles,30236
-kielce_bdc,cell_area_um2,346712
+bdc_branch,power_mw,19.0705
+bdc_branch,setup_slack_ns,0.064142
+bdc_branch,synth_cells,22484
+bdc_branch,timed_endpoints,15183
+bdc_branch,wire_length_um,2.19518e+06
+kielce_bdc,bench_profile_cycles,30499
+kielce_bdc,cell_area_um2,338538
 kielce_bdc,core_area_um2,6.90895e+06
 kielce_bdc,die_area_um2,6.94276e+06
-kielce_bdc,excepted_endpoints,2458
+kielce_bdc,excepted_endpoints,2500
 kielce_bdc,exceptions,9
-kielce_bdc,hold_slack_ns,0.112233
+kielce_bdc,hold_slack_ns,0.095284
 kielce_bdc,max_delays_ns,28
 kielce_bdc,period_ns,8
-kielce_bdc,power_mw,86.5331
-kielce_bdc,setup_slack_ns,0.441998
-kielce_bdc,synth_cells,13048
-kielce_bdc,timed_endpoints,13501
-kielce_bdc,top_own_power_mw,13.3138
-kielce_bdc,wire_length_um,1.8036e+06
+kielce_bdc,power_mw,89.5143
+kielce_bdc,setup_slack_ns,0.502547
+kielce_bdc,synth_cells,13139
+kielce_bdc,timed_endpoints,13623
+kielce_bdc,top_own_power_mw,13.2323
+kielce_bdc,wire_length_um,1.73361e+06
 kielce_bdc_eco,bench_profile_cycles,30236
 kielce_bdc_eco,cell_area_um2,346712
 kielce_bdc_eco,core_area_um2,6.90895e+06
