@@ -235,7 +235,7 @@ STATUS_SPOIL_masked_status_result := '^BENCH FAIL status_masked: groups without 
 STATUS_SPOIL_reset_status_result := '^BENCH FAIL status_masked: after a reset with bit 8 set: register 00000007 reads 00000100, expected 00000000'
 STATUS_SPOIL_reset_status_group := '^BENCH FAIL status_both: after a reset with both bits set: register 00000007 reads 00000100, expected 00000000'
 STATUS_SPOIL_cross_result_status_group := '^BENCH FAIL status_cross: bit 9 written in the cycle of bit 8.s event: register 00000007 reads 00000003, expected 00000103'
-STATUS_SPOIL_cross_group_status_group := '^BENCH FAIL status_cross: bit 8 written in the cycle of bit 9.s event: register 00000007 reads 00000003, expected 00000203'
+STATUS_SPOIL_cross_group_status_group := '^BENCH FAIL status_cross: bit 8 written in the cycle of bit 9.s event: register 00000007 reads 00000004, expected 00000204'
 
 bench_status_spoilt: $(foreach set,$(STATUS_SPOIL_SETS),bench_status_spoilt-$(set))
 
@@ -271,7 +271,7 @@ MEND_SPOIL_RUNS_repeat_rule := latestart
 MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
 MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: DET0 reads 062b0000 between starts -1 \(00000000\) and 0'
 MEND_SPOIL_timeout_limit_timeout := '^BENCH FAIL profile hold: branch 1 captures a window while its profile of symbol 1, ready for [0-9]+ cycles, waits for its group'
-MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 01bf015a with a burst before its n0, 01bf015f with even strobes'
+MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 00000000 with the bursts, 01bf015f with even strobes'
 MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, expected 00000002'
 MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between starts 0 \(00390155\) and 1'
 MEND_SPOIL_membership_stale := '^BENCH FAIL result symbol 1 bits 36, expected bits 165'
