@@ -205,6 +205,15 @@ def spacing(rng, count, jitter):
     return 19 + rng.integers(0, 2, size=count)
 
 
+def long_bursts(rng, count, first, second):
+    """The interface's longest bursts: 16 strobes 4 cycles apart from sample
+    first, and 60 strobes 14 cycles apart from sample second."""
+    idle = spacing(rng, count, False)
+    idle[first + 1:first + 16] = 3
+    idle[second + 1:second + 60] = 13
+    return idle
+
+
 def bursts(rng, count, starts):
     """Regular spacing with bursts of strobes 4 cycles apart, the closest the
     tuner port allows, starting at the given samples and every 23 samples."""
@@ -425,6 +434,31 @@ def main():
     idle = bursts(rng, count, (PART_A + PART_C - 3, PART_A + PART_C - 1))
     arm = np.ones(count, dtype=int)
     write_run(folder, "bursts", i, q, idle, arm, 8)
+
+    # the interface's two long bursts about 1,000 samples before the sync
+    # symbol, while the detector runs, and a third inside the sync's region
+    lead = noise(rng, 3300) * 0.3
+    first = bootstrap(rng, 1)
+    tail = noise(rng, 600) * 0.3
+    i, q = signal_with_noise([lead, first, tail])
+    count = len(i)
+    idle = long_bursts(rng, count, len(lead) - 1000, len(lead) - 700)
+    idle[len(lead) + PART_C + PART_A - 260:len(lead) + PART_C + PART_A - 245] = 3
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "long_bursts", i, q, idle, arm, 8)
+
+    # a muted tuner: zero samples, then noise and a bootstrap; M = E = 0 in
+    # the zeros is no start
+    lead = noise(rng, 1000) * 0.3
+    first = bootstrap(rng, 1)
+    tail = noise(rng, 600) * 0.3
+    i, q = signal_with_noise([lead, first, tail])
+    i = np.concatenate([np.zeros(5000, dtype=int), i])
+    q = np.concatenate([np.zeros(5000, dtype=int), q])
+    count = len(i)
+    idle = spacing(rng, count, False)
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "muted", i, q, idle, arm, 8)
 
     # the model's own signal: a stream that starts half-way into a sync
     # symbol, then a whole bootstrap, through a channel of the system cases
