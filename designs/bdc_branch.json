@@ -72,7 +72,8 @@
       "+test=resume",
       "+test=overlap",
       "+test=link",
-      "+test=weak"
+      "+test=weak",
+      "+test=stale4"
     ],
     "timescale": "1ns/1ps"
   },
