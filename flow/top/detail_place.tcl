@@ -25,6 +25,15 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 
+# test_mode and scan_en are constants in every mode, so no repair sees a slew
+# on the nets behind their port buffers. For one pass they are released, with
+# half the limit kept in hand: the estimate read 0.89 ns at u_branch3/test_mode
+# where the routed net reached 1.63 ns against the limit of 1.5.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design -slew_margin 50
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # The repairs can still fold a port's buffer into a longer wire's buffering.
 # Each input that drives anything but one buffer gets its own buffer back;
 # the clock's root buffer comes with its tree.

@@ -118,8 +118,9 @@ set top_tree_max_skew 0.2
 set top_tree_route_lead 0.1
 # skew that the tree may spend on late paths between the top's own stages
 set top_tree_useful_skew 0.1
-# gated nets of this many flops or fewer get a buffer below their gate
-set gated_net_buffer_limit 10
+# gated nets of this many flops or fewer get a buffer below their gate, at
+# most the libraries' fanout limit of 8
+set gated_net_buffer_limit 8
 set gated_net_buffer sg13g2_buf_4
 
 # repair after the tree: hold is padded by the margin at both corners. The
