@@ -233,6 +233,56 @@ def case_pathlate(rng):
     return path_case(rng, -branch.EARLIEST_PATH - 1)
 
 
+# The echo case gives every tuner a main path and an echo of ECHO_AMPLITUDE
+# about 1,020 samples later, moved until the echo falls on t = 1,020 or 1,021
+# of the sync window's channel estimate and reaches a quarter of its peak.
+# Those two points stay on the transform's stream wires after each scan of
+# the first-path search, which takes them only with their valid beat.
+ECHO_SEED = 9292
+ECHO_AMPLITUDE = 0.7
+ECHO_LAG = 1020
+ECHO_SEARCH = 40
+HELD_POINTS = (1020, 1021)
+
+
+def held_points_reach(tuner):
+    record = branch.Branch(tuner[0], tuner[1], tuner[2], symbols=0).next_bootstrap(lambda w, d: None)
+    if record is None:
+        return False
+    start = record["n0"] - (branch.LAG - 1) + record["offset"]
+    x_re, x_im = branch.forward(tuner[0][start:start + branch.LAG], tuner[1][start:start + branch.LAG])
+    y_re, y_im = branch.inverse(*branch.ReferenceUnit().sync(x_re, x_im))
+    g = np.abs(y_re) + np.abs(y_im)
+    return max(4 * g[t] for t in HELD_POINTS) >= g.max()
+
+
+def echo_tuner(stimulus, k, delay, frequency, length):
+    gains = np.array([1.0, ECHO_AMPLITUDE]) / np.sqrt(1 + ECHO_AMPLITUDE ** 2)
+    for offset in range(ECHO_SEARCH):
+        for lag in (ECHO_LAG + offset, ECHO_LAG - offset):
+            paths = [(0, complex(gains[0])), (lag, complex(gains[1]))]
+            rng = np.random.default_rng([ECHO_SEED, k])
+            tuner, detail = tuner_through(stimulus, stimulus.samples(), delay, paths, frequency, rng, length)
+            if held_points_reach(tuner):
+                return tuner, detail
+    raise RuntimeError(f"branch {k}: no echo lag puts the echo on t = {HELD_POINTS}")
+
+
+def case_echo(rng):
+    stimulus = Stimulus(rng)
+    stimulus.add_quiet(3400)
+    stimulus.add_bootstrap(3, 8)
+    length = stimulus.length + MAX_DELAY + ECHO_LAG + ECHO_SEARCH + TAIL
+    delays = spread_delays(rng)
+    frequencies = spread_frequencies(rng)
+    tuners, details = [], []
+    for k in range(4):
+        tuner, detail = echo_tuner(stimulus, k, delays[k], frequencies[k], length)
+        tuners.append(tuner)
+        details.append(detail)
+    return stimulus, tuners, details, top.Config(symbols=3)
+
+
 def case_noise(rng):
     stimulus = Stimulus(rng)
     stimulus.add_quiet(6000)
@@ -526,6 +576,9 @@ CASES = {
     "pathlate": (1011, case_pathlate,
                  "one bootstrap; two paths, the first one a sample before the earliest t of the scan, "
                  "which the scan takes last"),
+    "echo": (ECHO_SEED, case_echo,
+             "one bootstrap; a main path and an echo on t = 1,020 or 1,021 of the sync window's channel "
+             "estimate, at a quarter of its peak or more"),
     "edges": (EDGE_SEED, case_edges,
               "as workload, with each branch's 16 S / (N + 1) within 0.005 below an integer in branches 0 "
               "and 2 and above one in 1 and 3"),
