@@ -326,4 +326,112 @@ module bdc_bootstrap_cases;
     run_lockstep_case("timeout");
   endtask
 
+  // ---------------------------------------------------------------------
+  // lategroup: a group that starts just before branch 0 captures its next
+  // window
+
+  // Branch 0 stays disabled, so its profile of symbol 1 waits in the branch
+  // without a time-out. The branch furthest behind it opens the bootstrap
+  // alone, and the mask is 0 from that branch's first window on, so no group
+  // starts. LATE_LEAD samples before branch 0 captures window 2 the mask
+  // enables that branch again, whose profile of symbol 1 still waits: its
+  // group starts at once, and branch 0 streams on the same prof_go and
+  // captures window 2 while it streams. Branch 0 must then work on symbol 2,
+  // and end the bootstrap back in its search at symbol 3.
+  localparam int LATE_LEAD = 25;
+  localparam int LATE_LOOK = 40;
+  localparam int LATE_AFTER = 100;
+
+  // cycles from the CTRL word to the capture strobe of branch 0's window 2:
+  // the group's prof_go must reach the branch first, and its stream of 1,029
+  // cycles must still run when the window is captured
+  localparam int LATE_GAP_MIN = 100;
+  localparam int LATE_GAP_MAX = 900;
+
+  task automatic state_of_branch0(string what, int symbol, bit searching);
+    logic [31:0] value;
+    string       wanted = searching ? "searching" : "at work";
+    kielce_bdc_tb.read_regs(kielce_bdc_tb.branch_address(0, kielce_bdc_tb.BRANCH_STATE), 1);
+    if (kielce_bdc_tb.check.read_data.size() != 1) return;
+    value = kielce_bdc_tb.check.read_data[0];
+    $display("lategroup: %s, branch 0 STATE %h at cycle %0d", what, value, kielce_bdc_tb.cycle);
+    if (value[7:4] != 4'(symbol) || (value[3:0] == 4'd0) != searching) begin
+      kielce_bdc_tb.fail($sformatf("lategroup: %s, branch 0 STATE reads %h, expected symbol %0d and %s", what, value,
+                                   symbol, wanted));
+    end
+  endtask
+
+  task automatic run_lategroup();
+    int          behind = -1;
+    int          first_window;
+    int          next_window;
+    int          step = 0;
+    longint      taken = -1;
+    longint      captured = -1;
+    logic [31:0] settings_ctrl;
+
+    begin_case("workload", kielce_bdc_tb.MODE_BITS);
+    next_window = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(0, 2)];
+    for (int k = 1; k < 4; k++) begin
+      int n = kielce_bdc_tb.check.capture_position(k, 2);
+      if (kielce_bdc_tb.check.capture_sample[n] >= next_window &&
+          (behind < 0 || kielce_bdc_tb.check.capture_sample[n] > kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(behind, 2)])) begin
+        behind = k;
+      end
+    end
+    if (behind < 0) begin
+      kielce_bdc_tb.fail("lategroup: no branch of the workload case is behind branch 0");
+      return;
+    end
+    first_window = kielce_bdc_tb.check.capture_sample[kielce_bdc_tb.check.capture_position(behind, 1)];
+    kielce_bdc_tb.check.symbol_index[0] = 3;
+    kielce_bdc_tb.start_case(0, 1'b0);
+    settings_ctrl = {26'd0, 1'b1, 1'b1, 4'(1 << behind)};
+    kielce_bdc_tb.configure(settings_ctrl, 6000);
+
+    while (!kielce_bdc_tb.check.case_done(kielce_bdc_tb.finished_cycle)) begin
+      // no group from the first windows on
+      if (step == 0 && kielce_bdc_tb.tuner_index[behind] >= first_window) begin
+        kielce_bdc_tb.check.ctrl_value = {settings_ctrl[31:4], 4'd0};
+        kielce_bdc_tb.write_reg(ADDR_CTRL, kielce_bdc_tb.check.ctrl_value);
+        step++;
+      end
+
+      // branch 0 holds symbol 1
+      if (step == 1 && kielce_bdc_tb.tuner_index[0] >= next_window - LATE_LEAD - LATE_LOOK) begin
+        state_of_branch0("before the group", 1, 1'b0);
+        step++;
+      end
+
+      // the late group
+      if (step == 2 && kielce_bdc_tb.tuner_index[0] >= next_window - LATE_LEAD) begin
+        kielce_bdc_tb.check.ctrl_value = settings_ctrl;
+        kielce_bdc_tb.write_reg(ADDR_CTRL, kielce_bdc_tb.check.ctrl_value);
+        taken = kielce_bdc_tb.taken_log[kielce_bdc_tb.taken_log.size() - 1];
+        step++;
+      end
+
+      if (step == 3 && kielce_bdc_tb.tuner_index[0] >= next_window) begin
+        if (kielce_bdc_tb.tuner_valid[0] && kielce_bdc_tb.tuner_index[0] == next_window) captured = kielce_bdc_tb.cycle;
+        $display("lategroup: CTRL %h taken in cycle %0d, branch 0 strobes window 2 in cycle %0d, %0d cycles later",
+                 settings_ctrl, taken, captured, captured - taken);
+        if (captured - taken < LATE_GAP_MIN || captured - taken > LATE_GAP_MAX) begin
+          kielce_bdc_tb.fail($sformatf("lategroup: window 2 of branch 0 strobed %0d cycles after the CTRL word, outside %0d to %0d",
+                                       captured - taken, LATE_GAP_MIN, LATE_GAP_MAX));
+        end
+        step++;
+      end
+
+      // branch 0 on symbol 2 from the end of the stream
+      if (step == 4 && kielce_bdc_tb.tuner_index[0] >= next_window + LATE_AFTER) begin
+        state_of_branch0("after the group", 2, 1'b0);
+        step++;
+      end
+      @(posedge kielce_bdc_tb.clk);
+    end
+    if (step != 5) kielce_bdc_tb.fail($sformatf("lategroup: the case ended at step %0d of 5", step));
+    state_of_branch0("at the end", 3, 1'b1);
+    kielce_bdc_tb.check_case_end("lategroup");
+  endtask
+
 endmodule
