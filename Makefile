@@ -289,7 +289,7 @@ ci-sim-spoilt:
 
 # the spoilt copies of the RTL build apart, so they run side by side
 ci-sim-mends:
-	$(MAKE) -j4 bench_status_spoilt bench_mend_spoilt
+	$(MAKE) -j4 bench_status_spoilt bench_mend_spoilt bench_mutant_spoilt
 
 ci-proofs:
 	$(MAKE) -j1 survivor_proofs survivor_proofs_open

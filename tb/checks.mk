@@ -280,6 +280,32 @@ MEND_SPOIL_repeat_rule_latestart := '^BENCH FAIL profile path: beat 0 of stream 
 MEND_SPOIL_pn_order_reference := '^BENCH FAIL PN sign: case 6 symbol 0 carrier 2 \(bin 2\) has sign -1, expected 1'
 MEND_SPOIL_decoder_decoder := '^BENCH FAIL decoder: SIGNAL_BITS 1 bin 1: bits 000, expected 001'
 
+# Survivors of the branch's mutant draw, each spoilt in branch 0 only as the
+# sign-off injects it, in one copy: the sequencer's check for a free
+# transform without launch and op_start, the stream state without its symbol
+# step, and the found gate of the first-path search without valid_1. Each
+# run reaches the logic of its own patch only.
+MUTANT_SPOIL_SETS := branch
+MUTANT_SPOIL_SET_branch := transform_free stream_symbol found_gate
+
+MUTANT_SPOIL_RUNS_transform_free := abort
+MUTANT_SPOIL_RUNS_stream_symbol := lategroup
+MUTANT_SPOIL_RUNS_found_gate := echo
+
+MUTANT_SPOIL_transform_free_abort := '^BENCH FAIL abort: after the run start, branch 0 STATE reads 00000100, expected symbol 0 and at work'
+MUTANT_SPOIL_stream_symbol_lategroup := '^BENCH FAIL lategroup: after the group, branch 0 STATE reads 00000113, expected symbol 2 and at work'
+MUTANT_SPOIL_found_gate_echo := '^BENCH FAIL echo: EST0 reads 0000001d between estimates -1 \(00000000\) and 0'
+
+bench_mutant_spoilt: $(foreach set,$(MUTANT_SPOIL_SETS),bench_mutant_spoilt-$(set))
+
+bench_mutant_spoilt-%:
+	$(call spoilt_tree,mutant_$*,$(foreach spoil,$(MUTANT_SPOIL_SET_$*),mutant_$(spoil)))
+	$(foreach spoil,$(MUTANT_SPOIL_SET_$*),$(foreach run,$(MUTANT_SPOIL_RUNS_$(spoil)),\
+	  $(call spoilt_run,bench_mutant_spoilt-$(spoil)-$(run),mutant_$*,$(run),\
+	  $(or $(MUTANT_SPOIL_$(spoil)_$(run)),$(error bench_mutant_spoilt: no line given for $(spoil) in $(run)))) && )) true
+
+.PHONY: bench_mutant_spoilt
+
 bench_mend_spoilt: $(foreach set,$(MEND_SPOIL_SETS),bench_mend_spoilt-$(set)) bench_mend_spoilt-pn_order bench_mend_spoilt-decoder
 
 bench_mend_spoilt-%:
