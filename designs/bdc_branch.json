@@ -73,7 +73,10 @@
       "+test=overlap",
       "+test=link",
       "+test=weak",
-      "+test=stale4"
+      "+test=stale4",
+      "+test=abort",
+      "+test=lategroup",
+      "+test=echo"
     ],
     "timescale": "1ns/1ps"
   },
