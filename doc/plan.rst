@@ -829,8 +829,9 @@ before the capture edge. The floorplan check confirms that every gate's test
 enable is on ``scan_en``.
 
 Each level builds a tree behind every gate by name before its own tree
-(see Clock tree). In the top, gated clock nets of ten flops or fewer also
-get one buffer below the gate, since the tree builder leaves such a net
+(see Clock tree). In the top, gated clock nets of eight flops or fewer
+(the libraries' fanout limit) also get one buffer below the gate, since the
+tree builder leaves such a net
 without a tree, and the gate's weak output then came out up to 0.1 ns later
 after the route than the tree had estimated.
 
