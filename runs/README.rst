@@ -414,6 +414,51 @@ SRAM macros.
      - 1,147 (branch)
      - 0
      - as w3
+   * - ci10, CI with make -k on a clean clone of 2ddeefa
+     - bdc_branch, kielce_bdc
+     - GDS; CI failed on the offset run (``bench_more``, ``bench_gate_check``), every other target passed
+     - as run 19
+     - 0.000
+     - as run 19
+     - as run 19
+     - 0
+     - as w3
+   * - w5 to w8, the top's gated-net buffer limit and the test nets' repeaters
+     - kielce_bdc
+     - GDS; w8: sign-off timing, placement, routing and antenna groups pass, electrical with it
+     - flow: +0.340, +0.259, +0.322, +0.342; w8 sign-off +0.317
+     - 0.000
+     - flow (fast): +0.131, +0.131, +0.136, +0.129; w8 sign-off +0.130
+     - routed
+     - 0
+     - as w3
+   * - ci11, CI on a clean clone of 91bd218
+     - bdc_branch, kielce_bdc
+     - GDS, CI passed in 63 min
+     - as w8
+     - 0.000
+     - as w8
+     - routed
+     - 0
+     - as w3
+   * - 20, release 2.2: the steps of make signoff on a clean checkout of a509b1f (branch), fast-forwarded to e020d4b (top and project checks)
+     - bdc_branch, kielce_bdc
+     - GDS (final DEFs: branch as run 19, top as w8); branch SIGNOFF OPEN (27 passed; mutants 24 of 30, goals); top SIGNOFF OPEN (29 passed; levels)
+     - sign-off: branch +0.064, top +0.317 ns; flat +0.205
+     - 0.000
+     - sign-off: branch +0.097, top +0.130 ns; flat +0.105 (fast)
+     - 1,147 (branch)
+     - 0
+     - as w3
+   * - ci12, CI on a clean clone of 0e69b94
+     - bdc_branch, kielce_bdc
+     - GDS, CI passed in about 70 min; the branch's draw with eleven runs: 27 of 30, 17 of 20
+     - as run 20
+     - 0.000
+     - as run 20
+     - routed
+     - 0
+     - as w3
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -440,6 +485,8 @@ last recorded sign-off of each level.
 ``2026-12-24-bench-and-ci-time.rst`` records the run time of the bench and of
 CI after release 2.0, with no new layout.
 ``2026-12-25-release-2.2.rst`` records runs w1 to w4 and 19 of release 2.2.
+``2026-12-25-release-2.2-closure.rst`` records runs ci10, w5 to w8, ci11, 20
+and ci12.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.
