@@ -10,14 +10,14 @@ between the branches are 24.56 um wide. Both levels were laid out again
 from the new RTL at release 2.0's outline and pins, but for the tuner ports,
 which follow their branches.
 
-The release run is run 19 of the table of runs: ``make signoff THREADS=8``
-on a clean checkout of 527673c with an empty build folder and HOME. It built
-both levels to GDS, with final DEFs equal to those of the project's own
-build w4, and the hand-off views, whose check passed. The sign-off command
-then failed the branch, and make stopped. The top's sign-off was run by hand
-on the same build, with the same command line. The later commits change
-the bench's spoilt copies, two proof files, the pending list and the
-documents, not the RTL or the layout scripts.
+The release's sign-off is run 20 of the table of runs, on a clean checkout
+with an empty build folder and HOME. It built both levels to GDS and the
+hand-off views, whose check passed, and ran the steps of ``make signoff
+THREADS=8``: the branch at a509b1f and, after a fast-forward to e020d4b that
+changed the bench, the pending list and the plan but no layout input, the
+top and the project's checks. The first release run, run 19, had failed the
+top's electrical check and the bench's offset run; the fixes are in the
+top's layout scripts and in the bench, and the branch's layout is unchanged.
 
 Signed off
 ----------
@@ -26,44 +26,38 @@ Signed off
    :header-rows: 1
 
    * - Design
-     - Verdict
+     - Verdict (run 20)
      - Setup / hold (ns)
-     - Failed checks
+     - Open checks
    * - ``bdc_branch``
-     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF OPEN, 27 passed
      - +0.064 / +0.097
-     - mutants (23 of 30 against 26), goals (workload power 19.07 mW
-       against 18.6 mW)
+     - goals (workload power 19.07 mW against 18.6 mW), mutants (24 of 30
+       with the eight runs of a509b1f)
    * - ``kielce_bdc``
-     - **FAIL** (24 passed; electrical, bench, coverage, gatesim, mutants, levels)
-     - +0.503 ns / +0.095 ns
-     - see below
+     - SIGNOFF OPEN, 29 passed
+     - +0.317 / +0.130
+     - levels (the branch is not signed off)
 
-The branch passes the bench (seven runs, 71 s), coverage, equivalence, DRC
-and LVS, IR drop and every timing check. Its survivors are mutants 6, 8,
-10, 19, 22, 28 and 31 of the whole draw: 8 is release 2.1's branch mutant 8,
-which SymbiYosys proves equal after reset, and 28 cannot be set (both parts
-of S would pass 2^28); the other five have no test. The top's offset run
-fails in the sign-off's build of the bench, while it passes through
-``tb/run.sh``: the branch applied a ``WIN_OFFSET`` write that the bench
-places two cycles before ``det_valid`` reaches the slice. The bench places
-such writes from a fixed latency of 26 cycles after the strobe of sample
-n0 + 504, and with the detector's fifth read that latency was not measured
-again; which side is off by a cycle was not traced. Its electrical check
-fails on four slice clock gates that drive their 10 flops through one
-buffer (over the fanout limit of 8) and on the slew of ``test_mode`` at
-branch 3 (1.626 ns against 1.5).
+The branch passes the bench, coverage, equivalence, DRC and LVS, IR drop and
+every timing check. With the eleven runs of the present bench (``stale4``,
+``abort``, ``lategroup`` and ``echo`` added) its draw catches 27 of 30 and
+17 of 20 mutants (CI check ci12, the sign-off's bench, coverage and mutants
+on a clean checkout of 0e69b94), so mutants are off the pending list. The
+survivors are 8 (release 2.1's branch mutant 8, which SymbiYosys proves
+equal after reset), 28 (it cannot be set, since both parts of S would pass
+2^28) and 10, which by reading of the RTL changes no output. The branch's
+full sign-off was not run again with those runs. The top passes every check
+but levels: its twelve runs, coverage (97.6% and 97.7%), 27 of 30 and 14 of
+20 mutants, the gate-level runs, its electrical check, DRC, LVS, IR drop and
+goals (its own power 13.22 mW against 13.8 mW).
 
-The project's checks, on build w4 (whose final DEFs are run 19's) and on
-the commits after the release commit: route gates of both levels pass,
-scan shift and the four-state check pass, ``make equiv-bdc_branch`` and
-``make equiv-kielce_bdc`` prove both jobs, the floorplan check and its
-spoilt copies pass (the channel copy among them), ``make measure`` gives
-flat setup +0.205 ns and hold +0.056 ns, a skew window of 0.647 ns,
-insertion 3.371 ns, hold buffers 1.200% and every budget group covered,
-with the SRAM crossings at 530 against 481 tracks. ``make bench_more``
-passes its 25 runs, and every spoilt copy of the RTL fails its run with
-its line.
+The project's checks on run 20's build: route gates of both levels pass,
+scan shift and the four-state check pass, ``make measure`` gives flat setup
++0.205 ns and hold +0.105 ns, a skew window of 0.631 ns, insertion 3.352 ns,
+hold buffers 1.096% and every budget group covered, with the SRAM crossings
+at 530 against 481 tracks. In CI check ci12 ``make bench_more`` passes its
+28 runs, and every spoilt copy of the RTL fails its run with its line.
 
 Function
 --------
@@ -103,20 +97,26 @@ The tuner ports move with their branches, by +0.96, +0.48, 0 and -0.48 um
 for branches 0 to 3; every other pin keeps its place. In the branch, the
 rounding registers of the butterflies get a buffer on their clock leaves
 (useful skew), and every input port keeps its buffer through the repairs.
+In the top, a clock gate's net gets one buffer below the gate only up to 8
+flops, the fanout limit, and ``test_mode`` and ``scan_en``, constant in
+every mode, are released for one repair pass so that their long nets get
+repeaters (``u_branch3/test_mode`` had reached 1.626 ns against 1.5).
 
 Open
 ----
 
-- The branch's mutants and workload power, and the top's offset run,
-  coverage and mutants (which need every run to pass) and electrical
-  misses, all in ``signoff/pending``.
-- Against release 1.1's figures: flat setup +0.205 ns (+0.275 ns), skew
-  0.647 ns (0.566 ns), insertion 3.371 ns (3.360 ns).
+- The branch's workload power (19.07 mW against the goal of 18.6 mW), and
+  with it the top's levels check, in ``signoff/pending``.
+- Against release 1.1's figures: flat setup +0.205 ns (+0.275 ns) and skew
+  0.631 ns (0.566 ns).
 - Review cases B8 (a false start opens a new bootstrap), B9 (the repeat sum
   with a late n0) and B10 (``GO_TIMEOUT``'s reset value) in the design
   review.
 - The repeat rule separates syncs from signaling symbols only at
   ``DET_THRESHOLD`` 8 and above.
+- Branch mutant 10 has no run that fails on it and no proof; the ``abort``
+  run hits one cycle of the design's latency and reads a ``STATE`` code
+  that the interface leaves free.
 - Top mutant 28 of release 2.1's draw has no proof with release 2.2's
   lockstep (a listed miss of ``make survivor_proofs``).
 - Not checked: the strict antenna deck, the SRAMs' insides, density, scan
