@@ -26,28 +26,29 @@ Signed off
    :header-rows: 1
 
    * - Design
-     - Verdict (run 20)
+     - Verdict
      - Setup / hold (ns)
      - Open checks
    * - ``bdc_branch``
-     - SIGNOFF OPEN, 27 passed
+     - SIGNOFF OPEN, 28 passed (run 21)
      - +0.064 / +0.097
-     - goals (workload power 19.07 mW against 18.6 mW), mutants (24 of 30
-       with the eight runs of a509b1f)
+     - goals (workload power 19.07 mW against 18.6 mW)
    * - ``kielce_bdc``
-     - SIGNOFF OPEN, 29 passed
+     - SIGNOFF OPEN, 29 passed (run 20)
      - +0.317 / +0.130
      - levels (the branch is not signed off)
 
 The branch passes the bench, coverage, equivalence, DRC and LVS, IR drop and
 every timing check. With the eleven runs of the present bench (``stale4``,
 ``abort``, ``lategroup`` and ``echo`` added) its draw catches 27 of 30 and
-17 of 20 mutants (CI check ci12, the sign-off's bench, coverage and mutants
-on a clean checkout of 0e69b94), so mutants are off the pending list. The
+17 of 20 mutants, so mutants are off the pending list. Run 21 (``make
+bdc_branch`` and ``make signoff-bdc_branch THREADS=8`` on a clean checkout of
+a39bec3) rebuilt the same branch DEF and signed it off with those runs:
+SIGNOFF OPEN with 28 checks passed and only the workload power open. In run
+20, with the eight runs of a509b1f, the draw had caught 24 of 30. The
 survivors are 8 (release 2.1's branch mutant 8, which SymbiYosys proves
 equal after reset), 28 (it cannot be set, since both parts of S would pass
-2^28) and 10, which by reading of the RTL changes no output. The branch's
-full sign-off was not run again with those runs. The top passes every check
+2^28) and 10, which by reading of the RTL changes no output. The top passes every check
 but levels: its twelve runs, coverage (97.6% and 97.7%), 27 of 30 and 14 of
 20 mutants, the gate-level runs, its electrical check, DRC, LVS, IR drop and
 goals (its own power 13.22 mW against 13.8 mW).

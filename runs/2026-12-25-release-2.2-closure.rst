@@ -1,5 +1,5 @@
-Release 2.2: the top's electrical misses, the bench's offset latency and the branch's survivors (runs w5 to w8, 20, ci10 to ci12)
-===================================================================================================================================
+Release 2.2: the top's electrical misses, the bench's offset latency and the branch's survivors (runs w5 to w8, 20, 21, ci10 to ci13)
+=====================================================================================================================================
 
 Release 2.2's run 19 failed the top's electrical check and its bench's
 offset run, and with that run the top's coverage, mutants and gate-level
@@ -9,7 +9,7 @@ in ``make bench_more`` and ``make bench_gate_check`` (run ci10 repeated it
 with ``make -k`` on a clean clone of 2ddeefa, and every other CI target
 passed). This record covers the mends, the top's layout
 runs w5 to w8 (eight threads, the project's own build folder), the sign-off
-run 20 on a clean checkout and the CI checks ci10 to ci12.
+runs 20 and 21 on clean checkouts and the CI checks ci10 to ci13.
 
 Offset run
 ----------
@@ -158,6 +158,26 @@ and branches, and 27 of 30 and 17 of 20 mutants, with survivors 8, 10 and 28
 of the whole draw. ``make bench_more`` passed its 28 runs and ``make
 bench_mutant_spoilt`` its three.
 
-Not run: the branch's full sign-off with the eleven runs (started on a
-clean checkout of a39bec3 at the end of the session, and recorded only if
-it finished), and the strict antenna deck.
+Branch run 21
+-------------
+
+Run 21 took ``make bdc_branch`` and ``make signoff-bdc_branch THREADS=8`` on
+a clean checkout of a39bec3 with an empty build folder and HOME, with the
+branch's eleven runs. It rebuilt the branch's final DEF ``489459137efa…``,
+and the sign-off passed everything but the workload power.
+
+::
+
+    PASS  bench        14 of 14 items passed, 2666 s
+    PASS  coverage     3 of 3 items passed, 3468 s
+    PASS  gatesim      22 of 22 items passed, 4465 s
+    PASS  mutants      3 of 3 items passed, 4874 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail power_mw: 19.071 (at most 18.6)
+    SIGNOFF OPEN bdc_branch (not signed off): 28 passed; open: goals
+
+The draw caught 27 of 30 and 17 of 20 (survivors 8, 10 and 28, and 94, 99
+and 102 of the control draw), coverage was 98.4% and 98.4%, and the runs
+took 75 s. CI check ci13 on a clean clone of cdb2d30 (the documents and records of run 20), with an empty HOME, ran beside it and passed in about 78 minutes.
+
+Not run: the strict antenna deck.

@@ -459,6 +459,24 @@ SRAM macros.
      - routed
      - 0
      - as w3
+   * - 21, make bdc_branch and make signoff-bdc_branch on a clean checkout of a39bec3
+     - bdc_branch
+     - GDS (final DEF as run 19); SIGNOFF OPEN (28 passed; goals); mutants 27 of 30 and 17 of 20
+     - sign-off +0.064
+     - 0.000
+     - sign-off +0.097
+     - 1,147
+     - 0
+     - as w3
+   * - ci13, CI on a clean clone of cdb2d30, beside run 21
+     - bdc_branch, kielce_bdc
+     - GDS, CI passed in about 78 min
+     - as run 20
+     - 0.000
+     - as run 20
+     - routed
+     - 0
+     - as w3
 
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
@@ -485,8 +503,8 @@ last recorded sign-off of each level.
 ``2026-12-24-bench-and-ci-time.rst`` records the run time of the bench and of
 CI after release 2.0, with no new layout.
 ``2026-12-25-release-2.2.rst`` records runs w1 to w4 and 19 of release 2.2.
-``2026-12-25-release-2.2-closure.rst`` records runs ci10, w5 to w8, ci11, 20
-and ci12.
+``2026-12-25-release-2.2-closure.rst`` records runs ci10, w5 to w8, ci11, 20,
+ci12, 21 and ci13.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

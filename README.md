@@ -13,13 +13,13 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 **Release 2.2.** Release 2.2 is a full-layer revision of both levels. The block now finds and decodes the bootstrap as ATSC A/321, System Discovery and Signaling, section 5, sends it (release 2.1 detected none: the plan had described part B, the PN signs and the shift otherwise), and it mends the detector and the profile lockstep where a muted tuner, strobe bursts inside the interface, a disabled or late branch or a long `GO_TIMEOUT` led them astray. Release 2.1's `STATUS` change is in the RTL, and the channels between the branches are 24.56 um wide. The release notes are in [doc/release-2.2.rst](doc/release-2.2.rst), the run records in [runs/2026-12-25-release-2.2.rst](runs/2026-12-25-release-2.2.rst) and [runs/2026-12-25-release-2.2-closure.rst](runs/2026-12-25-release-2.2-closure.rst), the integration notes in [doc/integration.rst](doc/integration.rst).
 
-The release's sign-off is run 20, on a clean checkout with an empty build folder and HOME. Both levels were built to GDS (final DEFs: branch `489459137efa…`, as in release 2.2's first run 19; top `606d6c0144fd…`) with the hand-off views, and the steps of `make signoff THREADS=8` ran at a509b1f for the branch and, after a fast-forward to e020d4b that changed the bench, the pending list and the plan but no layout input, for the top and the project's checks. The top gives **SIGNOFF OPEN** with 29 checks passed: its only open check is levels, since the branch is not signed off. The branch gives **SIGNOFF OPEN** with 27 checks passed: its workload power is 19.07 mW against the goal of 18.6 mW, and its draw caught 24 of 30 mutants with the eight runs of that commit. With the eleven runs of the present bench the branch's draw catches 27 of 30 and 17 of 20 (CI check ci12 on a clean checkout of 0e69b94). The open items stand in `signoff/pending`, so the design is not signed off. The top's timing passes (setup +0.317 ns, hold +0.130 ns), as do its DRC, LVS, equivalence, IR drop, electrical check and goals (its own power 13.22 mW against 13.8 mW).
+The release's sign-off is run 20, on a clean checkout with an empty build folder and HOME. Both levels were built to GDS (final DEFs: branch `489459137efa…`, as in release 2.2's first run 19; top `606d6c0144fd…`) with the hand-off views, and the steps of `make signoff THREADS=8` ran at a509b1f for the branch and, after a fast-forward to e020d4b that changed the bench, the pending list and the plan but no layout input, for the top and the project's checks. The top gives **SIGNOFF OPEN** with 29 checks passed: its only open check is levels, since the branch is not signed off. The branch gave **SIGNOFF OPEN** with 27 checks passed: its workload power is 19.07 mW against the goal of 18.6 mW, and its draw caught 24 of 30 mutants with the eight runs of that commit. Run 21, `make bdc_branch` and `make signoff-bdc_branch THREADS=8` on a clean checkout of a39bec3 with the eleven runs of the present bench, rebuilt the same branch DEF and gave **SIGNOFF OPEN** with 28 checks passed: the draw catches 27 of 30 and 17 of 20 mutants, and only the workload power is open. The open items stand in `signoff/pending`, so the design is not signed off. The top's timing passes (setup +0.317 ns, hold +0.130 ns), as do its DRC, LVS, equivalence, IR drop, electrical check and goals (its own power 13.22 mW against 13.8 mW).
 
 ## Targets and measured results
 
-| Target | Limit | Release 2.2 (run 20) | Release 2.0 (run 16) | From |
+| Target | Limit | Release 2.2 (runs 20 and 21) | Release 2.0 (run 16) | From |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | branch **OPEN** (27 passed; goals, and mutants with the bench of a509b1f); top **OPEN** (29 passed; levels) | branch and top PASS (29, 30) | sign-off |
+| Sign-off | SIGNOFF PASS at every level | branch **OPEN** (run 21: 28 passed; goals); top **OPEN** (29 passed; levels) | branch and top PASS (29, 30) | sign-off |
 | Setup, slow corner with OCV, both modes | met | branch +0.064 ns, top +0.317 ns; flat +0.205 ns, shift +7.303 ns | branch +0.292, top +0.442; flat +0.194 | sign-off slack; `make measure` |
 | Flat setup against release 1.1 | at least +0.275 ns | +0.205 ns, short (open) | +0.194 | `make measure` |
 | Hold, slow and fast corners, both modes | met | branch +0.097 ns, top +0.130 ns; flat +0.105 ns (fast) | +0.127, +0.112; flat +0.115 | sign-off slack; `make measure` |
@@ -39,17 +39,17 @@ The release's sign-off is run 20, on a clean checkout with an empty build folder
 | Signals past each SRAM section | the router's tracks there: 468, 481, 481, 474 | 41, 395, 530 (open), 249 | 29, 316, 534, 248 | `make sram_crossings` |
 | Branch port budgets from the top's arrivals | built and confirmed | all 23 groups covered, 3.093 ns left inside the branch (`rst_n`) | all 23, 3.338 ns | `make budgets` |
 | Cells | about 112,000 | synthesized branch 22,484 (4 of them), top 13139 | 4 x 21,919 + 13,052 | sign-off size |
-| Bench, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 | branch: 11 runs pass (65 s), coverage 98.4/98.4%, mutants 27 of 30 and 17 of 20 (ci12; run 20 with eight runs: 24 of 30, open); top: 12 runs pass (89 s), coverage 97.6/97.7%, mutants 27 of 30 and 14 of 20; `make bench_more`: 28 runs pass (ci12) | top 12 runs, 98.1/97.9%, 26 and 16; branch 28 and 17 | sign-off |
+| Bench, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 | branch (run 21): 11 runs pass (75 s), coverage 98.4/98.4%, mutants 27 of 30 and 17 of 20 (run 20 with eight runs: 24 of 30); top: 12 runs pass (89 s), coverage 97.6/97.7%, mutants 27 of 30 and 14 of 20; `make bench_more`: 28 runs pass (ci12) | top 12 runs, 98.1/97.9%, 26 and 16; branch 28 and 17 | sign-off |
 
 ## What is open
 
-- Sign-off: the branch's workload power (19.07 mW against the project's goal of 18.6 mW; release 2.0 gave 18.30 mW), in `signoff/pending`, and with it the top's levels check. The branch's full sign-off has not been run with the eleven runs of the present bench, which caught 27 of 30 mutants in CI check ci12.
+- Sign-off: the branch's workload power (19.07 mW against the project's goal of 18.6 mW; release 2.0 gave 18.30 mW), in `signoff/pending`, and with it the top's levels check.
 - Against release 1.1's figures: flat setup +0.205 ns (+0.275 ns) and skew 0.631 ns (0.566 ns). The plan's SRAM crossing count, 530 against 481 tracks, stays in `signoff/pending`.
 - Review cases (doc/design_review.rst): B8, a branch's false start opens a new bootstrap and takes over the groups (serious, rare, no fix yet); B9, a late n0 lets the next symbol's C into the repeat sum; B10, `GO_TIMEOUT`'s reset value is shorter than the capture spread that the plan allows.
 - The repeat rule separates signaling symbols from syncs only at `DET_THRESHOLD` 8 and above: at 8 two late starts in 2,240 took a signaling symbol in the model's study, at 3 (the `weak` and `restart` cases) 465 of 840.
 - Branch mutant 10 survives with no run that fails on it; by reading of the RTL it changes no output, and no proof was run. The `abort` run, which catches branch mutant 6, hits one cycle of the design's latency and checks a `STATE` code that the interface leaves free.
 - The survivor proofs of release 2.1's draw still run: top mutant 28's proof gave no answer with release 2.2's lockstep and is a listed miss in `tb/survivors/survivors.toml`; the other proofs pass. Release 2.2's own survivors have no proofs yet.
-- Both levels' bench runs stay over the bench's 40 s guideline (branch 65 s, top 89 s).
+- Both levels' bench runs stay over the bench's 40 s guideline (branch 75 s, top 89 s).
 - Not checked: the strict antenna deck on the GDS, the SRAMs' insides at DRC, density, scan capture, the clock gates' enables with under 1 ns of slack (review case G3).
 
 Open items of release 2.0 and 2.1 are in [doc/release-2.0.rst](doc/release-2.0.rst) and [doc/release-2.1.rst](doc/release-2.1.rst).
