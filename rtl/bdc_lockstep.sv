@@ -1,5 +1,9 @@
-// Profile lockstep. A sync start from an enabled branch opens a bootstrap,
-// and the branches whose starts come within 16,384 cycles of it belong to it.
+// Profile lockstep. A sync start from an enabled branch opens a new start,
+// and the branches whose starts come within the time-out of it join it. At
+// the end of that window the new start becomes the current bootstrap unless
+// it holds one enabled branch alone and the current bootstrap is in progress
+// with an enabled member left; then it is dropped, so that one branch's
+// false start costs only that branch's profiles.
 // We take the symbol index of the first enabled branch of the bootstrap to
 // raise prof_ready and start the time-out; prof_go is raised when every
 // enabled branch is ready with that index, or when the time-out runs out.
@@ -38,11 +42,12 @@ module bdc_lockstep (
   // all of it.
   localparam int HOLD_BITS = $clog2(FFT_SIZE / POINTS) + 1;
 
-  // Both bounds are 16,384 cycles. The tuners' skew of 256 samples and the
-  // detector's start error fit the window many times over, and a ready
-  // profile is held longer than the time-out (plan, Lockstep).
-  localparam int WINDOW_BITS = 14;
+  // The time-out, and with it the window of a new start, is at most 16,384
+  // cycles, less than a ready profile is held (plan, Lockstep). A bootstrap
+  // is in progress for 131,072 cycles after it became current and after
+  // each of its groups, more than two symbols.
   localparam logic [15:0] TIMEOUT_LIMIT = 16'd16384;
+  localparam int PROGRESS_BITS = 17;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -60,10 +65,18 @@ module bdc_lockstep (
   logic                    last_valid;
   logic [3:0]              ready_enabled;
   logic [3:0]              member;
+  logic [3:0]              joining;
   logic                    window;
-  logic [WINDOW_BITS-1:0]  since_open;
+  logic [15:0]             window_left;
   logic                    opening;
+  logic                    closing;
+  logic                    promote;
   logic                    window_clk;
+  logic [PROGRESS_BITS:0]  since_current;
+  logic                    progress;
+  logic                    progress_clk;
+  logic [3:0]              joined;
+  logic [3:0]              remaining;
   logic [15:0]             timeout_used;
   logic [3:0]              group;
   logic                    all_ready;
@@ -76,18 +89,24 @@ module bdc_lockstep (
   logic                    hold_clk;
   logic                    group_clk;
 
-  // bootstrap membership
+  // Bootstrap membership. A start takes its branch out of the current
+  // bootstrap at once; the new start's branches become the members when its
+  // window closes and it is promoted.
   assign opening = (det_valid & enable) != '0 && !window;
+  assign closing = window && window_left <= 16'd1;
+  assign joined = (joining | det_valid) & enable;
+  assign remaining = member & ~det_valid & enable;
+  assign progress = !since_current[PROGRESS_BITS];
+  assign promote = closing && (!progress || remaining == '0 ||
+                               (joined != 4'b0001 && joined != 4'b0010 && joined != 4'b0100 && joined != 4'b1000));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       member <= '0;
+    end else if (promote) begin
+      member <= joining | det_valid;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (opening || det_valid[b]) begin
-          member[b] <= det_valid[b] && (opening || window);
-        end
-      end
+      member <= member & ~det_valid;
     end
   end
 
@@ -98,18 +117,41 @@ module bdc_lockstep (
     .gated_clk(window_clk)
   );
 
+  // the window of a new start lasts the time-out taken at its opening
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= 1'b0;
-      since_open <= '0;
+      window_left <= '0;
+      joining <= '0;
     end else if (opening) begin
       window <= 1'b1;
-      since_open <= '0;
+      window_left <= timeout_used;
+      joining <= det_valid;
+    end else if (closing) begin
+      window <= 1'b0;
+      joining <= '0;
     end else begin
-      since_open <= since_open + 1'b1;
-      if (since_open == '1) begin
-        window <= 1'b0;
-      end
+      window_left <= window_left - 1'b1;
+      joining <= joining | det_valid;
+    end
+  end
+
+  // progress of the current bootstrap, counted from its promotion or its
+  // last group start
+  clock_gate u_progress_gate (
+    .clk(clk),
+    .enable(promote || go || progress || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(progress_clk)
+  );
+
+  always_ff @(posedge progress_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_current <= {1'b1, {PROGRESS_BITS{1'b0}}};
+    end else if (promote || go) begin
+      since_current <= '0;
+    end else begin
+      since_current <= since_current + 1'b1;
     end
   end
 
@@ -172,9 +214,9 @@ module bdc_lockstep (
         state <= HOLD;
       end
 
-      // An opening wins over a group start in the same cycle so that the new
+      // A promotion wins over a group start in the same cycle so that the new
       // bootstrap's first group is never taken for a repeat.
-      if (opening) begin
+      if (promote) begin
         last_valid <= 1'b0;
       end else if (go) begin
         last_valid <= 1'b1;
