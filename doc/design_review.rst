@@ -140,7 +140,8 @@ runs are those of ``tb/kielce_bdc_tb.sv`` (``+test=NAME``).
      - bench ``latestart`` (and ``syncreset``, outside the sign-off's runs).
        The detector's study (plan, detector) takes no signaling symbol in
        560 late starts at seed 7 and one in 1,400 at seed 11, and 465 of
-       840 at ``DET_THRESHOLD`` 3; case B8 below stays open.
+       840 at ``DET_THRESHOLD`` 3; case B8 below keeps such a start from
+       costing the other branches.
    * - R3
      - A late coarse start is common to both symbols of each product, so the
        top cannot see it and never corrects the window.
@@ -553,7 +554,8 @@ Faults of the bootstrap, the detector and the lockstep (release 2.2)
 
 After release 2.1 the cases B1 to B9 were worked through the design with
 A/321's bootstrap and the interface's strobe and lockstep rules. Release 2.2
-mends B1 to B7 in the RTL, the plan and the interface. A reader who had no
+mends B1 to B7 and release 2.3 mends B8 and the rest of B4, in the RTL, the
+plan and the interface. A reader who had no
 part in the mends then worked cases through the changed sections of the
 plan and the interface against the requirements and A/321, and found B8 to
 B11 and the gaps that the plan and interface now close (the automatic
@@ -594,11 +596,16 @@ run named below fails on that copy (``make bench_mend_spoilt``).
      - decoder unit bench (every bin at every ``SIGNAL_BITS``); bench
        ``a321``
    * - B4
-     - A muted tuner's zero samples are accepted as a sync (M = E = 0
-       meets the rule), and the bootstrap after them is lost.
+     - A muted tuner's zero samples are accepted as a sync, and the
+       bootstrap after them is lost. From the start of a run M = E = 0
+       meets the rule. After a live signal the rule holds with a few
+       products against their own energy as the last of them leave the
+       window, and at n0 + 504 zeros compared with zeros pass the repeat
+       rule.
      - serious
-     - The rule also needs M > 0.
-     - bench ``mute``
+     - The rule also needs M > 0 and fewer than 64 zero samples in its
+       window, and a zero part adds nothing to the repeat sum.
+     - bench ``mute`` and ``retune``
    * - B5
      - Strobe bursts inside the interface (16 strobes 4 cycles apart, 60
        strobes 14 cycles apart) wrap the detector's 3-bit queue and move
@@ -632,11 +639,13 @@ run named below fails on that copy (``make bench_mend_spoilt``).
        start up to 16,384 cycles before the real syncs likewise leads the
        groups.
      - serious
-     - None yet. A bootstrap could open only once its predecessor is done,
-       or only with a second enabled branch. It needs a false start first,
-       which the repeat rule makes rare at ``DET_THRESHOLD`` 8 (about one
-       late start in a thousand in the study).
-     - open
+     - A start opens a window of ``GO_TIMEOUT`` cycles, and the branches
+       that start in it replace the current bootstrap's members when it
+       closes, unless it holds one enabled branch alone while the current
+       bootstrap is in progress (131,072 cycles from its promotion and from
+       each of its groups) with an enabled member left. That start is
+       dropped, so one branch's false start costs only its own profiles.
+     - bench ``falsestart``
    * - B9
      - A late n0 lets the next symbol's C, which repeats its B from
        n0 + 505 on, into the repeat sum: with n0 64 samples late a

@@ -571,12 +571,24 @@ branch searches for the next sync (``STATE`` 3:0 at 0), and the branch drops
 it when it accepts a sync or when a run start comes.
 
 The top tells one bootstrap from the next by ``det_valid``. A ``det_valid``
-from an enabled branch opens a new bootstrap unless it comes within 16,384
-cycles of the one that opened the current bootstrap. A branch belongs to the
-current bootstrap when its last ``det_valid`` came in those 16,384 cycles,
-the opening cycle included. Only a ready profile of an enabled branch that
-belongs to the current bootstrap can join a group. A profile of an earlier
-bootstrap joins none and is dropped as above.
+takes its branch out of the current bootstrap at once. A ``det_valid`` from
+an enabled branch opens a new start unless one is open. The new start stays
+open for ``GO_TIMEOUT`` cycles (at most 16,384, taken at its opening), and
+every branch whose ``det_valid`` comes while it is open joins it, the
+opening cycle included. When it closes, its branches become the members of
+the current bootstrap, and the earlier bootstrap ends, unless the new start
+holds only one enabled branch while the current bootstrap is in progress and
+has an enabled member left. Such a new start is dropped, and its branch
+belongs to no bootstrap until its next ``det_valid``. A bootstrap is in
+progress for 131,072 cycles from the cycle in which it became current and
+from each ``prof_go`` of its groups. So a false start of one branch during a
+bootstrap costs only that branch's profiles. One that comes more than
+``GO_TIMEOUT`` cycles ahead of a bootstrap is replaced when the real sync's
+start, with two or more branches, closes, and one that comes later joins
+that start, so its branch's profiles join the groups of their symbol index. Only
+a ready profile of an enabled member of the current bootstrap can join a
+group. A profile of an earlier bootstrap or of a dropped start joins none and
+is dropped as above.
 
 The top raises ``prof_go`` to all four branches in the same cycle when every
 enabled branch is ready with the same symbol index as the first enabled

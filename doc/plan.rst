@@ -121,12 +121,15 @@ For each written sample x[n] the detector forms, with exact integers,
 * a and b, the parts Re S[n] and Im S[n] with a negative part complemented
   bit by bit (v becomes -v - 1), shifted right by 8,
 * M[n] = max(a, b) + (min(a, b) >> 1) (22 bits),
+* Z[n], the number of zero samples (I and Q both 0) among x[n - 519] to
+  x[n], kept as a running count like E,
 * from the sample after the candidate n0 on (below), the repeat sum R[n] of
-  the signs of x[m] · conj(x[m - 504]), m = n0 + 1 to n. With s the sign bit
-  of a part and agree(u, v) = 1 when u = v, else 0, the term of m has the
-  real part agree(s(I[m]), s(I[m - 504])) + agree(s(Q[m]), s(Q[m - 504])) - 1
-  and the imaginary part agree(s(Q[m]), s(I[m - 504])) - agree(s(I[m]),
-  s(Q[m - 504])), each -1, 0 or 1 (10-bit sums),
+  the signs of x[m] · conj(x[m - 504]), m = n0 + 1 to n. With sg(u, v) = 1
+  when the parts u and v are nonzero with equal signs, -1 when they are
+  nonzero with opposite signs and 0 when either is 0, the term of m has the
+  real part sg(I[m], I[m - 504]) + sg(Q[m], Q[m - 504]) and the imaginary
+  part sg(Q[m], I[m - 504]) - sg(I[m], Q[m - 504]), each -2 to 2 (11-bit
+  sums),
 * M_R[n] = max(a, b) + (min(a, b) >> 1), with a and b the parts of R, a
   negative part complemented and nothing shifted.
 
@@ -139,10 +142,14 @@ M is within 12% of |S| / 256 at any phase of S. The complement stands in
 for a negation so that no carry is needed, and it makes a negative part at
 most one unit smaller.
 
-The rule is 4,096 M[n] >= T E[n] and M[n] > 0, with T from ``DET_THRESHOLD``
-(reset 8), so that T / 16 is the share of E that 256 M must reach. A run of
-zero samples, as from a muted tuner, gives M = E = 0 and never holds the
-rule. A candidate region
+The rule is 4,096 M[n] >= T E[n], M[n] > 0 and Z[n] < 64, with T from
+``DET_THRESHOLD`` (reset 8), so that T / 16 is the share of E that 256 M must
+reach. A muted tuner's zero samples never hold the rule: a window of them
+gives M = E = 0, and a window that is mostly silence, where a few products
+are weighed against their own energy, has Z of 64 or more. The repeat sum
+counts nothing for a zero part, so silence never passes the repeat rule
+either. At the 100 LSB rms of the model's tuner a live window holds no zero
+sample in practice. A candidate region
 starts at the first n where the rule holds and takes that sample and the
 519 after it, whatever the rule does meanwhile. The region's first sample
 is the first candidate n0, with a bar B = M[n0]. At every later sample of
@@ -152,7 +159,8 @@ M[n] > B, then n becomes n0 and B = M[n].
 At n0 + 504 the window of S covers n0 - 15 to n0 + 504, and R holds the 504
 products of the samples after n0 with those 504 samples earlier. The start
 is accepted if the rule fails there and the repeat rule holds there:
-2 M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms.
+M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms at 2
+a term.
 If n0 + 504 lies inside the
 region, the results of both rules at that sample are kept and the decision
 is taken at the first sample after the region; otherwise it is taken at
@@ -202,7 +210,7 @@ Each point has streams of three kinds: one bootstrap after a quiet lead-in,
 a stream that starts half-way into a sync symbol and goes on with a whole
 bootstrap (a late start, whose first candidates are signaling symbols), and
 one bootstrap followed by noise alone, searched from where the detector
-searches again. The repeat share below is 2 M_R / 21, which the repeat rule
+searches again. The repeat share below is M_R / 21, which the repeat rule
 compares with T.
 
 .. list-table::
@@ -246,9 +254,14 @@ spread: about one late start in a thousand takes a signaling symbol. A
 higher bar (T / 32 or T / 24 of the terms) lost the sync of ``restart``
 at -5.68 dB, where the repeat share of a sync is no higher than that of
 noise, so at T = 3 and below the repeat rule separates little. We take the
-start error as -64 to +64 samples. A late n0 by up to 64 samples is what
-the first-path search must absorb below. An early one only moves the sync
-window into C.
+start error as -64 to +64 samples for a run that holds a whole sync symbol.
+A run that starts r samples into a sync symbol, in its C, evaluates its
+first sample r samples after the end of A, where only 520 - r products of
+the window pair A with C. The rule can hold there for r up to
+520 (1 - T / 16), 260 at T = 8, and the region then keeps that first sample,
+so n0 lies up to 520 (1 - T / 16) samples after the end of A. An early n0
+only moves the sync window into C, and the first-path search below takes a
+late one.
 
 Windows
 ~~~~~~~
@@ -263,8 +276,8 @@ k = 0 to 1,023 in order, to the transform's load port. Tuner writes have
 priority over reads, and the detector's reads over the window's.
 
 With offset 0 a path whose A ends at n0 starts at w0, so it is at t = 0 in
-the first-path search. A late n0 (up to 64 samples, see the detector) puts
-the end of the sync window into B and the first path at a negative t. The
+the first-path search. A late n0 (see the detector) puts the end of the
+sync window into B and the first path at a negative t. The
 automatic offset then moves the next bootstrap's windows back onto the first
 path, at most 128 + ``WIN_GUARD`` samples, within the offset's range; the
 windows of the bootstrap in progress stay where its sync put them.
@@ -424,12 +437,18 @@ pulses when both are known.
 
 First-path range. The scan sees a first path from 128 samples before t = 0
 (t = 1,920, a delay of -128) to 1,919 samples after it, and a path between
-t = 1,024 and 1,919 is reported as t - 2,048. The
-detector puts n0 at most 64 samples after the end of A of the path that it
-locks on, and that path may follow the first path by the channel's delay
-spread of 40 samples. A first path therefore lies at no more than 104
-samples before t = 0, and the scan starts 128 samples early to leave a
-margin. An early start moves the first path to a positive t, which the scan
+t = 1,024 and 1,919 is reported as t - 2,048. In a
+run that holds the whole sync symbol the detector puts n0 at most 64 samples
+after the end of A of the path that it locks on, and that path may follow
+the first path by the channel's delay spread of 40 samples. A first path
+therefore lies at no more than 104 samples before t = 0, and the scan starts
+128 samples early to leave a margin. A run that starts inside a sync symbol
+can put n0 up to 260 samples late at T = 8, and its first path then lies up
+to 300 samples before t = 0. The scan reaches such a path last and reports
+it as t - 2,048, unless a later path lies within 128 samples before t = 0,
+which is then reported in its place. The automatic offset that follows is
+held to -256, so it moves the next bootstrap's windows back by at most 256
+samples, inside C. An early start moves the first path to a positive t, which the scan
 reaches after the negative ones. A first path more than 128 samples ahead
 of t = 0 (t = 1,919 and below) comes last in the scan, so the path after it
 is reported. The cases ``pathearly`` and ``pathlate`` put a first path at
@@ -507,12 +526,22 @@ Lockstep
 ~~~~~~~~
 
 ``bdc_lockstep`` raises ``prof_go`` as the interface document describes and
-sends it with the group mask through the hops. Both of its bounds are 16,384
-cycles. The window in which a branch's sync start belongs to the open
-bootstrap must take the tuners' skew of 256 samples and the start error of
-64 samples either way, at most 384 · 21 = 8,064 cycles, and must close before
-the next bootstrap, whose sync comes at least two symbols (about 125,000
-cycles) later. The time-out must end before a branch drops a ready profile
+sends it with the group mask through the hops. The time-out, and with it the
+window of a new start, is ``GO_TIMEOUT`` and at most 16,384 cycles. The
+processor sets it for the spread of its branches' sync starts, the tuners'
+skew and the start error of 64 samples either way, at most 384 · 21 = 8,064
+cycles for a skew of 256 samples. The window closes long before the next
+bootstrap, whose sync comes at least two symbols (about 125,000 cycles)
+later. A bootstrap stays in progress for 131,072 cycles after it becomes
+current and after each of its groups. That spans the gap to its first group
+(a capture 3,072 samples after the sync, the profile and the time-out, at
+most about 110,000 cycles) and the gap between two groups (one symbol and the
+time-out). While it is in progress, one branch's start alone cannot replace
+it, so a branch that takes a signaling symbol for a sync loses only its own
+profiles. A false start ahead of the real one is replaced when the real
+sync's start, with two or more branches, closes. A branch that alone finds
+the next bootstrap within 131,072 cycles of the last group, while the others
+miss it, likewise loses that bootstrap's profiles. The time-out must end before a branch drops a ready profile
 at its next capture. That capture comes 3,072 samples after the last, which
 take at least 20 · (3,072 - 24) = 60,960 cycles within the interface's strobe
 bound, and the profile is ready about 23,700 cycles after its capture (the
