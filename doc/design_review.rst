@@ -630,7 +630,7 @@ run named below fails on that copy (``make bench_mend_spoilt``).
      - moderate
      - The time-out is at most 16,384 cycles, less than a profile is held.
      - bench ``timeout``; the bench's profile probe checks in every run
-       that no enabled branch's ready profile is dropped by a capture
+       that no ready profile of an enabled member is dropped by a capture
    * - B8
      - A branch that misses a sync and then takes a signaling symbol as one
        sends ``det_valid`` more than 16,384 cycles after the opener, which

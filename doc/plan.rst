@@ -549,8 +549,8 @@ bench's workload run gives 30,236 cycles from capture to result, the stream
 of 1,030 cycles and the group's wait included). A profile is therefore held
 more than 30,000 cycles, and a time-out of at most 16,384 cycles, with the
 six cycles of registers between the branch and the lockstep, starts its group
-in time. The bench's profile probe checks in every run that no enabled
-branch's ready profile is dropped by a capture. After a ``prof_go`` it takes
+in time. The bench's profile probe checks in every run that no ready
+profile of an enabled member is dropped by a capture. After a ``prof_go`` it takes
 no new group for 2,048 cycles, twice the stream's length, so the ``prof_ready``
 that the branches still show for the few cycles that ``prof_go`` and their
 first beat take to pass the hops never starts a second group, and the group

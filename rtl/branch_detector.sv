@@ -262,7 +262,7 @@ module branch_detector (
   // operands
   logic [19:0] sample_new;
   logic [1:0]  repeat_signs;
-  logic [1:0]  repeat_nonzero;
+  logic        repeat_nonzero;
   logic [19:0] sample_near;
   logic        new_clk;
   logic        near_clk;
@@ -288,7 +288,7 @@ module branch_detector (
   always_ff @(posedge clk) begin
     if (return_repeat) begin
       repeat_signs <= {det_read_data[19], det_read_data[9]};
-      repeat_nonzero <= {det_read_data[19:10] != 10'd0, det_read_data[9:0] != 10'd0};
+      repeat_nonzero <= det_read_data != 20'd0;
     end
   end
 
@@ -502,22 +502,16 @@ module branch_detector (
   end
 
   // Repeat sums: the signs of x[n] x[n-504]* from the sample after the
-  // candidate on. Each product of two parts counts 1 where their signs
-  // agree, -1 where they differ and 0 where either part is 0, so a term
-  // adds -2 to 2 to each sum and silence adds nothing. Signs alone cost no
-  // multiplier and need no energy to compare with.
+  // candidate on, each part of a term -1, 0 or 1. A term of a zero sample
+  // counts nothing, so silence adds nothing. Signs alone cost no multiplier
+  // and need no energy to compare with.
   logic               agree_ii;
   logic               agree_qq;
   logic               agree_qi;
   logic               agree_iq;
-  logic               nonzero_i;
-  logic               nonzero_q;
-  logic signed [1:0]  sign_ii;
-  logic signed [1:0]  sign_qq;
-  logic signed [1:0]  sign_qi;
-  logic signed [1:0]  sign_iq;
-  logic signed [10:0] repeat_real;
-  logic signed [10:0] repeat_imag;
+  logic               counted;
+  logic signed [9:0]  repeat_real;
+  logic signed [9:0]  repeat_imag;
   logic               repeat_step;
   logic               candidate_load;
   logic               repeat_clk;
@@ -527,37 +521,26 @@ module branch_detector (
   assign agree_qq = ~(sample_new[9] ^ repeat_signs[0]);
   assign agree_qi = ~(sample_new[9] ^ repeat_signs[1]);
   assign agree_iq = ~(sample_new[19] ^ repeat_signs[0]);
-  assign nonzero_i = sample_new[19:10] != 10'd0;
-  assign nonzero_q = sample_new[9:0] != 10'd0;
-
-  // 1, -1 or 0 as two bits
-  function automatic logic signed [1:0] part_sign(input logic agree, input logic counted);
-    return counted ? (agree ? 2'sd1 : -2'sd1) : 2'sd0;
-  endfunction
-
-  assign sign_ii = part_sign(agree_ii, nonzero_i & repeat_nonzero[1]);
-  assign sign_qq = part_sign(agree_qq, nonzero_q & repeat_nonzero[0]);
-  assign sign_qi = part_sign(agree_qi, nonzero_q & repeat_nonzero[1]);
-  assign sign_iq = part_sign(agree_iq, nonzero_i & repeat_nonzero[0]);
+  assign counted = ~zero_new & repeat_nonzero;
   assign repeat_step = step_issue & work_full & (step == 4'd4) & (search_state != SEARCH);
 
   clock_gate u_repeat_gate (
     .clk(clk),
-    .enable(candidate_load | repeat_step | ~rst_n),
+    .enable(candidate_load | (repeat_step & counted) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(repeat_clk)
   );
 
   always_ff @(posedge repeat_clk or negedge rst_n) begin
     if (!rst_n) begin
-      repeat_real <= 11'sd0;
-      repeat_imag <= 11'sd0;
+      repeat_real <= 10'sd0;
+      repeat_imag <= 10'sd0;
     end else if (candidate_load) begin
-      repeat_real <= 11'sd0;
-      repeat_imag <= 11'sd0;
+      repeat_real <= 10'sd0;
+      repeat_imag <= 10'sd0;
     end else begin
-      repeat_real <= repeat_real + 11'(sign_ii) + 11'(sign_qq);
-      repeat_imag <= repeat_imag + 11'(sign_qi) - 11'(sign_iq);
+      repeat_real <= repeat_real + 10'(agree_ii) + 10'(agree_qq) - 10'sd1;
+      repeat_imag <= repeat_imag + 10'(agree_qi) - 10'(agree_iq);
     end
   end
 
@@ -652,21 +635,20 @@ module branch_detector (
   assign magnitude_small = real_larger ? magnitude_imag : magnitude_real;
   assign metric = {1'b0, magnitude_large} + {2'd0, magnitude_small[20:1]};
 
-  logic [9:0]  repeat_magnitude_real;
-  logic [9:0]  repeat_magnitude_imag;
-  logic [9:0]  repeat_large;
-  logic [9:0]  repeat_small;
-  logic [10:0] repeat_metric;
+  logic [8:0]  repeat_magnitude_real;
+  logic [8:0]  repeat_magnitude_imag;
+  logic [8:0]  repeat_large;
+  logic [8:0]  repeat_small;
+  logic [9:0]  repeat_metric;
   logic [12:0] repeat_bar;
   logic        repeat_rule;
 
-  // The repeat rule wants M_R >= 21 T, a share of T / 48 of the 504 terms
-  // at 2 a term.
-  assign repeat_magnitude_real = 10'(repeat_real ^ {11{repeat_real[10]}});
-  assign repeat_magnitude_imag = 10'(repeat_imag ^ {11{repeat_imag[10]}});
+  // The repeat rule wants 2 M_R >= 21 T, a share of T / 48 of the 504 terms.
+  assign repeat_magnitude_real = 9'(repeat_real ^ {10{repeat_real[9]}});
+  assign repeat_magnitude_imag = 9'(repeat_imag ^ {10{repeat_imag[9]}});
   assign repeat_large = repeat_magnitude_real >= repeat_magnitude_imag ? repeat_magnitude_real : repeat_magnitude_imag;
   assign repeat_small = repeat_magnitude_real >= repeat_magnitude_imag ? repeat_magnitude_imag : repeat_magnitude_real;
-  assign repeat_metric = {1'b0, repeat_large} + {2'd0, repeat_small[9:1]};
+  assign repeat_metric = {1'b0, repeat_large} + {2'd0, repeat_small[8:1]};
   assign repeat_bar = {1'b0, threshold, 4'd0} + {3'd0, threshold, 2'd0} + {5'd0, threshold};
 
   // The bar starts at M[n0] and grows by 1 / 1,024 + 1 / 4,096 of itself a
@@ -690,7 +672,7 @@ module branch_detector (
   // and nor may a window that is mostly silence.
   always_ff @(posedge clk) begin
     rule <= ({3'd0, metric, 12'd0} >= {scale_high, scale_low}) & (metric != 22'd0) & ~quiet;
-    repeat_rule <= ({2'd0, repeat_metric} >= repeat_bar) & (repeat_metric != 11'd0);
+    repeat_rule <= ({2'd0, repeat_metric, 1'b0} >= repeat_bar) & (repeat_metric != 10'd0);
     greater <= {1'b0, metric} > bar_step;
   end
 

@@ -1,4 +1,4 @@
-// Ready profiles of enabled branches against the window captures behind them
+// Ready profiles of enabled members against the window captures behind them
 `timescale 1ns/1ps
 
 module bdc_hold_probe;
@@ -23,7 +23,9 @@ module bdc_hold_probe;
                kielce_bdc_tb.dut.u_branch1.prof_go, kielce_bdc_tb.dut.u_branch0.prof_go};
   assign capture = {kielce_bdc_tb.dut.u_branch3.u_control.capture, kielce_bdc_tb.dut.u_branch2.u_control.capture,
                     kielce_bdc_tb.dut.u_branch1.u_control.capture, kielce_bdc_tb.dut.u_branch0.u_control.capture};
+  logic [3:0] member;
   assign enable = kielce_bdc_tb.dut.u_lockstep.enable;
+  assign member = kielce_bdc_tb.dut.u_lockstep.member;
 
   logic [3:0] branch_symbol [4];
   assign branch_symbol[0] = kielce_bdc_tb.dut.u_branch0.prof_symbol;
@@ -32,9 +34,10 @@ module bdc_hold_probe;
   assign branch_symbol[3] = kielce_bdc_tb.dut.u_branch3.prof_symbol;
 
   // A branch holds a ready profile from the rise of prof_ready to the
-  // prof_go that streams it. The lockstep must start a group before the
-  // branch captures its next window, which would drop the profile, whatever
-  // GO_TIMEOUT holds.
+  // prof_go that streams it. For an enabled member of the current bootstrap
+  // the lockstep must start a group before the branch captures its next
+  // window, which would drop the profile, whatever GO_TIMEOUT holds. The
+  // profiles of other branches join no group and are dropped.
   always @(posedge kielce_bdc_tb.clk) begin
     tick++;
     for (int k = 0; k < 4; k++) begin
@@ -49,7 +52,7 @@ module bdc_hold_probe;
         symbol[k] = int'(branch_symbol[k]);
         held++;
       end
-      if (waiting[k] && capture[k] && enable[k]) begin
+      if (waiting[k] && capture[k] && enable[k] && member[k]) begin
         probe_errors++;
         $display("BENCH FAIL profile hold: branch %0d captures a window while its profile of symbol %0d, ready for %0d cycles, waits for its group (probe cycle %0d)",
                  k, symbol[k], tick - ready_tick[k], tick);
