@@ -604,7 +604,7 @@ run named below fails on that copy (``make bench_mend_spoilt``).
        rule.
      - serious
      - The rule also needs M > 0 and fewer than 64 zero samples in its
-       window, and a zero part adds nothing to the repeat sum.
+       window, and a zero sample adds nothing to the repeat sum.
      - bench ``mute`` and ``retune``
    * - B5
      - Strobe bursts inside the interface (16 strobes 4 cycles apart, 60

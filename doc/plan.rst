@@ -124,12 +124,12 @@ For each written sample x[n] the detector forms, with exact integers,
 * Z[n], the number of zero samples (I and Q both 0) among x[n - 519] to
   x[n], kept as a running count like E,
 * from the sample after the candidate n0 on (below), the repeat sum R[n] of
-  the signs of x[m] · conj(x[m - 504]), m = n0 + 1 to n. With sg(u, v) = 1
-  when the parts u and v are nonzero with equal signs, -1 when they are
-  nonzero with opposite signs and 0 when either is 0, the term of m has the
-  real part sg(I[m], I[m - 504]) + sg(Q[m], Q[m - 504]) and the imaginary
-  part sg(Q[m], I[m - 504]) - sg(I[m], Q[m - 504]), each -2 to 2 (11-bit
-  sums),
+  the signs of x[m] · conj(x[m - 504]), m = n0 + 1 to n. With s the sign bit
+  of a part and agree(u, v) = 1 when u = v, else 0, the term of m has the
+  real part agree(s(I[m]), s(I[m - 504])) + agree(s(Q[m]), s(Q[m - 504])) - 1
+  and the imaginary part agree(s(Q[m]), s(I[m - 504])) - agree(s(I[m]),
+  s(Q[m - 504])), each -1, 0 or 1 (10-bit sums). The term is 0 where x[m]
+  or x[m - 504] is a zero sample,
 * M_R[n] = max(a, b) + (min(a, b) >> 1), with a and b the parts of R, a
   negative part complemented and nothing shifted.
 
@@ -147,7 +147,7 @@ The rule is 4,096 M[n] >= T E[n], M[n] > 0 and Z[n] < 64, with T from
 reach. A muted tuner's zero samples never hold the rule: a window of them
 gives M = E = 0, and a window that is mostly silence, where a few products
 are weighed against their own energy, has Z of 64 or more. The repeat sum
-counts nothing for a zero part, so silence never passes the repeat rule
+counts nothing for a zero sample, so silence never passes the repeat rule
 either. At the 100 LSB rms of the model's tuner a live window holds no zero
 sample in practice. A candidate region
 starts at the first n where the rule holds and takes that sample and the
@@ -159,8 +159,7 @@ M[n] > B, then n becomes n0 and B = M[n].
 At n0 + 504 the window of S covers n0 - 15 to n0 + 504, and R holds the 504
 products of the samples after n0 with those 504 samples earlier. The start
 is accepted if the rule fails there and the repeat rule holds there:
-M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms at 2
-a term.
+2 M_R >= 21 T and M_R > 0, that is M_R at least T / 48 of the 504 terms.
 If n0 + 504 lies inside the
 region, the results of both rules at that sample are kept and the decision
 is taken at the first sample after the region; otherwise it is taken at
@@ -210,7 +209,7 @@ Each point has streams of three kinds: one bootstrap after a quiet lead-in,
 a stream that starts half-way into a sync symbol and goes on with a whole
 bootstrap (a late start, whose first candidates are signaling symbols), and
 one bootstrap followed by noise alone, searched from where the detector
-searches again. The repeat share below is M_R / 21, which the repeat rule
+searches again. The repeat share below is 2 M_R / 21, which the repeat rule
 compares with T.
 
 .. list-table::
