@@ -63,7 +63,16 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+# A build's area and speed move by about 2% with the order in which the
+# gates are met. The branch's outline leaves it at most 62% utilization, so
+# it takes the best of four draws (release 2.3's branch: 1,160,129 um2 and
+# 0.27 ns short by the estimate, against 1,169,868 um2 and 0.32 ns for the
+# first draw alone).
+if {$top eq "bdc_branch"} {
+  synthesize -effort high -tries 4
+} else {
+  synthesize -effort high
+}
 
 report_results > $reports/synth_results.rpt
 report_cell_usage > $reports/synth_cells.rpt
