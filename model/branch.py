@@ -10,6 +10,7 @@ SUM_LENGTH = 520
 CHECK_DELAY = 504
 METRIC_SHIFT = 8
 REGION_LIMIT = 520
+ZERO_LIMIT = 64
 STOP_GAP = 64
 HALF = 1024
 STAGES = 10
@@ -87,20 +88,15 @@ class Detector:
         self.sum_im = self._running(product_im)
         self.energy = self._running(energy)
         self.metric = magnitude(self.sum_re, self.sum_im)
+        self.zeros = self._running(((i == 0) & (q == 0)).astype(np.int64))
 
         # Signs of the products at lag 504, summed from a candidate on: each
-        # part of a term is -1, 0 or 1, from the sign bits of I and Q.
+        # part of a term is -2 to 2, and a zero part adds nothing.
         repeated = np.arange(length) - CHECK_DELAY
         i_repeat = np.where(repeated >= 0, i[np.maximum(repeated, 0)], 0)
         q_repeat = np.where(repeated >= 0, q[np.maximum(repeated, 0)], 0)
-        sign_i, sign_q = i < 0, q < 0
-        sign_i_repeat, sign_q_repeat = i_repeat < 0, q_repeat < 0
-        agree_ii = (sign_i == sign_i_repeat).astype(np.int64)
-        agree_qq = (sign_q == sign_q_repeat).astype(np.int64)
-        agree_qi = (sign_q == sign_i_repeat).astype(np.int64)
-        agree_iq = (sign_i == sign_q_repeat).astype(np.int64)
-        self.repeat_re = np.cumsum(agree_ii + agree_qq - 1)
-        self.repeat_im = np.cumsum(agree_qi - agree_iq)
+        self.repeat_re = np.cumsum(np.sign(i) * np.sign(i_repeat) + np.sign(q) * np.sign(q_repeat))
+        self.repeat_im = np.cumsum(np.sign(q) * np.sign(i_repeat) - np.sign(i) * np.sign(q_repeat))
         self.ready = np.arange(length) - self.run_of >= LAG + SUM_LENGTH - 1
 
     def _running(self, terms):
@@ -114,8 +110,11 @@ class Detector:
         return out
 
     def rule(self, n):
-        # A run of zero samples has M = E = 0, which must never start a region.
-        return (16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n] and self.metric[n] > 0
+        # Silence must never start a region: a window of zeros has M = E = 0,
+        # and one that is mostly zeros weighs a few products against their
+        # own energy, so Z must stay below 64.
+        return ((16 << METRIC_SHIFT) * self.metric[n] >= self.threshold * self.energy[n] and self.metric[n] > 0
+                and self.zeros[n] < ZERO_LIMIT)
 
     def repeat_metric(self, n0):
         """M_R at n0 + 504 of the sign sums of x[m] x[m-504]* over m = n0 + 1 .. n0 + 504."""
@@ -127,9 +126,9 @@ class Detector:
         return int(np.maximum(a, b) + (np.minimum(a, b) >> 1))
 
     def repeat_rule(self, n0):
-        # a share of T / 48 of the 504 terms
+        # a share of T / 48 of the 504 terms at 2 a term
         metric = self.repeat_metric(n0)
-        return 2 * metric >= 21 * self.threshold and metric > 0
+        return metric >= 21 * self.threshold and metric > 0
 
     def passes_check(self, n0):
         # 504 samples on, the window holds only 16 products of C and the end

@@ -193,6 +193,17 @@ class Checks:
             self.failed += 1
 
 
+def earlier_repeat_sums(detector, i, q):
+    """The repeat sums of release 2.2, in which a zero part counts as positive."""
+    i_repeat = np.concatenate([np.zeros(branch.CHECK_DELAY, dtype=np.int64), i[:-branch.CHECK_DELAY]])
+    q_repeat = np.concatenate([np.zeros(branch.CHECK_DELAY, dtype=np.int64), q[:-branch.CHECK_DELAY]])
+    sign_i, sign_q, sign_i_repeat, sign_q_repeat = i < 0, q < 0, i_repeat < 0, q_repeat < 0
+    detector.repeat_re = 2 * np.cumsum((sign_i == sign_i_repeat).astype(np.int64)
+                                       + (sign_q == sign_q_repeat).astype(np.int64) - 1)
+    detector.repeat_im = 2 * np.cumsum((sign_q == sign_i_repeat).astype(np.int64)
+                                       - (sign_i == sign_q_repeat).astype(np.int64))
+
+
 def main():
     checks = Checks()
     rng = np.random.default_rng(17)
@@ -334,6 +345,28 @@ def main():
     branch.Detector.rule = real_rule
     checks.expect(bool(detector.decisions), f"without M > 0 the zeros start a region "
                                             f"({len(detector.decisions)} decisions)")
+
+    # A retune: live noise, 5,000 zero samples, then noise again. The window
+    # that the last live samples leave holds the rule on a few products, so
+    # without Z < 64 a region starts there, and with the earlier repeat sum,
+    # where a zero part agreed with any sign, the start is accepted.
+    retune = np.random.default_rng(6).integers(-100, 101, (2, 12000))
+    retune[:, 6000:11000] = 0
+    detector = branch.Detector(retune[0], retune[1], [0])
+    n0, _ = detector.search(0)
+    checks.expect(n0 is None and not detector.decisions, "live samples, then zeros, then noise, never start a region")
+    branch.Detector.rule = lambda self, n: ((16 << 8) * self.metric[n] >= self.threshold * self.energy[n]
+                                            and self.metric[n] > 0)
+    detector = branch.Detector(retune[0], retune[1], [0])
+    detector.search(0)
+    silent = [candidate for _, candidate, _ in detector.decisions if 6000 <= candidate < 11000]
+    checks.expect(bool(silent), f"without Z < 64 the last live samples start a region ({silent})")
+    detector = branch.Detector(retune[0], retune[1], [0])
+    earlier_repeat_sums(detector, retune[0], retune[1])
+    n0, _ = detector.search(0)
+    branch.Detector.rule = real_rule
+    checks.expect(n0 is not None and 6000 <= n0 < 11000,
+                  f"without Z < 64 and with zero parts agreeing, the retune gives a start in the zeros ({n0})")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
