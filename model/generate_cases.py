@@ -491,6 +491,36 @@ def case_mute(rng):
     return stimulus, tuners, details, top.Config(symbols=3)
 
 
+# The retune case mutes every tuner in the middle of a live signal. As the
+# last live samples leave the window, a few products are weighed against
+# their own energy and the rule holds, so it needs Z < 64 to stay quiet there.
+RETUNE_LIVE = 6000
+RETUNE_MUTE = 5000
+RETUNE_LEAD = 1000
+RETUNE_SNR_DB = 25.0
+
+
+def case_retune(rng):
+    stimulus = Stimulus(rng)
+    stimulus.add_frame(RETUNE_LIVE)
+    stimulus.add_quiet(RETUNE_MUTE)
+    stimulus.add_frame(RETUNE_LEAD)
+    stimulus.add_bootstrap(3, 8)
+    length = stimulus.length + TAIL
+    transmitted = stimulus.samples()
+    frequencies = spread_frequencies(rng)
+    tuners, details = [], []
+    for k in range(4):
+        paths = channel.multipath(rng, int(rng.integers(1, 4)))
+        tuner, detail = tuner_through(stimulus, transmitted, 0, paths, frequencies[k], rng, length,
+                                      snr_db=RETUNE_SNR_DB)
+        tuner[0][RETUNE_LIVE:RETUNE_LIVE + RETUNE_MUTE] = 0
+        tuner[1][RETUNE_LIVE:RETUNE_LIVE + RETUNE_MUTE] = 0
+        tuners.append(tuner)
+        details.append(detail)
+    return stimulus, tuners, details, top.Config(symbols=3)
+
+
 BURST_LEAD = 1000
 BURST_TUNERS = (0, 2)
 
@@ -590,6 +620,10 @@ CASES = {
              f"on every tuner through one path at {A321_SNR_DB:.0f} dB SNR"),
     "mute": (4321, case_mute,
              f"{MUTE_SAMPLES:,} zero samples, then noise and one bootstrap of three signaling symbols"),
+    "retune": (4322, case_retune,
+               f"{RETUNE_LIVE:,} samples of live signal, {RETUNE_MUTE:,} zero samples of a retune, then "
+               f"{RETUNE_LEAD:,} samples of signal and one bootstrap of three signaling symbols at "
+               f"{RETUNE_SNR_DB:.0f} dB SNR; the sync's A ends at sample 14,567 in every tuner"),
     "burst": (5432, case_burst,
               f"one bootstrap after 4,000 samples of noise; tuners {BURST_TUNERS[0]} and {BURST_TUNERS[1]} take "
               f"their strobe bursts from the marked sample on, {BURST_LEAD:,} samples before the sync symbol"),
