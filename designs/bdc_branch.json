@@ -76,7 +76,8 @@
       "+test=stale4",
       "+test=abort",
       "+test=lategroup",
-      "+test=echo"
+      "+test=echo",
+      "+test=retune"
     ],
     "timescale": "1ns/1ps"
   },

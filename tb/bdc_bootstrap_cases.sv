@@ -156,6 +156,60 @@ module bdc_bootstrap_cases;
   endtask
 
   // ---------------------------------------------------------------------
+  // retune: every tuner mutes from sample 6,000 to 10,999 after a live
+  // signal, and the sync's A ends at sample 14,567. A start taken as the
+  // last live samples leave the window shows in DET long before that sync.
+
+  localparam int RETUNE_MUTE_END = 11000;
+  localparam int RETUNE_SYNC_END = 14567;
+  localparam int CHECK_DELAY = 504;
+
+  task automatic run_retune();
+    longint next_poll;
+    int     first_seen [4] = '{-1, -1, -1, -1};
+
+    begin_case("retune", kielce_bdc_tb.MODE_EXACT);
+    kielce_bdc_tb.start_case(0, 1'b0);
+    kielce_bdc_tb.check.reset_model();
+    kielce_bdc_tb.wait_link_ready();
+    for (int k = 0; k < 4; k++) begin
+      kielce_bdc_tb.read_regs(kielce_bdc_tb.branch_address(k, 0), 2);
+      kielce_bdc_tb.check.compare_branch(k, 0, "retune: reset values");
+    end
+
+    next_poll = kielce_bdc_tb.cycle;
+    while (!kielce_bdc_tb.check.case_done(kielce_bdc_tb.finished_cycle)) begin
+      if (kielce_bdc_tb.cycle >= next_poll) begin
+        kielce_bdc_tb.read_regs(ADDR_EST, 8);
+        for (int k = 0; k < 4; k++) begin
+          if (first_seen[k] < 0 && kielce_bdc_tb.check.read_data.size() == 8 &&
+              kielce_bdc_tb.check.read_data[4 + k] != 0) begin
+            first_seen[k] = kielce_bdc_tb.tuner_index[k];
+            $display("retune: DET%0d reads %h with tuner %0d at sample %0d", k,
+                     kielce_bdc_tb.check.read_data[4 + k], k, first_seen[k]);
+          end
+        end
+        kielce_bdc_tb.check.check_progress("retune");
+        next_poll = kielce_bdc_tb.cycle + POLL_CYCLES;
+      end
+      @(posedge kielce_bdc_tb.clk);
+    end
+
+    // The decision on the real sync falls at n0 + 504, past the sync's A.
+    for (int k = 0; k < 4; k++) begin
+      if (first_seen[k] < 0) begin
+        kielce_bdc_tb.fail($sformatf("retune: branch %0d never showed a start", k));
+      end else if (first_seen[k] < RETUNE_SYNC_END + CHECK_DELAY - 64) begin
+        kielce_bdc_tb.fail($sformatf("retune: DET%0d showed a start at tuner sample %0d, before the sync's A ends at %0d%s",
+                                     k, first_seen[k], RETUNE_SYNC_END,
+                                     first_seen[k] < RETUNE_MUTE_END + CHECK_DELAY ? " (a start in the silence)" : ""));
+      end
+    end
+    check_detection("retune: sync of every branch");
+    kielce_bdc_tb.check_case_end("retune");
+  endtask
+
+  // ---------------------------------------------------------------------
   // burst: tuners 0 and 2 strobe a burst about 1,000 samples before their
   // sync symbols, and every branch must detect as with even strobes
 
