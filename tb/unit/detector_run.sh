@@ -9,7 +9,7 @@ out=${BENCH_OUT:-build/branch/detector}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 seeds="1 2 3"
-runs="two_bootstraps late_start arm_drop jitter full_scale check_in_region equal_check check_edge repeat_equal repeat_short high_threshold threshold_zero bursts long_bursts muted model_stream"
+runs="two_bootstraps late_start arm_drop jitter full_scale check_in_region equal_check check_edge repeat_equal repeat_short repeat_zero high_threshold threshold_zero bursts long_bursts muted retune model_stream"
 failed=0
 passed=0
 

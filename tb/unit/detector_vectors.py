@@ -73,12 +73,14 @@ def wrap(value, bits):
     return (value + (1 << (bits - 1))) % (1 << bits) - (1 << (bits - 1))
 
 
+def sign(value):
+    return int(value > 0) - int(value < 0)
+
+
 def sign_terms(i, q, n, m):
-    """Real and imaginary parts of the sign term of x[n] x[m]*, each -1, 0 or 1."""
-    sign_i, sign_q = i[n] < 0, q[n] < 0
-    sign_i_repeat, sign_q_repeat = i[m] < 0, q[m] < 0
-    real = int(sign_i == sign_i_repeat) + int(sign_q == sign_q_repeat) - 1
-    imag = int(sign_q == sign_i_repeat) - int(sign_i == sign_q_repeat)
+    """Real and imaginary parts of the sign term of x[n] x[m]*, each -2 to 2; a zero part adds 0."""
+    real = sign(i[n]) * sign(i[m]) + sign(q[n]) * sign(q[m])
+    imag = sign(q[n]) * sign(i[m]) - sign(i[n]) * sign(q[m])
     return real, imag
 
 
@@ -91,9 +93,10 @@ def detect(i, q, idle, arm, threshold):
 
     Returns a list of events (kind, sample index, start, metric, whether
     the check sample n0 + 504 was taken inside the region) and a list of
-    the checks at n0 + 504 (sample index, M_R). At n0 + 504 the lag-2,048
-    rule must fail and the repeat rule, on the signs of x[m] x[m - 504]*
-    summed since the candidate, must hold."""
+    the checks at n0 + 504 (sample index, M_R). A window with 64 or more
+    zero samples never holds the rule. At n0 + 504 the lag-2,048 rule must
+    fail and the repeat rule, on the signs of x[m] x[m - 504]* summed since
+    the candidate, must hold."""
     events = []
     checks = []
     inside = False
@@ -101,6 +104,7 @@ def detect(i, q, idle, arm, threshold):
     sum_real = 0
     sum_imag = 0
     energy = 0
+    zeros = 0
     repeat_real = 0
     repeat_imag = 0
     state = "search"
@@ -123,7 +127,7 @@ def detect(i, q, idle, arm, threshold):
     for n in range(len(i)):
         if n == 0 or idle[n] > GAP_LIMIT:
             run = n
-            sum_real = sum_imag = energy = 0
+            sum_real = sum_imag = energy = zeros = 0
             state = "search"
         k = n - run
         if k >= PART_A:
@@ -131,29 +135,31 @@ def detect(i, q, idle, arm, threshold):
             sum_real += i[n] * i[m] + q[n] * q[m]
             sum_imag += q[n] * i[m] - i[n] * q[m]
             energy += i[n] * i[n] + q[n] * q[n]
+            zeros += int(i[n] == 0 and q[n] == 0)
         if k >= PART_A + PART_C:
             o = n - PART_C
             m = o - PART_A
             sum_real -= i[o] * i[m] + q[o] * q[m]
             sum_imag -= q[o] * i[m] - i[o] * q[m]
             energy -= i[o] * i[o] + q[o] * q[o]
+            zeros -= int(i[o] == 0 and q[o] == 0)
         if not arm[n]:
             state = "search"
             continue
         if k < PART_A + PART_C - 1:
             continue
 
-        # repeat sums from the sample after the candidate, in 10-bit registers
+        # repeat sums from the sample after the candidate, in 11-bit registers
         if state in ("region", "check"):
             real, imag = sign_terms(i, q, n, n - PART_B)
-            repeat_real = wrap(repeat_real + real, 10)
-            repeat_imag = wrap(repeat_imag + imag, 10)
+            repeat_real = wrap(repeat_real + real, 11)
+            repeat_imag = wrap(repeat_imag + imag, 11)
 
         # S in units of 256, the sign sums as they are
         metric = approximate(magnitude(sum_real) >> 8, magnitude(sum_imag) >> 8)
         repeat_metric = approximate(magnitude(repeat_real), magnitude(repeat_imag))
-        rule = 4096 * metric >= threshold * energy and metric > 0
-        repeat_rule = 2 * repeat_metric >= 21 * threshold and repeat_metric > 0
+        rule = 4096 * metric >= threshold * energy and metric > 0 and zeros < 64
+        repeat_rule = repeat_metric >= 21 * threshold and repeat_metric > 0
         passed = not rule and repeat_rule
         if state == "search":
             if rule:
@@ -274,7 +280,7 @@ def write_run(folder, name, i, q, idle, arm, threshold):
     print(f"{name}: {len(i)} samples, threshold {threshold}, "
           f"{accepted} det, {len(events) - accepted} reject, M_R at n0 + 504 "
           + (", ".join(str(check[1]) for check in checks) or "none")
-          + f" (21 T / 2 = {21 * threshold / 2:g})")
+          + f" (21 T = {21 * threshold})")
     for kind, n, start, metric, inside in events:
         print(f"  {kind} at sample {n}" + (f" start {start} metric {metric}" if kind == "det" else "")
               + (" (check taken inside the region)" if inside else ""))
@@ -388,14 +394,13 @@ def main():
         write_run(folder, name, i, q, idle, arm, 8)
 
     # The same layout in 16 + 16j, so that the alternating tail flips both
-    # sign bits. A zero part counts as positive, so with 16s alone the tail
-    # would not cancel in the sign sums. Against the constant x[m - 504] a
-    # term is then 1 or -1, the real sum counts the 84 constant samples after
-    # n0 less the alternating sum (0 over an even tail), and M_R = 84 meets
-    # 2 M_R = 21 T exactly at T = 8 (accepted). In repeat_short the sample
-    # n0 + 1 has its Q part negated, so its real term is 0 and its imaginary
-    # term -1, which the complement makes 0: M_R = 83 (rejected). The main
-    # rule at n0 + 504 fails by far in both.
+    # parts. Against the constant x[m - 504] a real term is then 2 or -2, the
+    # real sum counts twice the 84 constant samples after n0 less the
+    # alternating sum (0 over an even tail), and M_R = 168 meets M_R = 21 T
+    # exactly at T = 8 (accepted). In repeat_short the sample n0 + 1 has its
+    # Q part negated, so its real term is 0 and its imaginary term -2, which
+    # the complement makes 1: M_R = 166 + 0 (rejected). The main rule at
+    # n0 + 504 fails by far in both.
     for name, short in (("repeat_equal", False), ("repeat_short", True)):
         count = 3300
         i = np.full(count, 16)
@@ -411,7 +416,7 @@ def main():
 
     # A strong block followed by weak words. M / E is 16 and then falls
     # slowly towards 13.3, so the rule fails at n0 + 504. Every sign repeats
-    # there, but M_R = 504 is far below 21 T / 2 = 2,415, so the candidate
+    # there, but M_R = 504 is far below 21 T = 4,830, so the candidate
     # is rejected. Above T = 48 no start can pass the repeat rule.
     count = 3700
     i = np.zeros(count, dtype=int)
@@ -422,6 +427,19 @@ def main():
     idle = spacing(rng, count, False)
     arm = np.ones(count, dtype=int)
     write_run(folder, "high_threshold", i, q, idle, arm, 230)
+
+    # repeat_equal with Q = 0 throughout. A zero part adds nothing, so the
+    # constant samples after n0 give M_R = 84 and the alternating tail
+    # cancels (rejected at T = 8). Were a zero part positive, every second
+    # term of the tail would count too and the start would be accepted.
+    count = 3300
+    i = np.full(count, 16)
+    q = np.zeros(count, dtype=int)
+    tail = np.arange(PART_A + 604, count)
+    i[tail] = np.where(tail % 2 == 0, 16, -16)
+    idle = spacing(rng, count, False)
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "repeat_zero", i, q, idle, arm, 8)
 
     # bursts at the interface's closest spacing, in steady state and around
     # the first evaluated sample, so the detector starts samples whose reads
@@ -459,6 +477,24 @@ def main():
     idle = spacing(rng, count, False)
     arm = np.ones(count, dtype=int)
     write_run(folder, "muted", i, q, idle, arm, 8)
+
+    # A retune: live noise, 5,000 zero samples, then noise and a bootstrap.
+    # The last live sample equals its partner 2,048 samples back, so the
+    # window that holds it alone meets M / E of the rule. Only Z < 64 keeps
+    # that window from starting a region whose repeat sums see zeros alone.
+    live = noise(rng, 4000)
+    lead = noise(rng, 1000) * 0.3
+    first = bootstrap(rng, 1)
+    tail = noise(rng, 600) * 0.3
+    live_i, live_q = quantize(live, 100.0)
+    live_i[-1], live_q[-1] = live_i[-1 - PART_A], live_q[-1 - PART_A]
+    i, q = signal_with_noise([lead, first, tail])
+    i = np.concatenate([live_i, np.zeros(5000, dtype=int), i])
+    q = np.concatenate([live_q, np.zeros(5000, dtype=int), q])
+    count = len(i)
+    idle = spacing(rng, count, False)
+    arm = np.ones(count, dtype=int)
+    write_run(folder, "retune", i, q, idle, arm, 8)
 
     # the model's own signal: a stream that starts half-way into a sync
     # symbol, then a whole bootstrap, through a channel of the system cases
