@@ -158,7 +158,9 @@ module bdc_bootstrap_cases;
   // ---------------------------------------------------------------------
   // retune: every tuner mutes from sample 6,000 to 10,999 after a live
   // signal, and the sync's A ends at sample 14,567. A start taken as the
-  // last live samples leave the window shows in DET long before that sync.
+  // last live samples leave the window shows in DET long before that sync,
+  // so the first nonzero DET of each branch is checked ahead of the case's
+  // own DET order, which would stop the run first.
 
   localparam int RETUNE_MUTE_END = 11000;
   localparam int RETUNE_SYNC_END = 14567;
@@ -187,6 +189,11 @@ module bdc_bootstrap_cases;
             first_seen[k] = kielce_bdc_tb.tuner_index[k];
             $display("retune: DET%0d reads %h with tuner %0d at sample %0d", k,
                      kielce_bdc_tb.check.read_data[4 + k], k, first_seen[k]);
+            if (first_seen[k] < RETUNE_SYNC_END + CHECK_DELAY - 64) begin
+              kielce_bdc_tb.fail($sformatf("retune: DET%0d shows a start at tuner sample %0d, before the sync's A ends at %0d%s",
+                                           k, first_seen[k], RETUNE_SYNC_END,
+                                           first_seen[k] < RETUNE_MUTE_END + CHECK_DELAY ? " (a start in the silence)" : ""));
+            end
           end
         end
         kielce_bdc_tb.check.check_progress("retune");
@@ -195,15 +202,8 @@ module bdc_bootstrap_cases;
       @(posedge kielce_bdc_tb.clk);
     end
 
-    // The decision on the real sync falls at n0 + 504, past the sync's A.
     for (int k = 0; k < 4; k++) begin
-      if (first_seen[k] < 0) begin
-        kielce_bdc_tb.fail($sformatf("retune: branch %0d never showed a start", k));
-      end else if (first_seen[k] < RETUNE_SYNC_END + CHECK_DELAY - 64) begin
-        kielce_bdc_tb.fail($sformatf("retune: DET%0d showed a start at tuner sample %0d, before the sync's A ends at %0d%s",
-                                     k, first_seen[k], RETUNE_SYNC_END,
-                                     first_seen[k] < RETUNE_MUTE_END + CHECK_DELAY ? " (a start in the silence)" : ""));
-      end
+      if (first_seen[k] < 0) kielce_bdc_tb.fail($sformatf("retune: branch %0d never showed a start", k));
     end
     check_detection("retune: sync of every branch");
     kielce_bdc_tb.check_case_end("retune");
