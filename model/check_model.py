@@ -165,14 +165,30 @@ def timeout_scene():
             for cycle, members, symbol, discarded in groups if not discarded]
 
 
-def stale_scene():
+def stale_scene(go_timeout=6000):
     """Branch 3 disabled and 5,000 cycles late in one bootstrap, enabled before its next sync."""
-    config = top.Config(symbols=1, enable=0x7)
+    config = top.Config(symbols=1, enable=0x7, go_timeout=go_timeout)
     second = 300000
     events = scene_events([0, 1, 2], 0, 70000, 1) + scene_events([3], 5000, 75000, 1)
     events += scene_events([0, 1, 2], second, second + 70000, 1, 1) + scene_events([3], second + 5000,
                                                                                   second + 75000, 1, 1)
     groups = top.lockstep(events, config, [(second + 4000, 0xF)])
+    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+
+
+def false_start_scene(false_det=120000):
+    """Branches 0 to 2 take the sync at 0, branch 3 misses it and takes a signaling symbol later."""
+    config = top.Config(symbols=3)
+    events = scene_events([0, 1, 2], 0, 70000, 3) + scene_events([3], false_det, false_det + 70000, 3)
+    groups = top.lockstep(events, config, [])
+    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+
+
+def early_start_scene():
+    """Branch 3 alone 12,000 cycles ahead of the others' sync, 6,000 cycles of GO_TIMEOUT."""
+    config = top.Config(symbols=3)
+    events = scene_events([3], 0, 58000, 3) + scene_events([0, 1, 2], 12000, 70000, 3, 1)
+    groups = top.lockstep(events, config, [])
     return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
 
 
@@ -266,11 +282,24 @@ def main():
     wanted = [([(0, 0), (1, 0), (2, 0)], 1), ([(0, 1), (1, 1), (2, 1), (3, 1)], 1)]
     checks.expect(stale_scene() == wanted, "a late, disabled branch's profile never joins, and the branch joins "
                                            "the next bootstrap once enabled")
-    real_window = top.BOOTSTRAP_WINDOW
-    top.BOOTSTRAP_WINDOW = 1 << 30
-    groups = stale_scene()
-    top.BOOTSTRAP_WINDOW = real_window
-    checks.expect(groups != wanted, f"without the window of 16,384 cycles the second bootstrap gives {groups}")
+    real_limit = top.TIMEOUT_LIMIT
+    top.TIMEOUT_LIMIT = 1 << 30
+    groups = stale_scene(go_timeout=1 << 30)
+    top.TIMEOUT_LIMIT = real_limit
+    checks.expect(groups != wanted, f"with a new start that stays open past the next sync the scene gives {groups}")
+
+    wanted = [([(0, 0), (1, 0), (2, 0)], j) for j in range(1, 4)]
+    for false_det in (20000, 120000, 190000):
+        checks.expect(false_start_scene(false_det) == wanted,
+                      f"a lone false start {false_det:,} cycles after the sync costs only its own branch")
+    real_progress = top.PROGRESS_CYCLES
+    top.PROGRESS_CYCLES = 0
+    groups = false_start_scene()
+    top.PROGRESS_CYCLES = real_progress
+    checks.expect(groups != wanted, f"when a lone start always replaces the bootstrap the scene gives {groups}")
+    wanted = [([(0, 1), (1, 1), (2, 1)], j) for j in range(1, 4)]
+    checks.expect(early_start_scene() == wanted, "a lone start 12,000 cycles ahead of the sync is replaced by "
+                                                 "the start of branches 0 to 2")
 
     # Detector and the whole chain on a clean signal
     words = [17, 200, 96]

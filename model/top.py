@@ -9,7 +9,7 @@ import branch
 BRANCHES = 4
 BINS = 2048
 CYCLES_PER_SAMPLE = branch.CYCLES_PER_SAMPLE
-BOOTSTRAP_WINDOW = 16384
+PROGRESS_CYCLES = 131072
 TIMEOUT_LIMIT = 16384
 GO_HOLD = 2048
 GROUP_MARGIN = 400
@@ -114,9 +114,10 @@ def lockstep(events, config, enable_writes):
     events = sorted(events + [(cycle, 0, "enable", None, mask, None) for cycle, mask in enable_writes],
                     key=lambda event: event[:2])
     enable = config.enable
-    opener = None
     bootstrap_count = 0
     member = [False] * BRANCHES
+    progress_until = None
+    start = None
     waiting = [None] * BRANCHES
     timeout = None
     hold_until = 0.0
@@ -128,7 +129,7 @@ def lockstep(events, config, enable_writes):
                 if waiting[k] is not None and (enable >> k) & 1 and member[k]}
 
     def go(now, index):
-        nonlocal timeout, hold_until, last_group
+        nonlocal timeout, hold_until, last_group, progress_until
         members = {k: profile[0] for k, profile in eligible().items() if profile[1] == index}
         discarded = last_group == (bootstrap_count, index)
         groups.append((now, members, index, discarded))
@@ -137,6 +138,20 @@ def lockstep(events, config, enable_writes):
             waiting[k] = None
         timeout = None
         hold_until = now + GO_HOLD
+        progress_until = now + PROGRESS_CYCLES
+
+    def close(now):
+        nonlocal start, bootstrap_count, member, progress_until
+        joined = start[2]
+        start = None
+        enabled = [k for k in joined if (enable >> k) & 1]
+        in_progress = progress_until is not None and now < progress_until
+        left = any(member[k] and (enable >> k) & 1 for k in range(BRANCHES))
+        if len(enabled) == 1 and in_progress and left:
+            return
+        bootstrap_count += 1
+        member = [k in joined for k in range(BRANCHES)]
+        progress_until = now + PROGRESS_CYCLES
 
     def evaluate(now):
         nonlocal timeout
@@ -159,9 +174,13 @@ def lockstep(events, config, enable_writes):
         upcoming = events[position][0] if position < len(events) else None
         expiry = timeout[0] + timeout[1] if timeout is not None else None
         wake = hold_until if hold_until > 0 and timeout is None else None
-        internal = min((t for t in (expiry, wake) if t is not None), default=None)
+        closing = start[0] + start[1] if start is not None else None
+        internal = min((t for t in (expiry, wake, closing) if t is not None), default=None)
         if internal is not None and (upcoming is None or internal < upcoming):
-            if internal == expiry:
+            if internal == closing:
+                close(closing)
+                evaluate(closing)
+            elif internal == expiry:
                 go(expiry, timeout[2])
             else:
                 evaluate(wake)
@@ -172,7 +191,6 @@ def lockstep(events, config, enable_writes):
             break
 
         # Every event of one cycle takes effect before the lockstep looks.
-        detections = []
         while position < len(events) and events[position][0] == upcoming:
             _, _, kind, k, b, j = events[position]
             position += 1
@@ -182,20 +200,16 @@ def lockstep(events, config, enable_writes):
                 waiting[k] = None
             elif kind == "det":
                 waiting[k] = None
-                detections.append(k)
+                member[k] = False
+                if start is not None:
+                    start[2].add(k)
+                elif (enable >> k) & 1:
+                    start = (upcoming, min(config.go_timeout, TIMEOUT_LIMIT), {k})
             elif kind == "capture":
                 if j > 1:
                     waiting[k] = None
             elif kind == "ready":
                 waiting[k] = (b, j, upcoming)
-
-        opening = [k for k in detections if (enable >> k) & 1]
-        if opening and (opener is None or upcoming - opener > BOOTSTRAP_WINDOW):
-            opener = upcoming
-            bootstrap_count += 1
-            member = [k in detections for k in range(BRANCHES)]
-        for k in detections:
-            member[k] = opener is not None and upcoming - opener <= BOOTSTRAP_WINDOW
         evaluate(upcoming)
     return groups
 
