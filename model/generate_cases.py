@@ -552,6 +552,100 @@ def case_timeout(rng):
     return stimulus, tuners, details, top.Config(symbols=4, go_timeout=65535)
 
 
+
+# The falsestart case stops tuner 3 for FALSESTART_IDLE cycles at
+# FALSESTART_STOP samples into the sync symbol, so that branch 3 restarts its
+# run, misses the sync and, at DET_THRESHOLD 3, takes a later A part for one.
+# That start comes more than 16,384 cycles after the others' sync and before
+# their last profile. FALSESTART_DRAW seeds the noise and FALSESTART_LOCK is
+# the sent A part that branch 3 locks on; --search-falsestart finds both
+# again, trying the stop points in FALSESTART_STOPS for every draw from 0 up.
+FALSESTART_SEED = 8181
+FALSESTART_SNR_DB = 30.0
+FALSESTART_IDLE = 100
+FALSESTART_STOPS = range(800, 1501, 100)
+FALSESTART_STOP = 800
+FALSESTART_DRAW = 0
+FALSESTART_LOCK = (0, 1)
+FALSESTART_DET_THRESHOLD = 3
+FALSESTART_TAIL = 700
+
+
+def falsestart_layout(rng, draw, stop):
+    stimulus = Stimulus(rng)
+    stimulus.add_quiet(3000)
+    stimulus.add_bootstrap(3, 8)
+    length = stimulus.length + FALSESTART_TAIL
+    noise = np.random.default_rng([FALSESTART_SEED, draw])
+    pauses = [[0] * length for _ in range(4)]
+    pauses[3][stimulus.bootstraps[0]["start"] + stop] = FALSESTART_IDLE
+    tuners, details = [], []
+    for k in range(4):
+        tuner, detail = tuner_through(stimulus, stimulus.samples(), 0, [(0, 1.0 + 0j)], 0.0, noise, length,
+                                      pauses[k], FALSESTART_SNR_DB)
+        tuners.append(tuner)
+        details.append(detail)
+    config = top.Config(symbols=3, det_threshold=FALSESTART_DET_THRESHOLD)
+    return stimulus, tuners, details, config
+
+
+def case_falsestart(rng):
+    stimulus, tuners, details, config = falsestart_layout(rng, FALSESTART_DRAW, FALSESTART_STOP)
+    stimulus.expect = {"locks": {3: [FALSESTART_LOCK]}}
+    return stimulus, tuners, details, config
+
+
+def falsestart_fits(stimulus, details, tuners, config):
+    """Branch 3's lock when its false start falls as the case needs, else False."""
+    _, records, groups = top.run_case(tuners, config)
+    if [len(r) for r in records] != [1, 1, 1, 1] or len(groups) != 3:
+        return False
+    if any(locked_on(stimulus, details, k, records[k][0]["n0"]) != (0, 0) for k in range(3)):
+        return False
+    lock = locked_on(stimulus, details, 3, records[3][0]["n0"])
+    if lock == (0, 0):
+        return False
+    pauses = tuners[3][2]
+    opener = min(top.ready_cycle(pauses, records[k][0]["decided"]) for k in range(3))
+    false_start = top.ready_cycle(pauses, records[3][0]["decided"])
+    if false_start - opener <= top.TIMEOUT_LIMIT or false_start >= groups[-1]["cycle"]:
+        return False
+    if any(g["members"] != [0, 1, 2] or not g["result"] or not g["robust"] for g in groups):
+        return False
+    return lock
+
+
+def search_falsestart():
+    for draw in range(200):
+        for stop in FALSESTART_STOPS:
+            rng = np.random.default_rng(CASES["falsestart"][0])
+            stimulus, tuners, details, config = falsestart_layout(rng, draw, stop)
+            lock = falsestart_fits(stimulus, details, tuners, config)
+            if lock is not False:
+                print(f"draw {draw}, stop {stop}: branch 3 locks on {lock_text(lock)}")
+                print(f"FALSESTART_DRAW = {draw}\nFALSESTART_STOP = {stop}\nFALSESTART_LOCK = {lock}")
+                return 0
+    print("no draw meets the case's needs")
+    return 1
+
+
+# The earlystart case puts tuner 3 EARLY_LEAD samples ahead of the others,
+# more than GO_TIMEOUT cycles, so that branch 3's start closes alone and
+# becomes current, and the start of branches 0 to 2 replaces it when it
+# closes. Every group then holds branches 0 to 2 alone.
+EARLY_LEAD = 600
+
+
+def case_earlystart(rng):
+    stimulus = Stimulus(rng)
+    stimulus.add_quiet(3400)
+    stimulus.add_bootstrap(3, 8)
+    length = stimulus.length + EARLY_LEAD + TAIL
+    delays = [EARLY_LEAD] * 3 + [0]
+    tuners, details = make_tuners(stimulus, delays, spread_frequencies(rng), rng, length)
+    stimulus.expect = {"members": [0, 1, 2]}
+    return stimulus, tuners, details, top.Config(symbols=3)
+
 CASES = {
     "workload": (1101, case_workload,
                  "one bootstrap, sync and three signaling symbols, delays spread over 0 to 256"),
@@ -601,6 +695,13 @@ CASES = {
                "CTRL write after the third sync"),
     "timeout": (7654, case_timeout,
                 "one bootstrap of four signaling symbols on tuners 0 to 2, noise only on tuner 3"),
+    "earlystart": (8282, case_earlystart,
+                   f"one bootstrap; tuner 3 {EARLY_LEAD} samples ahead of the others, so that branch 3's lone start "
+                   f"becomes current and the others' start replaces it"),
+    "falsestart": (FALSESTART_SEED, case_falsestart,
+                   f"3,000 samples of noise, then one bootstrap at {FALSESTART_SNR_DB:.0f} dB SNR through one path; "
+                   f"tuner 3 stops for {FALSESTART_IDLE} cycles in the sync symbol, and branch 3 misses the sync and "
+                   f"takes a later start"),
 }
 
 
@@ -773,6 +874,10 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
               f"{g['bin']}, peak/mean {g['ratio']:.1f}, bits {g['bits']} (sent {sent}), branches {g['members']}, "
               f"weights {g['weights']}")
         results.append((g["symbol"], g["bits"] if g["result"] else None))
+        wanted = expect.get("members")
+        if wanted is not None:
+            checks.expect(g["members"] == wanted, f"{name}: symbol {g['symbol']} grouped branches {g['members']}, "
+                                                  f"expected {wanted}")
         checks.expect(g["result"], f"{name}: no result for symbol {g['symbol']}")
         checks.expect(g["bits"] == sent, f"{name}: symbol {g['symbol']} decoded {g['bits']}, sent {sent}")
 
@@ -819,12 +924,16 @@ def main():
     parser.add_argument("--compare", help="folder of committed cases that the new files must equal")
     parser.add_argument("--search-edges", action="store_true", help="find EDGE_SEEDS and write nothing")
     parser.add_argument("--search-restart", action="store_true", help="find RESTART_SNR_DB and write nothing")
+    parser.add_argument("--search-falsestart", action="store_true",
+                        help="find FALSESTART_DRAW, FALSESTART_STOP and FALSESTART_LOCK and write nothing")
     args = parser.parse_args()
     if args.search_edges:
         search_edges()
         return 0
     if args.search_restart:
         return search_restart()
+    if args.search_falsestart:
+        return search_falsestart()
 
     checks = Checks(quiet=True)
     out = pathlib.Path(args.out)
