@@ -1,4 +1,4 @@
-// Ready profiles of enabled branches against the window captures behind them
+// Ready profiles of enabled members against the window captures behind them
 `timescale 1ns/1ps
 
 module bdc_hold_probe;
@@ -9,6 +9,7 @@ module bdc_hold_probe;
   logic [3:0] go;
   logic [3:0] capture;
   logic [3:0] enable;
+  logic [3:0] member;
   logic [3:0] waiting = '0;
   logic [3:0] ready_before = '0;
   longint     ready_tick [4];
@@ -24,6 +25,7 @@ module bdc_hold_probe;
   assign capture = {kielce_bdc_tb.dut.u_branch3.u_control.capture, kielce_bdc_tb.dut.u_branch2.u_control.capture,
                     kielce_bdc_tb.dut.u_branch1.u_control.capture, kielce_bdc_tb.dut.u_branch0.u_control.capture};
   assign enable = kielce_bdc_tb.dut.u_lockstep.enable;
+  assign member = kielce_bdc_tb.dut.u_lockstep.member;
 
   logic [3:0] branch_symbol [4];
   assign branch_symbol[0] = kielce_bdc_tb.dut.u_branch0.prof_symbol;
@@ -34,7 +36,8 @@ module bdc_hold_probe;
   // A branch holds a ready profile from the rise of prof_ready to the
   // prof_go that streams it. The lockstep must start a group before the
   // branch captures its next window, which would drop the profile, whatever
-  // GO_TIMEOUT holds.
+  // GO_TIMEOUT holds. A branch that belongs to no bootstrap, after a dropped
+  // lone start, joins no group, and its profiles are dropped by design.
   always @(posedge kielce_bdc_tb.clk) begin
     tick++;
     for (int k = 0; k < 4; k++) begin
@@ -49,7 +52,7 @@ module bdc_hold_probe;
         symbol[k] = int'(branch_symbol[k]);
         held++;
       end
-      if (waiting[k] && capture[k] && enable[k]) begin
+      if (waiting[k] && capture[k] && enable[k] && member[k]) begin
         probe_errors++;
         $display("BENCH FAIL profile hold: branch %0d captures a window while its profile of symbol %0d, ready for %0d cycles, waits for its group (probe cycle %0d)",
                  k, symbol[k], tick - ready_tick[k], tick);
