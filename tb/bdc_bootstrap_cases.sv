@@ -327,6 +327,37 @@ module bdc_bootstrap_cases;
   endtask
 
   // ---------------------------------------------------------------------
+  // falsestart: tuner 3 stops in the sync symbol and branch 3 takes a later
+  // A part for a sync, alone and long after the others' start; then tuner 3
+  // ahead of the others by more than GO_TIMEOUT
+
+  task automatic run_falsestart();
+    kielce_bdc_tb.partial_groups = 1'b1;
+    run_lockstep_case("falsestart");
+    kielce_bdc_tb.partial_groups = 1'b0;
+
+    // The case's det lines give branch 3 its own start, and DET must show it.
+    kielce_bdc_tb.read_regs(ADDR_DET, 4);
+    if (kielce_bdc_tb.check.read_data.size() != 4) return;
+    $display("falsestart: DET0 to DET3 read %h %h %h %h", kielce_bdc_tb.check.read_data[0],
+             kielce_bdc_tb.check.read_data[1], kielce_bdc_tb.check.read_data[2], kielce_bdc_tb.check.read_data[3]);
+    if (kielce_bdc_tb.check.det_start[3].size() != 1 || kielce_bdc_tb.check.det_start[0].size() != 1 ||
+        kielce_bdc_tb.check.det_start[3][0] == kielce_bdc_tb.check.det_start[0][0]) begin
+      kielce_bdc_tb.fail("falsestart: the case does not give branch 3 a start of its own");
+    end else if (kielce_bdc_tb.check.read_data[3][27:16] == kielce_bdc_tb.check.read_data[0][27:16]) begin
+      kielce_bdc_tb.fail($sformatf("falsestart: DET3 reads %h, the start of the sync that branch 0 took",
+                                   kielce_bdc_tb.check.read_data[3]));
+    end
+    kielce_bdc_tb.check.compare_top(ADDR_DET, "falsestart: starts at the end");
+
+    // Tuner 3 600 samples ahead, from its own reset: branch 3's lone start
+    // becomes current and the others' start replaces it.
+    kielce_bdc_tb.partial_groups = 1'b1;
+    run_lockstep_case("earlystart");
+    kielce_bdc_tb.partial_groups = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
   // lategroup: a group that starts just before branch 0 captures its next
   // window
 
