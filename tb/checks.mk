@@ -183,7 +183,7 @@ bench_order_bad:
 # unit's strobes. Each must print BENCH PASS. bench_more-RUN runs one with
 # the default seed.
 BENCH_MORE_RUNS := syncreset pathearly pathlate status_group status_result a321 mute burst stale stale4 timeout \
-  lategroup abort echo
+  lategroup abort echo falsestart
 BENCH_ALL_RUNS = $(shell python3 tb/bench_runs.py designs/bdc_branch.json designs/kielce_bdc.json $(BENCH_MORE_RUNS))
 
 bench_more:
