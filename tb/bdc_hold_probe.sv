@@ -9,6 +9,7 @@ module bdc_hold_probe;
   logic [3:0] go;
   logic [3:0] capture;
   logic [3:0] enable;
+  logic [3:0] member;
   logic [3:0] waiting = '0;
   logic [3:0] ready_before = '0;
   longint     ready_tick [4];
@@ -23,7 +24,6 @@ module bdc_hold_probe;
                kielce_bdc_tb.dut.u_branch1.prof_go, kielce_bdc_tb.dut.u_branch0.prof_go};
   assign capture = {kielce_bdc_tb.dut.u_branch3.u_control.capture, kielce_bdc_tb.dut.u_branch2.u_control.capture,
                     kielce_bdc_tb.dut.u_branch1.u_control.capture, kielce_bdc_tb.dut.u_branch0.u_control.capture};
-  logic [3:0] member;
   assign enable = kielce_bdc_tb.dut.u_lockstep.enable;
   assign member = kielce_bdc_tb.dut.u_lockstep.member;
 
