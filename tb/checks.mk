@@ -183,7 +183,7 @@ bench_order_bad:
 # unit's strobes. Each must print BENCH PASS. bench_more-RUN runs one with
 # the default seed.
 BENCH_MORE_RUNS := syncreset pathearly pathlate status_group status_result a321 mute retune burst stale stale4 \
-  timeout lategroup abort echo falsestart
+  timeout lategroup abort echo
 BENCH_ALL_RUNS = $(shell python3 tb/bench_runs.py designs/bdc_branch.json designs/kielce_bdc.json $(BENCH_MORE_RUNS))
 
 bench_more:
@@ -254,15 +254,17 @@ bench_status_spoilt-%:
 # bootstrap membership together; the detector's queue and the sequencer's
 # search after the last profile together; the repeat rule alone, caught by a
 # stream that starts inside a bootstrap; release 2.3's silence rule alone,
-# Z < 64 and the repeat terms that count a zero part as 0 undone together.
-# The PN order and the decoder are caught by their unit benches, which
+# Z < 64 and the repeat terms that count a zero part as 0 undone together;
+# release 2.3's lockstep alone, with every new start promoted when its window
+# closes. The PN order and the decoder are caught by their unit benches, which
 # build in a few minutes.
-MEND_SPOIL_SETS := fall zero queue repeat silence
+MEND_SPOIL_SETS := fall zero queue repeat silence lone
 MEND_SPOIL_SET_fall := fall_check
 MEND_SPOIL_SET_zero := zero_rule timeout_limit membership
 MEND_SPOIL_SET_queue := queue rearm
 MEND_SPOIL_SET_repeat := repeat_rule
 MEND_SPOIL_SET_silence := silence
+MEND_SPOIL_SET_lone := false_start
 
 MEND_SPOIL_RUNS_fall_check := a321
 MEND_SPOIL_RUNS_zero_rule := mute
@@ -272,6 +274,7 @@ MEND_SPOIL_RUNS_rearm := stale stale4
 MEND_SPOIL_RUNS_membership := stale
 MEND_SPOIL_RUNS_repeat_rule := latestart
 MEND_SPOIL_RUNS_silence := retune
+MEND_SPOIL_RUNS_false_start := falsestart
 
 MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
 MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: DET0 reads 062b0000 between starts -1 \(00000000\) and 0'
@@ -281,6 +284,7 @@ MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, 
 MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between starts 0 \(00390155\) and 1'
 MEND_SPOIL_membership_stale := '^BENCH FAIL result symbol 1 bits 36, expected bits 165'
 MEND_SPOIL_silence_retune := '^BENCH FAIL retune: DET0 shows a start at tuner sample [0-9]+, before the sync.s A ends at 14567 \(a start in the silence\)'
+MEND_SPOIL_false_start_falsestart := '^BENCH FAIL falsestart: PLACEHOLDER'
 MEND_SPOIL_repeat_rule_latestart := '^BENCH FAIL profile path: beat 0 of stream 0 sums to [0-9]+ [0-9]+, which no group of weights gives'
 MEND_SPOIL_pn_order_reference := '^BENCH FAIL PN sign: case 6 symbol 0 carrier 2 \(bin 2\) has sign -1, expected 1'
 MEND_SPOIL_decoder_decoder := '^BENCH FAIL decoder: SIGNAL_BITS 1 bin 1: bits 000, expected 001'
