@@ -91,12 +91,20 @@ class Detector:
         self.zeros = self._running(((i == 0) & (q == 0)).astype(np.int64))
 
         # Signs of the products at lag 504, summed from a candidate on: each
-        # part of a term is -2 to 2, and a zero part adds nothing.
+        # part of a term is -1, 0 or 1 from the sign bits of I and Q, and the
+        # term is 0 where either sample is a zero sample.
         repeated = np.arange(length) - CHECK_DELAY
         i_repeat = np.where(repeated >= 0, i[np.maximum(repeated, 0)], 0)
         q_repeat = np.where(repeated >= 0, q[np.maximum(repeated, 0)], 0)
-        self.repeat_re = np.cumsum(np.sign(i) * np.sign(i_repeat) + np.sign(q) * np.sign(q_repeat))
-        self.repeat_im = np.cumsum(np.sign(q) * np.sign(i_repeat) - np.sign(i) * np.sign(q_repeat))
+        sign_i, sign_q = i < 0, q < 0
+        sign_i_repeat, sign_q_repeat = i_repeat < 0, q_repeat < 0
+        agree_ii = (sign_i == sign_i_repeat).astype(np.int64)
+        agree_qq = (sign_q == sign_q_repeat).astype(np.int64)
+        agree_qi = (sign_q == sign_i_repeat).astype(np.int64)
+        agree_iq = (sign_i == sign_q_repeat).astype(np.int64)
+        counted = ((i != 0) | (q != 0)) & ((i_repeat != 0) | (q_repeat != 0))
+        self.repeat_re = np.cumsum(np.where(counted, agree_ii + agree_qq - 1, 0))
+        self.repeat_im = np.cumsum(np.where(counted, agree_qi - agree_iq, 0))
         self.ready = np.arange(length) - self.run_of >= LAG + SUM_LENGTH - 1
 
     def _running(self, terms):
@@ -126,9 +134,9 @@ class Detector:
         return int(np.maximum(a, b) + (np.minimum(a, b) >> 1))
 
     def repeat_rule(self, n0):
-        # a share of T / 48 of the 504 terms at 2 a term
+        # a share of T / 48 of the 504 terms
         metric = self.repeat_metric(n0)
-        return metric >= 21 * self.threshold and metric > 0
+        return 2 * metric >= 21 * self.threshold and metric > 0
 
     def passes_check(self, n0):
         # 504 samples on, the window holds only 16 products of C and the end

@@ -194,14 +194,14 @@ class Checks:
 
 
 def earlier_repeat_sums(detector, i, q):
-    """The repeat sums of release 2.2, in which a zero part counts as positive."""
+    """The repeat sums of release 2.2, in which a zero sample's term counts like any other."""
     i_repeat = np.concatenate([np.zeros(branch.CHECK_DELAY, dtype=np.int64), i[:-branch.CHECK_DELAY]])
     q_repeat = np.concatenate([np.zeros(branch.CHECK_DELAY, dtype=np.int64), q[:-branch.CHECK_DELAY]])
     sign_i, sign_q, sign_i_repeat, sign_q_repeat = i < 0, q < 0, i_repeat < 0, q_repeat < 0
-    detector.repeat_re = 2 * np.cumsum((sign_i == sign_i_repeat).astype(np.int64)
-                                       + (sign_q == sign_q_repeat).astype(np.int64) - 1)
-    detector.repeat_im = 2 * np.cumsum((sign_q == sign_i_repeat).astype(np.int64)
-                                       - (sign_i == sign_q_repeat).astype(np.int64))
+    detector.repeat_re = np.cumsum((sign_i == sign_i_repeat).astype(np.int64)
+                                   + (sign_q == sign_q_repeat).astype(np.int64) - 1)
+    detector.repeat_im = np.cumsum((sign_q == sign_i_repeat).astype(np.int64)
+                                   - (sign_i == sign_q_repeat).astype(np.int64))
 
 
 def main():
@@ -348,8 +348,9 @@ def main():
 
     # A retune: live noise, 5,000 zero samples, then noise again. The window
     # that the last live samples leave holds the rule on a few products, so
-    # without Z < 64 a region starts there, and with the earlier repeat sum,
-    # where a zero part agreed with any sign, the start is accepted.
+    # without Z < 64 a region starts there. The present repeat sums reject
+    # it, and with the earlier ones, where a zero sample's sign bits agree
+    # with each other, the start is accepted.
     retune = np.random.default_rng(6).integers(-100, 101, (2, 12000))
     retune[:, 6000:11000] = 0
     detector = branch.Detector(retune[0], retune[1], [0])
@@ -361,12 +362,14 @@ def main():
     detector.search(0)
     silent = [candidate for _, candidate, _ in detector.decisions if 6000 <= candidate < 11000]
     checks.expect(bool(silent), f"without Z < 64 the last live samples start a region ({silent})")
+    n0 = detector.search(0)[0]
+    checks.expect(n0 is None, f"without Z < 64 the repeat sums reject the regions in the zeros (start {n0})")
     detector = branch.Detector(retune[0], retune[1], [0])
     earlier_repeat_sums(detector, retune[0], retune[1])
     n0, _ = detector.search(0)
     branch.Detector.rule = real_rule
     checks.expect(n0 is not None and 6000 <= n0 < 11000,
-                  f"without Z < 64 and with zero parts agreeing, the retune gives a start in the zeros ({n0})")
+                  f"without Z < 64 and with the repeat sums of release 2.2 the retune gives a start in the zeros ({n0})")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

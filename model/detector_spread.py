@@ -32,7 +32,7 @@ def sync_error(rng, frequency, snr_db, threshold):
 
 
 def check_shares(detector, shares, sync_end=None):
-    """256 M / E and M_R / 21 at n0 + 504 of every decision, accepted and rejected.
+    """256 M / E and 2 M_R / 21 at n0 + 504 of every decision, accepted and rejected.
 
     A start is accepted where the first share stays below T / 16 and the
     second reaches T. With sync_end given, an accepted start away from the
@@ -45,7 +45,7 @@ def check_shares(detector, shares, sync_end=None):
         if passed and sync_end is not None and abs(candidate - sync_end) > bootstrap.PART_B + bootstrap.PART_C:
             kind = "signaling"
         shares.setdefault(kind, []).append((256 * int(detector.metric[check]) / energy,
-                                            detector.repeat_metric(candidate) / 21))
+                                            2 * detector.repeat_metric(candidate) / 21))
 
 
 def share_text(values):
@@ -54,7 +54,7 @@ def share_text(values):
     main = [m for m, _ in values]
     repeat = [r for _, r in values]
     return (f"{len(values)}, M / E {min(main):.3f} to {max(main):.3f}, "
-            f"M_R / 21 {min(repeat):.2f} to {max(repeat):.2f}")
+            f"2 M_R / 21 {min(repeat):.2f} to {max(repeat):.2f}")
 
 
 def late_start_outcome(rng, frequency, snr_db, threshold, shares):
@@ -153,7 +153,7 @@ def main():
     print(f"{trials} streams of each kind: start error {span(errors)} samples after a quiet lead-in and "
           f"{span(late_errors)} in the late-start streams, "
           f"{outcomes.count('signaling')} late starts took a signaling symbol, {missed} bootstraps missed")
-    print("256 M / E and M_R / 21 at n0 + 504, decisions:")
+    print("256 M / E and 2 M_R / 21 at n0 + 504, decisions:")
     print(f"  late-start streams, accepted at the sync {share_text(shares[True])}")
     print(f"  late-start streams, accepted at a signaling symbol {share_text(shares.get('signaling', []))}")
     print(f"  late-start streams, rejected {share_text(shares[False])}")
