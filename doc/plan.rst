@@ -241,17 +241,17 @@ compares with T.
      - 0 of 280 at each SNR
    * - ``--snr -5 10 30 --threshold 3 --seed 17``
      - 840
-     - -296 to +55 / -282 to +268
-     - 483
+     - -296 to +55 / -259 to +268
+     - 465
      - 2
-     - 0, 55 and 28 of 280
+     - 0, 59 and 55 of 280
 
 The figures are from these four runs of the model with the rule of this
-section (Z < 64 and the sg terms). At T = 8 every accepted sync gave a
-repeat share of 27.4 or more, and the rejected signaling symbols and noise
-at most 7.62 (seed 7). The two signaling symbols that passed gave 8.57
-(seed 11) and 8.19 (seed 13), so the bar of 8 sits at the top of their
-spread: about one late start in a thousand takes a signaling symbol. A
+section. At T = 8 every accepted sync gave a repeat share of 27.5 or more,
+and the rejected signaling symbols and noise at most 7.62 (seed 7). The two
+signaling symbols that passed gave 8.29 (seed 11) and exactly 8.00
+(seed 13), so the bar of 8 sits at the top of their spread: about one late
+start in a thousand takes a signaling symbol. A
 higher bar (T / 32 or T / 24 of the terms) lost the sync of ``restart``
 at -5.68 dB, where the repeat share of a sync is no higher than that of
 noise, so at T = 3 and below the repeat rule separates little. We take the
