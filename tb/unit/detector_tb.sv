@@ -286,7 +286,7 @@ module detector_tb;
         $display("unexpected check at n0 + 504, M_R %0d, strobe %0d", u_detector.repeat_metric, strobes);
         errors++;
       end else if (u_detector.work_pos != 12'(check_sample[checks_seen] % 3072)
-                   || u_detector.repeat_metric != 11'(check_metric[checks_seen])) begin
+                   || u_detector.repeat_metric != 10'(check_metric[checks_seen])) begin
         $display("check %0d: M_R %0d on ring position %0d, expected %0d at sample %0d",
                  checks_seen, u_detector.repeat_metric, u_detector.work_pos,
                  check_metric[checks_seen], check_sample[checks_seen]);

@@ -73,14 +73,14 @@ def wrap(value, bits):
     return (value + (1 << (bits - 1))) % (1 << bits) - (1 << (bits - 1))
 
 
-def sign(value):
-    return int(value > 0) - int(value < 0)
-
-
 def sign_terms(i, q, n, m):
-    """Real and imaginary parts of the sign term of x[n] x[m]*, each -2 to 2; a zero part adds 0."""
-    real = sign(i[n]) * sign(i[m]) + sign(q[n]) * sign(q[m])
-    imag = sign(q[n]) * sign(i[m]) - sign(i[n]) * sign(q[m])
+    """Real and imaginary parts of the sign term of x[n] x[m]*, each -1, 0 or 1, and 0 for a zero sample."""
+    if (i[n] == 0 and q[n] == 0) or (i[m] == 0 and q[m] == 0):
+        return 0, 0
+    sign_i, sign_q = i[n] < 0, q[n] < 0
+    sign_i_repeat, sign_q_repeat = i[m] < 0, q[m] < 0
+    real = int(sign_i == sign_i_repeat) + int(sign_q == sign_q_repeat) - 1
+    imag = int(sign_q == sign_i_repeat) - int(sign_i == sign_q_repeat)
     return real, imag
 
 
@@ -149,17 +149,17 @@ def detect(i, q, idle, arm, threshold):
         if k < PART_A + PART_C - 1:
             continue
 
-        # repeat sums from the sample after the candidate, in 11-bit registers
+        # repeat sums from the sample after the candidate, in 10-bit registers
         if state in ("region", "check"):
             real, imag = sign_terms(i, q, n, n - PART_B)
-            repeat_real = wrap(repeat_real + real, 11)
-            repeat_imag = wrap(repeat_imag + imag, 11)
+            repeat_real = wrap(repeat_real + real, 10)
+            repeat_imag = wrap(repeat_imag + imag, 10)
 
         # S in units of 256, the sign sums as they are
         metric = approximate(magnitude(sum_real) >> 8, magnitude(sum_imag) >> 8)
         repeat_metric = approximate(magnitude(repeat_real), magnitude(repeat_imag))
         rule = 4096 * metric >= threshold * energy and metric > 0 and zeros < 64
-        repeat_rule = repeat_metric >= 21 * threshold and repeat_metric > 0
+        repeat_rule = 2 * repeat_metric >= 21 * threshold and repeat_metric > 0
         passed = not rule and repeat_rule
         if state == "search":
             if rule:
@@ -280,7 +280,7 @@ def write_run(folder, name, i, q, idle, arm, threshold):
     print(f"{name}: {len(i)} samples, threshold {threshold}, "
           f"{accepted} det, {len(events) - accepted} reject, M_R at n0 + 504 "
           + (", ".join(str(check[1]) for check in checks) or "none")
-          + f" (21 T = {21 * threshold})")
+          + f" (21 T / 2 = {21 * threshold / 2:g})")
     for kind, n, start, metric, inside in events:
         print(f"  {kind} at sample {n}" + (f" start {start} metric {metric}" if kind == "det" else "")
               + (" (check taken inside the region)" if inside else ""))
@@ -394,13 +394,14 @@ def main():
         write_run(folder, name, i, q, idle, arm, 8)
 
     # The same layout in 16 + 16j, so that the alternating tail flips both
-    # parts. Against the constant x[m - 504] a real term is then 2 or -2, the
-    # real sum counts twice the 84 constant samples after n0 less the
-    # alternating sum (0 over an even tail), and M_R = 168 meets M_R = 21 T
-    # exactly at T = 8 (accepted). In repeat_short the sample n0 + 1 has its
-    # Q part negated, so its real term is 0 and its imaginary term -2, which
-    # the complement makes 1: M_R = 166 + 0 (rejected). The main rule at
-    # n0 + 504 fails by far in both.
+    # sign bits. A zero part counts as positive, so with 16s alone the tail
+    # would not cancel in the sign sums. Against the constant x[m - 504] a
+    # term is then 1 or -1, the real sum counts the 84 constant samples after
+    # n0 less the alternating sum (0 over an even tail), and M_R = 84 meets
+    # 2 M_R = 21 T exactly at T = 8 (accepted). In repeat_short the sample
+    # n0 + 1 has its Q part negated, so its real term is 0 and its imaginary
+    # term -1, which the complement makes 0: M_R = 83 (rejected). The main
+    # rule at n0 + 504 fails by far in both.
     for name, short in (("repeat_equal", False), ("repeat_short", True)):
         count = 3300
         i = np.full(count, 16)
@@ -416,7 +417,7 @@ def main():
 
     # A strong block followed by weak words. M / E is 16 and then falls
     # slowly towards 13.3, so the rule fails at n0 + 504. Every sign repeats
-    # there, but M_R = 504 is far below 21 T = 4,830, so the candidate
+    # there, but M_R = 504 is far below 21 T / 2 = 2,415, so the candidate
     # is rejected. Above T = 48 no start can pass the repeat rule.
     count = 3700
     i = np.zeros(count, dtype=int)
@@ -428,15 +429,18 @@ def main():
     arm = np.ones(count, dtype=int)
     write_run(folder, "high_threshold", i, q, idle, arm, 230)
 
-    # repeat_equal with Q = 0 throughout. A zero part adds nothing, so the
-    # constant samples after n0 give M_R = 84 and the alternating tail
-    # cancels (rejected at T = 8). Were a zero part positive, every second
-    # term of the tail would count too and the start would be accepted.
+    # repeat_equal with two zero samples, x[n0 + 53] and x[n0 + 37 - 504].
+    # Their terms would add 1 each against the constant, as a zero sample's
+    # sign bits are those of a positive one, but they count nothing, so
+    # M_R = 82 and the start is rejected.
     count = 3300
     i = np.full(count, 16)
-    q = np.zeros(count, dtype=int)
+    q = np.full(count, 16)
     tail = np.arange(PART_A + 604, count)
     i[tail] = np.where(tail % 2 == 0, 16, -16)
+    q[tail] = i[tail]
+    for zero in (PART_A + PART_C + 52, PART_A + PART_C + 36 - PART_B):
+        i[zero] = q[zero] = 0
     idle = spacing(rng, count, False)
     arm = np.ones(count, dtype=int)
     write_run(folder, "repeat_zero", i, q, idle, arm, 8)
@@ -480,8 +484,9 @@ def main():
 
     # A retune: live noise, 5,000 zero samples, then noise and a bootstrap.
     # The last live sample equals its partner 2,048 samples back, so the
-    # window that holds it alone meets M / E of the rule. Only Z < 64 keeps
-    # that window from starting a region whose repeat sums see zeros alone.
+    # window that holds it alone meets M / E of the rule. Z < 64 keeps that
+    # window from starting a region, and its repeat sums, which count nothing
+    # for a zero sample, would reject it.
     live = noise(rng, 4000)
     lead = noise(rng, 1000) * 0.3
     first = bootstrap(rng, 1)
