@@ -250,11 +250,12 @@ bench_status_spoilt-%:
 
 # The mends of release 2.2, each undone in a copy of its own or beside
 # others that different runs catch: the fall check alone, since every run
-# needs the detector; the rule with M > 0, the bounded time-out and the
-# bootstrap membership together; the detector's queue and the sequencer's
-# search after the last profile together; the repeat rule alone, caught by a
-# stream that starts inside a bootstrap; release 2.3's silence rule alone,
-# Z < 64 and the repeat terms that count a zero part as 0 undone together.
+# needs the detector; the rule's guards against silence (M > 0 and Z < 64),
+# the bounded time-out and the bootstrap membership together; the detector's
+# queue and the sequencer's search after the last profile together; the
+# repeat rule alone, caught by a stream that starts inside a bootstrap;
+# release 2.3's silence rule alone, Z < 64 and the repeat terms that count
+# nothing for a zero sample undone together.
 # The PN order and the decoder are caught by their unit benches, which
 # build in a few minutes.
 MEND_SPOIL_SETS := fall zero queue repeat silence
@@ -274,7 +275,7 @@ MEND_SPOIL_RUNS_repeat_rule := latestart
 MEND_SPOIL_RUNS_silence := retune
 
 MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
-MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: DET0 reads 062b0000 between starts -1 \(00000000\) and 0'
+MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: branch 0 register 2 reads 00050130, expected 00000100 under mask ffffff00'
 MEND_SPOIL_timeout_limit_timeout := '^BENCH FAIL profile hold: branch 1 captures a window while its profile of symbol 1, ready for [0-9]+ cycles, waits for its group'
 MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 00000000 with the bursts, 01bf015f with even strobes'
 MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, expected 00000002'
