@@ -8,15 +8,28 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-This is release 2.2: both levels rebuilt from new RTL at release 2.0's
-outline, floorplan and pins, but for the tuner ports. The sign-off result
-and the figures of the release run are in the README and in
-``doc/release-2.2.rst``. The figures in the sections below are release
+This is release 2.3: both levels rebuilt from new RTL at release 2.2's
+outline, floorplan and pins. The sign-off result and the figures of the
+release run are in the README and in ``doc/release-2.3.rst``. The figures in the sections below are release
 2.0's (``make signoff`` on a clean checkout of 76dff3f, run 16 of the table
-of runs) unless a section names release 2.2; release 2.2's own figures for
-the clock, the budgets and flat timing are in the release notes.
+of runs) unless a section names a later release; releases 2.2's and 2.3's
+own figures for the clock, the budgets and flat timing are in their release
+notes.
 
-What changes for the chip in release 2.2
+What changes for the chip in release 2.3
+----------------------------------------
+
+* Function: a muted tuner's silence after a live signal no longer gives a
+  sync, and one branch's false start no longer costs the other branches
+  their groups. The interface's section on the profile lockstep gives the
+  rule: a branch's start joins a new start whose window is ``GO_TIMEOUT``
+  cycles, so the processor sets ``GO_TIMEOUT`` for the spread of its
+  tuners' sync starts, as it did for the groups.
+* Pins, outline and supply pins: as in release 2.2.
+* Masks: every layer changes, since both levels were laid out again.
+* Views: every view is new (``make handoff``).
+
+What changed for the chip in release 2.2
 ----------------------------------------
 
 * Function: the block finds and decodes the bootstrap as ATSC A/321,

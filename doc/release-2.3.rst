@@ -8,7 +8,47 @@ branch's false start no longer costs the other branches their groups
 at release 2.2's outline and pins, and the branch is now synthesized as the
 best of four draws.
 
-SIGNOFF_SUMMARY
+The release's sign-off is run 22 of the table of runs, on a clean
+checkout with an empty build folder and HOME. It built both levels to GDS at
+2f19061 and the hand-off views, whose check passed. The sign-off command ran
+at 8151faa, which took the branch's workload power and the top's levels
+check off the pending list and changed no other input, and the project's
+checks at ffe03f6, which changed one survivor patch.
+
+Signed off
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Verdict
+     - Setup / hold (ns)
+     - Notes
+   * - ``bdc_branch``
+     - SIGNOFF PASS, 29 passed
+     - +0.071 / +0.115
+     - workload power 18.21 mW against the goal of 18.6 mW; mutants 27 of
+       30 and 17 of 20
+   * - ``kielce_bdc``
+     - no single PASS line: every check that ended passed, LVS and levels in a second run
+     - +0.516 / +0.078
+     - its run started before the branch's had ended, so LVS and levels ran again after it and passed; DRC had not ended at landing
+
+The branch passes every check: its twelve bench runs (104 s), coverage,
+mutants, the gate-level runs, equivalence, DRC, LVS, IR drop, electrical
+and the goals. Its draw leaves survivors 8, 10 and 28 (all) and 94, 99 and
+102 (control), the same as release 2.2's. The top's draw leaves 8, 10 and 27
+(all) and 90, 91, 94, 95, 100 and 109 (control); survivor 8 is the lockstep's
+hold gate with its test enable inverted, and the new draw's survivors have
+no proofs.
+
+The project's checks on run 22's build: the route gates of both levels
+pass, scan shift and the four-state check pass, and ``make measure`` gives
+flat setup +0.218 ns and hold +0.102 ns (fast), a skew window of 0.596 ns,
+insertion 3.322 ns, hold buffers 1.665%, branch utilization 61.5% and every
+budget group covered, with the SRAM crossings at 553 against 481 tracks
+(pending). The survivor proofs pass, with top mutant 28's listed open.
 
 What changed
 ------------
@@ -42,4 +82,24 @@ What changed
   since its area moves by about 2% with the draw and its outline leaves it
   at most 62% utilization.
 
-OPEN_ITEMS
+Open
+----
+
+- The plan's SRAM crossing count (553 against 481 tracks past banks 1 and
+  2), in ``signoff/pending``; flat setup +0.218 ns and skew 0.596 ns stay
+  short of release 1.1's +0.275 ns and 0.566 ns.
+- Review cases B9 and B10. ``GO_TIMEOUT`` is now also the window in which
+  the branches' starts join, so the processor must set it for their spread.
+- A branch that alone finds a bootstrap within 131,072 cycles of the last
+  group of the one before, while the other members miss it, loses that
+  bootstrap's profiles. A false start within ``GO_TIMEOUT`` cycles ahead of
+  the real syncs joins them.
+- ``M > 0`` in the rule matters only at ``DET_THRESHOLD`` 0 with fewer than
+  64 zero samples in the window, and no run covers it alone. The
+  zero-sample repeat terms are caught alone only by the detector's unit
+  bench.
+- The top's new survivors have no proofs; top mutant 28's proof of release
+  2.1's draw stays open.
+- Both levels' bench runs stay over the 40 s guideline (104 s each).
+- Not checked: the strict antenna deck, the SRAMs' insides at DRC, density,
+  scan capture, the clock gates' enables with under 1 ns of slack.

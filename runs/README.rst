@@ -477,7 +477,60 @@ SRAM macros.
      - routed
      - 0
      - as w3
-
+   * - w1 (release 2.3), the detector's silence rule and the lockstep's new starts
+     - bdc_branch
+     - global route, stopped (1,597 overflowing gcells, 1,500 allowed)
+     - not routed
+     - not routed
+     - not routed
+     - 1,597
+     - not routed
+     - 1,164,436 (estimate, with SRAMs); utilization 62.3%
+   * - w2 (release 2.3), w1 with 1,700 allowed
+     - bdc_branch
+     - GDS
+     - -0.155 (flow)
+     - -2.350
+     - +0.099 (fast)
+     - 1,597
+     - 0
+     - as w1
+   * - w3 (release 2.3), zero-sample repeat terms, synthesis for area
+     - bdc_branch
+     - global route, stopped (1,889)
+     - -1.606 at global route
+     - -35.109
+     - +0.038 (fast)
+     - 1,889
+     - not routed
+     - 1,160,904 (estimate); 61.7%
+   * - w4 and w5 (release 2.3), the best of four synthesis draws; w5 with 1,500 allowed and the top
+     - bdc_branch, kielce_bdc
+     - GDS; sign-off slack and electrical pass on both levels; make measure passes but for the pending SRAM crossings
+     - flow: branch +0.161, top +0.428; sign-off: branch +0.071, top +0.516; flat +0.218
+     - 0.000
+     - flow (fast): branch +0.105, top +0.120; sign-off: +0.115, +0.078; flat +0.102
+     - 1,438 (branch)
+     - 0
+     - 1,160,129 (estimate); 61.5%
+   * - ci14, CI on a clean clone of 2267578, beside run 22
+     - bdc_branch, kielce_bdc
+     - GDS; exit 2 after 97.5 min: a stale survivor patch and six 1,800 s time-outs under load; the failed groups passed again at ffe03f6
+     - as w5
+     - 0.000
+     - as w5
+     - 1,438 (branch)
+     - 0
+     - as w4
+   * - 22, release 2.3: the steps of make signoff on a clean checkout of 2f19061 (layout), 8151faa (sign-off) and ffe03f6 (project checks)
+     - bdc_branch, kielce_bdc
+     - GDS (final DEFs as w5); branch SIGNOFF PASS (29 passed); top: every check that ended passes, LVS and levels in a second run after the branch's, DRC not ended at landing
+     - sign-off: branch +0.071, top +0.516; flat +0.218
+     - 0.000
+     - sign-off: branch +0.115, top +0.078; flat +0.102 (fast)
+     - 1,438 (branch)
+     - 0
+     - as w4
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -505,6 +558,8 @@ CI after release 2.0, with no new layout.
 ``2026-12-25-release-2.2.rst`` records runs w1 to w4 and 19 of release 2.2.
 ``2026-12-25-release-2.2-closure.rst`` records runs ci10, w5 to w8, ci11, 20,
 ci12, 21 and ci13.
+``2026-12-26-release-2.3.rst`` records runs w1 to w5, ci14 and 22 of release
+2.3.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

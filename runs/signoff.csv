@@ -1,18 +1,18 @@
 name,figure,value
 bdc_branch,bench_profile_cycles,30499
-bdc_branch,cell_area_um2,438963
+bdc_branch,cell_area_um2,430775
 bdc_branch,core_area_um2,1.53727e+06
 bdc_branch,die_area_um2,1.55135e+06
-bdc_branch,excepted_endpoints,1488
+bdc_branch,excepted_endpoints,1508
 bdc_branch,exceptions,7
-bdc_branch,hold_slack_ns,0.096726
+bdc_branch,hold_slack_ns,0.114702
 bdc_branch,max_delays_ns,20
 bdc_branch,period_ns,8
-bdc_branch,power_mw,19.0705
-bdc_branch,setup_slack_ns,0.064142
-bdc_branch,synth_cells,22484
-bdc_branch,timed_endpoints,15183
-bdc_branch,wire_length_um,2.19518e+06
+bdc_branch,power_mw,18.21
+bdc_branch,setup_slack_ns,0.071123
+bdc_branch,synth_cells,22558
+bdc_branch,timed_endpoints,15247
+bdc_branch,wire_length_um,2.28115e+06
 kielce_bdc,bench_profile_cycles,30499
 kielce_bdc,cell_area_um2,335390
 kielce_bdc,core_area_um2,6.90895e+06
