@@ -125,10 +125,11 @@ xcheck_bad:
 # peak search sees the sums one and five registers late (the exact depth and
 # the limit of 9 cycles).
 BENCH_DIR := $(BUILD)/bench
-# The first run in a build folder includes its Verilator build, which took
-# over 15 minutes with four copies building side by side on a loaded
-# machine, while a run alone takes under a minute.
-BENCH_TIMEOUT ?= 1800
+# The first run in a build folder includes its Verilator build. In CI, with
+# four copies building side by side and the other groups beside them, such
+# runs took 1,300 to 1,600 s (CI pre-check ci15), while a run alone takes
+# under a minute; the time-out leaves about twice that.
+BENCH_TIMEOUT ?= 3600
 
 # $(call bench_run,NAME,DIR,EXPECT,RUN_OPTIONS[,BUILD_DIR])
 bench_run = python3 scripts/run_check.py --name $(1) --log $(2)/sim.log --timeout $(BENCH_TIMEOUT) \
