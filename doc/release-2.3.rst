@@ -8,12 +8,13 @@ branch's false start no longer costs the other branches their groups
 at release 2.2's outline and pins, and the branch is now synthesized as the
 best of four draws.
 
-The release's sign-off is run 22 of the table of runs, on a clean
-checkout with an empty build folder and HOME. It built both levels to GDS at
-2f19061 and the hand-off views, whose check passed. The sign-off command ran
-at 8151faa, which took the branch's workload power and the top's levels
-check off the pending list and changed no other input, and the project's
-checks at ffe03f6, which changed one survivor patch.
+The release's sign-off is run 23 of the table of runs: ``make signoff
+THREADS=8`` on a clean checkout of d68a02f with an empty build folder and
+HOME. It built both levels to GDS and the hand-off views, whose check
+passed, signed off the branch and then the top, and ran the project's
+checks. Its final DEFs are those of the first release run, 22, which had
+run the top's sign-off beside the branch's and so gave the top no single
+PASS line.
 
 Signed off
 ----------
@@ -31,19 +32,22 @@ Signed off
      - workload power 18.21 mW against the goal of 18.6 mW; mutants 27 of
        30 and 17 of 20
    * - ``kielce_bdc``
-     - no single PASS line: every check that ended passed, LVS and levels in a second run
+     - SIGNOFF PASS, 30 passed
      - +0.516 / +0.078
-     - its run started before the branch's had ended, so LVS and levels ran again after it and passed; DRC had not ended at landing
+     - its own workload power 13.63 mW against the goal of 13.8 mW (86.47
+       mW with its branches); mutants 27 of 30 and 14 of 20
 
-The branch passes every check: its twelve bench runs (104 s), coverage,
+The branch passes every check: its twelve bench runs (79 s), coverage,
 mutants, the gate-level runs, equivalence, DRC, LVS, IR drop, electrical
-and the goals. Its draw leaves survivors 8, 10 and 28 (all) and 94, 99 and
-102 (control), the same as release 2.2's. The top's draw leaves 8, 10 and 27
+and the goals. The top passes every check too, its twelve bench runs (106
+s), DRC and LVS with the signed-off branch as a black box, levels and the
+goals among them. The branch's draw leaves survivors 8, 10 and 28 (all) and
+94, 99 and 102 (control), the same as release 2.2's. The top's draw leaves 8, 10 and 27
 (all) and 90, 91, 94, 95, 100 and 109 (control); survivor 8 is the lockstep's
 hold gate with its test enable inverted, and the new draw's survivors have
 no proofs.
 
-The project's checks on run 22's build: the route gates of both levels
+The project's checks on run 23's build: the route gates of both levels
 pass, scan shift and the four-state check pass, and ``make measure`` gives
 flat setup +0.218 ns and hold +0.102 ns (fast), a skew window of 0.596 ns,
 insertion 3.322 ns, hold buffers 1.665%, branch utilization 61.5% and every
@@ -100,6 +104,7 @@ Open
   bench.
 - The top's new survivors have no proofs; top mutant 28's proof of release
   2.1's draw stays open.
-- Both levels' bench runs stay over the 40 s guideline (104 s each).
+- Both levels' bench runs stay over the 40 s guideline (79 s branch, 106 s
+  top in run 23).
 - Not checked: the strict antenna deck, the SRAMs' insides at DRC, density,
   scan capture, the clock gates' enables with under 1 ns of slack.

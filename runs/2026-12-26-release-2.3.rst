@@ -1,12 +1,12 @@
-Release 2.3: silence after a live signal, a lone false start, and the branch's synthesis draw (runs w1 to w5, 22)
-=================================================================================================================
+Release 2.3: silence after a live signal, a lone false start, and the branch's synthesis draw (runs w1 to w5, 22, 23)
+=====================================================================================================================
 
 Release 2.3 mends two faults that lost bootstraps in release 2.2: a muted
 tuner after a live signal was taken for a sync, and one branch's false
 start took the other branches' groups (review case B8). Both change the
 RTL, the detector in the branch and the lockstep in the top, so both levels
 were laid out again. This record covers the layout runs w1 to w5 (eight
-threads, the project's own build folder) and the release run 22 on a clean
+threads, the project's own build folder) and the release runs 22 and 23 on a clean
 checkout.
 
 Silence after a live signal
@@ -163,8 +163,8 @@ lvs,levels``::
     PASS  levels       1 of 1 items passed, 0 s
 
 The top's DRC, which ran one of the kit's extra decks for over an hour on a
-loaded machine, had not ended when the release was landed; its result is
-not recorded here.
+loaded machine, had not ended when run 22's records were written, and its
+result was lost with that build folder; run 23 ran the whole top again.
 
 The project's checks on run 22's build: both route gates pass, scan shift
 passes through every chain (20 chains, 14,911 flops at the top), the
@@ -197,5 +197,64 @@ fast-forwarded to ffe03f6, with ``make -k -j4``: exit 0 in 73.5 minutes,
 beside the end of run 22. ``make bench_more`` passed its 30 runs, every
 spoilt copy was caught with its line (``silence``, ``zero`` and ``lone``
 among them), and the survivor proofs passed with top mutant 28 open as
-listed. CI as a whole has not passed on one commit since: the commits
-after ffe03f6 change documents, records, pictures and excerpts only.
+listed. CI ci15 below passed as a whole on d68a02f.
+
+Release run 23
+--------------
+
+Run 23 is ``make signoff THREADS=8`` on a clean checkout of d68a02f (the
+release's RTL, flow, bench and pending list, and run 22's records), with an
+empty build folder and HOME, on a new machine. It ran in 3 hours 30
+minutes: both levels to GDS and the hand-off views in 10 minutes (the same
+final DEFs as w5 and run 22, ``9ff482de5e83…`` and ``5fe6c152a9c6…``),
+the branch's sign-off in 89 minutes, the top's after it in 94, then the
+project's checks and the survivor proofs. CI ci15 ran beside it from 25
+minutes into the branch's sign-off. The sign-off excerpts in ``runs/signoff/`` and the
+rows of ``runs/signoff.csv`` are this run's.
+
+::
+
+    PASS  lvs          11 of 11 items passed, 1348 s
+    PASS  bench        15 of 15 items passed, 4499 s
+            note: the runs took 79 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      3 of 3 items passed, 5562 s
+    SIGNOFF PASS bdc_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  slack        45 of 45 items passed, 96 s
+    PASS  lvs          10 of 10 items passed, 2960 s
+            note: black boxes, not checked inside: bdc_branch (passed in .../signoff/bdc_branch/report.json)
+    PASS  drc          3 of 3 items passed, 4415 s
+            note: density was not checked
+    PASS  mutants      3 of 3 items passed, 5534 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=86.473 period_ns=8 setup_slack_ns=0.51565 hold_slack_ns=0.078126 ... top_own_power_mw=13.633
+    SIGNOFF PASS kielce_bdc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The branch's figures and survivors equal run 22's (setup +0.071 ns, hold
++0.115 ns, 18.21 mW, mutants 27 of 30 and 17 of 20, survivors 8, 10, 28,
+94, 99 and 102). The top's: setup +0.516 ns, hold +0.078 ns, its own
+workload power 13.633 mW against the goal of 13.8 mW (86.473 mW with its
+branches), mutants 27 of 30 and 14 of 20 with survivors 8, 10, 27, 90, 91,
+94, 95, 100 and 109, 143 of 8,242 compare points of the rtl check left to
+random cycles, 13,214 synthesized cells.
+
+The project's checks: both route gates pass, scan shift passes through
+every chain (branch 4 chains, 3,074 flops; top 20 chains), the four-state
+check passes, and ``make measure`` gives the figures of w5 (flat setup
++0.218 ns, flat hold +0.102 ns, skew window 0.596 ns, insertion 3.322 ns,
+hold buffers 1.665%, the 553 crossings past banks 1 and 2 pending).
+``make survivor_proofs`` and ``make survivor_proofs_open`` pass, with top
+mutant 28's proof still open (reset job inconclusive) as listed.
+
+CI check ci15
+-------------
+
+CI on a clean clone of d68a02f with an empty HOME (``.ci/run``) ended with
+exit 0 in 94 minutes 13 seconds. It started 25 minutes into run 23's
+branch sign-off and ran beside it and the top's (load about 14 to 16 on 15
+cores). The top's bench, coverage and mutants took 2,922 s, the
+branch's 5,088 s. Each first run of a spoilt copy's simulator build took
+1,300 to 1,600 s there, the slowest ``bench_depth_bad-5`` with 1,599 s of
+its 1,800 s time-out; the bench's time-out was raised to 3,600 s after
+ci15 (``tb/checks.mk``), a change that ci15 did not run with.

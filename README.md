@@ -13,13 +13,13 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 **Release 2.3.** Release 2.3 is a full-layer revision of both levels. The detector no longer takes a muted tuner's silence after a live signal for a sync, and one branch's false start no longer costs the other branches their groups (review cases B4 and B8). The branch is now synthesized as the best of four draws ([tools/README.rst](tools/README.rst)). The release notes are in [doc/release-2.3.rst](doc/release-2.3.rst), the run record in [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst), the integration notes in [doc/integration.rst](doc/integration.rst); release 2.2's are in [doc/release-2.2.rst](doc/release-2.2.rst).
 
-The release's sign-off is run 22, on a clean checkout with an empty build folder and HOME. It built both levels to GDS at 2f19061 (final DEFs: branch `9ff482de5e83…`, top `5fe6c152a9c6…`, as in the work run w5) with the hand-off views, whose check passed. After a fast-forward to 8151faa, which took the branch's workload power and the top's levels check off the pending list and changed no other input, `make signoff-bdc_branch` and `make signoff-kielce_bdc THREADS=8` ran side by side, and the project's checks ran after a fast-forward to ffe03f6, which changed one survivor patch. The branch gives **SIGNOFF PASS** with 29 checks passed: setup +0.071 ns, hold +0.115 ns, workload power 18.21 mW against the goal of 18.6 mW, its twelve bench runs, coverage, mutants (27 of 30 and 17 of 20), equivalence, DRC, LVS and IR drop. The top's run passed every check that had ended when this was written but LVS and levels, which it ran before the branch's run had signed the branch off (`nothing shows that this macro is clean`): setup +0.516 ns, hold +0.078 ns, its twelve bench runs, coverage, mutants (27 of 30 and 14 of 20), the gate-level runs, equivalence, routing, IR drop and electrical. A run of LVS and levels alone after the branch's (`signoff run --only lvs,levels`) passed both. Its DRC was still running (one of the kit's extra decks) when this release was landed, so the top's DRC result of run 22 is not recorded here. So the top has no single SIGNOFF PASS line yet; a full top run after the branch's is what records it. The plan's SRAM crossing count stays in `signoff/pending`, and flat setup and skew stay short of release 1.1's figures (below).
+The release's sign-off is run 23: `make signoff THREADS=8` on a clean checkout of d68a02f with an empty build folder and HOME. It built both levels to GDS (final DEFs: branch `9ff482de5e83…`, top `5fe6c152a9c6…`, as in the work run w5 and the first release run 22) with the hand-off views, whose check passed, signed off the branch and then the top, and ran the project's checks. Both levels give **SIGNOFF PASS**. The branch passes 29 checks: setup +0.071 ns, hold +0.115 ns, workload power 18.21 mW against the goal of 18.6 mW, its twelve bench runs, coverage, mutants (27 of 30 and 17 of 20), equivalence, DRC, LVS and IR drop. The top passes 30: setup +0.516 ns, hold +0.078 ns, its own workload power 13.63 mW against the goal of 13.8 mW (86.47 mW with its branches), its twelve bench runs, coverage, mutants (27 of 30 and 14 of 20), the gate-level runs, equivalence, DRC, LVS, levels, IR drop and electrical. Run 22 had signed off the same DEFs but ran the top beside the branch, so it left the top without a single PASS line (run record). The plan's SRAM crossing count stays in `signoff/pending`, and flat setup and skew stay short of release 1.1's figures (below).
 
 ## Targets and measured results
 
-| Target | Limit | Release 2.3 (run 22) | Release 2.2 (runs 20 and 21) | From |
+| Target | Limit | Release 2.3 (run 23) | Release 2.2 (runs 20 and 21) | From |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | branch **PASS** (29 passed); top: every check that ended passes, LVS and levels in a second run, DRC not ended (no single PASS line) | branch **OPEN** (run 21: 28 passed; goals); top **OPEN** (29 passed; levels) | sign-off |
+| Sign-off | SIGNOFF PASS at every level | branch **PASS** (29 passed); top **PASS** (30 passed) | branch **OPEN** (run 21: 28 passed; goals); top **OPEN** (29 passed; levels) | sign-off |
 | Setup, slow corner with OCV, both modes | met | branch +0.071 ns, top +0.516 ns; flat +0.218 ns, shift +6.283 ns | branch +0.064 ns, top +0.317 ns; flat +0.205 ns | sign-off slack; `make measure` |
 | Flat setup against release 1.1 | at least +0.275 ns | +0.218 ns, short (open) | +0.205 ns | `make measure` |
 | Hold, slow and fast corners, both modes | met | branch +0.115 ns, top +0.078 ns; flat +0.102 ns (fast) | branch +0.097 ns, top +0.130 ns; flat +0.105 ns | sign-off slack; `make measure` |
@@ -27,8 +27,8 @@ The release's sign-off is run 22, on a clean checkout with an empty build folder
 | Insertion delay | 5.1 ns; 3.360 ns against release 1.1 | 3.322 ns | 3.352 ns | `make clock_arrival` |
 | Hold buffers | under 2% of cell area | 1.665% (34,417 of 2,066,505 um²) | 1.096% | `make hold_buffers` |
 | Static IR drop | 1.5% in each level | branch and top pass (sign-off ir, static) | branch and top pass | sign-off ir |
-| Workload power | branch at most 18.6 mW, top's own at most 13.8 mW (goals) | branch 18.21 mW (goal met); top: the power check passes, its figures come at the end of the top's run, which had not ended | branch 19.07 mW (open); top's own 13.22 mW (89.50 mW with its branches) | sign-off power; goals |
-| DRC and LVS | clean | branch clean; top LVS clean, top DRC not ended in run 22; the kit's SRAMs are not checked inside, density was not checked | clean | sign-off drc, lvs |
+| Workload power | branch at most 18.6 mW, top's own at most 13.8 mW (goals) | branch 18.21 mW, top's own 13.63 mW (86.47 mW with its branches): both goals met | branch 19.07 mW (open); top's own 13.22 mW (89.50 mW with its branches) | sign-off power; goals |
+| DRC and LVS | clean | both levels clean; the kit's SRAMs are not checked inside, density was not checked | clean | sign-off drc, lvs |
 | Equivalence | proved | both levels proved (equiv); sign-off rtl leaves 170 of 11,355 compare points of the branch (the detector's energy) and 143 of 8,242 of the top to random cycles | branch equiv proved, rtl with 168 compare points left to random cycles; top proved | sign-off rtl, equiv |
 | Scan shift through every chain | passes | passes (20 chains, 14,911 flops; branch 4 chains, 3,074 flops) | passes | `make scan_sim` |
 | No control output unknown after reset | passes | passes, from X and four random starts | passes | `make xcheck` |
@@ -38,12 +38,11 @@ The release's sign-off is run 22, on a clean checkout with an empty build folder
 | Branch utilization after scan | 62% | 61.5% | 61.3% | `make utilization-bdc_branch` |
 | Signals past each SRAM section | the router's tracks there: 468, 481, 481, 474 | 37, 437, 553 (open), 282 | 41, 395, 530 (open), 249 | `make sram_crossings` |
 | Branch port budgets from the top's arrivals | built and confirmed | all 23 groups covered, 2.059 ns left inside the branch (`sts_valid`) | all 23, 3.093 ns | `make budgets` |
-| Cells | about 112,000 | synthesized branch 22,558 (4 of them); the top's figure comes at the end of its run | synthesized branch 22,484 (4 of them), top 13,139 | sign-off size |
-| Bench, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 | branch: 12 runs pass (104 s), coverage and mutants pass (27 of 30, 17 of 20); top: 12 runs pass (104 s), coverage passes, mutants 27 of 30 and 14 of 20; `make bench_more`: 30 runs pass (ci14's rerun) | branch 11 runs, 98.4/98.4%, 27 and 17; top 12 runs, 97.6/97.7%, 27 and 14 | sign-off |
+| Cells | about 112,000 | synthesized branch 22,558 (4 of them), top 13,214 | synthesized branch 22,484 (4 of them), top 13,139 | sign-off size |
+| Bench, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 | branch: 12 runs pass (79 s), coverage and mutants pass (27 of 30, 17 of 20); top: 12 runs pass (106 s), coverage passes, mutants 27 of 30 and 14 of 20; `make bench_more`: 30 runs pass (CI pre-check ci15) | branch 11 runs, 98.4/98.4%, 27 and 17; top 12 runs, 97.6/97.7%, 27 and 14 | sign-off |
 
 ## What is open
 
-- Sign-off: the top has no single SIGNOFF PASS line from run 22. Its LVS and levels checks ran before the branch's run had ended and passed in a run of their own after it, and its DRC had not ended when the release was landed. A full top run after the branch's is the next step.
 - Against release 1.1's figures: flat setup +0.218 ns (+0.275 ns) and skew 0.596 ns (0.566 ns). The plan's SRAM crossing count, 553 against 481 tracks, stays in `signoff/pending`.
 - Review cases (doc/design_review.rst): B9, a late n0 lets the next symbol's C into the repeat sum; B10, `GO_TIMEOUT`'s reset value is shorter than the capture spread that the plan allows. With the lockstep of release 2.3, `GO_TIMEOUT` is also the window in which the branches' sync starts join, so the processor must set it for that spread.
 - A branch that alone finds a bootstrap within 131,072 cycles of the last group of the one before, while the other members miss it, loses that bootstrap's profiles (interface, Profile lockstep). A false start within `GO_TIMEOUT` cycles ahead of the real syncs joins them, and its profiles join the groups of their symbol index.
@@ -68,7 +67,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci14 of release 2.3 ran 97.5 minutes beside the release's sign-off, with six time-outs under that load, see [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst)) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci15, a clean clone of release 2.3's d68a02f with an empty HOME, passed in 94 minutes beside the release's sign-off, see [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst)) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then on the top, and the project's own checks, the survivor proofs among them; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make bench_mend_spoilt`, `make bench_status_spoilt` | spoilt copies of the RTL, each undoing one mend of release 2.2 or 2.3 or spoiling the `STATUS` bits, on which the named run must fail with its line |
