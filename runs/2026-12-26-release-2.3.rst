@@ -7,7 +7,7 @@ start took the other branches' groups (review case B8). Both change the
 RTL, the detector in the branch and the lockstep in the top, so both levels
 were laid out again. This record covers the layout runs w1 to w5 (eight
 threads, the project's own build folder) and the release runs 22 and 23 on a clean
-checkout.
+checkout, with the CI checks ci14 to ci16.
 
 Silence after a live signal
 ---------------------------
@@ -258,3 +258,12 @@ branch's 5,088 s. Each first run of a spoilt copy's simulator build took
 1,300 to 1,600 s there, the slowest ``bench_depth_bad-5`` with 1,599 s of
 its 1,800 s time-out; the bench's time-out was raised to 3,600 s after
 ci15 (``tb/checks.mk``), a change that ci15 did not run with.
+
+CI check ci16
+-------------
+
+CI on a clean clone of b758af3 (the time-out and run 23's records) with an
+empty HOME, alone on the machine, ended with exit 0 in 96 minutes 19
+seconds. The slowest first runs of spoilt copies took 1,738 to 1,757 s
+(``bench_status_spoilt``'s ``reset``, ``cross_result`` and ``cross_group``
+copies), under the new time-out of 3,600 s and within 44 s of the old one.

@@ -549,6 +549,15 @@ SRAM macros.
      - 1,438 (branch)
      - 0
      - as w4
+   * - ci16, CI on a clean clone of b758af3, alone
+     - bdc_branch, kielce_bdc
+     - GDS; exit 0 in 96 min (bench time-out 3,600 s)
+     - as w5
+     - 0.000
+     - as w5
+     - 1,438 (branch)
+     - 0
+     - as w4
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -576,8 +585,8 @@ CI after release 2.0, with no new layout.
 ``2026-12-25-release-2.2.rst`` records runs w1 to w4 and 19 of release 2.2.
 ``2026-12-25-release-2.2-closure.rst`` records runs ci10, w5 to w8, ci11, 20,
 ci12, 21 and ci13.
-``2026-12-26-release-2.3.rst`` records runs w1 to w5, ci14, 22, 23 and ci15
-of release 2.3.
+``2026-12-26-release-2.3.rst`` records runs w1 to w5, ci14, 22, 23, ci15 and
+ci16 of release 2.3.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

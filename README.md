@@ -67,7 +67,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci15, a clean clone of release 2.3's d68a02f with an empty HOME, passed in 94 minutes beside the release's sign-off, see [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst)) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci16, a clean clone of release 2.3's b758af3 with an empty HOME, passed in 96 minutes alone on the machine, see [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst)) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then on the top, and the project's own checks, the survivor proofs among them; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make bench_mend_spoilt`, `make bench_status_spoilt` | spoilt copies of the RTL, each undoing one mend of release 2.2 or 2.3 or spoiling the `STATUS` bits, on which the named run must fail with its line |
