@@ -176,19 +176,32 @@ def stale_scene(go_timeout=6000):
     return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
 
 
-def false_start_scene(false_det=120000):
+def results_without(false_branches):
+    """Group outcome of a scene: only a group without the false start's branches clears the threshold."""
+    return lambda members, symbol: not set(members) & set(false_branches)
+
+
+def false_start_scene(false_det=120000, gives_result=results_without([3])):
     """Branches 0 to 2 take the sync at 0, branch 3 misses it and takes a signaling symbol later."""
     config = top.Config(symbols=3)
     events = scene_events([0, 1, 2], 0, 70000, 3) + scene_events([3], false_det, false_det + 70000, 3)
-    groups = top.lockstep(events, config, [])
+    groups = top.lockstep(events, config, [], gives_result)
     return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
 
 
-def early_start_scene():
+def early_start_scene(gives_result=results_without([3])):
     """Branch 3 alone 12,000 cycles ahead of the others' sync, 6,000 cycles of GO_TIMEOUT."""
     config = top.Config(symbols=3)
     events = scene_events([3], 0, 58000, 3) + scene_events([0, 1, 2], 12000, 70000, 3, 1)
-    groups = top.lockstep(events, config, [])
+    groups = top.lockstep(events, config, [], gives_result)
+    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+
+
+def false_ahead_scene(false_branches, lead, enable, gives_result=None):
+    """The false start's branches take a sync in frame data lead cycles ahead of branch 0's real one."""
+    config = top.Config(symbols=3, enable=enable)
+    events = scene_events(false_branches, 0, 58000, 3) + scene_events([0], lead, lead + 70000, 3, 1)
+    groups = top.lockstep(events, config, [], gives_result or results_without(false_branches))
     return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
 
 
@@ -308,9 +321,22 @@ def main():
     groups = false_start_scene()
     top.PROGRESS_CYCLES = real_progress
     checks.expect(groups != wanted, f"when a lone start always replaces the bootstrap the scene gives {groups}")
-    wanted = [([(0, 1), (1, 1), (2, 1)], j) for j in range(1, 4)]
-    checks.expect(early_start_scene() == wanted, "a lone start 12,000 cycles ahead of the sync is replaced by "
-                                                 "the start of branches 0 to 2")
+    groups = false_start_scene(gives_result=lambda members, symbol: False)
+    checks.expect(groups != wanted, f"when the bootstrap's groups clear no threshold the scene gives {groups}")
+    wanted = [([(3, 0)], 1)] + [([(0, 1), (1, 1), (2, 1)], j) for j in range(1, 4)]
+    checks.expect(early_start_scene() == wanted, "a lone start 12,000 cycles ahead of the sync whose group gives "
+                                                 "no result is replaced by the start of branches 0 to 2")
+    wanted = [([(3, 0)], j) for j in range(1, 4)]
+    checks.expect(early_start_scene(lambda members, symbol: True) == wanted,
+                  "a lone start 12,000 cycles ahead of the sync whose groups give results keeps the bootstrap")
+    wanted = [([(0, 1)], j) for j in range(1, 4)]
+    for false_branches, enable in (([1], 0x3), ([1, 2, 3], 0xF)):
+        for lead in (44000, 80000, 122000):
+            groups = [g for g in false_ahead_scene(false_branches, lead, enable) if (0, 1) in g[0]]
+            checks.expect(groups == wanted, f"a false start of branches {false_branches} {lead:,} cycles ahead "
+                                            f"of branch 0's sync leaves branch 0 its three groups")
+    groups = [g for g in false_ahead_scene([1], 80000, 0x3, lambda members, symbol: True) if (0, 1) in g[0]]
+    checks.expect(groups != wanted, f"when the false start's groups clear the threshold branch 0 gets {groups}")
 
     # Detector and the whole chain on a clean signal
     words = [17, 200, 96]

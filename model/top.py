@@ -109,14 +109,20 @@ def branch_events(k, tuner, records, release, delay=0.0, profile_delay=0.0):
     return events
 
 
-def lockstep(events, config, enable_writes):
-    """Groups that prof_go starts, in order: (cycle, members {branch: bootstrap}, symbol, discarded)."""
+def lockstep(events, config, enable_writes, gives_result=lambda members, symbol: False):
+    """Groups that prof_go starts, in order: (cycle, members {branch: bootstrap}, symbol, discarded).
+
+    gives_result(members, symbol) tells whether a group's combined profile
+    clears the threshold, which decides a waiting start.
+    """
     events = sorted(events + [(cycle, 0, "enable", None, mask, None) for cycle, mask in enable_writes],
                     key=lambda event: event[:2])
     enable = config.enable
     bootstrap_count = 0
     member = [False] * BRANCHES
     progress_until = None
+    result_until = None
+    waiting_start = set()
     start = None
     waiting = [None] * BRANCHES
     timeout = None
@@ -129,10 +135,12 @@ def lockstep(events, config, enable_writes):
                 if waiting[k] is not None and (enable >> k) & 1 and member[k]}
 
     def go(now, index):
-        nonlocal timeout, hold_until, last_group, progress_until
+        nonlocal timeout, hold_until, last_group, progress_until, result_until
         members = {k: profile[0] for k, profile in eligible().items() if profile[1] == index}
         discarded = last_group == (bootstrap_count, index)
         groups.append((now, members, index, discarded))
+        if members and not discarded and gives_result(members, index):
+            result_until = now + PROGRESS_CYCLES
         last_group = (bootstrap_count, index)
         for k in range(BRANCHES):
             waiting[k] = None
@@ -140,23 +148,40 @@ def lockstep(events, config, enable_writes):
         hold_until = now + GO_HOLD
         progress_until = now + PROGRESS_CYCLES
 
-    def close(now):
-        nonlocal start, bootstrap_count, member, progress_until
-        joined = start[2]
-        start = None
-        enabled = [k for k in joined if (enable >> k) & 1]
-        in_progress = progress_until is not None and now < progress_until
-        left = any(member[k] and (enable >> k) & 1 for k in range(BRANCHES))
-        if len(enabled) == 1 and in_progress and left:
-            return
+    def promote(now, joined):
+        nonlocal bootstrap_count, member, progress_until, result_until
         bootstrap_count += 1
         member = [k in joined for k in range(BRANCHES)]
         progress_until = now + PROGRESS_CYCLES
+        result_until = None
+
+    def members_left():
+        return any(member[k] and (enable >> k) & 1 for k in range(BRANCHES))
+
+    def close(now):
+        nonlocal start, waiting_start
+        joined = start[2]
+        start = None
+        in_progress = progress_until is not None and now < progress_until
+        if in_progress and members_left():
+            waiting_start = set(joined)
+        else:
+            promote(now, joined)
+
+    def decide(now):
+        nonlocal waiting_start
+        if not any(waiting[k] is not None and (enable >> k) & 1 for k in waiting_start):
+            return
+        held = result_until is not None and now < result_until and members_left()
+        if not held:
+            promote(now, waiting_start)
+        waiting_start = set()
 
     def evaluate(now):
         nonlocal timeout
         if now < hold_until:
             return
+        decide(now)
         ready = eligible()
         if timeout is not None and not any(profile[1] == timeout[2] for profile in ready.values()):
             timeout = None
@@ -201,6 +226,7 @@ def lockstep(events, config, enable_writes):
             elif kind == "det":
                 waiting[k] = None
                 member[k] = False
+                waiting_start.discard(k)
                 if start is not None:
                     start[2].add(k)
                 elif (enable >> k) & 1:
@@ -223,8 +249,13 @@ def group_outcomes(tuners, records, config, delays=(0.0,) * BRANCHES, profile_de
     events = []
     for k in range(BRANCHES):
         events += branch_events(k, tuners[k], records[k], config.release, delays[k], profile_delay)
+    def gives_result(members, symbol):
+        return outcome([records[k][b]["profiles"][symbol - 1] for k, b in sorted(members.items())],
+                       [records[k][b]["weight"] for k, b in sorted(members.items())], config)["result"]
+
     groups = []
-    for cycle, members, symbol, discarded in lockstep(events, config, enable_cycles(tuners, config)):
+    for cycle, members, symbol, discarded in lockstep(events, config, enable_cycles(tuners, config),
+                                                      gives_result):
         group = {"cycle": cycle, "symbol": symbol, "members": sorted(members), "records": members,
                  "discarded": discarded}
         group["weights"] = [records[k][b]["weight"] for k, b in sorted(members.items())]
