@@ -1,9 +1,11 @@
 // Profile lockstep. A sync start from an enabled branch opens a new start,
 // and the branches whose starts come within the time-out of it join it. At
-// the end of that window the new start becomes the current bootstrap unless
-// it holds one enabled branch alone and the current bootstrap is in progress
-// with an enabled member left; then it is dropped, so that one branch's
-// false start costs only that branch's profiles.
+// the end of that window the new start becomes the current bootstrap, unless
+// the current one is in progress with an enabled member left; then the new
+// start waits until one of its branches is ready with a profile, and replaces
+// the current bootstrap only if that has given no result for 131,072 cycles.
+// So a false start, before or during a bootstrap, costs only its own
+// branches' profiles.
 // We take the symbol index of the first enabled branch of the bootstrap to
 // raise prof_ready and start the time-out; prof_go is raised when every
 // enabled branch is ready with that index, or when the time-out runs out.
@@ -24,6 +26,7 @@ module bdc_lockstep (
   input  logic [7:0]                                 peak_threshold,
   input  logic [3:0]                                 signal_bits,
   input  logic                                       result_packets,
+  input  logic                                       group_result,
   output logic                                       prof_go,
   output logic                                       group_partial,
   output logic [3:0]                                 prof_group,
@@ -75,8 +78,16 @@ module bdc_lockstep (
   logic [PROGRESS_BITS:0]  since_current;
   logic                    progress;
   logic                    progress_clk;
-  logic [3:0]              joined;
-  logic [3:0]              remaining;
+  logic [3:0]              pending;
+  logic                    members_left;
+  logic                    defer;
+  logic                    promote_now;
+  logic                    pending_ready;
+  logic                    promote_pending;
+  logic [PROGRESS_BITS:0]  since_result;
+  logic                    result_recent;
+  logic                    result_clk;
+  logic                    group_current;
   logic [15:0]             timeout_used;
   logic [3:0]              group;
   logic                    all_ready;
@@ -90,23 +101,39 @@ module bdc_lockstep (
   logic                    group_clk;
 
   // Bootstrap membership. A start takes its branch out of the current
-  // bootstrap at once; the new start's branches become the members when its
-  // window closes and it is promoted.
+  // bootstrap and out of a waiting start at once. A waiting start is decided
+  // outside the hold-off, so that the last group's result is known.
   assign opening = (det_valid & enable) != '0 && !window;
   assign closing = window && window_left <= 16'd1;
-  assign joined = (joining | det_valid) & enable;
-  assign remaining = member & ~det_valid & enable;
+  assign members_left = (member & ~det_valid & enable) != '0;
   assign progress = !since_current[PROGRESS_BITS];
-  assign promote = closing && (!progress || remaining == '0 ||
-                               (joined != 4'b0001 && joined != 4'b0010 && joined != 4'b0100 && joined != 4'b1000));
+  assign result_recent = !since_result[PROGRESS_BITS];
+  assign defer = closing && progress && members_left;
+  assign promote_now = closing && !defer;
+  assign pending_ready = (prof_ready & pending & enable) != '0 && state != HOLD && !closing;
+  assign promote_pending = pending_ready && !(result_recent && members_left);
+  assign promote = promote_now || promote_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       member <= '0;
-    end else if (promote) begin
-      member <= joining | det_valid;
+      pending <= '0;
     end else begin
-      member <= member & ~det_valid;
+      if (promote_now) begin
+        member <= joining | det_valid;
+      end else if (promote_pending) begin
+        member <= pending & ~det_valid;
+      end else begin
+        member <= member & ~det_valid;
+      end
+
+      if (defer) begin
+        pending <= joining | det_valid;
+      end else if (pending_ready) begin
+        pending <= '0;
+      end else begin
+        pending <= pending & ~det_valid;
+      end
     end
   end
 
@@ -155,6 +182,27 @@ module bdc_lockstep (
     end
   end
 
+  // Results of the current bootstrap, counted from the prof_go of the
+  // group that gave one. The hold-off count is the time since that prof_go.
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(promote || group_result || result_recent || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_result <= {1'b1, {PROGRESS_BITS{1'b0}}};
+    end else if (promote) begin
+      since_result <= {1'b1, {PROGRESS_BITS{1'b0}}};
+    end else if (group_result && group_current) begin
+      since_result <= (PROGRESS_BITS + 1)'(hold);
+    end else begin
+      since_result <= since_result + 1'b1;
+    end
+  end
+
   // group forming
   always_comb begin
     ready_enabled = prof_ready & enable & member;
@@ -184,6 +232,7 @@ module bdc_lockstep (
       state <= IDLE;
       wait_symbol <= '0;
       last_valid <= 1'b0;
+      group_current <= 1'b0;
       prof_go <= 1'b0;
     end else begin
       prof_go <= go;
@@ -218,8 +267,10 @@ module bdc_lockstep (
       // bootstrap's first group is never taken for a repeat.
       if (promote) begin
         last_valid <= 1'b0;
+        group_current <= 1'b0;
       end else if (go) begin
         last_valid <= 1'b1;
+        group_current <= 1'b1;
       end
     end
   end

@@ -621,6 +621,7 @@ module kielce_bdc (
     .peak_threshold(peak_threshold),
     .signal_bits(signal_bits),
     .result_packets(result_packets),
+    .group_result(res_valid),
     .prof_go(prof_go),
     .group_partial(group_partial),
     .prof_group(prof_group),
