@@ -258,11 +258,21 @@ noise, so at T = 3 and below the repeat rule separates little. We take the
 start error as -64 to +64 samples for a run that holds a whole sync symbol.
 A run that starts r samples into a sync symbol, in its C, evaluates its
 first sample r samples after the end of A, where only 520 - r products of
-the window pair A with C. The rule can hold there for r up to
-520 (1 - T / 16), 260 at T = 8, and the region then keeps that first sample,
-so n0 lies up to 520 (1 - T / 16) samples after the end of A. An early n0
-only moves the sync window into C, and the first-path search below takes a
-late one.
+the window pair A with C, and the region keeps that first sample. Since M
+can be 12% above |S| / 256, the rule can hold there for r up to
+520 (1 - T / 17.9) on a clean single path. The window's other r products are
+unrelated, and their sum adds about the root of r terms (23 at r = 520) to
+|S| either way, while a channel's later paths add their own pairs. So for
+T = 3 and above n0 lies up to 520 (1 - T / 17.9) + 64 samples after the end
+of the first path's A: 352 at T = 8, 497 at T = 3 and 235 at T = 12. At
+T = 1 and 2 the unrelated products of a window alone can meet the rule, so a
+run that starts late in C can take a start anywhere after it. The study's
+``--restarts 1 2 3 4 8 12 15 --snr 0 10 30 --trials 1000 --seed 19``, in
+which every run restarts at a random r in C, found n0 at most +478 at T = 3,
++445 at T = 4, +302 at T = 8, +171 at T = 12 and +96 at T = 15, and at T = 1
+and 2 starts up to the 1,024 samples after the end of A that it looks at. An
+early n0 only moves the sync window into C, and the first-path search below
+takes a late one.
 
 Windows
 ~~~~~~~
@@ -444,8 +454,9 @@ after the end of A of the path that it locks on, and that path may follow
 the first path by the channel's delay spread of 40 samples. A first path
 therefore lies at no more than 104 samples before t = 0, and the scan starts
 128 samples early to leave a margin. A run that starts inside a sync symbol
-can put n0 up to 260 samples late at T = 8, and its first path then lies up
-to 300 samples before t = 0. The scan reaches such a path last and reports
+can put n0 up to 352 samples after the end of the first path's A at T = 8
+(497 at T = 3, and at T = 1 and 2 anywhere after it, see the detector), and
+that first path then lies as far before t = 0. The scan reaches such a path last and reports
 it as t - 2,048, unless a later path lies within 128 samples before t = 0,
 which is then reported in its place. The automatic offset that follows is
 held to -256, so it moves the next bootstrap's windows back by at most 256

@@ -107,6 +107,31 @@ def noise_starts(rng, threshold, length=1000000):
         first = detector.decided + 1
 
 
+def restart_error(rng, frequency, snr_db, threshold):
+    """n0 less the end of A for a run that restarts r samples into the sync symbol, or None."""
+    samples, _ = bootstrap.bootstrap([int(w) for w in rng.integers(0, 256, 3)], 8)
+    (i, q), delay = received(rng, samples, frequency, snr_db)
+    restart = LEAD + delay + int(rng.integers(0, bootstrap.PART_C))
+    detector = branch.Detector(i, q, [0, restart], threshold)
+    n0, _ = detector.search(restart)
+    sync_end = LEAD + delay + bootstrap.a_end(0)
+    if n0 is None or abs(n0 - sync_end) > bootstrap.PART_B + bootstrap.PART_C:
+        return None
+    return n0 - sync_end
+
+
+def restart_study(rng, thresholds, snrs, trials):
+    """Latest n0 of runs that restart inside the sync symbol's C, against the plan's bound."""
+    print("DET_THRESHOLD  SNR    accepted  n0 - A end: max   bound")
+    for threshold in thresholds:
+        bound = bootstrap.PART_C * (1 - threshold / 17.9) + 40
+        for snr_db in snrs:
+            errors = [restart_error(rng, int(rng.choice(FREQUENCIES)), snr_db, threshold) for _ in range(trials)]
+            found = [e for e in errors if e is not None]
+            latest = f"{max(found):+d}" if found else "none"
+            print(f"{threshold:13d} {snr_db:4.0f} dB {len(found):5d} of {trials} {latest:>10s} {bound:7.0f}")
+
+
 def span(values):
     return f"{min(values):+d} to {max(values):+d}" if values else "none"
 
@@ -117,8 +142,13 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--snr", type=float, nargs="+", default=[10.0, 30.0])
     parser.add_argument("--threshold", type=int, default=8, help="DET_THRESHOLD of the bootstrap streams")
+    parser.add_argument("--restarts", type=int, nargs="+", metavar="T",
+                        help="only runs that restart inside the sync symbol's C, at these DET_THRESHOLD values")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
+    if args.restarts:
+        restart_study(rng, args.restarts, args.snr, args.trials)
+        return
 
     errors = []
     late_errors = []
