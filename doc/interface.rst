@@ -571,24 +571,46 @@ branch searches for the next sync (``STATE`` 3:0 at 0), and the branch drops
 it when it accepts a sync or when a run start comes.
 
 The top tells one bootstrap from the next by ``det_valid``. A ``det_valid``
-takes its branch out of the current bootstrap at once. A ``det_valid`` from
-an enabled branch opens a new start unless one is open. The new start stays
-open for ``GO_TIMEOUT`` cycles (at most 16,384, taken at its opening), and
-every branch whose ``det_valid`` comes while it is open joins it, the
-opening cycle included. When it closes, its branches become the members of
-the current bootstrap, and the earlier bootstrap ends, unless the new start
-holds only one enabled branch while the current bootstrap is in progress and
-has an enabled member left. Such a new start is dropped, and its branch
-belongs to no bootstrap until its next ``det_valid``. A bootstrap is in
-progress for 131,072 cycles from the cycle in which it became current and
-from each ``prof_go`` of its groups. So a false start of one branch during a
-bootstrap costs only that branch's profiles. One that comes more than
-``GO_TIMEOUT`` cycles ahead of a bootstrap is replaced when the real sync's
-start, with two or more branches, closes, and one that comes later joins
-that start, so its branch's profiles join the groups of their symbol index. Only
-a ready profile of an enabled member of the current bootstrap can join a
-group. A profile of an earlier bootstrap or of a dropped start joins none and
-is dropped as above.
+takes its branch out of the current bootstrap, and out of a waiting start, at
+once. A ``det_valid`` from an enabled branch opens a new start unless one is
+open. The new start stays open for ``GO_TIMEOUT`` cycles (at most 16,384,
+taken at its opening), and every branch whose ``det_valid`` comes while it is
+open joins it, the opening cycle included.
+
+When the new start closes, its branches become the members of the current
+bootstrap and the earlier bootstrap ends, unless the current bootstrap is in
+progress and has an enabled member left. A bootstrap is in progress for
+131,072 cycles from the cycle in which it became current and from each
+``prof_go`` of its groups. In that case the new start waits, in place of any
+start that was waiting. It is decided in the first cycle in which one of its
+enabled branches is ready with a profile, outside the 2,048 cycles that
+follow a ``prof_go``. It then becomes the current bootstrap, unless the
+current bootstrap still has an enabled member and has given a result
+(``res_valid``) from a group whose ``prof_go`` came in the last 131,072
+cycles. Otherwise it is dropped, and its branches belong to no bootstrap
+until their next ``det_valid``.
+
+So a false start costs only its own branches' profiles, whether it comes
+before or during a bootstrap and whether one branch or several take it. A
+start in frame data ahead of a bootstrap gives no result, and the real sync's
+start replaces it when its first profile is ready. A branch that misses the
+sync and takes a signaling symbol for one is dropped at its first profile,
+since the bootstrap has given a result by then. The rule has three
+consequences that the processor should know:
+
+* A bootstrap that gives no result for 131,072 cycles, for example because
+  its symbols stay below ``PEAK_THRESHOLD``, gives way to a waiting start.
+* A branch whose tuner runs more than ``GO_TIMEOUT`` cycles ahead of the
+  others opens a start of its own, and once its first group gives a result
+  it keeps the bootstrap alone. ``GO_TIMEOUT`` must cover the branches'
+  skew.
+* A false start less than ``GO_TIMEOUT`` cycles ahead of the real syncs opens
+  the start that they join, so its profiles join the groups of their symbol
+  index.
+
+Only a ready profile of an enabled member of the current bootstrap can join a
+group. A profile of an earlier bootstrap, of a waiting start or of a dropped
+start joins none and is dropped as above.
 
 The top raises ``prof_go`` to all four branches in the same cycle when every
 enabled branch is ready with the same symbol index as the first enabled

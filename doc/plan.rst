@@ -548,12 +548,22 @@ later. A bootstrap stays in progress for 131,072 cycles after it becomes
 current and after each of its groups. That spans the gap to its first group
 (a capture 3,072 samples after the sync, the profile and the time-out, at
 most about 110,000 cycles) and the gap between two groups (one symbol and the
-time-out). While it is in progress, one branch's start alone cannot replace
-it, so a branch that takes a signaling symbol for a sync loses only its own
-profiles. A false start ahead of the real one is replaced when the real
-sync's start, with two or more branches, closes. A branch that alone finds
-the next bootstrap within 131,072 cycles of the last group, while the others
-miss it, likewise loses that bootstrap's profiles. The time-out must end before a branch drops a ready profile
+time-out). A start that closes while the current bootstrap is in progress
+with an enabled member left waits for its first ready profile, 80,000 to
+95,000 cycles after its ``det_valid``, and the current bootstrap's results then
+decide. We take 131,072 cycles for them too. A bootstrap gives a result at
+each symbol, one symbol (at most 64,512 cycles) and the time-out apart, and
+its first one about 100,000 cycles after its sync. A branch that misses the
+sync and takes signaling symbol 1 for one is ready about two symbols after
+the sync, within 131,072 cycles of the first result, and is dropped. A false
+start ahead of the bootstrap has no result, so the real start replaces it at
+its first profile. The next bootstrap's lone finder is ready at least about
+140,000 cycles after the last capture of the bootstrap before, whose last
+result comes at most about 41,000 cycles after that capture. It replaces that
+bootstrap when more than about 1,600 samples of frame lie between the two,
+and is dropped otherwise. The
+interface's Profile lockstep section lists what the rule leaves to the
+processor. The time-out must end before a branch drops a ready profile
 at its next capture. That capture comes 3,072 samples after the last, which
 take at least 20 · (3,072 - 24) = 60,960 cycles within the interface's strobe
 bound, and the profile is ready about 23,700 cycles after its capture (the
