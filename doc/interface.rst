@@ -586,8 +586,7 @@ start that was waiting. It is decided in the first cycle in which one of its
 enabled branches is ready with a profile, outside the 2,048 cycles that
 follow a ``prof_go``. It then becomes the current bootstrap, unless the
 current bootstrap still has an enabled member and has given a result
-(``res_valid``) from a group whose ``prof_go`` came in the last 131,072
-cycles. Otherwise it is dropped, and its branches belong to no bootstrap
+(``res_valid``) in the last 131,072 cycles. Otherwise it is dropped, and its branches belong to no bootstrap
 until their next ``det_valid``.
 
 So a false start costs only its own branches' profiles, whether it comes

@@ -10,6 +10,8 @@ BRANCHES = 4
 BINS = 2048
 CYCLES_PER_SAMPLE = branch.CYCLES_PER_SAMPLE
 PROGRESS_CYCLES = 131072
+# prof_go to res_valid: the stream of 1,030 cycles and the peak search
+RESULT_CYCLES = 1130
 TIMEOUT_LIMIT = 16384
 GO_HOLD = 2048
 GROUP_MARGIN = 400
@@ -140,7 +142,7 @@ def lockstep(events, config, enable_writes, gives_result=lambda members, symbol:
         discarded = last_group == (bootstrap_count, index)
         groups.append((now, members, index, discarded))
         if members and not discarded and gives_result(members, index):
-            result_until = now + PROGRESS_CYCLES
+            result_until = now + RESULT_CYCLES + PROGRESS_CYCLES
         last_group = (bootstrap_count, index)
         for k in range(BRANCHES):
             waiting[k] = None

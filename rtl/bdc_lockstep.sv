@@ -182,8 +182,7 @@ module bdc_lockstep (
     end
   end
 
-  // Results of the current bootstrap, counted from the prof_go of the
-  // group that gave one. The hold-off count is the time since that prof_go.
+  // time since the current bootstrap's last result
   clock_gate u_result_gate (
     .clk(clk),
     .enable(promote || group_result || result_recent || !rst_n),
@@ -197,7 +196,7 @@ module bdc_lockstep (
     end else if (promote) begin
       since_result <= {1'b1, {PROGRESS_BITS{1'b0}}};
     end else if (group_result && group_current) begin
-      since_result <= (PROGRESS_BITS + 1)'(hold);
+      since_result <= '0;
     end else begin
       since_result <= since_result + 1'b1;
     end
