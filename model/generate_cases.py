@@ -1,6 +1,8 @@
 """Writes tests/cases/: tuner files and the model's expected results, then checks the model."""
 
 import argparse
+import functools
+import multiprocessing
 import pathlib
 import sys
 from fractions import Fraction
@@ -661,8 +663,9 @@ def search_falsestart():
 
 # The earlystart case puts tuner 3 EARLY_LEAD samples ahead of the others,
 # more than GO_TIMEOUT cycles, so that branch 3's start closes alone and
-# becomes current, and the start of branches 0 to 2 replaces it when it
-# closes. Every group then holds branches 0 to 2 alone.
+# becomes current. The start of branches 0 to 2 waits, and since branch 3's
+# first group gives a result before their first profile is ready, it is
+# dropped. Every group then holds branch 3 alone.
 EARLY_LEAD = 600
 
 
@@ -673,8 +676,151 @@ def case_earlystart(rng):
     length = stimulus.length + EARLY_LEAD + TAIL
     delays = [EARLY_LEAD] * 3 + [0]
     tuners, details = make_tuners(stimulus, delays, spread_frequencies(rng), rng, length)
-    stimulus.expect = {"members": [0, 1, 2]}
+    stimulus.expect = {"members": [3]}
     return stimulus, tuners, details, top.Config(symbols=3)
+
+
+# The falseahead cases put a sync that the frame data fakes ahead of the real
+# one. Branch 1 (falseahead) or branches 1 to 3 (falseahead4) accept it 2,000
+# to 6,000 samples before the real sync's A end, so their start becomes the
+# current bootstrap, and branch 0 alone takes the real sync while that
+# bootstrap is in progress. Tuners 2 and 3 of falseahead stand for stopped
+# tuners. A tuner file cannot stop its strobes, so they carry zero samples,
+# and CTRL disables their branches. A draw seeds the frame data, and each
+# tuner's paths, SNR, frequency offset and noise come from a generator of
+# their own. --search-falseahead and --search-falseahead4 find the draws
+# again, taking each tuner's branch alone before the whole case.
+FALSEAHEAD_SEED = 8484
+FALSEAHEAD_FRAME = 12000
+FALSEAHEAD_WORDS = [0x032, 0x0D2, 0x0F6]
+FALSEAHEAD_SNR_DB = (25.0, 35.0)
+FALSEAHEAD_LEAD = (2000, 6000)
+FALSEAHEAD_DET_THRESHOLD = 2
+FALSEAHEAD_DRAW = 55
+FALSEAHEAD4_DRAW = 13749
+FALSEAHEAD_DRAWS = 50000
+SEARCH_JOBS = 4
+
+
+def falseahead_stimulus(draw):
+    stimulus = Stimulus(np.random.default_rng([FALSEAHEAD_SEED, draw]))
+    stimulus.add_frame(FALSEAHEAD_FRAME)
+    stimulus.add_bootstrap(3, 8, words=FALSEAHEAD_WORDS)
+    return stimulus, stimulus.length + TAIL
+
+
+def falseahead_tuner(stimulus, draw, k, length):
+    rng = np.random.default_rng([FALSEAHEAD_SEED, draw, k])
+    paths = channel.multipath(rng, int(rng.integers(1, 4)))
+    snr_db = float(rng.uniform(*FALSEAHEAD_SNR_DB))
+    frequency = float(rng.uniform(-300, 300))
+    tuner, detail = tuner_through(stimulus, stimulus.samples(), 0, paths, frequency, rng, length, snr_db=snr_db)
+    detail["snr_db"] = snr_db
+    return tuner, detail
+
+
+def muted_tuner(length):
+    zeros = np.zeros(length, dtype=np.int64)
+    return (zeros, zeros.copy(), [0] * length), {"delay": 0, "muted": True}
+
+
+def falseahead_layout(draw, false_branches, live):
+    stimulus, length = falseahead_stimulus(draw)
+    tuners, details = [], []
+    for k in range(4):
+        tuner, detail = falseahead_tuner(stimulus, draw, k, length) if k in live else muted_tuner(length)
+        tuners.append(tuner)
+        details.append(detail)
+    enable = sum(1 << k for k in live)
+    locks = {k: [None] if k in false_branches else [] for k in range(1, 4)}
+    stimulus.expect = {"locks": locks, "false_groups": false_branches}
+    config = top.Config(symbols=3, enable=enable, det_threshold=FALSEAHEAD_DET_THRESHOLD)
+    return stimulus, tuners, details, config
+
+
+def case_falseahead(rng):
+    return falseahead_layout(FALSEAHEAD_DRAW, [1], [0, 1])
+
+
+def case_falseahead4(rng):
+    return falseahead_layout(FALSEAHEAD4_DRAW, [1, 2, 3], [0, 1, 2, 3])
+
+
+def branch_starts(tuner, rearm_delay=branch.REARM_SAMPLES):
+    """n0 of every start that one branch accepts on its own."""
+    unit = branch.Branch(tuner[0], tuner[1], tuner[2], 3, FALSEAHEAD_DET_THRESHOLD, rearm_delay)
+    starts = []
+    while (record := unit.next_bootstrap(lambda weight, delay: None)) is not None:
+        starts.append(record["n0"])
+    return starts
+
+
+def steady_start(tuner):
+    """The branch's one start if it keeps it when the detector is rearmed earlier or later, else None."""
+    starts = branch_starts(tuner)
+    if len(starts) != 1:
+        return None
+    for rearm in (branch.REARM_SAMPLES - REARM_MARGIN, branch.REARM_SAMPLES + REARM_MARGIN):
+        if branch_starts(tuner, rearm) != starts:
+            return None
+    return starts[0]
+
+
+def falseahead_fits(draw, false_branches, live):
+    """n0 of the false start and of the real one when the draw gives the case, else None."""
+    stimulus, length = falseahead_stimulus(draw)
+    sync_end = stimulus.bootstraps[0]["start"] + bootstrap.a_end(0)
+    false_n0 = []
+    for k in false_branches:
+        tuner, detail = falseahead_tuner(stimulus, draw, k, length)
+        n0 = steady_start(tuner)
+        if n0 is None or locked_on(stimulus, [detail] * 4, k, n0) is not None:
+            return None
+        if not FALSEAHEAD_LEAD[0] <= sync_end - n0 <= FALSEAHEAD_LEAD[1] or n0 >= FALSEAHEAD_FRAME:
+            return None
+        if false_n0 and abs(n0 - false_n0[0]) > START_ERROR:
+            return None
+        false_n0.append(n0)
+    tuner, detail = falseahead_tuner(stimulus, draw, 0, length)
+    n0 = steady_start(tuner)
+    if n0 is None or locked_on(stimulus, [detail] * 4, 0, n0) != (0, 0):
+        return None
+
+    # The whole case. The false start must give no result for any symbol, so
+    # that the rule of release 2.3, which keeps all three of its groups,
+    # gives no result at all.
+    stimulus, tuners, details, config = falseahead_layout(draw, false_branches, live)
+    _, records, groups = top.run_case(tuners, config)
+    for j in range(config.symbols):
+        profiles = [records[k][0]["profiles"][j] for k in false_branches]
+        if top.outcome(profiles, [records[k][0]["weight"] for k in false_branches], config)["result"]:
+            return None
+    if not groups or not all(g["robust"] and not g["discarded"] for g in groups):
+        return None
+    false_groups = [g for g in groups if 0 not in g["members"]]
+    real_groups = [g for g in groups if 0 in g["members"]]
+    if any(g["members"] != false_branches or g["result"] for g in false_groups):
+        return None
+    if [(g["members"], g["symbol"], g["result"], g["bits"]) for g in real_groups] != \
+            [([0], j, True, word) for j, word in enumerate(FALSEAHEAD_WORDS, start=1)]:
+        return None
+    return false_n0, n0, len(false_groups)
+
+
+def search_falseahead(false_branches, live, name):
+    fits = functools.partial(falseahead_fits, false_branches=false_branches, live=live)
+    with multiprocessing.Pool(SEARCH_JOBS) as pool:
+        for draw, found in enumerate(pool.imap(fits, range(FALSEAHEAD_DRAWS), chunksize=8)):
+            if found is None:
+                continue
+            false_n0, n0, count = found
+            print(f"draw {draw}: branches {false_branches} take n0 {false_n0}, branch 0 n0 {n0}, "
+                  f"{count} groups of the false start")
+            print(f"{name} = {draw}")
+            return 0
+    print(f"no draw below {FALSEAHEAD_DRAWS} meets the case's needs")
+    return 1
+
 
 CASES = {
     "workload": (1101, case_workload,
@@ -731,11 +877,19 @@ CASES = {
                 "one bootstrap of four signaling symbols on tuners 0 to 2, noise only on tuner 3"),
     "earlystart": (8282, case_earlystart,
                    f"one bootstrap; tuner 3 {EARLY_LEAD} samples ahead of the others, so that branch 3's lone start "
-                   f"becomes current and the others' start replaces it"),
+                   f"becomes current and, since its groups give results, keeps the bootstrap"),
     "falsestart": (FALSESTART_SEED, case_falsestart,
                    f"3,000 samples of noise, then one bootstrap at {FALSESTART_SNR_DB:.0f} dB SNR through one path; "
                    f"tuner 3 stops for {FALSESTART_IDLE} cycles in the sync symbol, and branch 3 misses the sync and "
                    f"takes a later start"),
+    "falseahead": (FALSEAHEAD_SEED, case_falseahead,
+                   f"draw {FALSEAHEAD_DRAW}: {FALSEAHEAD_FRAME:,} samples of frame data, then one bootstrap of three "
+                   f"signaling symbols at 25 to 35 dB SNR; branch 1 takes a sync in the frame data ahead of the real "
+                   f"one, which branch 0 takes alone; tuners 2 and 3 carry zero samples in place of a stopped tuner "
+                   f"and their branches are disabled"),
+    "falseahead4": (FALSEAHEAD_SEED, case_falseahead4,
+                    f"draw {FALSEAHEAD4_DRAW}: as falseahead with every tuner live and every branch enabled; "
+                    f"branches 1 to 3 take the same sync in the frame data, and branch 0 alone takes the real one"),
 }
 
 
@@ -773,6 +927,9 @@ def expected_lines(name, description, seed, stimulus, details, config, branches,
     for k, d in enumerate(details):
         if not stimulus.bootstraps or d.get("silent"):
             lines.append(f"# tuner {k}: noise only")
+            continue
+        if d.get("muted"):
+            lines.append(f"# tuner {k}: muted, every sample (0, 0)")
             continue
         paths = ", ".join(f"{delay}:{abs(g):.2f}" for delay, g in d["paths"])
         lines.append(f"# tuner {k}: delay {d['delay']}, frequency {d['frequency']:+.0f} Hz, "
@@ -816,7 +973,7 @@ def expected_lines(name, description, seed, stimulus, details, config, branches,
         lines.append(f"det {k} {r['start']} {r['metric']}")
 
     for k, b in enumerate(branches):
-        lines.append(f"reject {k} {b.rejects_before_first}")
+        lines.append(f"reject {k} {rejected_count(b)}")
 
     for b in range(max((len(r) for r in records), default=0)):
         offsets = " ".join(str(r[b]["offset"]) if b < len(r) else "-" for r in records)
@@ -901,6 +1058,10 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
             continue
         sources = {locks[k][b] for k, b in g["records"].items()}
         source = sources.pop() if len(sources) == 1 else None
+        if source is None and set(g["members"]) <= set(expect.get("false_groups", [])):
+            print(f"  symbol {g['symbol']} of the false start: peak/mean {g['ratio']:.1f}, branches {g['members']}")
+            checks.expect(not g["result"], f"{name}: the false start's group of symbol {g['symbol']} gives a result")
+            continue
         sent = None
         if source is not None and source[1] == 0:
             sent = stimulus.bootstraps[source[0]]["words"][g["symbol"] - 1]
@@ -944,10 +1105,15 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
               f"inverse {errors['inverse']:.2f} LSB")
 
 
+def rejected_count(unit):
+    """Candidates that the branch rejects over the whole case, which STATE bits 23:16 count."""
+    return sum(1 for _, _, passed in unit.detector.decisions if not passed)
+
+
 def summary_of(branches, records, groups):
     dets = [(k, r["n0"], r["metric"], r.get("weight"), r.get("delay"), tuple(r["captures"]))
             for k, rs in enumerate(records) for r in rs]
-    rejects = [b.rejects_before_first for b in branches]
+    rejects = [(b.rejects_before_first, rejected_count(b)) for b in branches]
     return dets, rejects, top.group_summary(groups)
 
 
@@ -960,6 +1126,8 @@ def main():
     parser.add_argument("--search-restart", action="store_true", help="find RESTART_SNR_DB and write nothing")
     parser.add_argument("--search-falsestart", action="store_true",
                         help="find FALSESTART_DRAW, FALSESTART_STOP and FALSESTART_LOCK and write nothing")
+    parser.add_argument("--search-falseahead", action="store_true", help="find FALSEAHEAD_DRAW and write nothing")
+    parser.add_argument("--search-falseahead4", action="store_true", help="find FALSEAHEAD4_DRAW and write nothing")
     args = parser.parse_args()
     if args.search_edges:
         search_edges()
@@ -968,6 +1136,10 @@ def main():
         return search_restart()
     if args.search_falsestart:
         return search_falsestart()
+    if args.search_falseahead:
+        return search_falseahead([1], [0, 1], "FALSEAHEAD_DRAW")
+    if args.search_falseahead4:
+        return search_falseahead([1, 2, 3], [0, 1, 2, 3], "FALSEAHEAD4_DRAW")
 
     checks = Checks(quiet=True)
     out = pathlib.Path(args.out)

@@ -383,7 +383,7 @@ module bdc_bootstrap_cases;
   // ---------------------------------------------------------------------
   // falsestart: tuner 3 stops in the sync symbol and branch 3 takes a later
   // A part for a sync, alone and long after the others' start; then tuner 3
-  // ahead of the others by more than GO_TIMEOUT
+  // ahead of the others by more than GO_TIMEOUT, and the falseahead cases
 
   task automatic run_falsestart();
     kielce_bdc_tb.partial_groups = 1'b1;
@@ -405,9 +405,26 @@ module bdc_bootstrap_cases;
     kielce_bdc_tb.check.compare_top(ADDR_DET, "falsestart: starts at the end");
 
     // Tuner 3 600 samples ahead, from its own reset: branch 3's lone start
-    // becomes current and the others' start replaces it.
+    // becomes current, its first group gives a result, and the others' start
+    // is dropped.
     kielce_bdc_tb.partial_groups = 1'b1;
     run_lockstep_case("earlystart");
+    kielce_bdc_tb.partial_groups = 1'b0;
+
+    run_falseahead();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // falseahead, falseahead4: branch 1, or branches 1 to 3 together, take a
+  // sync in the frame data 2,000 to 6,000 samples ahead of the real one,
+  // which branch 0 takes alone. The false start becomes current and gives
+  // no result, and the real start must replace it when branch 0's first
+  // profile is ready. Each case runs from its own reset.
+
+  task automatic run_falseahead();
+    kielce_bdc_tb.partial_groups = 1'b1;
+    run_lockstep_case("falseahead");
+    run_lockstep_case("falseahead4");
     kielce_bdc_tb.partial_groups = 1'b0;
   endtask
 
