@@ -257,16 +257,19 @@ bench_status_spoilt-%:
 # repeat rule alone, caught by a stream that starts inside a bootstrap;
 # release 2.3's silence rule alone, Z < 64 and the repeat terms that count
 # nothing for a zero sample undone together; release 2.3's lockstep alone,
-# with every new start promoted when its window closes.
+# with every new start promoted when its window closes; the wait of a start
+# that closes while the current bootstrap is in progress alone, such a start
+# decided at once as in release 2.3.
 # The PN order and the decoder are caught by their unit benches, which
 # build in a few minutes.
-MEND_SPOIL_SETS := fall zero queue repeat silence lone
+MEND_SPOIL_SETS := fall zero queue repeat silence lone ahead
 MEND_SPOIL_SET_fall := fall_check
 MEND_SPOIL_SET_zero := zero_rule timeout_limit membership
 MEND_SPOIL_SET_queue := queue rearm
 MEND_SPOIL_SET_repeat := repeat_rule
 MEND_SPOIL_SET_silence := silence
 MEND_SPOIL_SET_lone := false_start
+MEND_SPOIL_SET_ahead := false_ahead
 
 MEND_SPOIL_RUNS_fall_check := a321
 MEND_SPOIL_RUNS_zero_rule := mute
@@ -277,6 +280,7 @@ MEND_SPOIL_RUNS_membership := stale
 MEND_SPOIL_RUNS_repeat_rule := latestart
 MEND_SPOIL_RUNS_silence := retune
 MEND_SPOIL_RUNS_false_start := falsestart
+MEND_SPOIL_RUNS_false_ahead := falseahead
 
 MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
 MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: branch 0 register 2 reads 00050130, expected 00000100 under mask ffffff00'
@@ -287,6 +291,7 @@ MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between star
 MEND_SPOIL_membership_stale := '^BENCH FAIL result symbol 1 bits 36, expected bits 165'
 MEND_SPOIL_silence_retune := '^BENCH FAIL retune: DET0 shows a start at tuner sample [0-9]+, before the sync.s A ends at 14567 \(a start in the silence\)'
 MEND_SPOIL_false_start_falsestart := '^BENCH FAIL falsestart: 0 results, expected 3 '
+MEND_SPOIL_false_ahead_falseahead := '^BENCH FAIL falseahead: 0 results, expected 3 '
 MEND_SPOIL_repeat_rule_latestart := '^BENCH FAIL profile path: beat 0 of stream 0 sums to [0-9]+ [0-9]+, which no group of weights gives'
 MEND_SPOIL_pn_order_reference := '^BENCH FAIL PN sign: case 6 symbol 0 carrier 2 \(bin 2\) has sign -1, expected 1'
 MEND_SPOIL_decoder_decoder := '^BENCH FAIL decoder: SIGNAL_BITS 1 bin 1: bits 000, expected 001'
