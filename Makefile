@@ -4,6 +4,8 @@ THREADS ?= 4
 BUILD := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+# the synthesis script reads the kit's folder from the environment
+export PDK_ROOT FLOW_HOME
 PYTHON_EXE ?= /opt/eda/bin/python
 
 .DEFAULT_GOAL := bdc_branch
