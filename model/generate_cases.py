@@ -688,7 +688,8 @@ def case_earlystart(rng):
 # tuners. A tuner file cannot stop its strobes, so they carry zero samples,
 # and CTRL disables their branches. A draw seeds the frame data, and each
 # tuner's paths, SNR, frequency offset and noise come from a generator of
-# their own. --search-falseahead and --search-falseahead4 find the draws
+# their own. FALSEAHEAD_DRAW and FALSEAHEAD4_DRAW are the first draws from 0
+# up that fit, and --search-falseahead and --search-falseahead4 find them
 # again, taking each tuner's branch alone before the whole case.
 FALSEAHEAD_SEED = 8484
 FALSEAHEAD_FRAME = 12000
