@@ -276,7 +276,7 @@ MEND_SPOIL_RUNS_zero_rule := mute
 MEND_SPOIL_RUNS_timeout_limit := timeout
 MEND_SPOIL_RUNS_queue := burst
 MEND_SPOIL_RUNS_rearm := stale stale4
-MEND_SPOIL_RUNS_membership := stale
+MEND_SPOIL_RUNS_membership := falseahead
 MEND_SPOIL_RUNS_repeat_rule := latestart
 MEND_SPOIL_RUNS_silence := retune
 MEND_SPOIL_RUNS_false_start := falsestart
@@ -288,7 +288,17 @@ MEND_SPOIL_timeout_limit_timeout := '^BENCH FAIL profile hold: branch 1 captures
 MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 00000000 with the bursts, 01bf015f with even strobes'
 MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, expected 00000002'
 MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between starts 0 \(00390155\) and 1'
-MEND_SPOIL_membership_stale := '^BENCH FAIL result symbol 1 bits 36, expected bits 165'
+MEND_SPOIL_membership_falseahead := '^BENCH FAIL falseahead: 1 results, expected 3 '
+
+# Listed misses: runs that once caught a copy and no longer do. Each must
+# still pass on the copy, so that a run that catches it again fails here and
+# its entry is moved back. With release 2.4's lockstep the membership copy
+# gives stale's results as the RTL does (CI check ci17). In the part with
+# the second sync lost, the second start closes just after CTRL enables
+# branch 3, which is still a member of the first bootstrap, so the start
+# waits, and branch 3's old profile forms a group of the first bootstrap
+# that repeats its symbol 1 and is discarded, with or without the rule.
+MEND_SPOIL_MISSES_membership := stale
 MEND_SPOIL_silence_retune := '^BENCH FAIL retune: DET0 shows a start at tuner sample [0-9]+, before the sync.s A ends at 14567 \(a start in the silence\)'
 MEND_SPOIL_false_start_falsestart := '^BENCH FAIL falsestart: 0 results, expected 3 '
 MEND_SPOIL_false_ahead_falseahead := '^BENCH FAIL falseahead: 0 results, expected 3 '
@@ -329,6 +339,11 @@ bench_mend_spoilt-%:
 	$(foreach spoil,$(MEND_SPOIL_SET_$*),$(foreach run,$(MEND_SPOIL_RUNS_$(spoil)),\
 	  $(call spoilt_run,bench_mend_spoilt-$(spoil)-$(run),mend_$*,$(run),\
 	  $(or $(MEND_SPOIL_$(spoil)_$(run)),$(error bench_mend_spoilt: no line given for $(spoil) in $(run)))) && )) true
+	$(foreach spoil,$(MEND_SPOIL_SET_$*),$(foreach run,$(MEND_SPOIL_MISSES_$(spoil)),\
+	  python3 scripts/run_check.py --name bench_mend_spoilt-$(spoil)-$(run)-listed-miss \
+	  --log $(SPOIL_DIR)/mend_$*/$(run)_miss.log --timeout $(BENCH_TIMEOUT) --pass '^BENCH PASS' --fail '^BENCH FAIL' \
+	  -- $(SPOIL_DIR)/mend_$*/tb/run.sh --build $(abspath $(SPOIL_DIR)/mend_$*)/build $(run) && \
+	  echo "bench_mend_spoilt-$(spoil)-$(run): listed miss, the run passes on the copy" && )) true
 
 bench_mend_spoilt-pn_order:
 	$(call spoilt_tree,mend_pn_order,mend_pn_order)
