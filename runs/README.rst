@@ -558,6 +558,51 @@ SRAM macros.
      - 1,438 (branch)
      - 0
      - as w4
+   * - w6, release 2.4: the lockstep's waiting start (RTL of 83f131e), eight threads
+     - bdc_branch, kielce_bdc
+     - GDS (branch's final DEF as release 2.3's); sign-off slack and electrical pass on the top
+     - top +0.319 (sign-off +0.457)
+     - 0.000
+     - top +0.095 (sign-off +0.123)
+     - 1,438 (branch)
+     - 0
+     - as w4
+   * - w7, release 2.4: results counted from res_valid (RTL of 49ec9ca), eight threads
+     - bdc_branch, kielce_bdc
+     - GDS (top's final DEF 99a16ed6f95b); sign-off slack and electrical pass on the top; make measure
+     - top +0.306 (sign-off +0.454); flat +0.218
+     - 0.000
+     - top +0.115 (sign-off +0.107); flat +0.069 (fast)
+     - 1,438 (branch)
+     - 0
+     - as w4
+   * - d1, signoff --only lock,design,bench,coverage,mutants on the top, clean clone of 49ec9ca
+     - kielce_bdc
+     - bench, coverage and mutants pass (27 of 30, 14 of 20)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - 24, release 2.4: make signoff on a clean checkout of c6792af, empty build folder and HOME
+     - bdc_branch, kielce_bdc
+     - GDS (final DEFs as w7); branch SIGNOFF PASS (29 passed), then top SIGNOFF PASS (30 passed); the project's checks pass but for the pending SRAM crossings
+     - sign-off: branch +0.071, top +0.454; flat +0.218
+     - 0.000
+     - sign-off: branch +0.115, top +0.107; flat +0.069 (fast)
+     - 1,438 (branch)
+     - 0
+     - as w4
+   * - ci17, CI on a clean clone of a5fd8bd, beside run 24
+     - bdc_branch, kielce_bdc
+     - GDS; exit 2 after 147 min (the membership copy not caught by stale; mended in 5496d4a, the rest run apart)
+     - as w7
+     - 0.000
+     - as w7
+     - 1,438 (branch)
+     - 0
+     - as w4
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -587,6 +632,8 @@ CI after release 2.0, with no new layout.
 ci12, 21 and ci13.
 ``2026-12-26-release-2.3.rst`` records runs w1 to w5, ci14, 22, 23, ci15 and
 ci16 of release 2.3.
+``2026-12-26-release-2.4.rst`` records runs w6, w7, d1, 24 and ci17 of
+release 2.4.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

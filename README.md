@@ -11,49 +11,50 @@ combiner lanes (`bdc_pkg::POINTS = 2`).
 
 ![The block from its GDS: four branches, each with its SRAM column (blue), logic channels and cleared side channels, and the top's strip along the north edge](doc/images/kielce_bdc_layout.png)
 
-**Release 2.3.** Release 2.3 is a full-layer revision of both levels. The detector no longer takes a muted tuner's silence after a live signal for a sync, and one branch's false start no longer costs the other branches their groups (review cases B4 and B8). The branch is now synthesized as the best of four draws ([tools/README.rst](tools/README.rst)). The release notes are in [doc/release-2.3.rst](doc/release-2.3.rst), the run record in [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst), the integration notes in [doc/integration.rst](doc/integration.rst); release 2.2's are in [doc/release-2.2.rst](doc/release-2.2.rst).
+**Release 2.4.** Release 2.4 revises the top's layout. A false start that a branch takes in frame data ahead of a bootstrap no longer takes the bootstrap that another branch finds (review case B8): a start that closes while a bootstrap is in progress waits for its first profile and replaces that bootstrap only if it has given no result for 131,072 cycles. The branch's RTL is unchanged, and its layout is release 2.3's. The release notes are in [doc/release-2.4.rst](doc/release-2.4.rst), the run record in [runs/2026-12-26-release-2.4.rst](runs/2026-12-26-release-2.4.rst), the integration notes in [doc/integration.rst](doc/integration.rst); release 2.3's are in [doc/release-2.3.rst](doc/release-2.3.rst).
 
-The release's sign-off is run 23: `make signoff THREADS=8` on a clean checkout of d68a02f with an empty build folder and HOME. It built both levels to GDS (final DEFs: branch `9ff482de5e83…`, top `5fe6c152a9c6…`, as in the work run w5 and the first release run 22) with the hand-off views, whose check passed, signed off the branch and then the top, and ran the project's checks. Both levels give **SIGNOFF PASS**. The branch passes 29 checks: setup +0.071 ns, hold +0.115 ns, workload power 18.21 mW against the goal of 18.6 mW, its twelve bench runs, coverage, mutants (27 of 30 and 17 of 20), equivalence, DRC, LVS and IR drop. The top passes 30: setup +0.516 ns, hold +0.078 ns, its own workload power 13.63 mW against the goal of 13.8 mW (86.47 mW with its branches), its twelve bench runs, coverage, mutants (27 of 30 and 14 of 20), the gate-level runs, equivalence, DRC, LVS, levels, IR drop and electrical. Run 22 had signed off the same DEFs but ran the top beside the branch, so it left the top without a single PASS line (run record). The plan's SRAM crossing count stays in `signoff/pending`, and flat setup and skew stay short of release 1.1's figures (below).
+The release's sign-off is run 24: `make signoff THREADS=8` on a clean checkout of c6792af with an empty build folder and HOME. It built both levels to GDS (final DEFs: branch `9ff482de5e83…`, release 2.3's, and top `99a16ed6f95b…`, as in the work run w7) with the hand-off views, whose check passed, signed off the branch and then the top, and ran the project's checks, which pass but for the pending SRAM crossing count. The branch gives **SIGNOFF PASS** with 29 checks passed: setup +0.071 ns, hold +0.115 ns, workload power 18.21 mW against the goal of 18.6 mW, its twelve bench runs (100 s), coverage, mutants (27 of 30 and 17 of 20), equivalence, DRC, LVS and IR drop. The top gives **SIGNOFF PASS** with 30 checks passed: setup +0.454 ns, hold +0.107 ns, its own workload power 13.71 mW against the goal of 13.8 mW (86.55 mW with its branches), its twelve bench runs (139 s), coverage, mutants (27 of 30 and 14 of 20, the survivors of release 2.3's draw), the gate-level runs, equivalence, DRC, LVS with the signed-off branch as a black box, levels, IR drop and electrical. The plan's SRAM crossing count stays in `signoff/pending`, and flat setup and the insertion delay stay short of release 1.1's figures (below).
 
 ## Targets and measured results
 
-| Target | Limit | Release 2.3 (run 23) | Release 2.2 (runs 20 and 21) | From |
+| Target | Limit | Release 2.4 (run 24) | Release 2.3 (run 23) | From |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | branch **PASS** (29 passed); top **PASS** (30 passed) | branch **OPEN** (run 21: 28 passed; goals); top **OPEN** (29 passed; levels) | sign-off |
-| Setup, slow corner with OCV, both modes | met | branch +0.071 ns, top +0.516 ns; flat +0.218 ns, shift +6.283 ns | branch +0.064 ns, top +0.317 ns; flat +0.205 ns | sign-off slack; `make measure` |
-| Flat setup against release 1.1 | at least +0.275 ns | +0.218 ns, short (open) | +0.205 ns | `make measure` |
-| Hold, slow and fast corners, both modes | met | branch +0.115 ns, top +0.078 ns; flat +0.102 ns (fast) | branch +0.097 ns, top +0.130 ns; flat +0.105 ns | sign-off slack; `make measure` |
-| Skew over every flop and SRAM clock pin, both levels | 0.7 ns; 0.566 ns against release 1.1 | 0.596 ns, 2.726 to 3.322 ns (over release 1.1's 0.566, open) | 0.631 ns | `make clock_arrival` |
-| Insertion delay | 5.1 ns; 3.360 ns against release 1.1 | 3.322 ns | 3.352 ns | `make clock_arrival` |
-| Hold buffers | under 2% of cell area | 1.665% (34,417 of 2,066,505 um²) | 1.096% | `make hold_buffers` |
-| Static IR drop | 1.5% in each level | branch and top pass (sign-off ir, static) | branch and top pass | sign-off ir |
-| Workload power | branch at most 18.6 mW, top's own at most 13.8 mW (goals) | branch 18.21 mW, top's own 13.63 mW (86.47 mW with its branches): both goals met | branch 19.07 mW (open); top's own 13.22 mW (89.50 mW with its branches) | sign-off power; goals |
-| DRC and LVS | clean | both levels clean; the kit's SRAMs are not checked inside, density was not checked | clean | sign-off drc, lvs |
-| Equivalence | proved | both levels proved (equiv); sign-off rtl leaves 170 of 11,355 compare points of the branch (the detector's energy) and 143 of 8,242 of the top to random cycles | branch equiv proved, rtl with 168 compare points left to random cycles; top proved | sign-off rtl, equiv |
-| Scan shift through every chain | passes | passes (20 chains, 14,911 flops; branch 4 chains, 3,074 flops) | passes | `make scan_sim` |
-| No control output unknown after reset | passes | passes, from X and four random starts | passes | `make xcheck` |
+| Sign-off | SIGNOFF PASS at every level | branch **PASS** (29 passed); top **PASS** (30 passed) | branch **PASS** (29 passed); top **PASS** (30 passed) | sign-off |
+| Setup, slow corner with OCV, both modes | met | branch +0.071 ns, top +0.454 ns; flat +0.218 ns, shift +5.948 ns | branch +0.071 ns, top +0.516 ns; flat +0.218 ns, shift +6.283 ns | sign-off slack; `make measure` |
+| Flat setup against release 1.1 | at least +0.275 ns | +0.218 ns, short (open) | +0.218 ns, short (open) | `make measure` |
+| Hold, slow and fast corners, both modes | met | branch +0.115 ns, top +0.107 ns; flat +0.069 ns (fast; +0.105 ns between registers) | branch +0.115 ns, top +0.078 ns; flat +0.102 ns (fast) | sign-off slack; `make measure` |
+| Skew over every flop and SRAM clock pin, both levels | 0.7 ns; 0.566 ns against release 1.1 | 0.560 ns, 2.804 to 3.365 ns (meets release 1.1's 0.566 ns) | 0.596 ns, 2.726 to 3.322 ns (over release 1.1's 0.566, open) | `make clock_arrival` |
+| Insertion delay | 5.1 ns; 3.360 ns against release 1.1 | 3.365 ns (5 ps over release 1.1's 3.360 ns, open) | 3.322 ns | `make clock_arrival` |
+| Hold buffers | under 2% of cell area | 1.564% (32,364 of 2,069,810 um²) | 1.665% (34,417 of 2,066,505 um²) | `make hold_buffers` |
+| Static IR drop | 1.5% in each level | branch and top pass (sign-off ir, static) | branch and top pass (sign-off ir, static) | sign-off ir |
+| Workload power | branch at most 18.6 mW, top's own at most 13.8 mW (goals) | branch 18.21 mW, top's own 13.71 mW (86.55 mW with its branches): both goals met | branch 18.21 mW, top's own 13.63 mW (86.47 mW with its branches): both goals met | sign-off power; goals |
+| DRC and LVS | clean | both levels clean; the kit's SRAMs are not checked inside, density was not checked | both levels clean; the kit's SRAMs are not checked inside, density was not checked | sign-off drc, lvs |
+| Equivalence | proved | both levels proved (equiv); sign-off rtl leaves 170 of 11,355 compare points of the branch (the detector's energy) and 142 of 8,311 of the top to random cycles | both levels proved (equiv); sign-off rtl leaves 170 of 11,355 compare points of the branch (the detector's energy) and 143 of 8,242 of the top to random cycles | sign-off rtl, equiv |
+| Scan shift through every chain | passes | passes (20 chains, 14,934 flops; branch 4 chains, 3,074 flops) | passes (20 chains, 14,911 flops; branch 4 chains, 3,074 flops) | `make scan_sim` |
+| No control output unknown after reset | passes | passes, from X and four random starts | passes, from X and four random starts | `make xcheck` |
 | Capture to last profile point (bench workload) | 50,000 cycles at two points | 30,499 | 30,499 | sign-off bench (goal) |
-| Die area | 6,942,800 um² (top), 1,551,400 um² (branch) | 6,942,763 um²; 1,551,350 um² | same | sign-off goals |
-| Channels between branches | at most 25 um | 24.56 um (three) | 24.56 um | `make check_floorplan-kielce_bdc` |
-| Branch utilization after scan | 62% | 61.5% | 61.3% | `make utilization-bdc_branch` |
-| Signals past each SRAM section | the router's tracks there: 468, 481, 481, 474 | 37, 437, 553 (open), 282 | 41, 395, 530 (open), 249 | `make sram_crossings` |
-| Branch port budgets from the top's arrivals | built and confirmed | all 23 groups covered, 2.059 ns left inside the branch (`sts_valid`) | all 23, 3.093 ns | `make budgets` |
-| Cells | about 112,000 | synthesized branch 22,558 (4 of them), top 13,214 | synthesized branch 22,484 (4 of them), top 13,139 | sign-off size |
-| Bench, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 | branch: 12 runs pass (79 s), coverage and mutants pass (27 of 30, 17 of 20); top: 12 runs pass (106 s), coverage passes, mutants 27 of 30 and 14 of 20; `make bench_more`: 30 runs pass (CI pre-check ci15) | branch 11 runs, 98.4/98.4%, 27 and 17; top 12 runs, 97.6/97.7%, 27 and 14 | sign-off |
+| Die area | 6,942,800 um² (top), 1,551,400 um² (branch) | 6,942,763 um²; 1,551,350 um² | 6,942,763 um²; 1,551,350 um² | sign-off goals |
+| Channels between branches | at most 25 um | 24.56 um (three) | 24.56 um (three) | `make check_floorplan-kielce_bdc` |
+| Branch utilization after scan | 62% | 61.5% | 61.5% | `make utilization-bdc_branch` |
+| Signals past each SRAM section | the router's tracks there: 468, 481, 481, 474 | 37, 437, 553 (open), 282 | 37, 437, 553 (open), 282 | `make sram_crossings` |
+| Branch port budgets from the top's arrivals | built and confirmed | all 23 groups covered, 2.609 ns left inside the branch (`sts_valid`) | all 23 groups covered, 2.059 ns left inside the branch (`sts_valid`) | `make budgets` |
+| Cells | about 112,000 | synthesized branch 22,558 (4 of them), top 13,444 | synthesized branch 22,558 (4 of them), top 13,214 | sign-off size |
+| Bench, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 | branch: 12 runs pass (100 s), coverage and mutants pass (27 of 30, 17 of 20); top: 12 runs pass (139 s), coverage passes, mutants 27 of 30 and 14 of 20 | branch: 12 runs pass (79 s), coverage and mutants pass (27 of 30, 17 of 20); top: 12 runs pass (106 s), coverage passes, mutants 27 of 30 and 14 of 20; `make bench_more`: 30 runs pass (CI pre-check ci15) | sign-off |
 
 ## What is open
 
-- Against release 1.1's figures: flat setup +0.218 ns (+0.275 ns) and skew 0.596 ns (0.566 ns). The plan's SRAM crossing count, 553 against 481 tracks, stays in `signoff/pending`.
-- Review cases (doc/design_review.rst): B9, a late n0 lets the next symbol's C into the repeat sum; B10, `GO_TIMEOUT`'s reset value is shorter than the capture spread that the plan allows. With the lockstep of release 2.3, `GO_TIMEOUT` is also the window in which the branches' sync starts join, so the processor must set it for that spread.
-- A branch that alone finds a bootstrap within 131,072 cycles of the last group of the one before, while the other members miss it, loses that bootstrap's profiles (interface, Profile lockstep). A false start within `GO_TIMEOUT` cycles ahead of the real syncs joins them, and its profiles join the groups of their symbol index.
-- The repeat rule separates signaling symbols from syncs only at `DET_THRESHOLD` 8 and above: at 8 two late starts in 2,800 took a signaling symbol in the model's study (one at a repeat share of exactly 8.00), at 3 (the `weak` and `restart` cases) 465 of 840.
+- Against release 1.1's figures: flat setup +0.218 ns (+0.275 ns) and insertion 3.365 ns (3.360 ns); the skew window, 0.560 ns, now meets its 0.566 ns. The plan's SRAM crossing count, 553 against 481 tracks, stays in `signoff/pending`.
+- Review cases (doc/design_review.rst): B9, a late n0 lets the next symbol's C into the repeat sum; B10, `GO_TIMEOUT`'s reset value is shorter than the capture spread that the plan allows. `GO_TIMEOUT` is also the window in which the branches' sync starts join, and a tuner more than `GO_TIMEOUT` cycles ahead of the others keeps a bootstrap alone, so the processor must set it for that spread.
+- A false start less than `GO_TIMEOUT` cycles ahead of the real syncs still opens the start that they join, so its profiles join the groups of their symbol index (review case B8, interface, Profile lockstep). A bootstrap whose groups give no result for 131,072 cycles gives way to a waiting start, which may be a false one. The bench cannot see which branches a group holds, so a case whose results do not change with the members (`earlystart`) checks the members only through the model.
+- The repeat rule separates signaling symbols from syncs only at `DET_THRESHOLD` 8 and above: at 8 two late starts in 2,800 took a signaling symbol in the model's study (one at a repeat share of exactly 8.00), at 3 (the `weak` and `restart` cases) 465 of 840. At `DET_THRESHOLD` 1 and 2 a run that starts late in a sync symbol's C can take a start anywhere after it (plan, Detector).
 - `M > 0` in the detector's rule now matters only at `DET_THRESHOLD` 0 with fewer than 64 zero samples in the window, and no run covers that alone; the spoilt copy `zero` undoes it together with `Z < 64`. The zero-sample repeat terms are caught alone only by the detector's unit bench (`repeat_zero`), not by a system run.
 - The branch's draw leaves survivors 8, 10 and 28 (all) and 94, 99 and 102 (control), as in release 2.2: 8, 94, 99 and 102 have proofs that pass (`make survivor_proofs_open`), 28 cannot be set, since both parts of S would pass 2^28, and 10 changes no output by reading of the RTL, with no proof run.
-- The survivor proofs of release 2.1's draw still run: top mutant 28's proof gave no answer with the lockstep of release 2.2 and 2.3 and is a listed miss in `tb/survivors/survivors.toml`; the other proofs pass. The survivors of release 2.2's and 2.3's draws have no proofs.
+- The survivor proofs of release 2.1's draw still run: top mutant 28's proof gives no answer within its budget with the lockstep of releases 2.2 to 2.4 and is a listed miss in `tb/survivors/survivors.toml`; the other proofs pass. The survivors of release 2.2's to 2.4's draws have no proofs.
+- `falseahead4` was not run on release 2.3's RTL, since the run stops at `falseahead`'s failure; its false start's third group, which forms only under release 2.3's rule, sits at a peak/mean of 63.87 against the threshold of 64.
 - Both levels' bench runs stay over the bench's 40 s guideline.
-- Not checked: the strict antenna deck on the GDS, the SRAMs' insides at DRC, density, scan capture, the clock gates' enables with under 1 ns of slack (review case G3). `make bench_mend_spoilt` has run set by set since release 2.3 (`silence`, `zero`, `lone`), not as one target outside CI.
+- Not checked: the strict antenna deck on the GDS, the SRAMs' insides at DRC, density, scan capture, the clock gates' enables with under 1 ns of slack (review case G3). `make bench_mend_spoilt` has run set by set since release 2.3 (`silence`, `zero`, `lone`, `ahead`), not as one target outside CI.
 
-Open items of releases 2.0 to 2.2 are in [doc/release-2.0.rst](doc/release-2.0.rst), [doc/release-2.1.rst](doc/release-2.1.rst) and [doc/release-2.2.rst](doc/release-2.2.rst).
+Open items of releases 2.0 to 2.3 are in [doc/release-2.0.rst](doc/release-2.0.rst), [doc/release-2.1.rst](doc/release-2.1.rst), [doc/release-2.2.rst](doc/release-2.2.rst) and [doc/release-2.3.rst](doc/release-2.3.rst).
 
 ## Building and testing
 
@@ -67,10 +68,10 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci16, a clean clone of release 2.3's b758af3 with an empty HOME, passed in 96 minutes alone on the machine, see [runs/2026-12-26-release-2.3.rst](runs/2026-12-26-release-2.3.rst)) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci16, a clean clone of release 2.3's b758af3, passed in 96 minutes alone; ci17, a clean clone of release 2.4's a5fd8bd beside run 24, failed after 147 minutes on one spoilt-copy check, which 5496d4a mends, and the checks that it had not started then passed in its build, see [runs/2026-12-26-release-2.4.rst](runs/2026-12-26-release-2.4.rst)) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then on the top, and the project's own checks, the survivor proofs among them; `make signoff_excerpts` writes `runs/signoff/` from its logs |
-| `make bench_mend_spoilt`, `make bench_status_spoilt` | spoilt copies of the RTL, each undoing one mend of release 2.2 or 2.3 or spoiling the `STATUS` bits, on which the named run must fail with its line |
+| `make bench_mend_spoilt`, `make bench_status_spoilt` | spoilt copies of the RTL, each undoing one mend of releases 2.2 to 2.4 or spoiling the `STATUS` bits, on which the named run must fail with its line |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and the spare cell list of both levels; fresh sessions that load and time them as the chip would |
 | `make check_route-LEVEL` | the route gate on a final database (constraints, macros, supplies, routing, slack) |
 | `make measure` | flat timing, clock arrivals, hold-buffer area, utilization, SRAM crossings, port budgets ([doc/measurements.rst](doc/measurements.rst)) |
