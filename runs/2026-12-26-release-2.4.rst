@@ -199,6 +199,9 @@ Not run or open
 Survivor proofs of run 24
 -------------------------
 
-At landing the survivor proofs, the last step of run 24, had passed for
-top mutants 7 and 23 and the clock gate proofs g6_points and g6_peak, and
-were still running the rest.
+The survivor proofs, the last step of run 24, passed: every mutant that
+is expected equal is proved equal and every one expected to differ is
+rejected, with top mutant 28 open as listed (no answer within its 300 s
+budget), and the proofs of ``make survivor_proofs_open`` and the product
+bound with its spoilt input behaved as expected. Run 24 ended with exit 0
+after 4 h 54 min.
