@@ -533,7 +533,7 @@ SRAM macros.
      - as w4
    * - 23, release 2.3: make signoff on a clean checkout of d68a02f, empty build folder and HOME
      - bdc_branch, kielce_bdc
-     - GDS (final DEFs as w5 and 22); branch SIGNOFF PASS (29 passed), then top SIGNOFF PASS (30 passed); the project's checks pass but for the pending SRAM crossings; exit 0 in 4 h 54 min
+     - GDS (final DEFs as w5 and 22); branch SIGNOFF PASS (29 passed), then top SIGNOFF PASS (30 passed); the project's checks pass but for the pending SRAM crossings
      - sign-off: branch +0.071, top +0.516; flat +0.218
      - 0.000
      - sign-off: branch +0.115, top +0.078; flat +0.102 (fast)
