@@ -158,9 +158,11 @@ def scene_events(branches, det, first_capture, symbols, bootstrap_index=0):
 
 
 def timeout_scene():
-    """Branches 0 to 2 with four symbols, branch 3 silent, GO_TIMEOUT 65,535: cycles of each prof_go."""
+    """Branches 0 to 3 take the sync, branch 3 gives no profile, four symbols, GO_TIMEOUT 65,535: cycles of
+    each prof_go."""
     config = top.Config(symbols=4, go_timeout=65535)
-    groups = top.lockstep(scene_events([0, 1, 2], 0, 100000, 4), config, [])
+    events = scene_events([0, 1, 2], 0, 100000, 4) + [(0, 2, "det", 3, 0, None)]
+    groups = top.lockstep(events, config, [])
     return [(cycle - 100000 - SYMBOL_CYCLES * (symbol - 1) - branch.PROFILE_CYCLES, sorted(members), symbol)
             for cycle, members, symbol, discarded in groups if not discarded]
 
@@ -176,33 +178,57 @@ def stale_scene(go_timeout=6000):
     return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
 
 
-def results_without(false_branches):
-    """Group outcome of a scene: only a group without the false start's branches clears the threshold."""
-    return lambda members, symbol: not set(members) & set(false_branches)
+def scene_groups(events, config):
+    groups = top.lockstep(events, config, [])
+    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
 
 
-def false_start_scene(false_det=120000, gives_result=results_without([3])):
+def groups_of(groups, record):
+    """The groups that hold one branch's bootstrap, (branch, bootstrap)."""
+    return [g for g in groups if record in g[0]]
+
+
+def false_start_scene(false_det=120000):
     """Branches 0 to 2 take the sync at 0, branch 3 misses it and takes a signaling symbol later."""
-    config = top.Config(symbols=3)
     events = scene_events([0, 1, 2], 0, 70000, 3) + scene_events([3], false_det, false_det + 70000, 3)
-    groups = top.lockstep(events, config, [], gives_result)
-    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+    return scene_groups(events, top.Config(symbols=3))
 
 
-def early_start_scene(gives_result=results_without([3])):
+def early_start_scene():
     """Branch 3 alone 12,000 cycles ahead of the others' sync, 6,000 cycles of GO_TIMEOUT."""
-    config = top.Config(symbols=3)
     events = scene_events([3], 0, 58000, 3) + scene_events([0, 1, 2], 12000, 70000, 3, 1)
-    groups = top.lockstep(events, config, [], gives_result)
-    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+    return scene_groups(events, top.Config(symbols=3))
 
 
-def false_ahead_scene(false_branches, lead, enable, gives_result=None):
+def false_ahead_scene(false_branches, lead, enable):
     """The false start's branches take a sync in frame data lead cycles ahead of branch 0's real one."""
-    config = top.Config(symbols=3, enable=enable)
     events = scene_events(false_branches, 0, 58000, 3) + scene_events([0], lead, lead + 70000, 3, 1)
-    groups = top.lockstep(events, config, [], gives_result or results_without(false_branches))
-    return [(sorted(members.items()), symbol) for _, members, symbol, discarded in groups if not discarded]
+    return scene_groups(events, top.Config(symbols=3, enable=enable))
+
+
+def later_false_scene():
+    """Branch 1's false start ahead of branch 0's real one, then branch 2's false start after it closes,
+    before branch 0's first profile; branch 3 disabled."""
+    events = (scene_events([1], 0, 58000, 3) + scene_events([0], 69000, 139000, 3, 1)
+              + scene_events([2], 141000, 211000, 3, 2))
+    return scene_groups(events, top.Config(symbols=3, enable=0x7))
+
+
+def fade_scene():
+    """Branches 0 to 2 take the sync, branch 3 a false one about two symbols later, GO_TIMEOUT 16,000:
+    every prof_go with its cycle."""
+    events = scene_events([0, 1, 2], 0, 70000, 3) + scene_events([3], 135000, 205000, 3)
+    groups = top.lockstep(events, top.Config(symbols=3, go_timeout=16000), [])
+    return [(cycle, sorted(members.items()), symbol) for cycle, members, symbol, discarded in groups
+            if not discarded]
+
+
+def held_profile_scene():
+    """Branch 0 of the real start {0, 2} is ready 500 cycles before branch 1's lone false start goes, and
+    branch 2 4,500 cycles after it."""
+    events = (scene_events([1], 0, 58000, 3) + scene_events([0], 12000, 57500, 3, 1)
+              + scene_events([2], 12000, 62500, 3, 1))
+    return scene_groups(events, top.Config(symbols=3))
 
 
 # Checks
@@ -296,8 +322,8 @@ def main():
 
     # Lockstep
     wanted = [(16384, [0, 1, 2], j) for j in range(1, 5)]
-    checks.expect(timeout_scene() == wanted, "with GO_TIMEOUT 65,535 and a silent branch every symbol goes "
-                                             "16,384 cycles after its first profile")
+    checks.expect(timeout_scene() == wanted, "with GO_TIMEOUT 65,535 and a member that gives no profile every "
+                                             "symbol goes 16,384 cycles after its first profile")
     real_limit = top.TIMEOUT_LIMIT
     top.TIMEOUT_LIMIT = 1 << 20
     groups = timeout_scene()
@@ -314,29 +340,50 @@ def main():
 
     wanted = [([(0, 0), (1, 0), (2, 0)], j) for j in range(1, 4)]
     for false_det in (20000, 120000, 190000):
-        checks.expect(false_start_scene(false_det) == wanted,
-                      f"a lone false start {false_det:,} cycles after the sync costs only its own branch")
-    real_progress = top.PROGRESS_CYCLES
-    top.PROGRESS_CYCLES = 0
-    groups = false_start_scene()
-    top.PROGRESS_CYCLES = real_progress
-    checks.expect(groups != wanted, f"when a lone start always replaces the bootstrap the scene gives {groups}")
-    groups = false_start_scene(gives_result=lambda members, symbol: False)
-    checks.expect(groups != wanted, f"when the bootstrap's groups clear no threshold the scene gives {groups}")
-    wanted = [([(3, 0)], 1)] + [([(0, 1), (1, 1), (2, 1)], j) for j in range(1, 4)]
-    checks.expect(early_start_scene() == wanted, "a lone start 12,000 cycles ahead of the sync whose group gives "
-                                                 "no result is replaced by the start of branches 0 to 2")
-    wanted = [([(3, 0)], j) for j in range(1, 4)]
-    checks.expect(early_start_scene(lambda members, symbol: True) == wanted,
-                  "a lone start 12,000 cycles ahead of the sync whose groups give results keeps the bootstrap")
+        groups = groups_of(false_start_scene(false_det), (0, 0))
+        checks.expect(groups == wanted, f"a lone false start {false_det:,} cycles after the sync costs only its "
+                                        f"own branch")
+    top.SEPARATE_STARTS = False
+    groups = groups_of(false_start_scene(), (0, 0))
+    top.SEPARATE_STARTS = True
+    checks.expect(groups != wanted, f"when a closing start replaces the earlier one the scene gives {groups}")
+    scene = early_start_scene()
+    wanted = [([(0, 1), (1, 1), (2, 1)], j) for j in range(1, 4)]
+    checks.expect(groups_of(scene, (0, 1)) == wanted and groups_of(scene, (3, 0)) == [([(3, 0)], j) for j in
+                                                                                      range(1, 4)],
+                  "a lone start 12,000 cycles ahead of the sync and the start of branches 0 to 2 each give their "
+                  "own three groups")
     wanted = [([(0, 1)], j) for j in range(1, 4)]
     for false_branches, enable in (([1], 0x3), ([1, 2, 3], 0xF)):
         for lead in (44000, 80000, 122000):
-            groups = [g for g in false_ahead_scene(false_branches, lead, enable) if (0, 1) in g[0]]
+            groups = groups_of(false_ahead_scene(false_branches, lead, enable), (0, 1))
             checks.expect(groups == wanted, f"a false start of branches {false_branches} {lead:,} cycles ahead "
                                             f"of branch 0's sync leaves branch 0 its three groups")
-    groups = [g for g in false_ahead_scene([1], 80000, 0x3, lambda members, symbol: True) if (0, 1) in g[0]]
-    checks.expect(groups != wanted, f"when the false start's groups clear the threshold branch 0 gets {groups}")
+    groups = groups_of(later_false_scene(), (0, 1))
+    checks.expect(groups == wanted, "a second false start that closes before branch 0's first profile leaves "
+                                    "branch 0 its three groups")
+    top.SEPARATE_STARTS = False
+    groups = groups_of(later_false_scene(), (0, 1))
+    top.SEPARATE_STARTS = True
+    checks.expect(groups != wanted, f"when a closing start replaces the earlier one branch 0 gets {groups}")
+    last_ready = 70000 + 2 * SYMBOL_CYCLES + branch.PROFILE_CYCLES
+    groups = [g for g in fade_scene() if (0, 0) in g[1]]
+    wanted = [([(0, 0), (1, 0), (2, 0)], j) for j in range(1, 4)]
+    checks.expect([g[1:] for g in groups] == wanted and groups[-1][0] == last_ready,
+                  "with GO_TIMEOUT 16,000 and branch 3 in a false start of its own, the start of branches 0 to 2 "
+                  "gives its three groups, each when its three profiles are ready")
+    top.SEPARATE_STARTS = False
+    groups = [g[1:] for g in fade_scene() if (0, 0) in g[1]]
+    top.SEPARATE_STARTS = True
+    checks.expect(groups != wanted, f"when a closing start replaces the earlier one the scene gives {groups}")
+    wanted = [([(0, 1), (2, 1)], j) for j in range(1, 4)]
+    groups = groups_of(held_profile_scene(), (2, 1))
+    checks.expect(groups == wanted, "a lone false start's prof_go leaves the ready profile of a member of the "
+                                    "waiting real start")
+    top.HOLD_OTHER_STARTS = False
+    groups = groups_of(held_profile_scene(), (2, 1))
+    top.HOLD_OTHER_STARTS = True
+    checks.expect(groups != wanted, f"when every branch streams on every prof_go the scene gives {groups}")
 
     # Detector and the whole chain on a clean signal
     words = [17, 200, 96]

@@ -9,11 +9,14 @@ import branch
 BRANCHES = 4
 BINS = 2048
 CYCLES_PER_SAMPLE = branch.CYCLES_PER_SAMPLE
-PROGRESS_CYCLES = 131072
-# prof_go to res_valid: the stream of 1,030 cycles and the peak search
-RESULT_CYCLES = 1130
 TIMEOUT_LIMIT = 16384
 GO_HOLD = 2048
+# The lockstep's rules, as switches that the model's checks turn off to see
+# their scenes fail: each start forms its own groups (else a closing start
+# replaces every earlier one), and a prof_go does not reach a branch that
+# another start holds.
+SEPARATE_STARTS = True
+HOLD_OTHER_STARTS = True
 GROUP_MARGIN = 400
 PROFILE_MARGIN = 2000
 
@@ -111,108 +114,120 @@ def branch_events(k, tuner, records, release, delay=0.0, profile_delay=0.0):
     return events
 
 
-def lockstep(events, config, enable_writes, gives_result=lambda members, symbol: False):
+def lockstep(events, config, enable_writes):
     """Groups that prof_go starts, in order: (cycle, members {branch: bootstrap}, symbol, discarded).
 
-    gives_result(members, symbol) tells whether a group's combined profile
-    clears the threshold, which decides a waiting start.
+    A start takes one of four tags when its window closes, and each start
+    forms its groups from its own enabled members. One time-out runs at a
+    time; while it runs, a start whose enabled members are all ready with one
+    symbol index goes at once. A prof_go reaches the group's branches and
+    every branch that no other start holds, and each branch that it reaches
+    gives up its waiting profile. A group whose symbol index is not above
+    the last one of its start is discarded.
     """
     events = sorted(events + [(cycle, 0, "enable", None, mask, None) for cycle, mask in enable_writes],
                     key=lambda event: event[:2])
     enable = config.enable
-    bootstrap_count = 0
     member = [False] * BRANCHES
-    progress_until = None
-    result_until = None
-    waiting_start = set()
+    tag = [0] * BRANCHES
+    last_group = {}
     start = None
     waiting = [None] * BRANCHES
     timeout = None
     hold_until = 0.0
-    last_group = None
     groups = []
 
-    def eligible():
+    def enabled(k):
+        return (enable >> k) & 1
+
+    def ready_of(s):
         return {k: waiting[k] for k in range(BRANCHES)
-                if waiting[k] is not None and (enable >> k) & 1 and member[k]}
+                if waiting[k] is not None and enabled(k) and member[k] and tag[k] == s}
 
-    def go(now, index):
-        nonlocal timeout, hold_until, last_group, progress_until, result_until
-        members = {k: profile[0] for k, profile in eligible().items() if profile[1] == index}
-        discarded = last_group == (bootstrap_count, index)
-        groups.append((now, members, index, discarded))
-        if members and not discarded and gives_result(members, index):
-            result_until = now + RESULT_CYCLES + PROGRESS_CYCLES
-        last_group = (bootstrap_count, index)
+    def start_members(s):
+        return [k for k in range(BRANCHES) if member[k] and tag[k] == s and enabled(k)]
+
+    def first_group(s):
+        """The group of the start's lowest ready member's symbol index, and whether it is whole."""
+        ready = ready_of(s)
+        if not ready:
+            return None, {}, False
+        symbol = ready[min(ready)][1]
+        group = {k: profile[0] for k, profile in ready.items() if profile[1] == symbol}
+        return symbol, group, sorted(group) == start_members(s)
+
+    def go(now, s, symbol, group):
+        nonlocal timeout, hold_until
+        discarded = s in last_group and symbol <= last_group[s]
+        groups.append((now, group, symbol, discarded))
+        if not discarded:
+            last_group[s] = symbol
         for k in range(BRANCHES):
-            waiting[k] = None
-        timeout = None
+            held = HOLD_OTHER_STARTS and member[k] and enabled(k) and tag[k] != s
+            if k in group or not held:
+                waiting[k] = None
+        if timeout is not None and timeout[2] == s:
+            timeout = None
         hold_until = now + GO_HOLD
-        progress_until = now + PROGRESS_CYCLES
-
-    def promote(now, joined):
-        nonlocal bootstrap_count, member, progress_until, result_until
-        bootstrap_count += 1
-        member = [k in joined for k in range(BRANCHES)]
-        progress_until = now + PROGRESS_CYCLES
-        result_until = None
-
-    def members_left():
-        return any(member[k] and (enable >> k) & 1 for k in range(BRANCHES))
 
     def close(now):
-        nonlocal start, waiting_start
+        nonlocal start
         joined = start[2]
         start = None
-        in_progress = progress_until is not None and now < progress_until
-        if in_progress and members_left():
-            waiting_start = set(joined)
-        else:
-            promote(now, joined)
+        if not SEPARATE_STARTS:
+            for k in range(BRANCHES):
+                member[k] = False
+        used = {tag[k] for k in range(BRANCHES) if member[k]}
+        new = min(s for s in range(BRANCHES) if s not in used)
+        for k in joined:
+            member[k] = True
+            tag[k] = new
+        last_group.pop(new, None)
 
-    def decide(now):
-        nonlocal waiting_start
-        if not any(waiting[k] is not None and (enable >> k) & 1 for k in waiting_start):
-            return
-        held = result_until is not None and now < result_until and members_left()
-        if not held:
-            promote(now, waiting_start)
-        waiting_start = set()
+    def wait_group():
+        s, symbol = timeout[2], timeout[3]
+        return {k: profile[0] for k, profile in ready_of(s).items() if profile[1] == symbol}
 
     def evaluate(now):
         nonlocal timeout
+        if timeout is not None and not wait_group():
+            timeout = None
         if now < hold_until:
             return
-        decide(now)
-        ready = eligible()
-        if timeout is not None and not any(profile[1] == timeout[2] for profile in ready.values()):
-            timeout = None
-        if timeout is None and ready:
-            first = min(ready.values(), key=lambda profile: profile[2])
-            timeout = (now, min(config.go_timeout, TIMEOUT_LIMIT), first[1])
+        if timeout is not None:
+            group = wait_group()
+            if sorted(group) == start_members(timeout[2]) or now >= timeout[0] + timeout[1]:
+                go(now, timeout[2], timeout[3], group)
+                return
+        for s in range(BRANCHES):
+            if timeout is not None and timeout[2] == s:
+                continue
+            symbol, group, whole = first_group(s)
+            if whole:
+                go(now, s, symbol, group)
+                return
         if timeout is None:
-            return
-        enabled = [k for k in range(BRANCHES) if (enable >> k) & 1]
-        if enabled and all(k in ready and ready[k][1] == timeout[2] for k in enabled):
-            go(now, timeout[2])
+            for s in range(BRANCHES):
+                symbol, group, whole = first_group(s)
+                if group:
+                    timeout = (now, min(config.go_timeout, TIMEOUT_LIMIT), s, symbol)
+                    return
 
     position = 0
     while True:
         upcoming = events[position][0] if position < len(events) else None
         expiry = timeout[0] + timeout[1] if timeout is not None else None
-        wake = hold_until if hold_until > 0 and timeout is None else None
+        if expiry is not None and expiry < hold_until:
+            expiry = hold_until
+        wake = hold_until if hold_until > 0 else None
         closing = start[0] + start[1] if start is not None else None
         internal = min((t for t in (expiry, wake, closing) if t is not None), default=None)
         if internal is not None and (upcoming is None or internal < upcoming):
             if internal == closing:
                 close(closing)
-                evaluate(closing)
-            elif internal == expiry:
-                go(expiry, timeout[2])
-            else:
-                evaluate(wake)
-                if hold_until == wake:
-                    hold_until = 0.0
+            if internal == wake:
+                hold_until = 0.0
+            evaluate(internal)
             continue
         if upcoming is None:
             break
@@ -228,10 +243,9 @@ def lockstep(events, config, enable_writes, gives_result=lambda members, symbol:
             elif kind == "det":
                 waiting[k] = None
                 member[k] = False
-                waiting_start.discard(k)
                 if start is not None:
                     start[2].add(k)
-                elif (enable >> k) & 1:
+                elif enabled(k):
                     start = (upcoming, min(config.go_timeout, TIMEOUT_LIMIT), {k})
             elif kind == "capture":
                 if j > 1:
@@ -251,13 +265,8 @@ def group_outcomes(tuners, records, config, delays=(0.0,) * BRANCHES, profile_de
     events = []
     for k in range(BRANCHES):
         events += branch_events(k, tuners[k], records[k], config.release, delays[k], profile_delay)
-    def gives_result(members, symbol):
-        return outcome([records[k][b]["profiles"][symbol - 1] for k, b in sorted(members.items())],
-                       [records[k][b]["weight"] for k, b in sorted(members.items())], config)["result"]
-
     groups = []
-    for cycle, members, symbol, discarded in lockstep(events, config, enable_cycles(tuners, config),
-                                                      gives_result):
+    for cycle, members, symbol, discarded in lockstep(events, config, enable_cycles(tuners, config)):
         group = {"cycle": cycle, "symbol": symbol, "members": sorted(members), "records": members,
                  "discarded": discarded}
         group["weights"] = [records[k][b]["weight"] for k, b in sorted(members.items())]

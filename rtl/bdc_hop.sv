@@ -25,8 +25,10 @@ module bdc_hop (
 
   input  logic                                  go,
   input  logic [1:0]                            go_member,
+  input  logic [1:0]                            go_stream,
   output logic                                  slice_go,
   output logic [1:0]                            slice_go_member,
+  output logic [1:0]                            slice_go_stream,
 
   input  logic [1:0]                            slice_prof_ready,
   input  logic [1:0][bdc_pkg::SYMBOL_BITS-1:0]  slice_prof_symbol,
@@ -47,6 +49,7 @@ module bdc_hop (
       response_valid <= 1'b0;
       slice_go <= 1'b0;
       slice_go_member <= '0;
+      slice_go_stream <= '0;
       prof_ready <= '0;
       prof_symbol <= '0;
       det_valid <= '0;
@@ -56,6 +59,7 @@ module bdc_hop (
       response_valid <= |slice_response_valid;
       slice_go <= go;
       slice_go_member <= go_member;
+      slice_go_stream <= go_stream;
       prof_ready <= slice_prof_ready;
       prof_symbol <= slice_prof_symbol;
       det_valid <= slice_det_valid;

@@ -100,8 +100,10 @@ module kielce_bdc (
   logic                                   prof_go;
   logic                                   group_partial;
   logic [3:0]                             prof_group;
+  logic [3:0]                             prof_stream;
   logic [1:0]                             slice_go;
   logic [3:0]                             slice_go_member;
+  logic [3:0]                             slice_go_stream;
 
   // sum chain
   logic [3:0]                             weighted_valid;
@@ -324,6 +326,7 @@ module kielce_bdc (
     .response_data(slice_response_data[0]),
     .go(slice_go[0]),
     .go_member(slice_go_member[0]),
+    .go_stream(slice_go_stream[0]),
     .prof_ready(slice_prof_ready[0]),
     .prof_symbol(slice_prof_symbol[0]),
     .det_valid(slice_det_valid[0]),
@@ -365,6 +368,7 @@ module kielce_bdc (
     .response_data(slice_response_data[1]),
     .go(slice_go[0]),
     .go_member(slice_go_member[1]),
+    .go_stream(slice_go_stream[1]),
     .prof_ready(slice_prof_ready[1]),
     .prof_symbol(slice_prof_symbol[1]),
     .det_valid(slice_det_valid[1]),
@@ -406,6 +410,7 @@ module kielce_bdc (
     .response_data(slice_response_data[2]),
     .go(slice_go[1]),
     .go_member(slice_go_member[2]),
+    .go_stream(slice_go_stream[2]),
     .prof_ready(slice_prof_ready[2]),
     .prof_symbol(slice_prof_symbol[2]),
     .det_valid(slice_det_valid[2]),
@@ -447,6 +452,7 @@ module kielce_bdc (
     .response_data(slice_response_data[3]),
     .go(slice_go[1]),
     .go_member(slice_go_member[3]),
+    .go_stream(slice_go_stream[3]),
     .prof_ready(slice_prof_ready[3]),
     .prof_symbol(slice_prof_symbol[3]),
     .det_valid(slice_det_valid[3]),
@@ -494,8 +500,10 @@ module kielce_bdc (
     .response_data(hop_response_data[0]),
     .go(prof_go),
     .go_member(prof_group[1:0]),
+    .go_stream(prof_stream[1:0]),
     .slice_go(slice_go[0]),
     .slice_go_member(slice_go_member[1:0]),
+    .slice_go_stream(slice_go_stream[1:0]),
     .slice_prof_ready(slice_prof_ready[1:0]),
     .slice_prof_symbol(slice_prof_symbol[1:0]),
     .slice_det_valid(slice_det_valid[1:0]),
@@ -524,8 +532,10 @@ module kielce_bdc (
     .response_data(hop_response_data[1]),
     .go(prof_go),
     .go_member(prof_group[3:2]),
+    .go_stream(prof_stream[3:2]),
     .slice_go(slice_go[1]),
     .slice_go_member(slice_go_member[3:2]),
+    .slice_go_stream(slice_go_stream[3:2]),
     .slice_prof_ready(slice_prof_ready[3:2]),
     .slice_prof_symbol(slice_prof_symbol[3:2]),
     .slice_det_valid(slice_det_valid[3:2]),
@@ -621,10 +631,10 @@ module kielce_bdc (
     .peak_threshold(peak_threshold),
     .signal_bits(signal_bits),
     .result_packets(result_packets),
-    .group_result(res_valid),
     .prof_go(prof_go),
     .group_partial(group_partial),
     .prof_group(prof_group),
+    .prof_stream(prof_stream),
     .group_symbol(group_symbol),
     .group_discard(group_discard),
     .group_threshold(group_threshold),
