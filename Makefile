@@ -370,7 +370,11 @@ handoff: handoff-bdc_branch handoff-kielce_bdc
 # branch and then the top (which reads the branch's run), and the project's
 # own checks across both levels. Its runs are recorded in runs/signoff.csv.
 # Each level's output goes to $(BUILD)/signoff/LEVEL.log as well.
-signoff_level = mkdir -p $(BUILD)/signoff && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --record \
+# The sign-off's cores only set how many of its jobs run at once, so a run
+# may give it more than the layout, whose results repeat only at a fixed
+# thread count.
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_level = mkdir -p $(BUILD)/signoff && $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record \
 	  --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; cat $(BUILD)/signoff/$(1).log; exit $$status
 
 signoff-%:
