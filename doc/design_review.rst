@@ -554,7 +554,7 @@ Faults of the bootstrap, the detector and the lockstep (release 2.2)
 
 After release 2.1 the cases B1 to B9 were worked through the design with
 A/321's bootstrap and the interface's strobe and lockstep rules. Release 2.2
-mends B1 to B7, and releases 2.3 and 2.4 mend B8 and the rest of B4, in the
+mends B1 to B7, and releases 2.3 to 2.5 mend B8 and the rest of B4, in the
 RTL, the plan and the interface. A reader who had no
 part in the mends then worked cases through the changed sections of the
 plan and the interface against the requirements and A/321, and found B8 to
@@ -620,8 +620,9 @@ run named below fails on that copy (``make bench_mend_spoilt``).
        the next bootstrap's result.
      - serious
      - The detector searches again once the last profile is ready; a new
-       sync drops it; the top groups only profiles of branches whose sync
-       opened or joined the current bootstrap.
+       sync drops it; the top groups a profile only with those of its own
+       start, and a group whose index is not above its start's last is
+       discarded.
      - bench ``stale`` and ``stale4``
    * - B7
      - A ``GO_TIMEOUT`` above about 37,000 cycles with one enabled tuner
@@ -636,22 +637,20 @@ run named below fails on that copy (``make bench_mend_spoilt``).
        sends ``det_valid`` more than 16,384 cycles after the opener, which
        opens a new bootstrap: the good branches' later profiles then join
        no group, and the lone branch's groups report wrong bits. A false
-       start in frame data ahead of a bootstrap becomes current, and a real
-       start that one branch alone takes while it is in progress is dropped,
-       so the bootstrap gives no result. A false start up to ``GO_TIMEOUT``
-       cycles before the real syncs opens the start that they join.
+       start in frame data ahead of a bootstrap, a second false start, or
+       a false start's lone group that clears ``PEAK_THRESHOLD`` takes the
+       place of the real start, and so does a false start while the real
+       bootstrap's symbols stay below the threshold. A false start up to
+       ``GO_TIMEOUT`` cycles before the real syncs opens the start that
+       they join.
      - serious
-     - A start opens a window of ``GO_TIMEOUT`` cycles, and the branches
-       that start in it replace the current bootstrap's members when it
-       closes. While the current bootstrap is in progress (131,072 cycles
-       from its promotion and from each of its groups) with an enabled
-       member left, the new start waits for its first ready profile and
-       replaces the bootstrap only if that has given no result in the last
-       131,072 cycles, so a false start before or during a bootstrap costs
-       only its own branches' profiles. A false start less than
-       ``GO_TIMEOUT`` cycles ahead of the real syncs still joins their start
-       (open).
-     - bench ``falsestart``, ``falseahead``
+     - Starts are kept apart. Each start groups only its own members'
+       profiles, ``prof_go`` does not reach an enabled member of another
+       start, and the discard rule applies within each start, so a false
+       start costs only its own branches' profiles and its own groups may
+       give results. A false start less than ``GO_TIMEOUT`` cycles ahead of
+       the real syncs still joins their start (open).
+     - bench ``falsestart``, ``falseahead`` and ``ownstarts``
    * - B9
      - A late n0 lets the next symbol's C, which repeats its B from
        n0 + 505 on, into the repeat sum: with n0 64 samples late a

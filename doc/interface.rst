@@ -268,7 +268,7 @@ Top registers
      - ``GO_TIMEOUT``
      - RW
      - 6000
-     - 15:0 time-out from the first ready branch to ``prof_go`` in cycles,
+     - 15:0 time-out from a start's first ready member to ``prof_go`` in cycles,
        at most 16,384 (larger values give 16,384)
    * - 0x004
      - ``SIGNAL_BITS``
@@ -381,7 +381,8 @@ when the branch's strobe loads it returns the value from before the strobe.
 ``STATUS`` bit 8 is set when a newer result replaces one that has not been
 sent. Bit 9 is set when ``prof_go`` starts a group that leaves out a branch
 that ``CTRL`` enables, which happens when ``GO_TIMEOUT`` runs out before
-that branch is ready with the group's symbol index. A group of every enabled
+that branch is ready with the group's symbol index, and when the branch is
+not a member of the group's start. A group of every enabled
 branch leaves bit 9 alone, and so does a branch that is not enabled. Both
 bits stay set until a reset, or until a write to ``STATUS`` with a 1 in the
 bit clears it. A 0 in either bit, and the other bits of the word, change
@@ -562,8 +563,8 @@ registers on both sides), every branch starts a stream of 2,048 / P beats
 P b + P - 1: point p of the beat in bits 40p+39:40p, I in the upper 20 bits,
 Q in the lower. A branch that is not ready when ``prof_go`` comes streams as
 many beats of zeros and keeps working. A branch that is ready streams its
-profile on every ``prof_go``, whether or not it is in the group, and then no
-longer has it.
+profile on every ``prof_go`` that reaches it, whether or not it is in the
+group, and then no longer has it.
 
 A branch drops a waiting profile and lowers ``prof_ready`` when it captures
 its next window. The profile of a bootstrap's last symbol waits while the
@@ -571,58 +572,50 @@ branch searches for the next sync (``STATE`` 3:0 at 0), and the branch drops
 it when it accepts a sync or when a run start comes.
 
 The top tells one bootstrap from the next by ``det_valid``. A ``det_valid``
-takes its branch out of the current bootstrap, and out of a waiting start, at
-once. A ``det_valid`` from an enabled branch opens a new start unless one is
-open. The new start stays open for ``GO_TIMEOUT`` cycles (at most 16,384,
-taken at its opening), and every branch whose ``det_valid`` comes while it is
-open joins it, the opening cycle included.
+takes its branch out of its start at once. A ``det_valid`` from an enabled
+branch opens a new start unless one is open. The new start stays open for
+``GO_TIMEOUT`` cycles (at most 16,384, taken at its opening), and every
+branch whose ``det_valid`` comes while it is open joins it, the opening cycle
+included. When the start closes, its branches become its members. Starts
+that are in progress together are kept apart, at most four of them: each
+start groups only its own members' profiles, and it ends when its last
+member leaves it. A profile of a branch that belongs to no start joins no
+group.
 
-When the new start closes, its branches become the members of the current
-bootstrap and the earlier bootstrap ends, unless the current bootstrap is in
-progress and has an enabled member left. A bootstrap is in progress for
-131,072 cycles from the cycle in which it became current and from each
-``prof_go`` of its groups. In that case the new start waits, in place of any
-start that was waiting. It is decided in the first cycle in which one of its
-enabled branches is ready with a profile, outside the 2,048 cycles that
-follow a ``prof_go``. It then becomes the current bootstrap, unless the
-current bootstrap still has an enabled member and has given a result
-(``res_valid``) in the last 131,072 cycles. Otherwise it is dropped, and its branches belong to no bootstrap
-until their next ``det_valid``.
+Within a start, the top raises ``prof_go`` when every enabled member of the
+start is ready with the same symbol index as its lowest-numbered ready
+enabled member, or when the time-out since that member was found ready has
+passed. The time-out is ``GO_TIMEOUT`` cycles, at most 16,384, taken when it
+starts, so a ``GO_TIMEOUT`` write while it runs applies to the next one. One
+time-out runs at a time. While it runs, another start whose enabled members
+are all ready with one symbol index goes at once, and a start with only some
+of them ready waits for the next time-out. If every profile with the
+time-out's symbol index is dropped before ``prof_go``, the time-out stops. A
+disabled branch starts no time-out, and with the mask at 0 nothing starts.
+After a ``prof_go`` no group starts for 2,048 cycles.
 
-So a false start costs only its own branches' profiles, whether it comes
-before or during a bootstrap and whether one branch or several take it. A
-start in frame data ahead of a bootstrap gives no result, and the real sync's
-start replaces it when its first profile is ready. A branch that misses the
-sync and takes a signaling symbol for one is dropped at its first profile,
-since the bootstrap has given a result by then. The rule has three
-consequences that the processor should know:
+Only the start's enabled members that are ready with that symbol index are
+combined. Other branches get weight zero. ``prof_go`` reaches the group's
+branches and every branch that is not an enabled member of another start,
+all in the same cycle, so a member of another start keeps its ready profile
+for its own start's group. A group whose symbol index is not above that of
+its start's last group is streamed and discarded, so one symbol gives at
+most one result in each start.
 
-* A bootstrap that gives no result for 131,072 cycles, for example because
-  its symbols stay below ``PEAK_THRESHOLD``, gives way to a waiting start.
-* A branch whose tuner runs more than ``GO_TIMEOUT`` cycles ahead of the
-  others opens a start of its own, and once its first group gives a result
-  it keeps the bootstrap alone. ``GO_TIMEOUT`` must cover the branches'
-  skew.
+A false start therefore costs only its own branches' profiles, whether it
+comes before, during or after the real syncs and however many come, and its
+own groups may give results, with symbol indices counted from its false
+sync. The rule has three consequences that the processor should know:
+
+* A branch whose ``det_valid`` comes more than ``GO_TIMEOUT`` cycles after
+  the start's opening opens a start of its own, whose groups give the same
+  symbols' results again. ``GO_TIMEOUT`` must cover the spread of the
+  branches' sync decisions and their tuners' skew.
 * A false start less than ``GO_TIMEOUT`` cycles ahead of the real syncs opens
   the start that they join, so its profiles join the groups of their symbol
-  index.
-
-Only a ready profile of an enabled member of the current bootstrap can join a
-group. A profile of an earlier bootstrap, of a waiting start or of a dropped
-start joins none and is dropped as above.
-
-The top raises ``prof_go`` to all four branches in the same cycle when every
-enabled branch is ready with the same symbol index as the first enabled
-branch to be ready, or when the time-out since that first enabled branch to
-be ready has passed. The time-out is ``GO_TIMEOUT`` cycles, at most 16,384,
-taken when it starts, so a ``GO_TIMEOUT`` write while it runs applies to the
-next one. A disabled branch that is ready starts no time-out, and with the
-mask at 0 nothing starts. If every profile with the time-out's symbol index
-is dropped before ``prof_go``, the time-out stops, and the next enabled branch
-to be ready starts a new one. Only enabled branches that are ready with that
-symbol index are combined. Other branches get weight zero. A group whose
-symbol index equals that of the last group within the same bootstrap is
-streamed and discarded, so one symbol gives at most one result.
+  index, with its branch's weight.
+* A result may come from a false start. Its symbol index and bits say
+  nothing of the bootstrap on air.
 
 Register access to a branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -538,48 +538,49 @@ Lockstep
 ~~~~~~~~
 
 ``bdc_lockstep`` raises ``prof_go`` as the interface document describes and
-sends it with the group mask through the hops. The time-out, and with it the
-window of a new start, is ``GO_TIMEOUT`` and at most 16,384 cycles. The
-processor sets it for the spread of its branches' sync starts, the tuners'
-skew and the start error of 64 samples either way, at most 384 · 21 = 8,064
-cycles for a skew of 256 samples. The window closes long before the next
-bootstrap, whose sync comes at least two symbols (about 125,000 cycles)
-later. A bootstrap stays in progress for 131,072 cycles after it becomes
-current and after each of its groups. That spans the gap to its first group
-(a capture 3,072 samples after the sync, the profile and the time-out, at
-most about 110,000 cycles) and the gap between two groups (one symbol and the
-time-out). A start that closes while the current bootstrap is in progress
-with an enabled member left waits for its first ready profile, 80,000 to
-95,000 cycles after its ``det_valid``, and the current bootstrap's results then
-decide. We take 131,072 cycles for them too. A bootstrap gives a result at
-each symbol, one symbol (at most 64,512 cycles) and the time-out apart, and
-its first one about 100,000 cycles after its sync. A branch that misses the
-sync and takes signaling symbol 1 for one is ready about two symbols after
-the sync, within 131,072 cycles of the first result, and is dropped. A false
-start ahead of the bootstrap has no result, so the real start replaces it at
-its first profile. The next bootstrap's lone finder is ready at least about
-140,000 cycles after the last capture of the bootstrap before, whose last
-result comes at most about 41,000 cycles after that capture. It replaces that
-bootstrap when more than about 1,600 samples of frame lie between the two,
-and is dropped otherwise. The
-interface's Profile lockstep section lists what the rule leaves to the
-processor. The time-out must end before a branch drops a ready profile
+sends it with the group mask and the stream mask through the hops. The
+time-out, and with it the window of a new start, is ``GO_TIMEOUT`` and at
+most 16,384 cycles. The processor sets it for the spread of its branches'
+sync starts, the tuners' skew and the start error of 64 samples either way,
+at most 384 · 21 = 8,064 cycles for a skew of 256 samples. The window closes
+long before the next bootstrap, whose sync comes at least two symbols (about
+125,000 cycles) later.
+
+Each branch has a member bit and a 2-bit tag that names its start. A
+closing start takes the lowest tag that no remaining member holds. Its
+opener has left its earlier start, so at most three tags are held then and
+one is always free. Each tag keeps the symbol index of its last group for
+the discard rule, and a new start clears it. A ``det_valid`` clears its
+branch's member bit, which is how a start ends. Groups are formed for each
+tag from its own members, and one 16-bit time-out counter serves them all.
+A start with some but not all of its enabled members ready holds its
+profiles while another start's time-out runs. Such a start has at least two
+enabled members, so at most two of them wait at once, and the second one's
+group goes at most 16,384 + 2,048 + 16,384 = 34,816 cycles after its first
+profile is ready. A start whose enabled members are all ready goes at once,
+outside the hold-off. The stream mask keeps ``prof_go`` from the branches
+that are enabled members of another start. Such a slice clears its
+weighted beat in the cycle after ``prof_go``, since it adds that beat to the
+sum while the group's branches stream.
+
+The time-out must end before a branch drops a ready profile
 at its next capture. That capture comes 3,072 samples after the last, which
 take at least 20 · (3,072 - 24) = 60,960 cycles within the interface's strobe
 bound, and the profile is ready about 23,700 cycles after its capture (the
 bench's workload run gives 30,236 cycles from capture to result, the stream
 of 1,030 cycles and the group's wait included). A profile is therefore held
-more than 30,000 cycles, and a time-out of at most 16,384 cycles, with the
-six cycles of registers between the branch and the lockstep, starts its group
-in time. The bench's profile probe checks in every run that no ready
+at least 60,960 - 23,700 = 37,260 cycles, and the wait of at most 34,816
+cycles above, with the six cycles of registers between the branch and the
+lockstep, starts its group in time. The bench's profile probe checks in every run that no ready
 profile of an enabled member is dropped by a capture. After a ``prof_go`` it takes
 no new group for 2,048 cycles, twice the stream's length, so the ``prof_ready``
 that the branches still show for the few cycles that ``prof_go`` and their
 first beat take to pass the hops never starts a second group, and the group
 settings that the peak search and decoder read stay valid until the result. Each slice passes ``prof_go``
-to its branch and takes as weight its branch's last ``est_weight``, or zero
-if the branch is not in the group. ``prof_go`` goes through the same three
-registers (lockstep, hop, slice) to every branch.
+to its branch unless the stream mask holds it back, and takes as weight its
+branch's last ``est_weight``, or zero if the branch is not in the group.
+``prof_go`` goes through the same three registers (lockstep, hop, slice) to
+every branch that it reaches.
 
 Combiner
 ~~~~~~~~
@@ -603,10 +604,11 @@ take one stage each, because their 720 registers would otherwise take about
 
 The capture, both stages, the pair sums and the peak search's lane peaks and
 totals are clocked through ``clock_gate`` wrappers enabled by their stage's
-valid, so they hold still between profiles. Every branch streams on every
-``prof_go``, zeros if it has no profile, so the four slices' valids rise and
-fall together and a value held in one slice is never added to a valid beat
-of another.
+valid, so they hold still between profiles. Every branch that ``prof_go`` reaches
+streams, zeros if it has no profile, so the streaming slices' valids rise
+and fall together and a value held in one slice is never added to a valid
+beat of another. A slice that ``prof_go`` does not reach adds its cleared
+weighted beat.
 
 Peak search
 ~~~~~~~~~~~
