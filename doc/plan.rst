@@ -559,9 +559,9 @@ enabled members, so at most two of them wait at once, and the second one's
 group goes at most 16,384 + 2,048 + 16,384 = 34,816 cycles after its first
 profile is ready. A start whose enabled members are all ready goes at once,
 outside the hold-off. The stream mask keeps ``prof_go`` from the branches
-that are enabled members of another start. Such a slice clears its
-weighted beat in the cycle after ``prof_go``, since it adds that beat to the
-sum while the group's branches stream.
+that are enabled members of another start. Such a slice does not stream and
+keeps its last weighted beat, so the pair sums take each beat with its own
+valid.
 
 The time-out must end before a branch drops a ready profile
 at its next capture. That capture comes 3,072 samples after the last, which
@@ -607,8 +607,8 @@ totals are clocked through ``clock_gate`` wrappers enabled by their stage's
 valid, so they hold still between profiles. Every branch that ``prof_go`` reaches
 streams, zeros if it has no profile, so the streaming slices' valids rise
 and fall together and a value held in one slice is never added to a valid
-beat of another. A slice that ``prof_go`` does not reach adds its cleared
-weighted beat.
+beat of another. The pair sums take each beat with its own valid, so a slice
+that ``prof_go`` does not reach adds nothing.
 
 Peak search
 ~~~~~~~~~~~

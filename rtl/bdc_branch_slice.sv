@@ -83,7 +83,6 @@ module bdc_branch_slice #(
   logic                           offset_due;
   logic [EST_WEIGHT_BITS-1:0]     weight;
   logic                           prof_valid;
-  logic                           weighted_clear;
   logic [POINTS*2*STREAM_BITS-1:0] points;
   logic [1:0]                     valid_pipe;
   logic                           cfg_clk;
@@ -302,20 +301,18 @@ module bdc_branch_slice #(
   end
 
   // lockstep events and prof_go. A branch that another start holds gets no
-  // prof_go, keeps its profile, and its weighted beat is cleared instead.
+  // prof_go and keeps its profile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_ready <= 1'b0;
       prof_symbol <= '0;
       det_valid <= 1'b0;
       branch_prof_go <= 1'b0;
-      weighted_clear <= 1'b0;
     end else begin
       prof_ready <= branch_prof_ready;
       prof_symbol <= branch_prof_symbol;
       det_valid <= branch_det_valid;
       branch_prof_go <= go && go_stream;
-      weighted_clear <= go && !go_stream;
     end
   end
 
@@ -346,10 +343,9 @@ module bdc_branch_slice #(
   end
 
   // Every branch that gets prof_go streams, zeros if it has no profile, so
-  // the streaming slices' valids rise and fall together and a beat held here
-  // is never summed with a valid beat of another slice; a slice that does
-  // not stream adds its cleared weighted beat. Only the 17 bits of each part
-  // that the branch drives are kept.
+  // the streaming slices' valids rise and fall together, and the sums leave
+  // out a slice that does not stream. Only the 17 bits of each part that the
+  // branch drives are kept.
   clock_gate u_points_gate (
     .clk(clk),
     .enable(branch_prof_valid),
@@ -369,7 +365,6 @@ module bdc_branch_slice #(
     .scan_en(scan_en),
     .point_valid(prof_valid),
     .magnitude_valid(valid_pipe[0]),
-    .clear(weighted_clear),
     .points(points),
     .weight(weight),
     .weighted(weighted)

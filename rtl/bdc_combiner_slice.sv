@@ -4,7 +4,6 @@ module bdc_combiner_slice (
   input  logic                                         scan_en,
   input  logic                                         point_valid,
   input  logic                                         magnitude_valid,
-  input  logic                                         clear,
   input  logic [bdc_pkg::POINTS*2*bdc_pkg::STREAM_BITS-1:0] points,
   input  logic [bdc_pkg::EST_WEIGHT_BITS-1:0]          weight,
   output logic [bdc_pkg::POINTS-1:0][24:0]             weighted
@@ -42,7 +41,7 @@ module bdc_combiner_slice (
 
   clock_gate u_weighted_gate (
     .clk(clk),
-    .enable(magnitude_valid || clear),
+    .enable(magnitude_valid),
     .test_enable(scan_en),
     .gated_clk(weighted_clk)
   );
@@ -58,11 +57,10 @@ module bdc_combiner_slice (
     end
   end
 
-  // stage 3: weighted magnitude, or zero for a group that the branch does
-  // not stream in
+  // stage 3: weighted magnitude
   always_ff @(posedge weighted_clk) begin
     for (int p = 0; p < POINTS; p++) begin
-      weighted[p] <= clear ? '0 : 25'(magnitude[p]) * 25'(weight);
+      weighted[p] <= 25'(magnitude[p]) * 25'(weight);
     end
   end
 

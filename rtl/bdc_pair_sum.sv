@@ -1,4 +1,4 @@
-// Sum of two profile beats in one stage, with their valids ORed
+// Sum of two profile beats in one stage, each taken with its valid
 module bdc_pair_sum #(
   parameter int IN_BITS = 25
 ) (
@@ -26,7 +26,9 @@ module bdc_pair_sum #(
     end
   end
 
-  // The branches stream in step, so both inputs are valid together.
+  // The branches that stream do so in step. A branch that another start
+  // holds does not stream, and its input keeps its last beat, so it is left
+  // out.
   clock_gate u_sum_gate (
     .clk(clk),
     .enable(load),
@@ -36,7 +38,7 @@ module bdc_pair_sum #(
 
   always_ff @(posedge sum_clk) begin
     for (int p = 0; p < POINTS; p++) begin
-      sum[p] <= (IN_BITS + 1)'(in_data[0][p]) + (IN_BITS + 1)'(in_data[1][p]);
+      sum[p] <= (in_valid[0] ? (IN_BITS + 1)'(in_data[0][p]) : '0) + (in_valid[1] ? (IN_BITS + 1)'(in_data[1][p]) : '0);
     end
   end
 
