@@ -325,7 +325,8 @@ module bdc_bootstrap_cases;
 
   // ---------------------------------------------------------------------
   // stale, stale4: branch 3 disabled and late, enabled by a CTRL write
-  // between bootstraps; timeout: GO_TIMEOUT 65,535 with tuner 3 silent
+  // between bootstraps; timeout: GO_TIMEOUT 65,535 with branch 3 a member
+  // that gives no profile
 
   task automatic run_lockstep_case(string name);
     begin_case(name, kielce_bdc_tb.MODE_EXACT);
@@ -405,8 +406,8 @@ module bdc_bootstrap_cases;
     kielce_bdc_tb.check.compare_top(ADDR_DET, "falsestart: starts at the end");
 
     // Tuner 3 600 samples ahead, from its own reset: branch 3's lone start
-    // becomes current, its first group gives a result, and the others' start
-    // is dropped.
+    // and the start of branches 0 to 2 each give their own groups, so every
+    // symbol may give two results.
     kielce_bdc_tb.partial_groups = 1'b1;
     run_lockstep_case("earlystart");
     kielce_bdc_tb.partial_groups = 1'b0;
@@ -417,14 +418,27 @@ module bdc_bootstrap_cases;
   // ---------------------------------------------------------------------
   // falseahead, falseahead4: branch 1, or branches 1 to 3 together, take a
   // sync in the frame data 2,000 to 6,000 samples ahead of the real one,
-  // which branch 0 takes alone. The false start becomes current and gives
-  // no result, and the real start must replace it when branch 0's first
-  // profile is ready. Each case runs from its own reset.
+  // which branch 0 takes alone. The false start's groups give no result, and
+  // branch 0's start must give its three. Each case runs from its own reset.
 
   task automatic run_falseahead();
     kielce_bdc_tb.partial_groups = 1'b1;
     run_lockstep_case("falseahead");
     run_lockstep_case("falseahead4");
+    kielce_bdc_tb.partial_groups = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // falsepeak, falsetwice, fade, heldprofile: false starts beside the real
+  // one, each case from its own reset. Every case has groups that leave out
+  // an enabled branch of another start.
+
+  task automatic run_ownstarts();
+    kielce_bdc_tb.partial_groups = 1'b1;
+    run_lockstep_case("falsepeak");
+    run_lockstep_case("falsetwice");
+    run_lockstep_case("fade");
+    run_lockstep_case("heldprofile");
     kielce_bdc_tb.partial_groups = 1'b0;
   endtask
 

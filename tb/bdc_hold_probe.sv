@@ -34,10 +34,10 @@ module bdc_hold_probe;
   assign branch_symbol[3] = kielce_bdc_tb.dut.u_branch3.prof_symbol;
 
   // A branch holds a ready profile from the rise of prof_ready to the
-  // prof_go that streams it. For an enabled member of the current bootstrap
-  // the lockstep must start a group before the branch captures its next
-  // window, which would drop the profile, whatever GO_TIMEOUT holds. The
-  // profiles of other branches join no group and are dropped.
+  // prof_go that streams it. For an enabled member of a start the lockstep
+  // must start a group before the branch captures its next window, which
+  // would drop the profile, whatever GO_TIMEOUT holds. The profiles of other
+  // branches join no group and are dropped.
   always @(posedge kielce_bdc_tb.clk) begin
     tick++;
     for (int k = 0; k < 4; k++) begin

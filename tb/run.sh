@@ -8,7 +8,7 @@
 # RUN is one of workload acquire weak offset resume restart latestart lockstep
 # disabled noise link reset silence overlap syncreset pathearly pathlate
 # status_group status_result a321 mute retune burst stale stale4 timeout
-# lategroup abort echo falsestart falseahead. The
+# lategroup abort echo falsestart falseahead ownstarts. The
 # four-state simulator's command is SIM in tools/tools.mk; SIMULATOR in the
 # environment overrides it.
 #
