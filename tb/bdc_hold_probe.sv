@@ -17,6 +17,7 @@ module bdc_hold_probe;
   longint     tick = 0;
   int         held = 0;
   longint     longest = 0;
+  int         expired_groups = 0;
 
   assign ready = {kielce_bdc_tb.dut.u_branch3.prof_ready, kielce_bdc_tb.dut.u_branch2.prof_ready,
                   kielce_bdc_tb.dut.u_branch1.prof_ready, kielce_bdc_tb.dut.u_branch0.prof_ready};
@@ -38,6 +39,13 @@ module bdc_hold_probe;
   // must start a group before the branch captures its next window, which
   // would drop the profile, whatever GO_TIMEOUT holds. The profiles of other
   // branches join no group and are dropped.
+  // groups that the lockstep starts when a time-out runs out
+  always @(posedge kielce_bdc_tb.clk) begin
+    if (kielce_bdc_tb.rst_n && kielce_bdc_tb.dut.u_lockstep.go && kielce_bdc_tb.dut.u_lockstep.expired) begin
+      expired_groups++;
+    end
+  end
+
   always @(posedge kielce_bdc_tb.clk) begin
     tick++;
     for (int k = 0; k < 4; k++) begin
@@ -63,7 +71,10 @@ module bdc_hold_probe;
     end
   end
 
-  final $display("profile hold: %0d ready profiles checked, longest wait for prof_go %0d cycles", held, longest);
+  final begin
+    $display("profile hold: %0d ready profiles checked, longest wait for prof_go %0d cycles", held, longest);
+    $display("profile hold: %0d groups started when the time-out ran out", expired_groups);
+  end
 
 endmodule
 
