@@ -50,9 +50,9 @@ module bdc_status_cases;
     return kielce_bdc_tb.capture_cycle_of(branch, symbol);
   endfunction
 
-  // The timeout case, whose tuner 3 strobes noise only, with a fifth window
-  // of zeros in the other branches. With every branch enabled, each group
-  // waits for GO_TIMEOUT and leaves branch 3 out.
+  // The timeout case, whose branch 3 joins the start and gives no profile,
+  // with a fifth window of zeros in the other branches. Each group waits for
+  // GO_TIMEOUT and leaves branch 3 out.
   task automatic load_partial();
     int capture;
 
