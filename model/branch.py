@@ -379,7 +379,18 @@ class Branch:
         record = {"n0": n0, "decided": self.detector.decided, "start": start, "metric": metric, "offset": offset,
                   "rejects": rejects, "captures": [], "profiles": [], "products": []}
 
+        # A run start after the decision aborts the bootstrap. A window whose
+        # profile is not done by then is lost with every later one, and the
+        # search goes on from the run start.
+        abort = next((n for n in self.run_starts if n > self.detector.decided), None)
+
+        def aborted(capture):
+            return abort is not None and capture + self.rearm_delay > abort
+
         sync_start = n0 - (LAG - 1) + offset
+        if aborted(sync_start + LAG - 1):
+            self.first = abort
+            return record
         # A window that the samples never complete leaves the branch waiting for good.
         sync = self.window(sync_start)
         if sync is None:
@@ -395,6 +406,9 @@ class Branch:
         last_capture = sync_start + LAG - 1
         for j in range(1, self.symbols + 1):
             start_j = sync_start + bootstrap.SYNC_TO_FIRST + RING_SAMPLES * (j - 1)
+            if aborted(start_j + LAG - 1):
+                self.first = abort
+                return record
             samples = self.window(start_j)
             if samples is None:
                 self.first = len(self.i)
