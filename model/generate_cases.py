@@ -130,7 +130,10 @@ def case_offset(rng):
 
     # The bench turns automatic offsets off and writes branches 1 and 3 during
     # the first bootstrap; the offsets take effect at the second sync symbol.
-    config = top.Config(symbols=1, auto_offsets=False, written_offsets={1: 40, 3: -100})
+    # Branch 2's second start comes 5,717 cycles after branch 0's, so the
+    # time-out is 8,000 to keep it in their start with room for the design's
+    # timing. Outside it, its own start would give symbol 1 a second result.
+    config = top.Config(symbols=1, auto_offsets=False, written_offsets={1: 40, 3: -100}, go_timeout=8000)
     return stimulus, tuners, details, config
 
 
@@ -569,20 +572,33 @@ def case_stale4(rng):
     return stale_case(rng, [0x024, 0x0A5, 0x05A, 0x0C3], 2, STALE4_GAP)
 
 
+# The timeout case gives tuner 3 the bootstrap through its sync and stops it
+# TIMEOUT_STOP samples after the sync's A end, longer than the stop gap, with
+# zero samples from then on. Branch 3 joins the start of branches 0 to 2 and
+# has its estimate by then, but the run start aborts its bootstrap before its
+# first window, so every group of the start waits for its time-out.
+TIMEOUT_STOP = 3000
+
+
+def stop_tuner(tuner, sample, idle=channel.STOP_IDLE):
+    """Stop a tuner for good before sample: a pause longer than the stop gap, then zero samples."""
+    i, q, pauses = tuner
+    pauses[sample] = idle
+    i[sample:] = 0
+    q[sample:] = 0
+
+
 def case_timeout(rng):
     stimulus = Stimulus(rng)
     stimulus.add_quiet(3400)
     stimulus.add_bootstrap(4, 8)
     length = stimulus.length + MAX_DELAY + TAIL
     tuners, details = make_tuners(stimulus, spread_delays(rng), spread_frequencies(rng), rng, length)
-
-    quiet = Stimulus(rng)
-    quiet.add_quiet(length)
-    tuners[3], details[3] = tuner_through(quiet, quiet.samples(), details[3]["delay"], details[3]["paths"],
-                                          details[3]["frequency"], rng, length)
-    details[3]["silent"] = True
+    stop = a_end_in_file(stimulus, details[3], 0) + TIMEOUT_STOP
+    stop_tuner(tuners[3], stop)
+    details[3]["stop"] = stop
+    stimulus.expect = {"members": [0, 1, 2]}
     return stimulus, tuners, details, top.Config(symbols=4, go_timeout=65535)
-
 
 
 # The falsestart case stops tuner 3 for FALSESTART_IDLE cycles at
@@ -623,14 +639,14 @@ def falsestart_layout(rng, draw, stop):
 
 def case_falsestart(rng):
     stimulus, tuners, details, config = falsestart_layout(rng, FALSESTART_DRAW, FALSESTART_STOP)
-    stimulus.expect = {"locks": {3: [FALSESTART_LOCK]}}
+    stimulus.expect = {"locks": {3: [FALSESTART_LOCK]}, "false_groups": [3]}
     return stimulus, tuners, details, config
 
 
 def falsestart_fits(stimulus, details, tuners, config):
     """Branch 3's lock when its false start falls as the case needs, else False."""
     _, records, groups = top.run_case(tuners, config)
-    if [len(r) for r in records] != [1, 1, 1, 1] or len(groups) != 3:
+    if [len(r) for r in records] != [1, 1, 1, 1]:
         return False
     if any(locked_on(stimulus, details, k, records[k][0]["n0"]) != (0, 0) for k in range(3)):
         return False
@@ -642,7 +658,10 @@ def falsestart_fits(stimulus, details, tuners, config):
     false_start = top.ready_cycle(pauses, records[3][0]["decided"])
     if false_start - opener <= top.TIMEOUT_LIMIT or false_start >= groups[-1]["cycle"]:
         return False
-    if any(g["members"] != [0, 1, 2] or not g["result"] or not g["robust"] for g in groups):
+    real = [g for g in groups if 3 not in g["members"]]
+    if len(real) != 3 or any(g["members"] != [0, 1, 2] or not g["result"] or not g["robust"] for g in real):
+        return False
+    if any(g["result"] for g in groups if g not in real):
         return False
     return lock
 
@@ -662,10 +681,9 @@ def search_falsestart():
 
 
 # The earlystart case puts tuner 3 EARLY_LEAD samples ahead of the others,
-# more than GO_TIMEOUT cycles, so that branch 3's start closes alone and
-# becomes current. The start of branches 0 to 2 waits, and since branch 3's
-# first group gives a result before their first profile is ready, it is
-# dropped. Every group then holds branch 3 alone.
+# more than GO_TIMEOUT cycles, so that branch 3's start closes alone. Branch
+# 3's start and the start of branches 0 to 2 each give their own three
+# groups, so every symbol gives two results with the same bits.
 EARLY_LEAD = 600
 
 
@@ -676,15 +694,15 @@ def case_earlystart(rng):
     length = stimulus.length + EARLY_LEAD + TAIL
     delays = [EARLY_LEAD] * 3 + [0]
     tuners, details = make_tuners(stimulus, delays, spread_frequencies(rng), rng, length)
-    stimulus.expect = {"members": [3]}
+    words = stimulus.bootstraps[0]["words"]
+    stimulus.expect = {"results": [(j, words[j - 1]) for j in range(1, 4) for _ in range(2)]}
     return stimulus, tuners, details, top.Config(symbols=3)
 
 
 # The falseahead cases put a sync that the frame data fakes ahead of the real
 # one. Branch 1 (falseahead) or branches 1 to 3 (falseahead4) accept it 2,000
-# to 6,000 samples before the real sync's A end, so their start becomes the
-# current bootstrap, and branch 0 alone takes the real sync while that
-# bootstrap is in progress. Tuners 2 and 3 of falseahead stand for stopped
+# to 6,000 samples before the real sync's A end, and branch 0 alone takes the
+# real sync while the false start's groups are still to come. Tuners 2 and 3 of falseahead stand for stopped
 # tuners. A tuner file cannot stop its strobes, so they carry zero samples,
 # and CTRL disables their branches. A draw seeds the frame data, and each
 # tuner's paths, SNR, frequency offset and noise come from a generator of
@@ -789,7 +807,7 @@ def falseahead_fits(draw, false_branches, live):
 
     # The whole case. The false start must give no result for any symbol, so
     # that the rule of release 2.3, which keeps all three of its groups,
-    # gives no result at all.
+    # gives no result at all, and the case expects branch 0's three alone.
     stimulus, tuners, details, config = falseahead_layout(draw, false_branches, live)
     _, records, groups = top.run_case(tuners, config)
     for j in range(config.symbols):
@@ -821,6 +839,8 @@ def search_falseahead(false_branches, live, name):
             return 0
     print(f"no draw below {FALSEAHEAD_DRAWS} meets the case's needs")
     return 1
+
+
 
 
 CASES = {
@@ -875,10 +895,11 @@ CASES = {
                "as stale with four bootstraps, 0x024, 0x0A5, 0x05A and 0x0C3, 1,000 samples apart; branch 3 enabled by the marked "
                "CTRL write after the third sync"),
     "timeout": (7654, case_timeout,
-                "one bootstrap of four signaling symbols on tuners 0 to 2, noise only on tuner 3"),
+                f"one bootstrap of four signaling symbols; tuner 3 stops {TIMEOUT_STOP:,} samples after its sync's "
+                f"A end and gives zero samples from then on, so branch 3 is a member without profiles"),
     "earlystart": (8282, case_earlystart,
                    f"one bootstrap; tuner 3 {EARLY_LEAD} samples ahead of the others, so that branch 3's lone start "
-                   f"becomes current and, since its groups give results, keeps the bootstrap"),
+                   f"and the start of branches 0 to 2 each give their own results"),
     "falsestart": (FALSESTART_SEED, case_falsestart,
                    f"3,000 samples of noise, then one bootstrap at {FALSESTART_SNR_DB:.0f} dB SNR through one path; "
                    f"tuner 3 stops for {FALSESTART_IDLE} cycles in the sync symbol, and branch 3 misses the sync and "
@@ -933,8 +954,9 @@ def expected_lines(name, description, seed, stimulus, details, config, branches,
             lines.append(f"# tuner {k}: muted, every sample (0, 0)")
             continue
         paths = ", ".join(f"{delay}:{abs(g):.2f}" for delay, g in d["paths"])
+        stop = f", stops for good before sample {d['stop']}" if "stop" in d else ""
         lines.append(f"# tuner {k}: delay {d['delay']}, frequency {d['frequency']:+.0f} Hz, "
-                     f"path delay:amplitude {paths}")
+                     f"path delay:amplitude {paths}{stop}")
     for b, boot in enumerate(stimulus.bootstraps):
         state = "complete" if boot["complete"] else "partial"
         lines.append(f"# sent bootstrap {b} ({state}) at transmitted sample {boot['start']}: "
@@ -1059,9 +1081,13 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
             continue
         sources = {locks[k][b] for k, b in g["records"].items()}
         source = sources.pop() if len(sources) == 1 else None
-        if source is None and set(g["members"]) <= set(expect.get("false_groups", [])):
-            print(f"  symbol {g['symbol']} of the false start: peak/mean {g['ratio']:.1f}, branches {g['members']}")
-            checks.expect(not g["result"], f"{name}: the false start's group of symbol {g['symbol']} gives a result")
+        false_start = source is None or source[1] != 0
+        if false_start and set(g["members"]) <= set(expect.get("false_groups", [])):
+            print(f"  symbol {g['symbol']} of the false start: peak/mean {g['ratio']:.1f}, branches {g['members']}, "
+                  f"{'result' if g['result'] else 'no result'}")
+            if not expect.get("false_results"):
+                checks.expect(not g["result"], f"{name}: the false start's group of symbol {g['symbol']} gives a "
+                                               f"result")
             continue
         sent = None
         if source is not None and source[1] == 0:
@@ -1074,8 +1100,9 @@ def check_case(name, stimulus, details, tuners, config, records, groups, checks,
         if wanted is not None:
             checks.expect(g["members"] == wanted, f"{name}: symbol {g['symbol']} grouped branches {g['members']}, "
                                                   f"expected {wanted}")
-        checks.expect(g["result"], f"{name}: no result for symbol {g['symbol']}")
-        checks.expect(g["bits"] == sent, f"{name}: symbol {g['symbol']} decoded {g['bits']}, sent {sent}")
+        if g["result"] or "results" not in expect:
+            checks.expect(g["result"], f"{name}: no result for symbol {g['symbol']}")
+            checks.expect(g["bits"] == sent, f"{name}: symbol {g['symbol']} decoded {g['bits']}, sent {sent}")
 
     wanted = expect.get("results")
     if wanted is None:
