@@ -842,6 +842,369 @@ def search_falseahead(false_branches, live, name):
 
 
 
+# The own-start cases put a false start beside the real one, so that two
+# starts are in progress together. Each draw seeds the frame data before and
+# after a bootstrap of three signaling symbols, and each tuner's paths, SNR,
+# frequency offset and noise come from a generator of their own, as in the
+# falseahead cases. The searches take the first draw from 0 up that fits,
+# with the tuner stop points of OWN_STOPS where a case stops a tuner in the
+# sync symbol's A.
+OWN_SNR_DB = (25.0, 35.0)
+OWN_IDLE = 100
+OWN_STOPS = range(800, 1501, 100)
+OWN_DRAWS = 20000
+OWN_MARGIN = 2000
+
+
+def own_stimulus(seed, draw, lead, tail, fade=False):
+    rng = np.random.default_rng([seed, draw])
+    stimulus = Stimulus(rng)
+    stimulus.add_frame(lead)
+    stimulus.add_bootstrap(3, 8)
+    if fade:
+        # Signaling symbol 1's A turns to noise at the signal's level.
+        first = bootstrap.SYMBOL_SAMPLES + bootstrap.SIGNALING_A_START
+        stimulus.pieces[-1][first:first + bootstrap.PART_A] = channel.payload(bootstrap.PART_A, rng)
+    stimulus.add_frame(tail)
+    return stimulus
+
+
+def own_tuner(stimulus, seed, draw, k, paths=None, snr_db=None):
+    rng = np.random.default_rng([seed, draw, k])
+    drawn = channel.multipath(rng, int(rng.integers(1, 4)))
+    drawn_snr_db = float(rng.uniform(*OWN_SNR_DB))
+    frequency = float(rng.uniform(-300, 300))
+    paths = drawn if paths is None else paths
+    snr_db = drawn_snr_db if snr_db is None else snr_db
+    length = stimulus.length
+    tuner, detail = tuner_through(stimulus, stimulus.samples(), 0, paths, frequency, rng, length,
+                                  [0] * length, snr_db)
+    detail["snr_db"] = snr_db
+    return tuner, detail
+
+
+def own_starts(tuner, threshold, symbols=3):
+    """Every record that one branch gives on its own, for each rearm delay of the model's check."""
+    runs = []
+    for rearm in (branch.REARM_SAMPLES, branch.REARM_SAMPLES - REARM_MARGIN, branch.REARM_SAMPLES + REARM_MARGIN):
+        unit = branch.Branch(tuner[0], tuner[1], tuner[2], symbols, threshold, rearm)
+        records = []
+        while (record := unit.next_bootstrap(lambda weight, delay: None)) is not None:
+            records.append(record)
+        runs.append(records)
+    starts = [[r["n0"] for r in records] for records in runs]
+    return runs[0] if all(n0 == starts[0] for n0 in starts) else None
+
+
+def own_lock(stimulus, detail, k, tuner, threshold):
+    """The sent A part that the branch's one steady start locks on, "false" for frame data, else None."""
+    records = own_starts(tuner, threshold)
+    if records is None or len(records) != 1:
+        return None, None
+    lock = locked_on(stimulus, [detail] * 4, k, records[0]["n0"])
+    return ("false" if lock is None else lock), records[0]
+
+
+def ready_cycles(tuner, record):
+    return [top.ready_cycle(tuner[2], sample) + branch.PROFILE_CYCLES for sample in record["captures"]]
+
+
+def whole_case(stimulus, tuners, details, config, false_branches):
+    _, records, groups = top.run_case(tuners, config)
+    if not groups or not all(g["robust"] for g in groups):
+        return None
+    real = [g for g in groups if not set(g["members"]) <= set(false_branches)]
+    false = [g for g in groups if set(g["members"]) <= set(false_branches)]
+    return records, groups, real, false
+
+
+def sent_results(stimulus):
+    return [(j, word) for j, word in enumerate(stimulus.bootstraps[0]["words"], start=1)]
+
+
+def real_results(groups):
+    return [(g["symbol"], g["bits"] if g["result"] else None) for g in groups if not g["discarded"]]
+
+
+# falsepeak: every branch at DET_THRESHOLD 2. Branch 1 accepts a sync in the
+# frame data FALSEPEAK_LEAD samples before the bootstrap starts, and a group
+# of that false start clears PEAK_THRESHOLD before the real start's first
+# profile is ready. Tuner 1 stops for good FALSEPEAK_STOP samples after
+# branch 1's last window, which aborts its third profile and keeps it from
+# taking a later start. Branches 0, 2 and 3 take the real sync.
+FALSEPEAK_SEED = 8585
+FALSEPEAK_FRAME = 5000
+FALSEPEAK_LEAD = (800, 2300)
+FALSEPEAK_STOP = 300
+FALSEPEAK_DET_THRESHOLD = 2
+FALSEPEAK_DRAW = 367
+
+
+def falsepeak_layout(draw, stop=None):
+    stimulus = own_stimulus(FALSEPEAK_SEED, draw, FALSEPEAK_FRAME, TAIL)
+    tuners, details = zip(*(own_tuner(stimulus, FALSEPEAK_SEED, draw, k) for k in range(4)))
+    tuners, details = list(tuners), list(details)
+    if stop is not None:
+        stop_tuner(tuners[1], stop)
+        details[1]["stop"] = stop
+    config = top.Config(symbols=3, det_threshold=FALSEPEAK_DET_THRESHOLD)
+    stimulus.expect = {"locks": {1: [None]}, "false_groups": [1], "false_results": True, "members": [0, 2, 3]}
+    return stimulus, tuners, details, config
+
+
+def first_start(tuner, threshold):
+    unit = branch.Branch(tuner[0], tuner[1], tuner[2], 3, threshold)
+    return unit.next_bootstrap(lambda weight, delay: None)
+
+
+def falsepeak_stop(stimulus, details, tuners):
+    """The sample before which tuner 1 stops, or None where branch 1's first start does not fit."""
+    record = first_start(tuners[1], FALSEPEAK_DET_THRESHOLD)
+    if record is None or len(record["captures"]) != 3:
+        return None
+    lead = stimulus.bootstraps[0]["start"] - record["n0"]
+    if locked_on(stimulus, details, 1, record["n0"]) is not None or not FALSEPEAK_LEAD[0] <= lead <= FALSEPEAK_LEAD[1]:
+        return None
+    return record["captures"][-1] + FALSEPEAK_STOP
+
+
+def falsepeak_fits(draw):
+    stimulus, tuners, details, config = falsepeak_layout(draw)
+    begin = stimulus.bootstraps[0]["start"]
+    stop = falsepeak_stop(stimulus, details, tuners)
+    if stop is None:
+        return None
+    stimulus, tuners, details, config = falsepeak_layout(draw, stop)
+    lock, record = own_lock(stimulus, details[1], 1, tuners[1], FALSEPEAK_DET_THRESHOLD)
+    if lock != "false":
+        return None
+    for k in (0, 2, 3):
+        if own_lock(stimulus, details[k], k, tuners[k], FALSEPEAK_DET_THRESHOLD)[0] != (0, 0):
+            return None
+    found = whole_case(stimulus, tuners, details, config, [1])
+    if found is None:
+        return None
+    records, groups, real, false = found
+    if [g["members"] for g in real] != [[0, 2, 3]] * 3 or real_results(real) != sent_results(stimulus):
+        return None
+    first_ready = min(ready_cycles(tuners[k], records[k][0])[0] for k in (0, 2, 3))
+    early = [g for g in false if g["result"] and g["cycle"] + OWN_MARGIN < first_ready]
+    if not early:
+        return None
+    return (f"branch 1 n0 {record['n0']}, {begin - record['n0']} samples before the bootstrap, tuner 1 stops before "
+            f"sample {stop}; false group of symbol {early[0]['symbol']} clears at peak/mean {early[0]['ratio']:.1f} "
+            f"{first_ready - early[0]['cycle']:.0f} cycles before the real start's first profile")
+
+
+def case_falsepeak(rng):
+    stimulus, tuners, details, config = falsepeak_layout(FALSEPEAK_DRAW)
+    return falsepeak_layout(FALSEPEAK_DRAW, falsepeak_stop(stimulus, details, tuners))
+
+
+# falsetwice: CTRL 0x37 and DET_THRESHOLD 2, tuner 3 idle with zero samples.
+# Branch 1 accepts a sync in the frame data FALSETWICE_LEAD samples before
+# the bootstrap starts, and branch 0 alone takes the real sync. Tuner 2 stops
+# for OWN_IDLE cycles FALSETWICE_STOP samples into the sync symbol, so branch
+# 2 misses the sync and takes signaling symbol 1's A for one. That start
+# closes before branch 0's first profile is ready.
+FALSETWICE_SEED = 8686
+FALSETWICE_FRAME = 3600
+FALSETWICE_LEAD = (200, 900)
+FALSETWICE_DET_THRESHOLD = 2
+FALSETWICE_DRAW = 18
+FALSETWICE_STOP = 800
+
+
+def falsetwice_layout(draw, stop):
+    stimulus = own_stimulus(FALSETWICE_SEED, draw, FALSETWICE_FRAME, TAIL)
+    tuners, details = [], []
+    for k in range(4):
+        tuner, detail = own_tuner(stimulus, FALSETWICE_SEED, draw, k) if k < 3 else muted_tuner(stimulus.length)
+        tuners.append(tuner)
+        details.append(detail)
+    tuners[2][2][stimulus.bootstraps[0]["start"] + stop] = OWN_IDLE
+    config = top.Config(symbols=3, enable=0x7, det_threshold=FALSETWICE_DET_THRESHOLD)
+    stimulus.expect = {"locks": {1: [None], 2: [(0, 1)], 3: []}, "false_groups": [1, 2], "members": [0]}
+    return stimulus, tuners, details, config
+
+
+def falsetwice_fits(draw):
+    for stop in OWN_STOPS:
+        stimulus, tuners, details, config = falsetwice_layout(draw, stop)
+        begin = stimulus.bootstraps[0]["start"]
+        if stop == OWN_STOPS[0]:
+            lock, false_record = own_lock(stimulus, details[1], 1, tuners[1], FALSETWICE_DET_THRESHOLD)
+            if lock != "false" or not FALSETWICE_LEAD[0] <= begin - false_record["n0"] <= FALSETWICE_LEAD[1]:
+                return None
+            lock, real_record = own_lock(stimulus, details[0], 0, tuners[0], FALSETWICE_DET_THRESHOLD)
+            if lock != (0, 0):
+                return None
+        lock, record = own_lock(stimulus, details[2], 2, tuners[2], FALSETWICE_DET_THRESHOLD)
+        if lock != (0, 1):
+            continue
+        closing = top.ready_cycle(tuners[2][2], record["decided"]) + config.go_timeout
+        if closing + OWN_MARGIN >= ready_cycles(tuners[0], real_record)[0]:
+            continue
+        found = whole_case(stimulus, tuners, details, config, [1, 2])
+        if found is None:
+            continue
+        records, groups, real, false = found
+        if [g["members"] for g in real] != [[0]] * 3 or real_results(real) != sent_results(stimulus):
+            continue
+        if any(g["result"] for g in false):
+            continue
+        return (stop, f"stop {stop}: branch 1 n0 {false_record['n0']}, {begin - false_record['n0']} samples before "
+                      f"the bootstrap; branch 2 takes signaling symbol 1 and its start closes "
+                      f"{ready_cycles(tuners[0], real_record)[0] - closing:.0f} cycles before branch 0's first profile")
+    return None
+
+
+def case_falsetwice(rng):
+    return falsetwice_layout(FALSETWICE_DRAW, FALSETWICE_STOP)
+
+
+# fade: DET_THRESHOLD 3, GO_TIMEOUT 16,000, 30 dB SNR, one path on antennas 0
+# to 2 and FADE_PATHS on antenna 3. Signaling symbol 1's A is noise on every
+# antenna, so groups 1 and 2 stay below PEAK_THRESHOLD. Tuner 3 stops for
+# OWN_IDLE cycles FADE_STOP samples into the sync symbol, so branch 3 misses
+# the sync and takes signaling symbol 2's A for one. Its first profile is
+# ready before the time-out after the real start's profiles of symbol 3,
+# which under release 2.4's lockstep would let its waiting start take over.
+FADE_SEED = 8787
+FADE_FRAME = 3000
+FADE_TAIL = 800
+FADE_SNR_DB = 30.0
+FADE_PATHS = [(0, 0.8 + 0j), (60, 0.9j)]
+FADE_DET_THRESHOLD = 3
+FADE_GO_TIMEOUT = 16000
+FADE_DRAW = 1
+FADE_STOP = 800
+
+
+def fade_layout(draw, stop):
+    stimulus = own_stimulus(FADE_SEED, draw, FADE_FRAME, FADE_TAIL, fade=True)
+    tuners, details = [], []
+    for k in range(4):
+        paths = FADE_PATHS if k == 3 else [(0, 1.0 + 0j)]
+        tuner, detail = own_tuner(stimulus, FADE_SEED, draw, k, paths, FADE_SNR_DB)
+        tuners.append(tuner)
+        details.append(detail)
+    tuners[3][2][stimulus.bootstraps[0]["start"] + stop] = OWN_IDLE
+    config = top.Config(symbols=3, det_threshold=FADE_DET_THRESHOLD, go_timeout=FADE_GO_TIMEOUT)
+    words = stimulus.bootstraps[0]["words"]
+    stimulus.expect = {"locks": {3: [(0, 2)]}, "false_groups": [3], "false_results": True, "members": [0, 1, 2],
+                       "results": [(1, None), (2, None), (3, words[2])]}
+    return stimulus, tuners, details, config
+
+
+def fade_fits(draw):
+    for stop in OWN_STOPS:
+        stimulus, tuners, details, config = fade_layout(draw, stop)
+        if stop == OWN_STOPS[0]:
+            real_records = []
+            for k in range(3):
+                lock, record = own_lock(stimulus, details[k], k, tuners[k], FADE_DET_THRESHOLD)
+                if lock != (0, 0):
+                    return None
+                real_records.append(record)
+        lock, record = own_lock(stimulus, details[3], 3, tuners[3], FADE_DET_THRESHOLD)
+        if lock != (0, 2) or not record["captures"]:
+            continue
+        found = whole_case(stimulus, tuners, details, config, [3])
+        if found is None:
+            continue
+        records, groups, real, false = found
+        words = stimulus.bootstraps[0]["words"]
+        if [g["members"] for g in real] != [[0, 1, 2]] * 3 or \
+                real_results(real) != [(1, None), (2, None), (3, words[2])]:
+            continue
+        first_ready = min(ready_cycles(tuners[k], real_records[k])[2] for k in range(3))
+        false_ready = ready_cycles(tuners[3], record)[0]
+        if false_ready + OWN_MARGIN >= first_ready + FADE_GO_TIMEOUT:
+            continue
+        return (stop, f"stop {stop}: branch 3 n0 {record['n0']}, its first profile "
+                      f"{false_ready - first_ready:.0f} cycles after the real start's first of symbol 3")
+    return None
+
+
+def case_fade(rng):
+    return fade_layout(FADE_DRAW, FADE_STOP)
+
+
+# heldprofile: DET_THRESHOLD 2. Branch 1 accepts a sync in the frame data
+# ahead of the bootstrap, and branches 0, 2 and 3 take the real sync. Tuner 3
+# stops for good TIMEOUT_STOP samples after its sync's A end, so branch 3 is
+# a member that gives no profile, and every group of the real start waits for
+# its time-out with the profiles of branches 0 and 2 ready. A group of the
+# false start goes during that wait. The real group keeps both profiles; if
+# every branch streamed on every prof_go, both would be lost and that
+# symbol would give no result, which the search finds with the model's
+# switch for it.
+HELDPROFILE_SEED = 8888
+HELDPROFILE_FRAME = 3200
+HELDPROFILE_DET_THRESHOLD = 2
+HELDPROFILE_DRAW = 181
+
+
+def heldprofile_layout(draw):
+    stimulus = own_stimulus(HELDPROFILE_SEED, draw, HELDPROFILE_FRAME, TAIL)
+    tuners, details = zip(*(own_tuner(stimulus, HELDPROFILE_SEED, draw, k) for k in range(4)))
+    tuners, details = list(tuners), list(details)
+    stop = a_end_in_file(stimulus, details[3], 0) + TIMEOUT_STOP
+    stop_tuner(tuners[3], stop)
+    details[3]["stop"] = stop
+    config = top.Config(symbols=3, det_threshold=HELDPROFILE_DET_THRESHOLD)
+    stimulus.expect = {"locks": {1: [None]}, "false_groups": [1], "false_results": True, "members": [0, 2]}
+    return stimulus, tuners, details, config
+
+
+def heldprofile_fits(draw):
+    stimulus, tuners, details, config = heldprofile_layout(draw)
+    lock, record = own_lock(stimulus, details[1], 1, tuners[1], HELDPROFILE_DET_THRESHOLD)
+    if lock != "false" or record["n0"] >= stimulus.bootstraps[0]["start"]:
+        return None
+    for k in (0, 2, 3):
+        if own_lock(stimulus, details[k], k, tuners[k], HELDPROFILE_DET_THRESHOLD)[0] != (0, 0):
+            return None
+    found = whole_case(stimulus, tuners, details, config, [1])
+    if found is None:
+        return None
+    records, groups, real, false = found
+    if [g["members"] for g in real] != [[0, 2]] * 3 or real_results(real) != sent_results(stimulus):
+        return None
+    if not any(g["result"] for g in false):
+        return None
+    top.HOLD_OTHER_STARTS = False
+    try:
+        _, _, streamed = top.run_case(tuners, config)
+    finally:
+        top.HOLD_OTHER_STARTS = True
+    if not streamed[0]["robust"] or top.result_summary(streamed) == top.result_summary(groups):
+        return None
+    lost = [j for j, _ in sent_results(stimulus)
+            if j not in [g["symbol"] for g in streamed if not set(g["members"]) <= {1} and not g["discarded"]]]
+    return (f"branch 1 n0 {record['n0']}, {stimulus.bootstraps[0]['start'] - record['n0']} samples before the "
+            f"bootstrap; every branch streaming on every prof_go loses symbols {lost}")
+
+
+def case_heldprofile(rng):
+    return heldprofile_layout(HELDPROFILE_DRAW)
+
+
+def search_own(fits, names):
+    with multiprocessing.Pool(SEARCH_JOBS) as pool:
+        for draw, found in enumerate(pool.imap(fits, range(OWN_DRAWS), chunksize=4)):
+            if found is None:
+                continue
+            stop, text = found if isinstance(found, tuple) else (None, found)
+            print(f"draw {draw}: {text}")
+            print(f"{names[0]} = {draw}")
+            if stop is not None:
+                print(f"{names[1]} = {stop}")
+            return 0
+    print(f"no draw below {OWN_DRAWS} meets the case's needs")
+    return 1
+
 
 CASES = {
     "workload": (1101, case_workload,
@@ -912,6 +1275,25 @@ CASES = {
     "falseahead4": (FALSEAHEAD_SEED, case_falseahead4,
                     f"draw {FALSEAHEAD4_DRAW}: as falseahead with every tuner live and every branch enabled; "
                     f"branches 1 to 3 take the same sync in the frame data, and branch 0 alone takes the real one"),
+    "falsepeak": (FALSEPEAK_SEED, case_falsepeak,
+                  f"draw {FALSEPEAK_DRAW}: {FALSEPEAK_FRAME:,} samples of frame data, then one bootstrap of three "
+                  f"signaling symbols at 25 to 35 dB SNR; branch 1 takes a sync in the frame data, and a group of that "
+                  f"start clears PEAK_THRESHOLD before the real start's first profile; tuner 1 stops for good "
+                  f"{FALSEPEAK_STOP} samples after branch 1's last window; branches 0, 2 and 3 take the real sync"),
+    "falsetwice": (FALSETWICE_SEED, case_falsetwice,
+                   f"draw {FALSETWICE_DRAW}: {FALSETWICE_FRAME:,} samples of frame data, then one bootstrap; branch 1 "
+                   f"takes a sync in the frame data, branch 0 alone the real one, and branch 2, whose tuner stops for "
+                   f"{OWN_IDLE} cycles {FALSETWICE_STOP} samples into the sync symbol, signaling symbol 1's A; tuner 3 "
+                   f"carries zero samples and its branch is disabled"),
+    "fade": (FADE_SEED, case_fade,
+             f"draw {FADE_DRAW}: {FADE_FRAME:,} samples of frame data, then one bootstrap at {FADE_SNR_DB:.0f} dB SNR "
+             f"whose signaling symbol 1 has its A faded to noise on every antenna; tuner 3 stops for {OWN_IDLE} cycles "
+             f"{FADE_STOP} samples into the sync symbol, and branch 3 takes signaling symbol 2's A for a sync"),
+    "heldprofile": (HELDPROFILE_SEED, case_heldprofile,
+                    f"draw {HELDPROFILE_DRAW}: {HELDPROFILE_FRAME:,} samples of frame data, then one bootstrap; branch "
+                    f"1 takes a sync in the frame data, branches 0, 2 and 3 the real one, and tuner 3 stops for good "
+                    f"{TIMEOUT_STOP:,} samples after its sync's A end, so every real group waits for its time-out "
+                    f"while a group of the false start goes"),
 }
 
 
@@ -1156,6 +1538,11 @@ def main():
                         help="find FALSESTART_DRAW, FALSESTART_STOP and FALSESTART_LOCK and write nothing")
     parser.add_argument("--search-falseahead", action="store_true", help="find FALSEAHEAD_DRAW and write nothing")
     parser.add_argument("--search-falseahead4", action="store_true", help="find FALSEAHEAD4_DRAW and write nothing")
+    parser.add_argument("--search-falsepeak", action="store_true", help="find FALSEPEAK_DRAW and write nothing")
+    parser.add_argument("--search-falsetwice", action="store_true",
+                        help="find FALSETWICE_DRAW and FALSETWICE_STOP and write nothing")
+    parser.add_argument("--search-fade", action="store_true", help="find FADE_DRAW and FADE_STOP and write nothing")
+    parser.add_argument("--search-heldprofile", action="store_true", help="find HELDPROFILE_DRAW and write nothing")
     args = parser.parse_args()
     if args.search_edges:
         search_edges()
@@ -1168,6 +1555,14 @@ def main():
         return search_falseahead([1], [0, 1], "FALSEAHEAD_DRAW")
     if args.search_falseahead4:
         return search_falseahead([1, 2, 3], [0, 1, 2, 3], "FALSEAHEAD4_DRAW")
+    if args.search_falsepeak:
+        return search_own(falsepeak_fits, ["FALSEPEAK_DRAW"])
+    if args.search_falsetwice:
+        return search_own(falsetwice_fits, ["FALSETWICE_DRAW", "FALSETWICE_STOP"])
+    if args.search_fade:
+        return search_own(fade_fits, ["FADE_DRAW", "FADE_STOP"])
+    if args.search_heldprofile:
+        return search_own(heldprofile_fits, ["HELDPROFILE_DRAW"])
 
     checks = Checks(quiet=True)
     out = pathlib.Path(args.out)
