@@ -340,8 +340,10 @@ module bdc_bootstrap_cases;
   // full-scale noise 1,000 samples after its first window, so that branch 3
   // never sees the second sync. Its profile of the first bootstrap still
   // waits when CTRL enables it, and it must join no group of the second
-  // bootstrap: that group times out without branch 3, and only the bits of
-  // its result are checked, since the case's group held branch 3.
+  // bootstrap: branch 3 still belongs to the first start, whose group of
+  // that profile is discarded, the second start's group goes without it,
+  // and only the bits of its result are checked, since the case's group
+  // held branch 3.
   localparam int LOST_AFTER = 1000;
 
   task automatic run_stale_lost();
@@ -371,9 +373,20 @@ module bdc_bootstrap_cases;
     kielce_bdc_tb.partial_groups = 1'b0;
   endtask
 
+  // CTRL enables branch 3 while it still belongs to the earlier start with
+  // that start's profile of symbol 1 ready, so a group of branch 3 alone
+  // goes, is discarded as a repeat, and sets STATUS bit 9.
   task automatic run_stale();
+    kielce_bdc_tb.partial_groups = 1'b1;
     run_lockstep_case("stale");
+    kielce_bdc_tb.partial_groups = 1'b0;
     run_stale_lost();
+  endtask
+
+  task automatic run_stale4();
+    kielce_bdc_tb.partial_groups = 1'b1;
+    run_lockstep_case("stale4");
+    kielce_bdc_tb.partial_groups = 1'b0;
   endtask
 
   task automatic run_timeout();
