@@ -17,6 +17,7 @@ module bdc_hold_probe;
   longint     tick = 0;
   int         held = 0;
   longint     longest = 0;
+  int         expired_groups = 0;
 
   assign ready = {kielce_bdc_tb.dut.u_branch3.prof_ready, kielce_bdc_tb.dut.u_branch2.prof_ready,
                   kielce_bdc_tb.dut.u_branch1.prof_ready, kielce_bdc_tb.dut.u_branch0.prof_ready};
@@ -32,6 +33,13 @@ module bdc_hold_probe;
   assign branch_symbol[1] = kielce_bdc_tb.dut.u_branch1.prof_symbol;
   assign branch_symbol[2] = kielce_bdc_tb.dut.u_branch2.prof_symbol;
   assign branch_symbol[3] = kielce_bdc_tb.dut.u_branch3.prof_symbol;
+
+  // groups that the lockstep starts when a time-out runs out
+  always @(posedge kielce_bdc_tb.clk) begin
+    if (kielce_bdc_tb.rst_n && kielce_bdc_tb.dut.u_lockstep.go && kielce_bdc_tb.dut.u_lockstep.expired) begin
+      expired_groups++;
+    end
+  end
 
   // A branch holds a ready profile from the rise of prof_ready to the
   // prof_go that streams it. For an enabled member of a start the lockstep
@@ -63,7 +71,10 @@ module bdc_hold_probe;
     end
   end
 
-  final $display("profile hold: %0d ready profiles checked, longest wait for prof_go %0d cycles", held, longest);
+  final begin
+    $display("profile hold: %0d ready profiles checked, longest wait for prof_go %0d cycles", held, longest);
+    $display("profile hold: %0d groups started when the time-out ran out", expired_groups);
+  end
 
 endmodule
 
