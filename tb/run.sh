@@ -122,11 +122,38 @@ if [ -x "$binary" ] && cmp -s "$build/verilator.f" "$build/verilator/verilator.f
     done
 fi
 if [ "$stale" = 1 ]; then
-    verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        -Wno-MODDUP --top kielce_bdc_tb -Mdir "$build/verilator" -f "$build/verilator.f" > "$build/verilator.log" 2>&1 || {
+    mdir=$build/verilator
+    verilator --cc --exe --main --timing -j 4 --output-groups 0 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal \
+        -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP --top kielce_bdc_tb -Mdir "$mdir" -f "$build/verilator.f" \
+        > "$build/verilator.log" 2>&1 || {
         tail -40 "$build/verilator.log"
         exit 1
     }
-    cp "$build/verilator.f" "$build/verilator/verilator.f"
+
+    # The bench's own program comes out as one coroutine of some 175,000
+    # lines, which Verilator cannot split and on which the compiler spends
+    # 20 minutes and more at -Os, and as long at -O1 and -Og. Each generated
+    # file is compiled on its own, and any over 4 MB at -O0, without the
+    # precompiled header, which was made at -Os. The other fast objects go to
+    # the linker ahead of the archive, so that their optimized copies of the
+    # shared inline functions are the ones kept.
+    unoptimized=
+    for file in "$mdir"/Vkielce_bdc_tb_*.cpp; do
+        if [ "$(wc -c < "$file")" -gt 4000000 ]; then
+            unoptimized="$unoptimized $(basename "$file" .cpp).o"
+        fi
+    done
+    cat > "$mdir/bench_build.mk" <<EOF
+include Vkielce_bdc_tb.mk
+UNOPTIMIZED :=$unoptimized
+\$(UNOPTIMIZED): OPT_FAST := -O0
+\$(UNOPTIMIZED): VK_PCH_I_FAST :=
+Vkielce_bdc_tb: LDFLAGS += \$(filter-out \$(UNOPTIMIZED),\$(VK_OBJS_FAST))
+EOF
+    make -C "$mdir" -f bench_build.mk -j 4 Vkielce_bdc_tb >> "$build/verilator.log" 2>&1 || {
+        tail -40 "$build/verilator.log"
+        exit 1
+    }
+    cp "$build/verilator.f" "$mdir/verilator.f"
 fi
 exec "$binary" $plusargs
