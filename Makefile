@@ -264,8 +264,9 @@ $(foreach level,bdc_branch kielce_bdc,$(eval $(call route_check,$(level))))
 # survivor_proofs_open).
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
-CI_BENCH_THREADS_bdc_branch ?= 4
+CI_BENCH_THREADS_bdc_branch ?= 8
 CI_BENCH_THREADS_kielce_bdc ?= 8
+CI_SIM_JOBS ?= 3
 
 ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CI_BENCH_THREADS_$*) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
@@ -273,35 +274,46 @@ ci-bench-%:
 ci-early-%: detail_place-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/3_3_detail_place.def --out $(CI_OUT)/early_$*
 
-# Seven groups run side by side and share no output: the sign-off's bench,
-# coverage and mutants of each level, four groups of simulations that need
-# no layout (the spoilt copies of the RTL among them), the survivor proofs,
-# and the layout followed by the checks on
-# it. The top's mutants take longest, so its bench gets the most threads. A
-# group runs its own steps one at a time (-j1), since a target and its check
-# would otherwise race.
+# Four groups run side by side and share no output: the sign-off's bench,
+# coverage and mutants of each level, the simulations that need no layout,
+# and the layout with the checks on it and then the survivor proofs. In CI
+# check ci15 the branch's bench group took 5,088 s at four threads and the
+# top's 2,922 s at eight, so both now get eight, as in make signoff. A group
+# runs its own steps one at a time (-j1) where a target and its check would
+# otherwise race.
 ci:
-	$(MAKE) -j7 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim-rtl ci-sim-spoilt ci-sim-mends ci-proofs ci-built
+	$(MAKE) -j4 ci-bench-bdc_branch ci-bench-kielce_bdc ci-sim ci-built
 
-ci-sim-rtl:
-	$(MAKE) -j1 xcheck xcheck_bad bench_more bench_late_bad bench_sum_bad bench_gate_check
+# Every simulation that needs no layout, CI_SIM_JOBS at a time. The spoilt
+# copies of the RTL and the spoilt inputs build apart, and a build of the
+# bench takes about two minutes, so the longest lanes are bench_more's and
+# bench_gate_check's, with 29 runs each. bench_late_bad runs on bench_more's
+# build and follows it in its lane.
+CI_SIM_GROUPS := ci-sim-more bench_gate_check bench_mend_spoilt bench_status_spoilt bench_mutant_spoilt \
+  bench_depth_bad bench_sum_bad bench_gate_check_bad bench_order_bad ci-sim-xcheck
 
-ci-sim-spoilt:
-	$(MAKE) -j1 bench_depth_bad bench_gate_check_bad bench_order_bad
+ci-sim:
+	$(MAKE) -j$(CI_SIM_JOBS) $(CI_SIM_GROUPS)
 
-# the spoilt copies of the RTL build apart, so they run side by side
-ci-sim-mends:
-	$(MAKE) -j4 bench_status_spoilt bench_mend_spoilt bench_mutant_spoilt
+ci-sim-more:
+	$(MAKE) -j1 bench_more bench_late_bad
+
+ci-sim-xcheck:
+	$(MAKE) -j1 xcheck xcheck_bad
 
 ci-proofs:
 	$(MAKE) -j1 survivor_proofs survivor_proofs_open
 
-# The layout, then the checks on it in groups side by side
+# The layout, then the checks on it in groups side by side, then the
+# survivor proofs. The proofs come last, when fewer groups share the
+# machine, because each wants eight threads of its own and the checkers'
+# budgets are wall time.
 CI_BUILT_GROUPS := ci-checks-layout ci-checks-equiv ci-checks-netlist
 
 ci-built:
 	$(MAKE) ci-layout
 	$(MAKE) -j$(words $(CI_BUILT_GROUPS)) $(CI_BUILT_GROUPS)
+	$(MAKE) ci-proofs
 
 ci-layout:
 	$(MAKE) -j1 bdc_branch abstract-bdc_branch kielce_bdc
@@ -320,7 +332,7 @@ ci-checks-netlist:
 	$(MAKE) -j1 scan_sim scan_sim_bad
 	$(MAKE) -j1 measure measure_bad
 
-.PHONY: ci ci-sim-rtl ci-sim-spoilt ci-sim-mends ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
+.PHONY: ci ci-sim ci-sim-more ci-sim-xcheck ci-proofs ci-built ci-layout ci-checks-layout ci-checks-equiv ci-checks-netlist
 
 # Hand-off views of both levels in $(BUILD)/handoff/LEVEL: GDS, LEF, Liberty
 # for each corner, netlist, SPEF for each corner and the SDC of each mode, and
