@@ -634,6 +634,8 @@ ci12, 21 and ci13.
 ci16 of release 2.3.
 ``2026-12-26-release-2.4.rst`` records runs w6, w7, d1, 24 and ci17 of
 release 2.4.
+``2026-12-27-bench-build-and-ci-time.rst`` records the build time of the
+bench and the CI schedule after release 2.4, with no new layout.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

@@ -205,9 +205,9 @@ bench_more-%:
 # Spoilt copies of the RTL: tb/spoil_tree.py copies the project into a folder
 # of its own and applies patches of tb/spoil/ there, and each run that holds
 # a case for a patch must fail on the copy with the line given for it. A
-# Verilator build of a copy takes about seven minutes, so a copy may carry
-# two patches where each is caught in a different run and the other run
-# passes on it.
+# copy may carry two patches where each is caught in a different run and the
+# other run passes on it, which saved a Verilator build when one took seven
+# minutes and more.
 SPOIL_DIR := $(BENCH_DIR)/spoilt
 
 # $(call spoilt_tree,SET,PATCHES)
