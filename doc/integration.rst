@@ -8,30 +8,38 @@ west to east) inside. It has one clock pin, ``clk``, 125 MHz in function and
 The chip places it as a block that it does not route over: the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-This is release 2.4: the top rebuilt from new RTL at release 2.2's
+This is release 2.5: the top rebuilt from new RTL at release 2.2's
 outline, floorplan and pins, with release 2.3's branch layout inside. The
 sign-off result and the figures of the release run are in the README and in
-``doc/release-2.4.rst``. The figures in the sections below are release
+``doc/release-2.5.rst``. The figures in the sections below are release
 2.0's (``make signoff`` on a clean checkout of 76dff3f, run 16 of the table
-of runs) unless a section names a later release; releases 2.2's to 2.4's
+of runs) unless a section names a later release; releases 2.2's to 2.5's
 own figures for the clock, the budgets and flat timing are in their release
 notes.
 
-What changes for the chip in release 2.4
+What changes for the chip in release 2.5
 ----------------------------------------
 
-* Function: a false start that a branch takes in frame data ahead of a
-  bootstrap no longer takes the bootstrap that another branch finds. A
-  start that closes while a bootstrap is in progress now waits for its first
-  profile and replaces that bootstrap only if it has given no result for
-  131,072 cycles (interface, Profile lockstep). A tuner more than
-  ``GO_TIMEOUT`` cycles ahead of the others now keeps a bootstrap alone, so
-  the processor must set ``GO_TIMEOUT`` for its tuners' skew.
+* Function: starts are kept apart. Each start groups only its own members'
+  profiles, so a false start, before, during or after the real syncs,
+  costs only its own branches' profiles, and its own groups may give
+  results (interface, Profile lockstep). The waiting start of release 2.4
+  and its 131,072-cycle rule are gone. A branch whose sync comes more than
+  ``GO_TIMEOUT`` cycles after the start's opening gives the same symbols'
+  results again from a start of its own, so the processor sets
+  ``GO_TIMEOUT`` for the spread of its tuners' sync decisions.
 * Pins, outline and supply pins: as in release 2.2.
 * Masks: every layer of the top changes, since the top was laid out again.
   The branch's layout is release 2.3's (the same final DEF).
 * Views: the top's views are new, and the branch's are written again from
   the same layout (``make handoff``).
+
+What changed for the chip in release 2.4
+----------------------------------------
+
+* Function: a false start that a branch takes in frame data ahead of a
+  bootstrap no longer takes the bootstrap that another branch finds.
+* Masks and views: the top's, as in release 2.5.
 
 What changed for the chip in release 2.3
 ----------------------------------------
