@@ -251,57 +251,65 @@ bench_status_spoilt-%:
 
 # The mends of release 2.2, each undone in a copy of its own or beside
 # others that different runs catch: the fall check alone, since every run
-# needs the detector; the rule's guards against silence (M > 0 and Z < 64),
-# the bounded time-out and the bootstrap membership together; the detector's
-# queue and the sequencer's search after the last profile together; the
-# repeat rule alone, caught by a stream that starts inside a bootstrap;
-# release 2.3's silence rule alone, Z < 64 and the repeat terms that count
-# nothing for a zero sample undone together; release 2.3's lockstep alone,
-# with every new start promoted when its window closes; the wait of a start
-# that closes while the current bootstrap is in progress alone, such a start
-# decided at once as in release 2.3.
+# needs the detector; the rule's guards against silence (M > 0 and Z < 64)
+# and the bounded time-out together; the start membership alone, since it
+# changes when groups of other runs go; the detector's queue and the
+# sequencer's search after the last profile together; the repeat rule
+# alone, caught by a stream that starts inside a bootstrap; release 2.3's
+# silence rule alone, Z < 64 and the repeat terms that count nothing for a
+# zero sample undone together. The lockstep's copies each stand alone: a
+# lone closing start that replaces every earlier start (lone), a lone start
+# dropped while another start holds an enabled member, as in release 2.3
+# (ahead), and every closing start replacing the earlier ones (separate).
 # The PN order and the decoder are caught by their unit benches, which
 # build in a few minutes.
-MEND_SPOIL_SETS := fall zero queue repeat silence lone ahead
+MEND_SPOIL_SETS := fall zero member queue repeat silence lone ahead separate
 MEND_SPOIL_SET_fall := fall_check
-MEND_SPOIL_SET_zero := zero_rule timeout_limit membership
+MEND_SPOIL_SET_zero := zero_rule timeout_limit
+MEND_SPOIL_SET_member := membership
 MEND_SPOIL_SET_queue := queue rearm
 MEND_SPOIL_SET_repeat := repeat_rule
 MEND_SPOIL_SET_silence := silence
 MEND_SPOIL_SET_lone := false_start
 MEND_SPOIL_SET_ahead := false_ahead
+MEND_SPOIL_SET_separate := separate_starts
 
 MEND_SPOIL_RUNS_fall_check := a321
 MEND_SPOIL_RUNS_zero_rule := mute
-MEND_SPOIL_RUNS_timeout_limit := timeout
 MEND_SPOIL_RUNS_queue := burst
 MEND_SPOIL_RUNS_rearm := stale stale4
-MEND_SPOIL_RUNS_membership := falseahead
+MEND_SPOIL_RUNS_membership := stale
 MEND_SPOIL_RUNS_repeat_rule := latestart
 MEND_SPOIL_RUNS_silence := retune
 MEND_SPOIL_RUNS_false_start := falsestart
 MEND_SPOIL_RUNS_false_ahead := falseahead
+MEND_SPOIL_RUNS_separate_starts := falsestart
 
 MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
 MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: branch 0 register 2 reads 00050130, expected 00000100 under mask ffffff00'
-MEND_SPOIL_timeout_limit_timeout := '^BENCH FAIL profile hold: branch 1 captures a window while its profile of symbol 1, ready for [0-9]+ cycles, waits for its group'
 MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 00000000 with the bursts, 01bf015f with even strobes'
+# The RTL of separate starts fails stale with this same line, so this
+# entry no longer tells the rearm copy from the RTL.
 MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, expected 00000002'
 MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between starts 0 \(00390155\) and 1'
-MEND_SPOIL_membership_falseahead := '^BENCH FAIL falseahead: 1 results, expected 3 '
+# The RTL of separate starts fails stale too, in its first part, with
+# STATUS bit 9 set, and the copy passes that part and fails in the second.
+MEND_SPOIL_membership_stale := '^BENCH FAIL profile path: branches stream out of step \(prof_valid 1000\)'
 
 # Listed misses: runs that once caught a copy and no longer do. Each must
 # still pass on the copy, so that a run that catches it again fails here and
-# its entry is moved back. With release 2.4's lockstep the membership copy
-# gives stale's results as the RTL does (CI check ci17). In the part with
-# the second sync lost, the second start closes just after CTRL enables
-# branch 3, which is still a member of the first bootstrap, so the start
-# waits, and branch 3's old profile forms a group of the first bootstrap
-# that repeats its symbol 1 and is discarded, with or without the rule.
-MEND_SPOIL_MISSES_membership := stale
+# its entry is moved back. With the lockstep of separate starts the
+# timeout case forms no group that times out, since tuner 3 gives no sync
+# and branch 3 joins no start, so the unbounded time-out changes nothing.
+MEND_SPOIL_MISSES_timeout_limit := timeout
 MEND_SPOIL_silence_retune := '^BENCH FAIL retune: DET0 shows a start at tuner sample [0-9]+, before the sync.s A ends at 14567 \(a start in the silence\)'
+# The RTL of separate starts fails falsestart and falseahead as well, with
+# the profile probe's line for branches that stream out of step, and each
+# of these copies streams every branch together and fails later, on its
+# result count.
 MEND_SPOIL_false_start_falsestart := '^BENCH FAIL falsestart: 0 results, expected 3 '
 MEND_SPOIL_false_ahead_falseahead := '^BENCH FAIL falseahead: 0 results, expected 3 '
+MEND_SPOIL_separate_starts_falsestart := '^BENCH FAIL falsestart: 0 results, expected 3 '
 MEND_SPOIL_repeat_rule_latestart := '^BENCH FAIL profile path: beat 0 of stream 0 sums to [0-9]+ [0-9]+, which no group of weights gives'
 MEND_SPOIL_pn_order_reference := '^BENCH FAIL PN sign: case 6 symbol 0 carrier 2 \(bin 2\) has sign -1, expected 1'
 MEND_SPOIL_decoder_decoder := '^BENCH FAIL decoder: SIGNAL_BITS 1 bin 1: bits 000, expected 001'
