@@ -260,10 +260,11 @@ bench_status_spoilt-%:
 # zero sample undone together. The lockstep's copies each stand alone: a
 # lone closing start that replaces every earlier start (lone), a lone start
 # dropped while another start holds an enabled member, as in release 2.3
-# (ahead), and every closing start replacing the earlier ones (separate).
+# (ahead), every closing start replacing the earlier ones (separate), and
+# every branch streaming on every prof_go (held).
 # The PN order and the decoder are caught by their unit benches, which
 # build in a few minutes.
-MEND_SPOIL_SETS := fall zero member queue repeat silence lone ahead separate
+MEND_SPOIL_SETS := fall zero member queue repeat silence lone ahead separate held
 MEND_SPOIL_SET_fall := fall_check
 MEND_SPOIL_SET_zero := zero_rule timeout_limit
 MEND_SPOIL_SET_member := membership
@@ -273,9 +274,11 @@ MEND_SPOIL_SET_silence := silence
 MEND_SPOIL_SET_lone := false_start
 MEND_SPOIL_SET_ahead := false_ahead
 MEND_SPOIL_SET_separate := separate_starts
+MEND_SPOIL_SET_held := held_profiles
 
 MEND_SPOIL_RUNS_fall_check := a321
 MEND_SPOIL_RUNS_zero_rule := mute
+MEND_SPOIL_RUNS_timeout_limit := timeout
 MEND_SPOIL_RUNS_queue := burst
 MEND_SPOIL_RUNS_rearm := stale stale4
 MEND_SPOIL_RUNS_membership := stale
@@ -284,32 +287,21 @@ MEND_SPOIL_RUNS_silence := retune
 MEND_SPOIL_RUNS_false_start := falsestart
 MEND_SPOIL_RUNS_false_ahead := falseahead
 MEND_SPOIL_RUNS_separate_starts := falsestart
+MEND_SPOIL_RUNS_held_profiles := ownstarts
 
 MEND_SPOIL_fall_check_a321 := '^BENCH FAIL a321: DET0 reads 0bb5013d between starts -1 \(00000000\) and 0'
 MEND_SPOIL_zero_rule_mute := '^BENCH FAIL mute: branch 0 register 2 reads 00050130, expected 00000100 under mask ffffff00'
+MEND_SPOIL_timeout_limit_timeout := '^BENCH FAIL profile hold: branch 1 captures a window while its profile of symbol 1, ready for [0-9]+ cycles, waits for its group'
 MEND_SPOIL_queue_burst := '^BENCH FAIL burst: DET0 reads 00000000 with the bursts, 01bf015f with even strobes'
-# The RTL of separate starts fails stale with this same line, so this
-# entry no longer tells the rearm copy from the RTL.
-MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000007 reads 00000202, expected 00000002'
+MEND_SPOIL_rearm_stale := '^BENCH FAIL stale: register 00000013 reads 000003f7, expected 000003f6 '
 MEND_SPOIL_rearm_stale4 := '^BENCH FAIL stale4: DET3 reads 08110153 between starts 0 \(00390155\) and 1'
-# The RTL of separate starts fails stale too, in its first part, with
-# STATUS bit 9 set, and the copy passes that part and fails in the second.
-MEND_SPOIL_membership_stale := '^BENCH FAIL profile path: branches stream out of step \(prof_valid 1000\)'
+MEND_SPOIL_membership_stale := '^BENCH FAIL stale: register 00000007 reads 00000002, expected 00000202 '
 
-# Listed misses: runs that once caught a copy and no longer do. Each must
-# still pass on the copy, so that a run that catches it again fails here and
-# its entry is moved back. With the lockstep of separate starts the
-# timeout case forms no group that times out, since tuner 3 gives no sync
-# and branch 3 joins no start, so the unbounded time-out changes nothing.
-MEND_SPOIL_MISSES_timeout_limit := timeout
 MEND_SPOIL_silence_retune := '^BENCH FAIL retune: DET0 shows a start at tuner sample [0-9]+, before the sync.s A ends at 14567 \(a start in the silence\)'
-# The RTL of separate starts fails falsestart and falseahead as well, with
-# the profile probe's line for branches that stream out of step, and each
-# of these copies streams every branch together and fails later, on its
-# result count.
 MEND_SPOIL_false_start_falsestart := '^BENCH FAIL falsestart: 0 results, expected 3 '
 MEND_SPOIL_false_ahead_falseahead := '^BENCH FAIL falseahead: 0 results, expected 3 '
 MEND_SPOIL_separate_starts_falsestart := '^BENCH FAIL falsestart: 0 results, expected 3 '
+MEND_SPOIL_held_profiles_ownstarts := '^BENCH FAIL result symbol 3 bits 217, expected symbol 1 bits 200 '
 MEND_SPOIL_repeat_rule_latestart := '^BENCH FAIL profile path: beat 0 of stream 0 sums to [0-9]+ [0-9]+, which no group of weights gives'
 MEND_SPOIL_pn_order_reference := '^BENCH FAIL PN sign: case 6 symbol 0 carrier 2 \(bin 2\) has sign -1, expected 1'
 MEND_SPOIL_decoder_decoder := '^BENCH FAIL decoder: SIGNAL_BITS 1 bin 1: bits 000, expected 001'
