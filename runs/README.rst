@@ -603,6 +603,33 @@ SRAM macros.
      - 1,438 (branch)
      - 0
      - as w4
+   * - w8, release 2.5: separate starts, the slice's clear (RTL of 49ec440), eight threads
+     - kielce_bdc
+     - GDS; sign-off slack, electrical, power, parasitics and corners pass on the top
+     - top +0.120 (sign-off +0.171)
+     - 0.000
+     - top +0.106 (sign-off +0.104)
+     - 1,438 (branch)
+     - 0
+     - as w4
+   * - w9, release 2.5: pair sums with their valids (RTL of cf1da27), eight threads
+     - kielce_bdc
+     - GDS (top's final DEF 20a5968f23e5); sign-off slack, electrical and power pass on the top
+     - top +0.366 (sign-off +0.497)
+     - 0.000
+     - top +0.122 (sign-off +0.130)
+     - 1,438 (branch)
+     - 0
+     - as w4
+   * - 25, release 2.5: make signoff THREADS=8 SIGNOFF_JOBS=10 on a clean checkout of 10741ba, empty build folder and HOME
+     - bdc_branch, kielce_bdc
+     - GDS (final DEFs as w9, branch as release 2.3); branch SIGNOFF PASS (29 passed), then top SIGNOFF PASS (30 passed); the project's checks pass but for the pending SRAM crossings; exit 0 in 1 h 21 min
+     - sign-off: branch +0.071, top +0.497; flat +0.218
+     - 0.000
+     - sign-off: branch +0.115, top +0.130; flat +0.105 (fast)
+     - 1,438 (branch)
+     - 0
+     - as w4
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -636,6 +663,7 @@ ci16 of release 2.3.
 release 2.4.
 ``2026-12-27-bench-build-and-ci-time.rst`` records the build time of the
 bench and the CI schedule after release 2.4, with no new layout.
+``2026-12-27-release-2.5.rst`` records runs w8, w9 and 25 of release 2.5.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

@@ -14,20 +14,20 @@ bdc_branch,synth_cells,22558
 bdc_branch,timed_endpoints,15247
 bdc_branch,wire_length_um,2.28115e+06
 kielce_bdc,bench_profile_cycles,30499
-kielce_bdc,cell_area_um2,350074
+kielce_bdc,cell_area_um2,366130
 kielce_bdc,core_area_um2,6.90895e+06
 kielce_bdc,die_area_um2,6.94276e+06
-kielce_bdc,excepted_endpoints,2598
+kielce_bdc,excepted_endpoints,2580
 kielce_bdc,exceptions,9
-kielce_bdc,hold_slack_ns,0.106608
+kielce_bdc,hold_slack_ns,0.129666
 kielce_bdc,max_delays_ns,28
 kielce_bdc,period_ns,8
-kielce_bdc,power_mw,86.5506
-kielce_bdc,setup_slack_ns,0.453617
-kielce_bdc,synth_cells,13444
-kielce_bdc,timed_endpoints,13909
-kielce_bdc,top_own_power_mw,13.7107
-kielce_bdc,wire_length_um,1.87623e+06
+kielce_bdc,power_mw,86.5409
+kielce_bdc,setup_slack_ns,0.49672
+kielce_bdc,synth_cells,13879
+kielce_bdc,timed_endpoints,13859
+kielce_bdc,top_own_power_mw,13.7009
+kielce_bdc,wire_length_um,1.92802e+06
 kielce_bdc_eco,bench_profile_cycles,30236
 kielce_bdc_eco,cell_area_um2,346712
 kielce_bdc_eco,core_area_um2,6.90895e+06
