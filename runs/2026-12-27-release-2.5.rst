@@ -5,7 +5,8 @@ Release 2.5 mends what release 2.4 left of review case B8. The change is in
 the top's lockstep, so the top was laid out again, and the branch, whose
 layout is release 2.3's, was signed off again with the new bench. This
 record covers the work runs w8 and w9 (eight threads, the project's own
-build folder) and the release run 25 on a clean checkout.
+build folder), the release run 25 on a clean checkout and the CI check
+ci18.
 
 Cause
 -----
@@ -196,6 +197,19 @@ survivor 8 of this draw, took 881 s, past its old budget of 600 s, which is
 now 1,800 s. The proofs of ``make survivor_proofs_open`` behaved as
 expected. Run 25 ended with exit 0 after 1 h 21 min.
 
+CI check ci18
+-------------
+
+ci18 ran ``.ci/run`` on a clean clone of 9caf46d, whose code, bench and
+cases are the release's, with an empty HOME, beside the project's checks
+and survivor proofs of run 25 (a load of up to about 28 on 15 cores). It
+passed in 43 minutes (exit 0): both levels' sign-off bench, coverage and
+mutants, the simulation pool with every spoilt copy and spoilt input caught
+by its line (35 of them), ``make bench_more`` and the gate check, the layout
+and its checks, equivalence, scan shift and the survivor proofs, top mutant
+7 in 768 s and 28 open as listed (no answer in 245 s). CI on the landed
+commit, which adds only records and notes to 9caf46d, has not been run.
+
 Not run or open
 ---------------
 
@@ -203,8 +217,6 @@ Not run or open
   still opens the start that they join.
 - A branch whose sync comes more than ``GO_TIMEOUT`` cycles after the
   start's opening gives the same symbols' results again (review case B10).
-- CI on the landed commit has not been run whole with the new schedule and
-  the split bench.
 - Flat setup +0.218 ns stays short of release 1.1's +0.275 ns, and the SRAM
   crossing count stays pending. Hold buffers are at 1.998% of the cell
   area, against the limit of 2%.

@@ -630,6 +630,15 @@ SRAM macros.
      - 1,438 (branch)
      - 0
      - as w4
+   * - ci18, CI on a clean clone of 9caf46d, beside run 25's checks
+     - bdc_branch, kielce_bdc
+     - GDS; exit 0 in 43 min
+     - as w9
+     - 0.000
+     - as w9
+     - 1,438 (branch)
+     - 0
+     - as w4
 
 Records: ``2026-12-22-first-synthesis-p4.rst`` (run 1, the sizing decision),
 ``2026-12-22-placement-p2.rst`` (run 2), ``2026-12-23-exchange-port.rst``
@@ -663,7 +672,7 @@ ci16 of release 2.3.
 release 2.4.
 ``2026-12-27-bench-build-and-ci-time.rst`` records the build time of the
 bench and the CI schedule after release 2.4, with no new layout.
-``2026-12-27-release-2.5.rst`` records runs w8, w9 and 25 of release 2.5.
+``2026-12-27-release-2.5.rst`` records runs w8, w9, 25 and ci18 of release 2.5.
 ``2026-12-25-survivor-proofs.rst`` records the survivor proofs, the bench's
 check of the weight unit's strobe order, the ECO bench's ``status_both``
 and runs ci5 to ci9, with no new layout.

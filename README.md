@@ -67,7 +67,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci16, a clean clone of release 2.3's b758af3, passed in 96 minutes alone; ci17, a clean clone of release 2.4's a5fd8bd beside run 24, failed after 147 minutes on one spoilt-copy check, which 5496d4a mends, and the checks that it had not started then passed in its build, see [runs/2026-12-26-release-2.4.rst](runs/2026-12-26-release-2.4.rst)). The bench's simulator build, of which CI makes 19, took 27 minutes and now takes about a minute and a half, and CI runs four groups side by side: each level's sign-off bench, coverage and mutants at eight threads, the simulations that need no layout in three lanes, and the layout with its checks and then the survivor proofs. No whole CI has run with them yet ([Bench build and CI time after release 2.4](runs/2026-12-27-bench-build-and-ci-time.rst)) |
+| `.ci/run` | the test command: everything CI checks, from a clean clone (24.3 minutes for release 2.1's commit f72a7ee, run ci9 of [runs/2026-12-25-survivor-proofs.rst](runs/2026-12-25-survivor-proofs.rst); release 2.2 adds the spoilt copies of the RTL; ci16, a clean clone of release 2.3's b758af3, passed in 96 minutes alone; ci17, a clean clone of release 2.4's a5fd8bd beside run 24, failed after 147 minutes on one spoilt-copy check, which 5496d4a mends, and the checks that it had not started then passed in its build, see [runs/2026-12-26-release-2.4.rst](runs/2026-12-26-release-2.4.rst)). The bench's simulator build, of which CI makes 19, took 27 minutes and now takes about a minute and a half, and CI runs four groups side by side: each level's sign-off bench, coverage and mutants at eight threads, the simulations that need no layout in three lanes, and the layout with its checks and then the survivor proofs ([Bench build and CI time after release 2.4](runs/2026-12-27-bench-build-and-ci-time.rst)). ci18, a clean clone of release 2.5's 9caf46d with an empty HOME, passed in 43 minutes beside the last part of run 25 ([runs/2026-12-27-release-2.5.rst](runs/2026-12-27-release-2.5.rst)) |
 | `make bdc_branch abstract-bdc_branch kielce_bdc` | both levels from RTL to GDS, the branch's views in between |
 | `make signoff` | both levels to GDS, the hand-off views and their check, the sign-off command on the branch and then on the top, and the project's own checks, the survivor proofs among them; `make signoff_excerpts` writes `runs/signoff/` from its logs |
 | `make bench_mend_spoilt`, `make bench_status_spoilt` | spoilt copies of the RTL, each undoing one mend of releases 2.2 to 2.5 or spoiling the `STATUS` bits, on which the named run must fail with its line |
