@@ -123,4 +123,5 @@ Open
 - Both levels' bench runs stay over the 40 s guideline (71 s and 115 s).
 - Not checked: the strict antenna deck, the SRAMs' insides at DRC, density,
   scan capture, the clock gates' enables with under 1 ns of slack.
-- CI on the landed commit has not been run whole.
+- CI ran whole on 9caf46d (ci18, exit 0 in 43 minutes), not on the later
+  commits of records and notes.
